@@ -1,0 +1,211 @@
+Interface
+=========
+
+This note gives every port and register of the broadcaster's two levels,
+``mcast_top`` and ``mcast_tile``, and the outcome wherever two requests meet
+on one register, set or memory. The behaviour behind them is in the
+specification. All ports are sampled and driven at the rising edge of
+``clk`` unless the table names another clock. Vectors that carry one field per
+core are packed with core 0 in the least significant position.
+
+Top level (``mcast_top``)
+-------------------------
+
+Clock, reset and phase
+~~~~~~~~~~~~~~~~~~~~~~
+
+============== ===== ===== =====================================================
+Port           Dir   Width Meaning
+============== ===== ===== =====================================================
+``clk``        in    1     Core clock, 1.1 GHz in function, 100 MHz in shift
+``rst_n``      in    1     Reset, active low, asynchronous assertion, passes a
+                           two-stage synchronizer on ``clk``
+``axi_phase``  in    1     High in the core cycle that ends with a rising edge of
+                           the 550 MHz fabric clock; enables the ``axi_clk`` gate
+============== ===== ===== =====================================================
+
+Ingress
+~~~~~~~
+
+============== ===== ===== =====================================================
+Port           Dir   Width Meaning
+============== ===== ===== =====================================================
+``act_valid``  in    1     A group is offered
+``act_ready``  out   1     The group is taken at this edge if ``act_valid`` is high
+``act_data``   in    128   Sixteen INT8 activations, byte *i* in bits 8i+7:8i
+``act_last``   in    1     Last group of a layer tile
+============== ===== ===== =====================================================
+
+``act_ready`` is a register output. It is low while the core domain is in
+reset, while ``CTRL.ENABLE`` is clear, while the next set to fill is FULL or
+DRAINING, and while memory BIST is selected.
+
+Core links
+~~~~~~~~~~
+
+Core *n* (0 to 15) is served by tile *n*/2. Each field is a slice of a packed
+vector: ``link_data[144n+143:144n]``, ``link_bytes[5n+4:5n]``,
+``link_tag[3n+2:3n]``, and bit *n* of the one-bit fields.
+
+================ ===== ===== ===================================================
+Port             Dir   Width Meaning
+================ ===== ===== ===================================================
+``link_valid``   out   16    A flit is on ``link_data`` this cycle
+``link_data``    out   2304  144-bit flits; the first byte of the stream in
+                             bits 7:0
+``link_bytes``   out   80    Valid bytes in the flit, 18 except in a last flit
+``link_last``    out   16    Last flit of a layer tile, padded with zero bytes
+``link_tag``     out   48    Layer-tile tag, sequence number modulo 8
+``link_credit``  in    16    One-cycle pulse: the core has freed one flit slot
+``link_ready``   out   16    High once the port has left reset and is counting
+                             credits
+================ ===== ===== ===================================================
+
+A flit is sent only when the port holds a link credit, and each flit uses one.
+The credit counter is 0 after reset and saturates at 31. A pulse that finds it
+at 31 is lost and sets that core's bit in ``LINK_ERR``. A pulse is counted
+when ``link_ready`` is high in the same cycle, and ignored otherwise.
+``link_ready`` rises 16 cycles after the tile's reset ends.
+
+The byte stream of a core is its packets back to back. A packet is its bitmap,
+low byte first, then its nonzero values in index order. A packet may span two
+flits.
+
+AXI4-Lite
+~~~~~~~~~
+
+The slave runs on ``axi_clk``, which is ``clk`` passed by a clock gate whose
+enable is ``axi_phase``. Every ``s_axi_*`` port is sampled and driven at rising
+edges of ``axi_clk`` only.
+
+==================== ===== ===== ===============================================
+Port                 Dir   Width Meaning
+==================== ===== ===== ===============================================
+``s_axi_awvalid``    in    1     Write address valid
+``s_axi_awready``    out   1     Write address ready
+``s_axi_awaddr``     in    12    Write byte address
+``s_axi_wvalid``     in    1     Write data valid
+``s_axi_wready``     out   1     Write data ready
+``s_axi_wdata``      in    32    Write data
+``s_axi_wstrb``      in    4     Byte strobes
+``s_axi_bvalid``     out   1     Write response valid
+``s_axi_bready``     in    1     Write response ready
+``s_axi_bresp``      out   2     Always OKAY (0)
+``s_axi_arvalid``    in    1     Read address valid
+``s_axi_arready``    out   1     Read address ready
+``s_axi_araddr``     in    12    Read byte address
+``s_axi_rvalid``     out   1     Read data valid
+``s_axi_rready``     in    1     Read data ready
+``s_axi_rdata``      out   32    Read data
+``s_axi_rresp``      out   2     Always OKAY (0)
+==================== ===== ===== ===============================================
+
+One write and one read may be outstanding. A write is taken when both
+``s_axi_awvalid`` and ``s_axi_wvalid`` are high; ``s_axi_awready`` and
+``s_axi_wready`` are then high together for one ``axi_clk`` cycle, and
+``s_axi_bvalid`` follows. The ready outputs are low while the core domain is in
+reset.
+
+Test access port and scan
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+============== ===== ===== =====================================================
+Port           Dir   Width Meaning
+============== ===== ===== =====================================================
+``tck``        in    1     Test clock, 50 MHz, asynchronous to ``clk``
+``tms``        in    1     Test mode select
+``tdi``        in    1     Test data in
+``tdo``        out   1     Test data out, changes on the falling edge of ``tck``
+``tdo_en``     out   1     ``tdo`` is driven (Shift-IR or Shift-DR)
+``trst_n``     in    1     TAP reset, active low, asynchronous
+``scan_en``    in    1     Scan shift enable; also the test enable of every
+                           clock gate
+``scan_in``    in    32    Scan chain inputs
+``scan_out``   out   32    Scan chain outputs
+============== ===== ===== =====================================================
+
+Top-level chain *i* is a segment of top flip-flops followed by chain *i* mod 4
+of tile *i*/4. The chains are stitched after placement; the RTL ties
+``scan_out`` of each tile low.
+
+Registers
+---------
+
+Addresses are byte addresses of 32-bit registers. Bits not listed read 0 and
+ignore writes. An address that is not listed reads 0 and ignores writes, with
+an OKAY response. Byte strobes apply to RW registers; a W1C register clears a
+bit only where its strobe is set.
+
+========= ============== ====== =========================================================
+Address   Name           Access Fields
+========= ============== ====== =========================================================
+0x000     ``ID``         RO     0x4D430100
+0x004     ``CAPS``       RO     [7:0] FIFO depth, [15:8] cores (16), [27:16] packets per
+                                set (512)
+0x008     ``CTRL``       RW     [0] ENABLE, 0 after reset
+0x00C     ``STATUS``     RO     [1:0] set 0 state, [3:2] set 1 state (0 EMPTY, 1 FILLING,
+                                2 FULL, 3 DRAINING), [4] set that fills next, [5] set that
+                                drains next, [6] BIST selected, [7] BIST done,
+                                [13:8] BIST pass flags (value bank 0 and 1 of set 0,
+                                bitmap of set 0, then the same for set 1)
+0x010     ``ERROR``      W1C    [0] OVERFLOW (a tile passed 512 groups), [1] BIST_REFUSED,
+                                [2] CONTENTS_LOST (BIST ended), [3] LINK (any ``LINK_ERR``
+                                bit, read only)
+0x014     ``LINK_ERR``   W1C    [15:0] a link credit arrived at 31 on that core
+0x020     ``MASK0``      RW     [15:0] destination cores of set 0, 0 after reset
+0x024     ``MASK1``      RW     [15:0] destination cores of set 1, 0 after reset
+0x028     ``COUNT0``     RO     [9:0] packets stored in set 0
+0x02C     ``COUNT1``     RO     [9:0] packets stored in set 1
+0x030     ``ISSUED``     RO     [31:0] packets issued by the root, wraps
+0x040+4n  ``STALL[n]``   RO     [31:0] cycles in which the root held a packet whose mask
+                                holds core n while core n had no credit, wraps
+========= ============== ====== =========================================================
+
+TAP instructions
+----------------
+
+The instruction register is 4 bits long and captures 0b0001. IDCODE is
+selected after a TAP reset.
+
+=========== ====== =========== =================================================
+Instruction Code   Data reg.   Action
+=========== ====== =========== =================================================
+IDCODE      0x1    32 bits     Captures 0x1AC70001
+SCAN_MODE   0x8    1 bit       Update-DR sets test mode to the bit shifted in
+BIST_START  0x9    1 bit       Update-DR with 1 requests a memory BIST run
+BIST_STATUS 0xA    8 bits      Captures {refused, done, pass flags [5:0]}
+BYPASS      0xF    1 bit       Any code not listed also selects BYPASS
+=========== ====== =========== =================================================
+
+Tile level (``mcast_tile``)
+---------------------------
+
+================ ===== ===== ===================================================
+Port             Dir   Width Meaning
+================ ===== ===== ===================================================
+``clk``          in    1     Core clock
+``rst_n``        in    1     Synchronous reset, active low, already synchronized
+                             to ``clk`` at the top
+``pkt_valid``    in    1     A packet is on the bus
+``pkt_last``     in    1     Last packet of the layer tile
+``pkt_mask``     in    2     Bit *c* addresses the tile's core *c*
+``pkt_bitmap``   in    16    Nonzero map of the group
+``pkt_count``    in    5     Nonzero bytes, 0 to 16
+``pkt_values``   in    128   Nonzero bytes, left-packed, zero beyond the count
+``pkt_tag``      in    3     Layer-tile tag
+``pkt_free``     out   2     One-cycle pulse: core *c*'s FIFO gave up an entry
+``credit_err``   out   2     One-cycle pulse: a link credit arrived at 31
+``link_valid``   out   2     As at the top, for the tile's two cores
+``link_data``    out   288
+``link_bytes``   out   10
+``link_last``    out   2
+``link_tag``     out   6
+``link_credit``  in    2
+``link_ready``   out   2
+``scan_en``      in    1     Scan shift enable
+``scan_in``      in    4     Scan chain inputs
+``scan_out``     out   4     Scan chain outputs, tied low in the RTL
+================ ===== ===== ===================================================
+
+The tile registers every input bus and ``link_credit`` on entry and drives
+every output from a register.
