@@ -31,6 +31,54 @@ module mcast_tile
   output logic [TILE_CHAINS-1:0]               scan_out
 );
 
+  logic [CORES_PER_TILE-1:0] in_valid;
+  logic                      in_last;
+  logic [COUNT_W-1:0]        in_count;
+  logic [FLIT_W-1:0]         in_bytes;
+  logic [TAG_W-1:0]          in_tag;
+
+  // INPUT REGISTER
+  mcast_tile_input u_input (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .scan_en    (scan_en),
+    .pkt_valid  (pkt_valid),
+    .pkt_last   (pkt_last),
+    .pkt_mask   (pkt_mask),
+    .pkt_bitmap (pkt_bitmap),
+    .pkt_count  (pkt_count),
+    .pkt_values (pkt_values),
+    .pkt_tag    (pkt_tag),
+    .in_valid   (in_valid),
+    .in_last    (in_last),
+    .in_count   (in_count),
+    .in_bytes   (in_bytes),
+    .in_tag     (in_tag)
+  );
+
+  // CORE PORTS
+  for (genvar core = 0; core < CORES_PER_TILE; core++) begin : g_port
+    mcast_tile_port u_port (
+      .clk         (clk),
+      .rst_n       (rst_n),
+      .scan_en     (scan_en),
+      .in_valid    (in_valid[core]),
+      .in_last     (in_last),
+      .in_count    (in_count),
+      .in_bytes    (in_bytes),
+      .in_tag      (in_tag),
+      .pkt_free    (pkt_free[core]),
+      .credit_err  (credit_err[core]),
+      .link_valid  (link_valid[core]),
+      .link_data   (link_data[FLIT_W*core +: FLIT_W]),
+      .link_bytes  (link_bytes[LINK_BYTES_W*core +: LINK_BYTES_W]),
+      .link_last   (link_last[core]),
+      .link_tag    (link_tag[TAG_W*core +: TAG_W]),
+      .link_credit (link_credit[core]),
+      .link_ready  (link_ready[core])
+    );
+  end
+
   // Chains are stitched after placement.
   assign scan_out = '0;
 
