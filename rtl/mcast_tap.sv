@@ -77,7 +77,10 @@ module mcast_tap (
   end
 
   // INSTRUCTION REGISTER
+  // The instruction is held as its difference from IDCODE, so that trst_n
+  // clears every bit. The library offers no flop with an asynchronous set.
   logic [3:0] ir_shift;
+  logic [3:0] instruction_offset;
   logic [3:0] instruction;
 
   always_ff @(posedge tck) begin
@@ -90,13 +93,15 @@ module mcast_tap (
 
   always_ff @(posedge tck or negedge trst_n) begin
     if (!trst_n) begin
-      instruction <= IR_IDCODE;
+      instruction_offset <= '0;
     end else if (state == TEST_LOGIC_RESET) begin
-      instruction <= IR_IDCODE;
+      instruction_offset <= '0;
     end else if (state == UPDATE_IR) begin
-      instruction <= ir_shift;
+      instruction_offset <= ir_shift ^ IR_IDCODE;
     end
   end
+
+  assign instruction = instruction_offset ^ IR_IDCODE;
 
   // INSTRUCTION DECODE
   logic select_idcode;
