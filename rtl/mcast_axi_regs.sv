@@ -185,9 +185,7 @@ module mcast_axi_regs
     end else begin
       issued_event <= issued;
       stall_event <= stall;
-      if (issued_event) begin
-        issued_count <= issued_count + 32'd1;
-      end
+      issued_count <= issued_count + 32'(issued_event);
     end
   end
 
@@ -195,8 +193,8 @@ module mcast_axi_regs
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         stall_count[core] <= '0;
-      end else if (stall_event[core]) begin
-        stall_count[core] <= stall_count[core] + 32'd1;
+      end else begin
+        stall_count[core] <= stall_count[core] + 32'(stall_event[core]);
       end
     end
   end
