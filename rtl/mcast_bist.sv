@@ -98,8 +98,8 @@ module mcast_bist (
   end
 
   // MACRO PORTS
+  // On a read, ram_data holds the value expected back.
   logic read_issued;
-  logic read_expect;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -107,17 +107,15 @@ module mcast_bist (
       ram_write <= 1'b0;
       ram_address <= '0;
       ram_data <= 1'b0;
-      read_issued <= 1'b0;
-      read_expect <= 1'b0;
     end else begin
       ram_enable <= running && active && !start;
       ram_write <= running && active && !start && !op_read;
       ram_address <= count ^ {8{op_down}};
       ram_data <= op_value;
-      read_issued <= running && active && !start && op_read;
-      read_expect <= op_value;
     end
   end
+
+  assign read_issued = ram_enable && !ram_write;
 
   // READ DATA REGISTER
   // Clocked only while a read is in flight. The gate also opens in reset outside
@@ -135,7 +133,7 @@ module mcast_bist (
       return_expect <= 1'b0;
     end else begin
       read_returning <= read_issued;
-      return_expect <= read_expect;
+      return_expect <= ram_data;
     end
   end
 
