@@ -18,8 +18,9 @@ module mcast_tile_link
   logic                credit_in;         // pulse seen while link_ready was high
   logic [CREDIT_W-1:0] credits;
   logic                at_max;
-  logic                credit_add;
-  logic [CREDIT_W-1:0] credits_added;
+  logic [CREDIT_W:0]   credits_added;
+  logic [CREDIT_W-1:0] credits_if_idle;
+  logic [CREDIT_W-1:0] credits_if_sent;
 
   // LINK READY
   always_ff @(posedge clk) begin
@@ -42,11 +43,12 @@ module mcast_tile_link
   end
 
   // CREDIT COUNTER
-  // credit_ok is kept as its own register, chosen between two precomputed levels by send,
-  // to keep the counter out of the aligner's decision path.
+  // Both next values are formed before send is known, because send arrives late from the aligner.
+  // A pulse that meets a full counter is lost only when no flit leaves in the same cycle.
   assign at_max = credits == CREDIT_W'(LINK_CREDIT_MAX);
-  assign credit_add = credit_in & ~at_max;
-  assign credits_added = credits + CREDIT_W'(credit_add);
+  assign credits_added = {1'b0, credits} + (CREDIT_W+1)'(credit_in);
+  assign credits_if_idle = at_max ? credits : credits_added[CREDIT_W-1:0];
+  assign credits_if_sent = CREDIT_W'(credits_added - 1'b1);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -54,9 +56,9 @@ module mcast_tile_link
       credit_ok <= 1'b0;
       credit_err <= 1'b0;
     end else begin
-      credits <= credits_added - CREDIT_W'(send);
-      credit_ok <= send ? (credits_added > CREDIT_W'(1)) : (credits_added != '0);
-      credit_err <= credit_in & at_max;
+      credits <= send ? credits_if_sent : credits_if_idle;
+      credit_ok <= send ? (credits_added > (CREDIT_W+1)'(1)) : (credits_added != '0);
+      credit_err <= credit_in & at_max & ~send;
     end
   end
 
