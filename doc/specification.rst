@@ -230,9 +230,9 @@ FILLING     The first group is accepted   The tile is closed and its last
                                           value and bitmap words are written
 FULL        Last words written (the fill  The reader starts the drain
             pointer toggles)
-DRAINING    The reader loads the first    The last value and bitmap words have
-            read address and captures the been read from the SRAMs (the drain
-            set's mask                    pointer toggles)
+DRAINING    The reader issues the first   The reader issues the set's last
+            value read and captures the   value read (the drain pointer
+            set's mask                    toggles)
 =========== ============================= ====================================
 
 A tile is closed by a group with ``act_last``, or by its 512th group. The
@@ -341,11 +341,12 @@ Every gate's test enable is ``scan_en``. Shift therefore clocks every flop from
 ``clk`` (the AXI domain included), and capture runs the functional enables,
 with ``axi_clk`` at 550 MHz from ``axi_phase``.
 
-Crossings between ``tck`` and ``clk`` use two-stage synchronizers (the BIST
-request and test mode into ``clk``, and the BIST status flags into ``tck``).
+Crossings between ``tck`` and ``clk`` use two-stage synchronizers (``trst_n``
+and the BIST selection into ``clk``, and the BIST status flags into ``tck``).
 The status flags change once per run and are read long after they settle.
-Test mode is static during a test and crosses as a static signal, with case
-analysis in the test modes.
+Test mode is static during a test. It crosses as a static signal into one flop
+of the test control register, with no synchronizer, and takes case analysis in
+the test modes.
 
 Resets
 ------
@@ -533,8 +534,8 @@ the ``clk`` domain, which holds three flops.
 
 * ``tap_valid`` is cleared by the synchronized ``rst_n`` and set in any cycle
   in which the core is out of reset and the synchronized ``trst_n`` is low.
-* Test mode is the synchronized scan-mode bit of the TAP, and reads 0 while
-  ``tap_valid`` is clear.
+* Test mode is the scan-mode bit of the TAP, registered once (it is static),
+  and reads 0 while ``tap_valid`` is clear.
 * The BIST selection is the synchronized ``bist_select`` bit of the TAP, and
   reads 0 while ``tap_valid`` is clear.
 
@@ -568,8 +569,10 @@ synchronized copy (qualified by ``tap_valid``) is a start request.
   in the TAP, and a later request needs BIST_START with 0 and then with 1.
 * ``bist_active`` stays high until the synchronized selection falls
   (BIST_START with 0, Test-Logic-Reset or ``trst_n``).
-* The march ends with the six pass flags set to their results and, one cycle
-  later, done set. They hold until the next granted start or ``rst_n``.
+* The march ends with done and the six pass flags set at the same edge. They
+  hold until the next granted start or ``rst_n``. In the TAP, done passes one
+  more flop than the flags, so a capture that sees done also sees the flags
+  that were set with it.
 * When ``bist_active`` falls, finished or not, ``bist_end`` pulses. Both sets
   become EMPTY with counts 0, both pointers return to set 0 and
   ``ERROR.CONTENTS_LOST`` is set. A march cut short leaves done at 0.
@@ -613,8 +616,9 @@ R3   A register read at the edge where the    The read returns the value held be
 R4   A write and a read of one register in    The read returns the old value.
      the same ``axi_clk`` cycle
 R5   Fill and drain of one set                Cannot meet. A set is written only while FILLING and
-                                              read only while FULL or DRAINING, and it turns EMPTY
-                                              only after its last read.
+                                              read only while FULL or DRAINING. The first write
+                                              after it turns EMPTY comes several cycles after its
+                                              last read, behind the ingress pipeline.
 R6   Read and write of one SRAM in one cycle  Never happens, in function or in BIST. An assertion
                                               checks every macro.
 R7   A BIST request at the edge where         ``bist_allowed`` is judged on the values held before
@@ -633,8 +637,9 @@ R13  A set whose captured mask is zero        Read and dropped at the root, one 
                                               No flit, no credit, ``ISSUED`` unchanged.
 R14  Ingress latency to FULL                  A set is FULL at most 8 cycles after the group that
                                               closes it is taken.
-R15  ``CTRL.ENABLE`` written to 1             ``act_ready`` may rise at the second ``clk`` edge
-                                              after the write, and not before.
+R15  ``CTRL.ENABLE`` written to 1             ``act_ready`` rises within two ``clk`` cycles of the
+                                              write's handshake edge, unless another condition
+                                              holds it low.
 ==== ======================================== ====================================================
 
 Floorplan and clocking
