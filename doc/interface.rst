@@ -63,7 +63,8 @@ Port             Dir   Width Meaning
 
 A flit is sent only when the port holds a link credit, and each flit uses one.
 The credit counter is 0 after reset and saturates at 31. A pulse that finds it
-at 31 is lost and sets that core's bit in ``LINK_ERR``. A pulse is counted
+at 31 in a cycle in which no flit leaves is lost and sets that core's bit in
+``LINK_ERR``. A pulse is counted
 when ``link_ready`` is high in the same cycle, and ignored otherwise.
 ``link_ready`` rises 16 cycles after the tile's reset ends.
 
@@ -172,8 +173,11 @@ Instruction Code   Data reg.   Action
 =========== ====== =========== =================================================
 IDCODE      0x1    32 bits     Captures 0x1AC70001
 SCAN_MODE   0x8    1 bit       Update-DR sets test mode to the bit shifted in
-BIST_START  0x9    1 bit       Update-DR with 1 requests a memory BIST run
-BIST_STATUS 0xA    8 bits      Captures {refused, done, pass flags [5:0]}
+BIST_START  0x9    1 bit       Update-DR loads ``bist_select``. A rise from 0
+                               to 1 requests a memory BIST run, and a fall to 0
+                               ends it
+BIST_STATUS 0xA    8 bits      Captures {refused, done, pass flags [5:0]}, pass
+                               flag 0 shifted out first
 BYPASS      0xF    1 bit       Any code not listed also selects BYPASS
 =========== ====== =========== =================================================
 
@@ -209,3 +213,101 @@ Port             Dir   Width Meaning
 
 The tile registers every input bus and ``link_credit`` on entry and drives
 every output from a register.
+
+Timing relations
+----------------
+
+The relations below hold at the ports when nothing else holds the path back.
+Cycle counts are ``clk`` cycles.
+
+==================================== ===========================================
+From                                 To
+==================================== ===========================================
+``rst_n`` rises                      Core domain out of reset at the 6th ``clk``
+                                     edge, ``link_ready`` high from the 22nd
+                                     (one edge later if the release meets the
+                                     synchronizer's setup window)
+Tile ``rst_n`` first high in cycle 0 Tile ``link_ready`` high from cycle 16
+``rst_n`` falls                      ``act_ready``, ``link_valid``,
+                                     ``link_ready`` low by the second ``clk``
+                                     edge, AXI ready and valid outputs low by
+                                     the second ``axi_clk`` edge
+Tile packet at ``pkt_*`` in cycle    Its ``pkt_free`` pulse in cycle *t* + 2,
+*t*, FIFO empty                      and a flit that it completes on
+                                     ``link_data`` in cycle *t* + 2 when a
+                                     credit is held
+``link_credit`` pulse in cycle *t*,  A waiting flit on ``link_data`` from cycle
+counter at 0                         *t* + 3
+AXI write handshake edge             The register holds the new value from that
+                                     edge
+Write of ``CTRL.ENABLE`` to 1        ``act_ready`` high within 2 cycles of the
+                                     handshake edge
+Group with ``act_last`` taken        Its set reads FULL in ``STATUS`` within 8
+                                     cycles
+Update-DR of BIST_START              ``bist_active`` (``STATUS[6]``) or
+                                     ``ERROR.BIST_REFUSED`` within 5 ``clk``
+                                     cycles after the ``tck`` edge
+``bist_active`` rises                Done (``STATUS[7]``) within 2,600 cycles
+Done or refused set                  Seen by a BIST_STATUS capture at most 4
+                                     ``tck`` cycles later
+==================================== ===========================================
+
+The cycle relations of the packet pipeline (first flit and drain time) are
+derived in the Specification, section Pipeline and latency.
+
+Requests that meet
+------------------
+
+Each rule below gives the outcome where two requests meet on one register,
+set or SRAM, or where an access comes in the first cycle after a reset. The
+bench and the assertions check them. The Specification refers to them by
+number.
+
+==== ======================================== ====================================================
+Rule Case                                     Outcome
+==== ======================================== ====================================================
+R1   A write to ``MASKn`` at the edge where   The drain captures the old value. The new value
+     set *n* starts to drain                  applies at the set's next drain.
+R2   A W1C write to ``ERROR`` or ``LINK_ERR`` The event wins and the bit stays set. An event at an
+     at the edge where the bit is set again   earlier edge is cleared, and one at a later edge sets
+                                              the bit again.
+R3   A register read at the edge where the    The read returns the value held before that edge.
+     register changes
+R4   A write and a read of one register in    The read returns the old value.
+     the same ``axi_clk`` cycle
+R5   Fill and drain of one set                Cannot meet. A set is written only while FILLING and
+                                              read only while FULL or DRAINING. The first write
+                                              after it turns EMPTY comes several cycles after its
+                                              last read, behind the ingress pipeline.
+R6   Read and write of one SRAM in one cycle  Never happens, in function or in BIST. An assertion
+                                              checks every macro.
+R7   A BIST request at the edge where         ``bist_allowed`` is judged on the values held before
+     ``CTRL.ENABLE`` or a set state changes   that edge.
+R8   ``CTRL.ENABLE`` set while BIST is active ENABLE reads 1, but ``act_ready`` stays low and no
+                                              drain starts until ``bist_active`` falls.
+R9   A link credit pulse in the cycle in      Counted.
+     which ``link_ready`` rises
+R10  A link credit pulse when the counter is  Counted when a flit leaves in the same cycle,
+     31                                       otherwise lost with a ``LINK_ERR`` bit.
+R11  ``trst_n`` while the core is in reset    ``tap_valid`` stays clear. ``trst_n`` must be pulsed
+                                              again after the reset ends.
+R12  ``rst_n`` during a BIST run              The run is cut short without ``bist_end``. Reset
+                                              values apply, so ``CONTENTS_LOST`` reads 0.
+R13  A set whose captured mask is zero        Read and dropped at the root, one packet per cycle.
+                                              No flit, no credit, ``ISSUED`` unchanged.
+R14  A group that closes a tile               Its set reads FULL within 8 cycles of the group
+                                              being taken.
+R15  ``CTRL.ENABLE`` written to 1             ``act_ready`` rises within two ``clk`` cycles of the
+                                              write's handshake edge, unless another condition
+                                              holds it low.
+R16  An AXI request valid at the first        Taken and answered normally. A read returns the reset
+     ``axi_clk`` edge after reset             value.
+R17  ``act_valid`` in the first cycle after   Not taken, because ``CTRL.ENABLE`` is 0 after reset.
+     reset
+R18  ``link_credit`` in the first cycle after Ignored, because ``link_ready`` is low until 16
+     reset                                    cycles after reset.
+R19  The first ``tck`` edge after ``trst_n``  Acts from Test-Logic-Reset. The functional ports are
+     rises                                    not affected.
+R20  SCAN_MODE or BIST_START after ``rst_n``  No effect on the core (test mode and BIST selection
+     without a later ``trst_n``               read 0). IDCODE, BYPASS and BIST_STATUS work.
+==== ======================================== ====================================================

@@ -409,15 +409,10 @@ tile, and the rest of that input tile must not be offered as a new tile.
 The first cycle after a reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-* An AXI request whose valid is high at the first ``axi_clk`` edge that sees
-  the reset released is taken and answered normally, and a read returns the
-  reset value.
-* ``act_valid`` in any cycle after reset is not taken until ``CTRL.ENABLE`` is
-  set, because ENABLE is 0 after reset.
-* ``link_credit`` is ignored until ``link_ready`` is high, and counted from the
-  first cycle in which it is high.
-* After ``trst_n`` alone, the first TCK edge acts in Test-Logic-Reset as IEEE
-  1149.1 gives, and the core's functional ports are not affected.
+An AXI request at the first ``axi_clk`` edge after the reset is served
+normally. Ingress and link credits are not taken then, because
+``CTRL.ENABLE`` is 0 and ``link_ready`` is low. The outcomes are rules R16 to
+R20 of the Interface note, section Requests that meet.
 
 Restart after ``rst_n``
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -600,47 +595,21 @@ Flag  Macro
 Outcomes where requests meet
 ----------------------------
 
-The plan leaves these outcomes open. Each rule below is part of the
-specification, and the bench and assertions check it.
+The plan left open what happens where two requests meet on one register, set
+or SRAM, and what an access does in the first cycle after each reset. We fixed
+each outcome as a numbered rule (R1 to R20) in the Interface note, section
+Requests that meet, because each is seen at the ports or registers. The bench
+and the assertions check them. In short:
 
-==== ======================================== ====================================================
-Rule Case                                     Outcome
-==== ======================================== ====================================================
-R1   A write to ``MASKn`` at the edge where   The drain captures the old value. The new value
-     set *n* starts to drain                  applies at the set's next drain.
-R2   A W1C write to ``ERROR`` or ``LINK_ERR`` The event wins and the bit stays set. An event at an
-     at the edge where the bit is set again   earlier edge is cleared, and one at a later edge sets
-                                              the bit again.
-R3   A register read at the edge where the    The read returns the value held before that edge.
-     register changes
-R4   A write and a read of one register in    The read returns the old value.
-     the same ``axi_clk`` cycle
-R5   Fill and drain of one set                Cannot meet. A set is written only while FILLING and
-                                              read only while FULL or DRAINING. The first write
-                                              after it turns EMPTY comes several cycles after its
-                                              last read, behind the ingress pipeline.
-R6   Read and write of one SRAM in one cycle  Never happens, in function or in BIST. An assertion
-                                              checks every macro.
-R7   A BIST request at the edge where         ``bist_allowed`` is judged on the values held before
-     ``CTRL.ENABLE`` or a set state changes   that edge.
-R8   ``CTRL.ENABLE`` set while BIST is active ENABLE reads 1, but ``act_ready`` stays low and no
-                                              drain starts until ``bist_active`` falls.
-R9   A link credit pulse in the cycle in      Counted.
-     which ``link_ready`` rises
-R10  A link credit pulse when the counter is  Counted when a flit leaves in the same cycle,
-     31                                       otherwise lost with a ``LINK_ERR`` bit.
-R11  ``trst_n`` while the core is in reset    ``tap_valid`` stays clear. ``trst_n`` must be pulsed
-                                              again after the reset ends.
-R12  ``rst_n`` during a BIST run              The run is cut short without ``bist_end``. Reset
-                                              values apply, so ``CONTENTS_LOST`` reads 0.
-R13  A set whose captured mask is zero        Read and dropped at the root, one packet per cycle.
-                                              No flit, no credit, ``ISSUED`` unchanged.
-R14  Ingress latency to FULL                  A set is FULL at most 8 cycles after the group that
-                                              closes it is taken.
-R15  ``CTRL.ENABLE`` written to 1             ``act_ready`` rises within two ``clk`` cycles of the
-                                              write's handshake edge, unless another condition
-                                              holds it low.
-==== ======================================== ====================================================
+* a register read or a mask capture at the edge of a write sees the old value
+* a sticky event at the edge of its W1C clear wins
+* fill and drain never meet on one set, and no SRAM is read and written in one
+  cycle, in function or in BIST
+* a BIST request is judged on the register values held before its edge
+* a link credit in the cycle in which ``link_ready`` rises counts, and one at
+  31 counts only when a flit leaves in the same cycle
+* an AXI request at the first ``axi_clk`` edge after reset is served, while
+  ingress waits for ``CTRL.ENABLE`` and credits wait for ``link_ready``
 
 Floorplan and clocking
 ----------------------
