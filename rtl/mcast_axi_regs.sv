@@ -106,7 +106,7 @@ module mcast_axi_regs
   assign s_axi_bresp = 2'b00;
 
   // WRITE COMMIT IN CLK DOMAIN
-  // write_ready lasts two clk cycles; the second one ends with the handshake edge.
+  // write_ready lasts two clk cycles, and only the second ends with the handshake edge.
   logic                  commit;
   logic [15:0]           write_bits;
 

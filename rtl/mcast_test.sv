@@ -101,7 +101,7 @@ module mcast_test (
   );
 
   // CLK TO TCK
-  // The TAP has no reset of its own for these flops, so the stages run free.
+  // These stages have no reset and follow their inputs after two tck edges.
   mcast_sync2 u_sync_refused (
     .clk      (tck),
     .rst_n    (1'b1),
