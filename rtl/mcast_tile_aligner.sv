@@ -134,7 +134,6 @@ module mcast_tile_aligner
     if (flush) begin
       link_bytes <= LINK_BYTES_W'(fill);
       link_last <= 1'b1;
-      link_tag <= link_tag;
     end else begin
       link_bytes <= full ? LINK_BYTES_W'(FLIT_BYTES) : LINK_BYTES_W'(total);
       link_last <= head_last & ~over;

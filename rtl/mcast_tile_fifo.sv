@@ -24,9 +24,7 @@ module mcast_tile_fifo
   output logic [TAG_W-1:0]   head_tag
 );
 
-  localparam int CONTROL_W = 1 + COUNT_W;
-  localparam int PAYLOAD_W = TAG_W + FLIT_W;
-  localparam int ENTRY_W = CONTROL_W + PAYLOAD_W;
+  localparam int ENTRY_W = 1 + COUNT_W + TAG_W + FLIT_W;
   localparam int USED_W = $clog2(DEPTH + 1);
 
   logic [DEPTH-1:0]   write_slot;         // one-hot
@@ -37,13 +35,10 @@ module mcast_tile_fifo
   logic               unload;
   logic [USED_W-1:0]  used_next;
   logic [ENTRY_W-1:0] in_entry;
-  logic [PAYLOAD_W-1:0] stored_payload;
+  logic [ENTRY_W-1:0] stored_head;
+  logic [ENTRY_W-1:0] head_entry;
   logic [ENTRY_W-1:0] entry [DEPTH];
   logic [DEPTH-1:0]   entry_clk;
-  logic [DEPTH-1:0]   second_slot;
-  logic [CONTROL_W-1:0] second_control;
-  logic               stored_last;        // copy of the stored head's last and count
-  logic [COUNT_W-1:0] stored_count;
 
   // PUSH AND POP
   // A packet taken straight from the input register while the FIFO is empty is never written.
@@ -92,36 +87,14 @@ module mcast_tile_fifo
 
   // HEAD SELECTION
   always_comb begin
-    stored_payload = '0;
+    stored_head = '0;
     for (int slot = 0; slot < DEPTH; slot++) begin
-      stored_payload = stored_payload | (entry[slot][PAYLOAD_W-1:0] & {PAYLOAD_W{read_slot[slot]}});
+      stored_head = stored_head | (entry[slot] & {ENTRY_W{read_slot[slot]}});
     end
   end
 
-  // HEAD LAST AND COUNT
-  // The stored head's last and count are kept in a register, loaded from the entry behind the
-  // head as it is popped, so the aligner's flit decision does not wait for the read mux.
-  assign second_slot = {read_slot[DEPTH-2:0], read_slot[DEPTH-1]};
-
-  always_comb begin
-    second_control = '0;
-    for (int slot = 0; slot < DEPTH; slot++) begin
-      second_control = second_control | (entry[slot][ENTRY_W-1:PAYLOAD_W] & {CONTROL_W{second_slot[slot]}});
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (empty || (unload && used == USED_W'(1))) begin
-      stored_last <= in_last;
-      stored_count <= in_count;
-    end else if (unload) begin
-      {stored_last, stored_count} <= second_control;
-    end
-  end
-
+  assign head_entry = empty ? in_entry : stored_head;
   assign head_valid = in_valid | ~empty;
-  assign head_last = empty ? in_last : stored_last;
-  assign head_count = empty ? in_count : stored_count;
-  assign {head_tag, head_bytes} = empty ? in_entry[PAYLOAD_W-1:0] : stored_payload;
+  assign {head_last, head_count, head_tag, head_bytes} = head_entry;
 
 endmodule
