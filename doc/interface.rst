@@ -276,9 +276,8 @@ R3   A register read at the edge where the    The read returns the value held be
 R4   A write and a read of one register in    The read returns the old value.
      the same ``axi_clk`` cycle
 R5   Fill and drain of one set                Cannot meet. A set is written only while FILLING and
-                                              read only while FULL or DRAINING. The first write
-                                              after it turns EMPTY comes several cycles after its
-                                              last read, behind the ingress pipeline.
+                                              read only while FULL or DRAINING, and it turns EMPTY
+                                              only once its last read has left the SRAMs.
 R6   Read and write of one SRAM in one cycle  Never happens, in function or in BIST. An assertion
                                               checks every macro.
 R7   A BIST request at the edge where         ``bist_allowed`` is judged on the values held before
@@ -310,4 +309,7 @@ R19  The first ``tck`` edge after ``trst_n``  Acts from Test-Logic-Reset. The fu
      rises                                    not affected.
 R20  SCAN_MODE or BIST_START after ``rst_n``  No effect on the core (test mode and BIST selection
      without a later ``trst_n``               read 0). IDCODE, BYPASS and BIST_STATUS work.
+R21  A group offered in a cycle in which      Not taken. ``act_ready`` is low in every such cycle,
+     ``CTRL.ENABLE`` reads 0 or BIST is       including the first cycle after the write that
+     active                                   clears ENABLE and the cycle in which BIST starts.
 ==== ======================================== ====================================================

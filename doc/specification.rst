@@ -230,9 +230,10 @@ FILLING     The first group is accepted   The tile is closed and its last
                                           value and bitmap words are written
 FULL        Last words written (the fill  The reader starts the drain
             pointer toggles)
-DRAINING    The reader issues the first   The reader issues the set's last
-            value read and captures the   value read (the drain pointer
-            set's mask                    toggles)
+DRAINING    The reader issues the first   The set's last read has left the
+            value read and captures the   SRAMs, at the edge that ends its
+            set's mask                    access cycle (the drain pointer
+                                          toggles)
 =========== ============================= ====================================
 
 A tile is closed by a group with ``act_last``, or by its 512th group. The
@@ -245,9 +246,12 @@ previous set. ``COUNTn`` counts the packets written while the set fills and
 holds that number while it is FULL and DRAINING. It reads 0 when the set is
 EMPTY.
 
-``act_ready`` is low while the set that fills next is FULL or DRAINING. Ingress
-and the drain never meet on one set, because a set is written only while it
-is FILLING and read only while it is FULL (the bitmap prefetch) or DRAINING.
+``act_ready`` is low while the set that fills next is FULL or DRAINING. It is
+registered from the values that ``CTRL.ENABLE``, ``bist_active`` and the set
+states take at the same edge, so it is low in every cycle in which ENABLE is
+clear or BIST is active. Ingress and the drain never meet on one set, because
+a set is written only while it is FILLING and read only while it is FULL (the
+bitmap prefetch) or DRAINING.
 
 Control
 -------
@@ -597,7 +601,7 @@ Outcomes where requests meet
 
 The plan left open what happens where two requests meet on one register, set
 or SRAM, and what an access does in the first cycle after each reset. We fixed
-each outcome as a numbered rule (R1 to R20) in the Interface note, section
+each outcome as a numbered rule (R1 to R21) in the Interface note, section
 Requests that meet, because each is seen at the ports or registers. The bench
 and the assertions check them. In short:
 
@@ -775,14 +779,57 @@ depth (see Scan). The whole design is about 194,000 cells placed (8 × 22,000 +
 Verification
 ------------
 
-The flow-control protocol (root credits, tile FIFOs and link credits) and the
-hand-off of a set between packer and reader are model-checked before their RTL
-is written. The models check that no FIFO overflows, that the credit identity
-under Root credits holds, that no SRAM is read and written in one cycle, that
-every stored tile is drained once and in fill order, and that the design does
-not deadlock. Their results and the choices their writer made are added here
-when they have run.
+A reference model gives the expected flit stream of every core, and the
+flow-control protocol and the set hand-off are model-checked (below). The
+self-checking testbench is written from this
+note and the Interface note, not from the RTL. Its workload run is the peak
+load above and gives the activity for power. The bench runs and scripts that
+cover each review finding are listed in the Design review.
 
-The self-checking testbench is written from this note and the Interface note,
-not from the RTL. Its workload run is the peak load above and gives the
-activity for power.
+Protocol models
+~~~~~~~~~~~~~~~
+
+Two Murphi models check the flow-control protocol and the set hand-off at the
+smallest sizes at which requests collide.
+
+* The flow-control model has one tile with two cores, ``FIFO_DEPTH`` 2, a core
+  buffer of 2 flits, three layer tiles of two packets, and one reset of the
+  broadcaster alone at any point. The mask of each drain is free, so every
+  order of a mask write against its capture is covered. It checks that the
+  root credits cover the FIFO, that no flit is sent without a credit, and that
+  every packet reaches its cores.
+* The set pipeline model steps one clock cycle per rule through the ingress,
+  the packer, both sets, the three read stages, the skid buffer and the root,
+  with ``CTRL.ENABLE``, the BIST selection and a blocked root as free inputs
+  in every cycle. It checks that the skid buffer holds every read in flight,
+  that no set is read unless the reader owns it, that no set is read and
+  written in one cycle, that nothing functional touches the SRAMs during
+  BIST, that packets reach the root once and in order, and that every stored
+  packet reaches the root.
+
+Both passed in the ``make model`` run on the models of commit 115a406
+(4,467,218 states in 73 s and 144,544 states in 10 s). The models found each
+of the rules below necessary, and the run also checks that removing any one
+of them gives its counterexample.
+
+=================================================== ==========================================
+Rule                                                Counterexample without it
+=================================================== ==========================================
+The core drops unsent credits when ``link_ready``   A flit sent without a credit
+falls
+``link_ready`` rises only after the credit round    A flit sent without a credit
+trip
+The tree valid bits are reset                       Root credits no longer cover the FIFO
+The reader reads ahead only while the skid buffer   Skid buffer overflow
+can take every read in flight
+A set turns EMPTY only once its last read has left  A read of a set the reader does not own
+the SRAMs
+A set turns FULL only once its last write is done   A read and a write of one set in one cycle
+``act_ready`` is registered from the values that    A functional write during BIST
+ENABLE, BIST and the set states take at that edge
+=================================================== ==========================================
+
+The models leave out the packet contents (a packet is its tag and index), the
+byte aligner (one packet per flit), the AXI domain, the TAP and its
+synchronizers (the BIST selection is an input of the cycle) and all sizes
+beyond those above.
