@@ -1,0 +1,219 @@
+// Ingress port, tile length limit and the two-stage compactor.
+module mcast_ingress
+  import mcast_pkg::*;
+(
+  input  logic                     clk,
+  input  logic                     rst_n,
+
+  // PORT
+  input  logic                     act_valid,
+  output logic                     act_ready,
+  input  logic [GROUP_BYTES*8-1:0] act_data,
+  input  logic                     act_last,
+
+  // CONTROL
+  input  logic                     ctrl_enable,
+  input  logic                     bist_active,
+  input  logic                     bist_end,
+  input  logic [1:0]               set0_state,
+  input  logic [1:0]               set1_state,
+  input  logic                     fill_set,
+  output logic                     fill_start,
+  output logic                     fill_close,
+  output logic                     overflow,
+
+  // PACKETS TO THE PACKER
+  output logic                     packet_valid,
+  output logic                     packet_set,
+  output logic                     packet_close,
+  output logic [BITMAP_W-1:0]      packet_bitmap,
+  output logic [COUNT_W-1:0]       packet_count,
+  output logic [VALUES_W-1:0]      packet_values
+);
+
+  localparam logic [1:0] SET_EMPTY = 2'd0;
+
+  // PORT CONTROL
+  logic       accept;
+  logic       store;
+  logic       at_limit;
+  logic       close;
+  logic       tile_open;                 // a tile has groups stored in fill_set
+  logic       dropping;                  // past the group limit, waiting for act_last
+  logic [8:0] group_count;
+  logic       empty_here;
+  logic       empty_other;
+  logic       ready_base;
+  logic       ready_next;
+
+  assign accept = act_valid && act_ready;
+  assign store = accept && !dropping;
+  assign at_limit = (group_count == 9'(SET_PACKETS - 1));
+  assign close = act_last || at_limit;
+
+  assign fill_start = store && !tile_open;
+  assign fill_close = store && close;
+
+  assign empty_here = ((fill_set ? set1_state : set0_state) == SET_EMPTY);
+  assign empty_other = ((fill_set ? set0_state : set1_state) == SET_EMPTY);
+
+  // Ready for the next cycle, from the group taken in this one. After a
+  // close the next group goes to the other set, unless the tile overflowed
+  // and its remaining groups are dropped.
+  assign ready_base = ctrl_enable && !bist_active && !bist_end;
+
+  always_comb begin
+    if (!accept) begin
+      ready_next = dropping || tile_open || empty_here;
+    end else if (dropping) begin
+      ready_next = !act_last || empty_here;
+    end else begin
+      ready_next = !act_last || empty_other;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      act_ready <= 1'b0;
+      tile_open <= 1'b0;
+      dropping <= 1'b0;
+      group_count <= '0;
+      overflow <= 1'b0;
+    end else begin
+      act_ready <= ready_base && ready_next;
+      overflow <= store && at_limit && !act_last;
+
+      if (bist_end) begin
+        tile_open <= 1'b0;
+      end else if (store) begin
+        tile_open <= !close;
+      end
+
+      if (store) begin
+        group_count <= close ? '0 : group_count + 9'd1;
+      end
+
+      if (store && at_limit && !act_last) begin
+        dropping <= 1'b1;
+      end else if (accept && dropping && act_last) begin
+        dropping <= 1'b0;
+      end
+    end
+  end
+
+  // INGRESS REGISTER
+  logic                     group_valid;
+  logic                     group_set;
+  logic                     group_close;
+  logic [GROUP_BYTES*8-1:0] group_data;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      group_valid <= 1'b0;
+    end else begin
+      group_valid <= store;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    group_set <= fill_set;
+    group_close <= close;
+    group_data <= act_data;
+  end
+
+  // COMPACTOR FIRST STAGE
+  // Each nonzero byte moves down by the number of zero bytes below it.
+  logic [GROUP_BYTES-1:0] nonzero;
+  logic [3:0]             zeros_below [GROUP_BYTES];
+  logic [COUNT_W-1:0]     nonzero_count;
+
+  always_comb begin
+    for (int i = 0; i < GROUP_BYTES; i++) begin
+      nonzero[i] = (group_data[8*i +: 8] != 8'd0);
+    end
+    for (int i = 0; i < GROUP_BYTES; i++) begin
+      zeros_below[i] = '0;
+      for (int j = 0; j < i; j++) begin
+        zeros_below[i] = zeros_below[i] + 4'(!nonzero[j]);
+      end
+    end
+    nonzero_count = '0;
+    for (int i = 0; i < GROUP_BYTES; i++) begin
+      nonzero_count = nonzero_count + COUNT_W'(nonzero[i]);
+    end
+  end
+
+  logic                     spread_valid;
+  logic                     spread_set;
+  logic                     spread_close;
+  logic [GROUP_BYTES-1:0]   spread_nonzero;
+  logic [3:0]               spread_shift [GROUP_BYTES];
+  logic [COUNT_W-1:0]       spread_count;
+  logic [GROUP_BYTES*8-1:0] spread_data;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      spread_valid <= 1'b0;
+    end else begin
+      spread_valid <= group_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    spread_set <= group_set;
+    spread_close <= group_close;
+    spread_nonzero <= nonzero;
+    spread_shift <= zeros_below;
+    spread_count <= nonzero_count;
+    spread_data <= group_data;
+  end
+
+  // COMPACTOR SECOND STAGE
+  // Shifts by 1, 2, 4 and 8 in turn, low bit first, which never lands two
+  // bytes on one position.
+  logic [7:0] lane_data [5][GROUP_BYTES];
+  logic [3:0] lane_shift [5][GROUP_BYTES];
+  logic       lane_used [5][GROUP_BYTES];
+  logic       lane_stay [4][GROUP_BYTES];
+  logic       lane_arrive [4][GROUP_BYTES];
+
+  always_comb begin
+    for (int i = 0; i < GROUP_BYTES; i++) begin
+      lane_data[0][i] = spread_data[8*i +: 8];
+      lane_shift[0][i] = spread_shift[i];
+      lane_used[0][i] = spread_nonzero[i];
+    end
+    for (int k = 0; k < 4; k++) begin
+      for (int i = 0; i < GROUP_BYTES; i++) begin
+        lane_stay[k][i] = lane_used[k][i] && !lane_shift[k][i][k];
+        lane_arrive[k][i] = (i + (1 << k) < GROUP_BYTES)
+                            && lane_used[k][(i + (1 << k)) % GROUP_BYTES]
+                            && lane_shift[k][(i + (1 << k)) % GROUP_BYTES][k];
+        lane_used[k+1][i] = lane_stay[k][i] || lane_arrive[k][i];
+        lane_data[k+1][i] = ({8{lane_stay[k][i]}} & lane_data[k][i])
+                            | ({8{lane_arrive[k][i]}} & lane_data[k][(i + (1 << k)) % GROUP_BYTES]);
+        lane_shift[k+1][i] = lane_arrive[k][i] ? lane_shift[k][(i + (1 << k)) % GROUP_BYTES]
+                                               : lane_shift[k][i];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      packet_valid <= 1'b0;
+    end else begin
+      packet_valid <= spread_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    packet_set <= spread_set;
+    packet_close <= spread_close;
+    packet_bitmap <= spread_nonzero;
+    packet_count <= spread_count;
+    for (int i = 0; i < GROUP_BYTES; i++) begin
+      packet_values[8*i +: 8] <= lane_data[4][i];
+    end
+  end
+
+endmodule
