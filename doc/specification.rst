@@ -71,9 +71,9 @@ tag        3     Layer-tile sequence number modulo 8
 
 Each level narrows the mask to the cores below it. A level-1 register keeps 8
 mask bits (162 bits in all), a level-2 register 4 (158 bits) and a tile input
-register 2 (156 bits). A tree register loads a packet only when at least one of
-its own mask bits is set, and a tile puts a packet into the FIFO of core *c*
-only when ``pkt_mask[c]`` is set.
+register 2 (156 bits). Every tree register passes every packet, and a tile
+puts a packet into the FIFO of core *c* only when ``pkt_valid`` and
+``pkt_mask[c]`` are both set.
 
 The link carries each core's byte stream, which is its packets back to back.
 A packet on the link is its bitmap (low byte first) followed by its nonzero
@@ -93,7 +93,8 @@ Pipeline and latency
 --------------------
 
 We count cycles from the set's first read. Cycle 0 is the cycle in which the
-reader's address register is loaded with the set's first value words, and a
+reader's address register is loaded with the addresses of the set's first
+value words, and a
 stage listed against cycle *c* is loaded at the clock edge that ends cycle *c*.
 Packet *j* of the set follows packet 0 by *j* cycles when nothing blocks it.
 
@@ -163,9 +164,14 @@ issue takes one credit from every core in the mask. A tile returns a one-cycle
 ``pkt_free`` pulse for a core when that core's aligner takes an entry from the
 FIFO, whether the entry was stored or bypassed. The pulse leaves a register in
 the tile and updates the root counter at the next edge with no further
-register. For every core the following holds in every cycle::
+register. For every core the sum of four numbers is ``FIFO_DEPTH`` in every
+cycle:
 
-    root credits + packets in the tree for the core + FIFO entries = FIFO_DEPTH
+* the core's root credits
+* packets addressed to the core in the tree registers and the tile input
+  register
+* entries in the core's FIFO
+* free pulses for the core on their way to the root
 
 A FIFO can therefore never overflow, and a core with no credit holds the root.
 
@@ -397,8 +403,8 @@ Ports in reset
 While the core domain is in reset, no port accepts a transfer.
 ``act_ready``, ``link_valid``, ``link_ready`` and the AXI ready and valid
 outputs are low, ``link_credit`` pulses are ignored and AXI requests are not
-taken. The outputs are low from the second rising edge of their clock after
-``rst_n`` falls. A data output that has its own valid (``link_data``,
+taken. How soon they fall is given in the Interface note, section Timing
+relations. A data output that has its own valid (``link_data``,
 ``link_bytes``, ``link_last``, ``link_tag``, ``s_axi_rdata``) may hold any
 value, unknown included, while that valid is low. ``trst_n`` alone quiets only
 ``tdo_en``.
@@ -529,7 +535,7 @@ The TAP and the core
 The TAP follows IEEE 1149.1 and sits on the west edge (``tck``, ``tms``,
 ``tdi``, ``tdo``, ``tdo_en``, ``trst_n``). Its instructions are listed in the
 Interface note. It reaches the core only through the test control register in
-the ``clk`` domain, which holds three flops.
+the ``clk`` domain, which holds these three selections.
 
 * ``tap_valid`` is cleared by the synchronized ``rst_n`` and set in any cycle
   in which the core is out of reset and the synchronized ``trst_n`` is low.
@@ -583,7 +589,8 @@ The march is March C- with solid backgrounds (all zeros and all ones) over the
 full width of each macro. It makes 10 accesses to each of the 256 words, so
 done rises within 2,600 ``clk`` cycles of ``bist_active``. A pass flag is 1
 when no read of its macro mismatched. The flags are in the macro order below,
-in ``STATUS[13:8]`` and in bits 5:0 of BIST_STATUS.
+in ``STATUS[13:8]`` and in bits 5:0 of BIST_STATUS, where they read 0 until
+done is seen.
 
 ===== ==========================
 Flag  Macro
@@ -650,9 +657,10 @@ bitmap macros (``fakeram7_256x32``) 8.36 by 42 um. Standing unrotated, they make
 the top 71 + 84 + about 15 um of logic channel, that is about 170 um tall and
 about 3.7:1. Turned R90 or R270, they form one row of 4 × 84 + 2 × 42 = 420 um
 by 16.72 um, about 17 um high, under the centre of the tile row with their pins
-facing the logic channel. That leaves about 33 um of height for the top's own
-logic, which needs about 4,700 um² at 52% (3,600 scan flops and 14,400 other
-cells), so the band has room for the tree's repeaters and the routing.
+facing the logic channel. After the row and its halos, about 33 um of height
+is left for the top's own logic, a band of about 20,000 um². That logic needs
+about 4,700 um² at 52% (3,600 scan flops and 14,400 other cells), so the band
+has room for the tree's repeaters and the routing.
 
 Turned, the macros' 24 nm M4 pin squares lie on a horizontal edge, where a
 via's M4 enclosure runs along the edge into the macro's M4 obstruction, and
