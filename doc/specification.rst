@@ -707,25 +707,29 @@ and buffers included.
 ================ ========= ========= ==========================================
 Tile port        Outside   Inside    What the outside share covers
 ================ ========= ========= ==========================================
-``pkt_*``        300 ps    579 ps    Level-2 register clock-to-output and up
-                                     to about 100 um of buffered wire
+``pkt_*``        650 ps    229 ps    Level-2 register clock-to-output and up
+                                     to about 100 um of buffered wire, with
+                                     room for the tree's repeaters
 ``pkt_free``,    700 ps    179 ps    Up to 330 um of wire to the root, the
 ``credit_err``                       counter update and its setup
-``link_*`` out   490 ps    389 ps    450 ps beyond the top's ports, 40 ps of
-                                     top port buffer and wire
-``link_credit``  490 ps    389 ps    As for the link outputs
-``rst_n``        450 ps    429 ps    Reset synchronizer and its buffered tree
-                                     across the 630 um row
-``scan_*``       3.0 ns    6.97 ns   In ``shift`` only, 30% of 10 ns
+``link_*`` out   600 ps    279 ps    450 ps beyond the top's ports and 150 ps
+                                     for the top's port buffer and wire
+``link_credit``  600 ps    279 ps    As for the link outputs
+``rst_n``        400 ps    479 ps    Reset synchronizer output and its
+                                     buffered tree across the row
+``scan_in``,     600 ps    279 ps    As for the links (``scan_en`` is held
+``scan_out``                         low by case analysis outside shift)
+``scan_en``      500 ps    9.47 ns   In ``shift`` only, at 10 ns
 ================ ========= ========= ==========================================
 
 Every input and output takes a minimum external delay of 0, as at the top, so
 each level meets hold on its own. The tile registers every input bus and
-``link_credit`` on entry and drives every output from a register, so 179 ps
-is enough for the ``pkt_free`` output register and its buffer. The
-``pkt_free`` path is the longest single-cycle wire of the design, and the top
-keeps most of the period for it. Flat timing across both levels checks that
-the budgets add up.
+``link_credit`` on entry and drives every output from a register, so its own
+shares need only a register, a buffer and the wire to the pin. The reset is
+the exception, because it fans out inside the tile to every control flop and
+gate enable, and it keeps the larger share. The ``pkt_free`` path is the
+longest single-cycle wire of the design, and the top keeps most of the period
+for it. Flat timing across both levels checks that the budgets add up.
 
 Power
 -----
