@@ -18,37 +18,37 @@ First review
 ==== ======================================== ======== ============================================ ==================================
 No.  Failing case                             Severity Fix                                          Covered by
 ==== ======================================== ======== ============================================ ==================================
-1    Set A (mask 0x0020) drains at one packet Serious  Sets drain in fill order, so a slow core     test=slow_core (planned)
-     in 8 cycles behind a slow core 5, while           throttles its group, later sets wait and
+1    Set A (mask 0x0020) drains at one packet Serious  Sets drain in fill order. A slow core        test=slow_core (planned)
+     in 8 cycles behind a slow core 5, while           throttles its group, later sets wait, and
      FULL set B (mask 0x000F) waits about              ingress stops once both sets are occupied.
-     3,600 cycles and ingress stops, so a              The root counts stall cycles per core
-     slow core does not throttle only its own          (STALL[n]).
-     sets.
+     3,600 cycles and ingress stops. A slow            The root counts stall cycles per core
+     core throttles more than the sets                 (STALL[n]).
+     addressed to it.
 2    An output axi_phase toggling every 909   Serious  axi_phase is an input from the chip's clock  test=registers, accesses in both
      ps cannot meet an AXI-sized budget, and           controller and enables the gate that makes   phases and in the first axi_clk
      a fabric with its own 550 MHz divider             axi_clk. It takes the general port budget.   cycle after reset (planned).
      cannot take its phase from an output.                                                          Sign-off timing of axi_phase in
-                                                                                                    every mode (planned).
+                                                                                                    all modes (planned).
 3    Credits that a core sends one cycle      Serious  One link_ready per link, low in reset and    test=reset, rst_n alone in
      before the tile leaves reset are lost,            rising 16 cycles after it. The core sends    mid-tile and credits in the cycle
-     and after a reset of the block alone the          its buffer depth after every rise.           of the rise, then full rate
-     counter restarts at 0, so the link can                                                         (planned)
+     and after a reset of the block alone the          its buffer depth after each rise.            of the rise, then full rate
+     counter restarts at 0. The link can then                                                       (planned)
      deadlock.
 4    The units add up to about 15,800 cells   Serious  The depth is at least 6 and is set within 6  Tile's first synthesis, cell and
-     at depth 8 and 18,800 at depth 12, so             to 12 at the first synthesis to come nearest flop counts per unit with the
+     at depth 8 and 18,800 at depth 12, and            to 12 at the first synthesis to come nearest flop counts per unit with the
      FIFO_DEPTH alone cannot reach 22,000,             22,000. Beyond that the planned size is      depth chosen, in runs/ (planned)
-     and each entry adds about 2,400 flops to          corrected, never padded or cut. Chain counts
+     and each entry adds about 2,400 flops to          corrected, not padded or cut. Chain counts
      the chains.                                       follow the depth.
 5    With a two-cycle reader bubble, a        Serious  The reader fetches the next set's first      test=latency, dense start, sparse
      17-byte first packet and the tail flit,           bitmap word during the current drain. A flit start and a 17-byte residue before
      the first flit lands in cycle 10 and the          leaves in the cycle after its eighteenth     the last packet (planned).
-     drain takes N + 9, so a second aligner            byte. The drain counts the tail flit (N + 8, test=workload, FIGURE
-     stage breaks both. A sparse start cannot          or N + 9 when the tile ends in two flits),   drain_overhead_cycles.
-     form a flit in 10 cycles at all.                  and the 10-cycle bound applies to starts
+     drain takes N + 9. A second aligner               byte. The drain counts the tail flit (N + 8, test=workload, FIGURE
+     stage would break both. A sparse start            or N + 9 when the tile ends in two flits),   drain_overhead_cycles.
+     cannot form a flit in 10 cycles at all.           and the 10-cycle bound applies to starts
                                                        whose first three packets hold 18 bytes.
-6    A link sender gated by its credits or    Serious  The synchronized reset holds every           Four-state reset simulation,
-     flits gets no clock edge in reset, so             functional clock gate open, the axi_clk gate scripts/reset_xsim, from an
-     its counter and link_valid stay unknown.          excepted (case B2).                          all-unknown start (planned)
+6    A link sender gated by its credits or    Serious  The synchronized reset holds the functional  Four-state reset simulation,
+     flits gets no clock edge in reset, and            clock gates open, the axi_clk gate excepted  scripts/reset_xsim, from an
+     its counter and link_valid stay unknown.          (case B2).                                   all-unknown start (planned)
 7    Power-up with trst_n high leaves the TAP Serious  Test mode and BIST selection reach the core  scripts/reset_xsim with the TAP
      flops at random values, which could hand          only through the clk-domain test control     left unreset and only rst_n
      the SRAMs to BIST in normal operation.            register, which rst_n clears and tap_valid   applied, then normal traffic
@@ -67,7 +67,7 @@ No.  Failing case                             Severity Fix                      
      enclosure meets the macro's M4                    and the aspect is recorded as missed with
      obstruction.                                      its cause.
 10   Back-to-back short tiles lose one or two Minor    The bitmap prefetch of finding 5.            test=short_tiles, sustained rate
-     cycles at every set switch, which gives                                                        (planned)
+     cycles at each set switch, which gives                                                         (planned)
      97% of full rate at 64 groups and 89% at
      16.
 11   BIST cannot open the set clock gates,    Minor    The set gates open while BIST is active.     test=tap_bist, all six flags pass
@@ -78,7 +78,7 @@ No.  Failing case                             Severity Fix                      
      GHz through the reset term that holds             B2), and the reset term of the top's other   axi_clk at 1.818 ns (planned)
      its gate open.                                    gates is masked in test mode.
 13   Test mode cannot pass a scanned          Minor    Test mode is static, comes from a register   Sign-off crossings and exceptions
-     synchronizer.                                     that scan leaves out, takes case analysis in in every mode (planned)
+     synchronizer.                                     that scan leaves out, takes case analysis in in all modes (planned)
                                                        the test modes and has a static crossing
                                                        entry with its reason.
 14   The tile will not stay at 58% once scan  Minor    The tile is sized from the scan netlist plus Floorplan check script on the
@@ -102,23 +102,23 @@ and Resets.
 ==== ======================================== ======== ============================================ ==================================
 No.  Failing case                             Severity Fix                                          Covered by
 ==== ======================================== ======== ============================================ ==================================
-B1   A reset of the block alone in            Serious  When link_ready falls, the core discards     test=reset, rst_n alone with full
-     mid-traffic restarts the tile's counter           every buffered flit and pending credit pulse core buffers, the bench's core
-     at 0 while the core still holds flits,            and returns no credit for them. link_ready   model checking for overrun
-     so the buffer depth that the core                 rises 16 cycles after the reset ends, longer (planned)
-     returns after link_ready rises gives the          than the link's round trip, and a pulse
-     tile more credits than the core has free          counts only while link_ready is high.
+B1   A reset of the block alone in            Serious  When link_ready falls, the core discards its test=reset, rst_n alone with full
+     mid-traffic restarts the tile's counter           buffered flits and pending credit pulses and core buffers, the bench's core
+     at 0 while the core still holds flits,            returns no credit for them. link_ready rises model checking for overrun
+     so the buffer depth that the core                 16 cycles after the reset ends, longer than  (planned)
+     returns after link_ready rises gives the          the link's round trip, and a pulse counts
+     tile more credits than the core has free          only while link_ready is high.
      slots.
 B2   The reset term holds the axi_clk gate    Serious  The axi_clk gate has no reset term. Its      test=registers, accesses in the
-     open, so the AXI flops are clocked at             enable is axi_phase and its test enable      first axi_clk cycle after reset
-     every clk edge in reset, off the                  scan_en. The synchronized reset is stretched (planned). scripts/reset_xsim, AXI
-     fabric's edges, and a transfer at the             (two stages plus four) so every AXI flop     outputs known after reset
-     end of reset is sampled at an edge that           sees at least two axi_clk edges in reset.    (planned).
-     the fabric never made.
-B3   Scan data shifted through the reset      Serious  The reset synchronizer and every             Scan shift simulation through
-     synchronizer resets the test control              synchronizer that feeds the test control     every chain on the final netlist
-     register and clears test mode during              register are left out of scan, with the TAP  (planned)
-     shift.                                            flops and the register.
+     open. The AXI flops are then clocked at           enable is axi_phase and its test enable      first axi_clk cycle after reset
+     each clk edge in reset, off the fabric's          scan_en. The synchronized reset is stretched (planned). scripts/reset_xsim, AXI
+     edges, and a transfer at the end of               (two stages plus four) so that each AXI flop outputs known after reset
+     reset is sampled at an edge that the              sees at least two axi_clk edges in reset.    (planned).
+     fabric never made.
+B3   Scan data shifted through the reset      Serious  The reset synchronizer and the synchronizers Scan shift simulation through all
+     synchronizer resets the test control              that feed the test control register are left chains on the final netlist
+     register and clears test mode during              out of scan, with the TAP flops and the      (planned)
+     shift.                                            register.
 B4   After a reset in mid-tile the activation Serious  CTRL.ENABLE is 0 after reset, and software   test=reset, rst_n in mid-tile
      buffer goes on with the rest of its               restarts the activation buffer at the first  followed by the restart sequence,
      tile, and the block stores that                   group of a layer tile before it sets ENABLE. checking that the next tile is
@@ -129,8 +129,8 @@ B4   After a reset in mid-tile the activation Serious  CTRL.ENABLE is 0 after re
 Other runs
 ----------
 
-The outcomes that the Specification gives where requests meet (section
-Outcomes where requests meet) are covered by test=registers, test=limits and
+The outcomes where requests meet, rules R1 to R21 of the Interface note
+(section Requests that meet), are covered by test=registers, test=limits and
 the two random runs (test=random with seed=1 and seed=2), all planned except
 test=random, which is in the testbench. Flat timing across both levels, with
 the tile's port budgets from the Specification, covers the split of the period

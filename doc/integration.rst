@@ -10,18 +10,18 @@ Clocks and ``axi_phase``
 ------------------------
 
 ``clk`` is the core clock (1.1 GHz in function, 100 MHz in scan shift). The
-block makes its AXI clock itself by gating ``clk`` with ``axi_phase``, so it
+block makes its AXI clock itself by gating ``clk`` with ``axi_phase``, and it
 has no AXI clock input.
 
 * ``axi_phase`` must come from the clock controller's 550 MHz divider. It is
   high in the core cycle that ends with a rising edge of the fabric clock and
-  low in the other, so the block's ``axi_clk`` edges are the fabric's.
+  low in the other. The block's ``axi_clk`` edges are then the fabric's.
 * It must be driven from a ``clk`` register and takes the general port budget,
   at most 30% of the period (273 ps) outside the block, in every mode.
 * It must toggle whenever ``clk`` runs, reset included, because the AXI flops
   take their synchronous reset from ``axi_clk`` edges. It must also toggle in
   at-speed capture, where ``axi_clk`` runs at 550 MHz. In shift it does not
-  matter, since ``scan_en`` holds every gate open.
+  matter, since ``scan_en`` holds all gates open.
 * The ``s_axi_*`` ports are timed against ``axi_clk`` with 820 ps outside the
   block.
 
@@ -57,7 +57,7 @@ it. ``act_ready`` is a register output, and a group is taken at an edge where
 
 After any ``rst_n`` the activation buffer must restart at the first group of a
 layer tile. A group that was offered when the reset came is not part of any
-stored tile, and the rest of an interrupted input tile must never be offered,
+stored tile, and the rest of an interrupted input tile must not be offered,
 because the block would store it as a whole tile. Software does this before
 it sets ``CTRL.ENABLE``, which is 0 after reset. The full restart sequence is
 given in the Specification, section Resets.
@@ -73,26 +73,26 @@ Each core link has 450 ps outside the block on its outputs and on
 
 1. ``link_ready`` is low while the tile is in reset and rises 16 cycles after
    the reset ends.
-2. On every rise of ``link_ready`` the core returns its buffer depth in
+2. On each rise of ``link_ready`` the core returns its buffer depth in
    ``link_credit`` pulses, one per cycle at most.
 3. After that it returns one pulse for each flit slot it frees.
 4. A flit arrives only with ``link_valid``, and the block sends one only
-   against a credit, so the core must take every flit.
-5. When ``link_ready`` falls, the core must discard every flit it holds and
-   every credit pulse it has not yet sent, return no credit for them, and end
+   against a credit. The core must take each flit.
+5. When ``link_ready`` falls, the core must discard the flits it holds and
+   the credit pulses it has not yet sent, return no credit for them, and end
    any partial layer tile. It then waits for the next rise and starts again
    at step 2.
 
 The core's buffer must hold at most 31 flits, because the block's credit
 counter saturates at 31 and a pulse beyond it is lost with a ``LINK_ERR`` bit.
-For one flit per cycle it must hold at least its own credit return latency
+For one flit per cycle it must hold at least the core's credit return latency
 plus 3 cycles of the block's (credit input register, counter and flit
 register), counted in flits. The round trip of the link, from ``link_ready``
 at the block's port to the core and from a credit pulse at the core back to
 the port, must be shorter than 16 cycles, so that the core has stopped
 sending credits before ``link_ready`` rises again.
 
-A core whose link stalls slows every core that its tiles are addressed to,
+A core whose link stalls slows all cores that its tiles are addressed to,
 and in the end the ingress. ``STALL[n]`` shows which core it was.
 
 Floorplan and pins
@@ -113,7 +113,7 @@ Pins                                                 Edge
 ``trst_n``, ``scan_en``, ``scan_in``, ``scan_out``
 ==================================================== ========================
 
-The block routes to M7 and leaves M8 and M9 for its own supply straps.
+The block routes to M7 and keeps M8 and M9 for its supply straps.
 
 Power and bumps
 ---------------
@@ -122,7 +122,7 @@ The block is fed from a bump array of 50 um pitch over its whole outline,
 with VDD and VSS bumps alternating in a checkerboard. At 630 by 126 um this is
 about 13 by 3 sites. The exact bump coordinates are set by the top's
 floorplan script and recorded with its run, and the chip's bump map must
-match them. The block's M8 and M9 straps connect to every bump, and
+match them. The block's M8 and M9 straps connect to each bump, and
 sign-off feeds each rail at its bumps with pad-sized feed points.
 
 The block's own share of the static IR drop is 2.4% at peak load (0.5% in a
@@ -144,7 +144,7 @@ EMPTY, and it empties both sets when it ends.
 Hand-off views
 --------------
 
-Every view below is built by ``make`` from a clean checkout, for the tile and
+Each view below is built by ``make`` from a clean checkout, for the tile and
 for the top, from the last routed database of each level.
 
 ======================== ======================================================
@@ -168,5 +168,5 @@ TAP instruction list     Instruction codes, data register lengths and the
 
 The Liberty views are written from an SDC without a driving cell on the
 clock port, one corner per session, because a driving cell there would be
-counted into every arc. Until both levels sign off, the views come from the
+counted into each arc. Until both levels sign off, the views come from the
 best routed database and the README says that the block is not signed off.

@@ -24,12 +24,12 @@ set when byte *i* is nonzero) followed by the nonzero bytes in index order. A
 packet is therefore 2 to 18 bytes long.
 
 The packer appends the nonzero bytes to a 32-byte staging register and writes
-every completed 128-bit word to the set that is filling, even words to value
+each completed 128-bit word to the set that is filling, even words to value
 bank 0 and odd words to value bank 1. Bitmaps go two to a 32-bit word of the
-set's bitmap macro. A set holds 512 packets and 8,192 value bytes, so a
-full-density layer tile of 512 groups fills it exactly. The set's packet count
-is reset synchronously and is the only record of what the set holds, so an
-SRAM word that was never written can never reach a core.
+set's bitmap macro. A set holds 512 packets and 8,192 value bytes, which a
+full-density layer tile of 512 groups fills completely. The set's packet count
+is reset synchronously and is the only record of what the set holds. An SRAM
+word that was not written since reset therefore cannot reach a core.
 
 The reader drains FULL sets in the order in which they were filled. It keeps a
 running byte offset and reads value words *w* and *w*\ +1 from the two banks in
@@ -37,13 +37,13 @@ the same cycle, which always covers a packet of up to 16 value bytes. The
 packet is extracted from that 32-byte window, and bytes beyond its count are
 forced to zero. The bitmap stream runs ahead of the value stream, because the
 byte offset of a packet depends on the bitmaps before it. Bitmaps come two to a
-word, so the bitmap macro is needed only every other cycle and the spare reads
+word, and the bitmap macro is needed only every other cycle. The spare reads
 keep it ahead. While one set drains, the reader already fetches the first
-bitmap word of the next FULL set from that set's idle macro, so a drain follows
-the previous one without a bubble.
+bitmap word of the next FULL set from that set's idle macro. A drain then
+follows the previous one without a bubble.
 
 The root holds one credit counter per core and a 4-entry skid buffer. It issues
-a packet with the set's 16-bit destination mask only when every core in the
+a packet with the set's 16-bit destination mask only when each core in the
 mask has a credit. The registered tree then fans the packet out through one
 root register, two level-1 registers, four level-2 registers and the input
 register of each tile. Tile *k* serves cores 2\ *k* and 2\ *k*\ +1.
@@ -71,7 +71,7 @@ tag        3     Layer-tile sequence number modulo 8
 
 Each level narrows the mask to the cores below it. A level-1 register keeps 8
 mask bits (162 bits in all), a level-2 register 4 (158 bits) and a tile input
-register 2 (156 bits). Every tree register passes every packet, and a tile
+register 2 (156 bits). The tree registers pass all packets, and a tile
 puts a packet into the FIFO of core *c* only when ``pkt_valid`` and
 ``pkt_mask[c]`` are both set.
 
@@ -79,10 +79,10 @@ The link carries each core's byte stream, which is its packets back to back.
 A packet on the link is its bitmap (low byte first) followed by its nonzero
 values in index order, with no count field, since the core recovers the count
 from the bitmap. A packet may span two flits. A flit holds 18 bytes with the
-first byte of the stream in bits 7:0. Every layer tile starts in a new flit.
+first byte of the stream in bits 7:0. Each layer tile starts in a new flit.
 Its last flit carries ``link_last``, is padded with zero bytes, and gives the
-number of valid bytes (1 to 18) on ``link_bytes``. Every other flit carries 18
-bytes. ``link_tag`` carries the tile's tag in every flit. A last flit that
+number of valid bytes (1 to 18) on ``link_bytes``. The other flits carry 18
+bytes. ``link_tag`` carries the tile's tag in each flit. A last flit that
 happens to be full carries 18 on ``link_bytes`` and ``link_last`` high.
 
 The tag counts the layer tiles stored since reset, modulo 8. The first tile
@@ -114,15 +114,15 @@ Cycle Stage
 ===== =====================================================================
 
 A flit leaves in the cycle after the packet holding its eighteenth byte
-reaches the aligner. Packet *j* reaches the aligner in cycle 7 + *j*, so a flit
-completed by packet *j* is at the port in cycle 8 + *j*. The latency figures
+reaches the aligner. Packet *j* reaches the aligner in cycle 7 + *j*, and a
+flit completed by packet *j* is at the port in cycle 8 + *j*. The latency figures
 follow from this.
 
 * **First flit.** When the first packet fills a flit (16 nonzero bytes), the
   first flit is at the port in cycle 8. In general it arrives in cycle 8 + *k*,
   where *k* is the index of the packet that holds the tile's eighteenth byte, or
   of the last packet when the tile holds fewer than 18 bytes. The bound of 10
-  cycles therefore holds for every tile whose first three packets hold at least
+  cycles therefore holds for each tile whose first three packets hold at least
   18 bytes. A sparser start cannot form a flit in 10 cycles with any pipeline,
   and its latency is the formula above.
 * **Drain.** The last packet reaches the aligner in cycle *N* + 6. If the bytes
@@ -132,7 +132,7 @@ follow from this.
   *N* + 7 and the last flit in cycle *N* + 8, for a drain of *N* + 9 cycles.
   A tile of full-density packets always takes *N* + 8.
 * **Back to back.** The next set's cycle 0 is the cycle after the current set's
-  last read, so a stream of tiles drains at one packet per cycle. When a tile
+  last read, and a stream of tiles drains at one packet per cycle. When a tile
   ends with two flits, the aligner sends the second in the cycle in which the
   next tile's first packet arrives, and that packet waits one cycle in the
   FIFO. The next tile's first flit is then one cycle later than the formula,
@@ -145,8 +145,8 @@ gets no further registers.
 
 The reader reads ahead only while the skid buffer can take every read in
 flight. Three reads can be in flight (address, SRAM and data register stages)
-and one packet sits at the extraction, so 4 entries are enough and the SRAM
-outputs never need to be held.
+and one packet sits at the extraction. Four entries are therefore enough, and
+the SRAM outputs need not be held.
 
 The bench measures the drain from cycle 0 (taken from the reader's address
 register) to the last flit of the tile at the last addressed port, inclusive.
@@ -160,11 +160,11 @@ Root credits
 ~~~~~~~~~~~~
 
 The root keeps one credit counter per core, set to ``FIFO_DEPTH`` by reset. An
-issue takes one credit from every core in the mask. A tile returns a one-cycle
+issue takes one credit from each core in the mask. A tile returns a one-cycle
 ``pkt_free`` pulse for a core when that core's aligner takes an entry from the
 FIFO, whether the entry was stored or bypassed. The pulse leaves a register in
 the tile and updates the root counter at the next edge with no further
-register. For every core the sum of four numbers is ``FIFO_DEPTH`` in every
+register. For each core the sum of four numbers is ``FIFO_DEPTH`` in each
 cycle:
 
 * the core's root credits
@@ -173,14 +173,14 @@ cycle:
 * entries in the core's FIFO
 * free pulses for the core on their way to the root
 
-A FIFO can therefore never overflow, and a core with no credit holds the root.
+A FIFO therefore cannot overflow, and a core with no credit holds the root.
 
 The credit loop is 6 cycles long. A packet issued in cycle 3 is in the tile
 input register in cycle 6 and reaches the aligner through the bypass in cycle
 7. Its free pulse is at the tile pin in cycle 8 and raises the counter at the
-end of cycle 8, so the credit is used again in cycle 9. To issue one packet
-per cycle to one core, 6 credits must be out at once, so ``FIFO_DEPTH`` must be
-at least 6. The sizing range is therefore 6 to 12, inside the 4 to 12 that the
+end of cycle 8, and the credit is used again in cycle 9. To issue one packet
+per cycle to one core, 6 credits must be out at once, which needs a
+``FIFO_DEPTH`` of at least 6. The sizing range is therefore 6 to 12, inside the 4 to 12 that the
 requirements accept. The depth is set within it at the first synthesis to
 bring the tile nearest 22,000 cells (see Sizes).
 
@@ -197,15 +197,15 @@ bit in ``LINK_ERR``.
 ``link_ready`` is low while the tile is in reset and rises 16 cycles after the
 reset ends (``LINK_READY_DELAY``). With cycle 0 the first cycle in which the
 tile's ``rst_n`` is high, ``link_ready`` is high from cycle 16 on, and a pulse
-in cycle 16 counts. The delay is longer than the round trip of the link, so a
-core that sees ``link_ready`` fall during a reset of the block has stopped
-sending credits before the rise.
+in cycle 16 counts. The delay is longer than the round trip of the link. A
+core that sees ``link_ready`` fall during a reset of the block has therefore
+stopped sending credits before the rise.
 
-On every rise of ``link_ready`` the core returns its buffer depth in pulses.
+On each rise of ``link_ready`` the core returns its buffer depth in pulses.
 After that it returns one pulse per flit that it frees. When ``link_ready``
-falls, the core discards every flit it holds and every credit pulse it has not
+falls, the core discards the flits it holds and the credit pulses it has not
 yet sent, returns no credit for them, and ends any partial layer tile. The
-tile's counter and the core's free slots therefore agree again after every
+tile's counter and the core's free slots therefore agree again after each
 rise, whatever was in flight at the fall.
 
 Slow cores
@@ -213,11 +213,11 @@ Slow cores
 
 An aligner with no link credit stops taking packets. Its FIFO fills, the
 core's root credits run out, and the root holds the set that is draining, so
-one slow core throttles every core of its group. Sets drain in fill order, so
+one slow core throttles all cores of its group. Sets drain in fill order, so
 the next set waits behind it whatever its mask, and ingress stops once both
 sets are occupied. ``STALL[n]`` counts the cycles in which the root held a
-packet addressed to core *n* while core *n* had no credit, so the slow core can
-be found.
+packet addressed to core *n* while core *n* had no credit, which shows the slow
+core.
 
 Sets and the hand-off between packer and reader
 -----------------------------------------------
@@ -254,8 +254,8 @@ EMPTY.
 
 ``act_ready`` is low while the set that fills next is FULL or DRAINING. It is
 registered from the values that ``CTRL.ENABLE``, ``bist_active`` and the set
-states take at the same edge, so it is low in every cycle in which ENABLE is
-clear or BIST is active. Ingress and the drain never meet on one set, because
+states take at the same edge, so it is low in each cycle in which ENABLE is
+clear or BIST is active. Ingress and the drain do not meet on one set, because
 a set is written only while it is FILLING and read only while it is FULL (the
 bitmap prefetch) or DRAINING.
 
@@ -265,7 +265,7 @@ Control
 AXI4-Lite (32-bit data, 12-bit address) runs on ``axi_clk``. The registers are
 listed in the Interface note. With ``CTRL.ENABLE`` clear, ingress is refused
 (``act_ready`` low) and no set starts to drain, but a drain already under way
-finishes. A set captures its mask from ``MASKn`` when it starts to drain, so a
+finishes. A set captures its mask from ``MASKn`` when it starts to drain, and a
 mask written during a drain takes effect at that set's next drain. A set whose
 captured mask is zero is read and dropped at the root at one packet per cycle.
 Its packets are not issued, take no credit, send no flit and are not counted
@@ -287,11 +287,11 @@ Errors and limits
   the top with a one-cycle ``credit_err`` pulse.
 * **BIST refused.** A BIST start request at the wrong time is refused and sets
   ``ERROR.BIST_REFUSED`` (see Memory BIST).
-* **Contents lost.** The end of every BIST run empties both sets and sets
+* **Contents lost.** The end of each BIST run empties both sets and sets
   ``ERROR.CONTENTS_LOST``.
 
-Every sticky bit is held in a ``clk``-domain flop, so that a one-cycle event is
-never missed between two ``axi_clk`` edges.
+Each sticky bit is held in a ``clk``-domain flop, because a one-cycle event
+could otherwise fall between two ``axi_clk`` edges.
 
 ================================== =============================================
 Limit                              Value
@@ -319,19 +319,19 @@ Clock         Source                                             Period
 
 The chip's clock controller divides the core clock for its 550 MHz fabric and
 drives ``axi_phase`` high in the core cycle that ends with a rising edge of the
-fabric clock. The gate passes exactly those ``clk`` pulses, so ``axi_clk`` rises
-with the fabric clock and stays high for half a ``clk`` period. It is defined
+fabric clock. The gate passes those ``clk`` pulses only. ``axi_clk`` therefore
+rises with the fabric clock and stays high for half a ``clk`` period. It is defined
 as a clock generated from ``clk`` on the gate output with source edges 1, 2
 and 5 (a divide by 2 with 25% duty). ``axi_clk`` and ``clk`` are timed
-together, so every path between them is a single ``clk`` period. The
-``axi_clk`` gate has no reset term. Its enable is ``axi_phase`` and its test
-enable ``scan_en``, so the AXI domain never sees an edge that the fabric does
-not see.
+together, and each path between them has one ``clk`` period. The ``axi_clk``
+gate has no reset term. Its enable is ``axi_phase`` and its test enable
+``scan_en``, because the AXI domain must not see an edge that the fabric does
+not make.
 
-Every other functional clock gate is held open while the synchronized reset is
-asserted, so that every flop with a synchronous reset receives its edges. At
-the top this term is masked while test mode is set, so it can never change
-what capture does. The tile has no test mode input. Its gates keep the reset
+The other functional clock gates are held open while the synchronized reset is
+asserted, to give each flop with a synchronous reset its edges. At the top
+this term is masked while test mode is set, and it cannot change what capture
+does. The tile has no test mode input. Its gates keep the reset
 term, which is harmless in capture because the tile's ``rst_n`` comes from the
 non-scan reset synchronizer and is held high during a test.
 
@@ -347,7 +347,7 @@ Core port (two)   Tile      The port's FIFO, aligner or link sender has work, a
                             still counting, or reset
 ================= ========= ========================================================
 
-Every gate's test enable is ``scan_en``. Shift therefore clocks every flop from
+The test enable of each gate is ``scan_en``. Shift therefore clocks all flops from
 ``clk`` (the AXI domain included), and capture runs the functional enables,
 with ``axi_clk`` at 550 MHz from ``axi_phase``.
 
@@ -366,7 +366,7 @@ Resets
 stretch the reset. The synchronized reset is released at the sixth rising
 edge of ``clk`` after ``rst_n`` rises. The core domain, the AXI domain and the
 tiles all take it, and their control flops reset synchronously. Because the
-stretch holds the reset for six ``clk`` cycles, every AXI flop receives at
+stretch holds the reset for six ``clk`` cycles, each AXI flop receives at
 least two ``axi_clk`` edges in reset while ``axi_phase`` toggles. Datapath
 flops and the SRAMs are not reset. ``trst_n`` resets the TAP asynchronously,
 as IEEE 1149.1 requires.
@@ -381,7 +381,7 @@ State                            ``rst_n`` alone                  ``trst_n`` alo
 ``LINK_ERR``, counters
 Set states, counts, pointers     EMPTY, 0, set 0                  Kept, unless BIST was active
                                                                   (then as at the end of BIST)
-Root credits                     ``FIFO_DEPTH`` for every core    Kept
+Root credits                     ``FIFO_DEPTH`` for each core     Kept
 Tree, skid buffer, FIFOs,        Emptied (valid bits and          Kept, traffic goes on
 aligners                         pointers cleared)
 Link credit counters             0, ``link_ready`` low, then      Kept
@@ -411,8 +411,8 @@ value, unknown included, while that valid is low. ``trst_n`` alone quiets only
 
 A reset of the block alone in mid-traffic loses what it held. Groups taken at
 the ingress, stored tiles and flits not yet sent are gone. An AXI transfer
-under way when ``rst_n`` falls gets no response, so the fabric must not reset
-the block with a transfer outstanding unless it also resets its own side. A
+under way when ``rst_n`` falls gets no response. The fabric must therefore not
+reset the block with a transfer outstanding unless it also resets its own side. A
 group offered to the ingress when the reset came is not part of any stored
 tile, and the rest of that input tile must not be offered as a new tile.
 
@@ -433,7 +433,7 @@ unreachable. After either, software and the chip must follow this sequence.
 
 1. Keep ``clk`` and ``axi_phase`` running and hold ``rst_n`` low for at least
    2 ``clk`` cycles. At power-on, hold ``trst_n`` low as well.
-2. Release ``rst_n``. The block leaves reset 6 ``clk`` cycles later, and every
+2. Release ``rst_n``. The block leaves reset 6 ``clk`` cycles later, and each
    ``link_ready`` rises 16 cycles after that.
 3. Read ``ID`` and ``CAPS``. Check that ``STATUS`` shows both sets EMPTY and BIST
    not selected, and that ``COUNT0``, ``COUNT1`` and ``ERROR`` read 0.
@@ -467,7 +467,7 @@ Mode        ``clk``   ``scan_en``  Test mode   Held constant
 ``func``    909 ps    0            0           ``rst_n`` and ``trst_n`` high after reset, BIST
                                                not active
 ``shift``   10 ns     1            1           ``rst_n``, ``trst_n`` high, ``tck`` stopped with
-                                               SCAN_MODE loaded, every clock gate open
+                                               SCAN_MODE loaded, all clock gates open
 ``capture`` 909 ps    0            1           ``rst_n``, ``trst_n`` high, ``tck`` stopped, reset
                                                term of the top's gates masked, BIST refused
 ``bist``    909 ps    0            0           BIST active, ``act_ready`` low, no drain starts,
@@ -497,7 +497,7 @@ test control register and end test mode in mid-shift. Note that the
 synchronous reset terms of the scanned flops are then constant in capture.
 
 Each top-level chain *i* is a segment of top flops followed by chain *i* mod 4
-of tile *i*/4, so each tile exposes 4 chains. A lockup latch (a low-transparent
+of tile *i*/4, and each tile exposes 4 chains. A lockup latch (a low-transparent
 latch clocked from the launching side) is placed wherever a chain crosses a
 tile boundary or passes between clock branches, that is between flops whose
 clocks leave different gates or trees.
@@ -507,8 +507,8 @@ We estimate 3,260 scan flops in a tile at depth 8 (FIFOs 2,448, input register
 156, aligner residue and flit registers about 610, control about 50) and 3,600
 in the top (tree and skid buffer 1,640, ingress and packer 590, reader 550,
 registers and counters 640, the rest about 180). A tile chain then holds 815
-flops and a top segment 112 or 113, so a top-level chain holds 927 or 928. All
-tiles are the same, so every chain is within 0.2% of the longest.
+flops and a top segment 112 or 113, and a top-level chain holds 927 or 928.
+Because all tiles are the same, the chains are within 0.2% of the longest.
 
 Each FIFO entry adds 306 flops to a tile (153 bits for each of two cores), so
 4 tile chains hold only up to depth 8.
@@ -544,7 +544,7 @@ the ``clk`` domain, which holds these three selections.
 * The BIST selection is the synchronized ``bist_select`` bit of the TAP, and
   reads 0 while ``tap_valid`` is clear.
 
-An unreset TAP (unknown in four-state simulation) can therefore never reach
+An unreset TAP (unknown in four-state simulation) therefore cannot reach
 the core. After ``rst_n`` the TAP must be reset again with ``trst_n`` before it
 can select scan mode or BIST. For ``tap_valid`` to be set, ``trst_n`` must be
 low for at least 3 ``clk`` cycles while the core is out of reset. At power-on
@@ -614,7 +614,7 @@ and the assertions check them. In short:
 
 * a register read or a mask capture at the edge of a write sees the old value
 * a sticky event at the edge of its W1C clear wins
-* fill and drain never meet on one set, and no SRAM is read and written in one
+* fill and drain do not meet on one set, and no SRAM is read and written in one
   cycle, in function or in BIST
 * a BIST request is judged on the register values held before its edge
 * a link credit in the cycle in which ``link_ready`` rises counts, and one at
@@ -659,8 +659,8 @@ about 3.7:1. Turned R90 or R270, they form one row of 4 × 84 + 2 × 42 = 420 um
 by 16.72 um, about 17 um high, under the centre of the tile row with their pins
 facing the logic channel. After the row and its halos, about 33 um of height
 is left for the top's own logic, a band of about 20,000 um². That logic needs
-about 4,700 um² at 52% (3,600 scan flops and 14,400 other cells), so the band
-has room for the tree's repeaters and the routing.
+about 4,700 um² at 52% (3,600 scan flops and 14,400 other cells), which leaves
+room in the band for the tree's repeaters and the routing.
 
 Turned, the macros' 24 nm M4 pin squares lie on a horizontal edge, where a
 via's M4 enclosure runs along the edge into the macro's M4 obstruction, and
@@ -671,7 +671,7 @@ unrotated at about 3.7:1 and the aspect is recorded as missed with that cause.
 
 The root sits below the gap between tiles 3 and 4, so no tile is more than
 about 330 um from it. The level-1 registers sit below tiles 1 to 2 and 5 to 6,
-and the level-2 registers below each tile pair, so no tree stage spans more
+and the level-2 registers below each tile pair. No tree stage then spans more
 than about 160 um. The writer sits between the SRAMs and the south-edge
 ingress pins. The top routes to M7.
 
@@ -689,10 +689,10 @@ Clock tree
 
 The ``clk`` pin is on the south edge and the tree spreads along the tile row.
 The tile's clock insertion delay is taken from its timing model, and the top
-balances each tile's ``clk`` pin earlier by that amount, so the tile's flops
-and the top's flops see the same mean arrival. Port registers must lie within
+balances each tile's ``clk`` pin earlier by that amount. The tile's flops and
+the top's flops then see the same mean arrival. Port registers must lie within
 5% of the period (45 ps) or 30 ps of the mean arrival. The scan chains still
-cross tiles at differing insertion delays, which is why every crossing gets a
+cross tiles at differing insertion delays, which is why each crossing gets a
 lockup latch.
 
 Port budgets of the tile
@@ -722,11 +722,11 @@ Tile port        Outside   Inside    What the outside share covers
 ``scan_en``      500 ps    9.47 ns   In ``shift`` only, at 10 ns
 ================ ========= ========= ==========================================
 
-Every input and output takes a minimum external delay of 0, as at the top, so
-each level meets hold on its own. The tile registers every input bus and
-``link_credit`` on entry and drives every output from a register, so its own
+Each input and output takes a minimum external delay of 0, as at the top, so
+each level meets hold on its own. The tile registers each input bus and
+``link_credit`` on entry and drives each output from a register, so its own
 shares need only a register, a buffer and the wire to the pin. The reset is
-the exception, because it fans out inside the tile to every control flop and
+the exception, because it fans out inside the tile to all control flops and
 gate enable, and it keeps the larger share. The ``pkt_free`` path is the
 longest single-cycle wire of the design, and the top keeps most of the period
 for it. Flat timing across both levels checks that the budgets add up.
@@ -740,21 +740,22 @@ array with VDD and VSS bumps alternating in a checkerboard over the whole
 outline. Sign-off feeds each rail at its bumps' positions, with pad-sized feed
 points.
 
-Peak load is a full-density broadcast to every core with no backpressure, with
-one set filling while the other drains, so all six macros are active. At
+Peak load is a full-density broadcast to all cores with no backpressure, with
+one set filling while the other drains. All six macros are then active. At
 2.5 mW for each active 256x128 macro and 0.8 mW for each 256x32, the macros
 draw 4 × 2.5 + 2 × 0.8 = 11.6 mW (an estimate from the abstract model). The
 logic's share comes from the workload run's activity.
 
 The limit is 3% static drop per rail at 1.25 times the peak load. Static drop
-scales with current, so at the peak load itself it must stay below
-3% / 1.25 = 2.4%. The two levels' drops add, so we split it:
+scales with current, and at the peak load itself it must stay below
+3% / 1.25 = 2.4%. The two levels' drops add, and we split the limit between
+them:
 
 =========== ========= =====================================================
 Level       Share     Reason
 =========== ========= =====================================================
-Tile        0.5%      Fed over its whole M6 grid, so its own drop is small
-Top         1.9%      Carries every tile's current from the bumps
+Tile        0.5%      Fed over its whole M6 grid, which keeps the drop small
+Top         1.9%      Carries the current of all tiles from the bumps
 Sum         2.4%      3% at 1.25 times the peak load
 =========== ========= =====================================================
 
@@ -791,7 +792,7 @@ depth (see Scan). The whole design is about 194,000 cells placed (8 × 22,000 +
 Verification
 ------------
 
-A reference model gives the expected flit stream of every core, and the
+A reference model gives the expected flit stream of each core, and the
 flow-control protocol and the set hand-off are model-checked (below). The
 self-checking testbench is written from this
 note and the Interface note, not from the RTL. Its workload run is the peak
@@ -806,7 +807,7 @@ smallest sizes at which requests collide.
 
 * The flow-control model has one tile with two cores, ``FIFO_DEPTH`` 2, a core
   buffer of 2 flits, three layer tiles of two packets, and one reset of the
-  broadcaster alone at any point. The mask of each drain is free, so every
+  broadcaster alone at any point. The mask of each drain is free, so each
   order of a mask write against its capture is covered. It checks that the
   root credits cover the FIFO, that no flit is sent without a credit, and that
   every packet reaches its cores.
@@ -816,7 +817,7 @@ smallest sizes at which requests collide.
   in every cycle. It checks that the skid buffer holds every read in flight,
   that no set is read unless the reader owns it, that no set is read and
   written in one cycle, that nothing functional touches the SRAMs during
-  BIST, that packets reach the root once and in order, and that every stored
+  BIST, that packets reach the root once and in order, and that each stored
   packet reaches the root.
 
 Both passed in the ``make model`` run on the models of commit 115a406
