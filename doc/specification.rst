@@ -335,17 +335,22 @@ does. The tile has no test mode input. Its gates keep the reset
 term, which is harmless in capture because the tile's ``rst_n`` comes from the
 non-scan reset synchronizer and is held high during a test.
 
-================= ========= ========================================================
-Gate              Level     Enable
-================= ========= ========================================================
-``axi_clk``       Top       ``axi_phase`` (no reset term)
-Set 0, set 1      Top       The set is FILLING or DRAINING, its bitmap is being
-                            prefetched, BIST is active, or reset (masked in test
-                            mode)
-Core port (two)   Tile      The port's FIFO, aligner or link sender has work, a
-                            packet or credit pulse is arriving, ``link_ready`` is
-                            still counting, or reset
-================= ========= ========================================================
+=========================== ======= ================================================
+Gate                        Level   Enable besides reset
+=========================== ======= ================================================
+``axi_clk``                 Top     ``axi_phase`` (and no reset term)
+Set 0, set 1                Top     Any access on the set's macro pins (a write, a
+                                    read or the bitmap prefetch), or BIST active
+BIST read data register     Top     A BIST read returning
+Tile input data register    Tile    A packet addressed to either of the tile's cores
+FIFO entry (each entry of   Tile    A push into that entry
+each core)
+Aligner residue             Tile    An entry taken from the FIFO
+Flit register               Tile    A flit sent
+=========================== ======= ================================================
+
+The gates hold datapath registers. Valid bits, pointers, counters and the link
+senders run on the ungated clock.
 
 The test enable of each gate is ``scan_en``. Shift therefore clocks all flops from
 ``clk`` (the AXI domain included), and capture runs the functional enables,
@@ -499,8 +504,10 @@ synchronous reset terms of the scanned flops are then constant in capture.
 Each top-level chain *i* is a segment of top flops followed by chain *i* mod 4
 of tile *i*/4, and each tile exposes 4 chains. A lockup latch (a low-transparent
 latch clocked from the launching side) is placed wherever a chain crosses a
-tile boundary or passes between clock branches, that is between flops whose
-clocks leave different gates or trees.
+tile boundary or passes between clock branches. At the top the branches are
+the ungated ``clk`` tree, ``axi_clk``, the two set gates and the BIST data
+gate. Inside a tile the gates sit at the leaves of one balanced tree, and the
+tile's chains need no latch of their own.
 
 Chain lengths must stay at or below 1,000 flops and within 5% of the longest.
 We estimate 3,260 scan flops in a tile at depth 8 (FIFOs 2,448, input register
