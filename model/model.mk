@@ -12,9 +12,10 @@ MODEL_VARIANTS := \
   flow_control:READY_WAITS:no-flit-without-a-credit \
   flow_control:TREE_VALID_RESET:root-credits-cover-the-FIFO \
   set_pipeline:READ_AHEAD_LIMIT:skid-buffer-overflow \
-  set_pipeline:RELEASE_AFTER_ACCESS:read-of-a-set-the-reader-does-not-own \
   set_pipeline:FULL_AFTER_WRITE:read-and-write-of-one-set-in-one-cycle \
-  set_pipeline:READY_FROM_NEXT:functional-write-during-BIST
+  set_pipeline:READY_FROM_NEXT:write-to-a-set-the-packer-does-not-own \
+  set_pipeline:GATE_FOLLOWS_ACCESS:read-with-the-set-clock-gate-closed \
+  set_pipeline:START_NEEDS_EMPTY:tile-started-in-a-set-that-is-not-EMPTY
 
 .PHONY: model model-checks model-variants model-reference rumur-installed
 

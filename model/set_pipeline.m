@@ -9,9 +9,13 @@ const
   -- Each is true in the checked model. Setting one false gives the
   -- counterexample listed for it in the protocol model notes.
   READ_AHEAD_LIMIT: true;       -- reads only while the skid buffer can take them all
-  RELEASE_AFTER_ACCESS: true;   -- a set is EMPTY once its last read has left the SRAM
   FULL_AFTER_WRITE: true;       -- a set is FULL once its last write is done
   READY_FROM_NEXT: true;        -- act_ready is registered from next-state values
+  GATE_FOLLOWS_ACCESS: true;    -- a set clock gate opens for every access on its macros
+  START_NEEDS_EMPTY: true;      -- the first group of a tile waits for an EMPTY set
+
+  -- CHOICES THAT BOTH PASS
+  POINTER_AT_CLOSE: true;       -- the fill pointer toggles with the closing group, not at FULL
 
 type
   set_t: 0..1;
@@ -29,6 +33,7 @@ type
   address_t: record
     set: set_t;
     slot: slot_t;
+    last: boolean;              -- last read of the set
   end;
 
 var
@@ -36,14 +41,18 @@ var
   state: array [set_t] of state_t;
   count: array [set_t] of count_t;
   sram: array [set_t] of array [slot_t] of packet_t;
-  fill_ptr: set_t;
+  fill_ptr: set_t;              -- STATUS view, drives act_ready
   drain_ptr: set_t;
 
   -- INGRESS AND PACKER
   act_ready: boolean;
+  target: set_t;                -- set of the next group taken
   fill_count: slot_t;
   dropping: boolean;
   in_tag: tag_t;
+  pack_valid: boolean;          -- compactor and packer stage
+  pack_set: set_t;
+  pack_packet: packet_t;
   write_valid: boolean;
   write_set: set_t;
   write_packet: packet_t;
@@ -53,10 +62,12 @@ var
   read_set: set_t;
   read_slot: slot_t;
   prefetched: boolean;          -- first bitmap word of the next set is held
+  prefetch_valid: boolean;
+  prefetch_set: set_t;
   address_valid: boolean;
   address: address_t;
-  access_valid: boolean;
-  access: address_t;
+  output_valid: boolean;        -- SRAM output, the cycle after the macro edge
+  output: packet_t;
   data_valid: boolean;
   data: packet_t;
 
@@ -74,9 +85,18 @@ var
 
 -- HELPERS
 
-function free_for_fill(s: state_t): boolean;
+function set_takes_group(s: state_t; groups: slot_t): boolean;
 begin
-  return s = EMPTY | s = FILLING;
+  if groups > 0 | !START_NEEDS_EMPTY then
+    return s = EMPTY | s = FILLING;
+  end;
+  return s = EMPTY;
+end;
+
+function gate_open(s: set_t; held: state_t; bist: boolean): boolean;
+begin
+  return GATE_FOLLOWS_ACCESS | held = FILLING | held = DRAINING | bist
+         | (prefetch_valid & prefetch_set = s);
 end;
 
 procedure clear_set(s: set_t);
@@ -117,9 +137,13 @@ begin
   fill_ptr := 0;
   drain_ptr := 0;
   act_ready := false;
+  target := 0;
   fill_count := 0;
   dropping := false;
   in_tag := 0;
+  pack_valid := false;
+  undefine pack_set;
+  undefine pack_packet;
   write_valid := false;
   undefine write_set;
   undefine write_packet;
@@ -127,10 +151,12 @@ begin
   undefine read_set;
   undefine read_slot;
   prefetched := false;
+  prefetch_valid := false;
+  undefine prefetch_set;
   address_valid := false;
   undefine address;
-  access_valid := false;
-  undefine access;
+  output_valid := false;
+  undefine output;
   data_valid := false;
   undefine data;
   skid_count := 0;
@@ -147,7 +173,8 @@ end;
 -- Inputs of the cycle: a group offered (and its act_last), the root held by
 -- missing credits, the value CTRL.ENABLE takes, and the synchronized BIST
 -- select. A select held high while refused repeats the request, which covers
--- every request edge.
+-- every request edge. An SRAM step below stands for the macro clock edge at
+-- the end of the cycle.
 ruleset valid: boolean; last: boolean; blocked: boolean; enable_next: boolean; bist_select: boolean do
   rule "clock"
     valid | !last
@@ -157,9 +184,13 @@ ruleset valid: boolean; last: boolean; blocked: boolean; enable_next: boolean; b
     old_fill_ptr: set_t;
     old_enable: boolean;
     old_bist: boolean;
+    old_dropping: boolean;
+    old_fill_count: slot_t;
     old_skid_count: 0..SKID_DEPTH;
     in_flight: 0..3;
     root_free: boolean;
+    room: boolean;
+    next_set: set_t;
     read_now: array [set_t] of boolean;
     closing: boolean;
   begin
@@ -167,8 +198,10 @@ ruleset valid: boolean; last: boolean; blocked: boolean; enable_next: boolean; b
     old_fill_ptr := fill_ptr;
     old_enable := enable;
     old_bist := bist_active;
+    old_dropping := dropping;
+    old_fill_count := fill_count;
     old_skid_count := skid_count;
-    in_flight := (address_valid ? 1 : 0) + (access_valid ? 1 : 0) + (data_valid ? 1 : 0);
+    in_flight := (address_valid ? 1 : 0) + (output_valid ? 1 : 0) + (data_valid ? 1 : 0);
     for s: set_t do
       read_now[s] := false;
     end;
@@ -205,37 +238,58 @@ ruleset valid: boolean; last: boolean; blocked: boolean; enable_next: boolean; b
       undefine data;
     end;
 
-    -- SRAM ACCESS
-    if access_valid then
-      assert !old_bist "functional read during BIST";
-      assert old_state[access.set] = DRAINING "read of a set the reader does not own";
-      assert access.slot < count[access.set] "read beyond the packet count";
-      assert !isundefined(sram[access.set][access.slot].tag) "read of an unwritten word";
-      read_now[access.set] := true;
-      data := sram[access.set][access.slot];
+    -- READ DATA REGISTER
+    if output_valid then
+      data := output;
       data_valid := true;
-      if RELEASE_AFTER_ACCESS & access.slot = count[access.set] - 1 then
-        clear_set(access.set);
-      end;
-    end;
-    access_valid := address_valid;
-    if address_valid then
-      access := address;
-    else
-      undefine access;
+      output_valid := false;
+      undefine output;
     end;
 
-    -- READ ADDRESS
+    -- SRAM READS
+    if address_valid then
+      assert !old_bist "functional read during BIST";
+      assert old_state[address.set] != FILLING "read of a set that is filling";
+      assert gate_open(address.set, old_state[address.set], old_bist) "read with the set clock gate closed";
+      assert !isundefined(sram[address.set][address.slot].tag) "read of an unwritten word";
+      read_now[address.set] := true;
+      output := sram[address.set][address.slot];
+      output_valid := true;
+      if address.last then
+        undefine sram[address.set];
+      end;
+    end;
+    if prefetch_valid then
+      assert !old_bist "functional read during BIST";
+      assert old_state[prefetch_set] = FULL "bitmap prefetch of a set that is not FULL";
+      assert !read_now[prefetch_set] "two reads of one set in one cycle";
+      read_now[prefetch_set] := true;
+      prefetch_valid := false;
+      undefine prefetch_set;
+    end;
+    -- READ ADDRESS AND DRAIN START
+    -- A drain starts with its first read address, in the cycle after the
+    -- previous set's last, so the prefetched bitmap leaves no bubble.
     address_valid := false;
     undefine address;
-    if reading & (!READ_AHEAD_LIMIT | old_skid_count + in_flight + 1 <= SKID_DEPTH) then
+    room := !READ_AHEAD_LIMIT | old_skid_count + in_flight + 1 <= SKID_DEPTH;
+    if !reading & room & old_enable & !old_bist & old_state[drain_ptr] = FULL & prefetched then
+      reading := true;
+      read_set := drain_ptr;
+      read_slot := 0;
+      prefetched := false;
+      state[drain_ptr] := DRAINING;
+    end;
+    if reading & room then
+      assert read_slot < count[read_set] "read beyond the packet count";
       address_valid := true;
       address.set := read_set;
       address.slot := read_slot;
-      if read_slot = count[read_set] - 1 then
-        if !RELEASE_AFTER_ACCESS then
-          clear_set(read_set);
-        end;
+      address.last := read_slot = count[read_set] - 1;
+      if address.last then
+        state[read_set] := EMPTY;
+        count[read_set] := 0;
+        drain_ptr := 1 - drain_ptr;
         reading := false;
         undefine read_set;
         undefine read_slot;
@@ -244,20 +298,11 @@ ruleset valid: boolean; last: boolean; blocked: boolean; enable_next: boolean; b
       end;
     end;
 
-    -- DRAIN START AND BITMAP PREFETCH
-    -- A drain starts in the cycle of the previous set's last read address, so
-    -- the next set's first address follows without a bubble.
-    if !reading & old_enable & !old_bist & old_state[drain_ptr] = FULL & prefetched then
-      state[drain_ptr] := DRAINING;
-      reading := true;
-      read_set := drain_ptr;
-      read_slot := 0;
-      drain_ptr := 1 - drain_ptr;
-      prefetched := false;
-    elsif old_state[drain_ptr] = FULL & !prefetched then
-      assert !old_bist "functional read during BIST";
-      assert !read_now[drain_ptr] "two reads of one set in one cycle";
-      read_now[drain_ptr] := true;
+    -- BITMAP PREFETCH
+    next_set := reading ? 1 - drain_ptr : drain_ptr;
+    if !prefetched & old_state[next_set] = FULL & !old_bist then
+      prefetch_valid := true;
+      prefetch_set := next_set;
       prefetched := true;
     end;
 
@@ -266,15 +311,27 @@ ruleset valid: boolean; last: boolean; blocked: boolean; enable_next: boolean; b
       assert !old_bist "functional write during BIST";
       assert old_state[write_set] = FILLING | (!FULL_AFTER_WRITE & old_state[write_set] = FULL)
         "write to a set the packer does not own";
+      assert gate_open(write_set, old_state[write_set], old_bist) "write with the set clock gate closed";
       assert !read_now[write_set] "read and write of one set in one cycle";
       sram[write_set][write_packet.index] := write_packet;
       count[write_set] := write_packet.index + 1;
       if write_packet.last & FULL_AFTER_WRITE then
         state[write_set] := FULL;
+        if !POINTER_AT_CLOSE then
+          fill_ptr := 1 - fill_ptr;
+        end;
       end;
       write_valid := false;
       undefine write_set;
       undefine write_packet;
+    end;
+    if pack_valid then
+      write_valid := true;
+      write_set := pack_set;
+      write_packet := pack_packet;
+      pack_valid := false;
+      undefine pack_set;
+      undefine pack_packet;
     end;
 
     -- INGRESS
@@ -284,24 +341,28 @@ ruleset valid: boolean; last: boolean; blocked: boolean; enable_next: boolean; b
           dropping := false;
         end;
       else
-        assert free_for_fill(old_state[fill_ptr]) "group taken for a set that is not free";
-        if old_state[fill_ptr] = EMPTY then
-          state[fill_ptr] := FILLING;
+        assert fill_count != 0 | old_state[target] = EMPTY "tile started in a set that is not EMPTY";
+        assert fill_count = 0 | old_state[target] = FILLING "group taken for a set that is not filling";
+        if old_state[target] = EMPTY then
+          state[target] := FILLING;
         end;
         closing := last | fill_count = SET_PACKETS - 1;
-        write_valid := true;
-        write_set := fill_ptr;
-        write_packet.tag := in_tag;
-        write_packet.index := fill_count;
-        write_packet.last := closing;
+        pack_valid := true;
+        pack_set := target;
+        pack_packet.tag := in_tag;
+        pack_packet.index := fill_count;
+        pack_packet.last := closing;
         if closing then
           if !FULL_AFTER_WRITE then
-            state[fill_ptr] := FULL;
+            state[target] := FULL;
+          end;
+          if POINTER_AT_CLOSE | !FULL_AFTER_WRITE then
+            fill_ptr := 1 - fill_ptr;
           end;
           if !last then
             dropping := true;
           end;
-          fill_ptr := 1 - fill_ptr;
+          target := 1 - target;
           fill_count := 0;
           in_tag := (in_tag + 1) % TAGS;
         else
@@ -319,15 +380,17 @@ ruleset valid: boolean; last: boolean; blocked: boolean; enable_next: boolean; b
       clear_set(0);
       clear_set(1);
       fill_ptr := 0;
+      target := 0;
       drain_ptr := 0;
       prefetched := false;
     end;
 
     -- ACT_READY REGISTER
     if READY_FROM_NEXT then
-      act_ready := enable & !bist_active & free_for_fill(state[fill_ptr]);
+      act_ready := enable & !bist_active & (dropping | set_takes_group(state[fill_ptr], fill_count));
     else
-      act_ready := old_enable & !old_bist & free_for_fill(old_state[old_fill_ptr]);
+      act_ready := old_enable & !old_bist
+                   & (old_dropping | set_takes_group(old_state[old_fill_ptr], old_fill_count));
     end;
   end;
 end;
@@ -335,24 +398,30 @@ end;
 -- PROPERTIES
 
 invariant "skid buffer holds every read in flight"
-  skid_count + (address_valid ? 1 : 0) + (access_valid ? 1 : 0) + (data_valid ? 1 : 0) <= SKID_DEPTH
+  skid_count + (address_valid ? 1 : 0) + (output_valid ? 1 : 0) + (data_valid ? 1 : 0) <= SKID_DEPTH
   | !READ_AHEAD_LIMIT;
 
+invariant "one set drains at a time"
+  !(state[0] = DRAINING & state[1] = DRAINING);
+
+invariant "the packer and STATUS agree on the set that fills next"
+  target = fill_ptr | !POINTER_AT_CLOSE;
+
 liveness "every stored packet reaches the root"
-  state[0] = EMPTY & state[1] = EMPTY & !write_valid & !address_valid & !access_valid
+  state[0] = EMPTY & state[1] = EMPTY & !pack_valid & !write_valid & !address_valid & !output_valid
   & !data_valid & skid_count = 0 & !root_valid;
 
 cover "skid buffer full"
   skid_count = SKID_DEPTH;
 
-cover "both sets held by the reader"
-  state[0] = DRAINING & state[1] = DRAINING;
+cover "a drain follows the previous one without a bubble"
+  output_valid & output.last & address_valid & address.slot = 0;
 
-cover "next set read without a bubble"
-  access_valid & address_valid & access.set != address.set;
+cover "last read in the first cycle of EMPTY"
+  address_valid & address.last & state[address.set] = EMPTY;
 
 cover "BIST running"
   bist_active;
 
-cover "groups dropped after a cut"
+cover "groups dropped while both sets are held"
   dropping & state[0] != EMPTY & state[1] != EMPTY;
