@@ -102,16 +102,15 @@ The block is about 630 um wide and 126 um tall (5:1) if the SRAM row can stand
 turned, and about 630 by 170 um (3.7:1) otherwise. The outline is recorded
 with the top's floorplan run. The pins are placed by edge.
 
-==================================================== ========================
-Pins                                                 Edge
-==================================================== ========================
-``link_*`` and ``link_ready`` of core 2\ *k* and     North, above tile *k*,
-2\ *k*\ +1                                           core 2\ *k* to the west
-``act_*``, ``s_axi_*``, ``axi_phase``, ``clk``,      South
-``rst_n``
-``tck``, ``tms``, ``tdi``, ``tdo``, ``tdo_en``,      West
-``trst_n``, ``scan_en``, ``scan_in``, ``scan_out``
-==================================================== ========================
+====== =========================================================================
+Edge   Pins
+====== =========================================================================
+North  ``link_*``, ``link_ready`` and ``link_credit`` of cores 2\ *k* and
+       2\ *k*\ +1 above tile *k*, core 2\ *k* to the west
+South  ``act_*``, ``s_axi_*``, ``axi_phase``, ``clk``, ``rst_n``
+West   ``tck``, ``tms``, ``tdi``, ``tdo``, ``tdo_en``, ``trst_n``, ``scan_en``,
+       ``scan_in``, ``scan_out``
+====== =========================================================================
 
 The block routes to M7 and keeps M8 and M9 for its supply straps.
 

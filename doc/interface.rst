@@ -220,37 +220,40 @@ Timing relations
 The relations below hold at the ports when nothing else holds the path back.
 Cycle counts are ``clk`` cycles.
 
-==================================== ===========================================
-From                                 To
-==================================== ===========================================
-``rst_n`` rises                      Core domain out of reset at the 6th ``clk``
-                                     edge, ``link_ready`` high from the 22nd
-                                     (one edge later if the release meets the
-                                     synchronizer's setup window)
-Tile ``rst_n`` first high in cycle 0 Tile ``link_ready`` high from cycle 16
-``rst_n`` falls                      ``act_ready``, ``link_valid``,
-                                     ``link_ready`` low by the second ``clk``
-                                     edge, AXI ready and valid outputs low by
-                                     the second ``axi_clk`` edge
-Tile packet at ``pkt_*`` in cycle    Its ``pkt_free`` pulse in cycle *t* + 2,
-*t*, FIFO empty                      and a flit that it completes on
-                                     ``link_data`` in cycle *t* + 2 when a
-                                     credit is held
-``link_credit`` pulse in cycle *t*,  A waiting flit on ``link_data`` from cycle
-counter at 0                         *t* + 3
-AXI write handshake edge             The register holds the new value from that
-                                     edge
-Write of ``CTRL.ENABLE`` to 1        ``act_ready`` high within 2 cycles of the
-                                     handshake edge
-Group with ``act_last`` taken        Its set reads FULL in ``STATUS`` within 8
-                                     cycles
-Update-DR of BIST_START              ``bist_active`` (``STATUS[6]``) or
-                                     ``ERROR.BIST_REFUSED`` within 5 ``clk``
-                                     cycles after the ``tck`` edge
-``bist_active`` rises                Done (``STATUS[7]``) within 2,600 cycles
-Done or refused set                  Seen by a BIST_STATUS capture at most 4
-                                     ``tck`` cycles later
-==================================== ===========================================
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - From
+     - To
+   * - ``rst_n`` rises
+     - Core domain out of reset at the 6th ``clk`` edge, ``link_ready`` high
+       from the 22nd (one edge later if the release meets the synchronizer's
+       setup window)
+   * - Tile ``rst_n`` first high in cycle 0
+     - Tile ``link_ready`` high from cycle 16
+   * - ``rst_n`` falls
+     - ``act_ready``, ``link_valid`` and ``link_ready`` low by the second
+       ``clk`` edge, the AXI ready and valid outputs low by the second
+       ``axi_clk`` edge
+   * - Tile packet at ``pkt_*`` in cycle *t*, FIFO empty
+     - Its ``pkt_free`` pulse in cycle *t* + 2, and a flit that it completes
+       on ``link_data`` in cycle *t* + 2 when a credit is held
+   * - ``link_credit`` pulse in cycle *t*, counter at 0
+     - A waiting flit on ``link_data`` from cycle *t* + 3
+   * - AXI write handshake edge
+     - The register holds the new value from that edge
+   * - Write of ``CTRL.ENABLE`` to 1
+     - ``act_ready`` high within 2 cycles of the handshake edge
+   * - Group with ``act_last`` taken
+     - Its set reads FULL in ``STATUS`` within 8 cycles
+   * - Update-DR of BIST_START
+     - ``bist_active`` (``STATUS[6]``) or ``ERROR.BIST_REFUSED`` within 5
+       ``clk`` cycles after the ``tck`` edge
+   * - ``bist_active`` rises
+     - Done (``STATUS[7]``) within 2,600 cycles
+   * - Done or refused set
+     - Seen by a BIST_STATUS capture at most 4 ``tck`` cycles later
 
 The cycle relations of the packet pipeline (first flit and drain time) are
 derived in the Specification, section Pipeline and latency.

@@ -343,8 +343,7 @@ Set 0, set 1                Top     Any access on the set's macro pins (a write,
                                     read or the bitmap prefetch), or BIST active
 BIST read data register     Top     A BIST read returning
 Tile input data register    Tile    A packet addressed to either of the tile's cores
-FIFO entry (each entry of   Tile    A push into that entry
-each core)
+FIFO entry                  Tile    A push into that entry (one gate per entry)
 Aligner residue             Tile    An entry taken from the FIFO
 Flit register               Tile    A flit sent
 =========================== ======= ================================================
@@ -382,25 +381,29 @@ What each reset does
 ================================ ================================ ================================
 State                            ``rst_n`` alone                  ``trst_n`` alone
 ================================ ================================ ================================
-``CTRL``, ``MASKn``, ``ERROR``,  Reset values (0)                 Kept
-``LINK_ERR``, counters
+Registers and counters           Reset values (0)                 Kept
 Set states, counts, pointers     EMPTY, 0, set 0                  Kept, unless BIST was active
                                                                   (then as at the end of BIST)
 Root credits                     ``FIFO_DEPTH`` for each core     Kept
-Tree, skid buffer, FIFOs,        Emptied (valid bits and          Kept, traffic goes on
-aligners                         pointers cleared)
+Packets in flight                Dropped (valid bits and          Kept, traffic goes on
+                                 pointers cleared)
 Link credit counters             0, ``link_ready`` low, then      Kept
                                  high after 16 cycles
 Tag counter                      0                                Kept
-BIST done, pass and refused      Cleared, any run is cut short    Kept. An active run ends
-flags, ``bist_active``                                            (``bist_end``)
+BIST flags, ``bist_active``      Cleared, any run is cut short    Kept. An active run ends
+                                                                  (``bist_end``)
 Test control register            Cleared (``tap_valid``, test     Test mode and BIST selection
                                  mode, BIST selection)            fall, ``tap_valid`` is set
 TAP (IR and data registers)      Kept                             Test-Logic-Reset, IDCODE,
                                                                   ``bist_select`` and the scan
                                                                   mode bit cleared
-SRAM contents, datapath flops    Kept but unreachable (counts 0)  Kept
+SRAMs and datapath flops         Kept but unreachable (counts 0)  Kept
 ================================ ================================ ================================
+
+The registers are ``CTRL``, ``MASKn``, ``ERROR``, ``LINK_ERR``, ``ISSUED`` and
+``STALL[n]``. The packets in flight are those in the reader, the skid buffer,
+the tree, the tile FIFOs and the aligners. The BIST flags are done, the six
+pass flags and the refused status.
 
 Ports in reset
 ~~~~~~~~~~~~~~
@@ -682,14 +685,13 @@ and the level-2 registers below each tile pair. No tree stage then spans more
 than about 160 um. The writer sits between the SRAMs and the south-edge
 ingress pins. The top routes to M7.
 
-============================================ ================================
-Pins                                         Edge
-============================================ ================================
-Links, ``link_ready``, ``link_credit``       North, above their tile
-``act_*``, ``s_axi_*``, ``axi_phase``,       South
-``clk``, ``rst_n``
-TAP, ``scan_en``, ``scan_in``, ``scan_out``  West
-============================================ ================================
+====== =========================================================================
+Edge   Pins
+====== =========================================================================
+North  ``link_*``, ``link_ready`` and ``link_credit``, above their tile
+South  ``act_*``, ``s_axi_*``, ``axi_phase``, ``clk``, ``rst_n``
+West   TAP, ``scan_en``, ``scan_in``, ``scan_out``
+====== =========================================================================
 
 Clock tree
 ~~~~~~~~~~
@@ -711,23 +713,26 @@ share. Budgets count from the mean clock arrival at the port registers. The
 tile's external delay holds everything outside the tile, the top's own wire
 and buffers included.
 
-================ ========= ========= ==========================================
-Tile port        Outside   Inside    What the outside share covers
-================ ========= ========= ==========================================
-``pkt_*``        650 ps    229 ps    Level-2 register clock-to-output and up
-                                     to about 100 um of buffered wire, with
-                                     room for the tree's repeaters
-``pkt_free``,    700 ps    179 ps    Up to 330 um of wire to the root, the
-``credit_err``                       counter update and its setup
-``link_*`` out   600 ps    279 ps    450 ps beyond the top's ports and 150 ps
-                                     for the top's port buffer and wire
-``link_credit``  600 ps    279 ps    As for the link outputs
-``rst_n``        400 ps    479 ps    Reset synchronizer output and its
-                                     buffered tree across the row
-``scan_in``,     600 ps    279 ps    As for the links (``scan_en`` is held
-``scan_out``                         low by case analysis outside shift)
-``scan_en``      500 ps    9.47 ns   In ``shift`` only, at 10 ns
-================ ========= ========= ==========================================
+============================== ========= ========= ====================================
+Tile port                      Outside   Inside    What the outside share covers
+============================== ========= ========= ====================================
+``pkt_*``                      650 ps    229 ps    Level-2 register clock-to-output
+                                                   and up to about 100 um of buffered
+                                                   wire, with room for the tree's
+                                                   repeaters
+``pkt_free``, ``credit_err``   700 ps    179 ps    Up to 330 um of wire to the root,
+                                                   the counter update and its setup
+``link_*`` outputs             600 ps    279 ps    450 ps beyond the top's ports and
+                                                   150 ps for the top's port buffer
+                                                   and wire
+``link_credit``                600 ps    279 ps    As for the link outputs
+``rst_n``                      400 ps    479 ps    Reset synchronizer output and its
+                                                   buffered tree across the row
+``scan_in``, ``scan_out``      600 ps    279 ps    As for the links (``scan_en`` is
+                                                   held low by case analysis outside
+                                                   shift)
+``scan_en``                    500 ps    9.47 ns   In ``shift`` only, at 10 ns
+============================== ========= ========= ====================================
 
 Each input and output takes a minimum external delay of 0, as at the top, so
 each level meets hold on its own. The tile registers each input bus and
@@ -832,22 +837,28 @@ Both passed in the ``make model`` run on the models of commit 115a406
 of the rules below necessary, and the run also checks that removing any one
 of them gives its counterexample.
 
-=================================================== ==========================================
-Rule                                                Counterexample without it
-=================================================== ==========================================
-The core drops unsent credits when ``link_ready``   A flit sent without a credit
-falls
-``link_ready`` rises only after the credit round    A flit sent without a credit
-trip
-The tree valid bits are reset                       Root credits no longer cover the FIFO
-The reader reads ahead only while the skid buffer   Skid buffer overflow
-can take every read in flight
-A set turns EMPTY only once its last read has left  A read of a set the reader does not own
-the SRAMs
-A set turns FULL only once its last write is done   A read and a write of one set in one cycle
-``act_ready`` is registered from the values that    A functional write during BIST
-ENABLE, BIST and the set states take at that edge
-=================================================== ==========================================
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - Rule
+     - Counterexample without it
+   * - The core drops unsent credits when ``link_ready`` falls
+     - A flit sent without a credit
+   * - ``link_ready`` rises only after the credit round trip
+     - A flit sent without a credit
+   * - The tree valid bits are reset
+     - Root credits no longer cover the FIFO
+   * - The reader reads ahead only while the skid buffer can take every read
+       in flight
+     - Skid buffer overflow
+   * - A set turns EMPTY only once its last read has left the SRAMs
+     - A read of a set the reader does not own
+   * - A set turns FULL only once its last write is done
+     - A read and a write of one set in one cycle
+   * - ``act_ready`` is registered from the values that ENABLE, BIST and the
+       set states take at that edge
+     - A functional write during BIST
 
 The models leave out the packet contents (a packet is its tag and index), the
 byte aligner (one packet per flit), the AXI domain, the TAP and its
