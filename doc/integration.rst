@@ -37,7 +37,7 @@ it rises.
 
 ``trst_n`` must be asserted with the chip's power-on reset, because an unreset
 TAP holds random values. The core sees the TAP only after the block has seen
-``trst_n`` low while out of reset. So ``trst_n`` must be released at least 10
+``trst_n`` low while out of reset. Therefore ``trst_n`` must be released at least 10
 ``clk`` cycles after ``rst_n``, or pulsed again for at least 3 ``clk`` cycles
 once the block is out of reset, before a test selects scan mode or BIST. After
 any later ``rst_n`` the same pulse is needed again. In mission mode
@@ -83,17 +83,19 @@ Each core link has 450 ps outside the block on its outputs and on
    any partial layer tile. It then waits for the next rise and starts again
    at step 2.
 
-The core's buffer must hold at most 31 flits, because the block's credit
+The core's buffer depth must be at most 31 flits, because the block's credit
 counter saturates at 31 and a pulse beyond it is lost with a ``LINK_ERR`` bit.
-For one flit per cycle it must hold at least the core's credit return latency
-plus 3 cycles of the block's (credit input register, counter and flit
-register), counted in flits. The round trip of the link, from ``link_ready``
+For one flit per cycle the depth must also cover the credit loop, which is the
+core's own time from taking a flit to returning its credit, plus the link's
+stages in both directions, plus 3 cycles in the block (credit input register,
+counter and flit register). The round trip of the link, from ``link_ready``
 at the block's port to the core and from a credit pulse at the core back to
 the port, must be shorter than 16 cycles, so that the core has stopped
 sending credits before ``link_ready`` rises again.
 
-A core whose link stalls slows all cores that its tiles are addressed to,
-and in the end the ingress. ``STALL[n]`` shows which core it was.
+A core whose link stalls holds back each layer tile addressed to it, and with
+it the other cores of that tile's mask and in the end the ingress.
+``STALL[n]`` shows which core it was.
 
 Floorplan and pins
 ------------------
@@ -143,8 +145,9 @@ EMPTY, and it empties both sets when it ends.
 Hand-off views
 --------------
 
-Each view below is built by ``make`` from a clean checkout, for the tile and
-for the top, from the last routed database of each level.
+The Makefile builds each view below from a clean checkout, for the tile and
+for the top, from the last routed database of each level. No view has been
+built yet.
 
 ======================== ======================================================
 View                     Contents
