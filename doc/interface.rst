@@ -279,8 +279,8 @@ R3   A register read at the edge where the    The read returns the value held be
 R4   A write and a read of one register in    The read returns the old value.
      the same ``axi_clk`` cycle
 R5   Fill and drain of one set                Cannot meet. A set is written only while FILLING and
-                                              read only while FULL or DRAINING, and it turns EMPTY
-                                              only once its last read has left the SRAMs.
+                                              read only while FULL or DRAINING. Its first write
+                                              after it turns EMPTY comes after its last read.
 R6   Read and write of one SRAM in one cycle  Never happens, in function or in BIST. An assertion
                                               checks every macro.
 R7   A BIST request at the edge where         ``bist_allowed`` is judged on the values held before

@@ -225,7 +225,7 @@ Sets and the hand-off between packer and reader
 Each set is in one of four states. The packer owns a set while it is EMPTY or
 FILLING and the reader owns it while it is FULL or DRAINING. A fill pointer
 and a drain pointer name the set that fills next and the set that drains next.
-Both point to set 0 after reset and toggle as shown.
+Both point to set 0 after reset.
 
 =========== ============================= ====================================
 State       Entered when                  Left when
@@ -234,17 +234,15 @@ EMPTY       Reset, end of drain, or end   The packer accepts the first group
             of BIST                       of a tile for this set
 FILLING     The first group is accepted   The tile is closed and its last
                                           value and bitmap words are written
-FULL        Last words written (the fill  The reader starts the drain
-            pointer toggles)
-DRAINING    The reader issues the first   The set's last read has left the
-            value read and captures the   SRAMs, at the edge that ends its
-            set's mask                    access cycle (the drain pointer
-                                          toggles)
+FULL        Last words written            The reader starts the drain
+DRAINING    The reader issues the first   The reader issues the set's last
+            value read and captures the   read (the drain pointer toggles)
+            set's mask
 =========== ============================= ====================================
 
-A tile is closed by a group with ``act_last``, or by its 512th group. The
-packer flushes the staging register and a half-filled bitmap word before the
-set becomes FULL.
+A tile is closed by a group with ``act_last``, or by its 512th group. The fill
+pointer toggles when the closing group is taken. The packer flushes the
+staging register and a half-filled bitmap word before the set becomes FULL.
 
 A FULL set starts to drain when it is the next set to drain, ``CTRL.ENABLE``
 is set, BIST is not active and the reader has issued the last read of the
@@ -252,12 +250,19 @@ previous set. ``COUNTn`` counts the packets written while the set fills and
 holds that number while it is FULL and DRAINING. It reads 0 when the set is
 EMPTY.
 
-``act_ready`` is low while the set that fills next is FULL or DRAINING. It is
-registered from the values that ``CTRL.ENABLE``, ``bist_active`` and the set
-states take at the same edge, so it is low in each cycle in which ENABLE is
-clear or BIST is active. Ingress and the drain do not meet on one set, because
-a set is written only while it is FILLING and read only while it is FULL (the
-bitmap prefetch) or DRAINING.
+The first group of a tile waits until the set that fills next is EMPTY, and
+the later groups of a tile go to its FILLING set. ``act_ready`` is registered
+from the values that ``CTRL.ENABLE``, ``bist_active`` and the set states take
+at the same edge, so it is low in each cycle in which ENABLE is clear or BIST
+is active. A set's clock gate opens for each access on its macro pins.
+
+Ingress and the drain do not meet on one set. A set is written only while it
+is FILLING and read only while it is FULL (the bitmap prefetch) or DRAINING.
+It turns EMPTY when its last read address is issued, and that read reaches the
+macros at the next edge. The packer writes a group at the earliest two cycles
+after it is taken, and the first group of the next tile is taken at the
+earliest in the cycle after the set turns EMPTY, so the write comes after the
+read.
 
 Control
 -------
@@ -824,16 +829,18 @@ smallest sizes at which requests collide.
   root credits cover the FIFO, that no flit is sent without a credit, and that
   every packet reaches its cores.
 * The set pipeline model steps one clock cycle per rule through the ingress,
-  the packer, both sets, the three read stages, the skid buffer and the root,
-  with ``CTRL.ENABLE``, the BIST selection and a blocked root as free inputs
-  in every cycle. It checks that the skid buffer holds every read in flight,
-  that no set is read unless the reader owns it, that no set is read and
+  the compactor and packer stage, both sets, the read stages, the bitmap
+  prefetch, the skid buffer and the root, with sets of two packets. Groups,
+  ``act_last``, ``CTRL.ENABLE``, the BIST selection and a blocked root are
+  free inputs in each cycle. It checks that the skid buffer holds every read
+  in flight, that one set drains at a time, that no set is read while it
+  fills, that no macro is accessed with its clock gate closed or read and
   written in one cycle, that nothing functional touches the SRAMs during
-  BIST, that packets reach the root once and in order, and that each stored
-  packet reaches the root.
+  BIST, that no unwritten word is read, that packets reach the root once and
+  in order, and that each stored packet reaches the root.
 
-Both passed in the ``make model`` run on the models of commit 115a406
-(4,467,218 states in 73 s and 144,544 states in 10 s). The models found each
+Both passed in the ``make model`` run on the models of commit 4405755
+(4,467,218 states in 79 s and 288,384 states in 25 s). The models found each
 of the rules below necessary, and the run also checks that removing any one
 of them gives its counterexample.
 
@@ -852,13 +859,20 @@ of them gives its counterexample.
    * - The reader reads ahead only while the skid buffer can take every read
        in flight
      - Skid buffer overflow
-   * - A set turns EMPTY only once its last read has left the SRAMs
-     - A read of a set the reader does not own
    * - A set turns FULL only once its last write is done
      - A read and a write of one set in one cycle
    * - ``act_ready`` is registered from the values that ENABLE, BIST and the
        set states take at that edge
-     - A functional write during BIST
+     - A write to a set that the packer does not own
+   * - A set's clock gate opens for each access on its macros
+     - A read with the set's clock gate closed
+   * - The first group of a tile waits for an EMPTY set
+     - A tile started in a set that is not EMPTY
+
+Two choices were left free, because the model passes with either. The fill
+pointer may toggle with the closing group or when the set turns FULL, and a
+set may turn EMPTY at its last read address or after that read's macro edge.
+The design takes the first of each.
 
 The models leave out the packet contents (a packet is its tag and index), the
 byte aligner (one packet per flit), the AXI domain, the TAP and its
