@@ -135,3 +135,6 @@ the two random runs (test=random with seed=1 and seed=2), all planned except
 test=random, which is in the testbench. Flat timing across both levels, with
 the tile's port budgets from the Specification, covers the split of the period
 between the levels (planned).
+
+Each counterexample of the protocol models (Specification, section Protocol
+models) is to become a bench case on the RTL (planned).
