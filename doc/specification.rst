@@ -259,10 +259,9 @@ is active. A set's clock gate opens for each access on its macro pins.
 Ingress and the drain do not meet on one set. A set is written only while it
 is FILLING and read only while it is FULL (the bitmap prefetch) or DRAINING.
 It turns EMPTY when its last read address is issued, and that read reaches the
-macros at the next edge. The packer writes a group at the earliest two cycles
-after it is taken, and the first group of the next tile is taken at the
-earliest in the cycle after the set turns EMPTY, so the write comes after the
-read.
+macros at the next edge. The first group of the next tile for that set is
+taken one edge after that at the earliest, and the packer writes a group two
+cycles after it is taken, which puts the first write well after the last read.
 
 Control
 -------
