@@ -46,14 +46,16 @@ module mcast_test (
   );
 
   // TCK TO CLK
-  logic tap_reset_seen;
+  // The trst_n stages are not cleared by rst_n, so that a TAP reset held
+  // across the release of rst_n is seen in the first cycle after it.
+  logic trst_sync_n;
   logic bist_select_sync;
 
-  mcast_sync2 u_sync_tap_reset (
+  mcast_sync2 u_sync_trst (
     .clk      (clk),
-    .rst_n    (rst_n),
-    .async_in (!trst_n),
-    .sync_out (tap_reset_seen)
+    .rst_n    (1'b1),
+    .async_in (trst_n),
+    .sync_out (trst_sync_n)
   );
 
   mcast_sync2 u_sync_bist_select (
@@ -70,7 +72,7 @@ module mcast_test (
   mcast_test_ctrl u_test_ctrl (
     .clk             (clk),
     .rst_n           (rst_n),
-    .tap_reset_seen  (tap_reset_seen),
+    .tap_reset_n     (trst_sync_n),
     .tap_scan_mode   (tap_scan_mode),
     .tap_bist_select (bist_select_sync),
     .bist_allowed    (bist_allowed),

@@ -3,7 +3,7 @@ module mcast_test_ctrl (
   input  logic clk,
   input  logic rst_n,
 
-  input  logic tap_reset_seen,          // synchronized, high while trst_n is low
+  input  logic tap_reset_n,             // synchronized trst_n
   input  logic tap_scan_mode,           // static during a test, not synchronized
   input  logic tap_bist_select,         // synchronized
   input  logic bist_allowed,
@@ -26,7 +26,7 @@ module mcast_test_ctrl (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       tap_valid <= 1'b0;
-    end else if (tap_reset_seen) begin
+    end else if (!tap_reset_n) begin
       tap_valid <= 1'b1;
     end
   end
