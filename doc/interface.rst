@@ -121,12 +121,12 @@ Port           Dir   Width Meaning
 ``trst_n``     in    1     TAP reset, active low, asynchronous
 ``scan_en``    in    1     Scan shift enable; also the test enable of every
                            clock gate
-``scan_in``    in    32    Scan chain inputs
-``scan_out``   out   32    Scan chain outputs
+``scan_in``    in    48    Scan chain inputs
+``scan_out``   out   48    Scan chain outputs
 ============== ===== ===== =====================================================
 
-Top-level chain *i* is a segment of top flip-flops followed by chain *i* mod 4
-of tile *i*/4. The chains are stitched after placement; the RTL ties
+Top-level chain *i* is a segment of top flip-flops followed by chain *i* mod 6
+of tile *i*/6. The chains are stitched after placement; the RTL ties
 ``scan_out`` of each tile low.
 
 Registers
@@ -207,8 +207,8 @@ Port             Dir   Width Meaning
 ``link_credit``  in    2
 ``link_ready``   out   2
 ``scan_en``      in    1     Scan shift enable
-``scan_in``      in    4     Scan chain inputs
-``scan_out``     out   4     Scan chain outputs, tied low in the RTL
+``scan_in``      in    6     Scan chain inputs
+``scan_out``     out   6     Scan chain outputs, tied low in the RTL
 ================ ===== ===== ===================================================
 
 The tile registers every input bus and ``link_credit`` on entry and drives

@@ -5,7 +5,7 @@ package mcast_pkg;
   localparam int NUM_TILES = 8;
   localparam int NUM_CORES = 16;
   localparam int CORES_PER_TILE = 2;
-  localparam int FIFO_DEPTH = 8;            // packet FIFO entries per core port
+  localparam int FIFO_DEPTH = 12;           // packet FIFO entries per core port, nearest the planned tile size in 6 to 12
   localparam int GROUP_BYTES = 16;
   localparam int SET_PACKETS = 512;
   localparam int SET_WORDS = 512;           // 128-bit value words per set, two banks
@@ -15,7 +15,7 @@ package mcast_pkg;
   localparam int LINK_READY_DELAY = 16;     // cycles from reset release to link_ready
 
   // SCAN
-  localparam int TILE_CHAINS = 4;
+  localparam int TILE_CHAINS = 6;
   localparam int TOP_CHAINS = NUM_TILES * TILE_CHAINS;
 
   // PACKET BUS AT THE ROOT
