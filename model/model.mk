@@ -6,7 +6,7 @@ MODEL_TIMEOUT := 300
 RUMUR_FLAGS := --threads $(THREADS) --deadlock-detection off --colour off
 MODEL_CFLAGS := -std=c11 -O2 -mcx16
 
-# Each variant drops one rule of the plan and must fail with its message.
+# Each variant drops rules of the plan and must fail with its message.
 MODEL_VARIANTS := \
   flow_control:CORE_DROPS_CREDITS:no-flit-without-a-credit \
   flow_control:READY_WAITS:no-flit-without-a-credit \
@@ -14,12 +14,15 @@ MODEL_VARIANTS := \
   set_pipeline:READ_AHEAD_LIMIT:skid-buffer-overflow \
   set_pipeline:FULL_AFTER_WRITE:read-and-write-of-one-set-in-one-cycle \
   set_pipeline:READY_FROM_NEXT:write-to-a-set-the-packer-does-not-own \
-  set_pipeline:GATE_FOLLOWS_ACCESS:read-with-the-set-clock-gate-closed \
+  set_pipeline:GATE_FOLLOWS_ACCESS,RELEASE_AFTER_ACCESS:read-with-the-set-clock-gate-closed \
   set_pipeline:START_NEEDS_EMPTY:tile-started-in-a-set-that-is-not-EMPTY
 
-.PHONY: model model-checks model-variants model-reference rumur-installed
+# The other value of each choice must pass as well.
+MODEL_CHOICES := set_pipeline:POINTER_AT_CLOSE set_pipeline:RELEASE_AFTER_ACCESS
 
-model: model-reference model-checks model-variants
+.PHONY: model model-checks model-variants model-choices model-reference rumur-installed
+
+model: model-reference model-checks model-variants model-choices
 
 rumur-installed:
 	@command -v rumur >/dev/null || { apt-get update -qq && apt-get install -y -qq rumur; }
@@ -45,15 +48,34 @@ model-checks: rumur-installed
 model-variants: rumur-installed
 	@mkdir -p $(MODEL_DIR)/variants
 	@set -e; for variant in $(MODEL_VARIANTS); do \
-	  name=$${variant%%:*}; rest=$${variant#*:}; rule=$${rest%%:*}; message=$$(echo $${rest#*:} | tr '-' ' '); \
-	  base=$(MODEL_DIR)/variants/$${name}_$$rule; \
-	  sed "s/^  $$rule: true;/  $$rule: false;/" model/$$name.m > $$base.m; \
-	  grep -q "^  $$rule: false;" $$base.m || { echo "FAIL $$name $$rule: constant not found"; exit 1; }; \
+	  name=$${variant%%:*}; rest=$${variant#*:}; rules=$${rest%%:*}; message=$$(echo $${rest#*:} | tr '-' ' '); \
+	  rule=$${rules%%,*}; base=$(MODEL_DIR)/variants/$${name}_$$rule; \
+	  cp model/$$name.m $$base.m; \
+	  for constant in $$(echo $$rules | tr ',' ' '); do \
+	    sed -i "s/^  $$constant: true;/  $$constant: false;/" $$base.m; \
+	    grep -q "^  $$constant: false;" $$base.m || { echo "FAIL $$name $$constant: constant not found"; exit 1; }; \
+	  done; \
 	  rumur -q $(RUMUR_FLAGS) -o $$base.c $$base.m; \
 	  gcc $(MODEL_CFLAGS) -o $$base $$base.c -lpthread; \
 	  status=0; timeout $(MODEL_TIMEOUT) $$base > $$base.log || status=$$?; \
 	  if [ $$status -ne 1 ] || ! grep -q "$$message" $$base.log; then \
-	    echo "FAIL $$name without $$rule: expected \"$$message\" (exit $$status)"; exit 1; \
+	    echo "FAIL $$name without $$rules: expected \"$$message\" (exit $$status)"; exit 1; \
 	  fi; \
-	  echo "PASS $$name without $$rule fails with \"$$message\""; \
+	  echo "PASS $$name without $$rules fails with \"$$message\""; \
+	done
+
+model-choices: rumur-installed
+	@mkdir -p $(MODEL_DIR)/choices
+	@set -e; for choice in $(MODEL_CHOICES); do \
+	  name=$${choice%%:*}; constant=$${choice#*:}; base=$(MODEL_DIR)/choices/$${name}_$$constant; \
+	  sed "s/^  $$constant: true;/  $$constant: false;/" model/$$name.m > $$base.m; \
+	  grep -q "^  $$constant: false;" $$base.m || { echo "FAIL $$name $$constant: constant not found"; exit 1; }; \
+	  rumur -q $(RUMUR_FLAGS) -o $$base.c $$base.m; \
+	  gcc $(MODEL_CFLAGS) -o $$base $$base.c -lpthread; \
+	  status=0; timeout $(MODEL_TIMEOUT) $$base > $$base.log || status=$$?; \
+	  states=$$(grep -E '^[[:space:]]*[0-9]+ states, ' $$base.log | tail -1 | sed 's/^[[:space:]]*//'); \
+	  if [ $$status -ne 0 ] || ! grep -q 'No error found' $$base.log; then \
+	    echo "FAIL $$name with $$constant false (exit $$status, see $$base.log)"; exit 1; \
+	  fi; \
+	  echo "PASS $$name with $$constant false: $$states"; \
 	done

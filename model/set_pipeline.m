@@ -16,6 +16,7 @@ const
 
   -- CHOICES THAT BOTH PASS
   POINTER_AT_CLOSE: true;       -- the fill pointer toggles with the closing group, not at FULL
+  RELEASE_AFTER_ACCESS: true;   -- a set turns EMPTY after its last macro edge, not at its last address
 
 type
   set_t: 0..1;
@@ -257,6 +258,10 @@ ruleset valid: boolean; last: boolean; blocked: boolean; enable_next: boolean; b
       output_valid := true;
       if address.last then
         undefine sram[address.set];
+        if RELEASE_AFTER_ACCESS then
+          state[address.set] := EMPTY;
+          count[address.set] := 0;
+        end;
       end;
     end;
     if prefetch_valid then
@@ -287,8 +292,10 @@ ruleset valid: boolean; last: boolean; blocked: boolean; enable_next: boolean; b
       address.slot := read_slot;
       address.last := read_slot = count[read_set] - 1;
       if address.last then
-        state[read_set] := EMPTY;
-        count[read_set] := 0;
+        if !RELEASE_AFTER_ACCESS then
+          state[read_set] := EMPTY;
+          count[read_set] := 0;
+        end;
         drain_ptr := 1 - drain_ptr;
         reading := false;
         undefine read_set;
@@ -416,9 +423,6 @@ cover "skid buffer full"
 
 cover "a drain follows the previous one without a bubble"
   output_valid & output.last & address_valid & address.slot = 0;
-
-cover "last read in the first cycle of EMPTY"
-  address_valid & address.last & state[address.set] = EMPTY;
 
 cover "BIST running"
   bist_active;
