@@ -1,0 +1,97 @@
+export DESIGN_NAME = mcast_top
+export DESIGN_NICKNAME = mcast_top
+export PLATFORM = asap7
+
+TOP_FLOW_DIR := $(abspath $(dir $(DESIGN_CONFIG)))
+PROJECT_DIR := $(abspath $(TOP_FLOW_DIR)/../..)
+TOP_BUILD ?= $(PROJECT_DIR)/build/top
+
+# TILE VIEWS
+# The tile's own abstract replaces the provisional one as soon as it exists.
+TILE_VIEWS ?= $(if $(wildcard $(PROJECT_DIR)/build/tile/views/mcast_tile.lef),$(PROJECT_DIR)/build/tile/views,$(TOP_BUILD)/provisional)
+TILE_LEF = $(TILE_VIEWS)/mcast_tile.lef
+TILE_LIB_SLOW ?= $(firstword $(wildcard $(TILE_VIEWS)/mcast_tile_ss.lib $(TILE_VIEWS)/mcast_tile_slow.lib))
+TILE_LIB_FAST ?= $(firstword $(wildcard $(TILE_VIEWS)/mcast_tile_ff.lib $(TILE_VIEWS)/mcast_tile_fast.lib))
+TILE_GDS ?= $(wildcard $(TILE_VIEWS)/mcast_tile.gds)
+
+export ADDITIONAL_LEFS = $(TILE_LEF) \
+                         $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
+                         $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
+export ADDITIONAL_GDS = $(TILE_GDS)
+export GDS_ALLOW_EMPTY = fakeram.*
+
+# CORNERS
+# SS for setup, FF for hold. The SRAMs have a typical view only, which both corners take.
+export CORNER = WC
+export CORNERS = slow fast
+export ASAP7_USE_VT = RVT LVT SLVT
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(TILE_LIB_SLOW) \
+                        $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
+                        $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TILE_LIB_FAST) \
+                        $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
+                        $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
+export ADDITIONAL_LIBS = $(TILE_LIB_SLOW) \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
+
+# SYNTHESIS
+export SYNTH_NETLIST_FILES ?= $(TOP_BUILD)/synth/mcast_top.v
+export SDC_FILE = $(PROJECT_DIR)/constraints/mcast_top.sdc
+
+# FLOORPLAN
+# Eight tiles and seven channels make the width. With the SRAMs turned into
+# one row the height is a fifth of it; standing upright they add their own
+# height, a band for the tree above them and one for the writer below.
+SRAM_ROW ?= upright
+export SRAM_ROW
+TILE_WIDTH := $(shell awk '$$1 == "SIZE" {print $$2; exit}' $(TILE_LEF) 2>/dev/null)
+TILE_HEIGHT := $(shell awk '$$1 == "SIZE" {print $$4; exit}' $(TILE_LEF) 2>/dev/null)
+SRAM_HEIGHT := $(shell awk '$$1 == "SIZE" {print $$4; exit}' $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef)
+TILE_CHANNEL = 6.48
+CORE_MARGIN = 1.08
+export TREE_BAND = 8.1
+WRITER_BAND = 6.48
+DIE_WIDTH := $(shell awk 'BEGIN {w = 8 * $(TILE_WIDTH) + 7 * $(TILE_CHANNEL) + 2 * $(CORE_MARGIN); printf "%.3f", int(w / 0.054 + 0.999) * 0.054}')
+ifeq ($(SRAM_ROW),turned)
+DIE_HEIGHT := $(shell awk 'BEGIN {printf "%.3f", int($(DIE_WIDTH) / 5 / 0.27) * 0.27}')
+else
+DIE_HEIGHT := $(shell awk 'BEGIN {h = 2 * $(CORE_MARGIN) + $(TILE_HEIGHT) + $(TREE_BAND) + $(SRAM_HEIGHT) + $(WRITER_BAND); printf "%.3f", int(h / 0.27 + 0.999) * 0.27}')
+endif
+export DIE_AREA = 0 0 $(DIE_WIDTH) $(DIE_HEIGHT)
+export CORE_AREA = $(CORE_MARGIN) $(CORE_MARGIN) \
+                   $(shell awk 'BEGIN {printf "%.3f %.3f", $(DIE_WIDTH) - $(CORE_MARGIN), $(DIE_HEIGHT) - $(CORE_MARGIN)}')
+export MACRO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/macro_place.tcl
+export POST_MACRO_PLACE_TCL = $(TOP_FLOW_DIR)/post_macro_place.tcl
+# Half a channel and more, so that no row is left between two tiles.
+export MACRO_ROWS_HALO_X = 3.30
+export MACRO_ROWS_HALO_Y = 1.08
+export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
+export MAX_ROUTING_LAYER = M7
+
+# SCAN
+# The TAP, the test control register, the reset synchronizer and the
+# synchronizers around the TAP stay out of the chains.
+export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/common/scan_swap.tcl
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/scan_stitch.tcl
+export SCAN_CHAINS = 32
+export SCAN_ENABLE = scan_en
+export SCAN_EXCLUDE = u_reset_sync.* u_test.u_tap.* u_test.u_test_ctrl.* u_test.u_sync_* u_test.g_sync_pass*
+export SCAN_NO_CHAIN_END =
+
+# PLACEMENT
+export PLACE_DENSITY = 0.52
+export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/global_place.tcl
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+
+# CLOCK TREE
+export PRE_CTS_TCL = $(PROJECT_DIR)/flow/common/pre_cts.tcl
+export POST_CTS_TCL = $(PROJECT_DIR)/flow/common/post_cts.tcl
+export LEVEL_SDC = $(SDC_FILE)
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_BUF_LIST = BUFx12f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx4_ASAP7_75t_R
+export HOLD_SLACK_MARGIN = 10
+
+# ROUTING
+export MIN_ROUTING_LAYER = M2

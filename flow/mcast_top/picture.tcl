@@ -1,0 +1,18 @@
+# openroad -exit picture.tcl, with LEFS, DEF, IMAGE and optionally AREA
+# (x0 y0 x1 y1 in microns) and LAYERS (those to show) in the environment.
+foreach lef $::env(LEFS) { read_lef $lef }
+read_def $::env(DEF)
+
+gui::set_display_controls "*" visible false
+gui::set_display_controls "Layers/*" visible true
+gui::set_display_controls "Instances/*" visible true
+gui::set_display_controls "Pin Markers" visible true
+gui::set_display_controls "Misc/Instances/*" visible true
+if {[info exists ::env(LAYERS)]} {
+    gui::set_display_controls "Layers/*" visible false
+    foreach layer $::env(LAYERS) { gui::set_display_controls "Layers/$layer" visible true }
+}
+
+set area {}
+if {[info exists ::env(AREA)]} { set area [list -area $::env(AREA)] }
+save_image {*}$area -width 2400 $::env(IMAGE)
