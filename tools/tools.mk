@@ -1,0 +1,131 @@
+# TOOLS
+SYNTH_TOOL ?= gatesyn
+PNR_TOOL_EXE ?= $(shell command -v laypnr)
+EQUIV_TOOL ?= eqcheck
+SIM_TOOL ?= poppy
+SIGNOFF ?= signoff
+PYTHON ?= python3
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+
+# LEVEL
+LEVEL ?= mcast_tile
+LEVEL_AREA = $(patsubst mcast_%,%,$(LEVEL))
+LEVEL_DIR = $(abspath $(BUILD))/$(LEVEL_AREA)
+LEVEL_REAL_DIR = $(shell readlink -f $(BUILD))/$(LEVEL_AREA)
+SYNTH_DIR = $(LEVEL_DIR)/synth
+SYNTH_NETLIST = $(SYNTH_DIR)/$(LEVEL).v
+ORFS_WORK = $(LEVEL_DIR)/orfs
+RESULTS = $(ORFS_WORK)/results/asap7/$(LEVEL)/base
+LOGS = $(ORFS_WORK)/logs/asap7/$(LEVEL)/base
+REPORTS = $(ORFS_WORK)/reports/asap7/$(LEVEL)/base
+
+RTL_FILES_mcast_tile = rtl/mcast_pkg.sv rtl/mcast_clock_gate.sv $(sort $(wildcard rtl/mcast_tile_*.sv)) rtl/mcast_tile.sv
+RTL_FILES_mcast_top = rtl/mcast_pkg.sv $(filter-out rtl/mcast_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+RTL_FILES ?= $(RTL_FILES_$(LEVEL))
+LEVEL_SDC ?= constraints/$(LEVEL).sdc
+LEVEL_FUNC_SDC ?= constraints/$(LEVEL)_func.sdc
+
+# SYNTHESIS
+# Slow corner, three Vts; the first sets the flops.
+VT_LIST ?= RVT LVT SLVT
+SYNTH_EFFORT ?= high
+
+.PHONY: synth
+synth: $(SYNTH_NETLIST)
+
+$(SYNTH_NETLIST): $(RTL_FILES) $(LEVEL_SDC) tools/synth.tcl
+	mkdir -p $(SYNTH_DIR)
+	LEVEL=$(LEVEL) SYNTH_DIR=$(SYNTH_DIR) RTL_FILES="$(abspath $(RTL_FILES))" \
+	SDC_FILE=$(abspath $(LEVEL_SDC)) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) \
+	VT_LIST="$(VT_LIST)" SYNTH_EFFORT=$(SYNTH_EFFORT) \
+	$(SYNTH_TOOL) tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	grep -E "FLOW-04[0-6]|PROOF-001" $(SYNTH_DIR)/synth.log
+	$(PYTHON) flow/common/unit_counts.py $@ > $(SYNTH_DIR)/unit_counts.txt
+	cat $(SYNTH_DIR)/unit_counts.txt
+
+# LAYOUT FLOW
+# The flow starts from the synthesized netlist; -o keeps it from synthesizing.
+DONT_USE_CELLS_FLOW = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	FLOW_HOME=$(FLOW_HOME) \
+	DESIGN_CONFIG=$(CURDIR)/flow/$(LEVEL)/config.mk \
+	WORK_HOME=$(ORFS_WORK) \
+	OPENROAD_EXE=$(PNR_TOOL_EXE) \
+	SYNTH_NETLIST_FILES=$(SYNTH_NETLIST) \
+	NUM_CORES=$(THREADS) \
+	DONT_USE_CELLS="$(DONT_USE_CELLS_FLOW)" \
+	-o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
+
+$(RESULTS)/1_2_yosys.v: $(SYNTH_NETLIST) $(LEVEL_SDC)
+	mkdir -p $(RESULTS) $(LOGS) $(REPORTS)
+	cp $(SYNTH_NETLIST) $(RESULTS)/1_2_yosys.v
+	cp $(LEVEL_SDC) $(RESULTS)/1_2_yosys.sdc
+	rm -f $(RESULTS)/1_synth.odb
+
+FLOW_STAGES = floorplan:2_floorplan place:3_place cts:4_cts route:5_route finish:6_final
+define flow_stage
+.PHONY: $(1)
+$(1): $(RESULTS)/1_2_yosys.v
+	$$(ORFS) $(RESULTS)/$(2).odb
+endef
+$(foreach stage,$(FLOW_STAGES),$(eval $(call flow_stage,$(word 1,$(subst :, ,$(stage))),$(word 2,$(subst :, ,$(stage))))))
+
+# DEF and netlist of a stage, for the checks and the views
+%.def: %.odb
+	ODB_FILE=$< DEF_FILE=$@ NETLIST_FILE=$*.v $(PNR_TOOL_EXE) -exit -no_init flow/common/write_def.tcl > $*.def.log 2>&1 || { tail $*.def.log; exit 1; }
+
+PLACED_DEF = $(RESULTS)/3_place.def
+FINAL_DEF = $(RESULTS)/6_final.def
+
+.PHONY: placed-def
+placed-def: place
+	$(MAKE) --no-print-directory $(PLACED_DEF)
+
+# PLACED DESIGN CHECKS
+# Each mode's constraints are read alone, then the layout flow's once more for
+# unconstrained endpoints.
+MODES ?= func shift capture
+CHECK_PLACED = DEF_FILE=$(PLACED_DEF) PLATFORM_DIR=$(PLATFORM_DIR) VT_LIST="$(VT_LIST)" \
+	$(PNR_TOOL_EXE) -exit -no_init flow/common/check_placed.tcl
+
+.PHONY: check-placed
+check-placed: placed-def
+	for mode in $(MODES); do \
+		SDC_FILE=constraints/$(LEVEL)_$$mode.sdc CHECK_ENDPOINTS=0 $(CHECK_PLACED) > $(LEVEL_DIR)/check_$$mode.log 2>&1; \
+		status=$$?; grep "^check" $(LEVEL_DIR)/check_$$mode.log; [ $$status -eq 0 ] || exit 1; \
+	done
+	SDC_FILE=$(LEVEL_SDC) CHECK_ENDPOINTS=1 FLOW_SCAN_EN_FREE=1 $(CHECK_PLACED) > $(LEVEL_DIR)/check_flow.log 2>&1; \
+		status=$$?; grep "^check" $(LEVEL_DIR)/check_flow.log; exit $$status
+
+.PHONY: check-layout
+check-layout: placed-def
+	LEVEL=$(LEVEL) DEF_FILE=$(PLACED_DEF) CHAIN_FILE=$(RESULTS)/scan_chains.tsv \
+	$(PNR_TOOL_EXE) -exit -no_init scripts/check_layout.tcl
+
+# EQUIVALENCE
+# The checker refuses paths through links and inputs in its own folder, so it
+# runs in the real build folder with its inputs one level below.
+EQUIV_DIR = $(LEVEL_REAL_DIR)/equiv
+EQUIV_LIBS = $(foreach vt,$(VT_LIST),$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*))
+
+.PHONY: equiv
+equiv: placed-def
+	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/inputs
+	$(SYNTH_TOOL) ref --top $(LEVEL) --remove-port scan_out -o $(EQUIV_DIR)/inputs/reference.v \
+		$(foreach lib,$(EQUIV_LIBS),--lib $(lib)) \
+		$(abspath $(RTL_FILES)) > $(EQUIV_DIR)/reference.log 2>&1 || { tail $(EQUIV_DIR)/reference.log; exit 1; }
+	$(PYTHON) tools/equiv_candidate.py scan_out < $(RESULTS)/3_place.v > $(EQUIV_DIR)/inputs/placed.v
+	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/inputs/stages
+	cd $(EQUIV_DIR) && $(PYTHON) $(CURDIR)/tools/equiv_job.py $(LEVEL) $(EQUIV_LIBS) > job.yaml
+	cd $(EQUIV_DIR) && $(EQUIV_TOOL) --config job.yaml > equiv.log 2>&1; status=$$?; \
+		tail -5 equiv.log; exit $$status
+
+# SIGN-OFF
+.PHONY: signoff-early
+signoff-early: placed-def
+	$(SIGNOFF) run signoff/$(LEVEL).toml --early $(PLACED_DEF)
+
+# CI
+.PHONY: ci-tile
+ci-tile:
+	$(MAKE) --no-print-directory LEVEL=mcast_tile synth place check-placed equiv signoff-early check-layout
