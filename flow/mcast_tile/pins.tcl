@@ -1,0 +1,104 @@
+# PIN SLOTS
+# Pins stand on M5 tracks at the die edge and skip the M5 supply straps, so that
+# every pin leaves straight into the core.
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set dbu [$block getDbUnitsPerMicron]
+set die_width [expr {[$die dx] / double($dbu)}]
+set die_height [expr {[$die dy] / double($dbu)}]
+set core_left [expr {[$core xMin] / double($dbu)}]
+
+set ::pin_slots [dict create \
+  track_pitch 0.048 \
+  track_offset 0.012 \
+  strap_pitch $::env(STRAP_PITCH) \
+  strap_start [expr {$core_left + $::env(STRAP_OFFSET) - 0.1}] \
+  strap_span [expr {2 * $::env(M5_STRAP_WIDTH) + $::env(M5_STRAP_SPACING) + 0.2}] \
+  die_height $die_height]
+
+proc free_track {x} {
+  dict with ::pin_slots {}
+  set track [expr {round(($x - $track_offset) / $track_pitch)}]
+  while 1 {
+    set x [expr {$track_offset + $track * $track_pitch}]
+    set phase [expr {fmod($x - $strap_start + 100 * $strap_pitch, $strap_pitch)}]
+    if {$phase > $strap_span} {
+      return $x
+    }
+    incr track
+  }
+}
+
+proc bus_bits {pattern} {
+  set bits {}
+  foreach port [get_ports $pattern] {
+    set name [get_full_name $port]
+    if {[regexp {\[(\d+)\]$} $name -> index]} {
+      lappend bits [list $index $name]
+    } else {
+      lappend bits [list 0 $name]
+    }
+  }
+  lmap bit [lsort -integer -index 0 $bits] { lindex $bit 1 }
+}
+
+proc place_row {names edge from to} {
+  set die_height [dict get $::pin_slots die_height]
+  set count [llength $names]
+  set step [expr {($to - $from) / double($count)}]
+  set y [expr {$edge eq "south" ? 0.0 : $die_height}]
+  set used {}
+  for {set i 0} {$i < $count} {incr i} {
+    set x [free_track [expr {$from + ($i + 0.5) * $step}]]
+    while {$x in $used} {
+      set x [free_track [expr {$x + 0.048}]]
+    }
+    lappend used $x
+    place_pin -pin_name [lindex $names $i] -layer M5 -location [list $x $y] \
+      -pin_size {0.024 0.192} -force_to_die_boundary
+  }
+}
+
+# SOUTH EDGE
+# The packet bus from the tree, the free pulses back to the root, clock, reset
+# and scan. The clock stands in the middle of the edge.
+set west_side [concat \
+  [bus_bits scan_in*] [bus_bits scan_en] [bus_bits pkt_free*] [bus_bits credit_err*] \
+  [bus_bits pkt_valid] [bus_bits pkt_last] [bus_bits pkt_mask*] [bus_bits pkt_tag*] \
+  [bus_bits pkt_count*] [bus_bits pkt_bitmap*]]
+set values [bus_bits pkt_values*]
+set half [expr {[llength $values] / 2}]
+set south [concat $west_side [lrange $values 0 [expr {$half - 1}]] \
+  [bus_bits rst_n] [bus_bits clk] \
+  [lrange $values $half end] [bus_bits scan_out*]]
+place_row $south south 0.5 [expr {$die_width - 0.5}]
+
+# NORTH EDGE
+# Core 0 takes the west half and core 1 the east half, each link in bit order.
+set middle [expr {$die_width / 2}]
+for {set core_index 0} {$core_index < 2} {incr core_index} {
+  set flit_bits [lrange [bus_bits link_data*] [expr {$core_index * 144}] [expr {$core_index * 144 + 143}]]
+  set bytes_bits [lrange [bus_bits link_bytes*] [expr {$core_index * 5}] [expr {$core_index * 5 + 4}]]
+  set tag_bits [lrange [bus_bits link_tag*] [expr {$core_index * 3}] [expr {$core_index * 3 + 2}]]
+  set link [concat $flit_bits $bytes_bits $tag_bits \
+    "link_valid\[$core_index\]" "link_last\[$core_index\]" \
+    "link_ready\[$core_index\]" "link_credit\[$core_index\]"]
+  if {$core_index == 0} {
+    place_row $link north 0.5 [expr {$middle - 0.5}]
+  } else {
+    place_row $link north [expr {$middle + 0.5}] [expr {$die_width - 0.5}]
+  }
+}
+
+# Nothing may be left to the pin placer.
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  set placed 0
+  foreach bpin [$bterm getBPins] {
+    if {[$bpin getPlacementStatus] ne "NONE"} { set placed 1 }
+  }
+  if {!$placed} {
+    error "pin [$bterm getName] has no place on the tile's edges"
+  }
+}
