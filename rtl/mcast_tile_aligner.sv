@@ -28,10 +28,10 @@ module mcast_tile_aligner
 
   localparam int FILL_W = $clog2(FLIT_BYTES);
   localparam int TOTAL_W = FILL_W + 1;
-  localparam int WINDOW_W = 2 * FLIT_W;
 
   logic [FILL_W-1:0]     fill;            // bytes waiting in the residue
   logic [FLIT_BYTES-1:0] keep;            // flit byte comes from the residue
+  logic [FLIT_BYTES-1:0] fresh;           // flit byte comes from the packet
   logic                  flush_pending;   // tail flit of a last packet still to send
   logic [FLIT_W-1:0]     residue;
 
@@ -40,8 +40,8 @@ module mcast_tile_aligner
   logic                  over;
   logic                  emit;
   logic                  flush;
-  logic [WINDOW_W-1:0]   shift_stage [FILL_W+1];
-  logic [WINDOW_W-1:0]   window;
+  logic [FLIT_W-1:0]     rotate_stage [FILL_W+1];
+  logic [FLIT_W-1:0]     rotated;
   logic [FLIT_W-1:0]     merged;
   logic [FILL_W-1:0]     fill_next;
   logic                  flush_next;
@@ -57,20 +57,27 @@ module mcast_tile_aligner
   assign flush = flush_pending & credit_ok;
   assign send = (take & emit) | flush;
 
-  // BYTE SHIFT
+  // BYTE ROTATION
+  // The packet is rotated by the fill level within one flit, so the bytes that overrun the flit
+  // land below the fill level, where they form the next residue.
   always_comb begin
-    shift_stage[0] = {{FLIT_W{1'b0}}, head_bytes};
+    rotate_stage[0] = head_bytes;
     for (int level = 0; level < FILL_W; level++) begin
-      shift_stage[level+1] = fill[level] ? shift_stage[level] << (8 << level) : shift_stage[level];
+      rotate_stage[level+1] = rotate_stage[level];
+      if (fill[level]) begin
+        rotate_stage[level+1] = (rotate_stage[level] << (8 << level)) | (rotate_stage[level] >> (FLIT_W - (8 << level)));
+      end
     end
   end
 
-  assign window = shift_stage[FILL_W];
+  assign rotated = rotate_stage[FILL_W];
 
   // MERGE WITH THE RESIDUE
+  // A byte that is neither kept nor fresh is zero, which pads a tail flit.
   always_comb begin
     for (int byte_index = 0; byte_index < FLIT_BYTES; byte_index++) begin
-      merged[8*byte_index +: 8] = keep[byte_index] ? residue[8*byte_index +: 8] : window[8*byte_index +: 8];
+      merged[8*byte_index +: 8] = (residue[8*byte_index +: 8] & {8{keep[byte_index]}})
+                                | (rotated[8*byte_index +: 8] & {8{fresh[byte_index]}});
     end
   end
 
@@ -98,18 +105,18 @@ module mcast_tile_aligner
       fill <= '0;
       flush_pending <= 1'b0;
       keep <= '0;
+      fresh <= '1;
     end else begin
       fill <= fill_next;
       flush_pending <= flush_next;
       for (int byte_index = 0; byte_index < FLIT_BYTES; byte_index++) begin
-        keep[byte_index] <= flush_next | (FILL_W'(byte_index) < fill_next);
+        keep[byte_index] <= FILL_W'(byte_index) < fill_next;
+        fresh[byte_index] <= ~flush_next & (FILL_W'(byte_index) >= fill_next);
       end
     end
   end
 
   // RESIDUE BYTES
-  // Bytes past the fill level are zero because the packet bus carries zeros beyond the count,
-  // so a tail flit needs no padding logic of its own.
   mcast_clock_gate u_residue_gate (
     .clk         (clk),
     .enable      (take | !rst_n),
@@ -118,7 +125,7 @@ module mcast_tile_aligner
   );
 
   always_ff @(posedge residue_clk) begin
-    residue <= full ? window[WINDOW_W-1:FLIT_W] : merged;
+    residue <= full ? rotated : merged;
   end
 
   // FLIT REGISTER
