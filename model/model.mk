@@ -14,11 +14,11 @@ MODEL_VARIANTS := \
   set_pipeline:READ_AHEAD_LIMIT:skid-buffer-overflow \
   set_pipeline:FULL_AFTER_WRITE:read-and-write-of-one-set-in-one-cycle \
   set_pipeline:READY_FROM_NEXT:write-to-a-set-the-packer-does-not-own \
-  set_pipeline:GATE_FOLLOWS_ACCESS,RELEASE_AFTER_ACCESS:read-with-the-set-clock-gate-closed \
+  set_pipeline:GATE_FOLLOWS_ACCESS:read-with-the-set-clock-gate-closed \
   set_pipeline:START_NEEDS_EMPTY:tile-started-in-a-set-that-is-not-EMPTY
 
 # The other value of each choice must pass as well.
-MODEL_CHOICES := set_pipeline:POINTER_AT_CLOSE set_pipeline:RELEASE_AFTER_ACCESS
+MODEL_CHOICES := set_pipeline:POINTER_AT_CLOSE set_pipeline:RELEASE_AT_ADDRESS
 
 .PHONY: model model-checks model-variants model-choices model-reference rumur-installed
 

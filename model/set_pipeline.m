@@ -16,7 +16,7 @@ const
 
   -- CHOICES THAT BOTH PASS
   POINTER_AT_CLOSE: true;       -- the fill pointer toggles with the closing group, not at FULL
-  RELEASE_AFTER_ACCESS: true;   -- a set turns EMPTY after its last macro edge, not at its last address
+  RELEASE_AT_ADDRESS: true;     -- a set turns EMPTY at its last read address, not after that read's macro edge
 
 type
   set_t: 0..1;
@@ -258,7 +258,7 @@ ruleset valid: boolean; last: boolean; blocked: boolean; enable_next: boolean; b
       output_valid := true;
       if address.last then
         undefine sram[address.set];
-        if RELEASE_AFTER_ACCESS then
+        if !RELEASE_AT_ADDRESS then
           state[address.set] := EMPTY;
           count[address.set] := 0;
         end;
@@ -292,7 +292,7 @@ ruleset valid: boolean; last: boolean; blocked: boolean; enable_next: boolean; b
       address.slot := read_slot;
       address.last := read_slot = count[read_set] - 1;
       if address.last then
-        if !RELEASE_AFTER_ACCESS then
+        if RELEASE_AT_ADDRESS then
           state[read_set] := EMPTY;
           count[read_set] := 0;
         end;
