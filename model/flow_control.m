@@ -1,5 +1,3 @@
--- Credit flow from the root through one tile to two cores, with resets of the broadcaster.
-
 const
   FIFO_DEPTH: 2;                -- root credits and tile FIFO entries per core
   CORE_BUFFER: 2;               -- flit slots at each core
@@ -11,8 +9,8 @@ const
   GHOST_SLOTS: 6;
 
   -- RULES OF THE PLAN
-  -- Each is true in the checked model. Setting one false gives the
-  -- counterexample listed for it in the protocol model notes.
+  -- Each is true in the checked model, and setting one false must give a
+  -- counterexample.
   CORE_DROPS_CREDITS: true;     -- a core drops unsent credits when link_ready falls
   READY_WAITS: true;            -- link_ready rises only after the credit round trip
   TREE_VALID_RESET: true;       -- the tree valid bits are reset

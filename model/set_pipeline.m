@@ -1,13 +1,11 @@
--- Set hand-off between packer and reader, and the read pipeline into the root, one rule per clock cycle.
-
 const
   SET_PACKETS: 2;
   SKID_DEPTH: 4;                -- three reads in flight plus one
   TAGS: 8;
 
   -- RULES OF THE PLAN
-  -- Each is true in the checked model. Setting one false gives the
-  -- counterexample listed for it in the protocol model notes.
+  -- Each is true in the checked model, and setting one false must give a
+  -- counterexample.
   READ_AHEAD_LIMIT: true;       -- reads only while the skid buffer can take them all
   FULL_AFTER_WRITE: true;       -- a set is FULL once its last write is done
   READY_FROM_NEXT: true;        -- act_ready is registered from next-state values
