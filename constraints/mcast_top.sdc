@@ -96,6 +96,14 @@ set_output_delay {*}$tap_reference -min 0 [get_ports {tdo tdo_en}]
 set_max_delay 909 -ignore_clock_latency -from [get_ports {rst_n trst_n}]
 set_false_path -hold -from [get_ports {rst_n trst_n}]
 
+# FLOW ONLY
+# The flow leaves scan_en free so that shift paths get hold repair. Only
+# shift moves it, and the shift mode times it at 10 ns, so the flow does not
+# build its tree for the 909 ps period.
+if {$mcast_mode eq "flow"} {
+    set_false_path -setup -from [get_ports scan_en]
+}
+
 # TAP CROSSINGS
 # tck is asynchronous to clk. BIST start and the test mode bit cross into two
 # stage synchronizers of the clk domain, and BIST status crosses back into the

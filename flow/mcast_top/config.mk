@@ -7,11 +7,12 @@ PROJECT_DIR := $(abspath $(TOP_FLOW_DIR)/../..)
 TOP_BUILD ?= $(PROJECT_DIR)/build/top
 
 # TILE VIEWS
-# The tile's own abstract replaces the provisional one as soon as it exists.
-TILE_VIEWS ?= $(if $(wildcard $(PROJECT_DIR)/build/tile/views/mcast_tile.lef),$(PROJECT_DIR)/build/tile/views,$(TOP_BUILD)/provisional)
-TILE_LEF = $(TILE_VIEWS)/mcast_tile.lef
-TILE_LIB_SLOW ?= $(firstword $(wildcard $(TILE_VIEWS)/mcast_tile_ss.lib $(TILE_VIEWS)/mcast_tile_slow.lib))
-TILE_LIB_FAST ?= $(firstword $(wildcard $(TILE_VIEWS)/mcast_tile_ff.lib $(TILE_VIEWS)/mcast_tile_fast.lib))
+# Each of the tile's own views replaces the provisional one as soon as it exists.
+TILE_VIEWS ?= $(PROJECT_DIR)/build/tile/views
+PROVISIONAL_VIEWS = $(TOP_BUILD)/provisional
+TILE_LEF ?= $(firstword $(wildcard $(TILE_VIEWS)/mcast_tile.lef) $(PROVISIONAL_VIEWS)/mcast_tile.lef)
+TILE_LIB_SLOW ?= $(firstword $(wildcard $(TILE_VIEWS)/mcast_tile_slow.lib) $(PROVISIONAL_VIEWS)/mcast_tile_ss.lib)
+TILE_LIB_FAST ?= $(firstword $(wildcard $(TILE_VIEWS)/mcast_tile_fast.lib) $(PROVISIONAL_VIEWS)/mcast_tile_ff.lib)
 TILE_GDS ?= $(wildcard $(TILE_VIEWS)/mcast_tile.gds)
 
 export ADDITIONAL_LEFS = $(TILE_LEF) \
@@ -50,7 +51,7 @@ TILE_HEIGHT := $(shell awk '$$1 == "SIZE" {print $$4; exit}' $(TILE_LEF) 2>/dev/
 SRAM_HEIGHT := $(shell awk '$$1 == "SIZE" {print $$4; exit}' $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef)
 TILE_CHANNEL = 6.48
 CORE_MARGIN = 1.08
-export TREE_BAND = 8.1
+export TREE_BAND = 10.8
 WRITER_BAND = 6.48
 DIE_WIDTH := $(shell awk 'BEGIN {w = 8 * $(TILE_WIDTH) + 7 * $(TILE_CHANNEL) + 2 * $(CORE_MARGIN); printf "%.3f", int(w / 0.054 + 0.999) * 0.054}')
 ifeq ($(SRAM_ROW),turned)
@@ -63,6 +64,9 @@ export CORE_AREA = $(CORE_MARGIN) $(CORE_MARGIN) \
                    $(shell awk 'BEGIN {printf "%.3f %.3f", $(DIE_WIDTH) - $(CORE_MARGIN), $(DIE_HEIGHT) - $(CORE_MARGIN)}')
 export MACRO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/macro_place.tcl
 export POST_MACRO_PLACE_TCL = $(TOP_FLOW_DIR)/post_macro_place.tcl
+# The macro placer's halo becomes a soft blockage around every macro even
+# when the macros are placed by script, so it is kept to the row halo.
+export MACRO_PLACE_HALO = 1.08 1.08
 # Half a channel and more, so that no row is left between two tiles.
 export MACRO_ROWS_HALO_X = 3.30
 export MACRO_ROWS_HALO_Y = 1.08
@@ -74,7 +78,7 @@ export MAX_ROUTING_LAYER = M7
 # synchronizers around the TAP stay out of the chains.
 export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/common/scan_swap.tcl
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/scan_stitch.tcl
-export SCAN_CHAINS = 32
+export SCAN_CHAINS = 48
 export SCAN_ENABLE = scan_en
 export SCAN_EXCLUDE = u_reset_sync.* u_test.u_tap.* u_test.u_test_ctrl.* u_test.u_sync_* u_test.g_sync_pass*
 export SCAN_NO_CHAIN_END =

@@ -47,6 +47,8 @@ for {set k 0} {$k < 8} {incr k} {
     set orientation [expr {$k < 4 ? "R0" : "MY"}]
     set x [expr {$core_left + $k * ($tile_width + $tile_channel)}]
     set x [expr {round(($x + [track_shift $tile_master $x $orientation]) * 1000) / 1000.0}]
+    if {$x < $core_left} { set x [expr {$x + 0.048}] }
+    if {$x + $tile_width > $core_right} { set x [expr {$x - 0.048}] }
     place_macro -macro_name u_tile_$k -location [list $x $tile_bottom] -orientation $orientation -exact
 }
 

@@ -154,7 +154,13 @@ foreach {corner scale} {ss 1.0 tt 0.75 ff 0.6} {
             puts $lib "      max_capacitance : 0.08 ;"
         }
         if {$name eq "clk"} {
-            puts $lib "      clock : true ;\n    \}"
+            # The tree inside the tile, which the top's tree builder allows for.
+            puts $lib "      clock : true ;"
+            foreach type {max_clock_tree_path min_clock_tree_path} {
+                puts $lib "      timing () \{\n        timing_type : $type ;"
+                puts $lib "[scalar_table cell_rise [expr {$insertion * $scale}]]\n[scalar_table cell_fall [expr {$insertion * $scale}]]\n      \}"
+            }
+            puts $lib "    \}"
             continue
         }
         puts -nonewline $lib [timing_groups $direction $scale]
