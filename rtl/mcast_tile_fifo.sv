@@ -93,6 +93,11 @@ module mcast_tile_fifo
     end
   end
 
+  // OVERFLOW CHECK
+  // The root's credits allow at most DEPTH packets per core, so a push into a full FIFO means the
+  // credit loop is broken upstream.
+  overflow_check: assert property (@(posedge clk) disable iff (!rst_n) !(push && !unload && used == USED_W'(DEPTH)));
+
   assign head_entry = empty ? in_entry : stored_head;
   assign head_valid = in_valid | ~empty;
   assign {head_last, head_count, head_tag, head_bytes} = head_entry;
