@@ -95,6 +95,9 @@ export POST_CTS_TCL = $(PROJECT_DIR)/flow/common/post_cts.tcl
 export LEVEL_SDC = $(SDC_FILE)
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST = BUFx12f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx4_ASAP7_75t_R
+# Port registers must sit within 30 ps of the mean arrival, so the tree may not
+# spend skew on data paths.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {$(CTS_BUF_LIST)} -max_skew 25
 export HOLD_SLACK_MARGIN = 10
 
 # ROUTING

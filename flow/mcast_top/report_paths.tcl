@@ -3,7 +3,11 @@
 # Environment: LIB_FILES, ODB_FILE, SDC_FILE, PLATFORM_DIR and PATH_COUNT.
 foreach lib $::env(LIB_FILES) { read_liberty $lib }
 read_db $::env(ODB_FILE)
+
+# Behind a clock tree the port delays count from the mean clock arrival.
+set ::clock_tree_built [expr {[llength [get_cells -quiet clkbuf_*]] > 0}]
 read_sdc $::env(SDC_FILE)
+if {$::clock_tree_built} { set_propagated_clock [all_clocks] }
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
