@@ -76,8 +76,6 @@ module mcast_axi_regs
   logic [15:0]           write_data;       // no writable bit above 15
   logic [1:0]            write_strobe;
 
-  // The address and data are held from the edge that raises the ready outputs,
-  // because the ports carry an 820 ps input delay and cannot reach clk flops directly.
   always_ff @(posedge axi_clk) begin
     if (!rst_n) begin
       write_ready <= 1'b0;
@@ -93,12 +91,13 @@ module mcast_axi_regs
     end
   end
 
+  // Address and data are registered at every axi_clk edge with no enable, to keep
+  // logic off the input paths. The copy taken at the edge that raises the ready
+  // outputs is the one that the handshake uses.
   always_ff @(posedge axi_clk) begin
-    if (!write_ready) begin
-      write_index <= s_axi_awaddr[AXI_ADDR_W-1:2];
-      write_data <= s_axi_wdata[15:0];
-      write_strobe <= s_axi_wstrb[1:0];
-    end
+    write_index <= s_axi_awaddr[AXI_ADDR_W-1:2];
+    write_data <= s_axi_wdata[15:0];
+    write_strobe <= s_axi_wstrb[1:0];
   end
 
   assign s_axi_awready = write_ready;
@@ -222,9 +221,7 @@ module mcast_axi_regs
   end
 
   always_ff @(posedge axi_clk) begin
-    if (!read_ready) begin
-      read_index <= s_axi_araddr[AXI_ADDR_W-1:2];
-    end
+    read_index <= s_axi_araddr[AXI_ADDR_W-1:2];
   end
 
   assign s_axi_arready = read_ready;
