@@ -31,11 +31,15 @@ module mcast_tile
   output logic [TILE_CHAINS-1:0]               scan_out
 );
 
+  localparam int READY_W = $clog2(LINK_READY_DELAY);
+
   logic [CORES_PER_TILE-1:0] in_valid;
   logic                      in_last;
   logic [COUNT_W-1:0]        in_count;
   logic [FLIT_W-1:0]         in_bytes;
   logic [TAG_W-1:0]          in_tag;
+  logic [READY_W-1:0]        ready_count;
+  logic                      ready;
 
   // INPUT REGISTER
   mcast_tile_input u_input (
@@ -56,6 +60,20 @@ module mcast_tile
     .in_tag     (in_tag)
   );
 
+  // LINK READY
+  // One timer serves both ports, because two counters from the same reset would always agree.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ready_count <= '0;
+      ready <= 1'b0;
+    end else if (!ready) begin
+      ready_count <= ready_count + 1'b1;
+      ready <= ready_count == READY_W'(LINK_READY_DELAY - 1);
+    end
+  end
+
+  assign link_ready = {CORES_PER_TILE{ready}};
+
   // CORE PORTS
   for (genvar core = 0; core < CORES_PER_TILE; core++) begin : g_port
     mcast_tile_port u_port (
@@ -75,7 +93,7 @@ module mcast_tile
       .link_last   (link_last[core]),
       .link_tag    (link_tag[TAG_W*core +: TAG_W]),
       .link_credit (link_credit[core]),
-      .link_ready  (link_ready[core])
+      .link_ready  (ready)
     );
   end
 

@@ -28,12 +28,12 @@ module mcast_tile_aligner
 
   localparam int FILL_W = $clog2(FLIT_BYTES);
   localparam int TOTAL_W = FILL_W + 1;
+  localparam int RESIDUE_W = FLIT_W - 8;
 
   logic [FILL_W-1:0]     fill;            // bytes waiting in the residue
-  logic [FLIT_BYTES-1:0] keep;            // flit byte comes from the residue
-  logic [FLIT_BYTES-1:0] fresh;           // flit byte comes from the packet
+  logic [FLIT_BYTES-2:0] keep;            // flit byte comes from the residue, never the last byte
   logic                  flush_pending;   // tail flit of a last packet still to send
-  logic [FLIT_W-1:0]     residue;
+  logic [RESIDUE_W-1:0]  residue;         // at most 17 bytes wait for the next packet
 
   logic [TOTAL_W-1:0]    total;
   logic                  full;
@@ -42,6 +42,7 @@ module mcast_tile_aligner
   logic                  flush;
   logic [FLIT_W-1:0]     rotate_stage [FILL_W+1];
   logic [FLIT_W-1:0]     rotated;
+  logic [FLIT_BYTES-1:0] fresh;
   logic [FLIT_W-1:0]     merged;
   logic [FILL_W-1:0]     fill_next;
   logic                  flush_next;
@@ -74,10 +75,14 @@ module mcast_tile_aligner
 
   // MERGE WITH THE RESIDUE
   // A byte that is neither kept nor fresh is zero, which pads a tail flit.
+  assign fresh = ~({1'b0, keep} | {FLIT_BYTES{flush_pending}});
+
   always_comb begin
     for (int byte_index = 0; byte_index < FLIT_BYTES; byte_index++) begin
-      merged[8*byte_index +: 8] = (residue[8*byte_index +: 8] & {8{keep[byte_index]}})
-                                | (rotated[8*byte_index +: 8] & {8{fresh[byte_index]}});
+      merged[8*byte_index +: 8] = rotated[8*byte_index +: 8] & {8{fresh[byte_index]}};
+    end
+    for (int byte_index = 0; byte_index < FLIT_BYTES - 1; byte_index++) begin
+      merged[8*byte_index +: 8] = merged[8*byte_index +: 8] | (residue[8*byte_index +: 8] & {8{keep[byte_index]}});
     end
   end
 
@@ -105,13 +110,11 @@ module mcast_tile_aligner
       fill <= '0;
       flush_pending <= 1'b0;
       keep <= '0;
-      fresh <= '1;
     end else begin
       fill <= fill_next;
       flush_pending <= flush_next;
-      for (int byte_index = 0; byte_index < FLIT_BYTES; byte_index++) begin
+      for (int byte_index = 0; byte_index < FLIT_BYTES - 1; byte_index++) begin
         keep[byte_index] <= FILL_W'(byte_index) < fill_next;
-        fresh[byte_index] <= ~flush_next & (FILL_W'(byte_index) >= fill_next);
       end
     end
   end
@@ -125,7 +128,7 @@ module mcast_tile_aligner
   );
 
   always_ff @(posedge residue_clk) begin
-    residue <= full ? rotated : merged;
+    residue <= full ? rotated[RESIDUE_W-1:0] : merged[RESIDUE_W-1:0];
   end
 
   // FLIT REGISTER

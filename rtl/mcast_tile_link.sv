@@ -1,37 +1,24 @@
-// Credit side of one core link: link_ready, the flit credit counter and its overflow pulse.
+// Credit side of one core link: the flit credit counter and its overflow pulse.
 module mcast_tile_link
   import mcast_pkg::*;
 (
   input  logic clk,
   input  logic rst_n,
   input  logic link_credit,
+  input  logic link_ready,
   input  logic send,
   output logic credit_ok,
-  output logic link_ready,
   output logic credit_err
 );
 
   localparam int CREDIT_W = $clog2(LINK_CREDIT_MAX + 1);
-  localparam int READY_W = $clog2(LINK_READY_DELAY);
 
-  logic [READY_W-1:0]  ready_count;
   logic                credit_in;         // pulse seen while link_ready was high
   logic [CREDIT_W-1:0] credits;
   logic                at_max;
   logic [CREDIT_W:0]   credits_added;
   logic [CREDIT_W-1:0] credits_if_idle;
   logic [CREDIT_W-1:0] credits_if_sent;
-
-  // LINK READY
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      ready_count <= '0;
-      link_ready <= 1'b0;
-    end else if (!link_ready) begin
-      ready_count <= ready_count + 1'b1;
-      link_ready <= ready_count == READY_W'(LINK_READY_DELAY - 1);
-    end
-  end
 
   // CREDIT INPUT
   always_ff @(posedge clk) begin

@@ -22,7 +22,7 @@ module mcast_tile_port
   output logic                    link_last,
   output logic [TAG_W-1:0]        link_tag,
   input  logic                    link_credit,
-  output logic                    link_ready
+  input  logic                    link_ready
 );
 
   logic               head_valid;
@@ -77,9 +77,9 @@ module mcast_tile_port
     .clk         (clk),
     .rst_n       (rst_n),
     .link_credit (link_credit),
+    .link_ready  (link_ready),
     .send        (send),
     .credit_ok   (credit_ok),
-    .link_ready  (link_ready),
     .credit_err  (credit_err)
   );
 
