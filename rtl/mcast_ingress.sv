@@ -106,6 +106,7 @@ module mcast_ingress
   logic                     group_set;
   logic                     group_close;
   logic [GROUP_BYTES*8-1:0] group_data;
+  logic [GROUP_BYTES-1:0]   group_nonzero;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -119,18 +120,21 @@ module mcast_ingress
     group_set <= fill_set;
     group_close <= close;
     group_data <= act_data;
+    for (int i = 0; i < GROUP_BYTES; i++) begin
+      group_nonzero[i] <= (act_data[8*i +: 8] != 8'd0);
+    end
   end
 
   // COMPACTOR FIRST STAGE
-  // Each nonzero byte moves down by the number of zero bytes below it.
+  // Each nonzero byte moves down by the number of zero bytes below it. The
+  // nonzero flags are taken at the port to shorten this stage.
   logic [GROUP_BYTES-1:0] nonzero;
   logic [3:0]             zeros_below [GROUP_BYTES];
   logic [COUNT_W-1:0]     nonzero_count;
 
+  assign nonzero = group_nonzero;
+
   always_comb begin
-    for (int i = 0; i < GROUP_BYTES; i++) begin
-      nonzero[i] = (group_data[8*i +: 8] != 8'd0);
-    end
     for (int i = 0; i < GROUP_BYTES; i++) begin
       zeros_below[i] = '0;
       for (int j = 0; j < i; j++) begin

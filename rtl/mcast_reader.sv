@@ -29,7 +29,7 @@ module mcast_reader
   input  logic [63:0]          bitmap_read_data,
 
   // PACKETS TO THE ROOT
-  input  logic [2:0]           skid_count,
+  input  logic                 packet_taken,         // the root took a packet from the reader or its skid buffer
   output logic                 packet_valid,
   output logic                 packet_set,
   output logic                 packet_last,
@@ -66,6 +66,7 @@ module mcast_reader
   logic       fetch0_high_last;
   logic       fetch1_valid;
   logic       fetch1_set;
+  logic [7:0] fetch1_select;             // copies of fetch1_set, one per bitmap nibble
   logic       fetch1_first;
   logic       fetch1_low_last;
   logic       fetch1_high_valid;
@@ -131,6 +132,7 @@ module mcast_reader
     fetch0_high_valid <= high_valid;
     fetch0_high_last <= high_last;
     fetch1_set <= fetch0_set;
+    fetch1_select <= {8{fetch0_set}};
     fetch1_first <= fetch0_first;
     fetch1_low_last <= fetch0_low_last;
     fetch1_high_valid <= fetch0_high_valid;
@@ -138,84 +140,97 @@ module mcast_reader
   end
 
   // BITMAP QUEUE
-  // Byte popcounts are taken straight off the macro so that the queue head
-  // already holds them; the full count is one small add in the issue cycle.
+  // Nibble popcounts are taken straight off the macro so that the queue head
+  // already holds them, and the issue cycle adds four small numbers.
   logic [31:0] bitmap_word;
-  logic [3:0]  ones [4];
+  logic [2:0]  ones [8];
 
-  assign bitmap_word = fetch1_set ? bitmap_read_data[63:32] : bitmap_read_data[31:0];
+  // The select is copied per nibble because it sits at the head of the
+  // longest path in the reader (macro output, popcount, queue slot).
+  always_comb begin
+    for (int n = 0; n < 8; n++) begin
+      bitmap_word[4*n +: 4] = fetch1_select[n] ? bitmap_read_data[32+4*n +: 4] : bitmap_read_data[4*n +: 4];
+    end
+  end
 
   always_comb begin
-    for (int b = 0; b < 4; b++) begin
-      ones[b] = '0;
-      for (int i = 0; i < 8; i++) begin
-        ones[b] = ones[b] + 4'(bitmap_word[8*b+i]);
+    for (int n = 0; n < 8; n++) begin
+      ones[n] = '0;
+      for (int i = 0; i < 4; i++) begin
+        ones[n] = ones[n] + 3'(bitmap_word[4*n+i]);
       end
     end
   end
 
-  logic [BITMAP_W-1:0] queue_bitmap [QUEUE_DEPTH];
-  logic [3:0]          queue_ones_low [QUEUE_DEPTH];
-  logic [3:0]          queue_ones_high [QUEUE_DEPTH];
-  logic                queue_set [QUEUE_DEPTH];
-  logic                queue_first [QUEUE_DEPTH];
-  logic                queue_last [QUEUE_DEPTH];
+  typedef struct packed {
+    logic [BITMAP_W-1:0] bitmap;
+    logic [3:0][2:0]     ones;
+    logic                set;
+    logic                first;
+    logic                last;
+  } entry_t;
 
-  logic                issue;
-  logic [3:0]          queue_base;
-  logic                push_low;
-  logic                push_high;
+  entry_t     queue [QUEUE_DEPTH];
+  entry_t     queue_next [QUEUE_DEPTH];
+  entry_t     queue_popped [QUEUE_DEPTH];
+  entry_t     queue_held [QUEUE_DEPTH];
+  entry_t     push_low_entry;
+  entry_t     push_high_entry;
+  logic       issue;
+  logic       push_low;
+  logic       push_high;
+  logic [3:0] queue_after_push;
 
-  assign queue_base = queue_count - {3'b000, issue};
   assign push_low = fetch1_valid;
   assign push_high = fetch1_valid && fetch1_high_valid;
+  assign push_low_entry = '{bitmap: bitmap_word[15:0], ones: {ones[3], ones[2], ones[1], ones[0]},
+                            set: fetch1_set, first: fetch1_first, last: fetch1_low_last};
+  assign push_high_entry = '{bitmap: bitmap_word[31:16], ones: {ones[7], ones[6], ones[5], ones[4]},
+                             set: fetch1_set, first: 1'b0, last: fetch1_high_last};
+  assign queue_after_push = queue_count + {3'b000, push_low} + {3'b000, push_high};
 
   always_ff @(posedge clk) begin
     if (!rst_n || bist_end) begin
       queue_count <= '0;
     end else begin
-      queue_count <= queue_base + {3'b000, push_low} + {3'b000, push_high};
+      queue_count <= queue_after_push - {3'b000, issue};
     end
   end
 
-  // Collapsing queue: entry 0 is always the head, so the issue path sees a flop.
+  // Collapsing queue: entry 0 is always the head, so the issue path starts at
+  // a flop. Both outcomes of the issue are built from the count alone, and the
+  // late issue signal only picks one.
+  always_comb begin
+    for (int e = 0; e < QUEUE_DEPTH; e++) begin
+      queue_held[e] = queue[e];
+      if (4'(e) == queue_count) begin
+        queue_held[e] = push_low_entry;
+      end else if (4'(e) == queue_count + 4'd1) begin
+        queue_held[e] = push_high_entry;
+      end
+
+      queue_popped[e] = (e < QUEUE_DEPTH - 1) ? queue[(e + 1) % QUEUE_DEPTH] : queue[e];
+      if (4'(e) + 4'd1 == queue_count) begin
+        queue_popped[e] = push_low_entry;
+      end else if (4'(e) == queue_count) begin
+        queue_popped[e] = push_high_entry;
+      end
+
+      queue_next[e] = issue ? queue_popped[e] : queue_held[e];
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int e = 0; e < QUEUE_DEPTH; e++) begin
-      if (4'(e) < queue_base) begin
-        if (issue && e < QUEUE_DEPTH - 1) begin
-          queue_bitmap[e] <= queue_bitmap[e+1];
-          queue_ones_low[e] <= queue_ones_low[e+1];
-          queue_ones_high[e] <= queue_ones_high[e+1];
-          queue_set[e] <= queue_set[e+1];
-          queue_first[e] <= queue_first[e+1];
-          queue_last[e] <= queue_last[e+1];
-        end
-      end else if (4'(e) == queue_base) begin
-        if (push_low) begin
-          queue_bitmap[e] <= bitmap_word[15:0];
-          queue_ones_low[e] <= ones[0];
-          queue_ones_high[e] <= ones[1];
-          queue_set[e] <= fetch1_set;
-          queue_first[e] <= fetch1_first;
-          queue_last[e] <= fetch1_low_last;
-        end
-      end else if (4'(e) == queue_base + 4'd1) begin
-        if (push_high) begin
-          queue_bitmap[e] <= bitmap_word[31:16];
-          queue_ones_low[e] <= ones[2];
-          queue_ones_high[e] <= ones[3];
-          queue_set[e] <= fetch1_set;
-          queue_first[e] <= 1'b0;
-          queue_last[e] <= fetch1_high_last;
-        end
-      end
+      queue[e] <= queue_next[e];
     end
   end
 
   // VALUE READ ISSUE
   logic [12:0]        offset;                      // byte offset of the head packet in its set
   logic [COUNT_W-1:0] head_count;
-  logic [2:0]         in_flight;
+  logic [2:0]         owed;                        // reads issued and not yet taken by the root
+  logic [2:0]         owed_next;
   logic               pipe_room;
   logic               start_allowed;
 
@@ -243,26 +258,40 @@ module mcast_reader
   logic [8*WINDOW_BYTES-1:0] read2_window;
   logic [15:0]        read2_byte_mask;
 
-  assign head_count = {1'b0, queue_ones_low[0]} + {1'b0, queue_ones_high[0]};
+  assign head_count = COUNT_W'(queue[0].ones[0]) + COUNT_W'(queue[0].ones[1])
+                      + COUNT_W'(queue[0].ones[2]) + COUNT_W'(queue[0].ones[3]);
 
-  // Read only as far ahead as the skid buffer can absorb every read in flight.
-  assign in_flight = {2'b00, read0_valid} + {2'b00, read1_valid} + {2'b00, read2_valid};
-  assign pipe_room = ({1'b0, skid_count} + {1'b0, in_flight}) <= 4'(SKID_DEPTH - 1);
-  assign start_allowed = !queue_first[0] || ctrl_enable;
+  // Read only as far ahead as the skid buffer can absorb every read in
+  // flight. The room flag is registered because the issue fans out to the
+  // whole queue.
+  assign owed_next = owed + {2'b00, issue} - {2'b00, packet_taken};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      owed <= '0;
+      pipe_room <= 1'b1;
+    end else begin
+      owed <= owed_next;
+      pipe_room <= (owed_next < 3'(SKID_DEPTH));
+    end
+  end
+
+  assign start_allowed = !queue[0].first || ctrl_enable;
   assign issue = (queue_count != 4'd0) && pipe_room && start_allowed && !bist_active;
 
-  assign drain_start = issue && queue_first[0];
-  assign drain_done = issue && queue_last[0];
-  assign drain_id = queue_set[0];
+  assign drain_start = issue && queue[0].first;
+  assign drain_done = issue && queue[0].last;
+  assign drain_id = queue[0].set;
 
   always_ff @(posedge clk) begin
     if (!rst_n || bist_end) begin
       offset <= '0;
     end else if (issue) begin
-      if (queue_last[0]) begin
+      if (queue[0].last) begin
         offset <= '0;
       end else begin
-        offset <= offset + {8'd0, head_count};
+        offset <= offset + 13'(queue[0].ones[0]) + 13'(queue[0].ones[1])
+                  + 13'(queue[0].ones[2]) + 13'(queue[0].ones[3]);
       end
     end
   end
@@ -275,7 +304,7 @@ module mcast_reader
       read1_valid <= 1'b0;
       read2_valid <= 1'b0;
     end else begin
-      value_read_enable <= {issue && queue_set[0], issue && !queue_set[0]};
+      value_read_enable <= {issue && queue[0].set, issue && !queue[0].set};
       read0_valid <= issue;
       read1_valid <= read0_valid;
       read2_valid <= read1_valid;
@@ -289,12 +318,12 @@ module mcast_reader
       value_read_address0 <= offset[12:5] + {7'd0, offset[4]};
       value_read_address1 <= offset[12:5];
     end
-    read0_set <= queue_set[0];
-    read0_last <= queue_last[0];
-    read0_bitmap <= queue_bitmap[0];
+    read0_set <= queue[0].set;
+    read0_last <= queue[0].last;
+    read0_bitmap <= queue[0].bitmap;
     read0_count <= head_count;
     read0_shift <= offset[4:0];
-    read0_tag <= queue_set[0] ? set1_tag : set0_tag;
+    read0_tag <= queue[0].set ? set1_tag : set0_tag;
     read1_set <= read0_set;
     read1_last <= read0_last;
     read1_bitmap <= read0_bitmap;

@@ -13,7 +13,7 @@ module mcast_root
   input  logic [COUNT_W-1:0]   packet_count,
   input  logic [VALUES_W-1:0]  packet_values,
   input  logic [TAG_W-1:0]     packet_tag,
-  output logic [2:0]           skid_count,
+  output logic                 packet_taken,
 
   // CREDIT RETURN FROM THE TILES
   input  logic [NUM_CORES-1:0] pkt_free,
@@ -44,6 +44,7 @@ module mcast_root
   logic [TAG_W-1:0]    skid_tag [SKID_DEPTH];
   logic [1:0]          skid_head;
   logic [1:0]          skid_tail;
+  logic [2:0]          skid_count;
   logic                skid_empty;
   logic                skid_push;
   logic                skid_pop;
@@ -98,6 +99,7 @@ module mcast_root
   // An all-zero mask is consumed here and never reaches the tree.
   assign send = issue && (candidate_mask != '0);
 
+  assign packet_taken = issue;
   assign skid_push = packet_valid && !(skid_empty && issue);
   assign skid_pop = !skid_empty && issue;
 

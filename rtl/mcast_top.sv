@@ -292,7 +292,7 @@ module mcast_top
   logic [7:0]          value_read_address1;
   logic [1:0]          bitmap_read_enable;
   logic [7:0]          bitmap_read_address;
-  logic [2:0]          skid_count;
+  logic                packet_taken;
   logic                read_valid;
   logic                read_set;
   logic                read_last;
@@ -323,7 +323,7 @@ module mcast_top
     .bitmap_read_address (bitmap_read_address),
     .value_read_data     (value_read_data),
     .bitmap_read_data    (bitmap_read_data),
-    .skid_count          (skid_count),
+    .packet_taken        (packet_taken),
     .packet_valid        (read_valid),
     .packet_set          (read_set),
     .packet_last         (read_last),
@@ -466,7 +466,7 @@ module mcast_top
     .packet_count  (read_count),
     .packet_values (read_values),
     .packet_tag    (read_tag),
-    .skid_count    (skid_count),
+    .packet_taken  (packet_taken),
     .pkt_free      (pkt_free),
     .root_valid    (root_valid),
     .root_last     (root_last),
@@ -565,8 +565,8 @@ module mcast_top
     .link_credit (link_credit[1:0]),
     .link_ready  (link_ready[1:0]),
     .scan_en     (scan_en),
-    .scan_in     (scan_in[3:0]),
-    .scan_out    (scan_out[3:0])
+    .scan_in     (scan_in[TILE_CHAINS*0 +: TILE_CHAINS]),
+    .scan_out    (scan_out[TILE_CHAINS*0 +: TILE_CHAINS])
   );
 
   mcast_tile u_tile_1 (
@@ -589,8 +589,8 @@ module mcast_top
     .link_credit (link_credit[3:2]),
     .link_ready  (link_ready[3:2]),
     .scan_en     (scan_en),
-    .scan_in     (scan_in[7:4]),
-    .scan_out    (scan_out[7:4])
+    .scan_in     (scan_in[TILE_CHAINS*1 +: TILE_CHAINS]),
+    .scan_out    (scan_out[TILE_CHAINS*1 +: TILE_CHAINS])
   );
 
   mcast_tile u_tile_2 (
@@ -613,8 +613,8 @@ module mcast_top
     .link_credit (link_credit[5:4]),
     .link_ready  (link_ready[5:4]),
     .scan_en     (scan_en),
-    .scan_in     (scan_in[11:8]),
-    .scan_out    (scan_out[11:8])
+    .scan_in     (scan_in[TILE_CHAINS*2 +: TILE_CHAINS]),
+    .scan_out    (scan_out[TILE_CHAINS*2 +: TILE_CHAINS])
   );
 
   mcast_tile u_tile_3 (
@@ -637,8 +637,8 @@ module mcast_top
     .link_credit (link_credit[7:6]),
     .link_ready  (link_ready[7:6]),
     .scan_en     (scan_en),
-    .scan_in     (scan_in[15:12]),
-    .scan_out    (scan_out[15:12])
+    .scan_in     (scan_in[TILE_CHAINS*3 +: TILE_CHAINS]),
+    .scan_out    (scan_out[TILE_CHAINS*3 +: TILE_CHAINS])
   );
 
   mcast_tile u_tile_4 (
@@ -661,8 +661,8 @@ module mcast_top
     .link_credit (link_credit[9:8]),
     .link_ready  (link_ready[9:8]),
     .scan_en     (scan_en),
-    .scan_in     (scan_in[19:16]),
-    .scan_out    (scan_out[19:16])
+    .scan_in     (scan_in[TILE_CHAINS*4 +: TILE_CHAINS]),
+    .scan_out    (scan_out[TILE_CHAINS*4 +: TILE_CHAINS])
   );
 
   mcast_tile u_tile_5 (
@@ -685,8 +685,8 @@ module mcast_top
     .link_credit (link_credit[11:10]),
     .link_ready  (link_ready[11:10]),
     .scan_en     (scan_en),
-    .scan_in     (scan_in[23:20]),
-    .scan_out    (scan_out[23:20])
+    .scan_in     (scan_in[TILE_CHAINS*5 +: TILE_CHAINS]),
+    .scan_out    (scan_out[TILE_CHAINS*5 +: TILE_CHAINS])
   );
 
   mcast_tile u_tile_6 (
@@ -709,8 +709,8 @@ module mcast_top
     .link_credit (link_credit[13:12]),
     .link_ready  (link_ready[13:12]),
     .scan_en     (scan_en),
-    .scan_in     (scan_in[27:24]),
-    .scan_out    (scan_out[27:24])
+    .scan_in     (scan_in[TILE_CHAINS*6 +: TILE_CHAINS]),
+    .scan_out    (scan_out[TILE_CHAINS*6 +: TILE_CHAINS])
   );
 
   mcast_tile u_tile_7 (
@@ -733,8 +733,8 @@ module mcast_top
     .link_credit (link_credit[15:14]),
     .link_ready  (link_ready[15:14]),
     .scan_en     (scan_en),
-    .scan_in     (scan_in[31:28]),
-    .scan_out    (scan_out[31:28])
+    .scan_in     (scan_in[TILE_CHAINS*7 +: TILE_CHAINS]),
+    .scan_out    (scan_out[TILE_CHAINS*7 +: TILE_CHAINS])
   );
 
 endmodule
