@@ -31,7 +31,6 @@ module mcast_tile_aligner
   localparam int RESIDUE_W = FLIT_W - 8;
 
   logic [FILL_W-1:0]     fill;            // bytes waiting in the residue
-  logic [FLIT_BYTES-2:0] keep;            // flit byte comes from the residue, never the last byte
   logic                  flush_pending;   // tail flit of a last packet still to send
   logic [RESIDUE_W-1:0]  residue;         // at most 17 bytes wait for the next packet
 
@@ -42,6 +41,7 @@ module mcast_tile_aligner
   logic                  flush;
   logic [FLIT_W-1:0]     rotate_stage [FILL_W+1];
   logic [FLIT_W-1:0]     rotated;
+  logic [FLIT_BYTES-2:0] keep;
   logic [FLIT_BYTES-1:0] fresh;
   logic [FLIT_W-1:0]     merged;
   logic [FILL_W-1:0]     fill_next;
@@ -75,6 +75,12 @@ module mcast_tile_aligner
 
   // MERGE WITH THE RESIDUE
   // A byte that is neither kept nor fresh is zero, which pads a tail flit.
+  always_comb begin
+    for (int byte_index = 0; byte_index < FLIT_BYTES - 1; byte_index++) begin
+      keep[byte_index] = FILL_W'(byte_index) < fill;
+    end
+  end
+
   assign fresh = ~({1'b0, keep} | {FLIT_BYTES{flush_pending}});
 
   always_comb begin
@@ -109,13 +115,9 @@ module mcast_tile_aligner
     if (!rst_n) begin
       fill <= '0;
       flush_pending <= 1'b0;
-      keep <= '0;
     end else begin
       fill <= fill_next;
       flush_pending <= flush_next;
-      for (int byte_index = 0; byte_index < FLIT_BYTES - 1; byte_index++) begin
-        keep[byte_index] <= FILL_W'(byte_index) < fill_next;
-      end
     end
   end
 
