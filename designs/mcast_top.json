@@ -13,8 +13,13 @@
     "rtl/mcast_tile_link.sv",
     "rtl/mcast_tile_port.sv",
     "rtl/mcast_tile.sv",
+    "rtl/mcast_ingress.sv",
+    "rtl/mcast_packer.sv",
+    "rtl/mcast_set_ctrl.sv",
+    "rtl/mcast_sram_mux.sv",
     "rtl/mcast_reader.sv",
     "rtl/mcast_root.sv",
+    "rtl/mcast_tree_stage.sv",
     "rtl/mcast_axi_regs.sv",
     "rtl/mcast_tap.sv",
     "rtl/mcast_test_ctrl.sv",
@@ -24,16 +29,34 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.909, "target_ns": 0.909},
-    {"port": "tck", "period_ns": 20.0, "target_ns": 20.0}
+    {
+      "port": "clk",
+      "period_ns": 0.909,
+      "target_ns": 0.909
+    },
+    {
+      "port": "tck",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "trst_n", "active": "low"}
+    {
+      "port": "trst_n",
+      "active": "low"
+    }
   ],
   "bench": {
     "top": "mcast_tb",
-    "files": ["tb/mcast_tb.sv"],
+    "files": [
+      "tb/mcast_tb_pkg.sv",
+      "tb/mcast_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
@@ -41,20 +64,41 @@
     "plusargs": [
       "+test=workload",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=slow",
+      "+test=short",
+      "+test=latency",
+      "+test=limits",
+      "+test=reset",
+      "+test=tap",
+      "+test=registers"
     ]
   },
   "spec": "doc/specification.rst",
   "model": "model/mcast_ref.py",
   "macros": [
-    {"name": "fakeram_256x128", "model": "tb/fakeram_256x128.sv"},
-    {"name": "fakeram7_256x32", "model": "tb/fakeram7_256x32.sv"}
+    {
+      "name": "fakeram_256x128",
+      "model": "tb/fakeram_256x128.sv"
+    },
+    {
+      "name": "fakeram7_256x32",
+      "model": "tb/fakeram7_256x32.sv"
+    }
   ],
   "platform": "asap7",
   "flow": {
     "config": "flow/mcast_top/config.mk",
-    "sdc": ["constraints/mcast_top_func.sdc"]
+    "sdc": [
+      "constraints/mcast_top_func.sdc"
+    ]
   },
-  "goal": {"figure": "bench_drain_overhead_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "goal": {
+    "figure": "bench_drain_overhead_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

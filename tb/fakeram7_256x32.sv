@@ -15,6 +15,9 @@ module fakeram7_256x32 (
         memory[addr_in] <= wd_in;
       end
       rd_out <= memory[addr_in];
+      if (mcast_tb_pkg::bitmap_ram_fault && addr_in == mcast_tb_pkg::FAULT_ADDRESS) begin
+        rd_out <= memory[addr_in] ^ 32'h1;
+      end
     end else begin
       rd_out <= 'x;
     end

@@ -17,6 +17,9 @@ module fakeram_256x128 (
         memory[addr_in] <= wd_in;
       end
       rd_out <= memory[addr_in];
+      if (mcast_tb_pkg::value_ram_fault && addr_in == mcast_tb_pkg::FAULT_ADDRESS) begin
+        rd_out <= memory[addr_in] ^ 128'h1;
+      end
     end else begin
       rd_out <= 'x;
     end

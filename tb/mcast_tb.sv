@@ -223,6 +223,8 @@ module mcast_tb;
   int          tile_end [MAX_TILES];
   logic [15:0] tile_mask [MAX_TILES];
   bit          tile_lost [MAX_TILES];
+  int          tile_first_index [MAX_TILES];
+  bit          tile_two_last [MAX_TILES];
   int          first_tile_of_epoch = 0;
 
   function automatic void packet_bytes(input logic [127:0] group, ref byte unsigned stream [$]);
@@ -245,12 +247,23 @@ module mcast_tb;
     flit_t flit;
     int id;
     logic [15:0] mask;
+    int first_index;
+    int held;
+    int last_start;
+    bit two_last;
 
     id = tiles_closed;
     mask = mask_shadow[fill_set];
+    first_index = -1;
     foreach (tile_groups[g]) begin
+      last_start = stream.size();
+      held = last_start % FLIT_BYTES;
       packet_bytes(tile_groups[g], stream);
+      if (first_index < 0 && (stream.size() >= FLIT_BYTES || g == tile_groups.size() - 1)) begin
+        first_index = g;
+      end
     end
+    two_last = held != 0 && held + stream.size() - last_start > FLIT_BYTES;
 
     // flits of 18 bytes, last one padded
     for (int start = 0; start < stream.size(); start += FLIT_BYTES) begin
@@ -280,6 +293,8 @@ module mcast_tb;
       tile_end[id] = -1;
       tile_mask[id] = mask;
       tile_lost[id] = 1'b0;
+      tile_first_index[id] = first_index;
+      tile_two_last[id] = two_last;
     end
     if (mask != 16'h0000) begin
       issued_expected += tile_groups.size();
@@ -392,24 +407,35 @@ module mcast_tb;
   int reset_release_cycle = -1000;
   bit in_reset = 1'b1;
   int link_ready_rise = -1;
+  int released_at = -1000;
+  bit [NUM_CORES-1:0] early_credit = '0;
+  logic [11:0] unlisted [8] = '{12'h018, 12'h01C, 12'h034, 12'h03C, 12'h080, 12'h0FC, 12'h800, 12'hFFC};
+  logic [15:0] mask_before_last_write = 16'h00BC;
+  int flits_total = 0;
 
   // AXI MONITOR STATE
   // Even cycles follow an axi_clk edge. Snapshots taken in odd cycles hold what the slave sees at the next edge.
-  int  enable_settle_cycle = 0;
-  bit  bist_running = 1'b0;
-  bit  snap_awvalid;
-  bit  snap_arvalid;
-  bit  snap_bready;
-  bit  snap_rready;
-  logic snap_awready;
-  logic snap_wready;
-  logic snap_arready;
-  logic snap_bvalid;
-  logic snap_rvalid;
+  int          enable_change_cycle = 0;
+  logic        enable_before = 1'b0;
+  bit          bist_running = 1'b0;
+  bit          snap_write_valid;
+  bit          snap_awvalid;
+  bit          snap_arvalid;
+  bit          snap_bready;
+  bit          snap_rready;
+  logic [11:0] snap_awaddr;
+  logic [31:0] snap_wdata;
+  logic [3:0]  snap_wstrb;
+  logic        snap_awready;
+  logic        snap_wready;
+  logic        snap_arready;
+  logic        snap_bvalid;
+  logic        snap_rvalid;
   logic [31:0] snap_rdata;
-  logic [2:0] snap_ready_bits;
-  int  writes_open = 0;
-  int  reads_open = 0;
+  int          writes_open = 0;
+  int          reads_open = 0;
+  int          write_taken_cycle = -1;
+  int          read_taken_cycle = -1;
 
   // PER-CYCLE CHECKS, INGRESS AND CORES
   flit_t want;
@@ -420,44 +446,48 @@ module mcast_tb;
     end
   end
 
-  function automatic void cycle_step();
-    bit ingress_took;
+  function automatic void check_flit(input int n);
     logic [FLIT_W-1:0] data;
     logic [4:0] bytes;
     logic [TAG_W-1:0] tag;
+    if (link_ready[n] !== 1'b1) begin
+      fail($sformatf("core %0d: flit while link_ready is low", n));
+    end
+    if (core_used[n] >= core_depth[n]) begin
+      fail($sformatf("core %0d: flit with no free buffer slot (depth %0d)", n, core_depth[n]));
+    end
+    core_used[n]++;
+    flits_seen[n]++;
+    data = link_data[FLIT_W*n +: FLIT_W];
+    bytes = link_bytes[LINK_BYTES_W*n +: LINK_BYTES_W];
+    tag = link_tag[TAG_W*n +: TAG_W];
+    if (expected[n].size() == 0) begin
+      fail($sformatf("core %0d: unexpected flit data %h bytes %0d last %0d tag %0d", n, data, bytes, link_last[n], tag));
+      return;
+    end
+    want = expected[n].pop_front();
+    if (data !== want.data || bytes !== want.bytes || link_last[n] !== want.last || tag !== want.tag) begin
+      fail($sformatf("core %0d tile %0d: got data %h bytes %0d last %0d tag %0d, expected data %h bytes %0d last %0d tag %0d",
+                     n, want.tile, data, bytes, link_last[n], tag, want.data, want.bytes, want.last, want.tag));
+    end
+    if (want.tile < MAX_TILES) begin
+      if (tile_first[want.tile] < 0) begin
+        tile_first[want.tile] = cycle;
+      end
+      if (want.last && cycle > tile_end[want.tile]) begin
+        tile_end[want.tile] = cycle;
+      end
+    end
+    core_mid_tile[n] = !want.last;
+  endfunction
+
+  function automatic void cycle_step();
+    bit ingress_took;
 
     // link flits
     for (int n = 0; n < NUM_CORES; n++) begin
-      if (link_valid[n] === 1'b1 && cycle > reset_assert_cycle + 1 && !(in_reset && cycle <= reset_assert_cycle + 2)) begin
-        if (link_ready[n] !== 1'b1) begin
-          fail($sformatf("core %0d: flit while link_ready is low", n));
-        end
-        if (core_used[n] >= core_depth[n]) begin
-          fail($sformatf("core %0d: flit with no free buffer slot (depth %0d)", n, core_depth[n]));
-        end
-        core_used[n]++;
-        flits_seen[n]++;
-        data = link_data[FLIT_W*n +: FLIT_W];
-        bytes = link_bytes[LINK_BYTES_W*n +: LINK_BYTES_W];
-        tag = link_tag[TAG_W*n +: TAG_W];
-        if (expected[n].size() == 0) begin
-          fail($sformatf("core %0d: unexpected flit data %h bytes %0d last %0d tag %0d", n, data, bytes, link_last[n], tag));
-        end else begin
-          want = expected[n].pop_front();
-          if (data !== want.data || bytes !== want.bytes || link_last[n] !== want.last || tag !== want.tag) begin
-            fail($sformatf("core %0d tile %0d: got data %h bytes %0d last %0d tag %0d, expected data %h bytes %0d last %0d tag %0d",
-                           n, want.tile, data, bytes, link_last[n], tag, want.data, want.bytes, want.last, want.tag));
-          end
-          if (want.tile < MAX_TILES) begin
-            if (tile_first[want.tile] < 0) begin
-              tile_first[want.tile] = cycle;
-            end
-            if (want.last && cycle > tile_end[want.tile]) begin
-              tile_end[want.tile] = cycle;
-            end
-          end
-          core_mid_tile[n] = !want.last;
-        end
+      if (link_valid[n] === 1'b1 && !in_reset) begin
+        check_flit(n);
       end else if (check_contiguous && core_mid_tile[n] && !in_reset) begin
         fail($sformatf("core %0d: gap inside a tile with no backpressure", n));
         core_mid_tile[n] = 1'b0;
@@ -471,7 +501,6 @@ module mcast_tb;
         reset_assert_cycle = cycle;
         clear_model();
       end
-      ingress_sent_valid = 1'b0;
     end else if (in_reset && rst_n === 1'b1) begin
       in_reset = 1'b0;
       reset_release_cycle = cycle;
@@ -483,11 +512,13 @@ module mcast_tb;
       if (link_valid !== '0) fail("link_valid not low in reset");
       if (link_ready !== '0) fail("link_ready not low in reset");
       if (act_ready !== 1'b0) fail("act_ready not low in reset");
-      if (s_axi_awready !== 1'b0 || s_axi_wready !== 1'b0 || s_axi_arready !== 1'b0) fail("AXI ready not low in reset");
-      if (s_axi_bvalid !== 1'b0 || s_axi_rvalid !== 1'b0) fail("AXI response valid in reset");
+    end
+    if (in_reset && cycle >= reset_assert_cycle + 4) begin
+      if ({s_axi_awready, s_axi_wready, s_axi_arready} !== 3'b000) fail("AXI ready not low in reset");
+      if ({s_axi_bvalid, s_axi_rvalid} !== 2'b00) fail("AXI response valid in reset");
     end
 
-    // link_ready rises together at a fixed time
+    // link_ready rises together, 16 cycles after the synchronized reset ends
     if (!in_reset) begin
       if (link_ready_rise < 0) begin
         if (link_ready !== '0 && link_ready !== '1) begin
@@ -497,6 +528,8 @@ module mcast_tb;
           if (cycle - reset_release_cycle != READY_AFTER_RELEASE) begin
             fail($sformatf("link_ready rose %0d cycles after rst_n, expected %0d", cycle - reset_release_cycle, READY_AFTER_RELEASE));
           end
+        end else if (cycle - reset_release_cycle == READY_AFTER_RELEASE + 1) begin
+          fail("link_ready still low");
         end
       end else if (link_ready !== '1) begin
         fail($sformatf("link_ready fell outside reset: %b", link_ready));
@@ -511,17 +544,26 @@ module mcast_tb;
       void'(ingress_data.pop_front());
       void'(ingress_last.pop_front());
     end
-    if (!in_reset && enable_shadow == 1'b0 && act_ready === 1'b1 && cycle > enable_settle_cycle) begin
-      fail("act_ready high with CTRL.ENABLE clear");
+    if (!in_reset && act_ready === 1'b1) begin
+      if (!(cycle > enable_change_cycle ? enable_shadow : enable_before)) begin
+        fail("act_ready high with CTRL.ENABLE clear");
+      end
+      if (bist_running) begin
+        fail("act_ready high while memory BIST is active");
+      end
     end
-    if (bist_running && act_ready === 1'b1) begin
-      fail("act_ready high while memory BIST runs");
+    if (!in_reset && act_ready !== 1'b1 && act_ready !== 1'b0) begin
+      fail("act_ready unknown");
     end
     if (ingress_sent_valid && act_ready !== 1'b1) begin
       ready_low_while_offered++;
     end
     ingress_seen_ready = act_ready === 1'b1;
-    if (ingress_data.size() > 0 && !in_reset && (ingress_sent_valid && !ingress_took || $urandom_range(99, 0) >= ingress_gap_pct)) begin
+    if (in_reset) begin
+      ingress_data.delete();
+      ingress_last.delete();
+    end
+    if (ingress_data.size() > 0 && (ingress_sent_valid && !ingress_took || $urandom_range(99, 0) >= ingress_gap_pct)) begin
       act_valid = 1'b1;
       act_data = ingress_data[0];
       act_last = ingress_last[0];
@@ -530,7 +572,7 @@ module mcast_tb;
       act_data = make_group(50);
       act_last = $urandom_range(1, 0);
     end
-    ingress_sent_valid = act_valid;
+    ingress_sent_valid = act_valid && ingress_data.size() > 0;
 
     // core buffers and credits
     for (int n = 0; n < NUM_CORES; n++) begin
@@ -539,11 +581,11 @@ module mcast_tb;
         core_used[n] = 0;
         core_pending[n] = 0;
         core_mid_tile[n] = 1'b0;
-        link_credit[n] = 1'b0;
+        link_credit[n] = early_credit[n];
       end else begin
         if (!core_ready_seen[n]) begin
           core_ready_seen[n] = 1'b1;
-          core_pending[n] = core_depth[n] - core_used[n];
+          core_pending[n] = core_depth[n];
         end
         if (core_used[n] > 0) begin
           case (consume_mode[n])
@@ -586,30 +628,40 @@ module mcast_tb;
     if (in_reset) begin
       writes_open = 0;
       reads_open = 0;
-      snap_awvalid = 1'b0;
+      snap_write_valid = 1'b0;
       snap_arvalid = 1'b0;
       snap_bvalid = 1'b0;
       snap_rvalid = 1'b0;
+      snap_awready = 1'b0;
+      snap_wready = 1'b0;
+      snap_arready = 1'b0;
       return;
     end
+
     if (cycle[0] == 1'b1) begin
       if ({s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid} !==
           {snap_awready, snap_wready, snap_arready, snap_bvalid, snap_rvalid} || (snap_rvalid && s_axi_rdata !== snap_rdata)) begin
-        if (cycle > reset_release_cycle + 2) begin
-          fail("AXI outputs changed at a clk edge with no axi_clk edge");
-        end
+        fail("AXI outputs changed at a clk edge with no axi_clk edge");
       end
-      snap_awvalid = s_axi_awvalid && s_axi_wvalid;
+      snap_write_valid = s_axi_awvalid && s_axi_wvalid;
+      snap_awvalid = s_axi_awvalid;
       snap_arvalid = s_axi_arvalid;
       snap_bready = s_axi_bready;
       snap_rready = s_axi_rready;
+      snap_awaddr = s_axi_awaddr;
+      snap_wdata = s_axi_wdata;
+      snap_wstrb = s_axi_wstrb;
       return;
     end
 
     // handshakes at the edge just passed
-    if (snap_awvalid && snap_awready === 1'b1) begin
+    if (snap_write_valid && snap_awready === 1'b1) begin
       writes_open++;
-      if (writes_open > 1) fail("a second write accepted before the first response");
+      write_taken_cycle = cycle;
+      if (writes_open > 1) fail("a second write taken before the first response");
+      apply_write(snap_awaddr, snap_wdata, snap_wstrb);
+    end else if (snap_awvalid && !snap_write_valid && snap_awready === 1'b1) begin
+      fail("write address taken without its data");
     end
     if (snap_bvalid === 1'b1 && snap_bready) begin
       writes_open--;
@@ -618,7 +670,8 @@ module mcast_tb;
     end
     if (snap_arvalid && snap_arready === 1'b1) begin
       reads_open++;
-      if (reads_open > 1) fail("a second read accepted before the first response");
+      read_taken_cycle = cycle;
+      if (reads_open > 1) fail("a second read taken before the first response");
     end
     if (snap_rvalid === 1'b1 && snap_rready) begin
       reads_open--;
@@ -627,6 +680,10 @@ module mcast_tb;
     end
 
     // outputs after the edge
+    if (snap_write_valid && snap_awready !== 1'b1 && snap_bvalid !== 1'b1 && writes_open == 0 && s_axi_awready !== 1'b1 &&
+        cycle > reset_release_cycle + 8) begin
+      fail("write not taken at the first axi_clk edge that saw both valids");
+    end
     if (s_axi_awready !== s_axi_wready) fail("awready and wready differ");
     if (s_axi_bresp !== 2'b00 || s_axi_rresp !== 2'b00) fail("AXI response not OKAY");
     if (s_axi_bvalid === 1'b1 && writes_open == 0) fail("bvalid with no write open");
@@ -641,6 +698,27 @@ module mcast_tb;
     snap_rdata = s_axi_rdata;
   endfunction
 
+  function automatic void apply_write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobes);
+    case (address)
+      ADDR_CTRL: begin
+        if (strobes[0]) begin
+          enable_before = cycle > enable_change_cycle ? enable_shadow : enable_before;
+          enable_change_cycle = cycle;
+          enable_shadow = data[0];
+        end
+      end
+      ADDR_MASK0: begin
+        if (strobes[0]) mask_shadow[0][7:0] = data[7:0];
+        if (strobes[1]) mask_shadow[0][15:8] = data[15:8];
+      end
+      ADDR_MASK1: begin
+        if (strobes[0]) mask_shadow[1][7:0] = data[7:0];
+        if (strobes[1]) mask_shadow[1][15:8] = data[15:8];
+      end
+      default: ;
+    endcase
+  endfunction
+
   // AXI MASTER
   // Inputs change only in even cycles, just after an axi_clk edge.
   int axi_response_delay = 0;
@@ -652,7 +730,6 @@ module mcast_tb;
   endtask
 
   task automatic axi_write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobes = 4'hF);
-    bit ready_before;
     int guard;
     axi_edge();
     s_axi_awvalid = 1'b1;
@@ -661,9 +738,16 @@ module mcast_tb;
     s_axi_wdata = data;
     s_axi_wstrb = strobes;
     s_axi_bready = 1'b0;
+    axi_write_held(address);
+  endtask
+
+  // Completes a write whose valids are already high.
+  task automatic axi_write_held(input logic [11:0] address);
+    bit ready_before;
+    int guard;
     guard = 0;
     do begin
-      ready_before = s_axi_awready === 1'b1;
+      ready_before = s_axi_awready === 1'b1 && !in_reset;
       axi_edge();
       guard++;
     end while (!ready_before && guard < 2000);
@@ -671,6 +755,7 @@ module mcast_tb;
     s_axi_wvalid = 1'b0;
     s_axi_awaddr = 12'($urandom);
     s_axi_wdata = $urandom;
+    s_axi_wstrb = 4'($urandom);
     guard = 0;
     while (s_axi_bvalid !== 1'b1 && guard < 2000) begin
       axi_edge();
@@ -681,19 +766,22 @@ module mcast_tb;
     axi_edge();
     s_axi_bready = 1'b0;
     if (guard >= 2000) fail($sformatf("AXI write to %h got no response", address));
-    apply_write(address, data, strobes);
   endtask
 
   task automatic axi_read(input logic [11:0] address, output logic [31:0] data);
-    bit ready_before;
-    int guard;
     axi_edge();
     s_axi_arvalid = 1'b1;
     s_axi_araddr = address;
     s_axi_rready = 1'b0;
+    axi_read_held(address, data);
+  endtask
+
+  task automatic axi_read_held(input logic [11:0] address, output logic [31:0] data);
+    bit ready_before;
+    int guard;
     guard = 0;
     do begin
-      ready_before = s_axi_arready === 1'b1;
+      ready_before = s_axi_arready === 1'b1 && !in_reset;
       axi_edge();
       guard++;
     end while (!ready_before && guard < 2000);
@@ -716,39 +804,17 @@ module mcast_tb;
     logic [31:0] data;
     axi_read(address, data);
     if ((data & care) !== (value & care)) begin
-      fail($sformatf("register %h read %h, expected %h (mask %h)", address, data, value, care));
+      fail($sformatf("register %h read %h, expected %h (bits %h)", address, data, value, care));
     end
   endtask
 
-  function automatic void apply_write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobes);
-    case (address)
-      ADDR_CTRL: begin
-        if (strobes[0]) begin
-          if (enable_shadow && !data[0]) begin
-            enable_settle_cycle = cycle + 2;
-          end
-          enable_shadow = data[0];
-        end
-      end
-      ADDR_MASK0: begin
-        if (strobes[0]) mask_shadow[0][7:0] = data[7:0];
-        if (strobes[1]) mask_shadow[0][15:8] = data[15:8];
-      end
-      ADDR_MASK1: begin
-        if (strobes[0]) mask_shadow[1][7:0] = data[7:0];
-        if (strobes[1]) mask_shadow[1][15:8] = data[15:8];
-      end
-      default: ;
-    endcase
-  endfunction
-
   task automatic write_masks(input logic [15:0] mask0, input logic [15:0] mask1);
-    axi_write(ADDR_MASK0, {16'h0, mask0});
-    axi_write(ADDR_MASK1, {16'h0, mask1});
+    axi_write(ADDR_MASK0, {16'($urandom), mask0});
+    axi_write(ADDR_MASK1, {16'($urandom), mask1});
   endtask
 
   task automatic set_enable(input bit enable);
-    axi_write(ADDR_CTRL, {31'h0, enable});
+    axi_write(ADDR_CTRL, {31'($urandom), enable});
   endtask
 
   task automatic read_status(output logic [31:0] status);
@@ -763,6 +829,7 @@ module mcast_tb;
   } tap_state_t;
 
   tap_state_t tap_state = TAP_RESET;
+  bit tap_checked = 1'b0;
 
   function automatic tap_state_t tap_next(input tap_state_t state, input logic select);
     case (state)
@@ -785,16 +852,13 @@ module mcast_tb;
     endcase
   endfunction
 
-  bit tap_checked = 1'b0;
-
+  // tdo_en follows the state that the last falling edge of tck saw.
   always @(posedge tck or negedge trst_n) begin
     if (!trst_n) begin
       tap_state <= TAP_RESET;
     end else begin
-      if (tap_checked) begin
-        if (tdo_en !== (tap_state == TAP_SHIFT_DR || tap_state == TAP_SHIFT_IR)) begin
-          fail($sformatf("tdo_en is %b in TAP state %0d", tdo_en, tap_state));
-        end
+      if (tap_checked && tdo_en !== (tap_state == TAP_SHIFT_DR || tap_state == TAP_SHIFT_IR)) begin
+        fail($sformatf("tdo_en is %b in TAP state %0d", tdo_en, tap_state));
       end
       tap_state <= tap_next(tap_state, tms);
     end
@@ -810,7 +874,7 @@ module mcast_tb;
 
   task automatic tap_reset();
     logic unused;
-    repeat (6) tap_step(1'b1, 1'b0, unused);
+    repeat (5) tap_step(1'b1, 1'b0, unused);
     tap_step(1'b0, 1'b0, unused);
   endtask
 
@@ -831,22 +895,24 @@ module mcast_tb;
     end
   endtask
 
-  task automatic tap_dr(input int length, input logic [63:0] data_in, output logic [63:0] data_out);
+  // Passes through Pause-DR on the way when pause is set.
+  task automatic tap_dr(input int length, input logic [63:0] data_in, output logic [63:0] data_out, input bit pause = 1'b0);
     logic unused;
     data_out = '0;
     tap_step(1'b1, 1'b0, unused);
     tap_step(1'b0, 1'b0, unused);
     tap_step(1'b0, 1'b0, unused);
     for (int i = 0; i < length; i++) begin
-      tap_step(i == length - 1, data_in[i], data_out[i]);
+      tap_step(i == length - 1 || (pause && i == length / 2), data_in[i], data_out[i]);
+      if (pause && i == length / 2 && i != length - 1) begin
+        tap_step(1'b0, 1'b0, unused);
+        tap_step(1'b0, 1'b0, unused);
+        tap_step(1'b1, 1'b0, unused);
+        tap_step(1'b0, 1'b0, unused);
+      end
     end
     tap_step(1'b1, 1'b0, unused);
     tap_step(1'b0, 1'b0, unused);
-  endtask
-
-  task automatic tap_idle(input int steps);
-    logic unused;
-    repeat (steps) tap_step(1'b0, 1'b0, unused);
   endtask
 
   task automatic tap_bist_status(output logic [7:0] status);
@@ -856,35 +922,81 @@ module mcast_tb;
     status = out[7:0];
   endtask
 
+  task automatic tap_bist_select(input bit value);
+    logic [63:0] out;
+    tap_ir(IR_BIST_START);
+    tap_dr(1, {63'h0, value}, out);
+  endtask
+
+  task automatic tap_scan_mode(input bit value);
+    logic [63:0] out;
+    tap_ir(IR_SCAN_MODE);
+    tap_dr(1, {63'h0, value}, out);
+  endtask
+
   // SEQUENCE HELPERS
   task automatic wait_cycles(input int cycles);
     repeat (cycles) @(negedge clk);
   endtask
 
-  task automatic reset_block(input int cycles, input bit with_tap, input int release_parity = 0);
+  task automatic assert_reset(input bit with_tap);
     @(posedge clk);
     #(period_ns / 4.0);
     rst_n = 1'b0;
     if (with_tap) begin
       trst_n = 1'b0;
     end
-    repeat (cycles) @(posedge clk);
-    while (cycle[0] != release_parity[0]) @(posedge clk);
+  endtask
+
+  // Releases rst_n just after a rising edge of the chosen parity, and trst_n later, so the TAP is seen in reset.
+  task automatic release_reset(input int parity, input bit with_tap);
+    @(posedge clk);
+    while (cycle[0] != parity[0]) @(posedge clk);
     #(period_ns / 4.0);
     rst_n = 1'b1;
+    released_at = cycle;
     if (with_tap) begin
+      repeat (12) @(posedge clk);
+      #(period_ns / 4.0);
       trst_n = 1'b1;
     end
+  endtask
+
+  task automatic pulse_trst();
+    @(negedge clk);
+    trst_n = 1'b0;
+    wait_cycles(8);
+    trst_n = 1'b1;
+    wait_cycles(4);
+  endtask
+
+  // The restart that software follows after a reset.
+  task automatic check_restart();
+    expect_read(ADDR_ID, ID_VALUE);
+    expect_read(ADDR_CAPS, {4'h0, 12'(SET_PACKETS), 8'(NUM_CORES), 8'(FIFO_DEPTH)});
+    expect_read(ADDR_STATUS, 32'h0);
+    expect_read(ADDR_COUNT0, 32'h0);
+    expect_read(ADDR_COUNT1, 32'h0);
+    expect_read(ADDR_ERROR, 32'h0);
+  endtask
+
+  task automatic start_up();
+    tap_checked = 1'b1;
+    assert_reset(1'b1);
+    wait_cycles(RESET_CYCLES);
+    release_reset(0, 1'b1);
+    wait_cycles(READY_AFTER_RELEASE);
+    check_restart();
   endtask
 
   function automatic bit stream_done();
     for (int n = 0; n < NUM_CORES; n++) begin
       if (expected[n].size() != 0) return 1'b0;
     end
-    return ingress_data.size() == 0 && !act_valid;
+    return ingress_data.size() == 0;
   endfunction
 
-  task automatic wait_drained(input int limit = 200000);
+  task automatic wait_drained(input int limit = 100000);
     int start;
     logic [31:0] status;
     start = cycle;
@@ -902,48 +1014,74 @@ module mcast_tb;
     end
     do begin
       read_status(status);
-    end while ((status[1:0] != SET_EMPTY || status[3:2] != SET_EMPTY) && cycle - start < limit);
+    end while (status[3:0] != 4'h0 && cycle - start < limit);
     if (status[3:0] != 4'h0) fail($sformatf("sets not EMPTY after the drain: STATUS %h", status));
   endtask
 
-  task automatic check_counters();
-    logic [31:0] value;
-    expect_read(ADDR_ISSUED, issued_expected);
-    expect_read(ADDR_ERROR, {28'h0, 1'b0, 1'b0, 1'b0, overflow_expected}, 32'h0000_0001);
-  endtask
-
-  task automatic start_up(input bit with_tap = 1'b1);
-    tap_checked = 1'b1;
-    reset_block(RESET_CYCLES, with_tap);
-    wait_cycles(READY_AFTER_RELEASE + 4);
-  endtask
-
-  // DRAIN MEASUREMENT
-  // A drain is timed from the later of the edge that took the tile's last group and the cycle the
-  // previous tile's last flit left, to the cycle its own last flit left.
-  function automatic int drain_overhead(input int first_tile, input int last_tile);
-    int worst;
+  task automatic wait_state(input int set, input logic [1:0] state, input int limit = 20000);
+    logic [31:0] status;
     int start;
-    worst = -1000;
-    for (int t = first_tile; t <= last_tile && t < MAX_TILES; t++) begin
-      if (tile_end[t] >= 0 && !tile_lost[t]) begin
-        start = tile_close[t];
-        if (t > first_tile && tile_end[t - 1] > start) begin
-          start = tile_end[t - 1];
-        end
-        if (tile_end[t] - start - tile_packets[t] > worst) begin
-          worst = tile_end[t] - start - tile_packets[t];
-        end
-      end
-    end
-    return worst;
+    start = cycle;
+    do begin
+      read_status(status);
+    end while (status[2*set +: 2] != state && cycle - start < limit);
+    if (status[2*set +: 2] != state) fail($sformatf("set %0d never reached state %0d: STATUS %h", set, state, status));
+  endtask
+
+  task automatic check_counters();
+    expect_read(ADDR_ISSUED, issued_expected);
+    expect_read(ADDR_ERROR, {31'h0, overflow_expected}, 32'h0000_0001);
+  endtask
+
+  task automatic clear_errors();
+    axi_write(ADDR_ERROR, 32'hFFFF_FFFF);
+    axi_write(ADDR_LINK_ERR, 32'hFFFF_FFFF);
+    overflow_expected = 1'b0;
+  endtask
+
+  // Polls STATUS from a BIST request until done, noting when active and done were first read.
+  task automatic wait_bist(output int active_at, output int done_at);
+    logic [31:0] status;
+    int start;
+    start = cycle;
+    active_at = -1;
+    done_at = -1;
+    do begin
+      read_status(status);
+      if (status[6] === 1'b1 && active_at < 0) active_at = cycle;
+      if (status[7] === 1'b1 && done_at < 0) done_at = cycle;
+    end while (done_at < 0 && cycle - start < 4000);
+  endtask
+
+  // LATENCY
+  // Cycle 0 of a drain is not seen at the ports. For a tile that starts in a new flit with no
+  // backpressure, the first flit leaves in cycle 8 + k, where packet k holds the eighteenth byte.
+  function automatic int drain_time(input int t);
+    return tile_end[t] - (tile_first[t] - 8 - tile_first_index[t]) + 1;
   endfunction
+
+  function automatic int last_minus_first(input int t);
+    return tile_packets[t] - 1 - tile_first_index[t] + (tile_two_last[t] ? 1 : 0);
+  endfunction
+
+  task automatic check_tile_timing(input int t, input bit idle_before);
+    if (tile_first[t] < 0 || tile_end[t] < 0) begin
+      fail($sformatf("tile %0d has no timing", t));
+      return;
+    end
+    if (tile_end[t] - tile_first[t] != last_minus_first(t)) begin
+      fail($sformatf("tile %0d of %0d packets: last flit %0d cycles after the first, expected %0d",
+                     t, tile_packets[t], tile_end[t] - tile_first[t], last_minus_first(t)));
+    end
+    if (idle_before && tile_first[t] - tile_close[t] > 16 + tile_first_index[t]) begin
+      fail($sformatf("tile %0d: first flit %0d cycles after its last group was taken", t, tile_first[t] - tile_close[t]));
+    end
+  endtask
 
   // TESTS
   task automatic test_workload();
     int first;
-    int overhead;
-    logic [31:0] value;
+    int worst;
     set_cores(12, 0, 100, 1);
     start_up();
     write_masks(16'hFFFF, 16'hFFFF);
@@ -955,10 +1093,14 @@ module mcast_tb;
     end
     wait_drained();
     check_contiguous = 1'b0;
-    overhead = drain_overhead(first, tiles_closed - 1);
-    $display("FIGURE drain_overhead_cycles %0d", overhead);
-    if (overhead > DRAIN_LIMIT) begin
-      fail($sformatf("drain overhead %0d cycles, limit %0d", overhead, DRAIN_LIMIT));
+    worst = 0;
+    for (int t = first; t < tiles_closed; t++) begin
+      check_tile_timing(t, t == first);
+      if (drain_time(t) - tile_packets[t] > worst) worst = drain_time(t) - tile_packets[t];
+    end
+    $display("FIGURE drain_overhead_cycles %0d", worst);
+    if (worst > DRAIN_LIMIT) begin
+      fail($sformatf("drain overhead %0d cycles, limit %0d", worst, DRAIN_LIMIT));
     end
     check_counters();
     for (int n = 0; n < NUM_CORES; n++) begin
@@ -966,13 +1108,13 @@ module mcast_tb;
     end
   endtask
 
-  task automatic random_traffic(input int batches);
+  task automatic test_random(input int batches);
     logic [15:0] masks [2];
     int tiles;
     int length;
     int density;
     for (int n = 0; n < NUM_CORES; n++) begin
-      core_depth[n] = $urandom_range(31, 2);
+      core_depth[n] = $urandom_range(31, 1);
       consume_mode[n] = $urandom_range(2, 0);
       consume_pct[n] = $urandom_range(100, 10);
       consume_period[n] = $urandom_range(6, 1);
@@ -992,7 +1134,7 @@ module mcast_tb;
       if (!enable_shadow) set_enable(1'b1);
       tiles = $urandom_range(4, 1);
       for (int t = 0; t < tiles; t++) begin
-        length = $urandom_range(3) == 0 ? $urandom_range(8, 1) : $urandom_range(160, 1);
+        length = $urandom_range(3, 0) == 0 ? $urandom_range(8, 1) : $urandom_range(160, 1);
         case ($urandom_range(4, 0))
           0: density = 0;
           1: density = 100;
@@ -1003,6 +1145,580 @@ module mcast_tb;
       wait_drained();
       check_counters();
     end
+  endtask
+
+  // Set 0 goes to slow core 5 alone and set 1 to cores 0 to 3, so set 1 waits behind set 0.
+  task automatic test_slow();
+    logic [31:0] status;
+    logic [31:0] stall;
+    int tile_a;
+    int tile_b;
+    int offered_before;
+    set_cores(8, 0, 100, 1);
+    core_depth[5] = 4;
+    consume_mode[5] = 2;
+    consume_period[5] = 8;
+    start_up();
+    write_masks(16'h0020, 16'h000F);
+    set_enable(1'b1);
+    tile_a = tiles_closed;
+    tile_b = tiles_closed + 1;
+    queue_tile(200, 100, 1'b1);
+    queue_tile(150, 100, 1'b1);
+    queue_tile(60, 60, 1'b1);
+    wait_state(1, SET_FULL);
+    read_status(status);
+    if (status[5:0] != {1'b0, 1'b0, SET_FULL, SET_DRAINING}) begin
+      fail($sformatf("with set 0 draining to a slow core and set 1 FULL, STATUS reads %h", status));
+    end
+    expect_read(ADDR_COUNT0, 200);
+    expect_read(ADDR_COUNT1, 150);
+    offered_before = ready_low_while_offered;
+    wait_cycles(200);
+    if (ready_low_while_offered - offered_before < 190) begin
+      fail("ingress did not stall with both sets occupied");
+    end
+    axi_read(ADDR_STALL + 12'(4 * 5), stall);
+    if (stall == 0) fail("STALL[5] reads 0 while core 5 throttles its set");
+    for (int n = 0; n < NUM_CORES; n++) begin
+      if (n != 5) expect_read(ADDR_STALL + 12'(4 * n), 32'h0);
+    end
+    wait_drained();
+    if (tile_first[tile_b] < tile_end[tile_a] - 8 * (FIFO_DEPTH + 8)) begin
+      fail($sformatf("set 1 started at cycle %0d, long before set 0 ended at %0d", tile_first[tile_b], tile_end[tile_a]));
+    end
+    // core 5 takes a flit every 8 cycles, so the root waits about 7 cycles for each packet beyond its FIFO
+    axi_read(ADDR_STALL + 12'(4 * 5), status);
+    if (status < stall || status < (200 - FIFO_DEPTH - 12) * 6 || status > tile_end[tile_a] - tile_close[tile_a]) begin
+      fail($sformatf("STALL[5] reads %0d after a drain of %0d cycles", status, tile_end[tile_a] - tile_close[tile_a]));
+    end
+    wait_cycles(20);
+    expect_read(ADDR_STALL + 12'(4 * 5), status);
+    check_counters();
+  endtask
+
+  task automatic test_short();
+    int first;
+    int span;
+    int packets;
+    set_cores(12, 0, 100, 1);
+    start_up();
+    write_masks(16'hFFFF, 16'hFFFF);
+    set_enable(1'b1);
+    for (int length = 64; length >= 16; length -= 48) begin
+      first = tiles_closed;
+      check_contiguous = 1'b1;
+      for (int t = 0; t < 8; t++) begin
+        queue_tile(length, 100, 1'b1);
+      end
+      wait_drained();
+      check_contiguous = 1'b0;
+      packets = 0;
+      for (int t = first; t < tiles_closed; t++) begin
+        check_tile_timing(t, t == first);
+        packets += tile_packets[t];
+      end
+      span = tile_end[tiles_closed - 1] - tile_first[first] + 1;
+      $display("FIGURE short_tile_rate_%0d_pct %0d", length, 100 * packets / span);
+    end
+    check_counters();
+  endtask
+
+  task automatic test_latency();
+    logic [127:0] group;
+    set_cores(31, 0, 100, 1);
+    start_up();
+    write_masks(16'h8001, 16'h0100);
+    set_enable(1'b1);
+
+    // dense start
+    queue_tile(40, 100, 1'b1);
+    wait_drained();
+    check_tile_timing(tiles_closed - 1, 1'b1);
+
+    // sparse start: one value per group, so packet 5 holds the eighteenth byte
+    for (int g = 0; g < 30; g++) begin
+      group = '0;
+      group[8 * (g % 16) +: 8] = 8'(g + 1);
+      queue_group(group, g == 29);
+    end
+    wait_drained();
+    check_tile_timing(tiles_closed - 1, 1'b1);
+
+    // 17 bytes held before a dense last packet, so the tile ends with two flits
+    for (int g = 0; g < 10; g++) begin
+      queue_group(make_group(100), 1'b0);
+    end
+    group = '0;
+    group[7:0] = 8'h11;
+    group[127:8] = '0;
+    for (int i = 0; i < 15; i++) group[8 * i +: 8] = 8'(i + 1);
+    queue_group(group, 1'b0);
+    queue_group(make_group(100), 1'b1);
+    wait_drained();
+    check_tile_timing(tiles_closed - 1, 1'b1);
+
+    // the same tile followed at once by a dense tile, whose first flit then waits one cycle
+    for (int g = 0; g < 10; g++) begin
+      queue_group(make_group(100), 1'b0);
+    end
+    queue_group(group, 1'b0);
+    queue_group(make_group(100), 1'b1);
+    queue_tile(30, 100, 1'b1);
+    queue_tile(3, 0, 1'b1);
+    queue_tile(1, 0, 1'b1);
+    wait_drained();
+    for (int t = tiles_closed - 4; t < tiles_closed; t++) begin
+      check_tile_timing(t, t == tiles_closed - 4);
+    end
+    check_counters();
+  endtask
+
+  task automatic test_limits();
+    logic [31:0] status;
+    int taken;
+    set_cores(16, 1, 70, 1);
+    start_up();
+    write_masks(16'h00FF, 16'hFF00);
+    set_enable(1'b1);
+
+    // tile over 512 groups: cut, the rest dropped, OVERFLOW set
+    queue_tile(520, 20, 1'b1);
+    queue_tile(5, 50, 1'b1);
+    wait_state(0, SET_DRAINING);
+    expect_read(ADDR_COUNT0, 512);
+    wait_drained();
+    expect_read(ADDR_ERROR, 32'h1);
+    axi_write(ADDR_ERROR, 32'h1, 4'h2);
+    expect_read(ADDR_ERROR, 32'h1);
+    axi_write(ADDR_ERROR, 32'h1, 4'h1);
+    overflow_expected = 1'b0;
+    expect_read(ADDR_ERROR, 32'h0);
+
+    // exactly 512 groups is no overflow
+    queue_tile(512, 0, 1'b1);
+    wait_drained();
+    check_counters();
+
+    // all-zero groups and a zero mask, which still takes a tag
+    queue_tile(33, 0, 1'b1);
+    wait_drained();
+    write_masks(16'h0000, 16'h0F0F);
+    queue_tile(40, 50, 1'b1);
+    queue_tile(20, 50, 1'b1);
+    queue_tile(7, 50, 1'b1);
+    wait_drained();
+    check_counters();
+
+    // ENABLE cleared and set again in mid-tile
+    write_masks(16'hFFFF, 16'h1234);
+    queue_tile(300, 80, 1'b1);
+    wait_cycles(60);
+    set_enable(1'b0);
+    wait_cycles(4);
+    taken = groups_taken;
+    wait_cycles(100);
+    if (groups_taken != taken) fail("groups taken with CTRL.ENABLE clear");
+    set_enable(1'b1);
+    wait_drained();
+
+    // ENABLE clear lets a drain finish but starts none
+    set_cores(16, 2, 100, 6);
+    queue_tile(100, 100, 1'b1);
+    queue_tile(50, 100, 1'b1);
+    wait_state(1, SET_FULL);
+    set_enable(1'b0);
+    wait_state(0, SET_EMPTY, 40000);
+    wait_cycles(40);
+    read_status(status);
+    if (status[3:0] != {SET_FULL, SET_EMPTY}) fail($sformatf("set 1 drained with ENABLE clear: STATUS %h", status));
+    set_enable(1'b1);
+    wait_drained();
+
+    // MASK0 written while set 0 drains applies at its next drain
+    queue_tile(120, 100, 1'b1);
+    wait_state(0, SET_DRAINING);
+    write_masks(16'h0003, 16'h1234);
+    wait_drained();
+    set_cores(16, 0, 100, 1);
+    queue_tile(10, 100, 1'b1);
+    queue_tile(10, 100, 1'b1);
+    queue_tile(10, 100, 1'b1);
+    wait_drained();
+    check_counters();
+  endtask
+
+  task automatic test_reset();
+    logic [31:0] data;
+    int first_edge;
+    int first;
+    set_cores(10, 1, 60, 1);
+    start_up();
+    write_masks(16'hFFFF, 16'h5A5A);
+    set_enable(1'b1);
+    for (int t = 0; t < 4; t++) queue_tile(200, 70, 1'b1);
+    wait_cycles(500);
+    consume_mode[3] = 3;
+    wait_cycles(200);
+
+    for (int parity = 0; parity < 2; parity++) begin
+      // reset alone in mid-traffic, requests held from the release
+      assert_reset(1'b0);
+      wait_cycles(3);
+      fork
+        begin
+          axi_edge();
+          s_axi_arvalid = 1'b1;
+          s_axi_araddr = parity ? ADDR_MASK0 : ADDR_ID;
+          s_axi_rready = 1'b0;
+        end
+        begin
+          axi_edge();
+          s_axi_awvalid = 1'b1;
+          s_axi_awaddr = ADDR_MASK0;
+          s_axi_wvalid = 1'b1;
+          s_axi_wdata = 32'h0000_C3C3;
+          s_axi_wstrb = 4'hF;
+          s_axi_bready = 1'b0;
+        end
+      join
+      consume_mode[3] = 1;
+      release_reset(parity, 1'b0);
+      first_edge = released_at + 7 + (released_at + 7) % 2;
+      fork
+        axi_read_held(parity ? ADDR_MASK0 : ADDR_ID, data);
+        axi_write_held(ADDR_MASK0);
+      join
+      if (data !== (parity ? 32'h0 : ID_VALUE)) fail($sformatf("first read after reset returned %h", data));
+      if (read_taken_cycle != first_edge + 2) begin
+        fail($sformatf("first read after reset taken at cycle %0d, reset released at %0d", read_taken_cycle, reset_release_cycle));
+      end
+      if (write_taken_cycle != first_edge + 2) begin
+        fail($sformatf("first write after reset taken at cycle %0d, reset released at %0d", write_taken_cycle, reset_release_cycle));
+      end
+      expect_read(ADDR_MASK0, 32'h0000_C3C3);
+      expect_read(ADDR_STATUS, 32'h0);
+      expect_read(ADDR_ISSUED, 32'h0);
+
+      // restart at the first group of a tile, at full rate
+      set_cores(12, 0, 100, 1);
+      write_masks(16'hFFFF, 16'hFFFF);
+      set_enable(1'b1);
+      first = tiles_closed;
+      check_contiguous = 1'b1;
+      queue_tile(100, 100, 1'b1);
+      queue_tile(100, 100, 1'b1);
+      wait_drained();
+      check_contiguous = 1'b0;
+      check_tile_timing(first, 1'b1);
+      check_tile_timing(first + 1, 1'b0);
+      check_counters();
+      set_cores(10, 1, 60, 1);
+      for (int t = 0; t < 3; t++) queue_tile(150, 50, 1'b1);
+      wait_cycles(400);
+      consume_mode[3] = 3;
+      wait_cycles(100);
+    end
+
+    // reset with credits offered while link_ready is low
+    early_credit = 16'hA5A5;
+    assert_reset(1'b0);
+    wait_cycles(4);
+    release_reset(1, 1'b0);
+    wait_cycles(READY_AFTER_RELEASE + 2);
+    early_credit = '0;
+    set_cores(8, 0, 100, 1);
+    write_masks(16'hFFFF, 16'hFFFF);
+    set_enable(1'b1);
+    queue_tile(80, 100, 1'b1);
+    wait_drained();
+    check_counters();
+  endtask
+
+  task automatic test_tap();
+    logic [63:0] out;
+    logic [7:0] bist_status;
+    logic [31:0] status;
+    int start;
+    int taken;
+    int active_at;
+    int done_at;
+    set_cores(8, 1, 50, 1);
+    start_up();
+
+    // IDCODE after a TAP reset, then selected explicitly
+    tap_reset();
+    tap_dr(32, 64'h0, out);
+    if (out[31:0] !== IDCODE_VALUE) fail($sformatf("IDCODE after TAP reset read %h", out[31:0]));
+    tap_ir(IR_IDCODE);
+    tap_dr(32, 64'h0, out, 1'b1);
+    if (out[31:0] !== IDCODE_VALUE) fail($sformatf("IDCODE read %h", out[31:0]));
+
+    // BYPASS and an unlisted code
+    tap_ir(IR_BYPASS);
+    tap_dr(9, 64'h0B5, out);
+    if (out[8:0] !== {8'hB5, 1'b0}) fail($sformatf("BYPASS returned %b", out[8:0]));
+    tap_ir(4'h5);
+    tap_dr(9, 64'h14A, out);
+    if (out[8:0] !== {8'h4A, 1'b0}) fail($sformatf("unlisted instruction returned %b", out[8:0]));
+
+    // BIST refused during traffic
+    write_masks(16'hFFFF, 16'hFFFF);
+    set_enable(1'b1);
+    for (int t = 0; t < 3; t++) queue_tile(200, 60, 1'b1);
+    wait_cycles(300);
+    tap_bist_select(1'b1);
+    wait_cycles(10);
+    read_status(status);
+    if (status[6] !== 1'b0) fail("BIST started during traffic");
+    expect_read(ADDR_ERROR, 32'h2, 32'h2);
+    tap_bist_status(bist_status);
+    if (bist_status[7] !== 1'b1) fail($sformatf("BIST_STATUS %b after a refused start", bist_status));
+    tap_bist_select(1'b0);
+    wait_drained();
+    check_counters();
+    clear_errors();
+    expect_read(ADDR_ERROR, 32'h0);
+
+    // BIST refused in test mode
+    set_enable(1'b0);
+    tap_scan_mode(1'b1);
+    wait_cycles(5);
+    tap_bist_select(1'b1);
+    wait_cycles(10);
+    expect_read(ADDR_ERROR, 32'h2);
+    expect_read(ADDR_STATUS, 32'h0, 32'h40);
+    tap_bist_select(1'b0);
+    tap_scan_mode(1'b0);
+    clear_errors();
+
+    // BIST run with the block idle, ENABLE set during the run
+    taken = groups_taken;
+    tap_bist_select(1'b1);
+    wait_bist(active_at, done_at);
+    if (active_at < 0) fail("BIST not active with the block idle");
+    if (done_at < 0 || done_at - active_at > 2600) fail($sformatf("BIST active at cycle %0d, done at %0d", active_at, done_at));
+    bist_running = 1'b1;
+    queue_tile(20, 100, 1'b1);
+    set_enable(1'b1);
+    expect_read(ADDR_CTRL, 32'h1);
+    tap_bist_status(bist_status);
+    if (bist_status !== 8'h7F) fail($sformatf("BIST_STATUS %b after an idle run", bist_status));
+    expect_read(ADDR_STATUS, 32'h0000_3FC0, 32'h0000_3FC0);
+    wait_cycles(30);
+    if (groups_taken != taken) fail("ingress took groups while BIST was active");
+    tap_bist_select(1'b0);
+    wait_cycles(4);
+    bist_running = 1'b0;
+    fill_set = 0;
+    wait_drained();
+    expect_read(ADDR_ERROR, 32'h4);
+    expect_read(ADDR_STATUS, 32'h0000_3F80, 32'h0000_3FC0);
+    clear_errors();
+
+    // trst_n alone in mid-run: cut short, done stays 0, traffic goes on
+    set_enable(1'b0);
+    tap_bist_select(1'b1);
+    wait_cycles(8);
+    bist_running = 1'b1;
+    wait_cycles(600);
+    expect_read(ADDR_STATUS, 32'h0000_0040, 32'h0000_00C0);
+    @(negedge clk);
+    trst_n = 1'b0;
+    wait_cycles(4);
+    trst_n = 1'b1;
+    wait_cycles(4);
+    bist_running = 1'b0;
+    fill_set = 0;
+    expect_read(ADDR_STATUS, 32'h0, 32'h0000_00CF);
+    expect_read(ADDR_ERROR, 32'h4);
+    tap_bist_status(bist_status);
+    if (bist_status[7:6] !== 2'b00) fail($sformatf("BIST_STATUS %b after a run cut short", bist_status));
+    clear_errors();
+    set_enable(1'b1);
+    queue_tile(60, 50, 1'b1);
+    queue_tile(60, 50, 1'b1);
+    wait_drained();
+    check_counters();
+
+    // failing macros: value banks, then bitmaps
+    for (int kind = 0; kind < 2; kind++) begin
+      set_enable(1'b0);
+      mcast_tb_pkg::value_ram_fault = kind == 0;
+      mcast_tb_pkg::bitmap_ram_fault = kind == 1;
+      tap_bist_select(1'b1);
+      wait_bist(active_at, done_at);
+      bist_running = 1'b1;
+      tap_bist_status(bist_status);
+      if (bist_status[5:0] !== (kind == 0 ? 6'b100100 : 6'b011011)) fail($sformatf("BIST pass flags %b with faulty %s macros", bist_status[5:0], kind == 0 ? "value" : "bitmap"));
+      tap_bist_select(1'b0);
+      wait_cycles(4);
+      bist_running = 1'b0;
+      fill_set = 0;
+      clear_errors();
+    end
+    mcast_tb_pkg::value_ram_fault = 1'b0;
+    mcast_tb_pkg::bitmap_ram_fault = 1'b0;
+
+    // rst_n during a run cuts it short with no CONTENTS_LOST
+    tap_bist_select(1'b1);
+    wait_cycles(8);
+    bist_running = 1'b1;
+    wait_cycles(300);
+    assert_reset(1'b0);
+    wait_cycles(4);
+    bist_running = 1'b0;
+    release_reset(1, 1'b0);
+    wait_cycles(READY_AFTER_RELEASE);
+    check_restart();
+
+    // after rst_n alone the TAP must be reset again before BIST
+    tap_bist_select(1'b0);
+    tap_bist_select(1'b1);
+    wait_cycles(10);
+    expect_read(ADDR_STATUS, 32'h0);
+    expect_read(ADDR_ERROR, 32'h0);
+    tap_bist_select(1'b0);
+    pulse_trst();
+    tap_reset();
+    tap_bist_select(1'b1);
+    wait_cycles(8);
+    expect_read(ADDR_STATUS, 32'h40, 32'h40);
+    tap_bist_select(1'b0);
+    wait_cycles(8);
+    expect_read(ADDR_ERROR, 32'h4);
+    clear_errors();
+    write_masks(16'h0F0F, 16'hF0F0);
+    set_enable(1'b1);
+    queue_tile(30, 90, 1'b1);
+    queue_tile(30, 90, 1'b1);
+    wait_drained();
+    check_counters();
+  endtask
+
+  task automatic test_registers();
+    logic [31:0] data;
+    logic [31:0] value;
+    set_cores(31, 0, 100, 1);
+    start_up();
+    axi_response_delay = 4;
+
+    // reset values
+    expect_read(ADDR_CTRL, 32'h0);
+    expect_read(ADDR_LINK_ERR, 32'h0);
+    expect_read(ADDR_MASK0, 32'h0);
+    expect_read(ADDR_MASK1, 32'h0);
+    expect_read(ADDR_ISSUED, 32'h0);
+    for (int n = 0; n < NUM_CORES; n++) expect_read(ADDR_STALL + 12'(4 * n), 32'h0);
+
+    // RW with strobes
+    axi_write(ADDR_MASK0, 32'hFFFF_FFFF);
+    expect_read(ADDR_MASK0, 32'h0000_FFFF);
+    axi_write(ADDR_MASK0, 32'h1234_5678, 4'h1);
+    expect_read(ADDR_MASK0, 32'h0000_FF78);
+    axi_write(ADDR_MASK0, 32'h1234_5678, 4'h2);
+    expect_read(ADDR_MASK0, 32'h0000_5678);
+    axi_write(ADDR_MASK0, 32'hFFFF_FFFF, 4'hC);
+    expect_read(ADDR_MASK0, 32'h0000_5678);
+    axi_write(ADDR_MASK1, 32'hABCD_9ABC, 4'h3);
+    expect_read(ADDR_MASK1, 32'h0000_9ABC);
+    axi_write(ADDR_MASK1, 32'h0000_0000, 4'h2);
+    expect_read(ADDR_MASK1, 32'h0000_00BC);
+    axi_write(ADDR_CTRL, 32'hFFFF_FFFF, 4'hE);
+    expect_read(ADDR_CTRL, 32'h0);
+    axi_write(ADDR_CTRL, 32'hFFFF_FFFF, 4'h1);
+    expect_read(ADDR_CTRL, 32'h1);
+    axi_write(ADDR_CTRL, 32'h0000_0000, 4'hF);
+    expect_read(ADDR_CTRL, 32'h0);
+    expect_read(ADDR_MASK0, 32'h0000_5678);
+
+    // RO registers and unlisted addresses ignore writes
+    axi_write(ADDR_ID, 32'h0);
+    axi_write(ADDR_CAPS, 32'h0);
+    axi_write(ADDR_STATUS, 32'hFFFF_FFFF);
+    axi_write(ADDR_COUNT0, 32'hFFFF_FFFF);
+    axi_write(ADDR_COUNT1, 32'hFFFF_FFFF);
+    axi_write(ADDR_ISSUED, 32'hFFFF_FFFF);
+    axi_write(ADDR_STALL + 12'h01C, 32'hFFFF_FFFF);
+    foreach (unlisted[i]) axi_write(unlisted[i], 32'hFFFF_FFFF);
+    foreach (unlisted[i]) expect_read(unlisted[i], 32'h0);
+    check_restart();
+    expect_read(ADDR_ISSUED, 32'h0);
+    expect_read(ADDR_STALL + 12'h01C, 32'h0);
+    expect_read(ADDR_MASK0, 32'h0000_5678);
+    expect_read(ADDR_MASK1, 32'h0000_00BC);
+    expect_read(ADDR_CTRL, 32'h0);
+
+    // a write and a read of one register in the same cycle
+    for (int i = 0; i < 3; i++) begin
+      value = $urandom;
+      axi_response_delay = 0;
+      fork
+        axi_write(ADDR_MASK1, value);
+        axi_read(ADDR_MASK1, data);
+      join
+      if (write_taken_cycle == read_taken_cycle && data !== {16'h0, mask_before_last_write}) begin
+        fail($sformatf("read in the cycle of a write returned %h, expected the old %h", data, mask_before_last_write));
+      end
+      mask_before_last_write = value[15:0];
+      expect_read(ADDR_MASK1, {16'h0, value[15:0]});
+    end
+    axi_response_delay = 4;
+
+    // LINK_ERR on a 32nd credit, W1C by byte strobes
+    extra_credits[0] = 1;
+    extra_credits[9] = 1;
+    wait_cycles(8);
+    expect_read(ADDR_LINK_ERR, 32'h0000_0201);
+    expect_read(ADDR_ERROR, 32'h8);
+    axi_write(ADDR_LINK_ERR, 32'h0000_FFFF, 4'h1);
+    expect_read(ADDR_LINK_ERR, 32'h0000_0200);
+    axi_write(ADDR_ERROR, 32'hFFFF_FFFF);
+    expect_read(ADDR_ERROR, 32'h8);
+    axi_write(ADDR_LINK_ERR, 32'h0000_0000, 4'h2);
+    expect_read(ADDR_LINK_ERR, 32'h0000_0200);
+    axi_write(ADDR_LINK_ERR, 32'h0000_FF00, 4'h2);
+    expect_read(ADDR_LINK_ERR, 32'h0);
+    expect_read(ADDR_ERROR, 32'h0);
+    extra_credits[15] = 1;
+    wait_cycles(8);
+    expect_read(ADDR_LINK_ERR, 32'h0000_8000);
+    axi_write(ADDR_LINK_ERR, 32'h0000_7FFF);
+    expect_read(ADDR_LINK_ERR, 32'h0000_8000);
+    axi_write(ADDR_LINK_ERR, 32'h0000_8000);
+
+    // ISSUED, COUNTn and STATUS while sets wait behind a held core
+    write_masks(16'h0004, 16'h0004);
+    for (int n = 0; n < NUM_CORES; n++) core_depth[n] = 31;
+    consume_mode[2] = 3;
+    set_enable(1'b1);
+    queue_tile(70, 100, 1'b1);
+    queue_tile(37, 30, 1'b1);
+    wait_state(1, SET_FULL);
+    expect_read(ADDR_STATUS, {26'h0, 1'b0, 1'b0, SET_FULL, SET_DRAINING});
+    expect_read(ADDR_COUNT0, 70);
+    expect_read(ADDR_COUNT1, 37);
+    axi_read(ADDR_STALL + 12'h008, data);
+    wait_cycles(30);
+    axi_read(ADDR_STALL + 12'h008, value);
+    if (value <= data) fail($sformatf("STALL[2] did not count while core 2 held its flits: %0d then %0d", data, value));
+    axi_read(ADDR_ISSUED, data);
+    if (data >= 70 || data == 0) fail($sformatf("ISSUED reads %0d with core 2 holding the set", data));
+    consume_mode[2] = 0;
+    wait_drained();
+    expect_read(ADDR_COUNT0, 0);
+    expect_read(ADDR_COUNT1, 0);
+    expect_read(ADDR_STATUS, 32'h0);
+    check_counters();
+
+    // fill and drain pointers after an odd number of tiles
+    queue_tile(5, 40, 1'b1);
+    wait_drained();
+    expect_read(ADDR_STATUS, 32'h30);
+    queue_tile(5, 40, 1'b1);
+    wait_drained();
+    expect_read(ADDR_STATUS, 32'h0);
+    check_counters();
   endtask
 
   initial begin
@@ -1025,10 +1741,19 @@ module mcast_tb;
     #2;
     case (test_name)
       "workload": test_workload();
-      "random": random_traffic(6);
+      "random": test_random(6);
+      "slow": test_slow();
+      "short": test_short();
+      "latency": test_latency();
+      "limits": test_limits();
+      "reset": test_reset();
+      "tap": test_tap();
+      "registers": test_registers();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     wait_cycles(10);
+    for (int n = 0; n < NUM_CORES; n++) flits_total += flits_seen[n];
+    $display("%0d groups taken, %0d tiles stored, %0d flits checked in %0d cycles", groups_taken, tiles_closed, flits_total, cycle);
     finish_run();
   end
 
