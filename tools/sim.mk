@@ -12,7 +12,7 @@ $(TB_VERILATOR)/mcast_tb: $(TB_RTL) $(TB_MODELS) $(TB_BENCH) $(TB_DESIGN)
 	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
 	  -DFUNCTIONAL --x-initial unique --x-assign unique -j $(THREADS) \
 	  --top-module mcast_tb --Mdir $(@D) -o mcast_tb \
-	  $(TB_RTL) $(filter-out tb/icg_model.sv,$(TB_MODELS)) tb/icg_model.sv $(TB_BENCH) > $(@D)/build.log 2>&1 \
+	  $(TB_RTL) $(TB_BENCH) $(TB_MODELS) > $(@D)/build.log 2>&1 \
 	  || { tail -20 $(@D)/build.log; exit 1; }
 
 bench: $(TB_VERILATOR)/mcast_tb $(TB_RUNS)
@@ -30,7 +30,7 @@ bench: $(TB_VERILATOR)/mcast_tb $(TB_RUNS)
 # Four-state runs with the bench's own clock gate model in place of the kit's cell.
 bench-sim: $(TB_RUNS)
 	@mkdir -p $(TB_BUILD)/poppy
-	@printf '%s\n' $(TB_RTL) $(TB_MODELS) $(TB_BENCH) > $(TB_BUILD)/poppy/files.f
+	@printf '%s\n' $(TB_RTL) $(TB_BENCH) $(TB_MODELS) > $(TB_BUILD)/poppy/files.f
 	@status=0; while read -r args; do \
 	  name=$$(echo $$args | tr -d '+' | tr ' ' ','); \
 	  poppy sim -f $(TB_BUILD)/poppy/files.f --top mcast_tb --seed $(TB_SEED) --threads $(THREADS) --build-threads $(THREADS) \
