@@ -68,7 +68,7 @@ set_output_delay {*}$outside -min 0 $link_outputs
 # layout flow times it at the functional period with no outside delay, which
 # only asks for a buffer tree that reaches every scan flop in time.
 if {$tile_mode eq "shift"} {
-  set_input_delay {*}$outside -max 4000 [get_ports scan_en]
+  set_input_delay {*}$outside -max 500 [get_ports scan_en]
   set_input_delay {*}$outside -min 0 [get_ports scan_en]
 } elseif {$scan_en_free} {
   set_input_delay {*}$outside -max 0 [get_ports scan_en]

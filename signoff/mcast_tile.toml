@@ -42,7 +42,7 @@ output_ns = [0.0, 0.6]
 [[timing.port]]
 name = ["scan_en"]
 modes = ["shift"]
-input_ns = [0.0, 4.0]
+input_ns = [0.0, 0.5]
 
 [[timing.port]]
 name = ["*"]
