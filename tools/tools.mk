@@ -22,6 +22,17 @@ REPORTS = $(ORFS_WORK)/reports/asap7/$(LEVEL)/base
 RTL_FILES_mcast_tile = rtl/mcast_pkg.sv rtl/mcast_clock_gate.sv $(sort $(wildcard rtl/mcast_tile_*.sv)) rtl/mcast_tile.sv
 RTL_FILES_mcast_top = rtl/mcast_pkg.sv $(filter-out rtl/mcast_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 RTL_FILES ?= $(RTL_FILES_$(LEVEL))
+
+# RTL_AT=commit builds from that commit's RTL, copied into the build folder, so
+# that edits in the working tree don't reach a recorded run.
+ifdef RTL_AT
+RTL_COMMIT := $(shell git rev-parse --short $(RTL_AT))
+RTL_COPY = $(LEVEL_DIR)/rtl_$(RTL_COMMIT)
+RTL_FILES := $(addprefix $(RTL_COPY)/,$(notdir $(RTL_FILES_$(LEVEL))))
+$(RTL_COPY)/%.sv:
+	mkdir -p $(RTL_COPY)
+	git show $(RTL_COMMIT):rtl/$*.sv > $@
+endif
 LEVEL_SDC ?= constraints/$(LEVEL).sdc
 LEVEL_FUNC_SDC ?= constraints/$(LEVEL)_func.sdc
 
@@ -43,6 +54,25 @@ $(SYNTH_NETLIST): $(RTL_FILES) $(LEVEL_SDC) tools/synth.tcl
 	$(PYTHON) flow/common/unit_counts.py $@ > $(SYNTH_DIR)/unit_counts.txt
 	cat $(SYNTH_DIR)/unit_counts.txt
 
+# FIFO DEPTH SWEEP
+# Each depth is synthesized from a patched copy of the RTL in the build folder.
+SWEEP_DEPTHS ?= 6 7 8 9 10 11 12
+SWEEP_DIR = $(LEVEL_DIR)/depth
+
+.PHONY: depth-sweep
+depth-sweep:
+	for depth in $(SWEEP_DEPTHS); do \
+		mkdir -p $(SWEEP_DIR)/$$depth/rtl; \
+		cp $(RTL_FILES) $(SWEEP_DIR)/$$depth/rtl/; \
+		sed -i -E "s/(localparam int FIFO_DEPTH = )[0-9]+;/\1$$depth;/" $(SWEEP_DIR)/$$depth/rtl/mcast_pkg.sv; \
+		grep -q "FIFO_DEPTH = $$depth;" $(SWEEP_DIR)/$$depth/rtl/mcast_pkg.sv || exit 1; \
+		$(MAKE) --no-print-directory synth SYNTH_DIR=$(SWEEP_DIR)/$$depth/synth \
+			RTL_FILES="$(addprefix $(SWEEP_DIR)/$$depth/rtl/,$(notdir $(RTL_FILES)))" || exit 1; \
+	done
+	for depth in $(SWEEP_DEPTHS); do \
+		printf "%s %s\n" $$depth "$$(grep ^total $(SWEEP_DIR)/$$depth/synth/unit_counts.txt)"; \
+	done
+
 # LAYOUT FLOW
 # The flow starts from the synthesized netlist; -o keeps it from synthesizing.
 DONT_USE_CELLS_FLOW = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
@@ -62,13 +92,13 @@ $(RESULTS)/1_2_yosys.v: $(SYNTH_NETLIST) $(LEVEL_SDC)
 	cp $(LEVEL_SDC) $(RESULTS)/1_2_yosys.sdc
 	rm -f $(RESULTS)/1_synth.odb
 
-FLOW_STAGES = floorplan:2_floorplan place:3_place cts:4_cts route:5_route finish:6_final
+FLOW_STAGES = floorplan place cts route finish
 define flow_stage
 .PHONY: $(1)
 $(1): $(RESULTS)/1_2_yosys.v
-	$$(ORFS) $(RESULTS)/$(2).odb
+	$$(ORFS) $(1)
 endef
-$(foreach stage,$(FLOW_STAGES),$(eval $(call flow_stage,$(word 1,$(subst :, ,$(stage))),$(word 2,$(subst :, ,$(stage))))))
+$(foreach stage,$(FLOW_STAGES),$(eval $(call flow_stage,$(stage))))
 
 # DEF and netlist of a stage, for the checks and the views
 %.def: %.odb
@@ -80,6 +110,34 @@ FINAL_DEF = $(RESULTS)/6_final.def
 .PHONY: placed-def
 placed-def: place
 	$(MAKE) --no-print-directory $(PLACED_DEF)
+
+# VIEWS FOR THE LEVEL ABOVE
+# The abstract of the floorplan stands in until the final views replace it at
+# the same paths.
+VIEW_DIR = $(LEVEL_DIR)/views
+VIEW_CORNERS = SS TT FF
+
+.PHONY: views-abstract views
+views-abstract: floorplan
+	mkdir -p $(VIEW_DIR)
+	ODB_FILE=$(RESULTS)/2_floorplan.odb LEF_FILE=$(VIEW_DIR)/$(LEVEL).lef \
+	$(PNR_TOOL_EXE) -exit -no_init flow/common/write_abstract.tcl > $(VIEW_DIR)/abstract.log 2>&1 || { tail $(VIEW_DIR)/abstract.log; exit 1; }
+
+views: finish
+	mkdir -p $(VIEW_DIR)
+	ODB_FILE=$(RESULTS)/6_final.odb LEF_FILE=$(VIEW_DIR)/$(LEVEL).lef \
+	$(PNR_TOOL_EXE) -exit -no_init flow/common/write_abstract.tcl > $(VIEW_DIR)/abstract.log 2>&1 || { tail $(VIEW_DIR)/abstract.log; exit 1; }
+	for corner in $(VIEW_CORNERS); do \
+		LEVEL=$(LEVEL) VIEW_CORNER=$$corner ODB_FILE=$(RESULTS)/6_final.odb VIEW_DIR=$(VIEW_DIR) \
+		VIEW_SDC=$(abspath $(LEVEL_FUNC_SDC)) PLATFORM_DIR=$(PLATFORM_DIR) VT_LIST="$(VT_LIST)" \
+		$(PNR_TOOL_EXE) -exit -no_init flow/common/write_views.tcl > $(VIEW_DIR)/views_$$corner.log 2>&1 \
+		|| { tail $(VIEW_DIR)/views_$$corner.log; exit 1; }; \
+	done
+	cp $(RESULTS)/6_final.gds $(VIEW_DIR)/$(LEVEL).gds
+	cp $(RESULTS)/scan_chains.tsv $(VIEW_DIR)/$(LEVEL)_chains.tsv
+	cp $(LEVEL_FUNC_SDC) $(VIEW_DIR)/$(LEVEL).sdc
+	$(MAKE) --no-print-directory $(FINAL_DEF)
+	cp $(RESULTS)/6_final.v $(VIEW_DIR)/$(LEVEL).v
 
 # PLACED DESIGN CHECKS
 # Each mode's constraints are read alone, then the layout flow's once more for
