@@ -19,9 +19,9 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
 
 # FLOORPLAN
-# Core side from the scan netlist at 58% plus 10% for tree and hold buffers;
+# Core side from the placed scan netlist plus 10% for tree and hold buffers at 58%;
 # the margin holds the pins.
-export TILE_CORE_SIDE = 70.2
+export TILE_CORE_SIDE = 68.31
 export TILE_MARGIN = 1.08
 export DIE_AREA = 0 0 $(shell echo "$(TILE_CORE_SIDE) + 2 * $(TILE_MARGIN)" | bc) $(shell echo "$(TILE_CORE_SIDE) + 2 * $(TILE_MARGIN)" | bc)
 export CORE_AREA = $(TILE_MARGIN) $(TILE_MARGIN) $(shell echo "$(TILE_CORE_SIDE) + $(TILE_MARGIN)" | bc) $(shell echo "$(TILE_CORE_SIDE) + $(TILE_MARGIN)" | bc)
@@ -39,7 +39,7 @@ export M5_STRAP_SPACING = 0.072
 # SCAN
 export POST_FLOORPLAN_TCL = $(COMMON_FLOW)/scan_swap.tcl
 export POST_GLOBAL_PLACE_TCL = $(COMMON_FLOW)/scan_stitch.tcl
-export SCAN_CHAINS = 4
+export SCAN_CHAINS = $(shell sed -nE 's/.*localparam int TILE_CHAINS = ([0-9]+);.*/\1/p' $(MCAST_HOME)/rtl/mcast_pkg.sv)
 export SCAN_ENABLE = scan_en
 export SCAN_EXCLUDE =
 export SCAN_NO_CHAIN_END =
@@ -61,4 +61,3 @@ export SETUP_SLACK_MARGIN = 0
 export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M6
-export USE_FILL = 1

@@ -61,17 +61,18 @@ proc place_row {names edge from to} {
 }
 
 # SOUTH EDGE
-# The packet bus from the tree, the free pulses back to the root, clock, reset
-# and scan. The clock stands in the middle of the edge.
-set west_side [concat \
-  [bus_bits scan_in*] [bus_bits scan_en] [bus_bits pkt_free*] [bus_bits credit_err*] \
-  [bus_bits pkt_valid] [bus_bits pkt_last] [bus_bits pkt_mask*] [bus_bits pkt_tag*] \
-  [bus_bits pkt_count*] [bus_bits pkt_bitmap*]]
+# The packet bus from the tree, each core's free and credit error pulses on its
+# own side, reset and scan. The clock stands in the middle of the edge.
 set values [bus_bits pkt_values*]
 set half [expr {[llength $values] / 2}]
-set south [concat $west_side [lrange $values 0 [expr {$half - 1}]] \
-  [bus_bits rst_n] [bus_bits clk] \
-  [lrange $values $half end] [bus_bits scan_out*]]
+set south [concat \
+  [bus_bits scan_in*] [bus_bits scan_en] {pkt_free[0]} {credit_err[0]} \
+  [bus_bits pkt_valid] [bus_bits pkt_last] [bus_bits pkt_mask*] [bus_bits pkt_tag*] \
+  [bus_bits pkt_count*] [bus_bits pkt_bitmap*] [lrange $values 0 [expr {$half - 1}]] \
+  [bus_bits rst_n] [lrange $values $half end] \
+  {pkt_free[1]} {credit_err[1]} [bus_bits scan_out*]]
+set middle_slot [expr {[llength $south] / 2}]
+set south [linsert $south $middle_slot clk]
 place_row $south south 0.5 [expr {$die_width - 0.5}]
 
 # NORTH EDGE
