@@ -78,6 +78,10 @@
   "model": "model/mcast_ref.py",
   "macros": [
     {
+      "name": "mcast_tile",
+      "model": null
+    },
+    {
       "name": "fakeram_256x128",
       "model": "tb/fakeram_256x128.sv"
     },
