@@ -13,13 +13,14 @@ PROVISIONAL_VIEWS = $(TOP_BUILD)/provisional
 TILE_LEF ?= $(firstword $(wildcard $(TILE_VIEWS)/mcast_tile.lef) $(PROVISIONAL_VIEWS)/mcast_tile.lef)
 TILE_LIB_SLOW ?= $(firstword $(wildcard $(TILE_VIEWS)/mcast_tile_slow.lib) $(PROVISIONAL_VIEWS)/mcast_tile_ss.lib)
 TILE_LIB_FAST ?= $(firstword $(wildcard $(TILE_VIEWS)/mcast_tile_fast.lib) $(PROVISIONAL_VIEWS)/mcast_tile_ff.lib)
-TILE_GDS ?= $(wildcard $(TILE_VIEWS)/mcast_tile.gds)
+TILE_GDS ?= $(firstword $(wildcard $(TILE_VIEWS)/mcast_tile.gds $(PROJECT_DIR)/build/tile/orfs/results/asap7/mcast_tile/base/6_final.gds))
 
 export ADDITIONAL_LEFS = $(TILE_LEF) \
                          $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
                          $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
 export ADDITIONAL_GDS = $(TILE_GDS)
-export GDS_ALLOW_EMPTY = fakeram.*
+# The SRAMs have no layout in the kit, and the tile none until it is routed.
+export GDS_ALLOW_EMPTY = fakeram.*$(if $(TILE_GDS),,|mcast_tile)
 
 # CORNERS
 # SS for setup, FF for hold. The SRAMs have a typical view only, which both corners take.
@@ -102,3 +103,6 @@ export HOLD_SLACK_MARGIN = 10
 
 # ROUTING
 export MIN_ROUTING_LAYER = M2
+
+# FINISH
+export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/final_report.tcl
