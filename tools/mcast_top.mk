@@ -67,9 +67,10 @@ top-picture:
 	openroad -no_init -exit $(TOP_FLOW)/picture.tcl
 
 # WORST PATHS
-# make top-paths STAGE=3_place lists the worst setup paths at the slow corner
-# with their depth and length.
+# make top-paths STAGE=3_place MODE=func lists the worst setup paths at the
+# slow corner with their depth and length; without MODE the flow's constraints.
 STAGE ?= 3_place
+TOP_PATHS_SDC = $(if $(MODE),constraints/mcast_top_$(MODE).sdc,constraints/mcast_top.sdc)
 TOP_RESULTS = $(TOP_DIR)/orfs/results/asap7/mcast_top/base
 TOP_SLOW_LIBS = $(foreach vt,RVT LVT SLVT,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*)) \
 	$(firstword $(wildcard $(abspath $(BUILD))/tile/views/mcast_tile_slow.lib) $(PROVISIONAL_DIR)/mcast_tile_ss.lib) \
@@ -77,6 +78,6 @@ TOP_SLOW_LIBS = $(foreach vt,RVT LVT SLVT,$(wildcard $(PLATFORM_DIR)/lib/NLDM/as
 
 .PHONY: top-paths
 top-paths:
-	LIB_FILES="$(TOP_SLOW_LIBS)" ODB_FILE=$(TOP_RESULTS)/$(STAGE).odb SDC_FILE=constraints/mcast_top.sdc \
+	LIB_FILES="$(TOP_SLOW_LIBS)" ODB_FILE=$(TOP_RESULTS)/$(STAGE).odb SDC_FILE=$(TOP_PATHS_SDC) \
 	PLATFORM_DIR=$(PLATFORM_DIR) PATH_COUNT=$(or $(PATH_COUNT),30) \
-	$(PNR_TOOL_EXE) -exit -no_init $(TOP_FLOW)/report_paths.tcl | tee $(TOP_DIR)/paths_$(STAGE).txt
+	$(PNR_TOOL_EXE) -exit -no_init $(TOP_FLOW)/report_paths.tcl | tee $(TOP_DIR)/paths_$(STAGE)$(if $(MODE),_$(MODE)).txt
