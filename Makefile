@@ -10,6 +10,8 @@ THREADS ?= 4
 -include tools/mcast_top.mk
 -include tb/tb.mk
 -include model/model.mk
+-include tools/checks.mk
+-include scripts/checks.mk
 
 .PHONY: help
 help:
