@@ -1,4 +1,3 @@
-# Top-level targets. Tool commands live in tools/; each area adds its own rules.
 
 SHELL := /bin/bash
 .DEFAULT_GOAL := help
