@@ -1,5 +1,4 @@
 #!/usr/bin/env bash
-# Stops with a message when a tool that the checks call is not installed.
 set -u
 status=0
 for tool in signoff gatesyn laypnr eqcheck poppy verilator openroad sta yosys klayout; do
