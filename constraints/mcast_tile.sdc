@@ -43,9 +43,16 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # PACKET BUS FROM THE TREE
-set packet_inputs [get_ports {pkt_valid pkt_last pkt_mask[*] pkt_bitmap[*] pkt_count[*] pkt_values[*] pkt_tag[*]}]
+set packet_inputs [get_ports {pkt_last pkt_bitmap[*] pkt_count[*] pkt_values[*] pkt_tag[*]}]
 set_input_delay {*}$outside -max 650 $packet_inputs
 set_input_delay {*}$outside -min 0 $packet_inputs
+
+# pkt_valid and pkt_mask also enable the input register's clock gate, whose
+# clock pin sits about 160 ps ahead of the registers' mean arrival, so they get
+# less time outside.
+set gate_inputs [get_ports {pkt_valid pkt_mask[*]}]
+set_input_delay {*}$outside -max 500 $gate_inputs
+set_input_delay {*}$outside -min 0 $gate_inputs
 
 set root_outputs [get_ports {pkt_free[*] credit_err[*]}]
 set_output_delay {*}$outside -max 700 $root_outputs

@@ -27,6 +27,10 @@ name = ["pkt_free*", "credit_err*"]
 output_ns = [0.0, 0.7]
 
 [[timing.port]]
+name = ["pkt_valid", "pkt_mask*"]
+input_ns = [0.0, 0.5]
+
+[[timing.port]]
 name = ["pkt_*"]
 input_ns = [0.0, 0.65]
 
