@@ -16,6 +16,7 @@ set targets [dict create \
     macros 0 \
     macro_orients {} \
     chain_limit 1000 \
+    chain_count TILE_CHAINS \
     pins {
       south {pkt_* credit_err* clk rst_n scan_*}
       north {link_*}
@@ -33,6 +34,7 @@ set targets [dict create \
     macros 14 \
     macro_orients {{R90 R270 MXR90 MYR90} {R0 R180 MX MY}} \
     chain_limit 1000 \
+    chain_count TOP_CHAINS \
     pins {
       north {link_*}
       south {act_* s_axi_* axi_phase clk rst_n}
@@ -301,7 +303,14 @@ while {[gets $stream line] >= 0} {
 }
 close $stream
 
-set planned_chains [dict get $settings SCAN_CHAINS]
+set package [open rtl/mcast_pkg.sv]
+set planned_chains 0
+foreach line [split [read $package] "\n"] {
+  if {[regexp "localparam int [dict get $target chain_count] = (\\d+);" $line -> count]} {
+    set planned_chains $count
+  }
+}
+close $package
 set lengths [dict values $chain_flops]
 if {[dict size $chain_flops] != $planned_chains} {
   fail "[dict size $chain_flops] scan chains, planned $planned_chains"

@@ -5,7 +5,7 @@ set failures {}
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt $::env(VT_LIST) {
   read_lef $platform/lef/asap7sc7p5t_28_[string map {VT ""} $vt]_1x_220121a.lef
-  foreach lib [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}_SS_nldm_2*.lib*] {
+  foreach lib [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}_SS_nldm_2\[12\]*.lib*] {
     read_liberty $lib
   }
 }

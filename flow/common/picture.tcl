@@ -6,8 +6,4 @@ foreach vt $::env(VT_LIST) {
 }
 read_def $::env(DEF_FILE)
 
-gui::set_display_controls "Layers/*" visible true
-gui::set_display_controls "Nets/Power" visible false
-gui::set_display_controls "Nets/Ground" visible false
-gui::set_display_controls "Instances/Physical/*" visible false
 save_image -width $::env(PICTURE_WIDTH) $::env(PICTURE_FILE)

@@ -4,8 +4,9 @@ set platform $::env(PLATFORM_DIR)
 set corner $::env(VIEW_CORNER)
 
 # LIBRARIES AND LAYOUT
+# The platform's second FF SIMPLE library (250407) is left out, as in its own lists.
 foreach vt $::env(VT_LIST) {
-  foreach lib [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}_${corner}_nldm_2*.lib*] {
+  foreach lib [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}_${corner}_nldm_2\[12\]*.lib*] {
     read_liberty $lib
   }
 }

@@ -23,8 +23,8 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
 # the margin holds the pins.
 export TILE_CORE_SIDE = 68.31
 export TILE_MARGIN = 1.08
-export DIE_AREA = 0 0 $(shell echo "$(TILE_CORE_SIDE) + 2 * $(TILE_MARGIN)" | bc) $(shell echo "$(TILE_CORE_SIDE) + 2 * $(TILE_MARGIN)" | bc)
-export CORE_AREA = $(TILE_MARGIN) $(TILE_MARGIN) $(shell echo "$(TILE_CORE_SIDE) + $(TILE_MARGIN)" | bc) $(shell echo "$(TILE_CORE_SIDE) + $(TILE_MARGIN)" | bc)
+export DIE_AREA := 0 0 $(shell echo "$(TILE_CORE_SIDE) + 2 * $(TILE_MARGIN)" | bc) $(shell echo "$(TILE_CORE_SIDE) + 2 * $(TILE_MARGIN)" | bc)
+export CORE_AREA := $(TILE_MARGIN) $(TILE_MARGIN) $(shell echo "$(TILE_CORE_SIDE) + $(TILE_MARGIN)" | bc) $(shell echo "$(TILE_CORE_SIDE) + $(TILE_MARGIN)" | bc)
 export FOOTPRINT_TCL = $(TILE_FLOW)/pins.tcl
 export TAPCELL_TCL = $(COMMON_FLOW)/tapcell.tcl
 export TAP_DISTANCE = 25
@@ -39,7 +39,7 @@ export M5_STRAP_SPACING = 0.072
 # SCAN
 export POST_FLOORPLAN_TCL = $(COMMON_FLOW)/scan_swap.tcl
 export POST_GLOBAL_PLACE_TCL = $(COMMON_FLOW)/scan_stitch.tcl
-export SCAN_CHAINS = $(shell sed -nE 's/.*localparam int TILE_CHAINS = ([0-9]+);.*/\1/p' $(MCAST_HOME)/rtl/mcast_pkg.sv)
+export SCAN_CHAINS := $(shell sed -nE 's/.*localparam int TILE_CHAINS = ([0-9]+);.*/\1/p' $(MCAST_HOME)/rtl/mcast_pkg.sv)
 export SCAN_ENABLE = scan_en
 export SCAN_EXCLUDE =
 export SCAN_NO_CHAIN_END =
