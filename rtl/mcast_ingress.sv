@@ -107,6 +107,28 @@ module mcast_ingress
   logic                     group_close;
   logic [GROUP_BYTES*8-1:0] group_data;
   logic [GROUP_BYTES-1:0]   group_nonzero;
+  logic [1:0]               group_zeros_local [GROUP_BYTES];   // zero bytes below, within its quarter
+  logic [2:0]               group_zeros_quarter [4];
+
+  // Zero flags and counts within each quarter of the group are formed at
+  // the port, so the first compactor stage only adds quarter totals.
+  logic [GROUP_BYTES-1:0]   port_zero;
+  logic [1:0]               port_zeros_local [GROUP_BYTES];
+  logic [2:0]               port_zeros_quarter [4];
+
+  always_comb begin
+    for (int i = 0; i < GROUP_BYTES; i++) begin
+      port_zero[i] = (act_data[8*i +: 8] == 8'd0);
+    end
+    for (int q = 0; q < 4; q++) begin
+      port_zeros_local[4*q] = 2'd0;
+      port_zeros_local[4*q+1] = 2'(port_zero[4*q]);
+      port_zeros_local[4*q+2] = 2'(port_zero[4*q]) + 2'(port_zero[4*q+1]);
+      port_zeros_local[4*q+3] = 2'(port_zero[4*q]) + 2'(port_zero[4*q+1]) + 2'(port_zero[4*q+2]);
+      port_zeros_quarter[q] = 3'(port_zero[4*q]) + 3'(port_zero[4*q+1])
+                              + 3'(port_zero[4*q+2]) + 3'(port_zero[4*q+3]);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -120,31 +142,30 @@ module mcast_ingress
     group_set <= fill_set;
     group_close <= close;
     group_data <= act_data;
-    for (int i = 0; i < GROUP_BYTES; i++) begin
-      group_nonzero[i] <= (act_data[8*i +: 8] != 8'd0);
-    end
+    group_nonzero <= ~port_zero;
+    group_zeros_local <= port_zeros_local;
+    group_zeros_quarter <= port_zeros_quarter;
   end
 
   // COMPACTOR FIRST STAGE
-  // Each nonzero byte moves down by the number of zero bytes below it. The
-  // nonzero flags are taken at the port to shorten this stage.
+  // Each nonzero byte moves down by the number of zero bytes below it.
   logic [GROUP_BYTES-1:0] nonzero;
+  logic [3:0]             quarter_base [4];
   logic [3:0]             zeros_below [GROUP_BYTES];
   logic [COUNT_W-1:0]     nonzero_count;
 
   assign nonzero = group_nonzero;
 
   always_comb begin
+    quarter_base[0] = 4'd0;
+    quarter_base[1] = 4'(group_zeros_quarter[0]);
+    quarter_base[2] = 4'(group_zeros_quarter[0]) + 4'(group_zeros_quarter[1]);
+    quarter_base[3] = 4'(group_zeros_quarter[0]) + 4'(group_zeros_quarter[1]) + 4'(group_zeros_quarter[2]);
     for (int i = 0; i < GROUP_BYTES; i++) begin
-      zeros_below[i] = '0;
-      for (int j = 0; j < i; j++) begin
-        zeros_below[i] = zeros_below[i] + 4'(!nonzero[j]);
-      end
+      zeros_below[i] = quarter_base[i / 4] + 4'(group_zeros_local[i]);
     end
-    nonzero_count = '0;
-    for (int i = 0; i < GROUP_BYTES; i++) begin
-      nonzero_count = nonzero_count + COUNT_W'(nonzero[i]);
-    end
+    nonzero_count = COUNT_W'(GROUP_BYTES) - COUNT_W'(group_zeros_quarter[0]) - COUNT_W'(group_zeros_quarter[1])
+                    - COUNT_W'(group_zeros_quarter[2]) - COUNT_W'(group_zeros_quarter[3]);
   end
 
   logic                     spread_valid;

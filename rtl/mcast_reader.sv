@@ -12,6 +12,8 @@ module mcast_reader
   input  logic [9:0]           set1_count,
   input  logic [TAG_W-1:0]     set0_tag,
   input  logic [TAG_W-1:0]     set1_tag,
+  input  logic [MASK_W-1:0]    drain_mask0,          // captured at drain start
+  input  logic [MASK_W-1:0]    drain_mask1,
   input  logic                 ctrl_enable,
   input  logic                 bist_active,
   input  logic                 bist_end,
@@ -31,12 +33,12 @@ module mcast_reader
   // PACKETS TO THE ROOT
   input  logic                 packet_taken,         // the root took a packet from the reader or its skid buffer
   output logic                 packet_valid,
-  output logic                 packet_set,
   output logic                 packet_last,
   output logic [BITMAP_W-1:0]  packet_bitmap,
   output logic [COUNT_W-1:0]   packet_count,
   output logic [VALUES_W-1:0]  packet_values,
-  output logic [TAG_W-1:0]     packet_tag
+  output logic [TAG_W-1:0]     packet_tag,
+  output logic [MASK_W-1:0]    packet_mask
 );
 
   localparam int QUEUE_DEPTH = 8;
@@ -227,7 +229,10 @@ module mcast_reader
   end
 
   // VALUE READ ISSUE
-  logic [12:0]        offset;                      // byte offset of the head packet in its set
+  logic [8:0]         offset_word;                 // value word of the head packet
+  logic [8:0]         offset_word_next;            // offset_word + 1
+  logic [3:0]         offset_byte;                 // first byte of the head packet in its word
+  logic [4:0]         byte_sum;
   logic [COUNT_W-1:0] head_count;
   logic [2:0]         owed;                        // reads issued and not yet taken by the root
   logic [2:0]         owed_next;
@@ -249,12 +254,12 @@ module mcast_reader
   logic [4:0]         read1_shift;
   logic [TAG_W-1:0]   read1_tag;
   logic               read2_valid;
-  logic               read2_set;
   logic               read2_last;
   logic [15:0]        read2_bitmap;
   logic [4:0]         read2_count;
   logic [1:0]         read2_shift;
   logic [TAG_W-1:0]   read2_tag;
+  logic [MASK_W-1:0]  read2_mask;
   logic [8*WINDOW_BYTES-1:0] read2_window;
   logic [15:0]        read2_byte_mask;
 
@@ -283,15 +288,27 @@ module mcast_reader
   assign drain_done = issue && queue[0].last;
   assign drain_id = queue[0].set;
 
+  // A packet moves the offset by at most 16 bytes, so the word index steps
+  // by one at most and the increment is prepared a cycle ahead.
+  assign byte_sum = {1'b0, offset_byte} + 5'(queue[0].ones[0]) + 5'(queue[0].ones[1])
+                    + 5'(queue[0].ones[2]) + 5'(queue[0].ones[3]);
+
   always_ff @(posedge clk) begin
     if (!rst_n || bist_end) begin
-      offset <= '0;
+      offset_word <= '0;
+      offset_word_next <= 9'd1;
+      offset_byte <= '0;
     end else if (issue) begin
       if (queue[0].last) begin
-        offset <= '0;
+        offset_word <= '0;
+        offset_word_next <= 9'd1;
+        offset_byte <= '0;
       end else begin
-        offset <= offset + 13'(queue[0].ones[0]) + 13'(queue[0].ones[1])
-                  + 13'(queue[0].ones[2]) + 13'(queue[0].ones[3]);
+        offset_byte <= byte_sum[3:0];
+        if (byte_sum[4]) begin
+          offset_word <= offset_word_next;
+          offset_word_next <= offset_word_next + 9'd1;
+        end
       end
     end
   end
@@ -315,14 +332,14 @@ module mcast_reader
   // while its last packets are still in this pipeline.
   always_ff @(posedge clk) begin
     if (issue) begin
-      value_read_address0 <= offset[12:5] + {7'd0, offset[4]};
-      value_read_address1 <= offset[12:5];
+      value_read_address0 <= offset_word[8:1] + {7'd0, offset_word[0]};
+      value_read_address1 <= offset_word[8:1];
     end
     read0_set <= queue[0].set;
     read0_last <= queue[0].last;
     read0_bitmap <= queue[0].bitmap;
     read0_count <= head_count;
-    read0_shift <= offset[4:0];
+    read0_shift <= {offset_word[0], offset_byte};
     read0_tag <= queue[0].set ? set1_tag : set0_tag;
     read1_set <= read0_set;
     read1_last <= read0_last;
@@ -359,12 +376,12 @@ module mcast_reader
   end
 
   always_ff @(posedge clk) begin
-    read2_set <= read1_set;
     read2_last <= read1_last;
     read2_bitmap <= read1_bitmap;
     read2_count <= read1_count;
     read2_shift <= read1_shift[1:0];
     read2_tag <= read1_tag;
+    read2_mask <= read1_set ? drain_mask1 : drain_mask0;
     read2_window <= window_coarse;
     read2_byte_mask <= byte_mask;
   end
@@ -381,10 +398,10 @@ module mcast_reader
   end
 
   assign packet_valid = read2_valid;
-  assign packet_set = read2_set;
   assign packet_last = read2_last;
   assign packet_bitmap = read2_bitmap;
   assign packet_count = read2_count;
   assign packet_tag = read2_tag;
+  assign packet_mask = read2_mask;
 
 endmodule

@@ -294,12 +294,12 @@ module mcast_top
   logic [7:0]          bitmap_read_address;
   logic                packet_taken;
   logic                read_valid;
-  logic                read_set;
   logic                read_last;
   logic [BITMAP_W-1:0] read_bitmap;
   logic [COUNT_W-1:0]  read_count;
   logic [VALUES_W-1:0] read_values;
   logic [TAG_W-1:0]    read_tag;
+  logic [MASK_W-1:0]   read_mask;
 
   mcast_reader u_reader (
     .clk                 (clk),
@@ -310,6 +310,8 @@ module mcast_top
     .set1_count          (set1_count),
     .set0_tag            (set0_tag),
     .set1_tag            (set1_tag),
+    .drain_mask0         (drain_mask0),
+    .drain_mask1         (drain_mask1),
     .ctrl_enable         (ctrl_enable),
     .bist_active         (bist_active),
     .bist_end            (bist_end),
@@ -325,12 +327,12 @@ module mcast_top
     .bitmap_read_data    (bitmap_read_data),
     .packet_taken        (packet_taken),
     .packet_valid        (read_valid),
-    .packet_set          (read_set),
     .packet_last         (read_last),
     .packet_bitmap       (read_bitmap),
     .packet_count        (read_count),
     .packet_values       (read_values),
-    .packet_tag          (read_tag)
+    .packet_tag          (read_tag),
+    .packet_mask         (read_mask)
   );
 
   // SRAM INPUT SELECTION
@@ -444,7 +446,6 @@ module mcast_top
   );
 
   // ROOT
-  logic [MASK_W-1:0]    read_mask;
   logic [NUM_CORES-1:0] pkt_free;
   logic                 root_valid;
   logic                 root_last;
@@ -453,8 +454,6 @@ module mcast_top
   logic [COUNT_W-1:0]   root_count;
   logic [VALUES_W-1:0]  root_values;
   logic [TAG_W-1:0]     root_tag;
-
-  assign read_mask = read_set ? drain_mask1 : drain_mask0;
 
   mcast_root u_root (
     .clk           (clk),
