@@ -408,6 +408,7 @@ module mcast_tb;
   bit in_reset = 1'b1;
   int link_ready_rise = -1;
   int released_at = -1000;
+  bit idle_known = 1'b0;
   bit [NUM_CORES-1:0] early_credit = '0;
   logic [11:0] unlisted [8] = '{12'h018, 12'h01C, 12'h034, 12'h03C, 12'h080, 12'h0FC, 12'h800, 12'hFFC};
   logic [15:0] mask_before_last_write = 16'h00BC;
@@ -499,6 +500,7 @@ module mcast_tb;
       if (!in_reset) begin
         in_reset = 1'b1;
         reset_assert_cycle = cycle;
+        idle_known = 1'b0;
         clear_model();
       end
     end else if (in_reset && rst_n === 1'b1) begin
@@ -540,6 +542,7 @@ module mcast_tb;
     ingress_took = ingress_sent_valid && ingress_seen_ready && !in_reset;
     if (ingress_took) begin
       groups_taken++;
+      idle_known = 1'b0;
       take_group(ingress_data[0], ingress_last[0]);
       void'(ingress_data.pop_front());
       void'(ingress_last.pop_front());
@@ -554,6 +557,10 @@ module mcast_tb;
     end
     if (!in_reset && act_ready !== 1'b1 && act_ready !== 1'b0) begin
       fail("act_ready unknown");
+    end
+    if (!in_reset && !bist_running && act_ready !== 1'b1 && (cycle > enable_change_cycle ? enable_shadow : enable_before) &&
+        cycle > enable_change_cycle + 1 && (tile_groups.size() > 0 || dropping || idle_known)) begin
+      fail($sformatf("act_ready low %s", dropping ? "while groups are dropped" : idle_known ? "with both sets EMPTY" : "in mid-tile"));
     end
     if (ingress_sent_valid && act_ready !== 1'b1) begin
       ready_low_while_offered++;
@@ -924,6 +931,7 @@ module mcast_tb;
 
   task automatic tap_bist_select(input bit value);
     logic [63:0] out;
+    idle_known = 1'b0;
     tap_ir(IR_BIST_START);
     tap_dr(1, {63'h0, value}, out);
   endtask
@@ -1016,6 +1024,7 @@ module mcast_tb;
       read_status(status);
     end while (status[3:0] != 4'h0 && cycle - start < limit);
     if (status[3:0] != 4'h0) fail($sformatf("sets not EMPTY after the drain: STATUS %h", status));
+    idle_known = ingress_data.size() == 0 && !bist_running;
   endtask
 
   task automatic wait_state(input int set, input logic [1:0] state, input int limit = 20000);
@@ -1030,6 +1039,10 @@ module mcast_tb;
 
   task automatic check_counters();
     expect_read(ADDR_ISSUED, issued_expected);
+    if (idle_known) begin
+      expect_read(ADDR_COUNT0, 32'h0);
+      expect_read(ADDR_COUNT1, 32'h0);
+    end
     expect_read(ADDR_ERROR, {31'h0, overflow_expected}, 32'h0000_0001);
   endtask
 
@@ -1110,6 +1123,8 @@ module mcast_tb;
 
   task automatic test_random(input int batches);
     logic [15:0] masks [2];
+    logic [15:0] addressed;
+    logic [31:0] data;
     int tiles;
     int length;
     int density;
@@ -1121,29 +1136,48 @@ module mcast_tb;
     end
     ingress_gap_pct = $urandom_range(40, 0);
     axi_response_delay = 3;
+    addressed = '0;
     start_up();
     for (int b = 0; b < batches; b++) begin
       for (int s = 0; s < 2; s++) begin
         case ($urandom_range(5, 0))
           0: masks[s] = 16'h0000;
           1: masks[s] = 16'hFFFF;
+          2: masks[s] = 16'h0001 << $urandom_range(15, 0);
           default: masks[s] = 16'($urandom);
         endcase
+        addressed |= masks[s];
       end
       write_masks(masks[0], masks[1]);
       if (!enable_shadow) set_enable(1'b1);
-      tiles = $urandom_range(4, 1);
+      tiles = $urandom_range(5, 1);
       for (int t = 0; t < tiles; t++) begin
-        length = $urandom_range(3, 0) == 0 ? $urandom_range(8, 1) : $urandom_range(160, 1);
-        case ($urandom_range(4, 0))
+        length = $urandom_range(3, 0) == 0 ? $urandom_range(8, 1) : $urandom_range(200, 1);
+        case ($urandom_range(5, 0))
           0: density = 0;
           1: density = 100;
+          2: density = $urandom_range(10, 1);
           default: density = $urandom_range(100, 0);
         endcase
         queue_tile(length, density, 1'b1);
       end
+
+      // software reads and an ENABLE pause while the batch runs
+      repeat ($urandom_range(3, 0)) begin
+        axi_read(ADDR_STALL + 12'(4 * $urandom_range(15, 0)), data);
+        read_status(data);
+      end
+      if ($urandom_range(2, 0) == 0) begin
+        wait_cycles($urandom_range(200, 0));
+        set_enable(1'b0);
+        wait_cycles($urandom_range(100, 0));
+        set_enable(1'b1);
+      end
       wait_drained();
       check_counters();
+    end
+    for (int n = 0; n < NUM_CORES; n++) begin
+      if (!addressed[n]) expect_read(ADDR_STALL + 12'(4 * n), 32'h0);
     end
   endtask
 
@@ -1352,6 +1386,7 @@ module mcast_tb;
     logic [31:0] data;
     int first_edge;
     int first;
+    int seen_before [NUM_CORES];
     set_cores(10, 1, 60, 1);
     start_up();
     write_masks(16'hFFFF, 16'h5A5A);
@@ -1422,15 +1457,23 @@ module mcast_tb;
 
     // reset with credits offered while link_ready is low
     early_credit = 16'hA5A5;
+    set_cores(8, 3, 100, 1);
     assert_reset(1'b0);
     wait_cycles(4);
     release_reset(1, 1'b0);
     wait_cycles(READY_AFTER_RELEASE + 2);
     early_credit = '0;
-    set_cores(8, 0, 100, 1);
+
+    // each held core must get exactly its buffer depth, so neither the early pulses nor the first counted one are lost
+    for (int n = 0; n < NUM_CORES; n++) seen_before[n] = flits_seen[n];
     write_masks(16'hFFFF, 16'hFFFF);
     set_enable(1'b1);
     queue_tile(80, 100, 1'b1);
+    wait_cycles(300);
+    for (int n = 0; n < NUM_CORES; n++) begin
+      if (flits_seen[n] - seen_before[n] != 8) fail($sformatf("core %0d got %0d flits on 8 credits", n, flits_seen[n] - seen_before[n]));
+    end
+    set_cores(8, 0, 100, 1);
     wait_drained();
     check_counters();
   endtask
@@ -1741,7 +1784,7 @@ module mcast_tb;
     #2;
     case (test_name)
       "workload": test_workload();
-      "random": test_random(6);
+      "random": test_random(30);
       "slow": test_slow();
       "short": test_short();
       "latency": test_latency();
