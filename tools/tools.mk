@@ -135,9 +135,19 @@ views: finish
 	done
 	cp $(RESULTS)/6_final.gds $(VIEW_DIR)/$(LEVEL).gds
 	cp $(RESULTS)/scan_chains.tsv $(VIEW_DIR)/$(LEVEL)_chains.tsv
-	cp $(LEVEL_FUNC_SDC) $(VIEW_DIR)/$(LEVEL).sdc
+	cp $(LEVEL_SDC) $(VIEW_DIR)/$(LEVEL).sdc
 	$(MAKE) --no-print-directory $(FINAL_DEF)
 	cp $(RESULTS)/6_final.v $(VIEW_DIR)/$(LEVEL).v
+
+# LAYOUT PICTURE
+# OpenROAD draws it from the final DEF, since the router draws none.
+.PHONY: picture
+picture: finish
+	$(MAKE) --no-print-directory $(FINAL_DEF)
+	mkdir -p doc/images
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$(FINAL_DEF) PICTURE_FILE=$(CURDIR)/doc/images/$(LEVEL).png PICTURE_WIDTH=500 \
+	PLATFORM_DIR=$(PLATFORM_DIR) VT_LIST="$(VT_LIST)" openroad -no_init -exit flow/common/picture.tcl > $(LEVEL_DIR)/picture.log 2>&1 \
+	|| { tail $(LEVEL_DIR)/picture.log; exit 1; }
 
 # PLACED DESIGN CHECKS
 # Each mode's constraints are read alone, then the layout flow's once more for
@@ -183,7 +193,16 @@ equiv: placed-def
 signoff-early: placed-def
 	$(SIGNOFF) run signoff/$(LEVEL).toml --early $(PLACED_DEF)
 
+.PHONY: signoff-full
+signoff-full: views
+	$(SIGNOFF) run signoff/$(LEVEL).toml --out $(BUILD)/signoff_$(LEVEL_AREA)_full
+
 # CI
 .PHONY: ci-tile
 ci-tile:
 	$(MAKE) --no-print-directory LEVEL=mcast_tile synth place check-placed equiv signoff-early check-layout
+
+# The tile through GDS and its views for the top
+.PHONY: tile
+tile:
+	$(MAKE) --no-print-directory LEVEL=mcast_tile views
