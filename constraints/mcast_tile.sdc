@@ -8,7 +8,7 @@ if {![info exists tile_mode]} {
 set scan_en_free [expr {[info exists ::env(FLOW_SCAN_EN_FREE)] && $::env(FLOW_SCAN_EN_FREE)}]
 
 # Timing views are written without a driving cell, which the top would count twice.
-set with_driver [expr {!([info exists ::env(TILE_NO_DRIVER)] && $::env(TILE_NO_DRIVER))}]
+set with_driver [expr {!([info exists ::env(VIEW_NO_DRIVER)] && $::env(VIEW_NO_DRIVER))}]
 
 # CLOCK
 if {$tile_mode eq "shift"} {

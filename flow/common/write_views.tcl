@@ -20,7 +20,7 @@ read_spef $::env(VIEW_DIR)/$::env(LEVEL)_$corner.spef
 
 # CONSTRAINTS
 # The views leave out the driving cell, which the top would count a second time.
-set ::env(TILE_NO_DRIVER) 1
+set ::env(VIEW_NO_DRIVER) 1
 set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
 
