@@ -1,0 +1,28 @@
+module fakeram7_256x32 (
+  input  logic        clk,
+  input  logic        ce_in,
+  input  logic        we_in,
+  input  logic [7:0]  addr_in,
+  input  logic [31:0] wd_in,
+  output logic [31:0] rd_out
+);
+
+  logic [31:0] memory [0:255];
+  bit          faulty;
+
+  initial begin
+    faulty = mcast_bist_fault::selected($sformatf("%m"));
+  end
+
+  always @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in) begin
+        memory[addr_in] <= (faulty && addr_in == mcast_bist_fault::ADDRESS) ? wd_in | 32'h1 : wd_in;
+      end
+      rd_out <= memory[addr_in];
+    end else begin
+      rd_out <= 'x;
+    end
+  end
+
+endmodule
