@@ -29,7 +29,7 @@ def read_chains(path):
         if kind not in ("flop", "lockup") or not instance or not clock:
             raise ChainFileError(f"{path}:{number}: cannot read '{line}'")
 
-        entry = chains.setdefault(int(chain), {"position": 0, "flops": 0, "inverted": 0})
+        entry = chains.setdefault(int(chain), {"position": 0, "flops": 0, "inverted": 0, "lockups": 0})
         if int(position) != entry["position"]:
             raise ChainFileError(f"{path}:{number}: chain {chain} position {position}, expected {entry['position']}")
         entry["position"] += 1
@@ -38,6 +38,8 @@ def read_chains(path):
         if kind == "flop":
             entry["flops"] += 1
             entry["inverted"] ^= 1
+        else:
+            entry["lockups"] += 1
         if int(inverted) != entry["inverted"]:
             raise ChainFileError(f"{path}:{number}: inversion {inverted} disagrees with the {entry['flops']} flops before it")
 
@@ -48,6 +50,8 @@ def read_chains(path):
     for chain, entry in chains.items():
         if entry["flops"] == 0:
             raise ChainFileError(f"{path}: chain {chain} has no flop")
+    lockups = sum(entry["lockups"] for entry in chains.values())
+    print(f"scan chains: {path} has {len(chains)} chains and {lockups} lockup latches")
     return {chain: (entry["flops"], entry["inverted"]) for chain, entry in chains.items()}
 
 
