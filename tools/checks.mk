@@ -91,6 +91,7 @@ reset-xsim: check-inputs
 	@$(if $(strip $(CHECK_INPUTS)),$(MAKE) --no-print-directory LEVEL=$(LEVEL) $(CHECK_INPUTS),true)
 	@mkdir -p $(CHECK_RUN_DIR)
 	@echo "reset-xsim $(LEVEL) on $(if $(filter rtl,$(NETLIST_STAGE)),the RTL,$(CHECK_NETLIST))"
+	@[ -n "$(XSIM_CASES_$(LEVEL))" ] || { echo "reset-xsim: no cases for LEVEL=$(LEVEL)"; exit 1; }
 	@failed=0; for case in $(XSIM_CASES_$(LEVEL)); do \
 		log=$(CHECK_RUN_DIR)/reset_$$case.log; \
 		$(CHECK_SIM) $(XSIM_FILES_$(LEVEL)) --top $(LEVEL)_xsim +case=$$case > $$log 2>&1; \
@@ -133,6 +134,7 @@ bist-netlist: check-inputs
 		log=$(CHECK_DIR)/mcast_top/$(CHECK_RUN)/bist_$$run.log; \
 		faults=$$([ $$run = clean ] || echo "+sram_fault=$$run +expect_fault=$$run"); \
 		$(CHECK_SIM) $(BIST_FILES) --top mcast_bist_tap $$faults $(BIST_ARGS) > $$log 2>&1; \
+		printf "%-14s " $$run; \
 		$(call check_verdict,$$log,BIST mcast_top) && grep -h "^BIST_STATUS" $$log || failed=1; \
 	done; exit $$failed
 
