@@ -421,6 +421,7 @@ module mcast_tb;
   bit          bist_running = 1'b0;
   bit          snap_write_valid;
   bit          snap_awvalid;
+  bit          snap_wvalid;
   bit          snap_arvalid;
   bit          snap_bready;
   bit          snap_rready;
@@ -652,6 +653,7 @@ module mcast_tb;
       end
       snap_write_valid = s_axi_awvalid && s_axi_wvalid;
       snap_awvalid = s_axi_awvalid;
+      snap_wvalid = s_axi_wvalid;
       snap_arvalid = s_axi_arvalid;
       snap_bready = s_axi_bready;
       snap_rready = s_axi_rready;
@@ -667,8 +669,8 @@ module mcast_tb;
       write_taken_cycle = cycle;
       if (writes_open > 1) fail("a second write taken before the first response");
       apply_write(snap_awaddr, snap_wdata, snap_wstrb);
-    end else if (snap_awvalid && !snap_write_valid && snap_awready === 1'b1) begin
-      fail("write address taken without its data");
+    end else if (snap_wvalid != snap_awvalid && snap_awready === 1'b1) begin
+      fail("write taken with one valid only");
     end
     if (snap_bvalid === 1'b1 && snap_bready) begin
       writes_open--;
@@ -883,6 +885,8 @@ module mcast_tb;
     logic unused;
     repeat (5) tap_step(1'b1, 1'b0, unused);
     tap_step(1'b0, 1'b0, unused);
+    bist_select_shadow = 1'b0;
+    scan_mode_shadow = 1'b0;
   endtask
 
   task automatic tap_ir(input logic [3:0] code);
@@ -929,17 +933,30 @@ module mcast_tb;
     status = out[7:0];
   endtask
 
+  // Both one-bit registers are taken to capture their own value.
+  bit bist_select_shadow = 1'b0;
+  bit scan_mode_shadow = 1'b0;
+
+  always @(negedge trst_n) begin
+    bist_select_shadow = 1'b0;
+    scan_mode_shadow = 1'b0;
+  end
+
   task automatic tap_bist_select(input bit value);
     logic [63:0] out;
     idle_known = 1'b0;
     tap_ir(IR_BIST_START);
     tap_dr(1, {63'h0, value}, out);
+    if (out[0] !== bist_select_shadow) fail($sformatf("BIST_START captured %b, expected %b", out[0], bist_select_shadow));
+    bist_select_shadow = value;
   endtask
 
   task automatic tap_scan_mode(input bit value);
     logic [63:0] out;
     tap_ir(IR_SCAN_MODE);
     tap_dr(1, {63'h0, value}, out);
+    if (out[0] !== scan_mode_shadow) fail($sformatf("SCAN_MODE captured %b, expected %b", out[0], scan_mode_shadow));
+    scan_mode_shadow = value;
   endtask
 
   // SEQUENCE HELPERS
@@ -1229,12 +1246,16 @@ module mcast_tb;
     wait_cycles(20);
     expect_read(ADDR_STALL + 12'(4 * 5), status);
     check_counters();
+
   endtask
 
   task automatic test_short();
     int first;
     int span;
     int packets;
+    logic [31:0] stall;
+    int seen_before [NUM_CORES];
+    logic [31:0] stall_before [NUM_CORES];
     set_cores(12, 0, 100, 1);
     start_up();
     write_masks(16'hFFFF, 16'hFFFF);
@@ -1255,6 +1276,25 @@ module mcast_tb;
       span = tile_end[tiles_closed - 1] - tile_first[first] + 1;
       $display("FIGURE short_tile_rate_%0d_pct %0d", length, 100 * packets / span);
     end
+    check_counters();
+
+    // every core holds its flits: each gets its buffer depth, and the root must not overrun a FIFO
+    for (int n = 0; n < NUM_CORES; n++) begin
+      consume_mode[n] = 3;
+      seen_before[n] = flits_seen[n];
+      axi_read(ADDR_STALL + 12'(4 * n), stall_before[n]);
+    end
+    queue_tile(FIFO_DEPTH + 50, 100, 1'b1);
+    wait_cycles(300);
+    for (int n = 0; n < NUM_CORES; n++) begin
+      if (flits_seen[n] - seen_before[n] != core_depth[n]) begin
+        fail($sformatf("held core %0d got %0d flits on %0d credits", n, flits_seen[n] - seen_before[n], core_depth[n]));
+      end
+      axi_read(ADDR_STALL + 12'(4 * n), stall);
+      if (stall - stall_before[n] < 200) fail($sformatf("STALL[%0d] rose by %0d while core %0d held its flits", n, stall - stall_before[n], n));
+    end
+    set_cores(12, 0, 100, 1);
+    wait_drained();
     check_counters();
   endtask
 
@@ -1311,6 +1351,7 @@ module mcast_tb;
   task automatic test_limits();
     logic [31:0] status;
     int taken;
+    int first;
     set_cores(16, 1, 70, 1);
     start_up();
     write_masks(16'h00FF, 16'hFF00);
@@ -1328,6 +1369,18 @@ module mcast_tb;
     axi_write(ADDR_ERROR, 32'h1, 4'h1);
     overflow_expected = 1'b0;
     expect_read(ADDR_ERROR, 32'h0);
+
+    // overflow while the other set drains to a slow core, so the dropped groups must not wait for it
+    set_cores(16, 2, 100, 8);
+    write_masks(16'h0010, 16'h0100);
+    queue_tile(100, 100, 1'b1);
+    queue_tile(530, 10, 1'b1);
+    queue_tile(3, 10, 1'b1);
+    wait_drained(40000);
+    expect_read(ADDR_ERROR, 32'h1);
+    clear_errors();
+    set_cores(16, 1, 70, 1);
+    write_masks(16'h00FF, 16'hFF00);
 
     // exactly 512 groups is no overflow
     queue_tile(512, 0, 1'b1);
@@ -1358,21 +1411,27 @@ module mcast_tb;
 
     // ENABLE clear lets a drain finish but starts none
     set_cores(16, 2, 100, 6);
+    write_masks(16'hFFFF, 16'hFFFF);
+    first = fill_set;
     queue_tile(100, 100, 1'b1);
     queue_tile(50, 100, 1'b1);
-    wait_state(1, SET_FULL);
+    wait_state(first ^ 1, SET_FULL);
     set_enable(1'b0);
-    wait_state(0, SET_EMPTY, 40000);
+    wait_state(first, SET_EMPTY, 40000);
     wait_cycles(40);
     read_status(status);
-    if (status[3:0] != {SET_FULL, SET_EMPTY}) fail($sformatf("set 1 drained with ENABLE clear: STATUS %h", status));
+    if (status[2 * (first ^ 1) +: 2] != SET_FULL || status[2 * first +: 2] != SET_EMPTY) begin
+      fail($sformatf("a drain started with ENABLE clear: STATUS %h", status));
+    end
     set_enable(1'b1);
     wait_drained();
 
-    // MASK0 written while set 0 drains applies at its next drain
+    // a mask written while its set drains applies at the set's next drain
+    first = fill_set;
     queue_tile(120, 100, 1'b1);
-    wait_state(0, SET_DRAINING);
-    write_masks(16'h0003, 16'h1234);
+    wait_state(first, SET_DRAINING);
+    if (first == 0) write_masks(16'h0003, 16'hFFFF);
+    else write_masks(16'hFFFF, 16'h0003);
     wait_drained();
     set_cores(16, 0, 100, 1);
     queue_tile(10, 100, 1'b1);
@@ -1691,6 +1750,23 @@ module mcast_tb;
     expect_read(ADDR_MASK0, 32'h0000_5678);
     expect_read(ADDR_MASK1, 32'h0000_00BC);
     expect_read(ADDR_CTRL, 32'h0);
+
+    // address and data offered apart are taken together
+    for (int order = 0; order < 2; order++) begin
+      axi_edge();
+      s_axi_awaddr = ADDR_MASK0;
+      s_axi_wdata = order ? 32'h0000_1357 : 32'h0000_2468;
+      s_axi_wstrb = 4'hF;
+      if (order) s_axi_awvalid = 1'b1;
+      else s_axi_wvalid = 1'b1;
+      repeat (4) axi_edge();
+      if (s_axi_awready !== 1'b0) fail("write taken with one valid only");
+      s_axi_awvalid = 1'b1;
+      s_axi_wvalid = 1'b1;
+      axi_write_held(ADDR_MASK0);
+      expect_read(ADDR_MASK0, order ? 32'h0000_1357 : 32'h0000_2468);
+    end
+    axi_write(ADDR_MASK0, 32'h0000_5678);
 
     // a write and a read of one register in the same cycle
     for (int i = 0; i < 3; i++) begin
