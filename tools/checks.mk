@@ -1,8 +1,6 @@
 # OWN SIMULATION CHECKS
-# Four-state reset, scan shift through every chain and memory BIST through the
-# TAP, on the RTL or on netlists with the kit's cell models. NETLIST_STAGE picks
-# the netlists (rtl, synth, placed or final), and NETLIST and TILE_NETLIST
-# override them.
+# NETLIST_STAGE (rtl, synth, placed or final) picks the netlists, and NETLIST
+# and TILE_NETLIST override them.
 CHECK_DIR = $(abspath $(BUILD))/checks
 CHECK_TIMEOUT ?= 900
 NETLIST_STAGE ?= final
