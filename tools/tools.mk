@@ -165,9 +165,13 @@ check-placed: placed-def
 	SDC_FILE=$(LEVEL_SDC) CHECK_ENDPOINTS=1 FLOW_SCAN_EN_FREE=1 $(CHECK_PLACED) > $(LEVEL_DIR)/check_flow.log 2>&1; \
 		status=$$?; grep "^check" $(LEVEL_DIR)/check_flow.log; exit $$status
 
-.PHONY: check-layout
+.PHONY: check-layout check-layout-final
 check-layout: placed-def
 	LEVEL=$(LEVEL) DEF_FILE=$(PLACED_DEF) CHAIN_FILE=$(RESULTS)/scan_chains.tsv \
+	$(PNR_TOOL_EXE) -exit -no_init scripts/check_layout.tcl
+
+check-layout-final: finish
+	LEVEL=$(LEVEL) DEF_FILE=$(FINAL_DEF) CHAIN_FILE=$(RESULTS)/scan_chains.tsv \
 	$(PNR_TOOL_EXE) -exit -no_init scripts/check_layout.tcl
 
 # EQUIVALENCE
