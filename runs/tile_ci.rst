@@ -39,6 +39,8 @@ Flops 101 to 159 of chain 0 moved to           ``chains hold 772 to 887 flops, m
 chain 1 in the chain list                     apart`` and two clock changes without a lockup
 First tile size (70.2 um core) against the     ``utilization 38.0% ... planned 50.0% to 60.0%``
 depth-8 netlist of an early RTL
+One routed wire of a signal net moved from M6  ``1 signal wires above M6``
+to M7 in the final DEF (``check-layout-final``)
 One AND2x2 of the placed netlist turned into  ``Verdict: NOT-EQUIVALENT (exit 1)``, where the
 an OR2x2                                      unchanged netlist gave ``EQUIVALENT (exit 0)``
 ============================================= ================================================
