@@ -1,0 +1,100 @@
+#!/usr/bin/env python3
+import argparse
+import re
+import sys
+from collections import Counter
+
+CELL = re.compile(r"^(\w+)_ASAP7_75t_(R|L|SL)$")
+PHYSICAL = ("TAPCELL", "FILLER", "DECAP")
+DECLARATION = re.compile(r"^(input|output|inout|wire|tri|supply0|supply1|assign|reg)\b")
+INSTANCE = re.compile(r"^(\w+)\s+(#\s*\(.*?\)\s*)?(\S+)\s*\(.*\)$", re.S)
+FLAVOURS = {"R": "RVT", "L": "LVT", "SL": "SLVT"}
+
+
+def fail(text):
+    print(f"vt_share: FAIL {text}")
+    sys.exit(1)
+
+
+def statements(path, top):
+    try:
+        with open(path) as stream:
+            text = stream.read()
+    except OSError as error:
+        fail(f"cannot read {path}: {error.strerror}")
+
+    # Escaped names may hold ';' or '(', so they are replaced before splitting.
+    text = re.sub(r"/\*.*?\*/", " ", text, flags=re.S)
+    text = re.sub(r"//[^\n]*", " ", text)
+    text = re.sub(r"\\\S+", "escaped_name", text)
+
+    module = None
+    found = False
+    for statement in text.split(";"):
+        statement = " ".join(statement.split())
+        while statement.startswith("endmodule"):
+            module = None
+            statement = statement[len("endmodule"):].strip()
+        if not statement:
+            continue
+        if statement.startswith("module "):
+            module = statement.split()[1].split("(")[0]
+            found = found or module == top
+            continue
+        if module is None:
+            fail(f"{path}: statement outside a module: {statement[:60]}")
+        if module == top:
+            yield statement
+    if not found:
+        fail(f"{path}: no module {top}")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("netlist")
+    parser.add_argument("--top", required=True)
+    parser.add_argument("--macro", action="append", default=[], help="master that is a macro, not a cell")
+    parser.add_argument("--limit", type=float, default=32.0, help="largest SLVT share in percent")
+    arguments = parser.parse_args()
+
+    flavours = Counter()
+    macros = Counter()
+    physical = 0
+    for statement in statements(arguments.netlist, arguments.top):
+        if DECLARATION.match(statement):
+            continue
+        match = INSTANCE.match(statement)
+        if not match:
+            fail(f"{arguments.netlist}: unparsed statement: {statement[:60]}")
+        master = match.group(1)
+        if master in arguments.macro:
+            macros[master] += 1
+            continue
+        cell = CELL.match(master)
+        if not cell:
+            fail(f"{arguments.netlist}: {master} is neither an ASAP7 cell nor a listed macro")
+        if cell.group(1).startswith(PHYSICAL):
+            physical += 1
+            continue
+        flavours[cell.group(2)] += 1
+
+    total = sum(flavours.values())
+    if total == 0:
+        fail(f"{arguments.netlist}: no cells counted in {arguments.top}")
+
+    print(f"vt_share: {arguments.top} from {arguments.netlist}")
+    print(f"{'flavour':<8} {'cells':>8} {'share':>7}")
+    for suffix in ("R", "L", "SL"):
+        print(f"{FLAVOURS[suffix]:<8} {flavours[suffix]:>8} {100.0 * flavours[suffix] / total:>6.1f}%")
+    print(f"{'total':<8} {total:>8}")
+    print(f"left out: {physical} taps, fillers and decaps, "
+          + (", ".join(f"{count} {name}" for name, count in sorted(macros.items())) or "no macros"))
+
+    share = 100.0 * flavours["SL"] / total
+    if share > arguments.limit:
+        fail(f"{arguments.top} SLVT share {share:.1f}% is over {arguments.limit:g}%")
+    print(f"vt_share: ok {arguments.top} SLVT share {share:.1f}%, at most {arguments.limit:g}%")
+
+
+if __name__ == "__main__":
+    main()
