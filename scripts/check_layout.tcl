@@ -71,6 +71,11 @@ read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach lef [glob $platform/lef/asap7sc7p5t_28_{R,L,SL}_1x_220121a.lef] {
   read_lef $lef
 }
+if {[info exists ::env(EXTRA_LEFS)]} {
+  foreach lef $::env(EXTRA_LEFS) {
+    read_lef $lef
+  }
+}
 read_def $def_file
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]

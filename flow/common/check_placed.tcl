@@ -9,6 +9,18 @@ foreach vt $::env(VT_LIST) {
     read_liberty $lib
   }
 }
+
+# Macros and hardened blocks of the level
+if {[info exists ::env(EXTRA_LEFS)]} {
+  foreach lef $::env(EXTRA_LEFS) {
+    read_lef $lef
+  }
+}
+if {[info exists ::env(EXTRA_LIBS)]} {
+  foreach lib $::env(EXTRA_LIBS) {
+    read_liberty $lib
+  }
+}
 read_def $::env(DEF_FILE)
 source $platform/setRC.tcl
 
