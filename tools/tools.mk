@@ -36,6 +36,10 @@ endif
 LEVEL_SDC ?= constraints/$(LEVEL).sdc
 LEVEL_FUNC_SDC ?= constraints/$(LEVEL)_func.sdc
 
+# Macro and block views that a level's checks read beside the cells
+LEVEL_EXTRA_LEFS ?=
+LEVEL_EXTRA_LIBS ?=
+
 # SYNTHESIS
 # Slow corner, three Vts; the first sets the flops.
 VT_LIST ?= RVT LVT SLVT
@@ -154,6 +158,7 @@ picture: finish
 # unconstrained endpoints.
 MODES ?= func shift capture
 CHECK_PLACED = DEF_FILE=$(PLACED_DEF) PLATFORM_DIR=$(PLATFORM_DIR) VT_LIST="$(VT_LIST)" \
+	EXTRA_LEFS="$(LEVEL_EXTRA_LEFS)" EXTRA_LIBS="$(LEVEL_EXTRA_LIBS)" \
 	$(PNR_TOOL_EXE) -exit -no_init flow/common/check_placed.tcl
 
 .PHONY: check-placed
@@ -167,11 +172,11 @@ check-placed: placed-def
 
 .PHONY: check-layout check-layout-final
 check-layout: placed-def
-	LEVEL=$(LEVEL) DEF_FILE=$(PLACED_DEF) CHAIN_FILE=$(RESULTS)/scan_chains.tsv \
+	LEVEL=$(LEVEL) DEF_FILE=$(PLACED_DEF) CHAIN_FILE=$(RESULTS)/scan_chains.tsv EXTRA_LEFS="$(LEVEL_EXTRA_LEFS)" \
 	$(PNR_TOOL_EXE) -exit -no_init scripts/check_layout.tcl
 
 check-layout-final: finish
-	LEVEL=$(LEVEL) DEF_FILE=$(FINAL_DEF) CHAIN_FILE=$(RESULTS)/scan_chains.tsv \
+	LEVEL=$(LEVEL) DEF_FILE=$(FINAL_DEF) CHAIN_FILE=$(RESULTS)/scan_chains.tsv EXTRA_LEFS="$(LEVEL_EXTRA_LEFS)" \
 	$(PNR_TOOL_EXE) -exit -no_init scripts/check_layout.tcl
 
 # EQUIVALENCE
