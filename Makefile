@@ -19,3 +19,24 @@ help:
 	@echo "make tile         tile level through the flow"
 	@echo "make top          top level through the flow"
 	@echo "make signoff      every level to GDS, then the sign-off command and own checks"
+
+# CI
+# Bench and sign-off configuration at both levels, the tile through global
+# placement with its checks, and the early constraint checks at the top.
+CI_OUT = $(BUILD)/ci
+CI_FUNCTION_CHECKS ?= lock,design,bench
+
+.PHONY: ci ci-function ci-top-early ci-model
+ci: ci-function ci-model ci-tile ci-top-early
+
+ci-function:
+	mkdir -p $(CI_OUT)
+	signoff run signoff/mcast_tile.toml --only $(CI_FUNCTION_CHECKS) --out $(CI_OUT)/function_tile
+	signoff run signoff/mcast_top.toml --only $(CI_FUNCTION_CHECKS) --out $(CI_OUT)/function_top
+
+ci-model:
+	python3 model/mcast_ref.py --self-test
+
+ci-top-early:
+	$(MAKE) --no-print-directory top-synth
+	signoff run signoff/mcast_top.toml --early $(BUILD)/top/synth/mcast_top.v --out $(CI_OUT)/early_top
