@@ -48,8 +48,8 @@ endif
 
 SIM_RUN_COMMAND = timeout $(SIM_TIMEOUT) $(SIM_TOOL) sim --threads $(THREADS) --build-threads $(THREADS) $(SIM_OPTIONS)
 
-# $(call sim_verdict,LOG,NAME): pass only on exit 0 with NAME's PASS line last.
-# A time-out, a crash or a missing verdict fails.
+# $(call sim_verdict,LOG,NAME) follows the simulator's command at once, since it
+# reads its exit status. Only exit 0 with NAME's PASS line last passes.
 define sim_verdict
 status=$$?; verdict=$$(grep -E "^$(2) (PASS|FAIL)" $(1) | tail -1); \
 if [ $$status -eq 124 ]; then echo "$(2): FAIL, timed out after $(SIM_TIMEOUT) s"; false; \
@@ -131,8 +131,8 @@ bist-netlist: sim-inputs
 	@failed=0; for run in $(BIST_RUNS); do \
 		log=$(SIM_CHECK_DIR)/mcast_top/$(SIM_RUN)/bist_$$run.log; \
 		faults=$$([ $$run = clean ] || echo "+sram_fault=$$run +expect_fault=$$run"); \
-		$(SIM_RUN_COMMAND) $(BIST_FILES) --top mcast_bist_tap $$faults $(BIST_ARGS) > $$log 2>&1; \
 		printf "%-14s " $$run; \
+		$(SIM_RUN_COMMAND) $(BIST_FILES) --top mcast_bist_tap $$faults $(BIST_ARGS) > $$log 2>&1; \
 		$(call sim_verdict,$$log,BIST mcast_top) && grep -h "^BIST_STATUS" $$log || failed=1; \
 	done; exit $$failed
 
