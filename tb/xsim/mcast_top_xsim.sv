@@ -57,6 +57,7 @@ module mcast_top_xsim;
   byte unsigned expected [NUM_CORES][$];
   int flits [NUM_CORES];
   int last_flits [NUM_CORES];
+  int flits_checked = 0;
 
   always @(negedge clk) begin
     for (int core = 0; core < NUM_CORES; core++) begin
@@ -64,6 +65,7 @@ module mcast_top_xsim;
         int count;
         count = link_bytes[LINK_BYTES_W*core +: LINK_BYTES_W];
         flits[core]++;
+        flits_checked++;
         if (count == 0 || count > FLIT_BYTES || count > expected[core].size()) begin
           fail($sformatf("core %0d flit of %0d bytes, %0d expected", core, count, expected[core].size()));
         end else begin
@@ -194,7 +196,6 @@ module mcast_top_xsim;
   // b: the TAP left unreset with tck idle, only rst_n, then the same tile.
   // c: as a, then rst_n alone in the middle of a long tile, and a new tile after it.
   initial begin
-    int sent;
     void'($value$plusargs("case=%s", case_name));
     verdict_name = $sformatf("XSIM mcast_top case %s", case_name);
     if (case_name != "a" && case_name != "b" && case_name != "c") begin
@@ -222,7 +223,6 @@ module mcast_top_xsim;
     if (last_flits[0] != 1 || last_flits[15] != 1) begin
       fail($sformatf("last flits %0d at core 0 and %0d at core 15, expected one each", last_flits[0], last_flits[15]));
     end
-    sent = flits[0] + flits[15];
 
     if (case_name == "c") begin
       fork
@@ -242,14 +242,13 @@ module mcast_top_xsim;
       if (flits[0] != 3 || last_flits[0] != 1) begin
         fail($sformatf("after rst_n core 0 saw %0d flits and %0d last flits, expected 3 and 1", flits[0], last_flits[0]));
       end
-      sent += flits[0];
     end
 
     for (int core = 1; core < NUM_CORES - 1; core++) begin
       if (flits[core] != 0) fail($sformatf("core %0d saw %0d flits, expected none", core, flits[core]));
     end
     repeat (20) @(negedge clk);
-    $display("%0d flits checked, last at cycle %0d", sent, cycle);
+    $display("%0d flits checked by cycle %0d", flits_checked, cycle);
     finish_run();
   end
 
