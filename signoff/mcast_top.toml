@@ -29,7 +29,7 @@ sdc = ["constraints/mcast_top_bist.sdc"]
 name = "mcast_tile"
 lef = "build/tile/views/mcast_tile.lef"
 gds = "build/tile/views/mcast_tile.gds"
-lib = { slow = "build/tile/views/mcast_tile_slow.lib", typical = "build/tile/views/mcast_tile_typical.lib", fast = "build/tile/views/mcast_tile_fast.lib" }
+lib = { slow = "build/tile/views/mcast_tile_SS.lib", typical = "build/tile/views/mcast_tile_TT.lib", fast = "build/tile/views/mcast_tile_FF.lib" }
 
 [[macro]]
 name = "fakeram_256x128"
@@ -90,123 +90,162 @@ reason = "BIST status read by the TAP, levels that hold until the next start"
 [power]
 mode = "func"
 sources.VDD = [
-    ["M9", 11.000, 5.560],
-    ["M9", 11.000, 11.560],
-    ["M9", 11.000, 17.560],
-    ["M9", 11.000, 105.560],
-    ["M9", 11.000, 111.560],
-    ["M9", 11.000, 117.560],
-    ["M9", 61.000, 55.560],
-    ["M9", 61.000, 61.560],
-    ["M9", 61.000, 67.560],
-    ["M9", 111.000, 5.560],
-    ["M9", 111.000, 11.560],
-    ["M9", 111.000, 17.560],
-    ["M9", 111.000, 105.560],
-    ["M9", 111.000, 111.560],
-    ["M9", 111.000, 117.560],
-    ["M9", 161.000, 55.560],
-    ["M9", 161.000, 61.560],
-    ["M9", 161.000, 67.560],
-    ["M9", 211.000, 5.560],
-    ["M9", 211.000, 11.560],
-    ["M9", 211.000, 17.560],
-    ["M9", 211.000, 105.560],
-    ["M9", 211.000, 111.560],
-    ["M9", 211.000, 117.560],
-    ["M9", 261.000, 55.560],
-    ["M9", 261.000, 61.560],
-    ["M9", 261.000, 67.560],
-    ["M9", 311.000, 5.560],
-    ["M9", 311.000, 11.560],
-    ["M9", 311.000, 17.560],
-    ["M9", 311.000, 105.560],
-    ["M9", 311.000, 111.560],
-    ["M9", 311.000, 117.560],
-    ["M9", 361.000, 55.560],
-    ["M9", 361.000, 61.560],
-    ["M9", 361.000, 67.560],
-    ["M9", 411.000, 5.560],
-    ["M9", 411.000, 11.560],
-    ["M9", 411.000, 17.560],
-    ["M9", 411.000, 105.560],
-    ["M9", 411.000, 111.560],
-    ["M9", 411.000, 117.560],
-    ["M9", 461.000, 55.560],
-    ["M9", 461.000, 61.560],
-    ["M9", 461.000, 67.560],
-    ["M9", 511.000, 5.560],
-    ["M9", 511.000, 11.560],
-    ["M9", 511.000, 17.560],
-    ["M9", 511.000, 105.560],
-    ["M9", 511.000, 111.560],
-    ["M9", 511.000, 117.560],
-    ["M9", 561.000, 55.560],
-    ["M9", 561.000, 61.560],
-    ["M9", 561.000, 67.560],
-    ["M9", 611.000, 5.560],
-    ["M9", 611.000, 11.560],
-    ["M9", 611.000, 17.560],
-    ["M9", 611.000, 105.560],
-    ["M9", 611.000, 111.560],
-    ["M9", 611.000, 117.560]
+    ["M9", 8.840, 6.075],
+    ["M9", 8.840, 12.075],
+    ["M9", 8.840, 18.075],
+    ["M9", 8.840, 106.075],
+    ["M9", 8.840, 112.075],
+    ["M9", 8.840, 118.075],
+    ["M9", 58.840, 56.075],
+    ["M9", 58.840, 62.075],
+    ["M9", 58.840, 68.075],
+    ["M9", 58.840, 156.075],
+    ["M9", 58.840, 162.075],
+    ["M9", 58.840, 168.075],
+    ["M9", 108.840, 6.075],
+    ["M9", 108.840, 12.075],
+    ["M9", 108.840, 18.075],
+    ["M9", 108.840, 106.075],
+    ["M9", 108.840, 112.075],
+    ["M9", 108.840, 118.075],
+    ["M9", 158.840, 56.075],
+    ["M9", 158.840, 62.075],
+    ["M9", 158.840, 68.075],
+    ["M9", 158.840, 156.075],
+    ["M9", 158.840, 162.075],
+    ["M9", 158.840, 168.075],
+    ["M9", 208.840, 6.075],
+    ["M9", 208.840, 12.075],
+    ["M9", 208.840, 18.075],
+    ["M9", 208.840, 106.075],
+    ["M9", 208.840, 112.075],
+    ["M9", 208.840, 118.075],
+    ["M9", 258.840, 56.075],
+    ["M9", 258.840, 62.075],
+    ["M9", 258.840, 68.075],
+    ["M9", 258.840, 156.075],
+    ["M9", 258.840, 162.075],
+    ["M9", 258.840, 168.075],
+    ["M9", 308.840, 6.075],
+    ["M9", 308.840, 12.075],
+    ["M9", 308.840, 18.075],
+    ["M9", 308.840, 106.075],
+    ["M9", 308.840, 112.075],
+    ["M9", 308.840, 118.075],
+    ["M9", 358.840, 56.075],
+    ["M9", 358.840, 62.075],
+    ["M9", 358.840, 68.075],
+    ["M9", 358.840, 156.075],
+    ["M9", 358.840, 162.075],
+    ["M9", 358.840, 168.075],
+    ["M9", 408.840, 6.075],
+    ["M9", 408.840, 12.075],
+    ["M9", 408.840, 18.075],
+    ["M9", 408.840, 106.075],
+    ["M9", 408.840, 112.075],
+    ["M9", 408.840, 118.075],
+    ["M9", 458.840, 56.075],
+    ["M9", 458.840, 62.075],
+    ["M9", 458.840, 68.075],
+    ["M9", 458.840, 156.075],
+    ["M9", 458.840, 162.075],
+    ["M9", 458.840, 168.075],
+    ["M9", 508.840, 6.075],
+    ["M9", 508.840, 12.075],
+    ["M9", 508.840, 18.075],
+    ["M9", 508.840, 106.075],
+    ["M9", 508.840, 112.075],
+    ["M9", 508.840, 118.075],
+    ["M9", 558.840, 56.075],
+    ["M9", 558.840, 62.075],
+    ["M9", 558.840, 68.075],
+    ["M9", 558.840, 156.075],
+    ["M9", 558.840, 162.075],
+    ["M9", 558.840, 168.075],
+    ["M9", 608.840, 6.075],
+    ["M9", 608.840, 12.075],
+    ["M9", 608.840, 18.075],
+    ["M9", 608.840, 106.075],
+    ["M9", 608.840, 112.075],
+    ["M9", 608.840, 118.075]
 ]
 sources.VSS = [
-    ["M9", 4.600, 55.560],
-    ["M9", 4.600, 61.560],
-    ["M9", 4.600, 67.560],
-    ["M9", 54.600, 5.560],
-    ["M9", 54.600, 11.560],
-    ["M9", 54.600, 17.560],
-    ["M9", 54.600, 105.560],
-    ["M9", 54.600, 111.560],
-    ["M9", 54.600, 117.560],
-    ["M9", 104.600, 55.560],
-    ["M9", 104.600, 61.560],
-    ["M9", 104.600, 67.560],
-    ["M9", 154.600, 5.560],
-    ["M9", 154.600, 11.560],
-    ["M9", 154.600, 17.560],
-    ["M9", 154.600, 105.560],
-    ["M9", 154.600, 111.560],
-    ["M9", 154.600, 117.560],
-    ["M9", 204.600, 55.560],
-    ["M9", 204.600, 61.560],
-    ["M9", 204.600, 67.560],
-    ["M9", 254.600, 5.560],
-    ["M9", 254.600, 11.560],
-    ["M9", 254.600, 17.560],
-    ["M9", 254.600, 105.560],
-    ["M9", 254.600, 111.560],
-    ["M9", 254.600, 117.560],
-    ["M9", 304.600, 55.560],
-    ["M9", 304.600, 61.560],
-    ["M9", 304.600, 67.560],
-    ["M9", 354.600, 5.560],
-    ["M9", 354.600, 11.560],
-    ["M9", 354.600, 17.560],
-    ["M9", 354.600, 105.560],
-    ["M9", 354.600, 111.560],
-    ["M9", 354.600, 117.560],
-    ["M9", 404.600, 55.560],
-    ["M9", 404.600, 61.560],
-    ["M9", 404.600, 67.560],
-    ["M9", 454.600, 5.560],
-    ["M9", 454.600, 11.560],
-    ["M9", 454.600, 17.560],
-    ["M9", 454.600, 105.560],
-    ["M9", 454.600, 111.560],
-    ["M9", 454.600, 117.560],
-    ["M9", 504.600, 55.560],
-    ["M9", 504.600, 61.560],
-    ["M9", 504.600, 67.560],
-    ["M9", 554.600, 5.560],
-    ["M9", 554.600, 11.560],
-    ["M9", 554.600, 17.560],
-    ["M9", 554.600, 105.560],
-    ["M9", 554.600, 111.560],
-    ["M9", 554.600, 117.560],
-    ["M9", 604.600, 55.560],
-    ["M9", 604.600, 61.560],
-    ["M9", 604.600, 67.560]
+    ["M9", 2.440, 56.075],
+    ["M9", 2.440, 62.075],
+    ["M9", 2.440, 68.075],
+    ["M9", 2.440, 156.075],
+    ["M9", 2.440, 162.075],
+    ["M9", 2.440, 168.075],
+    ["M9", 52.440, 6.075],
+    ["M9", 52.440, 12.075],
+    ["M9", 52.440, 18.075],
+    ["M9", 52.440, 106.075],
+    ["M9", 52.440, 112.075],
+    ["M9", 52.440, 118.075],
+    ["M9", 102.440, 56.075],
+    ["M9", 102.440, 62.075],
+    ["M9", 102.440, 68.075],
+    ["M9", 102.440, 156.075],
+    ["M9", 102.440, 162.075],
+    ["M9", 102.440, 168.075],
+    ["M9", 152.440, 6.075],
+    ["M9", 152.440, 12.075],
+    ["M9", 152.440, 18.075],
+    ["M9", 152.440, 106.075],
+    ["M9", 152.440, 112.075],
+    ["M9", 152.440, 118.075],
+    ["M9", 202.440, 56.075],
+    ["M9", 202.440, 62.075],
+    ["M9", 202.440, 68.075],
+    ["M9", 202.440, 156.075],
+    ["M9", 202.440, 162.075],
+    ["M9", 202.440, 168.075],
+    ["M9", 252.440, 6.075],
+    ["M9", 252.440, 12.075],
+    ["M9", 252.440, 18.075],
+    ["M9", 252.440, 106.075],
+    ["M9", 252.440, 112.075],
+    ["M9", 252.440, 118.075],
+    ["M9", 302.440, 56.075],
+    ["M9", 302.440, 62.075],
+    ["M9", 302.440, 68.075],
+    ["M9", 302.440, 156.075],
+    ["M9", 302.440, 162.075],
+    ["M9", 302.440, 168.075],
+    ["M9", 352.440, 6.075],
+    ["M9", 352.440, 12.075],
+    ["M9", 352.440, 18.075],
+    ["M9", 352.440, 106.075],
+    ["M9", 352.440, 112.075],
+    ["M9", 352.440, 118.075],
+    ["M9", 402.440, 56.075],
+    ["M9", 402.440, 62.075],
+    ["M9", 402.440, 68.075],
+    ["M9", 402.440, 156.075],
+    ["M9", 402.440, 162.075],
+    ["M9", 402.440, 168.075],
+    ["M9", 452.440, 6.075],
+    ["M9", 452.440, 12.075],
+    ["M9", 452.440, 18.075],
+    ["M9", 452.440, 106.075],
+    ["M9", 452.440, 112.075],
+    ["M9", 452.440, 118.075],
+    ["M9", 502.440, 56.075],
+    ["M9", 502.440, 62.075],
+    ["M9", 502.440, 68.075],
+    ["M9", 502.440, 156.075],
+    ["M9", 502.440, 162.075],
+    ["M9", 502.440, 168.075],
+    ["M9", 552.440, 6.075],
+    ["M9", 552.440, 12.075],
+    ["M9", 552.440, 18.075],
+    ["M9", 552.440, 106.075],
+    ["M9", 552.440, 112.075],
+    ["M9", 552.440, 118.075],
+    ["M9", 602.440, 56.075],
+    ["M9", 602.440, 62.075],
+    ["M9", 602.440, 68.075],
+    ["M9", 602.440, 156.075],
+    ["M9", 602.440, 162.075],
+    ["M9", 602.440, 168.075]
 ]

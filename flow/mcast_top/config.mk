@@ -11,8 +11,8 @@ TOP_BUILD ?= $(PROJECT_DIR)/build/top
 TILE_VIEWS ?= $(PROJECT_DIR)/build/tile/views
 PROVISIONAL_VIEWS = $(TOP_BUILD)/provisional
 TILE_LEF ?= $(firstword $(wildcard $(TILE_VIEWS)/mcast_tile.lef) $(PROVISIONAL_VIEWS)/mcast_tile.lef)
-TILE_LIB_SLOW ?= $(firstword $(wildcard $(TILE_VIEWS)/mcast_tile_slow.lib) $(PROVISIONAL_VIEWS)/mcast_tile_ss.lib)
-TILE_LIB_FAST ?= $(firstword $(wildcard $(TILE_VIEWS)/mcast_tile_fast.lib) $(PROVISIONAL_VIEWS)/mcast_tile_ff.lib)
+TILE_LIB_SLOW ?= $(firstword $(wildcard $(TILE_VIEWS)/mcast_tile_SS.lib) $(PROVISIONAL_VIEWS)/mcast_tile_ss.lib)
+TILE_LIB_FAST ?= $(firstword $(wildcard $(TILE_VIEWS)/mcast_tile_FF.lib) $(PROVISIONAL_VIEWS)/mcast_tile_ff.lib)
 TILE_GDS ?= $(firstword $(wildcard $(TILE_VIEWS)/mcast_tile.gds $(PROJECT_DIR)/build/tile/orfs/results/asap7/mcast_tile/base/6_final.gds))
 
 export ADDITIONAL_LEFS = $(TILE_LEF) \
@@ -70,7 +70,9 @@ export POST_MACRO_PLACE_TCL = $(TOP_FLOW_DIR)/post_macro_place.tcl
 export MACRO_PLACE_HALO = 1.08 1.08
 # Half a channel and more, so that no row is left between two tiles.
 export MACRO_ROWS_HALO_X = 3.30
-export MACRO_ROWS_HALO_Y = 1.08
+# Farther than the macro grids' halo, so the first rail beside a macro still
+# meets a strap.
+export MACRO_ROWS_HALO_Y = 1.35
 export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
 export MAX_ROUTING_LAYER = M7
 
@@ -92,7 +94,7 @@ export GPL_ROUTABILITY_DRIVEN = 1
 
 # CLOCK TREE
 export PRE_CTS_TCL = $(PROJECT_DIR)/flow/common/pre_cts.tcl
-export POST_CTS_TCL = $(PROJECT_DIR)/flow/common/post_cts.tcl
+export POST_CTS_TCL = $(TOP_FLOW_DIR)/post_cts.tcl
 export LEVEL_SDC = $(SDC_FILE)
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST = BUFx12f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx4_ASAP7_75t_R

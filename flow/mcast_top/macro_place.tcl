@@ -94,12 +94,13 @@ if {$::env(SRAM_ROW) eq "turned"} {
 } else {
     # Upright, each value pair faces its own logic channel and the bitmaps
     # stand stacked with their pins towards the centre channel, which holds
-    # the reader under the root:
+    # the reader under the root. The stacked bitmaps keep a gap, because their
+    # end pins shut each other in at the joint:
     #   set 0 value 0 (pins east) | channel | set 0 value 1 (pins west) |
     #   bitmaps (pins east) | centre | set 1 value 0 (pins east) | channel |
     #   set 1 value 1 (pins west)
-    set value_channel 21.6
-    set centre_channel 32.4
+    set value_channel 32.4
+    set centre_channel 43.2
     set row_top [expr {$tile_bottom - $::env(TREE_BAND)}]
     proc value_macro {srams set_index bank} {
         set values [lsearch -all -inline -regexp [lmap inst $srams { $inst getName }] "set_?$set_index.*value"]
@@ -121,7 +122,7 @@ if {$::env(SRAM_ROW) eq "turned"} {
         [value_macro $srams 0 0] MY $west_edge $row_bottom \
         [value_macro $srams 0 1] R0 [expr {$west_edge + $value_width + $value_channel}] $row_bottom \
         [[lindex $bitmaps 0] getName] MY [expr {$centre - $centre_channel / 2 - $bitmap_width}] [expr {$row_top - $bitmap_height}] \
-        [[lindex $bitmaps 1] getName] MY [expr {$centre - $centre_channel / 2 - $bitmap_width}] [expr {$row_top - 2 * $bitmap_height}] \
+        [[lindex $bitmaps 1] getName] MY [expr {$centre - $centre_channel / 2 - $bitmap_width}] [expr {$row_top - 2 * $bitmap_height - $sram_gap}] \
         [value_macro $srams 1 0] MY [expr {$centre + $centre_channel / 2}] $row_bottom \
         [value_macro $srams 1 1] R0 [expr {$centre + $centre_channel / 2 + $value_width + $value_channel}] $row_bottom]
     foreach {name orientation x y} $places {

@@ -17,8 +17,8 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 0.3
-add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.513
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.48 -pitch 10.8 -offset 2.7
 
 # M8 and M9 run in pairs under every bump line and midway between them, so
@@ -41,8 +41,9 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # TILES
 # The tiles bring their own M5 and M6 grid with pins on M6; the top lands its
-# M7 straps on those pins.
-define_pdn_grid -name tiles -macro -cells mcast_tile -halo 0 -voltage_domains CORE
+# M7 straps on those pins. The halo clears the channels between tiles of M5 and
+# M6, whose stubs ended too close to the tiles' M6 obstruction.
+define_pdn_grid -name tiles -macro -cells mcast_tile -halo {3.3 1.08 3.3 1.08} -voltage_domains CORE
 add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch 0.078
 
 # SRAMS, UPRIGHT

@@ -39,9 +39,10 @@ proc region_under {name first last widen depth prefix registers_only} {
 }
 
 # ROOT
-# Its registers, skid buffer included, under the gap between tiles 3 and 4,
-# in the band between the SRAMs and the tiles.
-region_under root 3 4 0.25 $::env(TREE_BAND) u_root. 1
+# The root register under the gap between tiles 3 and 4, in the band between
+# the SRAMs and the tiles. The skid buffer and the credit counters stay free,
+# so that the root's logic can gather round them.
+region_under root 3 4 0.25 $::env(TREE_BAND) u_root.root_ 1
 
 # LEVEL 1
 # Under tiles 1 to 2 and 5 to 6.

@@ -1,6 +1,7 @@
-# Worst setup paths of a placed or routed top at the slow corner, with their
+# Worst setup paths of a placed or routed top at one corner, with their
 # logic depth and the Manhattan length from cell to cell along the path.
-# Environment: LIB_FILES, ODB_FILE, SDC_FILE, PLATFORM_DIR and PATH_COUNT.
+# Environment: LIB_FILES, ODB_FILE, SDC_FILE, PLATFORM_DIR, PATH_COUNT and,
+# for a routed stage, SPEF_FILE.
 foreach lib $::env(LIB_FILES) { read_liberty $lib }
 read_db $::env(ODB_FILE)
 
@@ -9,11 +10,16 @@ set ::clock_tree_built [expr {[llength [get_cells -quiet clkbuf_*]] > 0}]
 read_sdc $::env(SDC_FILE)
 if {$::clock_tree_built} { set_propagated_clock [all_clocks] }
 source $::env(PLATFORM_DIR)/setRC.tcl
-set_wire_rc -clock -layer M5
-estimate_parasitics -placement
+if {[info exists ::env(SPEF_FILE)] && $::env(SPEF_FILE) ne ""} {
+    read_spef $::env(SPEF_FILE)
+} else {
+    set_wire_rc -clock -layer M5
+    estimate_parasitics -placement
+}
 
 report_tns
 report_wns
+report_worst_slack -min
 
 proc centre {pin} {
     if {[$pin is_top_level_port]} {
