@@ -29,7 +29,7 @@ $(PROVISIONAL_DIR)/mcast_tile.lef: $(TILE_RTL) $(TOP_FLOW)/provisional_tile.tcl
 
 ifeq ($(LEVEL),mcast_top)
 
-TOP_MACRO_LIBS = $(firstword $(wildcard $(abspath $(BUILD))/tile/views/mcast_tile_slow.lib) $(PROVISIONAL_DIR)/mcast_tile_ss.lib) \
+TOP_MACRO_LIBS = $(firstword $(wildcard $(abspath $(BUILD))/tile/views/mcast_tile_SS.lib) $(PROVISIONAL_DIR)/mcast_tile_ss.lib) \
 	$(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
 	$(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
 
@@ -67,17 +67,20 @@ top-picture:
 	openroad -no_init -exit $(TOP_FLOW)/picture.tcl
 
 # WORST PATHS
-# make top-paths STAGE=3_place MODE=func lists the worst setup paths at the
-# slow corner with their depth and length; without MODE the flow's constraints.
+# make top-paths STAGE=3_place MODE=func lists the worst setup paths with
+# their depth and length, and the worst hold slack; without MODE the flow's
+# constraints, and PATH_CORNER=FF for the fast corner.
 STAGE ?= 3_place
 TOP_PATHS_SDC = $(if $(MODE),constraints/mcast_top_$(MODE).sdc,constraints/mcast_top.sdc)
 TOP_RESULTS = $(TOP_DIR)/orfs/results/asap7/mcast_top/base
-TOP_SLOW_LIBS = $(foreach vt,RVT LVT SLVT,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*)) \
-	$(firstword $(wildcard $(abspath $(BUILD))/tile/views/mcast_tile_slow.lib) $(PROVISIONAL_DIR)/mcast_tile_ss.lib) \
+PATH_CORNER ?= SS
+TOP_CORNER_LIBS = $(foreach vt,RVT LVT SLVT,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_$(PATH_CORNER)_nldm_2[12]*.lib*)) \
+	$(firstword $(wildcard $(abspath $(BUILD))/tile/views/mcast_tile_$(PATH_CORNER).lib) $(PROVISIONAL_DIR)/mcast_tile_$(shell echo $(PATH_CORNER) | tr A-Z a-z).lib) \
 	$(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
 
 .PHONY: top-paths
 top-paths:
-	LIB_FILES="$(TOP_SLOW_LIBS)" ODB_FILE=$(TOP_RESULTS)/$(STAGE).odb SDC_FILE=$(TOP_PATHS_SDC) \
+	LIB_FILES="$(TOP_CORNER_LIBS)" ODB_FILE=$(TOP_RESULTS)/$(STAGE).odb SDC_FILE=$(TOP_PATHS_SDC) \
 	PLATFORM_DIR=$(PLATFORM_DIR) PATH_COUNT=$(or $(PATH_COUNT),30) \
-	$(PNR_TOOL_EXE) -exit -no_init $(TOP_FLOW)/report_paths.tcl | tee $(TOP_DIR)/paths_$(STAGE)$(if $(MODE),_$(MODE)).txt
+	SPEF_FILE=$(wildcard $(TOP_RESULTS)/$(STAGE).spef) \
+	$(PNR_TOOL_EXE) -exit -no_init $(TOP_FLOW)/report_paths.tcl | tee $(TOP_DIR)/paths_$(STAGE)$(if $(MODE),_$(MODE))_$(PATH_CORNER).txt
