@@ -403,7 +403,7 @@ module mcast_tb;
   endfunction
 
   // RESET TRACKING
-  int reset_assert_cycle = -1000;
+  int reset_assert_cycle = 0;
   int reset_release_cycle = -1000;
   bit in_reset = 1'b1;
   int link_ready_rise = -1;
