@@ -127,7 +127,9 @@ module mcast_scan_shift;
   int errors [CHAINS];
   int first_error [CHAINS];
   int walking_one [CHAINS];
-  int zeros_before [CHAINS];
+  logic walking_value [CHAINS];
+  logic run_value [CHAINS];
+  int run_length [CHAINS];
 
   initial begin
     int shifts;
@@ -140,7 +142,9 @@ module mcast_scan_shift;
       errors[chain] = 0;
       first_error[chain] = -1;
       walking_one[chain] = -1;
-      zeros_before[chain] = 0;
+      walking_value[chain] = 1'bx;
+      run_value[chain] = 1'bx;
+      run_length[chain] = 0;
     end
 
     repeat (4) @(negedge clk);
@@ -162,12 +166,15 @@ module mcast_scan_shift;
           end
         end
 
-        // The walking 1 is the first 1 after eight zeros past the fill.
+        // The walking 1 is the first change after eight equal bits past the fill. It is found
+        // whatever the polarity, so a chain that lost an inversion still gives its length.
         if (j > fill_bits(length) && walking_one[chain] < 0) begin
-          if (seen === 1'b1 && zeros_before[chain] >= 8) begin
+          if (run_length[chain] >= 8 && !$isunknown(seen) && seen !== run_value[chain]) begin
             walking_one[chain] = j - fill_bits(length) - 8;
+            walking_value[chain] = seen;
           end
-          zeros_before[chain] = seen === 1'b0 ? zeros_before[chain] + 1 : 0;
+          run_length[chain] = seen === run_value[chain] ? run_length[chain] + 1 : 1;
+          run_value[chain] = seen;
         end
 
         scan_in[chain] = j < pattern_bits(length) ? pattern(length, j) : 1'b0;
@@ -177,9 +184,9 @@ module mcast_scan_shift;
 
     total_errors = 0;
     for (int chain = 0; chain < CHAINS; chain++) begin
-      if (errors[chain] != 0 || walking_one[chain] != CHAIN_LENGTH[chain]) begin
-        $error("chain %0d: %0d wrong bits from shift %0d, walking 1 out after %0d shifts, defined length %0d",
-               chain, errors[chain], first_error[chain], walking_one[chain], CHAIN_LENGTH[chain]);
+      if (errors[chain] != 0 || walking_one[chain] != CHAIN_LENGTH[chain] || walking_value[chain] !== 1'b1) begin
+        $error("chain %0d: %0d wrong bits from shift %0d, walking 1 out as %b after %0d shifts, defined length %0d",
+               chain, errors[chain], first_error[chain], walking_value[chain], walking_one[chain], CHAIN_LENGTH[chain]);
         total_errors++;
       end else begin
         $display("chain %0d: %0d flops, output %s, pattern returned", chain, CHAIN_LENGTH[chain],
