@@ -158,7 +158,7 @@ module mcast_tile_xsim;
 
   always @(negedge clk) begin
     for (int core = 0; core < CORES_PER_TILE; core++) begin
-      link_credit[core] <= link_ready[core] === 1'b1 && credits_due[core] > 0;
+      link_credit[core] <= in_reset ? 1'bx : link_ready[core] === 1'b1 && credits_due[core] > 0;
       if (link_ready[core] === 1'b1 && credits_due[core] > 0) begin
         credits_due[core]--;
       end
@@ -201,11 +201,32 @@ module mcast_tile_xsim;
     pkt_mask = '0;
   endtask
 
+  // The packet bus and the credits are unknown while rst_n is low, and idle from the release on.
+  function automatic void inputs_unknown();
+    pkt_valid = 1'bx;
+    pkt_last = 1'bx;
+    pkt_mask = 'x;
+    pkt_bitmap = 'x;
+    pkt_count = 'x;
+    pkt_values = 'x;
+    pkt_tag = 'x;
+  endfunction
+
+  function automatic void inputs_idle();
+    pkt_valid = 1'b0;
+    pkt_last = 1'b0;
+    pkt_mask = '0;
+    pkt_bitmap = '0;
+    pkt_count = '0;
+    pkt_values = '0;
+    pkt_tag = '0;
+  endfunction
+
   task automatic apply_reset(input int cycles);
     @(negedge clk);
     rst_n = 1'b0;
     in_reset = 1'b1;
-    pkt_valid = 1'b0;
+    inputs_unknown();
     repeat (cycles) @(negedge clk);
     for (int core = 0; core < CORES_PER_TILE; core++) begin
       expected[core].delete();
@@ -213,6 +234,7 @@ module mcast_tile_xsim;
     end
     rst_n = 1'b1;
     in_reset = 1'b0;
+    inputs_idle();
   endtask
 
   // Link ready must rise LINK_READY_DELAY cycles after the first cycle out of reset.
@@ -248,8 +270,9 @@ module mcast_tile_xsim;
       finish_run();
     end
 
-    repeat (2) @(negedge clk);
     in_reset = 1'b1;
+    inputs_unknown();
+    repeat (2) @(negedge clk);
     watch = 1'b1;
     apply_reset(RESET_CYCLES);
     wait_link_ready();

@@ -94,7 +94,7 @@ module mcast_top_xsim;
 
   always @(negedge clk) begin
     for (int core = 0; core < NUM_CORES; core++) begin
-      link_credit[core] <= link_ready[core] === 1'b1 && credits_due[core] > 0;
+      link_credit[core] <= in_reset ? 1'bx : link_ready[core] === 1'b1 && credits_due[core] > 0;
       if (link_ready[core] === 1'b1 && credits_due[core] > 0) begin
         credits_due[core]--;
       end
@@ -132,8 +132,10 @@ module mcast_top_xsim;
       end
     end
     @(negedge clk);
-    act_valid = 1'b0;
-    act_last = 1'b0;
+    if (!in_reset) begin
+      act_valid = 1'b0;
+      act_last = 1'b0;
+    end
   endtask
 
   task automatic wait_link_ready();
@@ -170,14 +172,45 @@ module mcast_top_xsim;
     axi_write(ADDR_CTRL, 32'h1);
   endtask
 
+  // While rst_n is low every input but the clocks, the resets, axi_phase, scan_en and the TAP is
+  // unknown, and it is idle from the release on.
+  function automatic void inputs_unknown();
+    act_valid = 1'bx;
+    act_data = 'x;
+    act_last = 1'bx;
+    s_axi_awvalid = 1'bx;
+    s_axi_awaddr = 'x;
+    s_axi_wvalid = 1'bx;
+    s_axi_wdata = 'x;
+    s_axi_wstrb = 'x;
+    s_axi_bready = 1'bx;
+    s_axi_arvalid = 1'bx;
+    s_axi_araddr = 'x;
+    s_axi_rready = 1'bx;
+  endfunction
+
+  function automatic void inputs_idle();
+    act_valid = 1'b0;
+    act_data = '0;
+    act_last = 1'b0;
+    s_axi_awvalid = 1'b0;
+    s_axi_awaddr = '0;
+    s_axi_wvalid = 1'b0;
+    s_axi_wdata = '0;
+    s_axi_wstrb = '0;
+    s_axi_bready = 1'b0;
+    s_axi_arvalid = 1'b0;
+    s_axi_araddr = '0;
+    s_axi_rready = 1'b0;
+  endfunction
+
   // rst_n falls just after a falling edge of clk.
   task automatic assert_reset();
     @(negedge clk);
     #0.1;
     rst_n = 1'b0;
     in_reset = 1'b1;
-    act_valid = 1'b0;
-    act_last = 1'b0;
+    inputs_unknown();
   endtask
 
   task automatic release_reset();
@@ -189,6 +222,7 @@ module mcast_top_xsim;
     #0.1;
     rst_n = 1'b1;
     in_reset = 1'b0;
+    inputs_idle();
   endtask
 
   // CASES
@@ -206,8 +240,9 @@ module mcast_top_xsim;
     // In case b the TAP flops keep their unknown start state throughout.
     trst_n = case_name == "b";
     tck_running = case_name != "b";
-    #0.2;
     in_reset = 1'b1;
+    inputs_unknown();
+    #0.2;
     repeat (RESET_CYCLES) @(negedge clk);
     watch = 1'b1;
     watch_tap = case_name != "b";
