@@ -9,16 +9,21 @@ module fakeram_256x128 (
 
   logic [127:0] memory [0:255];
   bit           faulty;
+  bit           stuck;
 
-  // +sram_fault=NAME sticks bit 0 of word 0x5A at 1 in the macro whose path holds NAME.
+  // +sram_fault=NAME sticks bit 0 of word 0x5A in the macro whose path holds NAME.
   initial begin
     faulty = mcast_bist_fault::selected($sformatf("%m"));
+    stuck = mcast_bist_fault::stuck_value();
   end
 
   always @(posedge clk) begin
     if (ce_in) begin
       if (we_in) begin
-        memory[addr_in] <= (faulty && addr_in == mcast_bist_fault::ADDRESS) ? wd_in | 128'h1 : wd_in;
+        memory[addr_in] <= wd_in;
+        if (faulty && addr_in == mcast_bist_fault::ADDRESS) begin
+          memory[addr_in][0] <= stuck;
+        end
       end
       rd_out <= memory[addr_in];
     end else begin

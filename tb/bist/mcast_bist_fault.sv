@@ -4,6 +4,13 @@ package mcast_bist_fault;
 
   int faulty_macros = 0;
 
+  // Value of the stuck bit, 1 unless +sram_stuck=0.
+  function automatic bit stuck_value();
+    int value;
+    if ($value$plusargs("sram_stuck=%d", value)) return value != 0;
+    return 1'b1;
+  endfunction
+
   // True when +sram_fault names part of the macro's instance path.
   function automatic bit selected(input string path);
     string name;
@@ -11,7 +18,7 @@ package mcast_bist_fault;
     for (int start = 0; start + name.len() <= path.len(); start++) begin
       if (path.substr(start, start + name.len() - 1) == name) begin
         faulty_macros++;
-        $display("SRAM fault: %s has bit 0 of word %h stuck at 1", path, ADDRESS);
+        $display("SRAM fault: %s has bit 0 of word %h stuck at %b", path, ADDRESS, stuck_value());
         return 1'b1;
       end
     end

@@ -69,6 +69,15 @@ module mcast_bist_tap;
     end
     expect_read(ADDR_STATUS, {18'h0, pass_expected, 8'hC0}, 32'h0000_3FC0);
 
+    // END
+    // Clearing the selection ends the run. Both sets read EMPTY, CONTENTS_LOST is set, and done
+    // and the flags hold.
+    tap_ir(IR_BIST_START);
+    tap_dr(1, 32'h0, shifted);
+    repeat (20) @(negedge clk);
+    expect_read(ADDR_STATUS, {18'h0, pass_expected, 8'h80}, 32'h0000_3FCF);
+    expect_read(ADDR_ERROR, 32'h0000_0004, 32'h0000_0006);
+
     if ($value$plusargs("sram_fault=%s", injected) && mcast_bist_fault::faulty_macros != 1) begin
       fail($sformatf("+sram_fault=%s found %0d macros", injected, mcast_bist_fault::faulty_macros));
     end

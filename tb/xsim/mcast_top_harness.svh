@@ -4,6 +4,7 @@
   localparam logic [11:0] ADDR_ID = 12'h000;
   localparam logic [11:0] ADDR_CTRL = 12'h008;
   localparam logic [11:0] ADDR_STATUS = 12'h00C;
+  localparam logic [11:0] ADDR_ERROR = 12'h010;
   localparam logic [11:0] ADDR_MASK0 = 12'h020;
   localparam logic [11:0] ADDR_MASK1 = 12'h024;
   localparam logic [11:0] ADDR_COUNT0 = 12'h028;
