@@ -116,10 +116,10 @@ scan-shift: sim-inputs
 	$(call sim_verdict,$(SIM_RUN_DIR)/scan_shift.log,SCAN $(LEVEL))
 
 # MEMORY BIST THROUGH THE TAP
-# One clean run with six pass flags, then one run a macro with a stuck cell in
-# it, whose flag alone must drop.
+# One clean run with six pass flags, then one run a macro with a cell stuck at
+# 1 and one with a cell stuck at 0 (NAME=0). Only that macro's flag may drop.
 BIST_MACROS = u_set0_value0 u_set0_value1 u_set0_bitmap u_set1_value0 u_set1_value1 u_set1_bitmap
-BIST_RUNS ?= clean $(BIST_MACROS)
+BIST_RUNS ?= clean $(BIST_MACROS) $(addsuffix =0,$(BIST_MACROS))
 BIST_FILES = $(SIM_DESIGN_mcast_top) $(BIST_SRAM_MODELS) -I tb/xsim tb/bist/mcast_bist_tap.sv
 
 .PHONY: bist-netlist
@@ -130,8 +130,12 @@ bist-netlist: sim-inputs
 	@echo "bist-netlist on $(if $(filter rtl,$(NETLIST_STAGE)),the RTL,$(SIM_NETLIST) and $(SIM_TILE_NETLIST))"
 	@failed=0; for run in $(BIST_RUNS); do \
 		log=$(SIM_CHECK_DIR)/mcast_top/$(SIM_RUN)/bist_$$run.log; \
-		faults=$$([ $$run = clean ] || echo "+sram_fault=$$run +expect_fault=$$run"); \
-		printf "%-14s " $$run; \
+		case $$run in \
+			clean) faults= ;; \
+			*=0) faults="+sram_fault=$${run%=0} +expect_fault=$${run%=0} +sram_stuck=0" ;; \
+			*) faults="+sram_fault=$$run +expect_fault=$$run" ;; \
+		esac; \
+		printf "%-16s " $$run; \
 		$(SIM_RUN_COMMAND) $(BIST_FILES) --top mcast_bist_tap $$faults $(BIST_ARGS) > $$log 2>&1; \
 		$(call sim_verdict,$$log,BIST mcast_top) && grep -h "^BIST_STATUS" $$log || failed=1; \
 	done; exit $$failed
