@@ -6,8 +6,11 @@ and applies only the reset. From the end of that reset it checks, at every
 falling edge of ``clk``, that no control output is unknown. While a reset is
 asserted it also checks that ``act_ready``, ``link_valid`` and
 ``link_ready`` are low from the second ``clk`` edge, and the AXI ready and
-valid outputs from the second ``axi_clk`` edge. Each case ends with a short
-stream whose flits are compared byte by byte at the cores.
+valid outputs from the second ``axi_clk`` edge. While ``rst_n`` is low every
+functional input is unknown too (``act_*``, the AXI inputs, ``link_credit``
+and the tile's ``pkt_*``). Only the clocks, the resets, ``axi_phase``,
+``scan_en`` and the TAP inputs stay known. Each case ends with a short stream
+whose flits are compared byte by byte at the cores.
 
 ============ ==================================================================
 Level        Control outputs checked
@@ -37,7 +40,7 @@ c    Case a, then a 40-group tile, and ``rst_n`` alone in its middle (at the
 Run
 ---
 
-``make checks-sim`` at commit f990ef6. The netlists came from the flow runs
+``make checks-sim`` at commit 37b4ce1. The netlists came from the flow runs
 then in the build folders, built from working trees with uncommitted edits,
 so they are named by file and checksum rather than by commit.
 
@@ -81,8 +84,6 @@ Truncated netlist                               ``XSIM mcast_tile case a: FAIL, 
 Not checked
 -----------
 
-- Inputs other than the resets are driven to known values from time 0, so an
-  unknown on a data input during reset is not tried.
 - The data outputs (``link_data``, ``link_bytes``, ``link_tag``,
   ``s_axi_rdata``, ``tdo``) are not checked for unknowns, except the bytes of
   each valid flit, which are compared.
