@@ -18,6 +18,8 @@ module mcast_ingress
   input  logic [1:0]               set0_state,
   input  logic [1:0]               set1_state,
   input  logic                     fill_set,
+  input  logic                     drain_done,       // a set turns EMPTY at this edge
+  input  logic                     drain_id,
   output logic                     fill_start,
   output logic                     fill_close,
   output logic                     overflow,
@@ -54,8 +56,11 @@ module mcast_ingress
   assign fill_start = store && !tile_open;
   assign fill_close = store && close;
 
-  assign empty_here = ((fill_set ? set1_state : set0_state) == SET_EMPTY);
-  assign empty_other = ((fill_set ? set0_state : set1_state) == SET_EMPTY);
+  // A set counts as empty from the edge at which its drain issues the last read.
+  assign empty_here = ((fill_set ? set1_state : set0_state) == SET_EMPTY)
+                      || (drain_done && drain_id == fill_set);
+  assign empty_other = ((fill_set ? set0_state : set1_state) == SET_EMPTY)
+                       || (drain_done && drain_id != fill_set);
 
   // Ready for the next cycle, from the group taken in this one. After a
   // close the next group goes to the other set, unless the tile overflowed

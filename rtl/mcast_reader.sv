@@ -172,16 +172,22 @@ module mcast_reader
     logic                last;
   } entry_t;
 
-  entry_t     queue [QUEUE_DEPTH];
-  entry_t     queue_next [QUEUE_DEPTH];
-  entry_t     queue_popped [QUEUE_DEPTH];
-  entry_t     queue_held [QUEUE_DEPTH];
+  entry_t     ring [QUEUE_DEPTH];
+  logic [2:0] ring_write;
+  logic [2:0] ring_read;
   entry_t     push_low_entry;
   entry_t     push_high_entry;
+  entry_t     queue_head;                // copy of ring[ring_read] while the queue holds entries
+  entry_t     first_entry;
+  entry_t     second_entry;
+  entry_t     head;
+  logic       head_valid;
   logic       issue;
   logic       push_low;
   logic       push_high;
   logic [3:0] queue_after_push;
+  logic [3:0] queue_count_next;
+  logic       queue_empty;               // copy of queue_count == 0 for the issue path
 
   assign push_low = fetch1_valid;
   assign push_high = fetch1_valid && fetch1_high_valid;
@@ -189,50 +195,72 @@ module mcast_reader
                             set: fetch1_set, first: fetch1_first, last: fetch1_low_last};
   assign push_high_entry = '{bitmap: bitmap_word[31:16], ones: {ones[7], ones[6], ones[5], ones[4]},
                              set: fetch1_set, first: 1'b0, last: fetch1_high_last};
+
+  // An empty queue hands the arriving word straight to the issue logic, so a
+  // cold set issues its first value read two cycles after its first bitmap
+  // read.
+  assign head = queue_empty ? push_low_entry : queue_head;
+  assign head_valid = !queue_empty || push_low;
+
   assign queue_after_push = queue_count + {3'b000, push_low} + {3'b000, push_high};
+  assign queue_count_next = queue_after_push - {3'b000, issue};
 
   always_ff @(posedge clk) begin
     if (!rst_n || bist_end) begin
       queue_count <= '0;
+      queue_empty <= 1'b1;
+      ring_write <= '0;
+      ring_read <= '0;
     end else begin
-      queue_count <= queue_after_push - {3'b000, issue};
+      queue_count <= queue_count_next;
+      queue_empty <= (queue_count_next == 4'd0);
+      ring_write <= ring_write + 3'(push_low) + 3'(push_high);
+      ring_read <= ring_read + 3'(issue);
     end
   end
 
-  // Collapsing queue: entry 0 is always the head, so the issue path starts at
-  // a flop. Both outcomes of the issue are built from the count alone, and the
-  // late issue signal only picks one.
+  // Every arriving packet is written to the ring, including one that issues
+  // at once from an empty queue, so the writes never wait for the issue.
+  always_ff @(posedge clk) begin
+    if (push_low) begin
+      ring[ring_write] <= push_low_entry;
+    end
+    if (push_high) begin
+      ring[ring_write + 3'd1] <= push_high_entry;
+    end
+  end
+
+  // The head copy is the only state that the issue selects.
   always_comb begin
-    for (int e = 0; e < QUEUE_DEPTH; e++) begin
-      queue_held[e] = queue[e];
-      if (4'(e) == queue_count) begin
-        queue_held[e] = push_low_entry;
-      end else if (4'(e) == queue_count + 4'd1) begin
-        queue_held[e] = push_high_entry;
-      end
-
-      queue_popped[e] = (e < QUEUE_DEPTH - 1) ? queue[(e + 1) % QUEUE_DEPTH] : queue[e];
-      if (4'(e) + 4'd1 == queue_count) begin
-        queue_popped[e] = push_low_entry;
-      end else if (4'(e) == queue_count) begin
-        queue_popped[e] = push_high_entry;
-      end
-
-      queue_next[e] = issue ? queue_popped[e] : queue_held[e];
+    if (queue_count == 4'd0) begin
+      first_entry = push_low_entry;
+      second_entry = push_high_entry;
+    end else if (queue_count == 4'd1) begin
+      first_entry = queue_head;
+      second_entry = push_low_entry;
+    end else begin
+      first_entry = queue_head;
+      second_entry = ring[ring_read + 3'd1];
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int e = 0; e < QUEUE_DEPTH; e++) begin
-      queue[e] <= queue_next[e];
-    end
+    queue_head <= issue ? second_entry : first_entry;
   end
 
   // VALUE READ ISSUE
-  logic [8:0]         offset_word;                 // value word of the head packet
-  logic [8:0]         offset_word_next;            // offset_word + 1
-  logic [3:0]         offset_byte;                 // first byte of the head packet in its word
+  logic [8:0]         base_word;                   // offset before the last issued packet
+  logic [8:0]         base_word_next;              // base_word + 1
+  logic [3:0]         base_byte;
+  logic [3:0][2:0]    last_ones;                   // popcounts of the last issued packet
+  logic               last_step;                   // it moves the offset
+  logic               last_clear;                  // it ended its set
   logic [4:0]         byte_sum;
+  logic [8:0]         offset_word;                 // value word of the head packet
+  logic [8:0]         offset_word_next;
+  logic [3:0]         offset_byte;                 // first byte of the head packet in its word
+  logic [7:0]         bank0_address;
+  logic [7:0]         bank0_address_next;
   logic [COUNT_W-1:0] head_count;
   logic [2:0]         owed;                        // reads issued and not yet taken by the root
   logic [2:0]         owed_next;
@@ -263,8 +291,8 @@ module mcast_reader
   logic [8*WINDOW_BYTES-1:0] read2_window;
   logic [15:0]        read2_byte_mask;
 
-  assign head_count = COUNT_W'(queue[0].ones[0]) + COUNT_W'(queue[0].ones[1])
-                      + COUNT_W'(queue[0].ones[2]) + COUNT_W'(queue[0].ones[3]);
+  assign head_count = COUNT_W'(head.ones[0]) + COUNT_W'(head.ones[1])
+                      + COUNT_W'(head.ones[2]) + COUNT_W'(head.ones[3]);
 
   // Read only as far ahead as the skid buffer can absorb every read in
   // flight. The room flag is registered because the issue fans out to the
@@ -281,36 +309,58 @@ module mcast_reader
     end
   end
 
-  assign start_allowed = !queue[0].first || ctrl_enable;
-  assign issue = (queue_count != 4'd0) && pipe_room && start_allowed && !bist_active;
+  assign start_allowed = !head.first || ctrl_enable;
+  assign issue = head_valid && pipe_room && start_allowed && !bist_active;
 
-  assign drain_start = issue && queue[0].first;
-  assign drain_done = issue && queue[0].last;
-  assign drain_id = queue[0].set;
+  assign drain_start = issue && head.first;
+  assign drain_done = issue && head.last;
+  assign drain_id = head.set;
 
-  // A packet moves the offset by at most 16 bytes, so the word index steps
-  // by one at most and the increment is prepared a cycle ahead.
-  assign byte_sum = {1'b0, offset_byte} + 5'(queue[0].ones[0]) + 5'(queue[0].ones[1])
-                    + 5'(queue[0].ones[2]) + 5'(queue[0].ones[3]);
+  // The offset is brought up to date one cycle after each issue, from the
+  // popcounts of the packet just issued. A packet moves it by 16 bytes at
+  // most, so the word index steps by one at most and both candidates come
+  // from registers. This keeps the bitmap macro off the offset path when an
+  // empty queue passes a word straight to the issue logic.
+  always_comb begin
+    byte_sum = {1'b0, base_byte};
+    if (last_step) begin
+      byte_sum = byte_sum + 5'(last_ones[0]) + 5'(last_ones[1]) + 5'(last_ones[2]) + 5'(last_ones[3]);
+    end
+  end
+
+  assign bank0_address = base_word[8:1] + {7'd0, base_word[0]};
+  assign bank0_address_next = base_word_next[8:1] + {7'd0, base_word_next[0]};
+
+  always_comb begin
+    if (last_clear) begin
+      offset_word = '0;
+      offset_word_next = 9'd1;
+      offset_byte = '0;
+    end else begin
+      offset_word = byte_sum[4] ? base_word_next : base_word;
+      offset_word_next = byte_sum[4] ? base_word_next + 9'd1 : base_word_next;
+      offset_byte = byte_sum[3:0];
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n || bist_end) begin
-      offset_word <= '0;
-      offset_word_next <= 9'd1;
-      offset_byte <= '0;
-    end else if (issue) begin
-      if (queue[0].last) begin
-        offset_word <= '0;
-        offset_word_next <= 9'd1;
-        offset_byte <= '0;
-      end else begin
-        offset_byte <= byte_sum[3:0];
-        if (byte_sum[4]) begin
-          offset_word <= offset_word_next;
-          offset_word_next <= offset_word_next + 9'd1;
-        end
-      end
+      base_word <= '0;
+      base_word_next <= 9'd1;
+      base_byte <= '0;
+      last_step <= 1'b0;
+      last_clear <= 1'b0;
+    end else begin
+      base_word <= offset_word;
+      base_word_next <= offset_word_next;
+      base_byte <= offset_byte;
+      last_step <= issue && !head.last;
+      last_clear <= issue && head.last;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    last_ones <= head.ones;
   end
 
   // Words w and w+1 sit in opposite banks: bank 1 holds w>>1, bank 0 one further when w is odd.
@@ -321,7 +371,7 @@ module mcast_reader
       read1_valid <= 1'b0;
       read2_valid <= 1'b0;
     end else begin
-      value_read_enable <= {issue && queue[0].set, issue && !queue[0].set};
+      value_read_enable <= {issue && head.set, issue && !head.set};
       read0_valid <= issue;
       read1_valid <= read0_valid;
       read2_valid <= read1_valid;
@@ -332,15 +382,19 @@ module mcast_reader
   // while its last packets are still in this pipeline.
   always_ff @(posedge clk) begin
     if (issue) begin
-      value_read_address0 <= offset_word[8:1] + {7'd0, offset_word[0]};
+      if (last_clear) begin
+        value_read_address0 <= '0;
+      end else begin
+        value_read_address0 <= byte_sum[4] ? bank0_address_next : bank0_address;
+      end
       value_read_address1 <= offset_word[8:1];
     end
-    read0_set <= queue[0].set;
-    read0_last <= queue[0].last;
-    read0_bitmap <= queue[0].bitmap;
+    read0_set <= head.set;
+    read0_last <= head.last;
+    read0_bitmap <= head.bitmap;
     read0_count <= head_count;
     read0_shift <= {offset_word[0], offset_byte};
-    read0_tag <= queue[0].set ? set1_tag : set0_tag;
+    read0_tag <= head.set ? set1_tag : set0_tag;
     read1_set <= read0_set;
     read1_last <= read0_last;
     read1_bitmap <= read0_bitmap;

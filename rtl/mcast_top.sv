@@ -175,6 +175,9 @@ module mcast_top
   );
 
   // INGRESS AND COMPACTOR
+  logic                drain_start;
+  logic                drain_done;
+  logic                drain_id;
   logic                fill_start;
   logic                fill_close;
   logic                group_valid;
@@ -197,6 +200,8 @@ module mcast_top
     .set0_state    (set0_state),
     .set1_state    (set1_state),
     .fill_set      (fill_set),
+    .drain_done    (drain_done),
+    .drain_id      (drain_id),
     .fill_start    (fill_start),
     .fill_close    (fill_close),
     .overflow      (overflow),
@@ -251,9 +256,6 @@ module mcast_top
   );
 
   // SET CONTROL
-  logic              drain_start;
-  logic              drain_done;
-  logic              drain_id;
   logic [MASK_W-1:0] drain_mask0;
   logic [MASK_W-1:0] drain_mask1;
   logic [TAG_W-1:0]  set0_tag;
