@@ -7,27 +7,15 @@ module fakeram7_256x32 (
   output logic [31:0] rd_out
 );
 
-  logic [31:0] memory [0:255];
-  bit          faulty;
-  bit          stuck;
-
-  initial begin
-    faulty = mcast_bist_fault::selected($sformatf("%m"));
-    stuck = mcast_bist_fault::stuck_value();
-  end
-
-  always @(posedge clk) begin
-    if (ce_in) begin
-      if (we_in) begin
-        memory[addr_in] <= wd_in;
-        if (faulty && addr_in == mcast_bist_fault::ADDRESS) begin
-          memory[addr_in][0] <= stuck;
-        end
-      end
-      rd_out <= memory[addr_in];
-    end else begin
-      rd_out <= 'x;
-    end
-  end
+  mcast_bist_ram #(
+    .WIDTH (32)
+  ) u_ram (
+    .clk     (clk),
+    .ce_in   (ce_in),
+    .we_in   (we_in),
+    .addr_in (addr_in),
+    .wd_in   (wd_in),
+    .rd_out  (rd_out)
+  );
 
 endmodule

@@ -68,10 +68,14 @@ module mcast_tile_xsim;
     cycle <= cycle + 1;
   end
 
-  // LINK STREAMS
-  byte unsigned expected [CORES_PER_TILE][$];
-  int flits [CORES_PER_TILE];
-  int last_flits [CORES_PER_TILE];
+  // RESET STATE
+  bit watch = 1'b0;
+  bit in_reset = 1'b0;
+  int reset_edges = 0;
+
+  localparam int LINK_CORES = CORES_PER_TILE;
+
+  `include "mcast_link_cores.svh"
 
   // VERDICT
   int errors = 0;
@@ -103,10 +107,6 @@ module mcast_tile_xsim;
 
   // CONTROL OUTPUTS
   // Checked at every falling edge once the first reset has had two edges.
-  bit watch = 1'b0;
-  bit in_reset = 1'b0;
-  int reset_edges = 0;
-
   always @(posedge clk) begin
     reset_edges <= in_reset ? reset_edges + 1 : 0;
   end
@@ -123,48 +123,6 @@ module mcast_tile_xsim;
     end
   end
 
-  // LINK RECEIVERS
-  // Each core expects its byte stream in order. Flits seen while the tile is in reset fail above.
-  always @(negedge clk) begin
-    for (int core = 0; core < CORES_PER_TILE; core++) begin
-      if (link_valid[core] === 1'b1 && !in_reset) begin
-        int count;
-        count = link_bytes[LINK_BYTES_W*core +: LINK_BYTES_W];
-        flits[core]++;
-        if (count == 0 || count > FLIT_BYTES || count > expected[core].size()) begin
-          fail($sformatf("core %0d flit of %0d bytes, %0d expected", core, count, expected[core].size()));
-        end else begin
-          for (int i = 0; i < count; i++) begin
-            byte unsigned value;
-            value = link_data[FLIT_W*core + 8*i +: 8];
-            if (value !== expected[core][0]) begin
-              fail($sformatf("core %0d flit %0d byte %0d is %h, expected %h", core, flits[core], i, value, expected[core][0]));
-            end
-            void'(expected[core].pop_front());
-          end
-          if (link_last[core] !== (expected[core].size() == 0)) begin
-            fail($sformatf("core %0d flit %0d link_last %b with %0d bytes to come", core, flits[core], link_last[core], expected[core].size()));
-          end
-        end
-        if (link_last[core] === 1'b1) begin
-          last_flits[core]++;
-        end
-      end
-    end
-  end
-
-  // LINK CREDITS
-  int credits_due [CORES_PER_TILE];
-
-  always @(negedge clk) begin
-    for (int core = 0; core < CORES_PER_TILE; core++) begin
-      link_credit[core] <= in_reset ? 1'bx : link_ready[core] === 1'b1 && credits_due[core] > 0;
-      if (link_ready[core] === 1'b1 && credits_due[core] > 0) begin
-        credits_due[core]--;
-      end
-    end
-  end
-
   // STIMULUS
   function automatic logic [VALUES_W-1:0] group_values(input int index);
     logic [VALUES_W-1:0] values;
@@ -174,7 +132,6 @@ module mcast_tile_xsim;
     return values;
   endfunction
 
-  // Every byte of a group is nonzero, so a packet is 18 bytes and fills one flit.
   task automatic send_packets(input int first, input int count, input logic [CORES_PER_TILE-1:0] mask);
     for (int n = 0; n < count; n++) begin
       @(negedge clk);
@@ -186,13 +143,7 @@ module mcast_tile_xsim;
       pkt_values = group_values(first + n);
       pkt_tag = 3'(first);
       for (int core = 0; core < CORES_PER_TILE; core++) begin
-        if (mask[core]) begin
-          expected[core].push_back(8'hFF);
-          expected[core].push_back(8'hFF);
-          for (int i = 0; i < GROUP_BYTES; i++) begin
-            expected[core].push_back(pkt_values[8*i +: 8]);
-          end
-        end
+        if (mask[core]) expect_packet(core, pkt_values);
       end
     end
     @(negedge clk);
@@ -228,10 +179,7 @@ module mcast_tile_xsim;
     in_reset = 1'b1;
     inputs_unknown();
     repeat (cycles) @(negedge clk);
-    for (int core = 0; core < CORES_PER_TILE; core++) begin
-      expected[core].delete();
-      credits_due[core] = 0;
-    end
+    forget_streams();
     rst_n = 1'b1;
     in_reset = 1'b0;
     inputs_idle();

@@ -52,54 +52,9 @@ module mcast_top_xsim;
     end
   end
 
-  // LINK RECEIVERS
-  // Each core expects its byte stream in order. A flit after the second edge of a reset fails above.
-  byte unsigned expected [NUM_CORES][$];
-  int flits [NUM_CORES];
-  int last_flits [NUM_CORES];
-  int flits_checked = 0;
+  localparam int LINK_CORES = NUM_CORES;
 
-  always @(negedge clk) begin
-    for (int core = 0; core < NUM_CORES; core++) begin
-      if (link_valid[core] === 1'b1 && !in_reset) begin
-        int count;
-        count = link_bytes[LINK_BYTES_W*core +: LINK_BYTES_W];
-        flits[core]++;
-        flits_checked++;
-        if (count == 0 || count > FLIT_BYTES || count > expected[core].size()) begin
-          fail($sformatf("core %0d flit of %0d bytes, %0d expected", core, count, expected[core].size()));
-        end else begin
-          for (int i = 0; i < count; i++) begin
-            byte unsigned value;
-            value = link_data[FLIT_W*core + 8*i +: 8];
-            if (value !== expected[core][0]) begin
-              fail($sformatf("core %0d flit %0d byte %0d is %h, expected %h", core, flits[core], i, value, expected[core][0]));
-            end
-            void'(expected[core].pop_front());
-          end
-          if (link_last[core] !== (expected[core].size() == 0)) begin
-            fail($sformatf("core %0d flit %0d link_last %b with %0d bytes to come", core, flits[core], link_last[core], expected[core].size()));
-          end
-        end
-        if (link_last[core] === 1'b1) begin
-          last_flits[core]++;
-        end
-      end
-    end
-  end
-
-  // LINK CREDITS
-  // Every core returns its buffer depth once link_ready is high.
-  int credits_due [NUM_CORES];
-
-  always @(negedge clk) begin
-    for (int core = 0; core < NUM_CORES; core++) begin
-      link_credit[core] <= in_reset ? 1'bx : link_ready[core] === 1'b1 && credits_due[core] > 0;
-      if (link_ready[core] === 1'b1 && credits_due[core] > 0) begin
-        credits_due[core]--;
-      end
-    end
-  end
+  `include "mcast_link_cores.svh"
 
   // STIMULUS
   function automatic logic [127:0] make_group(input int index);
@@ -110,8 +65,7 @@ module mcast_top_xsim;
     return group;
   endfunction
 
-  // Every byte is nonzero, so each packet is 18 bytes and fills one flit. An offer stops when
-  // rst_n falls, since a group offered then belongs to no stored tile.
+  // An offer stops when rst_n falls, since a group offered then belongs to no stored tile.
   task automatic offer_tile(input int first, input int groups, input logic [15:0] cores);
     for (int n = 0; n < groups && !in_reset; n++) begin
       @(negedge clk);
@@ -122,13 +76,7 @@ module mcast_top_xsim;
       while (act_ready !== 1'b1 && !in_reset) @(negedge clk);
       if (in_reset) break;
       for (int core = 0; core < NUM_CORES; core++) begin
-        if (cores[core]) begin
-          expected[core].push_back(8'hFF);
-          expected[core].push_back(8'hFF);
-          for (int i = 0; i < GROUP_BYTES; i++) begin
-            expected[core].push_back(act_data[8*i +: 8]);
-          end
-        end
+        if (cores[core]) expect_packet(core, act_data);
       end
     end
     @(negedge clk);
@@ -215,10 +163,7 @@ module mcast_top_xsim;
 
   task automatic release_reset();
     @(negedge clk);
-    for (int core = 0; core < NUM_CORES; core++) begin
-      expected[core].delete();
-      credits_due[core] = 0;
-    end
+    forget_streams();
     #0.1;
     rst_n = 1'b1;
     in_reset = 1'b0;
