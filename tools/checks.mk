@@ -30,7 +30,7 @@ SIM_NETLIST = $(if $(FAULT),$(SIM_RUN_DIR)/faulty.v,$(NETLIST))
 SIM_RTL_mcast_tile = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/mcast_tile.json"))["files"]))')
 SIM_RTL_mcast_top = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/mcast_top.json"))["files"]))')
 SIM_SRAM_MODELS = tb/mcast_tb_pkg.sv tb/fakeram_256x128.sv tb/fakeram7_256x32.sv
-BIST_SRAM_MODELS = tb/bist/mcast_bist_fault.sv tb/bist/fakeram_256x128.sv tb/bist/fakeram7_256x32.sv
+BIST_SRAM_MODELS = tb/bist/mcast_bist_fault.sv tb/bist/mcast_bist_ram.sv tb/bist/fakeram_256x128.sv tb/bist/fakeram7_256x32.sv
 
 # The RTL runs with the bench's clock gate model; a netlist runs from X with the
 # kit's cell models, timing paths and checks off.
@@ -81,7 +81,7 @@ sim-inputs:
 # The tile has cases a and c; the top also b, with the TAP left unreset.
 XSIM_CASES_mcast_tile = a c
 XSIM_CASES_mcast_top = a b c
-XSIM_FILES_mcast_tile = $(SIM_DESIGN_mcast_tile) tb/xsim/mcast_tile_xsim.sv
+XSIM_FILES_mcast_tile = $(SIM_DESIGN_mcast_tile) -I tb/xsim tb/xsim/mcast_tile_xsim.sv
 XSIM_FILES_mcast_top = $(SIM_DESIGN_mcast_top) $(SIM_SRAM_MODELS) -I tb/xsim tb/xsim/mcast_top_xsim.sv
 
 .PHONY: reset-xsim
