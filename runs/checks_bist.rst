@@ -19,7 +19,7 @@ The bench fails when the fault plusarg matches no macro or more than one.
 Run
 ---
 
-``make bist-netlist`` within ``make checks-sim`` at commit 37b4ce1, on the
+``make bist-netlist`` within ``make checks-sim`` at commit 553c7d4, on the
 final top netlist (fd48bf461f73) with the final tile netlist (2756d80a317b),
 the same files as in the reset record. BIST_START was updated at cycle 393,
 and every run read done on its third status read, at cycle 3573.

@@ -40,9 +40,10 @@ c    Case a, then a 40-group tile, and ``rst_n`` alone in its middle (at the
 Run
 ---
 
-``make checks-sim`` at commit 37b4ce1. The netlists came from the flow runs
+``make checks-sim`` at commit 553c7d4. The netlists came from the flow runs
 then in the build folders, built from working trees with uncommitted edits,
-so they are named by file and checksum rather than by commit.
+so they are named by file and checksum rather than by commit. The RTL runs
+read the working tree, which then held an uncommitted edit of the reader.
 
 ======================== ================================================== ============
 Netlist                  File (time written, first 12 digits of SHA-256)    Cases

@@ -19,7 +19,7 @@ since the top's file lists the top segment only.
 Run
 ---
 
-``make checks-sim`` at commit 37b4ce1, on the same final netlists as the reset
+``make checks-sim`` at commit 553c7d4, on the same final netlists as the reset
 record (tile ``6_final.v`` 2756d80a317b, top ``6_final.v`` fd48bf461f73).
 
 ========== ================= ============ ============== ============= =======
