@@ -261,7 +261,6 @@ module mcast_reader
   logic [3:0]         offset_byte;                 // first byte of the head packet in its word
   logic [7:0]         bank0_address;
   logic [7:0]         bank0_address_next;
-  logic [COUNT_W-1:0] head_count;
   logic [2:0]         owed;                        // reads issued and not yet taken by the root
   logic [2:0]         owed_next;
   logic               pipe_room;
@@ -271,7 +270,7 @@ module mcast_reader
   logic               read0_set;
   logic               read0_last;
   logic [15:0]        read0_bitmap;
-  logic [4:0]         read0_count;
+  logic [3:0][2:0]    read0_ones;
   logic [4:0]         read0_shift;
   logic [TAG_W-1:0]   read0_tag;
   logic               read1_valid;
@@ -279,7 +278,8 @@ module mcast_reader
   logic               read1_last;
   logic [15:0]        read1_bitmap;
   logic [4:0]         read1_count;
-  logic [4:0]         read1_shift;
+  logic [1:0]         read1_shift;
+  logic [3:0][2:0]    read1_select;                // copies of read0_shift[4:2], one per part of the window
   logic [TAG_W-1:0]   read1_tag;
   logic               read2_valid;
   logic               read2_last;
@@ -291,8 +291,6 @@ module mcast_reader
   logic [8*WINDOW_BYTES-1:0] read2_window;
   logic [15:0]        read2_byte_mask;
 
-  assign head_count = COUNT_W'(head.ones[0]) + COUNT_W'(head.ones[1])
-                      + COUNT_W'(head.ones[2]) + COUNT_W'(head.ones[3]);
 
   // Read only as far ahead as the skid buffer can absorb every read in
   // flight. The room flag is registered because the issue fans out to the
@@ -392,35 +390,44 @@ module mcast_reader
     read0_set <= head.set;
     read0_last <= head.last;
     read0_bitmap <= head.bitmap;
-    read0_count <= head_count;
+    read0_ones <= head.ones;
     read0_shift <= {offset_word[0], offset_byte};
     read0_tag <= head.set ? set1_tag : set0_tag;
     read1_set <= read0_set;
     read1_last <= read0_last;
     read1_bitmap <= read0_bitmap;
-    read1_count <= read0_count;
-    read1_shift <= read0_shift;
+    read1_count <= COUNT_W'(read0_ones[0]) + COUNT_W'(read0_ones[1])
+                   + COUNT_W'(read0_ones[2]) + COUNT_W'(read0_ones[3]);
+    read1_shift <= read0_shift[1:0];
+    read1_select <= {4{read0_shift[4:2]}};
     read1_tag <= read0_tag;
   end
 
   // READ DATA REGISTER
   logic [127:0] bank0_word;
   logic [127:0] bank1_word;
-  logic [247:0] window;                 // byte 31 is never part of a packet
   logic [8*WINDOW_BYTES-1:0] window_coarse;
   logic [15:0]  byte_mask;
 
   assign bank0_word = read1_set ? value_read_data[383:256] : value_read_data[127:0];
   assign bank1_word = read1_set ? value_read_data[511:384] : value_read_data[255:128];
-  assign window = read1_shift[4] ? {bank0_word[119:0], bank1_word} : {bank1_word[119:0], bank0_word};
+  // Set, bank order and the coarse shift by 0, 4, 8 or 12 bytes. Each part
+  // of the window has its own copy of the select to keep the fanout low.
+  logic [7:0] window_bytes [2][31];     // [odd word first][byte], byte 31 is never needed
 
   always_comb begin
-    case (read1_shift[3:2])
-      2'd0: window_coarse = window[0 +: 8*WINDOW_BYTES];
-      2'd1: window_coarse = window[32 +: 8*WINDOW_BYTES];
-      2'd2: window_coarse = window[64 +: 8*WINDOW_BYTES];
-      default: window_coarse = window[96 +: 8*WINDOW_BYTES];
-    endcase
+    for (int p = 0; p < 31; p++) begin
+      window_bytes[0][p] = (p < 16) ? bank0_word[8*(p % 16) +: 8] : bank1_word[8*(p % 16) +: 8];
+      window_bytes[1][p] = (p < 16) ? bank1_word[8*(p % 16) +: 8] : bank0_word[8*(p % 16) +: 8];
+    end
+    for (int k = 0; k < WINDOW_BYTES; k++) begin
+      case (read1_select[k / 5][1:0])
+        2'd0: window_coarse[8*k +: 8] = window_bytes[read1_select[k / 5][2]][k];
+        2'd1: window_coarse[8*k +: 8] = window_bytes[read1_select[k / 5][2]][k + 4];
+        2'd2: window_coarse[8*k +: 8] = window_bytes[read1_select[k / 5][2]][k + 8];
+        default: window_coarse[8*k +: 8] = window_bytes[read1_select[k / 5][2]][k + 12];
+      endcase
+    end
   end
 
   always_comb begin
@@ -433,7 +440,7 @@ module mcast_reader
     read2_last <= read1_last;
     read2_bitmap <= read1_bitmap;
     read2_count <= read1_count;
-    read2_shift <= read1_shift[1:0];
+    read2_shift <= read1_shift;
     read2_tag <= read1_tag;
     read2_mask <= read1_set ? drain_mask1 : drain_mask0;
     read2_window <= window_coarse;
