@@ -906,6 +906,41 @@ module mcast_tb;
     end
   endtask
 
+  // Shifts two bits, rests in Pause-IR, and either shifts the rest or updates from Exit2-IR, which
+  // leaves the two bits shifted so far above two zeros of the captured 0001.
+  task automatic tap_ir_paused(input logic [3:0] code, input bit finish_shift);
+    logic [3:0] captured;
+    logic unused;
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    tap_step(1'b0, code[0], captured[0]);
+    tap_step(1'b1, code[1], captured[1]);
+    tap_step(1'b0, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    tap_step(1'b1, 1'b0, unused);
+    if (finish_shift) begin
+      tap_step(1'b0, 1'b0, unused);
+      tap_step(1'b0, code[2], captured[2]);
+      tap_step(1'b1, code[3], captured[3]);
+      if (captured !== 4'b0001) fail($sformatf("instruction register captured %b through Pause-IR", captured));
+    end
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+  endtask
+
+  // Capture and update with no shift, from Capture-IR or Capture-DR straight to Exit1.
+  task automatic tap_no_shift(input bit instruction);
+    logic unused;
+    tap_step(1'b1, 1'b0, unused);
+    if (instruction) tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+  endtask
+
   // Passes through Pause-DR on the way when pause is set.
   task automatic tap_dr(input int length, input logic [63:0] data_in, output logic [63:0] data_out, input bit pause = 1'b0);
     logic unused;
@@ -1105,6 +1140,13 @@ module mcast_tb;
     end
     if (idle_before && tile_first[t] - tile_close[t] > 16 + tile_first_index[t]) begin
       fail($sformatf("tile %0d: first flit %0d cycles after its last group was taken", t, tile_first[t] - tile_close[t]));
+    end
+
+    // A set is FULL within 8 cycles of its last group and then follows the previous drain without a bubble.
+    if (!idle_before && t > 0 && tile_end[t - 1] >= 0 && tile_first[t] > tile_close[t] + 16 + tile_first_index[t] &&
+        tile_first[t] > tile_end[t - 1] + 1 + tile_first_index[t]) begin
+      fail($sformatf("tile %0d: first flit at cycle %0d, taken at %0d, previous tile ended at %0d",
+                     t, tile_first[t], tile_close[t], tile_end[t - 1]));
     end
   endtask
 
@@ -1556,6 +1598,18 @@ module mcast_tb;
     tap_dr(32, 64'h0, out, 1'b1);
     if (out[31:0] !== IDCODE_VALUE) fail($sformatf("IDCODE read %h", out[31:0]));
 
+    // Pause-IR, Exit2-IR and capture without shift
+    tap_ir_paused(IR_BYPASS, 1'b1);
+    tap_dr(3, 64'h6, out);
+    if (out[2:0] !== 3'b100) fail($sformatf("BYPASS through Pause-IR returned %b", out[2:0]));
+    tap_no_shift(1'b1);
+    tap_dr(32, 64'h0, out);
+    if (out[31:0] !== IDCODE_VALUE) fail($sformatf("IDCODE after an unshifted IR update read %h", out[31:0]));
+    tap_no_shift(1'b0);
+    tap_ir_paused(IR_BYPASS, 1'b0);
+    tap_dr(3, 64'h6, out);
+    if (out[2:0] !== 3'b100) fail($sformatf("code 1100 from Exit2-IR did not select BYPASS: %b", out[2:0]));
+
     // BYPASS and an unlisted code
     tap_ir(IR_BYPASS);
     tap_dr(9, 64'h0B5, out);
@@ -1726,6 +1780,9 @@ module mcast_tb;
     expect_read(ADDR_MASK1, 32'h0000_9ABC);
     axi_write(ADDR_MASK1, 32'h0000_0000, 4'h2);
     expect_read(ADDR_MASK1, 32'h0000_00BC);
+    axi_write(ADDR_MASK1, 32'h0000_5555, 4'h1);
+    expect_read(ADDR_MASK1, 32'h0000_0055);
+    axi_write(ADDR_MASK1, 32'h0000_00BC, 4'h1);
     axi_write(ADDR_CTRL, 32'hFFFF_FFFF, 4'hE);
     expect_read(ADDR_CTRL, 32'h0);
     axi_write(ADDR_CTRL, 32'hFFFF_FFFF, 4'h1);
