@@ -40,3 +40,16 @@ ci-model:
 ci-top-early:
 	$(MAKE) --no-print-directory top-synth
 	signoff run signoff/mcast_top.toml --early $(BUILD)/top/synth/mcast_top.v --out $(CI_OUT)/early_top
+
+# SIGN-OFF
+# Every level from a clean checkout to GDS, the sign-off command at each level,
+# then the project's own checks. Each step runs even when an earlier one
+# failed, and the target fails if any did.
+.PHONY: signoff
+signoff:
+	@failed=""; \
+	for step in tile "LEVEL=mcast_tile signoff-full" top "LEVEL=mcast_top signoff-full" checks-sim checks-fig; do \
+		echo "== make $$step"; \
+		$(MAKE) --no-print-directory $$step || failed="$$failed [$$step]"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
