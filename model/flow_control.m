@@ -76,7 +76,7 @@ var
   port: array [core_t] of port_state_t;
   core: array [core_t] of core_state_t;
 
--- HELPERS
+-- FUNCTIONS
 
 function addressed(m: mask_t; c: core_t): boolean;
 begin

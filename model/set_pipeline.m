@@ -82,7 +82,7 @@ var
   enable: boolean;
   bist_active: boolean;
 
--- HELPERS
+-- FUNCTIONS
 
 function set_takes_group(s: state_t; groups: slot_t): boolean;
 begin
