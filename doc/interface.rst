@@ -37,8 +37,10 @@ Port           Dir   Width Meaning
 ============== ===== ===== =====================================================
 
 ``act_ready`` is a register output. It is low while the core domain is in
-reset, while ``CTRL.ENABLE`` is clear, while the next set to fill is FULL or
-DRAINING, and while memory BIST is selected.
+reset, from the cycle after ``CTRL.ENABLE`` first reads 0, from the cycle after
+``bist_active`` rises, and while the next set to fill is not EMPTY (a set still
+FILLING with the tail of the tile before last counts as not EMPTY). While
+groups are dropped after a 512-group cut it does not wait for a set.
 
 Core links
 ~~~~~~~~~~
@@ -61,12 +63,18 @@ Port             Dir   Width Meaning
                              credits
 ================ ===== ===== ===================================================
 
-A flit is sent only when the port holds a link credit, and each flit uses one.
-The credit counter is 0 after reset and saturates at 31. A pulse that finds it
-at 31 in a cycle in which no flit leaves is lost and sets that core's bit in
-``LINK_ERR``. A pulse is counted
-when ``link_ready`` is high in the same cycle, and ignored otherwise.
+A flit is sent only when the port holds a link credit, and each flit uses
+one, a tail flit included. The credit counter is 0 after reset and holds at
+most 31. A pulse is counted when ``link_ready`` is high in the same cycle, and
+ignored otherwise. A counted pulse that finds the counter at 31 is lost and
+sets that core's bit in ``LINK_ERR``, unless a flit leaves in the same cycle
+(rule R10). One ``link_ready`` timer serves both ports of a tile, and
 ``link_ready`` rises 16 cycles after the tile's reset ends.
+
+``link_data``, ``link_bytes``, ``link_last`` and ``link_tag`` are not reset.
+They are undefined until the first ``link_valid`` and mean something only in a
+cycle in which ``link_valid`` is high. ``link_tag`` is the tag of the packet
+that completes the flit, which for a tail flit is the last packet's tag.
 
 The byte stream of a core is its packets back to back. A packet is its bitmap,
 low byte first, then its nonzero values in index order. A packet may span two
@@ -125,9 +133,9 @@ Port           Dir   Width Meaning
 ``scan_out``   out   48    Scan chain outputs
 ============== ===== ===== =====================================================
 
-Top-level chain *i* is a segment of top flip-flops followed by chain *i* mod 6
-of tile *i*/6. The chains are stitched after placement; the RTL ties
-``scan_out`` of each tile low.
+Top-level chain *i* is a segment of top flops, a lockup latch, and then
+chain *i* mod 6 of tile *i*/6. The chains are stitched after placement, and
+the RTL ties ``scan_out`` of each tile low.
 
 Registers
 ---------
@@ -141,8 +149,8 @@ bit only where its strobe is set.
 Address   Name           Access Fields
 ========= ============== ====== =========================================================
 0x000     ``ID``         RO     0x4D430100
-0x004     ``CAPS``       RO     [7:0] FIFO depth, [15:8] cores (16), [27:16] packets per
-                                set (512)
+0x004     ``CAPS``       RO     [7:0] FIFO depth (12), [15:8] cores (16), [27:16] packets
+                                per set (512)
 0x008     ``CTRL``       RW     [0] ENABLE, 0 after reset
 0x00C     ``STATUS``     RO     [1:0] set 0 state, [3:2] set 1 state (0 EMPTY, 1 FILLING,
                                 2 FULL, 3 DRAINING), [4] set that fills next, [5] set that
@@ -165,21 +173,37 @@ Address   Name           Access Fields
 TAP instructions
 ----------------
 
-The instruction register is 4 bits long and captures 0b0001. IDCODE is
-selected after a TAP reset.
+The instruction register is 4 bits long, captures 0b0001 and is shifted LSB
+first. ``trst_n`` and Test-Logic-Reset select IDCODE and clear the scan mode
+bit and ``bist_select``. An update takes effect at the rising ``tck`` edge
+that leaves Update-IR or Update-DR.
 
 =========== ====== =========== =================================================
-Instruction Code   Data reg.   Action
+Instruction Code   Data reg.   Capture and update
 =========== ====== =========== =================================================
 IDCODE      0x1    32 bits     Captures 0x1AC70001
-SCAN_MODE   0x8    1 bit       Update-DR sets test mode to the bit shifted in
-BIST_START  0x9    1 bit       Update-DR loads ``bist_select``. A rise from 0
-                               to 1 requests a memory BIST run, and a fall to 0
-                               ends it
-BIST_STATUS 0xA    8 bits      Captures {refused, done, pass flags [5:0]}, pass
-                               flag 0 shifted out first
-BYPASS      0xF    1 bit       Any code not listed also selects BYPASS
+SCAN_MODE   0x8    1 bit       Captures the current scan mode bit. Update-DR
+                               sets it to the bit shifted in
+BIST_START  0x9    1 bit       Captures the current ``bist_select``. Update-DR
+                               loads it. A rise from 0 to 1 requests a memory
+                               BIST run, and a fall to 0 ends it
+BIST_STATUS 0xA    8 bits      Captures {refused, done, pass flags [5:0]}
+BYPASS      0xF    1 bit       Captures 0. Every code not listed, 0x0
+                               included, also selects BYPASS
 =========== ====== =========== =================================================
+
+BIST_STATUS bits, pass flag 0 shifted out first:
+
+===== ========== =================================================================
+Bit   Name       Meaning
+===== ========== =================================================================
+7     refused    The last request was refused. Holds until the next request or
+                 ``rst_n``
+6     done       The march finished. Holds until the next granted start or
+                 ``rst_n``
+5:0   pass       One flag per macro in the order of ``STATUS[13:8]``, 1 when no
+                 read mismatched. Read 0 while done is 0
+===== ========== =================================================================
 
 Tile level (``mcast_tile``)
 ---------------------------
@@ -207,12 +231,15 @@ Port             Dir   Width Meaning
 ``link_credit``  in    2
 ``link_ready``   out   2
 ``scan_en``      in    1     Scan shift enable
-``scan_in``      in    6     Scan chain inputs
+``scan_in``      in    6     Scan chain inputs, one per tile chain
 ``scan_out``     out   6     Scan chain outputs, tied low in the RTL
 ================ ===== ===== ===================================================
 
 The tile registers every input bus and ``link_credit`` on entry and drives
-every output from a register.
+every output from a register. It ignores a packet with ``pkt_valid`` high and
+``pkt_mask`` 0. It does not check ``pkt_count`` against ``pkt_bitmap`` (a
+count above 16 is undefined), and the padding of a last flit relies on
+``pkt_values`` being zero beyond ``pkt_count``.
 
 Timing relations
 ----------------
@@ -230,6 +257,10 @@ Cycle counts are ``clk`` cycles.
      - Core domain out of reset at the 6th ``clk`` edge, ``link_ready`` high
        from the 22nd (one edge later if the release meets the synchronizer's
        setup window)
+   * - ``rst_n`` rises with an AXI request valid
+     - The ready outputs rise at the first ``axi_clk`` edge after the
+       synchronized reset is released, and the transfer completes at the next
+       one (9 or 10 ``clk`` edges after the rise)
    * - Tile ``rst_n`` first high in cycle 0
      - Tile ``link_ready`` high from cycle 16
    * - ``rst_n`` falls
@@ -241,18 +272,28 @@ Cycle counts are ``clk`` cycles.
        on ``link_data`` in cycle *t* + 2 when a credit is held
    * - ``link_credit`` pulse in cycle *t*, counter at 0
      - A waiting flit on ``link_data`` from cycle *t* + 3
+   * - ``link_credit`` pulse lost in cycle *t*
+     - ``credit_err`` pulse in cycle *t* + 2
    * - AXI write handshake edge
      - The register holds the new value from that edge
+   * - ``ISSUED`` or ``STALL[n]`` event in cycle *t*
+     - Seen by a read whose handshake is at least two ``clk`` edges after
+       cycle *t*. A sticky ``ERROR`` or ``LINK_ERR`` bit is set one edge after
+       its pulse
    * - Write of ``CTRL.ENABLE`` to 1
      - ``act_ready`` high within 2 cycles of the handshake edge
+   * - ``CTRL.ENABLE`` first reads 0 in cycle *t*
+     - ``act_ready`` low from cycle *t* + 1
    * - Group with ``act_last`` taken
      - Its set reads FULL in ``STATUS`` within 8 cycles
-   * - Update-DR of BIST_START
-     - ``bist_active`` (``STATUS[6]``) or ``ERROR.BIST_REFUSED`` within 5
-       ``clk`` cycles after the ``tck`` edge
+   * - ``tck`` edge that leaves Update-DR of BIST_START
+     - ``bist_active`` (``STATUS[6]``) high 3 to 4 ``clk`` cycles later, or
+       ``ERROR.BIST_REFUSED`` set within 5
    * - ``bist_active`` rises
-     - Done (``STATUS[7]``) within 2,600 cycles
-   * - Done or refused set
+     - Done (``STATUS[7]``) exactly 2,564 ``clk`` cycles later
+   * - Done rises
+     - Seen by a BIST_STATUS capture 3 ``tck`` edges later
+   * - Refused set
      - Seen by a BIST_STATUS capture at most 4 ``tck`` cycles later
 
 The cycle relations of the packet pipeline (first flit and drain time) are
@@ -266,53 +307,97 @@ set or SRAM, or where an access comes in the first cycle after a reset. The
 bench and the assertions check them. The Specification refers to them by
 number.
 
-==== ======================================== ====================================================
-Rule Case                                     Outcome
-==== ======================================== ====================================================
-R1   A write to ``MASKn`` at the edge where   The drain captures the old value. The new value
-     set *n* starts to drain                  applies at the set's next drain.
-R2   A W1C write to ``ERROR`` or ``LINK_ERR`` The event wins and the bit stays set. An event at an
-     at the edge where the bit is set again   earlier edge is cleared, and one at a later edge sets
-                                              the bit again.
-R3   A register read at the edge where the    The read returns the value held before that edge.
-     register changes
-R4   A write and a read of one register in    The read returns the old value.
-     the same ``axi_clk`` cycle
-R5   Fill and drain of one set                Cannot meet. A set is written only while FILLING and
-                                              read only while FULL or DRAINING. Its first write
-                                              after it turns EMPTY comes after its last read.
-R6   Read and write of one SRAM in one cycle  Never happens, in function or in BIST. An assertion
-                                              checks every macro.
-R7   A BIST request at the edge where         ``bist_allowed`` is judged on the values held before
-     ``CTRL.ENABLE`` or a set state changes   that edge.
-R8   ``CTRL.ENABLE`` set while BIST is active ENABLE reads 1, but ``act_ready`` stays low and no
-                                              drain starts until ``bist_active`` falls.
-R9   A link credit pulse in the cycle in      Counted.
-     which ``link_ready`` rises
-R10  A link credit pulse when the counter is  Counted when a flit leaves in the same cycle,
-     31                                       otherwise lost with a ``LINK_ERR`` bit.
-R11  ``trst_n`` while the core is in reset    ``tap_valid`` stays clear. ``trst_n`` must be pulsed
-                                              again after the reset ends.
-R12  ``rst_n`` during a BIST run              The run is cut short without ``bist_end``. Reset
-                                              values apply, so ``CONTENTS_LOST`` reads 0.
-R13  A set whose captured mask is zero        Read and dropped at the root, one packet per cycle.
-                                              No flit, no credit, ``ISSUED`` unchanged.
-R14  A group that closes a tile               Its set reads FULL within 8 cycles of the group
-                                              being taken.
-R15  ``CTRL.ENABLE`` written to 1             ``act_ready`` rises within two ``clk`` cycles of the
-                                              write's handshake edge, unless another condition
-                                              holds it low.
-R16  An AXI request valid at the first        Taken and answered normally. A read returns the reset
-     ``axi_clk`` edge after reset             value.
-R17  ``act_valid`` in the first cycle after   Not taken, because ``CTRL.ENABLE`` is 0 after reset.
-     reset
-R18  ``link_credit`` in the first cycle after Ignored, because ``link_ready`` is low until 16
-     reset                                    cycles after reset.
-R19  The first ``tck`` edge after ``trst_n``  Acts from Test-Logic-Reset. The functional ports are
-     rises                                    not affected.
-R20  SCAN_MODE or BIST_START after ``rst_n``  No effect on the core (test mode and BIST selection
-     without a later ``trst_n``               read 0). IDCODE, BYPASS and BIST_STATUS work.
-R21  A group offered in a cycle in which      Not taken. ``act_ready`` is low in every such cycle,
-     ``CTRL.ENABLE`` reads 0 or BIST is       including the first cycle after the write that
-     active                                   clears ENABLE and the cycle in which BIST starts.
-==== ======================================== ====================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 54
+
+   * - Rule
+     - Case
+     - Outcome
+   * - R1
+     - A write to ``MASKn`` that lands at the edge at which set *n* samples
+       its mask (the cycle of its first value read)
+     - The drain takes the old value. The new value applies at the set's
+       next drain.
+   * - R2
+     - A W1C write to ``ERROR`` or ``LINK_ERR`` in the cycle of a new pulse
+       for that bit
+     - The bit stays set. An event at an earlier edge is cleared, and one at
+       a later edge sets the bit again.
+   * - R3
+     - A register read at the edge at which the register changes
+     - The read returns the value held before that edge.
+   * - R4
+     - A read and a write of one register at the same ``axi_clk`` edge
+     - The read returns the old value.
+   * - R5
+     - Fill and drain of one set
+     - Cannot meet. A set takes groups only while FILLING. Its last write
+       reaches the macros one edge after it turns FULL, and the reader's first
+       read one edge later still. It counts as EMPTY from the edge of its last
+       read address, and no write reaches it before that read.
+   * - R6
+     - Read and write of one SRAM in one cycle
+     - Never happens, in function or in BIST. An assertion checks every
+       macro.
+   * - R7
+     - A BIST request at the edge at which ``CTRL.ENABLE``, ``act_ready`` or
+       a set state changes
+     - ``bist_allowed`` and ``act_ready`` are judged on the values held
+       before that edge.
+   * - R8
+     - ``CTRL.ENABLE`` set while BIST is active
+     - ENABLE reads 1, but ``act_ready`` stays low and no drain starts until
+       ``bist_active`` falls.
+   * - R9
+     - A link credit pulse in the cycle in which ``link_ready`` rises
+     - Counted.
+   * - R10
+     - A link credit pulse at the pin in cycle *t* that finds the counter at
+       31 in cycle *t* + 1
+     - Counted when a flit goes out on ``link_valid`` in cycle *t* + 2,
+       otherwise lost, with ``credit_err`` in cycle *t* + 2 and a
+       ``LINK_ERR`` bit.
+   * - R11
+     - ``trst_n`` released before the synchronized reset is released
+     - ``tap_valid`` stays clear. ``trst_n`` must be low at the first ``clk``
+       edge after the release, or be pulsed low for at least 3 ``clk`` cycles
+       afterwards.
+   * - R12
+     - ``rst_n`` during a BIST run
+     - The run is cut short without ``bist_end``. Reset values apply, so
+       ``CONTENTS_LOST`` reads 0.
+   * - R13
+     - A set whose sampled mask is zero
+     - Read and dropped at the root, one packet per cycle. No flit, no credit,
+       ``ISSUED`` unchanged.
+   * - R14
+     - A group that closes a tile
+     - Its set reads FULL within 8 cycles of the group being taken.
+   * - R15
+     - ``CTRL.ENABLE`` written to 1
+     - ``act_ready`` rises within two ``clk`` cycles of the write's handshake
+       edge, unless another condition holds it low.
+   * - R16
+     - An AXI request valid at the first ``axi_clk`` edge after reset
+     - Taken and answered at the next ``axi_clk`` edge. A read returns the
+       reset value.
+   * - R17
+     - ``act_valid`` in the first cycle after reset
+     - Not taken, because ``CTRL.ENABLE`` is 0 after reset.
+   * - R18
+     - ``link_credit`` in the first cycle after reset
+     - Ignored, because ``link_ready`` is low until 16 cycles after reset.
+   * - R19
+     - The first ``tck`` edge after ``trst_n`` rises
+     - Acts from Test-Logic-Reset. The functional ports are not affected.
+   * - R20
+     - SCAN_MODE or BIST_START after ``rst_n`` without a later ``trst_n``
+     - No effect on the core (test mode and BIST selection read 0). A BIST
+       request is ignored, not refused. IDCODE, BYPASS and BIST_STATUS work.
+   * - R21
+     - A group offered in the first cycle in which ``CTRL.ENABLE`` reads 0,
+       or a BIST request near that cycle
+     - The group is taken and stored as usual, because ``act_ready`` falls in
+       the next cycle. BIST is granted only while ``act_ready`` is low, so no
+       group is written while ``bist_active`` is high.
