@@ -838,6 +838,8 @@ module mcast_tb;
   } tap_state_t;
 
   tap_state_t tap_state = TAP_RESET;
+  bit bist_select_shadow = 1'b0;
+  bit scan_mode_shadow = 1'b0;
   bit tap_checked = 1'b0;
 
   function automatic tap_state_t tap_next(input tap_state_t state, input logic select);
@@ -968,15 +970,12 @@ module mcast_tb;
     status = out[7:0];
   endtask
 
-  // Both one-bit registers are taken to capture their own value.
-  bit bist_select_shadow = 1'b0;
-  bit scan_mode_shadow = 1'b0;
-
   always @(negedge trst_n) begin
     bist_select_shadow = 1'b0;
     scan_mode_shadow = 1'b0;
   end
 
+  // BIST_START and SCAN_MODE are taken to capture their own bit.
   task automatic tap_bist_select(input bit value);
     logic [63:0] out;
     idle_known = 1'b0;
