@@ -13,7 +13,8 @@ These are also the level names that sign-off uses.
 
 The ports, the register map and the TAP instructions are given in the
 Interface note. This note gives the behaviour behind them, derives the main
-sizes and budgets, and states the rules that the plan left open.
+sizes and budgets, and states the rules that the plan left open. Figures from
+runs name the run, which is recorded in the run records of the repository.
 
 Data flow
 ---------
@@ -45,12 +46,16 @@ follows the previous one without a bubble.
 The root holds one credit counter per core and a 4-entry skid buffer. It issues
 a packet with the set's 16-bit destination mask only when each core in the
 mask has a credit. The registered tree then fans the packet out through one
-root register, two level-1 registers, four level-2 registers and the input
-register of each tile. Tile *k* serves cores 2\ *k* and 2\ *k*\ +1.
+root register, two level-1 registers (``g_level1[0..1].u_stage``), four
+level-2 registers (``g_level2[0..3].u_stage``) and the input register of each
+tile. Tile *k* serves cores 2\ *k* and 2\ *k*\ +1. The tree forwards
+``pkt_valid`` to both halves, so a tile can see ``pkt_valid`` high with
+``pkt_mask`` 0, and it then ignores the packet.
 
-Each core port in a tile has a packet FIFO of ``FIFO_DEPTH`` entries, a byte
-aligner that packs packets back to back into 144-bit flits, and a link sender
-that spends one link credit per flit.
+Each core port in a tile has a packet FIFO of ``FIFO_DEPTH`` (12) entries, a
+byte aligner that packs packets back to back into 144-bit flits, and a link
+sender that spends one link credit per flit. One ``link_ready`` timer drives
+both ports of a tile.
 
 Packet and flit formats
 -----------------------
@@ -71,9 +76,13 @@ tag        3     Layer-tile sequence number modulo 8
 
 Each level narrows the mask to the cores below it. A level-1 register keeps 8
 mask bits (162 bits in all), a level-2 register 4 (158 bits) and a tile input
-register 2 (156 bits). The tree registers pass all packets, and a tile
-puts a packet into the FIFO of core *c* only when ``pkt_valid`` and
-``pkt_mask[c]`` are both set.
+register 2 (156 bits). A tile puts a packet into the FIFO of core *c* only when
+``pkt_valid`` and ``pkt_mask[c]`` are both set.
+
+The tile trusts the packet fields. ``pkt_count`` is not checked against the
+bitmap, and a count above 16 gives undefined flits. The padding of a last flit
+that is not a tail flit relies on ``pkt_values`` being zero beyond
+``pkt_count``, which the reader guarantees.
 
 The link carries each core's byte stream, which is its packets back to back.
 A packet on the link is its bitmap (low byte first) followed by its nonzero
@@ -82,21 +91,29 @@ from the bitmap. A packet may span two flits. A flit holds 18 bytes with the
 first byte of the stream in bits 7:0. Each layer tile starts in a new flit.
 Its last flit carries ``link_last``, is padded with zero bytes, and gives the
 number of valid bytes (1 to 18) on ``link_bytes``. The other flits carry 18
-bytes. ``link_tag`` carries the tile's tag in each flit. A last flit that
-happens to be full carries 18 on ``link_bytes`` and ``link_last`` high.
+bytes. A last flit that happens to be full carries 18 on ``link_bytes`` and
+``link_last`` high. When the last packet does not fit in the flit it starts,
+its remainder goes out as a tail flit.
 
-The tag counts the layer tiles stored since reset, modulo 8. The first tile
-stored after reset has tag 0. A tile cut at 512 groups counts once, and the
-dropped groups that follow it do not count.
+``link_tag`` carries the tag of the packet that completes the flit, which for a
+tail flit is the last packet's tag. ``link_data``, ``link_bytes``,
+``link_last`` and ``link_tag`` are not reset. They are undefined until the
+first ``link_valid`` and are qualified by ``link_valid`` alone.
+
+The tag counts the layer tiles stored since reset, modulo 8. A set takes its
+tag when its fill starts and keeps it through BIST. The first tile stored after
+reset has tag 0. A tile cut at 512 groups counts once, and the dropped groups
+that follow it do not count.
 
 Pipeline and latency
 --------------------
 
-We count cycles from the set's first read. Cycle 0 is the cycle in which the
-reader's address register is loaded with the addresses of the set's first
-value words, and a
-stage listed against cycle *c* is loaded at the clock edge that ends cycle *c*.
-Packet *j* of the set follows packet 0 by *j* cycles when nothing blocks it.
+Latency is counted from the set's first SRAM read address, the bitmap read
+included. Cycle 0 is the cycle in which the reader's address register holds
+that address, and a stage listed against cycle *c* is loaded at the clock edge
+that ends cycle *c*. The table assumes that the set's first value words are
+read in the same cycle as its first bitmap word. Packet *j* of the set follows
+packet 0 by *j* cycles when nothing blocks it.
 
 ===== =====================================================================
 Cycle Stage
@@ -115,8 +132,7 @@ Cycle Stage
 
 A flit leaves in the cycle after the packet holding its eighteenth byte
 reaches the aligner. Packet *j* reaches the aligner in cycle 7 + *j*, and a
-flit completed by packet *j* is at the port in cycle 8 + *j*. The latency figures
-follow from this.
+flit completed by packet *j* is at the port in cycle 8 + *j*.
 
 * **First flit.** When the first packet fills a flit (16 nonzero bytes), the
   first flit is at the port in cycle 8. In general it arrives in cycle 8 + *k*,
@@ -129,29 +145,38 @@ follow from this.
   still held by the aligner (at most 17) and the last packet fit in one flit,
   the last flit is at the port in cycle *N* + 7 and the drain takes *N* + 8
   cycles, counting cycle 0. If they do not fit, a full flit leaves in cycle
-  *N* + 7 and the last flit in cycle *N* + 8, for a drain of *N* + 9 cycles.
+  *N* + 7 and the tail flit in cycle *N* + 8, for a drain of *N* + 9 cycles.
   A tile of full-density packets always takes *N* + 8.
-* **Back to back.** The next set's cycle 0 is the cycle after the current set's
-  last read, and a stream of tiles drains at one packet per cycle. When a tile
-  ends with two flits, the aligner sends the second in the cycle in which the
-  next tile's first packet arrives, and that packet waits one cycle in the
-  FIFO. The next tile's first flit is then one cycle later than the formula,
-  at cycle 9 for a dense start.
+* **Back to back.** The next set's bitmap is prefetched during the current
+  drain, and its first value read follows the current set's last read in the
+  next cycle. For such a set we take cycle 0 at its first value read, since
+  its bitmap read only waited for the drain before it. When a tile ends with
+  two flits, the aligner sends the tail flit in the cycle in which the next
+  tile's first packet arrives, and that packet waits one cycle in the FIFO.
+  The next tile's first flit is then one cycle later than the formula.
 
 The requirement allows 10 cycles to the first flit and *N* + 10 for the drain.
 One aligner stage leaves 2 spare cycles for a dense start and 1 for the worst
-drain. A second aligner stage is the only use allowed for them, and the tree
-gets no further registers.
+drain, and the tree gets no further registers.
+
+The RTL of 6ac0ec7 issues a cold set's first value read two cycles after its
+first bitmap read, because an empty bitmap queue hands the arriving word
+straight to the issue logic. Counted from the bitmap read, a dense start then
+takes 10 cycles and a drain that ends in a tail flit *N* + 11, one over the
+limit. The first value read is being moved into the cycle of the first bitmap
+read, which gives the table above.
 
 The reader reads ahead only while the skid buffer can take every read in
 flight. Three reads can be in flight (address, SRAM and data register stages)
 and one packet sits at the extraction. Four entries are therefore enough, and
 the SRAM outputs need not be held.
 
-The bench measures the drain from cycle 0 (taken from the reader's address
-register) to the last flit of the tile at the last addressed port, inclusive.
-The workload run prints ``FIGURE drain_overhead_cycles``, the worst drain time
-less *N*, which must be 10 or less.
+The bench takes the drain from the ports. It places cycle 0 at 8 + *k* cycles
+before the tile's first flit and counts to the last flit of the tile at the
+last addressed port, inclusive. The workload run (``+test=workload``) prints
+``FIGURE drain_overhead_cycles``, the worst drain time less *N*, which must be
+10 or less. It printed 8 on the RTL of 8e6face. Because the bench does not see
+the read address, this figure does not include the bitmap lead of a cold set.
 
 Flow control
 ------------
@@ -173,26 +198,41 @@ cycle:
 * entries in the core's FIFO
 * free pulses for the core on their way to the root
 
-A FIFO therefore cannot overflow, and a core with no credit holds the root.
+A FIFO therefore cannot overflow while the root keeps its credits, and an
+assertion in the tile RTL catches a push into a full FIFO. A core with no
+credit holds the root.
 
-The credit loop is 6 cycles long. A packet issued in cycle 3 is in the tile
-input register in cycle 6 and reaches the aligner through the bypass in cycle
-7. Its free pulse is at the tile pin in cycle 8 and raises the counter at the
-end of cycle 8, and the credit is used again in cycle 9. To issue one packet
-per cycle to one core, 6 credits must be out at once, which needs a
-``FIFO_DEPTH`` of at least 6. The sizing range is therefore 6 to 12, inside the 4 to 12 that the
-requirements accept. The depth is set within it at the first synthesis to
-bring the tile nearest 22,000 cells (see Sizes).
+The credit loop is 6 cycles long. A packet on ``pkt_*`` at the tile pins in
+cycle *t* (cycle 6 above) gives its ``pkt_free`` pulse in cycle *t* + 2. The
+root counter rises at the end of that cycle, and the credit is used again in
+the next. To issue one packet per cycle to one core, 6 credits must be out at
+once, which needs a ``FIFO_DEPTH`` of at least 6. The sizing range is
+therefore 6 to 12, inside the 4 to 12 that the requirements accept. At depth 6
+the bench streamed one packet per cycle with no bubble. The depth is set to 12
+(see Sizes).
+
+A reset drops the partial flit, the FIFO contents and the packet in the tile
+input register, and returns no ``pkt_free`` for them. The root credits return
+to ``FIFO_DEPTH`` by the same reset.
 
 Link credits
 ~~~~~~~~~~~~
 
 A flit goes out only when the link sender holds a link credit, and each flit
-spends one. The sender's counter is 0 after reset. Each counted
-``link_credit`` pulse adds one, up to 31. A pulse counts only in a cycle in
-which ``link_ready`` is high at the port. A pulse that would take the counter
-past 31 (counting a flit sent in the same cycle) is lost and sets the core's
-bit in ``LINK_ERR``.
+spends one, a tail flit included. The aligner takes nothing from the FIFO while
+a tail flit waits for its credit. The sender's counter is 0 after reset. Each
+counted ``link_credit`` pulse adds one, up to 31. A pulse counts only in a
+cycle in which ``link_ready`` is high at the port. The pulse is registered on
+entry, and the counter sees it in the next cycle. A pulse that finds the
+counter at 31 in that cycle is lost, unless a flit leaves on ``link_valid`` in
+the same cycle (cycle *t* + 2 for a pulse at the pin in cycle *t*). A lost
+pulse sets the core's bit in ``LINK_ERR`` through a ``credit_err`` pulse two
+cycles after the ``link_credit`` pulse.
+
+A ``link_credit`` pulse in cycle *t* lets a waiting flit onto ``link_data``
+from cycle *t* + 3. A core that returns a credit one cycle after it takes a
+flit therefore has a loop of 4 cycles, and needs a buffer of at least 4 flits
+for one flit per cycle. The link's own stages add to this.
 
 ``link_ready`` is low while the tile is in reset and rises 16 cycles after the
 reset ends (``LINK_READY_DELAY``). With cycle 0 the first cycle in which the
@@ -227,18 +267,27 @@ FILLING and the reader owns it while it is FULL or DRAINING. A fill pointer
 and a drain pointer name the set that fills next and the set that drains next.
 Both point to set 0 after reset.
 
-=========== ============================= ====================================
-State       Entered when                  Left when
-=========== ============================= ====================================
-EMPTY       Reset, end of drain, or end   The packer accepts the first group
-            of BIST                       of a tile for this set
-FILLING     The first group is accepted   The tile is closed and its last
-                                          value and bitmap words are written
-FULL        Last words written            The reader starts the drain
-DRAINING    The reader issues the first   The reader issues the set's last
-            value read and captures the   read (the drain pointer toggles)
-            set's mask
-=========== ============================= ====================================
+.. list-table::
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - State
+     - Entered
+     - Left
+   * - EMPTY
+     - At reset, at the end of BIST, or at the edge that registers the set's
+       last read address
+     - When the port takes the first group of a tile for this set
+   * - FILLING
+     - When the port takes the first group
+     - At the edge that loads the last write registers of the tile, one cycle
+       before the last macro write
+   * - FULL
+     - At that edge, with the final ``COUNTn``
+     - When the reader issues the set's first value read
+   * - DRAINING
+     - When the reader issues the first value read and samples the set's mask
+     - At the edge of the set's last read address (the drain pointer toggles)
 
 A tile is closed by a group with ``act_last``, or by its 512th group. The fill
 pointer toggles when the closing group is taken. The packer flushes the
@@ -250,18 +299,26 @@ previous set. ``COUNTn`` counts the packets written while the set fills and
 holds that number while it is FULL and DRAINING. It reads 0 when the set is
 EMPTY.
 
-The first group of a tile waits until the set that fills next is EMPTY, and
-the later groups of a tile go to its FILLING set. ``act_ready`` is registered
-from the values that ``CTRL.ENABLE``, ``bist_active`` and the set states take
-at the same edge, so it is low in each cycle in which ENABLE is clear or BIST
-is active. A set's clock gate opens for each access on its macro pins.
+``act_ready`` is a register output. It is low while the next set to fill is
+not EMPTY, so a tile's first group waits for an EMPTY set. A set that is still
+FILLING with the tail of the tile before last counts as not EMPTY. Later groups
+of a tile go to its FILLING set. While groups are dropped after a 512-group cut,
+``act_ready`` does not wait for a set. ``act_ready`` falls in the cycle after
+``CTRL.ENABLE`` first reads 0, or after ``bist_active`` rises. A group taken in
+that cycle is stored as usual. BIST is granted only while ``act_ready`` is low,
+so no group is written while ``bist_active`` is high.
+
+A set's clock gate opens for every access on its macro pins (a write, a read
+or the bitmap prefetch) and while BIST is active.
 
 Ingress and the drain do not meet on one set. A set is written only while it
 is FILLING and read only while it is FULL (the bitmap prefetch) or DRAINING.
-It turns EMPTY when its last read address is issued, and that read reaches the
-macros at the next edge. The first group of the next tile for that set is
-taken one edge after that at the earliest, and the packer writes a group two
-cycles after it is taken, which puts the first write well after the last read.
+A set that turns FULL at edge *E* has its last write at edge *E* + 1, and the
+reader's first read of it reaches the macros at *E* + 2 at the earliest.
+Ingress counts a set as EMPTY from the edge of its last read address. The first
+group of the next tile for that set can be taken at the edge at which the last
+read reaches the macros, and the packer writes a group two cycles after it is
+taken, so no write reaches the set before that read.
 
 Control
 -------
@@ -269,30 +326,37 @@ Control
 AXI4-Lite (32-bit data, 12-bit address) runs on ``axi_clk``. The registers are
 listed in the Interface note. With ``CTRL.ENABLE`` clear, ingress is refused
 (``act_ready`` low) and no set starts to drain, but a drain already under way
-finishes. A set captures its mask from ``MASKn`` when it starts to drain, and a
-mask written during a drain takes effect at that set's next drain. A set whose
-captured mask is zero is read and dropped at the root at one packet per cycle.
-Its packets are not issued, take no credit, send no flit and are not counted
-in ``ISSUED``.
+finishes. A set samples its mask from ``MASKn`` in the cycle of its first value
+read, and an AXI write that lands at that edge applies to the set's next drain.
+A set whose sampled mask is zero is read and dropped at the root at one packet
+per cycle. Its packets are not issued, take no credit, send no flit and are not
+counted in ``ISSUED``.
 
 ``ISSUED`` and ``STALL[n]`` are 32-bit counters in the ``clk`` domain that
-wrap. They are cleared only by reset.
+wrap. They are cleared only by reset. The issue and stall events reach the
+counters one cycle after the event. The counters register their event first,
+so an event shows in a read whose handshake is at least two ``clk`` edges
+later. A sticky error bit shows one ``clk`` edge after its pulse.
+
+A write takes effect at the ``axi_clk`` edge of its handshake. After a reset
+with the request valid throughout, the ready outputs rise at the first
+``axi_clk`` edge after the synchronized reset is released, and the transfer
+completes at the next one, 9 or 10 ``clk`` edges after ``rst_n`` rises.
 
 Errors and limits
 -----------------
 
 * **Long tile.** A tile with no ``act_last`` by its 512th group is closed at
-  that group, which is marked last as if it carried ``act_last``. Later groups
-  up to and including the next ``act_last`` are accepted and dropped, and
-  ``ERROR.OVERFLOW`` is set. While groups are dropped, ``act_ready`` does not
-  wait for a set.
+  that group, which is marked last as if it carried ``act_last``. The overflow
+  pulse fires when that group is taken. Later groups up to and including the
+  next ``act_last`` are taken and dropped, and ``ERROR.OVERFLOW`` is set. The
+  drop state survives the end of a BIST run.
 * **Link credit overflow.** A credit beyond 31 is lost and sets the core's
-  ``LINK_ERR`` bit, which also shows as ``ERROR.LINK``. The tile signals it to
-  the top with a one-cycle ``credit_err`` pulse.
+  ``LINK_ERR`` bit, which also shows as ``ERROR.LINK``.
 * **BIST refused.** A BIST start request at the wrong time is refused and sets
   ``ERROR.BIST_REFUSED`` (see Memory BIST).
-* **Contents lost.** The end of each BIST run empties both sets and sets
-  ``ERROR.CONTENTS_LOST``.
+* **Contents lost.** The end of each granted BIST run empties both sets and
+  sets ``ERROR.CONTENTS_LOST``.
 
 Each sticky bit is held in a ``clk``-domain flop, because a one-cycle event
 could otherwise fall between two ``axi_clk`` edges.
@@ -305,7 +369,7 @@ Value bytes per set                8,192 (256 words in each of two banks)
 Packet length                      2 to 18 bytes
 Link credits held per core         31
 Layer-tile tag                     Modulo 8
-``FIFO_DEPTH``                     6 to 12, planned 8
+``FIFO_DEPTH``                     12 (range 6 to 12)
 Counters (``ISSUED``, ``STALL``)   32 bits, wrapping
 ================================== =============================================
 
@@ -324,9 +388,9 @@ Clock         Source                                             Period
 The chip's clock controller divides the core clock for its 550 MHz fabric and
 drives ``axi_phase`` high in the core cycle that ends with a rising edge of the
 fabric clock. The gate passes those ``clk`` pulses only. ``axi_clk`` therefore
-rises with the fabric clock and stays high for half a ``clk`` period. It is defined
-as a clock generated from ``clk`` on the gate output with source edges 1, 2
-and 5 (a divide by 2 with 25% duty). ``axi_clk`` and ``clk`` are timed
+rises with the fabric clock and stays high for half a ``clk`` period. It is
+defined as a clock generated from ``clk`` on the gate output with source edges
+1, 2 and 5 (a divide by 2 with 25% duty). ``axi_clk`` and ``clk`` are timed
 together, and each path between them has one ``clk`` period. The ``axi_clk``
 gate has no reset term. Its enable is ``axi_phase`` and its test enable
 ``scan_en``, because the AXI domain must not see an edge that the fabric does
@@ -335,49 +399,64 @@ not make.
 The other functional clock gates are held open while the synchronized reset is
 asserted, to give each flop with a synchronous reset its edges. At the top
 this term is masked while test mode is set, and it cannot change what capture
-does. The tile has no test mode input. Its gates keep the reset
-term, which is harmless in capture because the tile's ``rst_n`` comes from the
-non-scan reset synchronizer and is held high during a test.
+does. The tile has no test mode input. Its gates keep the reset term, which is
+harmless in capture because the tile's ``rst_n`` comes from the non-scan reset
+synchronizer and is held high during a test.
 
-=========================== ======= ================================================
-Gate                        Level   Enable besides reset
-=========================== ======= ================================================
-``axi_clk``                 Top     ``axi_phase`` (and no reset term)
-Set 0, set 1                Top     Any access on the set's macro pins (a write, a
-                                    read or the bitmap prefetch), or BIST active
-BIST read data register     Top     A BIST read returning
-Tile input data register    Tile    A packet addressed to either of the tile's cores
-FIFO entry                  Tile    A push into that entry (one gate per entry)
-Aligner residue             Tile    An entry taken from the FIFO
-Flit register               Tile    A flit sent
-=========================== ======= ================================================
+==================================== ======= =======================================
+Gate                                 Level   Enable besides reset
+==================================== ======= =======================================
+``u_axi_clock_gate``                 Top     ``axi_phase`` (and no reset term)
+``u_set0_clock_gate``,               Top     Any access on the set's macro pins, or
+``u_set1_clock_gate``                        BIST active
+BIST read data register              Top     A BIST read returning
+Tile input data register             Tile    ``pkt_valid`` and a ``pkt_mask`` bit
+FIFO entry                           Tile    A push into that entry (one gate per
+                                             entry)
+Aligner residue                      Tile    An entry taken from the FIFO
+Flit register                        Tile    A flit sent
+==================================== ======= =======================================
 
 The gates hold datapath registers. Valid bits, pointers, counters and the link
-senders run on the ungated clock.
+senders run on the ungated clock. The tile's input gate takes its enable
+straight from ``pkt_valid`` and ``pkt_mask``, which sets their port budget
+(see Port budgets of the tile).
 
-The test enable of each gate is ``scan_en``. Shift therefore clocks all flops from
-``clk`` (the AXI domain included), and capture runs the functional enables,
-with ``axi_clk`` at 550 MHz from ``axi_phase``.
+The test enable of each gate is ``scan_en``. Shift therefore clocks all flops
+from ``clk`` (the AXI domain included), and capture runs the functional
+enables, with ``axi_clk`` at 550 MHz from ``axi_phase``.
 
-Crossings between ``tck`` and ``clk`` use two-stage synchronizers (``trst_n``
-and the BIST selection into ``clk``, and the BIST status flags into ``tck``).
-The status flags change once per run and are read long after they settle.
-Test mode is static during a test. It crosses as a static signal into one flop
-of the test control register, with no synchronizer, and takes case analysis in
-the test modes.
+Crossings
+~~~~~~~~~
+
+==================================== ======================== ==========================================
+Signal                               Into                     Crossing
+==================================== ======================== ==========================================
+``trst_n``                           ``clk``                  Two-stage synchronizer that ``rst_n`` does
+                                                              not clear, which feeds ``tap_valid``
+``bist_select``                      ``clk``                  Two-stage synchronizer cleared by ``rst_n``
+Scan mode bit                        ``clk``                  Static, into one flop (``test_mode``) with
+                                                              no synchronizer
+BIST done, refused status            ``tck``                  Two-stage synchronizers
+Six pass flags                       ``tck``                  Held data, qualified by the synchronized
+                                                              done
+==================================== ======================== ==========================================
+
+The pass flags change once per run and settle before done rises. Test mode is
+static during a test and takes case analysis in the test modes.
 
 Resets
 ------
 
-``rst_n`` is asserted asynchronously and released through
-``mcast_reset_sync``, which has two synchronizing stages and four more that
-stretch the reset. The synchronized reset is released at the sixth rising
-edge of ``clk`` after ``rst_n`` rises. The core domain, the AXI domain and the
-tiles all take it, and their control flops reset synchronously. Because the
-stretch holds the reset for six ``clk`` cycles, each AXI flop receives at
-least two ``axi_clk`` edges in reset while ``axi_phase`` toggles. Datapath
-flops and the SRAMs are not reset. ``trst_n`` resets the TAP asynchronously,
-as IEEE 1149.1 requires.
+``rst_n`` is asserted asynchronously and released through ``u_reset_sync``
+(``mcast_reset_sync``), which has two synchronizing stages and four more that
+stretch the reset. The synchronized reset is released at the sixth rising edge
+of ``clk`` after ``rst_n`` rises. The core domain, the AXI domain and the tiles
+all take it, and their control flops reset synchronously. Because the stretch
+holds the reset for six ``clk`` cycles, each AXI flop receives at least two
+``axi_clk`` edges in reset while ``axi_phase`` toggles. Datapath flops and the
+SRAMs are not reset. ``trst_n`` resets the TAP asynchronously, as IEEE 1149.1
+requires.
 
 What each reset does
 ~~~~~~~~~~~~~~~~~~~~
@@ -393,9 +472,9 @@ Packets in flight                Dropped (valid bits and          Kept, traffic 
                                  pointers cleared)
 Link credit counters             0, ``link_ready`` low, then      Kept
                                  high after 16 cycles
-Tag counter                      0                                Kept
-BIST flags, ``bist_active``      Cleared, any run is cut short    Kept. An active run ends
-                                                                  (``bist_end``)
+Tag counter, drop state          0, not dropping                  Kept
+BIST flags, ``bist_active``      Cleared, a run is cut short      Kept. An active run ends
+                                 with no ``bist_end``             (``bist_end``)
 Test control register            Cleared (``tap_valid``, test     Test mode and BIST selection
                                  mode, BIST selection)            fall, ``tap_valid`` is set
 TAP (IR and data registers)      Kept                             Test-Logic-Reset, IDCODE,
@@ -406,8 +485,9 @@ SRAMs and datapath flops         Kept but unreachable (counts 0)  Kept
 
 The registers are ``CTRL``, ``MASKn``, ``ERROR``, ``LINK_ERR``, ``ISSUED`` and
 ``STALL[n]``. The packets in flight are those in the reader, the skid buffer,
-the tree, the tile FIFOs and the aligners. The BIST flags are done, the six
-pass flags and the refused status.
+the tree, the tile input registers, the FIFOs and the aligners, partial flits
+included. The BIST flags are done, the six pass flags and the refused status.
+A reset during a BIST run leaves ``ERROR.CONTENTS_LOST`` at its reset value 0.
 
 Ports in reset
 ~~~~~~~~~~~~~~
@@ -419,14 +499,15 @@ taken. How soon they fall is given in the Interface note, section Timing
 relations. A data output that has its own valid (``link_data``,
 ``link_bytes``, ``link_last``, ``link_tag``, ``s_axi_rdata``) may hold any
 value, unknown included, while that valid is low. ``trst_n`` alone quiets only
-``tdo_en``.
+``tdo_en``. ``tdo`` and ``tdo_en`` are unknown until the TAP has been reset.
 
 A reset of the block alone in mid-traffic loses what it held. Groups taken at
 the ingress, stored tiles and flits not yet sent are gone. An AXI transfer
 under way when ``rst_n`` falls gets no response. The fabric must therefore not
-reset the block with a transfer outstanding unless it also resets its own side. A
-group offered to the ingress when the reset came is not part of any stored
-tile, and the rest of that input tile must not be offered as a new tile.
+reset the block with a transfer outstanding unless it also resets its own
+side. A group offered to the ingress when the reset came is not part of any
+stored tile, and the rest of that input tile must not be offered as a new
+tile.
 
 The first cycle after a reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -444,11 +525,12 @@ loses the same state as power loss does, apart from the SRAM words, which stay
 unreachable. After either, software and the chip must follow this sequence.
 
 1. Keep ``clk`` and ``axi_phase`` running and hold ``rst_n`` low for at least
-   2 ``clk`` cycles. At power-on, hold ``trst_n`` low as well.
+   2 ``clk`` cycles. At power-on, hold ``trst_n`` low as well, and keep it low
+   until at least 10 ``clk`` cycles after ``rst_n`` rises.
 2. Release ``rst_n``. The block leaves reset 6 ``clk`` cycles later, and each
    ``link_ready`` rises 16 cycles after that.
-3. Read ``ID`` and ``CAPS``. Check that ``STATUS`` shows both sets EMPTY and BIST
-   not selected, and that ``COUNT0``, ``COUNT1`` and ``ERROR`` read 0.
+3. Read ``ID`` and ``CAPS``. Check that ``STATUS`` shows both sets EMPTY and
+   BIST not selected, and that ``COUNT0``, ``COUNT1`` and ``ERROR`` read 0.
 4. Write ``MASK0`` and ``MASK1``.
 5. Restart the activation buffer at the first group of a layer tile. Every
    tile that was stored, in flight or partly delivered is lost, and the cores
@@ -464,8 +546,8 @@ After ``trst_n`` alone
 
 Traffic is not affected unless BIST was active. In that case the run ends as
 described under Memory BIST, both sets are EMPTY and ``ERROR.CONTENTS_LOST``
-is set. Software clears the bit, reloads the tiles from the first group of a
-layer tile, and sets ``CTRL.ENABLE`` if it had cleared it.
+is set. Software clears the bit, restarts the activation buffer at the first
+group of a layer tile, and sets ``CTRL.ENABLE`` if it had cleared it.
 
 Modes
 -----
@@ -495,9 +577,9 @@ Test
 Scan
 ~~~~
 
-The design is full scan with ASAP7 scan flops, swapped in after the floorplan
-and stitched in placement order after the first global placement. The flops
-left out are those that hold or feed the test mode:
+The design is full scan with ASAP7 scan flops (``SDFH``), swapped in after the
+floorplan and stitched in placement order after the first global placement.
+The flops left out are those that hold or feed the test mode:
 
 * the TAP flops
 * the test control register (``tap_valid``, test mode and BIST selection)
@@ -508,64 +590,73 @@ If the reset synchronizer were scanned, a zero shifted into it would reset the
 test control register and end test mode in mid-shift. Note that the
 synchronous reset terms of the scanned flops are then constant in capture.
 
-Each top-level chain *i* is a segment of top flops followed by chain *i* mod 4
-of tile *i*/4, and each tile exposes 4 chains. A lockup latch (a low-transparent
-latch clocked from the launching side) is placed wherever a chain crosses a
-tile boundary or passes between clock branches. At the top the branches are
-the ungated ``clk`` tree, ``axi_clk``, the two set gates and the BIST data
-gate. Inside a tile the gates sit at the leaves of one balanced tree, and the
-tile's chains need no latch of their own.
+Each tile has 6 chains (``TILE_CHAINS``) and the top 48, so ``scan_in`` and
+``scan_out`` are 6 bits wide at the tile and 48 at the top. Top chain *i* is a
+segment of top flops, a lockup latch at the tile boundary, and then chain
+*i* mod 6 of tile *i*/6. Inside a tile the flops are grouped by the clock
+branch that clocks them, and a lockup latch (``DLLx1``) is placed wherever a
+chain changes branch. At the top the branches are the ungated ``clk`` tree,
+``axi_clk``, the two set gates and the BIST data gate.
 
 Chain lengths must stay at or below 1,000 flops and within 5% of the longest.
-We estimate 3,260 scan flops in a tile at depth 8 (FIFOs 2,448, input register
-156, aligner residue and flit registers about 610, control about 50) and 3,600
-in the top (tree and skid buffer 1,640, ingress and packer 590, reader 550,
-registers and counters 640, the rest about 180). A tile chain then holds 815
-flops and a top segment 112 or 113, and a top-level chain holds 927 or 928.
-Because all tiles are the same, the chains are within 0.2% of the longest.
+Each FIFO entry adds 310 flops to the tile, and the tile has 4,500 flops at
+depth 12 (tile synthesis sweep on the RTL of 5ee60f5). The chain count follows
+from that figure and from the top's estimate of 3,600 scan flops:
 
-Each FIFO entry adds 306 flops to a tile (153 bits for each of two cores), so
-4 tile chains hold only up to depth 8.
+============= ============= ============== ================== ==============
+Tile chains   Top chains    Tile chain     Room for a top     Top flops a
+                                           segment            chain (est.)
+============= ============= ============== ================== ==============
+5             40            900            100                90
+6             48            750            250                75
+============= ============= ============== ================== ==============
 
-======== ============== ============= =============== ===============
-Depth    Flops per tile Tile chains   Top chains      Longest chain
-======== ============== ============= =============== ===============
-6        2,648          4             32              774
-8        3,260          4             32              928
-9        3,566          5             40              803
-10       3,872          5             40              865
-12       4,484          5             40              987
-12       4,484          6             48              822
-======== ============== ============= =============== ===============
+Five chains would leave a top segment only 10 flops of margin on an estimate,
+so we take six. All tiles are the same, and the top segments differ by one
+flop at most, so the chains stay within 5% of each other.
 
-A depth above 8 therefore changes ``TILE_CHAINS`` and with it the width of
-``scan_in`` and ``scan_out`` at both levels. At depth 12 we would take 6 tile
-chains, because 987 leaves too little room for the estimate's error. The
-counts are set again from the flop counts of the first synthesis.
+The stitched chains of the final netlists (``make checks-sim`` at 553c7d4,
+recorded in the scan shift record) are:
+
+=========== ======= ======================= ===========================================
+Level       Chains  Length                  Lockup latches
+=========== ======= ======================= ===========================================
+Tile        6       750 flops               29, at changes of clock branch
+Top         48      852 to 853 (40,938 in   48 at the tile boundaries, 2 inside the top
+                    all)                    segments, plus each tile's own
+=========== ======= ======================= ===========================================
+
+The top segments hold 4,938 flops in all, 102 or 103 a chain.
 
 The TAP and the core
 ~~~~~~~~~~~~~~~~~~~~
 
 The TAP follows IEEE 1149.1 and sits on the west edge (``tck``, ``tms``,
-``tdi``, ``tdo``, ``tdo_en``, ``trst_n``). Its instructions are listed in the
-Interface note. It reaches the core only through the test control register in
-the ``clk`` domain, which holds these three selections.
+``tdi``, ``tdo``, ``tdo_en``, ``trst_n``). Its instruction register is 4 bits
+long, captures 0001 and is shifted LSB first. ``trst_n`` or Test-Logic-Reset
+selects IDCODE and clears the scan mode bit and ``bist_select``. An update
+takes effect at the rising ``tck`` edge that leaves Update-IR or Update-DR.
+``tdo`` and ``tdo_en`` change on the falling edge. The instructions are
+listed in the Interface note.
 
-* ``tap_valid`` is cleared by the synchronized ``rst_n`` and set in any cycle
-  in which the core is out of reset and the synchronized ``trst_n`` is low.
-* Test mode is the scan-mode bit of the TAP, registered once (it is static),
-  and reads 0 while ``tap_valid`` is clear.
+The TAP reaches the core only through the test control register in the
+``clk`` domain, which holds these three selections.
+
+* ``tap_valid`` is cleared by the synchronized ``rst_n`` and set when the core
+  is out of reset and the synchronized ``trst_n`` is low.
+* Test mode is the scan mode bit of the TAP, registered once in ``test_mode``
+  (it is static), and reads 0 while ``tap_valid`` is clear.
 * The BIST selection is the synchronized ``bist_select`` bit of the TAP, and
   reads 0 while ``tap_valid`` is clear.
 
-An unreset TAP (unknown in four-state simulation) therefore cannot reach
-the core. After ``rst_n`` the TAP must be reset again with ``trst_n`` before it
-can select scan mode or BIST. For ``tap_valid`` to be set, ``trst_n`` must be
-low for at least 3 ``clk`` cycles while the core is out of reset. At power-on
-this means releasing ``trst_n`` at least 10 ``clk`` cycles after ``rst_n``
-(6 for the reset synchronizer, 2 for the ``trst_n`` synchronizer and 2 of
-margin), or pulsing it again later. IDCODE, BYPASS and BIST_STATUS work
-whether or not ``tap_valid`` is set.
+An unreset TAP (unknown in four-state simulation) therefore cannot reach the
+core. For ``tap_valid`` to be set, ``trst_n`` must be low at the first ``clk``
+edge after the synchronized reset is released (about 7 ``clk`` cycles after
+``rst_n`` rises), or be pulsed low for at least 3 ``clk`` cycles afterwards.
+After any ``rst_n`` the TAP must be reset again in this way before it can
+select scan mode or BIST. A BIST request made before that is ignored, not
+refused. IDCODE, BYPASS and BIST_STATUS work whether or not ``tap_valid`` is
+set.
 
 A scan test runs as follows. Reset the block and pulse ``trst_n`` as above,
 load SCAN_MODE with 1 and wait 3 ``clk`` cycles, then stop ``tck`` and run the
@@ -579,43 +670,46 @@ bit shifted in, and ``trst_n`` or Test-Logic-Reset clears it. A rise of its
 synchronized copy (qualified by ``tap_valid``) is a start request.
 
 * A request is granted when ``bist_allowed`` holds (``CTRL.ENABLE`` clear and
-  both sets EMPTY) and test mode is clear. ``bist_active`` rises, done and the
-  six pass flags clear, and the march runs over all six macros in parallel at
-  the core clock.
+  both sets EMPTY), ``act_ready`` is low and test mode is clear.
+  ``bist_active`` rises 3 to 4 ``clk`` cycles after the Update-DR edge, done and
+  the six pass flags clear, and the march runs over all six macros in parallel
+  at the core clock.
 * Otherwise ``bist_refused`` pulses for one cycle. It sets
   ``ERROR.BIST_REFUSED`` and the refused bit of BIST_STATUS, which holds until
   the next request or ``rst_n``. Nothing else changes. The selection stays high
   in the TAP, and a later request needs BIST_START with 0 and then with 1.
 * ``bist_active`` stays high until the synchronized selection falls
   (BIST_START with 0, Test-Logic-Reset or ``trst_n``).
-* The march ends with done and the six pass flags set at the same edge. They
-  hold until the next granted start or ``rst_n``. In the TAP, done passes one
-  more flop than the flags, so a capture that sees done also sees the flags
-  that were set with it.
+* The march ends with done and the six pass flags set at the same edge,
+  exactly 2,564 ``clk`` cycles after ``bist_active`` rises. They hold until the
+  next granted start or ``rst_n``. Done is seen by the TAP 3 ``tck`` edges
+  after it rises. The flags cross as held data qualified by done, so a capture
+  that sees done also sees the flags that were set with it.
 * When ``bist_active`` falls, finished or not, ``bist_end`` pulses. Both sets
   become EMPTY with counts 0, both pointers return to set 0 and
-  ``ERROR.CONTENTS_LOST`` is set. A march cut short leaves done at 0.
+  ``ERROR.CONTENTS_LOST`` is set. The tags and the drop state are kept. A march
+  cut short leaves done at 0.
 * While ``bist_active`` is high, ``act_ready`` is low, no set starts to drain
   and the set clock gates are open. Packets already issued before the start
   continue to the cores, since they no longer need the SRAMs.
 
 The march is March C- with solid backgrounds (all zeros and all ones) over the
-full width of each macro. It makes 10 accesses to each of the 256 words, so
-done rises within 2,600 ``clk`` cycles of ``bist_active``. A pass flag is 1
-when no read of its macro mismatched. The flags are in the macro order below,
-in ``STATUS[13:8]`` and in bits 5:0 of BIST_STATUS, where they read 0 until
-done is seen.
+full width of each macro, 10 operations on each of the 256 words. A pass flag
+is 1 when no read of its macro mismatched. Solid backgrounds find no coupling
+fault between bits of one word. The flags are in the macro order below, in
+``STATUS[13:8]`` and in bits 5:0 of BIST_STATUS, where they read 0 until done
+is set.
 
-===== ==========================
-Flag  Macro
-===== ==========================
-0     Set 0, value bank 0
-1     Set 0, value bank 1
-2     Set 0, bitmap
-3     Set 1, value bank 0
-4     Set 1, value bank 1
-5     Set 1, bitmap
-===== ==========================
+===== ========================== ===================
+Flag  Macro                      Instance
+===== ========================== ===================
+0     Set 0, value bank 0        ``u_set0_value0``
+1     Set 0, value bank 1        ``u_set0_value1``
+2     Set 0, bitmap              ``u_set0_bitmap``
+3     Set 1, value bank 0        ``u_set1_value0``
+4     Set 1, value bank 1        ``u_set1_value1``
+5     Set 1, bitmap              ``u_set1_bitmap``
+===== ========================== ===================
 
 Outcomes where requests meet
 ----------------------------
@@ -623,16 +717,17 @@ Outcomes where requests meet
 The plan left open what happens where two requests meet on one register, set
 or SRAM, and what an access does in the first cycle after each reset. We fixed
 each outcome as a numbered rule (R1 to R21) in the Interface note, section
-Requests that meet, because each is seen at the ports or registers. The bench
-and the assertions check them. In short:
+Requests that meet, because each is seen at the ports or registers. In short:
 
-* a register read or a mask capture at the edge of a write sees the old value
-* a sticky event at the edge of its W1C clear wins
-* fill and drain do not meet on one set, and no SRAM is read and written in one
-  cycle, in function or in BIST
-* a BIST request is judged on the register values held before its edge
+* a register read or a mask sample at the edge of a write sees the old value
+* a sticky event in the cycle of its W1C clear wins
+* fill and drain do not meet on one set, and no SRAM is read and written in
+  one cycle, in function or in BIST
+* a BIST request is judged on the values held before its edge, and is granted
+  only while ``act_ready`` is low
+* a group taken in the first cycle in which ENABLE reads 0 is stored
 * a link credit in the cycle in which ``link_ready`` rises counts, and one at
-  31 counts only when a flit leaves in the same cycle
+  31 counts only when a flit leaves in the cycle the counter sees it
 * an AXI request at the first ``axi_clk`` edge after reset is served, while
   ingress waits for ``CTRL.ENABLE`` and credits wait for ``link_ready``
 
@@ -642,52 +737,52 @@ Floorplan and clocking
 Tile
 ~~~~
 
-The tile is square, at 58% utilization counted on the scan netlist plus 10%
-for the clock tree and hold buffers that come later. At 22,000 cells with
-3,300 scan flops (``SDFHx1``, 0.365 um²) and 18,700 other cells at an
-estimated 0.08 um² each, the scan netlist covers about 2,700 um². Hence:
+The tile is square. Its core is sized so that the scan netlist, grown by 10%
+for the clock tree and hold buffers, fills 58% of it. The scan netlist of a
+first placement (run tile-1, RTL 5f03fe1) covered 2,447 um² with the scan
+flops, taps, port buffers, scan enable tree and lockup latches in. Hence:
 
-    2,700 um² × 1.10 / 0.58 = 5,120 um², a side of about 71 um
+    2,447 um² × 1.10 / 0.58 = 4,641 um², a side of 68.12 um
 
-The side is taken again from the first synthesis's scan netlist. The tile
-routes to M6.
+Rounded up to 253 rows of 0.27 um, the core is 68.31 um square. A margin of
+1.08 um on every side holds the pins, and the die is 70.47 um square. The
+tile-2 layout placed 50.9% of the core and ended at 53.3% after routing. The
+tree and hold buffers added about 5% of the scan netlist, not the 10% that was
+allowed. The tile routes to M6.
 
 The packet bus, ``pkt_free``, ``credit_err``, clock, reset and scan pins are
-on the south edge. Both core links, ``link_ready`` and ``link_credit`` are on
-the north edge, core 2\ *k* over the west half and 2\ *k*\ +1 over the east
-half. The north edge carries 312 pins, on average one per 0.23 um of a 71 um
-edge.
+on the south edge at 0.40 um pitch. Both core links, ``link_ready`` and
+``link_credit`` are on the north edge at 0.22 um pitch, core 2\ *k* over the
+west half and 2\ *k*\ +1 over the east half. The north edge carries 312 pins.
 
 Top
 ~~~
 
-The eight tiles stand in one row along the north edge, with channels of 10 um
-or less. At 8 um channels the row is 8 × 71.6 + 7 × 8 = 629 um, about 630 um
-wide. The required 5:1 then allows 126 um of height and leaves about 55 um
-below the tiles.
+The eight tiles stand in one row along the north edge with 6.48 um channels.
+The six SRAMs stand upright (R0 and MY) under the centre of the tile row. Each
+value pair faces its own logic channel of 32.4 um, and the two bitmap macros
+stand stacked, 2.16 um apart, with their pins towards a 43.2 um centre channel
+that holds the reader under the root. A 10.8 um band between the tiles and the
+SRAMs holds the tree, and a 6.48 um band below them the writer. With the tile
+of 70.47 um, the value macro of 84 um and a core margin of 1.08 um:
 
-The value macros (``fakeram_256x128``) are 16.72 um wide and 84 um tall, the
-bitmap macros (``fakeram7_256x32``) 8.36 by 42 um. Standing unrotated, they make
-the top 71 + 84 + about 15 um of logic channel, that is about 170 um tall and
-about 3.7:1. Turned R90 or R270, they form one row of 4 × 84 + 2 × 42 = 420 um
-by 16.72 um, about 17 um high, under the centre of the tile row with their pins
-facing the logic channel. After the row and its halos, about 33 um of height
-is left for the top's own logic, a band of about 20,000 um². That logic needs
-about 4,700 um² at 52% (3,600 scan flops and 14,400 other cells), which leaves
-room in the band for the tree's repeaters and the routing.
+    width  = 8 × 70.47 + 7 × 6.48 + 2 × 1.08 = 611.28 um
+    height = 2 × 1.08 + 70.47 + 10.8 + 84 + 6.48 = 173.91 um, 174.15 um in whole rows
 
-Turned, the macros' 24 nm M4 pin squares lie on a horizontal edge, where a
-via's M4 enclosure runs along the edge into the macro's M4 obstruction, and
-their M4 supply stripes run upright. The first floorplan of the top tries the
-turned row and checks pin access and the supply connection at its first global
-and detailed route. It is kept if both are clean. Otherwise the macros stand
-unrotated at about 3.7:1 and the aspect is recorded as missed with that cause.
+The outline is 611.28 by 174.15 um, 3.51:1 (run top_route_4).
 
-The root sits below the gap between tiles 3 and 4, so no tile is more than
-about 330 um from it. The level-1 registers sit below tiles 1 to 2 and 5 to 6,
-and the level-2 registers below each tile pair. No tree stage then spans more
-than about 160 um. The writer sits between the SRAMs and the south-edge
-ingress pins. The top routes to M7.
+The required 5:1 is missed. It fits only with the six macros turned R90 or
+R270 into one row about 17 um high. That row was tried first on a stand-in of
+the top at 5.0:1 (run top_turned_row). Global routing stopped at pin access in
+every variant, with 1,218 SRAM pins without an access point (``DRT-0073``),
+because a via's M4 enclosure on the turned pin edge runs into the macro's M4
+obstruction. Upright, every SRAM pin was reached (run top_upright_standin).
+
+The root register sits below the gap between tiles 3 and 4, in a region that
+holds it alone, so that the root's skid buffer and issue logic place freely
+near it. The level-1 registers sit below tiles 1 to 2 and 5 to 6, and the
+level-2 registers below each tile pair. The writer sits between the SRAMs and
+the south-edge ingress pins. The top routes to M7.
 
 ====== =========================================================================
 Edge   Pins
@@ -701,119 +796,226 @@ Clock tree
 ~~~~~~~~~~
 
 The ``clk`` pin is on the south edge and the tree spreads along the tile row.
-The tile's clock insertion delay is taken from its timing model, and the top
-balances each tile's ``clk`` pin earlier by that amount. The tile's flops and
-the top's flops then see the same mean arrival. Port registers must lie within
-5% of the period (45 ps) or 30 ps of the mean arrival. The scan chains still
-cross tiles at differing insertion delays, which is why each crossing gets a
-lockup latch.
+The tile's own tree has a latency of 239 ps at SS, 164 ps at TT and 123 ps at
+FF (run tile-2-signoff), and the top reaches each tile's ``clk`` pin earlier by
+about that amount, so that the tile's flops and the top's see the same mean
+arrival. The top's tree is built with a skew bound of 25 ps, and each tile pin
+is then moved one level up its branch (runs top_cts_2 and top_route_4). Port
+registers must lie within 5% of the period (45 ps) or 30 ps of the mean
+arrival. The tile's port skew is 7.3 ps (run tile-2-signoff). The scan chains
+still cross tiles at differing insertion delays, which is why each crossing
+has a lockup latch.
 
 Port budgets of the tile
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 The tile's port budgets are derived from the top's so that the two levels add
 up within 909 ps, less 30 ps of setup uncertainty, which leaves 879 ps to
-share. Budgets count from the mean clock arrival at the port registers. The
+share. Budgets count from the mean clock arrival at the tile's registers. The
 tile's external delay holds everything outside the tile, the top's own wire
 and buffers included.
 
-============================== ========= ========= ====================================
-Tile port                      Outside   Inside    What the outside share covers
-============================== ========= ========= ====================================
-``pkt_*``                      650 ps    229 ps    Level-2 register clock-to-output
-                                                   and up to about 100 um of buffered
-                                                   wire, with room for the tree's
-                                                   repeaters
-``pkt_free``, ``credit_err``   700 ps    179 ps    Up to 330 um of wire to the root,
-                                                   the counter update and its setup
-``link_*`` outputs             600 ps    279 ps    450 ps beyond the top's ports and
-                                                   150 ps for the top's port buffer
-                                                   and wire
-``link_credit``                600 ps    279 ps    As for the link outputs
-``rst_n``                      400 ps    479 ps    Reset synchronizer output and its
-                                                   buffered tree across the row
-``scan_in``, ``scan_out``      600 ps    279 ps    As for the links (``scan_en`` is
-                                                   held low by case analysis outside
-                                                   shift)
-``scan_en``                    500 ps    9.47 ns   In ``shift`` only, at 10 ns
-============================== ========= ========= ====================================
+.. list-table::
+   :header-rows: 1
+   :widths: 26 11 11 52
 
-Each input and output takes a minimum external delay of 0, as at the top, so
-each level meets hold on its own. The tile registers each input bus and
-``link_credit`` on entry and drives each output from a register, so its own
-shares need only a register, a buffer and the wire to the pin. The reset is
-the exception, because it fans out inside the tile to all control flops and
-gate enable, and it keeps the larger share. The ``pkt_free`` path is the
-longest single-cycle wire of the design, and the top keeps most of the period
-for it. Flat timing across both levels checks that the budgets add up.
+   * - Tile port
+     - Outside
+     - Inside
+     - What the outside share covers
+   * - ``pkt_last``, ``pkt_bitmap``, ``pkt_count``, ``pkt_values``,
+       ``pkt_tag``
+     - 650 ps
+     - 229 ps
+     - Level-2 register clock-to-output and up to about 100 um of buffered
+       wire, with room for the tree's repeaters
+   * - ``pkt_valid``, ``pkt_mask``
+     - 500 ps
+     - 379 ps
+     - As above. They enable the input register's clock gate, whose enable pin
+       sits about 160 ps ahead of the registers' mean arrival, so the inside
+       share must hold that too
+   * - ``pkt_free``, ``credit_err``
+     - 700 ps
+     - 179 ps
+     - Up to about 460 um of wire to the root, the counter update and its
+       setup
+   * - ``link_*`` outputs and ``link_credit``
+     - 600 ps
+     - 279 ps
+     - 450 ps beyond the top's ports and 150 ps for the top's port buffer and
+       wire
+   * - ``rst_n``
+     - 400 ps
+     - 479 ps
+     - Reset synchronizer output and its buffered tree across the row
+   * - ``scan_in``, ``scan_out``
+     - 600 ps
+     - 279 ps
+     - As for the links
+   * - ``scan_en``
+     - 500 ps
+     - 9.47 ns
+     - In ``shift`` only, at 10 ns. Outside shift it is held low by case
+       analysis
+
+Run tile-1 gave ``pkt_valid`` and ``pkt_mask`` 650 ps like the rest of the
+bus, and the input gate's enable missed by 53.2 ps at SS after routing. The
+gate's enable is two gates deep from the ports, its clock pin sees the clock
+at 91 ps against a mean of 253 ps at the registers, and its setup at SS is
+68 ps. At 500 ps the tile closed (run tile-2). The level-2 registers sit about
+100 um from the tile pins, which 500 ps still covers.
+
+Each input and output takes a minimum external delay of 0, so each level meets
+hold on its own. The inputs are driven by ``BUFx2_ASAP7_75t_R`` and each output
+sees 5 fF. The tile registers each input bus and ``link_credit`` on entry and
+drives each output from a register, so its own shares need only a register, a
+buffer and the wire to the pin. The reset is the exception, because it fans out
+inside the tile to all control flops and gate enables, and it keeps the larger
+share. The ``pkt_free`` path is the longest single-cycle wire of the design,
+and the top keeps most of the period for it. In run top_route_4 four root
+credit counters fed from ``pkt_free`` still missed setup by up to 7.0 ps (an
+estimate on the typical-only SRAM views).
 
 Power
 -----
 
-Each tile has M1 rails, M5 and M6 straps, and its supply pins on M6. The top
-adds M7 straps over everything, and M8 and M9 straps fed from a 50 um bump
-array with VDD and VSS bumps alternating in a checkerboard over the whole
-outline. Sign-off feeds each rail at its bumps' positions, with pad-sized feed
-points.
+Each tile has M1 and M2 rails, M5 and M6 straps at 5.4 um pitch, and its supply
+pins on M6. The top adds M7 straps over everything, and M8 and M9 straps fed
+from a 50 um bump array with VDD and VSS bumps alternating in a checkerboard
+over the whole outline, 13 by 4 sites at 611.28 by 174.15 um. Sign-off feeds
+each rail at its bumps' positions, with pad-sized feed points.
 
 Peak load is a full-density broadcast to all cores with no backpressure, with
 one set filling while the other drains. All six macros are then active. At
 2.5 mW for each active 256x128 macro and 0.8 mW for each 256x32, the macros
 draw 4 × 2.5 + 2 × 0.8 = 11.6 mW (an estimate from the abstract model). The
-logic's share comes from the workload run's activity.
+logic's share comes from the workload run's activity. A tile draws 4.19 mW on
+the workload (run tile-2-signoff).
 
 The limit is 3% static drop per rail at 1.25 times the peak load. Static drop
 scales with current, and at the peak load itself it must stay below
 3% / 1.25 = 2.4%. The two levels' drops add, and we split the limit between
 them:
 
-=========== ========= =====================================================
-Level       Share     Reason
-=========== ========= =====================================================
-Tile        0.5%      Fed over its whole M6 grid, which keeps the drop small
-Top         1.9%      Carries the current of all tiles from the bumps
+=========== ========= ========================================== ============================
+Level       Share     Reason                                     Result
+=========== ========= ========================================== ============================
+Tile        0.5%      Fed over its whole M6 grid, which keeps    0.25% (run tile-2-signoff)
+                      the drop small
+Top         1.9%      Carries the current of all tiles from the  2.23% by the flow's own
+                      bumps                                      analysis, fed from every M9
+                                                                 strap (run top_route_4, an
+                                                                 estimate), not signed off
 Sum         2.4%      3% at 1.25 times the peak load
-=========== ========= =====================================================
-
-The tiles are power-dense, which makes the tile's 0.5% the harder share.
+=========== ========= ========================================== ============================
 
 Sizes
 -----
 
-====== ============================================ ================
-Level  Unit                                         Estimate (cells)
-====== ============================================ ================
-Top    Ingress register and compactor               2,500
-Top    Packer and set control                       3,000
-Top    Reader                                       3,000
-Top    Root (credits, skid buffer, issue)           2,000
-Top    Tree registers and repeaters                 2,500
-Top    AXI4-Lite registers and counters             1,500
-Top    TAP, memory BIST and SRAM input selection    2,500
-Top    Clock gates, synchronizers                   300
-Tile   Input register                               300
-Tile   Two packet FIFOs at depth 8                  6,000
-Tile   Two byte aligners                            8,000
-Tile   Two link senders, clock gates                1,500
-====== ============================================ ================
+The plan estimated about 22,000 cells a tile and 18,000 in the top, about
+194,000 cells placed with the six SRAMs. ``FIFO_DEPTH`` was to be set within 6
+to 12 at the first synthesis to come nearest 22,000, and the planned size
+corrected if the tile stayed off, with nothing added or cut to reach it.
 
-The tile units add up to 15,800 cells at depth 8 and about 18,800 at depth 12,
-below the 22,000 that the requirements estimate. The first synthesis counts
-the cells, and ``FIFO_DEPTH`` is then set within 6 to 12 to come nearest
-22,000. If the tile is still off, the planned size is corrected and nothing is
-added or cut to reach it. The chain counts follow from the flop count at that
-depth (see Scan). The whole design is about 194,000 cells placed (8 × 22,000 +
-18,000) plus the six SRAMs.
+The tile synthesis sweep (``make depth-sweep`` on the RTL of 5ee60f5, before
+scan flops, port buffers and the clock tree) gave:
+
+======= ========== ==========
+Depth   Cells      Flops
+======= ========== ==========
+6       7,068      2,638
+8       8,050      3,260
+10      9,065      3,880
+12      9,665      4,500
+======= ========== ==========
+
+Depth 12, the top of the range, comes nearest and is set. The tile is then
+about 44% of the planned 22,000 cells, because the FIFOs and aligners are much
+smaller than the plan's estimates (2,644 and 4,487 cells at depth 8 against
+6,000 and 8,000). We corrected the planned size to what synthesis gives, about
+9,700 cells a tile, and added nothing. The placed tile of run tile-2 has 11,746
+cells with its scan flops, buffers and clock tree.
+
+The top's synthesis with the tiles and SRAMs as black boxes (RTL near 50c1c2b,
+an estimate) gave 17,615 cells and 5,088 flops:
+
+=================================== ==========
+Unit                                Cells
+=================================== ==========
+Ingress and compactor               1,669
+Packer                              2,405
+Set control                         213
+Reader                              2,968
+Root                                3,248
+Tree                                988
+Glue                                1,941
+AXI registers                       2,743
+BIST and TAP                        1,284
+Top of the hierarchy                156
+Total                               17,615
+=================================== ==========
+
+The AXI registers are larger than the plan's 1,500 cells because the 17
+counters alone need 544 flops. The whole design is about
+8 × 9,700 + 17,615 ≈ 95,000 cells synthesized, well under the 194,000 of the
+requirements. That requirement is recorded as missed, with the size of the
+tile's FIFOs and aligners as its cause.
 
 Verification
 ------------
 
 A reference model gives the expected flit stream of each core, and the
 flow-control protocol and the set hand-off are model-checked (below). The
-self-checking testbench is written from this
-note and the Interface note, not from the RTL. Its workload run is the peak
-load above and gives the activity for power. The bench runs and scripts that
-cover each review finding are listed in the Design review.
+self-checking testbench is written from this note and the Interface note, not
+from the RTL. Its workload run is the peak load above and gives the activity
+for power. The runs that cover each review finding are listed in the Design
+review.
+
+Each bench run is one plusarg set of ``designs/mcast_top.json``. All ten
+passed in the simulator on the RTL of 8e6face (``make bench``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 14 60
+
+   * - Run
+     - Flits checked
+     - Figures
+   * - ``+test=workload``
+     - 49,152
+     - ``drain_overhead_cycles`` 8
+   * - ``+test=random +seed=1``
+     - 18,669
+     -
+   * - ``+test=random +seed=2``
+     - 24,984
+     -
+   * - ``+test=slow``
+     - 840
+     -
+   * - ``+test=short``
+     - 11,232
+     - ``short_tile_rate_64_pct`` 97, ``short_tile_rate_16_pct`` 89
+   * - ``+test=latency``
+     - 184
+     -
+   * - ``+test=limits``
+     - 10,713
+     -
+   * - ``+test=reset``
+     - 14,963
+     -
+   * - ``+test=tap``
+     - 8,016
+     -
+   * - ``+test=registers``
+     - 90
+     -
+
+Short tiles run below the ingress rate. Back-to-back tiles of 64 groups reach
+97% of it and tiles of 16 groups 89%. The limit is the set hand-off at the
+packer, not the reader.
 
 Protocol models
 ~~~~~~~~~~~~~~~
@@ -824,7 +1026,7 @@ smallest sizes at which requests collide.
 * The flow-control model has one tile with two cores, ``FIFO_DEPTH`` 2, a core
   buffer of 2 flits, three layer tiles of two packets, and one reset of the
   broadcaster alone at any point. The mask of each drain is free, so each
-  order of a mask write against its capture is covered. It checks that the
+  order of a mask write against its sample is covered. It checks that the
   root credits cover the FIFO, that no flit is sent without a credit, and that
   every packet reaches its cores.
 * The set pipeline model steps one clock cycle per rule through the ingress,
@@ -858,20 +1060,24 @@ of them gives its counterexample.
    * - The reader reads ahead only while the skid buffer can take every read
        in flight
      - Skid buffer overflow
-   * - A set turns FULL only once its last write is done
+   * - A set turns FULL only when no read can reach its macros before its last
+       write
      - A read and a write of one set in one cycle
-   * - ``act_ready`` is registered from the values that ENABLE, BIST and the
-       set states take at that edge
+   * - ``act_ready`` is a register, and a BIST request is granted only while
+       it is low
      - A write to a set that the packer does not own
    * - A set's clock gate opens for each access on its macros
      - A read with the set's clock gate closed
-   * - The first group of a tile waits for an EMPTY set
+   * - The first group of a tile waits for an EMPTY set, a set still FILLING
+       with the tail of the tile before last included
      - A tile started in a set that is not EMPTY
 
-Two choices were left free, because the model passes with either. The fill
-pointer may toggle with the closing group or when the set turns FULL, and a
-set may turn EMPTY at its last read address or after that read's macro edge.
-The design takes the first of each.
+The set pipeline model also takes the rule that ``act_ready`` does not wait
+for a set while groups are dropped after a 512-group cut. Two choices were
+left free, because the model passes with either. The fill pointer may toggle
+with the closing group or when the set turns FULL, and a set may turn EMPTY at
+its last read address or after that read's macro edge. The design takes the
+first of each, as in the state table above.
 
 The models leave out the packet contents (a packet is its tag and index), the
 byte aligner (one packet per flit), the AXI domain, the TAP and its
