@@ -9,86 +9,185 @@ hazards) and reported only faults they could show with a failing case. Each
 fault below was fixed in the plan, which is now the Specification. A second
 review of the reset and test changes found four more cases.
 
-A run marked planned does not exist yet. No entry here claims a result, and
-the results are recorded in the run records as the runs are made.
+The last column names the run that covers each case. A bench run is named by
+its plusargs in ``designs/mcast_top.json``, and all ten passed on the RTL of
+8e6face (``make bench``). The other runs are in the run records. Where a run
+covers a case only in part, or a case is still open, the column says so.
 
 First review
 ------------
 
-==== ======================================== ======== ============================================ ==================================
-No.  Failing case                             Severity Fix                                          Covered by
-==== ======================================== ======== ============================================ ==================================
-1    Set A (mask 0x0020) drains at one packet Serious  Sets drain in fill order. A slow core        test=slow_core (planned)
-     in 8 cycles behind a slow core 5, while           throttles its group, later sets wait, and
-     FULL set B (mask 0x000F) waits about              ingress stops once both sets are occupied.
-     3,600 cycles and ingress stops. A slow            The root counts stall cycles per core
-     core throttles more than the sets                 (STALL[n]).
-     addressed to it.
-2    An output axi_phase toggling every 909   Serious  axi_phase is an input from the chip's clock  test=registers, accesses in both
-     ps cannot meet an AXI-sized budget, and           controller and enables the gate that makes   phases and in the first axi_clk
-     a fabric with its own 550 MHz divider             axi_clk. It takes the general port budget.   cycle after reset (planned).
-     cannot take its phase from an output.                                                          Sign-off timing of axi_phase in
-                                                                                                    all modes (planned).
-3    Credits that a core sends one cycle      Serious  One link_ready per link, low in reset and    test=reset, rst_n alone in
-     before the tile leaves reset are lost,            rising 16 cycles after it. The core sends    mid-tile and credits in the cycle
-     and after a reset of the block alone the          its buffer depth after each rise.            of the rise, then full rate
-     counter restarts at 0. The link can then                                                       (planned)
-     deadlock.
-4    The units add up to about 15,800 cells   Serious  The depth is at least 6 and is set within 6  Tile's first synthesis, cell and
-     at depth 8 and 18,800 at depth 12, and            to 12 at the first synthesis to come nearest flop counts per unit with the
-     FIFO_DEPTH alone cannot reach 22,000,             22,000. Beyond that the planned size is      depth chosen, in runs/ (planned)
-     and each entry adds about 2,400 flops to          corrected, not padded or cut. Chain counts
-     the chains.                                       follow the depth.
-5    With a two-cycle reader bubble, a        Serious  The reader fetches the next set's first      test=latency, dense start, sparse
-     17-byte first packet and the tail flit,           bitmap word during the current drain. A flit start and a 17-byte residue before
-     the first flit lands in cycle 10 and the          leaves in the cycle after its eighteenth     the last packet (planned).
-     drain takes N + 9. A second aligner               byte. The drain counts the tail flit (N + 8, test=workload, FIGURE
-     stage would break both. A sparse start            or N + 9 when the tile ends in two flits),   drain_overhead_cycles.
-     cannot form a flit in 10 cycles at all.           and the 10-cycle bound applies to starts
-                                                       whose first three packets hold 18 bytes.
-6    A link sender gated by its credits or    Serious  The synchronized reset holds the functional  Four-state reset simulation,
-     flits gets no clock edge in reset, and            clock gates open, the axi_clk gate excepted  scripts/reset_xsim, from an
-     its counter and link_valid stay unknown.          (case B2).                                   all-unknown start (planned)
-7    Power-up with trst_n high leaves the TAP Serious  Test mode and BIST selection reach the core  scripts/reset_xsim with the TAP
-     flops at random values, which could hand          only through the clk-domain test control     left unreset and only rst_n
-     the SRAMs to BIST in normal operation.            register, which rst_n clears and tap_valid   applied, then normal traffic
-                                                       qualifies. trst_n must come with the         (planned)
-                                                       power-on reset.
-8    A BIST start during traffic returns      Serious  BIST is granted only with CTRL.ENABLE clear  test=tap_bist, a start during
-     march data as packets, and groups taken           and both sets EMPTY, and is otherwise        traffic and then with the block
-     during BIST are lost while the count              refused (ERROR.BIST_REFUSED). During BIST    idle (planned)
-     advances.                                         ingress and drains stop. Afterwards both
-                                                       sets are EMPTY and ERROR.CONTENTS_LOST is
-                                                       set.
-9    With the value macros unrotated the top  Serious  The top's first floorplan tries the turned   Top's first floorplan with the
-     is about 630 by 170 um (3.7:1), and 5:1           row and checks pin access and the supply     turned SRAM row, its first global
-     leaves 56 um below the tiles. Turned              connection. It is kept if clean, otherwise   and detailed route, pin access and
-     R90, the pins sit where a via's M4                the macros stand unrotated at about 3.7:1    grid reports in runs/ (planned)
-     enclosure meets the macro's M4                    and the aspect is recorded as missed with
-     obstruction.                                      its cause.
-10   Back-to-back short tiles lose one or two Minor    The bitmap prefetch of finding 5.            test=short_tiles, sustained rate
-     cycles at each set switch, which gives                                                         (planned)
-     97% of full rate at 64 groups and 89% at
-     16.
-11   BIST cannot open the set clock gates,    Minor    The set gates open while BIST is active.     test=tap_bist, all six flags pass
-     whose test enable is scan_en and whose                                                         on the RTL (planned). BIST through
-     functional enables are off while both                                                          the TAP on the final netlist
-     sets are EMPTY.                                                                                (planned).
-12   At-speed capture can run axi_clk at 1.1  Minor    The axi_clk gate has no reset term (case     Sign-off timing in capture with
-     GHz through the reset term that holds             B2), and the reset term of the top's other   axi_clk at 1.818 ns (planned)
-     its gate open.                                    gates is masked in test mode.
-13   Test mode cannot pass a scanned          Minor    Test mode is static, comes from a register   Sign-off crossings and exceptions
-     synchronizer.                                     that scan leaves out, takes case analysis in in all modes (planned)
-                                                       the test modes and has a static crossing
-                                                       entry with its reason.
-14   The tile will not stay at 58% once scan  Minor    The tile is sized from the scan netlist plus Floorplan check script on the
-     flops (about 5 points) and repair are             10% for the tree and hold buffers.           placed tile (planned)
-     added.
-15   The IR split starves the top. The kit's  Minor    0.5% in the tile and 1.9% in the top, still  Sign-off ir at both levels
-     own figures show a block's internal drop          2.4% at peak, which is 3% at 1.25 times      (planned)
-     near 0.2% and a top's over 1.3% at 50 um          peak.
-     bumps.
-==== ======================================== ======== ============================================ ==================================
+.. list-table::
+   :header-rows: 1
+   :widths: 4 26 7 30 33
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - Set A (mask 0x0020) drains at one packet in 8 cycles behind a slow
+       core 5, while FULL set B (mask 0x000F) waits about 3,600 cycles and
+       ingress stops. A slow core throttles more than the sets addressed to
+       it.
+     - Serious
+     - Sets drain in fill order. A slow core throttles its group, later sets
+       wait, and ingress stops once both sets are occupied. The root counts
+       stall cycles per core (``STALL[n]``).
+     - ``+test=slow``, which also checks that ``STALL`` rises for the slow
+       core only. It failed in the tile's sign-off run (tile-2-signoff) on the
+       RTL of 5ee60f5 and passes on 8e6face.
+   * - 2
+     - An output ``axi_phase`` toggling every 909 ps cannot meet an AXI-sized
+       budget, and a fabric with its own 550 MHz divider cannot take its
+       phase from an output.
+     - Serious
+     - ``axi_phase`` is an input from the chip's clock controller and
+       enables the gate that makes ``axi_clk``. It takes the general port
+       budget.
+     - ``+test=registers`` and ``+test=reset``, which makes the first
+       accesses after reset in both phases of ``axi_phase``. Timing of
+       ``axi_phase`` in every mode is open until the top's sign-off passes.
+   * - 3
+     - Credits that a core sends one cycle before the tile leaves reset are
+       lost, and after a reset of the block alone the counter restarts at 0.
+       The link can then deadlock.
+     - Serious
+     - One ``link_ready`` per link, low in reset and rising 16 cycles after
+       it. The core sends its buffer depth after each rise.
+     - ``+test=reset``: ``rst_n`` alone in mid-traffic, credits offered while
+       ``link_ready`` is low, each held core getting exactly its buffer
+       depth, then a restart at full rate.
+   * - 4
+     - The units add up to about 15,800 cells at depth 8 and 18,800 at depth
+       12, ``FIFO_DEPTH`` alone cannot reach 22,000, and each entry adds about
+       2,400 flops to the chains.
+     - Serious
+     - The depth is at least 6 and is set within 6 to 12 at the first
+       synthesis to come nearest 22,000. Beyond that the planned size is
+       corrected, not padded or cut. Chain counts follow the depth.
+     - The tile synthesis sweep (``make depth-sweep`` on 5ee60f5). Depth 12
+       comes nearest, and the tile is then about 44% of the planned size
+       (9,665 cells). The planned size is corrected and nothing was added.
+       An entry adds 310 flops, not 2,400. The 194,000 cells of the
+       requirements stay missed.
+   * - 5
+     - With a two-cycle reader bubble, a 17-byte first packet and the tail
+       flit, the first flit lands in cycle 10 and the drain takes *N* + 9. A
+       second aligner stage would break both. A sparse start cannot form a
+       flit in 10 cycles at all.
+     - Serious
+     - The reader fetches the next set's first bitmap word during the current
+       drain. A flit leaves in the cycle after its eighteenth byte. The drain
+       counts the tail flit (*N* + 8, or *N* + 9 when the tile ends in two
+       flits), and the 10-cycle bound applies to starts whose first three
+       packets hold 18 bytes.
+     - ``+test=latency`` (dense start, sparse start, a 17-byte residue before
+       the last packet, and a dense tile right behind it) and
+       ``+test=workload`` (``FIGURE drain_overhead_cycles`` 8). In part: the
+       bench counts from the ports and does not see a cold set's bitmap read,
+       which the RTL of 8e6face issues two cycles before the first value
+       read.
+   * - 6
+     - A link sender gated by its credits or flits gets no clock edge in
+       reset, and its counter and ``link_valid`` stay unknown.
+     - Serious
+     - The synchronized reset holds the functional clock gates open, the
+       ``axi_clk`` gate excepted (case B2).
+     - The four-state reset check, cases a and c, on the RTL, the
+       synthesized and the final netlists of both levels (reset record).
+   * - 7
+     - Power-up with ``trst_n`` high leaves the TAP flops at random values,
+       which could hand the SRAMs to BIST in normal operation.
+     - Serious
+     - Test mode and BIST selection reach the core only through the
+       ``clk``-domain test control register, which ``rst_n`` clears and
+       ``tap_valid`` qualifies. ``trst_n`` must come with the power-on
+       reset.
+     - The four-state reset check, case b (TAP left unreset, only ``rst_n``,
+       then traffic), on the top's RTL and netlists. ``+test=tap`` checks that
+       BIST needs a new ``trst_n`` after ``rst_n`` alone.
+   * - 8
+     - A BIST start during traffic returns march data as packets, and groups
+       taken during BIST are lost while the count advances.
+     - Serious
+     - BIST is granted only with ``CTRL.ENABLE`` clear, both sets EMPTY and
+       ``act_ready`` low, and is otherwise refused
+       (``ERROR.BIST_REFUSED``). During BIST ingress and drains stop.
+       Afterwards both sets are EMPTY and ``ERROR.CONTENTS_LOST`` is set.
+     - ``+test=tap``: a start during traffic is refused, a start in test mode
+       is refused, and a run with the block idle ends with the sets EMPTY.
+       In part: a request that meets the first cycle in which ENABLE reads 0
+       is not in the bench, and the ``act_ready`` term of the grant is not in
+       the RTL of 8e6face.
+   * - 9
+     - With the value macros unrotated the top is about 630 by 170 um
+       (3.7:1), and 5:1 leaves 56 um below the tiles. Turned R90, the pins
+       sit where a via's M4 enclosure meets the macro's M4 obstruction.
+     - Serious
+     - The top's first floorplan tries the turned row and checks pin access
+       and the supply connection. It is kept if clean, otherwise the macros
+       stand unrotated and the aspect is recorded as missed with its cause.
+     - Run top_turned_row: the turned row failed pin access (1,218 SRAM pins
+       without an access point) in every variant, and run
+       top_upright_standin reached every pin upright. The macros stand
+       upright, and the outline is 611.28 by 174.15 um, 3.51:1 (run
+       top_route_4). The 5:1 aspect is missed with that cause.
+   * - 10
+     - Back-to-back short tiles lose one or two cycles at each set switch,
+       which gives 97% of full rate at 64 groups and 89% at 16.
+     - Minor
+     - The bitmap prefetch of finding 5.
+     - ``+test=short``: tiles of 64 groups run at 97% and tiles of 16 groups
+       at 89% of the ingress rate, not full rate. Open. The limit is the set
+       hand-off at the packer, which the prefetch does not touch.
+   * - 11
+     - BIST cannot open the set clock gates, whose test enable is
+       ``scan_en`` and whose functional enables are off while both sets are
+       EMPTY.
+     - Minor
+     - The set gates open while BIST is active.
+     - ``+test=tap`` on the RTL, with all six flags and a failing macro of
+       each kind, and the BIST check through the TAP on the final netlists,
+       where each of the six macros with a stuck cell drops its own flag only
+       (BIST record).
+   * - 12
+     - At-speed capture can run ``axi_clk`` at 1.1 GHz through the reset
+       term that holds its gate open.
+     - Minor
+     - The ``axi_clk`` gate has no reset term (case B2), and the reset term
+       of the top's other gates is masked in test mode.
+     - Open. Sign-off timing of the top in ``capture`` with ``axi_clk`` at
+       1.818 ns has not passed yet. The tile, which has no ``axi_clk``,
+       passed ``capture`` in run tile-2-signoff.
+   * - 13
+     - Test mode cannot pass a scanned synchronizer.
+     - Minor
+     - Test mode is static, comes from a register that scan leaves out, takes
+       case analysis in the test modes and has a static crossing entry with
+       its reason.
+     - In part. The scan stitch leaves the test control register out, and
+       the tile's sign-off found no crossing (run tile-2-signoff). The top's
+       sign-off crossings check has not passed yet.
+   * - 14
+     - The tile will not stay at 58% once scan flops (about 5 points) and
+       repair are added.
+     - Minor
+     - The tile is sized from the scan netlist plus 10% for the tree and hold
+       buffers.
+     - ``make check-layout`` on the placed tile (tile CI record), 50.9% placed
+       and 53.3% routed in run tile-2.
+   * - 15
+     - The IR split starves the top. The kit's own figures show a block's
+       internal drop near 0.2% and a top's over 1.3% at 50 um bumps.
+     - Minor
+     - 0.5% in the tile and 1.9% in the top, still 2.4% at peak, which is 3%
+       at 1.25 times peak.
+     - Tile: sign-off ``ir`` 0.25% (run tile-2-signoff). Top: open. The
+       flow's own analysis gave 2.23% fed from every M9 strap (run
+       top_route_4, an estimate), and sign-off's drop at the bumps has not
+       been read.
 
 Second review
 -------------
@@ -99,42 +198,139 @@ first one caused. Its four cases led to the rules for ``link_ready``, the
 that the Specification gives under Flow control, Clocks and clock gates, Scan
 and Resets.
 
-==== ======================================== ======== ============================================ ==================================
-No.  Failing case                             Severity Fix                                          Covered by
-==== ======================================== ======== ============================================ ==================================
-B1   A reset of the block alone in            Serious  When link_ready falls, the core discards its test=reset, rst_n alone with full
-     mid-traffic restarts the tile's counter           buffered flits and pending credit pulses and core buffers, the bench's core
-     at 0 while the core still holds flits,            returns no credit for them. link_ready rises model checking for overrun
-     so the buffer depth that the core                 16 cycles after the reset ends, longer than  (planned)
-     returns after link_ready rises gives the          the link's round trip, and a pulse counts
-     tile more credits than the core has free          only while link_ready is high.
-     slots.
-B2   The reset term holds the axi_clk gate    Serious  The axi_clk gate has no reset term. Its      test=registers, accesses in the
-     open. The AXI flops are then clocked at           enable is axi_phase and its test enable      first axi_clk cycle after reset
-     each clk edge in reset, off the fabric's          scan_en. The synchronized reset is stretched (planned). scripts/reset_xsim, AXI
-     edges, and a transfer at the end of               (two stages plus four) so that each AXI flop outputs known after reset
-     reset is sampled at an edge that the              sees at least two axi_clk edges in reset.    (planned).
-     fabric never made.
-B3   Scan data shifted through the reset      Serious  The reset synchronizer and the synchronizers Scan shift simulation through all
-     synchronizer resets the test control              that feed the test control register are left chains on the final netlist
-     register and clears test mode during              out of scan, with the TAP flops and the      (planned)
-     shift.                                            register.
-B4   After a reset in mid-tile the activation Serious  CTRL.ENABLE is 0 after reset, and software   test=reset, rst_n in mid-tile
-     buffer goes on with the rest of its               restarts the activation buffer at the first  followed by the restart sequence,
-     tile, and the block stores that                   group of a layer tile before it sets ENABLE. checking that the next tile is
-     remainder as a whole layer tile.                  A group offered when the reset came belongs  whole and carries tag 0 (planned)
-                                                       to no stored tile.
-==== ======================================== ======== ============================================ ==================================
+.. list-table::
+   :header-rows: 1
+   :widths: 4 26 7 30 33
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - B1
+     - A reset of the block alone in mid-traffic restarts the tile's counter
+       at 0 while the core still holds flits, so the buffer depth that the
+       core returns after ``link_ready`` rises gives the tile more credits
+       than the core has free slots.
+     - Serious
+     - When ``link_ready`` falls, the core discards its buffered flits and
+       pending credit pulses and returns no credit for them.
+       ``link_ready`` rises 16 cycles after the reset ends, longer than the
+       link's round trip, and a pulse counts only while ``link_ready`` is
+       high.
+     - ``+test=reset``, whose cores discard their flits at the fall and check
+       for overrun, and the flow-control model, whose ``CORE_DROPS_CREDITS``
+       and ``READY_WAITS`` variants fail as they should.
+   * - B2
+     - The reset term holds the ``axi_clk`` gate open. The AXI flops are then
+       clocked at each ``clk`` edge in reset, off the fabric's edges, and a
+       transfer at the end of reset is sampled at an edge that the fabric
+       never made.
+     - Serious
+     - The ``axi_clk`` gate has no reset term. Its enable is ``axi_phase``
+       and its test enable ``scan_en``. The synchronized reset is stretched
+       (two stages plus four) so that each AXI flop sees at least two
+       ``axi_clk`` edges in reset.
+     - ``+test=reset``, which holds an AXI read and write valid through the
+       release in both phases and checks the cycle in which each is taken,
+       and the four-state reset check, whose AXI ready and valid outputs are
+       known and low from the second ``axi_clk`` edge of reset.
+   * - B3
+     - Scan data shifted through the reset synchronizer resets the test
+       control register and clears test mode during shift.
+     - Serious
+     - The reset synchronizer and the synchronizers that feed the test
+       control register are left out of scan, with the TAP flops and the
+       register.
+     - The scan stitch's exclusions and the scan shift check through all 48
+       top chains and the 6 tile chains on the final netlists (scan shift
+       record). In part: the shift check holds the TAP in reset, so test mode
+       is clear while it shifts, and it shows that the chains match their
+       definitions rather than that test mode holds through a shift.
+   * - B4
+     - After a reset in mid-tile the activation buffer goes on with the rest
+       of its tile, and the block stores that remainder as a whole layer
+       tile.
+     - Serious
+     - ``CTRL.ENABLE`` is 0 after reset, and software restarts the activation
+       buffer at the first group of a layer tile before it sets ENABLE. A
+       group offered when the reset came belongs to no stored tile.
+     - ``+test=reset``: ``rst_n`` alone in mid-tile, then the restart
+       sequence, with the next tiles checked against the reference model.
+
+Requests that meet
+------------------
+
+The rules R1 to R21 of the Interface note (section Requests that meet) are
+covered as follows. Where no run hits the exact cycle of a rule, the table
+says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 60
+
+   * - Rule
+     - Run
+     - Extent
+   * - R1
+     - ``+test=limits``
+     - A mask written while its set drains applies at the next drain. The
+       write is not placed at the sampling edge itself.
+   * - R2, R3, R7
+     - None
+     - No bench case places a W1C clear, a read or a BIST request at the
+       exact edge of the change.
+   * - R4
+     - ``+test=registers``
+     - A write and a read of one register in the same cycle.
+   * - R5, R6
+     - Every run
+     - Assertions on every macro, and the reference model on every flit.
+   * - R8, R12
+     - ``+test=tap``
+     - ENABLE set during a BIST run, and ``rst_n`` during a run.
+   * - R9, R18
+     - ``+test=reset``
+     - Credits offered while ``link_ready`` is low and in the cycle of its
+       rise, with each held core getting exactly its buffer depth.
+   * - R10
+     - ``+test=registers``
+     - ``LINK_ERR`` on a 32nd credit. A pulse at 31 in the cycle of a flit is
+       not placed on purpose.
+   * - R11, R19, R20
+     - ``+test=tap``
+     - IDCODE after a TAP reset, and BIST after ``rst_n`` alone needing a new
+       ``trst_n``.
+   * - R13
+     - ``+test=limits``
+     - All-zero groups and a zero mask.
+   * - R14
+     - ``+test=latency``, ``+test=workload``, ``+test=short``
+     - Indirect, through the first flit after each tile is closed.
+   * - R15, R17
+     - ``+test=limits``, every run
+     - ENABLE cleared and set again in mid-tile, and ENABLE 0 after reset.
+   * - R16
+     - ``+test=reset``
+     - An AXI read and write held valid through the release, in both phases
+       of ``axi_phase``.
+   * - R21
+     - ``+test=limits`` and the random runs
+     - The ingress half, through the bench's check of ``act_ready`` against
+       ENABLE. The BIST half, a request that meets the first cycle in which
+       ENABLE reads 0, has no bench case.
 
 Other runs
 ----------
 
-The outcomes where requests meet, rules R1 to R21 of the Interface note
-(section Requests that meet), are covered by test=registers, test=limits and
-the two random runs (test=random with seed=1 and seed=2), all planned except
-test=random, which is in the testbench. Flat timing across both levels, with
-the tile's port budgets from the Specification, covers the split of the period
-between the levels (planned).
+The flat timing of both levels with the tile's port budgets
+(``scripts/flat_timing.tcl``) checks the split of the period between the
+levels. No run of it is recorded yet, so that split is still open.
 
-Each counterexample of the protocol models (Specification, section Protocol
-models) is to become a bench case on the RTL (planned).
+Of the protocol models' counterexamples, ``CORE_DROPS_CREDITS`` and
+``READY_WAITS`` have bench cases in ``+test=reset``. Short tiles back to back
+(``START_NEEDS_EMPTY``, ``FULL_AFTER_WRITE``) appear only as a 3-group and a
+1-group tile at the end of ``+test=latency`` and as tiles of 1 to 8 groups in
+the random runs, not as the dedicated case of the models. ``READ_AHEAD_LIMIT``,
+``TREE_VALID_RESET`` and ``GATE_FOLLOWS_ACCESS`` rest on the assertions and the
+reference model in every run, and ``READY_FROM_NEXT`` has no bench case.
