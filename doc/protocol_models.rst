@@ -272,9 +272,10 @@ FULL before the last write (``FULL_AFTER_WRITE``)
 
   *Bench case (rule R21).* Hold ``act_valid`` high, clear ENABLE, and move the
   BIST_START Update-DR over several ``tck`` phases so that the synchronized
-  request meets the first cycle in which ENABLE reads 0. ``act_ready`` must be
-  low in every cycle in which ENABLE reads 0 and in the cycle BIST starts, and
-  no macro may be written while ``bist_active`` is high.
+  request meets the first cycle in which ENABLE reads 0. A group taken in that
+  cycle must be stored and delivered, ``act_ready`` must be low from the next
+  cycle and whenever BIST starts, and no macro may be written while
+  ``bist_active`` is high. The bench has no such case yet.
 
 Set gate from the state (``GATE_FOLLOWS_ACCESS``)
   A set turns EMPTY at its last read address, so that read's macro edge falls
@@ -302,21 +303,27 @@ Short tiles back to back (``START_NEEDS_EMPTY``)
 Findings for the specification
 ------------------------------
 
-* The Interface note (Ingress) and the Specification (Sets and the hand-off
-  between packer and reader) hold ``act_ready`` low only while the set that
-  fills next is FULL or DRAINING. That is not enough for short tiles
-  (``START_NEEDS_EMPTY``). A tile's first group must wait until its set is
-  EMPTY.
-* The Interface note (Ingress) lacks the rule of the Specification (Errors and
-  limits) that ``act_ready`` does not wait for a set while groups are dropped.
-* The state table of the Specification turns a set EMPTY after its last
-  read's macro edge, while its section Protocol models says the design turns
-  it EMPTY at its last read address. Both pass here, and the two documents
-  should name the same one.
-* The set clock gate must open for every access on the set's macro pins, not
-  only in states, or the last read of a set finds it closed.
-* Rule R21 (``act_ready`` registered from the values taken at the same edge) is
-  needed, not only a convenience.
+The models found five gaps in the first documents, and the Specification and
+the Interface note now state each as the RTL builds it.
+
+* A tile's first group must wait until its set is EMPTY, not only until it is
+  no longer FULL or DRAINING (``START_NEEDS_EMPTY``). A set still FILLING with
+  the tail of the tile before last counts as not EMPTY.
+* ``act_ready`` does not wait for a set while groups are dropped after the
+  512-group cut. The Interface note (Ingress) now says so.
+* Both documents turn a set EMPTY at its last read address, as the model does.
+* The set clock gate opens for every access on the set's macro pins, not only
+  in states, or the last read of a set finds it closed.
+* A group taken in the first cycle in which ENABLE reads 0 must not meet a
+  BIST grant (``READY_FROM_NEXT``). The model closes this by registering
+  ``act_ready`` from the values taken at the same edge. The RTL keeps
+  ``act_ready`` one cycle later, stores that group, and grants BIST only while
+  ``act_ready`` is low (rule R21). This second form is not modelled.
+
+The RTL also turns a set FULL one edge before its last macro write, where the
+model turns it FULL at the write (``FULL_AFTER_WRITE``). The reader's first
+read of the set still reaches the macros after that write, but the earlier
+FULL is not modelled either.
 
 Reference model
 ---------------

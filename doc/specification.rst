@@ -1060,11 +1060,10 @@ of them gives its counterexample.
    * - The reader reads ahead only while the skid buffer can take every read
        in flight
      - Skid buffer overflow
-   * - A set turns FULL only when no read can reach its macros before its last
-       write
+   * - A set turns FULL only once its last write is done
      - A read and a write of one set in one cycle
-   * - ``act_ready`` is a register, and a BIST request is granted only while
-       it is low
+   * - ``act_ready`` is registered from the values that ENABLE, BIST and the
+       set states take at that edge
      - A write to a set that the packer does not own
    * - A set's clock gate opens for each access on its macros
      - A read with the set's clock gate closed
@@ -1073,7 +1072,20 @@ of them gives its counterexample.
      - A tile started in a set that is not EMPTY
 
 The set pipeline model also takes the rule that ``act_ready`` does not wait
-for a set while groups are dropped after a 512-group cut. Two choices were
+for a set while groups are dropped after a 512-group cut.
+
+The RTL differs from the models at two points, and neither difference is
+model-checked:
+
+* A set turns FULL at the edge that loads its last write registers, one edge
+  before the macro write, where the model turns it FULL at the write. The
+  reader's first read still reaches the macros one edge after that write.
+* ``act_ready`` is registered from the values held before the edge, so it
+  falls one cycle after ENABLE first reads 0. The counterexample of the
+  ``act_ready`` rule is closed instead by granting BIST only while
+  ``act_ready`` is low.
+
+Two choices were
 left free, because the model passes with either. The fill pointer may toggle
 with the closing group or when the set turns FULL, and a set may turn EMPTY at
 its last read address or after that read's macro edge. The design takes the
