@@ -109,8 +109,8 @@ Pipeline and latency
 --------------------
 
 Latency is counted from the set's first SRAM read address, the bitmap read
-included. Cycle 0 is the cycle in which the reader's address register holds
-that address, and a stage listed against cycle *c* is loaded at the clock edge
+included. Cycle 0 is the cycle at whose end the reader's address register is
+loaded with that address, and a stage listed against cycle *c* is loaded at the clock edge
 that ends cycle *c*. The table assumes that the set's first value words are
 read in the same cycle as its first bitmap word. Packet *j* of the set follows
 packet 0 by *j* cycles when nothing blocks it.
@@ -207,9 +207,10 @@ cycle *t* (cycle 6 above) gives its ``pkt_free`` pulse in cycle *t* + 2. The
 root counter rises at the end of that cycle, and the credit is used again in
 the next. To issue one packet per cycle to one core, 6 credits must be out at
 once, which needs a ``FIFO_DEPTH`` of at least 6. The sizing range is
-therefore 6 to 12, inside the 4 to 12 that the requirements accept. At depth 6
-the bench streamed one packet per cycle with no bubble. The depth is set to 12
-(see Sizes).
+therefore 6 to 12, inside the 4 to 12 that the requirements accept. A
+simulation of the tile RTL at depth 6 streamed one packet per cycle with no
+bubble, but it is not among the recorded runs. The depth is set to 12 (see
+Sizes).
 
 A reset drops the partial flit, the FIFO contents and the packet in the tile
 input register, and returns no ``pkt_free`` for them. The root credits return
@@ -311,10 +312,11 @@ so no group is written while ``bist_active`` is high.
 A set's clock gate opens for every access on its macro pins (a write, a read
 or the bitmap prefetch) and while BIST is active.
 
-Ingress and the drain do not meet on one set. A set is written only while it
-is FILLING and read only while it is FULL (the bitmap prefetch) or DRAINING.
-A set that turns FULL at edge *E* has its last write at edge *E* + 1, and the
-reader's first read of it reaches the macros at *E* + 2 at the earliest.
+Ingress and the drain do not meet on one set. A set takes groups only while it
+is FILLING and is read only while it is FULL (the bitmap prefetch) or
+DRAINING. A set that turns FULL at edge *E* has its last macro write at edge
+*E* + 1, and the reader's first read of it reaches the macros at *E* + 2 at the
+earliest.
 Ingress counts a set as EMPTY from the edge of its last read address. The first
 group of the next tile for that set can be taken at the edge at which the last
 read reaches the macros, and the packer writes a group two cycles after it is
@@ -333,10 +335,10 @@ per cycle. Its packets are not issued, take no credit, send no flit and are not
 counted in ``ISSUED``.
 
 ``ISSUED`` and ``STALL[n]`` are 32-bit counters in the ``clk`` domain that
-wrap. They are cleared only by reset. The issue and stall events reach the
-counters one cycle after the event. The counters register their event first,
-so an event shows in a read whose handshake is at least two ``clk`` edges
-later. A sticky error bit shows one ``clk`` edge after its pulse.
+wrap. They are cleared only by reset. Each counter registers its event first
+and counts it one cycle later, so an event shows in a read whose handshake is
+at least two ``clk`` edges after it. A sticky error bit shows one ``clk`` edge
+after its pulse.
 
 A write takes effect at the ``axi_clk`` edge of its handshake. After a reset
 with the request valid throughout, the ready outputs rise at the first
@@ -626,7 +628,8 @@ Top         48      852 to 853 (40,938 in   48 at the tile boundaries, 2 inside 
                     all)                    segments, plus each tile's own
 =========== ======= ======================= ===========================================
 
-The top segments hold 4,938 flops in all, 102 or 103 a chain.
+The top segments hold 4,938 flops in all, 102 or 103 a chain, against the
+estimate of 75 and the room of 250.
 
 The TAP and the core
 ~~~~~~~~~~~~~~~~~~~~
@@ -673,7 +676,8 @@ synchronized copy (qualified by ``tap_valid``) is a start request.
   both sets EMPTY), ``act_ready`` is low and test mode is clear.
   ``bist_active`` rises 3 to 4 ``clk`` cycles after the Update-DR edge, done and
   the six pass flags clear, and the march runs over all six macros in parallel
-  at the core clock.
+  at the core clock. The ``act_ready`` term is being added to the grant, and
+  the RTL of 6ac0ec7 grants on ``bist_allowed`` and test mode alone.
 * Otherwise ``bist_refused`` pulses for one cycle. It sets
   ``ERROR.BIST_REFUSED`` and the refused bit of BIST_STATUS, which holds until
   the next request or ``rst_n``. Nothing else changes. The selection stays high
@@ -934,11 +938,11 @@ Depth 12, the top of the range, comes nearest and is set. The tile is then
 about 44% of the planned 22,000 cells, because the FIFOs and aligners are much
 smaller than the plan's estimates (2,644 and 4,487 cells at depth 8 against
 6,000 and 8,000). We corrected the planned size to what synthesis gives, about
-9,700 cells a tile, and added nothing. The placed tile of run tile-2 has 11,746
+9,700 cells a tile, and nothing was added or cut to reach a count. The placed tile of run tile-2 has 11,746
 cells with its scan flops, buffers and clock tree.
 
 The top's synthesis with the tiles and SRAMs as black boxes (RTL near 50c1c2b,
-an estimate) gave 17,615 cells and 5,088 flops:
+an estimate) gave 17,615 cells and 5,084 flops:
 
 =================================== ==========
 Unit                                Cells
@@ -952,7 +956,7 @@ Tree                                988
 Glue                                1,941
 AXI registers                       2,743
 BIST and TAP                        1,284
-Top of the hierarchy                156
+Rest of the top level               156
 Total                               17,615
 =================================== ==========
 
@@ -973,7 +977,7 @@ for power. The runs that cover each review finding are listed in the Design
 review.
 
 Each bench run is one plusarg set of ``designs/mcast_top.json``. All ten
-passed in the simulator on the RTL of 8e6face (``make bench``):
+passed in Verilator on the RTL and bench of 8e6face (``make bench``):
 
 .. list-table::
    :header-rows: 1
@@ -1085,8 +1089,7 @@ model-checked:
   ``act_ready`` rule is closed instead by granting BIST only while
   ``act_ready`` is low.
 
-Two choices were
-left free, because the model passes with either. The fill pointer may toggle
+Two choices were left free, because the model passes with either. The fill pointer may toggle
 with the closing group or when the set turns FULL, and a set may turn EMPTY at
 its last read address or after that read's macro edge. The design takes the
 first of each, as in the state table above.
