@@ -1089,10 +1089,10 @@ model-checked:
   ``act_ready`` rule is closed instead by granting BIST only while
   ``act_ready`` is low.
 
-Two choices were left free, because the model passes with either. The fill pointer may toggle
-with the closing group or when the set turns FULL, and a set may turn EMPTY at
-its last read address or after that read's macro edge. The design takes the
-first of each, as in the state table above.
+Two choices were left free, because the model passes with either. The fill
+pointer may toggle with the closing group or when the set turns FULL, and a
+set may turn EMPTY at its last read address or after that read's macro edge.
+The design takes the first of each, as in the state table above.
 
 The models leave out the packet contents (a packet is its tag and index), the
 byte aligner (one packet per flit), the AXI domain, the TAP and its
