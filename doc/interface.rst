@@ -18,8 +18,9 @@ Clock, reset and phase
 Port           Dir   Width Meaning
 ============== ===== ===== =====================================================
 ``clk``        in    1     Core clock, 1.1 GHz in function, 100 MHz in shift
-``rst_n``      in    1     Reset, active low, asynchronous assertion, passes a
-                           two-stage synchronizer on ``clk``
+``rst_n``      in    1     Reset, active low, asynchronous assertion, released
+                           through two synchronizing and four stretching
+                           stages on ``clk``
 ``axi_phase``  in    1     High in the core cycle that ends with a rising edge of
                            the 550 MHz fabric clock; enables the ``axi_clk`` gate
 ============== ===== ===== =====================================================
@@ -154,7 +155,7 @@ Address   Name           Access Fields
 0x008     ``CTRL``       RW     [0] ENABLE, 0 after reset
 0x00C     ``STATUS``     RO     [1:0] set 0 state, [3:2] set 1 state (0 EMPTY, 1 FILLING,
                                 2 FULL, 3 DRAINING), [4] set that fills next, [5] set that
-                                drains next, [6] BIST selected, [7] BIST done,
+                                drains next, [6] BIST active, [7] BIST done,
                                 [13:8] BIST pass flags (value bank 0 and 1 of set 0,
                                 bitmap of set 0, then the same for set 1)
 0x010     ``ERROR``      W1C    [0] OVERFLOW (a tile passed 512 groups), [1] BIST_REFUSED,

@@ -532,7 +532,7 @@ unreachable. After either, software and the chip must follow this sequence.
 2. Release ``rst_n``. The block leaves reset 6 ``clk`` cycles later, and each
    ``link_ready`` rises 16 cycles after that.
 3. Read ``ID`` and ``CAPS``. Check that ``STATUS`` shows both sets EMPTY and
-   BIST not selected, and that ``COUNT0``, ``COUNT1`` and ``ERROR`` read 0.
+   BIST not active, and that ``COUNT0``, ``COUNT1`` and ``ERROR`` read 0.
 4. Write ``MASK0`` and ``MASK1``.
 5. Restart the activation buffer at the first group of a layer tile. Every
    tile that was stored, in flight or partly delivered is lost, and the cores
