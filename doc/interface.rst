@@ -22,7 +22,7 @@ Port           Dir   Width Meaning
                            through two synchronizing and four stretching
                            stages on ``clk``
 ``axi_phase``  in    1     High in the core cycle that ends with a rising edge of
-                           the 550 MHz fabric clock; enables the ``axi_clk`` gate
+                           the 550 MHz fabric clock. Enables the ``axi_clk`` gate
 ============== ===== ===== =====================================================
 
 Ingress
@@ -54,7 +54,7 @@ vector: ``link_data[144n+143:144n]``, ``link_bytes[5n+4:5n]``,
 Port             Dir   Width Meaning
 ================ ===== ===== ===================================================
 ``link_valid``   out   16    A flit is on ``link_data`` this cycle
-``link_data``    out   2304  144-bit flits; the first byte of the stream in
+``link_data``    out   2304  144-bit flits, the first byte of the stream in
                              bits 7:0
 ``link_bytes``   out   80    Valid bytes in the flit, 18 except in a last flit
 ``link_last``    out   16    Last flit of a layer tile, padded with zero bytes
@@ -111,7 +111,7 @@ Port                 Dir   Width Meaning
 ==================== ===== ===== ===============================================
 
 One write and one read may be outstanding. A write is taken when both
-``s_axi_awvalid`` and ``s_axi_wvalid`` are high; ``s_axi_awready`` and
+``s_axi_awvalid`` and ``s_axi_wvalid`` are high. ``s_axi_awready`` and
 ``s_axi_wready`` are then high together for one ``axi_clk`` cycle, and
 ``s_axi_bvalid`` follows. The ready outputs are low while the core domain is in
 reset.
@@ -128,7 +128,7 @@ Port           Dir   Width Meaning
 ``tdo``        out   1     Test data out, changes on the falling edge of ``tck``
 ``tdo_en``     out   1     ``tdo`` is driven (Shift-IR or Shift-DR)
 ``trst_n``     in    1     TAP reset, active low, asynchronous
-``scan_en``    in    1     Scan shift enable; also the test enable of every
+``scan_en``    in    1     Scan shift enable, also the test enable of every
                            clock gate
 ``scan_in``    in    48    Scan chain inputs
 ``scan_out``   out   48    Scan chain outputs
@@ -143,7 +143,7 @@ Registers
 
 Addresses are byte addresses of 32-bit registers. Bits not listed read 0 and
 ignore writes. An address that is not listed reads 0 and ignores writes, with
-an OKAY response. Byte strobes apply to RW registers; a W1C register clears a
+an OKAY response. Byte strobes apply to RW registers, and a W1C register clears a
 bit only where its strobe is set.
 
 ========= ============== ====== =========================================================
