@@ -223,12 +223,11 @@ A flit goes out only when the link sender holds a link credit, and each flit
 spends one, a tail flit included. The aligner takes nothing from the FIFO while
 a tail flit waits for its credit. The sender's counter is 0 after reset. Each
 counted ``link_credit`` pulse adds one, up to 31. A pulse counts only in a
-cycle in which ``link_ready`` is high at the port. The pulse is registered on
-entry, and the counter sees it in the next cycle. A pulse that finds the
-counter at 31 in that cycle is lost, unless a flit leaves on ``link_valid`` in
-the same cycle (cycle *t* + 2 for a pulse at the pin in cycle *t*). A lost
-pulse sets the core's bit in ``LINK_ERR`` through a ``credit_err`` pulse two
-cycles after the ``link_credit`` pulse.
+cycle in which ``link_ready`` is high at the port. A pulse at the pin in cycle
+*t* is registered on entry and reaches the counter in cycle *t* + 1. If the
+counter is at 31 then, the pulse is lost unless a flit goes out on
+``link_valid`` in cycle *t* + 2. A lost pulse gives a ``credit_err`` pulse in
+cycle *t* + 2, which sets the core's bit in ``LINK_ERR``.
 
 A ``link_credit`` pulse in cycle *t* lets a waiting flit onto ``link_data``
 from cycle *t* + 3. A core that returns a credit one cycle after it takes a
