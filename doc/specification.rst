@@ -729,8 +729,8 @@ Requests that meet, because each is seen at the ports or registers. In short:
 * a BIST request is judged on the values held before its edge, and is granted
   only while ``act_ready`` is low
 * a group taken in the first cycle in which ENABLE reads 0 is stored
-* a link credit in the cycle in which ``link_ready`` rises counts, and one at
-  31 counts only when a flit leaves in the cycle the counter sees it
+* a link credit in the cycle in which ``link_ready`` rises counts, and one that
+  reaches the counter at 31 counts only when a flit is sent at the same edge
 * an AXI request at the first ``axi_clk`` edge after reset is served, while
   ingress waits for ``CTRL.ENABLE`` and credits wait for ``link_ready``
 
