@@ -198,7 +198,8 @@ BYPASS      0xF    1            Also selected by every other code, 0x0 included
 Hand-off views
 --------------
 
-``make views`` writes the views of a level from its final routed database,
+``make views`` writes the views of a level from its final routed database
+(``6_final.odb`` in ``build/<area>/orfs/results/asap7/<level>/base``),
 ``make LEVEL=mcast_tile views`` into ``build/tile/views`` and
 ``make LEVEL=mcast_top views`` into ``build/top/views``. The tile's views have
 been built from run tile-2. The top's have not been signed off.
@@ -220,8 +221,9 @@ Chain definitions           ``<level>_chains.tsv``                         One l
 
 The constraints of each mode are in ``constraints/`` (``mcast_top_func.sdc``,
 ``_shift``, ``_capture`` and ``_bist``, and the tile's ``func``, ``shift`` and
-``capture``). The views' SDC is the flow's file, which leaves ``scan_en`` and
-test mode free.
+``capture``). The views' SDC is a copy of the level's base file
+(``constraints/<level>.sdc``). The top's leaves ``scan_en`` and test mode
+free, and the tile's times ``func`` with ``scan_en`` held at 0.
 
 The chain definition file has the columns ``chain``, ``position``,
 ``instance``, ``kind`` (``flop`` or ``lockup``), ``clock`` and
