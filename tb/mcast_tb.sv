@@ -10,6 +10,7 @@ module mcast_tb;
   localparam int MAX_TILES = 4096;
   localparam int MAX_ERRORS = 20;
   localparam int DRAIN_LIMIT = 10;
+  localparam int BIST_CYCLES = 2564;         // from bist_active to done, March C- over 256 words
 
   // REGISTER ADDRESSES
   localparam logic [11:0] ADDR_ID = 12'h000;
@@ -391,6 +392,8 @@ module mcast_tb;
   bit  core_ready_seen [NUM_CORES];
   bit  core_mid_tile [NUM_CORES];
   int  flits_seen [NUM_CORES];
+  bit  release_one [NUM_CORES];
+  int  flit_due [NUM_CORES];
   bit  check_contiguous = 1'b0;
 
   function automatic void set_cores(input int depth, input int mode, input int pct, input int period);
@@ -460,6 +463,10 @@ module mcast_tb;
     end
     core_used[n]++;
     flits_seen[n]++;
+    if (flit_due[n] > 0) begin
+      if (cycle != flit_due[n]) fail($sformatf("core %0d: waiting flit came in cycle %0d, expected %0d", n, cycle, flit_due[n]));
+      flit_due[n] = 0;
+    end
     data = link_data[FLIT_W*n +: FLIT_W];
     bytes = link_bytes[LINK_BYTES_W*n +: LINK_BYTES_W];
     tag = link_tag[TAG_W*n +: TAG_W];
@@ -615,6 +622,12 @@ module mcast_tb;
             end
             default: ;
           endcase
+        end
+        if (release_one[n] && core_used[n] > 0 && core_pending[n] == 0) begin
+          core_used[n]--;
+          core_pending[n]++;
+          release_one[n] = 1'b0;
+          flit_due[n] = cycle + 3;
         end
         if (extra_credits[n] > 0) begin
           link_credit[n] = 1'b1;
@@ -1334,6 +1347,13 @@ module mcast_tb;
       axi_read(ADDR_STALL + 12'(4 * n), stall);
       if (stall - stall_before[n] < 200) fail($sformatf("STALL[%0d] rose by %0d while core %0d held its flits", n, stall - stall_before[n], n));
     end
+
+    // one credit to a held core with flits waiting brings a flit three cycles later
+    for (int n = 0; n < NUM_CORES; n += 5) begin
+      release_one[n] = 1'b1;
+      wait_cycles(12);
+      if (flit_due[n] != 0 || release_one[n]) fail($sformatf("core %0d: no flit after one credit", n));
+    end
     set_cores(12, 0, 100, 1);
     wait_drained();
     check_counters();
@@ -1628,7 +1648,7 @@ module mcast_tb;
     if (status[6] !== 1'b0) fail("BIST started during traffic");
     expect_read(ADDR_ERROR, 32'h2, 32'h2);
     tap_bist_status(bist_status);
-    if (bist_status[7] !== 1'b1) fail($sformatf("BIST_STATUS %b after a refused start", bist_status));
+    if (bist_status !== 8'h80) fail($sformatf("BIST_STATUS %b after a refused start", bist_status));
     tap_bist_select(1'b0);
     wait_drained();
     check_counters();
@@ -1652,7 +1672,9 @@ module mcast_tb;
     tap_bist_select(1'b1);
     wait_bist(active_at, done_at);
     if (active_at < 0) fail("BIST not active with the block idle");
-    if (done_at < 0 || done_at - active_at > 2600) fail($sformatf("BIST active at cycle %0d, done at %0d", active_at, done_at));
+    if (done_at < 0 || done_at - active_at < BIST_CYCLES - 10 || done_at - active_at > BIST_CYCLES + 10) begin
+      fail($sformatf("BIST active read at cycle %0d, done at %0d, expected %0d apart", active_at, done_at, BIST_CYCLES));
+    end
     bist_running = 1'b1;
     queue_tile(20, 100, 1'b1);
     set_enable(1'b1);
@@ -1688,7 +1710,7 @@ module mcast_tb;
     expect_read(ADDR_STATUS, 32'h0, 32'h0000_00CF);
     expect_read(ADDR_ERROR, 32'h4);
     tap_bist_status(bist_status);
-    if (bist_status[7:6] !== 2'b00) fail($sformatf("BIST_STATUS %b after a run cut short", bist_status));
+    if (bist_status !== 8'h00) fail($sformatf("BIST_STATUS %b after a run cut short", bist_status));
     clear_errors();
     set_enable(1'b1);
     queue_tile(60, 50, 1'b1);
@@ -1726,6 +1748,20 @@ module mcast_tb;
     release_reset(1, 1'b0);
     wait_cycles(READY_AFTER_RELEASE);
     check_restart();
+
+    // trst_n released with rst_n is not seen, so the TAP must be reset again
+    assert_reset(1'b1);
+    wait_cycles(4);
+    release_reset(0, 1'b0);
+    trst_n = 1'b1;
+    wait_cycles(READY_AFTER_RELEASE);
+    check_restart();
+    tap_reset();
+    tap_bist_select(1'b1);
+    wait_cycles(10);
+    expect_read(ADDR_STATUS, 32'h0);
+    expect_read(ADDR_ERROR, 32'h0);
+    tap_bist_select(1'b0);
 
     // after rst_n alone the TAP must be reset again before BIST
     tap_bist_select(1'b0);
@@ -1909,6 +1945,8 @@ module mcast_tb;
       consume_pct[n] = 100;
       consume_period[n] = 1;
       extra_credits[n] = 0;
+      release_one[n] = 1'b0;
+      flit_due[n] = 0;
       core_ready_seen[n] = 1'b0;
       core_mid_tile[n] = 1'b0;
       flits_seen[n] = 0;
