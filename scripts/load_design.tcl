@@ -94,9 +94,28 @@ foreach inst $blocks {
   read_spef -path $inst $::env(BLOCK_SPEF)
 }
 
-# The report lists each driver without parasitics, with its loads indented
-# below it. A driver with no load (a half adder's unused carry, an unused
-# port) has no wire to extract and is only counted.
+# A driver without parasitics fails where its net reaches any other pin or
+# port. One with nothing else on its net (a half adder's unused carry, an
+# unused input port) has no wire to extract and is only counted. The report
+# lists unannotated loads indented below their driver.
+proc loads_of {name} {
+  set pin [get_pins -quiet $name]
+  if {$pin ne ""} {
+    set net [get_nets -quiet -of_objects $pin]
+  } elseif {[get_ports -quiet $name] ne ""} {
+    set pin [get_ports $name]
+    set net [get_nets -quiet $name]
+  } else {
+    fail "unparsed annotation line: $name"
+    return 0
+  }
+  if {$net eq ""} {
+    return 0
+  }
+  set others [expr {[llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] - 1}]
+  expr {max($others, 0)}
+}
+
 with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
 set section ""
 set driver ""
@@ -105,12 +124,12 @@ set unloaded 0
 foreach line [concat [split $annotation "\n"] [list "Found end"]] {
   if {[string trim $line] eq ""} continue
   if {[regexp {^ \S} $line] || [regexp {^Found } $line]} {
-    if {$driver ne "" && $driver_loads == 0} {
+    if {$driver ne "" && $driver_loads + [loads_of [string trim $driver]] == 0} {
       incr unloaded
     } elseif {$driver ne ""} {
       incr unannotated
       if {$unannotated <= 10} {
-        fail "$driver_loads loads of [string trim $driver] have no parasitics"
+        fail "net of [string trim $driver] has loads and no parasitics"
       }
     }
     set driver ""
@@ -124,7 +143,7 @@ foreach line [concat [split $annotation "\n"] [list "Found end"]] {
   } elseif {[regexp {^ \S} $line] && $section ne ""} {
     set driver $line
     set driver_loads [expr {$section eq "partial"}]
-  } elseif {[regexp {^  \S} $line] && $driver ne ""} {
+  } elseif {[regexp {^  +\S} $line] && $driver ne ""} {
     incr driver_loads
   } else {
     fail "unparsed annotation line: $line"
@@ -134,7 +153,7 @@ if {$section ne "partial"} {
   fail "the annotation report is incomplete"
 }
 if {$unannotated > 10} {
-  fail "[expr {$unannotated - 10}] more nets have no parasitics"
+  fail "[expr {$unannotated - 10}] more nets have loads and no parasitics"
 }
 puts "load: $unannotated loaded nets without parasitics, $unloaded drivers without a load"
 if {$failures} {

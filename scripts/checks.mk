@@ -1,0 +1,227 @@
+# PROJECT TIMING AND FLOORPLAN CHECKS
+# Open tools only. Inputs default to each level's final results and may be
+# given as paths, for example a placed netlist with estimated parasitics.
+CHECK_DIR = $(abspath $(BUILD))/checks_fig
+CHECK_PLATFORM ?= $(FLOW_HOME)/platforms/asap7
+CHECK_RESULTS_mcast_tile = $(abspath $(BUILD))/tile/orfs/results/asap7/mcast_tile/base
+CHECK_RESULTS_mcast_top = $(abspath $(BUILD))/top/orfs/results/asap7/mcast_top/base
+CHECK_SRAM_LIBS = $(CHECK_PLATFORM)/lib/NLDM/fakeram_256x128.lib $(CHECK_PLATFORM)/lib/NLDM/fakeram7_256x32.lib
+CHECK_SRAM_LEFS = $(CHECK_PLATFORM)/lef/fakeram_256x128.lef $(CHECK_PLATFORM)/lef/fakeram7_256x32.lef
+
+TOP_NETLIST ?= $(CHECK_RESULTS_mcast_top)/6_final.v
+TOP_SPEF ?= $(CHECK_RESULTS_mcast_top)/6_final.spef
+TILE_NETLIST ?= $(CHECK_RESULTS_mcast_tile)/6_final.v
+TILE_SPEF ?= $(CHECK_RESULTS_mcast_tile)/6_final.spef
+CHECK_TILE_LEF ?= $(abspath $(BUILD))/tile/views/mcast_tile.lef
+TOP_DEF ?= $(CHECK_RESULTS_mcast_top)/6_final.def
+TILE_DEF ?= $(CHECK_RESULTS_mcast_tile)/6_final.def
+TOP_PLACED_DEF ?= $(CHECK_RESULTS_mcast_top)/3_place.def
+TILE_PLACED_DEF ?= $(CHECK_RESULTS_mcast_tile)/3_place.def
+CLOCK_TREE_BUILT ?= 1
+
+# FLAT TIMING
+# One session for each mode and corner, since a generated clock's latency
+# mixes corners loaded together.
+FLAT_MODES ?= func shift capture bist
+FLAT_CORNERS ?= slow fast
+FLAT_DIR = $(CHECK_DIR)/flat
+FLAT_SDC ?= constraints/mcast_top_$$mode.sdc
+FLAT_STA = PLATFORM_DIR=$(CHECK_PLATFORM) DESIGN=mcast_top NETLIST=$(TOP_NETLIST) SPEF=$(TOP_SPEF) \
+	BLOCK=mcast_tile BLOCK_NETLIST=$(TILE_NETLIST) BLOCK_SPEF=$(TILE_SPEF) BLOCK_COUNT=8 \
+	MACRO_LIBS="$(CHECK_SRAM_LIBS)" CLOCK_TREE_BUILT=$(CLOCK_TREE_BUILT) \
+	sta -no_init -exit -threads $(THREADS)
+
+.PHONY: flat-timing
+flat-timing:
+	mkdir -p $(FLAT_DIR)
+	failed=0; \
+	for mode in $(FLAT_MODES); do \
+		for corner in $(FLAT_CORNERS); do \
+			MODE=$$mode CORNER=$$corner SDC_FILE=$(FLAT_SDC) $(FLAT_STA) scripts/flat_timing.tcl \
+				> $(FLAT_DIR)/$${mode}_$$corner.log 2>&1 || failed=1; \
+			grep -E "^(flat_timing|load):" $(FLAT_DIR)/$${mode}_$$corner.log \
+				|| { echo "flat_timing: FAIL $$mode at $$corner stopped, see $(FLAT_DIR)/$${mode}_$$corner.log"; failed=1; }; \
+		done; \
+	done; \
+	exit $$failed
+
+# VT SHARE
+VT_NETLIST_mcast_tile = $(TILE_NETLIST)
+VT_NETLIST_mcast_top = $(TOP_NETLIST)
+VT_NETLIST ?= $(VT_NETLIST_$(LEVEL))
+VT_MACROS_mcast_top = mcast_tile fakeram_256x128 fakeram7_256x32
+
+.PHONY: vt-share
+vt-share:
+	python3 scripts/vt_share.py $(VT_NETLIST) --top $(LEVEL) $(foreach macro,$(VT_MACROS_$(LEVEL)),--macro $(macro))
+
+# CLOCK REPORT
+CLOCK_CORNERS ?= slow typical fast
+CLOCK_DIR = $(CHECK_DIR)/clock
+CLOCK_SDC_mcast_tile = constraints/mcast_tile_func.sdc
+CLOCK_SDC_mcast_top = constraints/mcast_top_func.sdc
+CLOCK_SDC ?= $(CLOCK_SDC_$(LEVEL))
+CLOCK_STA_mcast_tile = DESIGN=mcast_tile NETLIST=$(TILE_NETLIST) SPEF=$(TILE_SPEF) MACRO_LIBS=
+CLOCK_STA_mcast_top = DESIGN=mcast_top NETLIST=$(TOP_NETLIST) SPEF=$(TOP_SPEF) \
+	BLOCK=mcast_tile BLOCK_NETLIST=$(TILE_NETLIST) BLOCK_SPEF=$(TILE_SPEF) BLOCK_COUNT=8 \
+	MACRO_LIBS="$(CHECK_SRAM_LIBS)"
+
+.PHONY: clock-report
+clock-report:
+	mkdir -p $(CLOCK_DIR)
+	failed=0; \
+	for corner in $(CLOCK_CORNERS); do \
+		CORNER=$$corner SDC_FILE=$(CLOCK_SDC) PLATFORM_DIR=$(CHECK_PLATFORM) CLOCK_TREE_BUILT=$(CLOCK_TREE_BUILT) \
+		$(CLOCK_STA_$(LEVEL)) sta -no_init -exit -threads $(THREADS) scripts/clock_report.tcl \
+			> $(CLOCK_DIR)/$(LEVEL)_$$corner.log 2>&1 || failed=1; \
+		sed -n '/^clock_report: $(LEVEL) at/,$$p' $(CLOCK_DIR)/$(LEVEL)_$$corner.log; \
+		grep -E "^clock_report: (FAIL|note)" $(CLOCK_DIR)/$(LEVEL)_$$corner.log; \
+		grep -q "^clock_report: passed" $(CLOCK_DIR)/$(LEVEL)_$$corner.log || failed=1; \
+	done; \
+	exit $$failed
+
+# FLOORPLAN FIGURES
+# Utilization and channels on the placed layout, which still holds the scan
+# netlist without the tree and hold buffers.
+FLOORPLAN_DEF_mcast_tile = $(TILE_PLACED_DEF)
+FLOORPLAN_DEF_mcast_top = $(TOP_PLACED_DEF)
+FLOORPLAN_DEF ?= $(FLOORPLAN_DEF_$(LEVEL))
+FLOORPLAN_LEFS_mcast_top = $(CHECK_TILE_LEF) $(CHECK_SRAM_LEFS)
+
+.PHONY: floorplan-figures
+floorplan-figures: $(FLOORPLAN_DEF)
+	LEVEL=$(LEVEL) DEF_FILE=$(FLOORPLAN_DEF) PLATFORM_DIR=$(CHECK_PLATFORM) MACRO_LEFS="$(FLOORPLAN_LEFS_$(LEVEL))" \
+	openroad -no_init -exit -threads $(THREADS) scripts/floorplan_figures.tcl > $(CHECK_DIR)/floorplan_$(LEVEL).log 2>&1; \
+	status=$$?; grep -E "^(floorplan_figures:|u_tile|tile )" $(CHECK_DIR)/floorplan_$(LEVEL).log; exit $$status
+
+# PLACED INPUTS
+# Parasitics estimated from a placed DEF stand in for the SPEF until a level
+# is routed.
+ESTIMATE_DEF ?= $(FLOORPLAN_DEF_$(LEVEL))
+ESTIMATE_SPEF ?= $(CHECK_DIR)/estimate/$(LEVEL).spef
+ESTIMATE_LEFS_mcast_top = $(CHECK_TILE_LEF) $(CHECK_SRAM_LEFS)
+ESTIMATE_LIBS_mcast_top = $(firstword $(wildcard $(abspath $(BUILD))/tile/views/mcast_tile_SS.lib) \
+	$(abspath $(BUILD))/top/provisional/mcast_tile_ss.lib) $(CHECK_SRAM_LIBS)
+
+.PHONY: estimate-spef
+estimate-spef:
+	mkdir -p $(dir $(ESTIMATE_SPEF))
+	DEF_FILE=$(ESTIMATE_DEF) SPEF_FILE=$(ESTIMATE_SPEF) PLATFORM_DIR=$(CHECK_PLATFORM) \
+	MACRO_LEFS="$(ESTIMATE_LEFS_$(LEVEL))" MACRO_LIBS="$(ESTIMATE_LIBS_$(LEVEL))" \
+	openroad -no_init -exit -threads $(THREADS) scripts/estimate_spef.tcl > $(ESTIMATE_SPEF).log 2>&1 \
+		|| { tail $(ESTIMATE_SPEF).log; exit 1; }
+
+# ALL CHECKS
+# Every check runs, and the target fails at the end if any of them failed.
+.PHONY: checks-fig
+checks-fig:
+	mkdir -p $(CHECK_DIR)
+	failed=""; \
+	for level in mcast_tile mcast_top; do \
+		$(MAKE) --no-print-directory vt-share LEVEL=$$level || failed="$$failed vt-share:$$level"; \
+		$(MAKE) --no-print-directory floorplan-figures LEVEL=$$level || failed="$$failed floorplan-figures:$$level"; \
+		$(MAKE) --no-print-directory clock-report LEVEL=$$level || failed="$$failed clock-report:$$level"; \
+	done; \
+	$(MAKE) --no-print-directory flat-timing || failed="$$failed flat-timing"; \
+	if [ -n "$$failed" ]; then echo "checks-fig: failed:$$failed"; exit 1; fi; \
+	echo "checks-fig: passed"
+
+# SELF-TEST
+# Each case feeds one check a bad input and passes only when that check
+# fails with the expected message.
+SELFTEST_DIR = $(CHECK_DIR)/selftest
+SELFTEST_CASES = vt-over vt-unknown vt-missing flat-missing flat-unlinked flat-unannotated flat-slack \
+	clock-missing clock-late floorplan-channel floorplan-utilization floorplan-missing
+
+.PHONY: checks-fig-selftest
+checks-fig-selftest:
+	mkdir -p $(SELFTEST_DIR)
+	failed=""; \
+	for case in $(SELFTEST_CASES); do \
+		$(MAKE) --no-print-directory -s selftest-$$case > $(SELFTEST_DIR)/$$case.log 2>&1; \
+		status=$$?; \
+		if [ $$status -ne 0 ]; then echo "selftest $$case: FAIL, see $(SELFTEST_DIR)/$$case.log"; failed="$$failed $$case"; \
+		else grep "^selftest" $(SELFTEST_DIR)/$$case.log; fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "checks-fig-selftest: failed:$$failed"; exit 1; fi; \
+	echo "checks-fig-selftest: every check failed on its bad input"
+
+# expect_failure,case,message,command: the command must exit 1 and print the message.
+define expect_failure
+	$(3) > $(SELFTEST_DIR)/$(1).out 2>&1; status=$$?; \
+	grep -E "FAIL" $(SELFTEST_DIR)/$(1).out | head -5; \
+	if [ $$status -eq 1 ] && grep -qE "$(2)" $(SELFTEST_DIR)/$(1).out; then \
+		echo "selftest $(1): failed as expected"; \
+	else \
+		echo "selftest $(1): exit $$status, expected 1 with '$(2)'"; exit 1; \
+	fi
+endef
+
+.PHONY: $(addprefix selftest-,$(SELFTEST_CASES))
+$(addprefix selftest-,$(SELFTEST_CASES)): | $(SELFTEST_DIR)
+
+$(SELFTEST_DIR):
+	mkdir -p $@
+
+selftest-vt-over:
+	python3 tests/cases/bad_inputs.py slvt-over $(TILE_NETLIST) $(SELFTEST_DIR)/slvt_over.v
+	$(call expect_failure,vt-over,SLVT share .* is over 32%,\
+		python3 scripts/vt_share.py $(SELFTEST_DIR)/slvt_over.v --top mcast_tile)
+
+selftest-vt-unknown:
+	python3 tests/cases/bad_inputs.py unknown-cell $(TILE_NETLIST) $(SELFTEST_DIR)/unknown_cell.v
+	$(call expect_failure,vt-unknown,is neither an ASAP7 cell nor a listed macro,\
+		python3 scripts/vt_share.py $(SELFTEST_DIR)/unknown_cell.v --top mcast_tile)
+
+selftest-vt-missing:
+	$(call expect_failure,vt-missing,cannot read,\
+		python3 scripts/vt_share.py $(SELFTEST_DIR)/no_such_netlist.v --top mcast_tile)
+
+selftest-flat-missing:
+	$(call expect_failure,flat-missing,missing input .*no_such.spef,\
+		MODE=func CORNER=slow SDC_FILE=constraints/mcast_top_func.sdc \
+		$(subst SPEF=$(TOP_SPEF),SPEF=$(SELFTEST_DIR)/no_such.spef,$(FLAT_STA)) scripts/flat_timing.tcl)
+
+selftest-flat-unlinked:
+	python3 tests/cases/bad_inputs.py unknown-cell $(TILE_NETLIST) $(SELFTEST_DIR)/unknown_cell.v
+	$(call expect_failure,flat-unlinked,is not linked,\
+		MODE=func CORNER=slow SDC_FILE=constraints/mcast_top_func.sdc \
+		$(subst BLOCK_NETLIST=$(TILE_NETLIST),BLOCK_NETLIST=$(SELFTEST_DIR)/unknown_cell.v,$(FLAT_STA)) scripts/flat_timing.tcl)
+
+selftest-flat-unannotated:
+	python3 tests/cases/bad_inputs.py drop-net $(TILE_SPEF) $(SELFTEST_DIR)/dropped_net.spef
+	$(call expect_failure,flat-unannotated,has loads and no parasitics,\
+		MODE=func CORNER=slow SDC_FILE=constraints/mcast_top_func.sdc \
+		$(subst BLOCK_SPEF=$(TILE_SPEF),BLOCK_SPEF=$(SELFTEST_DIR)/dropped_net.spef,$(FLAT_STA)) scripts/flat_timing.tcl)
+
+selftest-flat-slack:
+	$(call expect_failure,flat-slack,setup slack -[0-9]{4}\.[0-9]+ ps,\
+		MODE=func CORNER=slow SDC_FILE=tests/cases/slow_cells.sdc $(FLAT_STA) scripts/flat_timing.tcl)
+
+selftest-clock-missing:
+	$(call expect_failure,clock-missing,missing input .*no_such.v,\
+		CORNER=slow SDC_FILE=$(CLOCK_SDC_mcast_top) PLATFORM_DIR=$(CHECK_PLATFORM) CLOCK_TREE_BUILT=1 \
+		$(subst BLOCK_NETLIST=$(TILE_NETLIST),BLOCK_NETLIST=$(SELFTEST_DIR)/no_such.v,$(CLOCK_STA_mcast_top)) \
+		sta -no_init -exit -threads $(THREADS) scripts/clock_report.tcl)
+
+selftest-clock-late:
+	$(call expect_failure,clock-late,u_tile_3 flops arrive .* from the mean,\
+		CORNER=slow SDC_FILE=tests/cases/late_tile_clock.sdc PLATFORM_DIR=$(CHECK_PLATFORM) CLOCK_TREE_BUILT=1 \
+		$(CLOCK_STA_mcast_top) sta -no_init -exit -threads $(THREADS) scripts/clock_report.tcl)
+
+selftest-floorplan-channel:
+	python3 tests/cases/bad_inputs.py wide-channel $(TOP_DEF) $(SELFTEST_DIR)/wide_channel.def --lef $(CHECK_TILE_LEF)
+	$(call expect_failure,floorplan-channel,channel of 12.00 um before u_tile_5,\
+		LEVEL=mcast_top DEF_FILE=$(SELFTEST_DIR)/wide_channel.def PLATFORM_DIR=$(CHECK_PLATFORM) \
+		MACRO_LEFS="$(FLOORPLAN_LEFS_mcast_top)" openroad -no_init -exit scripts/floorplan_figures.tcl)
+
+selftest-floorplan-utilization:
+	python3 tests/cases/bad_inputs.py fewer-rows $(TILE_DEF) $(SELFTEST_DIR)/fewer_rows.def
+	$(call expect_failure,floorplan-utilization,utilization .* over 58.0%,\
+		LEVEL=mcast_tile DEF_FILE=$(SELFTEST_DIR)/fewer_rows.def PLATFORM_DIR=$(CHECK_PLATFORM) \
+		MACRO_LEFS= openroad -no_init -exit scripts/floorplan_figures.tcl)
+
+selftest-floorplan-missing:
+	$(call expect_failure,floorplan-missing,missing input,\
+		LEVEL=mcast_top DEF_FILE=$(SELFTEST_DIR)/no_such.def PLATFORM_DIR=$(CHECK_PLATFORM) \
+		MACRO_LEFS="$(FLOORPLAN_LEFS_mcast_top)" openroad -no_init -exit scripts/floorplan_figures.tcl)

@@ -1,0 +1,121 @@
+#!/usr/bin/env python3
+import argparse
+import re
+import sys
+
+CELL_LINE = re.compile(r"^(\s*)(\w+)_ASAP7_75t_(R|L|SL)(\s+\S)")
+COMPONENT = re.compile(r"^\s*-\s+(\S+)\s+(\S+)(.*?)\(\s*(-?\d+)\s+(-?\d+)\s*\)(.*)$")
+
+
+def read(path):
+    with open(path) as stream:
+        return stream.read().splitlines(keepends=True)
+
+
+def slvt_over(lines):
+    # Every second RVT or LVT cell becomes SLVT, which takes the share near half.
+    count = 0
+    result = []
+    for line in lines:
+        match = CELL_LINE.match(line)
+        if match and match.group(3) != "SL" and not match.group(2).startswith(("TAPCELL", "FILLER", "DECAP")):
+            count += 1
+            if count % 2 == 0:
+                line = CELL_LINE.sub(r"\1\2_ASAP7_75t_SL\4", line, count=1)
+        result.append(line)
+    return result
+
+
+def unknown_cell(lines):
+    # One inverter gets a flavour that no library holds.
+    result = []
+    done = False
+    for line in lines:
+        match = CELL_LINE.match(line)
+        if not done and match and match.group(2) == "INVx1":
+            line = CELL_LINE.sub(r"\1\2_ASAP7_75t_UL\4", line, count=1)
+            done = True
+        result.append(line)
+    if not done:
+        sys.exit("bad_inputs: no INVx1 cell to rename")
+    return result
+
+
+def drop_net(lines):
+    # The first net with a driver and a load loses its parasitics.
+    text = "".join(lines)
+    for match in re.finditer(r"^\*D_NET .*?^\*END\s*$\n?", text, flags=re.M | re.S):
+        block = match.group(0)
+        connections = re.findall(r"^\*[IP] \S+ ([IOB])", block, flags=re.M)
+        if "O" in connections and "I" in connections:
+            return [text[:match.start()], text[match.end():]]
+    sys.exit("bad_inputs: no net with a driver and a load")
+
+
+def wide_channel(lines, lef, tile="u_tile_5", channel=12.0):
+    # The named tile and every tile east of it move east until the channel
+    # west of the named one is the given width.
+    with open(lef) as stream:
+        size = re.search(r"^\s*SIZE\s+([\d.]+)\s+BY", stream.read(), flags=re.M)
+    units = int(re.search(r"^UNITS DISTANCE MICRONS (\d+)", "".join(lines), flags=re.M).group(1))
+    width = round(float(size.group(1)) * units)
+
+    places = {}
+    for number, line in enumerate(lines):
+        match = COMPONENT.match(line)
+        if match and match.group(2) == "mcast_tile":
+            places[match.group(1)] = (number, int(match.group(4)))
+    if tile not in places or len(places) < 2:
+        sys.exit(f"bad_inputs: {tile} or its neighbours not found as single-line components")
+    west = max(x for name, (number, x) in places.items() if x < places[tile][1])
+    shift = west + width + round(channel * units) - places[tile][1]
+
+    result = list(lines)
+    for name, (number, x) in places.items():
+        if x >= places[tile][1]:
+            match = COMPONENT.match(lines[number])
+            result[number] = (f"    - {match.group(1)} {match.group(2)}{match.group(3)}"
+                              f"( {x + shift} {match.group(5)} ){match.group(6)}\n")
+    return result
+
+
+def fewer_rows(lines):
+    # Every tenth row is removed, which takes a tenth off the placeable area.
+    result = []
+    rows = 0
+    for line in lines:
+        if line.startswith("ROW "):
+            rows += 1
+            if rows % 10 == 0:
+                continue
+        result.append(line)
+    if rows < 10:
+        sys.exit("bad_inputs: fewer than ten rows")
+    return result
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("case", choices=["slvt-over", "unknown-cell", "drop-net", "wide-channel", "fewer-rows"])
+    parser.add_argument("source")
+    parser.add_argument("output")
+    parser.add_argument("--lef", help="tile LEF, for wide-channel")
+    arguments = parser.parse_args()
+
+    lines = read(arguments.source)
+    if arguments.case == "slvt-over":
+        lines = slvt_over(lines)
+    elif arguments.case == "unknown-cell":
+        lines = unknown_cell(lines)
+    elif arguments.case == "drop-net":
+        lines = drop_net(lines)
+    elif arguments.case == "wide-channel":
+        lines = wide_channel(lines, arguments.lef)
+    else:
+        lines = fewer_rows(lines)
+    with open(arguments.output, "w") as stream:
+        stream.writelines(lines)
+
+
+if __name__ == "__main__":
+    main()
