@@ -67,6 +67,7 @@ module mcast_reader
   logic       fetch0_high_valid;
   logic       fetch0_high_last;
   logic       fetch1_valid;
+  logic       fetch1_early;              // the low packet of this word has issued
   logic       fetch1_set;
   logic [7:0] fetch1_select;             // copies of fetch1_set, one per bitmap nibble
   logic       fetch1_first;
@@ -117,10 +118,12 @@ module mcast_reader
       bitmap_read_enable <= '0;
       fetch0_valid <= 1'b0;
       fetch1_valid <= 1'b0;
+      fetch1_early <= 1'b0;
     end else begin
       bitmap_read_enable <= {fetch && fetch_set, fetch && !fetch_set};
       fetch0_valid <= fetch;
       fetch1_valid <= fetch0_valid;
+      fetch1_early <= early;
     end
   end
 
@@ -175,6 +178,8 @@ module mcast_reader
   entry_t     ring [QUEUE_DEPTH];
   logic [2:0] ring_write;
   logic [2:0] ring_read;
+  entry_t     word_low_entry;
+  entry_t     word_high_entry;
   entry_t     push_low_entry;
   entry_t     push_high_entry;
   entry_t     queue_head;                // copy of ring[ring_read] while the queue holds entries
@@ -183,22 +188,25 @@ module mcast_reader
   entry_t     head;
   logic       head_valid;
   logic       issue;
+  logic       early;                     // a set's first packet issues before its bitmap arrives
   logic       push_low;
   logic       push_high;
   logic [3:0] queue_after_push;
   logic [3:0] queue_count_next;
   logic       queue_empty;               // copy of queue_count == 0 for the issue path
 
-  assign push_low = fetch1_valid;
-  assign push_high = fetch1_valid && fetch1_high_valid;
-  assign push_low_entry = '{bitmap: bitmap_word[15:0], ones: {ones[3], ones[2], ones[1], ones[0]},
+  assign word_low_entry = '{bitmap: bitmap_word[15:0], ones: {ones[3], ones[2], ones[1], ones[0]},
                             set: fetch1_set, first: fetch1_first, last: fetch1_low_last};
-  assign push_high_entry = '{bitmap: bitmap_word[31:16], ones: {ones[7], ones[6], ones[5], ones[4]},
+  assign word_high_entry = '{bitmap: bitmap_word[31:16], ones: {ones[7], ones[6], ones[5], ones[4]},
                              set: fetch1_set, first: 1'b0, last: fetch1_high_last};
 
-  // An empty queue hands the arriving word straight to the issue logic, so a
-  // cold set issues its first value read two cycles after its first bitmap
-  // read.
+  // When the low packet has already issued, the high one takes its slot.
+  assign push_low = fetch1_valid && (!fetch1_early || fetch1_high_valid);
+  assign push_high = fetch1_valid && fetch1_high_valid && !fetch1_early;
+  assign push_low_entry = fetch1_early ? word_high_entry : word_low_entry;
+  assign push_high_entry = word_high_entry;
+
+  // An empty queue hands the arriving word straight to the issue logic.
   assign head = queue_empty ? push_low_entry : queue_head;
   assign head_valid = !queue_empty || push_low;
 
@@ -265,8 +273,14 @@ module mcast_reader
   logic [2:0]         owed_next;
   logic               pipe_room;
   logic               start_allowed;
+  logic               read_issue;
+  logic               read_set;
+  logic               early_step;
+  logic [4:0]         early_count;                 // count of the early packet, off the macro
+  logic               early_full;                  // it holds 16 values
 
   logic               read0_valid;
+  logic               read0_early;
   logic               read0_set;
   logic               read0_last;
   logic [15:0]        read0_bitmap;
@@ -295,7 +309,7 @@ module mcast_reader
   // Read only as far ahead as the skid buffer can absorb every read in
   // flight. The room flag is registered because the issue fans out to the
   // whole queue.
-  assign owed_next = owed + {2'b00, issue} - {2'b00, packet_taken};
+  assign owed_next = owed + {2'b00, read_issue} - {2'b00, packet_taken};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -310,9 +324,20 @@ module mcast_reader
   assign start_allowed = !head.first || ctrl_enable;
   assign issue = head_valid && pipe_room && start_allowed && !bist_active;
 
-  assign drain_start = issue && head.first;
-  assign drain_done = issue && head.last;
-  assign drain_id = head.set;
+  // A set's first packet starts at byte 0 of word 0. With nothing queued or
+  // arriving ahead of it, its value read goes out in the cycle after its
+  // bitmap read, while the bitmap word is still in the macro, and its bitmap
+  // and count join the read at the next stage. Issuing it in the bitmap read
+  // cycle itself would leave a gap before the second packet, whose offset is
+  // known only when the word arrives.
+  assign early = fetch0_valid && fetch0_first && queue_empty && !fetch1_valid
+                 && pipe_room && ctrl_enable && !bist_active;
+  assign read_issue = issue || early;
+  assign read_set = early ? fetch0_set : head.set;
+
+  assign drain_start = (issue && head.first) || early;
+  assign drain_done = (issue && head.last) || (early && fetch0_low_last);
+  assign drain_id = read_set;
 
   // The offset is brought up to date one cycle after each issue, from the
   // popcounts of the packet just issued. A packet moves it by 16 bytes at
@@ -329,11 +354,22 @@ module mcast_reader
   assign bank0_address = base_word[8:1] + {7'd0, base_word[0]};
   assign bank0_address_next = base_word_next[8:1] + {7'd0, base_word_next[0]};
 
+  // After an early read the offset starts from 0 and is taken straight off
+  // the macro, in the cycle in which the second packet can first issue. Only
+  // a full first packet moves the word, so no adder sits on the address path.
+  assign early_step = fetch1_early && !fetch1_low_last;
+  assign early_count = 5'(ones[0]) + 5'(ones[1]) + 5'(ones[2]) + 5'(ones[3]);
+  assign early_full = &bitmap_word[15:0];
+
   always_comb begin
     if (last_clear) begin
       offset_word = '0;
       offset_word_next = 9'd1;
       offset_byte = '0;
+    end else if (early_step) begin
+      offset_word = {8'd0, early_full};
+      offset_word_next = early_full ? 9'd2 : 9'd1;
+      offset_byte = early_count[3:0];
     end else begin
       offset_word = byte_sum[4] ? base_word_next : base_word;
       offset_word_next = byte_sum[4] ? base_word_next + 9'd1 : base_word_next;
@@ -369,8 +405,8 @@ module mcast_reader
       read1_valid <= 1'b0;
       read2_valid <= 1'b0;
     end else begin
-      value_read_enable <= {issue && head.set, issue && !head.set};
-      read0_valid <= issue;
+      value_read_enable <= {read_issue && read_set, read_issue && !read_set};
+      read0_valid <= read_issue;
       read1_valid <= read0_valid;
       read2_valid <= read1_valid;
     end
@@ -379,25 +415,33 @@ module mcast_reader
   // The tag travels with the read because a drained set can start to refill
   // while its last packets are still in this pipeline.
   always_ff @(posedge clk) begin
-    if (issue) begin
+    if (read_issue) begin
       if (last_clear) begin
         value_read_address0 <= '0;
+      end else if (early_step) begin
+        value_read_address0 <= {7'd0, early_full};
       end else begin
         value_read_address0 <= byte_sum[4] ? bank0_address_next : bank0_address;
       end
       value_read_address1 <= offset_word[8:1];
     end
-    read0_set <= head.set;
-    read0_last <= head.last;
+    read0_early <= early;
+    read0_set <= read_set;
+    read0_last <= early ? fetch0_low_last : head.last;
     read0_bitmap <= head.bitmap;
     read0_ones <= head.ones;
     read0_shift <= {offset_word[0], offset_byte};
-    read0_tag <= head.set ? set1_tag : set0_tag;
+    read0_tag <= read_set ? set1_tag : set0_tag;
     read1_set <= read0_set;
     read1_last <= read0_last;
-    read1_bitmap <= read0_bitmap;
-    read1_count <= COUNT_W'(read0_ones[0]) + COUNT_W'(read0_ones[1])
-                   + COUNT_W'(read0_ones[2]) + COUNT_W'(read0_ones[3]);
+    if (read0_early) begin
+      read1_bitmap <= bitmap_word[15:0];
+      read1_count <= early_count;
+    end else begin
+      read1_bitmap <= read0_bitmap;
+      read1_count <= COUNT_W'(read0_ones[0]) + COUNT_W'(read0_ones[1])
+                     + COUNT_W'(read0_ones[2]) + COUNT_W'(read0_ones[3]);
+    end
     read1_shift <= read0_shift[1:0];
     read1_select <= {4{read0_shift[4:2]}};
     read1_tag <= read0_tag;
@@ -464,5 +508,9 @@ module mcast_reader
   assign packet_count = read2_count;
   assign packet_tag = read2_tag;
   assign packet_mask = read2_mask;
+
+  // ASSERTIONS
+  early_from_zero: assert property (@(posedge clk) disable iff (!rst_n) early |-> offset_word == '0 && offset_byte == '0);
+  early_meets_word: assert property (@(posedge clk) disable iff (!rst_n) read0_early |-> fetch1_valid && fetch1_early);
 
 endmodule
