@@ -147,7 +147,9 @@ module mcast_top
     .bist_end      (bist_end)
   );
 
-  assign bist_allowed = !ctrl_enable && (set0_state == 2'd0) && (set1_state == 2'd0);
+  // act_ready is registered and still high in the first cycle in which ENABLE
+  // reads 0, so a grant waits for it to fall to keep that cycle's group out.
+  assign bist_allowed = !ctrl_enable && !act_ready && (set0_state == 2'd0) && (set1_state == 2'd0);
 
   mcast_test u_test (
     .clk              (clk),
@@ -737,5 +739,9 @@ module mcast_top
     .scan_in     (scan_in[TILE_CHAINS*7 +: TILE_CHAINS]),
     .scan_out    (scan_out[TILE_CHAINS*7 +: TILE_CHAINS])
   );
+
+  // ASSERTIONS
+  no_store_in_bist: assert property (@(posedge clk) disable iff (!rst_sync_n)
+    bist_active |-> !(group_valid || stored || write0_enable || write1_enable || bitmap_write_enable));
 
 endmodule
