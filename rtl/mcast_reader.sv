@@ -68,6 +68,7 @@ module mcast_reader
   logic       fetch0_high_last;
   logic       fetch1_valid;
   logic       fetch1_early;              // the low packet of this word has issued
+  logic       fetch1_swap;               // copy of fetch1_early for the slot select
   logic       fetch1_set;
   logic [7:0] fetch1_select;             // copies of fetch1_set, one per bitmap nibble
   logic       fetch1_first;
@@ -119,11 +120,13 @@ module mcast_reader
       fetch0_valid <= 1'b0;
       fetch1_valid <= 1'b0;
       fetch1_early <= 1'b0;
+      fetch1_swap <= 1'b0;
     end else begin
       bitmap_read_enable <= {fetch && fetch_set, fetch && !fetch_set};
       fetch0_valid <= fetch;
       fetch1_valid <= fetch0_valid;
       fetch1_early <= early;
+      fetch1_swap <= early;
     end
   end
 
@@ -203,7 +206,7 @@ module mcast_reader
   // When the low packet has already issued, the high one takes its slot.
   assign push_low = fetch1_valid && (!fetch1_early || fetch1_high_valid);
   assign push_high = fetch1_valid && fetch1_high_valid && !fetch1_early;
-  assign push_low_entry = fetch1_early ? word_high_entry : word_low_entry;
+  assign push_low_entry = fetch1_swap ? word_high_entry : word_low_entry;
   assign push_high_entry = word_high_entry;
 
   // An empty queue hands the arriving word straight to the issue logic.
