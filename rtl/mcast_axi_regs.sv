@@ -170,21 +170,28 @@ module mcast_axi_regs
   end
 
   // TRAFFIC COUNTERS
-  // The event inputs are registered first so that each 32-bit increment has the whole cycle.
+  // The event inputs are registered first. Each counter is split at bit 16,
+  // and the upper half takes its carry from a registered flag that the lower
+  // half reads all ones, so no carry runs through 32 bits in one cycle.
   logic                  issued_event;
   logic [15:0]           stall_event;
   logic [31:0]           issued_count;
+  logic                  issued_low_full;
   logic [31:0]           stall_count [NUM_CORES];
+  logic [NUM_CORES-1:0]  stall_low_full;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       issued_event <= 1'b0;
       stall_event <= '0;
       issued_count <= '0;
+      issued_low_full <= 1'b0;
     end else begin
       issued_event <= issued;
       stall_event <= stall;
-      issued_count <= issued_count + 32'(issued_event);
+      issued_count[15:0] <= issued_count[15:0] + 16'(issued_event);
+      issued_count[31:16] <= issued_count[31:16] + 16'(issued_event && issued_low_full);
+      issued_low_full <= issued_event ? (issued_count[15:0] == 16'hFFFE) : (issued_count[15:0] == 16'hFFFF);
     end
   end
 
@@ -192,8 +199,12 @@ module mcast_axi_regs
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         stall_count[core] <= '0;
+        stall_low_full[core] <= 1'b0;
       end else begin
-        stall_count[core] <= stall_count[core] + 32'(stall_event[core]);
+        stall_count[core][15:0] <= stall_count[core][15:0] + 16'(stall_event[core]);
+        stall_count[core][31:16] <= stall_count[core][31:16] + 16'(stall_event[core] && stall_low_full[core]);
+        stall_low_full[core] <= stall_event[core] ? (stall_count[core][15:0] == 16'hFFFE)
+                                                  : (stall_count[core][15:0] == 16'hFFFF);
       end
     end
   end
