@@ -216,17 +216,13 @@ module mcast_tb;
   bit          overflow_expected = 1'b0;
   int          tiles_closed = 0;
   int          issued_expected = 0;
-  int          set_count [2];
 
   int          tile_packets [MAX_TILES];
   int          tile_close [MAX_TILES];
   int          tile_first [MAX_TILES];
   int          tile_end [MAX_TILES];
-  logic [15:0] tile_mask [MAX_TILES];
-  bit          tile_lost [MAX_TILES];
   int          tile_first_index [MAX_TILES];
   bit          tile_two_last [MAX_TILES];
-  int          first_tile_of_epoch = 0;
 
   function automatic void packet_bytes(input logic [127:0] group, ref byte unsigned stream [$]);
     logic [15:0] bitmap;
@@ -292,15 +288,12 @@ module mcast_tb;
       tile_close[id] = cycle;
       tile_first[id] = -1;
       tile_end[id] = -1;
-      tile_mask[id] = mask;
-      tile_lost[id] = 1'b0;
       tile_first_index[id] = first_index;
       tile_two_last[id] = two_last;
     end
     if (mask != 16'h0000) begin
       issued_expected += tile_groups.size();
     end
-    set_count[fill_set] = tile_groups.size();
     if (cut) begin
       overflow_expected = 1'b1;
     end
@@ -330,10 +323,6 @@ module mcast_tb;
     for (int n = 0; n < NUM_CORES; n++) begin
       expected[n].delete();
     end
-    for (int t = first_tile_of_epoch; t < tiles_closed && t < MAX_TILES; t++) begin
-      tile_lost[t] = 1'b1;
-    end
-    first_tile_of_epoch = tiles_closed;
     mask_shadow[0] = '0;
     mask_shadow[1] = '0;
     enable_shadow = 1'b0;
@@ -343,8 +332,6 @@ module mcast_tb;
     dropping = 1'b0;
     overflow_expected = 1'b0;
     issued_expected = 0;
-    set_count[0] = 0;
-    set_count[1] = 0;
   endfunction
 
   // INGRESS DRIVER
@@ -1935,8 +1922,6 @@ module mcast_tb;
   initial begin
     mask_shadow[0] = '0;
     mask_shadow[1] = '0;
-    set_count[0] = 0;
-    set_count[1] = 0;
     for (int n = 0; n < NUM_CORES; n++) begin
       core_depth[n] = 8;
       core_used[n] = 0;
