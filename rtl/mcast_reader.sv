@@ -54,6 +54,7 @@ module mcast_reader
   logic       fetch_ready;
   logic       fetch_room;
   logic       fetch;
+  logic       early;                     // a set's first packet issues before its bitmap arrives
   logic       low_last;
   logic       high_valid;
   logic       high_last;
@@ -191,7 +192,6 @@ module mcast_reader
   entry_t     head;
   logic       head_valid;
   logic       issue;
-  logic       early;                     // a set's first packet issues before its bitmap arrives
   logic       push_low;
   logic       push_high;
   logic [3:0] queue_after_push;
