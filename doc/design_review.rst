@@ -11,7 +11,7 @@ review of the reset and test changes found four more cases.
 
 The last column names the run that covers each case. A bench run is named by
 its plusargs in ``designs/mcast_top.json``, and all ten passed on the RTL of
-8e6face (``make bench``). The other runs are in the run records. Where a run
+f886674 (``make bench``). The other runs are in the run records. Where a run
 covers a case only in part, or a case is still open, the column says so.
 
 First review
@@ -37,7 +37,7 @@ First review
        stall cycles per core (``STALL[n]``).
      - ``+test=slow``, which also checks that ``STALL`` rises for the slow
        core only. It failed in the tile's sign-off run (tile-2-signoff) on the
-       RTL of 5ee60f5 and passes on 8e6face.
+       RTL of 5ee60f5 and passes on f886674.
    * - 2
      - An output ``axi_phase`` toggling every 909 ps cannot meet an AXI-sized
        budget, and a fabric with its own 550 MHz divider cannot take its
@@ -87,8 +87,9 @@ First review
        the last packet, and a dense tile right behind it) and
        ``+test=workload`` (``FIGURE drain_overhead_cycles`` 8). In part: the
        bench counts from the ports and does not see a cold set's bitmap read,
-       which the RTL of 8e6face issues two cycles before the first value
-       read.
+       which leads the first value read by one cycle since 73ff41a (two
+       before). Counted from the bitmap read, a drain that ends in a tail
+       flit takes *N* + 10, at the limit.
    * - 6
      - A link sender gated by its credits or flits gets no clock edge in
        reset, and its counter and ``link_valid`` stay unknown.
@@ -119,8 +120,9 @@ First review
      - ``+test=tap``: a start during traffic is refused, a start in test mode
        is refused, and a run with the block idle ends with the sets EMPTY.
        In part: a request that meets the first cycle in which ENABLE reads 0
-       is not in the bench, and the ``act_ready`` term of the grant is not in
-       the RTL of 8e6face.
+       is not in the bench. The ``act_ready`` term of the grant (9efb2c7) is
+       checked by an assertion at the top that no group enters the packer
+       while ``bist_active`` is high.
    * - 9
      - With the value macros unrotated the top is about 630 by 170 um
        (3.7:1), and 5:1 leaves 56 um below the tiles. Turned R90, the pins
@@ -140,7 +142,8 @@ First review
      - Minor
      - The bitmap prefetch of finding 5.
      - ``+test=short``: tiles of 64 groups run at 97% and tiles of 16 groups
-       at 89% of the ingress rate, not full rate. Open. The limit is the set
+       at 91% of the ingress rate on f886674 (89% on 8e6face), not full
+       rate. Open. The limit is the set
        hand-off at the packer, which the prefetch does not touch.
    * - 11
      - BIST cannot open the set clock gates, whose test enable is

@@ -109,62 +109,63 @@ Pipeline and latency
 --------------------
 
 Latency is counted from the set's first SRAM read address, the bitmap read
-included. Cycle 0 is the cycle at whose end the reader's address register is
-loaded with that address, and a stage listed against cycle *c* is loaded at the clock edge
-that ends cycle *c*. The table assumes that the set's first value words are
-read in the same cycle as its first bitmap word. Packet *j* of the set follows
-packet 0 by *j* cycles when nothing blocks it.
+included. On a cold set (no prefetch) cycle 0 is the cycle at whose end the
+reader's address register is loaded with the set's first bitmap address, and
+a stage listed against cycle *c* is loaded at the clock edge that ends cycle
+*c*. The set's first packet always starts at byte 0 of value word 0, so its
+value read issues one cycle after the bitmap read and takes its bitmap and
+count from the macro at the next stage. Packet *j* of the set follows packet 0
+by *j* cycles when nothing blocks it.
 
 ===== =====================================================================
 Cycle Stage
 ===== =====================================================================
-0     Read address register (bitmap word, value bank 0 and value bank 1)
-1     SRAM access
-2     Read data register, set selected
-3     Extraction into the root register, or into the skid buffer when the
+0     Bitmap read address register
+1     Bitmap SRAM access, value read address register (banks 0 and 1)
+2     Value SRAM access, bitmap and count of the first packet taken
+3     Read data register, set selected
+4     Extraction into the root register, or into the skid buffer when the
       root is blocked
-4     Tree level 1
-5     Tree level 2
-6     Tile input register
-7     FIFO (bypassed when empty), aligner, flit register at the port
-8     Flit visible on ``link_data`` at the core port
+5     Tree level 1
+6     Tree level 2
+7     Tile input register
+8     FIFO (bypassed when empty), aligner, flit register at the port
+9     Flit visible on ``link_data`` at the core port
 ===== =====================================================================
 
 A flit leaves in the cycle after the packet holding its eighteenth byte
-reaches the aligner. Packet *j* reaches the aligner in cycle 7 + *j*, and a
-flit completed by packet *j* is at the port in cycle 8 + *j*.
+reaches the aligner. Packet *j* reaches the aligner in cycle 8 + *j*, and a
+flit completed by packet *j* is at the port in cycle 9 + *j*.
 
 * **First flit.** When the first packet fills a flit (16 nonzero bytes), the
-  first flit is at the port in cycle 8. In general it arrives in cycle 8 + *k*,
-  where *k* is the index of the packet that holds the tile's eighteenth byte, or
-  of the last packet when the tile holds fewer than 18 bytes. The bound of 10
-  cycles therefore holds for each tile whose first three packets hold at least
+  first flit is at the port in cycle 9. In general it arrives in cycle 9 + *k*,
+  where *k* is the index of the packet that holds the tile's eighteenth byte,
+  or of the last packet when the tile holds fewer than 18 bytes. The bound of
+  10 cycles therefore holds for each tile whose first two packets hold at least
   18 bytes. A sparser start cannot form a flit in 10 cycles with any pipeline,
   and its latency is the formula above.
-* **Drain.** The last packet reaches the aligner in cycle *N* + 6. If the bytes
+* **Drain.** The last packet reaches the aligner in cycle *N* + 7. If the bytes
   still held by the aligner (at most 17) and the last packet fit in one flit,
-  the last flit is at the port in cycle *N* + 7 and the drain takes *N* + 8
+  the last flit is at the port in cycle *N* + 8 and the drain takes *N* + 9
   cycles, counting cycle 0. If they do not fit, a full flit leaves in cycle
-  *N* + 7 and the tail flit in cycle *N* + 8, for a drain of *N* + 9 cycles.
-  A tile of full-density packets always takes *N* + 8.
+  *N* + 8 and the tail flit in cycle *N* + 9, for a drain of *N* + 10 cycles.
+  A tile of full-density packets always takes *N* + 9.
 * **Back to back.** The next set's bitmap is prefetched during the current
   drain, and its first value read follows the current set's last read in the
-  next cycle. For such a set we take cycle 0 at its first value read, since
-  its bitmap read only waited for the drain before it. When a tile ends with
-  two flits, the aligner sends the tail flit in the cycle in which the next
-  tile's first packet arrives, and that packet waits one cycle in the FIFO.
-  The next tile's first flit is then one cycle later than the formula.
+  next cycle. Its bitmap read only waited for the drain before it, so for such
+  a set we take cycle 0 at its first value read, and the figures above are one
+  cycle shorter. When a tile ends with two flits, the aligner sends the tail
+  flit in the cycle in which the next tile's first packet arrives, and that
+  packet waits one cycle in the FIFO. The next tile's first flit is then one
+  cycle later than the formula.
 
 The requirement allows 10 cycles to the first flit and *N* + 10 for the drain.
-One aligner stage leaves 2 spare cycles for a dense start and 1 for the worst
-drain, and the tree gets no further registers.
-
-The RTL of 6ac0ec7 issues a cold set's first value read two cycles after its
-first bitmap read, because an empty bitmap queue hands the arriving word
-straight to the issue logic. Counted from the bitmap read, a dense start then
-takes 10 cycles and a drain that ends in a tail flit *N* + 11, one over the
-limit. The first value read is being moved into the cycle of the first bitmap
-read, which gives the table above.
+A cold set leaves 1 spare cycle for a dense start and none for a drain that
+ends in a tail flit, so the tree and the aligner take no further registers.
+Issuing the first value read in the cycle of the bitmap read would save the
+cycle, but it left a one-cycle gap after the first packet, which the bench
+rejects. The RTL before 73ff41a issued the first value read two cycles after
+the bitmap read, which took a tail-flit drain to *N* + 11.
 
 The reader reads ahead only while the skid buffer can take every read in
 flight. Three reads can be in flight (address, SRAM and data register stages)
@@ -172,11 +173,12 @@ and one packet sits at the extraction. Four entries are therefore enough, and
 the SRAM outputs need not be held.
 
 The bench takes the drain from the ports. It places cycle 0 at 8 + *k* cycles
-before the tile's first flit and counts to the last flit of the tile at the
-last addressed port, inclusive. The workload run (``+test=workload``) prints
-``FIGURE drain_overhead_cycles``, the worst drain time less *N*, which must be
-10 or less. It printed 8 on the RTL of 8e6face. Because the bench does not see
-the read address, this figure does not include the bitmap lead of a cold set.
+before the tile's first flit, which is the first value read, and counts to the
+last flit of the tile at the last addressed port, inclusive. The workload run
+(``+test=workload``) prints ``FIGURE drain_overhead_cycles``, the worst drain
+time less *N*, which must be 10 or less. Because the bench does not see the
+bitmap read, this figure leaves out the one cycle by which a cold set's bitmap
+read leads its first value read.
 
 Flow control
 ------------
@@ -203,9 +205,9 @@ assertion in the tile RTL catches a push into a full FIFO. A core with no
 credit holds the root.
 
 The credit loop is 6 cycles long. A packet on ``pkt_*`` at the tile pins in
-cycle *t* (cycle 6 above) gives its ``pkt_free`` pulse in cycle *t* + 2. The
-root counter rises at the end of that cycle, and the credit is used again in
-the next. To issue one packet per cycle to one core, 6 credits must be out at
+cycle *t* (cycle 7 of a cold set above) gives its ``pkt_free`` pulse in cycle
+*t* + 2. The root counter rises at the end of that cycle, and the credit is
+used again in the next. To issue one packet per cycle to one core, 6 credits must be out at
 once, which needs a ``FIFO_DEPTH`` of at least 6. The sizing range is
 therefore 6 to 12, inside the 4 to 12 that the requirements accept. A
 simulation of the tile RTL at depth 6 streamed one packet per cycle with no
@@ -671,12 +673,11 @@ The TAP holds a ``bist_select`` bit. Update-DR of BIST_START loads it with the
 bit shifted in, and ``trst_n`` or Test-Logic-Reset clears it. A rise of its
 synchronized copy (qualified by ``tap_valid``) is a start request.
 
-* A request is granted when ``bist_allowed`` holds (``CTRL.ENABLE`` clear and
-  both sets EMPTY), ``act_ready`` is low and test mode is clear.
+* A request is granted when ``bist_allowed`` holds (``CTRL.ENABLE`` clear,
+  ``act_ready`` low and both sets EMPTY) and test mode is clear.
   ``bist_active`` rises 3 to 4 ``clk`` cycles after the Update-DR edge, done and
   the six pass flags clear, and the march runs over all six macros in parallel
-  at the core clock. The ``act_ready`` term is being added to the grant, and
-  the RTL of 6ac0ec7 grants on ``bist_allowed`` and test mode alone.
+  at the core clock.
 * Otherwise ``bist_refused`` pulses for one cycle. It sets
   ``ERROR.BIST_REFUSED`` and the refused bit of BIST_STATUS, which holds until
   the next request or ``rst_n``. Nothing else changes. The selection stays high
@@ -976,7 +977,8 @@ for power. The runs that cover each review finding are listed in the Design
 review.
 
 Each bench run is one plusarg set of ``designs/mcast_top.json``. All ten
-passed in Verilator on the RTL and bench of 8e6face (``make bench``):
+passed in Verilator on the RTL and bench of f886674 (``make bench``), with the
+same counts and figures as on 73ff41a:
 
 .. list-table::
    :header-rows: 1
@@ -989,36 +991,36 @@ passed in Verilator on the RTL and bench of 8e6face (``make bench``):
      - 49,152
      - ``drain_overhead_cycles`` 8
    * - ``+test=random +seed=1``
-     - 18,669
+     - 28,068
      -
    * - ``+test=random +seed=2``
-     - 24,984
+     - 17,105
      -
    * - ``+test=slow``
      - 840
      -
    * - ``+test=short``
      - 11,232
-     - ``short_tile_rate_64_pct`` 97, ``short_tile_rate_16_pct`` 89
+     - ``short_tile_rate_64_pct`` 97, ``short_tile_rate_16_pct`` 91
    * - ``+test=latency``
      - 184
      -
    * - ``+test=limits``
-     - 10,713
+     - 10,714
      -
    * - ``+test=reset``
-     - 14,963
+     - 15,033
      -
    * - ``+test=tap``
-     - 8,016
+     - 8,000
      -
    * - ``+test=registers``
      - 90
      -
 
 Short tiles run below the ingress rate. Back-to-back tiles of 64 groups reach
-97% of it and tiles of 16 groups 89%. The limit is the set hand-off at the
-packer, not the reader.
+97% of it and tiles of 16 groups 91% (89% on the RTL of 8e6face). The limit is
+the set hand-off at the packer, not the reader.
 
 Protocol models
 ~~~~~~~~~~~~~~~
