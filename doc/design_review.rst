@@ -302,8 +302,9 @@ says so.
        not placed on purpose.
    * - R11, R19, R20
      - ``+test=tap``
-     - IDCODE after a TAP reset, and BIST after ``rst_n`` alone needing a new
-       ``trst_n``.
+     - IDCODE after a TAP reset, ``trst_n`` released together with ``rst_n``
+       leaving BIST unselectable, and BIST after ``rst_n`` alone needing a
+       new ``trst_n``.
    * - R13
      - ``+test=limits``
      - All-zero groups and a zero mask.
