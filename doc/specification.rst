@@ -868,7 +868,10 @@ bus, and the input gate's enable missed by 53.2 ps at SS after routing. The
 gate's enable is two gates deep from the ports, its clock pin sees the clock
 at 91 ps against a mean of 253 ps at the registers, and its setup at SS is
 68 ps. At 500 ps the tile closed (run tile-2). The level-2 registers sit about
-100 um from the tile pins, which 500 ps still covers.
+100 um from the tile pins, which 500 ps still covers. With these budgets the
+tile's sign-off timing has +17.1 ps of setup slack at SS in ``func`` and
+``capture`` and +10.5 ps of hold slack at FF, with 0.6% of its cells SLVT
+(run tile-2-signoff).
 
 Each input and output takes a minimum external delay of 0, so each level meets
 hold on its own. The inputs are driven by ``BUFx2_ASAP7_75t_R`` and each output
