@@ -6,7 +6,7 @@
 set bump_pitch 50.0
 set bump_pad 16.0
 set strap_width 1.6
-set strap_spacing 4.8
+set strap_spacing 3.2
 
 proc bump_array {width height} {
     global bump_pitch
@@ -37,7 +37,7 @@ if {[info exists argv0] && [file tail $argv0] eq "bumps.tcl"} {
                 if {(($i + $j) % 2 == 0) != ($net eq "VDD")} continue
                 set x [strap_centre [expr {$x0 + $i * $bump_pitch}] $net]
                 set y [expr {$y0 + $j * $bump_pitch}]
-                foreach dy {-6.0 0.0 6.0} {
+                foreach dy {-7.2 -3.6 0.0 3.6 7.2} {
                     lappend points [format {["M9", %.3f, %.3f]} $x [expr {$y + $dy}]]
                 }
             }

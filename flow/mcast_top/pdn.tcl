@@ -21,10 +21,11 @@ add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.48 -pitch 10.8 -offset 2.7
 
-# M8 and M9 run in pairs under every bump line and midway between them, so
-# that each bump, of either net, has a strap of its own net under its pad.
+# M8 and M9 run in pairs under every bump line and three times between two
+# lines, so that each bump, of either net, has a strap of its own net under its
+# pad. The pairs stay at 1.6 um, under the width that needs two cuts a via.
 lassign [bump_array [expr {[$die dx] / double($dbu)}] [expr {[$die dy] / double($dbu)}]] bump_x0 bump_y0
-set pair_pitch [expr {$bump_pitch / 2}]
+set pair_pitch [expr {$bump_pitch / 4}]
 set pair_x [expr {fmod([strap_centre $bump_x0 VSS] - $strap_width / 2 - $core_left, $pair_pitch)}]
 set pair_y [expr {fmod([strap_centre $bump_y0 VSS] - $strap_width / 2 - $core_bottom, $pair_pitch)}]
 add_pdn_stripe -grid top -layer M8 -width $strap_width -spacing $strap_spacing -pitch $pair_pitch -offset $pair_y
@@ -52,7 +53,7 @@ add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch 0.078
 # from the core grid, and keeps them clear of the pin edge.
 define_pdn_grid -name srams_upright -macro -cells fakeram.* -orient {R0 MX MY R180} \
     -halo 1.08 -voltage_domains CORE
-add_pdn_stripe -grid srams_upright -layer M5 -width 0.12 -spacing 0.6 -pitch 4.8 -offset 2.4
+add_pdn_stripe -grid srams_upright -layer M5 -width 0.12 -spacing 0.6 -pitch 2.4 -offset 1.2
 add_pdn_connect -grid srams_upright -layers {M4 M5}
 add_pdn_connect -grid srams_upright -layers {M5 M6}
 

@@ -1,9 +1,10 @@
 # TILE CLOCK PINS
 # A tile's own tree makes its registers late by the insertion delay in its
-# view, and the tree builder leaves the tile pins only some 80 ps ahead of the
-# top's registers. Each tile pin moves one level up its branch, to the input
-# net of the buffer that drove it, so that the tile's registers fire with the
-# top's and the link ports keep hold both ways.
+# view, and the tree builder left the tile pins only some 80 ps ahead of the
+# top's registers, so link_credit missed hold. Each tile pin moves one level up
+# its branch, to the input net of the buffer that drove it. A finer balance by
+# delay buffers, judged on the estimated tree, missed by up to 225 ps once
+# routed and is not used.
 set block [ord::get_db_block]
 for {set tile 0} {$tile < 8} {incr tile} {
     set clock_pin [[$block findInst u_tile_$tile] findITerm clk]
@@ -24,3 +25,4 @@ for {set tile 0} {$tile < 8} {incr tile} {
 }
 
 source [file join [file dirname [info script]] .. common post_cts.tcl]
+

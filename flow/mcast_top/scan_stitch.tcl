@@ -4,13 +4,39 @@
 # and splits them evenly.
 set block [ord::get_db_block]
 set tile_chains [expr {$::env(SCAN_CHAINS) / 8}]
+
+proc is_buffer {inst} {
+    return [string match BUF* [[$inst getMaster] getName]]
+}
+
+# Port and repair buffers that stand between a tile's scan pin and its port go
+# too, or they would be left hanging with an undriven input.
+proc clear_to_port {net toward_port_is_load} {
+    while {[llength [$net getBTerms]] == 0} {
+        set next ""
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![is_buffer $inst]} continue
+            if {$toward_port_is_load && [$iterm isInputSignal]} { set next [[$inst findITerm Y] getNet] }
+            if {!$toward_port_is_load && [$iterm isOutputSignal]} { set next [[$inst findITerm A] getNet] }
+            if {$next ne ""} { odb::dbInst_destroy $inst; break }
+        }
+        odb::dbNet_destroy $net
+        if {$next eq "" || $next eq "NULL"} return
+        set net $next
+    }
+}
+
 set tile_pins {}
 for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
     set tile [$block findInst u_tile_[expr {$chain / $tile_chains}]]
     set tile_in [$tile findITerm "scan_in\[[expr {$chain % $tile_chains}]\]"]
     set tile_out [$tile findITerm "scan_out\[[expr {$chain % $tile_chains}]\]"]
-    $tile_in disconnect
-    $tile_out disconnect
+    foreach {iterm toward_port_is_load} [list $tile_in 0 $tile_out 1] {
+        set net [$iterm getNet]
+        $iterm disconnect
+        if {$net ne "NULL" && [llength [$net getBTerms]] == 0} { clear_to_port $net $toward_port_is_load }
+    }
     lappend tile_pins [list $tile_in $tile_out]
 }
 
