@@ -1,6 +1,6 @@
-# PROJECT TIMING AND FLOORPLAN CHECKS
-# Open tools only. Inputs default to each level's final results and may be
-# given as paths, for example a placed netlist with estimated parasitics.
+# TIMING AND FLOORPLAN CHECKS
+# Inputs default to each level's final results and may be given as paths, for
+# example a placed netlist with estimated parasitics.
 CHECK_DIR = $(abspath $(BUILD))/checks_fig
 CHECK_PLATFORM ?= $(FLOW_HOME)/platforms/asap7
 CHECK_RESULTS_mcast_tile = $(abspath $(BUILD))/tile/orfs/results/asap7/mcast_tile/base
@@ -74,8 +74,7 @@ clock-report:
 		CORNER=$$corner SDC_FILE=$(CLOCK_SDC) PLATFORM_DIR=$(CHECK_PLATFORM) CLOCK_TREE_BUILT=$(CLOCK_TREE_BUILT) \
 		$(CLOCK_STA_$(LEVEL)) sta -no_init -exit -threads $(THREADS) scripts/clock_report.tcl \
 			> $(CLOCK_DIR)/$(LEVEL)_$$corner.log 2>&1 || failed=1; \
-		sed -n '/^clock_report: $(LEVEL) at/,$$p' $(CLOCK_DIR)/$(LEVEL)_$$corner.log; \
-		grep -E "^clock_report: (FAIL|note)" $(CLOCK_DIR)/$(LEVEL)_$$corner.log; \
+		grep -E "^(clock_report:|group |mcast_t|SRAM |tile |u_tile|  inside)" $(CLOCK_DIR)/$(LEVEL)_$$corner.log; \
 		grep -q "^clock_report: passed" $(CLOCK_DIR)/$(LEVEL)_$$corner.log || failed=1; \
 	done; \
 	exit $$failed
@@ -90,6 +89,7 @@ FLOORPLAN_LEFS_mcast_top = $(CHECK_TILE_LEF) $(CHECK_SRAM_LEFS)
 
 .PHONY: floorplan-figures
 floorplan-figures: $(FLOORPLAN_DEF)
+	mkdir -p $(CHECK_DIR)
 	LEVEL=$(LEVEL) DEF_FILE=$(FLOORPLAN_DEF) PLATFORM_DIR=$(CHECK_PLATFORM) MACRO_LEFS="$(FLOORPLAN_LEFS_$(LEVEL))" \
 	openroad -no_init -exit -threads $(THREADS) scripts/floorplan_figures.tcl > $(CHECK_DIR)/floorplan_$(LEVEL).log 2>&1; \
 	status=$$?; grep -E "^(floorplan_figures:|u_tile|tile )" $(CHECK_DIR)/floorplan_$(LEVEL).log; exit $$status

@@ -149,7 +149,7 @@ foreach inst [$block getInsts] {
     + double([$master getWidth]) * [$master getHeight]}]
 }
 set weighted 0.0
-set weighed_area 0.0
+set binned_area 0.0
 set bin_box [odb::Rect]
 dict for {key area} $bin_cells {
   lassign $key column line
@@ -162,15 +162,15 @@ dict for {key area} $bin_cells {
   }
   if {$free < 0.5 * $bin * $bin} continue
   set weighted [expr {$weighted + $area * $area / $free}]
-  set weighed_area [expr {$weighed_area + $area}]
+  set binned_area [expr {$binned_area + $area}]
 }
-if {$weighed_area > 0} {
+if {$binned_area > 0} {
   puts [format "floorplan_figures: local density %.1f%% in 10.8 um bins, weighted by the %.0f%% of cell area in bins at least half free" \
-    [expr {100.0 * $weighted / $weighed_area}] [expr {100.0 * $weighed_area / $cell_area}]]
+    [expr {100.0 * $weighted / $binned_area}] [expr {100.0 * $binned_area / $cell_area}]]
 }
 
 # TILE ROW
-# One row of tiles, each below the next in x with a channel of at most the
+# One row of tiles, taken from west to east, with channels of at most the
 # limit. A tile moved off the row or onto its neighbour fails too.
 if {[dict get $target tiles]} {
   set tiles [lsort -integer -index 1 [lmap inst $macros {

@@ -1,4 +1,5 @@
 source constraints/mcast_top_func.sdc
 
-# Every cell twice as slow on late paths, so setup fails everywhere.
-set_timing_derate -cell_delay -late 2.0
+# Every cell three times as slow on late paths, so setup fails by far more
+# than any real miss.
+set_timing_derate -cell_delay -late 3.0
