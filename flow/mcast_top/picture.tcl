@@ -3,6 +3,15 @@
 foreach lef $::env(LEFS) { read_lef $lef }
 read_def $::env(DEF)
 
+# The supply straps cover the whole top at this scale, so they stay out of
+# the picture.
+set block [ord::get_db_block]
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+        foreach wire [$net getSWires] { odb::dbSWire_destroy $wire }
+    }
+}
+
 gui::set_display_controls "*" visible false
 gui::set_display_controls "Layers/*" visible true
 gui::set_display_controls "Instances/*" visible true
@@ -15,4 +24,4 @@ if {[info exists ::env(LAYERS)]} {
 
 set area {}
 if {[info exists ::env(AREA)]} { set area [list -area $::env(AREA)] }
-save_image {*}$area -width 2400 $::env(IMAGE)
+save_image {*}$area -width 1600 $::env(IMAGE)
