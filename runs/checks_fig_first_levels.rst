@@ -94,7 +94,9 @@ Clock arrivals
 ``make clock-report`` timed the tile alone (``LEVEL=mcast_tile``) and the flat
 design (``LEVEL=mcast_top``) in func. Arrivals are taken midway between the
 early and the late edge, at flops only. The tile's clock pin is read at the
-cell inputs that its ``clk`` net feeds inside the tile.
+cell inputs that its ``clk`` net feeds inside the tile. OpenSTA reads no
+database, so the report reads the final netlists and SPEF that the flow writes
+from the routed database.
 
 ================================== ========= ========= ========= ==============
 Figure (ps)                        SS        TT        FF        First top, SS
@@ -138,8 +140,10 @@ mcast_tile 11,746  11,420  259     67      0.6%       0.6%
 mcast_top  36,434  30,173  3,624   2,637   7.2%       12.2%
 ========== ======= ======= ======= ======= ========== ===========
 
-Both levels are within 32%. The first top had 39,913 cells of its own
-(30,529 RVT, 4,511 LVT, 4,873 SLVT).
+Both levels are within 32%. The counts equal those of the components in
+each final DEF, taps, fillers and decaps left out, which we counted apart
+with awk. The first top had 39,913 cells of its own (30,529 RVT, 4,511 LVT,
+4,873 SLVT).
 
 Floorplan figures
 -----------------
