@@ -139,13 +139,6 @@ module mcast_tb;
   int errors = 0;
   bit finished = 1'b0;
 
-  initial begin
-    void'($value$plusargs("test=%s", test_name));
-    void'($value$plusargs("seed=%d", seed));
-    void'($value$plusargs("period_ns=%f", period_ns));
-    void'($urandom(seed));
-  end
-
   // CLOCKS
   // Cycle c is the time after the c-th rising edge of clk. The axi_clk edges are the even ones,
   // so axi_phase is high in odd cycles. Every bench input changes at a falling edge of clk.
@@ -432,7 +425,13 @@ module mcast_tb;
   // PER-CYCLE CHECKS, INGRESS AND CORES
   flit_t want;
 
+  bit cycle_seeded = 1'b0;
+
   always @(negedge clk) begin
+    if (!cycle_seeded) begin
+      void'($urandom(seed + 1));
+      cycle_seeded = 1'b1;
+    end
     if (!finished) begin
       cycle_step();
     end
@@ -1919,7 +1918,13 @@ module mcast_tb;
     check_counters();
   endtask
 
+  // The plusargs are read here, ahead of the clock's first edge, and the seed is set in the
+  // process that draws the stimulus.
   initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", period_ns));
+    void'($urandom(seed));
     mask_shadow[0] = '0;
     mask_shadow[1] = '0;
     for (int n = 0; n < NUM_CORES; n++) begin
