@@ -168,6 +168,36 @@ of its 10.8 um bins (36.1% placed, 44.6% in the final DEF) shows how densely
 the logic was packed, and is reported only. The tiles stand in one row at
 y = 102.6 um with channels of 6.47 to 6.49 um, within 10 um.
 
+Latest top
+----------
+
+The top was rebuilt once more on the same tile while these runs were written
+up. We copied it to ``snap/final3`` and ran ``make clock-report
+LEVEL=mcast_top`` and ``make flat-timing`` on it (5 and 14 minutes):
+
+=================================== ========== ===========
+Figure                              Rebuilt    Latest top
+=================================== ========== ===========
+Flat setup WNS at SS, func (ps)     -6.5       0.0
+Flat hold WNS at SS, func (ps)      -3.7       9.6
+Flat hold WNS at FF, func (ps)      -17.7      -3.4
+Flat hold TNS at FF, func (ps)      -104.7     -10.0
+Shift hold WNS at FF (ps)           -7.8       6.5
+Top flops skew at SS (ps)           57.3       54.9
+Tile flops against top, SS (ps)     -74 to -22 -33 to -22
+Clock report                        fails      passes
+=================================== ========== ===========
+
+Flat timing still fails at FF in func, capture and bist. Every miss is a
+``link_credit`` input into a tile's ``credit_in`` flop (tile 7 at -3.4 ps),
+whose path inside the tile is an input buffer, an AND gate and one hold
+buffer, 51 ps in all, against a reference register 40 ps before that tile's
+flops. We did not trace the 0.0 ps setup endpoint, and the flat log lists only
+paths below zero. The top's own sign-off run also reports 0.0 ps, which the
+earlier top record puts down to lockup latches that borrow. Tiles 2, 4 and 6
+arrive 33.2, 30.4 and 31.3 ps early at SS, within 45.5 ps but not within 30
+ps.
+
 Self-test
 ---------
 
