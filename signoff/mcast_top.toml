@@ -42,9 +42,9 @@ model = ["tb/fakeram7_256x32.sv"]
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*", "u_tile_*/scan_in*"]
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and the chains stitched after global placement; each tile's scan inputs then take a lockup latch at the end of a top segment in place of a top scan input"
+reason = "scan flops are swapped in after the floorplan and the chains stitched after global placement"
 
 [[allow]]
 what = "latch"
