@@ -203,8 +203,12 @@ signoff-early: placed-def
 	$(SIGNOFF) run signoff/$(LEVEL).toml --early $(PLACED_DEF)
 
 .PHONY: signoff-full
+# A whole run writes to build/signoff/LEVEL, where the level above looks for it,
+# and records its figures in runs/signoff.csv.
+SIGNOFF_JOBS ?= 4
+
 signoff-full: views
-	$(SIGNOFF) run signoff/$(LEVEL).toml --out $(BUILD)/signoff_$(LEVEL_AREA)_full
+	$(SIGNOFF) run signoff/$(LEVEL).toml -j $(SIGNOFF_JOBS) --record
 
 # CI
 .PHONY: ci-tile
