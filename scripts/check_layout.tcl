@@ -1,4 +1,3 @@
-# Run as LEVEL=name DEF_FILE=layout.def CHAIN_FILE=chains.tsv laypnr -exit scripts/check_layout.tcl
 set level $::env(LEVEL)
 set def_file $::env(DEF_FILE)
 set chain_file $::env(CHAIN_FILE)
