@@ -1,16 +1,0 @@
-run,commit,stage reached,WNS ps,TNS ps,hold WNS ps,overflow,DRC count,area um2,note
-top_turned_row,a1104a3,global route (pin access),,,,,,75793,stand-in netlist; SRAMs turned R270 in one row at 5.0:1; 1218 SRAM pins without an access point (DRT-0073)
-top_upright_standin,a1104a3,global route,,,,,,105877,stand-in netlist; SRAMs upright; every SRAM pin reached; port buffers pulled the link nets over the tiles and global routing overflowed
-top_place_1,9ccc4fb,placement,-459.6,-8306.7,,,,110271,SS func with ideal clocks and the provisional tile views; worst are scan chain ends of tiles 6 and 7 at the west-edge scan_out pins
-top_cts_1,9ccc4fb,clock tree,-708.3,-261994.9,-113.6,,,110271,tree free to spend skew: register latency 237 to 536 ps; flow's own report against the clock source
-top_cts_2,69c7d2e,clock tree,0.0,0.0,10.6,,,110271,SS func from the mean arrival; skew bounded to 25 ps; 0.0 at lockup latches that borrow; worst flop +39.0 ps
-top_route_1,69c7d2e,detailed route,,,,,4,,provisional tile views; four M4 markers where the stacked bitmaps meet
-top_route_2,69c7d2e,global route,,,,2801 nets on 2382 tracks,,,value channel 21.6 um too narrow for the newer RTL
-top_route_3,8748718,GDS,-192.4,-3640.4,-61.4,0,13,106454,"as 8748718 before the tile halo, root region and tile clock changes; 13 M6 markers at tile 3; root skid paths -96 ps"
-top_route_4,8748718,GDS,-7.0,-10.7,-27.1,0,0,106454,root region on the root register only; tile clock pins one level up; hold WNS at FF (-4.0 at SS)
-top_signoff_1,8748718,sign-off,0.0,0.0,-9.0,0,0,106454,whole sign-off FAIL; setup met everywhere; one shift hold path; drop 2.82% against 1.9%; 2496 link ports without a top buffer
-top_port_band,dfbc6b5,global route,,,,1956140,,107445,uncommitted trial on dfbc6b5: four rows of port buffers above the tiles; 390 buffers placed south of the tiles; repair then added 106985 buffers; not kept
-top_route_5,dfbc6b5,GDS,0.0,0.0,-92.4,0,0,106454,denser grid; flow drop 1.78%; link outputs of tile 1 early by the tree (SS hold from the path report)
-top_tile_balance,dfbc6b5,GDS,-107.3,-11757.7,-225.3,0,0,106454,uncommitted trial on dfbc6b5: tile clock pins centred by delay buffers on the estimated tree; routed link_credit hold -225 ps; not kept
-top_route_6,db137b5,GDS,-5.4,-21.4,-3.1,0,0,106454,final flow; path report at SS func and FF; flow drop 1.81% VDD and 2.00% VSS; sign-off slack passes all 84 items
-top_signoff_2,db137b5,sign-off,0.0,0.0,0.0,0,0,106454,whole sign-off FAIL; slack 84 of 84 pass; VDD drop 2.09% against 1.9%; port buffers; tile scan inputs in equiv
