@@ -21,18 +21,18 @@ help:
 	@echo "make signoff      every level to GDS, then the sign-off command and own checks"
 
 # CI
-# Bench and sign-off configuration at both levels, the tile through global
+# Bench, coverage, mutants and sign-off configuration at both levels, the tile through global
 # placement with its checks, and the early constraint checks at the top.
 CI_OUT = $(BUILD)/ci
-CI_FUNCTION_CHECKS ?= lock,design,bench
+CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: ci ci-function ci-top-early ci-model
 ci: ci-function ci-model ci-tile ci-top-early
 
 ci-function:
 	mkdir -p $(CI_OUT)
-	signoff run signoff/mcast_tile.toml --only $(CI_FUNCTION_CHECKS) --out $(CI_OUT)/function_tile
-	signoff run signoff/mcast_top.toml --only $(CI_FUNCTION_CHECKS) --out $(CI_OUT)/function_top
+	signoff run signoff/mcast_tile.toml --only $(CI_FUNCTION_CHECKS) -j $(THREADS) --out $(CI_OUT)/function_tile
+	signoff run signoff/mcast_top.toml --only $(CI_FUNCTION_CHECKS) -j $(THREADS) --out $(CI_OUT)/function_top
 
 ci-model:
 	python3 model/mcast_ref.py --self-test
