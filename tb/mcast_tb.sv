@@ -49,7 +49,7 @@ module mcast_tb;
 
   // DUT PORTS
   logic                               clk = 1'b0;
-  logic                               rst_n = 1'b0;
+  logic                               rst_n = 1'b1;
   logic                               axi_phase = 1'b0;
   logic                               act_valid = 1'b0;
   logic                               act_ready;
@@ -84,7 +84,7 @@ module mcast_tb;
   logic                               tdi = 1'b0;
   logic                               tdo;
   logic                               tdo_en;
-  logic                               trst_n = 1'b0;
+  logic                               trst_n = 1'b1;
   logic                               scan_en = 1'b0;
   logic [TOP_CHAINS-1:0]              scan_in = '0;
   logic [TOP_CHAINS-1:0]              scan_out;
@@ -149,6 +149,16 @@ module mcast_tb;
     forever begin
       #(period_ns / 2.0) clk = ~clk;
     end
+  end
+
+  // POWER-ON RESET
+  // Both resets fall just after time 0, ahead of the first clock edge. An edge is needed because the
+  // simulator clears an asynchronous-reset flop only on the reset's edge, while the silicon clears it
+  // at the level, and a netlist started from all ones would otherwise leave the RTL around it set.
+  initial begin
+    #0.5;
+    rst_n = 1'b0;
+    trst_n = 1'b0;
   end
 
   always @(posedge clk) begin
