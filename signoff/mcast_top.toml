@@ -97,270 +97,510 @@ reason = "BIST status read by the TAP, levels that hold until the next start"
 
 # POWER
 # Feed points on the M9 straps under each 16 um bump pad, written by
-# flow/mcast_top/bumps.tcl from the die size.
+# flow/mcast_top/bumps.tcl from the die size (make top-sources).
 [power]
 mode = "func"
 sources.VDD = [
-    ["M9", 8.040, 4.875],
-    ["M9", 8.040, 8.475],
-    ["M9", 8.040, 12.075],
-    ["M9", 8.040, 15.675],
-    ["M9", 8.040, 19.275],
-    ["M9", 8.040, 104.875],
-    ["M9", 8.040, 108.475],
-    ["M9", 8.040, 112.075],
-    ["M9", 8.040, 115.675],
-    ["M9", 8.040, 119.275],
-    ["M9", 58.040, 54.875],
-    ["M9", 58.040, 58.475],
-    ["M9", 58.040, 62.075],
-    ["M9", 58.040, 65.675],
-    ["M9", 58.040, 69.275],
-    ["M9", 58.040, 154.875],
-    ["M9", 58.040, 158.475],
-    ["M9", 58.040, 162.075],
-    ["M9", 58.040, 165.675],
-    ["M9", 58.040, 169.275],
-    ["M9", 108.040, 4.875],
-    ["M9", 108.040, 8.475],
-    ["M9", 108.040, 12.075],
-    ["M9", 108.040, 15.675],
-    ["M9", 108.040, 19.275],
-    ["M9", 108.040, 104.875],
-    ["M9", 108.040, 108.475],
-    ["M9", 108.040, 112.075],
-    ["M9", 108.040, 115.675],
-    ["M9", 108.040, 119.275],
-    ["M9", 158.040, 54.875],
-    ["M9", 158.040, 58.475],
-    ["M9", 158.040, 62.075],
-    ["M9", 158.040, 65.675],
-    ["M9", 158.040, 69.275],
-    ["M9", 158.040, 154.875],
-    ["M9", 158.040, 158.475],
-    ["M9", 158.040, 162.075],
-    ["M9", 158.040, 165.675],
-    ["M9", 158.040, 169.275],
-    ["M9", 208.040, 4.875],
-    ["M9", 208.040, 8.475],
-    ["M9", 208.040, 12.075],
-    ["M9", 208.040, 15.675],
-    ["M9", 208.040, 19.275],
-    ["M9", 208.040, 104.875],
-    ["M9", 208.040, 108.475],
-    ["M9", 208.040, 112.075],
-    ["M9", 208.040, 115.675],
-    ["M9", 208.040, 119.275],
-    ["M9", 258.040, 54.875],
-    ["M9", 258.040, 58.475],
-    ["M9", 258.040, 62.075],
-    ["M9", 258.040, 65.675],
-    ["M9", 258.040, 69.275],
-    ["M9", 258.040, 154.875],
-    ["M9", 258.040, 158.475],
-    ["M9", 258.040, 162.075],
-    ["M9", 258.040, 165.675],
-    ["M9", 258.040, 169.275],
-    ["M9", 308.040, 4.875],
-    ["M9", 308.040, 8.475],
-    ["M9", 308.040, 12.075],
-    ["M9", 308.040, 15.675],
-    ["M9", 308.040, 19.275],
-    ["M9", 308.040, 104.875],
-    ["M9", 308.040, 108.475],
-    ["M9", 308.040, 112.075],
-    ["M9", 308.040, 115.675],
-    ["M9", 308.040, 119.275],
-    ["M9", 358.040, 54.875],
-    ["M9", 358.040, 58.475],
-    ["M9", 358.040, 62.075],
-    ["M9", 358.040, 65.675],
-    ["M9", 358.040, 69.275],
-    ["M9", 358.040, 154.875],
-    ["M9", 358.040, 158.475],
-    ["M9", 358.040, 162.075],
-    ["M9", 358.040, 165.675],
-    ["M9", 358.040, 169.275],
-    ["M9", 408.040, 4.875],
-    ["M9", 408.040, 8.475],
-    ["M9", 408.040, 12.075],
-    ["M9", 408.040, 15.675],
-    ["M9", 408.040, 19.275],
-    ["M9", 408.040, 104.875],
-    ["M9", 408.040, 108.475],
-    ["M9", 408.040, 112.075],
-    ["M9", 408.040, 115.675],
-    ["M9", 408.040, 119.275],
-    ["M9", 458.040, 54.875],
-    ["M9", 458.040, 58.475],
-    ["M9", 458.040, 62.075],
-    ["M9", 458.040, 65.675],
-    ["M9", 458.040, 69.275],
-    ["M9", 458.040, 154.875],
-    ["M9", 458.040, 158.475],
-    ["M9", 458.040, 162.075],
-    ["M9", 458.040, 165.675],
-    ["M9", 458.040, 169.275],
-    ["M9", 508.040, 4.875],
-    ["M9", 508.040, 8.475],
-    ["M9", 508.040, 12.075],
-    ["M9", 508.040, 15.675],
-    ["M9", 508.040, 19.275],
-    ["M9", 508.040, 104.875],
-    ["M9", 508.040, 108.475],
-    ["M9", 508.040, 112.075],
-    ["M9", 508.040, 115.675],
-    ["M9", 508.040, 119.275],
-    ["M9", 558.040, 54.875],
-    ["M9", 558.040, 58.475],
-    ["M9", 558.040, 62.075],
-    ["M9", 558.040, 65.675],
-    ["M9", 558.040, 69.275],
-    ["M9", 558.040, 154.875],
-    ["M9", 558.040, 158.475],
-    ["M9", 558.040, 162.075],
-    ["M9", 558.040, 165.675],
-    ["M9", 558.040, 169.275],
-    ["M9", 608.040, 4.875],
-    ["M9", 608.040, 8.475],
-    ["M9", 608.040, 12.075],
-    ["M9", 608.040, 15.675],
-    ["M9", 608.040, 19.275],
-    ["M9", 608.040, 104.875],
-    ["M9", 608.040, 108.475],
-    ["M9", 608.040, 112.075],
-    ["M9", 608.040, 115.675],
-    ["M9", 608.040, 119.275]
+    ["M9", 7.040, 4.875],
+    ["M9", 7.040, 8.475],
+    ["M9", 7.040, 12.075],
+    ["M9", 7.040, 15.675],
+    ["M9", 7.040, 19.275],
+    ["M9", 7.040, 104.875],
+    ["M9", 7.040, 108.475],
+    ["M9", 7.040, 112.075],
+    ["M9", 7.040, 115.675],
+    ["M9", 7.040, 119.275],
+    ["M9", 50.790, 54.875],
+    ["M9", 50.790, 58.475],
+    ["M9", 50.790, 62.075],
+    ["M9", 50.790, 65.675],
+    ["M9", 50.790, 69.275],
+    ["M9", 57.040, 54.875],
+    ["M9", 57.040, 58.475],
+    ["M9", 57.040, 62.075],
+    ["M9", 57.040, 65.675],
+    ["M9", 57.040, 69.275],
+    ["M9", 50.790, 154.875],
+    ["M9", 50.790, 158.475],
+    ["M9", 50.790, 162.075],
+    ["M9", 50.790, 165.675],
+    ["M9", 50.790, 169.275],
+    ["M9", 57.040, 154.875],
+    ["M9", 57.040, 158.475],
+    ["M9", 57.040, 162.075],
+    ["M9", 57.040, 165.675],
+    ["M9", 57.040, 169.275],
+    ["M9", 100.790, 4.875],
+    ["M9", 100.790, 8.475],
+    ["M9", 100.790, 12.075],
+    ["M9", 100.790, 15.675],
+    ["M9", 100.790, 19.275],
+    ["M9", 107.040, 4.875],
+    ["M9", 107.040, 8.475],
+    ["M9", 107.040, 12.075],
+    ["M9", 107.040, 15.675],
+    ["M9", 107.040, 19.275],
+    ["M9", 100.790, 104.875],
+    ["M9", 100.790, 108.475],
+    ["M9", 100.790, 112.075],
+    ["M9", 100.790, 115.675],
+    ["M9", 100.790, 119.275],
+    ["M9", 107.040, 104.875],
+    ["M9", 107.040, 108.475],
+    ["M9", 107.040, 112.075],
+    ["M9", 107.040, 115.675],
+    ["M9", 107.040, 119.275],
+    ["M9", 150.790, 54.875],
+    ["M9", 150.790, 58.475],
+    ["M9", 150.790, 62.075],
+    ["M9", 150.790, 65.675],
+    ["M9", 150.790, 69.275],
+    ["M9", 157.040, 54.875],
+    ["M9", 157.040, 58.475],
+    ["M9", 157.040, 62.075],
+    ["M9", 157.040, 65.675],
+    ["M9", 157.040, 69.275],
+    ["M9", 150.790, 154.875],
+    ["M9", 150.790, 158.475],
+    ["M9", 150.790, 162.075],
+    ["M9", 150.790, 165.675],
+    ["M9", 150.790, 169.275],
+    ["M9", 157.040, 154.875],
+    ["M9", 157.040, 158.475],
+    ["M9", 157.040, 162.075],
+    ["M9", 157.040, 165.675],
+    ["M9", 157.040, 169.275],
+    ["M9", 200.790, 4.875],
+    ["M9", 200.790, 8.475],
+    ["M9", 200.790, 12.075],
+    ["M9", 200.790, 15.675],
+    ["M9", 200.790, 19.275],
+    ["M9", 207.040, 4.875],
+    ["M9", 207.040, 8.475],
+    ["M9", 207.040, 12.075],
+    ["M9", 207.040, 15.675],
+    ["M9", 207.040, 19.275],
+    ["M9", 200.790, 104.875],
+    ["M9", 200.790, 108.475],
+    ["M9", 200.790, 112.075],
+    ["M9", 200.790, 115.675],
+    ["M9", 200.790, 119.275],
+    ["M9", 207.040, 104.875],
+    ["M9", 207.040, 108.475],
+    ["M9", 207.040, 112.075],
+    ["M9", 207.040, 115.675],
+    ["M9", 207.040, 119.275],
+    ["M9", 250.790, 54.875],
+    ["M9", 250.790, 58.475],
+    ["M9", 250.790, 62.075],
+    ["M9", 250.790, 65.675],
+    ["M9", 250.790, 69.275],
+    ["M9", 257.040, 54.875],
+    ["M9", 257.040, 58.475],
+    ["M9", 257.040, 62.075],
+    ["M9", 257.040, 65.675],
+    ["M9", 257.040, 69.275],
+    ["M9", 250.790, 154.875],
+    ["M9", 250.790, 158.475],
+    ["M9", 250.790, 162.075],
+    ["M9", 250.790, 165.675],
+    ["M9", 250.790, 169.275],
+    ["M9", 257.040, 154.875],
+    ["M9", 257.040, 158.475],
+    ["M9", 257.040, 162.075],
+    ["M9", 257.040, 165.675],
+    ["M9", 257.040, 169.275],
+    ["M9", 300.790, 4.875],
+    ["M9", 300.790, 8.475],
+    ["M9", 300.790, 12.075],
+    ["M9", 300.790, 15.675],
+    ["M9", 300.790, 19.275],
+    ["M9", 307.040, 4.875],
+    ["M9", 307.040, 8.475],
+    ["M9", 307.040, 12.075],
+    ["M9", 307.040, 15.675],
+    ["M9", 307.040, 19.275],
+    ["M9", 300.790, 104.875],
+    ["M9", 300.790, 108.475],
+    ["M9", 300.790, 112.075],
+    ["M9", 300.790, 115.675],
+    ["M9", 300.790, 119.275],
+    ["M9", 307.040, 104.875],
+    ["M9", 307.040, 108.475],
+    ["M9", 307.040, 112.075],
+    ["M9", 307.040, 115.675],
+    ["M9", 307.040, 119.275],
+    ["M9", 350.790, 54.875],
+    ["M9", 350.790, 58.475],
+    ["M9", 350.790, 62.075],
+    ["M9", 350.790, 65.675],
+    ["M9", 350.790, 69.275],
+    ["M9", 357.040, 54.875],
+    ["M9", 357.040, 58.475],
+    ["M9", 357.040, 62.075],
+    ["M9", 357.040, 65.675],
+    ["M9", 357.040, 69.275],
+    ["M9", 350.790, 154.875],
+    ["M9", 350.790, 158.475],
+    ["M9", 350.790, 162.075],
+    ["M9", 350.790, 165.675],
+    ["M9", 350.790, 169.275],
+    ["M9", 357.040, 154.875],
+    ["M9", 357.040, 158.475],
+    ["M9", 357.040, 162.075],
+    ["M9", 357.040, 165.675],
+    ["M9", 357.040, 169.275],
+    ["M9", 400.790, 4.875],
+    ["M9", 400.790, 8.475],
+    ["M9", 400.790, 12.075],
+    ["M9", 400.790, 15.675],
+    ["M9", 400.790, 19.275],
+    ["M9", 407.040, 4.875],
+    ["M9", 407.040, 8.475],
+    ["M9", 407.040, 12.075],
+    ["M9", 407.040, 15.675],
+    ["M9", 407.040, 19.275],
+    ["M9", 400.790, 104.875],
+    ["M9", 400.790, 108.475],
+    ["M9", 400.790, 112.075],
+    ["M9", 400.790, 115.675],
+    ["M9", 400.790, 119.275],
+    ["M9", 407.040, 104.875],
+    ["M9", 407.040, 108.475],
+    ["M9", 407.040, 112.075],
+    ["M9", 407.040, 115.675],
+    ["M9", 407.040, 119.275],
+    ["M9", 450.790, 54.875],
+    ["M9", 450.790, 58.475],
+    ["M9", 450.790, 62.075],
+    ["M9", 450.790, 65.675],
+    ["M9", 450.790, 69.275],
+    ["M9", 457.040, 54.875],
+    ["M9", 457.040, 58.475],
+    ["M9", 457.040, 62.075],
+    ["M9", 457.040, 65.675],
+    ["M9", 457.040, 69.275],
+    ["M9", 450.790, 154.875],
+    ["M9", 450.790, 158.475],
+    ["M9", 450.790, 162.075],
+    ["M9", 450.790, 165.675],
+    ["M9", 450.790, 169.275],
+    ["M9", 457.040, 154.875],
+    ["M9", 457.040, 158.475],
+    ["M9", 457.040, 162.075],
+    ["M9", 457.040, 165.675],
+    ["M9", 457.040, 169.275],
+    ["M9", 500.790, 4.875],
+    ["M9", 500.790, 8.475],
+    ["M9", 500.790, 12.075],
+    ["M9", 500.790, 15.675],
+    ["M9", 500.790, 19.275],
+    ["M9", 507.040, 4.875],
+    ["M9", 507.040, 8.475],
+    ["M9", 507.040, 12.075],
+    ["M9", 507.040, 15.675],
+    ["M9", 507.040, 19.275],
+    ["M9", 500.790, 104.875],
+    ["M9", 500.790, 108.475],
+    ["M9", 500.790, 112.075],
+    ["M9", 500.790, 115.675],
+    ["M9", 500.790, 119.275],
+    ["M9", 507.040, 104.875],
+    ["M9", 507.040, 108.475],
+    ["M9", 507.040, 112.075],
+    ["M9", 507.040, 115.675],
+    ["M9", 507.040, 119.275],
+    ["M9", 550.790, 54.875],
+    ["M9", 550.790, 58.475],
+    ["M9", 550.790, 62.075],
+    ["M9", 550.790, 65.675],
+    ["M9", 550.790, 69.275],
+    ["M9", 557.040, 54.875],
+    ["M9", 557.040, 58.475],
+    ["M9", 557.040, 62.075],
+    ["M9", 557.040, 65.675],
+    ["M9", 557.040, 69.275],
+    ["M9", 550.790, 154.875],
+    ["M9", 550.790, 158.475],
+    ["M9", 550.790, 162.075],
+    ["M9", 550.790, 165.675],
+    ["M9", 550.790, 169.275],
+    ["M9", 557.040, 154.875],
+    ["M9", 557.040, 158.475],
+    ["M9", 557.040, 162.075],
+    ["M9", 557.040, 165.675],
+    ["M9", 557.040, 169.275],
+    ["M9", 600.790, 4.875],
+    ["M9", 600.790, 8.475],
+    ["M9", 600.790, 12.075],
+    ["M9", 600.790, 15.675],
+    ["M9", 600.790, 19.275],
+    ["M9", 607.040, 4.875],
+    ["M9", 607.040, 8.475],
+    ["M9", 607.040, 12.075],
+    ["M9", 607.040, 15.675],
+    ["M9", 607.040, 19.275],
+    ["M9", 600.790, 104.875],
+    ["M9", 600.790, 108.475],
+    ["M9", 600.790, 112.075],
+    ["M9", 600.790, 115.675],
+    ["M9", 600.790, 119.275],
+    ["M9", 607.040, 104.875],
+    ["M9", 607.040, 108.475],
+    ["M9", 607.040, 112.075],
+    ["M9", 607.040, 115.675],
+    ["M9", 607.040, 119.275]
 ]
 sources.VSS = [
-    ["M9", 3.240, 54.875],
-    ["M9", 3.240, 58.475],
-    ["M9", 3.240, 62.075],
-    ["M9", 3.240, 65.675],
-    ["M9", 3.240, 69.275],
-    ["M9", 3.240, 154.875],
-    ["M9", 3.240, 158.475],
-    ["M9", 3.240, 162.075],
-    ["M9", 3.240, 165.675],
-    ["M9", 3.240, 169.275],
-    ["M9", 53.240, 4.875],
-    ["M9", 53.240, 8.475],
-    ["M9", 53.240, 12.075],
-    ["M9", 53.240, 15.675],
-    ["M9", 53.240, 19.275],
-    ["M9", 53.240, 104.875],
-    ["M9", 53.240, 108.475],
-    ["M9", 53.240, 112.075],
-    ["M9", 53.240, 115.675],
-    ["M9", 53.240, 119.275],
-    ["M9", 103.240, 54.875],
-    ["M9", 103.240, 58.475],
-    ["M9", 103.240, 62.075],
-    ["M9", 103.240, 65.675],
-    ["M9", 103.240, 69.275],
-    ["M9", 103.240, 154.875],
-    ["M9", 103.240, 158.475],
-    ["M9", 103.240, 162.075],
-    ["M9", 103.240, 165.675],
-    ["M9", 103.240, 169.275],
-    ["M9", 153.240, 4.875],
-    ["M9", 153.240, 8.475],
-    ["M9", 153.240, 12.075],
-    ["M9", 153.240, 15.675],
-    ["M9", 153.240, 19.275],
-    ["M9", 153.240, 104.875],
-    ["M9", 153.240, 108.475],
-    ["M9", 153.240, 112.075],
-    ["M9", 153.240, 115.675],
-    ["M9", 153.240, 119.275],
-    ["M9", 203.240, 54.875],
-    ["M9", 203.240, 58.475],
-    ["M9", 203.240, 62.075],
-    ["M9", 203.240, 65.675],
-    ["M9", 203.240, 69.275],
-    ["M9", 203.240, 154.875],
-    ["M9", 203.240, 158.475],
-    ["M9", 203.240, 162.075],
-    ["M9", 203.240, 165.675],
-    ["M9", 203.240, 169.275],
-    ["M9", 253.240, 4.875],
-    ["M9", 253.240, 8.475],
-    ["M9", 253.240, 12.075],
-    ["M9", 253.240, 15.675],
-    ["M9", 253.240, 19.275],
-    ["M9", 253.240, 104.875],
-    ["M9", 253.240, 108.475],
-    ["M9", 253.240, 112.075],
-    ["M9", 253.240, 115.675],
-    ["M9", 253.240, 119.275],
-    ["M9", 303.240, 54.875],
-    ["M9", 303.240, 58.475],
-    ["M9", 303.240, 62.075],
-    ["M9", 303.240, 65.675],
-    ["M9", 303.240, 69.275],
-    ["M9", 303.240, 154.875],
-    ["M9", 303.240, 158.475],
-    ["M9", 303.240, 162.075],
-    ["M9", 303.240, 165.675],
-    ["M9", 303.240, 169.275],
-    ["M9", 353.240, 4.875],
-    ["M9", 353.240, 8.475],
-    ["M9", 353.240, 12.075],
-    ["M9", 353.240, 15.675],
-    ["M9", 353.240, 19.275],
-    ["M9", 353.240, 104.875],
-    ["M9", 353.240, 108.475],
-    ["M9", 353.240, 112.075],
-    ["M9", 353.240, 115.675],
-    ["M9", 353.240, 119.275],
-    ["M9", 403.240, 54.875],
-    ["M9", 403.240, 58.475],
-    ["M9", 403.240, 62.075],
-    ["M9", 403.240, 65.675],
-    ["M9", 403.240, 69.275],
-    ["M9", 403.240, 154.875],
-    ["M9", 403.240, 158.475],
-    ["M9", 403.240, 162.075],
-    ["M9", 403.240, 165.675],
-    ["M9", 403.240, 169.275],
-    ["M9", 453.240, 4.875],
-    ["M9", 453.240, 8.475],
-    ["M9", 453.240, 12.075],
-    ["M9", 453.240, 15.675],
-    ["M9", 453.240, 19.275],
-    ["M9", 453.240, 104.875],
-    ["M9", 453.240, 108.475],
-    ["M9", 453.240, 112.075],
-    ["M9", 453.240, 115.675],
-    ["M9", 453.240, 119.275],
-    ["M9", 503.240, 54.875],
-    ["M9", 503.240, 58.475],
-    ["M9", 503.240, 62.075],
-    ["M9", 503.240, 65.675],
-    ["M9", 503.240, 69.275],
-    ["M9", 503.240, 154.875],
-    ["M9", 503.240, 158.475],
-    ["M9", 503.240, 162.075],
-    ["M9", 503.240, 165.675],
-    ["M9", 503.240, 169.275],
-    ["M9", 553.240, 4.875],
-    ["M9", 553.240, 8.475],
-    ["M9", 553.240, 12.075],
-    ["M9", 553.240, 15.675],
-    ["M9", 553.240, 19.275],
-    ["M9", 553.240, 104.875],
-    ["M9", 553.240, 108.475],
-    ["M9", 553.240, 112.075],
-    ["M9", 553.240, 115.675],
-    ["M9", 553.240, 119.275],
-    ["M9", 603.240, 54.875],
-    ["M9", 603.240, 58.475],
-    ["M9", 603.240, 62.075],
-    ["M9", 603.240, 65.675],
-    ["M9", 603.240, 69.275],
-    ["M9", 603.240, 154.875],
-    ["M9", 603.240, 158.475],
-    ["M9", 603.240, 162.075],
-    ["M9", 603.240, 165.675],
-    ["M9", 603.240, 169.275]
+    ["M9", 4.240, 54.875],
+    ["M9", 4.240, 58.475],
+    ["M9", 4.240, 62.075],
+    ["M9", 4.240, 65.675],
+    ["M9", 4.240, 69.275],
+    ["M9", 10.490, 54.875],
+    ["M9", 10.490, 58.475],
+    ["M9", 10.490, 62.075],
+    ["M9", 10.490, 65.675],
+    ["M9", 10.490, 69.275],
+    ["M9", 4.240, 154.875],
+    ["M9", 4.240, 158.475],
+    ["M9", 4.240, 162.075],
+    ["M9", 4.240, 165.675],
+    ["M9", 4.240, 169.275],
+    ["M9", 10.490, 154.875],
+    ["M9", 10.490, 158.475],
+    ["M9", 10.490, 162.075],
+    ["M9", 10.490, 165.675],
+    ["M9", 10.490, 169.275],
+    ["M9", 54.240, 4.875],
+    ["M9", 54.240, 8.475],
+    ["M9", 54.240, 12.075],
+    ["M9", 54.240, 15.675],
+    ["M9", 54.240, 19.275],
+    ["M9", 60.490, 4.875],
+    ["M9", 60.490, 8.475],
+    ["M9", 60.490, 12.075],
+    ["M9", 60.490, 15.675],
+    ["M9", 60.490, 19.275],
+    ["M9", 54.240, 104.875],
+    ["M9", 54.240, 108.475],
+    ["M9", 54.240, 112.075],
+    ["M9", 54.240, 115.675],
+    ["M9", 54.240, 119.275],
+    ["M9", 60.490, 104.875],
+    ["M9", 60.490, 108.475],
+    ["M9", 60.490, 112.075],
+    ["M9", 60.490, 115.675],
+    ["M9", 60.490, 119.275],
+    ["M9", 104.240, 54.875],
+    ["M9", 104.240, 58.475],
+    ["M9", 104.240, 62.075],
+    ["M9", 104.240, 65.675],
+    ["M9", 104.240, 69.275],
+    ["M9", 110.490, 54.875],
+    ["M9", 110.490, 58.475],
+    ["M9", 110.490, 62.075],
+    ["M9", 110.490, 65.675],
+    ["M9", 110.490, 69.275],
+    ["M9", 104.240, 154.875],
+    ["M9", 104.240, 158.475],
+    ["M9", 104.240, 162.075],
+    ["M9", 104.240, 165.675],
+    ["M9", 104.240, 169.275],
+    ["M9", 110.490, 154.875],
+    ["M9", 110.490, 158.475],
+    ["M9", 110.490, 162.075],
+    ["M9", 110.490, 165.675],
+    ["M9", 110.490, 169.275],
+    ["M9", 154.240, 4.875],
+    ["M9", 154.240, 8.475],
+    ["M9", 154.240, 12.075],
+    ["M9", 154.240, 15.675],
+    ["M9", 154.240, 19.275],
+    ["M9", 160.490, 4.875],
+    ["M9", 160.490, 8.475],
+    ["M9", 160.490, 12.075],
+    ["M9", 160.490, 15.675],
+    ["M9", 160.490, 19.275],
+    ["M9", 154.240, 104.875],
+    ["M9", 154.240, 108.475],
+    ["M9", 154.240, 112.075],
+    ["M9", 154.240, 115.675],
+    ["M9", 154.240, 119.275],
+    ["M9", 160.490, 104.875],
+    ["M9", 160.490, 108.475],
+    ["M9", 160.490, 112.075],
+    ["M9", 160.490, 115.675],
+    ["M9", 160.490, 119.275],
+    ["M9", 204.240, 54.875],
+    ["M9", 204.240, 58.475],
+    ["M9", 204.240, 62.075],
+    ["M9", 204.240, 65.675],
+    ["M9", 204.240, 69.275],
+    ["M9", 210.490, 54.875],
+    ["M9", 210.490, 58.475],
+    ["M9", 210.490, 62.075],
+    ["M9", 210.490, 65.675],
+    ["M9", 210.490, 69.275],
+    ["M9", 204.240, 154.875],
+    ["M9", 204.240, 158.475],
+    ["M9", 204.240, 162.075],
+    ["M9", 204.240, 165.675],
+    ["M9", 204.240, 169.275],
+    ["M9", 210.490, 154.875],
+    ["M9", 210.490, 158.475],
+    ["M9", 210.490, 162.075],
+    ["M9", 210.490, 165.675],
+    ["M9", 210.490, 169.275],
+    ["M9", 254.240, 4.875],
+    ["M9", 254.240, 8.475],
+    ["M9", 254.240, 12.075],
+    ["M9", 254.240, 15.675],
+    ["M9", 254.240, 19.275],
+    ["M9", 260.490, 4.875],
+    ["M9", 260.490, 8.475],
+    ["M9", 260.490, 12.075],
+    ["M9", 260.490, 15.675],
+    ["M9", 260.490, 19.275],
+    ["M9", 254.240, 104.875],
+    ["M9", 254.240, 108.475],
+    ["M9", 254.240, 112.075],
+    ["M9", 254.240, 115.675],
+    ["M9", 254.240, 119.275],
+    ["M9", 260.490, 104.875],
+    ["M9", 260.490, 108.475],
+    ["M9", 260.490, 112.075],
+    ["M9", 260.490, 115.675],
+    ["M9", 260.490, 119.275],
+    ["M9", 304.240, 54.875],
+    ["M9", 304.240, 58.475],
+    ["M9", 304.240, 62.075],
+    ["M9", 304.240, 65.675],
+    ["M9", 304.240, 69.275],
+    ["M9", 310.490, 54.875],
+    ["M9", 310.490, 58.475],
+    ["M9", 310.490, 62.075],
+    ["M9", 310.490, 65.675],
+    ["M9", 310.490, 69.275],
+    ["M9", 304.240, 154.875],
+    ["M9", 304.240, 158.475],
+    ["M9", 304.240, 162.075],
+    ["M9", 304.240, 165.675],
+    ["M9", 304.240, 169.275],
+    ["M9", 310.490, 154.875],
+    ["M9", 310.490, 158.475],
+    ["M9", 310.490, 162.075],
+    ["M9", 310.490, 165.675],
+    ["M9", 310.490, 169.275],
+    ["M9", 354.240, 4.875],
+    ["M9", 354.240, 8.475],
+    ["M9", 354.240, 12.075],
+    ["M9", 354.240, 15.675],
+    ["M9", 354.240, 19.275],
+    ["M9", 360.490, 4.875],
+    ["M9", 360.490, 8.475],
+    ["M9", 360.490, 12.075],
+    ["M9", 360.490, 15.675],
+    ["M9", 360.490, 19.275],
+    ["M9", 354.240, 104.875],
+    ["M9", 354.240, 108.475],
+    ["M9", 354.240, 112.075],
+    ["M9", 354.240, 115.675],
+    ["M9", 354.240, 119.275],
+    ["M9", 360.490, 104.875],
+    ["M9", 360.490, 108.475],
+    ["M9", 360.490, 112.075],
+    ["M9", 360.490, 115.675],
+    ["M9", 360.490, 119.275],
+    ["M9", 404.240, 54.875],
+    ["M9", 404.240, 58.475],
+    ["M9", 404.240, 62.075],
+    ["M9", 404.240, 65.675],
+    ["M9", 404.240, 69.275],
+    ["M9", 410.490, 54.875],
+    ["M9", 410.490, 58.475],
+    ["M9", 410.490, 62.075],
+    ["M9", 410.490, 65.675],
+    ["M9", 410.490, 69.275],
+    ["M9", 404.240, 154.875],
+    ["M9", 404.240, 158.475],
+    ["M9", 404.240, 162.075],
+    ["M9", 404.240, 165.675],
+    ["M9", 404.240, 169.275],
+    ["M9", 410.490, 154.875],
+    ["M9", 410.490, 158.475],
+    ["M9", 410.490, 162.075],
+    ["M9", 410.490, 165.675],
+    ["M9", 410.490, 169.275],
+    ["M9", 454.240, 4.875],
+    ["M9", 454.240, 8.475],
+    ["M9", 454.240, 12.075],
+    ["M9", 454.240, 15.675],
+    ["M9", 454.240, 19.275],
+    ["M9", 460.490, 4.875],
+    ["M9", 460.490, 8.475],
+    ["M9", 460.490, 12.075],
+    ["M9", 460.490, 15.675],
+    ["M9", 460.490, 19.275],
+    ["M9", 454.240, 104.875],
+    ["M9", 454.240, 108.475],
+    ["M9", 454.240, 112.075],
+    ["M9", 454.240, 115.675],
+    ["M9", 454.240, 119.275],
+    ["M9", 460.490, 104.875],
+    ["M9", 460.490, 108.475],
+    ["M9", 460.490, 112.075],
+    ["M9", 460.490, 115.675],
+    ["M9", 460.490, 119.275],
+    ["M9", 504.240, 54.875],
+    ["M9", 504.240, 58.475],
+    ["M9", 504.240, 62.075],
+    ["M9", 504.240, 65.675],
+    ["M9", 504.240, 69.275],
+    ["M9", 510.490, 54.875],
+    ["M9", 510.490, 58.475],
+    ["M9", 510.490, 62.075],
+    ["M9", 510.490, 65.675],
+    ["M9", 510.490, 69.275],
+    ["M9", 504.240, 154.875],
+    ["M9", 504.240, 158.475],
+    ["M9", 504.240, 162.075],
+    ["M9", 504.240, 165.675],
+    ["M9", 504.240, 169.275],
+    ["M9", 510.490, 154.875],
+    ["M9", 510.490, 158.475],
+    ["M9", 510.490, 162.075],
+    ["M9", 510.490, 165.675],
+    ["M9", 510.490, 169.275],
+    ["M9", 554.240, 4.875],
+    ["M9", 554.240, 8.475],
+    ["M9", 554.240, 12.075],
+    ["M9", 554.240, 15.675],
+    ["M9", 554.240, 19.275],
+    ["M9", 560.490, 4.875],
+    ["M9", 560.490, 8.475],
+    ["M9", 560.490, 12.075],
+    ["M9", 560.490, 15.675],
+    ["M9", 560.490, 19.275],
+    ["M9", 554.240, 104.875],
+    ["M9", 554.240, 108.475],
+    ["M9", 554.240, 112.075],
+    ["M9", 554.240, 115.675],
+    ["M9", 554.240, 119.275],
+    ["M9", 560.490, 104.875],
+    ["M9", 560.490, 108.475],
+    ["M9", 560.490, 112.075],
+    ["M9", 560.490, 115.675],
+    ["M9", 560.490, 119.275],
+    ["M9", 604.240, 54.875],
+    ["M9", 604.240, 58.475],
+    ["M9", 604.240, 62.075],
+    ["M9", 604.240, 65.675],
+    ["M9", 604.240, 69.275],
+    ["M9", 604.240, 154.875],
+    ["M9", 604.240, 158.475],
+    ["M9", 604.240, 162.075],
+    ["M9", 604.240, 165.675],
+    ["M9", 604.240, 169.275]
 ]

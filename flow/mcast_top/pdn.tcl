@@ -21,11 +21,11 @@ add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.48 -pitch 10.8 -offset 2.7
 
-# M8 and M9 run in pairs under every bump line and three times between two
-# lines, so that each bump, of either net, has a strap of its own net under its
-# pad. The pairs stay at 1.6 um, under the width that needs two cuts a via.
+# M8 and M9 run in pairs at an eighth of the bump pitch, so that each bump, of
+# either net, has two straps of its own net under its pad. The straps stay at
+# 1.6 um, under the width that needs two cuts a via. The thin M9 carries the
+# drop, so the pairs are as dense as their spacing allows.
 lassign [bump_array [expr {[$die dx] / double($dbu)}] [expr {[$die dy] / double($dbu)}]] bump_x0 bump_y0
-set pair_pitch [expr {$bump_pitch / 4}]
 set pair_x [expr {fmod([strap_centre $bump_x0 VSS] - $strap_width / 2 - $core_left, $pair_pitch)}]
 set pair_y [expr {fmod([strap_centre $bump_y0 VSS] - $strap_width / 2 - $core_bottom, $pair_pitch)}]
 add_pdn_stripe -grid top -layer M8 -width $strap_width -spacing $strap_spacing -pitch $pair_pitch -offset $pair_y
