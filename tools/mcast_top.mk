@@ -84,3 +84,18 @@ top-paths:
 	PLATFORM_DIR=$(PLATFORM_DIR) PATH_COUNT=$(or $(PATH_COUNT),30) \
 	SPEF_FILE=$(wildcard $(TOP_RESULTS)/$(STAGE).spef) \
 	$(PNR_TOOL_EXE) -exit -no_init $(TOP_FLOW)/report_paths.tcl | tee $(TOP_DIR)/paths_$(STAGE)$(if $(MODE),_$(MODE))_$(PATH_CORNER).txt
+
+# FEED POINTS
+# Rewrites the [power] sources of the top's sign-off configuration from the
+# die of the last floorplan.
+TOP_CORE_MARGIN = $(shell awk '$$1 == "CORE_MARGIN" {print $$3}' $(TOP_FLOW)/config.mk)
+
+.PHONY: top-sources
+top-sources:
+	$(MAKE) --no-print-directory LEVEL=mcast_top $(TOP_RESULTS)/2_floorplan.def
+	size=$$(awk '/^DIEAREA/ {printf "%.3f %.3f", ($$7 - $$3) / 1000, ($$8 - $$4) / 1000}' $(TOP_RESULTS)/2_floorplan.def); \
+	[ -n "$$size" ] || { echo "top-sources: no die in $(TOP_RESULTS)/2_floorplan.def"; exit 1; }; \
+	tclsh $(TOP_FLOW)/bumps.tcl $$size $(TOP_CORE_MARGIN) > $(TOP_DIR)/sources.toml && \
+	$(PYTHON) -c "import re,sys; p='signoff/mcast_top.toml'; s=open(p).read(); n=open(sys.argv[1]).read().rstrip(); \
+	s2=re.sub(r'sources\.VDD = \[.*?\n\]\nsources\.VSS = \[.*?\n\]', lambda m: n, s, flags=re.S); \
+	sys.exit('top-sources: no sources block') if s2 == s and n not in s else open(p,'w').write(s2)" $(TOP_DIR)/sources.toml
