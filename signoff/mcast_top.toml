@@ -41,10 +41,10 @@ model = ["tb/fakeram7_256x32.sv"]
 
 # SCAN
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_tile_*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and the chains stitched after global placement"
+reason = "scan flops are swapped in after the floorplan and the chains stitched after global placement; each tile's scan inputs are then fed by the top's chain segment through a lockup latch, and with scan_en at 0 the tile does not read them"
 
 [[allow]]
 what = "latch"
