@@ -44,7 +44,8 @@ export SDC_FILE = $(PROJECT_DIR)/constraints/mcast_top.sdc
 # FLOORPLAN
 # Eight tiles and seven channels make the width. With the SRAMs turned into
 # one row the height is a fifth of it; standing upright they add their own
-# height, a band for the tree above them and one for the writer below.
+# height, a band for the tree above them and one for the writer below. The
+# link buffers have a band of their own above the tiles.
 SRAM_ROW ?= upright
 export SRAM_ROW
 TILE_WIDTH := $(shell awk '$$1 == "SIZE" {print $$2; exit}' $(TILE_LEF) 2>/dev/null)
@@ -54,25 +55,35 @@ TILE_CHANNEL = 6.48
 CORE_MARGIN = 1.08
 export TREE_BAND = 10.8
 WRITER_BAND = 6.48
+# Half a channel and more, so that no row is left between two tiles.
+export MACRO_ROWS_HALO_X = 3.30
+# Farther than the macro grids' halo, so the first rail beside a macro still
+# meets a strap.
+export MACRO_ROWS_HALO_Y = 1.35
+# A tile's 312 link buffers, 0.27 um wide, fill 84 um of row under its
+# 70.47 um edge at a mean pin pitch of 0.22 um, so they need at least two rows.
+# The tap step drops an area of fewer than four rows, so the band has four
+# above the rows that the row halo clears over the tiles.
+export LINK_BAND_ROWS = 4
+export LINK_BAND := $(shell awk 'BEGIN {printf "%.2f", (int($(MACRO_ROWS_HALO_Y) / 0.27 + 0.999) + $(LINK_BAND_ROWS)) * 0.27}')
 DIE_WIDTH := $(shell awk 'BEGIN {w = 8 * $(TILE_WIDTH) + 7 * $(TILE_CHANNEL) + 2 * $(CORE_MARGIN); printf "%.3f", int(w / 0.054 + 0.999) * 0.054}')
 ifeq ($(SRAM_ROW),turned)
 DIE_HEIGHT := $(shell awk 'BEGIN {printf "%.3f", int($(DIE_WIDTH) / 5 / 0.27) * 0.27}')
 else
-DIE_HEIGHT := $(shell awk 'BEGIN {h = 2 * $(CORE_MARGIN) + $(TILE_HEIGHT) + $(TREE_BAND) + $(SRAM_HEIGHT) + $(WRITER_BAND); printf "%.3f", int(h / 0.27 + 0.999) * 0.27}')
+DIE_HEIGHT := $(shell awk 'BEGIN {h = 2 * $(CORE_MARGIN) + $(LINK_BAND) + $(TILE_HEIGHT) + $(TREE_BAND) + $(SRAM_HEIGHT) + $(WRITER_BAND); printf "%.3f", int(h / 0.27 + 0.999) * 0.27}')
 endif
 export DIE_AREA = 0 0 $(DIE_WIDTH) $(DIE_HEIGHT)
 export CORE_AREA = $(CORE_MARGIN) $(CORE_MARGIN) \
                    $(shell awk 'BEGIN {printf "%.3f %.3f", $(DIE_WIDTH) - $(CORE_MARGIN), $(DIE_HEIGHT) - $(CORE_MARGIN)}')
 export MACRO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/macro_place.tcl
 export POST_MACRO_PLACE_TCL = $(TOP_FLOW_DIR)/post_macro_place.tcl
+export POST_TAPCELL_TCL = $(TOP_FLOW_DIR)/link_buffers.tcl
+# The smallest buffer the flow may use drives a link port's 5 fF well inside
+# the 150 ps that the tile's link budget leaves the top.
+export LINK_BUFFER_CELL = BUFx2_ASAP7_75t_R
 # The macro placer's halo becomes a soft blockage around every macro even
 # when the macros are placed by script, so it is kept to the row halo.
 export MACRO_PLACE_HALO = 1.08 1.08
-# Half a channel and more, so that no row is left between two tiles.
-export MACRO_ROWS_HALO_X = 3.30
-# Farther than the macro grids' halo, so the first rail beside a macro still
-# meets a strap.
-export MACRO_ROWS_HALO_Y = 1.35
 export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
 export MAX_ROUTING_LAYER = M7
 
@@ -88,7 +99,6 @@ export SCAN_NO_CHAIN_END =
 
 # PLACEMENT
 export PLACE_DENSITY = 0.52
-export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/global_place.tcl
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 

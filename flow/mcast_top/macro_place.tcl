@@ -38,11 +38,12 @@ proc track_shift {master x orientation} {
 # TILE ROW
 # Tiles 0 to 3 stand upright and 4 to 7 are mirrored, so that the south pins
 # of both halves lie alike towards the root below the gap between tiles 3 and 4.
+# The row stands under the band of link buffers.
 set tile_master [[$block findInst u_tile_0] getMaster]
 set tile_width [microns [$tile_master getWidth]]
 set tile_height [microns [$tile_master getHeight]]
 set tile_channel [expr {($core_right - $core_left - 8 * $tile_width) / 7}]
-set tile_bottom [expr {$core_top - $tile_height}]
+set tile_bottom [expr {$core_top - $::env(LINK_BAND) - $tile_height}]
 for {set k 0} {$k < 8} {incr k} {
     set orientation [expr {$k < 4 ? "R0" : "MY"}]
     set x [expr {$core_left + $k * ($tile_width + $tile_channel)}]
