@@ -101,266 +101,266 @@ reason = "BIST status read by the TAP, levels that hold until the next start"
 [power]
 mode = "func"
 sources.VDD = [
-    ["M9", 8.040, 4.875],
-    ["M9", 8.040, 8.475],
-    ["M9", 8.040, 12.075],
-    ["M9", 8.040, 15.675],
-    ["M9", 8.040, 19.275],
-    ["M9", 8.040, 104.875],
-    ["M9", 8.040, 108.475],
-    ["M9", 8.040, 112.075],
-    ["M9", 8.040, 115.675],
-    ["M9", 8.040, 119.275],
-    ["M9", 58.040, 54.875],
-    ["M9", 58.040, 58.475],
-    ["M9", 58.040, 62.075],
-    ["M9", 58.040, 65.675],
-    ["M9", 58.040, 69.275],
-    ["M9", 58.040, 154.875],
-    ["M9", 58.040, 158.475],
-    ["M9", 58.040, 162.075],
-    ["M9", 58.040, 165.675],
-    ["M9", 58.040, 169.275],
-    ["M9", 108.040, 4.875],
-    ["M9", 108.040, 8.475],
-    ["M9", 108.040, 12.075],
-    ["M9", 108.040, 15.675],
-    ["M9", 108.040, 19.275],
-    ["M9", 108.040, 104.875],
-    ["M9", 108.040, 108.475],
-    ["M9", 108.040, 112.075],
-    ["M9", 108.040, 115.675],
-    ["M9", 108.040, 119.275],
-    ["M9", 158.040, 54.875],
-    ["M9", 158.040, 58.475],
-    ["M9", 158.040, 62.075],
-    ["M9", 158.040, 65.675],
-    ["M9", 158.040, 69.275],
-    ["M9", 158.040, 154.875],
-    ["M9", 158.040, 158.475],
-    ["M9", 158.040, 162.075],
-    ["M9", 158.040, 165.675],
-    ["M9", 158.040, 169.275],
-    ["M9", 208.040, 4.875],
-    ["M9", 208.040, 8.475],
-    ["M9", 208.040, 12.075],
-    ["M9", 208.040, 15.675],
-    ["M9", 208.040, 19.275],
-    ["M9", 208.040, 104.875],
-    ["M9", 208.040, 108.475],
-    ["M9", 208.040, 112.075],
-    ["M9", 208.040, 115.675],
-    ["M9", 208.040, 119.275],
-    ["M9", 258.040, 54.875],
-    ["M9", 258.040, 58.475],
-    ["M9", 258.040, 62.075],
-    ["M9", 258.040, 65.675],
-    ["M9", 258.040, 69.275],
-    ["M9", 258.040, 154.875],
-    ["M9", 258.040, 158.475],
-    ["M9", 258.040, 162.075],
-    ["M9", 258.040, 165.675],
-    ["M9", 258.040, 169.275],
-    ["M9", 308.040, 4.875],
-    ["M9", 308.040, 8.475],
-    ["M9", 308.040, 12.075],
-    ["M9", 308.040, 15.675],
-    ["M9", 308.040, 19.275],
-    ["M9", 308.040, 104.875],
-    ["M9", 308.040, 108.475],
-    ["M9", 308.040, 112.075],
-    ["M9", 308.040, 115.675],
-    ["M9", 308.040, 119.275],
-    ["M9", 358.040, 54.875],
-    ["M9", 358.040, 58.475],
-    ["M9", 358.040, 62.075],
-    ["M9", 358.040, 65.675],
-    ["M9", 358.040, 69.275],
-    ["M9", 358.040, 154.875],
-    ["M9", 358.040, 158.475],
-    ["M9", 358.040, 162.075],
-    ["M9", 358.040, 165.675],
-    ["M9", 358.040, 169.275],
-    ["M9", 408.040, 4.875],
-    ["M9", 408.040, 8.475],
-    ["M9", 408.040, 12.075],
-    ["M9", 408.040, 15.675],
-    ["M9", 408.040, 19.275],
-    ["M9", 408.040, 104.875],
-    ["M9", 408.040, 108.475],
-    ["M9", 408.040, 112.075],
-    ["M9", 408.040, 115.675],
-    ["M9", 408.040, 119.275],
-    ["M9", 458.040, 54.875],
-    ["M9", 458.040, 58.475],
-    ["M9", 458.040, 62.075],
-    ["M9", 458.040, 65.675],
-    ["M9", 458.040, 69.275],
-    ["M9", 458.040, 154.875],
-    ["M9", 458.040, 158.475],
-    ["M9", 458.040, 162.075],
-    ["M9", 458.040, 165.675],
-    ["M9", 458.040, 169.275],
-    ["M9", 508.040, 4.875],
-    ["M9", 508.040, 8.475],
-    ["M9", 508.040, 12.075],
-    ["M9", 508.040, 15.675],
-    ["M9", 508.040, 19.275],
-    ["M9", 508.040, 104.875],
-    ["M9", 508.040, 108.475],
-    ["M9", 508.040, 112.075],
-    ["M9", 508.040, 115.675],
-    ["M9", 508.040, 119.275],
-    ["M9", 558.040, 54.875],
-    ["M9", 558.040, 58.475],
-    ["M9", 558.040, 62.075],
-    ["M9", 558.040, 65.675],
-    ["M9", 558.040, 69.275],
-    ["M9", 558.040, 154.875],
-    ["M9", 558.040, 158.475],
-    ["M9", 558.040, 162.075],
-    ["M9", 558.040, 165.675],
-    ["M9", 558.040, 169.275],
-    ["M9", 608.040, 4.875],
-    ["M9", 608.040, 8.475],
-    ["M9", 608.040, 12.075],
-    ["M9", 608.040, 15.675],
-    ["M9", 608.040, 19.275],
-    ["M9", 608.040, 104.875],
-    ["M9", 608.040, 108.475],
-    ["M9", 608.040, 112.075],
-    ["M9", 608.040, 115.675],
-    ["M9", 608.040, 119.275]
+    ["M9", 8.040, 6.090],
+    ["M9", 8.040, 9.690],
+    ["M9", 8.040, 13.290],
+    ["M9", 8.040, 16.890],
+    ["M9", 8.040, 20.490],
+    ["M9", 8.040, 106.090],
+    ["M9", 8.040, 109.690],
+    ["M9", 8.040, 113.290],
+    ["M9", 8.040, 116.890],
+    ["M9", 8.040, 120.490],
+    ["M9", 58.040, 56.090],
+    ["M9", 58.040, 59.690],
+    ["M9", 58.040, 63.290],
+    ["M9", 58.040, 66.890],
+    ["M9", 58.040, 70.490],
+    ["M9", 58.040, 156.090],
+    ["M9", 58.040, 159.690],
+    ["M9", 58.040, 163.290],
+    ["M9", 58.040, 166.890],
+    ["M9", 58.040, 170.490],
+    ["M9", 108.040, 6.090],
+    ["M9", 108.040, 9.690],
+    ["M9", 108.040, 13.290],
+    ["M9", 108.040, 16.890],
+    ["M9", 108.040, 20.490],
+    ["M9", 108.040, 106.090],
+    ["M9", 108.040, 109.690],
+    ["M9", 108.040, 113.290],
+    ["M9", 108.040, 116.890],
+    ["M9", 108.040, 120.490],
+    ["M9", 158.040, 56.090],
+    ["M9", 158.040, 59.690],
+    ["M9", 158.040, 63.290],
+    ["M9", 158.040, 66.890],
+    ["M9", 158.040, 70.490],
+    ["M9", 158.040, 156.090],
+    ["M9", 158.040, 159.690],
+    ["M9", 158.040, 163.290],
+    ["M9", 158.040, 166.890],
+    ["M9", 158.040, 170.490],
+    ["M9", 208.040, 6.090],
+    ["M9", 208.040, 9.690],
+    ["M9", 208.040, 13.290],
+    ["M9", 208.040, 16.890],
+    ["M9", 208.040, 20.490],
+    ["M9", 208.040, 106.090],
+    ["M9", 208.040, 109.690],
+    ["M9", 208.040, 113.290],
+    ["M9", 208.040, 116.890],
+    ["M9", 208.040, 120.490],
+    ["M9", 258.040, 56.090],
+    ["M9", 258.040, 59.690],
+    ["M9", 258.040, 63.290],
+    ["M9", 258.040, 66.890],
+    ["M9", 258.040, 70.490],
+    ["M9", 258.040, 156.090],
+    ["M9", 258.040, 159.690],
+    ["M9", 258.040, 163.290],
+    ["M9", 258.040, 166.890],
+    ["M9", 258.040, 170.490],
+    ["M9", 308.040, 6.090],
+    ["M9", 308.040, 9.690],
+    ["M9", 308.040, 13.290],
+    ["M9", 308.040, 16.890],
+    ["M9", 308.040, 20.490],
+    ["M9", 308.040, 106.090],
+    ["M9", 308.040, 109.690],
+    ["M9", 308.040, 113.290],
+    ["M9", 308.040, 116.890],
+    ["M9", 308.040, 120.490],
+    ["M9", 358.040, 56.090],
+    ["M9", 358.040, 59.690],
+    ["M9", 358.040, 63.290],
+    ["M9", 358.040, 66.890],
+    ["M9", 358.040, 70.490],
+    ["M9", 358.040, 156.090],
+    ["M9", 358.040, 159.690],
+    ["M9", 358.040, 163.290],
+    ["M9", 358.040, 166.890],
+    ["M9", 358.040, 170.490],
+    ["M9", 408.040, 6.090],
+    ["M9", 408.040, 9.690],
+    ["M9", 408.040, 13.290],
+    ["M9", 408.040, 16.890],
+    ["M9", 408.040, 20.490],
+    ["M9", 408.040, 106.090],
+    ["M9", 408.040, 109.690],
+    ["M9", 408.040, 113.290],
+    ["M9", 408.040, 116.890],
+    ["M9", 408.040, 120.490],
+    ["M9", 458.040, 56.090],
+    ["M9", 458.040, 59.690],
+    ["M9", 458.040, 63.290],
+    ["M9", 458.040, 66.890],
+    ["M9", 458.040, 70.490],
+    ["M9", 458.040, 156.090],
+    ["M9", 458.040, 159.690],
+    ["M9", 458.040, 163.290],
+    ["M9", 458.040, 166.890],
+    ["M9", 458.040, 170.490],
+    ["M9", 508.040, 6.090],
+    ["M9", 508.040, 9.690],
+    ["M9", 508.040, 13.290],
+    ["M9", 508.040, 16.890],
+    ["M9", 508.040, 20.490],
+    ["M9", 508.040, 106.090],
+    ["M9", 508.040, 109.690],
+    ["M9", 508.040, 113.290],
+    ["M9", 508.040, 116.890],
+    ["M9", 508.040, 120.490],
+    ["M9", 558.040, 56.090],
+    ["M9", 558.040, 59.690],
+    ["M9", 558.040, 63.290],
+    ["M9", 558.040, 66.890],
+    ["M9", 558.040, 70.490],
+    ["M9", 558.040, 156.090],
+    ["M9", 558.040, 159.690],
+    ["M9", 558.040, 163.290],
+    ["M9", 558.040, 166.890],
+    ["M9", 558.040, 170.490],
+    ["M9", 608.040, 6.090],
+    ["M9", 608.040, 9.690],
+    ["M9", 608.040, 13.290],
+    ["M9", 608.040, 16.890],
+    ["M9", 608.040, 20.490],
+    ["M9", 608.040, 106.090],
+    ["M9", 608.040, 109.690],
+    ["M9", 608.040, 113.290],
+    ["M9", 608.040, 116.890],
+    ["M9", 608.040, 120.490]
 ]
 sources.VSS = [
-    ["M9", 3.240, 54.875],
-    ["M9", 3.240, 58.475],
-    ["M9", 3.240, 62.075],
-    ["M9", 3.240, 65.675],
-    ["M9", 3.240, 69.275],
-    ["M9", 3.240, 154.875],
-    ["M9", 3.240, 158.475],
-    ["M9", 3.240, 162.075],
-    ["M9", 3.240, 165.675],
-    ["M9", 3.240, 169.275],
-    ["M9", 53.240, 4.875],
-    ["M9", 53.240, 8.475],
-    ["M9", 53.240, 12.075],
-    ["M9", 53.240, 15.675],
-    ["M9", 53.240, 19.275],
-    ["M9", 53.240, 104.875],
-    ["M9", 53.240, 108.475],
-    ["M9", 53.240, 112.075],
-    ["M9", 53.240, 115.675],
-    ["M9", 53.240, 119.275],
-    ["M9", 103.240, 54.875],
-    ["M9", 103.240, 58.475],
-    ["M9", 103.240, 62.075],
-    ["M9", 103.240, 65.675],
-    ["M9", 103.240, 69.275],
-    ["M9", 103.240, 154.875],
-    ["M9", 103.240, 158.475],
-    ["M9", 103.240, 162.075],
-    ["M9", 103.240, 165.675],
-    ["M9", 103.240, 169.275],
-    ["M9", 153.240, 4.875],
-    ["M9", 153.240, 8.475],
-    ["M9", 153.240, 12.075],
-    ["M9", 153.240, 15.675],
-    ["M9", 153.240, 19.275],
-    ["M9", 153.240, 104.875],
-    ["M9", 153.240, 108.475],
-    ["M9", 153.240, 112.075],
-    ["M9", 153.240, 115.675],
-    ["M9", 153.240, 119.275],
-    ["M9", 203.240, 54.875],
-    ["M9", 203.240, 58.475],
-    ["M9", 203.240, 62.075],
-    ["M9", 203.240, 65.675],
-    ["M9", 203.240, 69.275],
-    ["M9", 203.240, 154.875],
-    ["M9", 203.240, 158.475],
-    ["M9", 203.240, 162.075],
-    ["M9", 203.240, 165.675],
-    ["M9", 203.240, 169.275],
-    ["M9", 253.240, 4.875],
-    ["M9", 253.240, 8.475],
-    ["M9", 253.240, 12.075],
-    ["M9", 253.240, 15.675],
-    ["M9", 253.240, 19.275],
-    ["M9", 253.240, 104.875],
-    ["M9", 253.240, 108.475],
-    ["M9", 253.240, 112.075],
-    ["M9", 253.240, 115.675],
-    ["M9", 253.240, 119.275],
-    ["M9", 303.240, 54.875],
-    ["M9", 303.240, 58.475],
-    ["M9", 303.240, 62.075],
-    ["M9", 303.240, 65.675],
-    ["M9", 303.240, 69.275],
-    ["M9", 303.240, 154.875],
-    ["M9", 303.240, 158.475],
-    ["M9", 303.240, 162.075],
-    ["M9", 303.240, 165.675],
-    ["M9", 303.240, 169.275],
-    ["M9", 353.240, 4.875],
-    ["M9", 353.240, 8.475],
-    ["M9", 353.240, 12.075],
-    ["M9", 353.240, 15.675],
-    ["M9", 353.240, 19.275],
-    ["M9", 353.240, 104.875],
-    ["M9", 353.240, 108.475],
-    ["M9", 353.240, 112.075],
-    ["M9", 353.240, 115.675],
-    ["M9", 353.240, 119.275],
-    ["M9", 403.240, 54.875],
-    ["M9", 403.240, 58.475],
-    ["M9", 403.240, 62.075],
-    ["M9", 403.240, 65.675],
-    ["M9", 403.240, 69.275],
-    ["M9", 403.240, 154.875],
-    ["M9", 403.240, 158.475],
-    ["M9", 403.240, 162.075],
-    ["M9", 403.240, 165.675],
-    ["M9", 403.240, 169.275],
-    ["M9", 453.240, 4.875],
-    ["M9", 453.240, 8.475],
-    ["M9", 453.240, 12.075],
-    ["M9", 453.240, 15.675],
-    ["M9", 453.240, 19.275],
-    ["M9", 453.240, 104.875],
-    ["M9", 453.240, 108.475],
-    ["M9", 453.240, 112.075],
-    ["M9", 453.240, 115.675],
-    ["M9", 453.240, 119.275],
-    ["M9", 503.240, 54.875],
-    ["M9", 503.240, 58.475],
-    ["M9", 503.240, 62.075],
-    ["M9", 503.240, 65.675],
-    ["M9", 503.240, 69.275],
-    ["M9", 503.240, 154.875],
-    ["M9", 503.240, 158.475],
-    ["M9", 503.240, 162.075],
-    ["M9", 503.240, 165.675],
-    ["M9", 503.240, 169.275],
-    ["M9", 553.240, 4.875],
-    ["M9", 553.240, 8.475],
-    ["M9", 553.240, 12.075],
-    ["M9", 553.240, 15.675],
-    ["M9", 553.240, 19.275],
-    ["M9", 553.240, 104.875],
-    ["M9", 553.240, 108.475],
-    ["M9", 553.240, 112.075],
-    ["M9", 553.240, 115.675],
-    ["M9", 553.240, 119.275],
-    ["M9", 603.240, 54.875],
-    ["M9", 603.240, 58.475],
-    ["M9", 603.240, 62.075],
-    ["M9", 603.240, 65.675],
-    ["M9", 603.240, 69.275],
-    ["M9", 603.240, 154.875],
-    ["M9", 603.240, 158.475],
-    ["M9", 603.240, 162.075],
-    ["M9", 603.240, 165.675],
-    ["M9", 603.240, 169.275]
+    ["M9", 3.240, 56.090],
+    ["M9", 3.240, 59.690],
+    ["M9", 3.240, 63.290],
+    ["M9", 3.240, 66.890],
+    ["M9", 3.240, 70.490],
+    ["M9", 3.240, 156.090],
+    ["M9", 3.240, 159.690],
+    ["M9", 3.240, 163.290],
+    ["M9", 3.240, 166.890],
+    ["M9", 3.240, 170.490],
+    ["M9", 53.240, 6.090],
+    ["M9", 53.240, 9.690],
+    ["M9", 53.240, 13.290],
+    ["M9", 53.240, 16.890],
+    ["M9", 53.240, 20.490],
+    ["M9", 53.240, 106.090],
+    ["M9", 53.240, 109.690],
+    ["M9", 53.240, 113.290],
+    ["M9", 53.240, 116.890],
+    ["M9", 53.240, 120.490],
+    ["M9", 103.240, 56.090],
+    ["M9", 103.240, 59.690],
+    ["M9", 103.240, 63.290],
+    ["M9", 103.240, 66.890],
+    ["M9", 103.240, 70.490],
+    ["M9", 103.240, 156.090],
+    ["M9", 103.240, 159.690],
+    ["M9", 103.240, 163.290],
+    ["M9", 103.240, 166.890],
+    ["M9", 103.240, 170.490],
+    ["M9", 153.240, 6.090],
+    ["M9", 153.240, 9.690],
+    ["M9", 153.240, 13.290],
+    ["M9", 153.240, 16.890],
+    ["M9", 153.240, 20.490],
+    ["M9", 153.240, 106.090],
+    ["M9", 153.240, 109.690],
+    ["M9", 153.240, 113.290],
+    ["M9", 153.240, 116.890],
+    ["M9", 153.240, 120.490],
+    ["M9", 203.240, 56.090],
+    ["M9", 203.240, 59.690],
+    ["M9", 203.240, 63.290],
+    ["M9", 203.240, 66.890],
+    ["M9", 203.240, 70.490],
+    ["M9", 203.240, 156.090],
+    ["M9", 203.240, 159.690],
+    ["M9", 203.240, 163.290],
+    ["M9", 203.240, 166.890],
+    ["M9", 203.240, 170.490],
+    ["M9", 253.240, 6.090],
+    ["M9", 253.240, 9.690],
+    ["M9", 253.240, 13.290],
+    ["M9", 253.240, 16.890],
+    ["M9", 253.240, 20.490],
+    ["M9", 253.240, 106.090],
+    ["M9", 253.240, 109.690],
+    ["M9", 253.240, 113.290],
+    ["M9", 253.240, 116.890],
+    ["M9", 253.240, 120.490],
+    ["M9", 303.240, 56.090],
+    ["M9", 303.240, 59.690],
+    ["M9", 303.240, 63.290],
+    ["M9", 303.240, 66.890],
+    ["M9", 303.240, 70.490],
+    ["M9", 303.240, 156.090],
+    ["M9", 303.240, 159.690],
+    ["M9", 303.240, 163.290],
+    ["M9", 303.240, 166.890],
+    ["M9", 303.240, 170.490],
+    ["M9", 353.240, 6.090],
+    ["M9", 353.240, 9.690],
+    ["M9", 353.240, 13.290],
+    ["M9", 353.240, 16.890],
+    ["M9", 353.240, 20.490],
+    ["M9", 353.240, 106.090],
+    ["M9", 353.240, 109.690],
+    ["M9", 353.240, 113.290],
+    ["M9", 353.240, 116.890],
+    ["M9", 353.240, 120.490],
+    ["M9", 403.240, 56.090],
+    ["M9", 403.240, 59.690],
+    ["M9", 403.240, 63.290],
+    ["M9", 403.240, 66.890],
+    ["M9", 403.240, 70.490],
+    ["M9", 403.240, 156.090],
+    ["M9", 403.240, 159.690],
+    ["M9", 403.240, 163.290],
+    ["M9", 403.240, 166.890],
+    ["M9", 403.240, 170.490],
+    ["M9", 453.240, 6.090],
+    ["M9", 453.240, 9.690],
+    ["M9", 453.240, 13.290],
+    ["M9", 453.240, 16.890],
+    ["M9", 453.240, 20.490],
+    ["M9", 453.240, 106.090],
+    ["M9", 453.240, 109.690],
+    ["M9", 453.240, 113.290],
+    ["M9", 453.240, 116.890],
+    ["M9", 453.240, 120.490],
+    ["M9", 503.240, 56.090],
+    ["M9", 503.240, 59.690],
+    ["M9", 503.240, 63.290],
+    ["M9", 503.240, 66.890],
+    ["M9", 503.240, 70.490],
+    ["M9", 503.240, 156.090],
+    ["M9", 503.240, 159.690],
+    ["M9", 503.240, 163.290],
+    ["M9", 503.240, 166.890],
+    ["M9", 503.240, 170.490],
+    ["M9", 553.240, 6.090],
+    ["M9", 553.240, 9.690],
+    ["M9", 553.240, 13.290],
+    ["M9", 553.240, 16.890],
+    ["M9", 553.240, 20.490],
+    ["M9", 553.240, 106.090],
+    ["M9", 553.240, 109.690],
+    ["M9", 553.240, 113.290],
+    ["M9", 553.240, 116.890],
+    ["M9", 553.240, 120.490],
+    ["M9", 603.240, 56.090],
+    ["M9", 603.240, 59.690],
+    ["M9", 603.240, 63.290],
+    ["M9", 603.240, 66.890],
+    ["M9", 603.240, 70.490],
+    ["M9", 603.240, 156.090],
+    ["M9", 603.240, 159.690],
+    ["M9", 603.240, 163.290],
+    ["M9", 603.240, 166.890],
+    ["M9", 603.240, 170.490]
 ]
