@@ -129,8 +129,8 @@ it the other cores of that tile's mask and in the end the ingress.
 Floorplan and pins
 ------------------
 
-The block is 611.28 um wide and 174.15 um tall (3.51:1, run top_route_4 in
-the top's routing record). The required 5:1 is missed, because the six SRAMs
+The block is 611.28 um wide and 176.58 um tall (3.46:1, run top_port_buffers
+in the top's run records). The required 5:1 is missed, because the six SRAMs
 could not stand turned in one row (see the Specification, section Floorplan
 and clocking). The pins are placed by edge.
 
@@ -144,13 +144,16 @@ West   ``tck``, ``tms``, ``tdi``, ``tdo``, ``tdo_en``, ``trst_n``, ``scan_en``,
        ``scan_in``, ``scan_out``
 ====== =========================================================================
 
-The block routes to M7 and keeps M8 and M9 for its supply straps.
+Every link port meets a BUFx2 (RVT) in a band of rows just inside the north
+edge, straight under its pin, with at most 2.7 um of wire on either side (run
+top_port_buffers). The block routes to M7 and keeps M8 and M9 for its supply
+straps.
 
 Power and bumps
 ---------------
 
 The block is fed from a bump array of 50 um pitch, centred on its outline,
-with VDD and VSS bumps alternating in a checkerboard. At 611.28 by 174.15 um
+with VDD and VSS bumps alternating in a checkerboard. At 611.28 by 176.58 um
 this is 13 by 4 sites. The bump coordinates are set by
 ``flow/mcast_top/bumps.tcl``, and the chip's bump map must match them. The
 block's M8 and M9 straps connect to each bump, and sign-off feeds each rail at

@@ -762,18 +762,23 @@ west half and 2\ *k*\ +1 over the east half. The north edge carries 312 pins.
 Top
 ~~~
 
-The eight tiles stand in one row along the north edge with 6.48 um channels.
+The eight tiles stand in one row under the north edge with 6.48 um channels.
 The six SRAMs stand upright (R0 and MY) under the centre of the tile row. Each
 value pair faces its own logic channel of 32.4 um, and the two bitmap macros
 stand stacked, 2.16 um apart, with their pins towards a 43.2 um centre channel
 that holds the reader under the root. A 10.8 um band between the tiles and the
-SRAMs holds the tree, and a 6.48 um band below them the writer. With the tile
-of 70.47 um, the value macro of 84 um and a core margin of 1.08 um:
+SRAMs holds the tree, and a 6.48 um band below them the writer. A 2.43 um
+band between the tiles and the north edge holds a buffer for every link port,
+straight under its pin. It has five rows that the row halo clears over the
+tiles and four rows of buffers, because a tile's 312 buffers of 0.27 um need
+84 um of row under its 70.47 um edge and the tap step drops an area of fewer
+than four rows. With the tile of 70.47 um, the value macro of 84 um and a core
+margin of 1.08 um:
 
     width  = 8 × 70.47 + 7 × 6.48 + 2 × 1.08 = 611.28 um
-    height = 2 × 1.08 + 70.47 + 10.8 + 84 + 6.48 = 173.91 um, 174.15 um in whole rows
+    height = 2 × 1.08 + 2.43 + 70.47 + 10.8 + 84 + 6.48 = 176.34 um, 176.58 um in whole rows
 
-The outline is 611.28 by 174.15 um, 3.51:1 (run top_route_4).
+The outline is 611.28 by 176.58 um, 3.46:1 (run top_port_buffers).
 
 The required 5:1 is missed. It fits only with the six macros turned R90 or
 R270 into one row about 17 um high. That row was tried first on a stand-in of
@@ -890,7 +895,7 @@ Power
 Each tile has M1 and M2 rails, M5 and M6 straps at 5.4 um pitch, and its supply
 pins on M6. The top adds M7 straps over everything, and M8 and M9 straps fed
 from a 50 um bump array with VDD and VSS bumps alternating in a checkerboard
-over the whole outline, 13 by 4 sites at 611.28 by 174.15 um. Sign-off feeds
+over the whole outline, 13 by 4 sites at 611.28 by 176.58 um. Sign-off feeds
 each rail at its bumps' positions, with pad-sized feed points.
 
 Peak load is a full-density broadcast to all cores with no backpressure, with
