@@ -14,3 +14,4 @@ top_route_5,dfbc6b5,GDS,0.0,0.0,-92.4,0,0,106454,denser grid; flow drop 1.78%; l
 top_tile_balance,dfbc6b5,GDS,-107.3,-11757.7,-225.3,0,0,106454,uncommitted trial on dfbc6b5: tile clock pins centred by delay buffers on the estimated tree; routed link_credit hold -225 ps; not kept
 top_route_6,db137b5,GDS,-5.4,-21.4,-3.1,0,0,106454,final flow; path report at SS func and FF; flow drop 1.81% VDD and 2.00% VSS; sign-off slack passes all 84 items
 top_signoff_2,db137b5,sign-off,0.0,0.0,0.0,0,0,106454,whole sign-off FAIL; slack 84 of 84 pass; VDD drop 2.09% against 1.9%; port buffers; tile scan inputs in equiv
+top_port_buffers,54262ef,GDS,0.0,0.0,9.8,45 tracks,0,107940,"2496 BUFx2 link port buffers fixed in four rows between tiles and north edge; die 611.28 x 176.58; sign-off electrical 25 of 25, slack 84 of 84, placement pass; flat func FF hold on link_credit +3.49 ps (-3.44 before); 45 tracks over after global routing (9 before) in the logic channels, none in the band; detailed route clean"
