@@ -101,506 +101,506 @@ reason = "BIST status read by the TAP, levels that hold until the next start"
 [power]
 mode = "func"
 sources.VDD = [
-    ["M9", 7.040, 4.875],
-    ["M9", 7.040, 8.475],
-    ["M9", 7.040, 12.075],
-    ["M9", 7.040, 15.675],
-    ["M9", 7.040, 19.275],
-    ["M9", 7.040, 104.875],
-    ["M9", 7.040, 108.475],
-    ["M9", 7.040, 112.075],
-    ["M9", 7.040, 115.675],
-    ["M9", 7.040, 119.275],
-    ["M9", 50.790, 54.875],
-    ["M9", 50.790, 58.475],
-    ["M9", 50.790, 62.075],
-    ["M9", 50.790, 65.675],
-    ["M9", 50.790, 69.275],
-    ["M9", 57.040, 54.875],
-    ["M9", 57.040, 58.475],
-    ["M9", 57.040, 62.075],
-    ["M9", 57.040, 65.675],
-    ["M9", 57.040, 69.275],
-    ["M9", 50.790, 154.875],
-    ["M9", 50.790, 158.475],
-    ["M9", 50.790, 162.075],
-    ["M9", 50.790, 165.675],
-    ["M9", 50.790, 169.275],
-    ["M9", 57.040, 154.875],
-    ["M9", 57.040, 158.475],
-    ["M9", 57.040, 162.075],
-    ["M9", 57.040, 165.675],
-    ["M9", 57.040, 169.275],
-    ["M9", 100.790, 4.875],
-    ["M9", 100.790, 8.475],
-    ["M9", 100.790, 12.075],
-    ["M9", 100.790, 15.675],
-    ["M9", 100.790, 19.275],
-    ["M9", 107.040, 4.875],
-    ["M9", 107.040, 8.475],
-    ["M9", 107.040, 12.075],
-    ["M9", 107.040, 15.675],
-    ["M9", 107.040, 19.275],
-    ["M9", 100.790, 104.875],
-    ["M9", 100.790, 108.475],
-    ["M9", 100.790, 112.075],
-    ["M9", 100.790, 115.675],
-    ["M9", 100.790, 119.275],
-    ["M9", 107.040, 104.875],
-    ["M9", 107.040, 108.475],
-    ["M9", 107.040, 112.075],
-    ["M9", 107.040, 115.675],
-    ["M9", 107.040, 119.275],
-    ["M9", 150.790, 54.875],
-    ["M9", 150.790, 58.475],
-    ["M9", 150.790, 62.075],
-    ["M9", 150.790, 65.675],
-    ["M9", 150.790, 69.275],
-    ["M9", 157.040, 54.875],
-    ["M9", 157.040, 58.475],
-    ["M9", 157.040, 62.075],
-    ["M9", 157.040, 65.675],
-    ["M9", 157.040, 69.275],
-    ["M9", 150.790, 154.875],
-    ["M9", 150.790, 158.475],
-    ["M9", 150.790, 162.075],
-    ["M9", 150.790, 165.675],
-    ["M9", 150.790, 169.275],
-    ["M9", 157.040, 154.875],
-    ["M9", 157.040, 158.475],
-    ["M9", 157.040, 162.075],
-    ["M9", 157.040, 165.675],
-    ["M9", 157.040, 169.275],
-    ["M9", 200.790, 4.875],
-    ["M9", 200.790, 8.475],
-    ["M9", 200.790, 12.075],
-    ["M9", 200.790, 15.675],
-    ["M9", 200.790, 19.275],
-    ["M9", 207.040, 4.875],
-    ["M9", 207.040, 8.475],
-    ["M9", 207.040, 12.075],
-    ["M9", 207.040, 15.675],
-    ["M9", 207.040, 19.275],
-    ["M9", 200.790, 104.875],
-    ["M9", 200.790, 108.475],
-    ["M9", 200.790, 112.075],
-    ["M9", 200.790, 115.675],
-    ["M9", 200.790, 119.275],
-    ["M9", 207.040, 104.875],
-    ["M9", 207.040, 108.475],
-    ["M9", 207.040, 112.075],
-    ["M9", 207.040, 115.675],
-    ["M9", 207.040, 119.275],
-    ["M9", 250.790, 54.875],
-    ["M9", 250.790, 58.475],
-    ["M9", 250.790, 62.075],
-    ["M9", 250.790, 65.675],
-    ["M9", 250.790, 69.275],
-    ["M9", 257.040, 54.875],
-    ["M9", 257.040, 58.475],
-    ["M9", 257.040, 62.075],
-    ["M9", 257.040, 65.675],
-    ["M9", 257.040, 69.275],
-    ["M9", 250.790, 154.875],
-    ["M9", 250.790, 158.475],
-    ["M9", 250.790, 162.075],
-    ["M9", 250.790, 165.675],
-    ["M9", 250.790, 169.275],
-    ["M9", 257.040, 154.875],
-    ["M9", 257.040, 158.475],
-    ["M9", 257.040, 162.075],
-    ["M9", 257.040, 165.675],
-    ["M9", 257.040, 169.275],
-    ["M9", 300.790, 4.875],
-    ["M9", 300.790, 8.475],
-    ["M9", 300.790, 12.075],
-    ["M9", 300.790, 15.675],
-    ["M9", 300.790, 19.275],
-    ["M9", 307.040, 4.875],
-    ["M9", 307.040, 8.475],
-    ["M9", 307.040, 12.075],
-    ["M9", 307.040, 15.675],
-    ["M9", 307.040, 19.275],
-    ["M9", 300.790, 104.875],
-    ["M9", 300.790, 108.475],
-    ["M9", 300.790, 112.075],
-    ["M9", 300.790, 115.675],
-    ["M9", 300.790, 119.275],
-    ["M9", 307.040, 104.875],
-    ["M9", 307.040, 108.475],
-    ["M9", 307.040, 112.075],
-    ["M9", 307.040, 115.675],
-    ["M9", 307.040, 119.275],
-    ["M9", 350.790, 54.875],
-    ["M9", 350.790, 58.475],
-    ["M9", 350.790, 62.075],
-    ["M9", 350.790, 65.675],
-    ["M9", 350.790, 69.275],
-    ["M9", 357.040, 54.875],
-    ["M9", 357.040, 58.475],
-    ["M9", 357.040, 62.075],
-    ["M9", 357.040, 65.675],
-    ["M9", 357.040, 69.275],
-    ["M9", 350.790, 154.875],
-    ["M9", 350.790, 158.475],
-    ["M9", 350.790, 162.075],
-    ["M9", 350.790, 165.675],
-    ["M9", 350.790, 169.275],
-    ["M9", 357.040, 154.875],
-    ["M9", 357.040, 158.475],
-    ["M9", 357.040, 162.075],
-    ["M9", 357.040, 165.675],
-    ["M9", 357.040, 169.275],
-    ["M9", 400.790, 4.875],
-    ["M9", 400.790, 8.475],
-    ["M9", 400.790, 12.075],
-    ["M9", 400.790, 15.675],
-    ["M9", 400.790, 19.275],
-    ["M9", 407.040, 4.875],
-    ["M9", 407.040, 8.475],
-    ["M9", 407.040, 12.075],
-    ["M9", 407.040, 15.675],
-    ["M9", 407.040, 19.275],
-    ["M9", 400.790, 104.875],
-    ["M9", 400.790, 108.475],
-    ["M9", 400.790, 112.075],
-    ["M9", 400.790, 115.675],
-    ["M9", 400.790, 119.275],
-    ["M9", 407.040, 104.875],
-    ["M9", 407.040, 108.475],
-    ["M9", 407.040, 112.075],
-    ["M9", 407.040, 115.675],
-    ["M9", 407.040, 119.275],
-    ["M9", 450.790, 54.875],
-    ["M9", 450.790, 58.475],
-    ["M9", 450.790, 62.075],
-    ["M9", 450.790, 65.675],
-    ["M9", 450.790, 69.275],
-    ["M9", 457.040, 54.875],
-    ["M9", 457.040, 58.475],
-    ["M9", 457.040, 62.075],
-    ["M9", 457.040, 65.675],
-    ["M9", 457.040, 69.275],
-    ["M9", 450.790, 154.875],
-    ["M9", 450.790, 158.475],
-    ["M9", 450.790, 162.075],
-    ["M9", 450.790, 165.675],
-    ["M9", 450.790, 169.275],
-    ["M9", 457.040, 154.875],
-    ["M9", 457.040, 158.475],
-    ["M9", 457.040, 162.075],
-    ["M9", 457.040, 165.675],
-    ["M9", 457.040, 169.275],
-    ["M9", 500.790, 4.875],
-    ["M9", 500.790, 8.475],
-    ["M9", 500.790, 12.075],
-    ["M9", 500.790, 15.675],
-    ["M9", 500.790, 19.275],
-    ["M9", 507.040, 4.875],
-    ["M9", 507.040, 8.475],
-    ["M9", 507.040, 12.075],
-    ["M9", 507.040, 15.675],
-    ["M9", 507.040, 19.275],
-    ["M9", 500.790, 104.875],
-    ["M9", 500.790, 108.475],
-    ["M9", 500.790, 112.075],
-    ["M9", 500.790, 115.675],
-    ["M9", 500.790, 119.275],
-    ["M9", 507.040, 104.875],
-    ["M9", 507.040, 108.475],
-    ["M9", 507.040, 112.075],
-    ["M9", 507.040, 115.675],
-    ["M9", 507.040, 119.275],
-    ["M9", 550.790, 54.875],
-    ["M9", 550.790, 58.475],
-    ["M9", 550.790, 62.075],
-    ["M9", 550.790, 65.675],
-    ["M9", 550.790, 69.275],
-    ["M9", 557.040, 54.875],
-    ["M9", 557.040, 58.475],
-    ["M9", 557.040, 62.075],
-    ["M9", 557.040, 65.675],
-    ["M9", 557.040, 69.275],
-    ["M9", 550.790, 154.875],
-    ["M9", 550.790, 158.475],
-    ["M9", 550.790, 162.075],
-    ["M9", 550.790, 165.675],
-    ["M9", 550.790, 169.275],
-    ["M9", 557.040, 154.875],
-    ["M9", 557.040, 158.475],
-    ["M9", 557.040, 162.075],
-    ["M9", 557.040, 165.675],
-    ["M9", 557.040, 169.275],
-    ["M9", 600.790, 4.875],
-    ["M9", 600.790, 8.475],
-    ["M9", 600.790, 12.075],
-    ["M9", 600.790, 15.675],
-    ["M9", 600.790, 19.275],
-    ["M9", 607.040, 4.875],
-    ["M9", 607.040, 8.475],
-    ["M9", 607.040, 12.075],
-    ["M9", 607.040, 15.675],
-    ["M9", 607.040, 19.275],
-    ["M9", 600.790, 104.875],
-    ["M9", 600.790, 108.475],
-    ["M9", 600.790, 112.075],
-    ["M9", 600.790, 115.675],
-    ["M9", 600.790, 119.275],
-    ["M9", 607.040, 104.875],
-    ["M9", 607.040, 108.475],
-    ["M9", 607.040, 112.075],
-    ["M9", 607.040, 115.675],
-    ["M9", 607.040, 119.275]
+    ["M9", 7.040, 6.090],
+    ["M9", 7.040, 9.690],
+    ["M9", 7.040, 13.290],
+    ["M9", 7.040, 16.890],
+    ["M9", 7.040, 20.490],
+    ["M9", 7.040, 106.090],
+    ["M9", 7.040, 109.690],
+    ["M9", 7.040, 113.290],
+    ["M9", 7.040, 116.890],
+    ["M9", 7.040, 120.490],
+    ["M9", 50.790, 56.090],
+    ["M9", 50.790, 59.690],
+    ["M9", 50.790, 63.290],
+    ["M9", 50.790, 66.890],
+    ["M9", 50.790, 70.490],
+    ["M9", 57.040, 56.090],
+    ["M9", 57.040, 59.690],
+    ["M9", 57.040, 63.290],
+    ["M9", 57.040, 66.890],
+    ["M9", 57.040, 70.490],
+    ["M9", 50.790, 156.090],
+    ["M9", 50.790, 159.690],
+    ["M9", 50.790, 163.290],
+    ["M9", 50.790, 166.890],
+    ["M9", 50.790, 170.490],
+    ["M9", 57.040, 156.090],
+    ["M9", 57.040, 159.690],
+    ["M9", 57.040, 163.290],
+    ["M9", 57.040, 166.890],
+    ["M9", 57.040, 170.490],
+    ["M9", 100.790, 6.090],
+    ["M9", 100.790, 9.690],
+    ["M9", 100.790, 13.290],
+    ["M9", 100.790, 16.890],
+    ["M9", 100.790, 20.490],
+    ["M9", 107.040, 6.090],
+    ["M9", 107.040, 9.690],
+    ["M9", 107.040, 13.290],
+    ["M9", 107.040, 16.890],
+    ["M9", 107.040, 20.490],
+    ["M9", 100.790, 106.090],
+    ["M9", 100.790, 109.690],
+    ["M9", 100.790, 113.290],
+    ["M9", 100.790, 116.890],
+    ["M9", 100.790, 120.490],
+    ["M9", 107.040, 106.090],
+    ["M9", 107.040, 109.690],
+    ["M9", 107.040, 113.290],
+    ["M9", 107.040, 116.890],
+    ["M9", 107.040, 120.490],
+    ["M9", 150.790, 56.090],
+    ["M9", 150.790, 59.690],
+    ["M9", 150.790, 63.290],
+    ["M9", 150.790, 66.890],
+    ["M9", 150.790, 70.490],
+    ["M9", 157.040, 56.090],
+    ["M9", 157.040, 59.690],
+    ["M9", 157.040, 63.290],
+    ["M9", 157.040, 66.890],
+    ["M9", 157.040, 70.490],
+    ["M9", 150.790, 156.090],
+    ["M9", 150.790, 159.690],
+    ["M9", 150.790, 163.290],
+    ["M9", 150.790, 166.890],
+    ["M9", 150.790, 170.490],
+    ["M9", 157.040, 156.090],
+    ["M9", 157.040, 159.690],
+    ["M9", 157.040, 163.290],
+    ["M9", 157.040, 166.890],
+    ["M9", 157.040, 170.490],
+    ["M9", 200.790, 6.090],
+    ["M9", 200.790, 9.690],
+    ["M9", 200.790, 13.290],
+    ["M9", 200.790, 16.890],
+    ["M9", 200.790, 20.490],
+    ["M9", 207.040, 6.090],
+    ["M9", 207.040, 9.690],
+    ["M9", 207.040, 13.290],
+    ["M9", 207.040, 16.890],
+    ["M9", 207.040, 20.490],
+    ["M9", 200.790, 106.090],
+    ["M9", 200.790, 109.690],
+    ["M9", 200.790, 113.290],
+    ["M9", 200.790, 116.890],
+    ["M9", 200.790, 120.490],
+    ["M9", 207.040, 106.090],
+    ["M9", 207.040, 109.690],
+    ["M9", 207.040, 113.290],
+    ["M9", 207.040, 116.890],
+    ["M9", 207.040, 120.490],
+    ["M9", 250.790, 56.090],
+    ["M9", 250.790, 59.690],
+    ["M9", 250.790, 63.290],
+    ["M9", 250.790, 66.890],
+    ["M9", 250.790, 70.490],
+    ["M9", 257.040, 56.090],
+    ["M9", 257.040, 59.690],
+    ["M9", 257.040, 63.290],
+    ["M9", 257.040, 66.890],
+    ["M9", 257.040, 70.490],
+    ["M9", 250.790, 156.090],
+    ["M9", 250.790, 159.690],
+    ["M9", 250.790, 163.290],
+    ["M9", 250.790, 166.890],
+    ["M9", 250.790, 170.490],
+    ["M9", 257.040, 156.090],
+    ["M9", 257.040, 159.690],
+    ["M9", 257.040, 163.290],
+    ["M9", 257.040, 166.890],
+    ["M9", 257.040, 170.490],
+    ["M9", 300.790, 6.090],
+    ["M9", 300.790, 9.690],
+    ["M9", 300.790, 13.290],
+    ["M9", 300.790, 16.890],
+    ["M9", 300.790, 20.490],
+    ["M9", 307.040, 6.090],
+    ["M9", 307.040, 9.690],
+    ["M9", 307.040, 13.290],
+    ["M9", 307.040, 16.890],
+    ["M9", 307.040, 20.490],
+    ["M9", 300.790, 106.090],
+    ["M9", 300.790, 109.690],
+    ["M9", 300.790, 113.290],
+    ["M9", 300.790, 116.890],
+    ["M9", 300.790, 120.490],
+    ["M9", 307.040, 106.090],
+    ["M9", 307.040, 109.690],
+    ["M9", 307.040, 113.290],
+    ["M9", 307.040, 116.890],
+    ["M9", 307.040, 120.490],
+    ["M9", 350.790, 56.090],
+    ["M9", 350.790, 59.690],
+    ["M9", 350.790, 63.290],
+    ["M9", 350.790, 66.890],
+    ["M9", 350.790, 70.490],
+    ["M9", 357.040, 56.090],
+    ["M9", 357.040, 59.690],
+    ["M9", 357.040, 63.290],
+    ["M9", 357.040, 66.890],
+    ["M9", 357.040, 70.490],
+    ["M9", 350.790, 156.090],
+    ["M9", 350.790, 159.690],
+    ["M9", 350.790, 163.290],
+    ["M9", 350.790, 166.890],
+    ["M9", 350.790, 170.490],
+    ["M9", 357.040, 156.090],
+    ["M9", 357.040, 159.690],
+    ["M9", 357.040, 163.290],
+    ["M9", 357.040, 166.890],
+    ["M9", 357.040, 170.490],
+    ["M9", 400.790, 6.090],
+    ["M9", 400.790, 9.690],
+    ["M9", 400.790, 13.290],
+    ["M9", 400.790, 16.890],
+    ["M9", 400.790, 20.490],
+    ["M9", 407.040, 6.090],
+    ["M9", 407.040, 9.690],
+    ["M9", 407.040, 13.290],
+    ["M9", 407.040, 16.890],
+    ["M9", 407.040, 20.490],
+    ["M9", 400.790, 106.090],
+    ["M9", 400.790, 109.690],
+    ["M9", 400.790, 113.290],
+    ["M9", 400.790, 116.890],
+    ["M9", 400.790, 120.490],
+    ["M9", 407.040, 106.090],
+    ["M9", 407.040, 109.690],
+    ["M9", 407.040, 113.290],
+    ["M9", 407.040, 116.890],
+    ["M9", 407.040, 120.490],
+    ["M9", 450.790, 56.090],
+    ["M9", 450.790, 59.690],
+    ["M9", 450.790, 63.290],
+    ["M9", 450.790, 66.890],
+    ["M9", 450.790, 70.490],
+    ["M9", 457.040, 56.090],
+    ["M9", 457.040, 59.690],
+    ["M9", 457.040, 63.290],
+    ["M9", 457.040, 66.890],
+    ["M9", 457.040, 70.490],
+    ["M9", 450.790, 156.090],
+    ["M9", 450.790, 159.690],
+    ["M9", 450.790, 163.290],
+    ["M9", 450.790, 166.890],
+    ["M9", 450.790, 170.490],
+    ["M9", 457.040, 156.090],
+    ["M9", 457.040, 159.690],
+    ["M9", 457.040, 163.290],
+    ["M9", 457.040, 166.890],
+    ["M9", 457.040, 170.490],
+    ["M9", 500.790, 6.090],
+    ["M9", 500.790, 9.690],
+    ["M9", 500.790, 13.290],
+    ["M9", 500.790, 16.890],
+    ["M9", 500.790, 20.490],
+    ["M9", 507.040, 6.090],
+    ["M9", 507.040, 9.690],
+    ["M9", 507.040, 13.290],
+    ["M9", 507.040, 16.890],
+    ["M9", 507.040, 20.490],
+    ["M9", 500.790, 106.090],
+    ["M9", 500.790, 109.690],
+    ["M9", 500.790, 113.290],
+    ["M9", 500.790, 116.890],
+    ["M9", 500.790, 120.490],
+    ["M9", 507.040, 106.090],
+    ["M9", 507.040, 109.690],
+    ["M9", 507.040, 113.290],
+    ["M9", 507.040, 116.890],
+    ["M9", 507.040, 120.490],
+    ["M9", 550.790, 56.090],
+    ["M9", 550.790, 59.690],
+    ["M9", 550.790, 63.290],
+    ["M9", 550.790, 66.890],
+    ["M9", 550.790, 70.490],
+    ["M9", 557.040, 56.090],
+    ["M9", 557.040, 59.690],
+    ["M9", 557.040, 63.290],
+    ["M9", 557.040, 66.890],
+    ["M9", 557.040, 70.490],
+    ["M9", 550.790, 156.090],
+    ["M9", 550.790, 159.690],
+    ["M9", 550.790, 163.290],
+    ["M9", 550.790, 166.890],
+    ["M9", 550.790, 170.490],
+    ["M9", 557.040, 156.090],
+    ["M9", 557.040, 159.690],
+    ["M9", 557.040, 163.290],
+    ["M9", 557.040, 166.890],
+    ["M9", 557.040, 170.490],
+    ["M9", 600.790, 6.090],
+    ["M9", 600.790, 9.690],
+    ["M9", 600.790, 13.290],
+    ["M9", 600.790, 16.890],
+    ["M9", 600.790, 20.490],
+    ["M9", 607.040, 6.090],
+    ["M9", 607.040, 9.690],
+    ["M9", 607.040, 13.290],
+    ["M9", 607.040, 16.890],
+    ["M9", 607.040, 20.490],
+    ["M9", 600.790, 106.090],
+    ["M9", 600.790, 109.690],
+    ["M9", 600.790, 113.290],
+    ["M9", 600.790, 116.890],
+    ["M9", 600.790, 120.490],
+    ["M9", 607.040, 106.090],
+    ["M9", 607.040, 109.690],
+    ["M9", 607.040, 113.290],
+    ["M9", 607.040, 116.890],
+    ["M9", 607.040, 120.490]
 ]
 sources.VSS = [
-    ["M9", 4.240, 54.875],
-    ["M9", 4.240, 58.475],
-    ["M9", 4.240, 62.075],
-    ["M9", 4.240, 65.675],
-    ["M9", 4.240, 69.275],
-    ["M9", 10.490, 54.875],
-    ["M9", 10.490, 58.475],
-    ["M9", 10.490, 62.075],
-    ["M9", 10.490, 65.675],
-    ["M9", 10.490, 69.275],
-    ["M9", 4.240, 154.875],
-    ["M9", 4.240, 158.475],
-    ["M9", 4.240, 162.075],
-    ["M9", 4.240, 165.675],
-    ["M9", 4.240, 169.275],
-    ["M9", 10.490, 154.875],
-    ["M9", 10.490, 158.475],
-    ["M9", 10.490, 162.075],
-    ["M9", 10.490, 165.675],
-    ["M9", 10.490, 169.275],
-    ["M9", 54.240, 4.875],
-    ["M9", 54.240, 8.475],
-    ["M9", 54.240, 12.075],
-    ["M9", 54.240, 15.675],
-    ["M9", 54.240, 19.275],
-    ["M9", 60.490, 4.875],
-    ["M9", 60.490, 8.475],
-    ["M9", 60.490, 12.075],
-    ["M9", 60.490, 15.675],
-    ["M9", 60.490, 19.275],
-    ["M9", 54.240, 104.875],
-    ["M9", 54.240, 108.475],
-    ["M9", 54.240, 112.075],
-    ["M9", 54.240, 115.675],
-    ["M9", 54.240, 119.275],
-    ["M9", 60.490, 104.875],
-    ["M9", 60.490, 108.475],
-    ["M9", 60.490, 112.075],
-    ["M9", 60.490, 115.675],
-    ["M9", 60.490, 119.275],
-    ["M9", 104.240, 54.875],
-    ["M9", 104.240, 58.475],
-    ["M9", 104.240, 62.075],
-    ["M9", 104.240, 65.675],
-    ["M9", 104.240, 69.275],
-    ["M9", 110.490, 54.875],
-    ["M9", 110.490, 58.475],
-    ["M9", 110.490, 62.075],
-    ["M9", 110.490, 65.675],
-    ["M9", 110.490, 69.275],
-    ["M9", 104.240, 154.875],
-    ["M9", 104.240, 158.475],
-    ["M9", 104.240, 162.075],
-    ["M9", 104.240, 165.675],
-    ["M9", 104.240, 169.275],
-    ["M9", 110.490, 154.875],
-    ["M9", 110.490, 158.475],
-    ["M9", 110.490, 162.075],
-    ["M9", 110.490, 165.675],
-    ["M9", 110.490, 169.275],
-    ["M9", 154.240, 4.875],
-    ["M9", 154.240, 8.475],
-    ["M9", 154.240, 12.075],
-    ["M9", 154.240, 15.675],
-    ["M9", 154.240, 19.275],
-    ["M9", 160.490, 4.875],
-    ["M9", 160.490, 8.475],
-    ["M9", 160.490, 12.075],
-    ["M9", 160.490, 15.675],
-    ["M9", 160.490, 19.275],
-    ["M9", 154.240, 104.875],
-    ["M9", 154.240, 108.475],
-    ["M9", 154.240, 112.075],
-    ["M9", 154.240, 115.675],
-    ["M9", 154.240, 119.275],
-    ["M9", 160.490, 104.875],
-    ["M9", 160.490, 108.475],
-    ["M9", 160.490, 112.075],
-    ["M9", 160.490, 115.675],
-    ["M9", 160.490, 119.275],
-    ["M9", 204.240, 54.875],
-    ["M9", 204.240, 58.475],
-    ["M9", 204.240, 62.075],
-    ["M9", 204.240, 65.675],
-    ["M9", 204.240, 69.275],
-    ["M9", 210.490, 54.875],
-    ["M9", 210.490, 58.475],
-    ["M9", 210.490, 62.075],
-    ["M9", 210.490, 65.675],
-    ["M9", 210.490, 69.275],
-    ["M9", 204.240, 154.875],
-    ["M9", 204.240, 158.475],
-    ["M9", 204.240, 162.075],
-    ["M9", 204.240, 165.675],
-    ["M9", 204.240, 169.275],
-    ["M9", 210.490, 154.875],
-    ["M9", 210.490, 158.475],
-    ["M9", 210.490, 162.075],
-    ["M9", 210.490, 165.675],
-    ["M9", 210.490, 169.275],
-    ["M9", 254.240, 4.875],
-    ["M9", 254.240, 8.475],
-    ["M9", 254.240, 12.075],
-    ["M9", 254.240, 15.675],
-    ["M9", 254.240, 19.275],
-    ["M9", 260.490, 4.875],
-    ["M9", 260.490, 8.475],
-    ["M9", 260.490, 12.075],
-    ["M9", 260.490, 15.675],
-    ["M9", 260.490, 19.275],
-    ["M9", 254.240, 104.875],
-    ["M9", 254.240, 108.475],
-    ["M9", 254.240, 112.075],
-    ["M9", 254.240, 115.675],
-    ["M9", 254.240, 119.275],
-    ["M9", 260.490, 104.875],
-    ["M9", 260.490, 108.475],
-    ["M9", 260.490, 112.075],
-    ["M9", 260.490, 115.675],
-    ["M9", 260.490, 119.275],
-    ["M9", 304.240, 54.875],
-    ["M9", 304.240, 58.475],
-    ["M9", 304.240, 62.075],
-    ["M9", 304.240, 65.675],
-    ["M9", 304.240, 69.275],
-    ["M9", 310.490, 54.875],
-    ["M9", 310.490, 58.475],
-    ["M9", 310.490, 62.075],
-    ["M9", 310.490, 65.675],
-    ["M9", 310.490, 69.275],
-    ["M9", 304.240, 154.875],
-    ["M9", 304.240, 158.475],
-    ["M9", 304.240, 162.075],
-    ["M9", 304.240, 165.675],
-    ["M9", 304.240, 169.275],
-    ["M9", 310.490, 154.875],
-    ["M9", 310.490, 158.475],
-    ["M9", 310.490, 162.075],
-    ["M9", 310.490, 165.675],
-    ["M9", 310.490, 169.275],
-    ["M9", 354.240, 4.875],
-    ["M9", 354.240, 8.475],
-    ["M9", 354.240, 12.075],
-    ["M9", 354.240, 15.675],
-    ["M9", 354.240, 19.275],
-    ["M9", 360.490, 4.875],
-    ["M9", 360.490, 8.475],
-    ["M9", 360.490, 12.075],
-    ["M9", 360.490, 15.675],
-    ["M9", 360.490, 19.275],
-    ["M9", 354.240, 104.875],
-    ["M9", 354.240, 108.475],
-    ["M9", 354.240, 112.075],
-    ["M9", 354.240, 115.675],
-    ["M9", 354.240, 119.275],
-    ["M9", 360.490, 104.875],
-    ["M9", 360.490, 108.475],
-    ["M9", 360.490, 112.075],
-    ["M9", 360.490, 115.675],
-    ["M9", 360.490, 119.275],
-    ["M9", 404.240, 54.875],
-    ["M9", 404.240, 58.475],
-    ["M9", 404.240, 62.075],
-    ["M9", 404.240, 65.675],
-    ["M9", 404.240, 69.275],
-    ["M9", 410.490, 54.875],
-    ["M9", 410.490, 58.475],
-    ["M9", 410.490, 62.075],
-    ["M9", 410.490, 65.675],
-    ["M9", 410.490, 69.275],
-    ["M9", 404.240, 154.875],
-    ["M9", 404.240, 158.475],
-    ["M9", 404.240, 162.075],
-    ["M9", 404.240, 165.675],
-    ["M9", 404.240, 169.275],
-    ["M9", 410.490, 154.875],
-    ["M9", 410.490, 158.475],
-    ["M9", 410.490, 162.075],
-    ["M9", 410.490, 165.675],
-    ["M9", 410.490, 169.275],
-    ["M9", 454.240, 4.875],
-    ["M9", 454.240, 8.475],
-    ["M9", 454.240, 12.075],
-    ["M9", 454.240, 15.675],
-    ["M9", 454.240, 19.275],
-    ["M9", 460.490, 4.875],
-    ["M9", 460.490, 8.475],
-    ["M9", 460.490, 12.075],
-    ["M9", 460.490, 15.675],
-    ["M9", 460.490, 19.275],
-    ["M9", 454.240, 104.875],
-    ["M9", 454.240, 108.475],
-    ["M9", 454.240, 112.075],
-    ["M9", 454.240, 115.675],
-    ["M9", 454.240, 119.275],
-    ["M9", 460.490, 104.875],
-    ["M9", 460.490, 108.475],
-    ["M9", 460.490, 112.075],
-    ["M9", 460.490, 115.675],
-    ["M9", 460.490, 119.275],
-    ["M9", 504.240, 54.875],
-    ["M9", 504.240, 58.475],
-    ["M9", 504.240, 62.075],
-    ["M9", 504.240, 65.675],
-    ["M9", 504.240, 69.275],
-    ["M9", 510.490, 54.875],
-    ["M9", 510.490, 58.475],
-    ["M9", 510.490, 62.075],
-    ["M9", 510.490, 65.675],
-    ["M9", 510.490, 69.275],
-    ["M9", 504.240, 154.875],
-    ["M9", 504.240, 158.475],
-    ["M9", 504.240, 162.075],
-    ["M9", 504.240, 165.675],
-    ["M9", 504.240, 169.275],
-    ["M9", 510.490, 154.875],
-    ["M9", 510.490, 158.475],
-    ["M9", 510.490, 162.075],
-    ["M9", 510.490, 165.675],
-    ["M9", 510.490, 169.275],
-    ["M9", 554.240, 4.875],
-    ["M9", 554.240, 8.475],
-    ["M9", 554.240, 12.075],
-    ["M9", 554.240, 15.675],
-    ["M9", 554.240, 19.275],
-    ["M9", 560.490, 4.875],
-    ["M9", 560.490, 8.475],
-    ["M9", 560.490, 12.075],
-    ["M9", 560.490, 15.675],
-    ["M9", 560.490, 19.275],
-    ["M9", 554.240, 104.875],
-    ["M9", 554.240, 108.475],
-    ["M9", 554.240, 112.075],
-    ["M9", 554.240, 115.675],
-    ["M9", 554.240, 119.275],
-    ["M9", 560.490, 104.875],
-    ["M9", 560.490, 108.475],
-    ["M9", 560.490, 112.075],
-    ["M9", 560.490, 115.675],
-    ["M9", 560.490, 119.275],
-    ["M9", 604.240, 54.875],
-    ["M9", 604.240, 58.475],
-    ["M9", 604.240, 62.075],
-    ["M9", 604.240, 65.675],
-    ["M9", 604.240, 69.275],
-    ["M9", 604.240, 154.875],
-    ["M9", 604.240, 158.475],
-    ["M9", 604.240, 162.075],
-    ["M9", 604.240, 165.675],
-    ["M9", 604.240, 169.275]
+    ["M9", 4.240, 56.090],
+    ["M9", 4.240, 59.690],
+    ["M9", 4.240, 63.290],
+    ["M9", 4.240, 66.890],
+    ["M9", 4.240, 70.490],
+    ["M9", 10.490, 56.090],
+    ["M9", 10.490, 59.690],
+    ["M9", 10.490, 63.290],
+    ["M9", 10.490, 66.890],
+    ["M9", 10.490, 70.490],
+    ["M9", 4.240, 156.090],
+    ["M9", 4.240, 159.690],
+    ["M9", 4.240, 163.290],
+    ["M9", 4.240, 166.890],
+    ["M9", 4.240, 170.490],
+    ["M9", 10.490, 156.090],
+    ["M9", 10.490, 159.690],
+    ["M9", 10.490, 163.290],
+    ["M9", 10.490, 166.890],
+    ["M9", 10.490, 170.490],
+    ["M9", 54.240, 6.090],
+    ["M9", 54.240, 9.690],
+    ["M9", 54.240, 13.290],
+    ["M9", 54.240, 16.890],
+    ["M9", 54.240, 20.490],
+    ["M9", 60.490, 6.090],
+    ["M9", 60.490, 9.690],
+    ["M9", 60.490, 13.290],
+    ["M9", 60.490, 16.890],
+    ["M9", 60.490, 20.490],
+    ["M9", 54.240, 106.090],
+    ["M9", 54.240, 109.690],
+    ["M9", 54.240, 113.290],
+    ["M9", 54.240, 116.890],
+    ["M9", 54.240, 120.490],
+    ["M9", 60.490, 106.090],
+    ["M9", 60.490, 109.690],
+    ["M9", 60.490, 113.290],
+    ["M9", 60.490, 116.890],
+    ["M9", 60.490, 120.490],
+    ["M9", 104.240, 56.090],
+    ["M9", 104.240, 59.690],
+    ["M9", 104.240, 63.290],
+    ["M9", 104.240, 66.890],
+    ["M9", 104.240, 70.490],
+    ["M9", 110.490, 56.090],
+    ["M9", 110.490, 59.690],
+    ["M9", 110.490, 63.290],
+    ["M9", 110.490, 66.890],
+    ["M9", 110.490, 70.490],
+    ["M9", 104.240, 156.090],
+    ["M9", 104.240, 159.690],
+    ["M9", 104.240, 163.290],
+    ["M9", 104.240, 166.890],
+    ["M9", 104.240, 170.490],
+    ["M9", 110.490, 156.090],
+    ["M9", 110.490, 159.690],
+    ["M9", 110.490, 163.290],
+    ["M9", 110.490, 166.890],
+    ["M9", 110.490, 170.490],
+    ["M9", 154.240, 6.090],
+    ["M9", 154.240, 9.690],
+    ["M9", 154.240, 13.290],
+    ["M9", 154.240, 16.890],
+    ["M9", 154.240, 20.490],
+    ["M9", 160.490, 6.090],
+    ["M9", 160.490, 9.690],
+    ["M9", 160.490, 13.290],
+    ["M9", 160.490, 16.890],
+    ["M9", 160.490, 20.490],
+    ["M9", 154.240, 106.090],
+    ["M9", 154.240, 109.690],
+    ["M9", 154.240, 113.290],
+    ["M9", 154.240, 116.890],
+    ["M9", 154.240, 120.490],
+    ["M9", 160.490, 106.090],
+    ["M9", 160.490, 109.690],
+    ["M9", 160.490, 113.290],
+    ["M9", 160.490, 116.890],
+    ["M9", 160.490, 120.490],
+    ["M9", 204.240, 56.090],
+    ["M9", 204.240, 59.690],
+    ["M9", 204.240, 63.290],
+    ["M9", 204.240, 66.890],
+    ["M9", 204.240, 70.490],
+    ["M9", 210.490, 56.090],
+    ["M9", 210.490, 59.690],
+    ["M9", 210.490, 63.290],
+    ["M9", 210.490, 66.890],
+    ["M9", 210.490, 70.490],
+    ["M9", 204.240, 156.090],
+    ["M9", 204.240, 159.690],
+    ["M9", 204.240, 163.290],
+    ["M9", 204.240, 166.890],
+    ["M9", 204.240, 170.490],
+    ["M9", 210.490, 156.090],
+    ["M9", 210.490, 159.690],
+    ["M9", 210.490, 163.290],
+    ["M9", 210.490, 166.890],
+    ["M9", 210.490, 170.490],
+    ["M9", 254.240, 6.090],
+    ["M9", 254.240, 9.690],
+    ["M9", 254.240, 13.290],
+    ["M9", 254.240, 16.890],
+    ["M9", 254.240, 20.490],
+    ["M9", 260.490, 6.090],
+    ["M9", 260.490, 9.690],
+    ["M9", 260.490, 13.290],
+    ["M9", 260.490, 16.890],
+    ["M9", 260.490, 20.490],
+    ["M9", 254.240, 106.090],
+    ["M9", 254.240, 109.690],
+    ["M9", 254.240, 113.290],
+    ["M9", 254.240, 116.890],
+    ["M9", 254.240, 120.490],
+    ["M9", 260.490, 106.090],
+    ["M9", 260.490, 109.690],
+    ["M9", 260.490, 113.290],
+    ["M9", 260.490, 116.890],
+    ["M9", 260.490, 120.490],
+    ["M9", 304.240, 56.090],
+    ["M9", 304.240, 59.690],
+    ["M9", 304.240, 63.290],
+    ["M9", 304.240, 66.890],
+    ["M9", 304.240, 70.490],
+    ["M9", 310.490, 56.090],
+    ["M9", 310.490, 59.690],
+    ["M9", 310.490, 63.290],
+    ["M9", 310.490, 66.890],
+    ["M9", 310.490, 70.490],
+    ["M9", 304.240, 156.090],
+    ["M9", 304.240, 159.690],
+    ["M9", 304.240, 163.290],
+    ["M9", 304.240, 166.890],
+    ["M9", 304.240, 170.490],
+    ["M9", 310.490, 156.090],
+    ["M9", 310.490, 159.690],
+    ["M9", 310.490, 163.290],
+    ["M9", 310.490, 166.890],
+    ["M9", 310.490, 170.490],
+    ["M9", 354.240, 6.090],
+    ["M9", 354.240, 9.690],
+    ["M9", 354.240, 13.290],
+    ["M9", 354.240, 16.890],
+    ["M9", 354.240, 20.490],
+    ["M9", 360.490, 6.090],
+    ["M9", 360.490, 9.690],
+    ["M9", 360.490, 13.290],
+    ["M9", 360.490, 16.890],
+    ["M9", 360.490, 20.490],
+    ["M9", 354.240, 106.090],
+    ["M9", 354.240, 109.690],
+    ["M9", 354.240, 113.290],
+    ["M9", 354.240, 116.890],
+    ["M9", 354.240, 120.490],
+    ["M9", 360.490, 106.090],
+    ["M9", 360.490, 109.690],
+    ["M9", 360.490, 113.290],
+    ["M9", 360.490, 116.890],
+    ["M9", 360.490, 120.490],
+    ["M9", 404.240, 56.090],
+    ["M9", 404.240, 59.690],
+    ["M9", 404.240, 63.290],
+    ["M9", 404.240, 66.890],
+    ["M9", 404.240, 70.490],
+    ["M9", 410.490, 56.090],
+    ["M9", 410.490, 59.690],
+    ["M9", 410.490, 63.290],
+    ["M9", 410.490, 66.890],
+    ["M9", 410.490, 70.490],
+    ["M9", 404.240, 156.090],
+    ["M9", 404.240, 159.690],
+    ["M9", 404.240, 163.290],
+    ["M9", 404.240, 166.890],
+    ["M9", 404.240, 170.490],
+    ["M9", 410.490, 156.090],
+    ["M9", 410.490, 159.690],
+    ["M9", 410.490, 163.290],
+    ["M9", 410.490, 166.890],
+    ["M9", 410.490, 170.490],
+    ["M9", 454.240, 6.090],
+    ["M9", 454.240, 9.690],
+    ["M9", 454.240, 13.290],
+    ["M9", 454.240, 16.890],
+    ["M9", 454.240, 20.490],
+    ["M9", 460.490, 6.090],
+    ["M9", 460.490, 9.690],
+    ["M9", 460.490, 13.290],
+    ["M9", 460.490, 16.890],
+    ["M9", 460.490, 20.490],
+    ["M9", 454.240, 106.090],
+    ["M9", 454.240, 109.690],
+    ["M9", 454.240, 113.290],
+    ["M9", 454.240, 116.890],
+    ["M9", 454.240, 120.490],
+    ["M9", 460.490, 106.090],
+    ["M9", 460.490, 109.690],
+    ["M9", 460.490, 113.290],
+    ["M9", 460.490, 116.890],
+    ["M9", 460.490, 120.490],
+    ["M9", 504.240, 56.090],
+    ["M9", 504.240, 59.690],
+    ["M9", 504.240, 63.290],
+    ["M9", 504.240, 66.890],
+    ["M9", 504.240, 70.490],
+    ["M9", 510.490, 56.090],
+    ["M9", 510.490, 59.690],
+    ["M9", 510.490, 63.290],
+    ["M9", 510.490, 66.890],
+    ["M9", 510.490, 70.490],
+    ["M9", 504.240, 156.090],
+    ["M9", 504.240, 159.690],
+    ["M9", 504.240, 163.290],
+    ["M9", 504.240, 166.890],
+    ["M9", 504.240, 170.490],
+    ["M9", 510.490, 156.090],
+    ["M9", 510.490, 159.690],
+    ["M9", 510.490, 163.290],
+    ["M9", 510.490, 166.890],
+    ["M9", 510.490, 170.490],
+    ["M9", 554.240, 6.090],
+    ["M9", 554.240, 9.690],
+    ["M9", 554.240, 13.290],
+    ["M9", 554.240, 16.890],
+    ["M9", 554.240, 20.490],
+    ["M9", 560.490, 6.090],
+    ["M9", 560.490, 9.690],
+    ["M9", 560.490, 13.290],
+    ["M9", 560.490, 16.890],
+    ["M9", 560.490, 20.490],
+    ["M9", 554.240, 106.090],
+    ["M9", 554.240, 109.690],
+    ["M9", 554.240, 113.290],
+    ["M9", 554.240, 116.890],
+    ["M9", 554.240, 120.490],
+    ["M9", 560.490, 106.090],
+    ["M9", 560.490, 109.690],
+    ["M9", 560.490, 113.290],
+    ["M9", 560.490, 116.890],
+    ["M9", 560.490, 120.490],
+    ["M9", 604.240, 56.090],
+    ["M9", 604.240, 59.690],
+    ["M9", 604.240, 63.290],
+    ["M9", 604.240, 66.890],
+    ["M9", 604.240, 70.490],
+    ["M9", 604.240, 156.090],
+    ["M9", 604.240, 159.690],
+    ["M9", 604.240, 163.290],
+    ["M9", 604.240, 166.890],
+    ["M9", 604.240, 170.490]
 ]
