@@ -307,14 +307,21 @@ while {[gets $stream line] >= 0} {
 }
 close $stream
 
+# Package parameters in order, each expression over the ones before it
 set package [open rtl/mcast_pkg.sv]
-set planned_chains 0
+set parameters {}
 foreach line [split [read $package] "\n"] {
-  if {[regexp "localparam int [dict get $target chain_count] = (\\d+);" $line -> count]} {
-    set planned_chains $count
+  if {[regexp {localparam int (\w+) = ([^;]+);} $line -> name value]} {
+    dict for {known number} $parameters { regsub -all "\\m$known\\M" $value $number value }
+    if {[catch {expr $value} number]} continue
+    dict set parameters $name $number
   }
 }
 close $package
+set planned_chains 0
+if {[dict exists $parameters [dict get $target chain_count]]} {
+  set planned_chains [dict get $parameters [dict get $target chain_count]]
+}
 set lengths [dict values $chain_flops]
 if {[dict size $chain_flops] != $planned_chains} {
   fail "[dict size $chain_flops] scan chains, planned $planned_chains"
