@@ -119,7 +119,7 @@ set utilization [expr {$cell_area / $core_area}]
 lassign [dict get $target utilization] lowest highest
 set figure "utilization [format %.1f [expr {100 * $utilization}]]% ([format %.0f $cell_area] of [format %.0f $core_area] um2)"
 if {$utilization < $lowest || $utilization > $highest} {
-  fail "$figure, planned [expr {100 * $lowest}]% to [expr {100 * $highest}]%"
+  fail "$figure, planned [format %.0f [expr {100 * $lowest}]]% to [format %.0f [expr {100 * $highest}]]%"
 } else {
   pass $figure
 }
