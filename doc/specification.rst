@@ -896,7 +896,18 @@ Each tile has M1 and M2 rails, M5 and M6 straps at 5.4 um pitch, and its supply
 pins on M6. The top adds M7 straps over everything, and M8 and M9 straps fed
 from a 50 um bump array with VDD and VSS bumps alternating in a checkerboard
 over the whole outline, 13 by 4 sites at 611.28 by 176.58 um. Sign-off feeds
-each rail at its bumps' positions, with pad-sized feed points.
+each rail at its bumps' positions, with feed points on every strap of the
+rail that lies under a 16 um pad.
+
+M9 is thin, so the drop of the top is mostly spread along its straps from the
+bumps. The M8 and M9 straps are 1.6 um wide, the widest that still takes one
+cut a via, and run as VSS and VDD pairs at 6.25 um, an eighth of the bump
+pitch, with 1.2 um between the two straps of a pair. Every pad then covers two
+straps of its own rail. Signal routing stops at M7, so the pairs take no
+routing tracks. With the pairs at 12.5 um the top dropped 2.09% on VDD in
+sign-off (run release-1). The grid analysis of the routed top with the same
+feed points halved the drop when the pitch was halved (0.92% to 0.46%, an
+estimate without the workload's activity).
 
 Peak load is a full-density broadcast to all cores with no backpressure, with
 one set filling while the other drains. All six macros are then active. At
