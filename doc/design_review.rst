@@ -134,8 +134,8 @@ First review
      - Run top_turned_row: the turned row failed pin access (1,218 SRAM pins
        without an access point) in every variant, and run
        top_upright_standin reached every pin upright. The macros stand
-       upright, and the outline is 611.28 by 174.15 um, 3.51:1 (run
-       top_route_4). The 5:1 aspect is missed with that cause.
+       upright, and the outline is 611.28 by 176.58 um, 3.46:1 (run
+       release-2). The 5:1 aspect is missed with that cause.
    * - 10
      - Back-to-back short tiles lose one or two cycles at each set switch,
        which gives 97% of full rate at 64 groups and 89% at 16.
@@ -187,10 +187,10 @@ First review
      - Minor
      - 0.5% in the tile and 1.9% in the top, still 2.4% at peak, which is 3%
        at 1.25 times peak.
-     - Tile: sign-off ``ir`` 0.25% (run tile-2-signoff). Top: open. The
-       flow's own analysis gave 2.23% fed from every M9 strap (run
-       top_route_4, an estimate), and sign-off's drop at the bumps has not
-       been read.
+     - Sign-off ``ir`` at the bumps: tile 0.25%, top 1.47% on VDD and
+       1.00% on VSS (run release-2, an estimate on the SRAMs' typical
+       views). The top needed M8 and M9 pairs at an eighth of the bump
+       pitch, after 2.09% with pairs at a quarter (run release-1).
 
 Second review
 -------------

@@ -924,12 +924,12 @@ them:
 =========== ========= ========================================== ============================
 Level       Share     Reason                                     Result
 =========== ========= ========================================== ============================
-Tile        0.5%      Fed over its whole M6 grid, which keeps    0.25% (run tile-2-signoff)
+Tile        0.5%      Fed over its whole M6 grid, which keeps    0.25% (run release-2)
                       the drop small
-Top         1.9%      Carries the current of all tiles from the  2.23% by the flow's own
-                      bumps                                      analysis, fed from every M9
-                                                                 strap (run top_route_4, an
-                                                                 estimate), not signed off
+Top         1.9%      Carries the current of all tiles from the  1.47% on VDD and 1.00% on
+                      bumps                                      VSS (run release-2, an
+                                                                 estimate on the SRAMs'
+                                                                 typical-only views)
 Sum         2.4%      3% at 1.25 times the peak load
 =========== ========= ========================================== ============================
 
