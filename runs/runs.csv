@@ -22,3 +22,5 @@ mcast_top,top_signoff_2,db137b5,sign-off,0.0,0.0,0.0,0,0,106454,whole sign-off F
 mcast_top,top_port_buffers,54262ef,GDS,0.0,0.0,9.8,45 tracks,0,107940,"2496 BUFx2 link port buffers fixed in four rows between tiles and north edge; die 611.28 x 176.58; sign-off electrical 25 of 25, slack 84 of 84, placement pass; flat func FF hold on link_credit +3.49 ps (-3.44 before); 45 tracks over after global routing (9 before) in the logic channels, none in the band; detailed route clean"
 mcast_tile,release-1-tile,0755d1e,sign-off,17.0,0.0,10.5,,0,2466,"make signoff from a clean clone; whole sign-off FAIL on gatesim only (0 of 20 from all ones, bench reset without an edge); IR 0.25%; 11,746 cells"
 mcast_top,release-1-top,0755d1e,sign-off,0.0,0.0,7.0,,0,106454,"make signoff from a clean clone; FAIL on equiv, rtl (tile scan inputs), electrical (2,496 link ports), ir (VDD 2.09%), levels; flat FF hold -3.44 ps on link_credit; checks-sim pass"
+mcast_tile,release-2-tile,eb2a28a,sign-off,17.1,0.0,10.5,,0,2466,"make signoff from a clean clone; SIGNOFF PASS; IR 0.25%; 11,746 cells"
+mcast_top,release-2-top,eb2a28a,sign-off,0.0,0.0,6.9,,0,107940,"make signoff from a clean clone; SIGNOFF PASS; VDD drop 1.47% (estimate); 37,185 cells; flat hold at FF +3.16 ps on link_credit; own checks pass"
