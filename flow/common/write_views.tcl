@@ -10,6 +10,13 @@ foreach vt $::env(VT_LIST) {
     read_liberty $lib
   }
 }
+
+# Macro views of the same corner, with the corner's name in place of @CORNER@
+if {[info exists ::env(VIEW_MACRO_LIBS)]} {
+  foreach lib $::env(VIEW_MACRO_LIBS) {
+    read_liberty [string map [list @CORNER@ $corner] $lib]
+  }
+}
 read_db $::env(ODB_FILE)
 source $platform/setRC.tcl
 
