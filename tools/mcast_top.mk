@@ -31,6 +31,8 @@ ifeq ($(LEVEL),mcast_top)
 
 LEVEL_EXTRA_LEFS = $(firstword $(wildcard $(TILE_VIEWS_REAL)) $(PROVISIONAL_DIR)/mcast_tile.lef) \
 	$(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
+LEVEL_VIEW_MACRO_LIBS = $(abspath $(BUILD))/tile/views/mcast_tile_@CORNER@.lib \
+	$(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
 
 TOP_MACRO_LIBS = $(firstword $(wildcard $(abspath $(BUILD))/tile/views/mcast_tile_SS.lib) $(PROVISIONAL_DIR)/mcast_tile_ss.lib) \
 	$(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \

@@ -39,6 +39,7 @@ LEVEL_FUNC_SDC ?= constraints/$(LEVEL)_func.sdc
 # Macro and block views that a level's checks read beside the cells
 LEVEL_EXTRA_LEFS ?=
 LEVEL_EXTRA_LIBS ?=
+LEVEL_VIEW_MACRO_LIBS ?=
 
 # SYNTHESIS
 # Slow corner, three Vts; the first sets the flops.
@@ -134,6 +135,7 @@ views: finish
 	for corner in $(VIEW_CORNERS); do \
 		LEVEL=$(LEVEL) VIEW_CORNER=$$corner ODB_FILE=$(RESULTS)/6_final.odb VIEW_DIR=$(VIEW_DIR) \
 		VIEW_SDC=$(abspath $(LEVEL_FUNC_SDC)) PLATFORM_DIR=$(PLATFORM_DIR) VT_LIST="$(VT_LIST)" \
+		VIEW_MACRO_LIBS="$(LEVEL_VIEW_MACRO_LIBS)" \
 		$(PNR_TOOL_EXE) -exit -no_init flow/common/write_views.tcl > $(VIEW_DIR)/views_$$corner.log 2>&1 \
 		|| { tail $(VIEW_DIR)/views_$$corner.log; exit 1; }; \
 	done
