@@ -1304,6 +1304,8 @@ module mcast_tb;
     int span;
     int packets;
     logic [31:0] stall;
+    logic [31:0] issued;
+    logic [31:0] issued_before;
     int seen_before [NUM_CORES];
     logic [31:0] stall_before [NUM_CORES];
     set_cores(12, 0, 100, 1);
@@ -1351,6 +1353,31 @@ module mcast_tb;
       if (flit_due[n] != 0 || release_one[n]) fail($sformatf("core %0d: no flit after one credit", n));
     end
     set_cores(12, 0, 100, 1);
+    wait_drained();
+    check_counters();
+
+    // a core with no link credit still takes packets that complete no flit
+    // Core 1 spends its credits on a dense tile and holds those flits. Its aligner then takes eight
+    // two-byte packets and stops at the ninth, whose eighteenth byte needs a credit, so the root
+    // issues FIFO_DEPTH + 8 packets to cores 0 and 1 before it waits, and core 0 gets two flits.
+    write_masks(16'h0003, 16'h0003);
+    consume_mode[1] = 3;
+    queue_tile(core_depth[1], 100, 1'b1);
+    wait_drained();
+    axi_read(ADDR_ISSUED, issued_before);
+    seen_before[0] = flits_seen[0];
+    first = fill_set;
+    queue_tile(40, 0, 1'b1);
+    wait_state(first, SET_DRAINING);
+    wait_cycles(60);
+    axi_read(ADDR_ISSUED, issued);
+    if (issued - issued_before != 32'(FIFO_DEPTH + 8)) begin
+      fail($sformatf("core 1 without link credits: root issued %0d two-byte packets, expected %0d", issued - issued_before, FIFO_DEPTH + 8));
+    end
+    if (flits_seen[0] - seen_before[0] != 2) begin
+      fail($sformatf("core 0 got %0d flits while core 1 had no link credit, expected 2", flits_seen[0] - seen_before[0]));
+    end
+    consume_mode[1] = 0;
     wait_drained();
     check_counters();
   endtask
