@@ -222,9 +222,13 @@ Link credits
 ~~~~~~~~~~~~
 
 A flit goes out only when the link sender holds a link credit, and each flit
-spends one, a tail flit included. The aligner takes nothing from the FIFO while
-a tail flit waits for its credit. The sender's counter is 0 after reset. Each
-counted ``link_credit`` pulse adds one, up to 31. A pulse counts only in a
+spends one, a tail flit included. A packet that completes no flit needs no
+credit, and the aligner takes it into the residue (at most 17 bytes) whether
+or not a credit is held. The first packet that would complete a flit (a last
+packet always does) waits at the head of the FIFO for a credit. The aligner
+also takes nothing from the FIFO while a tail flit waits for its credit. The
+sender's counter is 0 after reset. Each counted ``link_credit`` pulse adds
+one, up to 31. A pulse counts only in a
 cycle in which ``link_ready`` is high at the port. A pulse at the pin in cycle
 *t* is registered on entry and reaches the counter in cycle *t* + 1. If the
 counter is at 31 then, the pulse is lost unless a flit goes out on
@@ -253,7 +257,8 @@ rise, whatever was in flight at the fall.
 Slow cores
 ~~~~~~~~~~
 
-An aligner with no link credit stops taking packets. Its FIFO fills, the
+An aligner with no link credit stops taking packets at the first one that
+would complete a flit (see Link credits). Its FIFO fills, the
 core's root credits run out, and the root holds the set that is draining, so
 one slow core throttles all cores of its group. Sets drain in fill order, so
 the next set waits behind it whatever its mask, and ingress stops once both
