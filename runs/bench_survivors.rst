@@ -1,0 +1,155 @@
+Surviving mutants of release-2
+==============================
+
+Sign-off's mutant check of run release-2 passed its bars at both levels but
+listed three mutants that no bench run caught. We took each against the
+specification and asked what it changes at the ports of its level. One is
+now caught by a new check in ``+test=short``. The other two change nothing
+that the specification lets a port show, so they stay listed as known
+survivors, with no check made up for them.
+
+======== ========= ======================================== =====================================
+Survivor Draw       Change                                   Outcome
+======== ========= ======================================== =====================================
+92       control   ``take`` of ``g_port[1]``'s aligner      caught by ``+test=short``
+                   waits for a link credit for every packet
+94       control   bit 3 of the tile's ``ready_count``      no port change after any reset
+                   inverted at the flop output
+13       all       ``u_tile_3`` input data gate loses its   only ``link_*`` data while
+                   reset term                               ``link_valid`` is low changes
+======== ========= ======================================== =====================================
+
+Each mutant was also made by hand as a copy of its one RTL file under
+``build/``, changed in the drawn instance only (the copy compares its own
+instance name at elaboration), and run through all ten bench runs:
+
+.. code-block:: sh
+
+   make bench TB_REPLACE=build/mutant_92/mcast_tile_aligner.sv TB_BUILD=build/mutant_92/tb
+
+The copies are not committed.
+
+Survivor 92: the aligner's take
+-------------------------------
+
+The aligner takes the head packet when it holds a credit or when the packet
+completes no flit. The mutant drops the second term, so core 1's aligner
+waits for a credit before every packet. Flits do not change, because a flit
+still needs its credit either way. What changes is when packets leave the
+FIFO. At the tile ``pkt_free[1]`` comes later while core 1 has no credit, and
+at the top the root runs out of credits for core 1 sooner, so fewer packets
+reach the other cores of the group while core 1 holds.
+
+The specification's slow-core paragraph said that an aligner with no credit
+stops taking packets, which read alone fits the mutant too. The rule behind
+the check comes from the credit rule for flits and from the interface's
+``pkt_free`` relation, and the Link credits section now states it: a packet
+that completes no flit is taken without a credit, and the first packet that
+would complete one waits.
+
+The new check is the last part of ``test_short`` in ``tb/mcast_tb.sv``:
+
+- Both masks are 0x0003. Core 1 holds its flits and spends its 12 credits on
+  a dense tile of 12 groups.
+- A tile of 40 all-zero groups follows, each a two-byte packet. Core 1's
+  aligner takes eight (16 bytes) and stops at the ninth. Its FIFO then fills,
+  so the root issues ``FIFO_DEPTH`` + 8 = 20 packets and waits.
+- 60 cycles after the set starts to drain, ``ISSUED`` must have risen by 20
+  and core 0 must have 2 new flits (40 bytes). Core 1 is then released and
+  the whole tile is checked at both cores.
+
+On the mutated copy the run fails, and sign-off's mutant run fails the same
+way::
+
+    ERROR cycle 1824: core 1 without link credits: root issued 12 two-byte packets, expected 20
+    ERROR cycle 1824: core 0 got 1 flits while core 1 had no link credit, expected 2
+    BENCH FAIL 2 errors in test short
+
+Survivor 94: the ready counter
+------------------------------
+
+``ready_count`` counts from 0 after the tile's reset, and ``ready`` (both
+``link_ready`` outputs) is set at the edge where the count reads 15, so
+``link_ready`` is high from cycle 16. The counter then holds and nothing reads
+it again. With bit 3 inverted at the flop output the logic reads 8 right after
+reset, and the count runs through this sequence, cycle 0 being the first
+cycle out of reset:
+
+===== == == == == == == == == == == == == == == == ==
+Cycle 0  1  2  3  4  5  6  7  8  9  10 11 12 13 14 15
+Read  8  1  10 3  12 5  14 7  0  9  2  11 4  13 6  15
+===== == == == == == == == == == == == == == == == ==
+
+It reads 15 for the first time in cycle 15, as the true counter does, so
+``link_ready`` still rises in cycle 16. A reset in mid-count clears the flop
+to 0 and starts the same sequence again. From a start of zeros with no reset
+the sequence is the same too. The only difference is the value of
+``ready_count`` itself, which reaches no port.
+
+We traced ``ready_count`` into its own increment and the compare with 15,
+``ready`` into ``link_ready`` of both ports and into each link sender's
+``credit_in``, and found no other reader. The bench already checks the rise
+at exactly 22 cycles after ``rst_n`` rises, after every reset of every run
+(four in ``+test=reset``). The mutated copy passed all ten runs. A check
+would have to see the counter's value, or start the tile from a state that
+no reset leaves, which the specification does not allow.
+
+Survivor 13: the input data gate in reset
+-----------------------------------------
+
+The input data gate of tile 3 clocks ``in_last``, ``in_count``, ``in_bytes``
+and ``in_tag``, which are not reset. The mutant keeps it shut in reset, so
+these fields keep their old values through a reset instead of loading the
+bus. Their readers are the FIFO's input and empty head, the aligner's residue
+register and the flit register. We traced each:
+
+- ``in_valid`` is reset, so in reset and until the next packet the FIFO is
+  empty, ``head_valid`` is low and the aligner takes nothing.
+- FIFO entries written in reset are never read, since the FIFO is empty and
+  each entry is written again before it is read.
+- The residue is masked by ``fill``, which is reset to 0, and is loaded again
+  at the first take.
+- The flit register's own gate is open in reset, so it loads from the fields
+  in reset. ``link_data``, ``link_bytes``, ``link_last`` and ``link_tag`` of
+  cores 6 and 7 therefore differ while ``link_valid`` is low, until the first
+  flit.
+- Out of reset the gate opens on ``pkt_valid`` and a ``pkt_mask`` bit, the
+  same condition that sets ``in_valid``, so the fields load at the edge at
+  which their valid rises.
+
+The specification lets these data outputs hold any value while
+``link_valid`` is low, so no legal check can see the mutant. The term only
+matters for flops with a synchronous reset, and this gate has none behind it.
+At power-up the fields are unknown in both cases, because the tree's data
+registers are not reset either, so the four-state reset simulation sees no
+difference in a control output. The mutated copy passed all ten runs. A check
+would have to read ``link_data`` of core 6 or 7 in a cycle without
+``link_valid``.
+
+Runs
+----
+
+``make bench`` on commit f16cbc1 passes all ten runs in 1.7 s. The short run
+now checks 11,266 flits (11,232 before). Sign-off with
+``--only bench,mutants -j 4`` at both levels, output in
+``build/so_mut_tile`` and ``build/so_mut_top``:
+
+============================ ====================== ======================
+Mutant check                 Release-2              Commit f16cbc1
+============================ ====================== ======================
+mcast_tile, all              100%                   100% (30 of 30)
+mcast_tile, control          90%                    95% (19 of 20)
+mcast_top, all               96.7%                  96.7% (29 of 30)
+mcast_top, control           100%                   100% (20 of 20)
+Survivors                    92, 94, 13             94, 13
+============================ ====================== ======================
+
+Both runs end in ``SIGNOFF PARTIAL`` with ``bench`` and ``mutants`` passed::
+
+    note: survivor 94 (control): rtl/mcast_tile.sv:65: ready_count[3] inverted (Yosys's $dff, pin Q, bit 3 of 4)
+    note: survivor 13 (all): rtl/mcast_tile_input.sv:40: '!rst_n' stuck at 0, in the logic of u_tile_3.u_input.u_data_gate.enable
+
+Not run: coverage, the gate-level runs and the four-state bench runs. The
+new part of the short run adds stimulus only, so it cannot lower coverage,
+but that was not measured. The run table in the specification's
+Verification section still gives the counts of an older commit.
