@@ -131,11 +131,13 @@ Runs
 
 ``make bench`` on commit f16cbc1 passes all ten runs in 1.7 s. The short run
 now checks 11,266 flits (11,232 before). Sign-off with
-``--only bench,mutants -j 4`` at both levels, output in
-``build/so_mut_tile`` and ``build/so_mut_top``:
+``--only bench,mutants -j 4`` ran at both levels side by side from commit
+6238060, whose RTL and bench are those of f16cbc1, with output in
+``build/so_mut_tile`` (bench 86 s, mutants 123 s) and ``build/so_mut_top``
+(bench 48 s, mutants 315 s):
 
 ============================ ====================== ======================
-Mutant check                 Release-2              Commit f16cbc1
+Mutant check                 Release-2              Commit 6238060
 ============================ ====================== ======================
 mcast_tile, all              100%                   100% (30 of 30)
 mcast_tile, control          90%                    95% (19 of 20)
