@@ -1,6 +1,6 @@
   import mcast_pkg::*;
 
-  // REGISTERS AND TAP CODES
+  // REGISTERS
   localparam logic [11:0] ADDR_ID = 12'h000;
   localparam logic [11:0] ADDR_CTRL = 12'h008;
   localparam logic [11:0] ADDR_STATUS = 12'h00C;
@@ -9,8 +9,6 @@
   localparam logic [11:0] ADDR_MASK1 = 12'h024;
   localparam logic [11:0] ADDR_COUNT0 = 12'h028;
   localparam logic [11:0] ADDR_COUNT1 = 12'h02C;
-  localparam logic [3:0] IR_BIST_START = 4'h9;
-  localparam logic [3:0] IR_BIST_STATUS = 4'hA;
 
   // DUT PORTS
   logic                               clk = 1'b0;
@@ -212,44 +210,4 @@
     end
   endtask
 
-  // TAP DRIVER
-  task automatic tap_step(input logic select, input logic data_in, output logic data_out);
-    @(negedge tck);
-    tms = select;
-    tdi = data_in;
-    @(posedge tck);
-    data_out = tdo;
-  endtask
-
-  // From Test-Logic-Reset or Run-Test-Idle to Run-Test-Idle.
-  task automatic tap_idle();
-    logic unused;
-    tap_step(1'b0, 1'b0, unused);
-  endtask
-
-  // Both scans start and end in Run-Test-Idle; bit 0 is shifted first.
-  task automatic tap_ir(input logic [3:0] code);
-    logic unused;
-    tap_step(1'b1, 1'b0, unused);
-    tap_step(1'b1, 1'b0, unused);
-    tap_step(1'b0, 1'b0, unused);
-    tap_step(1'b0, 1'b0, unused);
-    for (int i = 0; i < 4; i++) begin
-      tap_step(i == 3, code[i], unused);
-    end
-    tap_step(1'b1, 1'b0, unused);
-    tap_step(1'b0, 1'b0, unused);
-  endtask
-
-  task automatic tap_dr(input int length, input logic [31:0] data_in, output logic [31:0] data_out);
-    logic unused;
-    data_out = '0;
-    tap_step(1'b1, 1'b0, unused);
-    tap_step(1'b0, 1'b0, unused);
-    tap_step(1'b0, 1'b0, unused);
-    for (int i = 0; i < length; i++) begin
-      tap_step(i == length - 1, data_in[i], data_out[i]);
-    end
-    tap_step(1'b1, 1'b0, unused);
-    tap_step(1'b0, 1'b0, unused);
-  endtask
+  `include "mcast_tap_driver.svh"
