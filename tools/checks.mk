@@ -24,7 +24,8 @@ SIM_TILE_NETLIST ?= $(sim_netlist_$(NETLIST_STAGE)_mcast_tile)
 SCAN_CHAIN_FILE ?= $(sim_chains_$(LEVEL))
 SCAN_TILE_CHAIN_FILE ?= $(sim_chains_mcast_tile)
 
-# FAULT="--unreset PORT" or "--skip-flop CHAIN" runs a check on a damaged copy of NETLIST.
+# FAULT="--unreset PORT", "--skip-flop CHAIN" or "--scan-reset-sync CHAIN" runs a check
+# on a damaged copy of NETLIST.
 SIM_NETLIST = $(if $(FAULT),$(SIM_RUN_DIR)/faulty.v,$(NETLIST))
 
 SIM_RTL_mcast_tile = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/mcast_tile.json"))["files"]))')
@@ -115,6 +116,28 @@ scan-shift: sim-inputs
 		> $(SIM_RUN_DIR)/scan_shift.log 2>&1; \
 	$(call sim_verdict,$(SIM_RUN_DIR)/scan_shift.log,SCAN $(LEVEL))
 
+# SCAN MODE THROUGH A SHIFT
+# The TAP sets scan mode, then every chain shifts zeros and then ones with
+# rst_n high. The synchronized reset and the test control register are watched
+# on the flops named here, and a netlist that lacks one fails before the run.
+SCAN_MODE_RESET_SYNC ?= u_reset_sync.stages[5]
+SCAN_MODE_PROBES = RESET_SYNC_QN=$(SCAN_MODE_RESET_SYNC) TAP_VALID_QN=u_test.u_test_ctrl.tap_valid \
+	TEST_MODE_QN=u_test.u_test_ctrl.test_mode
+
+.PHONY: scan-mode
+scan-mode: LEVEL = mcast_top
+scan-mode: sim-inputs
+	@[ "$(NETLIST_STAGE)" != rtl ] || { echo "scan-mode: the RTL has no scan chains"; exit 1; }
+	@$(if $(strip $(SIM_INPUTS)),$(MAKE) --no-print-directory LEVEL=$(LEVEL) $(SIM_INPUTS),true)
+	@mkdir -p $(SIM_RUN_DIR)
+	@echo "scan-mode $(LEVEL) on $(SIM_NETLIST)"
+	python3 scripts/scan_chains.py $(SCAN_CHAIN_ARGS_$(LEVEL)) -o $(SCAN_SVH)
+	python3 scripts/netlist_probes.py $(SIM_NETLIST) $(SIM_RUN_DIR)/scan_mode_probes.svh --module $(LEVEL) \
+		$(foreach probe,$(SCAN_MODE_PROBES),'$(probe)')
+	@$(SIM_RUN_COMMAND) $(SIM_DESIGN_$(LEVEL)) $(SIM_SRAM_MODELS) -I $(SIM_RUN_DIR) -I tb/xsim \
+		tb/scan/mcast_scan_mode.sv --top mcast_scan_mode > $(SIM_RUN_DIR)/scan_mode.log 2>&1; \
+	$(call sim_verdict,$(SIM_RUN_DIR)/scan_mode.log,SCAN_MODE $(LEVEL))
+
 # MEMORY BIST THROUGH THE TAP
 # One clean run with six pass flags, then one run a macro with a cell stuck at
 # 1 and one with a cell stuck at 0 (NAME=0). Only that macro's flag may drop.
@@ -151,6 +174,7 @@ checks-sim:
 		done; \
 		$(MAKE) --no-print-directory scan-shift LEVEL=$$level NETLIST_STAGE=final || failed=1; \
 	done; \
+	$(MAKE) --no-print-directory scan-mode NETLIST_STAGE=final || failed=1; \
 	$(MAKE) --no-print-directory bist-netlist NETLIST_STAGE=final || failed=1; \
 	exit $$failed
 
