@@ -22,6 +22,7 @@ class Netlist:
             raise SystemExit(f"netlist fault: no module {module}")
         end = text.index("endmodule", start.start())
         self.text = text
+        self.module = module
         self.instances = {}
         self.drivers = {}
         offset = start.start()
@@ -56,6 +57,17 @@ class Netlist:
         pieces.append(self.text[last:])
         return "".join(pieces)
 
+    def add(self, text, wires, cells):
+        """Declare wires after the module header and place cells before its end."""
+        if not wires and not cells:
+            return text
+        start = re.search(rf"^module\s+{self.module}\b", text, re.M)
+        header_end = text.index(";", start.start()) + 1
+        end = text.index("endmodule", header_end)
+        declarations = "".join(f"\n wire {wire};" for wire in wires)
+        placed = "".join(f" {cell}\n" for cell in cells)
+        return text[:header_end] + declarations + text[header_end:end] + placed + text[end:]
+
 
 def escaped(net):
     return net if re.fullmatch(r"[A-Za-z_][\w$]*(\[\d+\])?", net) else f"\\{net} "
@@ -78,8 +90,7 @@ def unreset(netlist, port):
     raise SystemExit(f"netlist fault: no flop found behind {port}")
 
 
-def skip_flop(netlist, chain_file, chain):
-    """Take the middle flop of a chain out of it: the next element takes its scan input instead."""
+def chain_members(chain_file, chain):
     members = []
     for line in chain_file.read_text().splitlines()[1:]:
         fields = line.split("\t")
@@ -87,6 +98,12 @@ def skip_flop(netlist, chain_file, chain):
             members.append((plain(fields[2]), fields[3]))
     if len(members) < 4:
         raise SystemExit(f"netlist fault: chain {chain} not found in {chain_file}")
+    return members
+
+
+def skip_flop(netlist, chain_file, chain):
+    """Take the middle flop of a chain out of it: the next element takes its scan input instead."""
+    members = chain_members(chain_file, chain)
     middle = len(members) // 2
     while members[middle][1] != "flop" or members[middle + 1][1] != "flop":
         middle += 1
@@ -99,6 +116,37 @@ def skip_flop(netlist, chain_file, chain):
     return {following: {"SI": escaped(source)}}
 
 
+def scan_reset_sync(netlist, chain_file, chain):
+    """Splice the reset synchronizer into the middle of a chain, its first stage taking chain data while scan_en is high."""
+    stages = {}
+    for name, record in netlist.instances.items():
+        match = re.fullmatch(r"u_reset_sync\.stages\[(\d+)\](\$\S*)?", name)
+        if match and "CLK" in record["pins"] and "QN" in record["pins"]:
+            stages[int(match.group(1))] = name
+    if len(stages) < 2 or sorted(stages) != list(range(len(stages))):
+        raise SystemExit(f"netlist fault: reset synchronizer stages {sorted(stages)} not found as a row from 0")
+    first, last = stages[0], stages[max(stages)]
+
+    members = chain_members(chain_file, chain)
+    middle = len(members) // 2
+    while members[middle][1] != "flop":
+        middle += 1
+    following = members[middle][0]
+    if following not in netlist.instances:
+        raise SystemExit(f"netlist fault: chain member {following} is not in the netlist")
+    data = netlist.instances[following]["pins"]["SI"]
+    tie = netlist.instances[first]["pins"]["D"]
+    print(f"netlist fault: chain {chain} runs through {first} to {last} before {following}")
+    wires = ["fault_scan_en_n", "fault_reset_sync_d"]
+    cells = [
+        "INVx1_ASAP7_75t_R fault_scan_en_inverter (.A(scan_en), .Y(fault_scan_en_n));",
+        f"OR2x2_ASAP7_75t_R fault_reset_sync_mux (.A(fault_scan_en_n), .B({escaped(data)}), .Y(fault_reset_sync_d));",
+    ]
+    print(f"netlist fault: {first} takes D from the chain while scan_en is high, else from {tie}")
+    edits = {first: {"D": "fault_reset_sync_d"}, following: {"SI": escaped(netlist.instances[last]["pins"]["QN"])}}
+    return edits, wires, cells
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("netlist", type=pathlib.Path)
@@ -106,6 +154,7 @@ def main():
     parser.add_argument("--module", required=True)
     parser.add_argument("--unreset", metavar="PORT", help="output port whose flop loses its reset")
     parser.add_argument("--skip-flop", type=int, metavar="CHAIN", help="chain that loses its middle flop")
+    parser.add_argument("--scan-reset-sync", type=int, metavar="CHAIN", help="chain that takes in the reset synchronizer")
     parser.add_argument("--chains", type=pathlib.Path, help="chain definitions of the netlist")
     args = parser.parse_args()
 
@@ -114,14 +163,20 @@ def main():
     netlist = Netlist(args.netlist.read_text(), args.module)
     if args.unreset:
         edits = unreset(netlist, args.unreset)
+        wires, cells = [], []
     elif args.skip_flop is not None:
         if not args.chains or not args.chains.is_file():
             sys.exit(f"netlist fault: no chain definitions {args.chains}")
         edits = skip_flop(netlist, args.chains, args.skip_flop)
+        wires, cells = [], []
+    elif args.scan_reset_sync is not None:
+        if not args.chains or not args.chains.is_file():
+            sys.exit(f"netlist fault: no chain definitions {args.chains}")
+        edits, wires, cells = scan_reset_sync(netlist, args.chains, args.scan_reset_sync)
     else:
-        sys.exit("netlist fault: give --unreset or --skip-flop")
+        sys.exit("netlist fault: give --unreset, --skip-flop or --scan-reset-sync")
     args.output.parent.mkdir(parents=True, exist_ok=True)
-    args.output.write_text(netlist.reconnect(edits))
+    args.output.write_text(netlist.add(netlist.reconnect(edits), wires, cells))
 
 
 if __name__ == "__main__":
