@@ -245,11 +245,13 @@ and Resets.
      - The reset synchronizer and the synchronizers that feed the test
        control register are left out of scan, with the TAP flops and the
        register.
-     - The scan stitch's exclusions and the scan shift check through all 48
-       top chains and the 6 tile chains on the final netlists (scan shift
-       record). In part: the shift check holds the TAP in reset, so test mode
-       is clear while it shifts, and it shows that the chains match their
-       definitions rather than that test mode holds through a shift.
+     - The scan mode check (``make scan-mode``) on the final top netlist,
+       which sets scan mode through the TAP and shifts zeros and then ones
+       through all 48 chains with ``rst_n`` high. The synchronized reset
+       stays high, test mode stays set and a BIST request is still refused
+       after the shift. With the reset synchronizer spliced into chain 29 the
+       check fails (scan mode record). The scan shift check shows that the
+       chains match their definitions (scan shift record).
    * - B4
      - After a reset in mid-tile the activation buffer goes on with the rest
        of its tile, and the block stores that remainder as a whole layer

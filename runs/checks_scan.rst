@@ -60,5 +60,5 @@ Not checked
 - The simulation has no delays, so it shows that every chain is connected
   and ordered as defined, not that the shift meets hold at the lockup latches
   or across clock branches. That is left to the shift mode's timing.
-- The TAP is held in reset, so test mode is clear while shifting. Capture is
-  not simulated.
+- The TAP is held in reset, so test mode is clear while shifting. The scan
+  mode record covers a shift with test mode set. Capture is not simulated.
