@@ -24,3 +24,5 @@ mcast_tile,release-1-tile,0755d1e,sign-off,17.0,0.0,10.5,,0,2466,"make signoff f
 mcast_top,release-1-top,0755d1e,sign-off,0.0,0.0,7.0,,0,106454,"make signoff from a clean clone; FAIL on equiv, rtl (tile scan inputs), electrical (2,496 link ports), ir (VDD 2.09%), levels; flat FF hold -3.44 ps on link_credit; checks-sim pass"
 mcast_tile,release-2-tile,eb2a28a,sign-off,17.1,0.0,10.5,,0,2466,"make signoff from a clean clone; SIGNOFF PASS; IR 0.25%; 11,746 cells"
 mcast_top,release-2-top,eb2a28a,sign-off,0.0,0.0,6.9,,0,107940,"make signoff from a clean clone; SIGNOFF PASS; VDD drop 1.47% (estimate); 37,185 cells; flat hold at FF +3.16 ps on link_credit; own checks pass"
+mcast_tile,release-3-tile,ec660ce,sign-off,17.1,0.0,10.5,,0,2466,make signoff from a clean clone; SIGNOFF PASS; every figure equal to release-2
+mcast_top,release-3-top,ec660ce,sign-off,0.0,0.0,6.9,,0,107940,make signoff from a clean clone; SIGNOFF PASS; figures equal to release-2; top Liberty views now with tile and SRAM paths; own checks pass
