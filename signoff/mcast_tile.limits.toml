@@ -22,3 +22,10 @@ period_ns = 0.909
 [[timing.clock]]
 name = ["*"]
 uncertainty_ns = [0.008, 0.030]
+
+# OUTLINE
+# A square tile at 58% utilization of the routed cells (2,466 um2 in the
+# first whole run at FIFO_DEPTH 12) with its pin margins, and 1% allowance.
+[[goal]]
+figure = "die_area_um2"
+max = 4600

@@ -64,3 +64,10 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_drain_overhead_cycles"
 max = 10
+
+# OUTLINE
+# Eight tiles at 58% in one row with their channels, over the upright SRAM
+# column and the tree and writer bands, and 1% allowance.
+[[goal]]
+figure = "die_area_um2"
+max = 103000
