@@ -1,95 +1,367 @@
 Integration notes
 =================
 
-The broadcaster is delivered as one hard block, ``mcast_top``, with its eight
-``mcast_tile`` instances inside. These notes give what the chip must provide
-around it. The ports and registers are in the Interface note and the
-behaviour in the Specification.
+The broadcaster is handed to chip integration as one hard block,
+``mcast_top``. It contains eight hard ``mcast_tile`` blocks, the six SRAMs of
+the two sets, the AXI4-Lite registers, the TAP and the memory BIST. The chip
+places ``mcast_top`` only, but the tile has views of its own, so both levels
+are described here. The behaviour is given in the Specification and every
+port and register in the Interface note. These notes give what the chip must
+provide around the block and the figures that the block's runs gave.
 
-Clocks and ``axi_phase``
-------------------------
+Both levels passed a whole sign-off run in run release-2 (``make signoff`` from
+a clean clone of commit eb2a28a), and run release-3 (commit ec660ce) repeated
+every sign-off figure. Each figure below names its run. The SRAMs have
+typical-only views, so every figure that passes through them is an estimate
+(see SRAM views).
 
-``clk`` is the core clock (1.1 GHz in function, 100 MHz in scan shift). The
-block makes its AXI clock itself by gating ``clk`` with ``axi_phase``, and it
-has no AXI clock input.
+Outline and pins
+----------------
 
-* ``axi_phase`` must come from the clock controller's 550 MHz divider. It is
-  high in the core cycle that ends with a rising edge of the fabric clock and
-  low in the other. The block's ``axi_clk`` edges are then the fabric's.
-* It must be driven from a ``clk`` register and takes the general port budget,
-  at most 30% of the period (273 ps) outside the block, in every mode.
-* It must toggle whenever ``clk`` runs, reset included, because the AXI flops
-  take their synchronous reset from ``axi_clk`` edges. It must also toggle in
-  at-speed capture, where ``axi_clk`` runs at 550 MHz. In shift it does not
-  matter, since ``scan_en`` holds all gates open.
-* The ``s_axi_*`` ports are timed against ``axi_clk`` with 820 ps outside the
-  block.
+Both levels are being floorplanned again, so the outlines, pin coordinates,
+layers and the bump array are kept in the tables of this section and of Power
+and bumps. The coordinates are pin centres in um from the lower left corner of
+the die, read from the placed design of run release-3.
 
-``tck`` is asynchronous to ``clk`` and runs at up to 50 MHz.
+========== ======================== =========== ==================== =================================
+Level      Die                      Core margin Signal pins          Supply pins
+========== ======================== =========== ==================== =================================
+mcast_tile 70.47 x 70.47 um         1.08 um     M5, south and north  M6 straps, 5.4 um pitch
+mcast_top  611.28 x 176.58 um       1.08 um     M5 south and north,  M9 straps, VSS and VDD pairs at
+           (3.46:1)                             M4 west              6.25 um
+========== ======================== =========== ==================== =================================
+
+Every signal pin is 0.024 um wide and 0.192 um deep and stands on a routing
+track at the die edge. The top routes signals up to M7 and keeps M8 and M9
+for its supply straps. The tile routes up to M6. The top has no pins on its
+east edge, and the tile none on its west and east edges.
+
+Top, north edge
+~~~~~~~~~~~~~~~
+
+The 2,496 core-link pins are on M5, each straight above the pin of the same
+bit on its tile. They step mostly by 0.192 or 0.24 um (0.22 um on average)
+between the M5 supply straps. Each core has 156 pins. From the west end of its half they
+are ``link_data`` (144 bits, bit 0 first), ``link_bytes`` (5), ``link_tag``
+(3), ``link_valid``, ``link_last``, ``link_ready`` and ``link_credit``. Tiles 4
+to 7 are mirrored, so there the odd core is in the west half and each core's
+pins run from the east end of its half. A tile's origin is its lower left
+corner as placed.
+
+==== ================= =========== ============================ ============================
+Tile Origin            Orientation West half                    East half
+==== ================= =========== ============================ ============================
+0    1.104, 102.600    N           core 0, 1.692 to 35.724      core 1, 36.972 to 70.956
+1    78.048, 102.600   N           core 2, 78.636 to 112.668    core 3, 113.916 to 147.900
+2    154.992, 102.600  N           core 4, 155.580 to 189.612   core 5, 190.860 to 224.844
+3    231.936, 102.600  N           core 6, 232.524 to 266.556   core 7, 267.804 to 301.788
+4    308.898, 102.600  FN          core 9, 309.516 to 343.500   core 8, 344.748 to 378.780
+5    385.842, 102.600  FN          core 11, 386.460 to 420.444  core 10, 421.692 to 455.724
+6    462.786, 102.600  FN          core 13, 463.404 to 497.388  core 12, 498.636 to 532.668
+7    539.730, 102.600  FN          core 15, 540.348 to 574.332  core 14, 575.580 to 609.612
+==== ================= =========== ============================ ============================
+
+Every link port has a ``BUFx2_ASAP7_75t_R`` of its own in a band of rows
+between the tile row and the north edge, straight under its pin (placed
+design of run release-3).
+
+Top, south edge
+~~~~~~~~~~~~~~~
+
+240 pins on M5 at a 0.384 um pitch, with ``clk`` at the centre of the edge.
+
+============================= ===== ======================
+Pins                          Count x
+============================= ===== ======================
+``s_axi_*``, in name order    106   264.156 to 304.476
+``axi_phase``                 1     304.860
+``rst_n``                     1     305.244
+``clk``                       1     305.628
+``act_valid``                 1     306.012
+``act_ready``                 1     306.396
+``act_last``                  1     306.780
+``act_data[0]`` to ``[127]``  128   307.164 to 355.932
+============================= ===== ======================
+
+Top, west edge
+~~~~~~~~~~~~~~
+
+103 pins on M4 at a 0.48 um pitch.
+
+============================= ===== ======================
+Pins                          Count y
+============================= ===== ======================
+``tck``                       1     26.796
+``tms``                       1     27.276
+``tdi``                       1     27.756
+``tdo``                       1     28.236
+``tdo_en``                    1     28.716
+``trst_n``                    1     29.196
+``scan_en``                   1     29.676
+``scan_in[0]`` to ``[47]``    48    30.156 to 52.716
+``scan_out[0]`` to ``[47]``   48    53.196 to 75.756
+============================= ===== ======================
+
+Tile, south edge
+~~~~~~~~~~~~~~~~
+
+175 pins on M5, mostly at 0.384 or 0.432 um steps (0.40 um on average) between the M5
+supply straps.
+
+=================================== ===== ======================
+Pins                                Count x
+=================================== ===== ======================
+``scan_in[0]`` to ``[5]``           6     0.684 to 2.700
+``scan_en``                         1     3.084
+``pkt_free[0]``, ``credit_err[0]``  2     3.468, 4.236
+``pkt_valid``, ``pkt_last``         2     4.284, 4.668
+``pkt_mask``, ``pkt_tag``           5     5.052 to 6.636
+``pkt_count``, ``pkt_bitmap``       21    7.068 to 15.084
+``pkt_values[0]`` to ``[49]``       50    15.372 to 34.860
+``clk``                             1     35.244
+``pkt_values[50]`` to ``[63]``      14    35.628 to 40.812
+``rst_n``                           1     41.196
+``pkt_values[64]`` to ``[127]``     64    42.012 to 66.588
+``pkt_free[1]``, ``credit_err[1]``  2     66.972, 67.404
+``scan_out[0]`` to ``[5]``          6     67.788 to 69.756
+=================================== ===== ======================
+
+Tile, north edge
+~~~~~~~~~~~~~~~~
+
+312 pins on M5, mostly at 0.192 or 0.24 um steps (0.22 um on average), in
+the order given for the top's north edge.
+
+===================== ===== ==================== ===================================
+Port                  Count x                    ``link_ready``, ``link_credit``
+===================== ===== ==================== ===================================
+Core 0 (west half)    156   0.588 to 34.620      34.428, 34.620
+Core 1 (east half)    156   35.868 to 69.852     69.660, 69.852
+===================== ===== ==================== ===================================
+
+Port budgets
+------------
+
+A budget is the time that the chip may take outside the block, counted from
+the mean clock arrival at the block's port registers. Every port also has a
+minimum external delay of 0, so each side meets hold on its own. Inputs are
+timed as driven by a ``BUFx2_ASAP7_75t_R`` and outputs with a load of 5 fF.
+The chip must stay within these budgets, drives and loads, or time the ports
+again with the block's views.
+
+.. list-table:: Top (``mcast_top``), external delay in ps
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Ports
+     - ``func``, ``capture``, ``bist``
+     - ``shift``
+     - Reference
+   * - ``act_valid``, ``act_data``, ``act_last``, ``act_ready``
+     - 360
+     - 3,000
+     - ``clk``
+   * - ``link_credit`` and the ``link_*`` outputs
+     - 450
+     - 3,000
+     - ``clk``
+   * - ``s_axi_*``
+     - 820
+     - 3,000
+     - ``axi_clk``, ``clk`` in shift
+   * - ``axi_phase``, ``scan_in``, ``scan_out``
+     - 272.7 (30%)
+     - 3,000
+     - ``clk``
+   * - ``scan_en``
+     - held at 0
+     - 3,000
+     - ``clk``
+   * - ``tms``, ``tdi``, ``tdo``, ``tdo_en``
+     - 6,000
+     - 6,000
+     - ``tck``
+   * - ``rst_n``, ``trst_n``
+     - asynchronous
+     - asynchronous
+     - none
+
+``rst_n`` and ``trst_n`` are not timed against a clock. The block keeps its
+own path from each of them under one core period (909 ps) and has no hold
+check on them.
+
+The tile's budgets are shared out with the top, so that the two levels add up
+to one core period less the setup uncertainty (see the Specification, section
+Port budgets of the tile). The tile uses the same figures in every mode, with
+``clk`` at 10 ns in ``shift``.
+
+.. list-table:: Tile (``mcast_tile``), external delay in ps
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Ports
+     - Budget
+   * - ``pkt_last``, ``pkt_bitmap``, ``pkt_count``, ``pkt_values``,
+       ``pkt_tag``
+     - 650
+   * - ``pkt_valid``, ``pkt_mask``
+     - 500
+   * - ``pkt_free``, ``credit_err``
+     - 700
+   * - ``rst_n``
+     - 400
+   * - ``link_credit`` and the ``link_*`` outputs
+     - 600
+   * - ``scan_in``, ``scan_out``
+     - 600
+   * - ``scan_en``
+     - 500 in ``shift``, held at 0 in ``func`` and ``capture``
+
+Clocks
+------
+
+============= ======================================== ================ ================
+Clock         Source                                   ``func``,        ``shift``
+                                                       ``capture``,
+                                                       ``bist``
+============= ======================================== ================ ================
+``clk``       Pin, south edge                          909 ps           10 ns
+``axi_clk``   Clock gate on ``clk``, enabled by        1.818 ns         gate held open
+              ``axi_phase``
+``tck``       Pin, west edge, asynchronous to ``clk``  20 ns            20 ns
+============= ======================================== ================ ================
+
+The block was timed with 30 ps of setup and 8 ps of hold uncertainty on every
+clock, which must cover the chip's jitter and the skew between the chip's
+registers and the block's at each port. The
+mean clock arrival at the port registers, which the budgets count from, was:
+
+============= =========== =========== ===========
+Clock         SS          TT          FF
+============= =========== =========== ===========
+``clk``       489.2 ps    351.7 ps    274.1 ps
+``axi_clk``   499.0 ps    357.9 ps    278.2 ps
+``tck``       171.5 ps    124.5 ps    97.5 ps
+============= =========== =========== ===========
+
+These are sign-off's port skew figures of run release-3 in ``func``. The top's
+flops as a whole see ``clk`` at a mean of 485.1 ps at SS with 37.8 ps of skew,
+and the tiles' flops lie within 27.0 ps of that mean (run release-3, the
+clock report).
+
+``axi_phase``
+~~~~~~~~~~~~~
+
+The block has no AXI clock input. The chip's clock controller divides the
+core clock for its 550 MHz fabric and gives the block that divider's phase on
+``axi_phase``, high in the core cycle that ends with a rising edge of the
+fabric clock. The block's clock gate passes exactly those ``clk`` pulses, so
+``axi_clk`` rises with the fabric clock. The AXI registers also commit a write
+in the ``clk`` domain in the cycle in which ``axi_phase`` is high. The clock
+controller must therefore guarantee the following.
+
+* ``axi_phase`` comes from a ``clk`` register of the divider and meets the
+  272.7 ps budget in ``func``, ``capture`` and ``bist``.
+* It alternates in every ``clk`` cycle while the fabric clock runs. It is
+  never high in two cycles in a row, which would give ``axi_clk`` an edge at
+  the core rate, and never low in two cycles in a row, which would drop an
+  edge that the fabric sees.
+* It keeps alternating while ``rst_n`` is low and for 6 ``clk`` cycles after
+  ``rst_n`` rises. The AXI flops reset synchronously and need at least two
+  ``axi_clk`` edges in reset.
+* It alternates in at-speed capture too, where ``axi_clk`` runs at 550 MHz
+  from it. In shift it is free, because ``scan_en`` holds every gate open.
+* The fabric clock is balanced against the mean arrival of ``axi_clk`` at the
+  AXI port registers given above.
 
 Resets
 ------
 
-``rst_n`` is asynchronous, active low, and released through the block's own
-synchronizer. It must be held low for at least 2 ``clk`` cycles with ``clk``
-and ``axi_phase`` running, and the block leaves reset 6 ``clk`` cycles after
-it rises.
+The block has two reset inputs. The tiles take the top's synchronized reset
+on their own ``rst_n`` and have none from the chip.
 
-``trst_n`` must be asserted with the chip's power-on reset, because an unreset
-TAP holds random values and drives ``tdo`` and ``tdo_en`` unknown. The core
-takes the TAP's selections only after it has seen ``trst_n`` low while out of
-reset, that is at the first ``clk`` edge after the synchronized reset is
-released (about 7 ``clk`` cycles after ``rst_n`` rises) or later. In mission
-mode ``trst_n`` may simply be held low, which keeps the TAP in
-Test-Logic-Reset and the core's test mode and BIST selection at 0.
+============ ============================ ================ ==========================================
+Reset        Reaches                      Asserted         Released
+============ ============================ ================ ==========================================
+``rst_n``    Core and AXI domains, the    Asynchronously   At the 6th ``clk`` edge after ``rst_n``
+             tiles, the test control      in the           rises, through ``u_reset_sync`` (two
+             register                     synchronizer,    synchronizing and four stretching stages,
+                                          synchronously    left out of scan). ``link_ready`` rises
+                                          in every         16 cycles later.
+                                          control flop
+``trst_n``   TAP flops, and the test      Asynchronously   Asynchronously at the TAP. The core sees
+             control register through a                    it through a two-stage synchronizer that
+             two-stage synchronizer                        ``rst_n`` does not clear.
+============ ============================ ================ ==========================================
 
-Restart after ``rst_n``
-~~~~~~~~~~~~~~~~~~~~~~~
+At power-on the chip must apply the resets in this order.
 
-1. Keep ``clk`` and ``axi_phase`` running and hold ``rst_n`` low for at least
-   2 ``clk`` cycles. At power-on, hold ``trst_n`` low too, until at least 10
-   ``clk`` cycles after ``rst_n`` rises.
-2. Release ``rst_n``. An AXI request may be held valid through the release.
-   It is taken at the first ``axi_clk`` edge after the synchronized reset is
-   released and completes at the next, 9 or 10 ``clk`` edges after the rise.
-3. Read ``ID`` and ``CAPS``, and check that ``STATUS``, ``COUNT0``,
-   ``COUNT1`` and ``ERROR`` read 0.
-4. Write ``MASK0`` and ``MASK1``.
-5. Restart the activation buffer at the first group of a layer tile. A group
-   that was offered when the reset came is not part of any stored tile, and
-   the rest of an interrupted input tile must not be offered, because the
-   block would store it as a whole tile. The next tile stored has tag 0.
-6. Set ``CTRL.ENABLE``. Each ``link_ready`` rises 16 cycles after the tile
-   leaves reset, and the cores then return their credits.
+1. Assert ``rst_n`` and ``trst_n`` with the chip's power-on reset. ``clk``
+   must run and ``axi_phase`` alternate, and ``rst_n`` stays low for at least
+   2 ``clk`` cycles.
+2. Release ``rst_n``.
+3. Keep ``trst_n`` low until at least 10 ``clk`` cycles after ``rst_n`` rises,
+   then release it with ``tms`` high. In mission mode ``trst_n`` may stay low,
+   which keeps the TAP in Test-Logic-Reset and test mode and BIST off.
+4. Software then follows the Specification, section Restart after ``rst_n``.
 
-After a later ``rst_n`` alone, ``trst_n`` must be pulsed low for at least 3
-``clk`` cycles before a test selects scan mode or BIST. Until then a BIST
-request through the TAP is ignored, not refused.
+``trst_n`` must come with power-on reset, because an unreset TAP holds random
+values and drives ``tdo`` and ``tdo_en`` unknown. The core takes the TAP's
+selections only once it has seen ``trst_n`` low after the synchronized reset
+was released. After a later ``rst_n`` alone, ``trst_n`` must be pulsed low for
+at least 3 ``clk`` cycles before a test can select scan mode or BIST. Until
+then a BIST request is ignored, not refused.
 
-Restart after ``trst_n``
-~~~~~~~~~~~~~~~~~~~~~~~~
+Each reset alone in mid-traffic
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``trst_n`` alone does not touch traffic unless BIST was active. If it was, the
-run ends, both sets are EMPTY and ``ERROR.CONTENTS_LOST`` is set. Software then
-clears the bit, restarts the activation buffer at the first group of a layer
-tile, and sets ``CTRL.ENABLE`` if it had cleared it.
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
 
-The AXI fabric must not reset the block while a transfer is outstanding
-unless it resets its own side as well, because that transfer gets no
-response.
+   * -
+     - ``rst_n`` alone
+     - ``trst_n`` alone
+   * - Ingress
+     - ``act_ready`` is low by the 2nd ``clk`` edge. The tile being taken in
+       is lost, and the activation buffer restarts at the first group of a
+       layer tile, never within the interrupted one
+     - No effect
+   * - Stored tiles and packets in flight
+     - Lost. Both sets are EMPTY with counts 0, and the next tile has tag 0
+     - Kept, unless BIST was active
+   * - Core links
+     - ``link_valid`` and ``link_ready`` are low by the 2nd ``clk`` edge.
+       Credits are dropped, and the cores discard their partial tiles
+     - No effect
+   * - AXI4-Lite
+     - Ready and valid outputs are low by the 2nd ``axi_clk`` edge. A
+       transfer under way gets no response. A request held valid through the
+       release is taken at the first ``axi_clk`` edge after it, 9 or 10
+       ``clk`` edges after ``rst_n`` rises
+     - No effect
+   * - Registers
+     - Reset values
+     - Kept
+   * - TAP and test control register
+     - The TAP keeps its state, but test mode and BIST selection read 0 until
+       ``trst_n`` is pulsed again
+     - Test-Logic-Reset with IDCODE. Test mode and BIST selection fall
+   * - A BIST run
+     - Cut short. The BIST flags clear and ``ERROR.CONTENTS_LOST`` reads 0
+     - Ended. Both sets are EMPTY, done stays 0 and
+       ``ERROR.CONTENTS_LOST`` is set
+   * - Simulated
+     - Bench runs ``+test=reset`` (twice mid-traffic, once in each
+       ``axi_phase``, with AXI requests held through the release and link
+       credits offered while ``link_ready`` is low) and ``+test=tap`` (during
+       a BIST run), on RTL, synthesized and final netlists in run release-3.
+       The reset bench from all unknown, case c, in run release-2
+     - ``+test=tap``, during a BIST run only. ``trst_n`` during functional
+       traffic is not simulated
 
-Activation buffer
------------------
-
-Ingress has 360 ps outside the block, because the activation buffer abuts
-it. ``act_ready`` is a register output, and a group is taken at an edge where
-``act_valid`` and ``act_ready`` are both high. When software clears
-``CTRL.ENABLE``, ``act_ready`` falls one cycle after ENABLE first reads 0, and
-a group taken in that cycle is stored as usual.
-
-A layer tile holds at most 512 groups. A longer one is cut at 512 and the
-rest, up to its ``act_last``, is taken and dropped with ``ERROR.OVERFLOW``
-set.
+The AXI fabric must not reset the block with a transfer outstanding unless it
+also resets its own side.
 
 Core links
 ----------
@@ -98,140 +370,255 @@ Each core link has 450 ps outside the block on its outputs and on
 ``link_credit``, for the NoC repeaters. The core must keep these rules.
 
 1. ``link_ready`` is low while the tile is in reset and rises 16 cycles after
-   the reset ends. Both links of a tile rise together.
-2. On each rise of ``link_ready`` the core returns its buffer depth in
-   ``link_credit`` pulses, one per cycle at most. A pulse counts only in a
-   cycle in which ``link_ready`` is high.
-3. After that it returns one pulse for each flit slot it frees.
+   that reset ends, 22 ``clk`` edges after ``rst_n`` rises. Both links of a
+   tile rise together.
+2. On each rise of ``link_ready`` the core returns its buffer depth as
+   ``link_credit`` pulses, at most one a cycle. A pulse counts only in a cycle
+   in which ``link_ready`` is high at the block's pin, the cycle of the rise
+   included.
+3. After that the core returns one pulse for each flit slot that it frees.
 4. A flit arrives only with ``link_valid``, and the block sends one only
-   against a credit. The core must take each flit. ``link_data``,
-   ``link_bytes``, ``link_last`` and ``link_tag`` are undefined until the first
-   ``link_valid`` and are read only with it.
-5. When ``link_ready`` falls, the core must discard the flits it holds and
-   the credit pulses it has not yet sent, return no credit for them, and end
-   any partial layer tile. It then waits for the next rise and starts again
-   at rule 2.
+   against a credit. The core must take every flit. ``link_data``,
+   ``link_bytes``, ``link_last`` and ``link_tag`` are undefined until the
+   first ``link_valid`` and are read only with it.
+5. When ``link_ready`` falls, the core discards the flits it holds and the
+   credit pulses it has not yet sent, returns no credit for them, and ends any
+   partial layer tile. It then waits for the next rise and starts again at
+   rule 2.
 
-The core's buffer depth must be at most 31 flits, because the block's credit
-counter holds 31 and a pulse beyond it is lost with a ``LINK_ERR`` bit. A
-``link_credit`` pulse lets a waiting flit onto ``link_data`` 3 cycles later,
-so a core that returns each credit one cycle after it takes the flit needs a
-buffer of at least 4 flits for one flit per cycle, plus one for each register
-stage that the link adds in either direction. The round trip of the link, from
-``link_ready`` at the block's port to the core and from a credit pulse at the
-core back to the port, must be shorter than 16 cycles, so that the core has
+The core's buffer must hold at most 31 flits, because the block's counter
+holds 31 and a pulse beyond it is lost and sets the core's ``LINK_ERR`` bit. A
+``link_credit`` pulse lets a waiting flit onto ``link_data`` 3 cycles later.
+A core that returns each credit one cycle after it takes the flit therefore
+needs at least 4 flits of buffer for one flit a cycle, plus one for each
+register stage that the link adds in either direction. The link's round trip,
+from ``link_ready`` at the block's pin to the core and from a credit at the
+core back to the pin, must be shorter than 16 cycles, so that the core has
 stopped sending credits before ``link_ready`` rises again.
 
-A core whose link stalls holds back each layer tile addressed to it, and with
-it the other cores of that tile's mask and in the end the ingress.
-``STALL[n]`` shows which core it was.
+A core whose link stalls holds back each layer tile addressed to it, with it
+the other cores of that tile's mask, and in the end the ingress. ``STALL[n]``
+shows which core it was.
 
-Floorplan and pins
-------------------
+Note that hold on ``link_credit`` is the block's tightest. Flat timing of both
+final netlists passes hold at FF by 3.16 ps on ``link_credit[11]`` into
+``u_tile_5`` (run release-3), with the minimum external delay of 0.
 
-The block is 611.28 um wide and 176.58 um tall (3.46:1, run top_port_buffers
-in the top's run records). The required 5:1 is missed, because the six SRAMs
-could not stand turned in one row (see the Specification, section Floorplan
-and clocking). The pins are placed by edge.
+Activation buffer and AXI fabric
+--------------------------------
 
-====== =========================================================================
-Edge   Pins
-====== =========================================================================
-North  ``link_*``, ``link_ready`` and ``link_credit`` of cores 2\ *k* and
-       2\ *k*\ +1 above tile *k*, core 2\ *k* to the west
-South  ``act_*``, ``s_axi_*``, ``axi_phase``, ``clk``, ``rst_n``
-West   ``tck``, ``tms``, ``tdi``, ``tdo``, ``tdo_en``, ``trst_n``, ``scan_en``,
-       ``scan_in``, ``scan_out``
-====== =========================================================================
-
-Every link port meets a BUFx2 (RVT) in a band of rows just inside the north
-edge, straight under its pin, with at most 2.7 um of wire on either side (run
-top_port_buffers). The block routes to M7 and keeps M8 and M9 for its supply
-straps.
+The activation buffer abuts the south edge and has 360 ps outside the block.
+``act_ready`` is a register output, and a group is taken at an edge at which
+``act_valid`` and ``act_ready`` are both high. The AXI4-Lite slave is sampled
+and driven only at ``axi_clk`` edges, with 820 ps outside the block. The
+registers, the ingress rules and the outcomes where requests meet are in the
+Interface note.
 
 Power and bumps
 ---------------
 
-The block is fed from a bump array of 50 um pitch, centred on its outline,
-with VDD and VSS bumps alternating in a checkerboard. At 611.28 by 176.58 um
-this is 13 by 4 sites. The bump coordinates are set by
-``flow/mcast_top/bumps.tcl``, and the chip's bump map must match them. The
-block's M8 and M9 straps connect to each bump, and sign-off feeds each rail at
-its bumps with pad-sized feed points.
+The block is fed from a 50 um bump array centred on its outline, with VDD and
+VSS bumps alternating in a checkerboard. The M8 and M9 straps run in VSS and
+VDD pairs at 6.25 um, an eighth of the bump pitch, 1.6 um wide with 1.2 um
+between the two straps of a pair, so that every pad covers two straps of its
+own rail. The chip's bump map must match the sites below, which follow from
+the die size.
 
-The block's own share of the static IR drop is 2.4% at peak load (0.5% in a
-tile, 1.9% in the top), which is 3% at 1.25 times the peak load. The chip's
-bump and package drop comes on top of that. At peak the six SRAMs draw about
-11.6 mW (an estimate from the abstract SRAM model), and each tile 4.19 mW on
-the workload (run tile-2-signoff).
+======================== ===================================================
+Item                     Value (outline of run release-3)
+======================== ===================================================
+Pitch                    50 um
+Sites                    13 columns by 4 rows, 26 VDD and 26 VSS
+Site (*i*, *j*)          x = 5.64 + 50 *i*, y = 13.29 + 50 *j*
+                         (*i* = 0 to 12, *j* = 0 to 3)
+Rail                     VDD where *i* + *j* is even, VSS elsewhere
+Pad                      16 um
+Feed points              250 a rail, on the M9 straps that lie wholly under a
+                         pad, five on each strap at 3.6 um steps
+======================== ===================================================
+
+Sign-off holds each rail ideal at its feed points and takes the static drop
+of the block alone. The drop of the bumps, the package and the chip's grid
+comes on top of the figures below.
+
+Peak load is a full-density broadcast to every core with no backpressure,
+which is the bench's workload run. On it the top draws 83.4 mW at TT
+(0.7 V), an estimate (run release-2). Both rails carry the same current,
+about 119 mA. Of the 83.4 mW, the eight tiles take 33.6 mW (4.20 mW each,
+from the tile's own run), the six SRAMs 26.9 mW and the top's own cells
+22.9 mW (split from the power report of run release-3). The SRAM figure is
+the 15.3 mW of their typical Liberty views plus the 11.6 mW that sign-off adds
+for the active macros (2.5 mW for each 256x128 and 0.8 mW for each 256x32).
+
+The limit is 3% static drop per rail at 1.25 times the peak load, which is
+2.4% at the peak load itself. The two levels' drops add, and the 2.4% is
+shared out as 0.5% for the tile and 1.9% for the top.
+
+============================ ================ ================ ===================
+Drop at the peak load        VDD              VSS              Run
+============================ ================ ================ ===================
+Tile (share 0.5%)            0.25%, 1.73 mV   0.24%, 1.68 mV   release-3
+Top (share 1.9%), estimate   1.47%, 10.3 mV   1.00%, 6.99 mV   release-2
+Sum (limit 2.4%)             1.72%            1.24%
+Sum x 1.25 (limit 3%)        2.15%            1.55%
+============================ ================ ================ ===================
+
+The tile is fed over its M6 straps, where the top's M7 straps land on it.
 
 Test
 ----
 
-Scan has 48 chains, one per ``scan_in`` bit, shifted at 100 MHz with
-``scan_en`` high. Chain *i* is a top segment of 102 or 103 flops, a lockup
-latch, and chain *i* mod 6 of tile *i*/6 (750 flops with its own lockup
-latches), 852 or 853 flops in all. Before shift, the tester resets the block,
-resets the TAP as above, loads SCAN_MODE with 1 and waits 3 ``clk`` cycles. It
-then stops ``tck`` and holds ``rst_n`` and ``trst_n`` high for shift and
-at-speed capture.
+Scan
+~~~~
 
-Memory BIST is started with BIST_START and read with BIST_STATUS. It is refused
-unless ``CTRL.ENABLE`` is clear, both sets are EMPTY and ``act_ready`` is low,
-and it empties both sets when it ends. Done rises 2,564 ``clk`` cycles after
-the run starts. The run ends when BIST_START is loaded with 0.
+The design is full scan with the kit's scan flops, stitched in placement
+order, with a lockup latch wherever a chain enters a tile or changes clock
+branch. The flops left out of the chains are the TAP, the test control
+register, the reset synchronizer and the synchronizers that feed the test
+control register, because they hold test mode through the shift.
 
-TAP instructions
-~~~~~~~~~~~~~~~~
+=========== ====== ====================================== =============================
+Level       Chains Flops a chain                          Lockup latches
+=========== ====== ====================================== =============================
+mcast_tile  6      750                                    29, 4 or 5 a chain
+mcast_top   48     854 to 855, a top segment of 104 or    one at each tile entry, 2 in
+                   105 and one tile chain                 the top segments
+=========== ====== ====================================== =============================
 
-The instruction register is 4 bits long, captures 0b0001 and is shifted LSB
-first. A TAP reset selects IDCODE.
+Top chain *i* runs from ``scan_in[i]`` through its top segment and a lockup
+latch into chain *i* mod 6 of ``u_tile_``\ *i*/6, and leaves at
+``scan_out[i]``. The lengths are those of run release-2, and the chain
+definitions of run release-3 give the same. The order of every chain, the
+clock of each cell and the polarity at each cell are in the chain definitions
+in the hand-off views. The polarity matters because every scan flop drives the
+chain from its inverting output.
 
-=========== ====== ============ ==================================================
-Instruction Code   Data length  Use
-=========== ====== ============ ==================================================
-IDCODE      0x1    32           Reads 0x1AC70001
-SCAN_MODE   0x8    1            1 sets test mode for scan, 0 clears it
-BIST_START  0x9    1            1 requests a BIST run, 0 ends it
-BIST_STATUS 0xA    8            Reads {refused, done, pass flags 5 to 0}, pass
-                                flag 0 first
-BYPASS      0xF    1            Also selected by every other code, 0x0 included
-=========== ====== ============ ==================================================
+A scan test runs as follows.
+
+1. Reset the block with ``rst_n`` and ``trst_n`` as at power-on, or pulse
+   ``trst_n`` low for at least 3 ``clk`` cycles after ``rst_n``.
+2. Load SCAN_MODE with 1 through the TAP and wait at least 3 ``clk`` cycles,
+   so that test mode is registered in the core.
+3. Stop ``tck`` and hold ``rst_n`` and ``trst_n`` high to the end of the test.
+4. Shift with ``scan_en`` high and ``clk`` at 100 MHz. 855 shifts load every
+   chain.
+5. Lower ``scan_en`` and wait at least one 10 ns cycle before the first
+   at-speed pulse, because ``scan_en`` is timed in shift only.
+6. Capture with ``clk`` at 909 ps and ``axi_phase`` alternating, so that
+   ``axi_clk`` runs at 550 MHz.
+
+Outside scan test ``scan_en`` must be held low. Every chain shifted its
+pattern through on the final netlists of both levels (run release-2), and test
+mode and the synchronized reset held through a full shift of all 48 top chains
+on the release-2 top netlist (the scan mode run). Capture is timed in sign-off
+but not simulated.
+
+Memory BIST
+~~~~~~~~~~~
+
+The BIST runs March C- over all six macros in parallel at the core clock and
+keeps a pass flag for each macro and a done flag. A macro has failed when done
+reads 1 and its pass flag 0. The instructions are in the TAP instruction list
+of the Interface note.
+
+1. Bring the block out of reset with ``clk`` at 909 ps, ``axi_phase``
+   alternating and ``scan_en`` low, and reset the TAP after the last
+   ``rst_n`` (see Resets). SCAN_MODE must be 0.
+2. Clear ``CTRL.ENABLE`` and let the traffic drain, so that both sets read
+   EMPTY in ``STATUS`` and ``act_ready`` is low. A start at any other time is
+   refused.
+3. Load BIST_START with 1. ``bist_active`` (``STATUS[6]``) rises 3 to 4
+   ``clk`` cycles after the Update-DR edge.
+4. Done rises exactly 2,564 ``clk`` cycles after ``bist_active`` (2.33 us at
+   1.1 GHz) and reaches the TAP 3 ``tck`` edges later. Read BIST_STATUS after
+   that, or poll it until done reads 1.
+5. Load BIST_START with 0 to end the run. Both sets are then EMPTY. Clear
+   ``ERROR.CONTENTS_LOST`` before traffic starts again.
+
+BIST_STATUS reads {refused, done, pass flags 5 to 0} and shifts out pass
+flag 0 first. ``STATUS[13:8]`` holds the same flags.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Case
+     - BIST_STATUS, bits 7 to 0
+     - ``STATUS`` done, active
+     - ``ERROR``
+   * - Run finished, every macro good
+     - 0111 1111
+     - 1, 1
+     - 0
+   * - The same after BIST_START is loaded with 0
+     - 0111 1111
+     - 1, 0
+     - CONTENTS_LOST
+   * - Run finished, one macro bad
+     - its pass flag 0
+     - 1, 1
+     - 0
+   * - Start refused (enable set, ``act_ready`` high, a set not EMPTY, or
+       test mode set)
+     - bit 7 set, the rest kept
+     - kept
+     - BIST_REFUSED
+   * - Run cut short by ``trst_n``
+     - 0000 0000
+     - 0, 0
+     - CONTENTS_LOST
+   * - Run cut short by ``rst_n``
+     - 0000 0000
+     - 0, 0
+     - 0
+   * - Request after ``rst_n`` with no TAP reset since
+     - 0000 0000
+     - 0, 0
+     - 0
+
+===== ========================== ===================
+Flag  Macro                      Instance
+===== ========================== ===================
+0     Set 0, value bank 0        ``u_set0_value0``
+1     Set 0, value bank 1        ``u_set0_value1``
+2     Set 0, bitmap              ``u_set0_bitmap``
+3     Set 1, value bank 0        ``u_set1_value0``
+4     Set 1, value bank 1        ``u_set1_value1``
+5     Set 1, bitmap              ``u_set1_bitmap``
+===== ========================== ===================
+
+BIST through the TAP passed on the final top netlist with no fault and with a
+stuck cell in each macro in turn, at 0 and at 1, each fault dropping its own
+flag only (13 runs, run release-2). The refused start, the runs cut short and
+a request without a TAP reset are bench run ``+test=tap``, on RTL,
+synthesized and final netlists (run release-3). The SRAM models in these runs
+are behavioural, so they do not show that the march meets timing with real
+macros.
+
+SRAM views
+----------
+
+The six macros (``fakeram_256x128`` and ``fakeram7_256x32``) have an abstract
+layout view and one typical Liberty view each. Sign-off uses the typical view
+at every corner with 10% of derate either way. Every figure that passes
+through them is therefore an estimate:
+
+* the top's setup and hold slack on SRAM paths, in every mode
+* the top's power (83.4 mW) and its IR drop (1.47% and 1.00%)
+* the arcs through the SRAMs in the top's Liberty views, which keep the paths
+  through the tiles and SRAMs from run release-3 on
+
+Chip integration must time the block again, and run its power and IR drop
+again, once views of the real macros exist at each corner.
 
 Hand-off views
 --------------
 
-``make views`` writes the views of a level from its final routed database
-(``6_final.odb`` in ``build/<area>/orfs/results/asap7/<level>/base``),
-``make LEVEL=mcast_tile views`` into ``build/tile/views`` and
-``make LEVEL=mcast_top views`` into ``build/top/views``. The tile's views have
-been built from run tile-2. The top's have not been signed off.
-
-=========================== ============================================== ==========================================
-View                        File in the views folder                       Contents
-=========================== ============================================== ==========================================
-Abstract                    ``<level>.lef``                                Outline, pins, obstructions and supply
-                                                                           pins
-Timing models               ``<level>_SS.lib``, ``<level>_TT.lib``,        One corner per file, written without a
-                            ``<level>_FF.lib``                             driving cell on the ports
-Parasitics                  ``<level>_SS.spef``, ``<level>_TT.spef``,      Extracted for each corner
-                            ``<level>_FF.spef``
-Layout                      ``<level>.gds``                                Full layout, the tile merged into the top
-Netlist                     ``<level>.v``                                  Final scan-stitched netlist
-Constraints                 ``<level>.sdc``                                The flow's constraints of the level
-Chain definitions           ``<level>_chains.tsv``                         One line per scan cell
-=========================== ============================================== ==========================================
-
-The constraints of each mode are in ``constraints/`` (``mcast_top_func.sdc``,
-``_shift``, ``_capture`` and ``_bist``, and the tile's ``func``, ``shift`` and
-``capture``). The views' SDC is a copy of the level's base file
-(``constraints/<level>.sdc``). The top's leaves ``scan_en`` and test mode
-free, and the tile's times ``func`` with ``scan_en`` held at 0.
-
-The chain definition file has the columns ``chain``, ``position``,
-``instance``, ``kind`` (``flop`` or ``lockup``), ``clock`` and
-``output_inverted``. Position 0 is next to ``scan_in``. Every ``SDFH`` drives
-the chain from ``QN``, so ``output_inverted`` gives the polarity at that cell
-relative to ``scan_in``. The top's file lists the top segments only, and top
-chain *i* goes on into chain *i* mod 6 of ``u_tile_``\ *i*/6 as listed in the
-tile's file.
+``make signoff`` rebuilds both levels and ``make views`` writes the views of a
+level from its final routed database. Each level has its GDS, abstract LEF,
+Liberty and SPEF at SS, TT and FF, the final scan-stitched netlist, the SDC
+and the chain definitions. The top's GDS contains the tiles. The SDC of a
+view is the level's base constraints, which time ``func`` at the tile and
+leave ``scan_en`` and test mode free at the top. The constraints of each mode
+(``func``, ``shift``, ``capture`` and ``bist`` at the top, the first three at
+the tile) are kept in the repository, one file a mode.
