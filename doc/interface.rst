@@ -22,7 +22,9 @@ Port           Dir   Width Meaning
                            through two synchronizing and four stretching
                            stages on ``clk``
 ``axi_phase``  in    1     High in the core cycle that ends with a rising edge of
-                           the 550 MHz fabric clock. Enables the ``axi_clk`` gate
+                           the 550 MHz fabric clock, so it alternates in every
+                           cycle at speed, reset included. Enables the
+                           ``axi_clk`` gate
 ============== ===== ===== =====================================================
 
 Ingress
