@@ -18,9 +18,9 @@ typical-only views, so every figure that passes through them is an estimate
 Outline and pins
 ----------------
 
-Both levels are being floorplanned again, so the outlines, pin coordinates,
-layers and the bump array are kept in the tables of this section and of Power
-and bumps. The coordinates are pin centres in um from the lower left corner of
+The outlines, pin coordinates, layers and the bump array change with each
+floorplan, so they are kept in the tables of this section and of Power and
+bumps. The coordinates are pin centres in um from the lower left corner of
 the die, read from the placed design of run release-3.
 
 ========== ======================== =========== ==================== =================================
