@@ -746,51 +746,82 @@ Floorplan and clocking
 Tile
 ~~~~
 
-The tile is square. Its core is sized so that the scan netlist, grown by 10%
-for the clock tree and hold buffers, fills 58% of it. The scan netlist of a
-first placement (run tile-1, RTL 5f03fe1) covered 2,447 um² with the scan
-flops, taps, port buffers, scan enable tree and lockup latches in. Hence:
+The tile is square. Its core is sized so that the routed cells fill 58% of
+it. The scan netlist of the tile-2 placement covered 2,375 um² with the scan
+flops, taps, port buffers, scan enable tree and lockup latches in, and the
+clock tree and hold buffers then added 4.8% (2,489 um² routed, run release-3).
+Hence:
 
-    2,447 um² × 1.10 / 0.58 = 4,641 um², a side of 68.12 um
+    2,375 um² × 1.048 / 0.58 = 4,292 um², a side of 65.51 um
 
-Rounded up to 253 rows of 0.27 um, the core is 68.31 um square. A margin of
-1.08 um on every side holds the pins, and the die is 70.47 um square. The
-tile-2 layout placed 50.9% of the core and ended at 53.3% after routing. The
-tree and hold buffers added about 5% of the scan netlist, not the 10% that was
-allowed. The tile routes to M6.
+Rounded up to 243 rows of 0.27 um, the core is 65.61 um square. A margin of
+0.81 um on every side holds the pins, and the die is 67.23 um square
+(4,520 um²). The tile routes to M6.
 
 The packet bus, ``pkt_free``, ``credit_err``, clock, reset and scan pins are
-on the south edge at 0.40 um pitch. Both core links, ``link_ready`` and
-``link_credit`` are on the north edge at 0.22 um pitch, core 2\ *k* over the
-west half and 2\ *k*\ +1 over the east half. The north edge carries 312 pins.
+on the south edge on M5. Both core links, ``link_ready`` and ``link_credit``
+are on the north edge, core 2\ *k* over the west half and 2\ *k*\ +1 over
+the east half. The north edge carries 312 pins, which alternate between M3
+and M5, so that each layer has a pin about every 0.42 um. That pitch comes
+from the top, where every pin is reached by a wire on its own layer from a
+port buffer straight above it, and leaves at least seven free tracks between two pins
+of one layer. On one layer the same pins would stand 0.21 um apart. Both
+layers are on the top's tracks only if the tile is placed upright at a
+multiple of 0.144 um, so no tile is mirrored.
 
 Top
 ~~~
 
-The eight tiles stand in one row under the north edge with 6.48 um channels.
-The six SRAMs stand upright (R0 and MY) under the centre of the tile row. Each
-value pair faces its own logic channel of 32.4 um, and the two bitmap macros
-stand stacked, 2.16 um apart, with their pins towards a 43.2 um centre channel
-that holds the reader under the root. A 10.8 um band between the tiles and the
-SRAMs holds the tree, and a 6.48 um band below them the writer. A 2.43 um
-band between the tiles and the north edge holds a buffer for every link port,
-straight under its pin. It has five rows that the row halo clears over the
-tiles and four rows of buffers, because a tile's 312 buffers of 0.27 um need
-84 um of row under its 70.47 um edge and the tap step drops an area of fewer
-than four rows. With the tile of 70.47 um, the value macro of 84 um and a core
-margin of 1.08 um:
+The eight tiles stand upright in one row under the north edge with channels
+of about 6.48 um. The six SRAMs stand upright (R0 and MY) under the centre of
+the tile row. Each value pair faces its own logic channel of 32.4 um, and the
+two bitmap macros stand stacked, 2.16 um apart, with their pins towards a
+43.2 um centre channel that holds the reader under the root. A 10.8 um band
+between the tiles and the SRAMs holds the tree, and a 6.48 um band below them
+the writer. A 2.43 um band between the tiles and the north edge holds a
+buffer for every link port, straight under its pin. It has five rows that the
+row halo clears over the tiles and four rows of buffers, because a tile's 312
+buffers of 0.27 um need 84 um of row under its 67.23 um edge and the tap step
+drops an area of fewer than four rows. With the tile of 67.23 um, the value
+macro of 84 um and a core margin of 1.08 um:
 
-    width  = 8 × 70.47 + 7 × 6.48 + 2 × 1.08 = 611.28 um
-    height = 2 × 1.08 + 2.43 + 70.47 + 10.8 + 84 + 6.48 = 176.34 um, 176.58 um in whole rows
+    width  = 8 × 67.23 + 7 × 6.48 + 2 × 1.08 = 585.36 um
+    height = 2 × 1.08 + 2.43 + 67.23 + 10.8 + 84 + 6.48 = 173.10 um, 173.34 um in whole rows
 
-The outline is 611.28 by 176.58 um, 3.46:1 (run top_port_buffers).
+The outline is 585.36 by 173.34 um (101,466 um², 3.38:1). Each tile is
+placed at a multiple of 0.144 um, so the channels lie between 6.34 and
+6.62 um.
 
-The required 5:1 is missed. It fits only with the six macros turned R90 or
-R270 into one row about 17 um high. That row was tried first on a stand-in of
-the top at 5.0:1 (run top_turned_row). Global routing stopped at pin access in
-every variant, with 1,218 SRAM pins without an access point (``DRT-0073``),
-because a via's M4 enclosure on the turned pin edge runs into the macro's M4
-obstruction. Upright, every SRAM pin was reached (run top_upright_standin).
+The bands were placed beside the SRAM column where they could be. The port
+buffers serve the tiles' north pins and cannot move. Without the writer band
+the writer spreads into the value channels and the centre channel, and the
+stacked bitmaps, 86.16 um high, set the column. The outline then shrinks by
+4.32 um, but at placement 38 endpoints missed setup against 20, with paths
+through the packer and the AXI registers up to 703 um long (runs top_outline_a
+and top_outline_b). The writer band stays. The tree band lies under tiles 2 to
+5, which stand over the SRAM column. Without it their 708 south pins could be
+reached only over the macros on M5 and M6, since the macros block M1 to M4, so
+it stays as well.
+
+The required 5:1 is missed, and upright macros under this tile row cannot
+reach it. The height is at least the margins, the link band, a tile and a
+value macro, with no band between them:
+
+    height >= 2 × 1.08 + 2.43 + T + 84 = T + 88.59 um
+    width   = 8 T + 7 × 6.48 + 2 × 1.08 = 8 T + 47.52 um
+
+5:1 needs 8 T + 47.52 >= 5 (T + 88.59), so a tile side T of at least
+131.8 um, nearly four times the tile's area at 58%. With the bands it needs
+160.6 um. With the 67.23 um tile, 5:1 would need 46.7 um channels against
+the limit of 10 um. The macros fit in a row about 17 um high only when turned
+R90 or R270. Their pins are 24 nm M4 squares on one edge, inside an M4
+obstruction that covers the whole macro, so the router can reach a pin only
+by an M4 wire along the pin's own track from outside the macro. Turned, that
+edge faces north or south, M4 runs across it, and no access point exists.
+That row was tried first on a stand-in of the top at 5.0:1 (run
+top_turned_row), and global routing stopped with 1,218 SRAM pins without an
+access point (``DRT-0073``). Upright, every SRAM pin was reached (run
+top_upright_standin).
 
 The root register sits below the gap between tiles 3 and 4, in a region that
 holds it alone, so that the root's skid buffer and issue logic place freely

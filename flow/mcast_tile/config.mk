@@ -19,10 +19,10 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
 
 # FLOORPLAN
-# Core side from the placed scan netlist plus 10% for tree and hold buffers at 58%;
-# the margin holds the pins.
-export TILE_CORE_SIDE = 68.31
-export TILE_MARGIN = 1.08
+# Core side from the placed scan netlist, grown by the 4.8% that the tree and
+# hold buffers added in run release-3, at 58%. The margin holds the pins.
+export TILE_CORE_SIDE = 65.61
+export TILE_MARGIN = 0.81
 export DIE_AREA := 0 0 $(shell echo "$(TILE_CORE_SIDE) + 2 * $(TILE_MARGIN)" | bc) $(shell echo "$(TILE_CORE_SIDE) + 2 * $(TILE_MARGIN)" | bc)
 export CORE_AREA := $(TILE_MARGIN) $(TILE_MARGIN) $(shell echo "$(TILE_CORE_SIDE) + $(TILE_MARGIN)" | bc) $(shell echo "$(TILE_CORE_SIDE) + $(TILE_MARGIN)" | bc)
 export FOOTPRINT_TCL = $(TILE_FLOW)/pins.tcl

@@ -1,6 +1,6 @@
 # PIN SLOTS
-# Pins stand on M5 tracks at the die edge and skip the M5 supply straps, so that
-# every pin leaves straight into the core.
+# Pins stand on M3 or M5 tracks at the die edge and skip the tracks under the
+# M5 supply straps, so that every pin leaves straight into the core.
 set block [ord::get_db_block]
 set die [$block getDieArea]
 set core [$block getCoreArea]
@@ -10,15 +10,15 @@ set die_height [expr {[$die dy] / double($dbu)}]
 set core_left [expr {[$core xMin] / double($dbu)}]
 
 set ::pin_slots [dict create \
-  track_pitch 0.048 \
-  track_offset 0.012 \
+  tracks {M3 {0.036 0.009 0.018} M5 {0.048 0.012 0.024}} \
   strap_pitch $::env(STRAP_PITCH) \
   strap_start [expr {$core_left + $::env(STRAP_OFFSET) - 0.1}] \
   strap_span [expr {2 * $::env(M5_STRAP_WIDTH) + $::env(M5_STRAP_SPACING) + 0.2}] \
   die_height $die_height]
 
-proc free_track {x} {
+proc free_track {layer x} {
   dict with ::pin_slots {}
+  lassign [dict get $tracks $layer] track_pitch track_offset
   set track [expr {round(($x - $track_offset) / $track_pitch)}]
   while 1 {
     set x [expr {$track_offset + $track * $track_pitch}]
@@ -43,20 +43,23 @@ proc bus_bits {pattern} {
   lmap bit [lsort -integer -index 0 $bits] { lindex $bit 1 }
 }
 
-proc place_row {names edge from to} {
+# Pins spread evenly from one x to another, taking the layers in turn.
+proc place_row {names edge from to layers} {
   set die_height [dict get $::pin_slots die_height]
   set count [llength $names]
   set step [expr {($to - $from) / double($count)}]
   set y [expr {$edge eq "south" ? 0.0 : $die_height}]
   set used {}
   for {set i 0} {$i < $count} {incr i} {
-    set x [free_track [expr {$from + ($i + 0.5) * $step}]]
-    while {$x in $used} {
-      set x [free_track [expr {$x + 0.048}]]
+    set layer [lindex $layers [expr {$i % [llength $layers]}]]
+    lassign [dict get $::pin_slots tracks $layer] pitch - width
+    set x [free_track $layer [expr {$from + ($i + 0.5) * $step}]]
+    while {[list $layer $x] in $used} {
+      set x [free_track $layer [expr {$x + $pitch}]]
     }
-    lappend used $x
-    place_pin -pin_name [lindex $names $i] -layer M5 -location [list $x $y] \
-      -pin_size {0.024 0.192} -force_to_die_boundary
+    lappend used [list $layer $x]
+    place_pin -pin_name [lindex $names $i] -layer $layer -location [list $x $y] \
+      -pin_size [list $width 0.192] -force_to_die_boundary
   }
 }
 
@@ -73,10 +76,12 @@ set south [concat \
   {pkt_free[1]} {credit_err[1]} [bus_bits scan_out*]]
 set middle_slot [expr {[llength $south] / 2}]
 set south [linsert $south $middle_slot clk]
-place_row $south south 0.5 [expr {$die_width - 0.5}]
+place_row $south south 0.5 [expr {$die_width - 0.5}] M5
 
 # NORTH EDGE
 # Core 0 takes the west half and core 1 the east half, each link in bit order.
+# Neighbouring pins alternate between M3 and M5, so that each layer has a pin
+# every 0.42 um and the top's port buffers reach every one.
 set middle [expr {$die_width / 2}]
 for {set core_index 0} {$core_index < 2} {incr core_index} {
   set flit_bits [lrange [bus_bits link_data*] [expr {$core_index * 144}] [expr {$core_index * 144 + 143}]]
@@ -86,9 +91,9 @@ for {set core_index 0} {$core_index < 2} {incr core_index} {
     "link_valid\[$core_index\]" "link_last\[$core_index\]" \
     "link_ready\[$core_index\]" "link_credit\[$core_index\]"]
   if {$core_index == 0} {
-    place_row $link north 0.5 [expr {$middle - 0.5}]
+    place_row $link north 0.5 [expr {$middle - 0.5}] {M5 M3}
   } else {
-    place_row $link north [expr {$middle + 0.5}] [expr {$die_width - 0.5}]
+    place_row $link north [expr {$middle + 0.5}] [expr {$die_width - 0.5}] {M5 M3}
   }
 }
 
