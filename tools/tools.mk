@@ -110,40 +110,81 @@ $(foreach stage,$(FLOW_STAGES),$(eval $(call flow_stage,$(stage))))
 	ODB_FILE=$< DEF_FILE=$@ NETLIST_FILE=$*.v $(PNR_TOOL_EXE) -exit -no_init flow/common/write_def.tcl > $*.def.log 2>&1 || { tail $*.def.log; exit 1; }
 
 PLACED_DEF = $(RESULTS)/3_place.def
-FINAL_DEF = $(RESULTS)/6_final.def
 
 .PHONY: placed-def
 placed-def: place
 	$(MAKE) --no-print-directory $(PLACED_DEF)
 
+# FINAL DATABASE
+# Every view and check of the routed design starts from FINAL_ODB, so a later
+# stage only has to name its own database here.
+FINAL_ODB ?= $(RESULTS)/6_final.odb
+FINAL_GDS ?= $(FINAL_ODB:.odb=.gds)
+FINAL_DEF = $(FINAL_ODB:.odb=.def)
+CHAIN_LIST = $(RESULTS)/scan_chains.tsv
+
 # VIEWS FOR THE LEVEL ABOVE
 # The abstract of the floorplan stands in until the final views replace it at
 # the same paths.
 VIEW_DIR = $(LEVEL_DIR)/views
+VIEW_RAW = $(VIEW_DIR)/raw
 VIEW_CORNERS = SS TT FF
+VIEW_MODES_mcast_tile = func shift capture
+VIEW_MODES_mcast_top = func shift capture bist
+VIEW_CELL_LIBS = $(foreach vt,$(VT_LIST),$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_2[12]*.lib*))
+VIEW_SS_LIBS = $(VIEW_CELL_LIBS) $(subst @CORNER@,SS,$(LEVEL_VIEW_MACRO_LIBS))
+VIEW_TILE_CHAINS_mcast_top = --tile-definitions $(abspath $(BUILD))/tile/views/mcast_tile_chains.txt \
+	--tile-netlist $(abspath $(BUILD))/tile/views/mcast_tile.v
+NORMALIZE = $(PYTHON) scripts/normalize_view.py --level $(LEVEL)
 
-.PHONY: views-abstract views
+.PHONY: views-abstract views handoff
 views-abstract: floorplan
 	mkdir -p $(VIEW_DIR)
 	ODB_FILE=$(RESULTS)/2_floorplan.odb LEF_FILE=$(VIEW_DIR)/$(LEVEL).lef \
 	$(PNR_TOOL_EXE) -exit -no_init flow/common/write_abstract.tcl > $(VIEW_DIR)/abstract.log 2>&1 || { tail $(VIEW_DIR)/abstract.log; exit 1; }
 
 views: finish
-	mkdir -p $(VIEW_DIR)
-	ODB_FILE=$(RESULTS)/6_final.odb LEF_FILE=$(VIEW_DIR)/$(LEVEL).lef \
-	$(PNR_TOOL_EXE) -exit -no_init flow/common/write_abstract.tcl > $(VIEW_DIR)/abstract.log 2>&1 || { tail $(VIEW_DIR)/abstract.log; exit 1; }
+	$(MAKE) --no-print-directory handoff
+
+# The hand-off needs only the final database, its GDS and the chain list. Each
+# view is written into raw/ and then copied up without the writer's stamp, so
+# that a rebuild equals the committed copy.
+handoff:
+	for file in $(FINAL_ODB) $(FINAL_GDS) $(CHAIN_LIST); do [ -f $$file ] || { echo "handoff: no $$file"; exit 1; }; done
+	rm -rf $(VIEW_RAW) && mkdir -p $(VIEW_RAW)
+	ODB_FILE=$(FINAL_ODB) LEF_FILE=$(VIEW_RAW)/$(LEVEL).lef \
+	$(PNR_TOOL_EXE) -exit -no_init flow/common/write_abstract.tcl > $(VIEW_RAW)/abstract.log 2>&1 || { tail $(VIEW_RAW)/abstract.log; exit 1; }
 	for corner in $(VIEW_CORNERS); do \
-		LEVEL=$(LEVEL) VIEW_CORNER=$$corner ODB_FILE=$(RESULTS)/6_final.odb VIEW_DIR=$(VIEW_DIR) \
+		LEVEL=$(LEVEL) VIEW_CORNER=$$corner ODB_FILE=$(FINAL_ODB) VIEW_DIR=$(VIEW_RAW) \
 		VIEW_SDC=$(abspath $(LEVEL_FUNC_SDC)) PLATFORM_DIR=$(PLATFORM_DIR) VT_LIST="$(VT_LIST)" \
 		VIEW_MACRO_LIBS="$(LEVEL_VIEW_MACRO_LIBS)" \
-		$(PNR_TOOL_EXE) -exit -no_init flow/common/write_views.tcl > $(VIEW_DIR)/views_$$corner.log 2>&1 \
-		|| { tail $(VIEW_DIR)/views_$$corner.log; exit 1; }; \
+		$(PNR_TOOL_EXE) -exit -no_init flow/common/write_views.tcl > $(VIEW_RAW)/views_$$corner.log 2>&1 \
+		|| { tail $(VIEW_RAW)/views_$$corner.log; exit 1; }; \
 	done
-	cp $(RESULTS)/6_final.gds $(VIEW_DIR)/$(LEVEL).gds
-	cp $(RESULTS)/scan_chains.tsv $(VIEW_DIR)/$(LEVEL)_chains.tsv
-	cp $(LEVEL_SDC) $(VIEW_DIR)/$(LEVEL).sdc
-	$(MAKE) --no-print-directory $(FINAL_DEF)
-	cp $(RESULTS)/6_final.v $(VIEW_DIR)/$(LEVEL).v
+	ODB_FILE=$(FINAL_ODB) NETLIST_FILE=$(VIEW_RAW)/$(LEVEL).v \
+	$(PNR_TOOL_EXE) -exit -no_init flow/common/write_netlist.tcl > $(VIEW_RAW)/netlist.log 2>&1 || { tail $(VIEW_RAW)/netlist.log; exit 1; }
+	for mode in $(VIEW_MODES_$(LEVEL)); do \
+		LEVEL=$(LEVEL) LIB_FILES="$(VIEW_SS_LIBS)" NETLIST_FILE=$(VIEW_RAW)/$(LEVEL).v \
+		SPEF_FILE=$(VIEW_RAW)/$(LEVEL)_SS.spef SDC_FILE=constraints/$(LEVEL)_$$mode.sdc \
+		OUTPUT_FILE=$(VIEW_RAW)/$(LEVEL)_$$mode.sdc \
+		sta -no_init -exit -threads $(THREADS) scripts/write_mode_sdc.tcl > $(VIEW_RAW)/sdc_$$mode.log 2>&1 \
+		|| { tail $(VIEW_RAW)/sdc_$$mode.log; exit 1; }; \
+	done
+	$(PYTHON) scripts/chain_definitions.py $(VIEW_RAW)/$(LEVEL).v $(CHAIN_LIST) --top $(LEVEL) \
+		$(foreach lib,$(VIEW_SS_LIBS),--lib $(lib)) $(VIEW_TILE_CHAINS_$(LEVEL)) -o $(VIEW_DIR)/$(LEVEL)_chains.txt
+	$(NORMALIZE) --generator flow/common/write_abstract.tcl $(VIEW_RAW)/$(LEVEL).lef $(VIEW_DIR)/$(LEVEL).lef
+	$(NORMALIZE) --generator flow/common/write_netlist.tcl $(VIEW_RAW)/$(LEVEL).v $(VIEW_DIR)/$(LEVEL).v
+	for corner in $(VIEW_CORNERS); do \
+		$(NORMALIZE) --generator flow/common/write_views.tcl $(VIEW_RAW)/$(LEVEL)_$$corner.lib $(VIEW_DIR)/$(LEVEL)_$$corner.lib || exit 1; \
+		$(NORMALIZE) $(VIEW_RAW)/$(LEVEL)_$$corner.spef $(VIEW_DIR)/$(LEVEL)_$$corner.spef || exit 1; \
+		cp $(VIEW_RAW)/$(LEVEL)_$$corner.checks.txt $(VIEW_DIR)/; \
+	done
+	for mode in $(VIEW_MODES_$(LEVEL)); do \
+		$(NORMALIZE) --generator scripts/write_mode_sdc.tcl $(VIEW_RAW)/$(LEVEL)_$$mode.sdc $(VIEW_DIR)/$(LEVEL)_$$mode.sdc || exit 1; \
+	done
+	$(NORMALIZE) $(FINAL_GDS) $(VIEW_DIR)/$(LEVEL).gds
+	rm -f $(VIEW_RAW)/*.spef
+	ls -l $(VIEW_DIR)
 
 # LAYOUT PICTURE
 # OpenROAD draws it from the final DEF, since the router draws none.
