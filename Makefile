@@ -19,6 +19,8 @@ help:
 	@echo "make tile         tile level through the flow"
 	@echo "make top          top level through the flow"
 	@echo "make signoff      every level to GDS, then the sign-off command and own checks"
+	@echo "make handoff      a level's hand-off views from its final database (LEVEL=...)"
+	@echo "make views-commit copy both levels' text views from the build into views/"
 
 # CI
 # Bench, coverage, mutants and sign-off configuration at both levels, the tile through global
@@ -40,6 +42,22 @@ ci-model:
 ci-top-early:
 	$(MAKE) --no-print-directory top-synth
 	signoff run signoff/mcast_top.toml --early $(BUILD)/top/synth/mcast_top.v --out $(CI_OUT)/early_top
+
+# COMMITTED VIEWS
+# The text views that integration reads are kept in views/ and refreshed from
+# the last hand-off (make handoff, or make signoff) with make views-commit.
+# Sign-off's rebuilt check compares them with the build.
+COMMITTED_MODES_mcast_tile = func shift capture
+COMMITTED_MODES_mcast_top = func shift capture bist
+committed_views = $(1).lef $(foreach corner,SS TT FF,$(1)_$(corner).lib) \
+	$(foreach mode,$(COMMITTED_MODES_$(1)),$(1)_$(mode).sdc) $(1)_chains.txt
+
+.PHONY: views-commit
+views-commit:
+	$(foreach level,mcast_tile mcast_top,\
+		mkdir -p views/$(level) && rm -f views/$(level)/$(level)* && \
+		cp $(addprefix $(BUILD)/$(patsubst mcast_%,%,$(level))/views/,$(call committed_views,$(level))) views/$(level)/ && ) true
+	git status --short views
 
 # SIGN-OFF
 # Every level from a clean checkout to GDS, the sign-off command at each level,

@@ -63,3 +63,21 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from one clock branch to another"
+
+# HAND-OFF VIEWS
+# Committed copies in views/, refreshed by make views-commit
+[[rebuilt]]
+committed = "views/mcast_tile/mcast_tile.lef"
+built = "build/tile/views/mcast_tile.lef"
+
+[[rebuilt]]
+committed = "views/mcast_tile/mcast_tile_*.lib"
+built = "build/tile/views/mcast_tile_*.lib"
+
+[[rebuilt]]
+committed = "views/mcast_tile/mcast_tile_*.sdc"
+built = "build/tile/views/mcast_tile_*.sdc"
+
+[[rebuilt]]
+committed = "views/mcast_tile/mcast_tile_chains.txt"
+built = "build/tile/views/mcast_tile_chains.txt"

@@ -604,3 +604,21 @@ sources.VSS = [
     ["M9", 604.240, 166.890],
     ["M9", 604.240, 170.490]
 ]
+
+# HAND-OFF VIEWS
+# Committed copies in views/, refreshed by make views-commit
+[[rebuilt]]
+committed = "views/mcast_top/mcast_top.lef"
+built = "build/top/views/mcast_top.lef"
+
+[[rebuilt]]
+committed = "views/mcast_top/mcast_top_*.lib"
+built = "build/top/views/mcast_top_*.lib"
+
+[[rebuilt]]
+committed = "views/mcast_top/mcast_top_*.sdc"
+built = "build/top/views/mcast_top_*.sdc"
+
+[[rebuilt]]
+committed = "views/mcast_top/mcast_top_chains.txt"
+built = "build/top/views/mcast_top_chains.txt"
