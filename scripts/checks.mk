@@ -111,6 +111,39 @@ estimate-spef:
 	openroad -no_init -exit -threads $(THREADS) scripts/estimate_spef.tcl > $(ESTIMATE_SPEF).log 2>&1 \
 		|| { tail $(ESTIMATE_SPEF).log; exit 1; }
 
+# HAND-OFF READ-BACK
+# The top's netlist, SPEF and mode constraints from its hand-off views, timed
+# with the tile's abstract LEF and Liberty, and each level's GDS against its
+# LEF pins.
+READBACK_DIR = $(CHECK_DIR)/readback
+READBACK_TILE = $(abspath $(BUILD))/tile/views
+READBACK_TOP = $(abspath $(BUILD))/top/views
+READBACK_MODES ?= func shift capture bist
+READBACK_CORNERS ?= SS FF
+READBACK_LEFS = $(CHECK_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+	$(foreach vt,R L SL,$(CHECK_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(CHECK_SRAM_LEFS) $(READBACK_TILE)/mcast_tile.lef
+readback_libs = $(foreach vt,RVT LVT SLVT,$(wildcard $(CHECK_PLATFORM)/lib/NLDM/asap7sc7p5t_*_$(vt)_$(1)_nldm_2[12]*.lib*)) \
+	$(READBACK_TILE)/mcast_tile_$(1).lib $(CHECK_SRAM_LIBS)
+
+.PHONY: handoff-readback
+handoff-readback:
+	mkdir -p $(READBACK_DIR)
+	failed=0; \
+	for level in mcast_tile mcast_top; do \
+		$(PYTHON_EXE) scripts/check_gds_pins.py $(abspath $(BUILD))/$${level#mcast_}/views/$$level.gds \
+			$(abspath $(BUILD))/$${level#mcast_}/views/$$level.lef --tech $(CHECK_PLATFORM)/KLayout/asap7.lyt || failed=1; \
+	done; \
+	$(foreach corner,$(READBACK_CORNERS),for mode in $(READBACK_MODES); do \
+		DESIGN=mcast_top MODE=$$mode CORNER=$(corner) LEF_FILES="$(READBACK_LEFS)" LIB_FILES="$(call readback_libs,$(corner))" \
+		NETLIST_FILE=$(READBACK_TOP)/mcast_top.v SPEF_FILE=$(READBACK_TOP)/mcast_top_$(corner).spef \
+		SDC_FILE=$(READBACK_TOP)/mcast_top_$$mode.sdc \
+		openroad -no_init -exit -threads $(THREADS) scripts/readback_timing.tcl > $(READBACK_DIR)/$${mode}_$(corner).log 2>&1 || failed=1; \
+		grep -E "^readback:" $(READBACK_DIR)/$${mode}_$(corner).log \
+			|| { echo "readback: FAIL $$mode at $(corner) stopped, see $(READBACK_DIR)/$${mode}_$(corner).log"; failed=1; }; \
+	done; ) \
+	exit $$failed
+
 # ALL CHECKS
 # Every check runs, and the target fails at the end if any of them failed.
 .PHONY: checks-fig
@@ -131,7 +164,8 @@ checks-fig:
 # fails with the expected message.
 SELFTEST_DIR = $(CHECK_DIR)/selftest
 SELFTEST_CASES = vt-over vt-unknown vt-missing flat-missing flat-unlinked flat-unannotated flat-slack \
-	clock-missing clock-late floorplan-channel floorplan-utilization floorplan-missing
+	clock-missing clock-late floorplan-channel floorplan-utilization floorplan-missing \
+	chains-order gds-pin
 
 .PHONY: checks-fig-selftest
 checks-fig-selftest:
@@ -225,3 +259,15 @@ selftest-floorplan-missing:
 	$(call expect_failure,floorplan-missing,missing input,\
 		LEVEL=mcast_top DEF_FILE=$(SELFTEST_DIR)/no_such.def PLATFORM_DIR=$(CHECK_PLATFORM) \
 		MACRO_LEFS="$(FLOORPLAN_LEFS_mcast_top)" openroad -no_init -exit scripts/floorplan_figures.tcl)
+
+selftest-chains-order:
+	python3 tests/cases/bad_inputs.py swapped-flops $(CHECK_RESULTS_mcast_tile)/scan_chains.tsv $(SELFTEST_DIR)/swapped_chains.tsv
+	$(call expect_failure,chains-order,the netlist reaches flop .* the chain list names flop,\
+		python3 scripts/chain_definitions.py $(READBACK_TILE)/mcast_tile.v $(SELFTEST_DIR)/swapped_chains.tsv --top mcast_tile \
+		$(foreach lib,$(call readback_libs,SS),--lib $(lib)) -o $(SELFTEST_DIR)/swapped_chains.txt)
+
+selftest-gds-pin:
+	python3 tests/cases/bad_inputs.py moved-pin $(READBACK_TILE)/mcast_tile.lef $(SELFTEST_DIR)/moved_pin.lef
+	$(call expect_failure,gds-pin,has no pin shape over it in the GDS,\
+		$(PYTHON_EXE) scripts/check_gds_pins.py $(READBACK_TILE)/mcast_tile.gds $(SELFTEST_DIR)/moved_pin.lef \
+		--tech $(CHECK_PLATFORM)/KLayout/asap7.lyt)

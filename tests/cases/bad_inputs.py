@@ -94,9 +94,36 @@ def fewer_rows(lines):
     return result
 
 
+def swapped_flops(lines):
+    # The first two neighbouring flops of chain 0 trade places in the chain list.
+    result = list(lines)
+    for number in range(1, len(result) - 1):
+        first = result[number].rstrip("\n").split("\t")
+        second = result[number + 1].rstrip("\n").split("\t")
+        if first[0] == second[0] == "0" and first[3] == second[3] == "flop":
+            first[2], second[2] = second[2], first[2]
+            result[number] = "\t".join(first) + "\n"
+            result[number + 1] = "\t".join(second) + "\n"
+            return result
+    sys.exit("bad_inputs: no two neighbouring flops in chain 0")
+
+
+def moved_pin(lines):
+    # The first pin rectangle moves 1 um east, away from its shape in the GDS.
+    result = list(lines)
+    for number, line in enumerate(result):
+        match = re.match(r"^(\s*RECT\s+)([\d.]+)(\s+[\d.]+\s+)([\d.]+)(.*)$", line)
+        if match:
+            result[number] = (f"{match.group(1)}{float(match.group(2)) + 1:g}{match.group(3)}"
+                              f"{float(match.group(4)) + 1:g}{match.group(5)}\n")
+            return result
+    sys.exit("bad_inputs: no pin rectangle")
+
+
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("case", choices=["slvt-over", "unknown-cell", "drop-net", "wide-channel", "fewer-rows"])
+    parser.add_argument("case", choices=["slvt-over", "unknown-cell", "drop-net", "wide-channel", "fewer-rows",
+                                           "swapped-flops", "moved-pin"])
     parser.add_argument("source")
     parser.add_argument("output")
     parser.add_argument("--lef", help="tile LEF, for wide-channel")
@@ -111,6 +138,10 @@ def main():
         lines = drop_net(lines)
     elif arguments.case == "wide-channel":
         lines = wide_channel(lines, arguments.lef)
+    elif arguments.case == "swapped-flops":
+        lines = swapped_flops(lines)
+    elif arguments.case == "moved-pin":
+        lines = moved_pin(lines)
     else:
         lines = fewer_rows(lines)
     with open(arguments.output, "w") as stream:
