@@ -193,6 +193,17 @@ BYPASS      0xF    1 bit       Captures 0. Every code not listed, 0x0
                                included, also selects BYPASS
 =========== ====== =========== =================================================
 
+IDCODE fields, bit 0 shifted out first:
+
+===== ============ ===============================================================
+Bits  Field        Value
+===== ============ ===============================================================
+31:28 version      0x1
+27:12 part         0xAC70
+11:1  manufacturer 0x000, no manufacturer code is assigned
+0     marker       1, as IEEE 1149.1 requires of an IDCODE
+===== ============ ===============================================================
+
 BIST_STATUS bits, pass flag 0 shifted out first:
 
 ===== ========== =================================================================
