@@ -26,3 +26,5 @@ mcast_tile,release-2-tile,eb2a28a,sign-off,17.1,0.0,10.5,,0,2466,"make signoff f
 mcast_top,release-2-top,eb2a28a,sign-off,0.0,0.0,6.9,,0,107940,"make signoff from a clean clone; SIGNOFF PASS; VDD drop 1.47% (estimate); 37,185 cells; flat hold at FF +3.16 ps on link_credit; own checks pass"
 mcast_tile,release-3-tile,ec660ce,sign-off,17.1,0.0,10.5,,0,2466,make signoff from a clean clone; SIGNOFF PASS; every figure equal to release-2
 mcast_top,release-3-top,ec660ce,sign-off,0.0,0.0,6.9,,0,107940,make signoff from a clean clone; SIGNOFF PASS; figures equal to release-2; top Liberty views now with tile and SRAM paths; own checks pass
+mcast_tile,handoff-views-tile,84a9d11,hand-off views,,,,,,,"make handoff from the release-3 database; GDS has every LEF pin (489) with its label; views equal the committed copies (rebuilt 8 of 8)"
+mcast_top,handoff-views-top,84a9d11,hand-off views,0.0,0.0,10.8,,,,"make handoff from the release-3 database; top netlist, SPEF and SDC timed with the tile's LEF and Liberty: SS setup 0.0 hold 28.5, FF hold 10.8 (shift 10.9 against sign-off's 6.9); GDS has every LEF pin (2,841); rebuilt 9 of 9"
