@@ -143,8 +143,10 @@ First review
      - The bitmap prefetch of finding 5.
      - ``+test=short``: tiles of 64 groups run at 97% and tiles of 16 groups
        at 91% of the ingress rate on f886674 (89% on 8e6face), not full
-       rate. Open. The limit is the set
-       hand-off at the packer, which the prefetch does not touch.
+       rate. Open. A set's round trip takes 4 cycles more than its fill and
+       drain, one for the bitmap read and three between its last read and
+       the next tile's first write (Specification, Rate of back-to-back
+       tiles), so a tile of *N* groups takes *N* + 2 cycles.
    * - 11
      - BIST cannot open the set clock gates, whose test enable is
        ``scan_en`` and whose functional enables are off while both sets are

@@ -325,8 +325,109 @@ DRAINING. A set that turns FULL at edge *E* has its last macro write at edge
 earliest.
 Ingress counts a set as EMPTY from the edge of its last read address. The first
 group of the next tile for that set can be taken at the edge at which the last
-read reaches the macros, and the packer writes a group two cycles after it is
-taken, so no write reaches the set before that read.
+read reaches the macros. A group reaches the macros four edges after the edge
+that takes it (ingress register, compactor stage, packer input, write
+registers), so no write reaches the set before that read.
+
+Rate of back-to-back tiles
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Back-to-back tiles run below one group a cycle, and the loss lies in the round
+trip of a set. The table follows set A from the cycle *c* in which the port
+takes the closing group of a tile of *N* groups for A, while the reader waits
+for A and the port waits for A next (the other set, B, fills in between). A
+row gives what is held in the cycle, and the last column the access of A's
+macros at the edge that ends it. *r* = *c* + *N* + 4 is the cycle in which
+the reader issues A's last read.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 60 26
+
+   * - Cycle
+     - Held in the cycle
+     - A's macros at the edge
+   * - *c*
+     - ``act_ready`` high, closing group with ``act_last``. The fill pointer
+       toggles to B at the edge.
+     - Earlier groups' writes
+   * - *c* + 1
+     - Ingress register (``group_close``)
+     -
+   * - *c* + 2
+     - Compactor stage (``spread_close``)
+     -
+   * - *c* + 3
+     - Packer input (``packet_close``), staging register and half-filled
+       bitmap word merged into the write registers, ``fill_done``
+     -
+   * - *c* + 4
+     - Write registers (``write_set`` A), A FULL, ``fetch_owed`` set, reader
+       loads the bitmap read address
+     - Last write, value and bitmap words together
+   * - *c* + 5
+     - ``bitmap_read_enable``, early value read issued (``drain_start``)
+     - Bitmap word 0 read
+   * - *c* + 6
+     - First value read address, A DRAINING
+     - Value read of packet 0
+   * - *r*
+     - Last value read issued (``drain_done``), ``act_ready`` set from it
+     - Value read of packet *N* − 2
+   * - *r* + 1
+     - Last value read address, A EMPTY, ``act_ready`` high, first group of
+       the next tile taken
+     - Value read of packet *N* − 1
+   * - *r* + 2 to *r* + 4
+     - That group in the ingress register, the compactor stage and the packer
+       input
+     - Idle
+   * - *r* + 5
+     - Write registers
+     - First write of the next tile
+
+A set's round trip, from one tile's last write to the next tile's last write
+in it, is therefore 2\ *N* + 4 cycles, where one group a cycle allows 2\ *N*.
+Two sets in principle need no more. The reader could issue the first value
+read at the edge of the bitmap read, and the second packet could read the
+same two words, because a packet starting at byte 16 or lower ends by byte 32.
+The next tile's first write could follow the last read at once. The four
+cycles are added by the design as follows.
+
+* One cycle at *c* + 5 is the bitmap read ahead of the first value read. The
+  third packet's read address depends on the whole first bitmap word, so
+  closing this cycle puts a 32-bit population count on the path from the
+  bitmap macro's output to the value read address, which is longer than the
+  reader's worst path now.
+* Three idle edges at *r* + 2 to *r* + 4 come from the ingress. Once a tile's
+  first group is taken, ``act_ready`` stays high to the end of the tile, and
+  the compactor cannot hold a group, so the first group may be taken only
+  when the set is certain to be free before that group's write. The root can
+  stop the reader at any read (skid buffer room), so the last read is certain
+  only once it is issued, and ``act_ready`` is registered from that cycle.
+  Taking the group three cycles earlier needs either a hold in the compactor,
+  with ``act_ready`` falling inside a tile, or a promise from the reader three
+  cycles ahead, which brings the root's credits and skid buffer into
+  ``act_ready``'s input.
+
+The packer adds no cycle. It writes the last value words and the half-filled
+bitmap word of a closing tile with the closing packet, and the next tile's
+first packet loads the write registers in the following cycle. The set is
+released at its last read address, not when that read's data leaves.
+
+In steady state each tile of *N* groups therefore takes *N* + 2 cycles at the
+port, and no tile length runs at one group a cycle. The loss is 2 cycles per
+switch on average. It falls as 4 cycles at every other switch, where
+``act_ready`` is low for 4 cycles, and none at the switches between.
+
+========== ============================
+Groups     Steady-state rate, *N* / (*N* + 2)
+========== ============================
+1          33.3%
+2          50.0%
+16         88.9%
+64         97.0%
+========== ============================
 
 Control
 -------
@@ -1042,9 +1143,12 @@ same counts and figures as on 73ff41a:
      - 90
      -
 
-Short tiles run below the ingress rate. Back-to-back tiles of 64 groups reach
-97% of it and tiles of 16 groups 91% (89% on the RTL of 8e6face). The limit is
-the set hand-off at the packer, not the reader.
+Short tiles run below the ingress rate, at *N* / (*N* + 2) in steady state
+(see Rate of back-to-back tiles). The short run counts eight tiles from the
+first flit of the first to the last flit of the last. Three lossy switches
+(12 cycles) inside that window give 512 / 524 and 128 / 140, which it reads as
+97% for 64 groups and 91% for 16 (89% on the RTL of 8e6face). ``make bench``
+on the RTL of 5661dfa gave the same two figures again at commit df4e5cc.
 
 Protocol models
 ~~~~~~~~~~~~~~~
