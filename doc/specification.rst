@@ -400,15 +400,16 @@ cycles are added by the design as follows.
   bitmap macro's output to the value read address, which is longer than the
   reader's worst path now.
 * Three idle edges at *r* + 2 to *r* + 4 come from the ingress. Once a tile's
-  first group is taken, ``act_ready`` stays high to the end of the tile, and
-  the compactor cannot hold a group, so the first group may be taken only
-  when the set is certain to be free before that group's write. The root can
-  stop the reader at any read (skid buffer room), so the last read is certain
-  only once it is issued, and ``act_ready`` is registered from that cycle.
-  Taking the group three cycles earlier needs either a hold in the compactor,
-  with ``act_ready`` falling inside a tile, or a promise from the reader three
-  cycles ahead, which brings the root's credits and skid buffer into
-  ``act_ready``'s input.
+  first group is taken, ``act_ready`` falls inside the tile only when
+  ``CTRL.ENABLE`` is cleared, never to wait for a set, and the compactor
+  cannot hold a group. The first group may therefore be taken only when the
+  set is certain to be free before that group's write. The root can stop the
+  reader at any read (skid buffer room), so the last read is certain only
+  once it is issued, and ``act_ready`` is registered from that cycle. Taking
+  the group three cycles earlier needs either a hold at the packer input,
+  which adds a wait for the set to the causes of ``act_ready`` falling inside
+  a tile, or a promise from the reader three cycles ahead, which brings the
+  root's credits and skid buffer into ``act_ready``'s input.
 
 The packer adds no cycle. It writes the last value words and the half-filled
 bitmap word of a closing tile with the closing packet, and the next tile's

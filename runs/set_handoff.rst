@@ -36,11 +36,11 @@ three idle edges.
 Why no change landed
 --------------------
 
-Once a tile's first group is taken, ``act_ready`` must stay high to the end of
-the tile (Interface note, ``act_ready``, and the testbench fails "act_ready low
-in mid-tile"). The compactor has no hold, so the port must know at the edge
-that registers ``act_ready`` that the set will be free before the group's
-write. The root can stop the reader at any read when a core lacks a credit,
+Once a tile's first group is taken, ``act_ready`` may fall inside the tile
+only when ``CTRL.ENABLE`` is cleared (Interface note, ``act_ready``, and the
+testbench fails "act_ready low in mid-tile" for any other cause). The
+compactor has no hold, so the port must know at the edge that registers
+``act_ready`` that the set will be free before the group's write. The root can stop the reader at any read when a core lacks a credit,
 because the reader issues only while the skid buffer can take every read in
 flight. The last read is therefore certain only when it is issued. Removing
 the three edges needs one of these, and we took neither:
