@@ -146,7 +146,12 @@ First review
        rate. Open. A set's round trip takes 4 cycles more than its fill and
        drain, one for the bitmap read and three between its last read and
        the next tile's first write (Specification, Rate of back-to-back
-       tiles), so a tile of *N* groups takes *N* + 2 cycles.
+       tiles), so a tile of *N* groups takes *N* + 2 cycles. A trace of
+       ``+test=short`` on the RTL of e38ead4 matched every row of that
+       cycle table for tiles of 16 groups (closing group taken in cycle 788,
+       last read issued in 808, next group taken in 809, its write registers
+       loaded in 813), with ``act_ready`` low for 4 cycles at every other
+       switch and 36 cycles for two tiles.
    * - 11
      - BIST cannot open the set clock gates, whose test enable is
        ``scan_en`` and whose functional enables are off while both sets are
@@ -264,6 +269,39 @@ and Resets.
        group offered when the reset came belongs to no stored tile.
      - ``+test=reset``: ``rst_n`` alone in mid-tile, then the restart
        sequence, with the next tiles checked against the reference model.
+
+Set hand-off review
+-------------------
+
+The derivation of the rate of back-to-back tiles (Specification, Rate of
+back-to-back tiles) was reviewed against the RTL by tracing a switch between
+two tiles of 16 groups. Its cycle table, the round trip of 2\ *N* + 4 cycles
+and the bench figures held. One case was found in the reasons given for
+keeping the RTL as it is.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 26 7 30 33
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - ``CTRL.ENABLE`` cleared 60 cycles into a tile of 300 groups holds
+       ``act_ready`` low for 100 cycles inside the tile, as the Interface
+       note requires. The derivation stated that ``act_ready`` stays high to
+       the end of a tile once its first group is taken, and took that as the
+       reason why a hold at the packer input could not remove the three idle
+       edges.
+     - Minor
+     - The Specification now says that ``act_ready`` falls inside a tile only
+       for ``CTRL.ENABLE``, never to wait for a set. A hold at the packer
+       input would add that wait as a new cause, which is an interface
+       change, so no RTL change follows and finding 10 stays open.
+     - ``+test=limits`` (ENABLE cleared and set again in mid-tile, no group
+       taken while it is clear), passed on the RTL of e38ead4.
 
 Requests that meet
 ------------------
