@@ -67,6 +67,7 @@
       "+test=random +seed=2",
       "+test=slow",
       "+test=short",
+      "+test=back_to_back",
       "+test=latency",
       "+test=limits",
       "+test=reset",

@@ -12,6 +12,14 @@ module mcast_tb;
   localparam int DRAIN_LIMIT = 10;
   localparam int BIST_CYCLES = 2564;         // from bist_active to done, March C- over 256 words
 
+  // BACK-TO-BACK RATE
+  // A run of back-to-back tiles of N groups may lose SWITCH_LOSS_CYCLES at each set switch, and none
+  // from FULL_RATE_GROUPS up. The specification gives 97% of the ingress rate at 64 groups, which is
+  // 64 / (64 + 2), and names no tile length at full rate.
+  localparam int SWITCH_LOSS_CYCLES = 2;
+  localparam int FULL_RATE_GROUPS = SET_PACKETS + 1;
+  localparam int RATE_TILES = 9;             // an even number of switches, since the loss can alternate between them
+
   // REGISTER ADDRESSES
   localparam logic [11:0] ADDR_ID = 12'h000;
   localparam logic [11:0] ADDR_CAPS = 12'h004;
@@ -345,6 +353,8 @@ module mcast_tb;
   bit           ingress_seen_ready = 1'b0;
   int           groups_taken = 0;
   int           ready_low_while_offered = 0;
+  int           first_take_cycle = -1;
+  int           last_take_cycle = -1;
 
   function automatic logic [127:0] make_group(input int density_pct);
     logic [127:0] group;
@@ -546,6 +556,8 @@ module mcast_tb;
     ingress_took = ingress_sent_valid && ingress_seen_ready && !in_reset;
     if (ingress_took) begin
       groups_taken++;
+      if (first_take_cycle < 0) first_take_cycle = cycle;
+      last_take_cycle = cycle;
       idle_known = 1'b0;
       take_group(ingress_data[0], ingress_last[0]);
       void'(ingress_data.pop_front());
@@ -1382,6 +1394,62 @@ module mcast_tb;
     check_counters();
   endtask
 
+  // Runs of RATE_TILES tiles of one length with act_valid high throughout and every core freeing each
+  // flit as it arrives, so only the set hand-off can hold ingress back. The span runs from the edge
+  // that takes the run's first group to the edge that takes its last, both counted, and the rate is
+  // the run's groups over its span.
+  function automatic int allowed_span(input int groups, input int tiles);
+    int loss;
+    loss = groups >= FULL_RATE_GROUPS ? 0 : SWITCH_LOSS_CYCLES;
+    return tiles * groups + (tiles - 1) * loss;
+  endfunction
+
+  task automatic test_back_to_back();
+    int lengths [4] = '{1, 2, 16, 64};
+    int first;
+    int packets;
+    int span;
+    int allowed;
+    string losses;
+    set_cores(31, 0, 100, 1);
+    start_up();
+    write_masks(16'hFFFF, 16'hFFFF);
+    set_enable(1'b1);
+    foreach (lengths[i]) begin
+      wait_drained();
+      first = tiles_closed;
+      first_take_cycle = -1;
+      check_contiguous = 1'b1;
+      for (int t = 0; t < RATE_TILES; t++) begin
+        queue_tile(lengths[i], 100, 1'b1);
+      end
+      wait_drained();
+      check_contiguous = 1'b0;
+      for (int t = first; t < tiles_closed; t++) begin
+        check_tile_timing(t, t == first);
+      end
+
+      // cycles lost at each switch, from the edges that take the closing groups
+      losses = "";
+      for (int t = first + 1; t < tiles_closed; t++) begin
+        losses = {losses, $sformatf(" %0d", tile_close[t] - tile_close[t - 1] - lengths[i])};
+      end
+      $display("- cycles lost at each switch:%s", losses);
+
+      packets = RATE_TILES * lengths[i];
+      span = last_take_cycle - first_take_cycle + 1;
+      allowed = allowed_span(lengths[i], RATE_TILES);
+      $display("- %0d tiles of %0d groups: %0d groups taken in %0d cycles, at most %0d allowed",
+               RATE_TILES, lengths[i], packets, span, allowed);
+      $display("FIGURE back_to_back_rate_%0d_pct %0d", lengths[i], 100 * packets / span);
+      if (span > allowed) begin
+        fail($sformatf("back-to-back tiles of %0d groups: %0d groups in %0d cycles, at most %0d allowed",
+                       lengths[i], packets, span, allowed));
+      end
+    end
+    check_counters();
+  endtask
+
   task automatic test_latency();
     logic [127:0] group;
     set_cores(31, 0, 100, 1);
@@ -1984,6 +2052,7 @@ module mcast_tb;
       "random": test_random(30);
       "slow": test_slow();
       "short": test_short();
+      "back_to_back": test_back_to_back();
       "latency": test_latency();
       "limits": test_limits();
       "reset": test_reset();
