@@ -145,6 +145,9 @@ First review
        at 91% of the ingress rate on f886674 (89% on 8e6face), not full
        rate. Open. The limit is the set
        hand-off at the packer, which the prefetch does not touch.
+       ``+test=back_to_back`` measures the rate at the ingress for tiles of
+       1, 2, 16 and 64 groups and fails when a run loses more than 2 cycles
+       a switch (record ``runs/bench_rate.rst``).
    * - 11
      - BIST cannot open the set clock gates, whose test enable is
        ``scan_en`` and whose functional enables are off while both sets are
@@ -335,8 +338,10 @@ levels. No run of it is recorded yet, so that split is still open.
 
 Of the protocol models' counterexamples, ``CORE_DROPS_CREDITS`` and
 ``READY_WAITS`` have bench cases in ``+test=reset``. Short tiles back to back
-(``START_NEEDS_EMPTY``, ``FULL_AFTER_WRITE``) appear only as a 3-group and a
-1-group tile at the end of ``+test=latency`` and as tiles of 1 to 8 groups in
-the random runs, not as the dedicated case of the models. ``READ_AHEAD_LIMIT``,
+(``START_NEEDS_EMPTY``, ``FULL_AFTER_WRITE``) are offered by
+``+test=back_to_back``, nine tiles of one group and nine of two with
+``act_valid`` high in every cycle, and the stream is checked against the
+bench's model. That run does not compare ``act_ready`` with the set states
+directly. ``READ_AHEAD_LIMIT``,
 ``TREE_VALID_RESET`` and ``GATE_FOLLOWS_ACCESS`` rest on the assertions and the
 reference model in every run, and ``READY_FROM_NEXT`` has no bench case.
