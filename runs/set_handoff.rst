@@ -25,7 +25,7 @@ low for 4 cycles at every other switch.
   read is issued (``drain_done`` into the registered ``act_ready``), and it
   reaches the macros four edges later.
 
-Of the three additions we were asked to look for, two are not in the RTL. The
+Of the three usual additions at a set switch, two are not in the RTL. The
 packer writes the closing tile's last value words and half-filled bitmap word
 with the closing packet, and the next tile's first packet loads the write
 registers in the next cycle, so there is no flush cycle. The set turns EMPTY
