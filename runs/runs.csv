@@ -28,3 +28,7 @@ mcast_tile,release-3-tile,ec660ce,sign-off,17.1,0.0,10.5,,0,2466,make signoff fr
 mcast_top,release-3-top,ec660ce,sign-off,0.0,0.0,6.9,,0,107940,make signoff from a clean clone; SIGNOFF PASS; figures equal to release-2; top Liberty views now with tile and SRAM paths; own checks pass
 mcast_tile,handoff-views-tile,84a9d11,hand-off views,,,,,,,"make handoff from the release-3 database; GDS has every LEF pin (489) with its label; views equal the committed copies (rebuilt 8 of 8)"
 mcast_top,handoff-views-top,84a9d11,hand-off views,0.0,0.0,10.8,,,,"make handoff from the release-3 database; top netlist, SPEF and SDC timed with the tile's LEF and Liberty: SS setup 0.0 hold 28.5, FF hold 10.8 (shift 10.9 against sign-off's 6.9); GDS has every LEF pin (2,841); rebuilt 9 of 9"
+mcast_top,top_outline_a,,placement,-241.3,,,,,101466,"67.23 um tiles upright; writer band kept; func SS ideal clocks without scan_out ports; 20 failing endpoints"
+mcast_top,top_outline_b,,placement,-225.2,,,,,98938,"writer band dropped, south pins at 0.144 um; 38 failing endpoints, packer and AXI paths up to 703 um; not kept"
+mcast_tile,tile_58,f371df2,sign-off,22.0,0.0,12.1,,0,4520,"65.61 um core, 0.81 um margin, north pins on M3 and M5; signoff run --out so_tile_a: all pass but record (new outline); 57.6% routed, 11,715 cells, IR 0.22%, 4.27 mW"
+mcast_top,top_58,,GDS,0.0,0.0,,0,0,101466,"585.36 x 173.34 um with the 67.23 um tiles upright; first route: tile flops 37 to 68 ps ahead of the top mean (allowance 45.5), flat hold -6.44 ps at SS on scan_in[0]; with a 35 ps buffer under each tile clock pin: tiles -6.8 to +14.8 ps, flat timing passes (func hold +22.4 SS, +1.9 FF); utilization 8.6%"

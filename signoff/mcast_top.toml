@@ -101,508 +101,488 @@ reason = "BIST status read by the TAP, levels that hold until the next start"
 [power]
 mode = "func"
 sources.VDD = [
-    ["M9", 7.040, 6.090],
-    ["M9", 7.040, 9.690],
-    ["M9", 7.040, 13.290],
-    ["M9", 7.040, 16.890],
-    ["M9", 7.040, 20.490],
-    ["M9", 7.040, 106.090],
-    ["M9", 7.040, 109.690],
-    ["M9", 7.040, 113.290],
-    ["M9", 7.040, 116.890],
-    ["M9", 7.040, 120.490],
-    ["M9", 50.790, 56.090],
-    ["M9", 50.790, 59.690],
-    ["M9", 50.790, 63.290],
-    ["M9", 50.790, 66.890],
-    ["M9", 50.790, 70.490],
-    ["M9", 57.040, 56.090],
-    ["M9", 57.040, 59.690],
-    ["M9", 57.040, 63.290],
-    ["M9", 57.040, 66.890],
-    ["M9", 57.040, 70.490],
-    ["M9", 50.790, 156.090],
-    ["M9", 50.790, 159.690],
-    ["M9", 50.790, 163.290],
-    ["M9", 50.790, 166.890],
-    ["M9", 50.790, 170.490],
-    ["M9", 57.040, 156.090],
-    ["M9", 57.040, 159.690],
-    ["M9", 57.040, 163.290],
-    ["M9", 57.040, 166.890],
-    ["M9", 57.040, 170.490],
-    ["M9", 100.790, 6.090],
-    ["M9", 100.790, 9.690],
-    ["M9", 100.790, 13.290],
-    ["M9", 100.790, 16.890],
-    ["M9", 100.790, 20.490],
-    ["M9", 107.040, 6.090],
-    ["M9", 107.040, 9.690],
-    ["M9", 107.040, 13.290],
-    ["M9", 107.040, 16.890],
-    ["M9", 107.040, 20.490],
-    ["M9", 100.790, 106.090],
-    ["M9", 100.790, 109.690],
-    ["M9", 100.790, 113.290],
-    ["M9", 100.790, 116.890],
-    ["M9", 100.790, 120.490],
-    ["M9", 107.040, 106.090],
-    ["M9", 107.040, 109.690],
-    ["M9", 107.040, 113.290],
-    ["M9", 107.040, 116.890],
-    ["M9", 107.040, 120.490],
-    ["M9", 150.790, 56.090],
-    ["M9", 150.790, 59.690],
-    ["M9", 150.790, 63.290],
-    ["M9", 150.790, 66.890],
-    ["M9", 150.790, 70.490],
-    ["M9", 157.040, 56.090],
-    ["M9", 157.040, 59.690],
-    ["M9", 157.040, 63.290],
-    ["M9", 157.040, 66.890],
-    ["M9", 157.040, 70.490],
-    ["M9", 150.790, 156.090],
-    ["M9", 150.790, 159.690],
-    ["M9", 150.790, 163.290],
-    ["M9", 150.790, 166.890],
-    ["M9", 150.790, 170.490],
-    ["M9", 157.040, 156.090],
-    ["M9", 157.040, 159.690],
-    ["M9", 157.040, 163.290],
-    ["M9", 157.040, 166.890],
-    ["M9", 157.040, 170.490],
-    ["M9", 200.790, 6.090],
-    ["M9", 200.790, 9.690],
-    ["M9", 200.790, 13.290],
-    ["M9", 200.790, 16.890],
-    ["M9", 200.790, 20.490],
-    ["M9", 207.040, 6.090],
-    ["M9", 207.040, 9.690],
-    ["M9", 207.040, 13.290],
-    ["M9", 207.040, 16.890],
-    ["M9", 207.040, 20.490],
-    ["M9", 200.790, 106.090],
-    ["M9", 200.790, 109.690],
-    ["M9", 200.790, 113.290],
-    ["M9", 200.790, 116.890],
-    ["M9", 200.790, 120.490],
-    ["M9", 207.040, 106.090],
-    ["M9", 207.040, 109.690],
-    ["M9", 207.040, 113.290],
-    ["M9", 207.040, 116.890],
-    ["M9", 207.040, 120.490],
-    ["M9", 250.790, 56.090],
-    ["M9", 250.790, 59.690],
-    ["M9", 250.790, 63.290],
-    ["M9", 250.790, 66.890],
-    ["M9", 250.790, 70.490],
-    ["M9", 257.040, 56.090],
-    ["M9", 257.040, 59.690],
-    ["M9", 257.040, 63.290],
-    ["M9", 257.040, 66.890],
-    ["M9", 257.040, 70.490],
-    ["M9", 250.790, 156.090],
-    ["M9", 250.790, 159.690],
-    ["M9", 250.790, 163.290],
-    ["M9", 250.790, 166.890],
-    ["M9", 250.790, 170.490],
-    ["M9", 257.040, 156.090],
-    ["M9", 257.040, 159.690],
-    ["M9", 257.040, 163.290],
-    ["M9", 257.040, 166.890],
-    ["M9", 257.040, 170.490],
-    ["M9", 300.790, 6.090],
-    ["M9", 300.790, 9.690],
-    ["M9", 300.790, 13.290],
-    ["M9", 300.790, 16.890],
-    ["M9", 300.790, 20.490],
-    ["M9", 307.040, 6.090],
-    ["M9", 307.040, 9.690],
-    ["M9", 307.040, 13.290],
-    ["M9", 307.040, 16.890],
-    ["M9", 307.040, 20.490],
-    ["M9", 300.790, 106.090],
-    ["M9", 300.790, 109.690],
-    ["M9", 300.790, 113.290],
-    ["M9", 300.790, 116.890],
-    ["M9", 300.790, 120.490],
-    ["M9", 307.040, 106.090],
-    ["M9", 307.040, 109.690],
-    ["M9", 307.040, 113.290],
-    ["M9", 307.040, 116.890],
-    ["M9", 307.040, 120.490],
-    ["M9", 350.790, 56.090],
-    ["M9", 350.790, 59.690],
-    ["M9", 350.790, 63.290],
-    ["M9", 350.790, 66.890],
-    ["M9", 350.790, 70.490],
-    ["M9", 357.040, 56.090],
-    ["M9", 357.040, 59.690],
-    ["M9", 357.040, 63.290],
-    ["M9", 357.040, 66.890],
-    ["M9", 357.040, 70.490],
-    ["M9", 350.790, 156.090],
-    ["M9", 350.790, 159.690],
-    ["M9", 350.790, 163.290],
-    ["M9", 350.790, 166.890],
-    ["M9", 350.790, 170.490],
-    ["M9", 357.040, 156.090],
-    ["M9", 357.040, 159.690],
-    ["M9", 357.040, 163.290],
-    ["M9", 357.040, 166.890],
-    ["M9", 357.040, 170.490],
-    ["M9", 400.790, 6.090],
-    ["M9", 400.790, 9.690],
-    ["M9", 400.790, 13.290],
-    ["M9", 400.790, 16.890],
-    ["M9", 400.790, 20.490],
-    ["M9", 407.040, 6.090],
-    ["M9", 407.040, 9.690],
-    ["M9", 407.040, 13.290],
-    ["M9", 407.040, 16.890],
-    ["M9", 407.040, 20.490],
-    ["M9", 400.790, 106.090],
-    ["M9", 400.790, 109.690],
-    ["M9", 400.790, 113.290],
-    ["M9", 400.790, 116.890],
-    ["M9", 400.790, 120.490],
-    ["M9", 407.040, 106.090],
-    ["M9", 407.040, 109.690],
-    ["M9", 407.040, 113.290],
-    ["M9", 407.040, 116.890],
-    ["M9", 407.040, 120.490],
-    ["M9", 450.790, 56.090],
-    ["M9", 450.790, 59.690],
-    ["M9", 450.790, 63.290],
-    ["M9", 450.790, 66.890],
-    ["M9", 450.790, 70.490],
-    ["M9", 457.040, 56.090],
-    ["M9", 457.040, 59.690],
-    ["M9", 457.040, 63.290],
-    ["M9", 457.040, 66.890],
-    ["M9", 457.040, 70.490],
-    ["M9", 450.790, 156.090],
-    ["M9", 450.790, 159.690],
-    ["M9", 450.790, 163.290],
-    ["M9", 450.790, 166.890],
-    ["M9", 450.790, 170.490],
-    ["M9", 457.040, 156.090],
-    ["M9", 457.040, 159.690],
-    ["M9", 457.040, 163.290],
-    ["M9", 457.040, 166.890],
-    ["M9", 457.040, 170.490],
-    ["M9", 500.790, 6.090],
-    ["M9", 500.790, 9.690],
-    ["M9", 500.790, 13.290],
-    ["M9", 500.790, 16.890],
-    ["M9", 500.790, 20.490],
-    ["M9", 507.040, 6.090],
-    ["M9", 507.040, 9.690],
-    ["M9", 507.040, 13.290],
-    ["M9", 507.040, 16.890],
-    ["M9", 507.040, 20.490],
-    ["M9", 500.790, 106.090],
-    ["M9", 500.790, 109.690],
-    ["M9", 500.790, 113.290],
-    ["M9", 500.790, 116.890],
-    ["M9", 500.790, 120.490],
-    ["M9", 507.040, 106.090],
-    ["M9", 507.040, 109.690],
-    ["M9", 507.040, 113.290],
-    ["M9", 507.040, 116.890],
-    ["M9", 507.040, 120.490],
-    ["M9", 550.790, 56.090],
-    ["M9", 550.790, 59.690],
-    ["M9", 550.790, 63.290],
-    ["M9", 550.790, 66.890],
-    ["M9", 550.790, 70.490],
-    ["M9", 557.040, 56.090],
-    ["M9", 557.040, 59.690],
-    ["M9", 557.040, 63.290],
-    ["M9", 557.040, 66.890],
-    ["M9", 557.040, 70.490],
-    ["M9", 550.790, 156.090],
-    ["M9", 550.790, 159.690],
-    ["M9", 550.790, 163.290],
-    ["M9", 550.790, 166.890],
-    ["M9", 550.790, 170.490],
-    ["M9", 557.040, 156.090],
-    ["M9", 557.040, 159.690],
-    ["M9", 557.040, 163.290],
-    ["M9", 557.040, 166.890],
-    ["M9", 557.040, 170.490],
-    ["M9", 600.790, 6.090],
-    ["M9", 600.790, 9.690],
-    ["M9", 600.790, 13.290],
-    ["M9", 600.790, 16.890],
-    ["M9", 600.790, 20.490],
-    ["M9", 607.040, 6.090],
-    ["M9", 607.040, 9.690],
-    ["M9", 607.040, 13.290],
-    ["M9", 607.040, 16.890],
-    ["M9", 607.040, 20.490],
-    ["M9", 600.790, 106.090],
-    ["M9", 600.790, 109.690],
-    ["M9", 600.790, 113.290],
-    ["M9", 600.790, 116.890],
-    ["M9", 600.790, 120.490],
-    ["M9", 607.040, 106.090],
-    ["M9", 607.040, 109.690],
-    ["M9", 607.040, 113.290],
-    ["M9", 607.040, 116.890],
-    ["M9", 607.040, 120.490]
+    ["M9", 12.830, 4.470],
+    ["M9", 12.830, 8.070],
+    ["M9", 12.830, 11.670],
+    ["M9", 12.830, 15.270],
+    ["M9", 12.830, 18.870],
+    ["M9", 19.080, 4.470],
+    ["M9", 19.080, 8.070],
+    ["M9", 19.080, 11.670],
+    ["M9", 19.080, 15.270],
+    ["M9", 19.080, 18.870],
+    ["M9", 12.830, 104.470],
+    ["M9", 12.830, 108.070],
+    ["M9", 12.830, 111.670],
+    ["M9", 12.830, 115.270],
+    ["M9", 12.830, 118.870],
+    ["M9", 19.080, 104.470],
+    ["M9", 19.080, 108.070],
+    ["M9", 19.080, 111.670],
+    ["M9", 19.080, 115.270],
+    ["M9", 19.080, 118.870],
+    ["M9", 62.830, 54.470],
+    ["M9", 62.830, 58.070],
+    ["M9", 62.830, 61.670],
+    ["M9", 62.830, 65.270],
+    ["M9", 62.830, 68.870],
+    ["M9", 69.080, 54.470],
+    ["M9", 69.080, 58.070],
+    ["M9", 69.080, 61.670],
+    ["M9", 69.080, 65.270],
+    ["M9", 69.080, 68.870],
+    ["M9", 62.830, 154.470],
+    ["M9", 62.830, 158.070],
+    ["M9", 62.830, 161.670],
+    ["M9", 62.830, 165.270],
+    ["M9", 62.830, 168.870],
+    ["M9", 69.080, 154.470],
+    ["M9", 69.080, 158.070],
+    ["M9", 69.080, 161.670],
+    ["M9", 69.080, 165.270],
+    ["M9", 69.080, 168.870],
+    ["M9", 112.830, 4.470],
+    ["M9", 112.830, 8.070],
+    ["M9", 112.830, 11.670],
+    ["M9", 112.830, 15.270],
+    ["M9", 112.830, 18.870],
+    ["M9", 119.080, 4.470],
+    ["M9", 119.080, 8.070],
+    ["M9", 119.080, 11.670],
+    ["M9", 119.080, 15.270],
+    ["M9", 119.080, 18.870],
+    ["M9", 112.830, 104.470],
+    ["M9", 112.830, 108.070],
+    ["M9", 112.830, 111.670],
+    ["M9", 112.830, 115.270],
+    ["M9", 112.830, 118.870],
+    ["M9", 119.080, 104.470],
+    ["M9", 119.080, 108.070],
+    ["M9", 119.080, 111.670],
+    ["M9", 119.080, 115.270],
+    ["M9", 119.080, 118.870],
+    ["M9", 162.830, 54.470],
+    ["M9", 162.830, 58.070],
+    ["M9", 162.830, 61.670],
+    ["M9", 162.830, 65.270],
+    ["M9", 162.830, 68.870],
+    ["M9", 169.080, 54.470],
+    ["M9", 169.080, 58.070],
+    ["M9", 169.080, 61.670],
+    ["M9", 169.080, 65.270],
+    ["M9", 169.080, 68.870],
+    ["M9", 162.830, 154.470],
+    ["M9", 162.830, 158.070],
+    ["M9", 162.830, 161.670],
+    ["M9", 162.830, 165.270],
+    ["M9", 162.830, 168.870],
+    ["M9", 169.080, 154.470],
+    ["M9", 169.080, 158.070],
+    ["M9", 169.080, 161.670],
+    ["M9", 169.080, 165.270],
+    ["M9", 169.080, 168.870],
+    ["M9", 212.830, 4.470],
+    ["M9", 212.830, 8.070],
+    ["M9", 212.830, 11.670],
+    ["M9", 212.830, 15.270],
+    ["M9", 212.830, 18.870],
+    ["M9", 219.080, 4.470],
+    ["M9", 219.080, 8.070],
+    ["M9", 219.080, 11.670],
+    ["M9", 219.080, 15.270],
+    ["M9", 219.080, 18.870],
+    ["M9", 212.830, 104.470],
+    ["M9", 212.830, 108.070],
+    ["M9", 212.830, 111.670],
+    ["M9", 212.830, 115.270],
+    ["M9", 212.830, 118.870],
+    ["M9", 219.080, 104.470],
+    ["M9", 219.080, 108.070],
+    ["M9", 219.080, 111.670],
+    ["M9", 219.080, 115.270],
+    ["M9", 219.080, 118.870],
+    ["M9", 262.830, 54.470],
+    ["M9", 262.830, 58.070],
+    ["M9", 262.830, 61.670],
+    ["M9", 262.830, 65.270],
+    ["M9", 262.830, 68.870],
+    ["M9", 269.080, 54.470],
+    ["M9", 269.080, 58.070],
+    ["M9", 269.080, 61.670],
+    ["M9", 269.080, 65.270],
+    ["M9", 269.080, 68.870],
+    ["M9", 262.830, 154.470],
+    ["M9", 262.830, 158.070],
+    ["M9", 262.830, 161.670],
+    ["M9", 262.830, 165.270],
+    ["M9", 262.830, 168.870],
+    ["M9", 269.080, 154.470],
+    ["M9", 269.080, 158.070],
+    ["M9", 269.080, 161.670],
+    ["M9", 269.080, 165.270],
+    ["M9", 269.080, 168.870],
+    ["M9", 312.830, 4.470],
+    ["M9", 312.830, 8.070],
+    ["M9", 312.830, 11.670],
+    ["M9", 312.830, 15.270],
+    ["M9", 312.830, 18.870],
+    ["M9", 319.080, 4.470],
+    ["M9", 319.080, 8.070],
+    ["M9", 319.080, 11.670],
+    ["M9", 319.080, 15.270],
+    ["M9", 319.080, 18.870],
+    ["M9", 312.830, 104.470],
+    ["M9", 312.830, 108.070],
+    ["M9", 312.830, 111.670],
+    ["M9", 312.830, 115.270],
+    ["M9", 312.830, 118.870],
+    ["M9", 319.080, 104.470],
+    ["M9", 319.080, 108.070],
+    ["M9", 319.080, 111.670],
+    ["M9", 319.080, 115.270],
+    ["M9", 319.080, 118.870],
+    ["M9", 362.830, 54.470],
+    ["M9", 362.830, 58.070],
+    ["M9", 362.830, 61.670],
+    ["M9", 362.830, 65.270],
+    ["M9", 362.830, 68.870],
+    ["M9", 369.080, 54.470],
+    ["M9", 369.080, 58.070],
+    ["M9", 369.080, 61.670],
+    ["M9", 369.080, 65.270],
+    ["M9", 369.080, 68.870],
+    ["M9", 362.830, 154.470],
+    ["M9", 362.830, 158.070],
+    ["M9", 362.830, 161.670],
+    ["M9", 362.830, 165.270],
+    ["M9", 362.830, 168.870],
+    ["M9", 369.080, 154.470],
+    ["M9", 369.080, 158.070],
+    ["M9", 369.080, 161.670],
+    ["M9", 369.080, 165.270],
+    ["M9", 369.080, 168.870],
+    ["M9", 412.830, 4.470],
+    ["M9", 412.830, 8.070],
+    ["M9", 412.830, 11.670],
+    ["M9", 412.830, 15.270],
+    ["M9", 412.830, 18.870],
+    ["M9", 419.080, 4.470],
+    ["M9", 419.080, 8.070],
+    ["M9", 419.080, 11.670],
+    ["M9", 419.080, 15.270],
+    ["M9", 419.080, 18.870],
+    ["M9", 412.830, 104.470],
+    ["M9", 412.830, 108.070],
+    ["M9", 412.830, 111.670],
+    ["M9", 412.830, 115.270],
+    ["M9", 412.830, 118.870],
+    ["M9", 419.080, 104.470],
+    ["M9", 419.080, 108.070],
+    ["M9", 419.080, 111.670],
+    ["M9", 419.080, 115.270],
+    ["M9", 419.080, 118.870],
+    ["M9", 462.830, 54.470],
+    ["M9", 462.830, 58.070],
+    ["M9", 462.830, 61.670],
+    ["M9", 462.830, 65.270],
+    ["M9", 462.830, 68.870],
+    ["M9", 469.080, 54.470],
+    ["M9", 469.080, 58.070],
+    ["M9", 469.080, 61.670],
+    ["M9", 469.080, 65.270],
+    ["M9", 469.080, 68.870],
+    ["M9", 462.830, 154.470],
+    ["M9", 462.830, 158.070],
+    ["M9", 462.830, 161.670],
+    ["M9", 462.830, 165.270],
+    ["M9", 462.830, 168.870],
+    ["M9", 469.080, 154.470],
+    ["M9", 469.080, 158.070],
+    ["M9", 469.080, 161.670],
+    ["M9", 469.080, 165.270],
+    ["M9", 469.080, 168.870],
+    ["M9", 512.830, 4.470],
+    ["M9", 512.830, 8.070],
+    ["M9", 512.830, 11.670],
+    ["M9", 512.830, 15.270],
+    ["M9", 512.830, 18.870],
+    ["M9", 519.080, 4.470],
+    ["M9", 519.080, 8.070],
+    ["M9", 519.080, 11.670],
+    ["M9", 519.080, 15.270],
+    ["M9", 519.080, 18.870],
+    ["M9", 512.830, 104.470],
+    ["M9", 512.830, 108.070],
+    ["M9", 512.830, 111.670],
+    ["M9", 512.830, 115.270],
+    ["M9", 512.830, 118.870],
+    ["M9", 519.080, 104.470],
+    ["M9", 519.080, 108.070],
+    ["M9", 519.080, 111.670],
+    ["M9", 519.080, 115.270],
+    ["M9", 519.080, 118.870],
+    ["M9", 562.830, 54.470],
+    ["M9", 562.830, 58.070],
+    ["M9", 562.830, 61.670],
+    ["M9", 562.830, 65.270],
+    ["M9", 562.830, 68.870],
+    ["M9", 569.080, 54.470],
+    ["M9", 569.080, 58.070],
+    ["M9", 569.080, 61.670],
+    ["M9", 569.080, 65.270],
+    ["M9", 569.080, 68.870],
+    ["M9", 562.830, 154.470],
+    ["M9", 562.830, 158.070],
+    ["M9", 562.830, 161.670],
+    ["M9", 562.830, 165.270],
+    ["M9", 562.830, 168.870],
+    ["M9", 569.080, 154.470],
+    ["M9", 569.080, 158.070],
+    ["M9", 569.080, 161.670],
+    ["M9", 569.080, 165.270],
+    ["M9", 569.080, 168.870]
 ]
 sources.VSS = [
-    ["M9", 4.240, 56.090],
-    ["M9", 4.240, 59.690],
-    ["M9", 4.240, 63.290],
-    ["M9", 4.240, 66.890],
-    ["M9", 4.240, 70.490],
-    ["M9", 10.490, 56.090],
-    ["M9", 10.490, 59.690],
-    ["M9", 10.490, 63.290],
-    ["M9", 10.490, 66.890],
-    ["M9", 10.490, 70.490],
-    ["M9", 4.240, 156.090],
-    ["M9", 4.240, 159.690],
-    ["M9", 4.240, 163.290],
-    ["M9", 4.240, 166.890],
-    ["M9", 4.240, 170.490],
-    ["M9", 10.490, 156.090],
-    ["M9", 10.490, 159.690],
-    ["M9", 10.490, 163.290],
-    ["M9", 10.490, 166.890],
-    ["M9", 10.490, 170.490],
-    ["M9", 54.240, 6.090],
-    ["M9", 54.240, 9.690],
-    ["M9", 54.240, 13.290],
-    ["M9", 54.240, 16.890],
-    ["M9", 54.240, 20.490],
-    ["M9", 60.490, 6.090],
-    ["M9", 60.490, 9.690],
-    ["M9", 60.490, 13.290],
-    ["M9", 60.490, 16.890],
-    ["M9", 60.490, 20.490],
-    ["M9", 54.240, 106.090],
-    ["M9", 54.240, 109.690],
-    ["M9", 54.240, 113.290],
-    ["M9", 54.240, 116.890],
-    ["M9", 54.240, 120.490],
-    ["M9", 60.490, 106.090],
-    ["M9", 60.490, 109.690],
-    ["M9", 60.490, 113.290],
-    ["M9", 60.490, 116.890],
-    ["M9", 60.490, 120.490],
-    ["M9", 104.240, 56.090],
-    ["M9", 104.240, 59.690],
-    ["M9", 104.240, 63.290],
-    ["M9", 104.240, 66.890],
-    ["M9", 104.240, 70.490],
-    ["M9", 110.490, 56.090],
-    ["M9", 110.490, 59.690],
-    ["M9", 110.490, 63.290],
-    ["M9", 110.490, 66.890],
-    ["M9", 110.490, 70.490],
-    ["M9", 104.240, 156.090],
-    ["M9", 104.240, 159.690],
-    ["M9", 104.240, 163.290],
-    ["M9", 104.240, 166.890],
-    ["M9", 104.240, 170.490],
-    ["M9", 110.490, 156.090],
-    ["M9", 110.490, 159.690],
-    ["M9", 110.490, 163.290],
-    ["M9", 110.490, 166.890],
-    ["M9", 110.490, 170.490],
-    ["M9", 154.240, 6.090],
-    ["M9", 154.240, 9.690],
-    ["M9", 154.240, 13.290],
-    ["M9", 154.240, 16.890],
-    ["M9", 154.240, 20.490],
-    ["M9", 160.490, 6.090],
-    ["M9", 160.490, 9.690],
-    ["M9", 160.490, 13.290],
-    ["M9", 160.490, 16.890],
-    ["M9", 160.490, 20.490],
-    ["M9", 154.240, 106.090],
-    ["M9", 154.240, 109.690],
-    ["M9", 154.240, 113.290],
-    ["M9", 154.240, 116.890],
-    ["M9", 154.240, 120.490],
-    ["M9", 160.490, 106.090],
-    ["M9", 160.490, 109.690],
-    ["M9", 160.490, 113.290],
-    ["M9", 160.490, 116.890],
-    ["M9", 160.490, 120.490],
-    ["M9", 204.240, 56.090],
-    ["M9", 204.240, 59.690],
-    ["M9", 204.240, 63.290],
-    ["M9", 204.240, 66.890],
-    ["M9", 204.240, 70.490],
-    ["M9", 210.490, 56.090],
-    ["M9", 210.490, 59.690],
-    ["M9", 210.490, 63.290],
-    ["M9", 210.490, 66.890],
-    ["M9", 210.490, 70.490],
-    ["M9", 204.240, 156.090],
-    ["M9", 204.240, 159.690],
-    ["M9", 204.240, 163.290],
-    ["M9", 204.240, 166.890],
-    ["M9", 204.240, 170.490],
-    ["M9", 210.490, 156.090],
-    ["M9", 210.490, 159.690],
-    ["M9", 210.490, 163.290],
-    ["M9", 210.490, 166.890],
-    ["M9", 210.490, 170.490],
-    ["M9", 254.240, 6.090],
-    ["M9", 254.240, 9.690],
-    ["M9", 254.240, 13.290],
-    ["M9", 254.240, 16.890],
-    ["M9", 254.240, 20.490],
-    ["M9", 260.490, 6.090],
-    ["M9", 260.490, 9.690],
-    ["M9", 260.490, 13.290],
-    ["M9", 260.490, 16.890],
-    ["M9", 260.490, 20.490],
-    ["M9", 254.240, 106.090],
-    ["M9", 254.240, 109.690],
-    ["M9", 254.240, 113.290],
-    ["M9", 254.240, 116.890],
-    ["M9", 254.240, 120.490],
-    ["M9", 260.490, 106.090],
-    ["M9", 260.490, 109.690],
-    ["M9", 260.490, 113.290],
-    ["M9", 260.490, 116.890],
-    ["M9", 260.490, 120.490],
-    ["M9", 304.240, 56.090],
-    ["M9", 304.240, 59.690],
-    ["M9", 304.240, 63.290],
-    ["M9", 304.240, 66.890],
-    ["M9", 304.240, 70.490],
-    ["M9", 310.490, 56.090],
-    ["M9", 310.490, 59.690],
-    ["M9", 310.490, 63.290],
-    ["M9", 310.490, 66.890],
-    ["M9", 310.490, 70.490],
-    ["M9", 304.240, 156.090],
-    ["M9", 304.240, 159.690],
-    ["M9", 304.240, 163.290],
-    ["M9", 304.240, 166.890],
-    ["M9", 304.240, 170.490],
-    ["M9", 310.490, 156.090],
-    ["M9", 310.490, 159.690],
-    ["M9", 310.490, 163.290],
-    ["M9", 310.490, 166.890],
-    ["M9", 310.490, 170.490],
-    ["M9", 354.240, 6.090],
-    ["M9", 354.240, 9.690],
-    ["M9", 354.240, 13.290],
-    ["M9", 354.240, 16.890],
-    ["M9", 354.240, 20.490],
-    ["M9", 360.490, 6.090],
-    ["M9", 360.490, 9.690],
-    ["M9", 360.490, 13.290],
-    ["M9", 360.490, 16.890],
-    ["M9", 360.490, 20.490],
-    ["M9", 354.240, 106.090],
-    ["M9", 354.240, 109.690],
-    ["M9", 354.240, 113.290],
-    ["M9", 354.240, 116.890],
-    ["M9", 354.240, 120.490],
-    ["M9", 360.490, 106.090],
-    ["M9", 360.490, 109.690],
-    ["M9", 360.490, 113.290],
-    ["M9", 360.490, 116.890],
-    ["M9", 360.490, 120.490],
-    ["M9", 404.240, 56.090],
-    ["M9", 404.240, 59.690],
-    ["M9", 404.240, 63.290],
-    ["M9", 404.240, 66.890],
-    ["M9", 404.240, 70.490],
-    ["M9", 410.490, 56.090],
-    ["M9", 410.490, 59.690],
-    ["M9", 410.490, 63.290],
-    ["M9", 410.490, 66.890],
-    ["M9", 410.490, 70.490],
-    ["M9", 404.240, 156.090],
-    ["M9", 404.240, 159.690],
-    ["M9", 404.240, 163.290],
-    ["M9", 404.240, 166.890],
-    ["M9", 404.240, 170.490],
-    ["M9", 410.490, 156.090],
-    ["M9", 410.490, 159.690],
-    ["M9", 410.490, 163.290],
-    ["M9", 410.490, 166.890],
-    ["M9", 410.490, 170.490],
-    ["M9", 454.240, 6.090],
-    ["M9", 454.240, 9.690],
-    ["M9", 454.240, 13.290],
-    ["M9", 454.240, 16.890],
-    ["M9", 454.240, 20.490],
-    ["M9", 460.490, 6.090],
-    ["M9", 460.490, 9.690],
-    ["M9", 460.490, 13.290],
-    ["M9", 460.490, 16.890],
-    ["M9", 460.490, 20.490],
-    ["M9", 454.240, 106.090],
-    ["M9", 454.240, 109.690],
-    ["M9", 454.240, 113.290],
-    ["M9", 454.240, 116.890],
-    ["M9", 454.240, 120.490],
-    ["M9", 460.490, 106.090],
-    ["M9", 460.490, 109.690],
-    ["M9", 460.490, 113.290],
-    ["M9", 460.490, 116.890],
-    ["M9", 460.490, 120.490],
-    ["M9", 504.240, 56.090],
-    ["M9", 504.240, 59.690],
-    ["M9", 504.240, 63.290],
-    ["M9", 504.240, 66.890],
-    ["M9", 504.240, 70.490],
-    ["M9", 510.490, 56.090],
-    ["M9", 510.490, 59.690],
-    ["M9", 510.490, 63.290],
-    ["M9", 510.490, 66.890],
-    ["M9", 510.490, 70.490],
-    ["M9", 504.240, 156.090],
-    ["M9", 504.240, 159.690],
-    ["M9", 504.240, 163.290],
-    ["M9", 504.240, 166.890],
-    ["M9", 504.240, 170.490],
-    ["M9", 510.490, 156.090],
-    ["M9", 510.490, 159.690],
-    ["M9", 510.490, 163.290],
-    ["M9", 510.490, 166.890],
-    ["M9", 510.490, 170.490],
-    ["M9", 554.240, 6.090],
-    ["M9", 554.240, 9.690],
-    ["M9", 554.240, 13.290],
-    ["M9", 554.240, 16.890],
-    ["M9", 554.240, 20.490],
-    ["M9", 560.490, 6.090],
-    ["M9", 560.490, 9.690],
-    ["M9", 560.490, 13.290],
-    ["M9", 560.490, 16.890],
-    ["M9", 560.490, 20.490],
-    ["M9", 554.240, 106.090],
-    ["M9", 554.240, 109.690],
-    ["M9", 554.240, 113.290],
-    ["M9", 554.240, 116.890],
-    ["M9", 554.240, 120.490],
-    ["M9", 560.490, 106.090],
-    ["M9", 560.490, 109.690],
-    ["M9", 560.490, 113.290],
-    ["M9", 560.490, 116.890],
-    ["M9", 560.490, 120.490],
-    ["M9", 604.240, 56.090],
-    ["M9", 604.240, 59.690],
-    ["M9", 604.240, 63.290],
-    ["M9", 604.240, 66.890],
-    ["M9", 604.240, 70.490],
-    ["M9", 604.240, 156.090],
-    ["M9", 604.240, 159.690],
-    ["M9", 604.240, 163.290],
-    ["M9", 604.240, 166.890],
-    ["M9", 604.240, 170.490]
+    ["M9", 16.280, 54.470],
+    ["M9", 16.280, 58.070],
+    ["M9", 16.280, 61.670],
+    ["M9", 16.280, 65.270],
+    ["M9", 16.280, 68.870],
+    ["M9", 22.530, 54.470],
+    ["M9", 22.530, 58.070],
+    ["M9", 22.530, 61.670],
+    ["M9", 22.530, 65.270],
+    ["M9", 22.530, 68.870],
+    ["M9", 16.280, 154.470],
+    ["M9", 16.280, 158.070],
+    ["M9", 16.280, 161.670],
+    ["M9", 16.280, 165.270],
+    ["M9", 16.280, 168.870],
+    ["M9", 22.530, 154.470],
+    ["M9", 22.530, 158.070],
+    ["M9", 22.530, 161.670],
+    ["M9", 22.530, 165.270],
+    ["M9", 22.530, 168.870],
+    ["M9", 66.280, 4.470],
+    ["M9", 66.280, 8.070],
+    ["M9", 66.280, 11.670],
+    ["M9", 66.280, 15.270],
+    ["M9", 66.280, 18.870],
+    ["M9", 72.530, 4.470],
+    ["M9", 72.530, 8.070],
+    ["M9", 72.530, 11.670],
+    ["M9", 72.530, 15.270],
+    ["M9", 72.530, 18.870],
+    ["M9", 66.280, 104.470],
+    ["M9", 66.280, 108.070],
+    ["M9", 66.280, 111.670],
+    ["M9", 66.280, 115.270],
+    ["M9", 66.280, 118.870],
+    ["M9", 72.530, 104.470],
+    ["M9", 72.530, 108.070],
+    ["M9", 72.530, 111.670],
+    ["M9", 72.530, 115.270],
+    ["M9", 72.530, 118.870],
+    ["M9", 116.280, 54.470],
+    ["M9", 116.280, 58.070],
+    ["M9", 116.280, 61.670],
+    ["M9", 116.280, 65.270],
+    ["M9", 116.280, 68.870],
+    ["M9", 122.530, 54.470],
+    ["M9", 122.530, 58.070],
+    ["M9", 122.530, 61.670],
+    ["M9", 122.530, 65.270],
+    ["M9", 122.530, 68.870],
+    ["M9", 116.280, 154.470],
+    ["M9", 116.280, 158.070],
+    ["M9", 116.280, 161.670],
+    ["M9", 116.280, 165.270],
+    ["M9", 116.280, 168.870],
+    ["M9", 122.530, 154.470],
+    ["M9", 122.530, 158.070],
+    ["M9", 122.530, 161.670],
+    ["M9", 122.530, 165.270],
+    ["M9", 122.530, 168.870],
+    ["M9", 166.280, 4.470],
+    ["M9", 166.280, 8.070],
+    ["M9", 166.280, 11.670],
+    ["M9", 166.280, 15.270],
+    ["M9", 166.280, 18.870],
+    ["M9", 172.530, 4.470],
+    ["M9", 172.530, 8.070],
+    ["M9", 172.530, 11.670],
+    ["M9", 172.530, 15.270],
+    ["M9", 172.530, 18.870],
+    ["M9", 166.280, 104.470],
+    ["M9", 166.280, 108.070],
+    ["M9", 166.280, 111.670],
+    ["M9", 166.280, 115.270],
+    ["M9", 166.280, 118.870],
+    ["M9", 172.530, 104.470],
+    ["M9", 172.530, 108.070],
+    ["M9", 172.530, 111.670],
+    ["M9", 172.530, 115.270],
+    ["M9", 172.530, 118.870],
+    ["M9", 216.280, 54.470],
+    ["M9", 216.280, 58.070],
+    ["M9", 216.280, 61.670],
+    ["M9", 216.280, 65.270],
+    ["M9", 216.280, 68.870],
+    ["M9", 222.530, 54.470],
+    ["M9", 222.530, 58.070],
+    ["M9", 222.530, 61.670],
+    ["M9", 222.530, 65.270],
+    ["M9", 222.530, 68.870],
+    ["M9", 216.280, 154.470],
+    ["M9", 216.280, 158.070],
+    ["M9", 216.280, 161.670],
+    ["M9", 216.280, 165.270],
+    ["M9", 216.280, 168.870],
+    ["M9", 222.530, 154.470],
+    ["M9", 222.530, 158.070],
+    ["M9", 222.530, 161.670],
+    ["M9", 222.530, 165.270],
+    ["M9", 222.530, 168.870],
+    ["M9", 266.280, 4.470],
+    ["M9", 266.280, 8.070],
+    ["M9", 266.280, 11.670],
+    ["M9", 266.280, 15.270],
+    ["M9", 266.280, 18.870],
+    ["M9", 272.530, 4.470],
+    ["M9", 272.530, 8.070],
+    ["M9", 272.530, 11.670],
+    ["M9", 272.530, 15.270],
+    ["M9", 272.530, 18.870],
+    ["M9", 266.280, 104.470],
+    ["M9", 266.280, 108.070],
+    ["M9", 266.280, 111.670],
+    ["M9", 266.280, 115.270],
+    ["M9", 266.280, 118.870],
+    ["M9", 272.530, 104.470],
+    ["M9", 272.530, 108.070],
+    ["M9", 272.530, 111.670],
+    ["M9", 272.530, 115.270],
+    ["M9", 272.530, 118.870],
+    ["M9", 316.280, 54.470],
+    ["M9", 316.280, 58.070],
+    ["M9", 316.280, 61.670],
+    ["M9", 316.280, 65.270],
+    ["M9", 316.280, 68.870],
+    ["M9", 322.530, 54.470],
+    ["M9", 322.530, 58.070],
+    ["M9", 322.530, 61.670],
+    ["M9", 322.530, 65.270],
+    ["M9", 322.530, 68.870],
+    ["M9", 316.280, 154.470],
+    ["M9", 316.280, 158.070],
+    ["M9", 316.280, 161.670],
+    ["M9", 316.280, 165.270],
+    ["M9", 316.280, 168.870],
+    ["M9", 322.530, 154.470],
+    ["M9", 322.530, 158.070],
+    ["M9", 322.530, 161.670],
+    ["M9", 322.530, 165.270],
+    ["M9", 322.530, 168.870],
+    ["M9", 366.280, 4.470],
+    ["M9", 366.280, 8.070],
+    ["M9", 366.280, 11.670],
+    ["M9", 366.280, 15.270],
+    ["M9", 366.280, 18.870],
+    ["M9", 372.530, 4.470],
+    ["M9", 372.530, 8.070],
+    ["M9", 372.530, 11.670],
+    ["M9", 372.530, 15.270],
+    ["M9", 372.530, 18.870],
+    ["M9", 366.280, 104.470],
+    ["M9", 366.280, 108.070],
+    ["M9", 366.280, 111.670],
+    ["M9", 366.280, 115.270],
+    ["M9", 366.280, 118.870],
+    ["M9", 372.530, 104.470],
+    ["M9", 372.530, 108.070],
+    ["M9", 372.530, 111.670],
+    ["M9", 372.530, 115.270],
+    ["M9", 372.530, 118.870],
+    ["M9", 416.280, 54.470],
+    ["M9", 416.280, 58.070],
+    ["M9", 416.280, 61.670],
+    ["M9", 416.280, 65.270],
+    ["M9", 416.280, 68.870],
+    ["M9", 422.530, 54.470],
+    ["M9", 422.530, 58.070],
+    ["M9", 422.530, 61.670],
+    ["M9", 422.530, 65.270],
+    ["M9", 422.530, 68.870],
+    ["M9", 416.280, 154.470],
+    ["M9", 416.280, 158.070],
+    ["M9", 416.280, 161.670],
+    ["M9", 416.280, 165.270],
+    ["M9", 416.280, 168.870],
+    ["M9", 422.530, 154.470],
+    ["M9", 422.530, 158.070],
+    ["M9", 422.530, 161.670],
+    ["M9", 422.530, 165.270],
+    ["M9", 422.530, 168.870],
+    ["M9", 466.280, 4.470],
+    ["M9", 466.280, 8.070],
+    ["M9", 466.280, 11.670],
+    ["M9", 466.280, 15.270],
+    ["M9", 466.280, 18.870],
+    ["M9", 472.530, 4.470],
+    ["M9", 472.530, 8.070],
+    ["M9", 472.530, 11.670],
+    ["M9", 472.530, 15.270],
+    ["M9", 472.530, 18.870],
+    ["M9", 466.280, 104.470],
+    ["M9", 466.280, 108.070],
+    ["M9", 466.280, 111.670],
+    ["M9", 466.280, 115.270],
+    ["M9", 466.280, 118.870],
+    ["M9", 472.530, 104.470],
+    ["M9", 472.530, 108.070],
+    ["M9", 472.530, 111.670],
+    ["M9", 472.530, 115.270],
+    ["M9", 472.530, 118.870],
+    ["M9", 516.280, 54.470],
+    ["M9", 516.280, 58.070],
+    ["M9", 516.280, 61.670],
+    ["M9", 516.280, 65.270],
+    ["M9", 516.280, 68.870],
+    ["M9", 522.530, 54.470],
+    ["M9", 522.530, 58.070],
+    ["M9", 522.530, 61.670],
+    ["M9", 522.530, 65.270],
+    ["M9", 522.530, 68.870],
+    ["M9", 516.280, 154.470],
+    ["M9", 516.280, 158.070],
+    ["M9", 516.280, 161.670],
+    ["M9", 516.280, 165.270],
+    ["M9", 516.280, 168.870],
+    ["M9", 522.530, 154.470],
+    ["M9", 522.530, 158.070],
+    ["M9", 522.530, 161.670],
+    ["M9", 522.530, 165.270],
+    ["M9", 522.530, 168.870],
+    ["M9", 566.280, 4.470],
+    ["M9", 566.280, 8.070],
+    ["M9", 566.280, 11.670],
+    ["M9", 566.280, 15.270],
+    ["M9", 566.280, 18.870],
+    ["M9", 572.530, 4.470],
+    ["M9", 572.530, 8.070],
+    ["M9", 572.530, 11.670],
+    ["M9", 572.530, 15.270],
+    ["M9", 572.530, 18.870],
+    ["M9", 566.280, 104.470],
+    ["M9", 566.280, 108.070],
+    ["M9", 566.280, 111.670],
+    ["M9", 566.280, 115.270],
+    ["M9", 566.280, 118.870],
+    ["M9", 572.530, 104.470],
+    ["M9", 572.530, 108.070],
+    ["M9", 572.530, 111.670],
+    ["M9", 572.530, 115.270],
+    ["M9", 572.530, 118.870]
 ]
 
 # HAND-OFF VIEWS

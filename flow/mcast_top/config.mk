@@ -54,14 +54,14 @@ SRAM_HEIGHT := $(shell awk '$$1 == "SIZE" {print $$4; exit}' $(FLOW_HOME)/platfo
 TILE_CHANNEL = 6.48
 CORE_MARGIN = 1.08
 export TREE_BAND = 10.8
-WRITER_BAND = 6.48
+WRITER_BAND ?= 6.48
 # Half a channel and more, so that no row is left between two tiles.
 export MACRO_ROWS_HALO_X = 3.30
 # Farther than the macro grids' halo, so the first rail beside a macro still
 # meets a strap.
 export MACRO_ROWS_HALO_Y = 1.35
 # A tile's 312 link buffers, 0.27 um wide, fill 84 um of row under its
-# 70.47 um edge at a mean pin pitch of 0.22 um, so they need at least two rows.
+# 67.23 um edge at a mean pin pitch of 0.21 um, so they need at least two rows.
 # The tap step drops an area of fewer than four rows, so the band has four
 # above the rows that the row halo clears over the tiles.
 export LINK_BAND_ROWS = 4
@@ -112,6 +112,7 @@ export CTS_BUF_LIST = BUFx12f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx4_ASAP7_75t_R
 # spend skew on data paths.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {$(CTS_BUF_LIST)} -max_skew 25
 export HOLD_SLACK_MARGIN = 10
+export TILE_CLOCK_DELAY_CELL = BUFx4_ASAP7_75t_R
 
 # ROUTING
 export MIN_ROUTING_LAYER = M2

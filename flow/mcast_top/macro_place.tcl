@@ -11,46 +11,23 @@ proc microns {value} {
     return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}]
 }
 
-# Shift of x that puts the centre of a pin of the master on a track of its
-# layer. Mirrored copies need it as much as upright ones.
-proc track_shift {master x orientation} {
-    set block [ord::get_db_block]
-    foreach mterm [$master getMTerms] {
-        if {[$mterm getSigType] ne "SIGNAL"} continue
-        set box [lindex [[lindex [$mterm getMPins] 0] getGeometry] 0]
-        set layer [$box getTechLayer]
-        if {[$layer getDirection] ne "VERTICAL"} continue
-        set grid [$block findTrackGrid $layer]
-        lassign [$grid getGridX] first second
-        set pitch [microns [expr {$second - $first}]]
-        set offset [microns $first]
-        set pin [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
-        if {$orientation eq "MY"} {
-            set pin [expr {[microns [$master getWidth]] - $pin}]
-        }
-        set off [expr {fmod($x + $pin - $offset, $pitch)}]
-        if {$off > $pitch / 2} { set off [expr {$off - $pitch}] }
-        return [expr {-$off}]
-    }
-    return 0.0
-}
-
 # TILE ROW
-# Tiles 0 to 3 stand upright and 4 to 7 are mirrored, so that the south pins
-# of both halves lie alike towards the root below the gap between tiles 3 and 4.
-# The row stands under the band of link buffers.
+# Every tile stands upright under the band of link buffers. The tile's north
+# pins alternate between M3 and M5, and only an upright tile at a multiple of
+# 0.144 um (both track pitches) puts every pin of both layers on the top's
+# tracks. A mirrored tile cannot, since the two layers' track offsets differ.
 set tile_master [[$block findInst u_tile_0] getMaster]
 set tile_width [microns [$tile_master getWidth]]
 set tile_height [microns [$tile_master getHeight]]
 set tile_channel [expr {($core_right - $core_left - 8 * $tile_width) / 7}]
 set tile_bottom [expr {$core_top - $::env(LINK_BAND) - $tile_height}]
+set track_step 0.144
 for {set k 0} {$k < 8} {incr k} {
-    set orientation [expr {$k < 4 ? "R0" : "MY"}]
     set x [expr {$core_left + $k * ($tile_width + $tile_channel)}]
-    set x [expr {round(($x + [track_shift $tile_master $x $orientation]) * 1000) / 1000.0}]
-    if {$x < $core_left} { set x [expr {$x + 0.048}] }
-    if {$x + $tile_width > $core_right} { set x [expr {$x - 0.048}] }
-    place_macro -macro_name u_tile_$k -location [list $x $tile_bottom] -orientation $orientation -exact
+    set x [expr {round($x / $track_step) * $track_step}]
+    if {$x < $core_left} { set x [expr {$x + $track_step}] }
+    if {$x + $tile_width > $core_right} { set x [expr {$x - $track_step}] }
+    place_macro -macro_name u_tile_$k -location [list [format %.3f $x] $tile_bottom] -orientation R0 -exact
 }
 
 # SRAM ROW

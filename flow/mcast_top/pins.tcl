@@ -27,7 +27,9 @@ proc on_tracks {count middle step offset pitch} {
 
 # NORTH: CORE LINKS
 # Core n is served by tile n/2, so port bit b of a field of width w per core
-# is bit b mod 2w of that tile's port, and the pin goes straight above it.
+# is bit b mod 2w of that tile's port, and the pin goes straight above it, on
+# the nearest free M5 track, since half the tile's pins are on M3 and an M3
+# and an M5 pin can stand together after a tile strap.
 set link_width {link_data 144 link_bytes 5 link_tag 3}
 foreach name [port_bits link_*] {
     regexp {^(\w+)\[(\d+)\]$} $name -> field bit
@@ -37,6 +39,12 @@ foreach name [port_bits link_*] {
     set iterm [$tile_inst findITerm "$field\[[expr {$bit % (2 * $width)}]\]"]
     set box [$iterm getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set track [expr {round(($x - 0.012) / 0.048)}]
+    for {set step 1} {[info exists link_track_taken($track)]} {incr step} {
+        set track [expr {$track + ($step % 2 ? $step : -$step)}]
+    }
+    set link_track_taken($track) $name
+    set x [expr {0.012 + $track * 0.048}]
     place_pin -pin_name $name -layer M5 -location [list $x [expr {$die_top - $pin_depth / 2}]] -pin_size [list 0.024 $pin_depth]
 }
 
