@@ -79,6 +79,42 @@ clock-report:
 	done; \
 	exit $$failed
 
+# WORST PATHS OF THE TOP
+# The top with its own parasitics and its tiles and SRAMs as Liberty views,
+# one session for each mode and corner. Setup is read at the slow corner and
+# hold at both, on flops and macros only.
+PATH_MODES ?= func shift capture bist
+PATH_CORNERS ?= slow fast
+PATH_DIR = $(CHECK_DIR)/paths
+PATH_SDC ?= constraints/mcast_top_$$mode.sdc
+PATH_TILE_VIEWS ?= $(abspath $(BUILD))/tile/views
+PATH_SECTIONS_slow = setup:flop_to_flop setup:macro_to_flop setup:flop_to_macro setup:input_to_register \
+	setup:register_to_output
+PATH_SECTIONS = hold:flop_to_flop hold:macro_to_flop hold:flop_to_macro hold:input_to_register \
+	hold:register_to_output
+
+.PHONY: worst-paths
+worst-paths:
+	mkdir -p $(PATH_DIR)
+	failed=0; \
+	for mode in $(PATH_MODES); do \
+		for corner in $(PATH_CORNERS); do \
+			log=$(PATH_DIR)/$${mode}_$$corner.log; \
+			view=$(PATH_TILE_VIEWS)/mcast_tile_$$( [ $$corner = slow ] && echo SS || echo FF ).lib; \
+			MODE=$$mode CORNER=$$corner SDC_FILE=$(PATH_SDC) PLATFORM_DIR=$(CHECK_PLATFORM) DESIGN=mcast_top \
+			NETLIST=$(TOP_NETLIST) SPEF=$(TOP_SPEF) MACRO_LIBS="$$view $(CHECK_SRAM_LIBS)" \
+			CLOCK_TREE_BUILT=$(CLOCK_TREE_BUILT) sta -no_init -exit -threads $(THREADS) scripts/worst_paths.tcl \
+				> $$log 2>&1 || failed=1; \
+			grep -E "^worst_paths:" $$log; \
+			sections="$(PATH_SECTIONS)"; [ $$corner = slow ] && sections="$(PATH_SECTIONS_slow) $$sections"; \
+			for section in $$sections; do \
+				grep -qE "^worst_paths: $$mode +$${section%%:*} +$${section#*:} " $$log \
+					|| { echo "worst_paths: FAIL no $${section%%:*} $${section#*:} line in $$mode at $$corner ($$log)"; failed=1; }; \
+			done; \
+		done; \
+	done; \
+	exit $$failed
+
 # FLOORPLAN FIGURES
 # Utilization and channels on the placed layout, which still holds the scan
 # netlist without the tree and hold buffers.
