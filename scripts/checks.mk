@@ -88,6 +88,9 @@ PATH_CORNERS ?= slow fast
 PATH_DIR = $(CHECK_DIR)/paths
 PATH_SDC ?= constraints/mcast_top_$$mode.sdc
 PATH_TILE_VIEWS ?= $(abspath $(BUILD))/tile/views
+PATH_STA = PLATFORM_DIR=$(CHECK_PLATFORM) DESIGN=mcast_top NETLIST=$(TOP_NETLIST) SPEF=$(TOP_SPEF) \
+	MACRO_LIBS="$(PATH_TILE_VIEWS)/mcast_tile_$$( [ $$CORNER = slow ] && echo SS || echo FF ).lib $(CHECK_SRAM_LIBS)" \
+	CLOCK_TREE_BUILT=$(CLOCK_TREE_BUILT) sta -no_init -exit -threads $(THREADS) scripts/worst_paths.tcl
 PATH_SECTIONS_slow = setup:flop_to_flop setup:macro_to_flop setup:flop_to_macro setup:input_to_register \
 	setup:register_to_output
 PATH_SECTIONS = hold:flop_to_flop hold:macro_to_flop hold:flop_to_macro hold:input_to_register \
@@ -100,15 +103,11 @@ worst-paths:
 	for mode in $(PATH_MODES); do \
 		for corner in $(PATH_CORNERS); do \
 			log=$(PATH_DIR)/$${mode}_$$corner.log; \
-			view=$(PATH_TILE_VIEWS)/mcast_tile_$$( [ $$corner = slow ] && echo SS || echo FF ).lib; \
-			MODE=$$mode CORNER=$$corner SDC_FILE=$(PATH_SDC) PLATFORM_DIR=$(CHECK_PLATFORM) DESIGN=mcast_top \
-			NETLIST=$(TOP_NETLIST) SPEF=$(TOP_SPEF) MACRO_LIBS="$$view $(CHECK_SRAM_LIBS)" \
-			CLOCK_TREE_BUILT=$(CLOCK_TREE_BUILT) sta -no_init -exit -threads $(THREADS) scripts/worst_paths.tcl \
-				> $$log 2>&1 || failed=1; \
+			MODE=$$mode CORNER=$$corner SDC_FILE=$(PATH_SDC) $(PATH_STA) > $$log 2>&1 || failed=1; \
 			grep -E "^worst_paths:" $$log; \
 			sections="$(PATH_SECTIONS)"; [ $$corner = slow ] && sections="$(PATH_SECTIONS_slow) $$sections"; \
 			for section in $$sections; do \
-				grep -qE "^worst_paths: $$mode +$${section%%:*} +$${section#*:} " $$log \
+				grep -qE "^worst_paths: $$mode +$$corner +$${section%%:*} +$${section#*:} " $$log \
 					|| { echo "worst_paths: FAIL no $${section%%:*} $${section#*:} line in $$mode at $$corner ($$log)"; failed=1; }; \
 			done; \
 		done; \
@@ -167,7 +166,7 @@ checks-fig:
 # fails with the expected message.
 SELFTEST_DIR = $(CHECK_DIR)/selftest
 SELFTEST_CASES = vt-over vt-unknown vt-missing flat-missing flat-unlinked flat-unannotated flat-slack \
-	clock-missing clock-late floorplan-channel floorplan-utilization floorplan-missing
+	clock-missing clock-late floorplan-channel floorplan-utilization floorplan-missing paths-no-clock
 
 .PHONY: checks-fig-selftest
 checks-fig-selftest:
@@ -261,3 +260,7 @@ selftest-floorplan-missing:
 	$(call expect_failure,floorplan-missing,missing input,\
 		LEVEL=mcast_top DEF_FILE=$(SELFTEST_DIR)/no_such.def PLATFORM_DIR=$(CHECK_PLATFORM) \
 		MACRO_LEFS="$(FLOORPLAN_LEFS_mcast_top)" openroad -no_init -exit scripts/floorplan_figures.tcl)
+
+selftest-paths-no-clock:
+	$(call expect_failure,paths-no-clock,no setup path flop_to_flop in func at slow,\
+		MODE=func CORNER=slow SDC_FILE=tests/cases/no_clock.sdc $(PATH_STA))

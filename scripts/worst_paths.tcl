@@ -50,7 +50,7 @@ proc report_worst {side group from to} {
     fail "no $label path $group in $::mode at $::corner"
     return
   }
-  puts [format "worst_paths: %-8s %-6s %-20s %9.1f  %s -> %s" $::mode $label $group {*}$worst]
+  puts [format "worst_paths: %-8s %-5s %-6s %-19s %8.1f  %s -> %s" $::mode $::corner $label $group {*}$worst]
 }
 
 # ENDPOINT SETS
