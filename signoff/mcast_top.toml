@@ -717,3 +717,11 @@ command = "make clock-report LEVEL=mcast_top CLOCK_CORNERS=slow THREADS=1"
 says = "u_tile_3 flops arrive"
 release = true
 needs = ["build/top/orfs/results/asap7/mcast_top/base/6_final.v", "build/top/orfs/results/asap7/mcast_top/base/6_final.spef", "build/tile/orfs/results/asap7/mcast_tile/base/6_final.v", "build/tile/orfs/results/asap7/mcast_tile/base/6_final.spef"]
+
+[[fault]]
+name = "paths_no_clock"
+build = "cp tests/cases/no_clock.sdc constraints/mcast_top_func.sdc"
+command = "make worst-paths PATH_MODES=func PATH_CORNERS=slow THREADS=1"
+says = "no setup path flop_to_flop"
+release = true
+needs = ["build/top/orfs/results/asap7/mcast_top/base/6_final.v", "build/top/orfs/results/asap7/mcast_top/base/6_final.spef", "build/tile/views/mcast_tile_SS.lib"]
