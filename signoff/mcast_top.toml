@@ -666,14 +666,13 @@ command = "make floorplan-figures LEVEL=mcast_top THREADS=1"
 says = "channel of 12.00 um before u_tile_5"
 needs = ["build/top/orfs/results/asap7/mcast_top/base/3_place.def"]
 
-# Flat timing and the clock report read the whole design with its parasitics
-# for a few minutes each, so they run only with --release.
+# Flat timing, the clock report and the path report read the design with its
+# parasitics, a few minutes for each clean or faulty run on one thread.
 [[fault]]
 name = "flat_spef_missing"
 build = "rm build/top/orfs/results/asap7/mcast_top/base/6_final.spef"
 command = "make flat-timing FLAT_MODES=func FLAT_CORNERS=slow THREADS=1"
 says = "missing input"
-release = true
 needs = ["build/top/orfs/results/asap7/mcast_top/base/6_final.v", "build/top/orfs/results/asap7/mcast_top/base/6_final.spef", "build/tile/orfs/results/asap7/mcast_tile/base/6_final.v", "build/tile/orfs/results/asap7/mcast_tile/base/6_final.spef"]
 
 [[fault]]
@@ -681,7 +680,6 @@ name = "flat_tile_unlinked"
 build = "python3 tests/cases/bad_inputs.py unknown-cell build/tile/orfs/results/asap7/mcast_tile/base/6_final.v build/tile/orfs/results/asap7/mcast_tile/base/6_final.v"
 command = "make flat-timing FLAT_MODES=func FLAT_CORNERS=slow THREADS=1"
 says = "is not linked"
-release = true
 needs = ["build/top/orfs/results/asap7/mcast_top/base/6_final.v", "build/top/orfs/results/asap7/mcast_top/base/6_final.spef", "build/tile/orfs/results/asap7/mcast_tile/base/6_final.v", "build/tile/orfs/results/asap7/mcast_tile/base/6_final.spef"]
 
 [[fault]]
@@ -689,7 +687,6 @@ name = "flat_tile_net_unannotated"
 build = "python3 tests/cases/bad_inputs.py drop-net build/tile/orfs/results/asap7/mcast_tile/base/6_final.spef build/tile/orfs/results/asap7/mcast_tile/base/6_final.spef"
 command = "make flat-timing FLAT_MODES=func FLAT_CORNERS=slow THREADS=1"
 says = "has loads and no parasitics"
-release = true
 needs = ["build/top/orfs/results/asap7/mcast_top/base/6_final.v", "build/top/orfs/results/asap7/mcast_top/base/6_final.spef", "build/tile/orfs/results/asap7/mcast_tile/base/6_final.v", "build/tile/orfs/results/asap7/mcast_tile/base/6_final.spef"]
 
 # The case file's own lines, less its first, which sources the constraints
@@ -699,7 +696,6 @@ name = "flat_slow_cells"
 build = "tail -n +2 tests/cases/slow_cells.sdc >> constraints/mcast_top_func.sdc"
 command = "make flat-timing FLAT_MODES=func FLAT_CORNERS=slow THREADS=1"
 says = "flat_timing: FAIL setup slack -"
-release = true
 needs = ["build/top/orfs/results/asap7/mcast_top/base/6_final.v", "build/top/orfs/results/asap7/mcast_top/base/6_final.spef", "build/tile/orfs/results/asap7/mcast_tile/base/6_final.v", "build/tile/orfs/results/asap7/mcast_tile/base/6_final.spef"]
 
 [[fault]]
@@ -707,7 +703,6 @@ name = "clock_tile_netlist_missing"
 build = "rm build/tile/orfs/results/asap7/mcast_tile/base/6_final.v"
 command = "make clock-report LEVEL=mcast_top CLOCK_CORNERS=slow THREADS=1"
 says = "missing input"
-release = true
 needs = ["build/top/orfs/results/asap7/mcast_top/base/6_final.v", "build/top/orfs/results/asap7/mcast_top/base/6_final.spef", "build/tile/orfs/results/asap7/mcast_tile/base/6_final.v", "build/tile/orfs/results/asap7/mcast_tile/base/6_final.spef"]
 
 [[fault]]
@@ -715,7 +710,6 @@ name = "clock_late_tile"
 build = "tail -n +2 tests/cases/late_tile_clock.sdc >> constraints/mcast_top_func.sdc"
 command = "make clock-report LEVEL=mcast_top CLOCK_CORNERS=slow THREADS=1"
 says = "u_tile_3 flops arrive"
-release = true
 needs = ["build/top/orfs/results/asap7/mcast_top/base/6_final.v", "build/top/orfs/results/asap7/mcast_top/base/6_final.spef", "build/tile/orfs/results/asap7/mcast_tile/base/6_final.v", "build/tile/orfs/results/asap7/mcast_tile/base/6_final.spef"]
 
 [[fault]]
@@ -723,5 +717,4 @@ name = "paths_no_clock"
 build = "cp tests/cases/no_clock.sdc constraints/mcast_top_func.sdc"
 command = "make worst-paths PATH_MODES=func PATH_CORNERS=slow THREADS=1"
 says = "no setup path flop_to_flop"
-release = true
 needs = ["build/top/orfs/results/asap7/mcast_top/base/6_final.v", "build/top/orfs/results/asap7/mcast_top/base/6_final.spef", "build/tile/views/mcast_tile_SS.lib"]
