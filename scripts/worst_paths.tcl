@@ -24,6 +24,12 @@ if {[catch {source [file join [file dirname [info script]] load_design.tcl]} mes
   finish
 }
 
+# The port budgets count from the clock pin that the constraints' helper picks
+# at the mean arrival, which moves with the parasitics.
+if {![catch {at_mean_arrival clk} reference]} {
+  note "port budgets on clk count from [lindex $reference end]"
+}
+
 # WORST PATH OF EACH GROUP
 # The report gives the worst path of each path group. Each is read back for
 # its start, end pin and slack, and the least slack is kept, so a report
