@@ -27,7 +27,7 @@ if {[catch {source [file join [file dirname [info script]] load_design.tcl]} mes
 # The port budgets count from the clock pin that the constraints' helper picks
 # at the mean arrival, which moves with the parasitics.
 if {![catch {at_mean_arrival clk} reference]} {
-  note "port budgets on clk count from [lindex $reference end]"
+  note "port budgets on clk count from [get_full_name [lindex $reference end]]"
 }
 
 # WORST PATH OF EACH GROUP
