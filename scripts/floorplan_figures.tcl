@@ -18,10 +18,10 @@ proc finish {} {
 }
 
 # LEVEL TARGETS
-# The tile counts its placed scan netlist with 10% added for the tree and hold
-# buffers to come. The top counts its own logic only.
+# The tile counts its placed scan netlist with the 4.8% that the tree and hold
+# buffers added in run release-3. The top counts its own logic only.
 set targets [dict create \
-  mcast_tile [dict create utilization 58.0 growth 1.10 tiles 0 channel {}] \
+  mcast_tile [dict create utilization 58.0 growth 1.048 tiles 0 channel {}] \
   mcast_top [dict create utilization 52.0 growth 1.00 tiles 8 channel 10.0]]
 if {![dict exists $targets $level]} {
   fail "no targets for level $level"
@@ -122,7 +122,7 @@ set square [expr {double($dbu) * $dbu}]
 set growth [dict get $target growth]
 set utilization [expr {100.0 * $cell_area * $growth / $placeable}]
 set figure [format "%d cells of %.0f um2%s over %.0f um2 placeable, %.1f%%" \
-  $cells [expr {$cell_area / $square}] [expr {$growth != 1.0 ? " plus [expr {round(100 * ($growth - 1))}]%" : ""}] \
+  $cells [expr {$cell_area / $square}] [expr {$growth != 1.0 ? [format " plus %.1f%%" [expr {100 * ($growth - 1)}]] : ""}] \
   [expr {$placeable / $square}] $utilization]
 if {$utilization > [dict get $target utilization]} {
   fail "utilization $figure, over [dict get $target utilization]%"
