@@ -11,59 +11,81 @@ provide around the block and the figures that the block's runs gave.
 
 Both levels passed a whole sign-off run in run release-2 (``make signoff`` from
 a clean clone of commit eb2a28a), and run release-3 (commit ec660ce) repeated
-every sign-off figure. Each figure below names its run. The SRAMs have
-typical-only views, so every figure that passes through them is an estimate
-(see SRAM views).
+every sign-off figure. Both runs were made on the earlier floorplan, with a
+tile of 70.47 um and a top of 611.28 x 176.58 um. The tile and the top have
+since been floorplanned again. The layout facts below (outlines, pins, tile
+places, the link buffer band, the tile clock buffers, the bumps and the clock
+arrivals) are read from the final layouts of run top_58 (commit 3e2315d). The
+tile of this floorplan passed its own sign-off apart from the comparison with
+the recorded figures, which the new outline changes (run tile_58). The top was
+built to GDS, and its whole sign-off is left to the release run.
+
+Figures that need a sign-off or simulation run (power, IR drop, scan chain
+lengths, flat timing, BIST and scan results, the clock arrival at the port
+registers) are still those of the earlier floorplan and are marked run
+release-3. The release run will replace them. The SRAMs have typical-only
+views, so every figure that passes through them is an estimate (see SRAM
+views).
 
 Outline and pins
 ----------------
 
-The outlines, pin coordinates, layers and the bump array change with each
-floorplan, so they are kept in the tables of this section and of Power and
-bumps. The coordinates are pin centres in um from the lower left corner of
-the die, read from the placed design of run release-3.
+The coordinates are pin centres in um from the lower left corner of the die,
+read from the final DEF of each level in run top_58.
 
 ========== ======================== =========== ==================== =================================
 Level      Die                      Core margin Signal pins          Supply pins
 ========== ======================== =========== ==================== =================================
-mcast_tile 70.47 x 70.47 um         1.08 um     M5, south and north  M6 straps, 5.4 um pitch
-mcast_top  611.28 x 176.58 um       1.08 um     M5 south and north,  M9 straps, VSS and VDD pairs at
-           (3.46:1)                             M4 west              6.25 um
+mcast_tile 67.23 x 67.23 um         0.81 um     M5 south, M3 and M5  M6 straps, 5.4 um pitch
+           (core 65.61 um)                      north
+mcast_top  585.36 x 173.34 um       1.08 um     M5 south and north,  M9 straps, VSS and VDD pairs at
+           (3.38:1)                             M4 west              6.25 um
 ========== ======================== =========== ==================== =================================
 
-Every signal pin is 0.024 um wide and 0.192 um deep and stands on a routing
-track at the die edge. The top routes signals up to M7 and keeps M8 and M9
-for its supply straps. The tile routes up to M6. The top has no pins on its
-east edge, and the tile none on its west and east edges.
+Every signal pin is 0.192 um deep and stands on a routing track at the die
+edge. Pins on M4 and M5 are 0.024 um wide and those on M3 0.018 um. The top
+routes signals up to M7 and keeps M8 and M9 for its supply straps. The tile
+routes up to M6. The top has no pins on its east edge, and the tile none on
+its west and east edges.
 
 Top, north edge
 ~~~~~~~~~~~~~~~
 
-The 2,496 core-link pins are on M5, each straight above the pin of the same
-bit on its tile. They step mostly by 0.192 or 0.24 um (0.22 um on average)
-between the M5 supply straps. Each core has 156 pins. From the west end of its half they
-are ``link_data`` (144 bits, bit 0 first), ``link_bytes`` (5), ``link_tag``
-(3), ``link_valid``, ``link_last``, ``link_ready`` and ``link_credit``. Tiles 4
-to 7 are mirrored, so there the odd core is in the west half and each core's
-pins run from the east end of its half. A tile's origin is its lower left
-corner as placed.
+The 2,496 core-link pins are on M5. Each stands on the nearest free M5 track
+above the pin of the same bit on its tile. Of the 1,248 tile pins on M5, 1,176
+have the top's pin straight above them and the rest one track (0.048 um) to
+the side. Above a tile pin on M3 the top's pin lies within 0.069 um of it.
+Neighbouring pins are mostly 0.192 or 0.24 um apart (0.21 um on average).
+
+Each core has 156 pins. From the west end of its half they are ``link_data``
+(144 bits, bit 0 first), ``link_bytes`` (5), ``link_tag`` (3),
+``link_valid``, ``link_last``, ``link_ready`` and ``link_credit``. Core
+2\ *k* is over the west half of tile *k* and core 2\ *k*\ +1 over the east
+half. Every tile stands upright (R0, none mirrored) at a multiple of
+0.144 um, because only there do both its M3 and its M5 pins fall on the
+top's tracks. A tile's origin is its lower left corner. The channels between
+tiles are 6.354 um between tiles 0 and 1 and between tiles 6 and 7, and
+6.498 um elsewhere.
 
 ==== ================= =========== ============================ ============================
 Tile Origin            Orientation West half                    East half
 ==== ================= =========== ============================ ============================
-0    1.104, 102.600    N           core 0, 1.692 to 35.724      core 1, 36.972 to 70.956
-1    78.048, 102.600   N           core 2, 78.636 to 112.668    core 3, 113.916 to 147.900
-2    154.992, 102.600  N           core 4, 155.580 to 189.612   core 5, 190.860 to 224.844
-3    231.936, 102.600  N           core 6, 232.524 to 266.556   core 7, 267.804 to 301.788
-4    308.898, 102.600  FN          core 9, 309.516 to 343.500   core 8, 344.748 to 378.780
-5    385.842, 102.600  FN          core 11, 386.460 to 420.444  core 10, 421.692 to 455.724
-6    462.786, 102.600  FN          core 13, 463.404 to 497.388  core 12, 498.636 to 532.668
-7    539.730, 102.600  FN          core 15, 540.348 to 574.332  core 14, 575.580 to 609.612
+0    1.152, 102.600    R0          core 0, 1.740 to 34.188      core 1, 35.388 to 67.740
+1    74.736, 102.600   R0          core 2, 75.324 to 107.772    core 3, 108.972 to 141.324
+2    148.464, 102.600  R0          core 4, 149.052 to 181.500   core 5, 182.700 to 215.052
+3    222.192, 102.600  R0          core 6, 222.780 to 255.228   core 7, 256.428 to 288.780
+4    295.920, 102.600  R0          core 8, 296.508 to 328.956   core 9, 330.156 to 362.508
+5    369.648, 102.600  R0          core 10, 370.236 to 402.684  core 11, 403.884 to 436.236
+6    443.376, 102.600  R0          core 12, 443.964 to 476.412  core 13, 477.612 to 509.964
+7    516.960, 102.600  R0          core 14, 517.548 to 549.996  core 15, 551.196 to 583.548
 ==== ================= =========== ============================ ============================
 
-Every link port has a ``BUFx2_ASAP7_75t_R`` of its own in a band of rows
-between the tile row and the north edge, straight under its pin (placed
-design of run release-3).
+Every link port has a ``BUFx2_ASAP7_75t_R`` of its own
+(``port_buffer_<port>``) in a band of 2.43 um between the tile row, whose top
+edge is at y = 169.83, and the top of the core at 172.26. The lower 1.35 um of
+the band is kept free of rows over the tiles, and the 2,496 buffers stand in
+the four rows above it (y = 171.18 to 172.26), 618 to 630 a row. Each buffer
+lies within 0.27 um in x of its pin.
 
 Top, south edge
 ~~~~~~~~~~~~~~~
@@ -73,14 +95,14 @@ Top, south edge
 ============================= ===== ======================
 Pins                          Count x
 ============================= ===== ======================
-``s_axi_*``, in name order    106   264.156 to 304.476
-``axi_phase``                 1     304.860
-``rst_n``                     1     305.244
-``clk``                       1     305.628
-``act_valid``                 1     306.012
-``act_ready``                 1     306.396
-``act_last``                  1     306.780
-``act_data[0]`` to ``[127]``  128   307.164 to 355.932
+``s_axi_*``, in name order    106   251.196 to 291.516
+``axi_phase``                 1     291.900
+``rst_n``                     1     292.284
+``clk``                       1     292.668
+``act_valid``                 1     293.052
+``act_ready``                 1     293.436
+``act_last``                  1     293.820
+``act_data[0]`` to ``[127]``  128   294.204 to 342.972
 ============================= ===== ======================
 
 Top, west edge
@@ -105,38 +127,41 @@ Pins                          Count y
 Tile, south edge
 ~~~~~~~~~~~~~~~~
 
-175 pins on M5, mostly at 0.384 or 0.432 um steps (0.40 um on average) between the M5
-supply straps.
+175 pins on M5, mostly 0.384 um apart (0.38 um on average). They skip the
+tracks under the M5 supply straps.
 
 =================================== ===== ======================
 Pins                                Count x
 =================================== ===== ======================
-``scan_in[0]`` to ``[5]``           6     0.684 to 2.700
-``scan_en``                         1     3.084
-``pkt_free[0]``, ``credit_err[0]``  2     3.468, 4.236
-``pkt_valid``, ``pkt_last``         2     4.284, 4.668
-``pkt_mask``, ``pkt_tag``           5     5.052 to 6.636
-``pkt_count``, ``pkt_bitmap``       21    7.068 to 15.084
-``pkt_values[0]`` to ``[49]``       50    15.372 to 34.860
-``clk``                             1     35.244
-``pkt_values[50]`` to ``[63]``      14    35.628 to 40.812
-``rst_n``                           1     41.196
-``pkt_values[64]`` to ``[127]``     64    42.012 to 66.588
-``pkt_free[1]``, ``credit_err[1]``  2     66.972, 67.404
-``scan_out[0]`` to ``[5]``          6     67.788 to 69.756
+``scan_in[0]`` to ``[5]``           6     0.684 to 2.604
+``scan_en``                         1     2.940
+``pkt_free[0]``, ``credit_err[0]``  2     3.324, 3.948
+``pkt_valid``, ``pkt_last``         2     4.092, 4.476
+``pkt_mask``, ``pkt_tag``           5     4.860 to 6.348
+``pkt_count``, ``pkt_bitmap``       21    6.732 to 14.748
+``pkt_values[0]`` to ``[49]``       50    14.796 to 33.228
+``clk``                             1     33.612
+``pkt_values[50]`` to ``[63]``      14    33.996 to 38.892
+``rst_n``                           1     39.276
+``pkt_values[64]`` to ``[127]``     64    39.660 to 63.516
+``pkt_free[1]``, ``credit_err[1]``  2     63.900, 64.284
+``scan_out[0]`` to ``[5]``          6     64.668 to 66.540
 =================================== ===== ======================
 
 Tile, north edge
 ~~~~~~~~~~~~~~~~
 
-312 pins on M5, mostly at 0.192 or 0.24 um steps (0.22 um on average), in
-the order given for the top's north edge.
+312 pins in the order given for the top's north edge, alternating between M5
+and M3. Counting from ``link_data`` bit 0 of each half, the even pins are on
+M5 and the odd pins on M3, so each layer has a pin about every 0.42 um and
+neighbouring pins stand about 0.21 um apart.
 
 ===================== ===== ==================== ===================================
-Port                  Count x                    ``link_ready``, ``link_credit``
+Port                  Count x                    ``link_ready`` (M5),
+                                                 ``link_credit`` (M3)
 ===================== ===== ==================== ===================================
-Core 0 (west half)    156   0.588 to 34.620      34.428, 34.620
-Core 1 (east half)    156   35.868 to 69.852     69.660, 69.852
+Core 0 (west half)    156   0.588 to 33.021      32.796, 33.021
+Core 1 (east half)    156   34.236 to 66.609     66.396, 66.609
 ===================== ===== ==================== ===================================
 
 Port budgets
