@@ -258,8 +258,8 @@ Clock         Source                                   ``func``,        ``shift`
 
 The block was timed with 30 ps of setup and 8 ps of hold uncertainty on every
 clock, which must cover the chip's jitter and the skew between the chip's
-registers and the block's at each port. The
-mean clock arrival at the port registers, which the budgets count from, was:
+registers and the block's at each port. The mean clock arrival at the port
+registers, which the budgets count from, was:
 
 ============= =========== =========== ===========
 Clock         SS          TT          FF
@@ -269,10 +269,46 @@ Clock         SS          TT          FF
 ``tck``       171.5 ps    124.5 ps    97.5 ps
 ============= =========== =========== ===========
 
-These are sign-off's port skew figures of run release-3 in ``func``. The top's
-flops as a whole see ``clk`` at a mean of 485.1 ps at SS with 37.8 ps of skew,
-and the tiles' flops lie within 27.0 ps of that mean (run release-3, the
-clock report).
+These are sign-off's port skew figures of run release-3 in ``func``, on the
+earlier floorplan. In run top_58 the mean arrival at the top's own flops rose
+from 485.1 ps to 504.6 ps at SS, so the port figures will move as well, and
+the release run will give them again.
+
+Tile clocks
+~~~~~~~~~~~
+
+Each tile's ``clk`` pin is driven through a ``BUFx4_ASAP7_75t_R`` of its own
+between the pin and the branch of the top's tree that feeds it. The buffer is
+named ``tile_clock_delay_``\ *N* followed by a serial number that the flow
+appends (``tile_clock_delay_08531`` for tile 0 in run top_58). Without it
+the tiles' flops were 37 to 68 ps ahead of the top's, beyond the allowance of
+45.5 ps, and the buffer adds about 35 ps at SS. The placer put the buffers 1.8
+to 11.2 um below the tiles, within 1 um in x of the pin except at tile 3
+(22.5 um to the side) and tile 4 (9.3 um).
+
+The clock report of run top_58 gives the mean arrival at the tiles' flops
+against the mean of the top's own 5,028 flops, in ps:
+
+============= ========== ========== ==========
+Flops         SS         TT         FF
+============= ========== ========== ==========
+Top, mean     504.6      360.5      278.7
+Top, skew     44.4       32.5       25.3
+``u_tile_0``  -3.6       -3.3       -2.3
+``u_tile_1``  -6.0       -7.1       -6.7
+``u_tile_2``  +2.6       -0.4       -1.3
+``u_tile_3``  +4.4       -2.0       -4.3
+``u_tile_4``  +3.8       +2.0       +1.0
+``u_tile_5``  -6.8       -7.6       -7.7
+``u_tile_6``  +14.8      +8.3       +4.9
+``u_tile_7``  +10.8      +5.5       +3.1
+============= ========== ========== ==========
+
+A positive figure means that the tile's flops are clocked later than the
+top's. The tile pins see ``clk`` at 288.7 to 310.5 ps at SS, and a tile's
+own tree adds 207 to 212 ps from its pin to the mean of its flops, with
+about 11 ps of skew. On its own the tile's flops see ``clk`` at a mean of
+240.1 ps at SS, 165.3 ps at TT and 123.7 ps at FF.
 
 ``axi_phase``
 ~~~~~~~~~~~~~
