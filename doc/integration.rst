@@ -483,28 +483,34 @@ VSS bumps alternating in a checkerboard. The M8 and M9 straps run in VSS and
 VDD pairs at 6.25 um, an eighth of the bump pitch, 1.6 um wide with 1.2 um
 between the two straps of a pair, so that every pad covers two straps of its
 own rail. The chip's bump map must match the sites below, which follow from
-the die size.
+the die size. ``make top-sources`` writes the feed points from the same rule
+into the top's sign-off configuration.
 
 ======================== ===================================================
-Item                     Value (outline of run release-3)
+Item                     Value (outline of run top_58)
 ======================== ===================================================
 Pitch                    50 um
-Sites                    13 columns by 4 rows, 26 VDD and 26 VSS
-Site (*i*, *j*)          x = 5.64 + 50 *i*, y = 13.29 + 50 *j*
-                         (*i* = 0 to 12, *j* = 0 to 3)
+Sites                    12 columns by 4 rows, 24 VDD and 24 VSS
+Site (*i*, *j*)          x = 17.68 + 50 *i*, y = 11.67 + 50 *j*
+                         (*i* = 0 to 11, *j* = 0 to 3)
 Rail                     VDD where *i* + *j* is even, VSS elsewhere
 Pad                      16 um
-Feed points              250 a rail, on the M9 straps that lie wholly under a
-                         pad, five on each strap at 3.6 um steps
+Feed points              240 a rail, on the two M9 straps of the rail that
+                         lie wholly under each pad, five on each strap at
+                         3.6 um steps
 ======================== ===================================================
 
 Sign-off holds each rail ideal at its feed points and takes the static drop
 of the block alone. The drop of the bumps, the package and the chip's grid
 comes on top of the figures below.
 
+The power and drop figures below were measured on the earlier floorplan, with
+13 by 4 bumps and 250 feed points a rail, and are those of run release-3. The
+release run will measure them again on this outline.
+
 Peak load is a full-density broadcast to every core with no backpressure,
 which is the bench's workload run. On it the top draws 83.4 mW at TT
-(0.7 V), an estimate (run release-2). Both rails carry the same current,
+(0.7 V), an estimate (run release-3). Both rails carry the same current,
 about 119 mA. Of the 83.4 mW, the eight tiles take 33.6 mW (4.20 mW each,
 from the tile's own run), the six SRAMs 26.9 mW and the top's own cells
 22.9 mW (split from the power report of run release-3). The SRAM figure is
@@ -519,9 +525,9 @@ shared out as 0.5% for the tile and 1.9% for the top.
 Drop at the peak load        VDD              VSS              Run
 ============================ ================ ================ ===================
 Tile (share 0.5%)            0.25%, 1.73 mV   0.24%, 1.68 mV   release-3
-Top (share 1.9%), estimate   1.47%, 10.3 mV   1.00%, 6.99 mV   release-2
-Sum (limit 2.4%)             1.72%            1.24%
-Sum x 1.25 (limit 3%)        2.15%            1.55%
+Top (share 1.9%), estimate   1.47%, 10.3 mV   1.00%, 6.99 mV   release-3
+Sum (limit 2.4%)             1.72%            1.24%            release-3
+Sum x 1.25 (limit 3%)        2.15%            1.55%            release-3
 ============================ ================ ================ ===================
 
 The tile is fed over its M6 straps, where the top's M7 straps land on it.
