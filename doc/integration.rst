@@ -416,8 +416,8 @@ Each reset alone in mid-traffic
      - Bench runs ``+test=reset`` (twice mid-traffic, once in each
        ``axi_phase``, with AXI requests held through the release and link
        credits offered while ``link_ready`` is low) and ``+test=tap`` (during
-       a BIST run), on RTL, synthesized and final netlists in run release-3.
-       The reset bench from all unknown, case c, in run release-2
+       a BIST run), and the reset bench from all unknown, on RTL,
+       synthesized and final netlists in run release-3
      - ``+test=tap``, during a BIST run only. ``trst_n`` during functional
        traffic is not simulated
 
@@ -463,7 +463,8 @@ shows which core it was.
 
 Note that hold on ``link_credit`` is the block's tightest. Flat timing of both
 final netlists passes hold at FF by 3.16 ps on ``link_credit[11]`` into
-``u_tile_5`` (run release-3), with the minimum external delay of 0.
+``u_tile_5`` (run release-3, on the earlier floorplan), with the minimum
+external delay of 0.
 
 Activation buffer and AXI fabric
 --------------------------------
@@ -554,8 +555,8 @@ mcast_top   48     854 to 855, a top segment of 104 or    one at each tile entry
 
 Top chain *i* runs from ``scan_in[i]`` through its top segment and a lockup
 latch into chain *i* mod 6 of ``u_tile_``\ *i*/6, and leaves at
-``scan_out[i]``. The lengths are those of run release-2, and the chain
-definitions of run release-3 give the same. The order of every chain, the
+``scan_out[i]``. The lengths are those of run release-3 (the same as in
+release-2), on the earlier floorplan. The order of every chain, the
 clock of each cell and the polarity at each cell are in the chain definitions
 in the hand-off views. The polarity matters because every scan flop drives the
 chain from its inverting output.
@@ -575,7 +576,7 @@ A scan test runs as follows.
    ``axi_clk`` runs at 550 MHz.
 
 Outside scan test ``scan_en`` must be held low. Every chain shifted its
-pattern through on the final netlists of both levels (run release-2), and test
+pattern through on the final netlists of both levels (run release-3), and test
 mode and the synchronized reset held through a full shift of all 48 top chains
 on the release-2 top netlist (the scan mode run). Capture is timed in sign-off
 but not simulated.
@@ -656,7 +657,7 @@ Flag  Macro                      Instance
 
 BIST through the TAP passed on the final top netlist with no fault and with a
 stuck cell in each macro in turn, at 0 and at 1, each fault dropping its own
-flag only (13 runs, run release-2). The refused start, the runs cut short and
+flag only (13 runs, run release-3). The refused start, the runs cut short and
 a request without a TAP reset are bench run ``+test=tap``, on RTL,
 synthesized and final netlists (run release-3). The SRAM models in these runs
 are behavioural, so they do not show that the march meets timing with real
