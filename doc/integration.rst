@@ -682,11 +682,86 @@ again, once views of the real macros exist at each corner.
 Hand-off views
 --------------
 
-``make signoff`` rebuilds both levels and ``make views`` writes the views of a
-level from its final routed database. Each level has its GDS, abstract LEF,
-Liberty and SPEF at SS, TT and FF, the final scan-stitched netlist, the SDC
-and the chain definitions. The top's GDS contains the tiles. The SDC of a
-view is the level's base constraints, which time ``func`` at the tile and
-leave ``scan_en`` and test mode free at the top. The constraints of each mode
-(``func``, ``shift``, ``capture`` and ``bist`` at the top, the first three at
-the tile) are kept in the repository, one file a mode.
+``make handoff LEVEL=mcast_tile`` and ``make handoff LEVEL=mcast_top`` write
+the views of a level from its final routed database into
+``build/<level>/views``, and ``make signoff`` does the same after the layout.
+The text views that the level above reads for floorplan, timing and test are
+committed in ``views/<level>/``:
+
+=========================== ===================================================
+View                        Contents
+=========================== ===================================================
+``<level>.lef``             Abstract with the outline, pins and obstructions
+``<level>_{SS,TT,FF}.lib``  Timing at each corner
+``<level>_<mode>.sdc``      Constraints of each mode (``func``, ``shift`` and
+                            ``capture``, and ``bist`` at the top)
+``<level>_chains.txt``      Scan chain definitions
+=========================== ===================================================
+
+``make views-commit`` copies these files from the build, and sign-off's
+rebuilt check holds each committed file equal to the one just built. The final
+netlist, the SPEF at SS, TT and FF and the GDS are rebuilt by ``make handoff``
+and not committed. They follow from the routed database, which the repository
+does not hold either, they are large (the top's GDS of run top_58 is 90 MB),
+and the extracted values differ in their last digits from one run to the
+next, so a committed SPEF would never equal a rebuild. The top's GDS contains
+the tiles.
+
+Note that the committed views are still those of the release-3 databases,
+whose LEFs give a tile of 70.47 um and a top of 611.28 x 176.58 um. Until the
+release run writes them again, they do not match the outlines and pins above
+and will not equal a fresh build.
+
+Liberty
+~~~~~~~
+
+Each corner is written in a session of its own, with the standard cells, the
+tile and the SRAMs of that corner only. The top's views keep the paths through
+its tiles and SRAMs. The ports are written without a driving cell, because the
+level above drives them itself and would otherwise count the driver twice. The
+SRAMs have a typical view only, which every corner takes, so every arc through
+an SRAM is an estimate.
+
+SDC
+~~~
+
+Each mode's constraints are read onto the final netlist with the SS
+parasitics and written back as plain SDC, with every Tcl variable resolved.
+Values are in ps and fF, which the first command of each file sets. Each port
+budget's reference pin is the register clock pin nearest the mean clock
+arrival at SS. The SDC keeps the ``BUFx2_ASAP7_75t_R`` drivers and 5 fF loads
+under which the block was timed. Modes with the same constraints give the same
+file (the tile's ``func`` and ``capture``, the top's ``func`` and ``bist``).
+
+Scan chain definitions
+~~~~~~~~~~~~~~~~~~~~~~
+
+The chain file is derived from the flow's chain list and checked against the
+final netlist, which must follow each chain element by element from
+``scan_in`` to ``scan_out``. Each chain has a header line and then one line
+for each element in shift order, starting at position 0 at ``scan_in``:
+
+.. code-block:: text
+
+   chain N scan_in PORT scan_out PORT clock PORT length FLOPS lockups LATCHES scan_out_inverted 0|1
+     POSITION flop|lockup CAPTURE INVERTED CELL INSTANCE
+     POSITION segment INVERTED TILE chain N length FLOPS lockups LATCHES
+
+``CAPTURE`` is ``rise`` or ``fall`` for a flop (the edge of the clock port
+that it captures on) and ``high`` or ``low`` for a lockup latch (the phase in
+which it is transparent). ``INVERTED`` is 1 when the element's scan input sees
+the complement of the bit applied at ``scan_in``. Instance names are as in the
+netlist, without escaping.
+
+A ``segment`` line appears in the top's file only. It stands for a whole tile
+chain, and its elements are listed under that chain number in the tile's chain
+file. The length and lockup count in a top chain's header include its tile
+chain. Top chain 0 of run release-3, for example, ends as follows:
+
+.. code-block:: text
+
+   chain 0 scan_in scan_in[0] scan_out scan_out[0] clock clk length 855 lockups 6 scan_out_inverted 1
+     ...
+     105 flop rise 0 SDFHx1_ASAP7_75t_R u_test.u_bist.value_data[167]$_DFF_P_
+     106 lockup low 1 DLLx1_ASAP7_75t_R scan_lockup_tile_0
+     107 segment 1 u_tile_0 chain 0 length 750 lockups 4
