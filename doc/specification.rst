@@ -725,19 +725,21 @@ Five chains would leave a top segment only 10 flops of margin on an estimate,
 so we take six. All tiles are the same, and the top segments differ by one
 flop at most, so the chains stay within 5% of each other.
 
-The stitched chains of the final netlists (``make checks-sim`` at 553c7d4,
-recorded in the scan shift record) are:
+The final netlists of run release-2 have the chains below, and every one
+shifted its pattern through in ``make checks-sim`` (run record *Second full
+rebuild from a clean checkout*).
 
 =========== ======= ======================= ===========================================
 Level       Chains  Length                  Lockup latches
 =========== ======= ======================= ===========================================
 Tile        6       750 flops               29, at changes of clock branch
-Top         48      852 to 853 (40,938 in   48 at the tile boundaries, 2 inside the top
-                    all)                    segments, plus each tile's own
+Top         48      854 to 855 flops        48 at the tile boundaries, 2 inside the top
+                                            segments, plus each tile's own
 =========== ======= ======================= ===========================================
 
-The top segments hold 4,938 flops in all, 102 or 103 a chain, against the
-estimate of 75 and the room of 250.
+In the chain definitions of run release-3, which repeated release-2, the top
+chains hold 41,011 flops. The top segments hold 5,011 of them, 104 or 105 a
+chain, against the estimate of 75 and the room of 250.
 
 The TAP and the core
 ~~~~~~~~~~~~~~~~~~~~
