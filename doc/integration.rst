@@ -15,7 +15,8 @@ every sign-off figure. Both runs were made on the earlier floorplan, with a
 tile of 70.47 um and a top of 611.28 x 176.58 um. The tile and the top have
 since been floorplanned again. The layout facts below (outlines, pins, tile
 places, the link buffer band, the tile clock buffers, the bumps and the clock
-arrivals) are read from the final layouts of run top_58 (commit 3e2315d). The
+arrival at the tiles' and the top's flops) are read from the final layouts of
+run top_58 (commit 3e2315d). The
 tile of this floorplan passed its own sign-off apart from the comparison with
 the recorded figures, which the new outline changes (run tile_58). The top was
 built to GDS, and its whole sign-off is left to the release run.
@@ -270,9 +271,9 @@ Clock         SS          TT          FF
 ============= =========== =========== ===========
 
 These are sign-off's port skew figures of run release-3 in ``func``, on the
-earlier floorplan. In run top_58 the mean arrival at the top's own flops rose
-from 485.1 ps to 504.6 ps at SS, so the port figures will move as well, and
-the release run will give them again.
+earlier floorplan. The mean arrival at the top's own flops at SS is 504.6 ps
+in run top_58 against 485.1 ps in run release-3, so the port figures will
+move as well, and the release run will give them again.
 
 Tile clocks
 ~~~~~~~~~~~
@@ -281,8 +282,9 @@ Each tile's ``clk`` pin is driven through a ``BUFx4_ASAP7_75t_R`` of its own
 between the pin and the branch of the top's tree that feeds it. The buffer is
 named ``tile_clock_delay_``\ *N* followed by a serial number that the flow
 appends (``tile_clock_delay_08531`` for tile 0 in run top_58). Without it
-the tiles' flops were 37 to 68 ps ahead of the top's, beyond the allowance of
-45.5 ps, and the buffer adds about 35 ps at SS. The placer put the buffers 1.8
+the first route of run top_58 clocked the tiles' flops 37 to 68 ps ahead of
+the top's, beyond the allowance of 45.5 ps. The buffer adds about 35 ps at
+SS. The placer put the buffers 1.8
 to 11.2 um below the tiles, within 1 um in x of the pin except at tile 3
 (22.5 um to the side) and tile 4 (9.3 um).
 
@@ -307,8 +309,8 @@ Top, skew     44.4       32.5       25.3
 A positive figure means that the tile's flops are clocked later than the
 top's. The tile pins see ``clk`` at 288.7 to 310.5 ps at SS, and a tile's
 own tree adds 207 to 212 ps from its pin to the mean of its flops, with
-about 11 ps of skew. On its own the tile's flops see ``clk`` at a mean of
-240.1 ps at SS, 165.3 ps at TT and 123.7 ps at FF.
+about 11 ps of skew. The tile's own clock report gives its flops a mean
+arrival of 240.1 ps at SS, 165.3 ps at TT and 123.7 ps at FF.
 
 ``axi_phase``
 ~~~~~~~~~~~~~
