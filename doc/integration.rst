@@ -11,59 +11,82 @@ provide around the block and the figures that the block's runs gave.
 
 Both levels passed a whole sign-off run in run release-2 (``make signoff`` from
 a clean clone of commit eb2a28a), and run release-3 (commit ec660ce) repeated
-every sign-off figure. Each figure below names its run. The SRAMs have
-typical-only views, so every figure that passes through them is an estimate
-(see SRAM views).
+every sign-off figure. Both runs were made on the earlier floorplan, with a
+tile of 70.47 um and a top of 611.28 x 176.58 um. The tile and the top have
+since been floorplanned again. The layout facts below (outlines, pins, tile
+places, the link buffer band, the tile clock buffers, the bumps and the clock
+arrival at the tiles' and the top's flops) are read from the final layouts of
+run top_58 (commit 3e2315d). The
+tile of this floorplan passed its own sign-off apart from the comparison with
+the recorded figures, which the new outline changes (run tile_58). The top was
+built to GDS, and its whole sign-off is left to the release run.
+
+Figures that need a sign-off or simulation run (power, IR drop, scan chain
+lengths, flat timing, BIST and scan results, the clock arrival at the port
+registers) are still those of the earlier floorplan and are marked run
+release-3. The release run will replace them. The SRAMs have typical-only
+views, so every figure that passes through them is an estimate (see SRAM
+views).
 
 Outline and pins
 ----------------
 
-The outlines, pin coordinates, layers and the bump array change with each
-floorplan, so they are kept in the tables of this section and of Power and
-bumps. The coordinates are pin centres in um from the lower left corner of
-the die, read from the placed design of run release-3.
+The coordinates are pin centres in um from the lower left corner of the die,
+read from the final DEF of each level in run top_58.
 
 ========== ======================== =========== ==================== =================================
 Level      Die                      Core margin Signal pins          Supply pins
 ========== ======================== =========== ==================== =================================
-mcast_tile 70.47 x 70.47 um         1.08 um     M5, south and north  M6 straps, 5.4 um pitch
-mcast_top  611.28 x 176.58 um       1.08 um     M5 south and north,  M9 straps, VSS and VDD pairs at
-           (3.46:1)                             M4 west              6.25 um
+mcast_tile 67.23 x 67.23 um         0.81 um     M5 south, M3 and M5  M6 straps, 5.4 um pitch
+           (core 65.61 um)                      north
+mcast_top  585.36 x 173.34 um       1.08 um     M5 south and north,  M9 straps, VSS and VDD pairs at
+           (3.38:1)                             M4 west              6.25 um
 ========== ======================== =========== ==================== =================================
 
-Every signal pin is 0.024 um wide and 0.192 um deep and stands on a routing
-track at the die edge. The top routes signals up to M7 and keeps M8 and M9
-for its supply straps. The tile routes up to M6. The top has no pins on its
-east edge, and the tile none on its west and east edges.
+Every signal pin is 0.192 um deep and stands on a routing track at the die
+edge. Pins on M4 and M5 are 0.024 um wide and those on M3 0.018 um. The top
+routes signals up to M7 and keeps M8 and M9 for its supply straps. The tile
+routes up to M6. The top has no pins on its east edge, and the tile none on
+its west and east edges.
 
 Top, north edge
 ~~~~~~~~~~~~~~~
 
-The 2,496 core-link pins are on M5, each straight above the pin of the same
-bit on its tile. They step mostly by 0.192 or 0.24 um (0.22 um on average)
-between the M5 supply straps. Each core has 156 pins. From the west end of its half they
-are ``link_data`` (144 bits, bit 0 first), ``link_bytes`` (5), ``link_tag``
-(3), ``link_valid``, ``link_last``, ``link_ready`` and ``link_credit``. Tiles 4
-to 7 are mirrored, so there the odd core is in the west half and each core's
-pins run from the east end of its half. A tile's origin is its lower left
-corner as placed.
+The 2,496 core-link pins are on M5. Each stands on the nearest free M5 track
+above the pin of the same bit on its tile. Of the 1,248 tile pins on M5, 1,176
+have the top's pin straight above them and the rest one track (0.048 um) to
+the side. Above a tile pin on M3 the top's pin lies within 0.069 um of it.
+Neighbouring pins are mostly 0.192 or 0.24 um apart (0.21 um on average).
+
+Each core has 156 pins. From the west end of its half they are ``link_data``
+(144 bits, bit 0 first), ``link_bytes`` (5), ``link_tag`` (3),
+``link_valid``, ``link_last``, ``link_ready`` and ``link_credit``. Core
+2\ *k* is over the west half of tile *k* and core 2\ *k*\ +1 over the east
+half. Every tile stands upright (R0, none mirrored) at a multiple of
+0.144 um, because only there do both its M3 and its M5 pins fall on the
+top's tracks. A tile's origin is its lower left corner. The channels between
+tiles are 6.354 um between tiles 0 and 1 and between tiles 6 and 7, and
+6.498 um elsewhere.
 
 ==== ================= =========== ============================ ============================
 Tile Origin            Orientation West half                    East half
 ==== ================= =========== ============================ ============================
-0    1.104, 102.600    N           core 0, 1.692 to 35.724      core 1, 36.972 to 70.956
-1    78.048, 102.600   N           core 2, 78.636 to 112.668    core 3, 113.916 to 147.900
-2    154.992, 102.600  N           core 4, 155.580 to 189.612   core 5, 190.860 to 224.844
-3    231.936, 102.600  N           core 6, 232.524 to 266.556   core 7, 267.804 to 301.788
-4    308.898, 102.600  FN          core 9, 309.516 to 343.500   core 8, 344.748 to 378.780
-5    385.842, 102.600  FN          core 11, 386.460 to 420.444  core 10, 421.692 to 455.724
-6    462.786, 102.600  FN          core 13, 463.404 to 497.388  core 12, 498.636 to 532.668
-7    539.730, 102.600  FN          core 15, 540.348 to 574.332  core 14, 575.580 to 609.612
+0    1.152, 102.600    R0          core 0, 1.740 to 34.188      core 1, 35.388 to 67.740
+1    74.736, 102.600   R0          core 2, 75.324 to 107.772    core 3, 108.972 to 141.324
+2    148.464, 102.600  R0          core 4, 149.052 to 181.500   core 5, 182.700 to 215.052
+3    222.192, 102.600  R0          core 6, 222.780 to 255.228   core 7, 256.428 to 288.780
+4    295.920, 102.600  R0          core 8, 296.508 to 328.956   core 9, 330.156 to 362.508
+5    369.648, 102.600  R0          core 10, 370.236 to 402.684  core 11, 403.884 to 436.236
+6    443.376, 102.600  R0          core 12, 443.964 to 476.412  core 13, 477.612 to 509.964
+7    516.960, 102.600  R0          core 14, 517.548 to 549.996  core 15, 551.196 to 583.548
 ==== ================= =========== ============================ ============================
 
-Every link port has a ``BUFx2_ASAP7_75t_R`` of its own in a band of rows
-between the tile row and the north edge, straight under its pin (placed
-design of run release-3).
+Every link port has a ``BUFx2_ASAP7_75t_R`` of its own
+(``port_buffer_<port>``) in a band of 2.43 um between the tile row, whose top
+edge is at y = 169.83, and the top of the core at 172.26. The lower 1.35 um of
+the band is kept free of rows over the tiles, and the 2,496 buffers stand in
+the four rows above it (y = 171.18 to 172.26), 618 to 630 a row. Each buffer
+lies within 0.27 um in x of its pin.
 
 Top, south edge
 ~~~~~~~~~~~~~~~
@@ -73,14 +96,14 @@ Top, south edge
 ============================= ===== ======================
 Pins                          Count x
 ============================= ===== ======================
-``s_axi_*``, in name order    106   264.156 to 304.476
-``axi_phase``                 1     304.860
-``rst_n``                     1     305.244
-``clk``                       1     305.628
-``act_valid``                 1     306.012
-``act_ready``                 1     306.396
-``act_last``                  1     306.780
-``act_data[0]`` to ``[127]``  128   307.164 to 355.932
+``s_axi_*``, in name order    106   251.196 to 291.516
+``axi_phase``                 1     291.900
+``rst_n``                     1     292.284
+``clk``                       1     292.668
+``act_valid``                 1     293.052
+``act_ready``                 1     293.436
+``act_last``                  1     293.820
+``act_data[0]`` to ``[127]``  128   294.204 to 342.972
 ============================= ===== ======================
 
 Top, west edge
@@ -105,38 +128,41 @@ Pins                          Count y
 Tile, south edge
 ~~~~~~~~~~~~~~~~
 
-175 pins on M5, mostly at 0.384 or 0.432 um steps (0.40 um on average) between the M5
-supply straps.
+175 pins on M5, mostly 0.384 um apart (0.38 um on average). They skip the
+tracks under the M5 supply straps.
 
 =================================== ===== ======================
 Pins                                Count x
 =================================== ===== ======================
-``scan_in[0]`` to ``[5]``           6     0.684 to 2.700
-``scan_en``                         1     3.084
-``pkt_free[0]``, ``credit_err[0]``  2     3.468, 4.236
-``pkt_valid``, ``pkt_last``         2     4.284, 4.668
-``pkt_mask``, ``pkt_tag``           5     5.052 to 6.636
-``pkt_count``, ``pkt_bitmap``       21    7.068 to 15.084
-``pkt_values[0]`` to ``[49]``       50    15.372 to 34.860
-``clk``                             1     35.244
-``pkt_values[50]`` to ``[63]``      14    35.628 to 40.812
-``rst_n``                           1     41.196
-``pkt_values[64]`` to ``[127]``     64    42.012 to 66.588
-``pkt_free[1]``, ``credit_err[1]``  2     66.972, 67.404
-``scan_out[0]`` to ``[5]``          6     67.788 to 69.756
+``scan_in[0]`` to ``[5]``           6     0.684 to 2.604
+``scan_en``                         1     2.940
+``pkt_free[0]``, ``credit_err[0]``  2     3.324, 3.948
+``pkt_valid``, ``pkt_last``         2     4.092, 4.476
+``pkt_mask``, ``pkt_tag``           5     4.860 to 6.348
+``pkt_count``, ``pkt_bitmap``       21    6.732 to 14.748
+``pkt_values[0]`` to ``[49]``       50    14.796 to 33.228
+``clk``                             1     33.612
+``pkt_values[50]`` to ``[63]``      14    33.996 to 38.892
+``rst_n``                           1     39.276
+``pkt_values[64]`` to ``[127]``     64    39.660 to 63.516
+``pkt_free[1]``, ``credit_err[1]``  2     63.900, 64.284
+``scan_out[0]`` to ``[5]``          6     64.668 to 66.540
 =================================== ===== ======================
 
 Tile, north edge
 ~~~~~~~~~~~~~~~~
 
-312 pins on M5, mostly at 0.192 or 0.24 um steps (0.22 um on average), in
-the order given for the top's north edge.
+312 pins in the order given for the top's north edge, alternating between M5
+and M3. Counting from ``link_data`` bit 0 of each half, the even pins are on
+M5 and the odd pins on M3, so each layer has a pin about every 0.42 um and
+neighbouring pins stand about 0.21 um apart.
 
 ===================== ===== ==================== ===================================
-Port                  Count x                    ``link_ready``, ``link_credit``
+Port                  Count x                    ``link_ready`` (M5),
+                                                 ``link_credit`` (M3)
 ===================== ===== ==================== ===================================
-Core 0 (west half)    156   0.588 to 34.620      34.428, 34.620
-Core 1 (east half)    156   35.868 to 69.852     69.660, 69.852
+Core 0 (west half)    156   0.588 to 33.021      32.796, 33.021
+Core 1 (east half)    156   34.236 to 66.609     66.396, 66.609
 ===================== ===== ==================== ===================================
 
 Port budgets
@@ -233,8 +259,8 @@ Clock         Source                                   ``func``,        ``shift`
 
 The block was timed with 30 ps of setup and 8 ps of hold uncertainty on every
 clock, which must cover the chip's jitter and the skew between the chip's
-registers and the block's at each port. The
-mean clock arrival at the port registers, which the budgets count from, was:
+registers and the block's at each port. The mean clock arrival at the port
+registers, which the budgets count from, was:
 
 ============= =========== =========== ===========
 Clock         SS          TT          FF
@@ -244,10 +270,47 @@ Clock         SS          TT          FF
 ``tck``       171.5 ps    124.5 ps    97.5 ps
 ============= =========== =========== ===========
 
-These are sign-off's port skew figures of run release-3 in ``func``. The top's
-flops as a whole see ``clk`` at a mean of 485.1 ps at SS with 37.8 ps of skew,
-and the tiles' flops lie within 27.0 ps of that mean (run release-3, the
-clock report).
+These are sign-off's port skew figures of run release-3 in ``func``, on the
+earlier floorplan. The mean arrival at the top's own flops at SS is 504.6 ps
+in run top_58 against 485.1 ps in run release-3, so the port figures will
+move as well, and the release run will give them again.
+
+Tile clocks
+~~~~~~~~~~~
+
+Each tile's ``clk`` pin is driven through a ``BUFx4_ASAP7_75t_R`` of its own
+between the pin and the branch of the top's tree that feeds it. The buffer is
+named ``tile_clock_delay_``\ *N* followed by a serial number that the flow
+appends (``tile_clock_delay_08531`` for tile 0 in run top_58). Without it
+the first route of run top_58 clocked the tiles' flops 37 to 68 ps ahead of
+the top's, beyond the allowance of 45.5 ps. The buffer adds about 35 ps at
+SS. The placer put the buffers 1.8
+to 11.2 um below the tiles, within 1 um in x of the pin except at tile 3
+(22.5 um to the side) and tile 4 (9.3 um).
+
+The clock report of run top_58 gives the mean arrival at the tiles' flops
+against the mean of the top's own 5,028 flops, in ps:
+
+============= ========== ========== ==========
+Flops         SS         TT         FF
+============= ========== ========== ==========
+Top, mean     504.6      360.5      278.7
+Top, skew     44.4       32.5       25.3
+``u_tile_0``  -3.6       -3.3       -2.3
+``u_tile_1``  -6.0       -7.1       -6.7
+``u_tile_2``  +2.6       -0.4       -1.3
+``u_tile_3``  +4.4       -2.0       -4.3
+``u_tile_4``  +3.8       +2.0       +1.0
+``u_tile_5``  -6.8       -7.6       -7.7
+``u_tile_6``  +14.8      +8.3       +4.9
+``u_tile_7``  +10.8      +5.5       +3.1
+============= ========== ========== ==========
+
+A positive figure means that the tile's flops are clocked later than the
+top's. The tile pins see ``clk`` at 288.7 to 310.5 ps at SS, and a tile's
+own tree adds 207 to 212 ps from its pin to the mean of its flops, with
+about 11 ps of skew. The tile's own clock report gives its flops a mean
+arrival of 240.1 ps at SS, 165.3 ps at TT and 123.7 ps at FF.
 
 ``axi_phase``
 ~~~~~~~~~~~~~
@@ -355,8 +418,8 @@ Each reset alone in mid-traffic
      - Bench runs ``+test=reset`` (twice mid-traffic, once in each
        ``axi_phase``, with AXI requests held through the release and link
        credits offered while ``link_ready`` is low) and ``+test=tap`` (during
-       a BIST run), on RTL, synthesized and final netlists in run release-3.
-       The reset bench from all unknown, case c, in run release-2
+       a BIST run), and the reset bench from all unknown, on RTL,
+       synthesized and final netlists in run release-3
      - ``+test=tap``, during a BIST run only. ``trst_n`` during functional
        traffic is not simulated
 
@@ -402,7 +465,8 @@ shows which core it was.
 
 Note that hold on ``link_credit`` is the block's tightest. Flat timing of both
 final netlists passes hold at FF by 3.16 ps on ``link_credit[11]`` into
-``u_tile_5`` (run release-3), with the minimum external delay of 0.
+``u_tile_5`` (run release-3, on the earlier floorplan), with the minimum
+external delay of 0.
 
 Activation buffer and AXI fabric
 --------------------------------
@@ -422,28 +486,34 @@ VSS bumps alternating in a checkerboard. The M8 and M9 straps run in VSS and
 VDD pairs at 6.25 um, an eighth of the bump pitch, 1.6 um wide with 1.2 um
 between the two straps of a pair, so that every pad covers two straps of its
 own rail. The chip's bump map must match the sites below, which follow from
-the die size.
+the die size. ``make top-sources`` writes the feed points from the same rule
+into the top's sign-off configuration.
 
 ======================== ===================================================
-Item                     Value (outline of run release-3)
+Item                     Value (outline of run top_58)
 ======================== ===================================================
 Pitch                    50 um
-Sites                    13 columns by 4 rows, 26 VDD and 26 VSS
-Site (*i*, *j*)          x = 5.64 + 50 *i*, y = 13.29 + 50 *j*
-                         (*i* = 0 to 12, *j* = 0 to 3)
+Sites                    12 columns by 4 rows, 24 VDD and 24 VSS
+Site (*i*, *j*)          x = 17.68 + 50 *i*, y = 11.67 + 50 *j*
+                         (*i* = 0 to 11, *j* = 0 to 3)
 Rail                     VDD where *i* + *j* is even, VSS elsewhere
 Pad                      16 um
-Feed points              250 a rail, on the M9 straps that lie wholly under a
-                         pad, five on each strap at 3.6 um steps
+Feed points              240 a rail, on the two M9 straps of the rail that
+                         lie wholly under each pad, five on each strap at
+                         3.6 um steps
 ======================== ===================================================
 
 Sign-off holds each rail ideal at its feed points and takes the static drop
 of the block alone. The drop of the bumps, the package and the chip's grid
 comes on top of the figures below.
 
+The power and drop figures below were measured on the earlier floorplan, with
+13 by 4 bumps and 250 feed points a rail, and are those of run release-3. The
+release run will measure them again on this outline.
+
 Peak load is a full-density broadcast to every core with no backpressure,
 which is the bench's workload run. On it the top draws 83.4 mW at TT
-(0.7 V), an estimate (run release-2). Both rails carry the same current,
+(0.7 V), an estimate (run release-3). Both rails carry the same current,
 about 119 mA. Of the 83.4 mW, the eight tiles take 33.6 mW (4.20 mW each,
 from the tile's own run), the six SRAMs 26.9 mW and the top's own cells
 22.9 mW (split from the power report of run release-3). The SRAM figure is
@@ -458,9 +528,9 @@ shared out as 0.5% for the tile and 1.9% for the top.
 Drop at the peak load        VDD              VSS              Run
 ============================ ================ ================ ===================
 Tile (share 0.5%)            0.25%, 1.73 mV   0.24%, 1.68 mV   release-3
-Top (share 1.9%), estimate   1.47%, 10.3 mV   1.00%, 6.99 mV   release-2
-Sum (limit 2.4%)             1.72%            1.24%
-Sum x 1.25 (limit 3%)        2.15%            1.55%
+Top (share 1.9%), estimate   1.47%, 10.3 mV   1.00%, 6.99 mV   release-3
+Sum (limit 2.4%)             1.72%            1.24%            release-3
+Sum x 1.25 (limit 3%)        2.15%            1.55%            release-3
 ============================ ================ ================ ===================
 
 The tile is fed over its M6 straps, where the top's M7 straps land on it.
@@ -487,8 +557,8 @@ mcast_top   48     854 to 855, a top segment of 104 or    one at each tile entry
 
 Top chain *i* runs from ``scan_in[i]`` through its top segment and a lockup
 latch into chain *i* mod 6 of ``u_tile_``\ *i*/6, and leaves at
-``scan_out[i]``. The lengths are those of run release-2, and the chain
-definitions of run release-3 give the same. The order of every chain, the
+``scan_out[i]``. The lengths are those of run release-3 (the same as in
+release-2), on the earlier floorplan. The order of every chain, the
 clock of each cell and the polarity at each cell are in the chain definitions
 in the hand-off views. The polarity matters because every scan flop drives the
 chain from its inverting output.
@@ -508,7 +578,7 @@ A scan test runs as follows.
    ``axi_clk`` runs at 550 MHz.
 
 Outside scan test ``scan_en`` must be held low. Every chain shifted its
-pattern through on the final netlists of both levels (run release-2), and test
+pattern through on the final netlists of both levels (run release-3), and test
 mode and the synchronized reset held through a full shift of all 48 top chains
 on the release-2 top netlist (the scan mode run). Capture is timed in sign-off
 but not simulated.
@@ -589,7 +659,7 @@ Flag  Macro                      Instance
 
 BIST through the TAP passed on the final top netlist with no fault and with a
 stuck cell in each macro in turn, at 0 and at 1, each fault dropping its own
-flag only (13 runs, run release-2). The refused start, the runs cut short and
+flag only (13 runs, run release-3). The refused start, the runs cut short and
 a request without a TAP reset are bench run ``+test=tap``, on RTL,
 synthesized and final netlists (run release-3). The SRAM models in these runs
 are behavioural, so they do not show that the march meets timing with real
@@ -614,11 +684,86 @@ again, once views of the real macros exist at each corner.
 Hand-off views
 --------------
 
-``make signoff`` rebuilds both levels and ``make views`` writes the views of a
-level from its final routed database. Each level has its GDS, abstract LEF,
-Liberty and SPEF at SS, TT and FF, the final scan-stitched netlist, the SDC
-and the chain definitions. The top's GDS contains the tiles. The SDC of a
-view is the level's base constraints, which time ``func`` at the tile and
-leave ``scan_en`` and test mode free at the top. The constraints of each mode
-(``func``, ``shift``, ``capture`` and ``bist`` at the top, the first three at
-the tile) are kept in the repository, one file a mode.
+``make handoff LEVEL=mcast_tile`` and ``make handoff LEVEL=mcast_top`` write
+the views of a level from its final routed database into
+``build/<level>/views``, and ``make signoff`` does the same after the layout.
+The text views that the level above reads for floorplan, timing and test are
+committed in ``views/<level>/``:
+
+=========================== ===================================================
+View                        Contents
+=========================== ===================================================
+``<level>.lef``             Abstract with the outline, pins and obstructions
+``<level>_{SS,TT,FF}.lib``  Timing at each corner
+``<level>_<mode>.sdc``      Constraints of each mode (``func``, ``shift`` and
+                            ``capture``, and ``bist`` at the top)
+``<level>_chains.txt``      Scan chain definitions
+=========================== ===================================================
+
+``make views-commit`` copies these files from the build, and sign-off's
+rebuilt check holds each committed file equal to the one just built. The final
+netlist, the SPEF at SS, TT and FF and the GDS are rebuilt by ``make handoff``
+and not committed. They follow from the routed database, which the repository
+does not hold either, they are large (the top's GDS of run top_58 is 90 MB),
+and the extracted values differ in their last digits from one run to the
+next, so a committed SPEF would never equal a rebuild. The top's GDS contains
+the tiles.
+
+Note that the committed views are still those of the release-3 databases,
+whose LEFs give a tile of 70.47 um and a top of 611.28 x 176.58 um. Until the
+release run writes them again, they do not match the outlines and pins above
+and will not equal a fresh build.
+
+Liberty
+~~~~~~~
+
+Each corner is written in a session of its own, with the standard cells, the
+tile and the SRAMs of that corner only. The top's views keep the paths through
+its tiles and SRAMs. The ports are written without a driving cell, because the
+level above drives them itself and would otherwise count the driver twice. The
+SRAMs have a typical view only, which every corner takes, so every arc through
+an SRAM is an estimate.
+
+SDC
+~~~
+
+Each mode's constraints are read onto the final netlist with the SS
+parasitics and written back as plain SDC, with every Tcl variable resolved.
+Values are in ps and fF, which the first command of each file sets. Each port
+budget's reference pin is the register clock pin nearest the mean clock
+arrival at SS. The SDC keeps the ``BUFx2_ASAP7_75t_R`` drivers and 5 fF loads
+under which the block was timed. Modes with the same constraints give the same
+file (the tile's ``func`` and ``capture``, the top's ``func`` and ``bist``).
+
+Scan chain definitions
+~~~~~~~~~~~~~~~~~~~~~~
+
+The chain file is derived from the flow's chain list and checked against the
+final netlist, which must follow each chain element by element from
+``scan_in`` to ``scan_out``. Each chain has a header line and then one line
+for each element in shift order, starting at position 0 at ``scan_in``:
+
+.. code-block:: text
+
+   chain N scan_in PORT scan_out PORT clock PORT length FLOPS lockups LATCHES scan_out_inverted 0|1
+     POSITION flop|lockup CAPTURE INVERTED CELL INSTANCE
+     POSITION segment INVERTED TILE chain N length FLOPS lockups LATCHES
+
+``CAPTURE`` is ``rise`` or ``fall`` for a flop (the edge of the clock port
+that it captures on) and ``high`` or ``low`` for a lockup latch (the phase in
+which it is transparent). ``INVERTED`` is 1 when the element's scan input sees
+the complement of the bit applied at ``scan_in``. Instance names are as in the
+netlist, without escaping.
+
+A ``segment`` line appears in the top's file only. It stands for a whole tile
+chain, and its elements are listed under that chain number in the tile's chain
+file. The length and lockup count in a top chain's header include its tile
+chain. Top chain 0 of run release-3, for example, ends as follows:
+
+.. code-block:: text
+
+   chain 0 scan_in scan_in[0] scan_out scan_out[0] clock clk length 855 lockups 6 scan_out_inverted 1
+     ...
+     105 flop rise 0 SDFHx1_ASAP7_75t_R u_test.u_bist.value_data[167]$_DFF_P_
+     106 lockup low 1 DLLx1_ASAP7_75t_R scan_lockup_tile_0
+     107 segment 1 u_tile_0 chain 0 length 750 lockups 4
