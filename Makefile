@@ -6,6 +6,7 @@ BUILD ?= build
 THREADS ?= 4
 
 -include tools/tools.mk
+-include tools/eco.mk
 -include tools/mcast_top.mk
 -include tb/tb.mk
 -include model/model.mk
