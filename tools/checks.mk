@@ -14,8 +14,8 @@ sim_netlist_synth_mcast_tile = $(abspath $(BUILD))/tile/synth/mcast_tile.v
 sim_netlist_synth_mcast_top = $(abspath $(BUILD))/top/synth/mcast_top.v
 sim_netlist_placed_mcast_tile = $(SIM_TILE_RESULTS)/3_place.v
 sim_netlist_placed_mcast_top = $(SIM_TOP_RESULTS)/3_place.v
-sim_netlist_final_mcast_tile = $(SIM_TILE_RESULTS)/6_final.v
-sim_netlist_final_mcast_top = $(SIM_TOP_RESULTS)/6_final.v
+sim_netlist_final_mcast_tile = $(SIM_TILE_RESULTS)/$(FINAL_STAGE).v
+sim_netlist_final_mcast_top = $(SIM_TOP_RESULTS)/$(FINAL_STAGE).v
 sim_chains_mcast_tile = $(SIM_TILE_RESULTS)/scan_chains.tsv
 sim_chains_mcast_top = $(SIM_TOP_RESULTS)/scan_chains.tsv
 

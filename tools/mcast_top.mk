@@ -61,7 +61,7 @@ $(SYNTH_NETLIST): $(TOP_SYNTH_SCRIPT)
 endif
 
 # LAYOUT PICTURE
-TOP_PICTURE_DEF ?= $(TOP_DIR)/orfs/results/asap7/mcast_top/base/6_final.def
+TOP_PICTURE_DEF ?= $(TOP_DIR)/orfs/results/asap7/mcast_top/base/$(FINAL_STAGE).def
 
 .PHONY: top-picture
 top-picture:

@@ -110,7 +110,7 @@ $(foreach stage,$(FLOW_STAGES),$(eval $(call flow_stage,$(stage))))
 	ODB_FILE=$< DEF_FILE=$@ NETLIST_FILE=$*.v $(PNR_TOOL_EXE) -exit -no_init flow/common/write_def.tcl > $*.def.log 2>&1 || { tail $*.def.log; exit 1; }
 
 PLACED_DEF = $(RESULTS)/3_place.def
-FINAL_DEF = $(RESULTS)/6_final.def
+FINAL_DEF = $(RESULTS)/$(FINAL_STAGE).def
 
 .PHONY: placed-def
 placed-def: place
@@ -128,27 +128,27 @@ views-abstract: floorplan
 	ODB_FILE=$(RESULTS)/2_floorplan.odb LEF_FILE=$(VIEW_DIR)/$(LEVEL).lef \
 	$(PNR_TOOL_EXE) -exit -no_init flow/common/write_abstract.tcl > $(VIEW_DIR)/abstract.log 2>&1 || { tail $(VIEW_DIR)/abstract.log; exit 1; }
 
-views: finish
+views: eco
 	mkdir -p $(VIEW_DIR)
-	ODB_FILE=$(RESULTS)/6_final.odb LEF_FILE=$(VIEW_DIR)/$(LEVEL).lef \
+	ODB_FILE=$(FINAL_ODB) LEF_FILE=$(VIEW_DIR)/$(LEVEL).lef \
 	$(PNR_TOOL_EXE) -exit -no_init flow/common/write_abstract.tcl > $(VIEW_DIR)/abstract.log 2>&1 || { tail $(VIEW_DIR)/abstract.log; exit 1; }
 	for corner in $(VIEW_CORNERS); do \
-		LEVEL=$(LEVEL) VIEW_CORNER=$$corner ODB_FILE=$(RESULTS)/6_final.odb VIEW_DIR=$(VIEW_DIR) \
+		LEVEL=$(LEVEL) VIEW_CORNER=$$corner ODB_FILE=$(FINAL_ODB) VIEW_DIR=$(VIEW_DIR) \
 		VIEW_SDC=$(abspath $(LEVEL_FUNC_SDC)) PLATFORM_DIR=$(PLATFORM_DIR) VT_LIST="$(VT_LIST)" \
 		VIEW_MACRO_LIBS="$(LEVEL_VIEW_MACRO_LIBS)" \
 		$(PNR_TOOL_EXE) -exit -no_init flow/common/write_views.tcl > $(VIEW_DIR)/views_$$corner.log 2>&1 \
 		|| { tail $(VIEW_DIR)/views_$$corner.log; exit 1; }; \
 	done
-	cp $(RESULTS)/6_final.gds $(VIEW_DIR)/$(LEVEL).gds
+	cp $(FINAL_GDS) $(VIEW_DIR)/$(LEVEL).gds
 	cp $(RESULTS)/scan_chains.tsv $(VIEW_DIR)/$(LEVEL)_chains.tsv
 	cp $(LEVEL_SDC) $(VIEW_DIR)/$(LEVEL).sdc
 	$(MAKE) --no-print-directory $(FINAL_DEF)
-	cp $(RESULTS)/6_final.v $(VIEW_DIR)/$(LEVEL).v
+	cp $(FINAL_NETLIST) $(VIEW_DIR)/$(LEVEL).v
 
 # LAYOUT PICTURE
 # OpenROAD draws it from the final DEF, since the router draws none.
 .PHONY: picture
-picture: finish
+picture: eco
 	$(MAKE) --no-print-directory $(FINAL_DEF)
 	mkdir -p doc/images
 	QT_QPA_PLATFORM=offscreen DEF_FILE=$(FINAL_DEF) PICTURE_FILE=$(CURDIR)/doc/images/$(LEVEL).png PICTURE_WIDTH=500 \
@@ -177,7 +177,7 @@ check-layout: placed-def
 	LEVEL=$(LEVEL) DEF_FILE=$(PLACED_DEF) CHAIN_FILE=$(RESULTS)/scan_chains.tsv EXTRA_LEFS="$(LEVEL_EXTRA_LEFS)" \
 	$(PNR_TOOL_EXE) -exit -no_init scripts/check_layout.tcl
 
-check-layout-final: finish
+check-layout-final: eco
 	LEVEL=$(LEVEL) DEF_FILE=$(FINAL_DEF) CHAIN_FILE=$(RESULTS)/scan_chains.tsv EXTRA_LEFS="$(LEVEL_EXTRA_LEFS)" \
 	$(PNR_TOOL_EXE) -exit -no_init scripts/check_layout.tcl
 
