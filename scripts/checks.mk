@@ -5,16 +5,18 @@ CHECK_DIR = $(abspath $(BUILD))/checks_fig
 CHECK_PLATFORM ?= $(FLOW_HOME)/platforms/asap7
 CHECK_RESULTS_mcast_tile = $(abspath $(BUILD))/tile/orfs/results/asap7/mcast_tile/base
 CHECK_RESULTS_mcast_top = $(abspath $(BUILD))/top/orfs/results/asap7/mcast_top/base
+# The routed stage that the checks read: the ECO's, or the flow's with 6_final.
+FINAL_STAGE ?= 7_eco
 CHECK_SRAM_LIBS = $(CHECK_PLATFORM)/lib/NLDM/fakeram_256x128.lib $(CHECK_PLATFORM)/lib/NLDM/fakeram7_256x32.lib
 CHECK_SRAM_LEFS = $(CHECK_PLATFORM)/lef/fakeram_256x128.lef $(CHECK_PLATFORM)/lef/fakeram7_256x32.lef
 
-TOP_NETLIST ?= $(CHECK_RESULTS_mcast_top)/6_final.v
-TOP_SPEF ?= $(CHECK_RESULTS_mcast_top)/6_final.spef
-TILE_NETLIST ?= $(CHECK_RESULTS_mcast_tile)/6_final.v
-TILE_SPEF ?= $(CHECK_RESULTS_mcast_tile)/6_final.spef
+TOP_NETLIST ?= $(CHECK_RESULTS_mcast_top)/$(FINAL_STAGE).v
+TOP_SPEF ?= $(CHECK_RESULTS_mcast_top)/$(FINAL_STAGE).spef
+TILE_NETLIST ?= $(CHECK_RESULTS_mcast_tile)/$(FINAL_STAGE).v
+TILE_SPEF ?= $(CHECK_RESULTS_mcast_tile)/$(FINAL_STAGE).spef
 CHECK_TILE_LEF ?= $(abspath $(BUILD))/tile/views/mcast_tile.lef
-TOP_DEF ?= $(CHECK_RESULTS_mcast_top)/6_final.def
-TILE_DEF ?= $(CHECK_RESULTS_mcast_tile)/6_final.def
+TOP_DEF ?= $(CHECK_RESULTS_mcast_top)/$(FINAL_STAGE).def
+TILE_DEF ?= $(CHECK_RESULTS_mcast_tile)/$(FINAL_STAGE).def
 TOP_PLACED_DEF ?= $(CHECK_RESULTS_mcast_top)/3_place.def
 TILE_PLACED_DEF ?= $(CHECK_RESULTS_mcast_tile)/3_place.def
 CLOCK_TREE_BUILT ?= 1

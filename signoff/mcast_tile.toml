@@ -3,8 +3,8 @@ design = "designs/mcast_tile.json"
 
 [files]
 synth = "build/tile/synth/mcast_tile.v"
-def = "build/tile/orfs/results/asap7/mcast_tile/base/6_final.def"
-gds = "build/tile/orfs/results/asap7/mcast_tile/base/6_final.gds"
+def = "build/tile/orfs/results/asap7/mcast_tile/base/7_eco.def"
+gds = "build/tile/orfs/results/asap7/mcast_tile/base/7_eco.gds"
 
 [[mode]]
 name = "func"

@@ -4,8 +4,8 @@ patience = 4
 
 [files]
 synth = "build/top/synth/mcast_top.v"
-def = "build/top/orfs/results/asap7/mcast_top/base/6_final.def"
-gds = "build/top/orfs/results/asap7/mcast_top/base/6_final.gds"
+def = "build/top/orfs/results/asap7/mcast_top/base/7_eco.def"
+gds = "build/top/orfs/results/asap7/mcast_top/base/7_eco.gds"
 
 # MODES
 [[mode]]
