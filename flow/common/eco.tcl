@@ -52,6 +52,9 @@ foreach file $::env(ECO_TARGET_FILES) {
   }
   incr queried
 }
+if {$queried == 0} {
+  error "eco: no target lists were given"
+}
 puts "eco: [dict size $hold_targets] hold endpoints from $queried queries"
 
 # Hardened blocks are timed from their Liberty here, which reads hold at
