@@ -109,7 +109,7 @@ eco-equiv:
 	rm -rf $(ECO_EQUIV_DIR) && mkdir -p $(ECO_EQUIV_DIR)/inputs
 	$(PYTHON) tools/equiv_candidate.py < $(RESULTS)/6_final.v > $(ECO_EQUIV_DIR)/inputs/before.v
 	$(PYTHON) tools/equiv_candidate.py < $(RESULTS)/7_eco.v > $(ECO_EQUIV_DIR)/inputs/after.v
-	cd $(ECO_EQUIV_DIR) && $(PYTHON) $(CURDIR)/tools/eco_equiv_job.py $(LEVEL) "$(ECO_EQUIV_CLOCKS_$(LEVEL))" \
+	cd $(ECO_EQUIV_DIR) && $(PYTHON) $(CURDIR)/tools/eco_equiv_job.py $(LEVEL) "$(ECO_EQUIV_CLOCKS_$(LEVEL))" $(THREADS) \
 		$(EQUIV_LIBS) $(ECO_EQUIV_MACRO_LIBS) > job.yaml
 	cd $(ECO_EQUIV_DIR) && $(EQUIV_TOOL) --config job.yaml > equiv.log 2>&1; status=$$?; \
 		tail -5 equiv.log; exit $$status

@@ -2,7 +2,8 @@ import sys
 
 level = sys.argv[1]
 clocks = sys.argv[2].split()
-libraries = sys.argv[3:]
+threads = sys.argv[3]
+libraries = sys.argv[4:]
 
 def quoted(items):
     return "[" + ", ".join("'%s'" % item for item in items) + "]"
@@ -17,5 +18,5 @@ print("clock: " + quoted(clocks))
 if len(clocks) > 1:
     print("control_rule: off")
 print("constants: {scan_en: 0}")
-print("threads: 4")
+print("threads: %s" % threads)
 print("budget_wall_s: 1500")
