@@ -78,22 +78,24 @@ $(RESULTS)/7_eco.odb: $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef flow/common
 		$(foreach scene,$(ECO_SCENES),$(ECO_DIR)/before_$(scene).tsv $(ECO_DIR)/after_$(scene).tsv) \
 		> $(ECO_REPORT); status=$$?; cat $(ECO_REPORT); [ $$status -eq 0 ] || { rm -f $(ECO_OUTPUTS); exit 1; }
 	cp $(RESULTS)/6_final.sdc $(RESULTS)/7_eco.sdc
-	$(MAKE) --no-print-directory $(RESULTS)/7_eco.gds || { rm -f $(ECO_OUTPUTS); exit 1; }
+	$(MAKE) --no-print-directory eco-gds || { rm -f $(ECO_OUTPUTS); exit 1; }
 
 # GDS
 # The flow's own merge, with the flow's layer file, on the ECO's DEF in the
 # same folder, since the layer file finds its LEFs from there.
-$(RESULTS)/7_eco.gds: $(RESULTS)/7_eco.def
+.PHONY: eco-gds
+eco-gds:
+	[ -f $(RESULTS)/7_eco.def ] || { echo "eco-gds: no $(RESULTS)/7_eco.def"; exit 1; }
 	gds_files="$$($(ORFS) print-GDSOAS_FILES | sed -n 's/^GDSOAS_FILES: //p')"; \
 	layer_map="$$($(ORFS) print-GDS_LAYER_MAP | sed -n 's/^GDS_LAYER_MAP: //p')"; \
 	allow_empty="$$($(ORFS) print-GDS_ALLOW_EMPTY | sed -n 's/^GDS_ALLOW_EMPTY: //p')"; \
 	[ -n "$$gds_files" ] || { echo "eco: the flow names no GDS to merge"; exit 1; }; \
-	GDS_ALLOW_EMPTY="$$allow_empty" klayout -zz -rd design_name=$(LEVEL) -rd in_def=$< -rd in_files="$$gds_files" \
+	GDS_ALLOW_EMPTY="$$allow_empty" klayout -zz -rd design_name=$(LEVEL) -rd in_def=$(RESULTS)/7_eco.def -rd in_files="$$gds_files" \
 		-rd seal_file="" -rd out_file=$(RESULTS)/7_eco_partial.gds \
 		-rd tech_file=$(ORFS_WORK)/objects/asap7/$(LEVEL)/base/klayout.lyt -rd layer_map="$$layer_map" \
 		-r $(FLOW_HOME)/util/def2stream.py > $(LOGS)/7_eco_merge.log 2>&1 \
 		|| { tail $(LOGS)/7_eco_merge.log; rm -f $(RESULTS)/7_eco_partial.gds; exit 1; }
-	mv $(RESULTS)/7_eco_partial.gds $@
+	mv $(RESULTS)/7_eco_partial.gds $(RESULTS)/7_eco.gds
 
 # EQUIVALENCE OF THE ECO
 # The routed netlist before the ECO against the one after it, register by
