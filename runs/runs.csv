@@ -26,3 +26,5 @@ mcast_tile,release-2-tile,eb2a28a,sign-off,17.1,0.0,10.5,,0,2466,"make signoff f
 mcast_top,release-2-top,eb2a28a,sign-off,0.0,0.0,6.9,,0,107940,"make signoff from a clean clone; SIGNOFF PASS; VDD drop 1.47% (estimate); 37,185 cells; flat hold at FF +3.16 ps on link_credit; own checks pass"
 mcast_tile,release-3-tile,ec660ce,sign-off,17.1,0.0,10.5,,0,2466,make signoff from a clean clone; SIGNOFF PASS; every figure equal to release-2
 mcast_top,release-3-top,ec660ce,sign-off,0.0,0.0,6.9,,0,107940,make signoff from a clean clone; SIGNOFF PASS; figures equal to release-2; top Liberty views now with tile and SRAM paths; own checks pass
+mcast_tile,eco-1-tile,c998f89,sign-off,16.8,0.0,14.5,,0,2467,"ECO stage on release-3's tile database; 6 BUFx2 on hold endpoints below 15 ps at FF; timing, layout and drc pass; 7_eco.v equal to 6_final.v with scan_en at 0"
+mcast_top,eco-1-top,c998f89,sign-off,0.0,0.0,13.1,,0,107940,"ECO stage on release-3's top database against release-3's tile views; 173 BUFx2 (15 ps hold margin, 26 ps at tile pins); timing, layout and drc pass; flat FF hold across a tile boundary 16.78 ps; 7_eco.v equal to 6_final.v with scan_en at 0"
