@@ -32,3 +32,5 @@ mcast_top,top_outline_a,,placement,-241.3,,,,,101466,"67.23 um tiles upright; wr
 mcast_top,top_outline_b,,placement,-225.2,,,,,98938,"writer band dropped, south pins at 0.144 um; 38 failing endpoints, packer and AXI paths up to 703 um; not kept"
 mcast_tile,tile_58,f371df2,sign-off,22.0,0.0,12.1,,0,4520,"65.61 um core, 0.81 um margin, north pins on M3 and M5; signoff run --out so_tile_a: all pass but record (new outline); 57.6% routed, 11,715 cells, IR 0.22%, 4.27 mW"
 mcast_top,top_58,,GDS,0.0,0.0,,0,0,101466,"585.36 x 173.34 um with the 67.23 um tiles upright; first route: tile flops 37 to 68 ps ahead of the top mean (allowance 45.5), flat hold -6.44 ps at SS on scan_in[0]; with a 35 ps buffer under each tile clock pin: tiles -6.8 to +14.8 ps, flat timing passes (func hold +22.4 SS, +1.9 FF); utilization 8.6%"
+mcast_tile,eco-1-tile,c998f89,sign-off,16.8,0.0,14.5,,0,2467,"ECO stage on release-3's tile database; 6 BUFx2 on hold endpoints below 15 ps at FF; timing, layout and drc pass; 7_eco.v equal to 6_final.v with scan_en at 0"
+mcast_top,eco-1-top,c998f89,sign-off,0.0,0.0,13.1,,0,107940,"ECO stage on release-3's top database against release-3's tile views; 173 BUFx2 (15 ps hold margin, 26 ps at tile pins); timing, layout and drc pass; flat FF hold across a tile boundary 16.78 ps; 7_eco.v equal to 6_final.v with scan_en at 0"

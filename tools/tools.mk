@@ -143,7 +143,7 @@ views-abstract: floorplan
 	ODB_FILE=$(RESULTS)/2_floorplan.odb LEF_FILE=$(VIEW_DIR)/$(LEVEL).lef \
 	$(PNR_TOOL_EXE) -exit -no_init flow/common/write_abstract.tcl > $(VIEW_DIR)/abstract.log 2>&1 || { tail $(VIEW_DIR)/abstract.log; exit 1; }
 
-views: finish
+views: eco
 	$(MAKE) --no-print-directory handoff
 
 # The hand-off needs only the final database, its GDS and the chain list. Each
@@ -189,7 +189,7 @@ handoff:
 # LAYOUT PICTURE
 # OpenROAD draws it from the final DEF, since the router draws none.
 .PHONY: picture
-picture: finish
+picture: eco
 	$(MAKE) --no-print-directory $(FINAL_DEF)
 	mkdir -p doc/images
 	QT_QPA_PLATFORM=offscreen DEF_FILE=$(FINAL_DEF) PICTURE_FILE=$(CURDIR)/doc/images/$(LEVEL).png PICTURE_WIDTH=500 \
@@ -218,7 +218,7 @@ check-layout: placed-def
 	LEVEL=$(LEVEL) DEF_FILE=$(PLACED_DEF) CHAIN_FILE=$(RESULTS)/scan_chains.tsv EXTRA_LEFS="$(LEVEL_EXTRA_LEFS)" \
 	$(PNR_TOOL_EXE) -exit -no_init scripts/check_layout.tcl
 
-check-layout-final: finish
+check-layout-final: eco
 	LEVEL=$(LEVEL) DEF_FILE=$(FINAL_DEF) CHAIN_FILE=$(RESULTS)/scan_chains.tsv EXTRA_LEFS="$(LEVEL_EXTRA_LEFS)" \
 	$(PNR_TOOL_EXE) -exit -no_init scripts/check_layout.tcl
 
