@@ -88,66 +88,66 @@ built = "build/tile/views/mcast_tile_chains.txt"
 # several faults run side by side.
 [[fault]]
 name = "tile_slvt_over"
-build = "python3 tests/cases/bad_inputs.py slvt-over build/tile/orfs/results/asap7/mcast_tile/base/6_final.v build/tile/orfs/results/asap7/mcast_tile/base/6_final.v"
+build = "python3 tests/cases/bad_inputs.py slvt-over build/tile/orfs/results/asap7/mcast_tile/base/7_eco.v build/tile/orfs/results/asap7/mcast_tile/base/7_eco.v"
 command = "make vt-share LEVEL=mcast_tile"
 says = "is over 32%"
-needs = ["build/tile/orfs/results/asap7/mcast_tile/base/6_final.v"]
+needs = ["build/tile/orfs/results/asap7/mcast_tile/base/7_eco.v"]
 
 [[fault]]
 name = "tile_unknown_cell"
-build = "python3 tests/cases/bad_inputs.py unknown-cell build/tile/orfs/results/asap7/mcast_tile/base/6_final.v build/tile/orfs/results/asap7/mcast_tile/base/6_final.v"
+build = "python3 tests/cases/bad_inputs.py unknown-cell build/tile/orfs/results/asap7/mcast_tile/base/7_eco.v build/tile/orfs/results/asap7/mcast_tile/base/7_eco.v"
 command = "make vt-share LEVEL=mcast_tile"
 says = "is neither an ASAP7 cell nor a listed macro"
-needs = ["build/tile/orfs/results/asap7/mcast_tile/base/6_final.v"]
+needs = ["build/tile/orfs/results/asap7/mcast_tile/base/7_eco.v"]
 
 [[fault]]
 name = "tile_netlist_missing_vt"
-build = "rm build/tile/orfs/results/asap7/mcast_tile/base/6_final.v"
+build = "rm build/tile/orfs/results/asap7/mcast_tile/base/7_eco.v"
 command = "make vt-share LEVEL=mcast_tile"
 says = "cannot read"
-needs = ["build/tile/orfs/results/asap7/mcast_tile/base/6_final.v"]
+needs = ["build/tile/orfs/results/asap7/mcast_tile/base/7_eco.v"]
 
 [[fault]]
 name = "tile_netlist_missing_sim"
-build = "rm build/tile/orfs/results/asap7/mcast_tile/base/6_final.v"
+build = "rm build/tile/orfs/results/asap7/mcast_tile/base/7_eco.v"
 command = "make reset-xsim LEVEL=mcast_tile THREADS=1"
 says = "no netlist"
-needs = ["build/tile/orfs/results/asap7/mcast_tile/base/6_final.v", "build/checks/cells/asap7_cells.v"]
+needs = ["build/tile/orfs/results/asap7/mcast_tile/base/7_eco.v", "build/checks/cells/asap7_cells.v"]
 
 [[fault]]
 name = "tile_netlist_unreadable"
-build = "cp tests/cases/checks_broken_netlist.v build/tile/orfs/results/asap7/mcast_tile/base/6_final.v"
+build = "cp tests/cases/checks_broken_netlist.v build/tile/orfs/results/asap7/mcast_tile/base/7_eco.v"
 command = "make reset-xsim LEVEL=mcast_tile THREADS=1"
 says = "FAIL, exit 1"
-needs = ["build/tile/orfs/results/asap7/mcast_tile/base/6_final.v", "build/checks/cells/asap7_cells.v"]
+needs = ["build/tile/orfs/results/asap7/mcast_tile/base/7_eco.v", "build/checks/cells/asap7_cells.v"]
 
 [[fault]]
 name = "tile_link_ready_unreset"
-build = "python3 scripts/netlist_fault.py build/tile/orfs/results/asap7/mcast_tile/base/6_final.v build/tile/orfs/results/asap7/mcast_tile/base/6_final.v --module mcast_tile --unreset 'link_ready[0]'"
+build = "python3 scripts/netlist_fault.py build/tile/orfs/results/asap7/mcast_tile/base/7_eco.v build/tile/orfs/results/asap7/mcast_tile/base/7_eco.v --module mcast_tile --unreset 'link_ready[0]'"
 command = "make reset-xsim LEVEL=mcast_tile THREADS=1"
 says = "unknown control output"
-needs = ["build/tile/orfs/results/asap7/mcast_tile/base/6_final.v", "build/checks/cells/asap7_cells.v"]
+needs = ["build/tile/orfs/results/asap7/mcast_tile/base/7_eco.v", "build/checks/cells/asap7_cells.v"]
 
 [[fault]]
 name = "tile_chain_short"
-build = "python3 scripts/netlist_fault.py build/tile/orfs/results/asap7/mcast_tile/base/6_final.v build/tile/orfs/results/asap7/mcast_tile/base/6_final.v --module mcast_tile --chains build/tile/orfs/results/asap7/mcast_tile/base/scan_chains.tsv --skip-flop 2"
+build = "python3 scripts/netlist_fault.py build/tile/orfs/results/asap7/mcast_tile/base/7_eco.v build/tile/orfs/results/asap7/mcast_tile/base/7_eco.v --module mcast_tile --chains build/tile/orfs/results/asap7/mcast_tile/base/scan_chains.tsv --skip-flop 2"
 command = "make scan-shift LEVEL=mcast_tile THREADS=1"
 says = "SCAN mcast_tile: FAIL"
-needs = ["build/tile/orfs/results/asap7/mcast_tile/base/6_final.v", "build/checks/cells/asap7_cells.v"]
+needs = ["build/tile/orfs/results/asap7/mcast_tile/base/7_eco.v", "build/checks/cells/asap7_cells.v"]
 
 [[fault]]
 name = "tile_chain_file_missing"
 build = "rm build/tile/orfs/results/asap7/mcast_tile/base/scan_chains.tsv"
 command = "make scan-shift LEVEL=mcast_tile THREADS=1"
 says = "no chain definition file"
-needs = ["build/tile/orfs/results/asap7/mcast_tile/base/6_final.v", "build/checks/cells/asap7_cells.v"]
+needs = ["build/tile/orfs/results/asap7/mcast_tile/base/7_eco.v", "build/checks/cells/asap7_cells.v"]
 
 [[fault]]
 name = "tile_chain_line_garbled"
 build = "cp tests/cases/checks_garbled_chains.tsv build/tile/orfs/results/asap7/mcast_tile/base/scan_chains.tsv"
 command = "make scan-shift LEVEL=mcast_tile THREADS=1"
 says = "cannot read"
-needs = ["build/tile/orfs/results/asap7/mcast_tile/base/6_final.v", "build/checks/cells/asap7_cells.v"]
+needs = ["build/tile/orfs/results/asap7/mcast_tile/base/7_eco.v", "build/checks/cells/asap7_cells.v"]
 
 # The layout check runs on the placed DEF as it is, and -o keeps make from
 # starting the flow for it.

@@ -609,53 +609,53 @@ built = "build/top/views/mcast_top_chains.txt"
 # thread each, since several faults run side by side.
 [[fault]]
 name = "top_act_ready_unreset"
-build = "python3 scripts/netlist_fault.py build/top/orfs/results/asap7/mcast_top/base/6_final.v build/top/orfs/results/asap7/mcast_top/base/6_final.v --module mcast_top --unreset act_ready"
+build = "python3 scripts/netlist_fault.py build/top/orfs/results/asap7/mcast_top/base/7_eco.v build/top/orfs/results/asap7/mcast_top/base/7_eco.v --module mcast_top --unreset act_ready"
 command = "make reset-xsim LEVEL=mcast_top THREADS=1"
 says = "unknown port control"
-needs = ["build/top/orfs/results/asap7/mcast_top/base/6_final.v", "build/tile/orfs/results/asap7/mcast_tile/base/6_final.v", "build/checks/cells/asap7_cells.v"]
+needs = ["build/top/orfs/results/asap7/mcast_top/base/7_eco.v", "build/tile/orfs/results/asap7/mcast_tile/base/7_eco.v", "build/checks/cells/asap7_cells.v"]
 
 [[fault]]
 name = "top_bvalid_unreset"
-build = "python3 scripts/netlist_fault.py build/top/orfs/results/asap7/mcast_top/base/6_final.v build/top/orfs/results/asap7/mcast_top/base/6_final.v --module mcast_top --unreset s_axi_bvalid"
+build = "python3 scripts/netlist_fault.py build/top/orfs/results/asap7/mcast_top/base/7_eco.v build/top/orfs/results/asap7/mcast_top/base/7_eco.v --module mcast_top --unreset s_axi_bvalid"
 command = "make reset-xsim LEVEL=mcast_top THREADS=1"
 says = "unknown AXI control"
-needs = ["build/top/orfs/results/asap7/mcast_top/base/6_final.v", "build/tile/orfs/results/asap7/mcast_tile/base/6_final.v", "build/checks/cells/asap7_cells.v"]
+needs = ["build/top/orfs/results/asap7/mcast_top/base/7_eco.v", "build/tile/orfs/results/asap7/mcast_tile/base/7_eco.v", "build/checks/cells/asap7_cells.v"]
 
 [[fault]]
 name = "top_chain_short"
-build = "python3 scripts/netlist_fault.py build/top/orfs/results/asap7/mcast_top/base/6_final.v build/top/orfs/results/asap7/mcast_top/base/6_final.v --module mcast_top --chains build/top/orfs/results/asap7/mcast_top/base/scan_chains.tsv --skip-flop 29"
+build = "python3 scripts/netlist_fault.py build/top/orfs/results/asap7/mcast_top/base/7_eco.v build/top/orfs/results/asap7/mcast_top/base/7_eco.v --module mcast_top --chains build/top/orfs/results/asap7/mcast_top/base/scan_chains.tsv --skip-flop 29"
 command = "make scan-shift LEVEL=mcast_top THREADS=1"
 says = "SCAN mcast_top: FAIL"
-needs = ["build/top/orfs/results/asap7/mcast_top/base/6_final.v", "build/tile/orfs/results/asap7/mcast_tile/base/6_final.v", "build/checks/cells/asap7_cells.v"]
+needs = ["build/top/orfs/results/asap7/mcast_top/base/7_eco.v", "build/tile/orfs/results/asap7/mcast_tile/base/7_eco.v", "build/checks/cells/asap7_cells.v"]
 
 [[fault]]
 name = "top_reset_sync_scanned"
-build = "python3 scripts/netlist_fault.py build/top/orfs/results/asap7/mcast_top/base/6_final.v build/top/orfs/results/asap7/mcast_top/base/6_final.v --module mcast_top --chains build/top/orfs/results/asap7/mcast_top/base/scan_chains.tsv --scan-reset-sync 29"
+build = "python3 scripts/netlist_fault.py build/top/orfs/results/asap7/mcast_top/base/7_eco.v build/top/orfs/results/asap7/mcast_top/base/7_eco.v --module mcast_top --chains build/top/orfs/results/asap7/mcast_top/base/scan_chains.tsv --scan-reset-sync 29"
 command = "make scan-mode THREADS=1"
 says = "synchronized reset went to"
-needs = ["build/top/orfs/results/asap7/mcast_top/base/6_final.v", "build/tile/orfs/results/asap7/mcast_tile/base/6_final.v", "build/checks/cells/asap7_cells.v"]
+needs = ["build/top/orfs/results/asap7/mcast_top/base/7_eco.v", "build/tile/orfs/results/asap7/mcast_tile/base/7_eco.v", "build/checks/cells/asap7_cells.v"]
 
 # The watched synchronizer stage is renamed, so the check cannot find it.
 [[fault]]
 name = "top_scan_mode_probe_missing"
-build = "sed -i 's/u_reset_sync[.]stages[[]5[]]/u_reset_sync.stage_5/g' build/top/orfs/results/asap7/mcast_top/base/6_final.v"
+build = "sed -i 's/u_reset_sync[.]stages[[]5[]]/u_reset_sync.stage_5/g' build/top/orfs/results/asap7/mcast_top/base/7_eco.v"
 command = "make scan-mode THREADS=1"
 says = "no instance u_reset_sync"
-needs = ["build/top/orfs/results/asap7/mcast_top/base/6_final.v", "build/tile/orfs/results/asap7/mcast_tile/base/6_final.v", "build/checks/cells/asap7_cells.v"]
+needs = ["build/top/orfs/results/asap7/mcast_top/base/7_eco.v", "build/tile/orfs/results/asap7/mcast_tile/base/7_eco.v", "build/checks/cells/asap7_cells.v"]
 
 [[fault]]
 name = "top_bist_stuck_cell"
 patch = "tests/faults/bist_stuck_cell.patch"
 command = "make bist-netlist BIST_RUNS=clean THREADS=1"
 says = "expected 01111111"
-needs = ["build/top/orfs/results/asap7/mcast_top/base/6_final.v", "build/tile/orfs/results/asap7/mcast_tile/base/6_final.v", "build/checks/cells/asap7_cells.v"]
+needs = ["build/top/orfs/results/asap7/mcast_top/base/7_eco.v", "build/tile/orfs/results/asap7/mcast_tile/base/7_eco.v", "build/checks/cells/asap7_cells.v"]
 
 [[fault]]
 name = "top_bist_fault_lost"
 patch = "tests/faults/bist_fault_lost.patch"
 command = "make bist-netlist BIST_RUNS=u_set0_value1 THREADS=1"
 says = "BIST_STATUS 01111111, expected"
-needs = ["build/top/orfs/results/asap7/mcast_top/base/6_final.v", "build/tile/orfs/results/asap7/mcast_tile/base/6_final.v", "build/checks/cells/asap7_cells.v"]
+needs = ["build/top/orfs/results/asap7/mcast_top/base/7_eco.v", "build/tile/orfs/results/asap7/mcast_tile/base/7_eco.v", "build/checks/cells/asap7_cells.v"]
 
 [[fault]]
 name = "top_floorplan_channel"
@@ -668,24 +668,24 @@ needs = ["build/top/orfs/results/asap7/mcast_top/base/3_place.def"]
 # parasitics, a few minutes for each clean or faulty run on one thread.
 [[fault]]
 name = "flat_spef_missing"
-build = "rm build/top/orfs/results/asap7/mcast_top/base/6_final.spef"
+build = "rm build/top/orfs/results/asap7/mcast_top/base/7_eco.spef"
 command = "make flat-timing FLAT_MODES=func FLAT_CORNERS=slow THREADS=1"
 says = "missing input"
-needs = ["build/top/orfs/results/asap7/mcast_top/base/6_final.v", "build/top/orfs/results/asap7/mcast_top/base/6_final.spef", "build/tile/orfs/results/asap7/mcast_tile/base/6_final.v", "build/tile/orfs/results/asap7/mcast_tile/base/6_final.spef"]
+needs = ["build/top/orfs/results/asap7/mcast_top/base/7_eco.v", "build/top/orfs/results/asap7/mcast_top/base/7_eco.spef", "build/tile/orfs/results/asap7/mcast_tile/base/7_eco.v", "build/tile/orfs/results/asap7/mcast_tile/base/7_eco.spef"]
 
 [[fault]]
 name = "flat_tile_unlinked"
-build = "python3 tests/cases/bad_inputs.py unknown-cell build/tile/orfs/results/asap7/mcast_tile/base/6_final.v build/tile/orfs/results/asap7/mcast_tile/base/6_final.v"
+build = "python3 tests/cases/bad_inputs.py unknown-cell build/tile/orfs/results/asap7/mcast_tile/base/7_eco.v build/tile/orfs/results/asap7/mcast_tile/base/7_eco.v"
 command = "make flat-timing FLAT_MODES=func FLAT_CORNERS=slow THREADS=1"
 says = "is not linked"
-needs = ["build/top/orfs/results/asap7/mcast_top/base/6_final.v", "build/top/orfs/results/asap7/mcast_top/base/6_final.spef", "build/tile/orfs/results/asap7/mcast_tile/base/6_final.v", "build/tile/orfs/results/asap7/mcast_tile/base/6_final.spef"]
+needs = ["build/top/orfs/results/asap7/mcast_top/base/7_eco.v", "build/top/orfs/results/asap7/mcast_top/base/7_eco.spef", "build/tile/orfs/results/asap7/mcast_tile/base/7_eco.v", "build/tile/orfs/results/asap7/mcast_tile/base/7_eco.spef"]
 
 [[fault]]
 name = "flat_tile_net_unannotated"
-build = "python3 tests/cases/bad_inputs.py drop-net build/tile/orfs/results/asap7/mcast_tile/base/6_final.spef build/tile/orfs/results/asap7/mcast_tile/base/6_final.spef"
+build = "python3 tests/cases/bad_inputs.py drop-net build/tile/orfs/results/asap7/mcast_tile/base/7_eco.spef build/tile/orfs/results/asap7/mcast_tile/base/7_eco.spef"
 command = "make flat-timing FLAT_MODES=func FLAT_CORNERS=slow THREADS=1"
 says = "has loads and no parasitics"
-needs = ["build/top/orfs/results/asap7/mcast_top/base/6_final.v", "build/top/orfs/results/asap7/mcast_top/base/6_final.spef", "build/tile/orfs/results/asap7/mcast_tile/base/6_final.v", "build/tile/orfs/results/asap7/mcast_tile/base/6_final.spef"]
+needs = ["build/top/orfs/results/asap7/mcast_top/base/7_eco.v", "build/top/orfs/results/asap7/mcast_top/base/7_eco.spef", "build/tile/orfs/results/asap7/mcast_tile/base/7_eco.v", "build/tile/orfs/results/asap7/mcast_tile/base/7_eco.spef"]
 
 # The case file's own lines, less its first, which sources the constraints
 # that they are appended to.
@@ -694,25 +694,25 @@ name = "flat_slow_cells"
 build = "tail -n +2 tests/cases/slow_cells.sdc >> constraints/mcast_top_func.sdc"
 command = "make flat-timing FLAT_MODES=func FLAT_CORNERS=slow THREADS=1"
 says = "flat_timing: FAIL setup slack -"
-needs = ["build/top/orfs/results/asap7/mcast_top/base/6_final.v", "build/top/orfs/results/asap7/mcast_top/base/6_final.spef", "build/tile/orfs/results/asap7/mcast_tile/base/6_final.v", "build/tile/orfs/results/asap7/mcast_tile/base/6_final.spef"]
+needs = ["build/top/orfs/results/asap7/mcast_top/base/7_eco.v", "build/top/orfs/results/asap7/mcast_top/base/7_eco.spef", "build/tile/orfs/results/asap7/mcast_tile/base/7_eco.v", "build/tile/orfs/results/asap7/mcast_tile/base/7_eco.spef"]
 
 [[fault]]
 name = "clock_tile_netlist_missing"
-build = "rm build/tile/orfs/results/asap7/mcast_tile/base/6_final.v"
+build = "rm build/tile/orfs/results/asap7/mcast_tile/base/7_eco.v"
 command = "make clock-report LEVEL=mcast_top CLOCK_CORNERS=slow THREADS=1"
 says = "missing input"
-needs = ["build/top/orfs/results/asap7/mcast_top/base/6_final.v", "build/top/orfs/results/asap7/mcast_top/base/6_final.spef", "build/tile/orfs/results/asap7/mcast_tile/base/6_final.v", "build/tile/orfs/results/asap7/mcast_tile/base/6_final.spef"]
+needs = ["build/top/orfs/results/asap7/mcast_top/base/7_eco.v", "build/top/orfs/results/asap7/mcast_top/base/7_eco.spef", "build/tile/orfs/results/asap7/mcast_tile/base/7_eco.v", "build/tile/orfs/results/asap7/mcast_tile/base/7_eco.spef"]
 
 [[fault]]
 name = "clock_late_tile"
 build = "tail -n +2 tests/cases/late_tile_clock.sdc >> constraints/mcast_top_func.sdc"
 command = "make clock-report LEVEL=mcast_top CLOCK_CORNERS=slow THREADS=1"
 says = "u_tile_3 flops arrive"
-needs = ["build/top/orfs/results/asap7/mcast_top/base/6_final.v", "build/top/orfs/results/asap7/mcast_top/base/6_final.spef", "build/tile/orfs/results/asap7/mcast_tile/base/6_final.v", "build/tile/orfs/results/asap7/mcast_tile/base/6_final.spef"]
+needs = ["build/top/orfs/results/asap7/mcast_top/base/7_eco.v", "build/top/orfs/results/asap7/mcast_top/base/7_eco.spef", "build/tile/orfs/results/asap7/mcast_tile/base/7_eco.v", "build/tile/orfs/results/asap7/mcast_tile/base/7_eco.spef"]
 
 [[fault]]
 name = "paths_no_clock"
 build = "cp tests/cases/no_clock.sdc constraints/mcast_top_func.sdc"
 command = "make worst-paths PATH_MODES=func PATH_CORNERS=slow THREADS=1"
 says = "no setup path flop_to_flop"
-needs = ["build/top/orfs/results/asap7/mcast_top/base/6_final.v", "build/top/orfs/results/asap7/mcast_top/base/6_final.spef", "build/tile/views/mcast_tile_SS.lib"]
+needs = ["build/top/orfs/results/asap7/mcast_top/base/7_eco.v", "build/top/orfs/results/asap7/mcast_top/base/7_eco.spef", "build/tile/views/mcast_tile_SS.lib"]
