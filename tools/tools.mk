@@ -250,7 +250,8 @@ signoff-early: placed-def
 # and records its figures in runs/signoff.csv.
 SIGNOFF_JOBS ?= 4
 
-signoff-full: views
+# The own checks' planted faults read the placed DEF as well.
+signoff-full: views $(PLACED_DEF)
 	$(SIGNOFF) run signoff/$(LEVEL).toml -j $(SIGNOFF_JOBS) --record
 
 # CI
