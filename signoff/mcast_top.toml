@@ -25,10 +25,12 @@ name = "bist"
 sdc = ["constraints/mcast_top_bist.sdc"]
 
 # MACROS
+# The tile's own run judges the ECO stage's GDS, of which the hand-off copy
+# differs only in its time stamps.
 [[macro]]
 name = "mcast_tile"
 lef = "build/tile/views/mcast_tile.lef"
-gds = "build/tile/views/mcast_tile.gds"
+gds = "build/tile/orfs/results/asap7/mcast_tile/base/7_eco.gds"
 lib = { slow = "build/tile/views/mcast_tile_SS.lib", typical = "build/tile/views/mcast_tile_TT.lib", fast = "build/tile/views/mcast_tile_FF.lib" }
 
 [[macro]]
