@@ -121,3 +121,20 @@ What was not read
 - The views come from the release-3 databases. The layouts that are being
   floorplanned again will need ``make handoff`` and ``make views-commit``
   once more.
+
+Run v1.0
+--------
+
+``make handoff-readback`` on run v1.0's views, after the ECO stage:
+
+- KLayout found every LEF pin with its shapes and label in each GDS: the tile
+  67.23 x 67.23 um with 489 pins on M3, M5 and M6, the top 585.36 x 173.34 um
+  with 2,841 pins on M4, M5 and M9;
+- the top's hand-off netlist, SPEF and mode SDC, timed with the tile's LEF
+  and Liberty, gave setup 0.0 ps at SS (lockup latches borrow) and 175.1 ps
+  at FF, hold 36.3 ps at SS and 15.0 ps at FF in func, capture and bist, and
+  in shift setup 620.1 ps at SS and hold 13.6 ps at FF. Sign-off of the top
+  read hold 13.7 ps at FF.
+
+The tile's netlist and SPEF were not read back in a flat run here. The flat
+timing check of run v1.0 reads the same files and passed.

@@ -203,3 +203,28 @@ Not checked
 - The tiles' inside paths are seen only through their Liberty views.
 - Only the worst path of each group and check is given. A group's second
   worst path can be close to it.
+
+Run v1.0
+--------
+
+``make worst-paths`` on run v1.0's ECO netlist of the top, with the flow's
+parasitics (7_eco.spef) and the tile's views of the same run. Capture and
+bist gave the func figures. Slack in ps:
+
+======= ====== ======= ===================== ======== =====================================================
+Mode    Corner Check   Kind                  Slack    Start and end
+======= ====== ======= ===================== ======== =====================================================
+func    SS     setup   flop to flop          +31.5    ``u_root.skid_head[0]`` to ``u_root.credit[6][2]``
+func    SS     setup   input to register     +54.8    ``act_data[40]`` to ``u_ingress.group_zeros_quarter``
+func    SS     setup   register to output    +60.8    ``u_tile_7`` to ``scan_out[46]``
+func    FF     hold    flop to flop          +15.0    ``g_level2[3]`` stage, scan input
+func    FF     hold    input to register     +15.1    ``act_data[38]`` to ``u_ingress.group_data[38]``
+func    FF     hold    register to output    +53.0    ``u_axi_regs.s_axi_bvalid`` to ``s_axi_bvalid``
+shift   SS     setup   flop to flop          +620.1   ``u_test.u_tap.scan_mode`` to ``u_test.u_test_ctrl.test_mode``
+shift   FF     hold    flop to flop          +15.0    ``g_level2[3]`` stage, scan input
+shift   FF     hold    register to output    +66.5    ``u_tile_0`` to ``link_data[187]``
+======= ====== ======= ===================== ======== =====================================================
+
+The shift setup figure is again the ``tck`` to ``clk`` crossing into the test
+control register, bounded at 909 ps in every mode, not a 10 ns shift path.
+The ECO stage's hold buffers lifted every hold figure at FF to 15 ps or more.
