@@ -9,30 +9,34 @@ are described here. The behaviour is given in the Specification and every
 port and register in the Interface note. These notes give what the chip must
 provide around the block and the figures that the block's runs gave.
 
-Both levels passed a whole sign-off run in run release-2 (``make signoff`` from
-a clean clone of commit eb2a28a), and run release-3 (commit ec660ce) repeated
-every sign-off figure. Both runs were made on the earlier floorplan, with a
-tile of 70.47 um and a top of 611.28 x 176.58 um. The tile and the top have
-since been floorplanned again. The layout facts below (outlines, pins, tile
-places, the link buffer band, the tile clock buffers, the bumps and the clock
-arrival at the tiles' and the top's flops) are read from the final layouts of
-run top_58 (commit 3e2315d). The
-tile of this floorplan passed its own sign-off apart from the comparison with
-the recorded figures, which the new outline changes (run tile_58). The top was
-built to GDS, and its whole sign-off is left to the release run.
+The release was built by run v1.0, ``make signoff THREADS=8`` from a clean
+clone of commit 36dd9d8, which laid out both levels with the ECO stage and
+wrote their views. The tile's whole sign-off gave SIGNOFF PASS. The top's
+failed its ``levels`` check only, because its tile macro named the hand-off
+copy of the tile GDS, which differs from the copy that the tile's run judged
+in time stamps alone. For the same reason its power left out the tiles
+(49.0 mW). Commit 17efa68 points the macro at the ECO stage's GDS. The top's
+record run at 17efa68 (``signoff run signoff/mcast_top.toml --record`` on the
+same flow and layout) STATUS_RECORD
 
-Figures that need a sign-off or simulation run (power, IR drop, scan chain
-lengths, flat timing, BIST and scan results, the clock arrival at the port
-registers) are still those of the earlier floorplan and are marked run
-release-3. The release run will replace them. The SRAMs have typical-only
-views, so every figure that passes through them is an estimate (see SRAM
-views).
+The project's own checks passed in run v1.0: scan shift, scan mode, BIST and
+the reset cases in simulation, the clock report, flat timing, and the cell
+flavour and floorplan figures. Final netlist means a level's ECO stage netlist
+throughout these notes.
+
+The outlines, pins, tile places and link buffers below were read from the
+final layouts of run top_58 (commit 3e2315d), and the ECO stage's DEFs of run
+v1.0 give the same. The top's power, IR drop and clock arrival at the port
+registers are those of the top's record run at 17efa68. The other figures
+are from run v1.0. The SRAMs have typical-only views, so every figure that
+passes through them is an estimate (see SRAM views).
 
 Outline and pins
 ----------------
 
 The coordinates are pin centres in um from the lower left corner of the die,
-read from the final DEF of each level in run top_58.
+read from the final DEF of each level in run top_58. Run v1.0 gave the same
+pins.
 
 ========== ======================== =========== ==================== =================================
 Level      Die                      Core margin Signal pins          Supply pins
@@ -243,6 +247,27 @@ Port budgets of the tile). The tile uses the same figures in every mode, with
    * - ``scan_en``
      - 500 in ``shift``, held at 0 in ``func`` and ``capture``
 
+Hold buffers
+~~~~~~~~~~~~
+
+The ECO stage, which runs on each level's routed database, aims at 15 ps of
+hold at SS and FF in its own timing, and at 26 ps on the tiles' pins. It adds
+``BUFx2_ASAP7_75t_R`` cells named ``eco_hold`` and a serial number that the
+flow appends, each placed right ahead of the pin that it delays. In run v1.0
+the top's worst hold at FF was -7.19 ps before the stage and 14.99 ps after
+it, so the buffers must stay in any later change of the netlist. Run v1.0
+placed these:
+
+=========== ======= ===================================================
+Level       Buffers Ahead of
+=========== ======= ===================================================
+mcast_tile  16      10 scan inputs (SI) and 6 data inputs of flops, one
+                    each
+mcast_top   163     91 SI pins and 19 data inputs of flops (22 buffers),
+                    and the 16 ``link_credit`` pins of the tiles (50
+                    buffers, 3 or 4 a pin)
+=========== ======= ===================================================
+
 Clocks
 ------
 
@@ -265,15 +290,13 @@ registers, which the budgets count from, was:
 ============= =========== =========== ===========
 Clock         SS          TT          FF
 ============= =========== =========== ===========
-``clk``       489.2 ps    351.7 ps    274.1 ps
-``axi_clk``   499.0 ps    357.9 ps    278.2 ps
-``tck``       171.5 ps    124.5 ps    97.5 ps
+``clk``       475.7 ps    342.2 ps    266.2 ps
+``axi_clk``   472.1 ps    343.4 ps    269.7 ps
+``tck``       174.2 ps    127.4 ps    100.5 ps
 ============= =========== =========== ===========
 
-These are sign-off's port skew figures of run release-3 in ``func``, on the
-earlier floorplan. The mean arrival at the top's own flops at SS is 504.6 ps
-in run top_58 against 485.1 ps in run release-3, so the port figures will
-move as well, and the release run will give them again.
+These are sign-off's port skew figures in ``func`` from the top's record run
+at 17efa68.
 
 Tile clocks
 ~~~~~~~~~~~
@@ -281,36 +304,38 @@ Tile clocks
 Each tile's ``clk`` pin is driven through a ``BUFx4_ASAP7_75t_R`` of its own
 between the pin and the branch of the top's tree that feeds it. The buffer is
 named ``tile_clock_delay_``\ *N* followed by a serial number that the flow
-appends (``tile_clock_delay_08531`` for tile 0 in run top_58). Without it
+appends (``tile_clock_delay_08445`` for tile 0 in run v1.0). Without it
 the first route of run top_58 clocked the tiles' flops 37 to 68 ps ahead of
 the top's, beyond the allowance of 45.5 ps. The buffer adds about 35 ps at
-SS. The placer put the buffers 1.8
-to 11.2 um below the tiles, within 1 um in x of the pin except at tile 3
-(22.5 um to the side) and tile 4 (9.3 um).
+SS. In run v1.0 the placer put the buffers 1.8 to 11.2 um below the tiles,
+within 1.6 um in x of the pin except at tile 3 (23.8 um to the side) and
+tile 4 (12.5 um).
 
-The clock report of run top_58 gives the mean arrival at the tiles' flops
-against the mean of the top's own 5,028 flops, in ps:
+The clock report of run v1.0 on the ECO stage's netlists gives the mean
+arrival at the tiles' flops against the mean of the top's own 5,028 flops,
+in ps:
 
 ============= ========== ========== ==========
 Flops         SS         TT         FF
 ============= ========== ========== ==========
-Top, mean     504.6      360.5      278.7
-Top, skew     44.4       32.5       25.3
-``u_tile_0``  -3.6       -3.3       -2.3
-``u_tile_1``  -6.0       -7.1       -6.7
-``u_tile_2``  +2.6       -0.4       -1.3
-``u_tile_3``  +4.4       -2.0       -4.3
-``u_tile_4``  +3.8       +2.0       +1.0
-``u_tile_5``  -6.8       -7.6       -7.7
-``u_tile_6``  +14.8      +8.3       +4.9
-``u_tile_7``  +10.8      +5.5       +3.1
+Top, mean     474.1      340.2      264.2
+Top, skew     48.4       37.5       33.5
+``u_tile_0``  +14.5      +9.1       +6.5
+``u_tile_1``  +16.9      +10.3      +6.8
+``u_tile_2``  +25.9      +18.5      +14.7
+``u_tile_3``  +29.2      +18.6      +13.1
+``u_tile_4``  +25.0      +13.8      +7.9
+``u_tile_5``  +23.7      +13.7      +8.6
+``u_tile_6``  +23.2      +14.9      +10.6
+``u_tile_7``  +18.9      +11.9      +8.6
 ============= ========== ========== ==========
 
 A positive figure means that the tile's flops are clocked later than the
-top's. The tile pins see ``clk`` at 288.7 to 310.5 ps at SS, and a tile's
+top's. At SS every tile lies 14.5 to 29.2 ps after the top, within the
+allowance. The tile pins see ``clk`` at 281.4 to 291.1 ps at SS, and a tile's
 own tree adds 207 to 212 ps from its pin to the mean of its flops, with
-about 11 ps of skew. The tile's own clock report gives its flops a mean
-arrival of 240.1 ps at SS, 165.3 ps at TT and 123.7 ps at FF.
+about 11 ps of skew. The tile's own clock report in run v1.0 gives its flops
+a mean arrival of 240.1 ps at SS, 165.3 ps at TT and 123.7 ps at FF.
 
 ``axi_phase``
 ~~~~~~~~~~~~~
@@ -419,7 +444,7 @@ Each reset alone in mid-traffic
        ``axi_phase``, with AXI requests held through the release and link
        credits offered while ``link_ready`` is low) and ``+test=tap`` (during
        a BIST run), and the reset bench from all unknown, on RTL,
-       synthesized and final netlists in run release-3
+       synthesized and final netlists in run v1.0
      - ``+test=tap``, during a BIST run only. ``trst_n`` during functional
        traffic is not simulated
 
@@ -463,10 +488,12 @@ A core whose link stalls holds back each layer tile addressed to it, with it
 the other cores of that tile's mask, and in the end the ingress. ``STALL[n]``
 shows which core it was.
 
-Note that hold on ``link_credit`` is the block's tightest. Flat timing of both
-final netlists passes hold at FF by 3.16 ps on ``link_credit[11]`` into
-``u_tile_5`` (run release-3, on the earlier floorplan), with the minimum
-external delay of 0.
+Note that hold on ``link_credit`` is the tightest across a tile boundary.
+Flat timing of both final netlists in run v1.0 passes hold in ``func`` by
+36.35 ps at SS and 14.85 ps at FF, and the worst path across a tile boundary
+has 37.93 ps at FF, from ``link_credit[4]`` into ``u_tile_2``, with the
+minimum external delay of 0. That margin rests on the 3 or 4 buffers that the
+ECO stage put ahead of each tile's ``link_credit`` pins (see Hold buffers).
 
 Activation buffer and AXI fabric
 --------------------------------
@@ -490,7 +517,7 @@ the die size. ``make top-sources`` writes the feed points from the same rule
 into the top's sign-off configuration.
 
 ======================== ===================================================
-Item                     Value (outline of run top_58)
+Item                     Value (outline of runs top_58 and v1.0)
 ======================== ===================================================
 Pitch                    50 um
 Sites                    12 columns by 4 rows, 24 VDD and 24 VSS
@@ -507,31 +534,36 @@ Sign-off holds each rail ideal at its feed points and takes the static drop
 of the block alone. The drop of the bumps, the package and the chip's grid
 comes on top of the figures below.
 
-The power and drop figures below were measured on the earlier floorplan, with
-13 by 4 bumps and 250 feed points a rail, and are those of run release-3. The
-release run will measure them again on this outline.
-
 Peak load is a full-density broadcast to every core with no backpressure,
-which is the bench's workload run. On it the top draws 83.4 mW at TT
-(0.7 V), an estimate (run release-3). Both rails carry the same current,
-about 119 mA. Of the 83.4 mW, the eight tiles take 33.6 mW (4.20 mW each,
-from the tile's own run), the six SRAMs 26.9 mW and the top's own cells
-22.9 mW (split from the power report of run release-3). The SRAM figure is
-the 15.3 mW of their typical Liberty views plus the 11.6 mW that sign-off adds
-for the active macros (2.5 mW for each 256x128 and 0.8 mW for each 256x32).
+which is the bench's workload run. On it the top draws 83.1 mW at TT
+(0.7 V) in the top's record run at 17efa68, an estimate because of the SRAMs.
+Both rails carry the same current, about 119 mA. The split below is taken
+from that run's power report:
+
+=========================== ======= ==============================================
+Part                        mW      Source
+=========================== ======= ==============================================
+Eight tiles                 34.1    4.27 mW each, the tile's own figure in run
+                                    v1.0, which sign-off takes for each tile
+Six SRAMs, estimate         26.8    15.2 mW from their typical Liberty views and
+                                    11.6 mW that sign-off adds for the active
+                                    macros (2.5 mW a 256x128, 0.8 mW a 256x32)
+Top's own cells             22.1    Power report, all other instances
+Total, estimate             83.1
+=========================== ======= ==============================================
 
 The limit is 3% static drop per rail at 1.25 times the peak load, which is
 2.4% at the peak load itself. The two levels' drops add, and the 2.4% is
 shared out as 0.5% for the tile and 1.9% for the top.
 
-============================ ================ ================ ===================
+============================ ================ ================ =========================
 Drop at the peak load        VDD              VSS              Run
-============================ ================ ================ ===================
-Tile (share 0.5%)            0.25%, 1.73 mV   0.24%, 1.68 mV   release-3
-Top (share 1.9%), estimate   1.47%, 10.3 mV   1.00%, 6.99 mV   release-3
-Sum (limit 2.4%)             1.72%            1.24%            release-3
-Sum x 1.25 (limit 3%)        2.15%            1.55%            release-3
-============================ ================ ================ ===================
+============================ ================ ================ =========================
+Tile (share 0.5%)            0.20%, 1.41 mV   0.22%, 1.52 mV   v1.0
+Top (share 1.9%), estimate   0.90%, 6.28 mV   0.87%, 6.10 mV   top's record run, 17efa68
+Sum (limit 2.4%), estimate   1.10%, 7.69 mV   1.09%, 7.62 mV
+Sum x 1.25 (limit 3%)        1.37%            1.36%
+============================ ================ ================ =========================
 
 The tile is fed over its M6 straps, where the top's M7 straps land on it.
 
@@ -557,8 +589,8 @@ mcast_top   48     854 to 855, a top segment of 104 or    one at each tile entry
 
 Top chain *i* runs from ``scan_in[i]`` through its top segment and a lockup
 latch into chain *i* mod 6 of ``u_tile_``\ *i*/6, and leaves at
-``scan_out[i]``. The lengths are those of run release-3 (the same as in
-release-2), on the earlier floorplan. The order of every chain, the
+``scan_out[i]``. In run v1.0, 29 top chains hold 854 flops and 19 hold 855,
+and each of the 6 tile chains holds 750. The order of every chain, the
 clock of each cell and the polarity at each cell are in the chain definitions
 in the hand-off views. The polarity matters because every scan flop drives the
 chain from its inverting output.
@@ -577,10 +609,10 @@ A scan test runs as follows.
 6. Capture with ``clk`` at 909 ps and ``axi_phase`` alternating, so that
    ``axi_clk`` runs at 550 MHz.
 
-Outside scan test ``scan_en`` must be held low. Every chain shifted its
-pattern through on the final netlists of both levels (run release-3), and test
+Outside scan test ``scan_en`` must be held low. In run v1.0 every chain
+shifted its pattern through on the final netlists of both levels, and test
 mode and the synchronized reset held through a full shift of all 48 top chains
-on the release-2 top netlist (the scan mode run). Capture is timed in sign-off
+on the final top netlist (the scan mode run). Capture is timed in sign-off
 but not simulated.
 
 Memory BIST
@@ -659,9 +691,9 @@ Flag  Macro                      Instance
 
 BIST through the TAP passed on the final top netlist with no fault and with a
 stuck cell in each macro in turn, at 0 and at 1, each fault dropping its own
-flag only (13 runs, run release-3). The refused start, the runs cut short and
+flag only (13 runs, run v1.0). The refused start, the runs cut short and
 a request without a TAP reset are bench run ``+test=tap``, on RTL,
-synthesized and final netlists (run release-3). The SRAM models in these runs
+synthesized and final netlists (run v1.0). The SRAM models in these runs
 are behavioural, so they do not show that the march meets timing with real
 macros.
 
@@ -674,9 +706,9 @@ at every corner with 10% of derate either way. Every figure that passes
 through them is therefore an estimate:
 
 * the top's setup and hold slack on SRAM paths, in every mode
-* the top's power (83.4 mW) and its IR drop (1.47% and 1.00%)
+* the top's power (83.1 mW) and its IR drop (0.90% on VDD and 0.87% on VSS)
 * the arcs through the SRAMs in the top's Liberty views, which keep the paths
-  through the tiles and SRAMs from run release-3 on
+  through the tiles and SRAMs
 
 Chip integration must time the block again, and run its power and IR drop
 again, once views of the real macros exist at each corner.
@@ -704,15 +736,14 @@ View                        Contents
 rebuilt check holds each committed file equal to the one just built. The final
 netlist, the SPEF at SS, TT and FF and the GDS are rebuilt by ``make handoff``
 and not committed. They follow from the routed database, which the repository
-does not hold either, they are large (the top's GDS of run top_58 is 90 MB),
+does not hold either, they are large (the top's GDS of run v1.0 is 92 MB),
 and the extracted values differ in their last digits from one run to the
 next, so a committed SPEF would never equal a rebuild. The top's GDS contains
 the tiles.
 
-Note that the committed views are still those of the release-3 databases,
-whose LEFs give a tile of 70.47 um and a top of 611.28 x 176.58 um. Until the
-release run writes them again, they do not match the outlines and pins above
-and will not equal a fresh build.
+The committed views were written from a build of this flow with the ECO
+stage (commit ca0f85e), and in run v1.0 the rebuilt check of each level found
+every one of them equal to the view just built.
 
 Liberty
 ~~~~~~~
@@ -758,12 +789,12 @@ netlist, without escaping.
 A ``segment`` line appears in the top's file only. It stands for a whole tile
 chain, and its elements are listed under that chain number in the tile's chain
 file. The length and lockup count in a top chain's header include its tile
-chain. Top chain 0 of run release-3, for example, ends as follows:
+chain. Top chain 0 of run v1.0, for example, ends as follows:
 
 .. code-block:: text
 
    chain 0 scan_in scan_in[0] scan_out scan_out[0] clock clk length 855 lockups 6 scan_out_inverted 1
      ...
-     105 flop rise 0 SDFHx1_ASAP7_75t_R u_test.u_bist.value_data[167]$_DFF_P_
-     106 lockup low 1 DLLx1_ASAP7_75t_R scan_lockup_tile_0
+     105 flop rise 0 SDFHx1_ASAP7_75t_R u_test.u_bist.value_data[65]$_DFF_P_
+     106 lockup low 1 DLLx1_ASAP7_75t_SL scan_lockup_tile_0
      107 segment 1 u_tile_0 chain 0 length 750 lockups 4
