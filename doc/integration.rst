@@ -9,15 +9,19 @@ are described here. The behaviour is given in the Specification and every
 port and register in the Interface note. These notes give what the chip must
 provide around the block and the figures that the block's runs gave.
 
-The release was built by run v1.0, ``make signoff THREADS=8`` from a clean
-clone of commit 36dd9d8, which laid out both levels with the ECO stage and
-wrote their views. The tile's whole sign-off gave SIGNOFF PASS. The top's
+Both levels have given SIGNOFF PASS in a whole sign-off run on the current
+floorplan. The release was built by run v1.0, ``make signoff THREADS=8``
+from a clean clone of commit 36dd9d8, which laid out both levels with the ECO
+stage and wrote their views. The tile's whole sign-off gave SIGNOFF PASS. The top's
 failed its ``levels`` check only, because its tile macro named the hand-off
 copy of the tile GDS, which differs from the copy that the tile's run judged
 in time stamps alone. For the same reason its power left out the tiles
 (49.0 mW). Commit 17efa68 points the macro at the ECO stage's GDS. The top's
 record run at 17efa68 (``signoff run signoff/mcast_top.toml --record`` on the
-same flow and layout) STATUS_RECORD
+same flow and layout) then gave SIGNOFF PASS, with all 31 applicable checks
+passed and the tiles' power included. A ``--release`` run against that record
+was started after it and has not yet given a verdict, so the top's release
+figures are still unchecked against the record.
 
 The project's own checks passed in run v1.0: scan shift, scan mode, BIST and
 the reset cases in simulation, the clock report, flat timing, and the cell
