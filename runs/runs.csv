@@ -34,3 +34,6 @@ mcast_tile,tile_58,f371df2,sign-off,22.0,0.0,12.1,,0,4520,"65.61 um core, 0.81 u
 mcast_top,top_58,,GDS,0.0,0.0,,0,0,101466,"585.36 x 173.34 um with the 67.23 um tiles upright; first route: tile flops 37 to 68 ps ahead of the top mean (allowance 45.5), flat hold -6.44 ps at SS on scan_in[0]; with a 35 ps buffer under each tile clock pin: tiles -6.8 to +14.8 ps, flat timing passes (func hold +22.4 SS, +1.9 FF); utilization 8.6%"
 mcast_tile,eco-1-tile,c998f89,sign-off,16.8,0.0,14.5,,0,2467,"ECO stage on release-3's tile database; 6 BUFx2 on hold endpoints below 15 ps at FF; timing, layout and drc pass; 7_eco.v equal to 6_final.v with scan_en at 0"
 mcast_top,eco-1-top,c998f89,sign-off,0.0,0.0,13.1,,0,107940,"ECO stage on release-3's top database against release-3's tile views; 173 BUFx2 (15 ps hold margin, 26 ps at tile pins); timing, layout and drc pass; flat FF hold across a tile boundary 16.78 ps; 7_eco.v equal to 6_final.v with scan_en at 0"
+mcast_tile,v1.0-tile,36dd9d8,sign-off,3.9,0.0,13.8,,0,4520,"make signoff from a clean clone at 8 threads; SIGNOFF PASS (29 checks); ECO 16 hold buffers; 11,731 cells, 57.7% routed, IR 0.22%, 4.27 mW; --release PASS"
+mcast_top,v1.0-top,36dd9d8,sign-off,0.0,0.0,13.7,,0,101466,"make signoff from a clean clone; SIGNOFF FAIL on levels only (macro GDS named the hand-off copy); ECO 163 hold buffers; own checks pass; flat hold +36.35 SS, +14.85 FF"
+mcast_top,v1.0-top-record,17efa68,sign-off,0.0,0.0,13.7,,0,101466,"whole run with --record on the same flow's build after the levels fix; SIGNOFF PASS (31 checks); 83.1 mW, IR 0.90% VDD / 0.87% VSS (estimates); 37,172 cells"
