@@ -19,9 +19,9 @@ in time stamps alone. For the same reason its power left out the tiles
 (49.0 mW). Commit 17efa68 points the macro at the ECO stage's GDS. The top's
 record run at 17efa68 (``signoff run signoff/mcast_top.toml --record`` on the
 same flow and layout) then gave SIGNOFF PASS, with all 31 applicable checks
-passed and the tiles' power included. A ``--release`` run against that record
-was started after it and has not yet given a verdict, so the top's release
-figures are still unchecked against the record.
+passed and the tiles' power included, and with ``--release`` it passed all
+32 checks. A second clean ``make signoff`` of 17efa68 (run v1.0b) passed at
+both levels with the same recorded figures.
 
 The project's own checks passed in run v1.0: scan shift, scan mode, BIST and
 the reset cases in simulation, the clock report, flat timing, and the cell

@@ -44,11 +44,21 @@ Run                                            Verdict
 ============================================== ==================================
 ``signoff run mcast_tile --release`` (36dd9d8) ``SIGNOFF PASS mcast_tile: 30 passed``
 ``signoff run mcast_top --record`` (17efa68)   ``SIGNOFF PASS mcast_top: 31 passed``
+``signoff run mcast_top --release`` (17efa68)  ``SIGNOFF PASS mcast_top: 32 passed``
 ============================================== ==================================
 
 ``--release`` refuses a run that writes the record, so the top's record was
 written first, in a run of its own. ``runs/signoff.csv`` holds the tile's
 figures from run v1.0 and the top's from that record run.
+
+Run v1.0b
+---------
+
+A second ``make signoff THREADS=8 SIGNOFF_JOBS=6`` from a clean clone of
+17efa68 (run v1.0b, 85 min 3 s) then passed every step: ``SIGNOFF PASS
+mcast_tile: 29 passed`` and ``SIGNOFF PASS mcast_top: 31 passed``, and
+``make checks-sim checks-fig`` passed. The ``runs/signoff.csv`` it recorded
+equals the committed one, so every figure below holds for it too.
 
 Figures
 -------
@@ -103,8 +113,6 @@ The own checks on run v1.0's final netlists:
 Not checked
 -----------
 
-- Flat timing and the own checks were not repeated on the build that the top
-  was judged on after the fix. Its layout inputs equal run v1.0's.
 - Capture is not simulated, and the change of ``scan_en`` from shift to
   capture is not timed.
 - The ECO stage has no setup query of its own. In the tile it took the worst

@@ -37,3 +37,4 @@ mcast_top,eco-1-top,c998f89,sign-off,0.0,0.0,13.1,,0,107940,"ECO stage on releas
 mcast_tile,v1.0-tile,36dd9d8,sign-off,3.9,0.0,13.8,,0,4520,"make signoff from a clean clone at 8 threads; SIGNOFF PASS (29 checks); ECO 16 hold buffers; 11,731 cells, 57.7% routed, IR 0.22%, 4.27 mW; --release PASS"
 mcast_top,v1.0-top,36dd9d8,sign-off,0.0,0.0,13.7,,0,101466,"make signoff from a clean clone; SIGNOFF FAIL on levels only (macro GDS named the hand-off copy); ECO 163 hold buffers; own checks pass; flat hold +36.35 SS, +14.85 FF"
 mcast_top,v1.0-top-record,17efa68,sign-off,0.0,0.0,13.7,,0,101466,"whole run with --record on the same flow's build after the levels fix; SIGNOFF PASS (31 checks); 83.1 mW, IR 0.90% VDD / 0.87% VSS (estimates); 37,172 cells"
+mcast_top,v1.0b,17efa68,sign-off,0.0,0.0,13.7,,0,101466,"make signoff from a clean clone at 8 threads, 85 min; SIGNOFF PASS at both levels, own checks pass; recorded figures equal runs/signoff.csv; top --release PASS (32 checks)"
