@@ -39,9 +39,11 @@ packet is extracted from that 32-byte window, and bytes beyond its count are
 forced to zero. The bitmap stream runs ahead of the value stream, because the
 byte offset of a packet depends on the bitmaps before it. Bitmaps come two to a
 word, and the bitmap macro is needed only every other cycle. The spare reads
-keep it ahead. While one set drains, the reader already fetches the first
-bitmap word of the next FULL set from that set's idle macro. A drain then
-follows the previous one without a bubble.
+keep it ahead. The packer keeps the first bitmap word of each tile in a
+register and hands it to the reader when the set turns FULL. The reader's own
+bitmap reads of a set therefore start at word 1, and no bitmap macro is read
+while the other set may still be writing it. A drain follows the previous one
+without a bubble.
 
 The root holds one credit counter per core and a 4-entry skid buffer. It issues
 a packet with the set's 16-bit destination mask only when each core in the
@@ -101,71 +103,68 @@ tail flit is the last packet's tag. ``link_data``, ``link_bytes``,
 first ``link_valid`` and are qualified by ``link_valid`` alone.
 
 The tag counts the layer tiles stored since reset, modulo 8. A set takes its
-tag when its fill starts and keeps it through BIST. The first tile stored after
-reset has tag 0. A tile cut at 512 groups counts once, and the dropped groups
-that follow it do not count.
+tag at the tile's first packer write and keeps it through BIST. The first
+tile stored after reset has tag 0. A tile cut at 512 groups counts once, and
+the dropped groups that follow it do not count.
 
 Pipeline and latency
 --------------------
 
-Latency is counted from the set's first SRAM read address, the bitmap read
-included. On a cold set (no prefetch) cycle 0 is the cycle at whose end the
-reader's address register is loaded with the set's first bitmap address, and
-a stage listed against cycle *c* is loaded at the clock edge that ends cycle
-*c*. The set's first packet always starts at byte 0 of value word 0, so its
-value read issues one cycle after the bitmap read and takes its bitmap and
-count from the macro at the next stage. Packet *j* of the set follows packet 0
-by *j* cycles when nothing blocks it.
+Latency is counted from the set's first SRAM read address. Cycle 0 is the
+cycle at whose end the reader's value read address register is loaded with
+the set's first read, and a stage listed against cycle *c* is loaded at the
+clock edge that ends cycle *c*. The set's first packet always starts at byte 0
+of value word 0, and its bitmap and count come from the word that the packer
+handed over, so no bitmap read leads the first value read. The bitmap read of
+word 1 goes out in the same cycle. Packet *j* of the set follows packet 0 by
+*j* cycles when nothing blocks it.
 
 ===== =====================================================================
 Cycle Stage
 ===== =====================================================================
-0     Bitmap read address register
-1     Bitmap SRAM access, value read address register (banks 0 and 1)
-2     Value SRAM access, bitmap and count of the first packet taken
-3     Read data register, set selected
-4     Extraction into the root register, or into the skid buffer when the
+0     Value read address register (banks 0 and 1), bitmap read address of
+      word 1
+1     Value SRAM access
+2     Read data register, set selected
+3     Extraction into the root register, or into the skid buffer when the
       root is blocked
-5     Tree level 1
-6     Tree level 2
-7     Tile input register
-8     FIFO (bypassed when empty), aligner, flit register at the port
-9     Flit visible on ``link_data`` at the core port
+4     Tree level 1
+5     Tree level 2
+6     Tile input register
+7     FIFO (bypassed when empty), aligner, flit register at the port
+8     Flit visible on ``link_data`` at the core port
 ===== =====================================================================
 
 A flit leaves in the cycle after the packet holding its eighteenth byte
-reaches the aligner. Packet *j* reaches the aligner in cycle 8 + *j*, and a
-flit completed by packet *j* is at the port in cycle 9 + *j*.
+reaches the aligner. Packet *j* reaches the aligner in cycle 7 + *j*, and a
+flit completed by packet *j* is at the port in cycle 8 + *j*.
 
 * **First flit.** When the first packet fills a flit (16 nonzero bytes), the
-  first flit is at the port in cycle 9. In general it arrives in cycle 9 + *k*,
+  first flit is at the port in cycle 8. In general it arrives in cycle 8 + *k*,
   where *k* is the index of the packet that holds the tile's eighteenth byte,
   or of the last packet when the tile holds fewer than 18 bytes. The bound of
-  10 cycles therefore holds for each tile whose first two packets hold at least
-  18 bytes. A sparser start cannot form a flit in 10 cycles with any pipeline,
-  and its latency is the formula above.
-* **Drain.** The last packet reaches the aligner in cycle *N* + 7. If the bytes
+  10 cycles therefore holds for each tile whose first three packets hold at
+  least 18 bytes. A sparser start cannot form a flit in 10 cycles with any
+  pipeline, and its latency is the formula above.
+* **Drain.** The last packet reaches the aligner in cycle *N* + 6. If the bytes
   still held by the aligner (at most 17) and the last packet fit in one flit,
-  the last flit is at the port in cycle *N* + 8 and the drain takes *N* + 9
+  the last flit is at the port in cycle *N* + 7 and the drain takes *N* + 8
   cycles, counting cycle 0. If they do not fit, a full flit leaves in cycle
-  *N* + 8 and the tail flit in cycle *N* + 9, for a drain of *N* + 10 cycles.
-  A tile of full-density packets always takes *N* + 9.
-* **Back to back.** The next set's bitmap is prefetched during the current
-  drain, and its first value read follows the current set's last read in the
-  next cycle. Its bitmap read only waited for the drain before it, so for such
-  a set we take cycle 0 at its first value read, and the figures above are one
-  cycle shorter. When a tile ends with two flits, the aligner sends the tail
-  flit in the cycle in which the next tile's first packet arrives, and that
-  packet waits one cycle in the FIFO. The next tile's first flit is then one
-  cycle later than the formula.
+  *N* + 7 and the tail flit in cycle *N* + 8, for a drain of *N* + 9 cycles.
+  A tile of full-density packets always takes *N* + 8.
+* **Back to back.** The next set's first value read follows the current set's
+  last read in the next cycle, and the figures above hold for it unchanged.
+  A tile that ends in a tail flit is the exception. The aligner sends the tail
+  flit in the cycle after it took the last packet and takes no packet in that
+  cycle, so the reader issues nothing in the cycle after the last read of such
+  a tile (see Rate of back-to-back tiles). The next tile's first packet then
+  reaches the aligner as the tail flit leaves, and its flits keep the formula.
 
 The requirement allows 10 cycles to the first flit and *N* + 10 for the drain.
-A cold set leaves 1 spare cycle for a dense start and none for a drain that
-ends in a tail flit, so the tree and the aligner take no further registers.
-Issuing the first value read in the cycle of the bitmap read would save the
-cycle, but it left a one-cycle gap after the first packet, which the bench
-rejects. The RTL before 73ff41a issued the first value read two cycles after
-the bitmap read, which took a tail-flit drain to *N* + 11.
+A dense start leaves 2 spare cycles and a drain that ends in a tail flit
+leaves 1. Release 1.0 read the set's first bitmap word from the macro one
+cycle ahead of the first value read, which cost that cycle on every set and
+left a cold set with 1 and 0 spare cycles.
 
 The reader reads ahead only while the skid buffer can take every read in
 flight. Three reads can be in flight (address, SRAM and data register stages)
@@ -176,9 +175,7 @@ The bench takes the drain from the ports. It places cycle 0 at 8 + *k* cycles
 before the tile's first flit, which is the first value read, and counts to the
 last flit of the tile at the last addressed port, inclusive. The workload run
 (``+test=workload``) prints ``FIGURE drain_overhead_cycles``, the worst drain
-time less *N*, which must be 10 or less. Because the bench does not see the
-bitmap read, this figure leaves out the one cycle by which a cold set's bitmap
-read leads its first value read.
+time less *N*, which must be 10 or less.
 
 Flow control
 ------------
@@ -205,7 +202,7 @@ assertion in the tile RTL catches a push into a full FIFO. A core with no
 credit holds the root.
 
 The credit loop is 6 cycles long. A packet on ``pkt_*`` at the tile pins in
-cycle *t* (cycle 7 of a cold set above) gives its ``pkt_free`` pulse in cycle
+cycle *t* (cycle 6 above) gives its ``pkt_free`` pulse in cycle
 *t* + 2. The root counter rises at the end of that cycle, and the credit is
 used again in the next. To issue one packet per cycle to one core, 6 credits must be out at
 once, which needs a ``FIFO_DEPTH`` of at least 6. The sizing range is
@@ -284,13 +281,15 @@ Both point to set 0 after reset.
    * - EMPTY
      - At reset, at the end of BIST, or at the edge that registers the set's
        last read address
-     - When the port takes the first group of a tile for this set
+     - At the edge at which the packer input passes the tile's first packet
+       to the write registers
    * - FILLING
-     - When the port takes the first group
+     - At that edge
      - At the edge that loads the last write registers of the tile, one cycle
        before the last macro write
    * - FULL
-     - At that edge, with the final ``COUNTn``
+     - At that edge, with the final ``COUNTn``. A tile of one group goes from
+       EMPTY to FULL at one edge.
      - When the reader issues the set's first value read
    * - DRAINING
      - When the reader issues the first value read and samples the set's mask
@@ -299,46 +298,88 @@ Both point to set 0 after reset.
 A tile is closed by a group with ``act_last``, or by its 512th group. The fill
 pointer toggles when the closing group is taken. The packer flushes the
 staging register and a half-filled bitmap word before the set becomes FULL.
+At the edge at which the set turns FULL, the packer hands the reader the
+tile's first bitmap word and a tail mark, which is set when the tile ends in a
+tail flit. The mark follows from the packet lengths alone. With *B* the bytes
+of all packets but the last and *L* the last packet's length (2 plus its
+count), the tile ends in a tail flit when (*B* mod 18) + *L* > 18.
+
+A set's state, its tag and its packet count belong to the tile that the
+packer writes. They change at the tile's first packer write, not when the port
+takes its first group, so the last packets of a draining tile keep their own
+tag. ``COUNTn`` counts the packets written while the set fills and holds that
+number while it is FULL and DRAINING. It reads 0 when the set is EMPTY, which
+includes the cycles in which the next tile's first groups wait in the ingress
+pipeline. ``STATUS`` shows the same states.
 
 A FULL set starts to drain when it is the next set to drain, ``CTRL.ENABLE``
 is set, BIST is not active and the reader has issued the last read of the
-previous set. ``COUNTn`` counts the packets written while the set fills and
-holds that number while it is FULL and DRAINING. It reads 0 when the set is
-EMPTY.
+previous set, or the cycle after it when that set's tail mark is set.
 
-``act_ready`` is a register output. It is low while the next set to fill is
-not EMPTY, so a tile's first group waits for an EMPTY set. A set that is still
-FILLING with the tail of the tile before last counts as not EMPTY. Later groups
-of a tile go to its FILLING set. While groups are dropped after a 512-group cut,
-``act_ready`` does not wait for a set. ``act_ready`` falls in the cycle after
-``CTRL.ENABLE`` first reads 0, or after ``bist_active`` rises. A group taken in
-that cycle is stored as usual. BIST is granted only while ``act_ready`` is low,
-so no group is written while ``bist_active`` is high.
+Ingress
+~~~~~~~
 
-A set's clock gate opens for every access on its macro pins (a write, a read
-or the bitmap prefetch) and while BIST is active.
+The ingress claims a set when it takes the first group of a tile for it, and
+the claim ends when that tile's first value read issues. Later groups of a
+tile go to the set it claimed. A tile's first group may be taken only for an
+unclaimed set, and ``act_ready``, which is a register output, is high for it
+in cycle *t* + 1 when in cycle *t* the set that the fill pointer names meets
+one of these:
 
-Ingress and the drain do not meet on one set. A set takes groups only while it
-is FILLING and is read only while it is FULL (the bitmap prefetch) or
-DRAINING. A set that turns FULL at edge *E* has its last macro write at edge
-*E* + 1, and the reader's first read of it reaches the macros at *E* + 2 at the
-earliest.
-Ingress counts a set as EMPTY from the edge of its last read address. The first
-group of the next tile for that set can be taken at the edge at which the last
-read reaches the macros. A group reaches the macros four edges after the edge
-that takes it (ingress register, compactor stage, packer input, write
-registers), so no write reaches the set before that read.
+* It is EMPTY, or issues its last read in cycle *t*.
+* Its drain has started (it is DRAINING, or issues its first value read in
+  cycle *t*), and at most four of its value reads had not issued at the start
+  of cycle *t*.
+
+The second rule lets a tile's first group be taken up to three cycles before
+the set is released, so that its first write can follow the set's last read
+at once. Such a group can reach the packer input before the set is EMPTY,
+when the root stops the reader inside those cycles. A tile's first packet
+therefore waits at the packer input while its set is not EMPTY, and the
+ingress register and the compactor stage wait with it (the hold). The three
+stages hold at most the three groups taken early, and ``act_ready`` is low in
+every cycle of the hold, whatever set the port waits for. The hold ends in the
+cycle of the set's last read, and the packet passes in the next cycle, in
+which ``act_ready`` is high again. The second rule needs a drain that has
+started, because a drain under way always finishes, so clearing
+``CTRL.ENABLE`` never leaves a taken group waiting for a set. While groups are
+dropped after a 512-group cut, ``act_ready`` does not wait for a set.
+
+``act_ready`` falls in the cycle after ``CTRL.ENABLE`` first reads 0, or after
+``bist_active`` rises. A group taken in that cycle is stored as usual. BIST is
+granted only while ``act_ready`` is low and both sets are EMPTY and
+unclaimed, so no group is in the ingress pipeline or written while
+``bist_active`` is high.
+
+Inside a tile, ``act_ready`` therefore falls for two causes. The first is
+``CTRL.ENABLE`` cleared. The second is the hold. For a tile whose first group
+is taken in cycle *t* while its set still drains, and whose set's last read
+issues in cycle *r*′ ≥ *t* + 3, ``act_ready`` is low from cycle *t* + 3 to
+cycle *r*′ and high again in *r*′ + 1. When the reader runs freely, the last
+read issues by *t* + 2 and ``act_ready`` does not fall.
+
+A set's clock gate opens for every access on its macro pins (a write or a
+read) and while BIST is active.
+
+Ingress and the drain do not meet on one set. A set takes writes only while
+it is FILLING (the closing write one edge after it turns FULL) and is read
+only while it is DRAINING. A tile's first packet passes the packer input in
+the cycle after the set's last read issues at the earliest, when that read's
+address is in the register, so the first write reaches the macros one edge
+after the last read. A set that turns FULL at edge *E* has its last macro
+write at edge *E* + 1, and the reader's first read of it reaches the macros at
+*E* + 2 at the earliest.
 
 Rate of back-to-back tiles
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Back-to-back tiles run below one group a cycle, and the loss lies in the round
-trip of a set. The table follows set A from the cycle *c* in which the port
-takes the closing group of a tile of *N* groups for A, while the reader waits
-for A and the port waits for A next (the other set, B, fills in between). A
-row gives what is held in the cycle, and the last column the access of A's
-macros at the edge that ends it. *r* = *c* + *N* + 4 is the cycle in which
-the reader issues A's last read.
+Back-to-back tiles of four groups or more run at one group a cycle. The table
+follows set A from the cycle *c* in which the port takes the closing group of
+a tile of *N* groups for A, while the reader runs freely and the port waits
+for A next (the other set, B, fills in between). A row gives what is held in
+the cycle, and the last column the access of A's macros at the edge that ends
+it. *d* = *c* + 4 is the cycle in which the reader issues A's first value
+read and *r* = *d* + *N* − 1 the cycle of its last.
 
 .. list-table::
    :header-rows: 1
@@ -352,83 +393,117 @@ the reader issues A's last read.
        toggles to B at the edge.
      - Earlier groups' writes
    * - *c* + 1
-     - Ingress register (``group_close``)
+     - Ingress register
      -
    * - *c* + 2
-     - Compactor stage (``spread_close``)
+     - Compactor stage
      -
    * - *c* + 3
-     - Packer input (``packet_close``), staging register and half-filled
-       bitmap word merged into the write registers, ``fill_done``
+     - Packer input (``fill_done``), staging register and half-filled bitmap
+       word merged into the write registers. First bitmap word and tail mark
+       handed to the reader at the edge.
      -
-   * - *c* + 4
-     - Write registers (``write_set`` A), A FULL, ``fetch_owed`` set, reader
-       loads the bitmap read address
+   * - *d* = *c* + 4
+     - Write registers, A FULL, first value read issued (``drain_start``),
+       mask sampled
      - Last write, value and bitmap words together
    * - *c* + 5
-     - ``bitmap_read_enable``, early value read issued (``drain_start``)
-     - Bitmap word 0 read
-   * - *c* + 6
-     - First value read address, A DRAINING
-     - Value read of packet 0
+     - First value read address (value words 0 and 1, bitmap word 1), A
+       DRAINING
+     - Value read of packet 0, bitmap word 1
+   * - *r* − 3
+     - Four of A's reads not yet issued, ``act_ready`` set for A's next tile
+     - Value read of packet *N* − 5
+   * - *r* − 2
+     - ``act_ready`` high, first group of the next tile for A taken
+     - Value read of packet *N* − 4
    * - *r*
-     - Last value read issued (``drain_done``), ``act_ready`` set from it
+     - Last value read issued (``drain_done``)
      - Value read of packet *N* − 2
    * - *r* + 1
-     - Last value read address, A EMPTY, ``act_ready`` high, first group of
-       the next tile taken
+     - Last value read address, A EMPTY, the next tile's first packet at the
+       packer input passes
      - Value read of packet *N* − 1
-   * - *r* + 2 to *r* + 4
-     - That group in the ingress register, the compactor stage and the packer
-       input
-     - Idle
-   * - *r* + 5
-     - Write registers
+   * - *r* + 2
+     - Write registers, A FILLING, tag and count of the next tile
      - First write of the next tile
 
-A set's round trip, from one tile's last write to the next tile's last write
-in it, is therefore 2\ *N* + 4 cycles, where one group a cycle allows 2\ *N*.
-Two sets in principle need no more. The reader could issue the first value
-read at the edge of the bitmap read, and the second packet could read the
-same two words, because a packet starting at byte 16 or lower ends by byte 32.
-The next tile's first write could follow the last read at once. The four
-cycles are added by the design as follows.
+The rows from *r* − 3 on hold for *N* ≥ 4. For *N* < 4 the next tile's first
+group waits for the drain to start and is taken in cycle *d* + 1. The next
+tile's first group is therefore taken in cycle *c* + max(*N* + 1, 5), and a
+set's round trip, from one tile's last write to the next tile's last write in
+it, is max(2\ *N*, *N* + 4) cycles. With two sets a tile of *N* groups then
+takes max(*N*, (*N* + 4) / 2) cycles at the port. B's tile closes *N* cycles
+after A's, so B is FULL when A's last read issues and the reader does not
+wait.
 
-* One cycle at *c* + 5 is the bitmap read ahead of the first value read. The
-  third packet's read address depends on the whole first bitmap word, so
-  closing this cycle puts a 32-bit population count on the path from the
-  bitmap macro's output to the value read address, which is longer than the
-  reader's worst path now.
-* Three idle edges at *r* + 2 to *r* + 4 come from the ingress. Once a tile's
-  first group is taken, ``act_ready`` falls inside the tile only when
-  ``CTRL.ENABLE`` is cleared, never to wait for a set, and the compactor
-  cannot hold a group. The first group may therefore be taken only when the
-  set is certain to be free before that group's write. The root can stop the
-  reader at any read (skid buffer room), so the last read is certain only
-  once it is issued, and ``act_ready`` is registered from that cycle. Taking
-  the group three cycles earlier needs either a hold at the packer input,
-  which adds a wait for the set to the causes of ``act_ready`` falling inside
-  a tile, or a promise from the reader three cycles ahead, which brings the
-  root's credits and skid buffer into ``act_ready``'s input.
+A tile that ends in a tail flit costs the reader one more cycle, because the
+aligner takes no packet in the cycle in which it sends the tail flit (see
+Pipeline and latency). Such tiles back to back take max(*N* + 1, (*N* + 4) / 2)
+cycles each. A tile of one group never ends in a tail flit.
 
-The packer adds no cycle. It writes the last value words and the half-filled
-bitmap word of a closing tile with the closing packet, and the next tile's
-first packet loads the write registers in the following cycle. The set is
-released at its last read address, not when that read's data leaves.
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
 
-In steady state each tile of *N* groups therefore takes *N* + 2 cycles at the
-port, and no tile length runs at one group a cycle. The loss is 2 cycles per
-switch on average. It falls as 4 cycles at every other switch, where
-``act_ready`` is low for 4 cycles, and none at the switches between.
+   * - Groups
+     - Rate, 2\ *N* / max(2\ *N*, *N* + 4)
+     - Ending in a tail flit, 2\ *N* / max(2\ *N* + 2, *N* + 4)
+   * - 1
+     - 40.0%
+     - (none)
+   * - 2
+     - 66.7%
+     - 66.7%
+   * - 3
+     - 85.7%
+     - 75.0%
+   * - 4
+     - 100%
+     - 80.0%
+   * - 16
+     - 100%
+     - 94.1%
+   * - 64
+     - 100%
+     - 98.5%
 
-========== ============================
-Groups     Steady-state rate, *N* / (*N* + 2)
-========== ============================
-1          33.3%
-2          50.0%
-16         88.9%
-64         97.0%
-========== ============================
+Release 1.0 took *N* + 2 cycles a tile (33.3% at 1 group, 97.0% at 64). It read
+each set's first bitmap word from the macro one cycle ahead of the first value
+read, and took a tile's first group only once the set's last read had issued,
+which left three idle edges before the first write.
+
+The root can stop the reader at any read (root credits, skid buffer room). The
+next table follows the same switch for *N* ≥ 4 when the root stops the reader
+for *s* cycles inside the last three reads, so that the last read issues in
+cycle *r*′ = *r* + *s*.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Cycle
+     - Held in the cycle
+   * - *r* − 2 to *r*
+     - ``act_ready`` high, the next tile's first three groups taken (the
+       first in *r* − 2)
+   * - *r* + 1
+     - First packet at the packer input with A still DRAINING: the hold
+       starts, ``act_ready`` low
+   * - *r* + 1 to *r*′
+     - Packer input, compactor stage and ingress register hold their groups,
+       ``act_ready`` low
+   * - *r*′
+     - Last value read issued (``drain_done``)
+   * - *r*′ + 1
+     - A EMPTY, the first packet passes, ``act_ready`` high
+   * - *r*′ + 2
+     - First write of the next tile
+
+The port then loses exactly the *s* cycles by which the last read is late, and
+no group is lost or written early, however long the stop. A stop while more
+than four reads remain only moves the cycle in which ``act_ready`` rises for
+the next tile.
 
 Control
 -------
