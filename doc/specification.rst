@@ -323,8 +323,8 @@ The ingress claims a set when it takes the first group of a tile for it, and
 the claim ends when that tile's first value read issues. Later groups of a
 tile go to the set it claimed. A tile's first group may be taken only for an
 unclaimed set, and ``act_ready``, which is a register output, is high for it
-in cycle *t* + 1 when in cycle *t* the set that the fill pointer names meets
-one of these:
+in cycle *t* + 1 when the set that the fill pointer names after the edge that
+ends cycle *t* meets one of these in cycle *t*:
 
 * It is EMPTY, or issues its last read in cycle *t*.
 * Its drain has started (it is DRAINING, or issues its first value read in
@@ -340,7 +340,8 @@ ingress register and the compactor stage wait with it (the hold). The three
 stages hold at most the three groups taken early, and ``act_ready`` is low in
 every cycle of the hold, whatever set the port waits for. The hold ends in the
 cycle of the set's last read, and the packet passes in the next cycle, in
-which ``act_ready`` is high again. The second rule needs a drain that has
+which ``act_ready`` is high again unless the port then waits for a set, for
+``CTRL.ENABLE`` or for BIST. The second rule needs a drain that has
 started, because a drain under way always finishes, so clearing
 ``CTRL.ENABLE`` never leaves a taken group waiting for a set. While groups are
 dropped after a 512-group cut, ``act_ready`` does not wait for a set.
@@ -355,8 +356,9 @@ Inside a tile, ``act_ready`` therefore falls for two causes. The first is
 ``CTRL.ENABLE`` cleared. The second is the hold. For a tile whose first group
 is taken in cycle *t* while its set still drains, and whose set's last read
 issues in cycle *r*′ ≥ *t* + 3, ``act_ready`` is low from cycle *t* + 3 to
-cycle *r*′ and high again in *r*′ + 1. When the reader runs freely, the last
-read issues by *t* + 2 and ``act_ready`` does not fall.
+cycle *r*′, and high again in *r*′ + 1 under the same conditions. When the
+reader runs freely, the last read issues by *t* + 2 and ``act_ready`` does not
+fall.
 
 A set's clock gate opens for every access on its macro pins (a write or a
 read) and while BIST is active.
@@ -373,7 +375,9 @@ write at edge *E* + 1, and the reader's first read of it reaches the macros at
 Rate of back-to-back tiles
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Back-to-back tiles of four groups or more run at one group a cycle. The table
+Back-to-back tiles of four groups or more that do not end in a tail flit run
+at one group a cycle. Shorter tiles and tiles that end in a tail flit run
+below it, at the rates derived below. The table
 follows set A from the cycle *c* in which the port takes the closing group of
 a tile of *N* groups for A, while the reader runs freely and the port waits
 for A next (the other set, B, fills in between). A row gives what is held in
