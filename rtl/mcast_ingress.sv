@@ -18,14 +18,17 @@ module mcast_ingress
   input  logic [1:0]               set0_state,
   input  logic [1:0]               set1_state,
   input  logic                     fill_set,
+  input  logic                     drain_start,      // a set issues its first value read
   input  logic                     drain_done,       // a set turns EMPTY at this edge
   input  logic                     drain_id,
-  output logic                     fill_start,
+  input  logic                     drain_near_end,   // drain_id has started and at most four reads were left at the cycle start
   output logic                     fill_close,
   output logic                     overflow,
+  output logic [1:0]               set_claimed,      // a tile taken for the set has not issued its first value read
 
   // PACKETS TO THE PACKER
-  output logic                     packet_valid,
+  output logic                     packet_valid,     // the packet passes to the write registers at this edge
+  output logic                     packet_first,
   output logic                     packet_set,
   output logic                     packet_close,
   output logic [BITMAP_W-1:0]      packet_bitmap,
@@ -40,11 +43,16 @@ module mcast_ingress
   logic       store;
   logic       at_limit;
   logic       close;
+  logic       fill_start;                // first group of a tile taken
   logic       tile_open;                 // a tile has groups stored in fill_set
   logic       dropping;                  // past the group limit, waiting for act_last
   logic [8:0] group_count;
-  logic       empty_here;
-  logic       empty_other;
+  logic       hold;                      // the packer input keeps a first packet and the stages behind it wait
+  logic       hold_next;
+  logic [1:0] claim;
+  logic [1:0] claim_next;
+  logic [1:0] released;                  // EMPTY, or its last read issues in this cycle
+  logic [1:0] open_next;                 // a tile's first group may be taken for the set in the next cycle
   logic       ready_base;
   logic       ready_next;
 
@@ -56,11 +64,19 @@ module mcast_ingress
   assign fill_start = store && !tile_open;
   assign fill_close = store && close;
 
-  // A set counts as empty from the edge at which its drain issues the last read.
-  assign empty_here = ((fill_set ? set1_state : set0_state) == SET_EMPTY)
-                      || (drain_done && drain_id == fill_set);
-  assign empty_other = ((fill_set ? set0_state : set1_state) == SET_EMPTY)
-                       || (drain_done && drain_id != fill_set);
+  // SET RELEASE
+  // A first group may be taken up to three cycles before its set is
+  // released, once that set's drain has started and at most four of its
+  // reads are left. It then waits at the packer input if the root stops the
+  // reader before the last read.
+  always_comb begin
+    released[0] = (set0_state == SET_EMPTY) || (drain_done && !drain_id);
+    released[1] = (set1_state == SET_EMPTY) || (drain_done && drain_id);
+    for (int s = 0; s < 2; s++) begin
+      claim_next[s] = (claim[s] && !(drain_start && drain_id == 1'(s))) || (fill_start && fill_set == 1'(s));
+      open_next[s] = !claim_next[s] && (released[s] || (drain_near_end && drain_id == 1'(s)));
+    end
+  end
 
   // Ready for the next cycle, from the group taken in this one. After a
   // close the next group goes to the other set, unless the tile overflowed
@@ -69,11 +85,11 @@ module mcast_ingress
 
   always_comb begin
     if (!accept) begin
-      ready_next = dropping || tile_open || empty_here;
+      ready_next = dropping || tile_open || open_next[fill_set];
     end else if (dropping) begin
-      ready_next = !act_last || empty_here;
+      ready_next = !act_last || open_next[fill_set];
     end else begin
-      ready_next = !act_last || empty_other;
+      ready_next = !act_last || open_next[!fill_set];
     end
   end
 
@@ -85,7 +101,7 @@ module mcast_ingress
       group_count <= '0;
       overflow <= 1'b0;
     end else begin
-      act_ready <= ready_base && ready_next;
+      act_ready <= ready_base && ready_next && !hold_next;
       overflow <= store && at_limit && !act_last;
 
       if (bist_end) begin
@@ -106,8 +122,19 @@ module mcast_ingress
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (!rst_n || bist_end) begin
+      claim <= '0;
+    end else begin
+      claim <= claim_next;
+    end
+  end
+
+  assign set_claimed = claim;
+
   // INGRESS REGISTER
   logic                     group_valid;
+  logic                     group_first;
   logic                     group_set;
   logic                     group_close;
   logic [GROUP_BYTES*8-1:0] group_data;
@@ -135,21 +162,25 @@ module mcast_ingress
     end
   end
 
+  // The hold keeps every stage, and act_ready is low in each cycle of it.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       group_valid <= 1'b0;
-    end else begin
+    end else if (!hold) begin
       group_valid <= store;
     end
   end
 
   always_ff @(posedge clk) begin
-    group_set <= fill_set;
-    group_close <= close;
-    group_data <= act_data;
-    group_nonzero <= ~port_zero;
-    group_zeros_local <= port_zeros_local;
-    group_zeros_quarter <= port_zeros_quarter;
+    if (!hold) begin
+      group_first <= fill_start;
+      group_set <= fill_set;
+      group_close <= close;
+      group_data <= act_data;
+      group_nonzero <= ~port_zero;
+      group_zeros_local <= port_zeros_local;
+      group_zeros_quarter <= port_zeros_quarter;
+    end
   end
 
   // COMPACTOR FIRST STAGE
@@ -174,6 +205,7 @@ module mcast_ingress
   end
 
   logic                     spread_valid;
+  logic                     spread_first;
   logic                     spread_set;
   logic                     spread_close;
   logic [GROUP_BYTES-1:0]   spread_nonzero;
@@ -184,18 +216,21 @@ module mcast_ingress
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       spread_valid <= 1'b0;
-    end else begin
+    end else if (!hold) begin
       spread_valid <= group_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    spread_set <= group_set;
-    spread_close <= group_close;
-    spread_nonzero <= nonzero;
-    spread_shift <= zeros_below;
-    spread_count <= nonzero_count;
-    spread_data <= group_data;
+    if (!hold) begin
+      spread_first <= group_first;
+      spread_set <= group_set;
+      spread_close <= group_close;
+      spread_nonzero <= nonzero;
+      spread_shift <= zeros_below;
+      spread_count <= nonzero_count;
+      spread_data <= group_data;
+    end
   end
 
   // COMPACTOR SECOND STAGE
@@ -228,22 +263,65 @@ module mcast_ingress
     end
   end
 
+  // PACKER INPUT
+  logic packet_present;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      packet_valid <= 1'b0;
-    end else begin
-      packet_valid <= spread_valid;
+      packet_present <= 1'b0;
+    end else if (!hold) begin
+      packet_present <= spread_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    packet_set <= spread_set;
-    packet_close <= spread_close;
-    packet_bitmap <= spread_nonzero;
-    packet_count <= spread_count;
-    for (int i = 0; i < GROUP_BYTES; i++) begin
-      packet_values[8*i +: 8] <= lane_data[4][i];
+    if (!hold) begin
+      packet_first <= spread_first;
+      packet_set <= spread_set;
+      packet_close <= spread_close;
+      packet_bitmap <= spread_nonzero;
+      packet_count <= spread_count;
+      for (int i = 0; i < GROUP_BYTES; i++) begin
+        packet_values[8*i +: 8] <= lane_data[4][i];
+      end
     end
   end
+
+  assign packet_valid = packet_present && !hold;
+
+  // HOLD
+  // A tile's first packet waits here while its set is not EMPTY. The hold is
+  // a register, predicted one cycle ahead from the set states and drain_done,
+  // because it enables every flop of the three stages.
+  always_comb begin
+    if (hold) begin
+      hold_next = !released[packet_set];
+    end else begin
+      hold_next = spread_valid && spread_first && !released[spread_set];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || bist_end) begin
+      hold <= 1'b0;
+    end else begin
+      hold <= hold_next;
+    end
+  end
+
+  // ASSERTIONS
+  logic packet_set_empty;
+
+  assign packet_set_empty = ((packet_set ? set1_state : set0_state) == SET_EMPTY);
+
+  no_take_in_hold: assert property (@(posedge clk) disable iff (!rst_n) !(hold && accept));
+  hold_on_busy_set: assert property (@(posedge clk) disable iff (!rst_n)
+    hold == (packet_present && packet_first && !packet_set_empty));
+
+  // The stages behind a held packet hold at most the two later groups of
+  // its own tile, so no second tile's first group is taken early.
+  three_stage_capacity: assert property (@(posedge clk) disable iff (!rst_n)
+    hold |-> (!spread_valid || (spread_set == packet_set && !spread_first))
+             && (!group_valid || (group_set == packet_set && !group_first)));
 
 endmodule

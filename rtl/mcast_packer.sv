@@ -30,7 +30,12 @@ module mcast_packer
   output logic                stored,
   output logic                stored_set,
   output logic                fill_done,
-  output logic                fill_done_set
+  output logic                fill_done_set,
+
+  // HAND-OFF TO THE READER, WITH FILL_DONE
+  output logic [31:0]         first_word,          // bitmap word 0 of the tile
+  output logic [8:0]          closing_index,       // packet index of the closing packet
+  output logic                tail_mark            // the tile ends in a tail flit
 );
 
   // STAGING
@@ -90,6 +95,46 @@ module mcast_packer
     end
   end
 
+  // FIRST BITMAP WORD
+  logic [31:0] bitmap_pair;
+  logic [31:0] first_pair;              // bitmap word 0 once both its packets are in
+  logic        first_word_now;
+
+  assign bitmap_pair = packet_index[0] ? {packet_bitmap, bitmap_low} : {16'd0, packet_bitmap};
+  assign first_word_now = (packet_index[8:1] == 8'd0);
+
+  always_ff @(posedge clk) begin
+    if (packet_valid && first_word_now) begin
+      first_pair <= bitmap_pair;
+    end
+  end
+
+  assign first_word = first_word_now ? bitmap_pair : first_pair;
+  assign closing_index = packet_index;
+
+  // TAIL MARK
+  // The aligner's residue before the last packet is the tile's byte count
+  // modulo 18, and the last packet overflows it when the two exceed a flit.
+  logic [4:0] flit_bytes;               // bytes of the tile so far, modulo 18
+  logic [5:0] flit_sum;
+
+  assign flit_sum = {1'b0, flit_bytes} + 6'd2 + {1'b0, packet_count};
+  assign tail_mark = (flit_sum > 6'(FLIT_BYTES));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || bist_end) begin
+      flit_bytes <= '0;
+    end else if (packet_valid) begin
+      if (packet_close) begin
+        flit_bytes <= '0;
+      end else if (flit_sum >= 6'(FLIT_BYTES)) begin
+        flit_bytes <= 5'(flit_sum - 6'(FLIT_BYTES));
+      end else begin
+        flit_bytes <= flit_sum[4:0];
+      end
+    end
+  end
+
   // WRITE REGISTERS
   // The low half of the window goes to word w, the high half to w+1 in the other bank.
   always_ff @(posedge clk) begin
@@ -112,12 +157,12 @@ module mcast_packer
       write0_data <= word_index[0] ? merged[255:128] : merged[127:0];
       write1_data <= word_index[0] ? merged[127:0] : merged[255:128];
       bitmap_write_address <= packet_index[8:1];
-      bitmap_write_data <= packet_index[0] ? {packet_bitmap, bitmap_low} : {16'd0, packet_bitmap};
+      bitmap_write_data <= bitmap_pair;
     end
   end
 
-  // Counts and states move at the edge that loads the write registers. The
-  // reader's first bitmap read then follows the last write by one cycle.
+  // Counts and states move at the edge that loads the write registers, and
+  // the reader takes the first bitmap word at the closing edge.
   assign stored = packet_valid;
   assign stored_set = packet_set;
   assign fill_done = packet_valid && packet_close;

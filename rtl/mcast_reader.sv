@@ -1,4 +1,4 @@
-// Set reader: bitmap fetch and queue, value reads and the coarse half of the packet extraction.
+// Set reader: handed first word, bitmap fetch and queue, value reads and the coarse half of the packet extraction.
 module mcast_reader
   import mcast_pkg::*;
 (
@@ -8,6 +8,10 @@ module mcast_reader
   // SET CONTROL
   input  logic                 fill_done,            // a set turns FULL at this edge
   input  logic                 fill_done_set,
+  input  logic [31:0]          first_word,           // handed with fill_done
+  input  logic [8:0]           closing_index,
+  input  logic                 tail_mark,
+  input  logic                 drain_set,            // the set that drains next
   input  logic [9:0]           set0_count,
   input  logic [9:0]           set1_count,
   input  logic [TAG_W-1:0]     set0_tag,
@@ -20,6 +24,7 @@ module mcast_reader
   output logic                 drain_start,          // the first value read of a set is issued
   output logic                 drain_done,           // the last value read of a set is issued
   output logic                 drain_id,             // set of drain_start and drain_done
+  output logic                 drain_near_end,       // drain_id has started, at most four reads left at the cycle start
 
   // SRAM READS
   output logic [1:0]           value_read_enable,    // one per set, both banks
@@ -45,16 +50,83 @@ module mcast_reader
   localparam int SKID_DEPTH = 4;
   localparam int WINDOW_BYTES = 19;
 
+  typedef struct packed {
+    logic [BITMAP_W-1:0] bitmap;
+    logic [3:0][2:0]     ones;
+    logic                last;
+  } entry_t;
+
+  function automatic logic [3:0][2:0] nibble_ones(input logic [15:0] bitmap);
+    for (int n = 0; n < 4; n++) begin
+      nibble_ones[n] = 3'(bitmap[4*n]) + 3'(bitmap[4*n+1]) + 3'(bitmap[4*n+2]) + 3'(bitmap[4*n+3]);
+    end
+  endfunction
+
+  // HANDED FIRST WORDS
+  // Packets 0 and 1 of a set come from the word that the packer hands over
+  // when the set turns FULL, so no bitmap read leads the first value read.
+  logic [31:0]     handed_word [2];
+  logic [3:0][2:0] handed_low_ones [2];
+  logic [3:0][2:0] handed_high_ones [2];
+  logic [1:0]      handed_valid;           // FULL, first read not issued
+  logic [1:0]      handed_single;          // one packet
+  logic [1:0]      handed_pair;            // two packets
+  logic [1:0]      handed_short;           // at most four packets
+  logic [1:0]      handed_tail;            // ends in a tail flit
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < 2; s++) begin
+      if (!rst_n || bist_end) begin
+        handed_valid[s] <= 1'b0;
+        handed_single[s] <= 1'b0;
+        handed_pair[s] <= 1'b0;
+        handed_short[s] <= 1'b0;
+        handed_tail[s] <= 1'b0;
+      end else if (fill_done && fill_done_set == 1'(s)) begin
+        handed_valid[s] <= 1'b1;
+        handed_single[s] <= (closing_index == 9'd0);
+        handed_pair[s] <= (closing_index == 9'd1);
+        handed_short[s] <= (closing_index <= 9'd3);
+        handed_tail[s] <= tail_mark;
+      end else if (drain_start && drain_set == 1'(s)) begin
+        handed_valid[s] <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < 2; s++) begin
+      if (fill_done && fill_done_set == 1'(s)) begin
+        handed_word[s] <= first_word;
+        handed_low_ones[s] <= nibble_ones(first_word[15:0]);
+        handed_high_ones[s] <= nibble_ones(first_word[31:16]);
+      end
+    end
+  end
+
+  // DRAIN STATE
+  logic       draining;                  // first value read issued, last not yet
+  logic       second_pending;            // packet 1 still to issue from the handed word
+  logic       tail_gap;                  // the cycle after the last read of a tile that ends in a tail flit
+  logic [9:0] reads_left;                // value reads of the draining set not yet issued
+  logic       near_end;
+  logic [9:0] drain_total;
+  logic       issue;
+  logic       head_last;
+
+  assign drain_total = drain_set ? set1_count : set0_count;
+
   // BITMAP FETCH
-  logic       fetch_set;
+  // A set's own bitmap reads start at word 1, issued with its first value
+  // read, and end with the word of its last packet before that packet
+  // issues. The queue is therefore empty when the next set starts.
+  logic       fetch_active;              // words from 2 on are owed to the draining set
   logic [7:0] fetch_word;
-  logic [1:0] fetch_owed;                // a FULL set whose bitmaps are not all fetched
-  logic [9:0] fetch_total;
+  logic [7:0] fetch_word_now;
   logic [9:0] fetch_index;
-  logic       fetch_ready;
+  logic       fetch_first;
   logic       fetch_room;
   logic       fetch;
-  logic       early;                     // a set's first packet issues before its bitmap arrives
   logic       low_last;
   logic       high_valid;
   logic       high_last;
@@ -63,54 +135,33 @@ module mcast_reader
 
   logic       fetch0_valid;
   logic       fetch0_set;
-  logic       fetch0_first;
   logic       fetch0_low_last;
   logic       fetch0_high_valid;
   logic       fetch0_high_last;
   logic       fetch1_valid;
-  logic       fetch1_early;              // the low packet of this word has issued
-  logic       fetch1_swap;               // copy of fetch1_early for the slot select
-  logic       fetch1_set;
-  logic [7:0] fetch1_select;             // copies of fetch1_set, one per bitmap nibble
-  logic       fetch1_first;
+  logic [7:0] fetch1_select;             // copies of fetch0_set, one per bitmap nibble
   logic       fetch1_low_last;
   logic       fetch1_high_valid;
   logic       fetch1_high_last;
 
-  assign fetch_total = fetch_set ? set1_count : set0_count;
-  assign fetch_index = {1'b0, fetch_word, 1'b0};
-  assign low_last = (fetch_index + 10'd1 == fetch_total);
-  assign high_last = (fetch_index + 10'd2 == fetch_total);
-  assign high_valid = (fetch_index + 10'd2 <= fetch_total);
+  assign fetch_word_now = fetch_active ? fetch_word : 8'd1;
+  assign fetch_index = {1'b0, fetch_word_now, 1'b0};
+  assign low_last = (fetch_index + 10'd1 == drain_total);
+  assign high_last = (fetch_index + 10'd2 == drain_total);
+  assign high_valid = (fetch_index + 10'd2 <= drain_total);
 
-  assign fetch_ready = fetch_owed[fetch_set];
   assign queue_claimed = {1'b0, queue_count} + {2'b00, fetch0_valid, 1'b0} + {2'b00, fetch1_valid, 1'b0};
   assign fetch_room = (queue_claimed <= 5'(QUEUE_DEPTH - 2));
-  assign fetch = fetch_ready && fetch_room && !bist_active;
+  assign fetch_first = drain_start && !handed_single[drain_set] && !handed_pair[drain_set];
+  assign fetch = (fetch_first || (fetch_active && fetch_room)) && !bist_active;
 
   always_ff @(posedge clk) begin
     if (!rst_n || bist_end) begin
-      fetch_set <= 1'b0;
+      fetch_active <= 1'b0;
       fetch_word <= '0;
     end else if (fetch) begin
-      if (low_last || high_last) begin
-        fetch_set <= !fetch_set;
-        fetch_word <= '0;
-      end else begin
-        fetch_word <= fetch_word + 8'd1;
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int s = 0; s < 2; s++) begin
-      if (!rst_n || bist_end) begin
-        fetch_owed[s] <= 1'b0;
-      end else if (fill_done && fill_done_set == 1'(s)) begin
-        fetch_owed[s] <= 1'b1;
-      end else if (fetch && (low_last || high_last) && fetch_set == 1'(s)) begin
-        fetch_owed[s] <= 1'b0;
-      end
+      fetch_active <= !(low_last || high_last);
+      fetch_word <= fetch_word_now + 8'd1;
     end
   end
 
@@ -120,29 +171,22 @@ module mcast_reader
       bitmap_read_enable <= '0;
       fetch0_valid <= 1'b0;
       fetch1_valid <= 1'b0;
-      fetch1_early <= 1'b0;
-      fetch1_swap <= 1'b0;
     end else begin
-      bitmap_read_enable <= {fetch && fetch_set, fetch && !fetch_set};
+      bitmap_read_enable <= {fetch && drain_set, fetch && !drain_set};
       fetch0_valid <= fetch;
       fetch1_valid <= fetch0_valid;
-      fetch1_early <= early;
-      fetch1_swap <= early;
     end
   end
 
   always_ff @(posedge clk) begin
     if (fetch) begin
-      bitmap_read_address <= fetch_word;
+      bitmap_read_address <= fetch_word_now;
     end
-    fetch0_set <= fetch_set;
-    fetch0_first <= (fetch_word == 8'd0);
+    fetch0_set <= drain_set;
     fetch0_low_last <= low_last;
     fetch0_high_valid <= high_valid;
     fetch0_high_last <= high_last;
-    fetch1_set <= fetch0_set;
     fetch1_select <= {8{fetch0_set}};
-    fetch1_first <= fetch0_first;
     fetch1_low_last <= fetch0_low_last;
     fetch1_high_valid <= fetch0_high_valid;
     fetch1_high_last <= fetch0_high_last;
@@ -152,7 +196,6 @@ module mcast_reader
   // Nibble popcounts are taken straight off the macro so that the queue head
   // already holds them, and the issue cycle adds four small numbers.
   logic [31:0] bitmap_word;
-  logic [2:0]  ones [8];
 
   // The select is copied per nibble because it sits at the head of the
   // longest path in the reader (macro output, popcount, queue slot).
@@ -162,59 +205,37 @@ module mcast_reader
     end
   end
 
-  always_comb begin
-    for (int n = 0; n < 8; n++) begin
-      ones[n] = '0;
-      for (int i = 0; i < 4; i++) begin
-        ones[n] = ones[n] + 3'(bitmap_word[4*n+i]);
-      end
-    end
-  end
-
-  typedef struct packed {
-    logic [BITMAP_W-1:0] bitmap;
-    logic [3:0][2:0]     ones;
-    logic                set;
-    logic                first;
-    logic                last;
-  } entry_t;
-
   entry_t     ring [QUEUE_DEPTH];
   logic [2:0] ring_write;
   logic [2:0] ring_read;
-  entry_t     word_low_entry;
-  entry_t     word_high_entry;
   entry_t     push_low_entry;
   entry_t     push_high_entry;
   entry_t     queue_head;                // copy of ring[ring_read] while the queue holds entries
   entry_t     first_entry;
   entry_t     second_entry;
-  entry_t     head;
-  logic       head_valid;
-  logic       issue;
+  entry_t     queue_front;
+  logic       queue_front_valid;
   logic       push_low;
   logic       push_high;
+  logic       pop;
   logic [3:0] queue_after_push;
   logic [3:0] queue_count_next;
   logic       queue_empty;               // copy of queue_count == 0 for the issue path
 
-  assign word_low_entry = '{bitmap: bitmap_word[15:0], ones: {ones[3], ones[2], ones[1], ones[0]},
-                            set: fetch1_set, first: fetch1_first, last: fetch1_low_last};
-  assign word_high_entry = '{bitmap: bitmap_word[31:16], ones: {ones[7], ones[6], ones[5], ones[4]},
-                             set: fetch1_set, first: 1'b0, last: fetch1_high_last};
+  assign push_low_entry = '{bitmap: bitmap_word[15:0], ones: nibble_ones(bitmap_word[15:0]),
+                            last: fetch1_low_last};
+  assign push_high_entry = '{bitmap: bitmap_word[31:16], ones: nibble_ones(bitmap_word[31:16]),
+                             last: fetch1_high_last};
 
-  // When the low packet has already issued, the high one takes its slot.
-  assign push_low = fetch1_valid && (!fetch1_early || fetch1_high_valid);
-  assign push_high = fetch1_valid && fetch1_high_valid && !fetch1_early;
-  assign push_low_entry = fetch1_swap ? word_high_entry : word_low_entry;
-  assign push_high_entry = word_high_entry;
+  assign push_low = fetch1_valid;
+  assign push_high = fetch1_valid && fetch1_high_valid;
 
   // An empty queue hands the arriving word straight to the issue logic.
-  assign head = queue_empty ? push_low_entry : queue_head;
-  assign head_valid = !queue_empty || push_low;
+  assign queue_front = queue_empty ? push_low_entry : queue_head;
+  assign queue_front_valid = !queue_empty || push_low;
 
   assign queue_after_push = queue_count + {3'b000, push_low} + {3'b000, push_high};
-  assign queue_count_next = queue_after_push - {3'b000, issue};
+  assign queue_count_next = queue_after_push - {3'b000, pop};
 
   always_ff @(posedge clk) begin
     if (!rst_n || bist_end) begin
@@ -226,7 +247,7 @@ module mcast_reader
       queue_count <= queue_count_next;
       queue_empty <= (queue_count_next == 4'd0);
       ring_write <= ring_write + 3'(push_low) + 3'(push_high);
-      ring_read <= ring_read + 3'(issue);
+      ring_read <= ring_read + 3'(pop);
     end
   end
 
@@ -256,8 +277,34 @@ module mcast_reader
   end
 
   always_ff @(posedge clk) begin
-    queue_head <= issue ? second_entry : first_entry;
+    queue_head <= pop ? second_entry : first_entry;
   end
+
+  // ISSUE HEAD
+  entry_t handed_low_entry;
+  entry_t handed_high_entry;
+  entry_t head;
+  logic   head_valid;
+
+  assign handed_low_entry = '{bitmap: handed_word[drain_set][15:0], ones: handed_low_ones[drain_set],
+                              last: handed_single[drain_set]};
+  assign handed_high_entry = '{bitmap: handed_word[drain_set][31:16], ones: handed_high_ones[drain_set],
+                               last: handed_pair[drain_set]};
+
+  always_comb begin
+    if (!draining) begin
+      head = handed_low_entry;
+      head_valid = handed_valid[drain_set];
+    end else if (second_pending) begin
+      head = handed_high_entry;
+      head_valid = 1'b1;
+    end else begin
+      head = queue_front;
+      head_valid = queue_front_valid;
+    end
+  end
+
+  assign head_last = head.last;
 
   // VALUE READ ISSUE
   logic [8:0]         base_word;                   // offset before the last issued packet
@@ -275,15 +322,8 @@ module mcast_reader
   logic [2:0]         owed;                        // reads issued and not yet taken by the root
   logic [2:0]         owed_next;
   logic               pipe_room;
-  logic               start_allowed;
-  logic               read_issue;
-  logic               read_set;
-  logic               early_step;
-  logic [4:0]         early_count;                 // count of the early packet, off the macro
-  logic               early_full;                  // it holds 16 values
 
   logic               read0_valid;
-  logic               read0_early;
   logic               read0_set;
   logic               read0_last;
   logic [15:0]        read0_bitmap;
@@ -312,7 +352,7 @@ module mcast_reader
   // Read only as far ahead as the skid buffer can absorb every read in
   // flight. The room flag is registered because the issue fans out to the
   // whole queue.
-  assign owed_next = owed + {2'b00, read_issue} - {2'b00, packet_taken};
+  assign owed_next = owed + {2'b00, issue} - {2'b00, packet_taken};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -324,23 +364,48 @@ module mcast_reader
     end
   end
 
-  assign start_allowed = !head.first || ctrl_enable;
-  assign issue = head_valid && pipe_room && start_allowed && !bist_active;
+  // A new drain needs ENABLE, and it waits one cycle after a tile that ends
+  // in a tail flit, because the aligner takes no packet while it sends one.
+  assign issue = head_valid && pipe_room && (draining || ctrl_enable) && !bist_active && !tail_gap;
+  assign pop = issue && draining && !second_pending;
 
-  // A set's first packet starts at byte 0 of word 0. With nothing queued or
-  // arriving ahead of it, its value read goes out in the cycle after its
-  // bitmap read, while the bitmap word is still in the macro, and its bitmap
-  // and count join the read at the next stage. Issuing it in the bitmap read
-  // cycle itself would leave a gap before the second packet, whose offset is
-  // known only when the word arrives.
-  assign early = fetch0_valid && fetch0_first && queue_empty && !fetch1_valid
-                 && pipe_room && ctrl_enable && !bist_active;
-  assign read_issue = issue || early;
-  assign read_set = early ? fetch0_set : head.set;
+  assign drain_start = issue && !draining;
+  assign drain_done = issue && head_last;
+  assign drain_id = drain_set;
 
-  assign drain_start = (issue && head.first) || early;
-  assign drain_done = (issue && head.last) || (early && fetch0_low_last);
-  assign drain_id = read_set;
+  always_ff @(posedge clk) begin
+    if (!rst_n || bist_end) begin
+      draining <= 1'b0;
+      second_pending <= 1'b0;
+      tail_gap <= 1'b0;
+      reads_left <= '0;
+      near_end <= 1'b0;
+    end else begin
+      if (drain_done) begin
+        draining <= 1'b0;
+      end else if (drain_start) begin
+        draining <= 1'b1;
+      end
+
+      if (drain_start) begin
+        second_pending <= !handed_single[drain_set];
+      end else if (issue) begin
+        second_pending <= 1'b0;
+      end
+
+      tail_gap <= drain_done && handed_tail[drain_set];
+
+      if (drain_start) begin
+        reads_left <= drain_total - 10'd1;
+        near_end <= (drain_total <= 10'd5);
+      end else if (issue) begin
+        reads_left <= reads_left - 10'd1;
+        near_end <= (reads_left <= 10'd5);
+      end
+    end
+  end
+
+  assign drain_near_end = (draining && near_end) || (drain_start && handed_short[drain_set]);
 
   // The offset is brought up to date one cycle after each issue, from the
   // popcounts of the packet just issued. A packet moves it by 16 bytes at
@@ -357,22 +422,11 @@ module mcast_reader
   assign bank0_address = base_word[8:1] + {7'd0, base_word[0]};
   assign bank0_address_next = base_word_next[8:1] + {7'd0, base_word_next[0]};
 
-  // After an early read the offset starts from 0 and is taken straight off
-  // the macro, in the cycle in which the second packet can first issue. Only
-  // a full first packet moves the word, so no adder sits on the address path.
-  assign early_step = fetch1_early && !fetch1_low_last;
-  assign early_count = 5'(ones[0]) + 5'(ones[1]) + 5'(ones[2]) + 5'(ones[3]);
-  assign early_full = &bitmap_word[15:0];
-
   always_comb begin
     if (last_clear) begin
       offset_word = '0;
       offset_word_next = 9'd1;
       offset_byte = '0;
-    end else if (early_step) begin
-      offset_word = {8'd0, early_full};
-      offset_word_next = early_full ? 9'd2 : 9'd1;
-      offset_byte = early_count[3:0];
     end else begin
       offset_word = byte_sum[4] ? base_word_next : base_word;
       offset_word_next = byte_sum[4] ? base_word_next + 9'd1 : base_word_next;
@@ -391,8 +445,8 @@ module mcast_reader
       base_word <= offset_word;
       base_word_next <= offset_word_next;
       base_byte <= offset_byte;
-      last_step <= issue && !head.last;
-      last_clear <= issue && head.last;
+      last_step <= issue && !head_last;
+      last_clear <= issue && head_last;
     end
   end
 
@@ -408,8 +462,8 @@ module mcast_reader
       read1_valid <= 1'b0;
       read2_valid <= 1'b0;
     end else begin
-      value_read_enable <= {read_issue && read_set, read_issue && !read_set};
-      read0_valid <= read_issue;
+      value_read_enable <= {issue && drain_set, issue && !drain_set};
+      read0_valid <= issue;
       read1_valid <= read0_valid;
       read2_valid <= read1_valid;
     end
@@ -418,33 +472,25 @@ module mcast_reader
   // The tag travels with the read because a drained set can start to refill
   // while its last packets are still in this pipeline.
   always_ff @(posedge clk) begin
-    if (read_issue) begin
+    if (issue) begin
       if (last_clear) begin
         value_read_address0 <= '0;
-      end else if (early_step) begin
-        value_read_address0 <= {7'd0, early_full};
       end else begin
         value_read_address0 <= byte_sum[4] ? bank0_address_next : bank0_address;
       end
       value_read_address1 <= offset_word[8:1];
     end
-    read0_early <= early;
-    read0_set <= read_set;
-    read0_last <= early ? fetch0_low_last : head.last;
+    read0_set <= drain_set;
+    read0_last <= head_last;
     read0_bitmap <= head.bitmap;
     read0_ones <= head.ones;
     read0_shift <= {offset_word[0], offset_byte};
-    read0_tag <= read_set ? set1_tag : set0_tag;
+    read0_tag <= drain_set ? set1_tag : set0_tag;
     read1_set <= read0_set;
     read1_last <= read0_last;
-    if (read0_early) begin
-      read1_bitmap <= bitmap_word[15:0];
-      read1_count <= early_count;
-    end else begin
-      read1_bitmap <= read0_bitmap;
-      read1_count <= COUNT_W'(read0_ones[0]) + COUNT_W'(read0_ones[1])
-                     + COUNT_W'(read0_ones[2]) + COUNT_W'(read0_ones[3]);
-    end
+    read1_bitmap <= read0_bitmap;
+    read1_count <= COUNT_W'(read0_ones[0]) + COUNT_W'(read0_ones[1])
+                   + COUNT_W'(read0_ones[2]) + COUNT_W'(read0_ones[3]);
     read1_shift <= read0_shift[1:0];
     read1_select <= {4{read0_shift[4:2]}};
     read1_tag <= read0_tag;
@@ -513,7 +559,11 @@ module mcast_reader
   assign packet_mask = read2_mask;
 
   // ASSERTIONS
-  early_from_zero: assert property (@(posedge clk) disable iff (!rst_n) early |-> offset_word == '0 && offset_byte == '0);
-  early_meets_word: assert property (@(posedge clk) disable iff (!rst_n) read0_early |-> fetch1_valid && fetch1_early);
+  start_from_zero: assert property (@(posedge clk) disable iff (!rst_n) drain_start |-> offset_word == '0 && offset_byte == '0);
+  start_on_empty_queue: assert property (@(posedge clk) disable iff (!rst_n)
+    drain_start |-> queue_empty && !fetch0_valid && !fetch1_valid && !fetch_active);
+  start_fetches_word_1: assert property (@(posedge clk) disable iff (!rst_n)
+    fetch_first |-> fetch && fetch_word_now == 8'd1);
+  nothing_after_tail: assert property (@(posedge clk) disable iff (!rst_n) tail_gap |-> !issue);
 
 endmodule

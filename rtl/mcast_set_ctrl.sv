@@ -6,9 +6,9 @@ module mcast_set_ctrl
   input  logic               rst_n,
 
   // FILL SIDE
-  input  logic               fill_start,      // first group of a tile taken into fill_set
   input  logic               fill_close,      // last group of a tile taken
   input  logic               stored,          // the packer took a packet
+  input  logic               stored_first,    // it is the first packet of a tile
   input  logic               stored_set,
   input  logic               fill_done,       // the packer wrote the tail of a tile
   input  logic               fill_done_set,
@@ -43,6 +43,11 @@ module mcast_set_ctrl
   logic [MASK_W-1:0] drain_mask [2];
   logic [TAG_W-1:0]  tag [2];
   logic [TAG_W-1:0]  next_tag;
+  logic              fill_start;
+
+  // A tile owns its set from the first packer write, so the last packets of
+  // a draining tile keep their state, count and tag.
+  assign fill_start = stored && stored_first;
 
   // STATES AND COUNTS
   always_ff @(posedge clk) begin
@@ -57,7 +62,7 @@ module mcast_set_ctrl
           state[s] <= SET_DRAINING;
         end else if (fill_done && fill_done_set == 1'(s)) begin
           state[s] <= SET_FULL;
-        end else if (fill_start && fill_set == 1'(s)) begin
+        end else if (fill_start && stored_set == 1'(s)) begin
           state[s] <= SET_FILLING;
         end
 
@@ -93,7 +98,7 @@ module mcast_set_ctrl
       tag[1] <= '0;
     end else if (fill_start) begin
       next_tag <= next_tag + TAG_W'(1);
-      tag[fill_set] <= next_tag;
+      tag[stored_set] <= next_tag;
     end
   end
 
@@ -124,5 +129,9 @@ module mcast_set_ctrl
       assert (!(stored && (drain_start || drain_done) && stored_set == drain_id));
     end
   end
+
+  // A packet passes only into a set that is FILLING, or EMPTY for a first packet.
+  write_into_filling: assert property (@(posedge clk) disable iff (!rst_n)
+    stored |-> (state[stored_set] == SET_FILLING) || (state[stored_set] == SET_EMPTY && stored_first));
 
 endmodule

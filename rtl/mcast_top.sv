@@ -149,7 +149,11 @@ module mcast_top
 
   // act_ready is registered and still high in the first cycle in which ENABLE
   // reads 0, so a grant waits for it to fall to keep that cycle's group out.
-  assign bist_allowed = !ctrl_enable && !act_ready && (set0_state == 2'd0) && (set1_state == 2'd0);
+  // An EMPTY set can be claimed by a tile that is still in the ingress stages.
+  logic [1:0] set_claimed;
+
+  assign bist_allowed = !ctrl_enable && !act_ready && (set0_state == 2'd0) && (set1_state == 2'd0)
+                        && (set_claimed == 2'b00);
 
   mcast_test u_test (
     .clk              (clk),
@@ -180,9 +184,10 @@ module mcast_top
   logic                drain_start;
   logic                drain_done;
   logic                drain_id;
-  logic                fill_start;
+  logic                drain_near_end;
   logic                fill_close;
   logic                group_valid;
+  logic                group_first;
   logic                group_set;
   logic                group_close;
   logic [BITMAP_W-1:0] group_bitmap;
@@ -190,29 +195,32 @@ module mcast_top
   logic [VALUES_W-1:0] group_values;
 
   mcast_ingress u_ingress (
-    .clk           (clk),
-    .rst_n         (rst_sync_n),
-    .act_valid     (act_valid),
-    .act_ready     (act_ready),
-    .act_data      (act_data),
-    .act_last      (act_last),
-    .ctrl_enable   (ctrl_enable),
-    .bist_active   (bist_active),
-    .bist_end      (bist_end),
-    .set0_state    (set0_state),
-    .set1_state    (set1_state),
-    .fill_set      (fill_set),
-    .drain_done    (drain_done),
-    .drain_id      (drain_id),
-    .fill_start    (fill_start),
-    .fill_close    (fill_close),
-    .overflow      (overflow),
-    .packet_valid  (group_valid),
-    .packet_set    (group_set),
-    .packet_close  (group_close),
-    .packet_bitmap (group_bitmap),
-    .packet_count  (group_count),
-    .packet_values (group_values)
+    .clk            (clk),
+    .rst_n          (rst_sync_n),
+    .act_valid      (act_valid),
+    .act_ready      (act_ready),
+    .act_data       (act_data),
+    .act_last       (act_last),
+    .ctrl_enable    (ctrl_enable),
+    .bist_active    (bist_active),
+    .bist_end       (bist_end),
+    .set0_state     (set0_state),
+    .set1_state     (set1_state),
+    .fill_set       (fill_set),
+    .drain_start    (drain_start),
+    .drain_done     (drain_done),
+    .drain_id       (drain_id),
+    .drain_near_end (drain_near_end),
+    .fill_close     (fill_close),
+    .overflow       (overflow),
+    .set_claimed    (set_claimed),
+    .packet_valid   (group_valid),
+    .packet_first   (group_first),
+    .packet_set     (group_set),
+    .packet_close   (group_close),
+    .packet_bitmap  (group_bitmap),
+    .packet_count   (group_count),
+    .packet_values  (group_values)
   );
 
   // PACKER
@@ -230,6 +238,9 @@ module mcast_top
   logic         stored_set;
   logic         fill_done;
   logic         fill_done_set;
+  logic [31:0]  first_word;
+  logic [8:0]   closing_index;
+  logic         tail_mark;
 
   mcast_packer u_packer (
     .clk                  (clk),
@@ -254,7 +265,10 @@ module mcast_top
     .stored               (stored),
     .stored_set           (stored_set),
     .fill_done            (fill_done),
-    .fill_done_set        (fill_done_set)
+    .fill_done_set        (fill_done_set),
+    .first_word           (first_word),
+    .closing_index        (closing_index),
+    .tail_mark            (tail_mark)
   );
 
   // SET CONTROL
@@ -266,9 +280,9 @@ module mcast_top
   mcast_set_ctrl u_set_ctrl (
     .clk           (clk),
     .rst_n         (rst_sync_n),
-    .fill_start    (fill_start),
     .fill_close    (fill_close),
     .stored        (stored),
+    .stored_first  (group_first),
     .stored_set    (stored_set),
     .fill_done     (fill_done),
     .fill_done_set (fill_done_set),
@@ -310,6 +324,10 @@ module mcast_top
     .rst_n               (rst_sync_n),
     .fill_done           (fill_done),
     .fill_done_set       (fill_done_set),
+    .first_word          (first_word),
+    .closing_index       (closing_index),
+    .tail_mark           (tail_mark),
+    .drain_set           (drain_set),
     .set0_count          (set0_count),
     .set1_count          (set1_count),
     .set0_tag            (set0_tag),
@@ -322,6 +340,7 @@ module mcast_top
     .drain_start         (drain_start),
     .drain_done          (drain_done),
     .drain_id            (drain_id),
+    .drain_near_end      (drain_near_end),
     .value_read_enable   (value_read_enable),
     .value_read_address0 (value_read_address0),
     .value_read_address1 (value_read_address1),
@@ -743,5 +762,26 @@ module mcast_top
   // ASSERTIONS
   no_store_in_bist: assert property (@(posedge clk) disable iff (!rst_sync_n)
     bist_active |-> !(group_valid || stored || write0_enable || write1_enable || bitmap_write_enable));
+
+  // The closing write reaches the macros one edge after its set turns FULL.
+  logic [1:0] write_state;
+  logic       write_any;
+
+  assign write_state = write_set ? set1_state : set0_state;
+  assign write_any = write0_enable || write1_enable || bitmap_write_enable;
+
+  write_to_filling_set: assert property (@(posedge clk) disable iff (!rst_sync_n)
+    write_any |-> (write_state == 2'd1) || (write_state == 2'd2 && $past(fill_done) && $past(fill_done_set) == write_set));
+
+  // A read reaches the macros one edge after it issues, when the set is
+  // DRAINING, or EMPTY after its last read.
+  read_of_draining_set0: assert property (@(posedge clk) disable iff (!rst_sync_n)
+    (value_read_enable[0] || bitmap_read_enable[0])
+    |-> (set0_state == 2'd3) || (set0_state == 2'd0 && !bitmap_read_enable[0] && $past(drain_done && !drain_id)));
+  read_of_draining_set1: assert property (@(posedge clk) disable iff (!rst_sync_n)
+    (value_read_enable[1] || bitmap_read_enable[1])
+    |-> (set1_state == 2'd3) || (set1_state == 2'd0 && !bitmap_read_enable[1] && $past(drain_done && drain_id)));
+
+  no_claim_in_bist: assert property (@(posedge clk) disable iff (!rst_sync_n) bist_active |-> set_claimed == 2'b00);
 
 endmodule
