@@ -416,8 +416,9 @@ Each reset alone in mid-traffic
      - ``trst_n`` alone
    * - Ingress
      - ``act_ready`` is low by the 2nd ``clk`` edge. The tile being taken in
-       is lost, and the activation buffer restarts at the first group of a
-       layer tile, never within the interrupted one
+       is lost with any groups held in the ingress stages, and the activation
+       buffer restarts at the first group of a layer tile, never within the
+       interrupted one
      - No effect
    * - Stored tiles and packets in flight
      - Lost. Both sets are EMPTY with counts 0, and the next tile has tag 0
@@ -504,7 +505,11 @@ Activation buffer and AXI fabric
 
 The activation buffer abuts the south edge and has 360 ps outside the block.
 ``act_ready`` is a register output, and a group is taken at an edge at which
-``act_valid`` and ``act_ready`` are both high. The AXI4-Lite slave is sampled
+``act_valid`` and ``act_ready`` are both high. The activation buffer must
+expect ``act_ready`` low inside a layer tile as well as between tiles. Inside
+a tile it falls when ``CTRL.ENABLE`` is cleared, and while a tile's first
+packet waits for its set because the root has stopped the reader in the last
+reads of that set. The AXI4-Lite slave is sampled
 and driven only at ``axi_clk`` edges, with 820 ps outside the block. The
 registers, the ingress rules and the outcomes where requests meet are in the
 Interface note.
@@ -631,8 +636,12 @@ of the Interface note.
    alternating and ``scan_en`` low, and reset the TAP after the last
    ``rst_n`` (see Resets). SCAN_MODE must be 0.
 2. Clear ``CTRL.ENABLE`` and let the traffic drain, so that both sets read
-   EMPTY in ``STATUS`` and ``act_ready`` is low. A start at any other time is
-   refused.
+   EMPTY in ``STATUS`` and ``act_ready`` is low. A set still reads EMPTY while
+   the first groups of a tile taken for it are in the ingress stages. A group
+   can be taken at the edge after the handshake of the write that clears
+   ENABLE, and its set turns FILLING three edges later, so STATUS must be read
+   only after that write's response, which puts the read's handshake at least
+   six ``clk`` edges after the write's. A start at any other time is refused.
 3. Load BIST_START with 1. ``bist_active`` (``STATUS[6]``) rises 3 to 4
    ``clk`` cycles after the Update-DR edge.
 4. Done rises exactly 2,564 ``clk`` cycles after ``bist_active`` (2.33 us at
@@ -664,8 +673,8 @@ flag 0 first. ``STATUS[13:8]`` holds the same flags.
      - its pass flag 0
      - 1, 1
      - 0
-   * - Start refused (enable set, ``act_ready`` high, a set not EMPTY, or
-       test mode set)
+   * - Start refused (enable set, ``act_ready`` high, a set not EMPTY, a
+       tile still in the ingress stages, or test mode set)
      - bit 7 set, the rest kept
      - kept
      - BIST_REFUSED

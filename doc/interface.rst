@@ -40,10 +40,45 @@ Port           Dir   Width Meaning
 ============== ===== ===== =====================================================
 
 ``act_ready`` is a register output. It is low while the core domain is in
-reset, from the cycle after ``CTRL.ENABLE`` first reads 0, from the cycle after
-``bist_active`` rises, and while the next set to fill is not EMPTY (a set still
-FILLING with the tail of the tile before last counts as not EMPTY). While
-groups are dropped after a 512-group cut it does not wait for a set.
+reset, from the cycle after ``CTRL.ENABLE`` first reads 0 and from the cycle
+after ``bist_active`` rises. Otherwise it follows the position of the port in
+its layer tile.
+
+* Inside a tile it stays high, except in the hold described below.
+* A tile's first group goes to the set that fills next (``STATUS[4]``),
+  which the group closing the previous tile toggles. It is taken only while
+  no earlier tile for that set is still waiting for its first value read.
+  ``act_ready`` is high for it in cycle *t* + 1 when in cycle *t* the set that
+  the fill pointer names after the edge that ends cycle *t* is EMPTY, issues
+  its last value read, or has started its drain with at most four of its
+  value reads left at the start of cycle *t*.
+* While groups are dropped after a 512-group cut it does not wait for a set.
+
+The last condition lets the first three groups of a tile be taken before its
+set is released. When the root stops the reader within the last reads of that
+set, the tile's first packet reaches the packer input while the set still
+drains. It then waits there, and the two ingress stages behind it wait with it
+(the hold), until the cycle after the set's last value read. No group is lost
+or written early, however long the reader is stopped.
+
+Inside a tile ``act_ready`` falls for two causes only:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - Cause
+     - ``act_ready``
+   * - ``CTRL.ENABLE`` first reads 0 in cycle *t*
+     - Low from cycle *t* + 1. A group taken in cycle *t* is stored
+   * - Hold: the tile's first group was taken in cycle *t* while its set
+       drained, and the set's last value read issues in cycle *r*′ ≥ *t* + 3
+     - Low from cycle *t* + 3 to cycle *r*′, high again in *r*′ + 1 unless
+       the port then waits for a set, for ``CTRL.ENABLE`` or for BIST
+
+When the reader is not stopped, the last read issues by cycle *t* + 2 and
+``act_ready`` does not fall. BIST cannot start inside a tile, because it needs
+``CTRL.ENABLE`` clear.
 
 Core links
 ~~~~~~~~~~
@@ -173,6 +208,14 @@ Address   Name           Access Fields
                                 holds core n while core n had no credit, wraps
 ========= ============== ====== =========================================================
 
+A set's state in ``STATUS`` and its ``COUNTn`` belong to the tile that the
+packer writes. The set leaves EMPTY at the edge at which the tile's first
+packet passes the packer input, so it still reads EMPTY, with ``COUNTn`` 0,
+while that tile's first groups are in the ingress stages or wait in the hold.
+A tile of one group goes from EMPTY to FULL at one edge. A set is FULL from
+its last packer write to its first value read, and DRAINING until its last
+value read.
+
 TAP instructions
 ----------------
 
@@ -299,7 +342,8 @@ Cycle counts are ``clk`` cycles.
    * - ``CTRL.ENABLE`` first reads 0 in cycle *t*
      - ``act_ready`` low from cycle *t* + 1
    * - Group with ``act_last`` taken
-     - Its set reads FULL in ``STATUS`` within 8 cycles
+     - Its set reads FULL in ``STATUS`` within 8 cycles, later by the cycles
+       of a hold if the tile's first packet waits in one
    * - ``tck`` edge that leaves Update-DR of BIST_START
      - ``bist_active`` (``STATUS[6]``) high 3 to 4 ``clk`` cycles later, or
        ``ERROR.BIST_REFUSED`` set within 5
@@ -346,19 +390,23 @@ number.
      - The read returns the old value.
    * - R5
      - Fill and drain of one set
-     - Cannot meet. A set takes groups only while FILLING. Its last write
-       reaches the macros one edge after it turns FULL, and the reader's first
-       read one edge later still. It counts as EMPTY from the edge of its last
-       read address, and no write reaches it before that read.
+     - Cannot meet. A set takes writes only while FILLING, and its closing
+       write reaches the macros one edge after it turns FULL, the reader's
+       first read one edge later still. It is read only while DRAINING, and
+       is EMPTY from the edge of its last read address. A tile's first
+       packet waits at the packer input until that edge, so its first write
+       reaches the macros one edge after the last read.
    * - R6
      - Read and write of one SRAM in one cycle
      - Never happens, in function or in BIST. An assertion checks every
        macro.
    * - R7
-     - A BIST request at the edge at which ``CTRL.ENABLE``, ``act_ready`` or
-       a set state changes
+     - A BIST request at the edge at which ``CTRL.ENABLE``, ``act_ready``, a
+       set state or a claim changes
      - ``bist_allowed`` and ``act_ready`` are judged on the values held
-       before that edge.
+       before that edge. ``bist_allowed`` needs ``CTRL.ENABLE`` clear,
+       ``act_ready`` low, both sets EMPTY and no tile taken for either set
+       that has not yet issued its first value read.
    * - R8
      - ``CTRL.ENABLE`` set while BIST is active
      - ENABLE reads 1, but ``act_ready`` stays low and no drain starts until
@@ -413,5 +461,8 @@ number.
      - A group offered in the first cycle in which ``CTRL.ENABLE`` reads 0,
        or a BIST request near that cycle
      - The group is taken and stored as usual, because ``act_ready`` falls in
-       the next cycle. BIST is granted only while ``act_ready`` is low, so no
-       group is written while ``bist_active`` is high.
+       the next cycle. BIST is granted only while ``act_ready`` is low and no
+       group is in the ingress stages, so no group is written while
+       ``bist_active`` is high. A request made while a tile's first groups
+       are still in the ingress stages is refused, though both sets read
+       EMPTY in ``STATUS`` then.
