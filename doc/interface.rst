@@ -77,8 +77,9 @@ Inside a tile ``act_ready`` falls for two causes only:
        the port then waits for a set, for ``CTRL.ENABLE`` or for BIST
 
 When the reader is not stopped, the last read issues by cycle *t* + 2 and
-``act_ready`` does not fall. BIST cannot start inside a tile, because it needs
-``CTRL.ENABLE`` clear.
+``act_ready`` does not fall. BIST cannot start inside a tile, even with
+``CTRL.ENABLE`` cleared there, because the tile's set is then FILLING or
+claimed.
 
 Core links
 ~~~~~~~~~~
