@@ -3,6 +3,7 @@ load_design 6_final.odb 6_final.sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set results $::env(RESULTS_DIR)
+source [file join [file dirname [info script]] eco_pins.tcl]
 
 # PARASITICS
 # The kit has one set of extraction rules, so both corners read the same file.
@@ -57,54 +58,63 @@ if {$queried == 0} {
 }
 puts "eco: [dict size $hold_targets] hold endpoints from $queried queries"
 
-# Hardened blocks are timed from their Liberty here, which reads hold at
-# their inputs better than flat timing does, so their pins get a margin of their own.
-proc hold_margin {endpoint} {
-  set pin [get_pins -quiet $endpoint]
-  if {$pin ne ""} {
-    set master [[[sta::sta_to_db_inst [$pin instance]] getMaster] getName]
-    if {$master in $::env(ECO_BLOCKS)} {
-      return $::env(ECO_BLOCK_HOLD_MARGIN)
+# TARGET SLACK
+# The second query gives each target its setup slack in every mode and
+# corner, at the endpoint and on the other paths through its net. A chain
+# is judged by the worst of them.
+proc keep_worst {table_name key slack} {
+  upvar $table_name table
+  if {![dict exists $table $key] || $slack < [dict get $table $key]} {
+    dict set table $key $slack
+  }
+}
+
+set targets [dict filter $hold_targets script {endpoint slack} { expr {$slack < [hold_margin $endpoint]} }]
+set endpoint_setup [dict create]
+set net_setup [dict create]
+foreach file $::env(ECO_SETUP_FILES) {
+  if {![file readable $file]} {
+    error "eco: missing target slack list $file"
+  }
+  set stream [open $file]
+  if {[gets $stream] ne "mode\tcorner\tcheck\tendpoint\tslack_ps"} {
+    error "eco: $file does not start with the target header"
+  }
+  set seen [dict create]
+  while {[gets $stream line] >= 0} {
+    set fields [split $line \t]
+    lassign $fields mode corner check endpoint slack
+    if {[llength $fields] != 5 || $check ni {endpoint_hold endpoint_setup net_setup}
+        || ($slack ne "-" && ![string is double -strict $slack])} {
+      error "eco: unparsed line in $file: $line"
+    }
+    dict set seen $endpoint 1
+    if {$slack eq "-"} continue
+    if {$check eq "endpoint_setup"} {
+      keep_worst endpoint_setup $endpoint $slack
+    } elseif {$check eq "net_setup"} {
+      keep_worst net_setup $endpoint $slack
     }
   }
-  return $::env(ECO_HOLD_MARGIN)
+  close $stream
+  foreach endpoint [dict keys $targets] {
+    if {![dict exists $seen $endpoint]} {
+      error "eco: $file gives no slack for target $endpoint"
+    }
+  }
 }
-
-proc setup_slack {endpoint} {
-  set pin [get_pins -quiet $endpoint]
-  if {$pin eq ""} {
-    set pin [get_ports $endpoint]
+foreach endpoint [dict keys $targets] {
+  if {![dict exists $endpoint_setup $endpoint]} {
+    error "eco: target $endpoint has no setup path in any mode or corner"
   }
-  set ends [find_timing_paths -path_delay max -to $pin -group_path_count 1 -endpoint_path_count 1]
-  if {![llength $ends]} {
-    return 1e30
-  }
-  sta::time_sta_ui [[lindex $ends 0] slack]
-}
-
-# The pin that takes the delay. For an output port it is the input of the
-# port's buffer.
-proc load_pin {endpoint} {
-  set pin [get_pins -quiet $endpoint]
-  if {$pin ne ""} {
-    return $pin
-  }
-  set net [get_nets -of_objects [get_ports $endpoint]]
-  set driver [get_pins -of_objects $net -filter "direction == output"]
-  if {[llength $driver] != 1} {
-    error "eco: port $endpoint has [llength $driver] drivers"
-  }
-  set inputs [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction == input"]
-  if {[llength $inputs] != 1} {
-    error "eco: the driver of port $endpoint has [llength $inputs] inputs"
-  }
-  return $inputs
 }
 
 # CHANGES
 # Each endpoint short of its margin gets a chain of delay buffers right
 # ahead of it, one for every ECO_BUFFER_DELAY ps it lacks at the fast corner.
-# A chain is cut short where it would eat the endpoint's setup slack.
+# A chain is cut short where it would take the endpoint's setup slack below
+# the setup margin, and left out where another path through the same net is
+# already below it.
 set masters [dict create]
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
@@ -115,27 +125,32 @@ global_route -start_incremental
 set buffer_cell $::env(ECO_BUFFER_CELL)
 set buffer_delay $::env(ECO_BUFFER_DELAY)
 set buffer_setup_cost $::env(ECO_BUFFER_SETUP_COST)
+set setup_margin $::env(ECO_SETUP_MARGIN)
 set new_insts {}
 set report [open $::env(ECO_CHANGE_FILE) w]
-puts $report "endpoint\tslack_ps\tmargin_ps\tbuffers\tsetup_slack_ps"
-foreach endpoint [lsort -dictionary [dict keys $hold_targets]] {
-  set slack [dict get $hold_targets $endpoint]
+puts $report "endpoint\tnet\tslack_ps\tmargin_ps\tneeded\tbuffers\tsetup_ps\tnet_setup_ps"
+foreach endpoint [lsort -dictionary [dict keys $targets]] {
+  set slack [dict get $targets $endpoint]
   set margin [hold_margin $endpoint]
-  if {$slack >= $margin} continue
-  set count [expr {int(ceil(($margin - $slack) / $buffer_delay))}]
-  set setup [setup_slack $endpoint]
-  set room [expr {int(floor(($setup - $::env(ECO_SETUP_MARGIN)) / $buffer_setup_cost))}]
-  if {$room < $count} {
-    puts "eco: $endpoint needs $count buffers, setup slack $setup ps leaves room for $room"
-    set count [expr {max($room, 0)}]
+  set needed [expr {int(ceil(($margin - $slack) / $buffer_delay))}]
+  set setup [dict get $endpoint_setup $endpoint]
+  set count [expr {max(0, min($needed, int(floor(($setup - $setup_margin) / $buffer_setup_cost))))}]
+  set other "-"
+  if {[dict exists $net_setup $endpoint]} {
+    set other [dict get $net_setup $endpoint]
+    if {$other < $setup_margin} {
+      set count 0
+    }
   }
-  puts $report "$endpoint\t$slack\t$margin\t$count\t[format %.2f $setup]"
-  # The tool appends a number to each name given.
+  if {$count < $needed} {
+    puts "eco: $endpoint needs $needed buffers and gets $count, setup $setup ps, other paths on its net $other ps"
+  }
   set pin [load_pin $endpoint]
+  set net [get_nets -of_objects $pin]
+  puts $report "$endpoint\t[get_full_name $net]\t$slack\t$margin\t$needed\t$count\t$setup\t$other"
   # Port buffers and their nets are dont_touch. The hold is lifted for the
   # insertion only, and the port buffer stays where it is.
   set cell [get_cells -of_objects $pin]
-  set net [get_nets -of_objects $pin]
   set held_cell [[sta::sta_to_db_inst $cell] isDoNotTouch]
   set held_net [[sta::sta_to_db_net $net] isDoNotTouch]
   if {$held_cell} {
@@ -144,6 +159,7 @@ foreach endpoint [lsort -dictionary [dict keys $hold_targets]] {
   if {$held_net} {
     unset_dont_touch $net
   }
+  # The tool appends a number to each name given.
   for {set index 0} {$index < $count} {incr index} {
     set buffer [insert_buffer -buffer_cell $buffer_cell -load_pins $pin -buffer_name eco_hold -net_name eco_hold_net]
     set name [get_full_name $buffer]

@@ -8,6 +8,7 @@ set mode $::env(ECO_MODE)
 set hold_margin [expr {max($::env(ECO_HOLD_MARGIN), $::env(ECO_BLOCK_HOLD_MARGIN))}]
 set setup_margin $::env(ECO_SETUP_MARGIN)
 set path_limit 100000
+source [file join [file dirname [info script]] eco_pins.tcl]
 
 # INPUTS
 set macro_libs [lmap lib $::env(ECO_MACRO_LIBS) { string map [list @CORNER@ $corner] $lib }]
@@ -38,11 +39,11 @@ read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 
 # ENDPOINTS
-# Setup is judged at the slow corner only, hold at both.
-set checks [expr {$corner eq "SS" ? {max min} : {min}}]
+# The second query before the ECO only adds the slack of its targets.
 set out [open $::env(TARGETS_FILE) w]
 puts $out "mode\tcorner\tcheck\tendpoint\tslack_ps"
-foreach side $checks {
+set sides [expr {[info exists ::env(ECO_TARGET_LISTS)] ? {} : {max min}}]
+foreach side $sides {
   set check [dict get {max setup min hold} $side]
   set margin [expr {$side eq "min" ? $hold_margin : $setup_margin}]
   set worst [worst_slack -$side]
@@ -72,25 +73,83 @@ foreach side $checks {
   puts "eco_targets: $mode $corner $check worst [format %.2f $worst] ps, [dict size $found] endpoints below $margin ps"
 }
 
-# LISTED ENDPOINTS
-# After the ECO, the endpoints that it changed are reported whatever their slack.
-if {[info exists ::env(ECO_LISTED_FILE)]} {
-  set stream [open $::env(ECO_LISTED_FILE)]
-  set names [lrange [split [string trim [read $stream]] \n] 1 end]
-  close $stream
-  foreach name $names {
-    set name [lindex [split $name \t] 0]
-    set pin [get_pins -quiet $name]
-    if {$pin eq ""} {
-      set pin [get_ports -quiet $name]
-    }
-    if {$pin eq ""} {
-      error "eco_targets: listed endpoint $name is not in the design"
-    }
-    # Case analysis can leave an endpoint untimed in a mode (scan inputs in func).
-    set ends [find_timing_paths -path_delay min -to $pin -group_path_count 1 -endpoint_path_count 1]
-    set slack [expr {[llength $ends] ? [format %.2f [sta::time_sta_ui [[lindex $ends 0] slack]]] : "-"}]
-    puts $out "$mode\t$corner\tlisted\t$name\t$slack"
+# TARGETS
+# Before the ECO these are the hold endpoints of the lists that lie below
+# their own margin in some mode and corner, and after it the endpoints in the
+# change list. Each gets its own setup and hold slack and the worst setup
+# slack of the other paths through the net that its chain splits, which the
+# chain does not lengthen but whose wires are routed again.
+# Case analysis can leave an endpoint untimed in a mode.
+proc slack_to {side object} {
+  set ends [find_timing_paths -path_delay $side -to $object -group_path_count 1 -endpoint_path_count 1 -sort_by_slack]
+  if {![llength $ends]} {
+    return "-"
   }
+  format %.2f [sta::time_sta_ui [[lindex $ends 0] slack]]
+}
+
+proc other_setup {net endpoint} {
+  set ends [find_timing_paths -path_delay max -through $net -group_path_count 2 -endpoint_path_count 1 -sort_by_slack]
+  foreach path_end $ends {
+    if {[get_full_name [$path_end pin]] ne $endpoint} {
+      return [format %.2f [sta::time_sta_ui [$path_end slack]]]
+    }
+  }
+  return "-"
+}
+
+proc read_rows {file} {
+  if {![file readable $file]} {
+    error "eco_targets: missing input $file"
+  }
+  set stream [open $file]
+  set lines [split [string trimright [read $stream] \n] \n]
+  close $stream
+  return $lines
+}
+
+set targets [dict create]
+if {[info exists ::env(ECO_TARGET_LISTS)]} {
+  foreach file $::env(ECO_TARGET_LISTS) {
+    set lines [read_rows $file]
+    if {[lindex $lines 0] ne "mode\tcorner\tcheck\tendpoint\tslack_ps"} {
+      error "eco_targets: $file does not start with the target header"
+    }
+    foreach line [lrange $lines 1 end] {
+      lassign [split $line \t] list_mode list_corner check endpoint slack
+      if {$check eq "hold" && $endpoint ne "*" && $slack < [hold_margin $endpoint]} {
+        dict set targets $endpoint [get_nets -of_objects [load_pin $endpoint]]
+      }
+    }
+  }
+}
+
+if {[info exists ::env(ECO_LISTED_FILE)]} {
+  set lines [read_rows $::env(ECO_LISTED_FILE)]
+  set header [split [lindex $lines 0] \t]
+  set endpoint_column [lsearch -exact $header endpoint]
+  set net_column [lsearch -exact $header net]
+  if {$endpoint_column < 0 || $net_column < 0} {
+    error "eco_targets: $::env(ECO_LISTED_FILE) has no endpoint and net columns"
+  }
+  foreach line [lrange $lines 1 end] {
+    set fields [split $line \t]
+    set name [lindex $fields $net_column]
+    set net [get_nets -quiet $name]
+    if {$net eq ""} {
+      error "eco_targets: net $name of a listed endpoint is not in the design"
+    }
+    dict set targets [lindex $fields $endpoint_column] $net
+  }
+}
+
+dict for {endpoint net} $targets {
+  set object [endpoint_object $endpoint]
+  puts $out "$mode\t$corner\tendpoint_hold\t$endpoint\t[slack_to min $object]"
+  puts $out "$mode\t$corner\tendpoint_setup\t$endpoint\t[slack_to max $object]"
+  puts $out "$mode\t$corner\tnet_setup\t$endpoint\t[other_setup $net $endpoint]"
+}
+if {![llength $sides]} {
+  puts "eco_targets: $mode $corner slack of [dict size $targets] target endpoints"
 }
 close $out
