@@ -23,21 +23,33 @@ ECO_REPORT = $(REPORTS)/7_eco.rpt
 ECO_HOLD_MARGIN ?= 15
 ECO_BLOCK_HOLD_MARGIN_mcast_top = 26
 ECO_BLOCK_HOLD_MARGIN ?= $(or $(ECO_BLOCK_HOLD_MARGIN_$(LEVEL)),$(ECO_HOLD_MARGIN))
-ECO_SETUP_MARGIN ?= 0
 ECO_BLOCKS_mcast_top = mcast_tile
 ECO_BLOCKS ?= $(ECO_BLOCKS_$(LEVEL))
 
-# A BUFx2 gives 11 to 16 ps at FF and about 25 ps at SS, so a chain takes
-# one buffer for every 10 ps missing and charges 30 ps of setup slack for it.
+# Setup margin in ps. On the same routed databases the queries read setup up
+# to 10.3 ps kinder than sign-off at the top (SS, paths from the SRAMs, an
+# estimate) and 5.6 ps in the tile, and the other paths through a net that a
+# chain split lost up to 4.6 ps. A chain therefore leaves 10.3 + 4.6, rounded
+# up to 15 ps, at its endpoint, and a net whose other paths have less is not
+# split (runs eco-2-tile and eco-2-top).
+ECO_SETUP_MARGIN ?= 15
+
+# A BUFx2 gives 11 to 16 ps at FF, so a chain takes one buffer for every
+# 10 ps missing. Each buffer is charged 36 ps of setup at every corner,
+# because the worst single buffer took 35.3 ps in the queries and 34.3 ps at
+# sign-off (SS, the top's u_axi_regs.s_axi_rdata[27] scan input).
 ECO_BUFFER_CELL ?= BUFx2_ASAP7_75t_R
 ECO_BUFFER_DELAY ?= 10
-ECO_BUFFER_SETUP_COST ?= 30
+ECO_BUFFER_SETUP_COST ?= 36
 
 ECO_SETTINGS = PLATFORM_DIR=$(PLATFORM_DIR) VT_LIST="$(VT_LIST)" \
 	ECO_MACRO_LIBS="$(LEVEL_VIEW_MACRO_LIBS)" ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
-	ECO_BLOCK_HOLD_MARGIN=$(ECO_BLOCK_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN)
+	ECO_BLOCK_HOLD_MARGIN=$(ECO_BLOCK_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
+	ECO_BLOCKS="$(ECO_BLOCKS)"
 ECO_SCENES = $(foreach mode,$(ECO_MODES),$(addprefix $(mode)_,$(ECO_CORNERS)))
 ECO_OUTPUTS = $(addprefix $(RESULTS)/7_eco.,odb def v spef gds sdc)
+ECO_BEFORE_FILES = $(foreach scene,$(ECO_SCENES),$(ECO_DIR)/before_$(scene).tsv)
+ECO_TARGET_SLACK_FILES = $(foreach scene,$(ECO_SCENES),$(ECO_DIR)/targets_$(scene).tsv)
 
 # $(call eco_query,STAGE,SIDE,EXTRA): the target query of every mode and corner on a stage
 define eco_query
@@ -61,11 +73,14 @@ endif
 
 # Every output is removed first and again on a failure, so that a stopped ECO
 # leaves nothing that the views could take for its result.
+# The first query lists the endpoints below the margins, and the second gives
+# every hold target its setup slack in each mode and corner.
 $(RESULTS)/7_eco.odb: $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef flow/common/eco.tcl \
-		flow/common/eco_targets.tcl flow/common/eco_report.tcl
+		flow/common/eco_pins.tcl flow/common/eco_targets.tcl flow/common/eco_report.tcl
 	rm -rf $(ECO_OUTPUTS) $(ECO_DIR) $(ECO_REPORT) && mkdir -p $(ECO_DIR)
 	$(call eco_query,6_final,before,) || { rm -f $(ECO_OUTPUTS); exit 1; }
-	ECO_TARGET_FILES="$(foreach scene,$(ECO_SCENES),$(ECO_DIR)/before_$(scene).tsv)" \
+	$(call eco_query,6_final,targets,ECO_TARGET_LISTS="$(ECO_BEFORE_FILES)") || { rm -f $(ECO_OUTPUTS); exit 1; }
+	ECO_TARGET_FILES="$(ECO_BEFORE_FILES)" ECO_SETUP_FILES="$(ECO_TARGET_SLACK_FILES)" \
 	ECO_CHANGE_FILE=$(ECO_DIR)/changes.tsv ECO_BLOCKS="$(ECO_BLOCKS)" \
 	ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_BLOCK_HOLD_MARGIN=$(ECO_BLOCK_HOLD_MARGIN) \
 	ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_BUFFER_CELL=$(ECO_BUFFER_CELL) \
@@ -74,8 +89,8 @@ $(RESULTS)/7_eco.odb: $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef flow/common
 		|| { grep -E "Error|ERROR|eco:" $(LOGS)/7_eco.log | tail; rm -f $(ECO_OUTPUTS); exit 1; }
 	grep "^eco:" $(LOGS)/7_eco.log
 	$(call eco_query,7_eco,after,ECO_LISTED_FILE=$(ECO_DIR)/changes.tsv) || { rm -f $(ECO_OUTPUTS); exit 1; }
-	tclsh flow/common/eco_report.tcl $(ECO_DIR)/changes.tsv \
-		$(foreach scene,$(ECO_SCENES),$(ECO_DIR)/before_$(scene).tsv $(ECO_DIR)/after_$(scene).tsv) \
+	tclsh flow/common/eco_report.tcl $(ECO_SETUP_MARGIN) $(ECO_DIR)/changes.tsv \
+		$(foreach scene,$(ECO_SCENES),$(addprefix $(ECO_DIR)/,before_$(scene).tsv targets_$(scene).tsv after_$(scene).tsv)) \
 		> $(ECO_REPORT); status=$$?; cat $(ECO_REPORT); [ $$status -eq 0 ] || { rm -f $(ECO_OUTPUTS); exit 1; }
 	cp $(RESULTS)/6_final.sdc $(RESULTS)/7_eco.sdc
 	$(MAKE) --no-print-directory eco-gds || { rm -f $(ECO_OUTPUTS); exit 1; }
