@@ -245,13 +245,18 @@ equiv: placed-def
 signoff-early: placed-def
 	$(SIGNOFF) run signoff/$(LEVEL).toml --early $(PLACED_DEF)
 
-.PHONY: signoff-full
+.PHONY: signoff-full signoff-record
 # A whole run writes to build/signoff/LEVEL, where the level above looks for it,
-# and records its figures in runs/signoff.csv.
+# and its record check holds the figures to runs/signoff.csv.
 SIGNOFF_JOBS ?= 4
 
 # The own checks' planted faults read the placed DEF as well.
 signoff-full: views $(PLACED_DEF)
+	$(SIGNOFF) run signoff/$(LEVEL).toml -j $(SIGNOFF_JOBS)
+
+# The same run on the level as it stands in the build, writing its figures
+# into runs/signoff.csv
+signoff-record: $(PLACED_DEF)
 	$(SIGNOFF) run signoff/$(LEVEL).toml -j $(SIGNOFF_JOBS) --record
 
 # CI
