@@ -20,6 +20,7 @@ help:
 	@echo "make tile         tile level through the flow"
 	@echo "make top          top level through the flow"
 	@echo "make signoff      every level to GDS, then the sign-off command and own checks"
+	@echo "make record       both levels' whole sign-off on the build, figures into runs/signoff.csv"
 	@echo "make handoff      a level's hand-off views from its final database (LEVEL=...)"
 	@echo "make views-commit copy both levels' text views from the build into views/"
 
@@ -72,3 +73,12 @@ signoff:
 		$(MAKE) --no-print-directory $$step || failed="$$failed [$$step]"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
+
+# RECORD
+# After a change that moves the figures, both levels' whole sign-off runs on
+# the build as it stands and writes them into runs/signoff.csv. The tile goes
+# first, since the top's levels check reads the tile's run.
+.PHONY: record
+record:
+	$(MAKE) --no-print-directory LEVEL=mcast_tile signoff-record
+	$(MAKE) --no-print-directory LEVEL=mcast_top signoff-record
