@@ -115,15 +115,16 @@ cycle at whose end the reader's value read address register is loaded with
 the set's first read, and a stage listed against cycle *c* is loaded at the
 clock edge that ends cycle *c*. The set's first packet always starts at byte 0
 of value word 0, and its bitmap and count come from the word that the packer
-handed over, so no bitmap read leads the first value read. The bitmap read of
-word 1 goes out in the same cycle. Packet *j* of the set follows packet 0 by
-*j* cycles when nothing blocks it.
+handed over, so no bitmap read leads the first value read. For a tile of
+three packets or more the bitmap read of word 1 goes out in the same cycle,
+and shorter tiles read no bitmap word. Packet *j* of the set follows packet 0
+by *j* cycles when nothing blocks it.
 
 ===== =====================================================================
 Cycle Stage
 ===== =====================================================================
 0     Value read address register (banks 0 and 1), bitmap read address of
-      word 1
+      word 1 (three packets or more)
 1     Value SRAM access
 2     Read data register, set selected
 3     Extraction into the root register, or into the skid buffer when the
@@ -159,6 +160,18 @@ flit completed by packet *j* is at the port in cycle 8 + *j*.
   cycle, so the reader issues nothing in the cycle after the last read of such
   a tile (see Rate of back-to-back tiles). The next tile's first packet then
   reaches the aligner as the tail flit leaves, and its flits keep the formula.
+* **After a stall.** The figures hold when the core's FIFO is empty at the
+  tile's first read. While a core returns no link credit, its FIFO fills up
+  to ``FIFO_DEPTH``. When the core runs again, a stream at one packet a cycle
+  would keep every packet beyond the six that the credit loop needs waiting
+  in that FIFO for good, and each later tile would reach the port up to
+  ``FIFO_DEPTH`` − 6 cycles late. The reader therefore issues nothing for one
+  more cycle at a set switch when a core in the next set's mask holds fewer
+  than ``FIFO_DEPTH`` − 6 root credits, which is the sign of such a backlog.
+  Each of those cycles drains one packet of it, so the bounds hold again at
+  most ``FIFO_DEPTH`` − 6 switches after the core runs again. The flag is a
+  register of each core's credit count, taken in the cycle before the
+  current set's last read.
 
 The requirement allows 10 cycles to the first flit and *N* + 10 for the drain.
 A dense start leaves 2 spare cycles and a drain that ends in a tail flit
@@ -440,6 +453,15 @@ it, is max(2\ *N*, *N* + 4) cycles. With two sets a tile of *N* groups then
 takes max(*N*, (*N* + 4) / 2) cycles at the port. B's tile closes *N* cycles
 after A's, so B is FULL when A's last read issues and the reader does not
 wait.
+
+Tiles of different lengths follow the same two rules. When A's tile of
+*N*\ :sub:`A` groups is followed by B's tile of *N*\ :sub:`B` groups, the port
+waits max(0, 4 − *N*\ :sub:`B`, *N*\ :sub:`A` − *N*\ :sub:`B`) cycles before
+A's next tile. The port wants A again *N*\ :sub:`B` − 3 cycles after A's drain
+starts, and A takes the next first group from the cycle after its drain
+starts and once at most four of its reads are left. A tile shorter than the
+one two before it therefore costs the difference. The backlog cycle
+of Pipeline and latency comes on top, and only after a core has stalled.
 
 A tile that ends in a tail flit costs the reader one more cycle, because the
 aligner takes no packet in the cycle in which it sends the tail flit (see
