@@ -169,9 +169,8 @@ flit completed by packet *j* is at the port in cycle 8 + *j*.
   more cycle at a set switch when a core in the next set's mask holds fewer
   than ``FIFO_DEPTH`` − 6 root credits, which is the sign of such a backlog.
   Each of those cycles drains one packet of it, so the bounds hold again at
-  most ``FIFO_DEPTH`` − 6 switches after the core runs again. The flag is a
-  register of each core's credit count, taken in the cycle before the
-  current set's last read.
+  most ``FIFO_DEPTH`` − 6 switches after the core runs again. The backlog
+  flag of each core is registered from its credit counter.
 
 The requirement allows 10 cycles to the first flit and *N* + 10 for the drain.
 A dense start leaves 2 spare cycles and a drain that ends in a tail flit
@@ -327,7 +326,9 @@ pipeline. ``STATUS`` shows the same states.
 
 A FULL set starts to drain when it is the next set to drain, ``CTRL.ENABLE``
 is set, BIST is not active and the reader has issued the last read of the
-previous set, or the cycle after it when that set's tail mark is set.
+previous set. It starts one cycle later when the previous tile's tail mark is
+set, and one cycle later again when a core in its mask shows a backlog (see
+Pipeline and latency, After a stall).
 
 Ingress
 ~~~~~~~
