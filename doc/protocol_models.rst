@@ -5,15 +5,19 @@ We check the two protocols of the broadcaster in Murphi before and beside
 the RTL. The flow-control model follows packets from the root through one
 tile to two cores, with root credits, link credits and ``link_ready``. The set
 pipeline model steps the hand-off of a set between packer and reader one
-clock cycle at a time. Both run at the smallest sizes at which requests
-collide. A Python reference model gives the flit stream that each core must
-see, for the testbench.
+clock cycle at a time, through the set switch without idle cycles. Both run
+at the smallest sizes at which requests collide. A Python reference model
+gives the flit stream that each core must see, for the testbench.
 
 ``make model`` runs the reference model's self-test, both Murphi models, one
-variant per plan rule (which must fail) and the other value of each open
-choice (which must pass). It runs outside CI and installs Debian's ``rumur``
-if it is missing. The generated C is compiled with ``-O2 -mcx16`` and run on
-``THREADS`` threads (4 by default), with a limit of five minutes per model.
+variant per plan rule (which must fail with its message) and the other value
+of each open choice (which must pass). It runs outside CI and installs
+Debian's ``rumur`` if it is missing. The generated C is compiled with ``-O2
+-mcx16``. The models and choices run on ``THREADS`` threads (4 by default)
+and the variants on one, so that each variant finds the same first error in
+every run. Each run has a limit of five minutes. ``make model-bound`` runs the
+set pipeline model with sets of five packets, which ``make model`` leaves out
+to stay within five minutes in all.
 
 Flow-control model
 ------------------
@@ -82,19 +86,43 @@ What it leaves out
 Set pipeline model
 ------------------
 
-One rule is one clock cycle. The inputs of each cycle are a group offered
-(with ``act_last``), a root blocked by missing credits, the value
-``CTRL.ENABLE`` takes and the synchronized BIST selection. The model holds
-the ``act_ready`` register, an ingress register, the packer's write stage,
-both sets (state, count and two packet slots), the reader's address register,
-the SRAM output, the read data register, the 4-entry skid buffer, the root
-register and the bitmap prefetch. A read takes its macro edge at the end of
-the cycle after its address is registered, as in the Specification, section
-Pipeline and latency.
+One rule is one clock cycle of the top, from ``act_ready`` to the root. The
+inputs of each cycle are a group offered (with ``act_last``), the tail mark
+of a tile whose last read is due, a root blocked by missing credits, the
+value ``CTRL.ENABLE`` takes and the synchronized BIST selection. The model
+holds:
 
-Sets hold 2 packets. A tile is closed by ``act_last`` or by its second group,
-and the groups after a cut are dropped up to the next ``act_last``. Tags run
-modulo 8.
+* the ``act_ready`` register, the ingress register, the compactor stage, the
+  packer input and the write registers
+* both sets, each with its state, count, tag, claim, the first bitmap word
+  handed to the reader, and four packet slots
+* the fill and drain pointers, the tag counter and the drop state after a cut
+* the reader's drain (set, next read, the idle cycle after a tail-marked
+  tile), the read address register, the SRAM output and the read data
+  register
+* the skid buffer count and the root register
+
+A read takes its macro edge at the end of the cycle after its address is
+registered, and a write at the end of the cycle in which the write registers
+hold it, as in the Specification, section Pipeline and latency. On the
+model's traces a tile of four groups whose closing group is taken in cycle
+*c* gets its first value read in *c* + 4, the next tile's first group for the
+set in *r* − 2 and that tile's first write in *r* + 2, with *r* the cycle of
+the last read. These are the cycles of the Specification, section Rate of
+back-to-back tiles.
+
+Sets hold 4 packets. This is the smallest set in which a tile's first group
+can be taken three reads before its set is released. The second ``act_ready``
+rule first holds at the drain start of a 4-packet tile, where *d* = *r* − 3,
+so the first group is taken in *r* − 2 and its first write follows the last
+read's macro edge at the next edge. A root stop inside those three reads then
+gives the hold. A tile is closed by ``act_last`` or by its fourth group, and
+the groups after a cut are dropped up to the next ``act_last``.
+
+At 4 packets every drain that has started has at most four reads left, so
+the bound of four reads decides nothing. ``make model-bound`` therefore runs
+the model with sets of 5 packets, where it must pass, and with the bound
+raised to five, where it must fail.
 
 What it checks
 ~~~~~~~~~~~~~~
@@ -102,58 +130,133 @@ What it checks
 * The skid buffer plus the reads in flight never exceed 4 entries, and a push
   into a full skid buffer is an error.
 * One set drains at a time.
-* No set is read while it is FILLING, no macro is accessed while its set clock
-  gate is closed, no set is read and written in one cycle, and nothing
-  functional reads or writes a macro while BIST is active.
-* No word is read that was not written since the set last filled.
-* A tile's first group goes to an EMPTY set and its later groups to the set
-  that it fills.
-* Packets reach the root once each, in order, with the tag and index they were
-  stored with.
+* No set is read while it is FILLING, or while it is not DRAINING except for
+  its last read after the release. No macro is accessed while its set clock
+  gate is closed, and no set is read and written at one edge.
+* Nothing functional reads or writes a macro while BIST is active.
+* No word is read that was not written since its set was last released, and
+  the last packet read is the one at the set's count.
+* Writes go only to a set that is FILLING (or FULL, for its last write), and
+  no write reaches a set before its last read of the previous tile has reached
+  the macros.
+* Packets leave the macros once each and in order, each with the tag of its
+  own tile.
+* No group is taken while the hold stalls the ingress register, so no group
+  is lost or overwritten in the hold.
+* A first packet waits at the packer input only for a set that is DRAINING,
+  and only after the root has stopped the reader in that drain.
+* While the source offers a group in every cycle, ``CTRL.ENABLE`` stays set,
+  the root never blocks, no tile ends in a tail flit and each tile has 4
+  groups or more and no fewer than the tile before it, ``act_ready`` never
+  falls once it has risen.
 * From every reachable state, a state with both sets EMPTY and the pipeline
   empty can still be reached.
 
-The run also reports cover points, which were all reached: a full skid buffer,
-a drain that follows the previous one without a bubble, BIST running, and
-groups dropped while both sets are held.
+The run also reports cover points, which were all reached: a full skid
+buffer, a drain that follows the previous one without a bubble, a first group
+taken while its set drains, a first packet held at the packer input, a first
+packet that passes while the last read of its set is in the address register,
+both sets FULL with both first bitmap words held, the reader idle after a
+tail-marked tile, BIST running, and groups dropped while both sets are held.
+
+Every assertion and invariant that no variant below reaches was seen to fail
+once, on a copy of the model with a fault planted for it. The copies were not
+kept.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Check
+     - Planted fault
+   * - Functional read during BIST
+     - BIST granted without both sets EMPTY
+   * - Read of a set that is not draining
+     - Drain start leaves the set FULL
+   * - Read with the set clock gate closed
+     - Gate also open in FULL, closed after the release
+   * - Read of an unwritten word
+     - Slots cleared at the last read address
+   * - Packet lost, repeated or out of order
+     - Drain pointer not toggled after a drain
+   * - Last packet not at the count
+     - Packet 0 of every tile marked last
+   * - Write to a set the packer does not own
+     - No FILLING at the first packer write
+   * - Write to a set before its last read reached the macros
+     - No hold, and the three read checks that fire first removed
+   * - First bitmap word handed over one not yet used
+     - Handed word kept at the drain start
+   * - One set drains at a time
+     - Set kept DRAINING at its release
+   * - Skid buffer holds every read in flight
+     - One read more allowed in flight
+   * - Every stored packet reaches the root
+     - Reader gap after a tail-marked tile never ends
+   * - Bitmap read of a set that is not FULL (macro read of word 0,
+       ``FIRST_WORD_HANDED`` false)
+     - Word 0 read from any set that is not EMPTY
+   * - Read and write of one set in one cycle, on that macro read
+     - Word 0 read once the packer input holds the closing packet, rate check
+       removed
 
 What we decided
 ~~~~~~~~~~~~~~~
 
-* A packet is one SRAM slot. The three macros of a set count as one, so any
-  read and write of one set in the same cycle is a collision. This is stricter
-  than the macros.
-* The packer writes two cycles after the group is taken. The Interface note
-  (rule R14) allows up to 8 cycles to FULL, so the model's margins on the
-  write side are the smaller ones.
-* A set is DRAINING from its first read address and EMPTY from its last read
-  address, as the reader is built. The next set's first address follows in
-  the next cycle when its bitmap was prefetched, so a drain follows without a
-  bubble.
-* The prefetch reads the next set's bitmap as soon as that set is FULL, once
-  per drain.
-* ``act_ready`` is registered from the values that ENABLE, ``bist_active``, the
-  set states, the fill pointer and the drop state take at the same edge. While
-  groups are dropped it does not wait for a set.
+* A packet is one SRAM slot. The three macros of a set count as one, so the
+  reader's bitmap reads from word 1 on fall inside its value reads, and any
+  read and write of one set at one edge is a collision. This is stricter than
+  the macros.
+* Packets are checked as they leave the macros. The read data register, the
+  skid buffer and the root register are first in, first out, so the model
+  keeps only their valid bits and the skid count. A packet can be lost there
+  only by a skid buffer overflow, which is checked.
+* Tile numbers and tags count from the tile being read, modulo 4. States that
+  differ only in the number of tiles read are then one state. At most three
+  tiles are live at once (the one being read, the other set's and one taken
+  early), so four values tell them apart.
+* The tail mark is a free input in the cycle in which a set's last read is
+  due, for tiles of two packets or more. It follows from the packet lengths,
+  which the model leaves out.
+* ``act_ready`` is registered from the ENABLE and ``bist_active`` values held
+  in the cycle, so it falls in the cycle after ENABLE first reads 0. For a
+  first group it takes the fill pointer and the claim after the edge, the set
+  state held in the cycle, a last read issued in it, and the reads left at its
+  start. Its hold term is the hold of the next cycle, from the packer input
+  and the set states after the edge.
+* The hold stalls the packer input, the compactor stage and the ingress
+  register together, so a group taken in a hold cycle counts as lost.
 * A BIST request is judged on the values held before the edge (rule R7). The
-  end of BIST empties both sets and returns both pointers to set 0, and leaves
-  the drop state as it was.
+  end of BIST empties both sets, clears the claims and the handed words,
+  returns both pointers to set 0 and keeps the tag counter and the drop state.
+* The early rule's condition that the set's drain has started is a constant
+  (``EARLY_AFTER_START``). The model passes without it, because a set that is
+  not claimed is always EMPTY or DRAINING.
 
 What it leaves out
 ~~~~~~~~~~~~~~~~~~
 
-* Packet contents, the reader's byte offset and 32-byte window, and bitmaps
-  two to a word.
+* Packet contents, the reader's byte offset and 32-byte window, bitmaps two to
+  a word and the packer's staging register. Which tiles end in a tail flit is
+  a free choice.
 * Masks, zero-mask sets and the counters.
-* The tree, the tiles and resets.
+* The tree, the tiles, resets and the 512-group limit (the cut here is at the
+  fourth group).
 * The BIST march itself. Only its ownership of the macros is checked.
 * AXI timing. ENABLE may change in any cycle.
+* Dropped groups, which leave the model at the take.
+* How the RTL derives the early window and the hold prediction from its own
+  registers. The model computes both from its state.
+* The rates of tiles that end in a tail flit or are shorter than the tile
+  before them.
 
 Results
 -------
 
-The figures below come from one ``make model`` run on 4 threads. Run times
-vary by about 10% between runs.
+The figures below come from one ``make model THREADS=2`` run and one ``make
+model-bound THREADS=2`` run on the models of commit 10c3197. The whole
+``make model`` took 3 min 42 s and ``make model-bound`` 57 s. Run times vary
+by about 10% between runs.
 
 .. list-table::
    :header-rows: 1
@@ -166,52 +269,72 @@ vary by about 10% between runs.
    * - Flow-control model
      - 4,467,218
      - 25,716,888
-     - 85 s
+     - 106 s
    * - Set pipeline model
-     - 288,384
-     - 6,921,216
-     - 28 s
-   * - Set pipeline, fill pointer toggles at FULL (``POINTER_AT_CLOSE``
-       false)
-     - 214,400
-     - 5,145,600
-     - 19 s
-   * - Set pipeline, set turns EMPTY after its last macro edge
-       (``RELEASE_AT_ADDRESS`` false)
-     - 231,680
-     - 5,560,320
-     - 20 s
+     - 251,081
+     - 2,303,562
+     - 25 s
+   * - Set pipeline, early rule without the drain-start condition
+       (``EARLY_AFTER_START`` false)
+     - 251,081
+     - 2,303,562
+     - 25 s
+   * - Set pipeline, sets of 5 packets (``make model-bound``)
+     - 478,279
+     - 4,322,226
+     - 48 s
 
-Both models and both choice runs end with no error found. Each variant below
-fails in under two seconds. Its state count at the failure changes from run to
-run with the threads, and stayed below 30,000.
-
-Two choices pass either way. The fill pointer may toggle with the closing
-group or when the set turns FULL, because a tile's first group waits for an
-EMPTY set in both cases. A set may turn EMPTY at its last read address or
-after that read's macro edge, because the first write after the release comes
-at least two cycles later and a BIST request is judged on the held state.
+All four runs end with no error found. The choice run explores the same
+states as the model itself, which shows that the drain-start condition never
+decides. Each variant below fails in under seven seconds.
 
 Counterexamples and bench cases
 -------------------------------
 
 Each rule of the plan that the models needed is a constant in the model. With
-the constant set false, the model gives the counterexample below, and
-``make model`` checks that it still does. Each counterexample is a bench case
-for the RTL.
+the constant changed, the model gives the counterexample below, and ``make
+model`` (or ``make model-bound`` for the last row) checks that it still does.
+Each counterexample is a bench case for the RTL. Cycle numbers are the
+model's, with cycle 0 the first cycle after reset and ENABLE written in cycle 0,
+so that ``act_ready`` can first be high in cycle 2.
 
-======================== ========================================= ===========================================
-Rule dropped             Failure                                   Model
-======================== ========================================= ===========================================
-``CORE_DROPS_CREDITS``   No flit without a credit                  Flow control
-``READY_WAITS``          No flit without a credit                  Flow control
-``TREE_VALID_RESET``     Root credits cover the FIFO               Flow control
-``READ_AHEAD_LIMIT``     Skid buffer overflow                      Set pipeline
-``FULL_AFTER_WRITE``     Read and write of one set in one cycle    Set pipeline
-``READY_FROM_NEXT``      Write to a set the packer does not own    Set pipeline
-``GATE_FOLLOWS_ACCESS``  Read with the set clock gate closed       Set pipeline
-``START_NEEDS_EMPTY``    Tile started in a set that is not EMPTY   Set pipeline
-======================== ========================================= ===========================================
+============================ ============================================ ==============
+Rule changed                 Failure                                      Model
+============================ ============================================ ==============
+``CORE_DROPS_CREDITS``       No flit without a credit                     Flow control
+``READY_WAITS``              No flit without a credit                     Flow control
+``TREE_VALID_RESET``         Root credits cover the FIFO                  Flow control
+``READ_AHEAD_LIMIT``         Skid buffer overflow                         Set pipeline
+``GATE_FOLLOWS_ACCESS``      Write with the set clock gate closed         Set pipeline
+``FIRST_WORD_HANDED``        ``act_ready`` stays high at full rate        Set pipeline
+``POINTER_AT_CLOSE``         ``act_ready`` stays high at full rate        Set pipeline
+``RELEASE_AT_ADDRESS``       A first packet waits only after the root     Set pipeline
+                             stopped the reader
+``EARLY_READS`` 3            ``act_ready`` stays high at full rate        Set pipeline
+``CLAIM``                    A first packet waits only for a set that     Set pipeline
+                             drains
+``HOLD``                     Read and write of one set in one cycle       Set pipeline
+``READY_LOW_IN_HOLD``        Group lost or overwritten in the hold        Set pipeline
+``STATE_AT_FIRST_WRITE``     Read of a set that is filling                Set pipeline
+``TAG_AT_FIRST_WRITE``       Packet with another tile's tag               Set pipeline
+``COUNT_AT_FIRST_WRITE``     Read beyond the packet count                 Set pipeline
+``BIST_NEEDS_UNCLAIMED``     Functional write during BIST                 Set pipeline
+``BIST_NEEDS_READY_LOW``     Functional write during BIST                 Set pipeline
+``EARLY_READS`` 5, sets of 5 A first packet waits only after the root     Set pipeline
+                             stopped the reader
+============================ ============================================ ==============
+
+The set pipeline model of release 1.0 had three more rules, which the
+Specification no longer has. A set now turns FULL one edge before its last
+write and hands its first bitmap word to the reader, so the rule that a set
+turns FULL only after its last write, and the bitmap prefetch that it
+protected, are gone (``FIRST_WORD_HANDED`` takes their place). ``act_ready``
+is now registered from the values held in the cycle, and the BIST grant waits
+for ``act_ready`` low instead (``BIST_NEEDS_READY_LOW`` replaces
+``READY_FROM_NEXT``). A tile's first group no longer waits for an EMPTY set,
+and the claim replaces that rule (``CLAIM`` replaces ``START_NEEDS_EMPTY``).
+The two choices of release 1.0, the fill pointer toggle and the release at
+the last read address, now each cost the rate and are rules.
 
 Credits kept across a fall (``CORE_DROPS_CREDITS``)
   ``link_ready`` rises and the core has two credits to return. The
@@ -254,76 +377,148 @@ Root blocked with reads in flight (``READ_AHEAD_LIMIT``)
   match the reference model, and an assertion on the skid count holds it at
   4 or less.
 
-FULL before the last write (``FULL_AFTER_WRITE``)
-  A one-group tile enters an idle block. If the set turns FULL when its
-  closing group is taken, the bitmap prefetch reads the set in the cycle in
-  which the tile's only write lands.
+Set gate from the state (``GATE_FOLLOWS_ACCESS``)
+  A one-group tile turns its set FULL one edge before its only write, and a
+  set turns EMPTY at its last read address. A gate enabled only by the set's
+  state (FILLING, DRAINING or BIST) is closed for the last write of every tile
+  and for the last read of every set.
 
-  *Bench case.* Offer one-group tiles (``act_last`` on the first group) to an
-  idle, enabled block, and check the reference stream and the per-macro
-  assertion of rule R6.
+  *Bench case.* Check the first and last packet of every tile against the
+  reference model, with an assertion that no macro enable is high in a cycle
+  in which its set clock is gated.
 
-``act_ready`` from held values (``READY_FROM_NEXT``)
-  ENABLE is written to 1 and then to 0 in the next cycle. In the first cycle
-  in which ENABLE reads 0, ``act_ready`` is still high, a group is taken, and
-  a BIST request is granted at the same edge because both sets still read
-  EMPTY. The group is then written during BIST or into a set that the end of
-  BIST has emptied.
+First bitmap word from the macro (``FIRST_WORD_HANDED``)
+  Tiles of four groups arrive back to back. If the reader reads word 0 of
+  the bitmap macro once the set reads FULL, each drain starts a cycle late,
+  the early window of the next tile moves with it, and ``act_ready`` falls in
+  cycle 10.
+
+  *Bench case.* The back-to-back run at four groups a tile must measure 100%.
+
+Fill pointer toggled at FULL (``POINTER_AT_CLOSE``)
+  A tile of four groups closes in cycle 5. If the fill pointer toggles only
+  when the set turns FULL, the next tile's first group waits and
+  ``act_ready`` is low in cycle 6.
+
+  *Bench case.* As for ``FIRST_WORD_HANDED``.
+
+Release after the last macro edge (``RELEASE_AT_ADDRESS``)
+  Set 0 issues its reads in cycles 9 to 12 and the next tile's first group is
+  taken in 10. If the set turns EMPTY only after the last read's macro edge,
+  the first packet waits at the packer input in 13 although the root never
+  blocked, and ``act_ready`` is low in 13.
+
+  *Bench case.* As for ``FIRST_WORD_HANDED``, with ``act_ready`` checked high
+  in every cycle of the run.
+
+Bound of four reads (``EARLY_READS``)
+  With a bound of three, ``act_ready`` is low in *r* − 2 (cycle 10) for
+  tiles of four groups. With a bound of five and sets of five packets, the
+  first group taken with five reads left (cycle 15) reaches the packer input
+  in 18, the cycle of the last read, and waits although the root never
+  blocked.
+
+  *Bench case.* Back-to-back tiles of four and of five groups at full rate,
+  with ``act_ready`` checked high throughout.
+
+Tile taken behind a tile still in the pipeline (``CLAIM``)
+  One-group tiles go into set 0 in cycle 2 and into set 1 in cycle 3, and
+  ENABLE reads 0 from cycle 4. Without the claim ``act_ready`` is high in 4
+  for set 0, which is still EMPTY because its tile has not been written, and
+  a third tile is taken for it. Set 0 turns FULL in 6 and cannot drain while
+  ENABLE is 0, so the third tile's first packet waits at the packer input
+  from cycle 7 for a set that never drains.
+
+  *Bench case.* Offer three one-group tiles back to back and clear ENABLE
+  in the cycle of the second. The third must not be taken, and BIST must be
+  refused until ENABLE is set again and both tiles have drained.
+
+First packet passed before the last read (``HOLD``)
+  Set 1 holds a 3-packet tile whose first read issues in cycle 11. The first
+  group of its next tile is taken early in 12, and the root blocks in 12 to
+  14 with the last read still to issue. The first packet reaches the packer
+  input in 15, the cycle in which the last read issues. Without the hold it
+  passes in 15, and its write meets the last read's macro access at the edge
+  that ends 16. With the hold it passes in 16.
+
+  *Bench case.* Withhold credits during the last three reads of a set while
+  the next tile's first groups are taken early. The per-macro assertion of
+  rule R6 must hold, ``act_ready`` must be low from *t* + 3 to *r*′, and the
+  stream must match the reference model.
+
+``act_ready`` high in a hold cycle (``READY_LOW_IN_HOLD``)
+  In the trace of ``HOLD``, ``act_ready`` is still high in cycle 15 while the
+  first packet waits, and the group taken in 15 is lost because the stalled
+  ingress register does not load.
+
+  *Bench case.* As for ``HOLD``, with ``act_valid`` high in every cycle.
+
+State changed at the take (``STATE_AT_FIRST_WRITE``)
+  Set 0 starts its drain of two packets in cycle 7 and the next tile's first
+  group is taken for it in 8. If the set's state changes at the take, it reads
+  FILLING from 9 while its last read is in the address register, and it would
+  turn EMPTY at that read while the new tile fills.
+
+  *Bench case.* Read ``STATUS`` in the cycles after an early take. It must
+  show DRAINING until the last read and EMPTY until the first packer write.
+
+Tag and count set at the take (``TAG_AT_FIRST_WRITE``, ``COUNT_AT_FIRST_WRITE``)
+  A 3-packet tile in set 0 is read in cycles 8 to 10 and the next tile's first
+  group is taken for set 0 in 9. A tag set at the take goes with the last
+  read, which issues in 10, and a count cleared at the take leaves the reader
+  with two reads beyond the count.
+
+  *Bench case.* Check ``link_tag`` of the last packets of every tile in the
+  back-to-back runs, and ``COUNTn`` during a drain with an early take.
+
+BIST granted with a group in the ingress pipeline (``BIST_NEEDS_UNCLAIMED``)
+  ENABLE reads 1 only in cycle 1, so ``act_ready`` is high in 2 and a first
+  group is taken. A BIST request in 5 meets both sets EMPTY, ``act_ready`` low
+  and ENABLE 0, and is granted unless the claim holds it. The group's write
+  lands in 6 while ``bist_active`` is high.
 
   *Bench case (rule R21).* Hold ``act_valid`` high, clear ENABLE, and move the
-  BIST_START Update-DR over several ``tck`` phases so that the synchronized
-  request meets the first cycle in which ENABLE reads 0. A group taken in that
-  cycle must be stored and delivered, ``act_ready`` must be low from the next
-  cycle and whenever BIST starts, and no macro may be written while
-  ``bist_active`` is high. The bench has no such case yet.
+  BIST_START Update-DR over the next few cycles. No macro may be written while
+  ``bist_active`` is high, and each group taken must be stored and delivered.
 
-Set gate from the state (``GATE_FOLLOWS_ACCESS``)
-  A set turns EMPTY at its last read address, so that read's macro edge falls
-  in the first cycle in which the set reads EMPTY. A gate enabled only by the
-  set's state (FILLING, DRAINING, prefetch or BIST) is closed at that edge,
-  and the last packet of every set is lost or repeated. A gate that opens for
-  every access on the set's macro pins has no such case.
+BIST granted in the last ``act_ready`` cycle (``BIST_NEEDS_READY_LOW``)
+  ENABLE reads 0 from cycle 2 while ``act_ready`` is still high in 2. A group
+  taken in 2 meets a BIST request at the same edge. Granted on ENABLE and the
+  set states alone, BIST starts with the group in the ingress register, which
+  is then written during BIST.
 
-  *Bench case.* Check the last packet of every tile against the reference
-  model, with an assertion that no macro enable is high in a cycle in which
-  its set clock is gated.
-
-Short tiles back to back (``START_NEEDS_EMPTY``)
-  Two one-group tiles, A into set 0 and B into set 1, are taken in
-  consecutive cycles, and the first group of tile C follows at once. A's
-  write has not landed, so set 0 still reads FILLING. A rule that holds
-  ``act_ready`` low only while the next set is FULL or DRAINING takes C into
-  set 0 behind A's tail.
-
-  *Bench case.* Offer at least three back-to-back tiles of one and two groups
-  with ``act_valid`` high in every cycle. The stream must match the reference
-  model, and ``act_ready`` must stay low until the set that the next tile
-  goes to reads EMPTY.
+  *Bench case.* As for ``BIST_NEEDS_UNCLAIMED``, with the request in the
+  first cycle in which ENABLE reads 0.
 
 Findings for the specification
 ------------------------------
 
-The models found five gaps in the first documents, and the Specification and
-the Interface note now state each as the RTL builds it.
+The set pipeline model found three places where the Specification, section
+Sets and the hand-off between packer and reader, needs a position. The model
+takes each of them, and the Specification, section Protocol models, states
+them.
 
-* A tile's first group must wait until its set is EMPTY, not only until it is
-  no longer FULL or DRAINING (``START_NEEDS_EMPTY``). A set still FILLING with
-  the tail of the tile before last counts as not EMPTY.
-* ``act_ready`` does not wait for a set while groups are dropped after the
-  512-group cut. The Interface note (Ingress) now says so.
-* Both documents turn a set EMPTY at its last read address, as the model does.
-* The set clock gate opens for every access on the set's macro pins, not only
-  in states, or the last read of a set finds it closed.
-* A group taken in the first cycle in which ENABLE reads 0 must not meet a
-  BIST grant (``READY_FROM_NEXT``). The model closes this by registering
-  ``act_ready`` from the values taken at the same edge. The RTL keeps
-  ``act_ready`` one cycle later, stores that group, and grants BIST only while
-  ``act_ready`` is low (rule R21). This second form is not modelled.
+* ``act_ready``'s rule for a first group is judged on the fill pointer and the
+  claim as they stand after the edge that ends cycle *t*. With the values held
+  in *t*, a closing group taken in *t* leaves the pointer on its own claimed
+  set and every tile loses a cycle, and a first value read in *t* (*d* = *r* −
+  3 for four packets) still counts as a claim and the early window is lost.
+* The reader keeps one handed first bitmap word per set. Both sets can be FULL
+  with their words waiting, for instance after a tail-marked tile (set 1 read
+  in cycles 10 to 13, reader idle in 14, set 0 FULL from 14 and set 1 FULL
+  from 15), and with one register the second hand-off overwrites the first.
+* Tiles of four groups or more run at one group a cycle only when no tile is
+  shorter than the tile before it. A tile of *N*\ :sub:`B` groups after one of
+  *N*\ :sub:`A` > *N*\ :sub:`B` costs *N*\ :sub:`A` − *N*\ :sub:`B` cycles,
+  because the next first group for set A needs *N*\ :sub:`A` − (*N*\ :sub:`B` − 4)
+  reads or fewer left (found at five packets, with a tile of five followed by
+  one of four).
 
-The RTL also turns a set FULL one edge before its last macro write, where the
-model turns it FULL at the write (``FULL_AFTER_WRITE``). The reader's first
-read of the set still reaches the macros after that write, but the earlier
-FULL is not modelled either.
+The model also shows that the early rule's condition that the drain has
+started follows from the claim, so the RTL may leave that term out. The
+earlier findings still stand: ``act_ready`` does not wait for a set while
+groups are dropped after a 512-group cut, a set turns EMPTY at its last read
+address, and the set clock gate opens for every access on the set's macros.
 
 Reference model
 ---------------
