@@ -1283,21 +1283,31 @@ smallest sizes at which requests collide.
   order of a mask write against its sample is covered. It checks that the
   root credits cover the FIFO, that no flit is sent without a credit, and that
   every packet reaches its cores.
-* The set pipeline model steps one clock cycle per rule through the ingress,
-  the compactor and packer stage, both sets, the read stages, the bitmap
-  prefetch, the skid buffer and the root, with sets of two packets. Groups,
-  ``act_last``, ``CTRL.ENABLE``, the BIST selection and a blocked root are
-  free inputs in each cycle. It checks that the skid buffer holds every read
-  in flight, that one set drains at a time, that no set is read while it
-  fills, that no macro is accessed with its clock gate closed or read and
-  written in one cycle, that nothing functional touches the SRAMs during
-  BIST, that no unwritten word is read, that packets reach the root once and
-  in order, and that each stored packet reaches the root.
+* The set pipeline model steps one clock cycle per rule through the
+  ``act_ready`` register, the ingress register, the compactor stage, the
+  packer input and write registers, both sets with their claims and handed
+  first bitmap words, the reader, the read stages, the skid buffer and the
+  root. Sets hold 4 packets, the smallest size at which a tile's first group
+  is taken three reads before its set is released and its first write follows
+  the set's last read at the next edge. Groups, ``act_last``, the tail mark,
+  ``CTRL.ENABLE``, the BIST selection and a blocked root are free inputs in
+  each cycle. It checks that the skid buffer holds every read in flight, that
+  one set drains at a time, that no set is read unless it drains, that no
+  macro is accessed with its clock gate closed or read and written at one
+  edge, that nothing functional touches the SRAMs during BIST, that no
+  unwritten word is read, that no write reaches a set before its last read,
+  that packets leave the macros once, in order and with their own tile's tag,
+  that no group is lost in the hold, that a first packet waits only for a set
+  that drains and only after a stop of the reader, that back-to-back tiles of
+  4 groups keep ``act_ready`` high, and that each stored packet reaches the
+  root.
 
-Both passed in the ``make model`` run on the models of commit 4405755
-(4,467,218 states in 79 s and 288,384 states in 25 s). The models found each
-of the rules below necessary, and the run also checks that removing any one
-of them gives its counterexample.
+Both passed in a ``make model THREADS=2`` run on the models of commit 10c3197
+(4,467,218 states in 106 s and 251,081 states in 25 s, 3 min 42 s for the
+whole run with its variants). ``make model-bound`` runs the set pipeline model
+with sets of 5 packets, where the bound of four early reads decides (478,279
+states in 48 s). The models found each of the rules below necessary, and the
+runs also check that changing any one of them gives its counterexample.
 
 .. list-table::
    :header-rows: 1
@@ -1314,37 +1324,61 @@ of them gives its counterexample.
    * - The reader reads ahead only while the skid buffer can take every read
        in flight
      - Skid buffer overflow
-   * - A set turns FULL only once its last write is done
-     - A read and a write of one set in one cycle
-   * - ``act_ready`` is registered from the values that ENABLE, BIST and the
-       set states take at that edge
-     - A write to a set that the packer does not own
    * - A set's clock gate opens for each access on its macros
-     - A read with the set's clock gate closed
-   * - The first group of a tile waits for an EMPTY set, a set still FILLING
-       with the tail of the tile before last included
-     - A tile started in a set that is not EMPTY
+     - A write with the set's clock gate closed
+   * - The packer hands the first bitmap word to the reader at FULL
+     - ``act_ready`` falls at full rate
+   * - The fill pointer toggles with the closing group
+     - ``act_ready`` falls at full rate
+   * - A set turns EMPTY at the edge of its last read address
+     - A first packet waits with the reader never stopped
+   * - ``act_ready`` rises early with at most four reads left, neither three
+       nor five
+     - ``act_ready`` falls at full rate (three), a first packet waits with the
+       reader never stopped (five, at 5 packets)
+   * - A tile's first group is taken only for an unclaimed set
+     - A first packet waits for a FULL set that cannot drain while ENABLE is
+       clear
+   * - A tile's first packet waits at the packer input while its set is not
+       EMPTY
+     - A read and a write of one set at one edge
+   * - ``act_ready`` is low in every cycle of the hold
+     - A group lost in the hold
+   * - A set's state leaves EMPTY at the tile's first packer write
+     - A read of a set that is FILLING
+   * - A set's tag and count start at the tile's first packer write
+     - A packet with another tile's tag, a read beyond the count
+   * - BIST is granted only with both sets unclaimed
+     - A write during BIST
+   * - BIST is granted only while ``act_ready`` is low
+     - A write during BIST
 
-The set pipeline model also takes the rule that ``act_ready`` does not wait
-for a set while groups are dropped after a 512-group cut.
+The set pipeline model also takes three positions that the sections above
+leave open, and the RTL must take the same:
 
-The RTL differs from the models at two points, and neither difference is
-model-checked:
+* The rule for a tile's first group is judged on the fill pointer and the
+  claim as they stand after the edge that ends cycle *t*. A closing group
+  taken in *t* has toggled the pointer, and a first value read issued in *t*
+  has ended the claim. Judged on the values held in *t*, every tile loses a
+  cycle.
+* The reader holds one handed first bitmap word per set, because both sets
+  can be FULL with their words waiting (after a tail-marked tile, a root stop
+  or ENABLE cleared).
+* Back-to-back tiles of 4 groups or more run at one group a cycle only when
+  no tile is shorter than the tile before it. A tile *k* groups shorter than
+  the one before it costs *k* cycles, because its successor in the other set
+  waits for that set's longer drain.
 
-* A set turns FULL at the edge that loads its last write registers, one edge
-  before the macro write, where the model turns it FULL at the write. The
-  reader's first read still reaches the macros one edge after that write.
-* ``act_ready`` is registered from the values held before the edge, so it
-  falls one cycle after ENABLE first reads 0. The counterexample of the
-  ``act_ready`` rule is closed instead by granting BIST only while
-  ``act_ready`` is low.
+The condition of the early rule that the set's drain has started follows
+from the claim, because a set that is not claimed is EMPTY or DRAINING. The
+model passes without it (251,081 states), so the RTL may leave it out. The
+set pipeline model also takes the rule that ``act_ready`` does not wait for
+a set while groups are dropped after a 512-group cut.
 
-Two choices were left free, because the model passes with either. The fill
-pointer may toggle with the closing group or when the set turns FULL, and a
-set may turn EMPTY at its last read address or after that read's macro edge.
-The design takes the first of each, as in the state table above.
-
-The models leave out the packet contents (a packet is its tag and index), the
-byte aligner (one packet per flit), the AXI domain, the TAP and its
-synchronizers (the BIST selection is an input of the cycle) and all sizes
-beyond those above.
+The RTL derives the early window from a registered near-end flag and predicts
+the hold from its registers, where the model computes both from its state.
+That the two agree is left to the testbench. The models leave out the packet
+contents (a packet is its tile, index and tag), the byte aligner (one packet
+per flit), masks, the counters, the AXI domain, the TAP and its synchronizers
+(the BIST selection is an input of the cycle), the rates of tail-marked and
+shortened tiles, and all sizes beyond those above.
