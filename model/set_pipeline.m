@@ -546,6 +546,11 @@ invariant "a first packet waits only for a set that drains"
   !(pack_valid & pack.index = 0 & state[pack.set] != EMPTY & state[pack.set] != DRAINING)
   | !STATE_AT_FIRST_WRITE;
 
+invariant "only later groups of its own tile wait behind a first packet"
+  !(pack_valid & pack.index = 0 & state[pack.set] != EMPTY
+    & ((compact_valid & (compact.set != pack.set | compact.index = 0))
+       | (ingress_valid & (ingress.set != pack.set | ingress.index = 0))));
+
 invariant "a first packet waits only after the root stopped the reader"
   !(pack_valid & pack.index = 0 & state[pack.set] = DRAINING & !drain_stopped);
 
