@@ -121,6 +121,17 @@ begin
   return count[read_set] > 1 & read_slot = count[read_set] - 1;
 end;
 
+function first_packet_held(): boolean;
+begin
+  if !pack_valid | pack.index != 0 | !HOLD then
+    return false;
+  end;
+  if STATE_AT_FIRST_WRITE then
+    return state[pack.set] != EMPTY;
+  end;
+  return reading & read_set = pack.set;
+end;
+
 procedure clear_set(s: set_t);
 begin
   state[s] := EMPTY;
@@ -515,8 +526,7 @@ ruleset valid: boolean; last: boolean; tail: boolean; blocked: boolean;
                    | early[fill_ptr]
                    | (!EARLY_AFTER_START & old_state[fill_ptr] != EMPTY
                       & count[fill_ptr] <= EARLY_READS));
-    hold := HOLD & pack_valid & pack.index = 0
-            & (STATE_AT_FIRST_WRITE ? state[pack.set] != EMPTY : reading & read_set = pack.set);
+    hold := first_packet_held();
     act_ready := old_enable & !old_bist & (!hold | !READY_LOW_IN_HOLD)
                  & (dropping | fill_count > 0 | first_ok);
 
@@ -543,11 +553,10 @@ invariant "one set drains at a time"
   !(state[0] = DRAINING & state[1] = DRAINING);
 
 invariant "a first packet waits only for a set that drains"
-  !(pack_valid & pack.index = 0 & state[pack.set] != EMPTY & state[pack.set] != DRAINING)
-  | !STATE_AT_FIRST_WRITE;
+  !first_packet_held() | state[pack.set] = DRAINING | !STATE_AT_FIRST_WRITE;
 
 invariant "only later groups of its own tile wait behind a first packet"
-  !(pack_valid & pack.index = 0 & state[pack.set] != EMPTY
+  !(first_packet_held()
     & ((compact_valid & (compact.set != pack.set | compact.index = 0))
        | (ingress_valid & (ingress.set != pack.set | ingress.index = 0))));
 
