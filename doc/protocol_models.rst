@@ -142,7 +142,8 @@ What it checks
 * Packets leave the macros once each and in order, each with the tag of its
   own tile.
 * No group is taken while the hold stalls the ingress register, so no group
-  is lost or overwritten in the hold.
+  is lost or overwritten in the hold. Only later groups of the held tile wait
+  behind its first packet.
 * A first packet waits at the packer input only for a set that is DRAINING,
   and only after the root has stopped the reader in that drain.
 * While the source offers a group in every cycle, ``CTRL.ENABLE`` stays set,
@@ -193,6 +194,9 @@ kept.
      - One read more allowed in flight
    * - Every stored packet reaches the root
      - Reader gap after a tail-marked tile never ends
+   * - Only later groups of its own tile wait behind a first packet
+     - No claim, with the check that a first packet waits only for a set that
+       drains removed
    * - Bitmap read of a set that is not FULL (macro read of word 0,
        ``FIRST_WORD_HANDED`` false)
      - Word 0 read from any set that is not EMPTY
@@ -254,8 +258,8 @@ Results
 -------
 
 The figures below come from one ``make model THREADS=2`` run and one ``make
-model-bound THREADS=2`` run on the models of commit 10c3197. The whole
-``make model`` took 3 min 42 s and ``make model-bound`` 57 s. Run times vary
+model-bound THREADS=2`` run on the models of commit 3575a0c. The whole
+``make model`` took 3 min 31 s and ``make model-bound`` 52 s. Run times vary
 by about 10% between runs.
 
 .. list-table::
@@ -269,7 +273,7 @@ by about 10% between runs.
    * - Flow-control model
      - 4,467,218
      - 25,716,888
-     - 106 s
+     - 102 s
    * - Set pipeline model
      - 251,081
      - 2,303,562
@@ -278,11 +282,11 @@ by about 10% between runs.
        (``EARLY_AFTER_START`` false)
      - 251,081
      - 2,303,562
-     - 25 s
+     - 24 s
    * - Set pipeline, sets of 5 packets (``make model-bound``)
      - 478,279
      - 4,322,226
-     - 48 s
+     - 46 s
 
 All four runs end with no error found. The choice run explores the same
 states as the model itself, which shows that the drain-start condition never
@@ -503,6 +507,7 @@ them.
   in *t*, a closing group taken in *t* leaves the pointer on its own claimed
   set and every tile loses a cycle, and a first value read in *t* (*d* = *r* −
   3 for four packets) still counts as a claim and the early window is lost.
+  The Specification, section Ingress, now says so for the fill pointer.
 * The reader keeps one handed first bitmap word per set. Both sets can be FULL
   with their words waiting, for instance after a tail-marked tile (set 1 read
   in cycles 10 to 13, reader idle in 14, set 0 FULL from 14 and set 1 FULL

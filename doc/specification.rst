@@ -1297,16 +1297,16 @@ smallest sizes at which requests collide.
   edge, that nothing functional touches the SRAMs during BIST, that no
   unwritten word is read, that no write reaches a set before its last read,
   that packets leave the macros once, in order and with their own tile's tag,
-  that no group is lost in the hold, that a first packet waits only for a set
-  that drains and only after a stop of the reader, that back-to-back tiles of
-  4 groups keep ``act_ready`` high, and that each stored packet reaches the
-  root.
+  that no group is lost in the hold and only later groups of the held tile
+  wait behind it, that a first packet waits only for a set that drains and
+  only after a stop of the reader, that back-to-back tiles of 4 groups keep
+  ``act_ready`` high, and that each stored packet reaches the root.
 
-Both passed in a ``make model THREADS=2`` run on the models of commit 10c3197
-(4,467,218 states in 106 s and 251,081 states in 25 s, 3 min 42 s for the
+Both passed in a ``make model THREADS=2`` run on the models of commit 3575a0c
+(4,467,218 states in 102 s and 251,081 states in 25 s, 3 min 31 s for the
 whole run with its variants). ``make model-bound`` runs the set pipeline model
 with sets of 5 packets, where the bound of four early reads decides (478,279
-states in 48 s). The models found each of the rules below necessary, and the
+states in 46 s). The models found each of the rules below necessary, and the
 runs also check that changing any one of them gives its counterexample.
 
 .. list-table::
@@ -1356,11 +1356,11 @@ runs also check that changing any one of them gives its counterexample.
 The set pipeline model also takes three positions that the sections above
 leave open, and the RTL must take the same:
 
-* The rule for a tile's first group is judged on the fill pointer and the
-  claim as they stand after the edge that ends cycle *t*. A closing group
-  taken in *t* has toggled the pointer, and a first value read issued in *t*
-  has ended the claim. Judged on the values held in *t*, every tile loses a
-  cycle.
+* The claim, like the fill pointer in the rule for a tile's first group
+  (section Ingress), is taken as it stands after the edge that ends cycle
+  *t*, so a first value read issued in *t* has ended it. Judged on the claim
+  held in *t*, a tile of four groups loses the first cycle of its early
+  window.
 * The reader holds one handed first bitmap word per set, because both sets
   can be FULL with their words waiting (after a tail-marked tile, a root stop
   or ENABLE cleared).
