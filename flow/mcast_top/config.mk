@@ -112,6 +112,9 @@ export CTS_BUF_LIST = BUFx12f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx4_ASAP7_75t_R
 # spend skew on data paths.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {$(CTS_BUF_LIST)} -max_skew 25
 export HOLD_SLACK_MARGIN = 10
+# The ECO's rerouting moved the longest scan_out routes by up to 20 ps in the
+# flow's timing, so the repairs leave that much setup margin.
+export SETUP_SLACK_MARGIN = 20
 export TILE_CLOCK_DELAY_CELL = BUFx4_ASAP7_75t_R
 
 # ROUTING
