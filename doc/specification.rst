@@ -165,9 +165,13 @@ flit completed by packet *j* is at the port in cycle 8 + *j*.
   to ``FIFO_DEPTH``. When the core runs again, a stream at one packet a cycle
   would keep every packet beyond the six that the credit loop needs waiting
   in that FIFO for good, and each later tile would reach the port up to
-  ``FIFO_DEPTH`` − 6 cycles late. The reader therefore issues nothing for one
-  more cycle at a set switch when a core in the next set's mask holds fewer
-  than ``FIFO_DEPTH`` − 6 root credits, which is the sign of such a backlog.
+  ``FIFO_DEPTH`` − 6 cycles late. At one packet a cycle with an empty FIFO,
+  five of a core's credits are out at the start of each cycle (root register,
+  level 1, level 2, tile input register and the ``pkt_free`` register), so its
+  counter reads ``FIFO_DEPTH`` − 5, and each packet of backlog takes one more.
+  The reader therefore issues nothing for one more cycle at a set switch when
+  a core in the next set's mask holds fewer than ``FIFO_DEPTH`` − 5 root
+  credits, which is the sign of such a backlog.
   Each of those cycles drains one packet of it, so the bounds hold again at
   most ``FIFO_DEPTH`` − 6 switches after the core runs again. The backlog
   flag of each core is registered from its credit counter.
