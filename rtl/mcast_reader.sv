@@ -18,6 +18,9 @@ module mcast_reader
   input  logic [TAG_W-1:0]     set1_tag,
   input  logic [MASK_W-1:0]    drain_mask0,          // captured at drain start
   input  logic [MASK_W-1:0]    drain_mask1,
+  input  logic [MASK_W-1:0]    mask0,                // MASK registers, sampled at drain start
+  input  logic [MASK_W-1:0]    mask1,
+  input  logic [NUM_CORES-1:0] backlog,              // registered from the root's credit counters
   input  logic                 ctrl_enable,
   input  logic                 bist_active,
   input  logic                 bist_end,
@@ -107,7 +110,9 @@ module mcast_reader
   // DRAIN STATE
   logic       draining;                  // first value read issued, last not yet
   logic       second_pending;            // packet 1 still to issue from the handed word
-  logic       tail_gap;                  // the cycle after the last read of a tile that ends in a tail flit
+  logic       switch_idle;               // no new drain in this cycle
+  logic       switch_idle_more;          // and none in the next one
+  logic       backlog_next;              // a core of the next set's mask has a backlog
   logic [9:0] reads_left;                // value reads of the draining set not yet issued
   logic       near_end;
   logic [9:0] drain_total;
@@ -366,18 +371,24 @@ module mcast_reader
 
   // A new drain needs ENABLE, and it waits one cycle after a tile that ends
   // in a tail flit, because the aligner takes no packet while it sends one.
-  assign issue = head_valid && pipe_room && (draining || ctrl_enable) && !bist_active && !tail_gap;
+  // It waits one more cycle while a core of the next set's mask has a FIFO
+  // backlog, which drains one packet of it. Both idle cycles come from
+  // registers, so the issue path only sees switch_idle.
+  assign issue = head_valid && pipe_room && (draining || ctrl_enable) && !bist_active && !switch_idle;
   assign pop = issue && draining && !second_pending;
 
   assign drain_start = issue && !draining;
   assign drain_done = issue && head_last;
   assign drain_id = drain_set;
 
+  assign backlog_next = |(backlog & (drain_set ? mask0 : mask1));
+
   always_ff @(posedge clk) begin
     if (!rst_n || bist_end) begin
       draining <= 1'b0;
       second_pending <= 1'b0;
-      tail_gap <= 1'b0;
+      switch_idle <= 1'b0;
+      switch_idle_more <= 1'b0;
       reads_left <= '0;
       near_end <= 1'b0;
     end else begin
@@ -393,7 +404,14 @@ module mcast_reader
         second_pending <= 1'b0;
       end
 
-      tail_gap <= drain_done && handed_tail[drain_set];
+      // SWITCH IDLE CYCLES
+      if (drain_done) begin
+        switch_idle <= handed_tail[drain_set] || backlog_next;
+        switch_idle_more <= handed_tail[drain_set] && backlog_next;
+      end else begin
+        switch_idle <= switch_idle_more;
+        switch_idle_more <= 1'b0;
+      end
 
       if (drain_start) begin
         reads_left <= drain_total - 10'd1;
@@ -564,6 +582,7 @@ module mcast_reader
     drain_start |-> queue_empty && !fetch0_valid && !fetch1_valid && !fetch_active);
   start_fetches_word_1: assert property (@(posedge clk) disable iff (!rst_n)
     fetch_first |-> fetch && fetch_word_now == 8'd1);
-  nothing_after_tail: assert property (@(posedge clk) disable iff (!rst_n) tail_gap |-> !issue);
+  nothing_at_switch_idle: assert property (@(posedge clk) disable iff (!rst_n) switch_idle |-> !issue);
+  idle_only_at_switch: assert property (@(posedge clk) disable iff (!rst_n) switch_idle |-> !draining);
 
 endmodule

@@ -29,7 +29,8 @@ module mcast_root
 
   // EVENTS
   output logic                 issued,
-  output logic [NUM_CORES-1:0] stall
+  output logic [NUM_CORES-1:0] stall,
+  output logic [NUM_CORES-1:0] backlog               // fewer credits than the loop needs
 );
 
   localparam int SKID_DEPTH = 4;
@@ -137,6 +138,22 @@ module mcast_root
         credit[c] <= CREDIT_W'(FIFO_DEPTH);
       end else begin
         credit[c] <= credit[c] + CREDIT_W'(pkt_free[c]) - CREDIT_W'(issue && candidate_mask[c]);
+      end
+    end
+  end
+
+  // BACKLOG FLAGS
+  // At one packet a cycle the issue in progress holds one of the six credits
+  // that the loop needs, so the counter rests at FIFO_DEPTH - 5 with an empty
+  // FIFO. A count of FIFO_DEPTH - 6 or less therefore shows a packet waiting
+  // in the FIFO, and the last packet of a backlog would stay there with a
+  // strict compare against FIFO_DEPTH - 6.
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < NUM_CORES; c++) begin
+      if (!rst_n) begin
+        backlog[c] <= 1'b0;
+      end else begin
+        backlog[c] <= (credit[c] <= CREDIT_W'(FIFO_DEPTH - 6));
       end
     end
   end

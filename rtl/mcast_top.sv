@@ -318,6 +318,7 @@ module mcast_top
   logic [VALUES_W-1:0] read_values;
   logic [TAG_W-1:0]    read_tag;
   logic [MASK_W-1:0]   read_mask;
+  logic [NUM_CORES-1:0] backlog;
 
   mcast_reader u_reader (
     .clk                 (clk),
@@ -334,6 +335,9 @@ module mcast_top
     .set1_tag            (set1_tag),
     .drain_mask0         (drain_mask0),
     .drain_mask1         (drain_mask1),
+    .mask0               (mask0),
+    .mask1               (mask1),
+    .backlog             (backlog),
     .ctrl_enable         (ctrl_enable),
     .bist_active         (bist_active),
     .bist_end            (bist_end),
@@ -498,7 +502,8 @@ module mcast_top
     .root_values   (root_values),
     .root_tag      (root_tag),
     .issued        (issued),
-    .stall         (stall)
+    .stall         (stall),
+    .backlog       (backlog)
   );
 
   // TREE LEVEL 1
