@@ -265,6 +265,35 @@ class Tracer:
                 raise ChainError(f"{instance} has no {through[0]} connection")
         raise ChainError(f"clock net {seen} does not reach a port")
 
+    def shift_gate(self, instance, pin):
+        """(pin, output, inverted) of a gate whose other inputs come from scan_en, which shift holds at 1."""
+        entry = self.library.cells[self.netlist.cells[instance]]
+        outputs = [(name, function) for name, (direction, function) in entry["pins"].items() if direction == "output"]
+        if len(outputs) != 1 or not outputs[0][1]:
+            return None
+        values = {}
+        for other, (direction, _) in entry["pins"].items():
+            if direction != "input" or other == pin:
+                continue
+            net = self.netlist.pins[instance].get(other)
+            if net is None:
+                return None
+            try:
+                port, port_inverted = self.clock_source(net)
+            except ChainError:
+                return None
+            if port != "scan_en":
+                return None
+            values[other] = 0 if port_inverted else 1
+        if not values:
+            return None
+        output, function = outputs[0]
+        low = evaluate(function.replace(" ", ""), {**values, pin: 0})
+        high = evaluate(function.replace(" ", ""), {**values, pin: 1})
+        if low == high:
+            return None
+        return pin, output, bool(low)
+
     def next_element(self, net, inverted):
         """Follow a net through buffers and inverters to the next scan input."""
         found = []
@@ -291,7 +320,7 @@ class Tracer:
                 elif entry["latch"] and pin == "D":
                     found.append(("lockup", instance, pin, inverted))
                 else:
-                    through = self.library.passes(cell)
+                    through = self.library.passes(cell) or self.shift_gate(instance, pin)
                     if through and through[0] == pin and not entry["gate"]:
                         output = self.netlist.pins[instance].get(through[1])
                         if output:

@@ -202,7 +202,7 @@ checks-fig:
 SELFTEST_DIR = $(CHECK_DIR)/selftest
 SELFTEST_CASES = vt-over vt-unknown vt-missing flat-missing flat-unlinked flat-unannotated flat-slack \
 	clock-missing clock-late floorplan-channel floorplan-utilization floorplan-missing \
-	chains-order gds-pin paths-no-clock
+	chains-order chains-gate gds-pin paths-no-clock
 
 .PHONY: checks-fig-selftest
 checks-fig-selftest:
@@ -302,6 +302,12 @@ selftest-chains-order:
 	$(call expect_failure,chains-order,the netlist reaches flop .* the chain list names flop,\
 		python3 scripts/chain_definitions.py $(READBACK_TILE)/mcast_tile.v $(SELFTEST_DIR)/swapped_chains.tsv --top mcast_tile \
 		$(foreach lib,$(call readback_libs,SS),--lib $(lib)) -o $(SELFTEST_DIR)/swapped_chains.txt)
+
+selftest-chains-gate:
+	python3 tests/cases/bad_inputs.py ungated-scan-out $(READBACK_TOP)/mcast_top.v $(SELFTEST_DIR)/ungated_top.v
+	$(call expect_failure,chains-gate,scan path reaches nothing,\
+		python3 scripts/chain_definitions.py $(SELFTEST_DIR)/ungated_top.v $(CHECK_RESULTS_mcast_top)/scan_chains.tsv --top mcast_top \
+		$(foreach lib,$(call readback_libs,SS),--lib $(lib)) $(VIEW_TILE_CHAINS_mcast_top) -o $(SELFTEST_DIR)/ungated_chains.txt)
 
 selftest-gds-pin:
 	python3 tests/cases/bad_inputs.py moved-pin $(READBACK_TILE)/mcast_tile.lef $(SELFTEST_DIR)/moved_pin.lef

@@ -70,7 +70,19 @@ for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
     $buffer setLocation [$pin xMin] [expr {[$pin yMin] - round(2.0 * $dbu)}]
     set tile_chain_out [odb::dbNet_create $block scan_tile_out_net_$chain]
     $tile_out connect $tile_chain_out
-    [$buffer findITerm A] connect $tile_chain_out
+
+    # The chain's end is held at 0 at the tile's pin unless scan_en is high.
+    # The route from the east tiles to the west edge is over 500 um long, and
+    # without the gate it carried the last flop's functional toggles and an
+    # at-speed path in every mode but shift.
+    set gate [odb::dbInst_create $block [[ord::get_db] findMaster AND2x2_ASAP7_75t_R] scan_out_gate_$chain]
+    $gate setLocation [$pin xMin] [expr {[$pin yMin] - round(2.0 * $dbu)}]
+    $gate setPlacementStatus PLACED
+    [$gate findITerm A] connect $tile_chain_out
+    [$gate findITerm B] connect [[[$tile_out getInst] findITerm scan_en] getNet]
+    set gated [odb::dbNet_create $block scan_out_gated_net_$chain]
+    [$gate findITerm Y] connect $gated
+    [$buffer findITerm A] connect $gated
 }
-puts "scan stitch: $::env(SCAN_CHAINS) chains continue through a lockup latch into their tile"
+puts "scan stitch: $::env(SCAN_CHAINS) chains continue through a lockup latch into their tile and leave it through a gate on scan_en"
 global_connect

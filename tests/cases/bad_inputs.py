@@ -120,10 +120,22 @@ def moved_pin(lines):
     sys.exit("bad_inputs: no pin rectangle")
 
 
+def ungated_scan_out(lines):
+    # The first scan_out gate takes rst_n in place of scan_en, so shift no longer opens it.
+    result = list(lines)
+    for number, line in enumerate(result):
+        if re.match(r"^\s*AND2x2_ASAP7_75t_\w+\s+scan_out_gate_\d+\s", line):
+            for offset in range(number, min(number + 4, len(result))):
+                if ".B(" in result[offset]:
+                    result[offset] = re.sub(r"\.B\([^)]*\)", ".B(rst_n)", result[offset])
+                    return result
+    sys.exit("bad_inputs: no scan_out gate")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("case", choices=["slvt-over", "unknown-cell", "drop-net", "wide-channel", "fewer-rows",
-                                           "swapped-flops", "moved-pin"])
+                                           "swapped-flops", "moved-pin", "ungated-scan-out"])
     parser.add_argument("source")
     parser.add_argument("output")
     parser.add_argument("--lef", help="tile LEF, for wide-channel")
@@ -142,6 +154,8 @@ def main():
         lines = swapped_flops(lines)
     elif arguments.case == "moved-pin":
         lines = moved_pin(lines)
+    elif arguments.case == "ungated-scan-out":
+        lines = ungated_scan_out(lines)
     else:
         lines = fewer_rows(lines)
     with open(arguments.output, "w") as stream:
