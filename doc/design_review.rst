@@ -306,6 +306,150 @@ keeping the RTL as it is.
      - ``+test=limits`` (ENABLE cleared and set again in mid-tile, no group
        taken while it is clear), passed on the RTL of e38ead4.
 
+Set switch review
+-----------------
+
+The set switch without idle cycles (Specification, Sets and the hand-off
+between packer and reader) changes the architecture after RTL freeze, so it
+was reviewed in the same way. Cases S1 to S5 were found in the planned change
+before the Specification was written and shaped it. The later cases were
+worked cycle by cycle through the Specification and the Interface note of
+afeeab6 and through the RTL of the change. Cycle numbers follow the
+Specification's tables: *c* is the cycle in which the closing group of a tile
+for set A is taken, *d* = *c* + 4 its first value read, *r* its last read and
+*r*\ ′ the last read after the root stops the reader.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 26 7 30 33
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - At one group a cycle the set that drains next is still filling, so its
+       bitmap macro is written at every other edge and at the closing edge.
+       An early read of word 0 either waits for the closing write, which puts
+       a population count from the macro output into the value read address
+       within one cycle (*N* = 3: word 0 read at edge *e* + 1, packet 2's
+       address due at *e* + 2), or reads a set that still fills.
+     - Serious
+     - The packer keeps each tile's first bitmap word and hands it to the
+       reader with the set's turn to FULL. The reader's own bitmap reads of a
+       set start at word 1, together with its first value read.
+     - Open. The 3-group part of ``+test=back_to_back`` is not in the bench
+       yet.
+   * - S2
+     - For tiles of 1 to 3 groups an early take comes before the set's drain
+       starts. If ``CTRL.ENABLE`` is then cleared, no drain starts, and the
+       taken groups are neither stored nor counted, against the rule that a
+       cleared enable lets only a drain under way finish.
+     - Medium
+     - A tile's first group is taken early only once the set's drain has
+       started, with at most four of its reads left. A reader stopped by the
+       root then holds the ingress through ``act_ready`` (the hold). A set's
+       round trip is max(2\ *N*, *N* + 4) cycles, so full rate holds from 4
+       groups, and 1 to 3 groups run at 40%, 67% and 86%.
+     - Open. No bench run clears ENABLE inside the early window yet.
+   * - S3
+     - If a set's state, tag and count start when the port takes a tile's
+       first group, the last packets of the draining tile leave with the next
+       tile's tag (*N* = 16: packets 14 and 15), and the set goes from
+       DRAINING to FILLING and then EMPTY while the new tile is in flight.
+     - Medium
+     - A tile's set state, tag and count start at its first packer write.
+       ``COUNTn`` reads 0 and ``STATUS`` shows EMPTY while the tile's first
+       groups are in the ingress pipeline.
+     - Open. The tag check of back-to-back tiles against the reference model
+       is not in the bench yet.
+   * - S4
+     - The aligner takes no packet in the cycle in which it sends a tail
+       flit, so at full rate each tile that ends in one costs the aligner a
+       cycle. With 2-group tiles of 10-byte packets, tile *m*'s first flit
+       reaches the port 9 + *m* cycles after its first read, and the FIFO's
+       spare entries fill until the root stops. The 10-cycle bound and the
+       *N* + 10 drain break.
+     - Serious
+     - The packer hands the reader a tail mark with the first bitmap word,
+       set when (*B* mod 18) + *L* > 18, and the reader issues nothing in the
+       cycle after the last read of a marked tile. Such tiles take
+       max(*N* + 1, (*N* + 4) / 2) cycles back to back.
+     - Open. The tail-ending part of ``+test=back_to_back`` is not in the
+       bench yet.
+   * - S5
+     - The hold is a new cause for ``act_ready`` to fall inside a tile, which
+       the activation buffer sees at the port.
+     - Medium
+     - Every new cause for ``act_ready`` to fall inside a tile is stated with
+       its exact cycles in the Interface note and the integration notes.
+     - Open. See S6.
+   * - S6
+     - A drains 8 packets and B is FULL. The next tile for A has 6 groups,
+       and the root stops the reader for 10 cycles inside A's last three
+       reads. Its first group is taken in *r* − 2 while A is DRAINING, and
+       ``act_ready`` is low from *r* + 1 to *r* + 10 inside the tile. The
+       Interface note still says that ``act_ready`` is low while the next set
+       to fill is not EMPTY, and lists no hold. With a 1-group tile instead,
+       the set reads FULL 14 cycles after the group is taken, against R14
+       and the Timing relations (8 cycles). R7 and R21 lack the claim.
+     - Medium
+     - The Interface note gives the claim, both take rules, the hold with its
+       cycles (low from *t* + 3 to *r*\ ′, high in *r*\ ′ + 1), ``STATUS``
+       and ``COUNTn`` during a claim, the BIST grant with both sets
+       unclaimed, and R14 as 8 cycles plus the cycles of a hold. The
+       integration notes' ``act_ready`` rows and BIST steps follow.
+     - Open.
+   * - S7
+     - Back-to-back tiles that end in a tail flit take *N* + 1 cycles each
+       (16 groups whose last packet holds 14 values, *B* mod 18 = 6: 94.1%),
+       and about half of sparse tiles end in one. Tiles of 1 to 3 groups run
+       at 40% to 86%. ``signoff/pending`` and the README still give release
+       1.0's cause and figures, and the Specification opens its rate section
+       with full rate from four groups.
+     - Medium
+     - The ``short_tile_rate`` entry and the README row carry the new
+       figures and causes (the *N* + 4 round trip, the aligner's tail
+       cycle), and the rate section says that full rate from four groups
+       holds for tiles that do not end in a tail flit.
+     - Open.
+   * - S8
+     - The take rule judges the set that the fill pointer names in cycle
+       *t*. In the cycle of a closing group that is the set just closed,
+       which is claimed, so read as written no tile could follow another at
+       once, against the rule's own cycle table. After a hold, ``act_ready``
+       is said to be high again in *r*\ ′ + 1, but a tile that closed among
+       the early groups leaves the port waiting for B, which is claimed until
+       its first read in *r*\ ′ + 1.
+     - Minor
+     - The rule names the set that the fill pointer names after the edge
+       that ends cycle *t*, and ``act_ready`` is high in *r*\ ′ + 1 unless
+       the port then waits for a set, ENABLE or BIST.
+     - Open.
+   * - S9
+     - ENABLE is cleared by a write whose handshake is at ``axi_clk`` edge
+       *H*. A first group for EMPTY set 0 is taken at edge *H* + 1 (R21), and
+       the set turns FILLING at *H* + 4. A ``STATUS`` read issued after the
+       write handshake, with the response still open, has its handshake at
+       *H* + 4 and returns both sets EMPTY. Release 1.0 showed FILLING from
+       *H* + 1. A BIST start that follows is refused.
+     - Minor
+     - ``STATUS`` shows a claimed EMPTY set as FILLING, or the BIST steps of
+       the integration notes read ``STATUS`` only after the write response
+       of the ENABLE clear.
+     - Open.
+   * - S10
+     - The Specification's Protocol models section still lists "the first
+       group of a tile waits for an EMPTY set" as a checked rule, which the
+       early take breaks by design, and no model covers the claim, the hold
+       or the hand-off of the first bitmap word.
+     - Medium
+     - The set pipeline model takes the claim, both take rules, the hold and
+       the tail-mark cycle, with a stopped root as a free input, and the
+       section is written again from its run.
+     - Open.
+
 Requests that meet
 ------------------
 
