@@ -339,8 +339,10 @@ for set A is taken, *d* = *c* + 4 its first value read, *r* its last read and
      - The packer keeps each tile's first bitmap word and hands it to the
        reader with the set's turn to FULL. The reader's own bitmap reads of a
        set start at word 1, together with its first value read.
-     - Open. The 3-group part of ``+test=back_to_back`` is not in the bench
-       yet.
+     - In part. The assertions ``start_fetches_word_1``,
+       ``read_of_draining_set0`` and ``read_of_draining_set1`` of the RTL of
+       eaf93ba run in every bench run. The 3-group part of
+       ``+test=back_to_back`` is open.
    * - S2
      - For tiles of 1 to 3 groups an early take comes before the set's drain
        starts. If ``CTRL.ENABLE`` is then cleared, no drain starts, and the
@@ -384,7 +386,9 @@ for set A is taken, *d* = *c* + 4 its first value read, *r* its last read and
      - Medium
      - Every new cause for ``act_ready`` to fall inside a tile is stated with
        its exact cycles in the Interface note and the integration notes.
-     - Open. See S6.
+     - The Interface note (9b4140e) gives both causes with their cycles, and
+       the integration notes name them and point to it. No bench run checks
+       the cycles of the hold yet.
    * - S6
      - A drains 8 packets and B is FULL. The next tile for A has 6 groups,
        and the root stops the reader for 10 cycles inside A's last three
@@ -399,8 +403,8 @@ for set A is taken, *d* = *c* + 4 its first value read, *r* its last read and
        cycles (low from *t* + 3 to *r*\ ′, high in *r*\ ′ + 1), ``STATUS``
        and ``COUNTn`` during a claim, the BIST grant with both sets
        unclaimed, and R14 as 8 cycles plus the cycles of a hold. The
-       integration notes' ``act_ready`` rows and BIST steps follow.
-     - Open.
+       integration notes' ``act_ready`` rows and BIST steps follow (9b4140e).
+     - Open. The release 1.0 bench fails on the hold (see below).
    * - S7
      - Back-to-back tiles that end in a tail flit take *N* + 1 cycles each
        (16 groups whose last packet holds 14 values, *B* mod 18 = 6: 94.1%),
@@ -412,8 +416,10 @@ for set A is taken, *d* = *c* + 4 its first value read, *r* its last read and
      - The ``short_tile_rate`` entry and the README row carry the new
        figures and causes (the *N* + 4 round trip, the aligner's tail
        cycle), and the rate section says that full rate from four groups
-       holds for tiles that do not end in a tail flit.
-     - Open.
+       holds for tiles that do not end in a tail flit. The rate section is
+       corrected in ff64865. The pending entry and the README row are still
+       release 1.0's.
+     - Open until the bench measures the new rates.
    * - S8
      - The take rule judges the set that the fill pointer names in cycle
        *t*. In the cycle of a closing group that is the set just closed,
@@ -425,7 +431,9 @@ for set A is taken, *d* = *c* + 4 its first value read, *r* its last read and
      - Minor
      - The rule names the set that the fill pointer names after the edge
        that ends cycle *t*, and ``act_ready`` is high in *r*\ ′ + 1 unless
-       the port then waits for a set, ENABLE or BIST.
+       the port then waits for a set, ENABLE or BIST (ff64865). The RTL of
+       eaf93ba already judged the other set after a closing group and kept
+       ``act_ready`` low in that case.
      - Open.
    * - S9
      - ENABLE is cleared by a write whose handshake is at ``axi_clk`` edge
@@ -435,10 +443,15 @@ for set A is taken, *d* = *c* + 4 its first value read, *r* its last read and
        *H* + 4 and returns both sets EMPTY. Release 1.0 showed FILLING from
        *H* + 1. A BIST start that follows is refused.
      - Minor
-     - ``STATUS`` shows a claimed EMPTY set as FILLING, or the BIST steps of
-       the integration notes read ``STATUS`` only after the write response
-       of the ENABLE clear.
-     - Open.
+     - The BIST steps of the integration notes read ``STATUS`` only after
+       the write response of the ENABLE clear, so that the read's handshake
+       is at least six ``clk`` edges after the write's, and a start inside
+       the window is refused because both sets must be unclaimed (9b4140e,
+       eaf93ba). ``STATUS`` keeps the state of the tile that the packer
+       writes.
+     - Open. On the RTL of eaf93ba a read with its handshake four edges
+       after the write's returned both sets EMPTY with set 0 claimed, and
+       ``bist_allowed`` stayed low in those cycles.
    * - S10
      - The Specification's Protocol models section still lists "the first
        group of a tile waits for an EMPTY set" as a checked rule, which the
@@ -449,6 +462,59 @@ for set A is taken, *d* = *c* + 4 its first value read, *r* its last read and
        the tail-mark cycle, with a stopped root as a free input, and the
        section is written again from its run.
      - Open.
+   * - S11
+     - The Interface note (9b4140e) said that BIST cannot start inside a
+       tile because it needs ``CTRL.ENABLE`` clear. ENABLE can be cleared
+       inside a tile (R15), and the tile's set then stays FILLING.
+     - Minor
+     - The reason given is that the tile's set is FILLING or claimed
+       (00d28f0).
+     - Open. ``+test=tap`` refuses a start during traffic with ENABLE set,
+       not one with ENABLE cleared inside a tile.
+
+The cases below were also worked through the RTL of eaf93ba in a directed
+simulation outside the repository (Verilator with the RTL's assertions on,
+and Poppy in four states for two of them), which checked each packet at the
+reader output, the flit bytes, padding, tags and tile ends at every core, and
+that no control signal is unknown after reset. The Specification of ff64865
+and the RTL agree in each, and no RTL fault was found. The directed
+simulation is not a bench run, so none of these cases counts as covered until
+the bench has it.
+
+* Dense tiles of 1, 2, 3 and 4 groups back to back take 5, 6, 7 and 8 cycles
+  a pair (40.0%, 66.7%, 85.7% and 100%). With 4 groups the first read is in
+  *c* + 4, the first flit in *d* + 8 and the last in *d* + *N* + 7.
+* Tiles that end in a tail flit take 3 cycles at 2 groups of 10-byte
+  packets, 5 at 4 groups of 14-byte packets and 17 at 16 groups of 18-byte
+  packets (first flit *d* + 9, last *d* + *N* + 8), and nothing issues in
+  *r* + 1.
+* The reader stopped for 1, 2, 3, 4 and 20 cycles at every cycle of the
+  switch for tiles of 1, 2, 3, 4, 6 and 8 groups (570 runs). In the last three
+  reads of 8-group tiles the port loses exactly the stop, ``act_ready`` is low
+  from *r* + 1 to *r*\ ′ and high in *r*\ ′ + 1, and the first write is in
+  *r*\ ′ + 2.
+* ``CTRL.ENABLE`` cleared at every other cycle of the switch for 1 to 5
+  groups. The group taken in the first cycle in which ENABLE reads 0 is
+  stored, the draining set finishes and the FULL set waits.
+* A ``MASK0`` write at every cycle of a switch in which set 0 drains again
+  two cycles after its last read (tiles of 8, 1 and 1 groups). The write at
+  the sampling edge applies to the next drain, and the old tile's last packet
+  keeps the old mask.
+* ``rst_n`` alone at every cycle of the switch, also inside a 20-cycle hold,
+  and ``trst_n`` alone inside a hold. Groups offered in the first cycles after
+  ``rst_n`` are not taken. There is no reset of the AXI domain alone, since
+  that domain takes the synchronized ``rst_n``.
+* A zero mask next to a full one, an all-zero tile next to dense tiles both
+  ways, a 520-group tile cut at 512 next to short tiles, and random mixes of
+  all of these with reader stops, core credit stalls, mask writes and ENABLE
+  toggles (26 seeds).
+
+The release 1.0 bench on the RTL of 9b4140e fails four runs (``+test=random``
+with both seeds, ``+test=slow``, ``+test=reset`` and ``+test=tap``), each on
+its check that ``act_ready`` stays high inside a tile, which the hold now
+allows. With that check left to dropped groups and idle sets in a scratch
+copy, all eleven runs passed, and ``+test=back_to_back`` gave 42%, 69%, 100%
+and 100% for 1, 2, 16 and 64 groups.
 
 Requests that meet
 ------------------
