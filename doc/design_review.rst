@@ -379,7 +379,11 @@ for set A is taken, *d* = *c* + 4 its first value read, *r* its last read and
        cycle after the last read of a marked tile. Such tiles take
        max(*N* + 1, (*N* + 4) / 2) cycles back to back.
      - Open. The tail-ending part of ``+test=back_to_back`` is not in the
-       bench yet.
+       bench yet. In the directed simulation below, 16-group tiles whose last
+       packet has 16 values after 6 residual bytes give the first flit 9
+       cycles after the first read and a drain of *N* + 9 at every tile on
+       the RTL of eaf93ba. A copy without the idle cycle gives 9 + *m* for
+       tile *m*, up to 16, and drains of up to *N* + 16.
    * - S5
      - The hold is a new cause for ``act_ready`` to fall inside a tile, which
        the activation buffer sees at the port.
@@ -507,7 +511,7 @@ the bench has it.
 * A zero mask next to a full one, an all-zero tile next to dense tiles both
   ways, a 520-group tile cut at 512 next to short tiles, and random mixes of
   all of these with reader stops, core credit stalls, mask writes and ENABLE
-  toggles (26 seeds).
+  toggles (27 runs of 150 tiles).
 
 The release 1.0 bench on the RTL of 9b4140e fails four runs (``+test=random``
 with both seeds, ``+test=slow``, ``+test=reset`` and ``+test=tap``), each on
