@@ -475,6 +475,29 @@ for set A is taken, *d* = *c* + 4 its first value read, *r* its last read and
        (00d28f0).
      - Open. ``+test=tap`` refuses a start during traffic with ENABLE set,
        not one with ENABLE cleared inside a tile.
+   * - S12
+     - Sixteen back-to-back tiles of 16 dense groups, and every core holds
+       its link credits for 18 cycles during the third tile. From the fourth
+       tile to the last, the first flit reaches core 0 14 cycles after the
+       tile's first read (8 before the stall), and each drain takes
+       *N* + 14, with nothing holding those tiles back. Tail-ending tiles give
+       16 and *N* + 16 after a 30-cycle hold. Each FIFO keeps up to
+       ``FIFO_DEPTH`` − 6 packets beyond what the credit loop needs, and at
+       full rate neither the reader nor the aligner leaves a cycle to drain
+       them. Release 1.0, whose idle cycles at every other switch drained the
+       backlog, was back at 8 within three tiles. This misses the 10-cycle
+       first flit and the *N* + 10 drain of the requirements, and the bench,
+       which places cycle 0 from the first flit, cannot see it.
+     - Medium
+     - Either the Specification states that both bounds hold when the port's
+       FIFO is empty at the tile's first read, gives the bounds with a
+       backlog (6 cycles more at depth 12, 7 for a tail-ending tile) and
+       argues that reading of the requirements, or the reader leaves one
+       issue cycle idle at a set switch while a core in the next set's mask
+       holds fewer root credits than the loop needs, which drains one packet
+       of backlog a switch.
+     - Open. The directed simulation of eaf93ba shows it, and no bench run
+       can.
 
 The cases below were also worked through the RTL of eaf93ba in a directed
 simulation outside the repository (Verilator with the RTL's assertions on,
