@@ -498,6 +498,16 @@ for set A is taken, *d* = *c* + 4 its first value read, *r* its last read and
        of backlog a switch.
      - Open. The directed simulation of eaf93ba shows it, and no bench run
        can.
+   * - S13
+     - The Specification has the bitmap read of word 1 go out with every
+       set's first value read. For a tile of 1 or 2 groups word 1 was never
+       written for that tile, so the read returns a stale or unknown word,
+       which the set pipeline model counts as an error. The RTL of eaf93ba
+       issues no such read, so the two differ.
+     - Minor
+     - The read of word 1 goes out with the first value read when the tile
+       has three packets or more.
+     - Open.
 
 The cases below were also worked through the RTL of eaf93ba in a directed
 simulation outside the repository (Verilator with the RTL's assertions on,
