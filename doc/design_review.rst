@@ -508,6 +508,20 @@ for set A is taken, *d* = *c* + 4 its first value read, *r* its last read and
      - The read of word 1 goes out with the first value read when the tile
        has three packets or more.
      - Open.
+   * - S14
+     - Dense tiles that alternate between 64 and 16 groups. The next tile for
+       set A can start only in A's last four reads, so the port takes B's 16
+       groups and then waits 48 cycles for A, and a pair of tiles takes 128
+       cycles for 80 groups (62.5% in the directed simulation of eaf93ba,
+       60.6% on release 1.0). Alternating 8 and 4 groups gives 75.0%, 5 and 4
+       gives 90.0%. Each set holds one tile, so no switch logic can remove
+       this, and one packet a cycle is missed for tiles of unequal length.
+       The set pipeline model found the same case.
+     - Medium
+     - The rate section gives (*N*\ :sub:`A` + *N*\ :sub:`B`) /
+       (2 max(*N*\ :sub:`A`, *N*\ :sub:`B`)) for unequal lengths, and the
+       pending entry and the README row name it with its figure.
+     - Open.
 
 The cases below were also worked through the RTL of eaf93ba in a directed
 simulation outside the repository (Verilator with the RTL's assertions on,
