@@ -519,7 +519,8 @@ for set A is taken, *d* = *c* + 4 its first value read, *r* its last read and
        The set pipeline model found the same case.
      - Medium
      - The rate section gives (*N*\ :sub:`A` + *N*\ :sub:`B`) /
-       (2 max(*N*\ :sub:`A`, *N*\ :sub:`B`)) for unequal lengths, and the
+       (2 max(*N*\ :sub:`A`, *N*\ :sub:`B`)) for unequal lengths of four
+       groups or more, and the
        pending entry and the README row name it with its figure.
      - Open.
 
