@@ -464,8 +464,10 @@ for set A is taken, *d* = *c* + 4 its first value read, *r* its last read and
      - Medium
      - The set pipeline model takes the claim, both take rules, the hold and
        the tail-mark cycle, with a stopped root as a free input, and the
-       section is written again from its run.
-     - Open.
+       section is written again from its run. The Protocol models
+       subsection now describes that model (a5e35e0).
+     - The set pipeline model of ad14e83 in ``make model``, whose variants
+       fail without each rule. It has no backlog cycle.
    * - S11
      - The Interface note (9b4140e) said that BIST cannot start inside a
        tile because it needs ``CTRL.ENABLE`` clear. ENABLE can be cleared
@@ -495,9 +497,10 @@ for set A is taken, *d* = *c* + 4 its first value read, *r* its last read and
        argues that reading of the requirements, or the reader leaves one
        issue cycle idle at a set switch while a core in the next set's mask
        holds fewer root credits than the loop needs, which drains one packet
-       of backlog a switch.
+       of backlog a switch. The Specification takes the second (2bb4a1a,
+       5843684), with the threshold of S15.
      - Open. The directed simulation of eaf93ba shows it, and no bench run
-       can.
+       can. The RTL has no backlog cycle yet.
    * - S13
      - The Specification has the bitmap read of word 1 go out with every
        set's first value read. For a tile of 1 or 2 groups word 1 was never
@@ -506,7 +509,7 @@ for set A is taken, *d* = *c* + 4 its first value read, *r* its last read and
        issues no such read, so the two differ.
      - Minor
      - The read of word 1 goes out with the first value read when the tile
-       has three packets or more.
+       has three packets or more (2bb4a1a).
      - Open.
    * - S14
      - Dense tiles that alternate between 64 and 16 groups. The next tile for
@@ -521,7 +524,26 @@ for set A is taken, *d* = *c* + 4 its first value read, *r* its last read and
      - The rate section gives (*N*\ :sub:`A` + *N*\ :sub:`B`) /
        (2 max(*N*\ :sub:`A`, *N*\ :sub:`B`)) for unequal lengths of four
        groups or more, and the
-       pending entry and the README row name it with its figure.
+       pending entry and the README row name it with its figure. The rate
+       section now gives the port's wait as max(0, 4 − *N*\ :sub:`B`,
+       *N*\ :sub:`A` − *N*\ :sub:`B`) (2bb4a1a). The pending entry and the
+       README row are open.
+     - Open.
+   * - S15
+     - The backlog cycle of S12 comes when a core holds fewer than
+       ``FIFO_DEPTH`` − 6 root credits. At one packet a cycle with an empty
+       FIFO a core holds ``FIFO_DEPTH`` − 5, because an issue returns its
+       credit five edges later (7 at every drain start of dense, 4-group and
+       tail-ending streams on eaf93ba), and a backlog of *b* packets leaves
+       7 − *b*. A backlog of one packet is therefore never drained. Five dense
+       16-group tiles, then eleven of 7-byte packets (first flit normally
+       *d* + 10), with every core holding its credits for 13 cycles in the
+       third tile, give a first flit 11 cycles after the first read in every
+       later tile, with 6 root credits at each drain start.
+     - Medium
+     - Flag a backlog when a core holds fewer than ``FIFO_DEPTH`` − 5 root
+       credits, so that the bounds hold again within ``FIFO_DEPTH`` − 5
+       switches, and check the RTL with exactly that stall.
      - Open.
 
 The cases below were also worked through the RTL of eaf93ba in a directed
