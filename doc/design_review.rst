@@ -542,8 +542,10 @@ for set A is taken, *d* = *c* + 4 its first value read, *r* its last read and
        later tile, with 6 root credits at each drain start.
      - Medium
      - Flag a backlog when a core holds fewer than ``FIFO_DEPTH`` − 5 root
-       credits, so that the bounds hold again within ``FIFO_DEPTH`` − 5
-       switches, and check the RTL with exactly that stall.
+       credits. The largest backlog at full rate stays ``FIFO_DEPTH`` − 6,
+       since the root needs a credit to issue, so the bounds hold again
+       within ``FIFO_DEPTH`` − 6 switches as stated. Check the RTL with
+       exactly that stall.
      - Open.
 
 The cases below were also worked through the RTL of eaf93ba in a directed
