@@ -498,9 +498,10 @@ for set A is taken, *d* = *c* + 4 its first value read, *r* its last read and
        issue cycle idle at a set switch while a core in the next set's mask
        holds fewer root credits than the loop needs, which drains one packet
        of backlog a switch. The Specification takes the second (2bb4a1a,
-       5843684), with the threshold of S15.
-     - Open. The directed simulation of eaf93ba shows it, and no bench run
-       can. The RTL has no backlog cycle yet.
+       5843684, threshold af3f466), and the RTL has it from eb1fb59.
+     - Open. No bench run can see it. In the directed simulation of a6099ce
+       the same 18-cycle hold gives 13, 12, 11, 10, 9 and then 8 cycles at
+       every later tile.
    * - S13
      - The Specification has the bitmap read of word 1 go out with every
        set's first value read. For a tile of 1 or 2 groups word 1 was never
@@ -544,12 +545,15 @@ for set A is taken, *d* = *c* + 4 its first value read, *r* its last read and
      - Flag a backlog when a core holds fewer than ``FIFO_DEPTH`` − 5 root
        credits. The largest backlog at full rate stays ``FIFO_DEPTH`` − 6,
        since the root needs a credit to issue, so the bounds hold again
-       within ``FIFO_DEPTH`` − 6 switches as stated. Check the RTL with
-       exactly that stall.
-     - Open.
+       within ``FIFO_DEPTH`` − 6 switches as stated. The Specification
+       (af3f466) and the RTL (eb1fb59, a flag at ``FIFO_DEPTH`` − 6 credits
+       or fewer) take this.
+     - Open. In the directed simulation of a6099ce the 13-cycle hold leaves
+       the 7-byte tiles at 10 cycles, as without a stall.
 
-The cases below were also worked through the RTL of eaf93ba in a directed
-simulation outside the repository (Verilator with the RTL's assertions on,
+The cases below were also worked through the RTL of eaf93ba, and again
+through that of a6099ce with the backlog cycle, in a directed simulation
+outside the repository (Verilator with the RTL's assertions on,
 and Poppy in four states for two of them), which checked each packet at the
 reader output, the flit bytes, padding, tags and tile ends at every core, and
 that no control signal is unknown after reset. The Specification of ff64865
