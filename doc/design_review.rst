@@ -569,7 +569,8 @@ the bench has it.
   packets (first flit *d* + 9, last *d* + *N* + 8), and nothing issues in
   *r* + 1.
 * The reader stopped for 1, 2, 3, 4 and 20 cycles at every cycle of the
-  switch for tiles of 1, 2, 3, 4, 6 and 8 groups (570 runs). In the last three
+  switch for tiles of 1, 2, 3, 4, 6 and 8 groups (570 runs on eaf93ba, 150
+  on a6099ce). In the last three
   reads of 8-group tiles the port loses exactly the stop, ``act_ready`` is low
   from *r* + 1 to *r*\ ′ and high in *r*\ ′ + 1, and the first write is in
   *r*\ ′ + 2.
@@ -587,7 +588,7 @@ the bench has it.
 * A zero mask next to a full one, an all-zero tile next to dense tiles both
   ways, a 520-group tile cut at 512 next to short tiles, and random mixes of
   all of these with reader stops, core credit stalls, mask writes and ENABLE
-  toggles (27 runs of 150 tiles).
+  toggles (27 runs of 150 tiles on eaf93ba, 15 on a6099ce).
 
 The release 1.0 bench on the RTL of 9b4140e fails four runs (``+test=random``
 with both seeds, ``+test=slow``, ``+test=reset`` and ``+test=tap``), each on
