@@ -550,6 +550,19 @@ for set A is taken, *d* = *c* + 4 its first value read, *r* its last read and
        or fewer) take this.
      - Open. In the directed simulation of a6099ce the 13-cycle hold leaves
        the 7-byte tiles at 10 cycles, as without a stall.
+   * - S16
+     - The drain-start rule delays a FULL set's first read when a core in its
+       mask shows a backlog, and that mask is sampled at the first read. The
+       RTL of eb1fb59 decides in the cycle of the previous set's last read,
+       from the ``MASKn`` register as it stands then. A write that moves set
+       B's mask from a core without a backlog to one with a backlog, with its
+       handshake at that edge, gives no backlog cycle, so the backlog stays
+       one switch longer than stated. The reverse write gives an idle cycle
+       that no core needed.
+     - Minor
+     - The rule names the ``MASKn`` register in the cycle of the previous
+       set's last read, as the RTL does.
+     - Open.
 
 The cases below were also worked through the RTL of eaf93ba, and again
 through that of a6099ce with the backlog cycle, in a directed simulation
