@@ -569,10 +569,11 @@ through that of a6099ce with the backlog cycle, in a directed simulation
 outside the repository (Verilator with the RTL's assertions on,
 and Poppy in four states for two of them), which checked each packet at the
 reader output, the flit bytes, padding, tags and tile ends at every core, and
-that no control signal is unknown after reset. The Specification of ff64865
-and the RTL agree in each, and no RTL fault was found. The directed
-simulation is not a bench run, so none of these cases counts as covered until
-the bench has it.
+that no control signal is unknown after reset. In each of them the
+Specification of ff64865 and the RTL agree and neither breaks a requirement.
+The cases that failed are S12 to S16 above, and none of them is a fault of
+the RTL against its Specification. The directed simulation is not a bench
+run, so none of these cases counts as covered until the bench has it.
 
 * Dense tiles of 1, 2, 3 and 4 groups back to back take 5, 6, 7 and 8 cycles
   a pair (40.0%, 66.7%, 85.7% and 100%). With 4 groups the first read is in
@@ -583,10 +584,9 @@ the bench has it.
   *r* + 1.
 * The reader stopped for 1, 2, 3, 4 and 20 cycles at every cycle of the
   switch for tiles of 1, 2, 3, 4, 6 and 8 groups (570 runs on eaf93ba, 150
-  on a6099ce). In the last three
-  reads of 8-group tiles the port loses exactly the stop, ``act_ready`` is low
-  from *r* + 1 to *r*\ ′ and high in *r*\ ′ + 1, and the first write is in
-  *r*\ ′ + 2.
+  on a6099ce). In the last three reads of 8-group tiles the port loses
+  exactly the stop, ``act_ready`` is low from *r* + 1 to *r*\ ′ and high in
+  *r*\ ′ + 1, and the first write is in *r*\ ′ + 2.
 * ``CTRL.ENABLE`` cleared at every other cycle of the switch for 1 to 5
   groups. The group taken in the first cycle in which ENABLE reads 0 is
   stored, the draining set finishes and the FULL set waits.
