@@ -571,8 +571,9 @@ and Poppy in four states for two of them), which checked each packet at the
 reader output, the flit bytes, padding, tags and tile ends at every core, and
 that no control signal is unknown after reset. In each of them the
 Specification of ff64865 and the RTL agree and neither breaks a requirement.
-The cases that failed are S12 to S16 above, and none of them is a fault of
-the RTL against its Specification. The directed simulation is not a bench
+The cases that failed in it are S12, S14 and S15 above, and S13 and S16
+came from reading the RTL. None of them is a fault of the RTL against its
+Specification. The directed simulation is not a bench
 run, so none of these cases counts as covered until the bench has it.
 
 * Dense tiles of 1, 2, 3 and 4 groups back to back take 5, 6, 7 and 8 cycles
