@@ -171,7 +171,10 @@ flit completed by packet *j* is at the port in cycle 8 + *j*.
   counter reads ``FIFO_DEPTH`` − 5, and each packet of backlog takes one more.
   The reader therefore issues nothing for one more cycle at a set switch when
   a core in the next set's mask holds fewer than ``FIFO_DEPTH`` − 5 root
-  credits, which is the sign of such a backlog.
+  credits, which is the sign of such a backlog. The mask is the next set's
+  ``MASKn`` register as it stands in the cycle of the previous set's last
+  read. The drain samples its mask later, so an AXI write in between changes
+  only whether the cycle is taken.
   Each of those cycles drains one packet of it, so the bounds hold again at
   most ``FIFO_DEPTH`` − 6 switches after the core runs again. The backlog
   flag of each core is registered from its credit counter.
