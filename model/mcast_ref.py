@@ -227,6 +227,261 @@ def read_flits(path):
     return flits
 
 
+# SET SWITCH TIMING
+# Cycles are those of the specification's cycle tables: an event in cycle x
+# is held in that cycle and registered at the edge that ends it.
+STAGES_TO_PACKER = 3           # ingress register, compactor stage, packer input
+READY_READS_LEFT = 4           # act_ready rises for the next tile once at most four reads remain
+READ_TO_FLIT = 8               # a flit completed by a packet read in cycle x is at the port in x + 8
+
+EMPTY, FILLING, FULL, DRAINING = range(4)
+
+
+def tail_mark(groups):
+    lengths = [len(packet_bytes(group)) for group in groups]
+    before = sum(lengths[:-1])
+    return before % FLIT_BYTES + lengths[-1] > FLIT_BYTES
+
+
+def first_flit_packet(groups):
+    total = 0
+    for index, group in enumerate(groups):
+        total += len(packet_bytes(group))
+        if total >= FLIT_BYTES:
+            return index
+    return len(groups) - 1
+
+
+@dataclass
+class TileTiming:
+    groups: int
+    tail: bool
+    first_packet: int            # k, the packet that completes the first flit
+    set_index: int = -1
+    takes: list = field(default_factory=list)
+    tag: int = -1
+    first_write: int = -1        # cycle in which the write registers hold the first packet
+    full: int = -1
+    reads: list = field(default_factory=list)
+    hold: list = field(default_factory=list)
+
+    @property
+    def first_take(self):
+        return self.takes[0]
+
+    @property
+    def close(self):
+        return self.takes[-1]
+
+    @property
+    def drain_start(self):
+        return self.reads[0]
+
+    @property
+    def last_read(self):
+        return self.reads[-1]
+
+    @property
+    def first_flit(self):
+        return self.reads[self.first_packet] + READ_TO_FLIT
+
+    @property
+    def last_flit(self):
+        return self.reads[-1] + READ_TO_FLIT + int(self.tail)
+
+
+@dataclass
+class Stage:
+    tile: int
+    group: int
+    first: bool
+    close: bool
+
+
+class SetSwitch:
+    # Steps the ingress, the packer input and the reader one cycle at a time,
+    # with act_valid high while groups remain. stops holds the cycles in which
+    # the root stops the reader, and enable(cycle) is CTRL.ENABLE as read in
+    # that cycle. release_delay > 0 counts a set EMPTY that many cycles after
+    # its last read, as a late release would.
+
+    def __init__(self, tiles, stops=(), enable=None, release_delay=0, start=0):
+        self.tiles = [TileTiming(len(groups), tail_mark(groups) if groups else False,
+                                 first_flit_packet(groups)) for groups in tiles]
+        self.stops = set(stops)
+        self.enable = enable or (lambda cycle: True)
+        self.release_delay = release_delay
+        self.cycle = start
+        self.state = [EMPTY, EMPTY]
+        self.owner = [None, None]            # tile stored in the set
+        self.claim = [None, None]            # tile taken for the set and not yet read
+        self.emptied = [None, None]          # cycle of the last read that releases the set
+        self.fill_set = 0
+        self.drain_set = 0
+        self.draining = None
+        self.no_start_before = start
+        self.tag = 0
+        self.stages = [None] * STAGES_TO_PACKER
+        self.next_tile = 0
+        self.next_group = 0
+        self.act_ready = True
+        self.ready_cycles = []
+        self.hold_cycles = []
+        self.lost = []
+
+    def offering(self):
+        return self.next_tile < len(self.tiles)
+
+    def empty_in(self, set_index, cycle):
+        if self.state[set_index] != EMPTY:
+            return False
+        released = self.emptied[set_index]
+        return released is None or cycle > released + self.release_delay
+
+    def step(self):
+        cycle = self.cycle
+        if self.act_ready:
+            self.ready_cycles.append(cycle)
+
+        # take
+        taken = None
+        if self.act_ready and self.offering():
+            tile = self.tiles[self.next_tile]
+            if self.next_group == 0:
+                tile.set_index = self.fill_set
+                self.claim[self.fill_set] = self.next_tile
+            tile.takes.append(cycle)
+            close = self.next_group == tile.groups - 1
+            taken = Stage(self.next_tile, self.next_group, self.next_group == 0, close)
+            if close:
+                self.fill_set ^= 1
+                self.next_tile += 1
+                self.next_group = 0
+            else:
+                self.next_group += 1
+
+        # reader
+        read_last = None
+        read_first = None
+        if self.draining is not None:
+            tile = self.tiles[self.owner[self.draining]]
+            if cycle not in self.stops:
+                tile.reads.append(cycle)
+                if len(tile.reads) == tile.groups:
+                    read_last = self.draining
+        elif (self.state[self.drain_set] == FULL and self.enable(cycle)
+              and cycle >= self.no_start_before and cycle not in self.stops):
+            self.draining = self.drain_set
+            read_first = self.drain_set
+            tile = self.tiles[self.owner[self.draining]]
+            tile.reads.append(cycle)
+            self.claim[self.draining] = None
+            if tile.groups == 1:
+                read_last = self.draining
+
+        # packer input
+        head = self.stages[-1]
+        hold = (head is not None and head.first
+                and not self.empty_in(self.tiles[head.tile].set_index, cycle))
+        if hold:
+            self.hold_cycles.append(cycle)
+            self.tiles[head.tile].hold.append(cycle)
+            if taken is not None:
+                self.lost.append((cycle, taken))
+        written = None
+        if not hold:
+            written = head
+            self.stages = [taken] + self.stages[:-1]
+
+        # edge
+        next_state = list(self.state)
+        if read_first is not None:
+            next_state[read_first] = DRAINING
+        if read_last is not None:
+            tile = self.tiles[self.owner[read_last]]
+            next_state[read_last] = EMPTY
+            self.emptied[read_last] = cycle
+            self.drain_set ^= 1
+            self.draining = None
+            self.no_start_before = cycle + 1 + int(tile.tail)
+        if written is not None:
+            tile = self.tiles[written.tile]
+            if written.first:
+                tile.first_write = cycle + 1
+                tile.tag = self.tag
+                self.tag = (self.tag + 1) % TAG_MODULO
+                self.owner[tile.set_index] = written.tile
+                next_state[tile.set_index] = FILLING
+            if written.close:
+                tile.full = cycle + 1
+                next_state[tile.set_index] = FULL
+
+        # act_ready for the next cycle, from this cycle's sets
+        following = self.stages[-1]
+        set_after = None if following is None else self.tiles[following.tile].set_index
+        hold_next = (following is not None and following.first
+                     and not (next_state[set_after] == EMPTY and self.empty_after(set_after, read_last, cycle)))
+        if not self.enable(cycle) or hold_next:
+            ready = False
+        elif self.next_group > 0:
+            ready = True
+        else:
+            ready = self.may_start(self.fill_set, cycle, read_first, read_last)
+        self.state = next_state
+        self.act_ready = ready
+        self.cycle += 1
+
+    def empty_after(self, set_index, read_last, cycle):
+        released = cycle if read_last == set_index else self.emptied[set_index]
+        return released is None or cycle + 1 > released + self.release_delay
+
+    def may_start(self, set_index, cycle, read_first, read_last):
+        claim = self.claim[set_index]
+        if claim is not None and read_first != set_index:
+            return False
+        if read_last == set_index and self.release_delay == 0:
+            return True
+        if self.state[set_index] == EMPTY and self.empty_after(set_index, None, cycle):
+            return True
+        started = self.state[set_index] == DRAINING or read_first == set_index
+        if not started:
+            return False
+        tile = self.tiles[self.owner[set_index]]
+        reads_before = len(tile.reads) - int(bool(tile.reads) and tile.reads[-1] == cycle)
+        return tile.groups - reads_before <= READY_READS_LEFT
+
+    def run(self, limit=100000):
+        end = self.cycle + limit
+        while self.cycle < end:
+            self.step()
+            if not self.offering() and all(stage is None for stage in self.stages) \
+                    and self.draining is None and FULL not in self.state:
+                break
+        return self.tiles
+
+
+def switch_tiles(count, groups, nonzero=GROUP_BYTES, value=0x5A):
+    group = [value] * nonzero + [0] * (GROUP_BYTES - nonzero)
+    return [[list(group) for _ in range(groups)] for _ in range(count)]
+
+
+def pair_cycles(groups, tail=False):
+    return max(2 * groups + (2 if tail else 0), groups + 4)
+
+
+def rate_percent(groups, tail=False):
+    return 100.0 * 2 * groups / pair_cycles(groups, tail)
+
+
+def part_spans(tiles):
+    # Spans of a part as the bench counts them: ingress from the first take to
+    # the last, both included, and the port from the first flit to the last.
+    timings = SetSwitch(tiles).run()
+    ingress = timings[-1].close - timings[0].first_take + 1
+    port = timings[-1].last_flit - timings[0].first_flit + 1
+    return ingress, port, timings
+
+
 # SELF-TEST
 
 def dense(value):
@@ -379,6 +634,160 @@ def test_line_round_trip():
     assert compare(result, 8, observed[8]) == []
 
 
+def test_tail_mark_follows_the_flits():
+    generator = random.Random(11)
+    for _ in range(300):
+        groups = random_groups(generator.randrange(1, 40), generator.random(), generator.randrange(1000))
+        stream = [len(packet_bytes(group)) for group in groups]
+        last_start = sum(stream[:-1])
+        flits = tile_flits(groups, 0, 0)
+        starts_in = last_start // FLIT_BYTES
+        assert tail_mark(groups) == (starts_in != len(flits) - 1), groups
+    assert not any(tail_mark(switch_tiles(1, 1, nonzero)[0]) for nonzero in range(GROUP_BYTES + 1))
+    assert tail_mark(switch_tiles(1, 2, 8)[0]) and not tail_mark(switch_tiles(1, 2, 7)[0])
+
+
+def test_first_flit_packet():
+    assert first_flit_packet(switch_tiles(1, 5)[0]) == 0
+    assert first_flit_packet(switch_tiles(1, 5, 8)[0]) == 1
+    assert first_flit_packet(switch_tiles(1, 12, 0)[0]) == 8
+    assert first_flit_packet(switch_tiles(1, 3, 0)[0]) == 2
+
+
+def test_cold_tile_latency():
+    tile = SetSwitch(switch_tiles(1, 20)).run()[0]
+    assert tile.first_take == 0 and tile.close == 19
+    assert tile.full == tile.close + 4 and tile.drain_start == tile.close + 4
+    assert tile.first_flit - tile.drain_start == 8
+    assert tile.last_flit - tile.drain_start + 1 == 20 + 8
+    sparse_tail = SetSwitch(switch_tiles(1, 20, 8)).run()[0]
+    assert sparse_tail.tail and sparse_tail.first_flit - sparse_tail.drain_start == 9
+    assert sparse_tail.last_flit - sparse_tail.drain_start + 1 == 20 + 9
+
+
+def test_back_to_back_rates():
+    table = {1: 40.0, 2: 66.7, 3: 85.7, 4: 100.0, 16: 100.0, 64: 100.0}
+    for groups in (1, 2, 3, 4, 5, 8, 16, 64):
+        ingress, port, timings = part_spans(switch_tiles(9, groups))
+        takes = [tile.first_take for tile in timings]
+        for index in range(2, 7):
+            assert takes[index + 2] - takes[index] == pair_cycles(groups), (groups, takes)
+        assert ingress == 4 * pair_cycles(groups) + groups, (groups, ingress)
+        assert port == ingress
+        if groups >= 4:
+            assert ingress == 9 * groups and port == 9 * groups
+        if groups in table:
+            assert round(rate_percent(groups), 1) == table[groups]
+        for tile in timings:
+            assert tile.first_flit - tile.drain_start <= 10
+            assert tile.last_flit - tile.drain_start + 1 <= tile.groups + 10
+        for previous, tile in zip(timings, timings[1:]):
+            assert tile.drain_start >= previous.last_read + 1
+
+
+def test_tail_ending_rates():
+    table = {2: 66.7, 3: 75.0, 4: 80.0, 16: 94.1, 64: 98.5}
+    nonzero = {2: 8, 3: 11, 4: 8, 16: 12, 64: 9}
+    for groups, values in nonzero.items():
+        tiles = switch_tiles(9, groups, values)
+        assert tail_mark(tiles[0])
+        ingress, port, timings = part_spans(tiles)
+        takes = [tile.first_take for tile in timings]
+        for index in range(2, 7):
+            assert takes[index + 2] - takes[index] == pair_cycles(groups, True), (groups, takes)
+        assert round(rate_percent(groups, True), 1) == table[groups]
+        for previous, tile in zip(timings, timings[1:]):
+            assert tile.drain_start == max(tile.close + 4, previous.last_read + 2)
+            assert tile.first_flit == previous.last_flit + 1 + tile.first_packet or \
+                tile.drain_start == tile.close + 4
+        for tile in timings:
+            assert tile.last_flit - tile.drain_start + 1 == tile.groups + 9
+
+
+def test_tags_change_at_the_first_write():
+    for groups in (1, 3, 4, 16):
+        timings = SetSwitch(switch_tiles(9, groups)).run()
+        assert [tile.tag for tile in timings] == [index % TAG_MODULO for index in range(9)]
+        for earlier, later in zip(timings, timings[2:]):
+            assert later.first_write > earlier.last_read + 1
+            if groups >= 4:
+                assert later.first_take < earlier.last_read
+
+
+def test_stop_inside_the_last_three_reads():
+    for groups in (4, 16):
+        free = SetSwitch(switch_tiles(5, groups)).run()
+        last = free[2].last_read
+        for stop in (1, 3, 40):
+            for before in (0, 1, 2):
+                first = last - before
+                model = SetSwitch(switch_tiles(5, groups), stops=range(first, first + stop))
+                timings = model.run()
+                late = timings[2].last_read
+                assert late == last + stop
+                hold = timings[4].hold
+                assert hold == list(range(last + 1, late + 1)), (groups, stop, before, hold)
+                assert not model.lost
+                assert timings[4].takes[:3] == [last - 2, last - 1, last]
+                assert all(cycle not in model.ready_cycles for cycle in hold)
+                assert late + 1 in model.ready_cycles
+                assert timings[4].first_write == late + 2
+                assert timings[4].close - free[4].close == stop
+                assert timings[3].close == free[3].close
+
+
+def test_stop_before_the_last_four_reads():
+    groups = 16
+    free = SetSwitch(switch_tiles(5, groups)).run()
+    start = free[2].drain_start + 4
+    model = SetSwitch(switch_tiles(5, groups), stops=range(start, start + 5))
+    timings = model.run()
+    assert not model.hold_cycles
+    assert timings[4].first_take == free[4].first_take + 5
+    assert timings[4].close == free[4].close + 5
+
+
+def test_enable_cleared_in_the_early_window():
+    for groups in (1, 4):
+        free = SetSwitch(switch_tiles(6, groups)).run()
+        for clear in range(free[1].close, free[3].close + 3):
+            model = SetSwitch(switch_tiles(6, groups), enable=lambda cycle, clear=clear: cycle < clear)
+            timings = model.run(limit=200)
+            assert all(stage is None for stage in model.stages), (groups, clear)
+            assert not model.lost
+            for tile in timings:
+                if tile.takes:
+                    assert tile.takes[-1] < clear + 1
+                    if tile.reads:
+                        assert len(tile.reads) == tile.groups
+                        assert tile.drain_start < clear
+                    if tile.first_write >= 0:
+                        assert tile.set_index >= 0
+            for set_index in (0, 1):
+                owner = model.owner[set_index]
+                open_tiles = [index for index, tile in enumerate(timings)
+                              if tile.set_index == set_index and tile.takes and not tile.reads]
+                assert len(open_tiles) <= 1
+                if open_tiles:
+                    tile = timings[open_tiles[0]]
+                    assert owner == open_tiles[0]
+                    expect_state = FULL if len(tile.takes) == tile.groups else FILLING
+                    assert model.state[set_index] == expect_state
+
+
+def test_late_release_changes_the_spans():
+    for groups in (1, 2, 3, 4, 16, 64):
+        ingress, port, _ = part_spans(switch_tiles(9, groups))
+        late = SetSwitch(switch_tiles(9, groups), release_delay=1).run()
+        late_ingress = late[-1].close - late[0].first_take + 1
+        # Below four groups the next tile waits for the drain start, not for
+        # the release, so a late release costs nothing there.
+        if groups >= 4:
+            assert late_ingress > ingress, (groups, ingress, late_ingress)
+        else:
+            assert late_ingress == ingress, (groups, ingress, late_ingress)
+
+
 def self_test():
     tests = [(name, item) for name, item in globals().items()
              if name.startswith("test_") and callable(item)]
@@ -397,6 +806,20 @@ def self_test():
 
 # COMMAND LINE
 
+def print_switch(groups, nonzero, count):
+    tiles = switch_tiles(count, groups, nonzero)
+    ingress, port, timings = part_spans(tiles)
+    tail = tail_mark(tiles[0])
+    print("tile set tag first_take close full drain_start last_read first_flit last_flit")
+    for index, tile in enumerate(timings):
+        print(f"{index} {tile.set_index} {tile.tag} {tile.first_take} {tile.close} {tile.full} "
+              f"{tile.drain_start} {tile.last_read} {tile.first_flit} {tile.last_flit}")
+    print(f"ingress span {ingress}, port span {port}, tail {int(tail)}, "
+          f"steady rate {rate_percent(groups, tail):.1f}%")
+    return 0
+
+
+
 def main(argv=None):
     parser = argparse.ArgumentParser(
         description="Expected core link flits of the multicast broadcaster for a scenario.")
@@ -405,10 +828,16 @@ def main(argv=None):
     parser.add_argument("--flits", help="write the expected flits here (default stdout)")
     parser.add_argument("--stimulus", help="write the ingress, mask, reset and BIST events here")
     parser.add_argument("--check", help="compare observed flits in this file with the model")
+    parser.add_argument("--switch", type=int, metavar="GROUPS",
+                        help="print the cycles of back-to-back tiles of this many groups")
+    parser.add_argument("--nonzero", type=int, default=GROUP_BYTES, help="nonzero bytes a group, with --switch")
+    parser.add_argument("--tiles", type=int, default=9, help="tiles of the part, with --switch")
     arguments = parser.parse_args(argv)
 
     if arguments.self_test:
         return self_test()
+    if arguments.switch:
+        return print_switch(arguments.switch, arguments.nonzero, arguments.tiles)
     if not arguments.scenario:
         parser.error("a scenario or --self-test is needed")
 
