@@ -473,6 +473,31 @@ def rate_percent(groups, tail=False):
     return 100.0 * 2 * groups / pair_cycles(groups, tail)
 
 
+def bench_schedule(tiles):
+    # The closed form that the testbench asserts, from the first take of the
+    # part: a tile's first group follows the previous close, and from the
+    # third tile on waits for the drain start and for four reads left in its
+    # set. A drain starts four cycles after its close, and not before the
+    # cycle after the previous last read, or the one after that for a tail.
+    rows = []
+    for index, groups in enumerate(tiles):
+        count = len(groups)
+        take = 0 if index == 0 else rows[index - 1]["close"] + 1
+        if index >= 2:
+            earlier = rows[index - 2]
+            take = max(take, max(earlier["read"], earlier["last"] - (READY_READS_LEFT - 1)) + 1)
+        close = take + count - 1
+        read = close + STAGES_TO_PACKER + 1
+        if index >= 1:
+            previous = rows[index - 1]
+            read = max(read, previous["last"] + 1 + int(previous["tail"]))
+        tail = tail_mark(groups)
+        rows.append({"take": take, "close": close, "read": read, "last": read + count - 1, "tail": tail,
+                     "first_flit": read + first_flit_packet(groups) + READ_TO_FLIT,
+                     "last_flit": read + count - 1 + READ_TO_FLIT + int(tail)})
+    return rows
+
+
 def part_spans(tiles):
     # Spans of a part as the bench counts them: ingress from the first take to
     # the last, both included, and the port from the first flit to the last.
@@ -773,6 +798,27 @@ def test_enable_cleared_in_the_early_window():
                     assert owner == open_tiles[0]
                     expect_state = FULL if len(tile.takes) == tile.groups else FILLING
                     assert model.state[set_index] == expect_state
+
+
+def test_bench_schedule_follows_the_cycle_model():
+    generator = random.Random(5)
+    parts = [switch_tiles(9, groups, nonzero) for groups in (1, 2, 3, 4, 16, 64)
+             for nonzero in (0, 8, 9, 12, 16)]
+    for _ in range(200):
+        parts.append([random_groups(generator.choice([1, 2, 3, 4, 5, 7, 12, 30]),
+                                    generator.random(), generator.randrange(10000))
+                      for _ in range(generator.randrange(2, 10))])
+    for tiles in parts:
+        timings = SetSwitch(tiles).run()
+        rows = bench_schedule(tiles)
+        origin = timings[0].first_take
+        for tile, row in zip(timings, rows):
+            assert tile.first_take - origin == row["take"]
+            assert tile.close - origin == row["close"]
+            assert tile.drain_start - origin == row["read"]
+            assert tile.last_read - origin == row["last"]
+            assert tile.first_flit - origin == row["first_flit"]
+            assert tile.last_flit - origin == row["last_flit"]
 
 
 def test_late_release_changes_the_spans():
