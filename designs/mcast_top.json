@@ -68,6 +68,7 @@
       "+test=slow",
       "+test=short",
       "+test=back_to_back",
+      "+test=switch",
       "+test=latency",
       "+test=limits",
       "+test=reset",

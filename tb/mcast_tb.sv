@@ -12,13 +12,17 @@ module mcast_tb;
   localparam int DRAIN_LIMIT = 10;
   localparam int BIST_CYCLES = 2564;         // from bist_active to done, March C- over 256 words
 
-  // BACK-TO-BACK RATE
-  // A run of back-to-back tiles of N groups may lose SWITCH_LOSS_CYCLES at each set switch, and none
-  // from FULL_RATE_GROUPS up. The specification gives 97% of the ingress rate at 64 groups, which is
-  // 64 / (64 + 2), and names no tile length at full rate.
-  localparam int SWITCH_LOSS_CYCLES = 2;
-  localparam int FULL_RATE_GROUPS = SET_PACKETS + 1;
-  localparam int RATE_TILES = 9;             // an even number of switches, since the loss can alternate between them
+  // SET SWITCH
+  // Cycle counts of the specification's rate table: a drain starts four cycles after its tile's closing
+  // group is taken, act_ready rises for the next tile of a set once at most four of its reads remain, and a
+  // flit completed by a packet read in cycle x is at the port in cycle x + 8.
+  localparam int FILL_TO_READ = 4;
+  localparam int READY_READS_LEFT = 4;
+  localparam int READ_TO_FLIT = 8;
+  localparam int FIRST_FLIT_LIMIT = 10;
+  localparam int EARLY_GROUPS = 3;           // ingress register, compactor stage and packer input
+  localparam int RATE_TILES = 9;
+  localparam int MAX_PART = 16;
 
   // REGISTER ADDRESSES
   localparam logic [11:0] ADDR_ID = 12'h000;
@@ -185,12 +189,15 @@ module mcast_tb;
   end
 
   // FAILURE REPORTING
+  // +max_errors=N lets a run that is being diagnosed go on past MAX_ERRORS.
+  int error_limit = MAX_ERRORS;
+
   function automatic void fail(input string message);
     errors++;
-    if (errors <= MAX_ERRORS) begin
+    if (errors <= error_limit) begin
       $display("ERROR cycle %0d: %s", cycle, message);
     end
-    if (errors == MAX_ERRORS) begin
+    if (errors == error_limit) begin
       finish_run();
     end
   endfunction
@@ -234,6 +241,28 @@ module mcast_tb;
   int          tile_end [MAX_TILES];
   int          tile_first_index [MAX_TILES];
   bit          tile_two_last [MAX_TILES];
+  int          tile_take [MAX_TILES];
+  logic [15:0] tile_mask [MAX_TILES];
+  int          tile_set [MAX_TILES];
+  int          tile_hold_start [MAX_TILES];
+  int          tile_hold_cycles [MAX_TILES];
+  int          tile_early [MAX_TILES];
+
+  // OPEN TILE
+  // A tile's first packet may wait at the packer input while its set still drains. act_ready is then low
+  // from the cycle in which that packet reaches the packer input, three cycles after its group was taken.
+  int          open_take = -1;
+  int          open_hold_start = -1;
+  int          open_hold_cycles = 0;
+  int          open_early = 0;
+  bit          open_hold_over = 1'b0;
+
+  // MASK SAMPLE
+  // With defer_masks set, a closed tile's flits wait for assign_deferred, so that a test can give the tile
+  // the mask that its drain samples after the close.
+  bit          defer_masks = 1'b0;
+  flit_t       deferred [$];
+  int          deferred_tile = -1;
 
   function automatic void packet_bytes(input logic [127:0] group, ref byte unsigned stream [$]);
     logic [15:0] bitmap;
@@ -286,11 +315,19 @@ module mcast_tb;
       flits.push_back(flit);
     end
 
-    for (int n = 0; n < NUM_CORES; n++) begin
-      if (mask[n]) begin
-        foreach (flits[f]) begin
-          expected[n].push_back(flits[f]);
+    if (defer_masks) begin
+      deferred = flits;
+      deferred_tile = id;
+    end else begin
+      for (int n = 0; n < NUM_CORES; n++) begin
+        if (mask[n]) begin
+          foreach (flits[f]) begin
+            expected[n].push_back(flits[f]);
+          end
         end
+      end
+      if (mask != 16'h0000) begin
+        issued_expected += tile_groups.size();
       end
     end
 
@@ -301,10 +338,18 @@ module mcast_tb;
       tile_end[id] = -1;
       tile_first_index[id] = first_index;
       tile_two_last[id] = two_last;
+      tile_take[id] = open_take;
+      tile_mask[id] = defer_masks ? 16'h0000 : mask;
+      tile_set[id] = fill_set;
+      tile_hold_start[id] = open_hold_start;
+      tile_hold_cycles[id] = open_hold_cycles;
+      tile_early[id] = open_early;
     end
-    if (mask != 16'h0000) begin
-      issued_expected += tile_groups.size();
-    end
+    open_take = -1;
+    open_hold_start = -1;
+    open_hold_cycles = 0;
+    open_early = 0;
+    open_hold_over = 1'b0;
     if (cut) begin
       overflow_expected = 1'b1;
     end
@@ -321,6 +366,9 @@ module mcast_tb;
       end
       return;
     end
+    if (tile_groups.size() == 0) begin
+      open_take = cycle;
+    end
     tile_groups.push_back(data);
     if (last) begin
       close_tile(1'b0);
@@ -328,6 +376,22 @@ module mcast_tb;
       close_tile(1'b1);
       dropping = 1'b1;
     end
+  endfunction
+
+  function automatic void assign_deferred(input logic [15:0] mask);
+    for (int n = 0; n < NUM_CORES; n++) begin
+      if (mask[n]) begin
+        foreach (deferred[f]) begin
+          expected[n].push_back(deferred[f]);
+        end
+      end
+    end
+    if (mask != 16'h0000) begin
+      issued_expected += tile_packets[deferred_tile];
+    end
+    tile_mask[deferred_tile] = mask;
+    deferred.delete();
+    deferred_tile = -1;
   endfunction
 
   function automatic void clear_model();
@@ -343,12 +407,20 @@ module mcast_tb;
     dropping = 1'b0;
     overflow_expected = 1'b0;
     issued_expected = 0;
+    open_take = -1;
+    open_hold_start = -1;
+    open_hold_cycles = 0;
+    open_early = 0;
+    open_hold_over = 1'b0;
+    deferred.delete();
+    deferred_tile = -1;
   endfunction
 
   // INGRESS DRIVER
   logic [127:0] ingress_data [$];
   bit           ingress_last [$];
   int           ingress_gap_pct = 0;
+  int           ingress_from = 0;           // no group is offered before this cycle
   bit           ingress_sent_valid = 1'b0;
   bit           ingress_seen_ready = 1'b0;
   int           groups_taken = 0;
@@ -381,7 +453,8 @@ module mcast_tb;
 
   // CORE MODELS
   // consume_mode: 0 frees a flit in the cycle it arrives, 1 frees one with consume_pct chance per cycle,
-  // 2 frees one every consume_period cycles, 3 holds every flit.
+  // 2 frees one every consume_period cycles, 3 holds every flit, 4 frees as 0 but not from pause_from to
+  // pause_to.
   int  core_depth [NUM_CORES];
   int  core_used [NUM_CORES];
   int  core_pending [NUM_CORES];
@@ -389,6 +462,8 @@ module mcast_tb;
   int  consume_pct [NUM_CORES];
   int  consume_period [NUM_CORES];
   int  extra_credits [NUM_CORES];
+  int  pause_from [NUM_CORES];
+  int  pause_to [NUM_CORES];
   bit  core_ready_seen [NUM_CORES];
   bit  core_mid_tile [NUM_CORES];
   int  flits_seen [NUM_CORES];
@@ -496,6 +571,14 @@ module mcast_tb;
     core_mid_tile[n] = !want.last;
   endfunction
 
+  // The hold starts in the cycle in which the tile's first packet reaches the packer input, holds at most
+  // the groups taken early, and is one unbroken stretch of cycles.
+  function automatic bit hold_cycle();
+    if (open_hold_over || tile_groups.size() > EARLY_GROUPS) return 1'b0;
+    if (open_hold_start < 0) return cycle == open_take + 2;
+    return cycle == open_hold_start + open_hold_cycles;
+  endfunction
+
   function automatic void cycle_step();
     bit ingress_took;
 
@@ -576,7 +659,24 @@ module mcast_tb;
     end
     if (!in_reset && !bist_running && act_ready !== 1'b1 && (cycle > enable_change_cycle ? enable_shadow : enable_before) &&
         cycle > enable_change_cycle + 1 && (tile_groups.size() > 0 || dropping || idle_known)) begin
-      fail($sformatf("act_ready low %s", dropping ? "while groups are dropped" : idle_known ? "with both sets EMPTY" : "in mid-tile"));
+      if (!dropping && tile_groups.size() > 0 && hold_cycle()) begin
+        if (open_hold_start < 0) begin
+          open_hold_start = cycle;
+          open_early = tile_groups.size();
+        end
+        open_hold_cycles++;
+      end else if (dropping) begin
+        fail("act_ready low while groups are dropped");
+      end else if (idle_known) begin
+        fail("act_ready low with both sets EMPTY");
+      end else if (open_hold_over) begin
+        fail("act_ready low in mid-tile after its hold");
+      end else begin
+        fail("act_ready low in mid-tile");
+      end
+    end
+    if (act_ready === 1'b1 && open_hold_start >= 0) begin
+      open_hold_over = 1'b1;
     end
     if (ingress_sent_valid && act_ready !== 1'b1) begin
       ready_low_while_offered++;
@@ -586,7 +686,7 @@ module mcast_tb;
       ingress_data.delete();
       ingress_last.delete();
     end
-    if (ingress_data.size() > 0 && (ingress_sent_valid && !ingress_took || $urandom_range(99, 0) >= ingress_gap_pct)) begin
+    if (ingress_data.size() > 0 && cycle >= ingress_from && (ingress_sent_valid && !ingress_took || $urandom_range(99, 0) >= ingress_gap_pct)) begin
       act_valid = 1'b1;
       act_data = ingress_data[0];
       act_last = ingress_last[0];
@@ -624,6 +724,12 @@ module mcast_tb;
             end
             2: begin
               if (cycle % consume_period[n] == 0) begin
+                core_used[n]--;
+                core_pending[n]++;
+              end
+            end
+            4: begin
+              if (cycle < pause_from[n] || cycle >= pause_to[n]) begin
                 core_used[n]--;
                 core_pending[n]++;
               end
@@ -862,6 +968,7 @@ module mcast_tb;
   bit bist_select_shadow = 1'b0;
   bit scan_mode_shadow = 1'b0;
   bit tap_checked = 1'b0;
+  int tap_update_cycle = -1;                 // clk cycle of the last tck edge that left Update-DR
 
   function automatic tap_state_t tap_next(input tap_state_t state, input logic select);
     case (state)
@@ -892,6 +999,7 @@ module mcast_tb;
       if (tap_checked && tdo_en !== (tap_state == TAP_SHIFT_DR || tap_state == TAP_SHIFT_IR)) begin
         fail($sformatf("tdo_en is %b in TAP state %0d", tdo_en, tap_state));
       end
+      if (tap_state == TAP_UPDATE_DR) tap_update_cycle = cycle;
       tap_state <= tap_next(tap_state, tms);
     end
   end
@@ -1012,6 +1120,28 @@ module mcast_tb;
     tap_dr(1, {63'h0, value}, out);
     if (out[0] !== scan_mode_shadow) fail($sformatf("SCAN_MODE captured %b, expected %b", out[0], scan_mode_shadow));
     scan_mode_shadow = value;
+  endtask
+
+  // BIST_START loaded with 1 up to Pause-DR, so that its update can be timed against the clk domain
+  task automatic tap_bist_pause();
+    logic captured;
+    logic unused;
+    tap_ir(IR_BIST_START);
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    tap_step(1'b1, 1'b1, captured);
+    tap_step(1'b0, 1'b0, unused);
+    if (captured !== bist_select_shadow) fail($sformatf("BIST_START captured %b, expected %b", captured, bist_select_shadow));
+  endtask
+
+  // Exit2-DR, Update-DR, and the update at the third rising tck edge
+  task automatic tap_pause_update();
+    logic unused;
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    bist_select_shadow = 1'b1;
   endtask
 
   // SEQUENCE HELPERS
@@ -1394,59 +1524,574 @@ module mcast_tb;
     check_counters();
   endtask
 
-  // Runs of RATE_TILES tiles of one length with act_valid high throughout and every core freeing each
-  // flit as it arrives, so only the set hand-off can hold ingress back. The span runs from the edge
-  // that takes the run's first group to the edge that takes its last, both counted, and the rate is
-  // the run's groups over its span.
-  function automatic int allowed_span(input int groups, input int tiles);
-    int loss;
-    loss = groups >= FULL_RATE_GROUPS ? 0 : SWITCH_LOSS_CYCLES;
-    return tiles * groups + (tiles - 1) * loss;
+  // SET SWITCH SCHEDULE
+  // The cycles of a part of back-to-back tiles from two EMPTY sets, with act_valid high throughout, every
+  // core freeing each flit as it arrives and nothing stopping the reader. They count from the cycle in
+  // which the part's first group is taken. A tile's first group follows the previous close, and from the
+  // third tile on it also waits for the drain of its set to start and to have at most four reads left. A
+  // drain starts FILL_TO_READ cycles after its close, and not before the cycle after the previous set's last
+  // read, or the one after that when the previous tile ends in a tail flit.
+  int part_take [MAX_PART];
+  int part_close [MAX_PART];
+  int part_read [MAX_PART];
+  int part_last [MAX_PART];
+  int part_first_flit [MAX_PART];
+  int part_last_flit [MAX_PART];
+
+  function automatic int larger(input int a, input int b);
+    return a > b ? a : b;
   endfunction
 
-  task automatic test_back_to_back();
-    int lengths [4] = '{1, 2, 16, 64};
+  function automatic void schedule_part(input int first, input int count);
+    int t;
+    for (int i = 0; i < count; i++) begin
+      t = first + i;
+      part_take[i] = i == 0 ? 0 : part_close[i - 1] + 1;
+      if (i >= 2) begin
+        part_take[i] = larger(part_take[i], larger(part_read[i - 2], part_last[i - 2] - (READY_READS_LEFT - 1)) + 1);
+      end
+      part_close[i] = part_take[i] + tile_packets[t] - 1;
+      part_read[i] = part_close[i] + FILL_TO_READ;
+      if (i >= 1) begin
+        part_read[i] = larger(part_read[i], part_last[i - 1] + 1 + (tile_two_last[t - 1] ? 1 : 0));
+      end
+      part_last[i] = part_read[i] + tile_packets[t] - 1;
+      part_first_flit[i] = part_read[i] + tile_first_index[t] + READ_TO_FLIT;
+      part_last_flit[i] = part_last[i] + READ_TO_FLIT + (tile_two_last[t] ? 1 : 0);
+    end
+  endfunction
+
+  // Compares a part with its schedule. Takes are counted in the cycle of the handshake, one before the
+  // edge at which the bench records them, and flits in the cycle in which they are on the link.
+  task automatic check_part(input int first, input int count, input string label, output int ingress_span, output int port_span);
+    int origin;
+    int t;
+    int first_sent;
+    int last_sent;
+    int drain;
+    origin = tile_take[first] - 1;
+    schedule_part(first, count);
+    first_sent = -1;
+    last_sent = -1;
+    for (int i = 0; i < count; i++) begin
+      t = first + i;
+      if (tile_take[t] - 1 - origin != part_take[i]) begin
+        fail($sformatf("%s, tile %0d of %0d groups: first group taken in cycle %0d of the part, expected %0d",
+                       label, i, tile_packets[t], tile_take[t] - 1 - origin, part_take[i]));
+      end
+      if (tile_close[t] - 1 - origin != part_close[i]) begin
+        fail($sformatf("%s, tile %0d: closing group taken in cycle %0d of the part, expected %0d",
+                       label, i, tile_close[t] - 1 - origin, part_close[i]));
+      end
+      if (tile_mask[t] == 16'h0000) continue;
+      if (first_sent < 0) first_sent = i;
+      last_sent = i;
+      if (tile_first[t] < 0 || tile_end[t] < 0) begin
+        fail($sformatf("%s, tile %0d: no flits", label, i));
+        continue;
+      end
+      if (tile_first[t] - origin != part_first_flit[i]) begin
+        fail($sformatf("%s, tile %0d: first flit in cycle %0d of the part, expected %0d (drain start %0d, packet %0d completes it)",
+                       label, i, tile_first[t] - origin, part_first_flit[i], part_read[i], tile_first_index[t]));
+      end
+      if (tile_end[t] - origin != part_last_flit[i]) begin
+        fail($sformatf("%s, tile %0d: last flit in cycle %0d of the part, expected %0d (drain start %0d, tail flit %0d)",
+                       label, i, tile_end[t] - origin, part_last_flit[i], part_read[i], tile_two_last[t]));
+      end
+
+      // the requirement's bounds, counted from the drain start that the schedule gives
+      if (tile_first_index[t] <= 2 && tile_first[t] - origin - part_read[i] > FIRST_FLIT_LIMIT) begin
+        fail($sformatf("%s, tile %0d: first flit %0d cycles after the first read, limit %0d",
+                       label, i, tile_first[t] - origin - part_read[i], FIRST_FLIT_LIMIT));
+      end
+      drain = tile_end[t] - origin - part_read[i] + 1;
+      if (drain - tile_packets[t] > DRAIN_LIMIT) begin
+        fail($sformatf("%s, tile %0d: drain of %0d packets took %0d cycles, limit N + %0d", label, i, tile_packets[t], drain, DRAIN_LIMIT));
+      end
+    end
+
+    ingress_span = tile_close[first + count - 1] - tile_take[first] + 1;
+    if (ingress_span != part_close[count - 1] + 1) begin
+      fail($sformatf("%s: %0d tiles took %0d cycles at the ingress, expected %0d", label, count, ingress_span, part_close[count - 1] + 1));
+    end
+    port_span = 0;
+    if (first_sent >= 0) begin
+      port_span = tile_end[first + last_sent] - tile_first[first + first_sent] + 1;
+      if (port_span != part_last_flit[last_sent] - part_first_flit[first_sent] + 1) begin
+        fail($sformatf("%s: flits of tiles %0d to %0d took %0d cycles at the core ports, expected %0d",
+                       label, first_sent, last_sent, port_span, part_last_flit[last_sent] - part_first_flit[first_sent] + 1));
+      end
+    end
+  endtask
+
+  // A pair of tiles of N groups takes max(2N, N + 4) cycles of the set round trip, and max(2N + 2, N + 4)
+  // when each ends in a tail flit.
+  function automatic int pair_cycles(input int groups, input bit tail);
+    return larger(2 * groups + (tail ? 2 : 0), groups + 4);
+  endfunction
+
+  function automatic logic [127:0] shaped_group(input int nonzero);
+    logic [127:0] group;
+    int position;
+    int placed;
+    group = '0;
+    placed = 0;
+    while (placed < nonzero) begin
+      position = $urandom_range(GROUP_BYTES - 1, 0);
+      if (group[8*position +: 8] == 8'h00) begin
+        group[8*position +: 8] = 8'($urandom_range(255, 1));
+        placed++;
+      end
+    end
+    return group;
+  endfunction
+
+  // PART KINDS
+  localparam int PART_DENSE = 0;
+  localparam int PART_SHAPED = 1;            // every group with the same number of nonzero bytes
+  localparam int PART_ZERO_DENSE = 2;        // all-zero and dense tiles in turn
+  localparam int PART_ZERO_MASK = 3;         // dense tiles, every other one to a set whose mask is 0
+  localparam int PART_MIXED = 4;             // the tiles of MIXED_GROUPS
+
+  // Tiles shorter than the one before them, and a tile that ends in a tail flit followed by two tiles of
+  // one group, so that both sets are FULL with their first bitmap words held in one cycle. The reference
+  // model gives other take cycles here for a bound of three or five reads left, or a late release.
+  localparam int MIXED_TILES = 11;
+  localparam int MIXED_GROUPS [MIXED_TILES] = '{16, 4, 1, 1, 5, 1, 5, 4, 16, 3, 2};
+  localparam int MIXED_NONZERO [MIXED_TILES] = '{16, 8, 16, 16, 16, 16, 16, 16, 16, 16, 16};
+
+  // Parts of RATE_TILES tiles with act_valid high throughout and every core freeing each flit as it
+  // arrives, so that only the set hand-off holds ingress back. The rate is taken over tiles 2 to 7, three
+  // whole round trips of each set, and the spans of the whole part are checked against the schedule.
+  task automatic rate_part(input int kind, input int groups, input int nonzero, input string figure);
     int first;
-    int packets;
-    int span;
-    int allowed;
+    int count;
+    int ingress_span;
+    int port_span;
+    int window;
+    string label;
     string losses;
+    logic [15:0] masks [2];
+    count = kind == PART_MIXED ? MIXED_TILES : RATE_TILES;
+    wait_drained();
+    if (kind == PART_ZERO_MASK) begin
+      masks[fill_set] = 16'hFFFF;
+      masks[fill_set ^ 1] = 16'h0000;
+      write_masks(masks[0], masks[1]);
+    end
+    first = tiles_closed;
+    check_contiguous = kind == PART_DENSE || kind == PART_ZERO_MASK;
+    for (int t = 0; t < count; t++) begin
+      case (kind)
+        PART_SHAPED: begin
+          for (int g = 0; g < groups; g++) queue_group(shaped_group(nonzero), g == groups - 1);
+        end
+        PART_MIXED: begin
+          for (int g = 0; g < MIXED_GROUPS[t]; g++) queue_group(shaped_group(MIXED_NONZERO[t]), g == MIXED_GROUPS[t] - 1);
+        end
+        PART_ZERO_DENSE: queue_tile(groups, t % 2 == 0 ? 0 : 100, 1'b1);
+        default: queue_tile(groups, 100, 1'b1);
+      endcase
+    end
+    wait_drained();
+    check_contiguous = 1'b0;
+    for (int t = first; t < tiles_closed; t++) begin
+      if (tile_mask[t] != 16'h0000) check_tile_timing(t, t == first);
+    end
+    case (kind)
+      PART_SHAPED: label = $sformatf("tiles of %0d groups of %0d-byte packets", groups, nonzero + 2);
+      PART_ZERO_DENSE: label = $sformatf("all-zero and dense tiles of %0d groups", groups);
+      PART_ZERO_MASK: label = $sformatf("tiles of %0d groups, every other one with mask 0", groups);
+      PART_MIXED: label = "tiles of mixed lengths";
+      default: label = $sformatf("dense tiles of %0d groups", groups);
+    endcase
+    check_part(first, count, label, ingress_span, port_span);
+
+    losses = "";
+    for (int t = first + 1; t < tiles_closed; t++) begin
+      losses = {losses, $sformatf(" %0d", tile_take[t] - tile_close[t - 1] - 1)};
+    end
+    $display("- %s: idle cycles before each tile's first group:%s", label, losses);
+    $display("- %s: %0d tiles in %0d cycles at the ingress, flits in %0d cycles at the ports",
+             label, count, ingress_span, port_span);
+
+    if (figure != "") begin
+      window = tile_take[first + 8] - tile_take[first + 2];
+      if (kind != PART_ZERO_DENSE && window != 3 * pair_cycles(groups, tile_two_last[first])) begin
+        fail($sformatf("%s: three round trips of each set took %0d cycles, expected 3 x %0d", label, window,
+                       pair_cycles(groups, tile_two_last[first])));
+      end
+      $display("FIGURE %s %0d", figure, 100 * 6 * groups / window);
+    end
+    if (kind == PART_ZERO_MASK) write_masks(16'hFFFF, 16'hFFFF);
+  endtask
+
+  // One call of rate_part, since the simulator copies a task into every place that calls it.
+  task automatic test_back_to_back();
+    int kinds [13] = '{PART_DENSE, PART_DENSE, PART_DENSE, PART_DENSE, PART_DENSE, PART_DENSE,
+                       PART_SHAPED, PART_SHAPED, PART_SHAPED, PART_SHAPED, PART_ZERO_MASK, PART_ZERO_DENSE, PART_MIXED};
+    int groups [13] = '{1, 2, 3, 4, 16, 64, 2, 4, 16, 64, 16, 16, 0};
+    int nonzero [13] = '{16, 16, 16, 16, 16, 16, 8, 8, 12, 9, 16, 16, 0};
+    string figure;
     set_cores(31, 0, 100, 1);
     start_up();
     write_masks(16'hFFFF, 16'hFFFF);
     set_enable(1'b1);
-    foreach (lengths[i]) begin
-      wait_drained();
-      first = tiles_closed;
-      first_take_cycle = -1;
-      check_contiguous = 1'b1;
-      for (int t = 0; t < RATE_TILES; t++) begin
-        queue_tile(lengths[i], 100, 1'b1);
-      end
-      wait_drained();
-      check_contiguous = 1'b0;
-      for (int t = first; t < tiles_closed; t++) begin
-        check_tile_timing(t, t == first);
-      end
+    foreach (kinds[i]) begin
+      case (kinds[i])
+        PART_DENSE: figure = $sformatf("back_to_back_rate_%0d_pct", groups[i]);
+        PART_SHAPED: figure = $sformatf("back_to_back_tail_rate_%0d_pct", groups[i]);
+        default: figure = "";
+      endcase
+      rate_part(kinds[i], groups[i], nonzero[i], figure);
 
-      // cycles lost at each switch, from the edges that take the closing groups
-      losses = "";
-      for (int t = first + 1; t < tiles_closed; t++) begin
-        losses = {losses, $sformatf(" %0d", tile_close[t] - tile_close[t - 1] - lengths[i])};
-      end
-      $display("- cycles lost at each switch:%s", losses);
-
-      packets = RATE_TILES * lengths[i];
-      span = last_take_cycle - first_take_cycle + 1;
-      allowed = allowed_span(lengths[i], RATE_TILES);
-      $display("- %0d tiles of %0d groups: %0d groups taken in %0d cycles, at most %0d allowed",
-               RATE_TILES, lengths[i], packets, span, allowed);
-      $display("FIGURE back_to_back_rate_%0d_pct %0d", lengths[i], 100 * packets / span);
-      if (span > allowed) begin
-        fail($sformatf("back-to-back tiles of %0d groups: %0d groups in %0d cycles, at most %0d allowed",
-                       lengths[i], packets, span, allowed));
+      // the sparse parts are there for their tail flits
+      if (kinds[i] == PART_SHAPED && !tile_two_last[tiles_closed - 1]) begin
+        fail($sformatf("tiles of %0d groups of %0d-byte packets do not end in a tail flit", groups[i], nonzero[i] + 2));
       end
     end
+    check_counters();
+  endtask
+
+  // HOLD
+  // Tile 0 of a trial goes to set A, which sends to cores 0 and 1, tile 1 to set B, which sends to core 0
+  // alone, and tile 2 is the next tile for A. Core 1 has a link of four credits and frees each flit as it
+  // arrives, except in two pauses. The first, early in tile 0, fills its packet FIFO, so that from then on
+  // the root issues to it only as credits come back. The second, of stop cycles, starts when core 0 has
+  // seen flit lead of tile 0 counted from its end, and stops the root and then the reader for as long.
+  // The trial returns the cycles of the hold of tile 2, which the monitor in cycle_step has checked.
+  localparam int HOLD_FIRST_GROUPS = 64;
+  localparam int HOLD_GROUPS = 16;
+  localparam int HOLD_FILL_PAUSE = 16;
+  localparam int LONG_HOLD = 24;
+  localparam int HOLD_SHORT_TRIALS = 38;     // stops of 1 and 3 cycles, from flit 6 to flit 24 before the end
+  localparam int HOLD_TRIALS = HOLD_SHORT_TRIALS + 6;
+
+  task automatic hold_trial(input int stop, input int lead, input bit read_sets, output int hold);
+    int first;
+    int set_a;
+    int seen;
+    int hold_start;
+    logic [15:0] masks [2];
+    logic [31:0] status;
+    logic [31:0] count_a;
+    logic [31:0] count_b;
+    int status_cycle;
+    int count_a_cycle;
+    int count_b_cycle;
+
+    wait_drained();
+    set_a = fill_set;
+    masks[set_a] = 16'h0003;
+    masks[set_a ^ 1] = 16'h0001;
+    write_masks(masks[0], masks[1]);
+    consume_mode[1] = 4;
+    pause_from[1] = 0;
+    pause_to[1] = 0;
+    first = tiles_closed;
+    seen = flits_seen[0];
+    queue_tile(HOLD_FIRST_GROUPS, 100, 1'b1);
+    for (int t = 1; t < 5; t++) queue_tile(HOLD_GROUPS, 100, 1'b1);
+
+    while (flits_seen[0] < seen + 1) @(negedge clk);
+    pause_from[1] = cycle;
+    pause_to[1] = cycle + HOLD_FILL_PAUSE;
+    while (flits_seen[0] < seen + HOLD_FIRST_GROUPS - lead) @(negedge clk);
+    pause_from[1] = cycle;
+    pause_to[1] = cycle + stop;
+
+    // COUNTn and STATUS inside a long hold
+    status_cycle = -1;
+    if (read_sets) begin
+      while (open_hold_start < 0 && tiles_closed < first + 3 && cycle < pause_to[1] + 20) @(negedge clk);
+      if (open_hold_start >= 0) begin
+        read_status(status);
+        status_cycle = read_taken_cycle;
+        axi_read(set_a == 0 ? ADDR_COUNT0 : ADDR_COUNT1, count_a);
+        count_a_cycle = read_taken_cycle;
+        axi_read(set_a == 0 ? ADDR_COUNT1 : ADDR_COUNT0, count_b);
+        count_b_cycle = read_taken_cycle;
+      end
+    end
+    wait_drained();
+    consume_mode[1] = 0;
+
+    hold = tile_hold_cycles[first + 2];
+    hold_start = tile_hold_start[first + 2];
+    $display("- hold trial, stop of %0d cycles at flit %0d from the end: tile 2 taken from cycle %0d, %0d groups before a hold of %0d cycles",
+             stop, lead, tile_take[first + 2], tile_early[first + 2], hold);
+    if (hold > 0 && tile_early[first + 2] != EARLY_GROUPS) begin
+      fail($sformatf("hold of %0d cycles after %0d groups of the next tile, expected %0d", hold, tile_early[first + 2], EARLY_GROUPS));
+    end
+    if (hold > stop) begin
+      fail($sformatf("hold of %0d cycles after a stop of %0d", hold, stop));
+    end
+
+    // the port loses the cycles of the hold and no more
+    if (hold > 0 && tile_close[first + 2] != hold_start + hold + HOLD_GROUPS - EARLY_GROUPS) begin
+      fail($sformatf("tile 2 of the hold trial closed at cycle %0d, its hold ended in cycle %0d", tile_close[first + 2], hold_start + hold - 1));
+    end
+
+    if (read_sets && hold >= LONG_HOLD) begin
+      if (status_cycle < 0) begin
+        fail("no read of the sets in the hold");
+      end else if (status_cycle - 1 < hold_start || count_b_cycle - 1 >= hold_start + hold) begin
+        fail($sformatf("the reads at cycles %0d to %0d missed the hold from %0d to %0d", status_cycle, count_b_cycle, hold_start, hold_start + hold - 1));
+      end else begin
+        if (status[5:0] !== {1'(set_a), 1'(set_a), set_a == 0 ? {SET_FULL, SET_DRAINING} : {SET_DRAINING, SET_FULL}}) begin
+          fail($sformatf("STATUS %h in the hold, expected set %0d DRAINING and set %0d FULL", status, set_a, set_a ^ 1));
+        end
+        if (count_a !== HOLD_FIRST_GROUPS) fail($sformatf("COUNT%0d reads %0d in the hold, expected the draining tile's %0d", set_a, count_a, HOLD_FIRST_GROUPS));
+        if (count_b !== HOLD_GROUPS) fail($sformatf("COUNT%0d reads %0d in the hold, expected %0d", set_a ^ 1, count_b, HOLD_GROUPS));
+      end
+    end
+  endtask
+
+  // ENABLE WINDOW
+  // CTRL.ENABLE is cleared offset cycles after six back-to-back tiles are queued, or before them when offset
+  // is negative. The first tile may be longer than the rest, so that a short tile's set is FULL while the
+  // reader still drains the other. Once the drain under way has finished, every tile is either sent in full or waits whole in
+  // a FULL set, the groups of an open tile are written to a FILLING set of their own, and no group waits at
+  // the packer input.
+  task automatic enable_trial(input int first_groups, input int groups, input int offset, output bit early);
+    int first;
+    int cleared;
+    int held [2];
+    logic [1:0] state [2];
+    logic [31:0] status;
+    logic [31:0] count;
+    wait_drained();
+    first = tiles_closed;
+    fork
+      begin
+        if (offset > 0) wait_cycles(offset);
+        set_enable(1'b0);
+        cleared = enable_change_cycle;
+      end
+      begin
+        if (offset < 0) wait_cycles(-offset);
+        for (int t = 0; t < 6; t++) queue_tile(t == 0 ? first_groups : groups, 100, 1'b1);
+      end
+    join
+    wait_cycles(60 + 2 * first_groups);
+
+    held[0] = -1;
+    held[1] = -1;
+    for (int t = first; t < tiles_closed; t++) begin
+      if (tile_first[t] >= 0 && tile_end[t] < 0) begin
+        fail($sformatf("ENABLE cleared at cycle %0d: tile %0d was not sent in full", cleared, t - first));
+      end
+      if (tile_first[t] < 0) begin
+        if (held[tile_set[t]] >= 0) fail($sformatf("two tiles wait in set %0d", tile_set[t]));
+        held[tile_set[t]] = t;
+      end
+    end
+    read_status(status);
+    for (int s = 0; s < 2; s++) begin
+      axi_read(s == 0 ? ADDR_COUNT0 : ADDR_COUNT1, count);
+      state[s] = status[2*s +: 2];
+      if (held[s] >= 0) begin
+        if (state[s] != SET_FULL || count != tile_packets[held[s]]) begin
+          fail($sformatf("ENABLE cleared at cycle %0d: set %0d reads state %0d with COUNT %0d, expected FULL with %0d",
+                         cleared, s, state[s], count, tile_packets[held[s]]));
+        end
+        if (tile_groups.size() > 0 && fill_set == s) begin
+          fail($sformatf("ENABLE cleared at cycle %0d: %0d groups of a new tile wait for set %0d, which holds a tile that cannot drain",
+                         cleared, tile_groups.size(), s));
+        end
+      end else if (tile_groups.size() > 0 && fill_set == s) begin
+        if (state[s] != 2'd1 || count != tile_groups.size()) begin
+          fail($sformatf("ENABLE cleared at cycle %0d: set %0d reads state %0d with COUNT %0d, expected FILLING with the %0d groups taken",
+                         cleared, s, state[s], count, tile_groups.size()));
+        end
+      end else if (state[s] != SET_EMPTY || count != 0) begin
+        fail($sformatf("ENABLE cleared at cycle %0d: set %0d reads state %0d with COUNT %0d, expected EMPTY", cleared, s, state[s], count));
+      end
+    end
+    set_enable(1'b1);
+    wait_drained();
+    check_counters();
+
+    // Up to the clear the tiles kept their schedule, which tells whether ENABLE first read 0 between three
+    // cycles before a drain start and that drain's last read, where the next tile of the set may be taken.
+    schedule_part(first, 6);
+    early = 1'b0;
+    for (int i = 0; i < 6; i++) begin
+      if (cleared >= tile_take[first] - 1 + part_read[i] - 3 && cleared <= tile_take[first] - 1 + part_last[i]) begin
+        early = 1'b1;
+      end
+    end
+  endtask
+
+  localparam int ENABLE_TRIALS = 20;         // offsets of -6 to 13 cycles
+
+  // MASK SAMPLE
+  // A write to the mask of the set that a cold tile fills lands at the edge that ends the tile's first
+  // read cycle, FILL_TO_READ cycles after its close, or at the edge before. The first drain takes the old
+  // value in the first case and the new one in the second.
+  localparam logic [15:0] MASK_OLD = 16'h000F;
+  localparam logic [15:0] MASK_NEW = 16'h00F0;
+  localparam int MASK_GROUPS = 8;
+
+  task automatic mask_trial(input int offset, input bit delay, output int landed);
+    int first;
+    int set_index;
+    int close;
+    int planned;
+    int sample;
+    wait_drained();
+    set_index = fill_set;
+    axi_write(set_index == 0 ? ADDR_MASK0 : ADDR_MASK1, {16'h0, MASK_OLD});
+    defer_masks = 1'b1;
+    first = tiles_closed;
+    wait_cycles(delay);
+    queue_tile(MASK_GROUPS, 100, 1'b1);
+    while (open_take < 0 && tiles_closed == first) @(negedge clk);
+    close = open_take + MASK_GROUPS - 1;
+    sample = close + FILL_TO_READ;              // edge that ends the first read cycle
+    planned = sample + offset;
+    if (planned % 2 != 0) planned--;
+    // the slave answers valids seen at one axi_clk edge with ready at the next
+    while (cycle < planned - 5) @(negedge clk);
+    axi_write(set_index == 0 ? ADDR_MASK0 : ADDR_MASK1, {16'h0, MASK_NEW});
+    defer_masks = 1'b0;
+    landed = write_taken_cycle - sample;
+    if (tile_close[first] != close) fail($sformatf("mask trial: tile closed at cycle %0d, expected %0d", tile_close[first], close));
+    if (deferred_tile != first) begin
+      fail("mask trial: the tile had not closed when its mask was written");
+      finish_run();
+    end
+    assign_deferred(landed >= 0 ? MASK_OLD : MASK_NEW);
+    $display("- mask write %0d cycles after the sample edge: first drain expects %s", landed, landed >= 0 ? "the old mask" : "the new one");
+    wait_drained();
+  endtask
+
+  // BIST AGAINST A CLAIM
+  // The groups of a new tile are offered from ahead cycles before the cycle in which CTRL.ENABLE first
+  // reads 0, so that ahead + 1 of them are taken, and a BIST request follows about lag cycles after that
+  // cycle. The tile has claimed its set or is FILLING it, so the request must be refused and the groups
+  // stored. The update leaves Pause-DR three rising tck edges after tap_pause_update starts, 60 ns or 66
+  // cycles, and the request reaches the core three to four cycles later.
+  localparam int BIST_CLAIM_GROUPS = 6;
+
+  task automatic bist_claim_trial(input int ahead, input int lag, output int offset);
+    int first;
+    int raise_at;
+    int cleared;
+    logic [31:0] status;
+    logic [31:0] count;
+    wait_drained();
+    first = tiles_closed;
+    tap_bist_pause();
+    raise_at = cycle + 66 + 3 - lag - 4;
+    raise_at -= raise_at % 2;
+    fork
+      tap_pause_update();
+      begin
+        while (cycle < raise_at - 1) @(negedge clk);
+        ingress_from = raise_at + 4 - ahead;
+        queue_tile(BIST_CLAIM_GROUPS, 100, 1'b1);
+        set_enable(1'b0);
+        cleared = enable_change_cycle;
+      end
+    join
+    wait_cycles(12);
+    offset = tap_update_cycle - cleared;
+    read_status(status);
+    axi_read(fill_set == 0 ? ADDR_COUNT0 : ADDR_COUNT1, count);
+    $display("- BIST requested with the tck update %0d cycles after ENABLE first read 0, %0d groups taken", offset, tile_groups.size());
+    if (status[6] !== 1'b0) begin
+      fail($sformatf("BIST granted with %0d groups of a tile taken, the update %0d cycles after ENABLE first read 0", tile_groups.size(), offset));
+    end
+    expect_read(ADDR_ERROR, 32'h2, 32'h2);
+    if (tile_groups.size() != ahead + 1) begin
+      fail($sformatf("%0d groups taken around the cycle in which ENABLE first read 0, expected %0d", tile_groups.size(), ahead + 1));
+    end
+    if (status[2*fill_set +: 2] != 2'd1 || count != tile_groups.size()) begin
+      fail($sformatf("after a refused BIST start set %0d reads state %0d with COUNT %0d, expected FILLING with %0d",
+                     fill_set, status[2*fill_set +: 2], count, tile_groups.size()));
+    end
+    tap_bist_select(1'b0);
+    clear_errors();
+    ingress_from = 0;
+    set_enable(1'b1);
+    wait_drained();
+    check_counters();
+  endtask
+
+  // Trials of kind 0 use tiles of one group, kind 1 of four groups, and kind 2 one of sixteen groups and
+  // then tiles of one group.
+  task automatic test_switch();
+    int kind;
+    int near;
+    int offset;
+    int hold;
+    int stop;
+    int lead;
+    int seen_short;
+    int seen_three;
+    int seen_long;
+    bit early;
+    int early_trials;
+    int landed;
+    bit [3:0] edges;
+    set_cores(31, 0, 100, 1);
+    core_depth[1] = 4;
+    start_up();
+    set_enable(1'b1);
+
+    // root stops inside the last three reads
+    seen_short = 0;
+    seen_three = 0;
+    seen_long = 0;
+    for (int trial = 0; trial < HOLD_TRIALS; trial++) begin
+      stop = trial < HOLD_SHORT_TRIALS ? (trial % 2 == 0 ? 1 : 3) : 48;
+      lead = trial < HOLD_SHORT_TRIALS ? 6 + trial / 2 : 8 + 3 * (trial - HOLD_SHORT_TRIALS);
+      hold_trial(stop, lead, stop == 48, hold);
+      if (stop == 1 && hold == 1) seen_short++;
+      if (stop == 3 && hold == 3) seen_three++;
+      if (stop == 48 && hold >= LONG_HOLD) seen_long++;
+    end
+    $display("- holds of 1, 3 and at least %0d cycles in %0d, %0d and %0d trials", LONG_HOLD, seen_short, seen_three, seen_long);
+    if (seen_short == 0 || seen_three == 0 || seen_long == 0) begin
+      fail($sformatf("no hold of 1, 3 or many cycles: %0d, %0d and %0d trials", seen_short, seen_three, seen_long));
+    end
+    consume_mode[1] = 0;
+    write_masks(16'hFFFF, 16'hFFFF);
+
+    // ENABLE cleared around the early take of the next tile's first group
+    for (int trial = 0; trial < 3 * ENABLE_TRIALS; trial++) begin
+      kind = trial / ENABLE_TRIALS;
+      if (trial % ENABLE_TRIALS == 0) early_trials = 0;
+      enable_trial(kind == 2 ? 16 : kind == 1 ? 4 : 1, kind == 1 ? 4 : 1, trial % ENABLE_TRIALS - 6, early);
+      if (early) early_trials++;
+      if (trial % ENABLE_TRIALS == ENABLE_TRIALS - 1) begin
+        $display("- ENABLE cleared in the early window in %0d of %0d trials of kind %0d", early_trials, ENABLE_TRIALS, kind);
+        if (early_trials == 0) fail($sformatf("ENABLE never cleared inside the early window in trials of kind %0d", kind));
+      end
+    end
+
+    // a mask write at the sample edge and around it
+    edges = '0;
+    for (int trial = 0; trial < 8; trial++) begin
+      mask_trial(trial % 4 == 2 ? -1 : trial % 4 == 3 ? 1 : 0, trial % 2, landed);
+      if (landed >= -2 && landed <= 1) edges[landed + 2] = 1'b1;
+    end
+    if (!edges[2] || !edges[1]) fail($sformatf("no mask write landed at the sample edge and the one before: %b", edges));
+
+    // BIST requests just after ENABLE is cleared, against a tile that has taken its set
+    tap_reset();
+    near = 0;
+    for (int trial = 0; trial < 27; trial++) begin
+      bist_claim_trial(trial % 3, trial / 3 - 2, offset);
+      if (offset >= -2 && offset <= 2) near++;
+    end
+    $display("- BIST requested within one to five cycles of the clear in %0d of 27 trials", near);
+    if (near == 0) fail("no BIST request came within five cycles of CTRL.ENABLE cleared");
+    write_masks(16'hFFFF, 16'hFFFF);
+    queue_tile(8, 100, 1'b1);
+    queue_tile(8, 100, 1'b1);
+    wait_drained();
     check_counters();
   endtask
 
@@ -2029,6 +2674,7 @@ module mcast_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", period_ns));
+    void'($value$plusargs("max_errors=%d", error_limit));
     void'($urandom(seed));
     mask_shadow[0] = '0;
     mask_shadow[1] = '0;
@@ -2040,6 +2686,8 @@ module mcast_tb;
       consume_pct[n] = 100;
       consume_period[n] = 1;
       extra_credits[n] = 0;
+      pause_from[n] = 0;
+      pause_to[n] = 0;
       release_one[n] = 1'b0;
       flit_due[n] = 0;
       core_ready_seen[n] = 1'b0;
@@ -2053,6 +2701,7 @@ module mcast_tb;
       "slow": test_slow();
       "short": test_short();
       "back_to_back": test_back_to_back();
+      "switch": test_switch();
       "latency": test_latency();
       "limits": test_limits();
       "reset": test_reset();
