@@ -7,6 +7,52 @@ synth = "build/top/synth/mcast_top.v"
 def = "build/top/orfs/results/asap7/mcast_top/base/7_eco.def"
 gds = "build/top/orfs/results/asap7/mcast_top/base/7_eco.gds"
 
+# RATE GOALS
+# Back-to-back tiles in the bench's back_to_back run, from the specification's
+# rate table: one group a cycle from four groups up, 2N / max(2N, N + 4)
+# below, and 2N / max(2N + 2, N + 4) for tiles that end in a tail flit, each
+# rounded down to the whole percent that the bench prints. The drain overhead
+# goal stands in the locked limits.
+[[goal]]
+figure = "bench_back_to_back_rate_1_pct"
+min = 40
+
+[[goal]]
+figure = "bench_back_to_back_rate_2_pct"
+min = 66
+
+[[goal]]
+figure = "bench_back_to_back_rate_3_pct"
+min = 85
+
+[[goal]]
+figure = "bench_back_to_back_rate_4_pct"
+min = 100
+
+[[goal]]
+figure = "bench_back_to_back_rate_16_pct"
+min = 100
+
+[[goal]]
+figure = "bench_back_to_back_rate_64_pct"
+min = 100
+
+[[goal]]
+figure = "bench_back_to_back_tail_rate_2_pct"
+min = 66
+
+[[goal]]
+figure = "bench_back_to_back_tail_rate_4_pct"
+min = 80
+
+[[goal]]
+figure = "bench_back_to_back_tail_rate_16_pct"
+min = 94
+
+[[goal]]
+figure = "bench_back_to_back_tail_rate_64_pct"
+min = 98
+
 # MODES
 [[mode]]
 name = "func"
