@@ -710,6 +710,16 @@ def test_back_to_back_rates():
             assert tile.drain_start >= previous.last_read + 1
 
 
+def test_unequal_lengths():
+    # The port waits max(0, 4 - NB, NA - NB) cycles for A after B's tile.
+    for groups_a in range(1, 20):
+        for groups_b in range(1, 20):
+            tiles = [switch_tiles(1, groups_a)[0], switch_tiles(1, groups_b)[0], switch_tiles(1, 4)[0]]
+            timings = SetSwitch(tiles).run()
+            wait = timings[2].first_take - timings[1].close - 1
+            assert wait == max(0, 4 - groups_b, groups_a - groups_b), (groups_a, groups_b, wait)
+
+
 def test_tail_ending_rates():
     table = {2: 66.7, 3: 75.0, 4: 80.0, 16: 94.1, 64: 98.5}
     nonzero = {2: 8, 3: 11, 4: 8, 16: 12, 64: 9}
