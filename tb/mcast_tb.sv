@@ -1726,6 +1726,66 @@ module mcast_tb;
     if (kind == PART_ZERO_MASK) write_masks(16'hFFFF, 16'hFFFF);
   endtask
 
+  // STALL
+  // Every core frees no flit for STALL_CYCLES from the first flit of tile 2 of STALL_TILES dense tiles. The
+  // first 28 or so of those cycles use up the credits of its 31-flit buffer, the rest stall the link, and
+  // each core's FIFO then holds a backlog when the cores run again. The reader then idles one more
+  // cycle at a set switch until the backlog has drained, at most FIFO_DEPTH - 6 switches. A tile at full
+  // rate has its first flit FILL_TO_READ + READ_TO_FLIT + k cycles after the cycle of its closing group, and
+  // of the tiles taken after the stall, every one from the (FIFO_DEPTH - 5)th on must again be on time. The
+  // last idle cycle delays the take of the tile after it, so the port must take them back to back from the
+  // (FIFO_DEPTH - 4)th on.
+  localparam int STALL_TILES = 16;
+  localparam int STALL_GROUPS = 16;
+  localparam int STALL_CYCLES = 60;
+
+  task automatic stall_part();
+    int first;
+    int resume;
+    int after;
+    int late;
+    int worst;
+    string lateness;
+    wait_drained();
+    first = tiles_closed;
+    check_contiguous = 1'b0;
+    for (int t = 0; t < STALL_TILES; t++) queue_tile(STALL_GROUPS, 100, 1'b1);
+    while (tiles_closed < first + 3 || tile_first[first + 2] < 0) @(negedge clk);
+    for (int n = 0; n < NUM_CORES; n++) begin
+      consume_mode[n] = 4;
+      pause_from[n] = cycle;
+      pause_to[n] = cycle + STALL_CYCLES;
+    end
+    resume = cycle + STALL_CYCLES;
+    wait_drained();
+    for (int n = 0; n < NUM_CORES; n++) consume_mode[n] = 0;
+
+    after = 0;
+    worst = 0;
+    lateness = "";
+    for (int t = first; t < tiles_closed; t++) begin
+      late = tile_first[t] - (tile_close[t] - 1 + FILL_TO_READ + READ_TO_FLIT + tile_first_index[t]);
+      lateness = {lateness, $sformatf(" %0d", late)};
+      if (tile_take[t] <= resume) continue;
+      after++;
+      if (late > worst) worst = late;
+      if (late > FIFO_DEPTH - 5) begin
+        fail($sformatf("tile %0d after a stall: first flit %0d cycles late, more than a full backlog", t - first, late));
+      end
+      if (after > FIFO_DEPTH - 6 && late != 0) begin
+        fail($sformatf("tile %0d after a stall of %0d cycles: first flit %0d cycles late at the %0dth tile after it",
+                       t - first, STALL_CYCLES, late, after));
+      end
+      if (after > FIFO_DEPTH - 5 && tile_take[t] != tile_close[t - 1] + 1) begin
+        fail($sformatf("tile %0d after a stall of %0d cycles: first group taken %0d cycles after the previous close",
+                       t - first, STALL_CYCLES, tile_take[t] - tile_close[t - 1]));
+      end
+    end
+    $display("- stall of %0d cycles: first flits late by%s cycles, %0d tiles taken after it", STALL_CYCLES, lateness, after);
+    if (after <= FIFO_DEPTH - 6) fail($sformatf("only %0d tiles taken after the stall", after));
+    if (worst == 0) fail("the stall left no backlog: no tile taken after it was late");
+  endtask
+
   // One call of rate_part, since the simulator copies a task into every place that calls it.
   task automatic test_back_to_back();
     int kinds [13] = '{PART_DENSE, PART_DENSE, PART_DENSE, PART_DENSE, PART_DENSE, PART_DENSE,
@@ -1750,6 +1810,7 @@ module mcast_tb;
         fail($sformatf("tiles of %0d groups of %0d-byte packets do not end in a tail flit", groups[i], nonzero[i] + 2));
       end
     end
+    stall_part();
     check_counters();
   endtask
 
@@ -1850,10 +1911,11 @@ module mcast_tb;
   // ENABLE WINDOW
   // CTRL.ENABLE is cleared offset cycles after six back-to-back tiles are queued, or before them when offset
   // is negative. The first tile may be longer than the rest, so that a short tile's set is FULL while the
-  // reader still drains the other. Once the drain under way has finished, every tile is either sent in full or waits whole in
+  // reader still drains the other, and the groups may have nonzero bytes fewer than 16, so that each tile
+  // ends in a tail flit and the reader idles a cycle before the next drain. Once the drain under way has finished, every tile is either sent in full or waits whole in
   // a FULL set, the groups of an open tile are written to a FILLING set of their own, and no group waits at
   // the packer input.
-  task automatic enable_trial(input int first_groups, input int groups, input int offset, output bit early);
+  task automatic enable_trial(input int first_groups, input int groups, input int nonzero, input int offset, output bit early);
     int first;
     int cleared;
     int held [2];
@@ -1870,7 +1932,11 @@ module mcast_tb;
       end
       begin
         if (offset < 0) wait_cycles(-offset);
-        for (int t = 0; t < 6; t++) queue_tile(t == 0 ? first_groups : groups, 100, 1'b1);
+        for (int t = 0; t < 6; t++) begin
+          for (int g = 0; g < (t == 0 ? first_groups : groups); g++) begin
+            queue_group(shaped_group(nonzero), g == (t == 0 ? first_groups : groups) - 1);
+          end
+        end
       end
     join
     wait_cycles(60 + 2 * first_groups);
@@ -2019,8 +2085,9 @@ module mcast_tb;
     check_counters();
   endtask
 
-  // Trials of kind 0 use tiles of one group, kind 1 of four groups, and kind 2 one of sixteen groups and
-  // then tiles of one group.
+  // ENABLE trials of kind 0 use dense tiles of one group, kind 1 of four groups, kind 2 one of sixteen
+  // groups and then tiles of one group, and kind 3 tiles of two groups of 10-byte packets, which end in a
+  // tail flit.
   task automatic test_switch();
     int kind;
     int near;
@@ -2060,10 +2127,11 @@ module mcast_tb;
     write_masks(16'hFFFF, 16'hFFFF);
 
     // ENABLE cleared around the early take of the next tile's first group
-    for (int trial = 0; trial < 3 * ENABLE_TRIALS; trial++) begin
+    for (int trial = 0; trial < 4 * ENABLE_TRIALS; trial++) begin
       kind = trial / ENABLE_TRIALS;
       if (trial % ENABLE_TRIALS == 0) early_trials = 0;
-      enable_trial(kind == 2 ? 16 : kind == 1 ? 4 : 1, kind == 1 ? 4 : 1, trial % ENABLE_TRIALS - 6, early);
+      enable_trial(kind == 2 ? 16 : kind == 3 ? 2 : kind == 1 ? 4 : 1, kind == 3 ? 2 : kind == 1 ? 4 : 1,
+                   kind == 3 ? 8 : GROUP_BYTES, trial % ENABLE_TRIALS - 6, early);
       if (early) early_trials++;
       if (trial % ENABLE_TRIALS == ENABLE_TRIALS - 1) begin
         $display("- ENABLE cleared in the early window in %0d of %0d trials of kind %0d", early_trials, ENABLE_TRIALS, kind);
