@@ -560,6 +560,23 @@ and tags. In addition it takes these positions:
 * Backpressure and slow cores change when flits come, never which flits or
   their order.
 
-``python3 model/mcast_ref.py --self-test`` runs 13 checks of hand-worked
-cases. It was seen to fail (12 passed, 1 failed) on a copy with a wrong
-packet layout, which was not kept.
+The model also steps the set switch one cycle at a time, for back-to-back
+tiles with ``act_valid`` high throughout: the ``act_ready`` register with
+the claim and both take rules, the ingress register, compactor stage and
+packer input with the hold, the set states, and the reader with the
+tail-mark idle cycle. Tags and counts start at a tile's first packer write,
+and cycle 0 of a drain is its first value read. The root is an input that
+can stop the reader in chosen cycles, and ``CTRL.ENABLE`` a function of the
+cycle. The root credits, and with them the backlog cycle after a stall, are
+left out. ``--switch N`` prints the cycles of nine tiles of *N* groups
+(``--nonzero`` and ``--tiles`` change the part).
+
+``python3 model/mcast_ref.py --self-test`` runs 25 checks. Thirteen are
+hand-worked cases of the flit streams. The others derive the rate table and
+the rates of tail-ending tiles from the cycle model, the stop table, the
+ENABLE window, the tags at the first write and the wait for unequal lengths,
+and hold the testbench's closed form of a part's schedule to the cycle model
+over 230 parts. It was seen to fail (12 passed, 1 failed) on a copy with a
+wrong packet layout, 4 of 25 on a copy that takes the next tile's first
+group with three reads left, and 2 of 25 on one without the tail-mark idle
+cycle. None of these copies was kept.

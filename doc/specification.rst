@@ -1239,16 +1239,17 @@ count.
 Verification
 ------------
 
-A reference model gives the expected flit stream of each core, and the
-flow-control protocol and the set hand-off are model-checked (below). The
-self-checking testbench is written from this note and the Interface note, not
-from the RTL. Its workload run is the peak load above and gives the activity
-for power. The runs that cover each review finding are listed in the Design
-review.
+A reference model gives the expected flit stream of each core and the cycles
+of back-to-back tiles, and the flow-control protocol and the set hand-off are
+model-checked (below). The self-checking testbench is written from this note
+and the Interface note, not from the RTL. Its workload run is the peak load
+above and gives the activity for power. The runs that cover each review
+finding are listed in the Design review.
 
-Each bench run is one plusarg set of ``designs/mcast_top.json``. All ten
-passed in Verilator on the RTL and bench of f886674 (``make bench``), with the
-same counts and figures as on 73ff41a:
+Each bench run is one plusarg set of ``designs/mcast_top.json``. All twelve
+passed in Verilator on the RTL of eb1fb59 with the bench of fad2fa5
+(``make bench``, run bench-eb1fb59 of the run record *Back-to-back tile
+rate*):
 
 .. list-table::
    :header-rows: 1
@@ -1261,45 +1262,65 @@ same counts and figures as on 73ff41a:
      - 49,152
      - ``drain_overhead_cycles`` 8
    * - ``+test=random +seed=1``
-     - 28,068
+     - 20,435
      -
    * - ``+test=random +seed=2``
-     - 17,105
+     - 30,733
      -
    * - ``+test=slow``
-     - 840
+     - 839
      -
    * - ``+test=short``
-     - 11,232
-     - ``short_tile_rate_64_pct`` 97, ``short_tile_rate_16_pct`` 91
+     - 11,266
+     - ``short_tile_rate_64_pct`` 100, ``short_tile_rate_16_pct`` 100
    * - ``+test=back_to_back``
-     - 1,176
-     - ``back_to_back_rate_N_pct`` 36, 52, 90, 97 for *N* = 1, 2, 16, 64
+     - 28,784
+     - ``back_to_back_rate_N_pct`` 40, 66, 85, 100, 100, 100 for *N* = 1, 2,
+       3, 4, 16, 64; ``back_to_back_tail_rate_N_pct`` 66, 80, 94, 98 for
+       *N* = 2, 4, 16, 64
+   * - ``+test=switch``
+     - 31,176
+     -
    * - ``+test=latency``
      - 184
      -
    * - ``+test=limits``
-     - 10,714
+     - 10,698
      -
    * - ``+test=reset``
-     - 15,033
+     - 14,896
      -
    * - ``+test=tap``
-     - 8,000
+     - 8,048
      -
    * - ``+test=registers``
      - 90
      -
 
-Short tiles run below the ingress rate, at *N* / (*N* + 2) in steady state
-(see Rate of back-to-back tiles). The short run counts eight tiles from the
-first flit of the first to the last flit of the last. Three lossy switches
-(12 cycles) inside that window give 512 / 524 and 128 / 140, which it reads as
-97% for 64 groups and 91% for 16 (89% on the RTL of 8e6face). ``make bench``
-on the RTL of 5661dfa gave the same two figures again at commit df4e5cc. The
-back-to-back run stores nine tiles of each length from two EMPTY sets, so its
-losses come in whole pairs of switches, and it fails when a tile length loses
-more than two cycles a switch.
+The back-to-back run derives the cycle of every take, first read and flit of
+its tiles from the rules of Rate of back-to-back tiles and fails on any that
+is off. Its parts are nine tiles of 1, 2, 3, 4, 16 and 64 dense groups, nine
+tiles of 2, 4, 16 and 64 groups that each end in a tail flit, a part with
+every other set's mask zero, one of all-zero and dense tiles in turn, and one
+of mixed lengths with shorter tiles after longer ones. Each figure is taken
+over tiles 2 to 7 of its part, three round trips of each set, so it is the
+table's rate rounded down, and the rate goals of the sign-off configuration
+hold it there. At a core port, nine dense tiles of *N* ≥ 4 groups take
+exactly 9\ *N* cycles from the first flit to the last, which an ingress
+buffer could not hide. A last part stalls every core for 60 cycles and
+requires every tile from the seventh after the stall to reach the port on
+time again (see After a stall).
+
+The switch run stops the root inside the last reads of a set while the next
+tile's first groups are taken early, for 1, 3 and 48 cycles, and checks the
+hold, ``STATUS`` and ``COUNTn`` inside it. It also clears ``CTRL.ENABLE``
+around the early take, lands a mask write at the edge at which the set
+samples its mask and beside it, and times a BIST start against a tile that
+has just taken its set, which must be refused.
+
+On the RTL of release 1.0 (run bench-1.0) the back-to-back and switch runs
+fail, with back-to-back figures of 33, 50, 60, 66, 88 and 96 for the six dense
+lengths, and the other ten pass.
 
 Protocol models
 ~~~~~~~~~~~~~~~
