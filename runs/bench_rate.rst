@@ -173,6 +173,16 @@ ENABLE trials passed. The other ten runs pass. The first-flit and drain
 bounds of the rate run also fail there, because they count from the first
 read that the new rules derive, a cycle before release 1.0's.
 
+Sign-off's bench, coverage and mutant checks passed at both levels on the
+same RTL and bench (``signoff run signoff/mcast_top.toml --only
+bench,coverage,mutants -j 3``, 8 min): 16 bench items, 100% of lines and
+branches, 29 of 30 mutants and 19 of 20 in control logic at the top, with the
+survivors listed in the record *Surviving mutants of release-2*. A second run with ``--only bench,goals`` judged the goals: the ten rate
+goals and ``bench_drain_overhead_cycles`` passed, and ``die_area_um2``
+failed for want of a layout in that run, as it must. The
+tile's configuration does not run ``+test=back_to_back`` or
+``+test=switch``.
+
 Planted faults
 --------------
 

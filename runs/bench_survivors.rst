@@ -155,3 +155,38 @@ Not run: coverage, the gate-level runs and the four-state bench runs. The
 new part of the short run adds stimulus only, so it cannot lower coverage,
 but that was not measured. The run table in the specification's
 Verification section still gives the counts of an older commit.
+
+Survivors of the set switch
+---------------------------
+
+Sign-off with ``--only bench,coverage,mutants -j 3`` on the RTL of eb1fb59
+and the bench of fad2fa5 passed at both levels (output in
+``build/so_eb1fb59`` and ``build/so_tile_eb1fb59``, 8 min and 3 min):
+
+============================ ==========================
+Check                        Commit fad2fa5, RTL eb1fb59
+============================ ==========================
+mcast_top, lines, branches   100%, 100%
+mcast_top, all               96.7% (29 of 30)
+mcast_top, control           95% (19 of 20)
+mcast_tile, lines, branches  100%, 100%
+mcast_tile, all              100% (30 of 30)
+mcast_tile, control          95% (19 of 20)
+Survivors                    13, 102 (top), 94 (tile)
+============================ ==========================
+
+Survivors 13 and 94 are the two above. Survivor 102 is new::
+
+    note: survivor 102 (control): rtl/mcast_reader.sv:303: u_reader.queue_front_valid stuck at 1 in 'end else if (second_pending) begin', in the logic of u_reader.head_valid
+
+The mutant holds the reader's head valid while a set drains and packet 1 of
+the handed word has issued, whether or not the bitmap queue holds the next
+entry. We found no input that empties the queue in that case. Word 1 is
+fetched with the first value read and reaches the queue two cycles later,
+in the cycle of packet 2's read, and the queue bypasses an arriving word to
+the issue logic. From then on the fetch reads a word, two entries, in every
+cycle that the queue has room for it, while the reader issues at most one
+entry a cycle. Only BIST stops the fetch, and BIST is never active while a
+set drains. The mutant therefore changes no port, and it stays listed with
+no check made up for it. The proof that would replace it did not finish in
+sign-off's time, and we did not prove it ourselves.
