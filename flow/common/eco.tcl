@@ -177,6 +177,37 @@ foreach endpoint [lsort -dictionary [dict keys $targets]] {
 }
 close $report
 
+# PORT BUFFERS
+# Timing repair can split an input port's net and leave one load on the port
+# beside its new buffer (trst_n at the top). Such a load gets a buffer of its
+# own, so that every input port drives buffers alone.
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL"} continue
+  set loose {}
+  foreach iterm [$net getITerms] {
+    set master [[[$iterm getInst] getMaster] getName]
+    if {![string match BUF* $master] && ![string match HB* $master]} {
+      lappend loose "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+  if {[llength $loose] == 0} continue
+  set held_net [$net isDoNotTouch]
+  if {$held_net} {
+    $net setDoNotTouch 0
+  }
+  set buffer [insert_buffer -buffer_cell $buffer_cell -load_pins [get_pins $loose] -buffer_name eco_port -net_name eco_port_net]
+  set name [get_full_name $buffer]
+  if {[$block findInst $name] eq "NULL"} {
+    error "eco: no buffer was inserted on port [$bterm getName]"
+  }
+  if {$held_net} {
+    $net setDoNotTouch 1
+  }
+  lappend new_insts $name
+  puts "eco: port [$bterm getName] gets $name ahead of [llength $loose] loads"
+}
+
 # Resized cells count as changed too.
 set changed $new_insts
 foreach inst [$block getInsts] {
