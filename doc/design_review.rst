@@ -339,10 +339,11 @@ for set A is taken, *d* = *c* + 4 its first value read, *r* its last read and
      - The packer keeps each tile's first bitmap word and hands it to the
        reader with the set's turn to FULL. The reader's own bitmap reads of a
        set start at word 1, together with its first value read.
-     - In part. The assertions ``start_fetches_word_1``,
-       ``read_of_draining_set0`` and ``read_of_draining_set1`` of the RTL of
-       eaf93ba run in every bench run. The 3-group part of
-       ``+test=back_to_back`` is open.
+     - The assertions ``start_fetches_word_1``, ``read_of_draining_set0``
+       and ``read_of_draining_set1`` run in every bench run, and the 1-, 2-
+       and 3-group parts of ``+test=back_to_back`` hold every take, read and
+       flit to its derived cycle (run bench-eb1fb59, Back-to-back tile rate
+       record).
    * - S2
      - For tiles of 1 to 3 groups an early take comes before the set's drain
        starts. If ``CTRL.ENABLE`` is then cleared, no drain starts, and the
@@ -354,7 +355,12 @@ for set A is taken, *d* = *c* + 4 its first value read, *r* its last read and
        root then holds the ingress through ``act_ready`` (the hold). A set's
        round trip is max(2\ *N*, *N* + 4) cycles, so full rate holds from 4
        groups, and 1 to 3 groups run at 40%, 67% and 86%.
-     - Open. No bench run clears ENABLE inside the early window yet.
+     - The ENABLE trials of ``+test=switch``: 80 trials with 1- and 4-group
+       tiles, a 16-group tile before 1-group tiles and tail-ending tiles,
+       each kind clearing ENABLE between three cycles before a drain start
+       and its last read at least once; every tile is sent whole or waits
+       whole, and an open tile's groups sit in a FILLING set with
+       ``COUNTn`` equal to them (run bench-eb1fb59).
    * - S3
      - If a set's state, tag and count start when the port takes a tile's
        first group, the last packets of the draining tile leave with the next
@@ -364,8 +370,11 @@ for set A is taken, *d* = *c* + 4 its first value read, *r* its last read and
      - A tile's set state, tag and count start at its first packer write.
        ``COUNTn`` reads 0 and ``STATUS`` shows EMPTY while the tile's first
        groups are in the ingress pipeline.
-     - Open. The tag check of back-to-back tiles against the reference model
-       is not in the bench yet.
+     - In part. The tag of every packet is checked on its flits in every
+       run, ``+test=back_to_back`` included, and the long holds of
+       ``+test=switch`` read ``STATUS`` (one set DRAINING, the other FULL)
+       and both ``COUNTn`` (run bench-eb1fb59). No run reads ``STATUS`` or
+       ``COUNTn`` while a set is claimed and still shows EMPTY.
    * - S4
      - The aligner takes no packet in the cycle in which it sends a tail
        flit, so at full rate each tile that ends in one costs the aligner a
@@ -378,11 +387,11 @@ for set A is taken, *d* = *c* + 4 its first value read, *r* its last read and
        set when (*B* mod 18) + *L* > 18, and the reader issues nothing in the
        cycle after the last read of a marked tile. Such tiles take
        max(*N* + 1, (*N* + 4) / 2) cycles back to back.
-     - Open. The tail-ending part of ``+test=back_to_back`` is not in the
-       bench yet. In the directed simulation below, 16-group tiles whose last
-       packet has 16 values after 6 residual bytes give the first flit 9
-       cycles after the first read and a drain of *N* + 9 at every tile on
-       the RTL of eaf93ba. A copy without the idle cycle gives 9 + *m* for
+     - The tail-ending parts of ``+test=back_to_back`` (2, 4, 16 and 64
+       groups of 10-, 10-, 14- and 11-byte packets) hold each first flit to
+       its derived cycle, the 10-cycle bound and the drain to *N* + 10, and
+       give 66%, 80%, 94% and 98% (run bench-eb1fb59). In the directed
+       simulation below, a copy without the idle cycle gave 9 + *m* for
        tile *m*, up to 16, and drains of up to *N* + 16.
    * - S5
      - The hold is a new cause for ``act_ready`` to fall inside a tile, which
@@ -391,8 +400,13 @@ for set A is taken, *d* = *c* + 4 its first value read, *r* its last read and
      - Every new cause for ``act_ready`` to fall inside a tile is stated with
        its exact cycles in the Interface note and the integration notes.
      - The Interface note (9b4140e) gives both causes with their cycles, and
-       the integration notes name them and point to it. No bench run checks
-       the cycles of the hold yet.
+       the integration notes name them and point to it. In part by the hold
+       trials of ``+test=switch`` (stops of 1, 3 and 48 cycles): the monitor
+       holds ``act_ready`` low in one unbroken stretch from the cycle in
+       which the next tile's first packet reaches the packer input, after
+       exactly three groups, no longer than the stop, and the tile must close
+       right after it (run bench-eb1fb59). The cycle in which the hold ends
+       is judged only through that close, not at the port itself.
    * - S6
      - A drains 8 packets and B is FULL. The next tile for A has 6 groups,
        and the root stops the reader for 10 cycles inside A's last three
@@ -408,7 +422,10 @@ for set A is taken, *d* = *c* + 4 its first value read, *r* its last read and
        and ``COUNTn`` during a claim, the BIST grant with both sets
        unclaimed, and R14 as 8 cycles plus the cycles of a hold. The
        integration notes' ``act_ready`` rows and BIST steps follow (9b4140e).
-     - Open. The release 1.0 bench fails on the hold (see below).
+     - The hold trials of ``+test=switch``, with ``STATUS`` and both
+       ``COUNTn`` read inside each hold of 24 cycles or more (run
+       bench-eb1fb59). R14 is judged only through the first flit after each
+       close, as before.
    * - S7
      - Back-to-back tiles that end in a tail flit take *N* + 1 cycles each
        (16 groups whose last packet holds 14 values, *B* mod 18 = 6: 94.1%),
@@ -423,7 +440,9 @@ for set A is taken, *d* = *c* + 4 its first value read, *r* its last read and
        holds for tiles that do not end in a tail flit. The rate section is
        corrected in ff64865. The pending entry and the README row are still
        release 1.0's.
-     - Open until the bench measures the new rates.
+     - The bench measures the rates (run bench-eb1fb59, goals in the top's
+       configuration), and the ``short_tile_rate`` entry and the README row
+       carry them with their causes (905e019).
    * - S8
      - The take rule judges the set that the fill pointer names in cycle
        *t*. In the cycle of a closing group that is the set just closed,
@@ -438,7 +457,10 @@ for set A is taken, *d* = *c* + 4 its first value read, *r* its last read and
        the port then waits for a set, ENABLE or BIST (ff64865). The RTL of
        eaf93ba already judged the other set after a closing group and kept
        ``act_ready`` low in that case.
-     - Open.
+     - In part. Every back-to-back part takes each tile's first group in the
+       cycle after the previous close, and the mixed part's two 1-group
+       tiles leave both sets FULL (run bench-eb1fb59). A hold that ends with
+       the port waiting for a claimed set has no bench case.
    * - S9
      - ENABLE is cleared by a write whose handshake is at ``axi_clk`` edge
        *H*. A first group for EMPTY set 0 is taken at edge *H* + 1 (R21), and
@@ -453,9 +475,12 @@ for set A is taken, *d* = *c* + 4 its first value read, *r* its last read and
        the window is refused because both sets must be unclaimed (9b4140e,
        eaf93ba). ``STATUS`` keeps the state of the tile that the packer
        writes.
-     - Open. On the RTL of eaf93ba a read with its handshake four edges
-       after the write's returned both sets EMPTY with set 0 claimed, and
-       ``bist_allowed`` stayed low in those cycles.
+     - In part. The BIST trials of ``+test=switch`` take one to three groups
+       around the cycle in which ``CTRL.ENABLE`` first reads 0 and update a
+       start from 5 cycles before to 4 after it, 27 trials: every request is
+       refused and the groups are in a FILLING set (run bench-eb1fb59). A
+       ``STATUS`` read four edges after the write, which returns both sets
+       EMPTY with set 0 claimed, is seen only in the directed simulation.
    * - S10
      - The Specification's Protocol models section still lists "the first
        group of a tile waits for an EMPTY set" as a checked rule, which the
@@ -475,8 +500,8 @@ for set A is taken, *d* = *c* + 4 its first value read, *r* its last read and
      - Minor
      - The reason given is that the tile's set is FILLING or claimed
        (00d28f0).
-     - Open. ``+test=tap`` refuses a start during traffic with ENABLE set,
-       not one with ENABLE cleared inside a tile.
+     - The BIST trials of ``+test=switch`` above, in which ENABLE is
+       cleared inside a tile whose groups were taken (run bench-eb1fb59).
    * - S12
      - Sixteen back-to-back tiles of 16 dense groups, and every core holds
        its link credits for 18 cycles during the third tile. From the fourth
@@ -499,9 +524,13 @@ for set A is taken, *d* = *c* + 4 its first value read, *r* its last read and
        holds fewer root credits than the loop needs, which drains one packet
        of backlog a switch. The Specification takes the second (2bb4a1a,
        5843684, threshold af3f466), and the RTL has it from eb1fb59.
-     - Open. No bench run can see it. In the directed simulation of a6099ce
-       the same 18-cycle hold gives 13, 12, 11, 10, 9 and then 8 cycles at
-       every later tile.
+     - The stall part of ``+test=back_to_back``: sixteen dense 16-group tiles
+       with every core freeing no flit for 60 cycles; a tile taken after the
+       stall may be at most ``FIFO_DEPTH`` − 5 cycles late, every one from
+       the seventh on must be on time and from the eighth on be taken back
+       to back, and the run fails if the stall left no backlog (run
+       bench-eb1fb59). In the directed simulation of a6099ce an 18-cycle
+       hold gave 13, 12, 11, 10, 9 and then 8 cycles.
    * - S13
      - The Specification has the bitmap read of word 1 go out with every
        set's first value read. For a tile of 1 or 2 groups word 1 was never
@@ -511,7 +540,11 @@ for set A is taken, *d* = *c* + 4 its first value read, *r* its last read and
      - Minor
      - The read of word 1 goes out with the first value read when the tile
        has three packets or more (2bb4a1a).
-     - Open.
+     - In part. The Specification and the RTL now agree, and the 1- and
+       2-group parts of ``+test=back_to_back`` run the RTL with its
+       assertions and the reference model on every flit (run bench-eb1fb59).
+       No assertion names a read of word 1 for a tile of one or two packets,
+       so a stray read that changes no packet would pass.
    * - S14
      - Dense tiles that alternate between 64 and 16 groups. The next tile for
        set A can start only in A's last four reads, so the port takes B's 16
@@ -527,9 +560,13 @@ for set A is taken, *d* = *c* + 4 its first value read, *r* its last read and
        groups or more, and the
        pending entry and the README row name it with its figure. The rate
        section now gives the port's wait as max(0, 4 − *N*\ :sub:`B`,
-       *N*\ :sub:`A` − *N*\ :sub:`B`) (2bb4a1a). The pending entry and the
-       README row are open.
-     - Open.
+       *N*\ :sub:`A` − *N*\ :sub:`B`) (2bb4a1a). The pending entry names
+       it with its cause (905e019).
+     - The mixed part of ``+test=back_to_back``, whose shorter tiles follow
+       longer ones, holds each take to that wait (run bench-eb1fb59), and
+       the reference model's self-test checks it for every pair of 1 to 19
+       groups (bfe7c6a). Alternating 64- and 16-group tiles are not a bench
+       part.
    * - S15
      - The backlog cycle of S12 comes when a core holds fewer than
        ``FIFO_DEPTH`` − 6 root credits. At one packet a cycle with an empty
@@ -548,8 +585,11 @@ for set A is taken, *d* = *c* + 4 its first value read, *r* its last read and
        within ``FIFO_DEPTH`` − 6 switches as stated. The Specification
        (af3f466) and the RTL (eb1fb59, a flag at ``FIFO_DEPTH`` − 6 credits
        or fewer) take this.
-     - Open. In the directed simulation of a6099ce the 13-cycle hold leaves
-       the 7-byte tiles at 10 cycles, as without a stall.
+     - In part. The stall part of ``+test=back_to_back`` (see S12) fails on a
+       backlog left after ``FIFO_DEPTH`` − 6 switches, but its dense tiles
+       leave a large backlog, not one of a single packet (run
+       bench-eb1fb59). In the directed simulation of a6099ce the 13-cycle
+       hold left the 7-byte tiles at 10 cycles, as without a stall.
    * - S16
      - The drain-start rule delays a FULL set's first read when a core in its
        mask shows a backlog, and that mask is sampled at the first read. The
@@ -561,13 +601,15 @@ for set A is taken, *d* = *c* + 4 its first value read, *r* its last read and
        that no core needed.
      - Minor
      - The rule names the ``MASKn`` register in the cycle of the previous
-       set's last read, as the RTL does.
-     - Open.
+       set's last read, as the RTL does (f9b2be7).
+     - Open. The mask trials of ``+test=switch`` place a write at the
+       sampling edge of a first read, but no run writes a mask at the
+       previous set's last read while a core shows a backlog.
 
 The cases below were also worked through the RTL of eaf93ba, and again
 through that of a6099ce with the backlog cycle, in a directed simulation
 outside the repository (Verilator with the RTL's assertions on,
-and Poppy in four states for two of them), which checked each packet at the
+and a four-state simulation for two of them), which checked each packet at the
 reader output, the flit bytes, padding, tags and tile ends at every core, and
 that no control signal is unknown after reset. In each of them the
 Specification of ff64865 and the RTL agree and neither breaks a requirement.
