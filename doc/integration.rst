@@ -9,31 +9,27 @@ are described here. The behaviour is given in the Specification and every
 port and register in the Interface note. These notes give what the chip must
 provide around the block and the figures that the block's runs gave.
 
-Both levels have given SIGNOFF PASS in a whole sign-off run on the current
-floorplan. The release was built by run v1.0, ``make signoff THREADS=8``
-from a clean clone of commit 36dd9d8, which laid out both levels with the ECO
-stage and wrote their views. The tile's whole sign-off gave SIGNOFF PASS. The top's
-failed its ``levels`` check only, because its tile macro named the hand-off
-copy of the tile GDS, which differs from the copy that the tile's run judged
-in time stamps alone. For the same reason its power left out the tiles
-(49.0 mW). Commit 17efa68 points the macro at the ECO stage's GDS. The top's
-record run at 17efa68 (``signoff run signoff/mcast_top.toml --record`` on the
-same flow and layout) then gave SIGNOFF PASS, with all 31 applicable checks
-passed and the tiles' power included, and with ``--release`` it passed all
-32 checks. A second clean ``make signoff`` of 17efa68 (run v1.0b) passed at
-both levels with the same recorded figures.
+This is release 1.1. It was built by run v1.1, ``make signoff THREADS=8``
+from a clean clone of commit 7f1a5f0, which laid out both levels with the
+ECO stage, wrote their views and ran a whole sign-off of each level. Both
+gave SIGNOFF PASS, the tile with 30 checks and the top with 32, the top's
+``record`` check holding its figures to the committed ones. With
+``--release`` both levels passed again on the same build. Release 1.0, at
+commit 17efa68, is the previous release. The views of release 1.1 differ
+from it in the top's ``act_ready`` behaviour inside a tile (Interface note),
+its timing views and chain definitions, and the tile's Liberty.
 
-The project's own checks passed in run v1.0: scan shift, scan mode, BIST and
+The project's own checks passed in run v1.1: scan shift, scan mode, BIST and
 the reset cases in simulation, the clock report, flat timing, and the cell
-flavour and floorplan figures. Final netlist means a level's ECO stage netlist
+flavour and floorplan figures. The views were read back on run v1.1's build
+(``make handoff-readback``). Final netlist means a level's ECO stage netlist
 throughout these notes.
 
 The outlines, pins, tile places and link buffers below were read from the
-final layouts of run top_58 (commit 3e2315d), and the ECO stage's DEFs of run
-v1.0 give the same. The top's power, IR drop and clock arrival at the port
-registers are those of the top's record run at 17efa68. The other figures
-are from run v1.0. The SRAMs have typical-only views, so every figure that
-passes through them is an estimate (see SRAM views).
+final layouts of run top_58 (commit 3e2315d), and the ECO stage's DEFs of
+run v1.0 give the same. The other figures are from run v1.1. The
+SRAMs have typical-only views, so every figure that passes through them is
+an estimate (see SRAM views).
 
 Outline and pins
 ----------------
@@ -255,21 +251,24 @@ Hold buffers
 ~~~~~~~~~~~~
 
 The ECO stage, which runs on each level's routed database, aims at 15 ps of
-hold at SS and FF in its own timing, and at 26 ps on the tiles' pins. It adds
-``BUFx2_ASAP7_75t_R`` cells named ``eco_hold`` and a serial number that the
-flow appends, each placed right ahead of the pin that it delays. In run v1.0
-the top's worst hold at FF was -7.19 ps before the stage and 14.99 ps after
-it, so the buffers must stay in any later change of the netlist. Run v1.0
-placed these:
+hold at SS and FF in its own timing, and at 26 ps on the tiles' pins. It
+gives an endpoint no more buffers than its setup slack allows with a margin
+of 15 ps. It adds ``BUFx2_ASAP7_75t_R`` cells named ``eco_hold`` and a serial
+number that the flow appends, each placed right ahead of the pin that it
+delays, and a buffer named ``eco_port`` ahead of any load that the flow's
+repairs left on an input port. In run v1.1 sign-off read the top's worst
+hold at FF as -14.3 ps before the stage and +14.5 ps after it, so the
+buffers must stay in any later change of the netlist. Run v1.1 placed these:
 
 =========== ======= ===================================================
 Level       Buffers Ahead of
 =========== ======= ===================================================
-mcast_tile  16      10 scan inputs (SI) and 6 data inputs of flops, one
-                    each
-mcast_top   163     91 SI pins and 19 data inputs of flops (22 buffers),
-                    and the 16 ``link_credit`` pins of the tiles (50
-                    buffers, 3 or 4 a pin)
+mcast_tile  10      10 scan inputs (SI), one each; 6 data inputs that
+                    lacked under 1 ps of the margin got none, for setup
+mcast_top   103     49 SI pins, 11 data inputs of flops and the
+                    ``s_axi_arready`` port, one each, the 16
+                    ``link_credit`` pins of the tiles (41 buffers, 1 to
+                    4 a pin), and one ``eco_port`` buffer on ``trst_n``
 =========== ======= ===================================================
 
 Clocks
@@ -294,13 +293,13 @@ registers, which the budgets count from, was:
 ============= =========== =========== ===========
 Clock         SS          TT          FF
 ============= =========== =========== ===========
-``clk``       475.7 ps    342.2 ps    266.2 ps
-``axi_clk``   472.1 ps    343.4 ps    269.7 ps
-``tck``       174.2 ps    127.4 ps    100.5 ps
+``clk``       421.5 ps    305.6 ps    239.5 ps
+``axi_clk``   417.1 ps    297.8 ps    230.4 ps
+``tck``       216.1 ps    154.2 ps    118.4 ps
 ============= =========== =========== ===========
 
-These are sign-off's port skew figures in ``func`` from the top's record run
-at 17efa68.
+These are sign-off's port skew figures in ``func`` from run v1.1. In
+release 1.0 ``clk`` arrived at 475.7 ps at SS.
 
 Tile clocks
 ~~~~~~~~~~~
@@ -308,38 +307,40 @@ Tile clocks
 Each tile's ``clk`` pin is driven through a ``BUFx4_ASAP7_75t_R`` of its own
 between the pin and the branch of the top's tree that feeds it. The buffer is
 named ``tile_clock_delay_``\ *N* followed by a serial number that the flow
-appends (``tile_clock_delay_08445`` for tile 0 in run v1.0). Without it
+appends (``tile_clock_delay_08720`` for tile 0 in run v1.1). Without it
 the first route of run top_58 clocked the tiles' flops 37 to 68 ps ahead of
 the top's, beyond the allowance of 45.5 ps. The buffer adds about 35 ps at
-SS. In run v1.0 the placer put the buffers 1.8 to 11.2 um below the tiles,
-within 1.6 um in x of the pin except at tile 3 (23.8 um to the side) and
-tile 4 (12.5 um).
+SS. In run v1.1 the placer put the buffers 2.2 to 11.1 um below the tiles,
+within 2.4 um in x of the pin except at tile 3 (22.5 um to the side) and
+tile 4 (10.2 um).
 
-The clock report of run v1.0 on the ECO stage's netlists gives the mean
-arrival at the tiles' flops against the mean of the top's own 5,028 flops,
+The clock report of run v1.1 on the ECO stage's netlists gives the mean
+arrival at the tiles' flops against the mean of the top's own 5,198 flops,
 in ps:
 
 ============= ========== ========== ==========
 Flops         SS         TT         FF
 ============= ========== ========== ==========
-Top, mean     474.1      340.2      264.2
-Top, skew     48.4       37.5       33.5
-``u_tile_0``  +14.5      +9.1       +6.5
-``u_tile_1``  +16.9      +10.3      +6.8
-``u_tile_2``  +25.9      +18.5      +14.7
-``u_tile_3``  +29.2      +18.6      +13.1
-``u_tile_4``  +25.0      +13.8      +7.9
-``u_tile_5``  +23.7      +13.7      +8.6
-``u_tile_6``  +23.2      +14.9      +10.6
-``u_tile_7``  +18.9      +11.9      +8.6
+Top, mean     420.3      304.0      237.7
+Top, skew     45.7       34.9       33.6
+``u_tile_0``  +14.5      +11.0      +8.6
+``u_tile_1``  +11.4      +7.3       +4.8
+``u_tile_2``  +14.3      +4.9       -0.1
+``u_tile_3``  +42.8      +31.3      +24.1
+``u_tile_4``  +13.7      +5.1       +0.7
+``u_tile_5``  +7.4       -0.1       -3.6
+``u_tile_6``  +21.4      +14.5      +10.5
+``u_tile_7``  +24.5      +18.3      +14.4
 ============= ========== ========== ==========
 
 A positive figure means that the tile's flops are clocked later than the
-top's. At SS every tile lies 14.5 to 29.2 ps after the top, within the
-allowance. The tile pins see ``clk`` at 281.4 to 291.1 ps at SS, and a tile's
-own tree adds 207 to 212 ps from its pin to the mean of its flops, with
-about 11 ps of skew. The tile's own clock report in run v1.0 gives its flops
-a mean arrival of 240.1 ps at SS, 165.3 ps at TT and 123.7 ps at FF.
+top's. At SS every tile lies 7.4 to 42.8 ps after the top, within the
+allowance. Tile 3, whose clock buffer sits farthest from its pin, is
+2.7 ps inside it. The tile pins see
+``clk`` at 218.5 to 250.7 ps at SS, and a tile's own tree adds 207 to
+212 ps from its pin to the mean of its flops, with about 11 ps of skew. The
+tile's own clock report in run v1.1 gives its flops a mean arrival of
+240.1 ps at SS, 165.3 ps at TT and 123.7 ps at FF.
 
 ``axi_phase``
 ~~~~~~~~~~~~~
@@ -449,7 +450,7 @@ Each reset alone in mid-traffic
        ``axi_phase``, with AXI requests held through the release and link
        credits offered while ``link_ready`` is low) and ``+test=tap`` (during
        a BIST run), and the reset bench from all unknown, on RTL,
-       synthesized and final netlists in run v1.0
+       synthesized and final netlists in run v1.1
      - ``+test=tap``, during a BIST run only. ``trst_n`` during functional
        traffic is not simulated
 
@@ -494,10 +495,10 @@ the other cores of that tile's mask, and in the end the ingress. ``STALL[n]``
 shows which core it was.
 
 Note that hold on ``link_credit`` is the tightest across a tile boundary.
-Flat timing of both final netlists in run v1.0 passes hold in ``func`` by
-36.35 ps at SS and 14.85 ps at FF, and the worst path across a tile boundary
-has 37.93 ps at FF, from ``link_credit[4]`` into ``u_tile_2``, with the
-minimum external delay of 0. That margin rests on the 3 or 4 buffers that the
+Flat timing of both final netlists in run v1.1 passes hold in ``func`` by
+37.87 ps at SS and 14.85 ps at FF, and the worst path across a tile boundary
+has 35.89 ps at FF, from ``link_credit[3]`` into ``u_tile_1``, with the
+minimum external delay of 0. That margin rests on the 1 to 4 buffers that the
 ECO stage put ahead of each tile's ``link_credit`` pins (see Hold buffers).
 
 Activation buffer and AXI fabric
@@ -544,21 +545,21 @@ of the block alone. The drop of the bumps, the package and the chip's grid
 comes on top of the figures below.
 
 Peak load is a full-density broadcast to every core with no backpressure,
-which is the bench's workload run. On it the top draws 83.1 mW at TT
-(0.7 V) in the top's record run at 17efa68, an estimate because of the SRAMs.
-Both rails carry the same current, about 119 mA. The split below is taken
+which is the bench's workload run. On it the top draws 84.7 mW at TT
+(0.7 V) in run v1.1, an estimate because of the SRAMs.
+Both rails carry the same current, about 121 mA. The split below is taken
 from that run's power report:
 
 =========================== ======= ==============================================
 Part                        mW      Source
 =========================== ======= ==============================================
-Eight tiles                 34.1    4.27 mW each, the tile's own figure in run
-                                    v1.0, which sign-off takes for each tile
+Eight tiles                 34.2    4.27 mW each, the tile's own figure in run
+                                    v1.1, which sign-off takes for each tile
 Six SRAMs, estimate         26.8    15.2 mW from their typical Liberty views and
                                     11.6 mW that sign-off adds for the active
                                     macros (2.5 mW a 256x128, 0.8 mW a 256x32)
-Top's own cells             22.1    Power report, all other instances
-Total, estimate             83.1
+Top's own cells             23.7    Power report, all other instances
+Total, estimate             84.7
 =========================== ======= ==============================================
 
 The limit is 3% static drop per rail at 1.25 times the peak load, which is
@@ -568,10 +569,10 @@ shared out as 0.5% for the tile and 1.9% for the top.
 ============================ ================ ================ =========================
 Drop at the peak load        VDD              VSS              Run
 ============================ ================ ================ =========================
-Tile (share 0.5%)            0.20%, 1.41 mV   0.22%, 1.52 mV   v1.0
-Top (share 1.9%), estimate   0.90%, 6.28 mV   0.87%, 6.10 mV   top's record run, 17efa68
-Sum (limit 2.4%), estimate   1.10%, 7.69 mV   1.09%, 7.62 mV
-Sum x 1.25 (limit 3%)        1.37%            1.36%
+Tile (share 0.5%)            0.20%, 1.40 mV   0.22%, 1.53 mV   v1.1
+Top (share 1.9%), estimate   0.93%, 6.49 mV   0.88%, 6.16 mV   v1.1
+Sum (limit 2.4%), estimate   1.13%, 7.89 mV   1.10%, 7.69 mV
+Sum x 1.25 (limit 3%)        1.41%            1.37%
 ============================ ================ ================ =========================
 
 The tile is fed over its M6 straps, where the top's M7 straps land on it.
@@ -592,13 +593,13 @@ control register, because they hold test mode through the shift.
 Level       Chains Flops a chain                          Lockup latches
 =========== ====== ====================================== =============================
 mcast_tile  6      750                                    29, 4 or 5 a chain
-mcast_top   48     854 to 855, a top segment of 104 or    one at each tile entry, 2 in
-                   105 and one tile chain                 the top segments
+mcast_top   48     857 to 858, a top segment of 107 or    one at each tile entry, 2 in
+                   108 and one tile chain                 the top segments
 =========== ====== ====================================== =============================
 
 Top chain *i* runs from ``scan_in[i]`` through its top segment and a lockup
 latch into chain *i* mod 6 of ``u_tile_``\ *i*/6, and leaves at
-``scan_out[i]``. In run v1.0, 29 top chains hold 854 flops and 19 hold 855,
+``scan_out[i]``. In run v1.1, 3 top chains hold 857 flops and 45 hold 858,
 and each of the 6 tile chains holds 750. The order of every chain, the
 clock of each cell and the polarity at each cell are in the chain definitions
 in the hand-off views. The polarity matters because every scan flop drives the
@@ -611,14 +612,14 @@ A scan test runs as follows.
 2. Load SCAN_MODE with 1 through the TAP and wait at least 3 ``clk`` cycles,
    so that test mode is registered in the core.
 3. Stop ``tck`` and hold ``rst_n`` and ``trst_n`` high to the end of the test.
-4. Shift with ``scan_en`` high and ``clk`` at 100 MHz. 855 shifts load every
+4. Shift with ``scan_en`` high and ``clk`` at 100 MHz. 858 shifts load every
    chain.
 5. Lower ``scan_en`` and wait at least one 10 ns cycle before the first
    at-speed pulse, because ``scan_en`` is timed in shift only.
 6. Capture with ``clk`` at 909 ps and ``axi_phase`` alternating, so that
    ``axi_clk`` runs at 550 MHz.
 
-Outside scan test ``scan_en`` must be held low. In run v1.0 every chain
+Outside scan test ``scan_en`` must be held low. In run v1.1 every chain
 shifted its pattern through on the final netlists of both levels, and test
 mode and the synchronized reset held through a full shift of all 48 top chains
 on the final top netlist (the scan mode run). Capture is timed in sign-off
@@ -704,9 +705,9 @@ Flag  Macro                      Instance
 
 BIST through the TAP passed on the final top netlist with no fault and with a
 stuck cell in each macro in turn, at 0 and at 1, each fault dropping its own
-flag only (13 runs, run v1.0). The refused start, the runs cut short and
+flag only (13 runs, run v1.1). The refused start, the runs cut short and
 a request without a TAP reset are bench run ``+test=tap``, on RTL,
-synthesized and final netlists (run v1.0). The SRAM models in these runs
+synthesized and final netlists (run v1.1). The SRAM models in these runs
 are behavioural, so they do not show that the march meets timing with real
 macros.
 
@@ -749,14 +750,15 @@ View                        Contents
 rebuilt check holds each committed file equal to the one just built. The final
 netlist, the SPEF at SS, TT and FF and the GDS are rebuilt by ``make handoff``
 and not committed. They follow from the routed database, which the repository
-does not hold either, they are large (the top's GDS of run v1.0 is 92 MB),
+does not hold either, they are large (the top's GDS of run v1.1 is 94 MB),
 and the extracted values differ in their last digits from one run to the
 next, so a committed SPEF would never equal a rebuild. The top's GDS contains
 the tiles.
 
-The committed views were written from a build of this flow with the ECO
-stage (commit ca0f85e), and in run v1.0 the rebuilt check of each level found
-every one of them equal to the view just built.
+The committed views were written from builds of this flow with the ECO
+stage (the tile's at commit b603573, the top's at 7d3b42c), and in run v1.1
+the rebuilt check of each level found every one of them equal to the view
+just built.
 
 Liberty
 ~~~~~~~
@@ -802,12 +804,12 @@ netlist, without escaping.
 A ``segment`` line appears in the top's file only. It stands for a whole tile
 chain, and its elements are listed under that chain number in the tile's chain
 file. The length and lockup count in a top chain's header include its tile
-chain. Top chain 0 of run v1.0, for example, ends as follows:
+chain. Top chain 0 of run v1.1, for example, ends as follows:
 
 .. code-block:: text
 
-   chain 0 scan_in scan_in[0] scan_out scan_out[0] clock clk length 855 lockups 6 scan_out_inverted 1
+   chain 0 scan_in scan_in[0] scan_out scan_out[0] clock clk length 858 lockups 6 scan_out_inverted 0
      ...
-     105 flop rise 0 SDFHx1_ASAP7_75t_R u_test.u_bist.value_data[65]$_DFF_P_
-     106 lockup low 1 DLLx1_ASAP7_75t_SL scan_lockup_tile_0
-     107 segment 1 u_tile_0 chain 0 length 750 lockups 4
+     108 flop rise 1 SDFHx1_ASAP7_75t_R u_test.u_bist.value_data[166]$_DFF_P_
+     109 lockup low 0 DLLx1_ASAP7_75t_SL scan_lockup_tile_0
+     110 segment 0 u_tile_0 chain 0 length 750 lockups 4
