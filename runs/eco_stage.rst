@@ -350,3 +350,42 @@ Not checked
 - Over endpoints below 30 ps of hold at FF the queries read hold up to
   3.5 ps kinder than sign-off (top), more than the 2.6 ps on which the hold
   margin rests.
+
+Run v1.1
+--------
+
+Sign-off's timing checks were also run on run v1.1's ``6_final`` databases,
+before the ECO stage (``signoff run --only timing`` on a copy of each
+configuration that names ``6_final``, runs v1.1-tile-6final and
+v1.1-top-6final, ``-j 2`` and ``-j 4``), and the whole sign-off of run
+v1.1 gives the figures after it. Worst slack in ps. Func, capture and, at
+the top, bist read the same. Shift reads the same setup before and after
+(tile +4,709, top +620.8 at SS), and hold within 0.2 ps of func.
+
+The stage's report lists 16 hold endpoints in the tile, which got 10 BUFx2
+on scan inputs while the six ``in_bytes`` chains were cut to none for setup,
+and 77 at the top, which got 102 BUFx2 and no cut, with one port buffer on
+``trst_n``. In its own timing the top's hold at FF went from -13.53 to
++15.00 ps and setup at SS stayed at +34.62 ps.
+
+=========== ====== ============ ============ ============ ============
+Level       Corner Setup, func  Setup, func  Hold, func   Hold, func
+                   before       after        before       after
+=========== ====== ============ ============ ============ ============
+mcast_tile  SS     +22.0        +22.0        +32.2        +37.6
+mcast_tile  TT     +95.4        +95.4        +19.3        +24.5
+mcast_tile  FF     +118.3       +118.3       +12.1        +13.4
+mcast_top   SS     +38.7        +38.7        +2.8         +26.7
+mcast_top   TT     +135.9       +135.9       -10.7        +19.4
+mcast_top   FF     +190.0       +190.0       -14.3        +14.5
+=========== ====== ============ ============ ============ ============
+
+Before the stage the top fails two checks, which the stage mends::
+
+    FAIL  electrical   24 of 25 items passed, 234 s
+            fail port_buffers: 1 ports meet logic with no buffer or pad between: trst_n
+    FAIL  slack        76 of 84 items passed, 235 s
+            fail hold/func/FF: -0.014311 ns (at least 0), link_credit[7] to u_tile_3/link_credit[1]; 3 of 12455 endpoints miss, by 0.02694 ns in all
+
+The stage gives no setup away at either level. In release 1.0 it took the
+tile from +21.0 to +3.9 (section Setup in the chain cut above).
