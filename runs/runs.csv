@@ -38,3 +38,9 @@ mcast_tile,v1.0-tile,36dd9d8,sign-off,3.9,0.0,13.8,,0,4520,"make signoff from a 
 mcast_top,v1.0-top,36dd9d8,sign-off,0.0,0.0,13.7,,0,101466,"make signoff from a clean clone; SIGNOFF FAIL on levels only (macro GDS named the hand-off copy); ECO 163 hold buffers; own checks pass; flat hold +36.35 SS, +14.85 FF"
 mcast_top,v1.0-top-record,17efa68,sign-off,0.0,0.0,13.7,,0,101466,"whole run with --record on the same flow's build after the levels fix; SIGNOFF PASS (31 checks); 83.1 mW, IR 0.90% VDD / 0.87% VSS (estimates); 37,172 cells"
 mcast_top,v1.0b,17efa68,sign-off,0.0,0.0,13.7,,0,101466,"make signoff from a clean clone at 8 threads, 85 min; SIGNOFF PASS at both levels, own checks pass; recorded figures equal runs/signoff.csv; top --release PASS (32 checks)"
+mcast_tile,v1.1-tile-6final,7f1a5f0,sign-off,22.0,0.0,12.1,,,4520,"sign-off timing only on run v1.1's 6_final, before the ECO stage; 8 checks pass"
+mcast_top,v1.1-top-6final,7f1a5f0,sign-off,38.7,0.0,-14.3,,,101466,"sign-off timing only on run v1.1's 6_final, before the ECO stage; slack fails on 3 hold endpoints at FF (link_credit[7] to u_tile_3), electrical on the trst_n port"
+mcast_tile,v1.1-tile,7f1a5f0,sign-off,22.0,0.0,13.4,,0,4520,"make signoff from a clean clone at 8 threads, 85 min; SIGNOFF PASS (30 checks, record compared); ECO 10 hold buffers, 6 chains cut for setup; 11,725 cells; --release PASS"
+mcast_top,v1.1-top,7f1a5f0,sign-off,38.7,0.0,14.5,,0,101466,"make signoff from a clean clone; SIGNOFF PASS (32 checks, record 28 of 28, 12 goals incl. rates 40/66/85/100/100/100 and tail 66/80/94/98); ECO 102 hold buffers and a trst_n port buffer; 40,160 cells; 84.7 mW, IR 0.93% (estimates); own checks pass; flat hold +14.85 FF"
+mcast_tile,v1.1-tile-release,7f1a5f0,sign-off,22.0,0.0,13.4,,0,4520,"signoff run --release on run v1.1's build, 15 min; SIGNOFF PASS (30 checks)"
+mcast_top,v1.1-top-release,7f1a5f0,sign-off,38.7,0.0,14.5,,0,101466,"signoff run --release on run v1.1's build after the tile's, 44 min; SIGNOFF PASS (32 checks, levels, goals, faults and record pass); make handoff-readback passes"
