@@ -10,6 +10,7 @@ THREADS ?= 4
 -include tools/mcast_top.mk
 -include tb/tb.mk
 -include model/model.mk
+-include formal/formal.mk
 -include tools/checks.mk
 -include scripts/checks.mk
 
@@ -17,6 +18,7 @@ THREADS ?= 4
 help:
 	@echo "make bench        testbench runs on the RTL"
 	@echo "make model        protocol model checks (outside CI)"
+	@echo "make prove-reader the reader's issue head proved, with its covers and fault runs (outside CI)"
 	@echo "make tile         tile level through the flow"
 	@echo "make top          top level through the flow"
 	@echo "make signoff      every level to GDS, then the sign-off command and own checks"
