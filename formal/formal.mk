@@ -4,9 +4,14 @@ FORMAL_DIR := $(BUILD)/formal
 FORMAL_TIMEOUT := 900
 FORMAL_TOOLS := yosys yosys-abc yosys-smtbmc yices-smt2 sby
 
-# The fault runs must end in a failed assertion. room_fault leaves the bitmap
-# queue room for one word fewer than the two in flight need.
+# The fault runs must end in a failed assertion. room_fault lets the bitmap
+# fetch read only while the queue holds at most one entry and no word is in
+# flight.
 READER_FAULT_EDIT := s/(QUEUE_DEPTH - 2)/(QUEUE_DEPTH - 7)/
+
+# Survivor 102 of the mutant check, made the way that check describes it.
+READER_MUTANT_EDIT := -e 's/^module mcast_reader$$/module mcast_reader_mutant/' \
+  -e "s/head_valid = queue_front_valid;/head_valid = 1'b1;/"
 
 .PHONY: prove-reader formal-tools
 
@@ -15,31 +20,60 @@ formal-tools:
 	  command -v $$tool >/dev/null || { echo "FAIL $$tool not found"; exit 1; }; \
 	done
 
-# Shell steps for the task in $$task, which must end with $$expect (PASS or
+# Shell steps for the task in $$task of $$job, which must end with $$expect (PASS or
 # FAIL). Anything else, a time-out included, fails the target.
 define FORMAL_TASK
 start=$$(date +%s); \
 status=0; \
-( cd formal && timeout $(FORMAL_TIMEOUT) sby -f -d $(abspath $(FORMAL_DIR))/$$task reader_queue.sby $$task ) \
-  > $(FORMAL_DIR)/$$task.log 2>&1 || status=$$?; \
+( cd formal && timeout $(FORMAL_TIMEOUT) sby -f -d $(abspath $(FORMAL_DIR))/$$job/$$task $$job.sby $$task ) \
+  > $(FORMAL_DIR)/$$job/$$task.log 2>&1 || status=$$?; \
 seconds=$$(( $$(date +%s) - start )); \
-verdict=$$(grep -o 'DONE ([A-Z]*' $(FORMAL_DIR)/$$task.log | tail -1 | cut -c7-); \
+verdict=$$(grep -o 'DONE ([A-Z]*' $(FORMAL_DIR)/$$job/$$task.log | tail -1 | cut -c7-); \
 if [ "$$verdict" != "$$expect" ]; then \
-  echo "FAIL reader_queue $$task: ended in '$${verdict:-nothing}' (exit $$status after $$seconds s), expected $$expect, see $(FORMAL_DIR)/$$task.log"; \
+  echo "FAIL $$job $$task: ended in '$${verdict:-nothing}' (exit $$status after $$seconds s), expected $$expect, see $(FORMAL_DIR)/$$job/$$task.log"; \
   exit 1; \
 fi; \
-if [ "$$expect" = FAIL ] && ! grep -q 'failed assertion' $(FORMAL_DIR)/$$task.log; then \
-  echo "FAIL reader_queue $$task: no failed assertion in $(FORMAL_DIR)/$$task.log"; exit 1; \
+if [ "$$expect" = FAIL ] && ! grep -q 'failed assertion' $(FORMAL_DIR)/$$job/$$task.log; then \
+  echo "FAIL $$job $$task: no failed assertion in $(FORMAL_DIR)/$$job/$$task.log"; exit 1; \
 fi; \
-echo "PASS reader_queue $$task ends in $$expect (wall $$seconds s)"; \
-grep -E 'failed assertion|reached cover' $(FORMAL_DIR)/$$task.log | sed 's/^.*summary: */  /'
+echo "PASS $$job $$task ends in $$expect (wall $$seconds s)"; \
+grep -E 'failed assertion|reached cover' $(FORMAL_DIR)/$$job/$$task.log | sed 's/^.*summary: */  /'
 endef
 
+# The miter of the reader and its mutant assumes the property that
+# reader_queue proves, and ABC's signal correspondence closes it. Without
+# that assumption the same flow ends undecided.
+MUTANT_DIR := $(FORMAL_DIR)/reader_mutant
+MUTANT_SOURCES := rtl/mcast_pkg.sv rtl/mcast_set_ctrl.sv rtl/mcast_reader.sv \
+  $(MUTANT_DIR)/src/mcast_reader_mutant.sv formal/mutant_miter.sv
+
 prove-reader: formal-tools
-	@mkdir -p $(FORMAL_DIR)/room_fault_src
+	@mkdir -p $(FORMAL_DIR)/reader_queue $(FORMAL_DIR)/room_fault_src $(MUTANT_DIR)/src
 	@sed '$(READER_FAULT_EDIT)' rtl/mcast_reader.sv > $(FORMAL_DIR)/room_fault_src/mcast_reader.sv
 	@! cmp -s rtl/mcast_reader.sv $(FORMAL_DIR)/room_fault_src/mcast_reader.sv || { echo "FAIL room_fault: the edit matched nothing"; exit 1; }
-	@set -e; task=prove; expect=PASS; $(FORMAL_TASK)
-	@set -e; task=cover; expect=PASS; $(FORMAL_TASK)
-	@set -e; task=free_writes; expect=FAIL; $(FORMAL_TASK)
-	@set -e; export READER_FAULT=$(abspath $(FORMAL_DIR))/room_fault_src/mcast_reader.sv; task=room_fault; expect=FAIL; $(FORMAL_TASK)
+	@set -e; job=reader_queue; task=prove; expect=PASS; $(FORMAL_TASK)
+	@set -e; job=reader_queue; task=cover; expect=PASS; $(FORMAL_TASK)
+	@set -e; job=reader_queue; task=free_writes; expect=FAIL; $(FORMAL_TASK)
+	@set -e; export READER_FAULT=$(abspath $(FORMAL_DIR))/room_fault_src/mcast_reader.sv; \
+	  job=reader_queue; task=room_fault; expect=FAIL; $(FORMAL_TASK)
+	@sed $(READER_MUTANT_EDIT) rtl/mcast_reader.sv > $(MUTANT_DIR)/src/mcast_reader_mutant.sv
+	@[ "$$(diff rtl/mcast_reader.sv $(MUTANT_DIR)/src/mcast_reader_mutant.sv | grep -c '^>')" = 2 ] || { echo "FAIL reader_mutant: the mutant edits did not both apply"; exit 1; }
+	@start=$$(date +%s); \
+	timeout $(FORMAL_TIMEOUT) yosys -q -l $(MUTANT_DIR)/equal_yosys.log -p "\
+	  read_slang --ignore-assertions --top mutant_miter $(MUTANT_SOURCES); \
+	  read_verilog -sv -formal -DPROVED_HEAD formal/mutant_check.sv; \
+	  prep -top mutant_check; flatten; memory_map; opt -full; \
+	  setundef -zero -init; async2sync; chformal -assume -early; formalff -clk2ff; \
+	  techmap; opt -fast; dffunmap; aigmap; opt_clean; \
+	  write_aiger -I -B -zinit $(MUTANT_DIR)/equal.aig" > /dev/null 2>&1 \
+	  || { echo "FAIL reader_mutant equal: the miter did not build, see $(MUTANT_DIR)/equal_yosys.log"; exit 1; }; \
+	timeout $(FORMAL_TIMEOUT) yosys-abc -c "read_aiger $(MUTANT_DIR)/equal.aig; scorr -c; fold; strash; dprove" \
+	  > $(MUTANT_DIR)/equal.log 2>&1 || true; \
+	seconds=$$(( $$(date +%s) - start )); \
+	if grep -q 'NOT EQUIVALENT\|UNDECIDED\|^SATISFIABLE' $(MUTANT_DIR)/equal.log \
+	  || ! grep -q '^UNSATISFIABLE\|Networks are equivalent' $(MUTANT_DIR)/equal.log; then \
+	  echo "FAIL reader_mutant equal: outputs not proved equal, see $(MUTANT_DIR)/equal.log"; exit 1; \
+	fi; \
+	echo "PASS reader_mutant equal: the mutant's outputs equal the reader's (wall $$seconds s)"
+	@set -e; export READER_MUTANT=$(abspath $(MUTANT_DIR))/src/mcast_reader_mutant.sv; \
+	  job=reader_mutant; task=free_writes; expect=FAIL; $(FORMAL_TASK)
