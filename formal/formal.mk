@@ -67,7 +67,7 @@ prove-reader: formal-tools
 	  techmap; opt -fast; dffunmap; aigmap; opt_clean; \
 	  write_aiger -I -B -zinit $(MUTANT_DIR)/equal.aig" > /dev/null 2>&1 \
 	  || { echo "FAIL reader_mutant equal: the miter did not build, see $(MUTANT_DIR)/equal_yosys.log"; exit 1; }; \
-	timeout $(FORMAL_TIMEOUT) yosys-abc -c "read_aiger $(MUTANT_DIR)/equal.aig; scorr -c; fold; strash; dprove" \
+	( cd $(MUTANT_DIR) && timeout $(FORMAL_TIMEOUT) yosys-abc -c "read_aiger equal.aig; scorr -c; fold; strash; dprove" ) \
 	  > $(MUTANT_DIR)/equal.log 2>&1 || true; \
 	seconds=$$(( $$(date +%s) - start )); \
 	if grep -q 'NOT EQUIVALENT\|UNDECIDED\|^SATISFIABLE' $(MUTANT_DIR)/equal.log \
