@@ -189,4 +189,132 @@ cycle that the queue has room for it, while the reader issues at most one
 entry a cycle. Only BIST stops the fetch, and BIST is never active while a
 set drains. The mutant therefore changes no port, and it stays listed with
 no check made up for it. The proof that would replace it did not finish in
-sign-off's time, and we did not prove it ourselves.
+sign-off's time. Section Proof of survivor 102 below proves the argument with
+the project's own formal check.
+
+Proof of survivor 102
+---------------------
+
+The mutant forces the reader's ``head_valid`` to 1 in the branch taken while
+a set drains and packet 1 of the handed word has issued (``draining`` and not
+``second_pending``). ``head_valid`` has one reader, the issue term, whose
+other factors are then ``pipe_room``, ``!bist_active`` and ``!switch_idle``.
+We proved this property of ``rtl/mcast_reader.sv`` as it stands:
+
+.. code-block:: text
+
+   draining && !second_pending && pipe_room && !bist_active && !switch_idle
+     -> queue_front_valid
+
+in every state reached after a reset. Where it holds, the mutant's issue
+equals the reader's in every reachable state, so both take the same next
+state and drive the same outputs, and from one reset on they never part.
+The mutant therefore changes no output of the reader, and so none of the
+top, whose only link to ``u_reader`` is its ports. A second proof checks
+this step by machine: a miter of the reader and a mutated copy, behind one
+set control and from a start of zeros, assumes the property and shows that
+all 202 output bits stay equal.
+
+The check is ``make prove-reader`` (``formal/``, SymbiYosys with Yosys,
+ABC and Yices). The harness holds the reader and the set control as RTL,
+because the set control makes the drain pointer and the packet counts that
+the reader uses. Everything else is a free input in every cycle: the
+packer's stored, first, set and close signals (``fill_done`` is a stored
+packet with close, as in the packer), the first word, closing index and tail
+mark, ``ctrl_enable``, both masks, the backlog, ``bist_active``,
+``bist_end``, ``packet_taken`` and the read data of all six macros. The
+read data need no model, since no valid bit depends on them. The RTL's
+concurrent assertions are left out, because the proof flow's SystemVerilog
+reader does not take them.
+
+Two assumptions remain:
+
+=============================== ========================================= ==============================
+Assumption                      Source                                    Without it
+=============================== ========================================= ==============================
+``rst_n`` is low in the first   Integration notes, section Resets (the    fails in step 1 from an
+cycle                           chip asserts ``rst_n`` with its           arbitrary start (run by hand
+                                power-on reset)                           on the first harness)
+A packet is stored only into a  The set control's assertion               fails in step 5
+FILLING set, or into an EMPTY   ``write_into_filling``, and the           (``free_writes``)
+set as a tile's first packet    specification, section Sets and the
+                                hand-off between packer and reader
+=============================== ========================================= ==============================
+
+Neither BIST nor the packer's closing index is constrained. BIST in any
+cycle stops the issue along with the fetch, and a closing index that
+disagrees with the set count only lets the fetch run on. The fetch stops
+only after it queues an entry marked last. We also dropped the set
+control's second rule (no fill and drain of one set in one cycle), and the
+proof still passed, so the write rule alone carries it. The write rule is an
+assertion of the set control. It is not proven here, and the mutant shows
+at the reader's ports wherever it can be broken.
+
+Results of ``make prove-reader`` on commit 96f4705 (1 min 12 s in all):
+
+======================= ========================== ===============================
+Run                     Engine                     Result
+======================= ========================== ===============================
+``prove``               ABC's PDR                  proved in 62 s (37 s in an
+                                                   earlier run of the same check)
+``cover``               Yices, depth 30            both covers reached, a bypass
+                                                   in a 6-packet tile (step 9)
+                                                   and a queued head in set 1
+                                                   (step 8)
+``free_writes``         Yices, BMC to 20           fails in step 5, as it must
+``room_fault``          Yices, BMC to 20           fails in step 10, as it must
+mutant ``equal``        ABC's ``scorr -c``, then   all outputs equal, 4 s
+                        ``dprove``
+mutant ``free_writes``  Yices, BMC to 20           outputs part in step 5, as
+                                                   they must
+======================= ========================== ===============================
+
+The covers and the fault runs also take the closing index from the set
+count, as the packer gives it, so that their traces are tiles that the top
+can store. The fault runs keep BIST off for short traces.
+
+``free_writes`` drops the write rule. Its trace stores a third packet into
+set 0 in the cycle in which the set starts to drain as a pair:
+
+==== ===================================================================
+Step Event
+==== ===================================================================
+2    set 0 closes with two packets (closing index 1) and turns FULL
+3    the drain starts with packet 0, and no fetch starts, because the
+     handed word holds both packets; a third packet is stored into set 0
+     with close (closing index 2), which clears the handed pair flag
+4    packet 1 issues, no longer marked last
+5    the head is wanted, but the queue is empty and no word is in flight
+==== ===================================================================
+
+``room_fault`` runs on a copy of the reader under ``build/`` in which the
+fetch reads only while the queue holds at most one entry and no word is in
+flight (``QUEUE_DEPTH - 2`` changed to ``QUEUE_DEPTH - 7``):
+
+==== ===================================================================
+Step Event
+==== ===================================================================
+5    set 0 closes with five packets
+6    the drain starts with packet 0 and fetches word 1
+7    packet 1 issues from the handed word, and the fetch waits
+8    word 1 arrives, packet 2 issues by the bypass and packet 3 is queued
+9    packet 3 issues, and word 2 is fetched
+10   the head is wanted, but word 2 is a cycle away from the queue
+==== ===================================================================
+
+Runs that did not decide, and are not part of the target:
+
+- k-induction with Yices to depth 20, on the first harness, passed the base
+  case but failed the step, as no strengthening lemmas were written, so the
+  property rests on PDR.
+- PDR on the miter without the proved property as an assumption ran
+  17 min without an answer and was stopped. ABC's ``dprove`` on that miter
+  ends undecided after 71 s. The miter is closed only with the property
+  assumed, which is sound because its reader and set control are those of
+  the property's harness under the same assumptions.
+
+The mutant is equivalent in the top given the set control's write rule, so
+no bench test can kill it, and it stays listed as a survivor. Sign-off's own
+proof did not decide it in its time. A proof on the reader alone with free
+inputs cannot succeed, because without the write rule the mutant does reach
+the reader's outputs (mutant ``free_writes``).
