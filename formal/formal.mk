@@ -40,15 +40,45 @@ echo "PASS $$job $$task ends in $$expect (wall $$seconds s)"; \
 grep -E 'failed assertion|reached cover' $(FORMAL_DIR)/$$job/$$task.log | sed 's/^.*summary: */  /'
 endef
 
-# The miter of the reader and its mutant assumes the property that
+# The miter of the reader and a mutated copy assumes the property that
 # reader_queue proves, and ABC's signal correspondence closes it. Without
-# that assumption the same flow ends undecided.
+# that assumption the same flow ends undecided. The wrong_branch copy holds
+# the head valid at 1 before a drain starts, which must show.
 MUTANT_DIR := $(FORMAL_DIR)/reader_mutant
-MUTANT_SOURCES := rtl/mcast_pkg.sv rtl/mcast_set_ctrl.sv rtl/mcast_reader.sv \
-  $(MUTANT_DIR)/src/mcast_reader_mutant.sv formal/mutant_miter.sv
+WRONG_BRANCH_EDIT := -e 's/^module mcast_reader$$/module mcast_reader_mutant/' \
+  -e "s/head_valid = handed_valid\[drain_set\];/head_valid = 1'b1;/"
+
+# Shell steps for the miter of $$copy (a mutated reader in $$directory) that
+# must end in $$expect (equal or different).
+define MUTANT_EQUAL
+[ "$$(diff rtl/mcast_reader.sv $$directory/mcast_reader_mutant.sv | grep -c '^>')" = 2 ] \
+  || { echo "FAIL reader_mutant $$copy: the edits did not both apply"; exit 1; }; \
+start=$$(date +%s); \
+timeout $(FORMAL_TIMEOUT) yosys -q -l $$directory/yosys.log -p "\
+  read_slang --ignore-assertions --top mutant_miter rtl/mcast_pkg.sv rtl/mcast_set_ctrl.sv \
+    rtl/mcast_reader.sv $$directory/mcast_reader_mutant.sv formal/mutant_miter.sv; \
+  read_verilog -sv -formal -DPROVED_HEAD formal/mutant_check.sv; \
+  prep -top mutant_check; flatten; memory_map; opt -full; \
+  setundef -zero -init; async2sync; chformal -assume -early; formalff -clk2ff; \
+  techmap; opt -fast; dffunmap; aigmap; opt_clean; \
+  write_aiger -I -B -zinit $$directory/equal.aig" > /dev/null 2>&1 \
+  || { echo "FAIL reader_mutant $$copy: the miter did not build, see $$directory/yosys.log"; exit 1; }; \
+( cd $$directory && timeout $(FORMAL_TIMEOUT) yosys-abc -c "read_aiger equal.aig; scorr -c; fold; strash; dprove" ) \
+  > $$directory/equal.log 2>&1 || true; \
+seconds=$$(( $$(date +%s) - start )); \
+verdict=none; \
+if grep -q '^UNSATISFIABLE\|^Networks are equivalent' $$directory/equal.log; then verdict=equal; fi; \
+if grep -q 'was asserted in frame\|^Networks are not equivalent' $$directory/equal.log; then \
+  [ $$verdict = none ] && verdict=different || verdict=both; \
+fi; \
+if [ $$verdict != $$expect ]; then \
+  echo "FAIL reader_mutant $$copy: outputs $$verdict, expected $$expect, see $$directory/equal.log"; exit 1; \
+fi; \
+echo "PASS reader_mutant $$copy: outputs $$verdict (wall $$seconds s)"
+endef
 
 prove-reader: formal-tools
-	@mkdir -p $(FORMAL_DIR)/reader_queue $(FORMAL_DIR)/room_fault_src $(MUTANT_DIR)/src
+	@mkdir -p $(FORMAL_DIR)/reader_queue $(FORMAL_DIR)/room_fault_src $(MUTANT_DIR)/src $(MUTANT_DIR)/wrong_branch
 	@sed '$(READER_FAULT_EDIT)' rtl/mcast_reader.sv > $(FORMAL_DIR)/room_fault_src/mcast_reader.sv
 	@! cmp -s rtl/mcast_reader.sv $(FORMAL_DIR)/room_fault_src/mcast_reader.sv || { echo "FAIL room_fault: the edit matched nothing"; exit 1; }
 	@set -e; job=reader_queue; task=prove; expect=PASS; $(FORMAL_TASK)
@@ -57,23 +87,8 @@ prove-reader: formal-tools
 	@set -e; export READER_FAULT=$(abspath $(FORMAL_DIR))/room_fault_src/mcast_reader.sv; \
 	  job=reader_queue; task=room_fault; expect=FAIL; $(FORMAL_TASK)
 	@sed $(READER_MUTANT_EDIT) rtl/mcast_reader.sv > $(MUTANT_DIR)/src/mcast_reader_mutant.sv
-	@[ "$$(diff rtl/mcast_reader.sv $(MUTANT_DIR)/src/mcast_reader_mutant.sv | grep -c '^>')" = 2 ] || { echo "FAIL reader_mutant: the mutant edits did not both apply"; exit 1; }
-	@start=$$(date +%s); \
-	timeout $(FORMAL_TIMEOUT) yosys -q -l $(MUTANT_DIR)/equal_yosys.log -p "\
-	  read_slang --ignore-assertions --top mutant_miter $(MUTANT_SOURCES); \
-	  read_verilog -sv -formal -DPROVED_HEAD formal/mutant_check.sv; \
-	  prep -top mutant_check; flatten; memory_map; opt -full; \
-	  setundef -zero -init; async2sync; chformal -assume -early; formalff -clk2ff; \
-	  techmap; opt -fast; dffunmap; aigmap; opt_clean; \
-	  write_aiger -I -B -zinit $(MUTANT_DIR)/equal.aig" > /dev/null 2>&1 \
-	  || { echo "FAIL reader_mutant equal: the miter did not build, see $(MUTANT_DIR)/equal_yosys.log"; exit 1; }; \
-	( cd $(MUTANT_DIR) && timeout $(FORMAL_TIMEOUT) yosys-abc -c "read_aiger equal.aig; scorr -c; fold; strash; dprove" ) \
-	  > $(MUTANT_DIR)/equal.log 2>&1 || true; \
-	seconds=$$(( $$(date +%s) - start )); \
-	if grep -q 'NOT EQUIVALENT\|UNDECIDED\|^SATISFIABLE' $(MUTANT_DIR)/equal.log \
-	  || ! grep -q '^UNSATISFIABLE\|Networks are equivalent' $(MUTANT_DIR)/equal.log; then \
-	  echo "FAIL reader_mutant equal: outputs not proved equal, see $(MUTANT_DIR)/equal.log"; exit 1; \
-	fi; \
-	echo "PASS reader_mutant equal: the mutant's outputs equal the reader's (wall $$seconds s)"
+	@sed $(WRONG_BRANCH_EDIT) rtl/mcast_reader.sv > $(MUTANT_DIR)/wrong_branch/mcast_reader_mutant.sv
+	@set -e; copy=survivor_102; directory=$(MUTANT_DIR)/src; expect=equal; $(MUTANT_EQUAL)
+	@set -e; copy=wrong_branch; directory=$(MUTANT_DIR)/wrong_branch; expect=different; $(MUTANT_EQUAL)
 	@set -e; export READER_MUTANT=$(abspath $(MUTANT_DIR))/src/mcast_reader_mutant.sv; \
 	  job=reader_mutant; task=free_writes; expect=FAIL; $(FORMAL_TASK)
