@@ -250,24 +250,30 @@ proof still passed, so the write rule alone carries it. The write rule is an
 assertion of the set control. It is not proven here, and the mutant shows
 at the reader's ports wherever it can be broken.
 
-Results of ``make prove-reader`` on commit 96f4705 (1 min 12 s in all):
+Results of ``make prove-reader`` on commit b98d26f (1 min 35 s in all):
 
 ======================= ========================== ===============================
 Run                     Engine                     Result
 ======================= ========================== ===============================
-``prove``               ABC's PDR                  proved in 62 s (37 s in an
-                                                   earlier run of the same check)
+``prove``               ABC's PDR                  proved in 78 s (37 and 62 s in
+                                                   earlier runs of the same check)
 ``cover``               Yices, depth 30            both covers reached, a bypass
                                                    in a 6-packet tile (step 9)
                                                    and a queued head in set 1
                                                    (step 8)
 ``free_writes``         Yices, BMC to 20           fails in step 5, as it must
 ``room_fault``          Yices, BMC to 20           fails in step 10, as it must
-mutant ``equal``        ABC's ``scorr -c``, then   all outputs equal, 4 s
+``survivor_102``        ABC's ``scorr -c``, then   all outputs equal, 4 s
                         ``dprove``
+``wrong_branch``        the same                   outputs part in frame 1, as
+                                                   they must, 6 s
 mutant ``free_writes``  Yices, BMC to 20           outputs part in step 5, as
                                                    they must
 ======================= ========================== ===============================
+
+``wrong_branch`` is the miter of a copy that holds the head valid at 1
+before a drain starts, where the handed word decides it. It shows that an
+equal verdict comes from the proof and not from the flow.
 
 The covers and the fault runs also take the closing index from the set
 count, as the packer gives it, so that their traces are tiles that the top
