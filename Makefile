@@ -11,6 +11,7 @@ THREADS ?= 4
 -include tb/tb.mk
 -include model/model.mk
 -include formal/formal.mk
+-include eco/eco.mk
 -include tools/checks.mk
 -include scripts/checks.mk
 
