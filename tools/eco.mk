@@ -3,6 +3,12 @@
 # flow's as 7_eco.*, and FINAL_STAGE names the stage that the views, the
 # checks and sign-off read. FINAL_STAGE=6_final skips the ECO.
 FINAL_STAGE ?= 7_eco
+
+# The hold ECO of release 1.1 runs from 6_final to 7_eco. Release 1.2 runs it
+# again from its functional ECO, 8_change, to 9_eco, in a make of its own
+# that names the pair.
+ECO_STAGE_FROM ?= 6_final
+ECO_STAGE_TO ?= 7_eco
 FINAL_ODB = $(RESULTS)/$(FINAL_STAGE).odb
 FINAL_GDS = $(RESULTS)/$(FINAL_STAGE).gds
 FINAL_NETLIST = $(RESULTS)/$(FINAL_STAGE).v
@@ -12,8 +18,8 @@ ECO_MODES_mcast_tile = func shift capture
 ECO_MODES_mcast_top = func shift capture bist
 ECO_MODES ?= $(ECO_MODES_$(LEVEL))
 ECO_CORNERS ?= SS FF
-ECO_DIR = $(REPORTS)/7_eco
-ECO_REPORT = $(REPORTS)/7_eco.rpt
+ECO_DIR = $(REPORTS)/$(ECO_STAGE_TO)
+ECO_REPORT = $(REPORTS)/$(ECO_STAGE_TO).rpt
 
 # Margins in ps. Sign-off's own extraction read hold at FF up to 2.6 ps worse
 # than the flow's, and flat timing reads a tile's inside 4 to 6 ps worse than
@@ -47,7 +53,7 @@ ECO_SETTINGS = PLATFORM_DIR=$(PLATFORM_DIR) VT_LIST="$(VT_LIST)" \
 	ECO_BLOCK_HOLD_MARGIN=$(ECO_BLOCK_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
 	ECO_BLOCKS="$(ECO_BLOCKS)"
 ECO_SCENES = $(foreach mode,$(ECO_MODES),$(addprefix $(mode)_,$(ECO_CORNERS)))
-ECO_OUTPUTS = $(addprefix $(RESULTS)/7_eco.,odb def v spef gds sdc)
+ECO_OUTPUTS = $(addprefix $(RESULTS)/$(ECO_STAGE_TO).,odb def v spef gds sdc)
 ECO_BEFORE_FILES = $(foreach scene,$(ECO_SCENES),$(ECO_DIR)/before_$(scene).tsv)
 ECO_TARGET_SLACK_FILES = $(foreach scene,$(ECO_SCENES),$(ECO_DIR)/targets_$(scene).tsv)
 
@@ -75,24 +81,25 @@ endif
 # leaves nothing that the views could take for its result.
 # The first query lists the endpoints below the margins, and the second gives
 # every hold target its setup slack in each mode and corner.
-$(RESULTS)/7_eco.odb: $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef flow/common/eco.tcl \
+$(RESULTS)/$(ECO_STAGE_TO).odb: $(RESULTS)/$(ECO_STAGE_FROM).odb $(RESULTS)/$(ECO_STAGE_FROM).spef flow/common/eco.tcl \
 		flow/common/eco_pins.tcl flow/common/eco_targets.tcl flow/common/eco_report.tcl
 	rm -rf $(ECO_OUTPUTS) $(ECO_DIR) $(ECO_REPORT) && mkdir -p $(ECO_DIR)
-	$(call eco_query,6_final,before,) || { rm -f $(ECO_OUTPUTS); exit 1; }
-	$(call eco_query,6_final,targets,ECO_TARGET_LISTS="$(ECO_BEFORE_FILES)") || { rm -f $(ECO_OUTPUTS); exit 1; }
+	$(call eco_query,$(ECO_STAGE_FROM),before,) || { rm -f $(ECO_OUTPUTS); exit 1; }
+	$(call eco_query,$(ECO_STAGE_FROM),targets,ECO_TARGET_LISTS="$(ECO_BEFORE_FILES)") || { rm -f $(ECO_OUTPUTS); exit 1; }
 	ECO_TARGET_FILES="$(ECO_BEFORE_FILES)" ECO_SETUP_FILES="$(ECO_TARGET_SLACK_FILES)" \
 	ECO_CHANGE_FILE=$(ECO_DIR)/changes.tsv ECO_BLOCKS="$(ECO_BLOCKS)" \
 	ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_BLOCK_HOLD_MARGIN=$(ECO_BLOCK_HOLD_MARGIN) \
 	ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_BUFFER_CELL=$(ECO_BUFFER_CELL) \
 	ECO_BUFFER_DELAY=$(ECO_BUFFER_DELAY) ECO_BUFFER_SETUP_COST=$(ECO_BUFFER_SETUP_COST) \
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=7_eco > /dev/null \
-		|| { grep -E "Error|ERROR|eco:" $(LOGS)/7_eco.log | tail; rm -f $(ECO_OUTPUTS); exit 1; }
-	grep "^eco:" $(LOGS)/7_eco.log
-	$(call eco_query,7_eco,after,ECO_LISTED_FILE=$(ECO_DIR)/changes.tsv) || { rm -f $(ECO_OUTPUTS); exit 1; }
+	ECO_FROM=$(ECO_STAGE_FROM) ECO_TO=$(ECO_STAGE_TO) \
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=$(ECO_STAGE_TO) > /dev/null \
+		|| { grep -E "Error|ERROR|eco:" $(LOGS)/$(ECO_STAGE_TO).log | tail; rm -f $(ECO_OUTPUTS); exit 1; }
+	grep "^eco:" $(LOGS)/$(ECO_STAGE_TO).log
+	$(call eco_query,$(ECO_STAGE_TO),after,ECO_LISTED_FILE=$(ECO_DIR)/changes.tsv) || { rm -f $(ECO_OUTPUTS); exit 1; }
 	tclsh flow/common/eco_report.tcl $(ECO_SETUP_MARGIN) $(ECO_DIR)/changes.tsv \
 		$(foreach scene,$(ECO_SCENES),$(addprefix $(ECO_DIR)/,before_$(scene).tsv targets_$(scene).tsv after_$(scene).tsv)) \
 		> $(ECO_REPORT); status=$$?; cat $(ECO_REPORT); [ $$status -eq 0 ] || { rm -f $(ECO_OUTPUTS); exit 1; }
-	cp $(RESULTS)/6_final.sdc $(RESULTS)/7_eco.sdc
+	cp $(RESULTS)/$(ECO_STAGE_FROM).sdc $(RESULTS)/$(ECO_STAGE_TO).sdc
 	$(MAKE) --no-print-directory eco-gds || { rm -f $(ECO_OUTPUTS); exit 1; }
 
 # GDS
@@ -100,17 +107,17 @@ $(RESULTS)/7_eco.odb: $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef flow/common
 # same folder, since the layer file finds its LEFs from there.
 .PHONY: eco-gds
 eco-gds:
-	[ -f $(RESULTS)/7_eco.def ] || { echo "eco-gds: no $(RESULTS)/7_eco.def"; exit 1; }
+	[ -f $(RESULTS)/$(ECO_STAGE_TO).def ] || { echo "eco-gds: no $(RESULTS)/$(ECO_STAGE_TO).def"; exit 1; }
 	gds_files="$$($(ORFS) print-GDSOAS_FILES | sed -n 's/^GDSOAS_FILES: //p')"; \
 	layer_map="$$($(ORFS) print-GDS_LAYER_MAP | sed -n 's/^GDS_LAYER_MAP: //p')"; \
 	allow_empty="$$($(ORFS) print-GDS_ALLOW_EMPTY | sed -n 's/^GDS_ALLOW_EMPTY: //p')"; \
 	[ -n "$$gds_files" ] || { echo "eco: the flow names no GDS to merge"; exit 1; }; \
-	GDS_ALLOW_EMPTY="$$allow_empty" klayout -zz -rd design_name=$(LEVEL) -rd in_def=$(RESULTS)/7_eco.def -rd in_files="$$gds_files" \
-		-rd seal_file="" -rd out_file=$(RESULTS)/7_eco_partial.gds \
+	GDS_ALLOW_EMPTY="$$allow_empty" klayout -zz -rd design_name=$(LEVEL) -rd in_def=$(RESULTS)/$(ECO_STAGE_TO).def -rd in_files="$$gds_files" \
+		-rd seal_file="" -rd out_file=$(RESULTS)/$(ECO_STAGE_TO)_partial.gds \
 		-rd tech_file=$(ORFS_WORK)/objects/asap7/$(LEVEL)/base/klayout.lyt -rd layer_map="$$layer_map" \
-		-r $(FLOW_HOME)/util/def2stream.py > $(LOGS)/7_eco_merge.log 2>&1 \
-		|| { tail $(LOGS)/7_eco_merge.log; rm -f $(RESULTS)/7_eco_partial.gds; exit 1; }
-	mv $(RESULTS)/7_eco_partial.gds $(RESULTS)/7_eco.gds
+		-r $(FLOW_HOME)/util/def2stream.py > $(LOGS)/$(ECO_STAGE_TO)_merge.log 2>&1 \
+		|| { tail $(LOGS)/$(ECO_STAGE_TO)_merge.log; rm -f $(RESULTS)/$(ECO_STAGE_TO)_partial.gds; exit 1; }
+	mv $(RESULTS)/$(ECO_STAGE_TO)_partial.gds $(RESULTS)/$(ECO_STAGE_TO).gds
 
 # EQUIVALENCE OF THE ECO
 # The routed netlist before the ECO against the one after it, register by

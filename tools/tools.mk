@@ -80,6 +80,9 @@ depth-sweep:
 
 # LAYOUT FLOW
 # The flow starts from the synthesized netlist; -o keeps it from synthesizing.
+# ORFS_EXTRA passes settings to the flow, such as the tile views that the
+# top's ECO stages read.
+ORFS_EXTRA ?=
 DONT_USE_CELLS_FLOW = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	FLOW_HOME=$(FLOW_HOME) \
@@ -88,7 +91,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	OPENROAD_EXE=$(PNR_TOOL_EXE) \
 	SYNTH_NETLIST_FILES=$(SYNTH_NETLIST) \
 	NUM_CORES=$(THREADS) \
-	DONT_USE_CELLS="$(DONT_USE_CELLS_FLOW)" \
+	DONT_USE_CELLS="$(DONT_USE_CELLS_FLOW)" $(ORFS_EXTRA) \
 	-o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
 $(RESULTS)/1_2_yosys.v: $(SYNTH_NETLIST) $(LEVEL_SDC)
