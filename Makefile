@@ -12,6 +12,7 @@ THREADS ?= 4
 -include model/model.mk
 -include formal/formal.mk
 -include eco/eco.mk
+-include tools/change.mk
 -include tools/checks.mk
 -include scripts/checks.mk
 

@@ -1,5 +1,8 @@
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 6_final.odb 6_final.sdc
+# Stages default to release 1.1's hold ECO, from 6_final to 7_eco
+set from [expr {[info exists ::env(ECO_FROM)] ? $::env(ECO_FROM) : "6_final"}]
+set to [expr {[info exists ::env(ECO_TO)] ? $::env(ECO_TO) : "7_eco"}]
+load_design $from.odb $from.sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set results $::env(RESULTS_DIR)
@@ -8,7 +11,7 @@ source [file join [file dirname [info script]] eco_pins.tcl]
 # PARASITICS
 # The kit has one set of extraction rules, so both corners read the same file.
 foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $results/6_final.spef
+  read_spef -corner $corner $results/$from.spef
 }
 
 # TARGETS
@@ -258,7 +261,7 @@ destroy_wires [dict values $touched]
 puts "eco: [dict size $touched] nets to route again"
 global_route -end_incremental
 
-set route_args [list -output_drc $::env(REPORTS_DIR)/7_eco_drc.rpt -verbose 1]
+set route_args [list -output_drc $::env(REPORTS_DIR)/${to}_drc.rpt -verbose 1]
 append_env_var route_args OR_SEED -or_seed 1
 append_env_var route_args OR_K -or_k 1
 append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
@@ -287,8 +290,8 @@ if {[catch {detailed_route {*}$route_args} message]} {
   global_route -end_incremental
   detailed_route {*}$route_args
 }
-if {[file size $::env(REPORTS_DIR)/7_eco_drc.rpt] > 0} {
-  error "eco: detailed routing left violations, see $::env(REPORTS_DIR)/7_eco_drc.rpt"
+if {[file size $::env(REPORTS_DIR)/${to}_drc.rpt] > 0} {
+  error "eco: detailed routing left violations, see $::env(REPORTS_DIR)/${to}_drc.rpt"
 }
 if {![design_is_routed]} {
   error "eco: the design has unrouted nets"
@@ -300,12 +303,12 @@ check_placement
 global_connect
 
 # RESULTS
-write_db $results/7_eco.odb
+write_db $results/$to.odb
 source $::env(SCRIPTS_DIR)/deleteRoutingObstructions.tcl
 deleteRoutingObstructions
-write_def $results/7_eco.def
-write_verilog $results/7_eco.v -remove_cells [find_physical_only_masters]
+write_def $results/$to.def
+write_verilog $results/$to.v -remove_cells [find_physical_only_masters]
 
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $results/7_eco.spef
+write_spef $results/$to.spef
