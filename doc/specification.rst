@@ -107,6 +107,37 @@ tag at the tile's first packer write and keeps it through BIST. The first
 tile stored after reset has tag 0. A tile cut at 512 groups counts once, and
 the dropped groups that follow it do not count.
 
+Byte aligner
+~~~~~~~~~~~~
+
+Each core port's aligner takes at most one packet a cycle from the head of
+its FIFO and sends at most one flit a cycle. Up to 17 bytes wait in its
+residue for the next packet. A packet of length *L* taken at fill *f*
+completes a flit when *f* + *L* ≥ 18 or when it is the last packet of its
+tile, and the flit register is loaded at the edge that ends the cycle of the
+take. When a last packet gives *f* + *L* > 18, a full flit goes out with it
+and the remaining *f* + *L* − 18 bytes go out in the next cycle as the tail
+flit. We call that cycle the flush.
+
+In the flush the aligner also takes the packet at the head of its FIFO when
+that packet completes no flit by itself, which is when 2 + count < 18 (fewer
+than 16 nonzero bytes) and it is not the last packet of its tile. The
+packet's bytes go into the emptied residue as they stand, at fill 0, and the
+fill becomes count + 2. The tail flit is not changed by the take. Its bytes,
+``link_bytes``, ``link_last`` and ``link_tag`` are those of the tile's last
+packet as before. The packet after a tile's last packet at a port is the
+first packet of a later tile, which starts a new flit in any case, so the
+byte stream on the link is the same as if the packet were taken in the next
+cycle. The take adds no register.
+
+A packet that would complete a flit still waits for the next cycle, because
+the link carries one flit a cycle and the tail flit has this one. Such a
+packet has 16 nonzero bytes or is the last of its tile (for example the only
+packet of a one-group tile). The tail flit spends a link credit like any
+flit. While it waits for one, the aligner takes nothing, the packet beside it
+included, and the take happens in the cycle in which the credit lets the tail
+flit go.
+
 Pipeline and latency
 --------------------
 
@@ -242,8 +273,9 @@ spends one, a tail flit included. A packet that completes no flit needs no
 credit, and the aligner takes it into the residue (at most 17 bytes) whether
 or not a credit is held. The first packet that would complete a flit (a last
 packet always does) waits at the head of the FIFO for a credit. The aligner
-also takes nothing from the FIFO while a tail flit waits for its credit. The
-sender's counter is 0 after reset. Each counted ``link_credit`` pulse adds
+also takes nothing from the FIFO while a tail flit waits for its credit. A
+packet taken beside a tail flit (see Byte aligner) needs no credit of its
+own. The sender's counter is 0 after reset. Each counted ``link_credit`` pulse adds
 one, up to 31. A pulse counts only in a
 cycle in which ``link_ready`` is high at the port. A pulse at the pin in cycle
 *t* is registered on entry and reaches the counter in cycle *t* + 1. If the
