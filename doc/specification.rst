@@ -366,8 +366,27 @@ pipeline. ``STATUS`` shows the same states.
 A FULL set starts to drain when it is the next set to drain, ``CTRL.ENABLE``
 is set, BIST is not active and the reader has issued the last read of the
 previous set. It starts one cycle later when the previous tile's tail mark is
-set, and one cycle later again when a core in its mask shows a backlog (see
-Pipeline and latency, After a stall).
+set and the aligner cannot take the set's first packet beside the tail flit,
+which is when that packet has 16 nonzero bytes or the set's tile has one
+group (see Byte aligner). It starts one cycle later again when a core in its
+mask shows a backlog (see Pipeline and latency, After a stall).
+
+The reader decides these idle cycles in the cycle of the previous set's last
+read and registers them, so the issue sees one flag. At full rate the next
+set turns FULL at the edge that ends that cycle (see Rate of back-to-back
+tiles), and its first bitmap word and closing index are then still on the
+packer's hand-off. The reader therefore takes the first packet's density and
+the one-group test from the hand-off when it is for the other set in that
+cycle (``fill_done`` with ``fill_done_set`` not the draining set). Otherwise
+it takes them from the word and flags it holds for the other set, and only
+while that set is FULL. A set that is not FULL and not handed over in that
+cycle cannot start in the next one, so it asks for no idle cycle. Its first
+read comes two or more cycles after the last read, and its first packet
+reaches the aligner after the tail flit. A rule that read only the held
+words, and so idled whenever the next set's word was not yet held, would
+idle at every other switch of tail-ending tiles at full rate, and tiles of 4
+and 16 groups would run at 88.9% and 97.0%. The backlog cycle is decided in
+the same cycle as before.
 
 Ingress
 ~~~~~~~
