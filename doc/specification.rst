@@ -183,14 +183,20 @@ flit completed by packet *j* is at the port in cycle 8 + *j*.
   the last flit is at the port in cycle *N* + 7 and the drain takes *N* + 8
   cycles, counting cycle 0. If they do not fit, a full flit leaves in cycle
   *N* + 7 and the tail flit in cycle *N* + 8, for a drain of *N* + 9 cycles.
-  A tile of full-density packets always takes *N* + 8.
+  A tile of full-density packets always takes *N* + 8. The take beside a
+  tail flit changes neither figure. The packet that it takes belongs to the
+  next tile, the flush is still cycle *N* + 7, and the tail flit is at the
+  port in *N* + 8.
 * **Back to back.** The next set's first value read follows the current set's
   last read in the next cycle, and the figures above hold for it unchanged.
-  A tile that ends in a tail flit is the exception. The aligner sends the tail
-  flit in the cycle after it took the last packet and takes no packet in that
-  cycle, so the reader issues nothing in the cycle after the last read of such
-  a tile (see Rate of back-to-back tiles). The next tile's first packet then
-  reaches the aligner as the tail flit leaves, and its flits keep the formula.
+  After a tile that ends in a tail flit this holds too when the next tile's
+  first packet has fewer than 16 nonzero bytes and is not its last. That
+  packet reaches the aligner in the flush, which is the next tile's cycle 7,
+  and is taken beside the tail flit (see Byte aligner). Otherwise the reader
+  issues nothing in the cycle after the last read, and the packet reaches the
+  aligner in the cycle after the flush. In both cases the next tile's flits
+  keep the formula, counted from its own first read (see Rate of back-to-back
+  tiles for the cycles).
 * **After a stall.** The figures hold when the core's FIFO is empty at the
   tile's first read. While a core returns no link credit, its FIFO fills up
   to ``FIFO_DEPTH``. When the core runs again, a stream at one packet a cycle
