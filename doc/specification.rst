@@ -453,9 +453,10 @@ write at edge *E* + 1, and the reader's first read of it reaches the macros at
 Rate of back-to-back tiles
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Back-to-back tiles of four groups or more that do not end in a tail flit run
-at one group a cycle. Shorter tiles and tiles that end in a tail flit run
-below it, at the rates derived below. The table
+Back-to-back tiles of four groups or more run at one group a cycle, also
+when they end in a tail flit, as long as the tile after a tail-ending tile
+has a sparse first packet. Shorter tiles, and tail-ending tiles followed by a
+dense first packet, run below it, at the rates derived below. The table
 follows set A from the cycle *c* in which the port takes the closing group of
 a tile of *N* groups for A, while the reader runs freely and the port waits
 for A next (the other set, B, fills in between). A row gives what is held in
@@ -500,11 +501,14 @@ read and *r* = *d* + *N* − 1 the cycle of its last.
      - ``act_ready`` high, first group of the next tile for A taken
      - Value read of packet *N* − 4
    * - *r*
-     - Last value read issued (``drain_done``)
+     - Last value read issued (``drain_done``). B's first bitmap word and
+       tail mark handed over at the edge (B FULL), and the idle flag after A
+       loaded from A's tail mark and that hand-off
      - Value read of packet *N* − 2
    * - *r* + 1
      - Last value read address, A EMPTY, the next tile's first packet at the
-       packer input passes
+       packer input passes. B's first value read issued, or in *r* + 2 when
+       the idle flag is set
      - Value read of packet *N* − 1
    * - *r* + 2
      - Write registers, A FILLING, tag and count of the next tile
@@ -516,8 +520,10 @@ tile's first group is therefore taken in cycle *c* + max(*N* + 1, 5), and a
 set's round trip, from one tile's last write to the next tile's last write in
 it, is max(2\ *N*, *N* + 4) cycles. With two sets a tile of *N* groups then
 takes max(*N*, (*N* + 4) / 2) cycles at the port. B's tile closes *N* cycles
-after A's, so B is FULL when A's last read issues and the reader does not
-wait.
+after A's, so B turns FULL at the edge that ends A's last read and the reader
+does not wait. For that reason the idle rule after a tail-marked tile reads
+B's first packet from the hand-off in cycle *r* (see Sets and the hand-off
+between packer and reader).
 
 Tiles of different lengths follow the same two rules. When A's tile of
 *N*\ :sub:`A` groups is followed by B's tile of *N*\ :sub:`B` groups, the port
@@ -528,36 +534,123 @@ starts and once at most four of its reads are left. A tile shorter than the
 one two before it therefore costs the difference. The backlog cycle
 of Pipeline and latency comes on top, and only after a core has stalled.
 
-A tile that ends in a tail flit costs the reader one more cycle, because the
-aligner takes no packet in the cycle in which it sends the tail flit (see
-Pipeline and latency). Such tiles back to back take max(*N* + 1, (*N* + 4) / 2)
-cycles each. A tile of one group never ends in a tail flit.
+A tile that ends in a tail flit costs the reader a cycle only when the next
+tile's first packet has 16 nonzero bytes or the next tile has one group.
+Otherwise the aligner takes that packet beside the tail flit and the switch
+runs as for a tile without one. The next table follows the switch after A's
+tail-ending tile at full rate, for a core in both masks, with *r* the cycle
+of A's last read as above.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 42 42
+   :widths: 12 44 44
+
+   * - Cycle
+     - B's first packet sparse, B of two groups or more
+     - B's first packet dense, or B of one group
+   * - *r*
+     - A's last value read. Idle flag loaded clear
+     - A's last value read. Idle flag loaded set
+   * - *r* + 1
+     - B's first value read (B's cycle 0), B's mask sampled
+     - No read
+   * - *r* + 2
+     - B's second value read
+     - B's first value read (B's cycle 0), B's mask sampled
+   * - *r* + 7
+     - A's last packet taken, its full flit loaded, tail flit pending
+     - The same
+   * - *r* + 8
+     - Flush: tail flit loaded, one link credit spent. B's packet 0 taken
+       into the residue at fill 0, fill count + 2. A's full flit at the port
+     - Flush: tail flit loaded, one link credit spent. No packet at the
+       aligner. A's full flit at the port
+   * - *r* + 9
+     - Tail flit at the port with ``link_last``. B's packet 1 taken
+     - Tail flit at the port with ``link_last``. B's packet 0 taken, which
+       completes a flit
+   * - *r* + 10
+     - B's first flit at the port at the earliest (B's cycle 9, *k* = 1)
+     - B's first flit at the port (B's cycle 8)
+
+In A's own count *r* is *N* − 1, so the flush is A's cycle *N* + 7, its tail
+flit is at the port in *N* + 8, and A drains in *N* + 9 cycles in both
+columns. B's flits keep the cycle 8 + *k* of Pipeline and latency, counted
+from B's own first read. In the first column the take in the flush needs no
+credit of its own, and B's first flit comes no earlier than *r* + 10, so the
+link still carries one flit a cycle. In the second column B's packet would
+complete a flit in the cycle that the tail flit holds, so the reader idles
+in *r* + 1 to keep B's flits on time.
+
+Tail-ending tiles followed by a tile whose first packet is sparse therefore
+run at 2\ *N* / max(2\ *N*, *N* + 4), the rate of tiles without a tail
+flit, which is one packet a cycle from four groups. After a dense first
+packet or before a one-group tile the idle cycle stays, because the link
+carries one flit a cycle. Tail-ending tiles that are each followed by a
+dense first packet take max(*N* + 1, (*N* + 4) / 2) cycles each, at
+2\ *N* / max(2\ *N* + 2, *N* + 4). When tail-ending tiles alternate with
+tiles whose first packet is dense, the reader idles at most once a pair, at
+the switch into the dense tile. Per pair of tiles it then needs
+2\ *N* + 1 cycles, and each set's round trip is still at least *N* + 4, so
+a pair takes max(2\ *N* + 1, *N* + 4) cycles, at
+2\ *N* / max(2\ *N* + 1, *N* + 4). This holds whether or not the dense
+tiles end in a tail flit themselves.
+
+A tile of one group never ends in a tail flit. A tile of two groups whose
+first packet is dense never does either, because its last packet starts a
+new flit, so at two groups the middle column is reached only in the
+alternating stream. The back-to-back run prints its rates rounded down to a
+whole percent, which the table gives in parentheses.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 13 29 29 29
 
    * - Groups
-     - Rate, 2\ *N* / max(2\ *N*, *N* + 4)
-     - Ending in a tail flit, 2\ *N* / max(2\ *N* + 2, *N* + 4)
+     - No tail flit, or followed by a sparse first packet,
+       2\ *N* / max(2\ *N*, *N* + 4)
+     - Tail flit, followed by a dense first packet,
+       2\ *N* / max(2\ *N* + 2, *N* + 4)
+     - Tail flit, alternating with dense first packets,
+       2\ *N* / max(2\ *N* + 1, *N* + 4)
    * - 1
-     - 40.0%
+     - 40.0% (40)
+     - (none)
      - (none)
    * - 2
-     - 66.7%
-     - 66.7%
+     - 66.7% (66)
+     - 66.7% (66)
+     - 66.7% (66)
    * - 3
-     - 85.7%
-     - 75.0%
+     - 85.7% (85)
+     - 75.0% (75)
+     - 85.7% (85)
    * - 4
-     - 100%
-     - 80.0%
+     - 100% (100)
+     - 80.0% (80)
+     - 88.9% (88)
    * - 16
-     - 100%
-     - 94.1%
+     - 100% (100)
+     - 94.1% (94)
+     - 97.0% (96)
    * - 64
-     - 100%
-     - 98.5%
+     - 100% (100)
+     - 98.5% (98)
+     - 99.2% (99)
+
+The tail-ending parts of the back-to-back run (see Verification) have sparse
+first packets, so on release 1.2 ``back_to_back_tail_rate_N_pct`` must read
+66, 100, 100 and 100 for *N* = 2, 4, 16 and 64.
+
+Release 1.1, which the committed RTL builds, takes no packet in the flush and
+idles the reader for a cycle after every tail-marked tile, so its tail-ending
+tiles always run at 2\ *N* / max(2\ *N* + 2, *N* + 4), the middle column
+(66, 80, 94 and 98 in run v1.1). Release 1.2 is release 1.1's layout with
+the take beside a tail flit and the reader's idle rule above as a functional
+ECO. Its RTL change is a patch that the build applies to a copy of the RTL,
+and the committed RTL still builds release 1.1. The other rules of this note
+are the same in both releases, and its figures from runs were measured on
+release 1.1.
 
 Release 1.0 took *N* + 2 cycles a tile (33.3% at 1 group, 97.0% at 64). It read
 each set's first bitmap word from the macro one cycle ahead of the first value
