@@ -116,8 +116,9 @@ residue for the next packet. A packet of length *L* taken at fill *f*
 completes a flit when *f* + *L* ≥ 18 or when it is the last packet of its
 tile, and the flit register is loaded at the edge that ends the cycle of the
 take. When a last packet gives *f* + *L* > 18, a full flit goes out with it
-and the remaining *f* + *L* − 18 bytes go out in the next cycle as the tail
-flit. We call that cycle the flush.
+and the remaining *f* + *L* − 18 bytes go out as the tail flit in a later
+cycle, the flush. The flush is the next cycle when a link credit is held
+then.
 
 In the flush the aligner also takes the packet at the head of its FIFO when
 that packet completes no flit by itself, which is when 2 + count < 18 (fewer
@@ -190,7 +191,8 @@ flit completed by packet *j* is at the port in cycle 8 + *j*.
 * **Back to back.** The next set's first value read follows the current set's
   last read in the next cycle, and the figures above hold for it unchanged.
   After a tile that ends in a tail flit this holds too when the next tile's
-  first packet has fewer than 16 nonzero bytes and is not its last. That
+  first packet has fewer than 16 nonzero bytes and the next tile has two
+  groups or more. That
   packet reaches the aligner in the flush, which is the next tile's cycle 7,
   and is taken beside the tail flit (see Byte aligner). Otherwise the reader
   issues nothing in the cycle after the last read, and the packet reaches the
@@ -281,9 +283,9 @@ or not a credit is held. The first packet that would complete a flit (a last
 packet always does) waits at the head of the FIFO for a credit. The aligner
 also takes nothing from the FIFO while a tail flit waits for its credit. A
 packet taken beside a tail flit (see Byte aligner) needs no credit of its
-own. The sender's counter is 0 after reset. Each counted ``link_credit`` pulse adds
-one, up to 31. A pulse counts only in a
-cycle in which ``link_ready`` is high at the port. A pulse at the pin in cycle
+own. The sender's counter is 0 after reset. Each counted ``link_credit``
+pulse adds one, up to 31. A pulse counts only in a cycle in which
+``link_ready`` is high at the port. A pulse at the pin in cycle
 *t* is registered on entry and reaches the counter in cycle *t* + 1. If the
 counter is at 31 then, the pulse is lost unless a flit goes out on
 ``link_valid`` in cycle *t* + 2. A lost pulse gives a ``credit_err`` pulse in
