@@ -396,6 +396,16 @@ idle at every other switch of tail-ending tiles at full rate, and tiles of 4
 and 16 groups would run at 88.9% and 97.0%. The backlog cycle is decided in
 the same cycle as before.
 
+The rule judges tiles, not cores. A core that the previous tile did not
+address sends no tail flit and takes the next tile's first packet as usual,
+and a core that the next tile does not address sends its tail flit alone. A
+tile whose sampled mask is zero has its tail mark and first packet judged
+like any other, so the reader can idle for a cycle that no core needs. The
+aligner makes its own test in the flush, so a packet that reaches it there
+in another way, for example from a FIFO backlog or as the first packet of a
+tile after one that skipped this core, is taken only when it completes no
+flit.
+
 Ingress
 ~~~~~~~
 
