@@ -107,6 +107,38 @@ tag at the tile's first packer write and keeps it through BIST. The first
 tile stored after reset has tag 0. A tile cut at 512 groups counts once, and
 the dropped groups that follow it do not count.
 
+Byte aligner
+~~~~~~~~~~~~
+
+Each core port's aligner takes at most one packet a cycle from the head of
+its FIFO and sends at most one flit a cycle. Up to 17 bytes wait in its
+residue for the next packet. A packet of length *L* taken at fill *f*
+completes a flit when *f* + *L* ≥ 18 or when it is the last packet of its
+tile, and the flit register is loaded at the edge that ends the cycle of the
+take. When a last packet gives *f* + *L* > 18, a full flit goes out with it
+and the remaining *f* + *L* − 18 bytes go out as the tail flit in a later
+cycle, the flush. The flush is the next cycle when a link credit is held
+then.
+
+In the flush the aligner also takes the packet at the head of its FIFO when
+that packet completes no flit by itself, which is when 2 + count < 18 (fewer
+than 16 nonzero bytes) and it is not the last packet of its tile. The
+packet's bytes go into the emptied residue as they stand, at fill 0, and the
+fill becomes count + 2. The tail flit is not changed by the take. Its bytes,
+``link_bytes``, ``link_last`` and ``link_tag`` are those of the tile's last
+packet as before. The packet after a tile's last packet at a port is the
+first packet of a later tile, which starts a new flit in any case, so the
+byte stream on the link is the same as if the packet were taken in the next
+cycle. The take adds no register.
+
+A packet that would complete a flit still waits for the next cycle, because
+the link carries one flit a cycle and the tail flit has this one. Such a
+packet has 16 nonzero bytes or is the last of its tile (for example the only
+packet of a one-group tile). The tail flit spends a link credit like any
+flit. While it waits for one, the aligner takes nothing, the packet beside it
+included, and the take happens in the cycle in which the credit lets the tail
+flit go.
+
 Pipeline and latency
 --------------------
 
@@ -152,14 +184,21 @@ flit completed by packet *j* is at the port in cycle 8 + *j*.
   the last flit is at the port in cycle *N* + 7 and the drain takes *N* + 8
   cycles, counting cycle 0. If they do not fit, a full flit leaves in cycle
   *N* + 7 and the tail flit in cycle *N* + 8, for a drain of *N* + 9 cycles.
-  A tile of full-density packets always takes *N* + 8.
+  A tile of full-density packets always takes *N* + 8. The take beside a
+  tail flit changes neither figure. The packet that it takes belongs to the
+  next tile, the flush is still cycle *N* + 7, and the tail flit is at the
+  port in *N* + 8.
 * **Back to back.** The next set's first value read follows the current set's
   last read in the next cycle, and the figures above hold for it unchanged.
-  A tile that ends in a tail flit is the exception. The aligner sends the tail
-  flit in the cycle after it took the last packet and takes no packet in that
-  cycle, so the reader issues nothing in the cycle after the last read of such
-  a tile (see Rate of back-to-back tiles). The next tile's first packet then
-  reaches the aligner as the tail flit leaves, and its flits keep the formula.
+  After a tile that ends in a tail flit this holds too when the next tile's
+  first packet has fewer than 16 nonzero bytes and the next tile has two
+  groups or more. That
+  packet reaches the aligner in the flush, which is the next tile's cycle 7,
+  and is taken beside the tail flit (see Byte aligner). Otherwise the reader
+  issues nothing in the cycle after the last read, and the packet reaches the
+  aligner in the cycle after the flush. In both cases the next tile's flits
+  keep the formula, counted from its own first read (see Rate of back-to-back
+  tiles for the cycles).
 * **After a stall.** The figures hold when the core's FIFO is empty at the
   tile's first read. While a core returns no link credit, its FIFO fills up
   to ``FIFO_DEPTH``. When the core runs again, a stream at one packet a cycle
@@ -242,10 +281,11 @@ spends one, a tail flit included. A packet that completes no flit needs no
 credit, and the aligner takes it into the residue (at most 17 bytes) whether
 or not a credit is held. The first packet that would complete a flit (a last
 packet always does) waits at the head of the FIFO for a credit. The aligner
-also takes nothing from the FIFO while a tail flit waits for its credit. The
-sender's counter is 0 after reset. Each counted ``link_credit`` pulse adds
-one, up to 31. A pulse counts only in a
-cycle in which ``link_ready`` is high at the port. A pulse at the pin in cycle
+also takes nothing from the FIFO while a tail flit waits for its credit. A
+packet taken beside a tail flit (see Byte aligner) needs no credit of its
+own. The sender's counter is 0 after reset. Each counted ``link_credit``
+pulse adds one, up to 31. A pulse counts only in a cycle in which
+``link_ready`` is high at the port. A pulse at the pin in cycle
 *t* is registered on entry and reaches the counter in cycle *t* + 1. If the
 counter is at 31 then, the pulse is lost unless a flit goes out on
 ``link_valid`` in cycle *t* + 2. A lost pulse gives a ``credit_err`` pulse in
@@ -334,8 +374,37 @@ pipeline. ``STATUS`` shows the same states.
 A FULL set starts to drain when it is the next set to drain, ``CTRL.ENABLE``
 is set, BIST is not active and the reader has issued the last read of the
 previous set. It starts one cycle later when the previous tile's tail mark is
-set, and one cycle later again when a core in its mask shows a backlog (see
-Pipeline and latency, After a stall).
+set and the aligner cannot take the set's first packet beside the tail flit,
+which is when that packet has 16 nonzero bytes or the set's tile has one
+group (see Byte aligner). It starts one cycle later again when a core in its
+mask shows a backlog (see Pipeline and latency, After a stall).
+
+The reader decides these idle cycles in the cycle of the previous set's last
+read and registers them, so the issue sees one flag. At full rate the next
+set turns FULL at the edge that ends that cycle (see Rate of back-to-back
+tiles), and its first bitmap word and closing index are then still on the
+packer's hand-off. The reader therefore takes the first packet's density and
+the one-group test from the hand-off when it is for the other set in that
+cycle (``fill_done`` with ``fill_done_set`` not the draining set). Otherwise
+it takes them from the word and flags it holds for the other set, and only
+while that set is FULL. A set that is not FULL and not handed over in that
+cycle cannot start in the next one, so it asks for no idle cycle. Its first
+read comes two or more cycles after the last read, and its first packet
+reaches the aligner after the tail flit. A rule that read only the held
+words, and so idled whenever the next set's word was not yet held, would
+idle at every other switch of tail-ending tiles at full rate, and tiles of 4
+and 16 groups would run at 88.9% and 97.0%. The backlog cycle is decided in
+the same cycle as before.
+
+The rule judges tiles, not cores. A core that the previous tile did not
+address sends no tail flit and takes the next tile's first packet as usual,
+and a core that the next tile does not address sends its tail flit alone. A
+tile whose sampled mask is zero has its tail mark and first packet judged
+like any other, so the reader can idle for a cycle that no core needs. The
+aligner makes its own test in the flush, so a packet that reaches it there
+in another way, for example from a FIFO backlog or as the first packet of a
+tile after one that skipped this core, is taken only when it completes no
+flit.
 
 Ingress
 ~~~~~~~
@@ -396,9 +465,10 @@ write at edge *E* + 1, and the reader's first read of it reaches the macros at
 Rate of back-to-back tiles
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Back-to-back tiles of four groups or more that do not end in a tail flit run
-at one group a cycle. Shorter tiles and tiles that end in a tail flit run
-below it, at the rates derived below. The table
+Back-to-back tiles of four groups or more run at one group a cycle, also
+when they end in a tail flit, as long as the tile after a tail-ending tile
+has a sparse first packet. Shorter tiles, and tail-ending tiles followed by a
+dense first packet, run below it, at the rates derived below. The table
 follows set A from the cycle *c* in which the port takes the closing group of
 a tile of *N* groups for A, while the reader runs freely and the port waits
 for A next (the other set, B, fills in between). A row gives what is held in
@@ -443,11 +513,14 @@ read and *r* = *d* + *N* − 1 the cycle of its last.
      - ``act_ready`` high, first group of the next tile for A taken
      - Value read of packet *N* − 4
    * - *r*
-     - Last value read issued (``drain_done``)
+     - Last value read issued (``drain_done``). B's first bitmap word and
+       tail mark handed over at the edge (B FULL), and the idle flag after A
+       loaded from A's tail mark and that hand-off
      - Value read of packet *N* − 2
    * - *r* + 1
      - Last value read address, A EMPTY, the next tile's first packet at the
-       packer input passes
+       packer input passes. B's first value read issued, or in *r* + 2 when
+       the idle flag is set
      - Value read of packet *N* − 1
    * - *r* + 2
      - Write registers, A FILLING, tag and count of the next tile
@@ -459,8 +532,10 @@ tile's first group is therefore taken in cycle *c* + max(*N* + 1, 5), and a
 set's round trip, from one tile's last write to the next tile's last write in
 it, is max(2\ *N*, *N* + 4) cycles. With two sets a tile of *N* groups then
 takes max(*N*, (*N* + 4) / 2) cycles at the port. B's tile closes *N* cycles
-after A's, so B is FULL when A's last read issues and the reader does not
-wait.
+after A's, so B turns FULL at the edge that ends A's last read and the reader
+does not wait. For that reason the idle rule after a tail-marked tile reads
+B's first packet from the hand-off in cycle *r* (see Sets and the hand-off
+between packer and reader).
 
 Tiles of different lengths follow the same two rules. When A's tile of
 *N*\ :sub:`A` groups is followed by B's tile of *N*\ :sub:`B` groups, the port
@@ -471,36 +546,123 @@ starts and once at most four of its reads are left. A tile shorter than the
 one two before it therefore costs the difference. The backlog cycle
 of Pipeline and latency comes on top, and only after a core has stalled.
 
-A tile that ends in a tail flit costs the reader one more cycle, because the
-aligner takes no packet in the cycle in which it sends the tail flit (see
-Pipeline and latency). Such tiles back to back take max(*N* + 1, (*N* + 4) / 2)
-cycles each. A tile of one group never ends in a tail flit.
+A tile that ends in a tail flit costs the reader a cycle only when the next
+tile's first packet has 16 nonzero bytes or the next tile has one group.
+Otherwise the aligner takes that packet beside the tail flit and the switch
+runs as for a tile without one. The next table follows the switch after A's
+tail-ending tile at full rate, for a core in both masks, with *r* the cycle
+of A's last read as above.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 42 42
+   :widths: 12 44 44
+
+   * - Cycle
+     - B's first packet sparse, B of two groups or more
+     - B's first packet dense, or B of one group
+   * - *r*
+     - A's last value read. Idle flag loaded clear
+     - A's last value read. Idle flag loaded set
+   * - *r* + 1
+     - B's first value read (B's cycle 0), B's mask sampled
+     - No read
+   * - *r* + 2
+     - B's second value read
+     - B's first value read (B's cycle 0), B's mask sampled
+   * - *r* + 7
+     - A's last packet taken, its full flit loaded, tail flit pending
+     - The same
+   * - *r* + 8
+     - Flush: tail flit loaded, one link credit spent. B's packet 0 taken
+       into the residue at fill 0, fill count + 2. A's full flit at the port
+     - Flush: tail flit loaded, one link credit spent. No packet at the
+       aligner. A's full flit at the port
+   * - *r* + 9
+     - Tail flit at the port with ``link_last``. B's packet 1 taken
+     - Tail flit at the port with ``link_last``. B's packet 0 taken, which
+       completes a flit
+   * - *r* + 10
+     - B's first flit at the port at the earliest (B's cycle 9, *k* = 1)
+     - B's first flit at the port (B's cycle 8)
+
+In A's own count *r* is *N* − 1, so the flush is A's cycle *N* + 7, its tail
+flit is at the port in *N* + 8, and A drains in *N* + 9 cycles in both
+columns. B's flits keep the cycle 8 + *k* of Pipeline and latency, counted
+from B's own first read. In the first column the take in the flush needs no
+credit of its own, and B's first flit comes no earlier than *r* + 10, so the
+link still carries one flit a cycle. In the second column B's packet would
+complete a flit in the cycle that the tail flit holds, so the reader idles
+in *r* + 1 to keep B's flits on time.
+
+Tail-ending tiles followed by a tile whose first packet is sparse therefore
+run at 2\ *N* / max(2\ *N*, *N* + 4), the rate of tiles without a tail
+flit, which is one packet a cycle from four groups. After a dense first
+packet or before a one-group tile the idle cycle stays, because the link
+carries one flit a cycle. Tail-ending tiles that are each followed by a
+dense first packet take max(*N* + 1, (*N* + 4) / 2) cycles each, at
+2\ *N* / max(2\ *N* + 2, *N* + 4). When tail-ending tiles alternate with
+tiles whose first packet is dense, the reader idles at most once a pair, at
+the switch into the dense tile. Per pair of tiles it then needs
+2\ *N* + 1 cycles, and each set's round trip is still at least *N* + 4, so
+a pair takes max(2\ *N* + 1, *N* + 4) cycles, at
+2\ *N* / max(2\ *N* + 1, *N* + 4). This holds whether or not the dense
+tiles end in a tail flit themselves.
+
+A tile of one group never ends in a tail flit. A tile of two groups whose
+first packet is dense never does either, because its last packet starts a
+new flit, so at two groups the middle column is reached only in the
+alternating stream. The back-to-back run prints its rates rounded down to a
+whole percent, which the table gives in parentheses.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 13 29 29 29
 
    * - Groups
-     - Rate, 2\ *N* / max(2\ *N*, *N* + 4)
-     - Ending in a tail flit, 2\ *N* / max(2\ *N* + 2, *N* + 4)
+     - No tail flit, or followed by a sparse first packet,
+       2\ *N* / max(2\ *N*, *N* + 4)
+     - Tail flit, followed by a dense first packet,
+       2\ *N* / max(2\ *N* + 2, *N* + 4)
+     - Tail flit, alternating with dense first packets,
+       2\ *N* / max(2\ *N* + 1, *N* + 4)
    * - 1
-     - 40.0%
+     - 40.0% (40)
+     - (none)
      - (none)
    * - 2
-     - 66.7%
-     - 66.7%
+     - 66.7% (66)
+     - 66.7% (66)
+     - 66.7% (66)
    * - 3
-     - 85.7%
-     - 75.0%
+     - 85.7% (85)
+     - 75.0% (75)
+     - 85.7% (85)
    * - 4
-     - 100%
-     - 80.0%
+     - 100% (100)
+     - 80.0% (80)
+     - 88.9% (88)
    * - 16
-     - 100%
-     - 94.1%
+     - 100% (100)
+     - 94.1% (94)
+     - 97.0% (96)
    * - 64
-     - 100%
-     - 98.5%
+     - 100% (100)
+     - 98.5% (98)
+     - 99.2% (99)
+
+The tail-ending parts of the back-to-back run (see Verification) have sparse
+first packets, so on release 1.2 ``back_to_back_tail_rate_N_pct`` must read
+66, 100, 100 and 100 for *N* = 2, 4, 16 and 64.
+
+Release 1.1, which the committed RTL builds, takes no packet in the flush and
+idles the reader for a cycle after every tail-marked tile, so its tail-ending
+tiles always run at 2\ *N* / max(2\ *N* + 2, *N* + 4), the middle column
+(66, 80, 94 and 98 in run v1.1). Release 1.2 is release 1.1's layout with
+the take beside a tail flit and the reader's idle rule above as a functional
+ECO. Its RTL change is a patch that the build applies to a copy of the RTL,
+and the committed RTL still builds release 1.1. The other rules of this note
+are the same in both releases, and its figures from runs were measured on
+release 1.1.
 
 Release 1.0 took *N* + 2 cycles a tile (33.3% at 1 group, 97.0% at 64). It read
 each set's first bitmap word from the macro one cycle ahead of the first value
