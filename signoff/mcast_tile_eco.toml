@@ -1,0 +1,181 @@
+include = "signoff/mcast_tile.limits.toml"
+design = "designs/mcast_tile_eco.json"
+
+[files]
+synth = "build/eco/tile/synth/mcast_tile.v"
+def = "build/tile/orfs/results/asap7/mcast_tile/base/9_eco.def"
+gds = "build/tile/orfs/results/asap7/mcast_tile/base/9_eco.gds"
+
+# FROZEN LAYOUT
+# Release 1.1's final database is the start. Placement is left out, because
+# the change removes the replaced cone's cells and the fill cells where the
+# new cells go.
+[frozen]
+start = "build/tile/orfs/results/asap7/mcast_tile/base/7_eco.def"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
+reason = "release 1.2 is a functional ECO on release 1.1's routed tile, which keeps its ports, pin shapes, outline and clock tree"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/mcast_tile_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mcast_tile_shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/mcast_tile_capture.sdc"]
+
+# Tile port budgets, from the mean clock arrival at the tile's registers. The top
+# keeps the rest of each 909 ps cycle: the level-2 register and up to 330 um of
+# wire ahead of pkt_*, the way to the root counters after pkt_free and
+# credit_err, and its own hop plus 450 ps outside on the link ports.
+[[timing.port]]
+name = ["pkt_free*", "credit_err*"]
+output_ns = [0.0, 0.7]
+
+[[timing.port]]
+name = ["pkt_valid", "pkt_mask*"]
+input_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = ["pkt_*"]
+input_ns = [0.0, 0.65]
+
+[[timing.port]]
+name = ["rst_n"]
+input_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = ["link_*", "scan_in*", "scan_out*"]
+input_ns = [0.0, 0.6]
+output_ns = [0.0, 0.6]
+
+[[timing.port]]
+name = ["scan_en"]
+modes = ["shift"]
+input_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement; the RTL ties scan_out low"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock branch to another"
+
+# HAND-OFF VIEWS
+# Committed copies in views/eco/
+[[rebuilt]]
+committed = "views/eco/mcast_tile/mcast_tile.lef"
+built = "build/tile/views_eco/mcast_tile.lef"
+
+[[rebuilt]]
+committed = "views/eco/mcast_tile/mcast_tile_*.lib"
+built = "build/tile/views_eco/mcast_tile_*.lib"
+
+[[rebuilt]]
+committed = "views/eco/mcast_tile/mcast_tile_*.sdc"
+built = "build/tile/views_eco/mcast_tile_*.sdc"
+
+[[rebuilt]]
+committed = "views/eco/mcast_tile/mcast_tile_chains.txt"
+built = "build/tile/views_eco/mcast_tile_chains.txt"
+
+# OWN CHECKS ON PLANTED FAULTS
+# Each build damages the copy's final results, and the check's own make target
+# must then fail with its message. FINAL_STAGE=9_eco points the checks at the
+# ECO's results. The commands run on one thread each, since several faults run
+# side by side.
+[[fault]]
+name = "tile_slvt_over"
+build = "python3 tests/cases/bad_inputs.py slvt-over build/tile/orfs/results/asap7/mcast_tile/base/9_eco.v build/tile/orfs/results/asap7/mcast_tile/base/9_eco.v"
+command = "make vt-share LEVEL=mcast_tile FINAL_STAGE=9_eco"
+says = "is over 32%"
+needs = ["build/tile/orfs/results/asap7/mcast_tile/base/9_eco.v"]
+
+[[fault]]
+name = "tile_unknown_cell"
+build = "python3 tests/cases/bad_inputs.py unknown-cell build/tile/orfs/results/asap7/mcast_tile/base/9_eco.v build/tile/orfs/results/asap7/mcast_tile/base/9_eco.v"
+command = "make vt-share LEVEL=mcast_tile FINAL_STAGE=9_eco"
+says = "is neither an ASAP7 cell nor a listed macro"
+needs = ["build/tile/orfs/results/asap7/mcast_tile/base/9_eco.v"]
+
+[[fault]]
+name = "tile_netlist_missing_vt"
+build = "rm build/tile/orfs/results/asap7/mcast_tile/base/9_eco.v"
+command = "make vt-share LEVEL=mcast_tile FINAL_STAGE=9_eco"
+says = "cannot read"
+needs = ["build/tile/orfs/results/asap7/mcast_tile/base/9_eco.v"]
+
+[[fault]]
+name = "tile_netlist_missing_sim"
+build = "rm build/tile/orfs/results/asap7/mcast_tile/base/9_eco.v"
+command = "make reset-xsim LEVEL=mcast_tile FINAL_STAGE=9_eco THREADS=1"
+says = "no netlist"
+needs = ["build/tile/orfs/results/asap7/mcast_tile/base/9_eco.v", "build/checks/cells/asap7_cells.v"]
+
+[[fault]]
+name = "tile_netlist_unreadable"
+build = "cp tests/cases/checks_broken_netlist.v build/tile/orfs/results/asap7/mcast_tile/base/9_eco.v"
+command = "make reset-xsim LEVEL=mcast_tile FINAL_STAGE=9_eco THREADS=1"
+says = "FAIL, exit 1"
+needs = ["build/tile/orfs/results/asap7/mcast_tile/base/9_eco.v", "build/checks/cells/asap7_cells.v"]
+
+[[fault]]
+name = "tile_link_ready_unreset"
+build = "python3 scripts/netlist_fault.py build/tile/orfs/results/asap7/mcast_tile/base/9_eco.v build/tile/orfs/results/asap7/mcast_tile/base/9_eco.v --module mcast_tile --unreset 'link_ready[0]'"
+command = "make reset-xsim LEVEL=mcast_tile FINAL_STAGE=9_eco THREADS=1"
+says = "unknown control output"
+needs = ["build/tile/orfs/results/asap7/mcast_tile/base/9_eco.v", "build/checks/cells/asap7_cells.v"]
+
+[[fault]]
+name = "tile_chain_short"
+build = "python3 scripts/netlist_fault.py build/tile/orfs/results/asap7/mcast_tile/base/9_eco.v build/tile/orfs/results/asap7/mcast_tile/base/9_eco.v --module mcast_tile --chains build/tile/orfs/results/asap7/mcast_tile/base/scan_chains.tsv --skip-flop 2"
+command = "make scan-shift LEVEL=mcast_tile FINAL_STAGE=9_eco THREADS=1"
+says = "SCAN mcast_tile: FAIL"
+needs = ["build/tile/orfs/results/asap7/mcast_tile/base/9_eco.v", "build/checks/cells/asap7_cells.v"]
+
+[[fault]]
+name = "tile_chain_file_missing"
+build = "rm build/tile/orfs/results/asap7/mcast_tile/base/scan_chains.tsv"
+command = "make scan-shift LEVEL=mcast_tile FINAL_STAGE=9_eco THREADS=1"
+says = "no chain definition file"
+needs = ["build/tile/orfs/results/asap7/mcast_tile/base/9_eco.v", "build/checks/cells/asap7_cells.v"]
+
+[[fault]]
+name = "tile_chain_line_garbled"
+build = "cp tests/cases/checks_garbled_chains.tsv build/tile/orfs/results/asap7/mcast_tile/base/scan_chains.tsv"
+command = "make scan-shift LEVEL=mcast_tile FINAL_STAGE=9_eco THREADS=1"
+says = "cannot read"
+needs = ["build/tile/orfs/results/asap7/mcast_tile/base/9_eco.v", "build/checks/cells/asap7_cells.v"]
+
+# The layout check runs on the placed DEF as it is, and -o keeps make from
+# starting the flow for it.
+[[fault]]
+name = "tile_layout_flop_unchained"
+build = "sed -i '101d' build/tile/orfs/results/asap7/mcast_tile/base/scan_chains.tsv"
+command = "make check-layout LEVEL=mcast_tile -o placed-def THREADS=1"
+says = "is in no chain"
+needs = ["build/tile/orfs/results/asap7/mcast_tile/base/3_place.def"]
+
+[[fault]]
+name = "tile_floorplan_utilization"
+build = "python3 tests/cases/bad_inputs.py fewer-rows build/tile/orfs/results/asap7/mcast_tile/base/3_place.def build/tile/orfs/results/asap7/mcast_tile/base/3_place.def"
+command = "make floorplan-figures LEVEL=mcast_tile THREADS=1"
+says = "over 58.0%"
+needs = ["build/tile/orfs/results/asap7/mcast_tile/base/3_place.def"]
+
+# PLANTED BENCH FAULTS
+# Open: the release 1.2 bench's fault for this level, an aligner that takes
+# any packet in the cycle in which it sends a tail flit, goes here with its
+# patch in tests/faults/ when the bench change lands.
