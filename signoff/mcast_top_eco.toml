@@ -87,8 +87,10 @@ sdc = ["constraints/mcast_top_bist.sdc"]
 
 # MACROS
 # The tile's own run judges the ECO stage's GDS, of which the hand-off copy
-# differs only in its time stamps. The levels check reads that run from the
-# tile's ECO configuration, not from build/signoff/mcast_tile.
+# differs only in its time stamps. The levels check takes the tile's ECO run
+# from its report and holds it to this GDS. It does not compare that run's RTL
+# with the patched copy that this design names, so the tile's ECO run must be
+# made on the same build/eco/src.
 [[macro]]
 name = "mcast_tile"
 report = "build/signoff/mcast_tile_eco/report.json"
