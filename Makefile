@@ -28,18 +28,27 @@ help:
 	@echo "make views-commit copy both levels' text views from the build into views/"
 
 # CI
-# Bench, coverage, mutants and sign-off configuration at both levels, the tile through global
-# placement with its checks, and the early constraint checks at the top.
+# Bench, coverage, mutants and sign-off configuration at both levels, the bench of
+# release 1.2, the tile through global placement with its checks, and the early
+# constraint checks at the top.
 CI_OUT = $(BUILD)/ci
 CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
-.PHONY: ci ci-function ci-top-early ci-model
-ci: ci-function ci-model ci-tile ci-top-early
+.PHONY: ci ci-function ci-eco ci-top-early ci-model
+ci: ci-function ci-eco ci-model ci-tile ci-top-early
 
 ci-function:
 	mkdir -p $(CI_OUT)
 	signoff run signoff/mcast_tile.toml --only $(CI_FUNCTION_CHECKS) -j $(THREADS) --out $(CI_OUT)/function_tile
 	signoff run signoff/mcast_top.toml --only $(CI_FUNCTION_CHECKS) -j $(THREADS) --out $(CI_OUT)/function_top
+
+# Release 1.2 on the patched copy of rtl/ and tb/
+CI_ECO_CHECKS ?= lock,design,bench
+
+ci-eco: eco-src
+	mkdir -p $(CI_OUT)
+	signoff run signoff/mcast_tile_eco.toml --only $(CI_ECO_CHECKS) -j $(THREADS) --out $(CI_OUT)/eco_tile
+	signoff run signoff/mcast_top_eco.toml --only $(CI_ECO_CHECKS) -j $(THREADS) --out $(CI_OUT)/eco_top
 
 ci-model:
 	python3 model/mcast_ref.py --self-test
