@@ -67,7 +67,13 @@ COMMITTED_MODES_mcast_top = func shift capture bist
 committed_views = $(1).lef $(foreach corner,SS TT FF,$(1)_$(corner).lib) \
 	$(foreach mode,$(COMMITTED_MODES_$(1)),$(1)_$(mode).sdc) $(1)_chains.txt
 
-.PHONY: views-commit
+.PHONY: views-commit eco-views-commit
+eco-views-commit:
+	$(foreach level,mcast_tile mcast_top,\
+		mkdir -p views/eco/$(level) && rm -f views/eco/$(level)/$(level)* && \
+		cp $(addprefix $(BUILD)/$(patsubst mcast_%,%,$(level))/views_eco/,$(call committed_views,$(level))) views/eco/$(level)/ && ) true
+	git status --short views/eco
+
 views-commit:
 	$(foreach level,mcast_tile mcast_top,\
 		mkdir -p views/$(level) && rm -f views/$(level)/$(level)* && \
@@ -86,6 +92,39 @@ signoff:
 		$(MAKE) --no-print-directory $$step || failed="$$failed [$$step]"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
+
+# RELEASE 1.2
+# Release 1.1 is rebuilt from a clean checkout, then each level's ECO runs on
+# its final database, the tile first, and the whole sign-off of each ECO
+# configuration and the own checks on the ECO netlists follow. Each step runs
+# even when an earlier one failed, and the target fails if any did.
+ECO_JSON_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/$(1)_eco.json"))["files"]))')
+ECO_CHECK_SETTINGS = FINAL_STAGE=9_eco CHECK_DIR=$(abspath $(BUILD))/checks_fig_eco \
+	SIM_CHECK_DIR=$(abspath $(BUILD))/checks_eco \
+	CHECK_TILE_LEF=$(abspath $(BUILD))/tile/views_eco/mcast_tile.lef \
+	PATH_TILE_VIEWS=$(abspath $(BUILD))/tile/views_eco \
+	sim_netlist_synth_mcast_tile=$(abspath $(BUILD))/eco/tile/synth/mcast_tile.v \
+	sim_netlist_synth_mcast_top=$(abspath $(BUILD))/eco/top/synth/mcast_top.v \
+	SIM_RTL_mcast_tile="$(call ECO_JSON_FILES,mcast_tile)" SIM_RTL_mcast_top="$(call ECO_JSON_FILES,mcast_top)"
+
+.PHONY: signoff-eco checks-eco signoff-eco-level
+signoff-eco:
+	@failed=""; \
+	for step in tile top tile-eco "LEVEL=mcast_tile signoff-eco-level" top-eco "LEVEL=mcast_top signoff-eco-level" checks-eco; do \
+		echo "== make $$step"; \
+		$(MAKE) --no-print-directory $$step || failed="$$failed [$$step]"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
+
+signoff-eco-level:
+	signoff run signoff/$(LEVEL)_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ECO_ARGS)
+
+checks-eco: eco-src
+	@failed=""; \
+	$(MAKE) --no-print-directory checks-sim $(ECO_CHECK_SETTINGS) || failed="$$failed checks-sim"; \
+	$(MAKE) --no-print-directory checks-fig $(ECO_CHECK_SETTINGS) || failed="$$failed checks-fig"; \
+	if [ -n "$$failed" ]; then echo "checks-eco: failed:$$failed"; exit 1; fi; \
+	echo "checks-eco: passed"
 
 # RECORD
 # After a change that moves the figures, both levels' whole sign-off runs on
