@@ -265,8 +265,53 @@ diff -ru a/tb/mcast_tb.sv b/tb/mcast_tb.sv
      end
      if (kind == PART_ZERO_MASK) write_masks(16'hFFFF, 16'hFFFF);
    endtask
-@@ -1788,10 +1880,12 @@
+@@ -1786,12 +1878,57 @@
+     if (worst == 0) fail("the stall left no backlog: no tile taken after it was late");
+   endtask
  
++  // TAIL FLIT WITHOUT A CREDIT
++  // Core 0 holds every flit, so that its link sends the 31 credits it has and then stops at the tail flit of
++  // a tile of CREDIT_GROUPS groups of 14-byte packets, its 32nd flit. The next tile's first packet, dense in
++  // the first trial and the only one of its tile in the second, waits at the head of the FIFO meanwhile and
++  // must stay there while the tail flit leaves on the next credit, because it completes a flit of its own.
++  localparam int CREDIT_GROUPS = 40;
++  localparam int CREDIT_FLITS = 31;
++
++  task automatic credit_part();
++    int first;
++    int seen_before;
++    for (int trial = 0; trial < 2; trial++) begin
++      wait_drained();
++
++      // every held flit freed and its credit back at the link
++      for (int c = 0; c < 200 && (core_used[0] > 0 || core_pending[0] > 0); c++) @(negedge clk);
++      wait_cycles(4);
++      first = tiles_closed;
++      seen_before = flits_seen[0];
++      consume_mode[0] = 3;
++      for (int g = 0; g < CREDIT_GROUPS; g++) queue_group(shaped_group(12), g == CREDIT_GROUPS - 1);
++      if (trial == 0) begin
++        queue_group(shaped_group(GROUP_BYTES), 1'b0);
++        for (int g = 1; g < 4; g++) queue_group(shaped_group(8), g == 3);
++      end else begin
++        queue_group(shaped_group(8), 1'b1);
++      end
++      for (int c = 0; c < 2000 && flits_seen[0] - seen_before < CREDIT_FLITS; c++) @(negedge clk);
++      wait_cycles(40);
++      if (flits_seen[0] - seen_before != CREDIT_FLITS || expected[0].size() == 0 || expected[0][0].tile != 16'(first) || !expected[0][0].last) begin
++        fail($sformatf("%0d flits of core 0 before its credits ran out, and the next is not the tail flit of tile %0d", flits_seen[0] - seen_before, first));
++      end
++      if (!tile_two_last[first] || !blocks_take(first + 1)) begin
++        fail($sformatf("credit trial %0d: no tail flit before a dense or single first packet", trial));
++      end
++      release_one[0] = 1'b1;
++      wait_cycles(12);
++      if (flit_due[0] != 0 || release_one[0]) fail("core 0: the tail flit did not follow its credit");
++      consume_mode[0] = 0;
++    end
++    wait_drained();
++  endtask
++
    // One call of rate_part, since the simulator copies a task into every place that calls it.
    task automatic test_back_to_back();
 -    int kinds [13] = '{PART_DENSE, PART_DENSE, PART_DENSE, PART_DENSE, PART_DENSE, PART_DENSE,
@@ -282,7 +327,7 @@ diff -ru a/tb/mcast_tb.sv b/tb/mcast_tb.sv
      string figure;
      set_cores(31, 0, 100, 1);
      start_up();
-@@ -1801,14 +1895,25 @@
+@@ -1801,15 +1938,27 @@
        case (kinds[i])
          PART_DENSE: figure = $sformatf("back_to_back_rate_%0d_pct", groups[i]);
          PART_SHAPED: figure = $sformatf("back_to_back_tail_rate_%0d_pct", groups[i]);
@@ -306,5 +351,7 @@ diff -ru a/tb/mcast_tb.sv b/tb/mcast_tb.sv
 +        end
 +      end
      end
++    credit_part();
      stall_part();
      check_counters();
+   endtask
