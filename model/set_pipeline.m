@@ -4,6 +4,7 @@ const
   EARLY_READS: 4;               -- value reads still to issue when act_ready may rise early
   TAGS: 4;
   FULL_RATE_GROUPS: 4;          -- shortest tile that runs at one group a cycle
+  BACKLOG_INPUT: false;         -- the backlog flag is an input (make model-bound)
 
   -- RULES OF THE PLAN
   -- Each is true in the checked model, and setting one false must give a
@@ -21,6 +22,11 @@ const
   COUNT_AT_FIRST_WRITE: true;   -- the count starts at the first packer write, not at the take
   BIST_NEEDS_UNCLAIMED: true;   -- BIST is granted only with both sets unclaimed
   BIST_NEEDS_READY_LOW: true;   -- BIST is granted only while act_ready is low
+  TAKE_BESIDE_TAIL: true;       -- the aligner takes a packet that completes no flit beside a tail flit
+  ONLY_SPARSE_BESIDE_TAIL: true; -- a dense or last packet waits for the cycle after the tail flit
+  IDLE_AFTER_TAIL: true;        -- the reader idles after a tail-marked tile if the next first packet waits
+  IDLE_ONLY_IF_WAITING: true;   -- and only then, not after every tail-marked tile
+  IDLE_FROM_HANDOFF: true;      -- the idle rule reads a hand-off in the cycle of the last read
 
   -- CHOICES THAT BOTH PASS
   EARLY_AFTER_START: true;      -- the early rule also asks for a drain that has started
@@ -31,6 +37,11 @@ type
   count_t: 0..SET_PACKETS;
   tag_t: 0..TAGS - 1;
   state_t: enum { EMPTY, FILLING, FULL, DRAINING };
+
+  -- Packets as the aligner sees them. BLOCKING completes a flit by itself (a
+  -- dense first packet, or the packet of a one-group tile) and TAIL is the
+  -- last packet of a tail-marked tile.
+  kind_t: enum { NONE, PLAIN, BLOCKING, TAIL };
 
   group_t: record
     tile: tag_t;                -- tile number, kept for the checks
@@ -50,6 +61,7 @@ type
     slot: slot_t;
     last: boolean;              -- last read of the set
     tag: tag_t;
+    kind: kind_t;
   end;
 
 var
@@ -60,6 +72,7 @@ var
   sram: array [set_t] of array [slot_t] of word_t;
   claimed: array [set_t] of boolean;
   handed: array [set_t] of boolean;      -- first bitmap word held by the reader
+  dense: array [set_t] of boolean;       -- the tile's first packet is dense
   fill_ptr: set_t;
   drain_ptr: set_t;
   tag_count: tag_t;
@@ -83,7 +96,8 @@ var
   reading: boolean;
   read_set: set_t;
   read_slot: slot_t;
-  tail_gap: boolean;            -- the cycle after the last read of a tail-marked tile
+  idle_cycles: 0..2;            -- switch idle cycles still to come
+  tail_idle: boolean;           -- the next of them was asked for by a tail mark
   drain_stopped: boolean;       -- the root has stopped the reader in this drain
   prefetch_valid: boolean;
   prefetch_set: set_t;
@@ -96,6 +110,9 @@ var
   data_valid: boolean;
   skid_count: 0..SKID_DEPTH;
   root_valid: boolean;
+
+  -- ALIGNER
+  flush_pending: boolean;       -- a tail flit goes out in this cycle
 
   -- CONTROL
   enable: boolean;
@@ -121,6 +138,11 @@ begin
   return count[read_set] > 1 & read_slot = count[read_set] - 1;
 end;
 
+function last_read_due(): boolean;
+begin
+  return reading & read_slot = count[read_set] - 1;
+end;
+
 function first_packet_held(): boolean;
 begin
   if !pack_valid | pack.index != 0 | !HOLD then
@@ -136,6 +158,7 @@ procedure clear_set(s: set_t);
 begin
   state[s] := EMPTY;
   count[s] := 0;
+  dense[s] := false;
   undefine set_tag[s];
   undefine sram[s];
 end;
@@ -187,6 +210,7 @@ begin
     count[s] := 0;
     claimed[s] := false;
     handed[s] := false;
+    dense[s] := false;
   end;
   fill_ptr := 0;
   drain_ptr := 0;
@@ -207,7 +231,8 @@ begin
   reading := false;
   undefine read_set;
   undefine read_slot;
-  tail_gap := false;
+  idle_cycles := 0;
+  tail_idle := false;
   drain_stopped := false;
   prefetch_valid := false;
   undefine prefetch_set;
@@ -218,6 +243,7 @@ begin
   data_valid := false;
   skid_count := 0;
   root_valid := false;
+  flush_pending := false;
   enable := false;
   bist_active := false;
   full_rate := true;
@@ -227,17 +253,20 @@ end;
 
 -- CLOCK
 
--- Inputs of the cycle: a group offered (with act_last), the tail mark of the
--- tile whose last read is due, the root held by missing credits, the value
+-- Inputs of the cycle: a group offered (with act_last), the density of the
+-- first packet of a tile of two groups or more that the packer closes, the
+-- tail mark of the tile whose last read is due and the backlog flag of the
+-- next set's mask in that cycle, the root held by missing credits, the value
 -- CTRL.ENABLE takes, and the synchronized BIST select. A select held high
 -- while refused repeats the request, which covers every request edge. An
 -- SRAM step below stands for the macro clock edge at the end of the cycle.
 -- The guard leaves out inputs that change nothing in the cycle.
-ruleset valid: boolean; last: boolean; tail: boolean; blocked: boolean;
-        enable_next: boolean; bist_select: boolean do
+ruleset valid: boolean; last: boolean; dense_first: boolean; tail: boolean; backlog: boolean;
+        blocked: boolean; enable_next: boolean; bist_select: boolean do
   rule "clock"
     (!valid | act_ready | full_rate) & (!last | (valid & act_ready))
-    & (!blocked | root_valid) & (!tail | tail_mark_due())
+    & (!dense_first | (pack_valid & pack.closing & pack.index > 0))
+    & (!blocked | root_valid) & (!tail | tail_mark_due()) & (!backlog | (BACKLOG_INPUT & last_read_due()))
     & (!bist_select | bist_active | (!enable & state[0] = EMPTY & state[1] = EMPTY))
   ==>
   var
@@ -258,6 +287,9 @@ ruleset valid: boolean; last: boolean; tail: boolean; blocked: boolean;
     hold: boolean;
     closing: boolean;
     first_ok: boolean;
+    fill_done: boolean;
+    other: set_t;
+    waits: boolean;
   begin
     old_state := state;
     old_claimed := claimed;
@@ -292,6 +324,22 @@ ruleset valid: boolean; last: boolean; tail: boolean; blocked: boolean;
     end;
     data_valid := output_valid;
     output_valid := false;
+
+    -- ALIGNER
+    -- Without a root stop every packet reaches the aligner a fixed number of
+    -- cycles after its macro edge, so the aligner is stepped on the packets at
+    -- that edge. A packet that waits here stays a FIFO backlog at one packet a
+    -- cycle, and the link returns a credit in every cycle.
+    if flush_pending then
+      flush_pending := false;
+      if address_valid then
+        assert TAKE_BESIDE_TAIL & (address.kind = PLAIN | !ONLY_SPARSE_BESIDE_TAIL)
+          "a packet waits beside a tail flit";
+        assert address.kind = PLAIN "two flits on the link in one cycle";
+      end;
+    elsif address_valid then
+      flush_pending := address.kind = TAIL;
+    end;
 
     -- PACKER WRITE
     -- Reads not yet issued at the start of the cycle reach the macros after
@@ -349,8 +397,17 @@ ruleset valid: boolean; last: boolean; tail: boolean; blocked: boolean;
     -- DRAIN START AND READ ADDRESS
     -- The early rule of act_ready counts the value reads that were still to
     -- issue at the start of the cycle, so it is taken before this cycle's read.
+    hold := HOLD & pack_valid & pack.index = 0
+            & (STATE_AT_FIRST_WRITE ? old_state[pack.set] != EMPTY : old_drains[pack.set]);
+    fill_done := pack_valid & !hold & pack.closing;
     room := !READ_AHEAD_LIMIT | old_skid_count + in_flight + 1 <= SKID_DEPTH;
-    if !reading & !tail_gap & room & old_enable & !old_bist & old_state[drain_ptr] = FULL
+    if tail_idle & !reading & room & old_enable & !old_bist & old_state[drain_ptr] = FULL
+       & handed[drain_ptr] then
+      assert dense[drain_ptr] | count[drain_ptr] = 1
+        "a sparse first packet waits after a tail mark";
+    end;
+    tail_idle := false;
+    if !reading & idle_cycles = 0 & room & old_enable & !old_bist & old_state[drain_ptr] = FULL
        & handed[drain_ptr] then
       reading := true;
       read_set := drain_ptr;
@@ -360,7 +417,9 @@ ruleset valid: boolean; last: boolean; tail: boolean; blocked: boolean;
       claimed[drain_ptr] := false;
       drain_stopped := false;
     end;
-    tail_gap := false;
+    if idle_cycles > 0 then
+      idle_cycles := idle_cycles - 1;
+    end;
     if reading then
       assert read_slot < count[read_set] "read beyond the packet count";
       early[read_set] := count[read_set] - read_slot <= EARLY_READS;
@@ -375,13 +434,38 @@ ruleset valid: boolean; last: boolean; tail: boolean; blocked: boolean;
       address.last := read_slot = count[read_set] - 1;
       address.tag := set_tag[read_set];
       if address.last then
+        address.kind := tail ? TAIL : (count[read_set] = 1 ? BLOCKING : PLAIN);
+      else
+        address.kind := (read_slot = 0 & dense[read_set]) ? BLOCKING : PLAIN;
+      end;
+      dense[read_set] := false;
+      if address.last then
         released[read_set] := true;
         if RELEASE_AT_ADDRESS then
           state[read_set] := EMPTY;
           count[read_set] := 0;
           undefine set_tag[read_set];
         end;
-        tail_gap := tail;
+        -- SWITCH IDLE CYCLES
+        -- At full rate the next set turns FULL in this cycle, so its first
+        -- packet is judged from the hand-off when there is one.
+        other := 1 - read_set;
+        if fill_done & pack.set = other then
+          waits := pack.index = 0 | dense_first;
+        else
+          waits := handed[other] & (dense[other] | count[other] = 1);
+        end;
+        if !IDLE_FROM_HANDOFF then
+          waits := !handed[other] | dense[other] | count[other] = 1;
+        end;
+        if !IDLE_ONLY_IF_WAITING then
+          waits := true;
+        end;
+        if !IDLE_AFTER_TAIL then
+          waits := false;
+        end;
+        tail_idle := tail & waits;
+        idle_cycles := (tail_idle ? 1 : 0) + (backlog ? 1 : 0);
         drain_stopped := false;
         drain_ptr := 1 - drain_ptr;
         reading := false;
@@ -404,8 +488,6 @@ ruleset valid: boolean; last: boolean; tail: boolean; blocked: boolean;
     -- PACKER INPUT
     -- A tile's first packet waits here while its set is not EMPTY, and the
     -- compactor stage and the ingress register wait with it.
-    hold := HOLD & pack_valid & pack.index = 0
-            & (STATE_AT_FIRST_WRITE ? old_state[pack.set] != EMPTY : old_drains[pack.set]);
     if pack_valid & !hold then
       if pack.index = 0 then
         if STATE_AT_FIRST_WRITE then
@@ -423,6 +505,7 @@ ruleset valid: boolean; last: boolean; tail: boolean; blocked: boolean;
       write_word.index := pack.index;
       write_word.last := pack.closing;
       if pack.closing then
+        dense[pack.set] := dense_first;
         state[pack.set] := FULL;
         if FIRST_WORD_HANDED then
           assert !handed[pack.set] "first bitmap word handed over one not yet used";
@@ -515,7 +598,8 @@ ruleset valid: boolean; last: boolean; tail: boolean; blocked: boolean;
       end;
       fill_ptr := 0;
       drain_ptr := 0;
-      tail_gap := false;
+      idle_cycles := 0;
+      tail_idle := false;
     end;
 
     -- ACT_READY REGISTER
@@ -531,7 +615,7 @@ ruleset valid: boolean; last: boolean; tail: boolean; blocked: boolean;
                  & (dropping | fill_count > 0 | first_ok);
 
     -- RATE
-    if !valid | !enable_next | blocked | tail_gap then
+    if !valid | !enable_next | blocked | idle_cycles > 0 then
       full_rate := false;
     end;
     if !full_rate then
@@ -589,7 +673,16 @@ cover "both sets FULL with both first bitmap words held"
   state[0] = FULL & state[1] = FULL & handed[0] & handed[1];
 
 cover "a reader gap after a tail-marked tile"
-  tail_gap;
+  tail_idle;
+
+cover "a sparse first packet taken beside a tail flit"
+  flush_pending & address_valid & address.slot = 0 & address.kind = PLAIN;
+
+cover "a dense first packet waits for the cycle after a tail flit"
+  flush_pending & !address_valid & state[drain_ptr] = FULL & handed[drain_ptr] & dense[drain_ptr];
+
+cover "two switch idle cycles"
+  idle_cycles = 2 | !BACKLOG_INPUT;
 
 cover "BIST running"
   bist_active;
