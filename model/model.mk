@@ -25,20 +25,27 @@ MODEL_VARIANTS := \
   set_pipeline:TAG_AT_FIRST_WRITE:packet-with-another-tile \
   set_pipeline:COUNT_AT_FIRST_WRITE:read-beyond-the-packet-count \
   set_pipeline:BIST_NEEDS_UNCLAIMED:functional-write-during-BIST \
-  set_pipeline:BIST_NEEDS_READY_LOW:functional-write-during-BIST
+  set_pipeline:BIST_NEEDS_READY_LOW:functional-write-during-BIST \
+  set_pipeline:TAKE_BESIDE_TAIL:a-packet-waits-beside-a-tail-flit \
+  set_pipeline:IDLE_AFTER_TAIL,ONLY_SPARSE_BESIDE_TAIL:two-flits-on-the-link-in-one-cycle \
+  set_pipeline:IDLE_AFTER_TAIL:a-packet-waits-beside-a-tail-flit \
+  set_pipeline:IDLE_ONLY_IF_WAITING:a-sparse-first-packet-waits-after-a-tail-mark \
+  set_pipeline:IDLE_FROM_HANDOFF:a-sparse-first-packet-waits-after-a-tail-mark
 
-# The other value of each choice must pass as well.
+# The other value of each choice must pass as well. It takes as long as the
+# model itself, so make model-bound runs it.
 MODEL_CHOICES := set_pipeline:EARLY_AFTER_START
 
-# The bound of four early reads decides only in sets of five packets, which
-# take longer than make model allows, so make model-bound checks it apart.
-MODEL_BOUND_PASS := set_pipeline:SET_PACKETS=5
+# The bound of four early reads decides only in sets of five packets, and the
+# backlog flag as an input doubles the switch idle cycles. Both take longer
+# than make model allows, so make model-bound checks them apart.
+MODEL_BOUND_PASS := set_pipeline:SET_PACKETS=5 set_pipeline:BACKLOG_INPUT=true
 MODEL_BOUND_FAIL := \
   set_pipeline:SET_PACKETS=5,EARLY_READS=5:a-first-packet-waits-only-after-the-root-stopped-the-reader
 
 .PHONY: model model-checks model-variants model-choices model-bound model-reference rumur-installed
 
-model: model-reference model-checks model-variants model-choices
+model: model-reference model-checks model-variants
 
 rumur-installed:
 	@command -v rumur >/dev/null || { apt-get update -qq && apt-get install -y -qq rumur; }
@@ -107,7 +114,7 @@ model-choices: rumur-installed
 	@mkdir -p $(MODEL_DIR)/choices
 	@set -e; directory=$(MODEL_DIR)/choices; runs="$(MODEL_CHOICES)"; $(MODEL_PASS)
 
-model-bound: rumur-installed
+model-bound: rumur-installed model-choices
 	@mkdir -p $(MODEL_DIR)/bound
 	@set -e; directory=$(MODEL_DIR)/bound; runs="$(MODEL_BOUND_PASS)"; $(MODEL_PASS)
 	@set -e; directory=$(MODEL_DIR)/bound; runs="$(MODEL_BOUND_FAIL)"; $(MODEL_FAIL)
