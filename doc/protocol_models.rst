@@ -9,15 +9,16 @@ clock cycle at a time, through the set switch without idle cycles. Both run
 at the smallest sizes at which requests collide. A Python reference model
 gives the flit stream that each core must see, for the testbench.
 
-``make model`` runs the reference model's self-test, both Murphi models, one
-variant per plan rule (which must fail with its message) and the other value
-of each open choice (which must pass). It runs outside CI and installs
-Debian's ``rumur`` if it is missing. The generated C is compiled with ``-O2
--mcx16``. The models and choices run on ``THREADS`` threads (4 by default)
-and the variants on one, so that each variant finds the same first error in
-every run. Each run has a limit of five minutes. ``make model-bound`` runs the
-set pipeline model with sets of five packets, which ``make model`` leaves out
-to stay within five minutes in all.
+``make model`` runs the reference model's self-test, both Murphi models and
+one variant per plan rule, which must fail with its message. It runs outside
+CI and installs Debian's ``rumur`` if it is missing. The generated C is
+compiled with ``-O2 -mcx16``. The models run on ``THREADS`` threads (4 by
+default) and the variants on one, so that each variant finds the same first
+error in every run. Each run has a limit of five minutes. ``make model-bound``
+runs what ``make model`` leaves out to stay within five minutes in all: the
+other value of each open choice (which must pass), the set pipeline model
+with sets of five packets, and the same model with the backlog flag as an
+input.
 
 Flow-control model
 ------------------
@@ -87,20 +88,21 @@ Set pipeline model
 ------------------
 
 One rule is one clock cycle of the top, from ``act_ready`` to the root. The
-inputs of each cycle are a group offered (with ``act_last``), the tail mark
-of a tile whose last read is due, a root blocked by missing credits, the
-value ``CTRL.ENABLE`` takes and the synchronized BIST selection. The model
-holds:
+inputs of each cycle are a group offered (with ``act_last``), the density of
+a tile's first packet when the packer closes the tile, the tail mark of a
+tile whose last read is due, a root blocked by missing credits, the value
+``CTRL.ENABLE`` takes and the synchronized BIST selection. The model holds:
 
 * the ``act_ready`` register, the ingress register, the compactor stage, the
   packer input and the write registers
 * both sets, each with its state, count, tag, claim, the first bitmap word
-  handed to the reader, and four packet slots
+  handed to the reader (with its first packet's density), and four packet
+  slots
 * the fill and drain pointers, the tag counter and the drop state after a cut
-* the reader's drain (set, next read, the idle cycle after a tail-marked
-  tile), the read address register, the SRAM output and the read data
-  register
+* the reader's drain (set, next read, the switch idle cycles), the read
+  address register, the SRAM output and the read data register
 * the skid buffer count and the root register
+* the aligner's pending tail flit
 
 A read takes its macro edge at the end of the cycle after its address is
 registered, and a write at the end of the cycle in which the write registers
@@ -123,6 +125,25 @@ At 4 packets every drain that has started has at most four reads left, so
 the bound of four reads decides nothing. ``make model-bound`` therefore runs
 the model with sets of 5 packets, where it must pass, and with the bound
 raised to five, where it must fail.
+
+Release 1.2 changes the switch after a tile that ends in a tail flit. In the
+cycle of a set's last read the reader decides whether the next set's first
+read waits one cycle. It waits when the tile is tail-marked and the next
+set's first packet has 16 nonzero bytes or its tile has one group, because
+the aligner can then not take that packet beside the tail flit. The density
+and the one-group test come from the packer's hand-off when the other set's
+tile closes in that cycle, and from the handed first bitmap word otherwise. A
+set without a handed word asks for no idle cycle. The backlog flag adds one
+more idle cycle. It is an input in the cycle of the last read, which only
+``make model-bound`` sets free, because it more than doubles the run time.
+
+The aligner is stepped on the packets at their macro edge. Without a root
+stop each packet reaches the aligner a fixed number of cycles later, so
+packets that leave the macros in consecutive cycles meet the aligner in
+consecutive cycles. A tail-marked tile's last packet leaves a tail flit for
+the next cycle. In that cycle the aligner takes the next packet only if it
+completes no flit, which is a sparse first packet of a tile of two groups or
+more.
 
 What it checks
 ~~~~~~~~~~~~~~
@@ -147,9 +168,19 @@ What it checks
 * A first packet waits at the packer input only for a set that is DRAINING,
   and only after the root has stopped the reader in that drain.
 * While the source offers a group in every cycle, ``CTRL.ENABLE`` stays set,
-  the root never blocks, no tile ends in a tail flit and each tile has 4
-  groups or more and no fewer than the tile before it, ``act_ready`` never
-  falls once it has risen.
+  the root never blocks, the reader has no switch idle cycle and each tile has
+  4 groups or more and no fewer than the tile before it, ``act_ready`` never
+  falls once it has risen. Tail-marked tiles followed by a sparse first packet
+  are part of this.
+* No packet waits at the aligner beside a tail flit, so a dense first packet
+  or a one-group tile never follows a tail-marked tile's last read in the
+  next cycle. At one packet a cycle a packet that waited once would stay in
+  the FIFO as a backlog, so this is also the check that no FIFO grows.
+* The aligner never takes a packet that completes a flit beside a tail flit,
+  because the link carries one flit a cycle.
+* The reader never idles after a tail-marked tile when the next set is FULL
+  in the following cycle, its first packet is sparse and its tile has two
+  groups or more. Its first read then follows the last read at once.
 * From every reachable state, a state with both sets EMPTY and the pipeline
   empty can still be reached.
 
@@ -158,7 +189,11 @@ buffer, a drain that follows the previous one without a bubble, a first group
 taken while its set drains, a first packet held at the packer input, a first
 packet that passes while the last read of its set is in the address register,
 both sets FULL with both first bitmap words held, the reader idle after a
-tail-marked tile, BIST running, and groups dropped while both sets are held.
+tail-marked tile, a sparse first packet taken beside a tail flit, a dense
+first packet waiting in the cycle of a tail flit, BIST running, and groups
+dropped while both sets are held. Two switch idle cycles (tail mark and
+backlog) are reached in the run with the backlog input, and the point is
+counted as met in the other runs.
 
 Every assertion and invariant that no variant below reaches was seen to fail
 once, on a copy of the model with a fault planted for it. The copies were not
@@ -221,7 +256,14 @@ What we decided
   early), so four values tell them apart.
 * The tail mark is a free input in the cycle in which a set's last read is
   due, for tiles of two packets or more. It follows from the packet lengths,
-  which the model leaves out.
+  which the model leaves out. So is the first packet's density, chosen when
+  the packer closes a tile of two groups or more. Both choices are free of
+  each other, which allows some tiles that no byte pattern gives (a
+  two-packet tile with a dense first packet never ends in a tail flit).
+* The aligner sees only three kinds of packet: one that completes a flit by
+  itself (dense first packet, or the packet of a one-group tile), the last
+  packet of a tail-marked tile, and any other. A middle packet never follows
+  a tail flit, because packets leave the macros in order.
 * ``act_ready`` is registered from the ENABLE and ``bist_active`` values held
   in the cycle, so it falls in the cycle after ENABLE first reads 0. For a
   first group it takes the fill pointer and the claim after the edge, the set
@@ -251,16 +293,25 @@ What it leaves out
 * Dropped groups, which leave the model at the take.
 * How the RTL derives the early window and the hold prediction from its own
   registers. The model computes both from its state.
-* The rates of tiles that end in a tail flit or are shorter than the tile
-  before them.
+* The rates of tiles that are shorter than the tile before them, and the
+  rate figures of tail-ending tiles, which the reference model derives.
+* The tree, the port FIFO, root credits and link credits. The aligner is
+  stepped at the macro edge, which is exact only while the root does not
+  stop. A root stop can close the reader's idle cycle in the skid buffer, so
+  that a dense first packet meets the tail flit and waits. The model neither
+  shows nor excludes that case. The backlog cycle, not the tail rule, clears
+  it, and the backlog flag here is a free input rather than the credit count.
+* The aligner's wait for a link credit. The link returns a credit in every
+  cycle, so a tail flit never waits.
 
 Results
 -------
 
-The figures below come from one ``make model THREADS=2`` run and one ``make
-model-bound THREADS=2`` run on the models of commit 3575a0c. The whole
-``make model`` took 3 min 31 s and ``make model-bound`` 52 s. Run times vary
-by about 10% between runs.
+The figures below come from one ``make model THREADS=4`` run and one ``make
+model-bound THREADS=4`` run on the models of commit e41fcac. The whole ``make
+model`` took 4 min 22 s and ``make model-bound`` 4 min 27 s. Run times vary
+by about 25% between runs on a shared machine (an earlier ``make model`` on
+the same models took 4 min 33 s).
 
 .. list-table::
    :header-rows: 1
@@ -273,24 +324,31 @@ by about 10% between runs.
    * - Flow-control model
      - 4,467,218
      - 25,716,888
-     - 102 s
+     - 87 s
    * - Set pipeline model
-     - 251,081
-     - 2,303,562
-     - 25 s
+     - 348,019
+     - 3,455,494
+     - 54 s
    * - Set pipeline, early rule without the drain-start condition
-       (``EARLY_AFTER_START`` false)
-     - 251,081
-     - 2,303,562
-     - 24 s
+       (``EARLY_AFTER_START`` false, ``make model-bound``)
+     - 348,019
+     - 3,455,494
+     - 55 s
    * - Set pipeline, sets of 5 packets (``make model-bound``)
-     - 478,279
-     - 4,322,226
-     - 46 s
+     - 650,602
+     - 6,360,670
+     - 109 s
+   * - Set pipeline, backlog flag as an input (``make model-bound``)
+     - 464,963
+     - 5,769,382
+     - 87 s
 
-All four runs end with no error found. The choice run explores the same
+All five runs end with no error found. The choice run explores the same
 states as the model itself, which shows that the drain-start condition never
-decides. Each variant below fails in under seven seconds.
+decides. Each variant below fails in under ten seconds, compilation included.
+The set pipeline model of release 1.1 had 251,081 states in the runs on
+commit 3575a0c. The density of each tile's first packet and the aligner's pending
+tail flit account for the rest.
 
 Counterexamples and bench cases
 -------------------------------
@@ -326,6 +384,14 @@ Rule changed                 Failure                                      Model
 ``BIST_NEEDS_READY_LOW``     Functional write during BIST                 Set pipeline
 ``EARLY_READS`` 5, sets of 5 A first packet waits only after the root     Set pipeline
                              stopped the reader
+``TAKE_BESIDE_TAIL``         A packet waits beside a tail flit            Set pipeline
+``IDLE_AFTER_TAIL``          A packet waits beside a tail flit            Set pipeline
+``ONLY_SPARSE_BESIDE_TAIL``  Two flits on the link in one cycle (with     Set pipeline
+                             ``IDLE_AFTER_TAIL`` false)
+``IDLE_ONLY_IF_WAITING``     A sparse first packet waits after a tail     Set pipeline
+                             mark
+``IDLE_FROM_HANDOFF``        A sparse first packet waits after a tail     Set pipeline
+                             mark
 ============================ ============================================ ==============
 
 The set pipeline model of release 1.0 had three more rules, which the
@@ -339,6 +405,18 @@ for ``act_ready`` low instead (``BIST_NEEDS_READY_LOW`` replaces
 and the claim replaces that rule (``CLAIM`` replaces ``START_NEEDS_EMPTY``).
 The two choices of release 1.0, the fill pointer toggle and the release at
 the last read address, now each cost the rate and are rules.
+
+The last five rows are the switch rule of release 1.2. ``IDLE_ONLY_IF_WAITING``
+false is the reader of release 1.1, which idles after every tail-marked tile,
+and ``TAKE_BESIDE_TAIL`` false is its aligner. ``ONLY_SPARSE_BESIDE_TAIL``
+alone changes nothing that the model can reach, because the reader never
+lets a dense or one-group first packet meet a tail flit. It is therefore
+checked together with a reader that never idles. In the five traces below
+cycle 0 is the first cycle after reset, the groups of tile A are taken in
+cycles 2 and 3 (``act_last`` in 3) and those of tile B in 4 and 5 or in 5
+alone. A is drained from set 0 with its first read in cycle 7 and its last,
+tail-marked, in 8. ``CTRL.ENABLE`` toggles in some cycles of the traces,
+which changes none of these cycles, and the bench keeps it set.
 
 Credits kept across a fall (``CORE_DROPS_CREDITS``)
   ``link_ready`` rises and the core has two credits to return. The
@@ -493,6 +571,61 @@ BIST granted in the last ``act_ready`` cycle (``BIST_NEEDS_READY_LOW``)
 
   *Bench case.* As for ``BIST_NEEDS_UNCLAIMED``, with the request in the
   first cycle in which ENABLE reads 0.
+
+Aligner of release 1.1 (``TAKE_BESIDE_TAIL``)
+  A and B have two groups each, A ends in a tail flit and B's first packet is
+  sparse. B turns FULL at the edge that ends cycle 8, the reader issues B's
+  first read in 9, and B's first packet reaches the aligner in the cycle in
+  which A's tail flit leaves. An aligner that takes nothing in that cycle
+  leaves it in the FIFO, where it stays as a backlog at one packet a cycle.
+
+  *Bench case.* Tile A of two groups whose packets hold 12 and 8 nonzero
+  bytes (14 + 10 bytes, so a tail flit), then tile B of two groups with 4 and
+  4 nonzero bytes, back to back with ``act_valid`` high and every link credit
+  returned at once. B's first read must issue in the cycle after A's last,
+  B's first packet must be taken while A's tail flit is on ``link_data``, the
+  FIFO must be empty in the next cycle and the backlog flag must stay clear.
+  The stream must match the reference model.
+
+Reader that never idles after a tail (``IDLE_AFTER_TAIL``)
+  A has two groups and ends in a tail flit, and B is a one-group tile taken in
+  cycle 5. B's only read issues in cycle 9, right after A's last, and its
+  packet, which is last and completes a flit, meets the tail flit and waits.
+
+  *Bench case.* Tile A as above, then a one-group tile B. The reader must
+  issue nothing in cycle 9 and B's read in 10, B's flit must leave in the
+  cycle after A's tail flit, and the FIFO must hold nothing beyond the head.
+  The same run with B's single packet replaced by a two-group tile whose first
+  packet has 16 nonzero bytes must also idle one cycle.
+
+Packet of any kind taken beside a tail flit (``IDLE_AFTER_TAIL`` and ``ONLY_SPARSE_BESIDE_TAIL``)
+  The trace of ``IDLE_AFTER_TAIL``, with an aligner that also takes B's packet
+  in the cycle of the tail flit. B's flit and the tail flit are then both due
+  in that cycle.
+
+  *Bench case.* As for ``IDLE_AFTER_TAIL``, with an assertion at each port
+  that the aligner takes no last packet and no packet of 16 nonzero bytes in
+  a cycle in which it sends a tail flit.
+
+Reader of release 1.1 (``IDLE_ONLY_IF_WAITING``)
+  A and B have two groups each, A ends in a tail flit and B's first packet is
+  sparse. B's tile closes at the packer input in cycle 8, the cycle of A's last
+  read, and B is FULL with its word handed in 9. A reader that idles after
+  every tail-marked tile issues nothing in 9.
+
+  *Bench case.* As for ``TAKE_BESIDE_TAIL``, with B's first read checked in
+  cycle 9. Back-to-back tail-ending tiles of 4 and 16 groups whose first
+  packets are sparse must measure 100%.
+
+Idle rule from the handed registers only (``IDLE_FROM_HANDOFF``)
+  The trace of ``IDLE_ONLY_IF_WAITING``. In cycle 8 B's first bitmap word is
+  handed at the edge that ends the cycle, so set 1 holds no handed word yet.
+  A rule that idles when it finds none idles in 9. At full rate this happens
+  at every other switch, since the idle cycle moves the next hand-off one
+  cycle ahead of its last read.
+
+  *Bench case.* As for ``IDLE_ONLY_IF_WAITING``. A rate of 88.9% at 4 groups
+  or 97.0% at 16 shows this fault.
 
 Findings for the specification
 ------------------------------
