@@ -175,7 +175,5 @@ command = "make floorplan-figures LEVEL=mcast_tile THREADS=1"
 says = "over 58.0%"
 needs = ["build/tile/orfs/results/asap7/mcast_tile/base/3_place.def"]
 
-# PLANTED BENCH FAULTS
-# Open: the release 1.2 bench's fault for this level, an aligner that takes
-# any packet in the cycle in which it sends a tail flit, goes here with its
-# patch in tests/faults/ when the bench change lands.
+# The planted aligner that takes any packet beside a tail flit is declared
+# in the top's configuration, whose bench runs back_to_back.

@@ -64,9 +64,22 @@ min = 100
 figure = "bench_back_to_back_tail_rate_64_pct"
 min = 100
 
-# Open: the bench's figures for tail-ending tiles followed by a dense first
-# packet (4, 16 and 64 groups at 80, 94 and 98) and for one-group tail-ending
-# tiles (40) get their goals here when the bench change names them.
+# Tail-ending tiles of 14-byte packets whose every other tile starts with a
+# dense packet wait at one switch of each pair, 2N / max(2N + 1, N + 4).
+# Tail-ending tiles of four groups alternating with one-group tiles run at
+# (N + 1) / max(2N, N + 4), since the longer tile's round trip hides the idle
+# cycle before the one-group tile.
+[[goal]]
+figure = "bench_back_to_back_tail_dense_rate_4_pct"
+min = 88
+
+[[goal]]
+figure = "bench_back_to_back_tail_dense_rate_16_pct"
+min = 96
+
+[[goal]]
+figure = "bench_back_to_back_tail_single_rate_pct"
+min = 62
 
 # MODES
 [[mode]]
@@ -785,6 +798,16 @@ says = "no setup path flop_to_flop"
 needs = ["build/top/orfs/results/asap7/mcast_top/base/9_eco.v", "build/top/orfs/results/asap7/mcast_top/base/9_eco.spef", "build/tile/views_eco/mcast_tile_SS.lib"]
 
 # PLANTED BENCH FAULTS
-# Open: the release 1.2 bench's fault for this level, a reader that never
-# idles after a tail-marked tile, goes here with its patch in tests/faults/
-# when the bench change lands.
+# Each patch goes on the patched copy of the RTL. The aligner's fault is
+# judged here, since only the top's bench runs back_to_back.
+[[fault]]
+name = "eco_aligner_take_any"
+build = "patch -d build/eco/src -p1 --batch -i tests/faults/eco_aligner_take_any.patch"
+fails = "bench:test=back_to_back"
+needs = ["build/eco/src/applied.txt"]
+
+[[fault]]
+name = "eco_reader_never_idle"
+build = "patch -d build/eco/src -p1 --batch -i tests/faults/eco_reader_never_idle.patch"
+fails = "bench:test=back_to_back"
+needs = ["build/eco/src/applied.txt"]
