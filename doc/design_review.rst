@@ -653,6 +653,215 @@ allows. With that check left to dropped groups and idle sets in a scratch
 copy, all eleven runs passed, and ``+test=back_to_back`` gave 42%, 69%, 100%
 and 100% for 1, 2, 16 and 64 groups.
 
+Tail flit review
+----------------
+
+Release 1.2 lets the aligner take a packet beside a tail flit and the reader
+skip the idle cycle after a tail-marked tile when the next set's first packet
+can be taken then (Specification, Pipeline and latency and Rate of
+back-to-back tiles). We reviewed the patch of f0f3caa, applied by
+``make eco-src``, against that rule, working each case cycle by cycle at the
+aligner and the reader. Cycle numbers follow the Specification: *r* is the
+last read of a tail-marked tile for set A and *d* the first read of set B
+after it. The last packet of A reaches a core's aligner in *t* = *r* + 7 and
+the tail flit leaves in *t* + 1, the flush cycle.
+
+T1 to T4 were found in the planned change and are worked again here. The
+RTL needs no fix for any of them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 26 7 30 33
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - The reader decides before B's first word is there. At full rate B's
+       closing group is taken in *c* + *N*, so B's ``fill_done`` falls in
+       *c* + *N* + 3 = *r*, the cycle in which ``switch_idle`` is loaded, and
+       B's word is handed over at the edge that ends it. A rule that idles
+       while the word is unknown idles at every other switch: 4-group tiles
+       of 10-byte packets take their groups at 0, 4, 8, 13, 17, 22, two tiles
+       in 2\ *N* + 1 cycles (88.9%, and 97.0% at 16 groups). A rule that
+       reads only the handed registers, gated by ``handed_valid``, never
+       idles at a full-rate switch, so a dense first packet reaches the
+       aligner in the flush cycle and waits there a cycle. Each such switch
+       adds a packet of FIFO backlog, until the backlog cycle of S12 takes
+       over and the takes leave the schedule.
+     - High
+     - The patch takes the first packet's density and the one-group test
+       from the packer's hand-off when ``fill_done`` is for the other set,
+       and from the handed registers, gated by ``handed_valid``, otherwise.
+       The result is still registered. A set that is not FULL in *r* cannot
+       start in *r* + 1, so its drain already leaves the flush cycle free.
+     - In part. The bench of release 1.1 on the patched RTL fails
+       ``+test=back_to_back`` (20 errors), because its schedule keeps the old
+       idle cycle. With that schedule changed to the rule in a copy outside
+       the repository, the patched RTL passes every part with *d* = *r* + 1
+       after sparse first packets (4, 16 and 64 groups at 100%) and the idle
+       cycle after dense ones. The other eleven bench runs pass on the
+       patched RTL. Each rule above, put into a copy of the reader, fails
+       the copy of the bench: the first at the sparse tail-ending parts
+       (idle cycles 0 1 0 1 before 4-group tiles, 88%), the second only at
+       the added dense-first part (idle cycles 0 0 0 0 0 1 2 2). Open in the
+       bench until a bench patch in ``eco/`` carries the schedule (T7).
+   * - T2
+     - The hold stage cannot simply run again. Its make rule builds
+       ``7_eco`` from ``6_final.odb`` and ``6_final.spef``, and its script
+       loads ``6_final`` and writes ``7_eco``. Once ``8_change`` is written
+       from ``7_eco``, ``make eco`` finds ``7_eco`` up to date and repairs no
+       hold on the new cells. Removing ``7_eco`` to force it rebuilds release
+       1.1's hold ECO without the change, overwrites the start that the
+       frozen check compares with, and leaves ``8_change`` older than its
+       input.
+     - Medium
+     - Hold repair for release 1.2 is a stage of its own: ``9_eco`` from
+       ``8_change.odb`` and ``8_change.spef``, with the stage names given to
+       the hold script and the rule for ``7_eco`` left as it is. The ECO
+       equivalence compares ``8_change.v`` with ``9_eco.v``, the ECO
+       configurations read ``9_eco.*``, and ``7_eco`` stays the frozen start.
+     - Open. The ECO stages and their configurations do not exist yet. The
+       frozen, equivalence and hold checks of both ECO configurations on
+       ``9_eco`` will cover it.
+   * - T3
+     - The FIFO endpoints are on the new cone. In the flush cycle the head
+       count (from the input register while the FIFO is empty, or through
+       the 12-way head select) passes the compare with 16 into ``take``,
+       then ``pop``, the fill count adder and the ``used`` and ``empty``
+       flops, the 12 entry clock-gate enables, ``pkt_free``, ``fill`` and the
+       select of the 136 residue flops. The worst placed path of run tile-2
+       ran from ``u_input.in_count[0]`` to ``u_fifo.empty`` through 19 cells,
+       and the new OR on ``take`` sits on it. A clock-gate enable has less
+       time than a flop input (run tile-1).
+     - Medium (not shown)
+     - Judge these endpoints at the ECO's placement in every mode at SS,
+       with the aligner's rotator select and residue load, and keep the ECO's
+       setup margin of 15 ps on them.
+     - Open. The ECO record must give the before-and-after slack of each
+       changed endpoint at the tile.
+   * - T4
+     - Release 1.1 drains in *N* + 8 cycles, or *N* + 9 after a tail flit,
+       not *N* + 8 alone. A tile of 4 groups of 10-byte packets has its last
+       packet at the aligner in cycle *N* + 6, a full flit at the port in
+       *N* + 7 and the tail flit in *N* + 8. The README gives *N* + 8 from
+       the workload, whose dense tiles never end in a tail flit. The change
+       moves neither figure, because the next tile's first packet goes into
+       the emptied residue and its flits keep their own cycles.
+     - Low
+     - The plan for release 1.2 states both figures. The README row should
+       give *N* + 9 for a tile that ends in a tail flit.
+     - ``+test=back_to_back`` holds the last flit of every tile in its
+       tail-ending parts to cycle *N* + 8 of its drain, 9 cycles after the
+       last read (run v1.1), and the copy with the new schedule does the same
+       on the patched RTL (see T1).
+   * - T5
+     - Scan capture through the new logic. The RTL change adds no flop and
+       no test-mode term, and in capture the new term works from whatever
+       state the chains load, so capture sees ordinary logic. The hazard is
+       in the functional ECO. It copies fan-in cones from a netlist
+       synthesized without scan, while the changed registers in the routed
+       database (the residue, ``fill``, the FIFO's ``used``, ``empty`` and
+       read slot, ``pkt_free`` and, at the top, ``switch_idle``) are scan
+       flops on stitched chains. A cone copied up to and including the flop,
+       or onto the scan input, leaves a chain broken, and the equivalence
+       check with ``scan_en`` at 0 cannot see it.
+     - Medium (not shown)
+     - The functional ECO rewires only functional data inputs and
+       clock-gate enables of cells already placed, keeps every scan flop, its
+       scan input and its chain position, and keeps ``scan_en`` as every new
+       gate's test enable.
+     - Open. The scan shift check through every chain and the scan mode
+       check on the ``9_eco`` netlists, and sign-off timing in ``capture``.
+   * - T6
+     - The reader's new term makes the packer's hand-off reach
+       ``switch_idle`` in one cycle. ``fill_done``, ``fill_done_set`` and
+       the first bitmap word come from the compactor stage and the packer,
+       pass an AND of 16 bits, a select, the tail term and the backlog term,
+       and end at ``switch_idle`` and ``switch_idle_more``. Before the change
+       the same signals ended at the handed registers. The hand-off already
+       crosses from the packer to the reader within one cycle, so this adds
+       about four levels to a path that exists.
+     - Low (not shown)
+     - Judge ``u_reader.switch_idle`` and ``switch_idle_more`` at the top's
+       ECO placement in ``func`` and ``capture`` at SS.
+     - Open. The top's ECO record.
+   * - T7
+     - The bench and the goals of release 1.1 cannot tell the new rule from
+       a wrong one. All four tail-ending parts of ``+test=back_to_back`` have
+       sparse first packets, so once the schedule drops the idle cycle for
+       them, the second wrong rule of T1 passes every part of release 1.1,
+       the mixed one included, whose one-group tiles are already handed when
+       they are judged. The top's rate goals are minimums at release 1.1's
+       figures (80, 94 and 98), which a reader that still idles after every
+       tail-marked tile also meets.
+     - Medium
+     - A bench patch in ``eco/``: the schedule idles only when the previous
+       tile is tail-marked and the next has a dense first packet or one
+       group, ``pair_cycles`` follows, and tail-ending parts of 4 and 16
+       groups with a dense first packet are added (80% and 94%). The ECO
+       configuration of the top gives goals of 100 for the sparse
+       tail-ending parts of 4, 16 and 64 groups, 85 at 3 groups, and 80 and
+       94 for the dense ones.
+     - In part. The copy of T1 with such a schedule and those parts gives
+       66%, 85%, 100%, 100% and 100% for sparse tail-ending tiles of 2, 3, 4,
+       16 and 64 groups and 80% and 94% for dense first packets at 4 and 16,
+       and passes its mixed and stall parts. Open until the patch lands.
+
+Cases that showed no fault
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The cases below were worked through the patched RTL. Those marked with a
+directed run were also simulated at the tile in a harness outside the
+repository (Verilator with the RTL's assertions), which puts a small reader
+and root model in front of ``mcast_tile`` and checks the bytes, ``link_bytes``,
+``link_last`` and tag of every flit, that no flit goes out without a link
+credit, that nothing is taken while a tail flit waits for its credit, and,
+with prompt credits, that every packet's ``pkt_free`` comes two cycles after
+it reaches the tile. With the new rule the patched tile passes three seeds of
+all four parts. Release 1.1's aligner under the new rule fails the
+``pkt_free`` check (144 to 259 late packets a core), and copies of the
+aligner that also take a last packet or a dense one beside a tail flit fail
+the flit check. None of this is a bench run, so no case counts as covered
+until the bench has it.
+
+* A tail-marked tile followed by a sparse first packet, an all-zero one
+  (2 bytes) and a 17-byte one: the packet is taken in the flush cycle at fill
+  0 and unrotated, ``fill`` becomes its length, and the tail flit keeps its
+  bytes, ``link_bytes``, ``link_last`` and the old tag, since the flush
+  branch of the flit register loads no tag (directed run).
+* A dense first packet, or a one-group tile, after a tail-marked tile: the
+  reader idles in *r* + 1, so the packet reaches the aligner in *t* + 2, as
+  in release 1.1 (directed run).
+* A zero-mask tile after a tail-marked one, and a tile whose mask shares no
+  core with it: the rule does not look at masks, so a dense first packet
+  there costs a cycle that no core needed, and a zero-mask tile that is
+  tail-marked costs one before a dense tile. Each is only a lost cycle. A
+  tile between the two puts its own reads between them, so the core that sent
+  the tail flit sees the later tile at *t* + 2 or after (directed run).
+* No link credit in the flush cycle: ``flush`` is low, so ``flush_take`` and
+  ``take`` are low, the next packet waits in the FIFO and is taken beside the
+  tail flit once the credit comes. A FIFO backlog at the tail after a core
+  stall: the head in the flush cycle is the entry after the last packet,
+  which is the next tile's first packet at that core, and the rule of the
+  aligner judges it alone (directed run, credit and backlog part).
+* The next set FULL one cycle after the last read: ``handed_valid`` is low in
+  *r* and ``fill_done`` is not yet high, so no idle cycle is asked, and the
+  drain cannot start before *r* + 2.
+* ``CTRL.ENABLE`` cleared around the switch, and BIST: an idle cycle only
+  delays a start, ENABLE cleared only delays it further, and BIST is granted
+  only with both sets EMPTY, its end clearing the handed registers and
+  ``switch_idle``.
+* A reset in the flush cycle, and one or two cycles after it, then a packet
+  in the first cycle after the reset: ``link_valid``, ``pkt_free`` and
+  ``link_ready`` are low after the reset edge, the tail flit and any packet
+  taken beside it are dropped with the FIFO contents, and the packet after
+  the reset reaches its core once ``link_ready`` rises (directed run, 20
+  trials). The AXI domain has no reset of its own, and ``trst_n`` alone does
+  not reach the aligner or the reader.
+
 Requests that meet
 ------------------
 
