@@ -741,7 +741,10 @@ RTL needs no fix for any of them.
        with the aligner's rotator select and residue load, and keep the ECO's
        setup margin of 15 ps on them.
      - Open. The ECO record must give the before-and-after slack of each
-       changed endpoint at the tile.
+       changed endpoint at the tile. Synthesis of the patched tile alone
+       (``make synth`` on the patched copy) gives 9,686 cells against 9,665
+       and the same 4,500 flops. Its slack by ideal clocks says nothing of
+       the ECO, because synthesis maps every cone again.
    * - T4
      - Release 1.1 drains in *N* + 8 cycles, or *N* + 9 after a tail flit,
        not *N* + 8 alone. A tile of 4 groups of 10-byte packets has its last
@@ -775,6 +778,9 @@ RTL needs no fix for any of them.
        gate's test enable.
      - Open. The scan shift check through every chain and the scan mode
        check on the ``9_eco`` netlists, and sign-off timing in ``capture``.
+       The patched tile synthesizes with the same 4,500 flops as release
+       1.1. The top was not synthesized here, since it needs the tile's
+       views.
    * - T6
      - The reader's new term makes the packer's hand-off reach
        ``switch_idle`` in one cycle. ``fill_done``, ``fill_done_set`` and
