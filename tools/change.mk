@@ -17,10 +17,11 @@ CHANGE_OUTPUTS = $(addprefix $(RESULTS)/$(CHANGE_TO).,odb def v spef sdc)
 CHANGE_SETUP_MARGIN ?= 60
 CHANGE_ROUTED_MARGIN ?= 30
 
-# Targets whose cone is copied down to registers. In the first patch of the
-# tile, the proof found port 0's used[3] fed from a net that had matched under
-# simulation only.
+# Targets whose cone is copied down to registers. In the first patch of each
+# level, the proof found one register fed from a net that had matched under
+# simulation only: port 0's used[3] in the tile and switch_idle at the top.
 CHANGE_EXACT_mcast_tile = *.u_fifo.used*/D *.u_fifo.empty/D
+CHANGE_EXACT_mcast_top = u_reader.switch_idle*/D
 
 # Register inputs patched even where simulation finds no difference, because
 # the difference needs a state that random runs rarely reach: the reader's
@@ -91,3 +92,40 @@ tile-eco:
 
 top-eco:
 	$(MAKE) --no-print-directory LEVEL=mcast_top eco-views
+
+# CHANGED PATHS
+# Setup at SS and hold at FF of every endpoint that the patch changed, in
+# each mode, on release 1.1's final database and on the ECO's.
+ECO_PATH_DIR = $(REPORTS)/eco_paths
+ECO_PATH_LIBS_7_eco = $(LEVEL_VIEW_MACRO_LIBS)
+ECO_PATH_LIBS_9_eco_mcast_top = $(ECO_TILE_VIEWS)/mcast_tile_@CORNER@.lib \
+	$(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
+ECO_PATH_LIBS_9_eco = $(ECO_PATH_LIBS_9_eco_$(LEVEL))
+
+.PHONY: eco-paths
+eco-paths:
+	rm -rf $(ECO_PATH_DIR) && mkdir -p $(ECO_PATH_DIR)
+	awk -F'\t' '$$1 == "target" && $$2 != "port" { print $$2 "/" $$3 }' $(CHANGE_DIR)/patch.txt > $(ECO_PATH_DIR)/endpoints.txt
+	[ -s $(ECO_PATH_DIR)/endpoints.txt ] || { echo "eco-paths: no endpoint in $(CHANGE_DIR)/patch.txt"; exit 1; }
+	for stage in $(CHANGE_FROM) $(CHANGE_FINAL); do \
+		for mode in $(ECO_MODES); do \
+			for corner in SS FF; do \
+				ODB_FILE=$(RESULTS)/$$stage.odb SPEF_FILE=$(RESULTS)/$$stage.spef SDC_FILE=constraints/$(LEVEL)_$$mode.sdc \
+				ECO_MODE=$$mode REPORT_CORNER=$$corner ENDPOINT_FILE=$(ECO_PATH_DIR)/endpoints.txt \
+				OUTPUT_FILE=$(ECO_PATH_DIR)/$${stage}_$${mode}_$$corner.tsv PLATFORM_DIR=$(PLATFORM_DIR) VT_LIST="$(VT_LIST)" \
+				ECO_MACRO_LIBS="$$( [ $$stage = $(CHANGE_FROM) ] && echo '$(ECO_PATH_LIBS_7_eco)' || echo '$(ECO_PATH_LIBS_9_eco)' )" \
+				$(PNR_TOOL_EXE) -exit -no_init -threads $(THREADS) flow/common/eco_paths.tcl \
+					> $(ECO_PATH_DIR)/$${stage}_$${mode}_$$corner.log 2>&1 \
+					|| { tail $(ECO_PATH_DIR)/$${stage}_$${mode}_$$corner.log; exit 1; }; \
+			done; \
+		done; \
+	done
+	$(PYTHON) scripts/eco_paths.py --before $(ECO_PATH_DIR)/$(CHANGE_FROM)_*.tsv --after $(ECO_PATH_DIR)/$(CHANGE_FINAL)_*.tsv \
+		> $(REPORTS)/eco_paths.rpt
+	cat $(REPORTS)/eco_paths.rpt
+
+# PICTURE OF THE ECO
+.PHONY: eco-picture
+eco-picture:
+	$(PYTHON_EXE) scripts/eco_picture.py --start $(RESULTS)/$(CHANGE_FROM).def --final $(RESULTS)/$(CHANGE_FINAL).def \
+		$(foreach lef,$(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef),--lef $(lef)) doc/images/$(LEVEL)_eco.png
