@@ -23,7 +23,8 @@ help:
 	@echo "make prove-reader the reader's issue head proved, with its covers and fault runs (outside CI)"
 	@echo "make tile         tile level through the flow"
 	@echo "make top          top level through the flow"
-	@echo "make signoff      every level to GDS, then the sign-off command and own checks"
+	@echo "make signoff      release 1.1 rebuilt, both ECOs of release 1.2, their sign-off and own checks"
+	@echo "make signoff-1.1  release 1.1 to GDS at every level, its sign-off and own checks"
 	@echo "make record       both levels' whole sign-off on the build, figures into runs/signoff.csv"
 	@echo "make handoff      a level's hand-off views from its final database (LEVEL=...)"
 	@echo "make views-commit copy both levels' text views from the build into views/"
@@ -80,12 +81,12 @@ views-commit:
 		cp $(addprefix $(BUILD)/$(patsubst mcast_%,%,$(level))/views/,$(call committed_views,$(level))) views/$(level)/ && ) true
 	git status --short views
 
-# SIGN-OFF
+# SIGN-OFF OF RELEASE 1.1
 # Every level from a clean checkout to GDS, the sign-off command at each level,
 # then the project's own checks. Each step runs even when an earlier one
 # failed, and the target fails if any did.
-.PHONY: signoff
-signoff:
+.PHONY: signoff signoff-1.1
+signoff-1.1:
 	@failed=""; \
 	for step in tile "LEVEL=mcast_tile signoff-full" top "LEVEL=mcast_top signoff-full" checks-sim checks-fig; do \
 		echo "== make $$step"; \
@@ -93,7 +94,7 @@ signoff:
 	done; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
 
-# RELEASE 1.2
+# SIGN-OFF OF RELEASE 1.2
 # Release 1.1 is rebuilt from a clean checkout, then each level's ECO runs on
 # its final database, the tile first, and the whole sign-off of each ECO
 # configuration and the own checks on the ECO netlists follow. Each step runs
@@ -107,8 +108,8 @@ ECO_CHECK_SETTINGS = FINAL_STAGE=9_eco CHECK_DIR=$(abspath $(BUILD))/checks_fig_
 	sim_netlist_synth_mcast_top=$(abspath $(BUILD))/eco/top/synth/mcast_top.v \
 	SIM_RTL_mcast_tile="$(call ECO_JSON_FILES,mcast_tile)" SIM_RTL_mcast_top="$(call ECO_JSON_FILES,mcast_top)"
 
-.PHONY: signoff-eco checks-eco signoff-eco-level
-signoff-eco:
+.PHONY: checks-eco signoff-eco-level
+signoff:
 	@failed=""; \
 	for step in tile top tile-eco "LEVEL=mcast_tile signoff-eco-level" top-eco "LEVEL=mcast_top signoff-eco-level" checks-eco; do \
 		echo "== make $$step"; \
@@ -134,3 +135,9 @@ checks-eco: eco-src
 record:
 	$(MAKE) --no-print-directory LEVEL=mcast_tile signoff-record
 	$(MAKE) --no-print-directory LEVEL=mcast_top signoff-record
+
+# The same for the ECO configurations of release 1.2
+.PHONY: record-eco
+record-eco:
+	$(MAKE) --no-print-directory LEVEL=mcast_tile signoff-eco-level SIGNOFF_ECO_ARGS=--record
+	$(MAKE) --no-print-directory LEVEL=mcast_top signoff-eco-level SIGNOFF_ECO_ARGS=--record

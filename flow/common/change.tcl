@@ -163,8 +163,8 @@ if {![design_is_routed]} {
 # SETUP RECOVERY BY THRESHOLD VOLTAGE
 # Routing costs the patch some of the slack that repair left it. Cells on a
 # path below the margin take their SLVT twin, which has the same footprint
-# and pins, so no wire changes. Registers and clock gates keep theirs, so
-# that the clock tree's sinks stay as they are.
+# and pins, so no wire changes. Registers, clock gates and clock buffers keep
+# theirs, so that the clock tree stays as it is.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $results/$stage.spef
@@ -182,6 +182,8 @@ for {set round 1} {$round <= 4} {incr round} {
       if {[catch {sta::sta_to_db_inst [$pin instance]} inst] || $inst eq "NULL" || $inst eq ""} continue
       set master [$inst getMaster]
       if {[$master isSequential] || [$inst isDoNotTouch]} continue
+      set output [$inst getFirstOutput]
+      if {$output ne "NULL" && [$output getNet] ne "NULL" && [[$output getNet] getSigType] eq "CLOCK"} continue
       if {![regexp {^(.*)_ASAP7_75t_[RL]$} [$master getName] -> base]} continue
       set twin [$db findMaster ${base}_ASAP7_75t_SL]
       if {$twin eq "NULL"} continue
