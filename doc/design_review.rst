@@ -706,8 +706,12 @@ RTL needs no fix for any of them.
        patched RTL. Each rule above, put into a copy of the reader, fails
        the copy of the bench: the first at the sparse tail-ending parts
        (idle cycles 0 1 0 1 before 4-group tiles, 88%), the second only at
-       the added dense-first part (idle cycles 0 0 0 0 0 1 2 2). Open in the
-       bench until a bench patch in ``eco/`` carries the schedule (T7).
+       the added dense-first part (idle cycles 0 0 0 0 0 1 2 2). The bench
+       patch in ``eco/`` now carries the schedule: ``+test=back_to_back``
+       asserts *d* = *r* + 1 after sparse tail-ending tiles of 4, 16 and 64
+       groups and the idle cycle before dense first packets, and the planted
+       reader that never idles fails it (sign-off faults of the top's ECO
+       configuration).
    * - T2
      - The hold stage cannot simply run again. Its make rule builds
        ``7_eco`` from ``6_final.odb`` and ``6_final.spef``, and its script
@@ -723,9 +727,10 @@ RTL needs no fix for any of them.
        the hold script and the rule for ``7_eco`` left as it is. The ECO
        equivalence compares ``8_change.v`` with ``9_eco.v``, the ECO
        configurations read ``9_eco.*``, and ``7_eco`` stays the frozen start.
-     - Open. The ECO stages and their configurations do not exist yet. The
-       frozen, equivalence and hold checks of both ECO configurations on
-       ``9_eco`` will cover it.
+     - Done as proposed (``tools/change.mk``, record Functional ECO of
+       release 1.2). Sign-off's ``frozen``, ``equiv`` and ``slack`` checks of
+       both ECO configurations judge ``9_eco`` against ``7_eco`` (run
+       eco-dev, then run v1.2).
    * - T3
      - The FIFO endpoints are on the new cone. In the flush cycle the head
        count (from the input register while the FIFO is empty, or through
@@ -740,8 +745,11 @@ RTL needs no fix for any of them.
      - Judge these endpoints at the ECO's placement in every mode at SS,
        with the aligner's rotator select and residue load, and keep the ECO's
        setup margin of 15 ps on them.
-     - Open. The ECO record must give the before-and-after slack of each
-       changed endpoint at the tile. Synthesis of the patched tile alone
+     - ``make eco-paths`` (run eco-dev): the worst changed endpoints are
+       the residue's at +30.2 ps at SS (+67.1 before), ``used`` at +31.6 and
+       ``empty`` at +35.1, against the tile's worst path of +22.0 in release
+       1.1, and hold at FF is +39.0 ps or more on every changed endpoint
+       (record Functional ECO of release 1.2). Synthesis of the patched tile alone
        (``make synth`` on the patched copy) gives 9,686 cells against 9,665
        and the same 4,500 flops. Its slack by ideal clocks says nothing of
        the ECO, because synthesis maps every cone again.
@@ -776,8 +784,10 @@ RTL needs no fix for any of them.
        clock-gate enables of cells already placed, keeps every scan flop, its
        scan input and its chain position, and keeps ``scan_en`` as every new
        gate's test enable.
-     - Open. The scan shift check through every chain and the scan mode
-       check on the ``9_eco`` netlists, and sign-off timing in ``capture``.
+     - The patch script changes only the data inputs of registers and the
+       enables of clock gates, and copies no flop. ``make checks-eco`` runs
+       the scan shift through every chain and the scan mode check on the
+       ``9_eco`` netlists, and sign-off times ``capture`` (run v1.2).
        The patched tile synthesizes with the same 4,500 flops as release
        1.1. The top was not synthesized here, since it needs the tile's
        views.
@@ -793,7 +803,9 @@ RTL needs no fix for any of them.
      - Low (not shown)
      - Judge ``u_reader.switch_idle`` and ``switch_idle_more`` at the top's
        ECO placement in ``func`` and ``capture`` at SS.
-     - Open. The top's ECO record.
+     - ``make eco-paths`` at the top (run eco-dev): ``switch_idle`` +124.7
+       ps and ``switch_idle_more`` +133.8 ps at SS, hold +46.9 and +64.4 ps
+       at FF.
    * - T7
      - The bench and the goals of release 1.1 cannot tell the new rule from
        a wrong one. All four tail-ending parts of ``+test=back_to_back`` have
@@ -814,7 +826,12 @@ RTL needs no fix for any of them.
      - In part. The copy of T1 with such a schedule and those parts gives
        66%, 85%, 100%, 100% and 100% for sparse tail-ending tiles of 2, 3, 4,
        16 and 64 groups and 80% and 94% for dense first packets at 4 and 16,
-       and passes its mixed and stall parts. Open until the patch lands.
+       and passes its mixed and stall parts. The bench patch in ``eco/``
+       adds tail-dense parts, in which every other tile starts with a dense
+       packet (88% and 96%), a tail-single part and a credit part, and the
+       top's ECO configuration holds the sparse tail-ending figures to 100
+       and the others to their derived figures. The goal of 85 at 3 groups
+       stands in the release 1.1 goals that the ECO configuration keeps.
 
 Cases that showed no fault
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -271,6 +271,14 @@ mcast_top   103     49 SI pins, 11 data inputs of flops and the
                     4 a pin), and one ``eco_port`` buffer on ``trst_n``
 =========== ======= ===================================================
 
+Release 1.2 changes both netlists by a functional ECO on these databases
+(stage ``8_change``) and runs the hold stage again after it (``9_eco``). The
+ECO's cells are named ``eco_change_`` with a kind and a serial number, and
+the cells that its repair adds keep the flow's names. The second hold stage
+put 74 more ``eco_hold`` buffers into the tile and none into the top (record
+Functional ECO of release 1.2). Integration takes release 1.2's views from
+``views/eco`` and the rebuilt GDS and netlists of ``9_eco``.
+
 Clocks
 ------
 
