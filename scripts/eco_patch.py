@@ -1,13 +1,4 @@
 #!/usr/bin/env python3
-"""Functional ECO patch from a resynthesised netlist onto a routed one.
-
-Every register, clock gate and macro input and every output port of the
-routed netlist is compared with its namesake in the new netlist by random
-simulation over the registers' states and the inputs. Where the two differ,
-the new netlist's cone is copied into the routed design, down to the nets
-that the routed design already carries with the same function, and the gates
-that then drive nothing are removed.
-"""
 
 import argparse
 import collections
