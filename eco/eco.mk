@@ -10,6 +10,7 @@ ECO_SRC_INPUTS = $(ECO_PATCHES) $(wildcard rtl/*.sv) $(shell find tb -type f)
 eco-src: $(ECO_SRC)/applied.txt
 
 $(ECO_SRC)/applied.txt: $(ECO_SRC_INPUTS)
+	[ -n "$(ECO_PATCHES)" ] || { echo "eco-src: no patch in eco/"; exit 1; }
 	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
 	cp -r rtl tb $(ECO_SRC)/
 	for file in $(ECO_PATCHES); do \

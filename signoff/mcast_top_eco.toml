@@ -798,16 +798,15 @@ says = "no setup path flop_to_flop"
 needs = ["build/top/orfs/results/asap7/mcast_top/base/9_eco.v", "build/top/orfs/results/asap7/mcast_top/base/9_eco.spef", "build/tile/views_eco/mcast_tile_SS.lib"]
 
 # PLANTED BENCH FAULTS
-# Each patch goes on the patched copy of the RTL. The aligner's fault is
-# judged here, since only the top's bench runs back_to_back.
+# Each patch goes on the patched copy of the RTL in the build folder. The
+# aligner's fault is judged here, since only the top's bench runs
+# back_to_back.
 [[fault]]
 name = "eco_aligner_take_any"
-build = "patch -d build/eco/src -p1 --batch -i tests/faults/eco_aligner_take_any.patch"
-fails = "bench:test=back_to_back"
-needs = ["build/eco/src/applied.txt"]
+patch = "tests/faults/eco_aligner_take_any.patch"
+fails = "bench:run/test=back_to_back"
 
 [[fault]]
 name = "eco_reader_never_idle"
-build = "patch -d build/eco/src -p1 --batch -i tests/faults/eco_reader_never_idle.patch"
-fails = "bench:test=back_to_back"
-needs = ["build/eco/src/applied.txt"]
+patch = "tests/faults/eco_reader_never_idle.patch"
+fails = "bench:run/test=back_to_back"
