@@ -14,6 +14,21 @@ mcast_tile,setup_slack_ns,0.021996
 mcast_tile,synth_cells,9665
 mcast_tile,timed_endpoints,32663
 mcast_tile,wire_length_um,93132.1
+mcast_tile_eco,bench_drain_overhead_cycles,8
+mcast_tile_eco,bench_short_tile_rate_16_pct,100
+mcast_tile_eco,bench_short_tile_rate_64_pct,100
+mcast_tile_eco,cell_area_um2,2532.08
+mcast_tile_eco,core_area_um2,4304.67
+mcast_tile_eco,die_area_um2,4519.87
+mcast_tile_eco,excepted_endpoints,0
+mcast_tile_eco,exceptions,1
+mcast_tile_eco,hold_slack_ns,0.014524
+mcast_tile_eco,period_ns,0.909
+mcast_tile_eco,power_mw,4.75364
+mcast_tile_eco,setup_slack_ns,0.029621
+mcast_tile_eco,synth_cells,9686
+mcast_tile_eco,timed_endpoints,32663
+mcast_tile_eco,wire_length_um,114347
 mcast_top,bench_back_to_back_rate_16_pct,100
 mcast_top,bench_back_to_back_rate_1_pct,40
 mcast_top,bench_back_to_back_rate_2_pct,66
@@ -40,3 +55,32 @@ mcast_top,setup_slack_ns,0.038703
 mcast_top,synth_cells,18645
 mcast_top,timed_endpoints,60056
 mcast_top,wire_length_um,445200
+mcast_top_eco,bench_back_to_back_rate_16_pct,100
+mcast_top_eco,bench_back_to_back_rate_1_pct,40
+mcast_top_eco,bench_back_to_back_rate_2_pct,66
+mcast_top_eco,bench_back_to_back_rate_3_pct,85
+mcast_top_eco,bench_back_to_back_rate_4_pct,100
+mcast_top_eco,bench_back_to_back_rate_64_pct,100
+mcast_top_eco,bench_back_to_back_tail_dense_rate_16_pct,96
+mcast_top_eco,bench_back_to_back_tail_dense_rate_4_pct,88
+mcast_top_eco,bench_back_to_back_tail_rate_16_pct,100
+mcast_top_eco,bench_back_to_back_tail_rate_2_pct,66
+mcast_top_eco,bench_back_to_back_tail_rate_4_pct,100
+mcast_top_eco,bench_back_to_back_tail_rate_64_pct,100
+mcast_top_eco,bench_back_to_back_tail_single_rate_pct,62
+mcast_top_eco,bench_drain_overhead_cycles,8
+mcast_top_eco,bench_short_tile_rate_16_pct,100
+mcast_top_eco,bench_short_tile_rate_64_pct,100
+mcast_top_eco,cell_area_um2,5202.61
+mcast_top_eco,core_area_um2,99832.2
+mcast_top_eco,die_area_um2,101466
+mcast_top_eco,excepted_endpoints,232
+mcast_top_eco,exceptions,14
+mcast_top_eco,hold_slack_ns,0.014541
+mcast_top_eco,max_delays_ns,0.909
+mcast_top_eco,period_ns,0.909
+mcast_top_eco,power_mw,88.564
+mcast_top_eco,setup_slack_ns,0.038335
+mcast_top_eco,synth_cells,18654
+mcast_top_eco,timed_endpoints,60056
+mcast_top_eco,wire_length_um,450441
