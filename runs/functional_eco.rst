@@ -134,8 +134,12 @@ Frozen figures
 Both ECO configurations keep ``ports``, ``pins``, ``pin_order``,
 ``outline`` and ``clock_tree`` in ``[frozen]``, against release 1.1's
 ``7_eco.def``. ``placement`` is left out, because the patch removes the
-gates of the replaced cones and the fill cells where new cells go. No start
-cell is moved by the stage's own check, which stops the stage otherwise.
+gates of the replaced cones and the fill cells where new cells go. The
+functional ECO's own check finds every start cell in place, and stops the
+stage otherwise. Sign-off's ``cells_moved`` still counts one in the tile: the
+input buffer ``input102`` of ``pkt_values[43]`` stands one site (0.054 um)
+east of its place in ``9_eco``, moved by the hold stage's legalization. Why
+that stage did not hold it was not found.
 
 The sign-off figures of each level are in the record Run v1.2, the release.
 
