@@ -117,7 +117,8 @@ signoff:
 	done; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
 
-signoff-eco-level:
+# The own checks' planted faults read the placed DEF as well.
+signoff-eco-level: $(PLACED_DEF)
 	signoff run signoff/$(LEVEL)_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ECO_ARGS)
 
 checks-eco: eco-src
