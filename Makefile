@@ -121,6 +121,12 @@ signoff:
 signoff-eco-level: $(PLACED_DEF)
 	signoff run signoff/$(LEVEL)_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ECO_ARGS)
 
+# The hand-off of release 1.2 read back from the ECO views
+.PHONY: eco-readback
+eco-readback:
+	$(MAKE) --no-print-directory handoff-readback CHECK_DIR=$(abspath $(BUILD))/checks_fig_eco \
+		READBACK_TILE=$(abspath $(BUILD))/tile/views_eco READBACK_TOP=$(abspath $(BUILD))/top/views_eco
+
 checks-eco: eco-src
 	@failed=""; \
 	$(MAKE) --no-print-directory checks-sim $(ECO_CHECK_SETTINGS) || failed="$$failed checks-sim"; \

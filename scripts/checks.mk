@@ -167,10 +167,10 @@ readback_libs = $(foreach vt,RVT LVT SLVT,$(wildcard $(CHECK_PLATFORM)/lib/NLDM/
 handoff-readback:
 	mkdir -p $(READBACK_DIR)
 	failed=0; \
-	for level in mcast_tile mcast_top; do \
-		$(PYTHON_EXE) scripts/check_gds_pins.py $(abspath $(BUILD))/$${level#mcast_}/views/$$level.gds \
-			$(abspath $(BUILD))/$${level#mcast_}/views/$$level.lef --tech $(CHECK_PLATFORM)/KLayout/asap7.lyt || failed=1; \
-	done; \
+	$(PYTHON_EXE) scripts/check_gds_pins.py $(READBACK_TILE)/mcast_tile.gds $(READBACK_TILE)/mcast_tile.lef \
+		--tech $(CHECK_PLATFORM)/KLayout/asap7.lyt || failed=1; \
+	$(PYTHON_EXE) scripts/check_gds_pins.py $(READBACK_TOP)/mcast_top.gds $(READBACK_TOP)/mcast_top.lef \
+		--tech $(CHECK_PLATFORM)/KLayout/asap7.lyt || failed=1; \
 	$(foreach corner,$(READBACK_CORNERS),for mode in $(READBACK_MODES); do \
 		DESIGN=mcast_top MODE=$$mode CORNER=$(corner) LEF_FILES="$(READBACK_LEFS)" LIB_FILES="$(call readback_libs,$(corner))" \
 		NETLIST_FILE=$(READBACK_TOP)/mcast_top.v SPEF_FILE=$(READBACK_TOP)/mcast_top_$(corner).spef \
