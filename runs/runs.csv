@@ -44,3 +44,6 @@ mcast_tile,v1.1-tile,7f1a5f0,sign-off,22.0,0.0,13.4,,0,4520,"make signoff from a
 mcast_top,v1.1-top,7f1a5f0,sign-off,38.7,0.0,14.5,,0,101466,"make signoff from a clean clone; SIGNOFF PASS (32 checks, record 28 of 28, 12 goals incl. rates 40/66/85/100/100/100 and tail 66/80/94/98); ECO 102 hold buffers and a trst_n port buffer; 40,160 cells; 84.7 mW, IR 0.93% (estimates); own checks pass; flat hold +14.85 FF"
 mcast_tile,v1.1-tile-release,7f1a5f0,sign-off,22.0,0.0,13.4,,0,4520,"signoff run --release on run v1.1's build, 15 min; SIGNOFF PASS (30 checks)"
 mcast_top,v1.1-top-release,7f1a5f0,sign-off,38.7,0.0,14.5,,0,101466,"signoff run --release on run v1.1's build after the tile's, 44 min; SIGNOFF PASS (32 checks, levels, goals, faults and record pass); make handoff-readback passes"
+mcast_tile,eco-dev-tile,c268987,sign-off,29.6,0.0,14.5,,0,4520,"release 1.2 functional ECO on run v1.1's build (make tile-eco, THREADS=8): 368 inputs patched, 1,338 cells added, 673 removed, 441 to SLVT, 74 hold buffers; whole sign-off of mcast_tile_eco with --record: SIGNOFF PASS (30 checks, frozen kept ports, pins, pin order, outline, clock tree); 12,390 cells; SLVT 8.9%"
+mcast_top,eco-dev-top,c268987,sign-off,38.3,0.0,14.5,,,101466,"release 1.2 functional ECO on run v1.1's build (make top-eco): 2 inputs patched (switch_idle, switch_idle_more), 170 cells added, 24 removed; mcast_top_eco sign-off with --record without drc: 30 passed, faults failed on its fault entries (mended in e187348); rates tail 66/100/100/100, tail-dense 88/96, tail-single 62; 88.6 mW (estimate)"
+mcast_tile,eco-dev-tile-release,d67e49b,sign-off,29.6,0.0,14.5,,0,4520,"signoff run mcast_tile_eco --release on run eco-dev's build, 18 min; SIGNOFF PASS (31 checks)"
