@@ -47,3 +47,6 @@ mcast_top,v1.1-top-release,7f1a5f0,sign-off,38.7,0.0,14.5,,0,101466,"signoff run
 mcast_tile,eco-dev-tile,c268987,sign-off,29.6,0.0,14.5,,0,4520,"release 1.2 functional ECO on run v1.1's build (make tile-eco, THREADS=8): 368 inputs patched, 1,338 cells added, 673 removed, 441 to SLVT, 74 hold buffers; whole sign-off of mcast_tile_eco with --record: SIGNOFF PASS (30 checks, frozen kept ports, pins, pin order, outline, clock tree); 12,390 cells; SLVT 8.9%"
 mcast_top,eco-dev-top,c268987,sign-off,38.3,0.0,14.5,,,101466,"release 1.2 functional ECO on run v1.1's build (make top-eco): 2 inputs patched (switch_idle, switch_idle_more), 170 cells added, 24 removed; mcast_top_eco sign-off with --record without drc: 30 passed, faults failed on its fault entries (mended in e187348); rates tail 66/100/100/100, tail-dense 88/96, tail-single 62; 88.6 mW (estimate)"
 mcast_tile,eco-dev-tile-release,d67e49b,sign-off,29.6,0.0,14.5,,0,4520,"signoff run mcast_tile_eco --release on run eco-dev's build, 18 min; SIGNOFF PASS (31 checks)"
+mcast_tile,v1.2-tile,d67e49b,sign-off,29.6,0.0,14.5,,0,4520,"run v1.2: make signoff THREADS=8 SIGNOFF_JOBS=6 from a clean clone, empty HOME, 109 min 13 s for both levels and make checks-eco; SIGNOFF PASS mcast_tile_eco (31 checks, frozen 5/5, record 17/17, faults 11/11); 12,390 cells"
+mcast_top,v1.2-top,d67e49b,sign-off,38.3,0.0,14.5,,0,101466,"run v1.2: SIGNOFF PASS mcast_top_eco (33 checks, frozen 5/5, levels, goals 15/15, record 31/31, faults 17/17); make checks-eco passes; rates tail 66/100/100/100, tail-dense 88/96, tail-single 62; 88.6 mW (estimate)"
+mcast_top,eco-dev-top-release,d67e49b,sign-off,38.3,0.0,14.5,,0,101466,"signoff run mcast_top_eco --release on run eco-dev's build after the tile's, 56 min; SIGNOFF PASS (33 checks); make eco-readback passes (top from the ECO views setup +37.4 ps SS, hold +15.0 ps FF)"
