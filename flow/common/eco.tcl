@@ -125,6 +125,25 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
+# START CELLS
+# With incremental routing open, a buffer inserted at a full row is made
+# legal at once by shifting its neighbour one site (release 1.2's tile:
+# input102 moved for the buffer ahead of u_input.in_bytes[52]). Where the
+# stage runs on a frozen start (ECO_LOCK_START = 1), every placed cell is
+# locked for the insertions, so that new buffers go into free sites instead.
+# Release 1.1's hold ECO keeps its own behaviour, so that 7_eco stays as
+# it was built.
+set start_locked {}
+if {[info exists ::env(ECO_LOCK_START)] && $::env(ECO_LOCK_START) eq "1"} {
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend start_locked $inst
+    }
+  }
+  puts "eco: [llength $start_locked] start cells locked for the insertions"
+}
+
 set buffer_cell $::env(ECO_BUFFER_CELL)
 set buffer_delay $::env(ECO_BUFFER_DELAY)
 set buffer_setup_cost $::env(ECO_BUFFER_SETUP_COST)
@@ -220,6 +239,10 @@ foreach inst [$block getInsts] {
   }
 }
 puts "eco: [llength $new_insts] buffers inserted, [expr {[llength $changed] - [llength $new_insts]}] cells resized"
+
+foreach inst $start_locked {
+  $inst setPlacementStatus PLACED
+}
 
 # LEGALIZATION
 # Only new and resized cells may move, so every other placed cell is locked
