@@ -28,7 +28,7 @@ mcast_tile_eco,power_mw,4.75364
 mcast_tile_eco,setup_slack_ns,0.029621
 mcast_tile_eco,synth_cells,9686
 mcast_tile_eco,timed_endpoints,32663
-mcast_tile_eco,wire_length_um,114347
+mcast_tile_eco,wire_length_um,114346
 mcast_top,bench_back_to_back_rate_16_pct,100
 mcast_top,bench_back_to_back_rate_1_pct,40
 mcast_top,bench_back_to_back_rate_2_pct,66
