@@ -124,7 +124,7 @@ changed path, still 8 ps above the tile's worst path of release 1.1.
    :width: 500
    :alt: Tile cells after the ECO, new cells in red
 
-The tile after the ECO (run eco-dev, ``make eco-picture``), start cells in
+The tile after the ECO (run eco-lock, ``make eco-picture``), start cells in
 grey and the 1,338 cells that the ECO added in red, around the two aligners
 and their FIFO heads.
 
@@ -136,10 +136,28 @@ Both ECO configurations keep ``ports``, ``pins``, ``pin_order``,
 ``7_eco.def``. ``placement`` is left out, because the patch removes the
 gates of the replaced cones and the fill cells where new cells go. The
 functional ECO's own check finds every start cell in place, and stops the
-stage otherwise. Sign-off's ``cells_moved`` still counts one in the tile: the
-input buffer ``input102`` of ``pkt_values[43]`` stands one site (0.054 um)
-east of its place in ``9_eco``, moved by the hold stage's legalization. Why
-that stage did not hold it was not found.
+stage otherwise. In run v1.2 sign-off's ``cells_moved`` still counted one in
+the tile: the input buffer ``input102`` of ``pkt_values[43]`` stood one site
+(0.054 um) east of its place in ``9_eco``.
+
+The cause was found by running the hold stage on run v1.2-repeat's
+``8_change`` with the place of ``input102`` printed after each insertion. It
+moved at the insertion of the buffer ahead of ``u_input.in_bytes[52]``, not
+in the stage's detailed placement, which reported no displacement: with
+incremental routing open, an inserted buffer is made legal at once, and the
+one for ``in_bytes[52]`` was placed over ``input102``, which was shifted one
+site to make room. The same insertion on the same database without
+incremental routing left the buffer unlegalized at its load and moved
+nothing. Since commit 4143f5d the hold stage of release 1.2
+(``ECO_LOCK_START = 1``) locks every placed start cell for its insertions and
+releases them before its own legalization. The buffer then goes to free
+sites 1.5 um west and two rows north, and no start cell moves: in the
+scratch run of the stage with the lock, no cell of ``8_change`` moved and
+the detailed route ended with no violation, and in the build of the fix
+(run eco-lock) none of the 24,681 cells that ``7_eco`` and ``9_eco`` share,
+fill cells aside, moved. Release 1.1's hold stage runs as
+before, and its ``7_eco`` DEFs are unchanged at both levels (compared with
+run v1.2-repeat's, stamps aside). The top's ``9_eco`` is unchanged too.
 
 The sign-off figures of each level are in the record Run v1.2, the release.
 
