@@ -1,5 +1,82 @@
-Run v1.2, the release
-=====================
+Runs v1.2 and v1.2b, the release
+================================
+
+Run v1.2b, the release run
+--------------------------
+
+Run v1.2b is a ``make signoff THREADS=8 SIGNOFF_JOBS=6`` from a clean clone
+of commit 121f4a6, with an empty build folder and an empty ``HOME``, on a
+machine that had replaced the one of run v1.2. It differs from run v1.2 in
+one point: the hold stage of release 1.2 now locks the start cells for its
+insertions (record Functional ECO of release 1.2, section Frozen figures),
+so that no start cell moves. It took 99 min 5 s and exited 0, sharing the
+machine for most of that time with the record runs of run eco-lock.
+
+========================== ============================================================
+Step                       Result
+========================== ============================================================
+Release 1.1, both levels   rebuilt through the hold ECO; ``7_eco`` DEFs equal run
+                           v1.2-repeat's at both levels, stamps aside
+Tile ECO                   368 inputs patched, 1,338 cells added, 673 removed, 74
+                           hold buffers, 12,316 start cells locked for them
+Tile sign-off              ``SIGNOFF PASS mcast_tile_eco: 31 passed``, ``frozen`` 5 of
+                           5 with ``cells_moved`` 0
+Top ECO                    2 inputs patched, 170 cells added, 24 removed, no hold
+                           buffer; ``9_eco`` DEF equal to run v1.2-repeat's
+Top sign-off               ``SIGNOFF PASS mcast_top_eco: 33 passed``, ``frozen`` 5 of
+                           5 with ``cells_moved`` 0, ``levels``, ``goals`` 15 of 15,
+                           ``record`` 31 of 31, ``faults`` 17 of 17
+``make checks-eco``        pass: reset from unknown (cases a to c) at RTL, synthesis
+                           and final, scan shift through every chain (tile 6 of 750,
+                           top 48 of 857 to 858), scan mode, 13 BIST runs, SLVT share
+                           (8.9% tile, 6.6% top), floorplan figures (channels at most
+                           6.498 um), clock report (``u_tile_3`` +44.3 ps at SS
+                           against 45.5), flat timing in every mode
+========================== ============================================================
+
+Flat timing of the two ECO netlists together gave, in func, setup
++30.54 ps at SS and hold +39.16 ps at SS and +15.00 ps at FF, and setup
++92.67 ps and hold +85.85 ps at SS on paths across a tile boundary
+(+36.90 ps at FF).
+
+Its figures equal run v1.2's but for the frozen figures and the tile's wire
+length: setup at SS +29.6 ps (tile) and +38.3 ps (top), hold at FF +14.5 ps
+at both, power 4.75 mW and 88.6 mW, IR drop 0.23% and 0.94% (estimates),
+12,390 and 40,306 placed cells. The frozen check now counts, in the tile,
+1,338 cells added, 673 removed, 421 resized, 0 moved and 3,929 nets routed
+again (run v1.2: 1 moved, 3,931 nets); at the top 170, 24, 3, 0 and 388, as
+before. The tile's wire length is 114,346 um (114,347 in run v1.2).
+``runs/signoff.csv`` holds the figures of run eco-lock, the build of the
+fix in the working tree (``make record-eco``, SIGNOFF PASS at both levels),
+whose ``9_eco`` DEFs equal run v1.2b's at both levels.
+
+The release runs were made on run eco-lock's build, the tile first, each
+with its own ``--out`` folder:
+
+=============================================== ==================================
+Run                                             Verdict
+=============================================== ==================================
+``signoff run mcast_tile_eco --release -j 4``   ``SIGNOFF PASS mcast_tile_eco: 31
+                                                passed``, 15 min 6 s
+``signoff run mcast_top_eco --release -j 6``    ``SIGNOFF PASS mcast_top_eco: 33
+                                                passed``, 55 min 9 s
+``make eco-readback``                           pass: every LEF pin with its shapes
+                                                and label in both GDS (489 and
+                                                2,841 pins); top from the ECO
+                                                views setup +37.4 ps and hold
+                                                +27.9 ps at SS in func, hold
+                                                +15.0 ps at FF in every mode; 3 min
+=============================================== ==================================
+
+A clean ``make signoff`` of commit c654dc6 on the new machine (run
+v1.2-repeat) was stopped during the top's sign-off, once the fix above had
+made it out of date. Up to then it had given ``SIGNOFF PASS
+mcast_tile_eco: 31 passed``, and every check of the top that had ended had
+passed, ``goals`` 15 of 15 among them; its ``8_change`` database served to
+find the moved cell's cause.
+
+Run v1.2, the first release run
+-------------------------------
 
 Run v1.2 is a ``make signoff THREADS=8 SIGNOFF_JOBS=6`` from a clean clone of
 commit d67e49b, with an empty build folder and an empty ``HOME``. It rebuilt
@@ -73,16 +150,17 @@ Commit d67e49b gives their sign-off that DEF, and the run was started again
 from a new clone.
 
 Equal to the build that recorded the figures
----------------------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The figures in ``runs/signoff.csv`` for ``mcast_tile_eco`` and
 ``mcast_top_eco`` came from run eco-dev, the same ECO stages at the same
-thread count on run v1.1's build (record Functional ECO of release 1.2).
+thread count on run v1.1's build (record Functional ECO of release 1.2),
+until run eco-lock recorded them again.
 Run v1.2's tile ECO gives the same ``9_eco`` DEF as run eco-dev, stamps
 aside, and its ``record`` checks compare every recorded figure.
 
-Release runs
-------------
+Release runs of release 1.2 before the fix
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``signoff run --release`` was run on run eco-dev's build, whose ECO DEFs
 equal run v1.2's, the tile first, since the top's ``levels`` check needs a run
@@ -109,6 +187,7 @@ What was not run
 
 - ``make worst-paths`` was not run on the ECO netlists. The changed
   endpoints are timed by ``make eco-paths`` instead (record Functional ECO of
-  release 1.2), and sign-off's ``slack`` covers every path.
+  release 1.2; run again on run eco-lock's build, with the same figures),
+  and sign-off's ``slack`` covers every path.
 - Capture is not simulated, and the change of ``scan_en`` from shift to
   capture is not timed, as in release 1.1.

@@ -50,3 +50,10 @@ mcast_tile,eco-dev-tile-release,d67e49b,sign-off,29.6,0.0,14.5,,0,4520,"signoff 
 mcast_tile,v1.2-tile,d67e49b,sign-off,29.6,0.0,14.5,,0,4520,"run v1.2: make signoff THREADS=8 SIGNOFF_JOBS=6 from a clean clone, empty HOME, 109 min 13 s for both levels and make checks-eco; SIGNOFF PASS mcast_tile_eco (31 checks, frozen 5/5, record 17/17, faults 11/11); 12,390 cells"
 mcast_top,v1.2-top,d67e49b,sign-off,38.3,0.0,14.5,,0,101466,"run v1.2: SIGNOFF PASS mcast_top_eco (33 checks, frozen 5/5, levels, goals 15/15, record 31/31, faults 17/17); make checks-eco passes; rates tail 66/100/100/100, tail-dense 88/96, tail-single 62; 88.6 mW (estimate)"
 mcast_top,eco-dev-top-release,d67e49b,sign-off,38.3,0.0,14.5,,0,101466,"signoff run mcast_top_eco --release on run eco-dev's build after the tile's, 56 min; SIGNOFF PASS (33 checks); make eco-readback passes (top from the ECO views setup +37.4 ps SS, hold +15.0 ps FF)"
+mcast_tile,v1.2-repeat-tile,c654dc6,sign-off,29.6,0.0,14.5,,0,4520,"make signoff THREADS=8 SIGNOFF_JOBS=6 from a clean clone on a replaced machine; SIGNOFF PASS mcast_tile_eco (31 checks); stopped during the top's sign-off once the hold stage's start-cell lock made it out of date; its 8_change served to find why input102 moved"
+mcast_tile,eco-lock-tile,121f4a6,sign-off,29.6,0.0,14.5,,0,4520,"hold stage with start cells locked (ECO_LOCK_START=1) on a fresh build, THREADS=8; 7_eco DEFs equal run v1.2-repeat's; make record-eco: SIGNOFF PASS mcast_tile_eco (30 checks with --record), cells_moved 0, 3,929 nets rerouted; only wire length moves (114,346 um)"
+mcast_top,eco-lock-top,121f4a6,sign-off,38.3,0.0,14.5,,0,101466,"make record-eco on run eco-lock's build: SIGNOFF PASS mcast_top_eco (32 checks with --record); 9_eco DEF equal to run v1.2-repeat's; cells_moved 0"
+mcast_tile,v1.2b-tile,121f4a6,sign-off,29.6,0.0,14.5,,0,4520,"run v1.2b, the release run: make signoff THREADS=8 SIGNOFF_JOBS=6 from a clean clone, empty HOME, 99 min 5 s for both levels and make checks-eco, exit 0; SIGNOFF PASS mcast_tile_eco (31 checks, frozen 5/5 with cells_moved 0, record 17/17, faults 11/11); 9_eco DEF equal to run eco-lock's"
+mcast_top,v1.2b-top,121f4a6,sign-off,38.3,0.0,14.5,,0,101466,"run v1.2b: SIGNOFF PASS mcast_top_eco (33 checks, frozen 5/5 with cells_moved 0, levels, goals 15/15, record 31/31, faults 17/17); make checks-eco passes (flat func setup +30.54, hold +39.16 SS / +15.00 FF); rates tail 66/100/100/100, tail-dense 88/96, tail-single 62; 88.6 mW (estimate)"
+mcast_tile,eco-lock-tile-release,121f4a6,sign-off,29.6,0.0,14.5,,0,4520,"signoff run mcast_tile_eco --release on run eco-lock's build, 15 min 6 s; SIGNOFF PASS (31 checks)"
+mcast_top,eco-lock-top-release,121f4a6,sign-off,38.3,0.0,14.5,,0,101466,"signoff run mcast_top_eco --release on run eco-lock's build after the tile's, 55 min 9 s; SIGNOFF PASS (33 checks); make eco-readback passes (GDS pins of both levels; top from the ECO views setup +37.4 ps SS, hold +15.0 ps FF)"
