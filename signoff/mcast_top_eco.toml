@@ -20,10 +20,11 @@ reason = "release 1.2 is a functional ECO on release 1.1's routed top, which kee
 # Back-to-back tiles in the bench's back_to_back run, each rounded down to the
 # whole percent that the bench prints. Tiles run at 2N / max(2N, N + 4), so at
 # one group a cycle from four groups up, and since release 1.2 so do tiles that
-# end in a tail flit when the next tile's first packet is sparse. After a dense
-# first packet or a one-group tile they stay at 2N / max(2N + 2, N + 4),
-# because the link carries one flit a cycle. The drain overhead goal stands in
-# the locked limits.
+# end in a tail flit when the next tile's first packet is sparse. A stream of
+# tail-ending tiles each followed by a dense first packet stays at
+# 2N / max(2N + 2, N + 4), because the link carries one flit a cycle. The
+# bench measures the alternating stream below, 2N / max(2N + 1, N + 4). The
+# drain overhead goal stands in the locked limits.
 [[goal]]
 figure = "bench_back_to_back_rate_1_pct"
 min = 40
