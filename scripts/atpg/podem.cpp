@@ -1,0 +1,453 @@
+#include "podem.h"
+
+#include <algorithm>
+
+namespace {
+
+const int UNREACHABLE = 1 << 28;
+
+inline Word word_of(uint8_t value) {
+    return value == 1 ? Word{1, 0} : value == 0 ? Word{0, 1} : Word{0, 0};
+}
+inline uint8_t scalar_of(Word value) { return (value.one & 1) ? 1 : (value.zero & 1) ? 0 : VALUE_X; }
+
+}  // namespace
+
+void podem_prepare(const Model& model, PodemStatic& data) {
+    std::vector<Word> inputs(model.inputs.size(), Word{0, 0});
+    good_simulate(model, inputs, data.base);
+    data.input_of_node.assign(model.size, -1);
+    for (size_t i = 0; i < model.inputs.size(); i++) data.input_of_node[model.inputs[i]] = i;
+
+    // controllability
+    data.cost0.assign(model.size, UNREACHABLE);
+    data.cost1.assign(model.size, UNREACHABLE);
+    Word local[64];
+    for (int node = 0; node < model.size; node++) {
+        if (model.kind[node] == NODE_INPUT) {
+            data.cost0[node] = data.cost1[node] = 1;
+            continue;
+        }
+        if (model.kind[node] == NODE_CONST) {
+            if (model.constant[node] == 0) data.cost0[node] = 0;
+            if (model.constant[node] == 1) data.cost1[node] = 0;
+            if (model.constant[node] == VALUE_X_SOURCE) data.cost0[node] = data.cost1[node] = 1000;
+            continue;
+        }
+        int start = model.fanin_start[node], count = model.fanin_start[node + 1] - start;
+        const Program& program = model.programs[model.program[node]];
+        for (int value = 0; value < 2; value++) {
+            long best = UNREACHABLE;
+            for (int k = 0; k < count; k++)
+                for (int b = 0; b < 2; b++) {
+                    for (int j = 0; j < count; j++) local[j] = Word{0, 0};
+                    local[k] = word_of(b);
+                    if (scalar_of(run_program(program, local)) != value) continue;
+                    int fanin = model.fanins[start + k];
+                    best = std::min<long>(best, (b ? data.cost1[fanin] : data.cost0[fanin]) + 1);
+                }
+            if (best >= UNREACHABLE && count <= 10) {
+                for (int combo = 0; combo < (1 << count); combo++) {
+                    long total = 1;
+                    for (int k = 0; k < count; k++) {
+                        int b = (combo >> k) & 1;
+                        local[k] = word_of(b);
+                        int fanin = model.fanins[start + k];
+                        total += b ? data.cost1[fanin] : data.cost0[fanin];
+                    }
+                    if (scalar_of(run_program(program, local)) == value) best = std::min(best, total);
+                }
+            }
+            (value ? data.cost1 : data.cost0)[node] = std::min<long>(best, UNREACHABLE);
+        }
+    }
+
+    // distance to an observation point
+    data.distance.assign(model.size, UNREACHABLE);
+    for (int node = model.size - 1; node >= 0; node--) {
+        if (model.is_observed[node]) data.distance[node] = 0;
+        for (int k = model.fanout_start[node]; k < model.fanout_start[node + 1]; k++)
+            data.distance[node] = std::min(data.distance[node], data.distance[model.fanouts[k]] + 1);
+    }
+}
+
+namespace {
+
+struct Search {
+    const Model& model;
+    const PodemStatic& data;
+    const Fault& fault;
+    const PodemOptions& options;
+    PodemScratch& scratch;
+    int site = -1, init = -1;
+    bool stem = false;
+    uint8_t stuck = 0;
+    int first_injection = 0, last_injection = 0;
+
+    uint8_t& good(int node) { return scratch.good[node]; }
+    uint8_t& faulty(int node) { return scratch.faulty[node]; }
+
+    bool differs(int node) {
+        uint8_t g = scratch.good[node], f = scratch.faulty[node];
+        return g <= 1 && f <= 1 && g != f;
+    }
+
+    void track(int node) {
+        bool inside = scratch.differing_position[node] >= 0;
+        bool now = differs(node);
+        if (now == inside) return;
+        if (now) {
+            scratch.differing_position[node] = scratch.differing.size();
+            scratch.differing.push_back(node);
+        } else {
+            int position = scratch.differing_position[node];
+            int last = scratch.differing.back();
+            scratch.differing[position] = last;
+            scratch.differing_position[last] = position;
+            scratch.differing.pop_back();
+            scratch.differing_position[node] = -1;
+        }
+    }
+
+    void evaluate(int node, uint8_t& good_value, uint8_t& faulty_value) {
+        int start = model.fanin_start[node], count = model.fanin_start[node + 1] - start;
+        Word good_in[64], faulty_in[64];
+        for (int k = 0; k < count; k++) {
+            int fanin = model.fanins[start + k];
+            good_in[k] = word_of(scratch.good[fanin]);
+            faulty_in[k] = word_of(scratch.faulty[fanin]);
+        }
+        if (!stem)
+            for (int i = first_injection; i < last_injection; i++)
+                if (model.injections[i].first == node) faulty_in[model.injections[i].second] = word_of(stuck);
+        const Program& program = model.programs[model.program[node]];
+        good_value = scalar_of(run_program(program, good_in));
+        faulty_value = scalar_of(run_program(program, faulty_in));
+    }
+
+    void push(int node) {
+        scratch.heap.push_back(node);
+        std::push_heap(scratch.heap.begin(), scratch.heap.end(), std::greater<int>());
+    }
+
+    void propagate() {
+        int previous = -1;
+        while (!scratch.heap.empty()) {
+            std::pop_heap(scratch.heap.begin(), scratch.heap.end(), std::greater<int>());
+            int node = scratch.heap.back();
+            scratch.heap.pop_back();
+            if (node == previous) continue;
+            previous = node;
+            if (model.kind[node] != NODE_GATE) continue;
+            uint8_t g, f;
+            evaluate(node, g, f);
+            if (stem && node == site) f = stuck;
+            if (g == scratch.good[node] && f == scratch.faulty[node]) continue;
+            scratch.good[node] = g;
+            scratch.faulty[node] = f;
+            track(node);
+            for (int k = model.fanout_start[node]; k < model.fanout_start[node + 1]; k++) push(model.fanouts[k]);
+        }
+    }
+
+    void assign(int node, uint8_t value) {
+        scratch.good[node] = value;
+        scratch.faulty[node] = (stem && node == site) ? stuck : value;
+        track(node);
+        for (int k = model.fanout_start[node]; k < model.fanout_start[node + 1]; k++) push(model.fanouts[k]);
+        propagate();
+    }
+
+    bool assignable(int node) {
+        if (model.kind[node] == NODE_INPUT) return true;
+        return options.x_sources_free && model.kind[node] == NODE_CONST && model.constant[node] >= VALUE_X;
+    }
+
+    bool axi_violated() {
+        if (options.axi_unconstrained || model.axi_inputs.size() != 2) return false;
+        return scratch.good[model.inputs[model.axi_inputs[0]]] == 1 && scratch.good[model.inputs[model.axi_inputs[1]]] == 1;
+    }
+
+    // An X input in the fanin cone of a node, through X nodes; -1 when there is none.
+    int any_input(int node) {
+        if (++scratch.stamp == 0) {
+            std::fill(scratch.mark.begin(), scratch.mark.end(), 0);
+            scratch.stamp = 1;
+        }
+        std::vector<int> stack{node};
+        while (!stack.empty()) {
+            int current = stack.back();
+            stack.pop_back();
+            if (scratch.mark[current] == scratch.stamp) continue;
+            scratch.mark[current] = scratch.stamp;
+            if (scratch.good[current] != VALUE_X && scratch.faulty[current] != VALUE_X) continue;
+            if (assignable(current) && scratch.good[current] == VALUE_X) return current;
+            if (model.kind[current] != NODE_GATE) continue;
+            for (int k = model.fanin_start[current]; k < model.fanin_start[current + 1]; k++) stack.push_back(model.fanins[k]);
+        }
+        return -1;
+    }
+
+    int cost(int node, int value) {
+        if (assignable(node) && model.kind[node] == NODE_CONST) return 1;
+        return value ? data.cost1[node] : data.cost0[node];
+    }
+
+    // Walks an objective back to an input; returns (node, value) or node -1.
+    std::pair<int, int> backtrace(int node, int value) {
+        for (int steps = 0; steps < 100000; steps++) {
+            if (assignable(node)) return {node, value};
+            if (model.kind[node] != NODE_GATE || scratch.good[node] != VALUE_X) return {-1, 0};
+            int start = model.fanin_start[node], count = model.fanin_start[node + 1] - start;
+            Word local[64];
+            std::vector<int> open;
+            for (int k = 0; k < count; k++) {
+                local[k] = word_of(scratch.good[model.fanins[start + k]]);
+                if (scratch.good[model.fanins[start + k]] == VALUE_X) open.push_back(k);
+            }
+            const Program& program = model.programs[model.program[node]];
+            int best = -1, best_value = 0;
+            long best_cost = UNREACHABLE;
+            for (int k : open)
+                for (int b = 0; b < 2; b++) {
+                    Word saved = local[k];
+                    local[k] = word_of(b);
+                    bool enough = scalar_of(run_program(program, local)) == value;
+                    local[k] = saved;
+                    if (!enough) continue;
+                    long c = cost(model.fanins[start + k], b);
+                    if (c < best_cost) best = k, best_value = b, best_cost = c;
+                }
+            if (best < 0 && open.size() <= 10) {
+                long cheapest = -1;
+                unsigned chosen = 0;
+                for (unsigned combo = 0; combo < (1u << open.size()); combo++) {
+                    long total = 0;
+                    for (size_t i = 0; i < open.size(); i++) {
+                        int b = (combo >> i) & 1;
+                        local[open[i]] = word_of(b);
+                        total += cost(model.fanins[start + open[i]], b);
+                    }
+                    if (scalar_of(run_program(program, local)) == value && (cheapest < 0 || total < cheapest)) {
+                        cheapest = total;
+                        chosen = combo;
+                    }
+                }
+                if (cheapest >= 0) {
+                    long hardest = -1;
+                    for (size_t i = 0; i < open.size(); i++) {
+                        int b = (chosen >> i) & 1;
+                        long c = cost(model.fanins[start + open[i]], b);
+                        if (c >= UNREACHABLE) continue;
+                        if (c > hardest) hardest = c, best = open[i], best_value = b;
+                    }
+                }
+            }
+            if (best < 0) return {-1, 0};
+            node = model.fanins[start + best];
+            value = best_value;
+        }
+        return {-1, 0};
+    }
+
+    bool x_path(int node) {
+        if (++scratch.stamp == 0) {
+            std::fill(scratch.mark.begin(), scratch.mark.end(), 0);
+            scratch.stamp = 1;
+        }
+        std::vector<int> stack{node};
+        int visits = 0;
+        while (!stack.empty()) {
+            int current = stack.back();
+            stack.pop_back();
+            if (scratch.mark[current] == scratch.stamp) continue;
+            scratch.mark[current] = scratch.stamp;
+            if (++visits > 20000) return true;
+            if (model.is_observed[current]) return true;
+            for (int k = model.fanout_start[current]; k < model.fanout_start[current + 1]; k++) {
+                int next = model.fanouts[k];
+                if (scratch.good[next] == VALUE_X || scratch.faulty[next] == VALUE_X) stack.push_back(next);
+            }
+        }
+        return false;
+    }
+
+    // The next objective, or a verdict: 1 test found, -1 this branch fails, 0 objective set.
+    int objective(int& node, int& value) {
+        if (axi_violated()) return -1;
+        if (init >= 0) {
+            uint8_t g = scratch.good[init];
+            if (g == VALUE_X) {
+                node = init;
+                value = stuck;
+                return 0;
+            }
+            if (g != stuck) return -1;
+        }
+        uint8_t g = scratch.good[site];
+        if (g == VALUE_X) {
+            node = site;
+            value = 1 - stuck;
+            return 0;
+        }
+        if (g == stuck) return -1;
+        for (int d : scratch.differing)
+            if (model.is_observed[d]) return 1;
+
+        // D-frontier
+        std::vector<int> frontier;
+        auto consider = [&](int gate) {
+            if (model.kind[gate] != NODE_GATE || differs(gate)) return;
+            if (scratch.good[gate] != VALUE_X && scratch.faulty[gate] != VALUE_X) return;
+            frontier.push_back(gate);
+        };
+        for (int d : scratch.differing)
+            for (int k = model.fanout_start[d]; k < model.fanout_start[d + 1]; k++) consider(model.fanouts[k]);
+        if (!stem)
+            for (int i = first_injection; i < last_injection; i++) consider(model.injections[i].first);
+        std::sort(frontier.begin(), frontier.end());
+        frontier.erase(std::unique(frontier.begin(), frontier.end()), frontier.end());
+        std::sort(frontier.begin(), frontier.end(),
+                  [&](int a, int b) { return data.distance[a] != data.distance[b] ? data.distance[a] < data.distance[b] : a < b; });
+        // A gate that the enumeration below cannot settle still gets a branch on some input in its
+        // cone, so that an untestable verdict stays a proof.
+        int fallback = -1;
+        for (int gate : frontier) {
+            if (data.distance[gate] >= UNREACHABLE || !x_path(gate)) continue;
+            int start = model.fanin_start[gate], count = model.fanin_start[gate + 1] - start;
+            Word good_in[64], faulty_in[64];
+            std::vector<int> open;
+            for (int k = 0; k < count; k++) {
+                int fanin = model.fanins[start + k];
+                good_in[k] = word_of(scratch.good[fanin]);
+                faulty_in[k] = word_of(scratch.faulty[fanin]);
+                if (scratch.good[fanin] == VALUE_X) open.push_back(k);
+            }
+            if (!stem)
+                for (int i = first_injection; i < last_injection; i++)
+                    if (model.injections[i].first == gate) faulty_in[model.injections[i].second] = word_of(stuck);
+            bool faulty_open = false;
+            for (int k = 0; k < count; k++)
+                if (scratch.faulty[model.fanins[start + k]] == VALUE_X && scratch.good[model.fanins[start + k]] != VALUE_X)
+                    faulty_open = true;
+            if (open.empty() || open.size() > 10) {
+                if (fallback < 0) fallback = gate;
+                continue;
+            }
+            const Program& program = model.programs[model.program[gate]];
+            long cheapest = -1;
+            unsigned chosen = 0;
+            for (unsigned combo = 0; combo < (1u << open.size()); combo++) {
+                Word g_in[64], f_in[64];
+                std::copy(good_in, good_in + count, g_in);
+                std::copy(faulty_in, faulty_in + count, f_in);
+                long total = 0;
+                for (size_t i = 0; i < open.size(); i++) {
+                    int b = (combo >> i) & 1;
+                    g_in[open[i]] = word_of(b);
+                    if (scratch.faulty[model.fanins[start + open[i]]] == VALUE_X) f_in[open[i]] = word_of(b);
+                    total += cost(model.fanins[start + open[i]], b);
+                }
+                uint8_t gv = scalar_of(run_program(program, g_in)), fv = scalar_of(run_program(program, f_in));
+                if (gv <= 1 && fv <= 1 && gv != fv && (cheapest < 0 || total < cheapest)) {
+                    cheapest = total;
+                    chosen = combo;
+                }
+            }
+            if (cheapest < 0) {
+                if (faulty_open && fallback < 0) fallback = gate;
+                continue;
+            }
+            long hardest = -1;
+            for (size_t i = 0; i < open.size(); i++) {
+                int b = (chosen >> i) & 1;
+                long c = cost(model.fanins[start + open[i]], b);
+                if (c > hardest) {
+                    hardest = c;
+                    node = model.fanins[start + open[i]];
+                    value = b;
+                }
+            }
+            return 0;
+        }
+        if (fallback >= 0) {
+            node = fallback;
+            value = 0;
+            return 0;
+        }
+        return -1;
+    }
+};
+
+}  // namespace
+
+PodemResult podem(const Model& model, const PodemStatic& data, const Fault& fault, const PodemOptions& options,
+                  PodemScratch& scratch, std::vector<uint8_t>& cube) {
+    Search search{model, data, fault, options, scratch};
+    search.site = model.site_value[fault.site];
+    if (search.site < 0) return PODEM_UNTESTABLE;
+    search.stem = model.site_stem[fault.site];
+    search.stuck = fault.stuck;
+    search.first_injection = model.injection_start[fault.site];
+    search.last_injection = model.injection_start[fault.site + 1];
+    if (fault.transition) {
+        search.init = model.counterpart[search.site];
+        if (search.init < 0) return PODEM_UNTESTABLE;
+    }
+
+    scratch.good.resize(model.size);
+    scratch.faulty.resize(model.size);
+    scratch.mark.resize(model.size, 0);
+    for (int node = 0; node < model.size; node++) scratch.good[node] = scalar_of(data.base[node]);
+    scratch.faulty = scratch.good;
+    scratch.differing.clear();
+    scratch.differing_position.assign(model.size, -1);
+    scratch.heap.clear();
+    if (search.stem) {
+        search.assign(search.site, scratch.good[search.site]);
+    } else {
+        for (int i = search.first_injection; i < search.last_injection; i++) search.push(model.injections[i].first);
+        search.propagate();
+    }
+
+    struct Decision {
+        int node;
+        uint8_t value;
+        bool flipped;
+    };
+    std::vector<Decision> decisions;
+    int backtracks = 0;
+    for (int steps = 0; steps < 200000; steps++) {
+        int node = -1, value = 0;
+        int verdict = search.objective(node, value);
+        if (verdict == 1) {
+            cube.assign(model.inputs.size(), VALUE_X);
+            for (size_t i = 0; i < model.inputs.size(); i++) cube[i] = scratch.good[model.inputs[i]];
+            return PODEM_TEST;
+        }
+        if (verdict == 0) {
+            auto [input, level] = search.backtrace(node, value);
+            if (input < 0) {
+                input = search.any_input(node);
+                level = 0;
+            }
+            if (input >= 0) {
+                decisions.push_back({input, (uint8_t)level, false});
+                search.assign(input, level);
+                continue;
+            }
+        }
+        // backtrack
+        while (!decisions.empty() && decisions.back().flipped) {
+            search.assign(decisions.back().node, VALUE_X);
+            decisions.pop_back();
+        }
+        if (decisions.empty()) return PODEM_UNTESTABLE;
+        if (++backtracks > options.backtrack_limit) return PODEM_ABORT;
+        Decision& last = decisions.back();
+        last.value ^= 1;
+        last.flipped = true;
+        search.assign(last.node, last.value);
+    }
+    return PODEM_ABORT;
+}

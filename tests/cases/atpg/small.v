@@ -1,0 +1,34 @@
+module small (a, b, c, d, en, clk, scan_en, scan_in, scan_out, y0, y1);
+ input a;
+ input b;
+ input c;
+ input d;
+ input en;
+ input clk;
+ input scan_en;
+ input [0:0] scan_in;
+ output [0:0] scan_out;
+ output y0;
+ output y1;
+ wire a_n, term_ab, term_ac, term_bc, sum, tie_low, tied, gated_clk, clk_buf;
+ wire q0_n, q1_n, lock_q, mix, mix_n, se_buf;
+
+ BUFx2_ASAP7_75t_R clock_buffer (.A(clk), .Y(clk_buf));
+ BUFx2_ASAP7_75t_R enable_buffer (.A(scan_en), .Y(se_buf));
+ INVx1_ASAP7_75t_R invert_a (.A(a), .Y(a_n));
+ AND2x2_ASAP7_75t_R and_ab (.A(a), .B(b), .Y(term_ab));
+ AND2x2_ASAP7_75t_R and_ac (.A(a_n), .B(c), .Y(term_ac));
+ AND2x2_ASAP7_75t_R consensus (.A(b), .B(c), .Y(term_bc));
+ OR3x1_ASAP7_75t_R majority (.A(term_ab), .B(term_ac), .C(term_bc), .Y(sum));
+ TIELOx1_ASAP7_75t_R tie (.L(tie_low));
+ AND2x2_ASAP7_75t_R tied_and (.A(d), .B(tie_low), .Y(tied));
+ BUFx2_ASAP7_75t_R output_tied (.A(tied), .Y(y1));
+ XOR2xp5_ASAP7_75t_R mixer (.A(q0_n), .B(d), .Y(mix_n));
+ INVx1_ASAP7_75t_R mix_invert (.A(mix_n), .Y(mix));
+ BUFx2_ASAP7_75t_R output_state (.A(q1_n), .Y(y0));
+ ICGx1_ASAP7_75t_R gate (.CLK(clk_buf), .ENA(en), .SE(se_buf), .GCLK(gated_clk));
+ SDFHx1_ASAP7_75t_R first (.CLK(clk_buf), .D(sum), .SE(se_buf), .SI(scan_in[0]), .QN(q0_n));
+ DLLx1_ASAP7_75t_R lockup (.CLK(clk_buf), .D(q0_n), .Q(lock_q));
+ SDFHx1_ASAP7_75t_R second (.CLK(gated_clk), .D(mix), .SE(se_buf), .SI(lock_q), .QN(q1_n));
+ BUFx2_ASAP7_75t_R scan_out_buffer (.A(q1_n), .Y(scan_out[0]));
+endmodule
