@@ -1,7 +1,14 @@
 set mcast_mode shift
 
-# scan_en is held high for the whole load and unload.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is left free. Launch-off-capture drops it in the dead cycle after the
+# last load edge and raises it again before the first unload edge, one shift
+# cycle each, so its fall and rise are timed to every scan enable, clock gate
+# test enable and scan_out gate at the shift period.
+
+# The AXI gate takes scan_en on its test enable too, and its gating check times
+# both edges against clk. No axi_clk is made here, so the flops behind the gate
+# stay on clk through it. Every shift edge reaches them, and a launch pulse that
+# axi_phase holds back only gives their scan enables more time.
 
 # Test mode is set through the TAP before the load and held. The register
 # keeps its complement on QN.

@@ -228,3 +228,68 @@ shift   FF     hold    register to output    +66.5    ``u_tile_0`` to ``link_dat
 The shift setup figure is again the ``tck`` to ``clk`` crossing into the test
 control register, bounded at 909 ps in every mode, not a 10 ns shift path.
 The ECO stage's hold buffers lifted every hold figure at FF to 15 ps or more.
+
+Release 1.2
+-----------
+
+``make worst-paths FINAL_STAGE=9_eco PATH_TILE_VIEWS=build/tile/views_eco
+THREADS=3`` on release 1.2's ECO netlist of the top, with the flow's
+parasitics (``9_eco.spef``) and the tile's ECO views, in the release 1.2
+build. The shift mode is the new one, with ``scan_en`` free (record Scan
+enable timed in shift). The eight sessions took 6 min 30 s, and every group
+had its path. Capture and bist gave the func figures in every row, and shift
+gave them in every hold row but register to output. Slack in ps:
+
+======= ====== ======= ================== ======== ===============================================================
+Mode    Corner Check   Kind               Slack    Start and end
+======= ====== ======= ================== ======== ===============================================================
+func    SS     setup   flop to flop       +69.7    ``u_reader.read2_mask[3]`` to ``u_root.credit[0][3]/D``
+func    SS     setup   macro to flop      +113.9   ``u_set0_value0.u_ram`` to ``u_reader.read2_window[112]/D``
+                                                   (estimate)
+func    SS     setup   flop to macro      +88.6    ``u_test.u_test_ctrl.bist_active`` to
+                                                   ``u_set0_value1.u_ram/wd_in[80]`` (estimate)
+func    SS     setup   input to register  +103.5   ``act_data[5]`` to ``u_ingress.group_zeros_local[3][0]/D``
+func    SS     setup   register to output +157.2   ``u_tile_3`` to ``link_tag[23]``
+func    SS     hold    flop to flop       +40.0    ``u_axi_regs.s_axi_rdata[15]`` to ``u_axi_regs.s_axi_rdata[6]/SI``
+func    SS     hold    macro to flop      +129.2   ``u_tile_3`` to ``u_root.credit[6][0]/D``
+func    SS     hold    flop to macro      +119.7   ``u_reader.bitmap_read_address[7]`` to
+                                                   ``u_set0_bitmap.u_ram/addr_in[7]`` (estimate)
+func    SS     hold    input to register  +27.9    ``act_valid`` to ``u_ingress.group_count[4]/D``
+func    SS     hold    register to output +111.5   ``u_axi_regs.read_ready`` to ``s_axi_arready``
+func    FF     hold    flop to flop       +15.0    ``g_level1[1].u_stage.out_values[74]`` to ``out_values[85]/SI``
+func    FF     hold    macro to flop      +54.5    ``u_tile_3`` to ``u_root.credit[6][0]/D``
+func    FF     hold    flop to macro      +30.4    ``u_reader.bitmap_read_address[7]`` to
+                                                   ``u_set0_bitmap.u_ram/addr_in[7]`` (estimate)
+func    FF     hold    input to register  +16.1    ``act_valid`` to ``u_ingress.group_count[4]/D``
+func    FF     hold    register to output +51.7    ``u_axi_regs.s_axi_bvalid`` to ``s_axi_bvalid``
+shift   SS     setup   flop to flop       +618.3   ``u_test.u_tap.bist_select`` (``tck``) to
+                                                   ``u_test.u_sync_bist_select.stage1/D``
+shift   SS     setup   macro to flop      +9204.9  ``u_set0_value0.u_ram`` to ``u_reader.read2_window[112]/D``
+shift   SS     setup   flop to macro      +9179.6  ``u_test.u_test_ctrl.bist_active`` to
+                                                   ``u_set0_value1.u_ram/wd_in[80]``
+shift   SS     setup   input to register  +677.7   ``trst_n`` to ``u_test.u_sync_trst.stage1/D``
+shift   SS     setup   register to output +3813.9  ``u_test.u_tap.tdo_en`` (``tck``) to ``tdo_en``
+shift   SS     hold    register to output +105.9   ``u_axi_regs.read_ready`` to ``s_axi_arready``
+shift   FF     hold    register to output +44.6    ``u_axi_regs.s_axi_bvalid`` to ``s_axi_bvalid``
+======= ====== ======= ================== ======== ===============================================================
+
+Every row meets its check. The shift setup rows are again the ``tck``
+crossings and ``trst_n``, bounded at 909 ps, and the TAP's ``tdo_en``. The
+paths from ``scan_en`` to the top's scan enables belong to the input to
+register group but are far from its worst (setup over 5 ns, hold over
+100 ps), and those to the ``scan_out`` ports run from an input to an output,
+which this report does not group. Record Scan enable timed in shift gives
+them all.
+
+Against release 1.0 the func setup margin of flop to flop paths rose from
+31.5 to 69.7 ps, on another path. Hold at FF stays at 15.0 ps, the margin
+that the hold stages leave.
+
+The shift figures cannot be compared with release 1.0's. With ``scan_en``
+held at 1 this report's timer passed no rising ``clk`` edge through a clock
+gate, so in shift it timed none of the flops and SRAMs behind one. Run again
+on the same files with the old shift mode (``PATH_MODES=shift
+PATH_SDC=tests/cases/scan_en_held.sdc``, 100 s), it misses the SRAM rows and
+the AXI registers' scan hop. It gives +50.6 ps at FF for flop to macro, into
+``u_tile_6/pkt_values[93]``, where the SRAM path has +30.4 ps, and +43.2 ps at
+SS for flop to flop, in ``u_root``, where the AXI hop has +40.0 ps.

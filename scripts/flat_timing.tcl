@@ -65,6 +65,85 @@ proc report_side {side} {
   report_checks -path_delay $side -through $boundary -fields {fanout cap slew} -digits 1
 }
 
+# SCAN ENABLE
+# Shift leaves scan_en free, and both its edges must reach every scan flop's
+# SE, every clock gate's SE and every scan_out gate within one shift cycle.
+# Setup and hold are read at both corners. A sink with no timed path from the
+# port fails, since it would not be checked at all.
+proc sink_class {pin} {
+  if {[$pin is_top_level_port] || [get_property $pin lib_pin_name] ne "SE"} {
+    return other
+  }
+  expr {[string match ICG* [get_property [$pin instance] ref_name]] ? "gate_enable" : "flop_enable"}
+}
+
+proc scan_enable_sinks {} {
+  set sinks [dict create flop_enable 0 gate_enable 0]
+  foreach inst [get_cells -hierarchical *] {
+    if {[get_property $inst is_hierarchical]} continue
+    set master [get_property $inst ref_name]
+    if {[regexp {^SDF} $master]} {
+      dict incr sinks flop_enable
+    } elseif {[regexp {^ICG} $master]} {
+      dict incr sinks gate_enable
+    }
+  }
+  return $sinks
+}
+
+proc report_scan_enable {sinks gates} {
+  set port [get_ports scan_en]
+  set labels {flop_enable "scan flop SE" gate_enable "clock gate SE" other "other sink" scan_out_gate "scan_out gate"}
+  foreach side {max min} {
+    set label [dict get {max setup min hold} $side]
+    foreach edge {rise fall} {
+      set worst [dict create]
+      set timed [dict create flop_enable 0 gate_enable 0 other 0]
+      foreach path_end [find_timing_paths -path_delay $side -${edge}_from $port \
+          -group_path_count 10000000 -endpoint_path_count 1] {
+        set pin [$path_end pin]
+        set class [sink_class $pin]
+        set slack [sta::time_sta_ui [$path_end slack]]
+        dict incr timed $class
+        if {![dict exists $worst $class] || $slack < [lindex [dict get $worst $class] 0]} {
+          dict set worst $class [list $slack [get_full_name $pin]]
+        }
+      }
+      foreach path_end [find_timing_paths -path_delay $side -${edge}_from $port -through $gates \
+          -group_path_count 10000000 -endpoint_path_count 1] {
+        set slack [sta::time_sta_ui [$path_end slack]]
+        dict incr timed scan_out_gate
+        if {![dict exists $worst scan_out_gate] || $slack < [lindex [dict get $worst scan_out_gate] 0]} {
+          dict set worst scan_out_gate [list $slack [get_full_name [$path_end pin]]]
+        }
+      }
+
+      foreach class {flop_enable gate_enable scan_out_gate other} {
+        set name [dict get $labels $class]
+        if {![dict exists $worst $class]} {
+          if {$class ne "other"} {
+            fail "no $label path from scan_en $edge to a $name in $::mode at $::corner"
+          }
+          continue
+        }
+        lassign [dict get $worst $class] slack endpoint
+        set count [dict get $timed $class]
+        if {[dict exists $sinks $class] && $count != [dict get $sinks $class]} {
+          fail "$label from scan_en $edge reaches $count of [dict get $sinks $class] ${name}s in $::mode at $::corner"
+        }
+        set text [format "%s %s %-4s %-13s %9.2f ps at %s (%d endpoints) in %s at %s" \
+          scan_en $label $edge $name $slack $endpoint $count $::mode $::corner]
+        if {$slack < 0} {
+          fail $text
+        } else {
+          puts "flat_timing: ok $text"
+        }
+      }
+      report_checks -path_delay $side -${edge}_from $port -fields {fanout cap slew} -digits 1
+    }
+  }
+}
+
 # SLACK
 # Setup is judged at the slow corner, hold at both.
 if {[catch {
@@ -72,6 +151,15 @@ if {[catch {
     report_side max
   }
   report_side min
+  if {$mode eq "shift"} {
+    set gates [get_pins -quiet scan_out_gate_*/B]
+    if {![llength $gates]} {
+      fail "no scan_out gate found in $mode at $corner"
+    }
+    set sinks [scan_enable_sinks]
+    puts "flat_timing: [dict get $sinks flop_enable] scan flops, [dict get $sinks gate_enable] clock gates and [llength $gates] scan_out gates take scan_en"
+    report_scan_enable $sinks $gates
+  }
 } message]} {
   fail "timing report stopped: $message"
 }
