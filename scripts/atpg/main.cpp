@@ -18,10 +18,11 @@ struct Options {
     std::string command = "run", top, level, chains, tile_chains, setup, out = ".", patterns, faults;
     std::vector<std::string> netlists, libs;
     std::map<std::string, int> held{{"rst_n", 1}, {"trst_n", 1}, {"tms", 0}, {"tdi", 0}};
-    int threads = 6, backtracks = 100, random_blocks = 64, sample_seed = 1;
+    int threads = 6, backtracks = 100, random_blocks = 64, sample_seed = 1, batch = 192;
+    int merge_tries = 64, merge_backtracks = 8, retry_backtracks = 1000;
     uint64_t seed = 1;
     long fault_id = -1, pattern = -1;
-    double podem_seconds = 600;
+    double podem_seconds = 0;  // no limit when 0
     std::string command_line;
 };
 
@@ -57,6 +58,10 @@ Options parse_options(int argc, char** argv) {
         else if (option == "--sample-seed") options.sample_seed = std::stoi(value("--sample-seed"));
         else if (option == "--backtracks") options.backtracks = std::stoi(value("--backtracks"));
         else if (option == "--random-blocks") options.random_blocks = std::stoi(value("--random-blocks"));
+        else if (option == "--batch") options.batch = std::stoi(value("--batch"));
+        else if (option == "--merge-tries") options.merge_tries = std::stoi(value("--merge-tries"));
+        else if (option == "--retry-backtracks") options.retry_backtracks = std::stoi(value("--retry-backtracks"));
+        else if (option == "--merge-backtracks") options.merge_backtracks = std::stoi(value("--merge-backtracks"));
         else if (option == "--podem-seconds") options.podem_seconds = std::stod(value("--podem-seconds"));
         else if (option == "--id") options.fault_id = std::stol(value("--id"));
         else if (option == "--pattern") options.pattern = std::stol(value("--pattern"));
@@ -96,6 +101,7 @@ struct FaultEntry {
     std::string detail;
     int representative = -1;
     int pattern = -1;
+    bool clock = false;  // transition fault on the clock network
 };
 
 struct Site {
@@ -113,6 +119,8 @@ struct Context {
     std::vector<Site> sites;
     std::map<std::string, int> site_index;
     std::vector<uint8_t> scan_shift_inverted;  // by scan flop: state = scan input value ^ this
+    std::vector<uint8_t> clock_site;           // by site: on the clk network
+    std::vector<std::vector<int>> clock_flops; // by site: scan flops behind it, in model order
 };
 
 // Held storage: flops and latches outside the chains, lockups and clock gates excluded.
@@ -195,6 +203,66 @@ void load_context(Context& context) {
             Word state = run_program(compile_expression(lib.next_state, names), values.data());
             context.scan_shift_inverted.push_back((state.one & 3) == 1 ? 1 : 0);
         }
+
+    // clk network and the scan flops behind each of its pins
+    int sites = context.sites.size();
+    context.clock_site.assign(sites, 0);
+    context.clock_flops.assign(sites, {});
+    std::vector<int> scan_index(design.cells.size(), -1);
+    int index = 0;
+    for (auto& chain : context.scan.chains)
+        for (int c : chain.flops) scan_index[c] = index++;
+    for (size_t c = 0; c < design.cells.size(); c++) {
+        const ClockInfo& clock = context.clocks[c];
+        CellKind kind = design.cells[c].lib->kind;
+        if (kind == CELL_COMB || kind == CELL_MACRO || clock.root_port < 0 || design.ports[clock.root_port].name != "clk")
+            continue;
+        for (auto& pin : clock.path) {
+            int site = pin.cell < 0 ? sites - (int)design.ports.size() + pin.pin
+                                    : context.site_index.at(design.cells[pin.cell].name + "/" +
+                                                            design.cells[pin.cell].lib->pins[pin.pin].name);
+            context.clock_site[site] = 1;
+            if (kind == CELL_FLOP && scan_index[c] >= 0) context.clock_flops[site].push_back(scan_index[c]);
+        }
+    }
+    // the rest of the clk tree, down to SRAM clocks and storage that no trace above reached
+    auto port = design.port_index.find("clk");
+    if (port != design.port_index.end()) {
+        auto site_of = [&](PinRef pin) {
+            return context.site_index.at(design.cells[pin.cell].name + "/" + design.cells[pin.cell].lib->pins[pin.pin].name);
+        };
+        std::vector<uint8_t> seen(design.net_names.size(), 0);
+        std::vector<int> nets{design.ports[port->second].net};
+        seen[nets[0]] = 1;
+        context.clock_site[sites - (int)design.ports.size() + port->second] = 1;
+        while (!nets.empty()) {
+            int net = nets.back();
+            nets.pop_back();
+            for (auto load : design.loads[net]) {
+                if (load.cell < 0) continue;
+                const Cell& cell = design.cells[load.cell];
+                const LibCell& lib = *cell.lib;
+                bool through = (lib.kind == CELL_COMB && lib.buffer >= 0) ||
+                               (lib.kind == CELL_GATE && lib.pins[load.pin].name == lib.gate_clock);
+                std::string pin_name = lib.pins[load.pin].name;
+                std::transform(pin_name.begin(), pin_name.end(), pin_name.begin(), ::tolower);
+                bool clock_pin = (lib.kind == CELL_MACRO && pin_name == "clk") || through;
+                if (!clock_pin) continue;
+                context.clock_site[site_of(load)] = 1;
+                if (!through) continue;
+                for (int output : lib.outputs) {
+                    context.clock_site[site_of({load.cell, output})] = 1;
+                    int next = cell.nets[output];
+                    if (next >= 0 && !seen[next]) {
+                        seen[next] = 1;
+                        nets.push_back(next);
+                    }
+                }
+            }
+        }
+    }
+    long clock_sites = std::count(context.clock_site.begin(), context.clock_site.end(), 1);
+    note(format("clock network: %ld pins on the clk network", clock_sites));
 }
 
 void read_setup(Context& context) {
@@ -286,10 +354,48 @@ std::vector<Word> pack(const Model& model, const std::vector<std::vector<uint8_t
 
 Fault fault_of(const FaultEntry& entry) { return Fault{entry.site, (uint8_t)(entry.model & 1), entry.model >= 2}; }
 
+// Patterns in which a scan flop's capture value is known and differs from its value after launch.
+std::vector<uint64_t> capture_toggles(const Model& model, const std::vector<Word>& good, uint64_t valid) {
+    std::vector<uint64_t> toggles(model.captures.size(), 0);
+    if (model.first_captures.empty()) return toggles;
+    for (size_t i = 0; i < model.captures.size(); i++) {
+        const Word& capture = good[model.captures[i]];
+        const Word& launch = good[model.first_captures[i]];
+        toggles[i] = ((capture.one & launch.zero) | (capture.zero & launch.one)) & valid;
+    }
+    return toggles;
+}
+
+// A clock-network transition fault fails where a scan flop behind the site toggles in capture.
+uint64_t clock_detect(const Context& context, const FaultEntry& fault, const std::vector<uint64_t>& toggles) {
+    uint64_t detected = 0;
+    for (int flop : context.clock_flops[fault.site]) detected |= toggles[flop];
+    return detected;
+}
+
+// Detecting patterns of each target fault in one block of up to 64 patterns.
+std::vector<uint64_t> detect_block(const Context& context, const Model& model, const std::vector<Word>& good,
+                                   uint64_t valid, const std::vector<FaultEntry>& faults, const std::vector<int>& targets,
+                                   std::vector<FaultScratch>& scratch, int threads) {
+    std::vector<uint64_t> toggles;
+    for (int index : targets)
+        if (faults[index].clock) {
+            toggles = capture_toggles(model, good, valid);
+            break;
+        }
+    std::vector<uint64_t> detected(targets.size());
+    parallel_for(targets.size(), threads, [&](int i, int thread) {
+        const FaultEntry& fault = faults[targets[i]];
+        detected[i] = fault.clock ? clock_detect(context, fault, toggles)
+                                  : fault_simulate(model, good, valid, fault_of(fault), scratch[thread]);
+    });
+    return detected;
+}
+
 // Simulate patterns against the listed faults with dropping; sets pattern and class DT. Returns
 // detection counts per pattern.
-std::vector<int> simulate_set(const Model& model, const std::vector<std::vector<uint8_t>>& patterns, size_t first,
-                              std::vector<FaultEntry>& faults, std::vector<int>& targets, int threads,
+std::vector<int> simulate_set(const Context& context, const Model& model, const std::vector<std::vector<uint8_t>>& patterns,
+                              size_t first, std::vector<FaultEntry>& faults, std::vector<int>& targets, int threads,
                               int pattern_offset) {
     std::vector<int> counts(patterns.size() - first, 0);
     std::vector<FaultScratch> scratch(threads);
@@ -299,10 +405,7 @@ std::vector<int> simulate_set(const Model& model, const std::vector<std::vector<
         auto words = pack(model, patterns, block, count);
         std::vector<Word> good;
         good_simulate(model, words, good);
-        std::vector<uint64_t> detected(targets.size());
-        parallel_for(targets.size(), threads, [&](int i, int thread) {
-            detected[i] = fault_simulate(model, good, valid, fault_of(faults[targets[i]]), scratch[thread]);
-        });
+        auto detected = detect_block(context, model, good, valid, faults, targets, scratch, threads);
         std::vector<int> remaining;
         for (size_t i = 0; i < targets.size(); i++) {
             if (!detected[i]) {
@@ -360,11 +463,11 @@ bool sensitizable(const Model& model, int node, int position, const std::vector<
 
 // Nodes with a path to an observation point that the constants do not block.
 std::vector<uint8_t> observable_nodes(const Model& model, const std::vector<uint8_t>& constants,
-                                      std::vector<uint8_t>& position_ok) {
+                                      std::vector<uint8_t>& position_ok, const std::vector<uint8_t>& observed) {
     std::vector<uint8_t> observable(model.size, 0);
     position_ok.assign(model.fanins.size(), 0);
     for (int node = model.size - 1; node >= 0; node--) {
-        if (model.is_observed[node]) observable[node] = 1;
+        if (observed[node]) observable[node] = 1;
         if (!observable[node] || model.kind[node] != NODE_GATE) continue;
         for (int k = model.fanin_start[node]; k < model.fanin_start[node + 1]; k++)
             if (sensitizable(model, node, k - model.fanin_start[node], constants)) {
@@ -528,6 +631,7 @@ void collapse(const Context& context, std::vector<FaultEntry>& faults, int base,
     std::iota(parent.begin(), parent.end(), 0);
     auto unite = [&](int a, int b) {
         if (faults[base + a].cls != faults[base + b].cls) return;
+        if (context.clock_site[a / 2] != context.clock_site[b / 2]) return;
         a = find(parent, a);
         b = find(parent, b);
         if (a != b) parent[std::max(a, b)] = std::min(a, b);
@@ -567,6 +671,9 @@ void collapse(const Context& context, std::vector<FaultEntry>& faults, int base,
                 unite(2 * site_of({(int)c, lib.inputs[k]}) + value, 2 * output + forced);
             }
     }
+    if (transition)
+        for (int site = 0; site < sites; site++)
+            if (context.clock_site[site]) unite(2 * site, 2 * site + 1);
     for (int i = 0; i < 2 * sites; i++) faults[base + i].representative = base + find(parent, i);
 }
 
@@ -576,26 +683,84 @@ struct Run {
     bool transition = false;
     int base = 0;  // first fault index
     PatternSet patterns;
-    double seconds_random = 0, seconds_deterministic = 0;
+    double seconds_random = 0, seconds_deterministic = 0, seconds_compaction = 0;
+    bool time_limited = false;
+    long secondary_faults = 0;
+    size_t retried = 0;
+    std::set<std::string> unproven_holds;  // held storage whose capture value is not its setup value for every pattern
+    int holds = 0;
     int random_patterns = 0, deterministic_patterns = 0, podem_calls = 0;
     std::map<std::string, int> hold_violations;
 };
+
+// A pin that shares its net with another input of the same cell, and whose stuck value leaves
+// every output as it is for every value of the cell's input nets, is redundant. ECO cells with
+// two inputs on one net give many of these, and PODEM aborts on them. Returns the other pin.
+std::string shared_net_redundancy(const Context& context, int site, int stuck) {
+    const Site& where = context.sites[site];
+    if (where.cell < 0 || where.net < 0) return "";
+    const Cell& cell = context.design.cells[where.cell];
+    const LibCell& lib = *cell.lib;
+    if (lib.kind != CELL_COMB || lib.pins[where.pin].direction != PIN_INPUT) return "";
+    std::string other;
+    std::vector<int> nets;
+    for (int pin : lib.inputs) {
+        if (pin != where.pin && cell.nets[pin] == where.net) other = lib.pins[pin].name;
+        if (std::find(nets.begin(), nets.end(), cell.nets[pin]) == nets.end()) nets.push_back(cell.nets[pin]);
+    }
+    if (other.empty() || nets.size() > 10) return "";
+    std::map<std::string, int> names;
+    for (size_t k = 0; k < lib.inputs.size(); k++) names[lib.pins[lib.inputs[k]].name] = k;
+    for (int output : lib.outputs) {
+        Program program = compile_expression(lib.pins[output].function, names);
+        for (int combo = 0; combo < (1 << nets.size()); combo++) {
+            std::vector<Word> good(lib.inputs.size()), faulty;
+            for (size_t k = 0; k < lib.inputs.size(); k++) {
+                int position = std::find(nets.begin(), nets.end(), cell.nets[lib.inputs[k]]) - nets.begin();
+                good[k] = ((combo >> position) & 1) ? Word{1, 0} : Word{0, 1};
+            }
+            faulty = good;
+            faulty[std::find(lib.inputs.begin(), lib.inputs.end(), where.pin) - lib.inputs.begin()] =
+                stuck ? Word{1, 0} : Word{0, 1};
+            Word a = run_program(program, good.data()), b = run_program(program, faulty.data());
+            if ((a.one & 1) != (b.one & 1) || (a.zero & 1) != (b.zero & 1)) return "";
+        }
+    }
+    return other;
+}
 
 void classify_structure(const Context& context, const Structure& structure, std::vector<FaultEntry>& faults, Run& run,
                         std::vector<uint8_t>& skip_podem) {
     const Model& model = *run.model;
     auto constants = constant_values(model);
-    std::vector<uint8_t> position_ok;
-    auto observable = observable_nodes(model, constants, position_ok);
+    std::vector<uint8_t> position_ok, output_position_ok;
+    auto observable = observable_nodes(model, constants, position_ok, model.is_observed);
+    // Transition patterns strobe no output, so a site seen only there is blocked by the protocol.
+    std::vector<uint8_t> at_outputs(model.size, 0);
+    for (int node : model.last_po_nodes) at_outputs[node] = 1;
+    auto output_observable = observable_nodes(model, constants, output_position_ok, at_outputs);
     int sites = context.sites.size();
     for (int i = 0; i < 2 * sites; i++) {
         FaultEntry& fault = faults[run.base + i];
         if (fault.representative != run.base + i || fault.cls != NONE) continue;
         int site = fault.site, stuck = fault.model & 1;
+        if (fault.clock) {
+            if (context.clock_flops[site].empty()) {
+                fault.cls = UB;
+                fault.detail = "clock reaches no scan flop, so a missed capture pulse is never unloaded";
+            }
+            continue;
+        }
         int node = model.site_value[site];
         if (node < 0) {
             fault.cls = UB;
             fault.detail = "unconnected pin";
+            continue;
+        }
+        std::string other = shared_net_redundancy(context, site, stuck);
+        if (!other.empty()) {
+            fault.cls = UR;
+            fault.detail = "local proof: shares its net with pin " + other + ", and the cell's outputs never change";
             continue;
         }
         uint8_t value = constants[node];
@@ -608,14 +773,19 @@ void classify_structure(const Context& context, const Structure& structure, std:
             int first = model.counterpart[node];
             if (value <= 1 || (first >= 0 && constants[first] <= 1)) {
                 int tied = value <= 1 ? node : first;
+                std::string source = constant_source(model, constants, tied, context.design);
                 fault.cls = UT;
-                fault.detail = format("tied %d from %s", constants[tied],
-                                      constant_source(model, constants, tied, context.design).c_str());
+                fault.detail = format("tied %d from %s", constants[tied], source.c_str());
+                // A clock used as data pulses between launch and capture, which the frames do not show.
+                if (source.rfind("port clk,", 0) == 0) {
+                    fault.cls = ND;
+                    fault.detail = "data driven from clk, which pulses between launch and capture; not modelled";
+                }
                 continue;
             }
             if (first == node) {
                 fault.cls = UB;
-                fault.detail = "input held through launch and capture";
+                fault.detail = "primary input, held through launch and capture by the test protocol";
                 continue;
             }
         }
@@ -635,6 +805,13 @@ void classify_structure(const Context& context, const Structure& structure, std:
             } else {
                 fault.cls = UB;
                 fault.detail = run.transition ? "no sensitizable path to a captured flop" : "no sensitizable path to an observation point";
+                bool outputs = model.site_stem[site] && output_observable[node];
+                for (int k = model.injection_start[site]; k < model.injection_start[site + 1] && !outputs; k++) {
+                    auto [target, position] = model.injections[k];
+                    outputs = output_observable[target] && output_position_ok[model.fanin_start[target] + position];
+                }
+                if (run.transition && outputs)
+                    fault.detail = "observable only at primary outputs, which transition patterns do not strobe";
             }
             continue;
         }
@@ -642,9 +819,81 @@ void classify_structure(const Context& context, const Structure& structure, std:
     }
 }
 
+// One PODEM target, or for a clock-network fault the capture sites of the scan flops behind it,
+// tried in turn until one of them has a test.
+PodemResult search_fault(const Context& context, const Model& model, const PodemStatic& data, const FaultEntry& fault,
+                         const PodemOptions& options, PodemScratch& scratch, std::vector<uint8_t>& cube) {
+    if (!fault.clock) return podem(model, data, fault_of(fault), options, scratch, cube);
+    const auto& flops = context.clock_flops[fault.site];
+    const size_t tried = 8;
+    PodemResult result = PODEM_UNTESTABLE;
+    for (size_t k = 0; k < flops.size() && k < tried; k++)
+        for (uint8_t stuck = 0; stuck < 2; stuck++) {
+            Fault capture{model.capture_site_base + flops[k], stuck, true};
+            PodemResult found = podem(model, data, capture, options, scratch, cube);
+            if (found == PODEM_TEST) return found;
+            if (found == PODEM_ABORT) result = PODEM_ABORT;
+        }
+    return flops.size() > tried ? PODEM_ABORT : result;
+}
+
+// Dynamic compaction: with the primary fault's cube fixed, faults further down the queue (every
+// stride-th from start, so that no two cubes of a batch share one) are searched with a small
+// backtrack limit, and each test found grows the cube.
+void grow_cube(const Context& context, const Model& model, const PodemStatic& data, const std::vector<FaultEntry>& faults,
+               const std::vector<int>& queue, size_t start, size_t stride, PodemScratch& scratch, std::vector<uint8_t>& cube,
+               int& added) {
+    const Options& options = context.options;
+    if (options.merge_tries <= 0) return;
+    PodemOptions secondary;
+    secondary.backtrack_limit = options.merge_backtracks;
+    podem_fix(model, data, scratch, cube);
+    std::vector<uint8_t> grown;
+    for (int j = 0; j < options.merge_tries; j++) {
+        size_t position = start + j * stride;
+        if (position >= queue.size()) break;
+        const FaultEntry& fault = faults[queue[position]];
+        if (fault.cls != NONE) continue;
+        if (search_fault(context, model, data, fault, secondary, scratch, grown) != PODEM_TEST) continue;
+        podem_fix(model, data, scratch, grown);
+        cube.swap(grown);
+        added++;
+    }
+    podem_reset(model, data, scratch);
+}
+
+// Folds a cube into the first pattern it agrees with, or starts a new one. axi_phase must not
+// become 1 in both frames.
+void merge_cube(const Model& model, bool transition, const std::vector<uint8_t>& cube,
+                std::vector<std::vector<uint8_t>>& merged) {
+    std::vector<int> care;
+    for (size_t i = 0; i < cube.size(); i++)
+        if (cube[i] <= 1) care.push_back(i);
+    for (auto& pattern : merged) {
+        bool fits = true;
+        for (int i : care)
+            if (pattern[i] <= 1 && pattern[i] != cube[i]) {
+                fits = false;
+                break;
+            }
+        if (fits && transition && model.axi_inputs.size() == 2) {
+            auto value = [&](int frame) {
+                int input = model.axi_inputs[frame];
+                return pattern[input] <= 1 ? pattern[input] : cube[input];
+            };
+            fits = !(value(0) == 1 && value(1) == 1);
+        }
+        if (!fits) continue;
+        for (int i : care) pattern[i] = cube[i];
+        return;
+    }
+    merged.push_back(cube);
+}
+
 void generate(const Context& context, std::vector<FaultEntry>& faults, Run& run, const std::vector<uint8_t>& skip_podem) {
     const Model& model = *run.model;
     const Options& options = context.options;
+    const char* name = run.transition ? "transition" : "stuck-at";
     int sites = context.sites.size();
     std::vector<int> targets;
     for (int i = 0; i < 2 * sites; i++) {
@@ -652,7 +901,7 @@ void generate(const Context& context, std::vector<FaultEntry>& faults, Run& run,
         if (fault.representative == run.base + i && fault.cls == NONE) targets.push_back(run.base + i);
     }
     size_t initial = targets.size();
-    note(format("%s: %zu collapsed faults to simulate", run.transition ? "transition" : "stuck-at", initial));
+    note(format("%s: %zu collapsed faults to simulate", name, initial));
 
     // random patterns, kept when they detect a new fault
     auto started = std::chrono::steady_clock::now();
@@ -662,7 +911,7 @@ void generate(const Context& context, std::vector<FaultEntry>& faults, Run& run,
         std::vector<std::vector<uint8_t>> trial(64, std::vector<uint8_t>(model.inputs.size(), 2));
         for (auto& values : trial) random_fill(model, run.transition, values, random);
         std::vector<int> before = targets;
-        auto counts = simulate_set(model, trial, 0, faults, targets, options.threads, 0);
+        auto counts = simulate_set(context, model, trial, 0, faults, targets, options.threads, 0);
         std::vector<int> renumber(64, -1);
         for (int lane = 0; lane < 64; lane++)
             if (counts[lane]) {
@@ -678,8 +927,8 @@ void generate(const Context& context, std::vector<FaultEntry>& faults, Run& run,
     }
     run.random_patterns = run.patterns.inputs.size();
     run.seconds_random = seconds_since(started);
-    note(format("%s: random patterns kept %d, %zu faults left (%.1f s)", run.transition ? "transition" : "stuck-at",
-                run.random_patterns, targets.size(), run.seconds_random));
+    note(format("%s: random patterns kept %d, %zu faults left (%.1f s)", name, run.random_patterns, targets.size(),
+                run.seconds_random));
 
     // deterministic top-up
     started = std::chrono::steady_clock::now();
@@ -696,79 +945,123 @@ void generate(const Context& context, std::vector<FaultEntry>& faults, Run& run,
         }
     }
     targets = queue;
-    std::set<int> open(queue.begin(), queue.end());
-    size_t cursor = 0;
-    while (cursor < queue.size()) {
-        if (seconds_since(started) > options.podem_seconds) break;
-        std::vector<int> batch;
-        while (cursor < queue.size() && batch.size() < 64) {
-            int index = queue[cursor++];
-            if (faults[index].cls == NONE) batch.push_back(index);
-        }
-        if (batch.empty()) break;
-        std::vector<PodemResult> results(batch.size());
-        std::vector<std::vector<uint8_t>> cubes(batch.size());
-        std::vector<Class> causes(batch.size(), UR);
-        parallel_for(batch.size(), options.threads, [&](int i, int thread) {
-            PodemOptions podem_options;
-            podem_options.backtrack_limit = options.backtracks;
-            Fault fault = fault_of(faults[batch[i]]);
-            results[i] = podem(model, data, fault, podem_options, scratch[thread], cubes[i]);
-            if (results[i] != PODEM_UNTESTABLE) return;
-            std::vector<uint8_t> spare;
-            if (run.transition && model.axi_inputs.size() == 2) {
-                PodemOptions relaxed = podem_options;
-                relaxed.axi_unconstrained = true;
-                if (podem(model, data, fault, relaxed, scratch[thread], spare) != PODEM_UNTESTABLE) {
-                    causes[i] = AA;
+    int merged_cubes = 0;
+    double reported = 0;
+    auto top_up = [&](const std::vector<int>& queue, int backtracks) {
+        size_t cursor = 0;
+        while (cursor < queue.size()) {
+            if (seconds_since(started) - reported >= 120) {
+                reported = seconds_since(started);
+                note(format("%s: %zu of %zu targets, %zu faults left (%.0f s)", name, cursor, queue.size(), targets.size(),
+                            reported));
+            }
+            if (options.podem_seconds > 0 && seconds_since(started) > options.podem_seconds) {
+                run.time_limited = true;
+                break;
+            }
+            std::vector<int> batch;
+            while (cursor < queue.size() && (int)batch.size() < options.batch) {
+                int index = queue[cursor++];
+                if (faults[index].cls == NONE) batch.push_back(index);
+            }
+            if (batch.empty()) break;
+            std::vector<PodemResult> results(batch.size());
+            std::vector<std::vector<uint8_t>> cubes(batch.size());
+            std::vector<Class> causes(batch.size(), UR);
+            std::vector<int> secondary(batch.size(), 0);
+            parallel_for(batch.size(), options.threads, [&](int i, int thread) {
+                PodemOptions podem_options;
+                podem_options.backtrack_limit = backtracks;
+                const FaultEntry& fault = faults[batch[i]];
+                results[i] = search_fault(context, model, data, fault, podem_options, scratch[thread], cubes[i]);
+                // An aborted transition fault gets a second search that activates it in capture first.
+                if (results[i] == PODEM_ABORT && run.transition) {
+                    podem_options.site_first = true;
+                    results[i] = search_fault(context, model, data, fault, podem_options, scratch[thread], cubes[i]);
+                }
+                if (results[i] == PODEM_TEST) {
+                    grow_cube(context, model, data, faults, queue, cursor + i, batch.size(), scratch[thread], cubes[i],
+                              secondary[i]);
                     return;
                 }
+                if (results[i] != PODEM_UNTESTABLE) return;
+                std::vector<uint8_t> spare;
+                if (run.transition && model.axi_inputs.size() == 2) {
+                    PodemOptions relaxed = podem_options;
+                    relaxed.axi_unconstrained = true;
+                    if (search_fault(context, model, data, fault, relaxed, scratch[thread], spare) != PODEM_UNTESTABLE) {
+                        causes[i] = AA;
+                        return;
+                    }
+                }
+                PodemOptions open_x = podem_options;
+                open_x.x_sources_free = true;
+                if (search_fault(context, model, data, fault, open_x, scratch[thread], spare) != PODEM_UNTESTABLE) causes[i] = AX;
+            });
+            run.podem_calls += batch.size();
+            for (int count : secondary) run.secondary_faults += count;
+
+            // cubes merged in batch order before the random fill
+            std::vector<std::vector<uint8_t>> trial;
+            std::vector<int> owners;
+            for (size_t i = 0; i < batch.size(); i++) {
+                FaultEntry& fault = faults[batch[i]];
+                if (results[i] == PODEM_TEST) {
+                    merge_cube(model, run.transition, cubes[i], trial);
+                    owners.push_back(batch[i]);
+                    merged_cubes++;
+                } else if (results[i] == PODEM_ABORT) {
+                    fault.cls = AB;
+                    fault.detail = format("%d backtracks", backtracks);
+                } else {
+                    fault.cls = causes[i];
+                    fault.detail = causes[i] == AA ? "needs axi_phase 1 at launch and capture"
+                                   : causes[i] == AX ? "testable only with X sources known"
+                                   : fault.clock     ? "complete search, no scan flop behind the site can toggle in capture"
+                                                     : "complete search, no test";
+                }
             }
-            PodemOptions open_x = podem_options;
-            open_x.x_sources_free = true;
-            if (podem(model, data, fault, open_x, scratch[thread], spare) != PODEM_UNTESTABLE) causes[i] = AX;
-        });
-        run.podem_calls += batch.size();
-        std::vector<std::vector<uint8_t>> trial;
-        std::vector<int> owners;
-        for (size_t i = 0; i < batch.size(); i++) {
-            FaultEntry& fault = faults[batch[i]];
-            if (results[i] == PODEM_TEST) {
-                RandomSource fill{options.seed * 7919 + batch[i]};
-                random_fill(model, run.transition, cubes[i], fill);
-                trial.push_back(cubes[i]);
-                owners.push_back(batch[i]);
-            } else if (results[i] == PODEM_ABORT) {
-                fault.cls = AB;
-                fault.detail = format("%d backtracks", options.backtracks);
-            } else {
-                fault.cls = causes[i];
-                fault.detail = causes[i] == AA ? "needs axi_phase 1 at launch and capture"
-                               : causes[i] == AX ? "testable only with X sources known"
-                                                 : "complete search, no test";
+            for (size_t p = 0; p < trial.size(); p++) {
+                RandomSource fill{options.seed * 7919 + cursor * 131 + p};
+                random_fill(model, run.transition, trial[p], fill);
             }
+            std::vector<int> live;
+            for (int index : targets)
+                if (faults[index].cls == NONE) live.push_back(index);
+            targets = live;
+            if (trial.empty()) continue;
+            std::vector<int> before = targets;
+            auto counts = simulate_set(context, model, trial, 0, faults, targets, options.threads, 0);
+            std::vector<int> renumber(trial.size(), -1);
+            for (size_t lane = 0; lane < trial.size(); lane++)
+                if (counts[lane]) {
+                    renumber[lane] = run.patterns.inputs.size();
+                    run.patterns.inputs.push_back(trial[lane]);
+                }
+            std::set<int> still(targets.begin(), targets.end());
+            for (int index : before)
+                if (!still.count(index)) faults[index].pattern = renumber[faults[index].pattern];
+            for (int owner : owners)
+                if (faults[owner].cls == NONE) {
+                    faults[owner].cls = ND;
+                    faults[owner].detail = "generated test not confirmed by simulation";
+                }
         }
-        std::vector<int> live;
-        for (int index : targets)
-            if (faults[index].cls == NONE) live.push_back(index);
-        targets = live;
-        if (trial.empty()) continue;
-        std::vector<int> before = targets;
-        auto counts = simulate_set(model, trial, 0, faults, targets, options.threads, 0);
-        std::vector<int> renumber(trial.size(), -1);
-        for (size_t lane = 0; lane < trial.size(); lane++)
-            if (counts[lane]) {
-                renumber[lane] = run.patterns.inputs.size();
-                run.patterns.inputs.push_back(trial[lane]);
+    };
+    top_up(queue, options.backtracks);
+
+    // aborted faults once more with a larger limit
+    if (options.retry_backtracks > options.backtracks && !run.time_limited) {
+        std::vector<int> aborted;
+        for (int index : queue)
+            if (faults[index].cls == AB) {
+                faults[index].cls = NONE;
+                aborted.push_back(index);
             }
-        std::set<int> still(targets.begin(), targets.end());
-        for (int index : before)
-            if (!still.count(index)) faults[index].pattern = renumber[faults[index].pattern];
-        for (int owner : owners)
-            if (faults[owner].cls == NONE) {
-                faults[owner].cls = ND;
-                faults[owner].detail = "generated test not confirmed by simulation";
-            }
+        targets = aborted;
+        note(format("%s: %zu aborted faults again at %d backtracks", name, aborted.size(), options.retry_backtracks));
+        top_up(aborted, options.retry_backtracks);
+        run.retried = aborted.size();
     }
     for (int index : targets)
         if (faults[index].cls == NONE) {
@@ -777,8 +1070,86 @@ void generate(const Context& context, std::vector<FaultEntry>& faults, Run& run,
         }
     run.deterministic_patterns = run.patterns.inputs.size() - run.random_patterns;
     run.seconds_deterministic = seconds_since(started);
-    note(format("%s: deterministic patterns %d from %d targets (%.1f s)", run.transition ? "transition" : "stuck-at",
-                run.deterministic_patterns, run.podem_calls, run.seconds_deterministic));
+    note(format("%s: deterministic patterns %d from %d targets, %ld secondary faults in their cubes, %d cubes merged (%.1f s)",
+                name, run.deterministic_patterns, run.podem_calls, run.secondary_faults, merged_cubes,
+                run.seconds_deterministic));
+}
+
+// A launch-off-capture test detects the stuck-at fault of the same value at the site in its
+// capture frame, with a state that the launch produced and the outputs unstrobed. A stuck-at
+// fault proven redundant or blocked (UR, UB) therefore proves the transition fault undetectable,
+// and one that needs the X sources known (AX) makes it AX too.
+void stuck_at_bounds(std::vector<FaultEntry>& faults, const Run& run) {
+    long count = 0;
+    for (size_t i = run.base; i < faults.size(); i++) {
+        FaultEntry& fault = faults[i];
+        if (fault.representative != (int)i || fault.cls != NONE || fault.clock) continue;
+        const FaultEntry& stuck = faults[faults[i - run.base].representative];
+        if (stuck.cls != UR && stuck.cls != UB && stuck.cls != AX) continue;
+        fault.cls = stuck.cls;
+        fault.detail = format("stuck-at %s %s at the site (%s)", model_names[fault.model & 1], class_names[stuck.cls],
+                              stuck.detail.c_str());
+        count++;
+    }
+    note(format("transition: %ld faults bounded by their stuck-at class", count));
+}
+
+// Reverse-order compaction: the patterns are simulated last to first against every detected fault
+// with dropping, and a pattern is kept only when it is the last to detect some fault. The kept
+// patterns are then simulated in order again to number each fault's first detecting pattern.
+void compact(const Context& context, std::vector<FaultEntry>& faults, Run& run) {
+    auto started = std::chrono::steady_clock::now();
+    const Model& model = *run.model;
+    const Options& options = context.options;
+    int sites = context.sites.size();
+    std::vector<int> detected;
+    for (int i = 0; i < 2 * sites; i++) {
+        const FaultEntry& fault = faults[run.base + i];
+        if (fault.representative == run.base + i && fault.cls == DT) detected.push_back(run.base + i);
+    }
+    auto& patterns = run.patterns.inputs;
+    size_t before = patterns.size();
+    std::vector<uint8_t> keep(patterns.size(), 0);
+    std::vector<FaultScratch> scratch(options.threads);
+    std::vector<int> targets = detected;
+    for (long end = patterns.size(); end > 0 && !targets.empty(); end -= 64) {
+        long first = std::max(0l, end - 64);
+        int count = end - first;
+        uint64_t valid = count == 64 ? ~0ull : (1ull << count) - 1;
+        std::vector<Word> good;
+        good_simulate(model, pack(model, patterns, first, count), good);
+        auto hits = detect_block(context, model, good, valid, faults, targets, scratch, options.threads);
+        std::vector<int> remaining;
+        for (size_t i = 0; i < targets.size(); i++) {
+            if (!hits[i]) {
+                remaining.push_back(targets[i]);
+                continue;
+            }
+            int lane = 63 - __builtin_clzll(hits[i]);
+            keep[first + lane] = 1;
+        }
+        targets.swap(remaining);
+    }
+    if (!targets.empty())
+        throw AtpgError(format("compaction: %zu detected faults not detected again", targets.size()));
+    std::vector<std::vector<uint8_t>> kept;
+    int random_kept = 0;
+    for (size_t p = 0; p < patterns.size(); p++)
+        if (keep[p]) {
+            kept.push_back(patterns[p]);
+            if ((int)p < run.random_patterns) random_kept++;
+        }
+    patterns.swap(kept);
+    run.random_patterns = random_kept;
+    run.deterministic_patterns = patterns.size() - random_kept;
+    targets = detected;
+    for (int index : targets) faults[index].cls = NONE;
+    simulate_set(context, model, patterns, 0, faults, targets, options.threads, 0);
+    if (!targets.empty())
+        throw AtpgError(format("compaction: %zu faults lost by the kept patterns", targets.size()));
+    run.seconds_compaction = seconds_since(started);
+    note(format("%s: compaction kept %zu of %zu patterns (%.1f s)", run.transition ? "transition" : "stuck-at",
+                patterns.size(), before, run.seconds_compaction));
 }
 
 // OUTPUTS
@@ -934,10 +1305,15 @@ void write_reports(const Context& context, const std::vector<FaultEntry>& faults
     out.close();
 
     Tally tally[2][2];  // model (stuck, transition), collapsed
+    Tally clock, clock_collapsed;
     std::map<std::string, Tally[2]> units;
     for (size_t i = 0; i < faults.size(); i++) {
         const FaultEntry& fault = faults[i];
         int transition = fault.model >= 2;
+        if (fault.clock) {
+            clock.add(fault.cls);
+            if (fault.representative == (int)i) clock_collapsed.add(fault.cls);
+        }
         tally[transition][0].add(fault.cls);
         if (fault.representative == (int)i) tally[transition][1].add(fault.cls);
         units[context.sites[fault.site].unit][transition].add(fault.cls);
@@ -964,9 +1340,18 @@ void write_reports(const Context& context, const std::vector<FaultEntry>& faults
     report << format("transition faults on scan-only pins (SO): %ld (%ld collapsed), excluded from transition test "
                      "coverage, kept in its fault coverage\n",
                      tally[1][0].count[SO], tally[1][1].count[SO]);
+    std::string missed;
+    for (int cls = UT; cls < NONE; cls++)
+        if (clock.count[cls]) missed += format("%s%s %ld", missed.empty() ? "" : ", ", class_names[cls], clock.count[cls]);
+    report << format("clock-network transition faults: %ld (%ld collapsed), detected %ld, not detected %ld (%s), kept in "
+                     "both transition coverages\n",
+                     clock.total, clock_collapsed.total, clock.count[DT], clock.total - clock.count[DT],
+                     missed.empty() ? "none" : missed.c_str());
     long violations = 0;
     for (Run* run : runs) violations += run->hold_violations.size();
-    report << format("held storage whose capture input leaves its setup value: %ld\n", violations);
+    report << format("held storage whose capture input leaves its setup value: %ld in the patterns, %zu of %d not proven "
+                     "for every pattern\n",
+                     violations, runs[1]->unproven_holds.size(), runs[1]->holds);
     report << format("atpg %s: stuck-at test coverage %.2f%% fault coverage %.2f%% patterns %d, transition test coverage "
                      "%.2f%% fault coverage %.2f%% patterns %d\n",
                      options.level.c_str(), tally[0][0].test_coverage(false), tally[0][0].fault_coverage(false),
@@ -999,11 +1384,19 @@ void write_reports(const Context& context, const std::vector<FaultEntry>& faults
 
     report << "\nRUN\n";
     for (Run* run : runs)
-        report << format("%s: random %.1f s, deterministic %.1f s, %d deterministic targets, model of %d nodes\n",
+        report << format("%s: random %.1f s, deterministic %.1f s, compaction %.1f s, %d deterministic targets, "
+                         "abort limit %d backtracks, %zu aborted faults again at %d, %ld secondary faults merged, %s, "
+                         "model of %d nodes\n",
                          run->transition ? "transition" : "stuck-at", run->seconds_random, run->seconds_deterministic,
-                         run->podem_calls, run->model->size);
+                         run->seconds_compaction, run->podem_calls, options.backtracks, run->retried,
+                         options.retry_backtracks, run->secondary_faults,
+                         run->time_limited ? "stopped at the time limit" : "every remaining fault targeted", run->model->size);
     report << "\nHELD STORAGE CHECK\n";
     if (!violations) report << "every held flop in the clk domain keeps its setup value in capture\n";
+    for (Run* run : runs)
+        for (auto& name : run->unproven_holds)
+            report << format("%s: %s is not proven to keep its setup value for every pattern\n",
+                             run->transition ? "transition" : "stuck-at", name.c_str());
     for (Run* run : runs)
         for (auto& [name, count] : run->hold_violations)
             report << format("%s: %s leaves its setup value in %d patterns\n", run->transition ? "transition" : "stuck-at",
@@ -1012,6 +1405,18 @@ void write_reports(const Context& context, const std::vector<FaultEntry>& faults
 
 int write_setup(Context& context);
 int predict(Context& context, bool sample);
+
+// Quick check of the inputs: Liberty, netlists, every chain traced against its definition, and the
+// setup constants.
+int check(Context& context) {
+    if (context.options.setup.empty()) throw AtpgError("check needs --setup");
+    read_setup(context);
+    size_t flops = 0;
+    for (auto& chain : context.scan.chains) flops += chain.flops.size();
+    printf("atpg check %s: PASS, %zu cells, %zu chains, %zu scan flops traced, setup constants read\n",
+           context.options.level.c_str(), context.design.cells.size(), context.scan.chains.size(), flops);
+    return 0;
+}
 
 
 // TEST SETUP SIMULATION
@@ -1273,6 +1678,7 @@ int run(Context& context) {
             FaultEntry& fault = faults[(model >= 2 ? 2 * sites : 0) + 2 * s + (model & 1)];
             fault.site = s;
             fault.model = model;
+            fault.clock = model >= 2 && context.clock_site[s];
         }
     Structure structure_info = structure(context);
     for (int i = 0; i < 2 * sites; i++)
@@ -1294,10 +1700,26 @@ int run(Context& context) {
     transition_run.model = &transition_model;
     transition_run.transition = true;
     transition_run.base = 2 * sites;
+    // The constants rest on the held storage keeping its setup value, which every pattern must
+    // give, not only the ones generated.
+    for (Run* run : {&stuck_run, &transition_run}) {
+        const Model& model = *run->model;
+        auto constants = constant_values(model);
+        std::set<int> cells;
+        for (size_t h = 0; h < model.hold_nodes.size(); h++) {
+            cells.insert(model.hold_cells[h]);
+            if (model.hold_values[h] > 1 || constants[model.hold_nodes[h]] != model.hold_values[h])
+                run->unproven_holds.insert(context.design.cells[model.hold_cells[h]].name);
+        }
+        run->holds = cells.size();
+    }
+
     std::vector<uint8_t> skip_podem(faults.size(), 0);
     for (Run* run : {&stuck_run, &transition_run}) {
         classify_structure(context, structure_info, faults, *run, skip_podem);
+        if (run->transition) stuck_at_bounds(faults, *run);
         generate(context, faults, *run, skip_podem);
+        compact(context, faults, *run);
     }
     for (auto& fault : faults) {
         const FaultEntry& head = faults[fault.representative];
@@ -1421,7 +1843,13 @@ std::string fails(const Context& context, const Model& model, const StoredPatter
     good_simulate(model, words, good);
     FaultScratch scratch;
     std::vector<std::pair<int, Word>> differences;
-    fault_simulate(model, good, 1, fault, scratch, &differences);
+    if (fault.transition && context.clock_site[fault.site]) {
+        auto toggles = capture_toggles(model, good, 1);
+        for (int flop : context.clock_flops[fault.site])
+            if (toggles[flop]) differences.push_back({model.captures[flop], Word{1, 0}});
+    } else {
+        fault_simulate(model, good, 1, fault, scratch, &differences);
+    }
     std::map<int, std::pair<int, int>> capture_place;
     auto offsets = chain_offsets(context);
     for (size_t c = 0; c < context.scan.chains.size(); c++) {
@@ -1493,14 +1921,21 @@ int predict(Context& context, bool sample) {
     for (auto& record : faults) {
         std::string base = record.detail.substr(0, record.detail.find(';'));
         bool stuck_model = record.model == "sa0" || record.model == "sa1";
-        if (record.cls == "DT") pools[stuck_model ? "stuck DT" : "transition DT"].push_back(record.id);
-        if (record.cls == "UT" || record.cls == "UB" || record.cls == "UR") pools["undetectable"].push_back(record.id);
+        // The bench's slow site holds the clock low through launch as well, so it does not
+        // inject the clock-network model, and those faults stay out of the sample.
+        auto site = context.site_index.find(record.site);
+        bool clock = !stuck_model && site != context.site_index.end() && context.clock_site[site->second];
+        if (record.cls == "DT" && !clock) pools[stuck_model ? "stuck DT" : "transition DT"].push_back(record.id);
+        if (stuck_model && (record.cls == "UT" || record.cls == "UB" || record.cls == "UR"))
+            pools["undetectable"].push_back(record.id);
         if (record.cls == "DC") pools["DC"].push_back(record.id);
     }
     std::map<std::string, int> wanted{{"stuck DT", 60}, {"transition DT", 25}, {"undetectable", 25}, {"DC", 25}};
     std::string path = context.options.out + "/sample.tsv";
     std::ofstream out(path);
     if (!out) throw AtpgError(path + ": cannot write");
+    out << "# generated by " << context.options.command_line << " (sample seed " << context.options.sample_seed
+        << "; clock-network transition faults left out)\n";
     out << "ID\tMODEL\tSITE\tCLASS\tPATTERN\tFAILS\n";
     int written = 0, mismatches = 0;
     for (auto& [pool, count] : wanted) {
@@ -1543,7 +1978,7 @@ int main(int argc, char** argv) {
         context.options = parse_options(argc, argv);
         std::filesystem::create_directories(context.options.out);
         load_context(context);
-        if (context.options.command == "check") return 0;
+        if (context.options.command == "check") return check(context);
         if (context.options.command == "setup") return write_setup(context);
         if (context.options.command == "predict") return predict(context, false);
         if (context.options.command == "sample") return predict(context, true);

@@ -113,7 +113,7 @@ void build_model(Model& model, const Design& design, const std::vector<ClockInfo
     int flops = model.scan_cells.size();
 
     std::vector<int> state_node(flops), pi_node(design.ports.size(), -1);
-    std::vector<int> capture_node(flops, -1);
+    std::vector<int> capture_node(flops, -1), first_capture_node(flops, -1);
     std::vector<std::vector<int>> net_node(frames, std::vector<int>(nets, -1));
     std::vector<int> input_nodes;
     for (int i = 0; i < flops; i++) {
@@ -173,7 +173,8 @@ void build_model(Model& model, const Design& design, const std::vector<ClockInfo
                 model.axi_inputs.push_back(input_nodes.size());
                 input_nodes.push_back(node);
             } else if (frame_constant[p] >= 0) {
-                node = builder.add(NODE_CONST, frame_constant[p], "port " + port.name);
+                node = builder.add(NODE_CONST, frame_constant[p], "port " + port.name +
+                                    (port.name == "clk" ? ", low outside its pulses" : ", held by the test protocol"));
             } else if (port.name.rfind("scan_in[", 0) == 0) {
                 node = builder.add(NODE_CONST, VALUE_X, "port " + port.name);
             } else {
@@ -306,7 +307,7 @@ void build_model(Model& model, const Design& design, const std::vector<ClockInfo
                         capture = builder.gate({0, 1, OP_AND, 0, OP_NOT, 2, OP_AND, OP_OR}, {enable, next, state});
                     }
                     if (index >= 0) {
-                        if (frame == 0) model.first_captures.push_back(capture);
+                        if (frame == 0) first_capture_node[index] = capture;
                         capture_node[index] = capture;
                     } else {
                         model.hold_cells.push_back(c);
@@ -368,9 +369,11 @@ void build_model(Model& model, const Design& design, const std::vector<ClockInfo
                 if (!design.ports[p].input) {
                     last_site_value[cell_pins + p] = builder.gate({0}, {node_of[design.ports[p].net]});
                     stem[cell_pins + p] = 1;
+                    if (design.ports[p].name.rfind("scan_out[", 0) != 0) model.last_po_nodes.push_back(last_site_value[cell_pins + p]);
                 }
     }
     for (int i = 0; i < flops; i++) model.captures.push_back(capture_node[i]);
+    if (frames > 1) model.first_captures = first_capture_node;
     for (size_t i = 0; i < model.hold_cells.size(); i++)
         model.hold_values.push_back(options.storage_value.empty() ? VALUE_X : options.storage_value[model.hold_cells[i]]);
 
@@ -445,7 +448,7 @@ void build_model(Model& model, const Design& design, const std::vector<ClockInfo
             model.fanouts[fill[model.fanins[k]]++] = node;
 
     for (int node : input_nodes) model.inputs.push_back(remap(node));
-    for (auto& list : {&model.captures, &model.first_captures, &model.po_nodes, &model.hold_nodes})
+    for (auto& list : {&model.captures, &model.first_captures, &model.po_nodes, &model.hold_nodes, &model.last_po_nodes})
         for (int& node : *list) node = remap(node);
     if (frames == 1) {
         model.observed = model.captures;
@@ -466,6 +469,22 @@ void build_model(Model& model, const Design& design, const std::vector<ClockInfo
             model.counterpart[remap(last_site_value[site])] = remap(first_site_value[site]);
         for (auto [node, fanin] : site_injections[site]) model.injections.push_back({remap(node), fanin});
         model.injection_start[site + 1] = model.injections.size();
+    }
+
+    // capture sites
+    // A launch-off-capture model gets one more site per scan flop at its capture node, whose frame-1
+    // counterpart is the value after launch. A transition fault there is the flop missing the capture
+    // pulse, which is how the clock network's transition faults are targeted.
+    if (frames > 1) {
+        model.capture_site_base = model.site_count;
+        for (int i = 0; i < flops; i++) {
+            int node = model.captures[i];
+            model.site_value.push_back(node);
+            model.site_stem.push_back(1);
+            model.injection_start.push_back(model.injections.size());
+            model.counterpart[node] = model.first_captures[i];
+        }
+        model.site_count += flops;
     }
 }
 

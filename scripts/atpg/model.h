@@ -34,6 +34,7 @@ struct Model {
     std::vector<int> captures;                  // last frame capture node per scan flop
     std::vector<int> first_captures;            // frame-1 capture node per scan flop
     std::vector<int> po_ports, po_nodes;        // frame-1 strobed outputs
+    std::vector<int> last_po_nodes;             // last-frame outputs, never strobed
     std::vector<int> observed;                  // observation nodes
     std::vector<uint8_t> is_observed;
     std::vector<int> hold_cells, hold_nodes, hold_frames;  // non-scan storage in the clk domain
@@ -47,6 +48,7 @@ struct Model {
     std::vector<int> injection_start;           // CSR of (node, fanin) pairs for pin faults
     std::vector<std::pair<int, int>> injections;
     std::vector<int> counterpart;               // last-frame node -> frame-1 node
+    int capture_site_base = -1;                 // first capture site, by scan flop (two frames only)
 };
 
 void build_model(Model& model, const Design& design, const std::vector<ClockInfo>& clocks, const ScanInfo& scan,

@@ -512,7 +512,9 @@ std::vector<ChainHeader> parse_chain_file(const std::string& path) {
         } else {
             throw garbled();
         }
-        if (element.position != (int)chains.back().elements.size()) throw garbled();
+        if (element.position != (int)chains.back().elements.size())
+            throw AtpgError(format("%s:%d: cannot read chain line '%s': position %d out of order, %zu expected", path.c_str(),
+                                   number, line.c_str(), element.position, chains.back().elements.size()));
         chains.back().elements.push_back(element);
     }
     if (chains.empty()) throw AtpgError(path + ": no chains");

@@ -1,6 +1,7 @@
 #include "podem.h"
 
 #include <algorithm>
+#include <map>
 
 namespace {
 
@@ -62,6 +63,31 @@ void podem_prepare(const Model& model, PodemStatic& data) {
         }
     }
 
+    // truth tables of the gates with up to six fanins
+    data.table_of_node.assign(model.size, -1);
+    std::map<std::pair<int, int>, int> known;
+    for (int node = 0; node < model.size; node++) {
+        if (model.kind[node] != NODE_GATE) continue;
+        int count = model.fanin_start[node + 1] - model.fanin_start[node];
+        if (count > 6) continue;
+        auto key = std::make_pair(model.program[node], count);
+        auto found = known.find(key);
+        if (found != known.end()) {
+            data.table_of_node[node] = found->second;
+            continue;
+        }
+        int size = 1;
+        for (int k = 0; k < count; k++) size *= 3;
+        std::vector<uint8_t> table(size);
+        for (int index = 0; index < size; index++) {
+            for (int k = 0, rest = index; k < count; k++, rest /= 3) local[k] = word_of(rest % 3);
+            table[index] = scalar_of(run_program(model.programs[model.program[node]], local));
+        }
+        known[key] = data.tables.size();
+        data.table_of_node[node] = data.tables.size();
+        data.tables.push_back(std::move(table));
+    }
+
     // distance to an observation point
     data.distance.assign(model.size, UNREACHABLE);
     for (int node = model.size - 1; node >= 0; node--) {
@@ -111,18 +137,53 @@ struct Search {
 
     void evaluate(int node, uint8_t& good_value, uint8_t& faulty_value) {
         int start = model.fanin_start[node], count = model.fanin_start[node + 1] - start;
+        if (data.table_of_node[node] >= 0) {
+            const auto& table = data.tables[data.table_of_node[node]];
+            int good_index = 0, faulty_index = 0;
+            for (int k = count - 1; k >= 0; k--) {
+                int fanin = model.fanins[start + k];
+                good_index = good_index * 3 + scratch.good[fanin];
+                faulty_index = faulty_index * 3 + scratch.faulty[fanin];
+            }
+            if (!stem)
+                for (int i = first_injection; i < last_injection; i++)
+                    if (model.injections[i].first == node) {
+                        int position = model.injections[i].second, scale = 1;
+                        for (int k = 0; k < position; k++) scale *= 3;
+                        faulty_index += (stuck - (int)scratch.faulty[model.fanins[start + position]]) * scale;
+                    }
+            good_value = table[good_index];
+            faulty_value = table[faulty_index];
+            return;
+        }
         Word good_in[64], faulty_in[64];
+        bool same = true;
         for (int k = 0; k < count; k++) {
             int fanin = model.fanins[start + k];
             good_in[k] = word_of(scratch.good[fanin]);
             faulty_in[k] = word_of(scratch.faulty[fanin]);
+            same &= scratch.good[fanin] == scratch.faulty[fanin];
         }
         if (!stem)
             for (int i = first_injection; i < last_injection; i++)
-                if (model.injections[i].first == node) faulty_in[model.injections[i].second] = word_of(stuck);
+                if (model.injections[i].first == node) {
+                    faulty_in[model.injections[i].second] = word_of(stuck);
+                    same = false;
+                }
         const Program& program = model.programs[model.program[node]];
         good_value = scalar_of(run_program(program, good_in));
-        faulty_value = scalar_of(run_program(program, faulty_in));
+        faulty_value = same ? good_value : scalar_of(run_program(program, faulty_in));
+    }
+
+    void set(int node, uint8_t good_value, uint8_t faulty_value) {
+        uint8_t& g = scratch.good[node];
+        uint8_t& f = scratch.faulty[node];
+        if (g == good_value && f == faulty_value) return;
+        scratch.journal.push_back({node, (uint16_t)(g | (f << 8))});
+        g = good_value;
+        f = faulty_value;
+        track(node);
+        for (int k = model.fanout_start[node]; k < model.fanout_start[node + 1]; k++) push(model.fanouts[k]);
     }
 
     void push(int node) {
@@ -142,19 +203,12 @@ struct Search {
             uint8_t g, f;
             evaluate(node, g, f);
             if (stem && node == site) f = stuck;
-            if (g == scratch.good[node] && f == scratch.faulty[node]) continue;
-            scratch.good[node] = g;
-            scratch.faulty[node] = f;
-            track(node);
-            for (int k = model.fanout_start[node]; k < model.fanout_start[node + 1]; k++) push(model.fanouts[k]);
+            set(node, g, f);
         }
     }
 
     void assign(int node, uint8_t value) {
-        scratch.good[node] = value;
-        scratch.faulty[node] = (stem && node == site) ? stuck : value;
-        track(node);
-        for (int k = model.fanout_start[node]; k < model.fanout_start[node + 1]; k++) push(model.fanouts[k]);
+        set(node, value, (stem && node == site) ? stuck : value);
         propagate();
     }
 
@@ -174,7 +228,8 @@ struct Search {
             std::fill(scratch.mark.begin(), scratch.mark.end(), 0);
             scratch.stamp = 1;
         }
-        std::vector<int> stack{node};
+        auto& stack = scratch.stack;
+        stack.assign(1, node);
         while (!stack.empty()) {
             int current = stack.back();
             stack.pop_back();
@@ -200,7 +255,8 @@ struct Search {
             if (model.kind[node] != NODE_GATE || scratch.good[node] != VALUE_X) return {-1, 0};
             int start = model.fanin_start[node], count = model.fanin_start[node + 1] - start;
             Word local[64];
-            std::vector<int> open;
+            auto& open = scratch.open;
+            open.clear();
             for (int k = 0; k < count; k++) {
                 local[k] = word_of(scratch.good[model.fanins[start + k]]);
                 if (scratch.good[model.fanins[start + k]] == VALUE_X) open.push_back(k);
@@ -255,7 +311,8 @@ struct Search {
             std::fill(scratch.mark.begin(), scratch.mark.end(), 0);
             scratch.stamp = 1;
         }
-        std::vector<int> stack{node};
+        auto& stack = scratch.stack;
+        stack.assign(1, node);
         int visits = 0;
         while (!stack.empty()) {
             int current = stack.back();
@@ -275,27 +332,25 @@ struct Search {
     // The next objective, or a verdict: 1 test found, -1 this branch fails, 0 objective set.
     int objective(int& node, int& value) {
         if (axi_violated()) return -1;
-        if (init >= 0) {
-            uint8_t g = scratch.good[init];
-            if (g == VALUE_X) {
-                node = init;
-                value = stuck;
-                return 0;
-            }
-            if (g != stuck) return -1;
+        uint8_t launch = init >= 0 ? scratch.good[init] : stuck, g = scratch.good[site];
+        if (launch <= 1 && launch != stuck) return -1;
+        if (g == stuck) return -1;
+        if (launch == VALUE_X && (g != VALUE_X || !options.site_first)) {
+            node = init;
+            value = stuck;
+            return 0;
         }
-        uint8_t g = scratch.good[site];
         if (g == VALUE_X) {
             node = site;
             value = 1 - stuck;
             return 0;
         }
-        if (g == stuck) return -1;
         for (int d : scratch.differing)
             if (model.is_observed[d]) return 1;
 
         // D-frontier
-        std::vector<int> frontier;
+        auto& frontier = scratch.frontier;
+        frontier.clear();
         auto consider = [&](int gate) {
             if (model.kind[gate] != NODE_GATE || differs(gate)) return;
             if (scratch.good[gate] != VALUE_X && scratch.faulty[gate] != VALUE_X) return;
@@ -316,7 +371,8 @@ struct Search {
             if (data.distance[gate] >= UNREACHABLE || !x_path(gate)) continue;
             int start = model.fanin_start[gate], count = model.fanin_start[gate + 1] - start;
             Word good_in[64], faulty_in[64];
-            std::vector<int> open;
+            auto& open = scratch.open;
+            open.clear();
             for (int k = 0; k < count; k++) {
                 int fanin = model.fanins[start + k];
                 good_in[k] = word_of(scratch.good[fanin]);
@@ -377,12 +433,107 @@ struct Search {
         }
         return -1;
     }
+
+    PodemResult run(std::vector<uint8_t>& cube) {
+        if (stem) {
+            assign(site, scratch.good[site]);
+        } else {
+            for (int i = first_injection; i < last_injection; i++) push(model.injections[i].first);
+            propagate();
+        }
+        struct Decision {
+            int node;
+            uint8_t value;
+            bool flipped;
+        };
+        std::vector<Decision> decisions;
+        int backtracks = 0;
+        for (int steps = 0; steps < 200000; steps++) {
+            int node = -1, value = 0;
+            int verdict = objective(node, value);
+            if (verdict == 1) {
+                cube.assign(model.inputs.size(), VALUE_X);
+                for (size_t i = 0; i < model.inputs.size(); i++) cube[i] = scratch.good[model.inputs[i]];
+                return PODEM_TEST;
+            }
+            if (verdict == 0) {
+                auto [input, level] = backtrace(node, value);
+                if (input < 0) {
+                    input = any_input(node);
+                    level = 0;
+                }
+                if (input >= 0) {
+                    decisions.push_back({input, (uint8_t)level, false});
+                    assign(input, level);
+                    continue;
+                }
+            }
+            // backtrack
+            while (!decisions.empty() && decisions.back().flipped) {
+                assign(decisions.back().node, VALUE_X);
+                decisions.pop_back();
+            }
+            if (decisions.empty()) return PODEM_UNTESTABLE;
+            if (++backtracks > options.backtrack_limit) return PODEM_ABORT;
+            Decision& last = decisions.back();
+            last.value ^= 1;
+            last.flipped = true;
+            assign(last.node, last.value);
+        }
+        return PODEM_ABORT;
+    }
 };
 
 }  // namespace
 
+namespace {
+
+void restore(PodemScratch& scratch, size_t mark) {
+    while (scratch.journal.size() > mark) {
+        auto [node, previous] = scratch.journal.back();
+        scratch.journal.pop_back();
+        scratch.good[node] = previous & 0xff;
+        scratch.faulty[node] = previous >> 8;
+    }
+    for (int node : scratch.differing) scratch.differing_position[node] = -1;
+    scratch.differing.clear();
+    scratch.heap.clear();
+}
+
+}  // namespace
+
+void podem_reset(const Model& model, const PodemStatic& data, PodemScratch& scratch) {
+    if (scratch.ready) {
+        restore(scratch, 0);
+        return;
+    }
+    scratch.good.resize(model.size);
+    for (int node = 0; node < model.size; node++) scratch.good[node] = scalar_of(data.base[node]);
+    scratch.faulty = scratch.good;
+    scratch.mark.assign(model.size, 0);
+    scratch.stamp = 0;
+    scratch.differing.clear();
+    scratch.differing_position.assign(model.size, -1);
+    scratch.heap.clear();
+    scratch.journal.clear();
+    scratch.ready = true;
+}
+
+void podem_fix(const Model& model, const PodemStatic& data, PodemScratch& scratch, const std::vector<uint8_t>& cube) {
+    if (!scratch.ready) podem_reset(model, data, scratch);
+    Fault none{-1, 0, false};
+    PodemOptions options;
+    Search search{model, data, none, options, scratch};
+    for (size_t i = 0; i < model.inputs.size(); i++) {
+        int node = model.inputs[i];
+        if (cube[i] <= 1 && scratch.good[node] == VALUE_X) search.set(node, cube[i], cube[i]);
+    }
+    search.propagate();
+}
+
 PodemResult podem(const Model& model, const PodemStatic& data, const Fault& fault, const PodemOptions& options,
                   PodemScratch& scratch, std::vector<uint8_t>& cube) {
+    if (!scratch.ready) podem_reset(model, data, scratch);
     Search search{model, data, fault, options, scratch};
     search.site = model.site_value[fault.site];
     if (search.site < 0) return PODEM_UNTESTABLE;
@@ -394,60 +545,8 @@ PodemResult podem(const Model& model, const PodemStatic& data, const Fault& faul
         search.init = model.counterpart[search.site];
         if (search.init < 0) return PODEM_UNTESTABLE;
     }
-
-    scratch.good.resize(model.size);
-    scratch.faulty.resize(model.size);
-    scratch.mark.resize(model.size, 0);
-    for (int node = 0; node < model.size; node++) scratch.good[node] = scalar_of(data.base[node]);
-    scratch.faulty = scratch.good;
-    scratch.differing.clear();
-    scratch.differing_position.assign(model.size, -1);
-    scratch.heap.clear();
-    if (search.stem) {
-        search.assign(search.site, scratch.good[search.site]);
-    } else {
-        for (int i = search.first_injection; i < search.last_injection; i++) search.push(model.injections[i].first);
-        search.propagate();
-    }
-
-    struct Decision {
-        int node;
-        uint8_t value;
-        bool flipped;
-    };
-    std::vector<Decision> decisions;
-    int backtracks = 0;
-    for (int steps = 0; steps < 200000; steps++) {
-        int node = -1, value = 0;
-        int verdict = search.objective(node, value);
-        if (verdict == 1) {
-            cube.assign(model.inputs.size(), VALUE_X);
-            for (size_t i = 0; i < model.inputs.size(); i++) cube[i] = scratch.good[model.inputs[i]];
-            return PODEM_TEST;
-        }
-        if (verdict == 0) {
-            auto [input, level] = search.backtrace(node, value);
-            if (input < 0) {
-                input = search.any_input(node);
-                level = 0;
-            }
-            if (input >= 0) {
-                decisions.push_back({input, (uint8_t)level, false});
-                search.assign(input, level);
-                continue;
-            }
-        }
-        // backtrack
-        while (!decisions.empty() && decisions.back().flipped) {
-            search.assign(decisions.back().node, VALUE_X);
-            decisions.pop_back();
-        }
-        if (decisions.empty()) return PODEM_UNTESTABLE;
-        if (++backtracks > options.backtrack_limit) return PODEM_ABORT;
-        Decision& last = decisions.back();
-        last.value ^= 1;
-        last.flipped = true;
-        search.assign(last.node, last.value);
-    }
-    return PODEM_ABORT;
+    size_t mark = scratch.journal.size();
+    PodemResult result = search.run(cube);
+    restore(scratch, mark);
+    return result;
 }

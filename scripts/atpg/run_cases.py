@@ -97,6 +97,32 @@ def main():
     else:
         record("prediction of a detected transition fault shows a failure", False, "mixer/Y str not detected")
 
+    # A clock-network transition fault fails where a flop behind the site toggles in capture.
+    found = classes.get(("clock_buffer/Y", "str"))
+    if found and found[0] == "DT":
+        predict = tool("predict", "small.v", "small_chains.txt", args.out / "small",
+                       ("--patterns", str(patterns), "--faults", str(args.out / "small" / "faults.tsv"),
+                        "--id", found[1], "--pattern", found[2].split(";")[0]))
+        fails = predict.stdout.strip().split("\t")[-1] if predict.returncode == 0 else ""
+        record("prediction of a detected clock-network fault shows a failure", fails not in ("", "-"),
+               fails or predict.stderr.strip())
+    else:
+        record("prediction of a detected clock-network fault shows a failure", False, "clock_buffer/Y str not detected")
+
+    # QUICK CHECK
+    clean = tool("check", "small.v", "small_chains.txt", args.out / "check")
+    record("check passes on the clean inputs", clean.returncode == 0 and "PASS" in clean.stdout,
+           (clean.stderr.strip() or clean.stdout.strip()).splitlines()[-1] if (clean.stderr + clean.stdout).strip() else "")
+    for name, netlist, chains, message in [
+        ("unknown cell", "unknown_cell.v", "small_chains.txt", "unknown cell"),
+        ("swapped chain lines", "small.v", "swapped_chains.txt", "out of order"),
+        ("garbled chain line", "small.v", "garbled_chains.txt", "cannot read chain line"),
+        ("chain polarity differs from the netlist", "small.v", "flipped_chains.txt", "polarity"),
+    ]:
+        bad = tool("check", netlist, chains, args.out / "check")
+        passed = bad.returncode != 0 and message in bad.stderr
+        record(f"check fails on {name}", passed, bad.stderr.strip().splitlines()[-1] if bad.stderr.strip() else "exit 0")
+
     # BAD INPUTS
     for name, netlist, chains, message in [
         ("unknown cell", "unknown_cell.v", "small_chains.txt", "TIELOWx9_ASAP7_75t_R"),
