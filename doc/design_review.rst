@@ -885,6 +885,85 @@ until the bench has it.
   trials). The AXI domain has no reset of its own, and ``trst_n`` alone does
   not reach the aligner or the reader.
 
+Production test review
+----------------------
+
+Release 1.3 adds production patterns to release 1.2's layout (Specification,
+Production test). The plan for them was reviewed the same way, working the
+test setup, a stuck-at and a transition pattern and a sampled fault through
+the top netlist. P1 to P5 were found in the plan and fixed in it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 26 7 30 33
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - The flops left out of the chains (the reset synchronizer, the TAP,
+       the test control register and its synchronizers, the BIST control)
+       taken as X sources. The tile gate enables of the form
+       ``functional | !rst_n``, every synchronous reset term, the ingress
+       ready and the reader's issue all depend on them, so most of the
+       design would be blocked by X.
+     - High
+     - They are constants of the test setup. Their values are read from a
+       simulation of ``test_setup`` on the final netlist, never assumed,
+       the pattern generator holds them and checks that no capture input
+       moves one, and the pattern simulation checks after every capture
+       that they hold.
+     - ``make test-setup-constants`` (93 cells, none unknown) and
+       ``make pattern-sim`` (record Pattern simulation, test setup and
+       injected faults).
+   * - P2
+     - ``axi_phase`` held at 1 through launch and capture. The AXI gate
+       then passes both pulses, so ``axi_clk`` paths, which the capture
+       constraints time at 1,818 ps, are clocked at 909 ps and a good part
+       can fail.
+     - High
+     - ``axi_phase`` takes complementary values in the launch and capture
+       cycles, chosen for each pattern and never 1 in both, and the pattern
+       generator models the gate cycle by cycle. Paths from ``axi_clk`` to
+       ``axi_clk`` form class AA.
+     - The pattern generator's gate model and its AA class, the bench's
+       ``axi_phase`` per cycle in ``make pattern-sim``, and the STIL capture
+       procedure.
+   * - P3
+     - A sampled tile fault put into the shared tile module is in all eight
+       tiles, so the injection run tests eight faults and can fail on a
+       tile other than the one the generator predicts.
+     - Medium
+     - Each tile fault is put into a uniquified copy of the tile, used by
+       its one instance only, and the run must fail on exactly the
+       predicted scan cells.
+     - ``make fault-sample`` (record Pattern simulation, test setup and
+       injected faults).
+   * - P4
+     - The transition faults on scan-only pins (SE and SI of every scan
+       flop, the ``scan_en`` tree, the lockup latches, the ``scan_out``
+       gates), about 82,000 pin sites, cannot be launched with ``scan_en``
+       low in both pulses. Counted as undetected they decide the
+       transition figure.
+     - Medium
+     - They form class SO, reported on their own line, left out of the
+       transition test coverage, kept in its fault coverage and given no
+       credit from the chain test.
+     - The coverage report of ``make atpg`` (record ATPG on the release 1.2
+       netlists).
+   * - P5
+     - The pattern simulation of every pattern, at about a second each on
+       the flat top, has no time-out of its own, and a STIL without the
+       test setup gives the tester no way into test mode.
+     - Medium
+     - The check's time-out is worked out from the pattern count and the
+       set runs in shards. The STIL carries ``test_setup``, written from
+       the same protocol table as the bench's setup.
+     - ``make pattern-sim`` and ``make stil`` (record Pattern simulation,
+       test setup and injected faults).
+
 Requests that meet
 ------------------
 

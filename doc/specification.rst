@@ -1046,6 +1046,150 @@ A scan test runs as follows. Reset the block and pulse ``trst_n`` as above,
 load SCAN_MODE with 1 and wait 3 ``clk`` cycles, then stop ``tck`` and run the
 shift and capture cycles with ``rst_n`` and ``trst_n`` high.
 
+Production test
+~~~~~~~~~~~~~~~
+
+Production patterns test stuck-at faults with one capture pulse and
+transition faults with two, launch-off-capture. Both kinds run after one test
+setup, load and unload the chains the same way at 100 MHz, and differ only in
+the capture cycles. The tester overlaps each unload with the next load.
+
+The test setup (procedure ``test_setup``) is run once, before the first load.
+Its cycles are 10 ns with one ``clk`` pulse each, and ``tck`` runs at 20 ns
+while the TAP is used:
+
+1. ``rst_n`` and ``trst_n`` low for 10 cycles.
+2. ``rst_n`` high and ``trst_n`` still low for 20 cycles, so that the
+   synchronized reset is released while ``trst_n`` is low and ``tap_valid``
+   is set (The TAP and the core).
+3. ``trst_n`` high, the TAP from Test-Logic-Reset to Run-Test-Idle, SCAN_MODE
+   loaded into the instruction register and 1 into its data register.
+4. Three cycles with ``tck`` stopped low, so that test mode is registered in
+   the core.
+
+Afterwards the tester holds ``rst_n`` and ``trst_n`` high, ``tck`` at 0 and
+``tms`` and ``tdi`` at fixed values to the end of the test, so test mode stays
+set and the TAP does not move.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - Step
+     - Stuck-at
+     - Transition (launch-off-capture)
+   * - Load
+     - ``scan_en`` high, 858 shifts at 10 ns
+     - the same
+   * - Set-up
+     - ``scan_en`` low, primary inputs at the pattern's values
+     - ``scan_en`` low for at least one 10 ns cycle, primary inputs at the
+       pattern's values
+   * - Strobe
+     - primary outputs, before the pulse
+     - none
+   * - Pulses
+     - one ``clk`` pulse
+     - launch and capture pulses 909 ps apart
+   * - ``axi_phase``
+     - one value, set before the pulse
+     - one value for each pulse, never 1 for both
+   * - Unload
+     - ``scan_en`` high, ``scan_out`` strobed before each of 858 shifts
+     - the same
+
+The primary inputs keep their values from the end of the load to the start of
+the unload. The ``scan_en`` change from shift to capture and back is timed in
+the top's ``shift`` mode, where ``scan_en`` is free and reaches every scan
+enable and every clock gate's test enable within the 10 ns cycle.
+
+``axi_phase``
+  The AXI gate latches ``axi_phase`` while ``clk`` is low, so the value at a
+  pulse decides whether the ``axi_clk`` flops see it. A stuck-at pattern sets
+  it to 1 or 0, which captures or holds the AXI registers. A transition
+  pattern uses 1 then 0, or 0 then 1. With 1 then 0 the ``axi_clk`` flops
+  launch and the ``clk`` flops capture, so paths from ``axi_clk`` to ``clk``
+  are tested at 909 ps, the interval that the capture constraints give them.
+  With 0 then 1 paths from ``clk`` to ``axi_clk`` are tested the same way. An
+  ``axi_clk`` flop sees only one of the two pulses, so paths from ``axi_clk``
+  to ``axi_clk``, which are timed at 1.818 ns, are not tested at speed and form
+  a class of their own. Held at 1 for both pulses the gate would clock them at
+  909 ps, half their timed period, and a good part could fail.
+
+Clock gates
+  With ``scan_en`` low every gate passes a pulse only when its enable, which
+  comes from the loaded state and the inputs, is high at that pulse. A flop
+  behind a closed gate keeps its loaded value. In a transition pattern the
+  capture pulse sees the enables computed from the state after the launch. The
+  reset terms of the gates are constant in capture, because the synchronized
+  reset and test mode are constants of the setup.
+
+Flops left out of the chains
+  The setup leaves the flops below at constant values, which the
+  pattern generator holds and the pattern simulation checks after every
+  capture. They are constants, not X sources: the tile gate enables of the form
+  ``functional | !rst_n``, every synchronous reset term, the ingress ready and
+  the reader's issue depend on them. The values were read from a simulation
+  of ``test_setup`` on the final top netlist (run record *Pattern
+  simulation, test setup and injected faults*).
+
+  .. list-table::
+     :header-rows: 1
+     :widths: 80 20
+
+     * - Flops
+       - Value
+     * - ``u_reset_sync.stages`` (synchronized ``rst_n``)
+       - 1
+     * - ``u_test.u_test_ctrl.tap_valid`` and ``test_mode``
+       - 1
+     * - ``u_test.u_test_ctrl.bist_active``, ``bist_end``, ``bist_refused``,
+         ``refused_status`` and ``select_last``
+       - 0
+     * - ``u_test.u_sync_trst``, both stages
+       - 1
+     * - ``u_test.u_sync_bist_select``, both stages
+       - 0
+     * - ``u_test.u_sync_done``, ``u_sync_refused`` and the six
+         ``u_sync_pass`` (BIST status into the TAP)
+       - 0
+     * - ``u_test.u_tap.scan_mode``
+       - 1
+     * - ``u_test.u_tap.bist_select`` and ``status_done_late``
+       - 0
+     * - The TAP's state, instruction and shift registers and ``tdo``
+       - as the setup leaves them
+
+X sources
+  The six macros are not written by the patterns, so their read data is
+  unknown. The pattern generator treats every macro output as X, and a scan
+  cell or output whose expected value depends on one is masked. The TAP and
+  the ``tck``-domain synchronizers are held by the stopped ``tck``. They are
+  constants of the setup, and faults that only they can observe are
+  untestable for that cause.
+
+Coverage is counted on the flat top, with the eight tiles read in, and given
+for the tile alone for reference. Test coverage is detected faults over all
+faults less those proven undetectable. Fault coverage is detected faults over
+all faults. The floors are 95% stuck-at and 85% transition test coverage.
+Stuck-at faults on the scan path count as detected by the chain test. The
+transition faults on scan-only pins (SE and SI of every scan flop, the
+``scan_en`` tree, the lockup latches and the ``scan_out`` gates) cannot be
+launched with ``scan_en`` low in both pulses. They are reported on their own
+line, left out of transition test coverage and kept in fault coverage.
+
+============ ==============================================================
+Class        Meaning
+============ ==============================================================
+DT           detected by a pattern
+DC           detected by the chain test (stuck-at on the scan path)
+UT, UB, UR   proven undetectable: tied, blocked, redundant
+AX, AT, AA   untestable: behind an X source, in the TAP domain, an
+             ``axi_clk`` to ``axi_clk`` path in a two-pulse sequence
+SO           transition fault on a scan-only pin
+AB, ND       aborted, not detected
+============ ==============================================================
+
 Memory BIST
 ~~~~~~~~~~~
 
