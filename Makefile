@@ -15,6 +15,9 @@ THREADS ?= 4
 -include tools/change.mk
 -include tools/checks.mk
 -include scripts/checks.mk
+-include scripts/atpg/atpg.mk
+-include scripts/undetectable.mk
+-include tools/patterns.mk
 
 .PHONY: help
 help:
@@ -23,7 +26,8 @@ help:
 	@echo "make prove-reader the reader's issue head proved, with its covers and fault runs (outside CI)"
 	@echo "make tile         tile level through the flow"
 	@echo "make top          top level through the flow"
-	@echo "make signoff      release 1.1 rebuilt, both ECOs of release 1.2, their sign-off and own checks"
+	@echo "make signoff      release 1.3: release 1.1 rebuilt, both ECOs, production test, sign-off and own checks"
+	@echo "make test-eco     production test of the ECO netlists: setup, ATPG, pattern simulation, samples, STIL"
 	@echo "make signoff-1.1  release 1.1 to GDS at every level, its sign-off and own checks"
 	@echo "make record       both levels' whole sign-off on the build, figures into runs/signoff.csv"
 	@echo "make handoff      a level's hand-off views from its final database (LEVEL=...)"
@@ -36,8 +40,8 @@ help:
 CI_OUT = $(BUILD)/ci
 CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
-.PHONY: ci ci-function ci-eco ci-top-early ci-model
-ci: ci-function ci-eco ci-model ci-tile ci-top-early
+.PHONY: ci ci-function ci-eco ci-top-early ci-model ci-test
+ci: ci-function ci-eco ci-model ci-test ci-tile ci-top-early
 
 ci-function:
 	mkdir -p $(CI_OUT)
@@ -51,6 +55,11 @@ ci-eco: eco-src
 	mkdir -p $(CI_OUT)
 	signoff run signoff/mcast_tile_eco.toml --only $(CI_ECO_CHECKS) -j $(THREADS) --out $(CI_OUT)/eco_tile
 	signoff run signoff/mcast_top_eco.toml --only $(CI_ECO_CHECKS) -j $(THREADS) --out $(CI_OUT)/eco_top
+
+# The ATPG's own cases and the undetectable-claim check's small cases
+ci-test:
+	$(MAKE) --no-print-directory atpg-tests
+	$(MAKE) --no-print-directory undetectable-cases
 
 ci-model:
 	python3 model/mcast_ref.py --self-test
@@ -94,11 +103,13 @@ signoff-1.1:
 	done; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
 
-# SIGN-OFF OF RELEASE 1.2
+# SIGN-OFF OF RELEASE 1.3
 # Release 1.1 is rebuilt from a clean checkout, then each level's ECO runs on
-# its final database, the tile first, and the whole sign-off of each ECO
-# configuration and the own checks on the ECO netlists follow. Each step runs
-# even when an earlier one failed, and the target fails if any did.
+# its final database, the tile first. After the top's ECO the production test
+# and the own checks on the ECO netlists run side by side, each into its own
+# log, and the top's sign-off follows, since its planted faults read the
+# patterns. Each step runs even when an earlier one failed, and the target
+# fails if any did.
 ECO_JSON_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/$(1)_eco.json"))["files"]))')
 ECO_CHECK_SETTINGS = FINAL_STAGE=9_eco CHECK_DIR=$(abspath $(BUILD))/checks_fig_eco \
 	SIM_CHECK_DIR=$(abspath $(BUILD))/checks_eco \
@@ -107,15 +118,26 @@ ECO_CHECK_SETTINGS = FINAL_STAGE=9_eco CHECK_DIR=$(abspath $(BUILD))/checks_fig_
 	sim_netlist_synth_mcast_tile=$(abspath $(BUILD))/eco/tile/synth/mcast_tile.v \
 	sim_netlist_synth_mcast_top=$(abspath $(BUILD))/eco/top/synth/mcast_top.v \
 	SIM_RTL_mcast_tile="$(call ECO_JSON_FILES,mcast_tile)" SIM_RTL_mcast_top="$(call ECO_JSON_FILES,mcast_top)"
+RELEASE_LOGS = $(abspath $(BUILD))/release_logs
 
-.PHONY: checks-eco signoff-eco-level
+.PHONY: checks-eco signoff-eco-level test-and-checks
 signoff:
 	@failed=""; \
-	for step in tile top tile-eco "LEVEL=mcast_tile signoff-eco-level" top-eco "LEVEL=mcast_top signoff-eco-level" checks-eco; do \
+	for step in tile top tile-eco "LEVEL=mcast_tile signoff-eco-level" top-eco test-and-checks "LEVEL=mcast_top signoff-eco-level"; do \
 		echo "== make $$step"; \
 		$(MAKE) --no-print-directory $$step || failed="$$failed [$$step]"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
+
+test-and-checks:
+	@mkdir -p $(RELEASE_LOGS)
+	@$(MAKE) --no-print-directory test-eco > $(RELEASE_LOGS)/test-eco.log 2>&1 & test_job=$$!; \
+	$(MAKE) --no-print-directory checks-eco > $(RELEASE_LOGS)/checks-eco.log 2>&1; checks_status=$$?; \
+	wait $$test_job; test_status=$$?; \
+	grep -E "^(== |atpg |pattern-sim |fault-sample |undetectable-check |stil|test-eco)" $(RELEASE_LOGS)/test-eco.log; \
+	tail -3 $(RELEASE_LOGS)/checks-eco.log; \
+	echo "test-eco exit $$test_status, checks-eco exit $$checks_status (logs in $(RELEASE_LOGS))"; \
+	[ $$test_status -eq 0 ] && [ $$checks_status -eq 0 ]
 
 # The own checks' planted faults read the placed DEF as well.
 signoff-eco-level: $(PLACED_DEF)
@@ -133,6 +155,35 @@ checks-eco: eco-src
 	$(MAKE) --no-print-directory checks-fig $(ECO_CHECK_SETTINGS) || failed="$$failed checks-fig"; \
 	if [ -n "$$failed" ]; then echo "checks-eco: failed:$$failed"; exit 1; fi; \
 	echo "checks-eco: passed"
+
+# PRODUCTION TEST OF RELEASE 1.3
+# The test setup simulated on the ECO netlists, the ATPG of the flat top and
+# of the tile alone, every pattern through the protocol, the sampled class
+# claims injected or proved, the STIL and the test views. Each step runs even
+# when an earlier one failed.
+TEST_VIEW_DIR = $(abspath $(BUILD))/top/views_eco/test
+TEST_STEPS = test-setup-constants "atpg LEVEL=mcast_top" "atpg LEVEL=mcast_tile" "atpg-sample LEVEL=mcast_top" \
+	pattern-sim fault-sample "undetectable-check LEVEL=mcast_top" stil handoff-test
+
+.PHONY: test-eco handoff-test test-views-commit
+test-eco:
+	@failed=""; \
+	for step in $(TEST_STEPS); do \
+		echo "== make $$step"; \
+		$(MAKE) --no-print-directory $$step || failed="$$failed [$$step]"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "test-eco: failed:$$failed"; exit 1; fi; \
+	echo "test-eco: passed"
+
+# The fault lists, coverage reports, patterns and STIL as hand-off views, with
+# the coverage summary and a STIL excerpt that views/eco keeps.
+handoff-test:
+	python3 scripts/test_views.py --top $(abspath $(BUILD))/atpg/mcast_top --tile $(abspath $(BUILD))/atpg/mcast_tile \
+		--stil $(abspath $(BUILD))/atpg/mcast_top/mcast_top.stil -o $(TEST_VIEW_DIR)
+
+test-views-commit:
+	cp $(TEST_VIEW_DIR)/mcast_top_test_summary.txt $(TEST_VIEW_DIR)/mcast_top_stil_excerpt.stil views/eco/mcast_top/
+	git status --short views/eco
 
 # RECORD
 # After a change that moves the figures, both levels' whole sign-off runs on

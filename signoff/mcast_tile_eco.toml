@@ -177,3 +177,13 @@ needs = ["build/tile/orfs/results/asap7/mcast_tile/base/3_place.def"]
 
 # The planted aligner that takes any packet beside a tail flit is declared
 # in the top's configuration, whose bench runs back_to_back.
+
+# PRODUCTION TEST
+# The ATPG's quick check reads the netlist, the cell functions and the chain
+# definitions, and must stop on a cell that no Liberty file defines.
+[[fault]]
+name = "test_atpg_unknown_cell"
+build = "python3 tests/cases/bad_inputs.py unknown-cell build/tile/orfs/results/asap7/mcast_tile/base/9_eco.v build/tile/orfs/results/asap7/mcast_tile/base/9_eco.v"
+command = "make atpg-check LEVEL=mcast_tile ATPG_THREADS=1"
+says = "unknown cell"
+needs = ["build/tile/orfs/results/asap7/mcast_tile/base/9_eco.v", "build/tile/views_eco/mcast_tile_chains.txt"]

@@ -684,6 +684,15 @@ built = "build/top/views_eco/mcast_top_*.sdc"
 committed = "views/eco/mcast_top/mcast_top_chains.txt"
 built = "build/top/views_eco/mcast_top_chains.txt"
 
+# The production test's coverage summary and STIL excerpt (make handoff-test)
+[[rebuilt]]
+committed = "views/eco/mcast_top/mcast_top_test_summary.txt"
+built = "build/top/views_eco/test/mcast_top_test_summary.txt"
+
+[[rebuilt]]
+committed = "views/eco/mcast_top/mcast_top_stil_excerpt.stil"
+built = "build/top/views_eco/test/mcast_top_stil_excerpt.stil"
+
 # OWN CHECKS ON PLANTED FAULTS
 # Each build damages the copy's final results or constraints, and the check's
 # own make target must then fail with its message. The commands run on one
@@ -811,3 +820,29 @@ fails = "bench:run/test=back_to_back"
 name = "eco_reader_never_idle"
 patch = "tests/faults/eco_reader_never_idle.patch"
 fails = "bench:run/test=back_to_back"
+
+# PRODUCTION TEST
+# Each build damages the copy's patterns, chain definitions or netlist. The
+# pattern simulation then runs the first patterns only, from the setup.
+[[fault]]
+name = "test_expected_bit_flipped"
+build = "python3 tests/cases/test_faults.py flip-expected build/atpg/mcast_top/patterns.txt --pattern 0"
+command = "make pattern-sim PATTERN_FIRST=0 PATTERN_COUNT=1 SHARDS=1 PSIM_JOBS=1"
+says = "pattern-sim mcast_top: FAIL"
+needs = ["build/atpg/mcast_top/patterns.txt", "build/top/orfs/results/asap7/mcast_top/base/9_eco.v", "build/tile/orfs/results/asap7/mcast_tile/base/9_eco.v", "build/top/views_eco/mcast_top_chains.txt", "build/tile/views_eco/mcast_tile_chains.txt"]
+
+[[fault]]
+name = "test_chain_line_swapped"
+build = "python3 tests/cases/test_faults.py swap-chain-line build/top/views_eco/mcast_top_chains.txt"
+command = "make atpg-check LEVEL=mcast_top ATPG_THREADS=1"
+says = "the netlist reaches"
+needs = ["build/top/orfs/results/asap7/mcast_top/base/9_eco.v", "build/tile/orfs/results/asap7/mcast_tile/base/9_eco.v", "build/top/views_eco/mcast_top_chains.txt", "build/tile/views_eco/mcast_tile_chains.txt", "build/psim/test_setup.tsv"]
+
+# The first stuck-at fault of the injected sample at a top cell whose
+# detecting pattern is among the first 100 goes into the top netlist.
+[[fault]]
+name = "test_sampled_stuck_at"
+build = "python3 tests/cases/test_faults.py plant-sample-fault build/atpg/mcast_top/sample.tsv --patterns build/atpg/mcast_top/patterns.txt --netlist build/top/orfs/results/asap7/mcast_top/base/9_eco.v --tile-netlist build/tile/orfs/results/asap7/mcast_tile/base/9_eco.v --models build/psim/cells/asap7_cells.v tb/fakeram_256x128.sv tb/fakeram7_256x32.sv --limit 100"
+command = "make pattern-sim PATTERN_FIRST=0 PATTERN_COUNT=100 SHARDS=1 PSIM_JOBS=1"
+says = "pattern-sim mcast_top: FAIL"
+needs = ["build/atpg/mcast_top/patterns.txt", "build/atpg/mcast_top/sample.tsv", "build/psim/cells/asap7_cells.v", "build/top/orfs/results/asap7/mcast_top/base/9_eco.v", "build/tile/orfs/results/asap7/mcast_tile/base/9_eco.v", "build/top/views_eco/mcast_top_chains.txt", "build/tile/views_eco/mcast_tile_chains.txt"]
