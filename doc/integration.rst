@@ -613,25 +613,85 @@ clock of each cell and the polarity at each cell are in the chain definitions
 in the hand-off views. The polarity matters because every scan flop drives the
 chain from its inverting output.
 
-A scan test runs as follows.
+The scan test protocol, with its setup, the stuck-at and launch-off-capture
+sequences and the constants that the setup leaves, is given in the
+Specification (section Production test). In short:
 
-1. Reset the block with ``rst_n`` and ``trst_n`` as at power-on, or pulse
-   ``trst_n`` low for at least 3 ``clk`` cycles after ``rst_n``.
-2. Load SCAN_MODE with 1 through the TAP and wait at least 3 ``clk`` cycles,
-   so that test mode is registered in the core.
-3. Stop ``tck`` and hold ``rst_n`` and ``trst_n`` high to the end of the test.
-4. Shift with ``scan_en`` high and ``clk`` at 100 MHz. 858 shifts load every
-   chain.
-5. Lower ``scan_en`` and wait at least one 10 ns cycle before the first
-   at-speed pulse, because ``scan_en`` is timed in shift only.
-6. Capture with ``clk`` at 909 ps and ``axi_phase`` alternating, so that
-   ``axi_clk`` runs at 550 MHz.
+1. Run ``test_setup``: ``rst_n`` and ``trst_n`` low, ``rst_n`` released
+   while ``trst_n`` stays low, SCAN_MODE loaded through the TAP, three
+   ``clk`` cycles. It takes 72 cycles of 10 ns.
+2. Stop ``tck`` and hold ``rst_n`` and ``trst_n`` high to the end of the test.
+3. Shift with ``scan_en`` high and ``clk`` at 100 MHz. 858 shifts load every
+   chain, and the unload of one pattern overlaps the load of the next.
+4. Lower ``scan_en`` for one 10 ns cycle at least, then give one capture
+   pulse (stuck-at, outputs strobed before it) or a launch and a capture
+   pulse 909 ps apart (transition), with ``axi_phase`` as the pattern gives
+   it for each pulse.
+5. Raise ``scan_en`` and unload.
 
-Outside scan test ``scan_en`` must be held low. In run v1.1 every chain
-shifted its pattern through on the final netlists of both levels, and test
-mode and the synchronized reset held through a full shift of all 48 top chains
-on the final top netlist (the scan mode run). Capture is timed in sign-off
-but not simulated.
+Outside scan test ``scan_en`` must be held low. The change of ``scan_en``
+between shift and capture is timed in the top's ``shift`` mode, where the
+port is free.
+
+Production patterns
+~~~~~~~~~~~~~~~~~~~
+
+The patterns come from the project's own ATPG on the final netlists, with
+the top read flat. ``make test-eco`` runs the setup simulation, the ATPG of
+the top and of the tile, the pattern simulation of every pattern on the
+final top netlist, the checks of a sample of the fault classes and the STIL
+writer, and ``make handoff-test`` puts the results into
+``build/top/views_eco/test``:
+
+=============================== ===========================================================
+File                            Contents
+=============================== ===========================================================
+``mcast_top.stil``              The patterns in STIL (IEEE 1450-1999), with the procedures
+                                ``test_setup``, ``load_unload``, ``capture_stuck`` and
+                                ``capture_transition``
+``mcast_top_patterns.txt``      The same patterns in the project's text form, one line per
+                                load and unload string
+``mcast_top_faults.tsv``        Every fault of the flat top with its class
+``mcast_top_coverage.rpt``      Coverage by class and by unit
+``mcast_tile_faults.tsv``,      The same for the tile alone, for reference
+``mcast_tile_coverage.rpt``
+``mcast_top_test_summary.txt``  The coverage summary, also committed in ``views/eco``
+=============================== ===========================================================
+
+A load or unload string gives one character per shift cycle. Character *k*
+of a load is driven on ``scan_in`` before shift edge *k* + 1, so character 0
+ends nearest ``scan_out``, and character *k* of an unload is strobed on
+``scan_out`` before unload edge *k* + 1. X in an unload is not compared. Every
+inversion along a chain is already folded into the strings. A fault line
+gives the fault's number, its model (``sa0``, ``sa1``, ``str``, ``stf``),
+its pin, its class and the first pattern that detects it. The classes are
+listed in the Specification, section Production test.
+
+The figures of the set, from run test-1 (``make test-eco`` on release 1.2's
+final netlists, record Production test of release 1.3):
+
+=================================== ========================= ======================
+Figure                              Flat top                  Tile alone
+=================================== ========================= ======================
+Faults, each model (collapsed)      1,193,734 (stuck-at       116,692
+                                    941,605)
+Stuck-at test and fault coverage    96.30% and 90.80%         99.77% and 93.80%
+Stuck-at patterns                   2,090                     445
+Transition test and fault coverage  92.93% and 68.02%         99.15% and 69.55%
+Transition patterns                 8,029                     1,381
+Transition faults on scan-only pins 195,686, outside the      20,126
+                                    test coverage
+Test time at 100 MHz shift          10,119 x (858 + 1 or 3)
+                                    + 72 + 858 = 8,709,209
+                                    cycles, 86.9 ms
+Data volume                         840,849,495 bits
+                                    (105.1 MB) of loads,
+                                    expected unloads, inputs
+                                    and strobed outputs
+=================================== ========================= ======================
+
+A stuck-at pattern takes one capture cycle and a transition pattern three
+(the dead cycle, launch and capture), and the last unload adds 858 cycles.
 
 Memory BIST
 ~~~~~~~~~~~
