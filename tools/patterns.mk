@@ -174,7 +174,7 @@ pattern-sim-selftest: psim-inputs $(PSIM_CELLS)
 # runs the scan shift flush. A tile fault goes into a renamed copy of the tile
 # that only its instance uses. FAULT_JOBS runs go side by side.
 SAMPLE ?= $(abspath $(BUILD))/atpg/mcast_top/sample.tsv
-FAULT_DIR = $(PSIM_DIR)/faults
+FAULT_DIR ?= $(PSIM_DIR)/faults
 FAULT_REPORT ?= $(PSIM_DIR)/fault_sample.rpt
 FAULT_JOBS ?= 2
 FAULT_TIMEOUT ?= 300
@@ -222,14 +222,16 @@ fault-sample: psim-inputs $(PSIM_CELLS) test-setup-constants
 # the detected faults with those fails as prediction must all pass, and a copy
 # with five wrong predictions must fail on exactly those five.
 FAULT_SELFTEST_SITES = tests/cases/psim/fault_sites.tsv
-FAULT_SELFTEST_MAKE = $(MAKE) --no-print-directory fault-sample PATTERNS=$(PSIM_SELFTEST_DIR)/good.txt FAULT_MINIMUM=0,0,0
+FAULT_SELFTEST_DIR = $(PSIM_SELFTEST_DIR)/faults
+FAULT_SELFTEST_MAKE = $(MAKE) --no-print-directory fault-sample PATTERNS=$(PSIM_SELFTEST_DIR)/good.txt FAULT_MINIMUM=0,0,0 \
+	FAULT_DIR=$(FAULT_SELFTEST_DIR)
 
 .PHONY: fault-sample-selftest
 fault-sample-selftest:
 	@[ -f $(PSIM_SELFTEST_DIR)/good.txt ] || $(MAKE) --no-print-directory pattern-sim-selftest
 	@$(FAULT_SELFTEST_MAKE) SAMPLE=$(abspath $(FAULT_SELFTEST_SITES)) FAULT_REPORT=$(PSIM_SELFTEST_DIR)/fault_sites.rpt \
 		> $(PSIM_SELFTEST_DIR)/fault_sites.out 2>&1; tail -1 $(PSIM_SELFTEST_DIR)/fault_sites.rpt
-	python3 scripts/pattern_handmade.py sample $(FAULT_SELFTEST_SITES) $(FAULT_DIR) -o $(PSIM_SELFTEST_DIR)/sample_good.tsv
+	python3 scripts/pattern_handmade.py sample $(FAULT_SELFTEST_SITES) $(FAULT_SELFTEST_DIR) -o $(PSIM_SELFTEST_DIR)/sample_good.tsv
 	python3 scripts/pattern_handmade.py damage-sample $(PSIM_SELFTEST_DIR)/sample_good.tsv -o $(PSIM_SELFTEST_DIR)/sample_bad.tsv
 	@failed=0; \
 	$(FAULT_SELFTEST_MAKE) SAMPLE=$(PSIM_SELFTEST_DIR)/sample_good.tsv FAULT_REPORT=$(PSIM_SELFTEST_DIR)/sample_good.rpt \
