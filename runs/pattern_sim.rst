@@ -18,18 +18,18 @@ TAP step takes two cycles: ``tms`` and ``tdi`` change with ``tck`` low and the
 TAP samples them at the rise. ``axi_phase`` toggles every cycle, and
 ``scan_en``, ``scan_in`` and every pattern input are 0.
 
-=========== ======== ========= ================ ==========================================
-Cycles      ``rst_n`` ``trst_n`` ``tck``          TAP and core
-=========== ======== ========= ================ ==========================================
-0 to 9      0        0         low              Test-Logic-Reset, core in reset
-10 to 29    1        0         low              synchronized reset released, ``tap_valid`` set
-30 to 34    1        1         low              Test-Logic-Reset
-35 to 36    1        1         one period       Run-Test-Idle
-37 to 56    1        1         ten periods      IR scan of SCAN_MODE (1000, LSB first), Update-IR,
-                                                Run-Test-Idle
-57 to 68    1        1         six periods      DR scan of 1, Update-DR, Run-Test-Idle
-69 to 71    1        1         stopped low      ``test_mode`` registers, ``tms`` 1
-=========== ======== ========= ================ ==========================================
+=========== ========= ========== ============= ==============================================
+Cycles      ``rst_n`` ``trst_n`` ``tck``       TAP and core
+=========== ========= ========== ============= ==============================================
+0 to 9      0         0          low           Test-Logic-Reset, core in reset
+10 to 29    1         0          low           synchronized reset released, ``tap_valid`` set
+30 to 34    1         1          low           Test-Logic-Reset
+35 to 36    1         1          one period    Run-Test-Idle
+37 to 56    1         1          ten periods   IR scan of SCAN_MODE (1000, LSB first),
+                                               Update-IR, Run-Test-Idle
+57 to 68    1         1          six periods   DR scan of 1, Update-DR, Run-Test-Idle
+69 to 71    1         1          stopped low   ``test_mode`` registers, ``tms`` 1
+=========== ========= ========== ============= ==============================================
 
 The procedure takes 72 cycles (720 ns). The scan mode bit is set at the
 ``tck`` rise that leaves Update-DR (cycle 68), and the three last cycles let
@@ -93,9 +93,10 @@ the set into ``SHARDS`` (4) blocks, each starting with its own setup, and
 Compilation and elaboration keep a second thread busy for the first seconds
 (a run of two patterns took 206 to 231% CPU, a long block 102%), so a short
 fault run costs about one and a half cores and ``FAULT_JOBS`` is 2. Each
-block's time-out is 120 s plus 3 s a pattern. ``PATTERN_FIRST`` and ``PATTERN_COUNT`` pick a
-slice, and ``PSIM_LEVEL=mcast_tile`` runs the tile's patterns on the tile
-netlist alone, with no setup cycles since the tile has no TAP.
+block's time-out is 120 s plus 3 s a pattern. ``PATTERN_FIRST`` and
+``PATTERN_COUNT`` pick a slice, and ``PSIM_LEVEL=mcast_tile`` runs the tile's
+patterns on the tile netlist alone, with no setup cycles since the tile has
+no TAP.
 
 Seen to fail
 ~~~~~~~~~~~~
@@ -194,59 +195,75 @@ not committed.
 Runs
 ----
 
-Every run was at commit 93e780c plus the uncommitted files of this work, on
+Every run was in the work tree from commit 93e780c on, with the files of this
+work not yet committed, on
 the top netlist 68116e1139f9 and the tile netlist 8c5ffad2754b (first 12
 digits of SHA-256), with the chain definitions e8bba377312a (top) and
-ae328e04234c (tile). The ATPG's development run wrote the patterns and faults
-used here (top patterns 1,154,835,350 bytes, 6,598 stuck-at and 7,022
-transition, tile patterns 97ce247a80d7, 1,059 stuck-at and 3,179 transition),
-and its sampler (seed 1, run into ``build/psim/dev_sample``) drew the sample.
+ae328e04234c (tile). The ATPG rewrote its files several times during the
+work, so each run names the set it read.
 
-=============================================== ================================================== ============
-Command (``PATTERNS``, ``SAMPLE`` as above)     Result                                             Wall time
-=============================================== ================================================== ============
-``make test-setup-constants``                   93 cells, 64 at 0, 29 at 1, none unknown           3 s
-``make pattern-sim-selftest``                   PASS, six cases                                    51 s
-``make fault-sample-selftest``                  PASS, good sample 20 of 20, bad sample 16 of 21    118 s
-``make pattern-sim``                            PASS patterns 13620 mismatches 0 masked 7408475    22 min 54 s
-``make pattern-sim PSIM_LEVEL=mcast_tile``      PASS patterns 4238 mismatches 0 masked 0           49 s
-``make fault-sample``                           FAIL caught 85 of 110                              2 min 46 s
-``make stil``                                   13,620 patterns, 117.018 ms, 142.66 MB             50 s
-=============================================== ================================================== ============
+=========================== ============================================= ==============================
+Set                         Patterns                                      Files
+=========================== ============================================= ==============================
+development, top            6,598 stuck-at, 7,022 transition              ``build/atpg/dev/top``
+development, tile           1,059 stuck-at, 3,179 transition              ``build/atpg/dev``, 97ce247a80d7
+first release run           6,598 stuck-at, 14,925 transition             patterns 8575865c4508
+second release run          2,090 stuck-at, 8,029 transition              patterns b8fa6a448a60,
+                                                                          sample bbc3fb7409be
+=========================== ============================================= ==============================
 
-The top patterns ran in four blocks of 3,405, two at a time, at about 0.2 s a
-pattern in each block (658 s for the stuck-at blocks and 680 s for the
-transition blocks). Writing the vector files took 33 s. No setup constant
-moved in any of the 13,620 captures.
+=================================================== ===================================================== ============
+Command                                             Result                                                Wall time
+=================================================== ===================================================== ============
+``make test-setup-constants``                       93 cells, 64 at 0, 29 at 1, none unknown              3 s
+``make pattern-sim-selftest``                       PASS, six cases                                       91 s
+``make fault-sample-selftest``                      PASS, good sample 20 of 20, bad sample 16 of 21       126 s
+``make pattern-sim PSIM_JOBS=2``, first release     PASS patterns 21523 mismatches 0 masked 12309335      31 min 28 s
+``make pattern-sim PSIM_JOBS=2``, development top   PASS patterns 13620 mismatches 0 masked 7408475       22 min 54 s
+``make pattern-sim PSIM_LEVEL=mcast_tile``,         PASS patterns 4238 mismatches 0 masked 0              49 s
+development tile
+``make fault-sample``, second release               PASS caught 110 of 110                                2 min 41 s
+``make fault-sample``, development top              FAIL caught 85 of 110                                 2 min 46 s
+``make stil``, first release                        21,523 patterns, 184.919 ms, 224.24 MB                81 s
+=================================================== ===================================================== ============
+
+The first release set ran in four blocks of 5,381, two at a time, at about
+0.2 s a pattern in each block. No setup constant moved in any capture.
 
 .. code-block:: text
 
-   shards finished in 1340 s
-   pattern-sim mcast_top: PASS patterns 13620 mismatches 0 masked 7408475
+   shards finished in 1821 s
+   pattern-sim mcast_top: PASS patterns 21523 mismatches 0 masked 12309335
 
-In the fault sample all 60 stuck-at DT faults failed on exactly the unload
-bits and outputs that the ATPG predicted, and all 25 DC faults failed the
-flush on the chain it named. None of the 25 transition DT faults failed in
-its named pattern, and the ATPG's own sampler stopped with ``25 detected
-faults show no failure in their pattern``. Their pattern numbers (0 to 3,871)
-count the transition patterns alone. With the 6,598 stuck-at patterns added,
-every one of the 25 failed in simulation, on one or two unload bits (17 for
-one fault), so the fault list gives the wrong pattern, not a wrong detection.
-Their predictions were empty and could not be compared.
+In the second release sample every one of the 60 stuck-at and 25 transition
+DT faults failed on exactly the unload bits and outputs that the ATPG
+predicted, and all 25 DC faults failed the flush on the chain it named. The
+25 proven-undetectable faults were not run.
 
-=================================== ============= ============== =========================
-Sampled faults                      Run           Result         With 6,598 added
-=================================== ============= ============== =========================
-60 stuck-at DT                      named pattern 60 exact       (not needed)
-25 transition DT                    named pattern 0 detected     25 detected
-25 DC                               flush         25 failed      (not needed)
-25 proven undetectable              not run       checked apart
-=================================== ============= ============== =========================
+.. code-block:: text
 
-The STIL of the development set is 1,172,246,981 bytes. Its test time is
-6,598 x (858 + 1) + 7,022 x (858 + 3) cycles, plus 72 for the setup and 858
-for the last unload, which is 11,714,554 cycles or 117.018 ms with the 909 ps
-cycles counted at their length.
+   fault-sample mcast_top: PASS caught 110 of 110
+
+The development sample had shown a defect of the ATPG, which the release run
+no longer has. All 60 stuck-at and 25 DC faults held there too, but none of
+the 25 transition DT faults failed in its named pattern, and the ATPG's own
+sampler stopped with ``25 detected faults show no failure in their
+pattern``. Their pattern numbers counted the transition patterns alone. With
+the 6,598 stuck-at patterns added, each of the 25 failed in simulation.
+
+========================= ================ ================ ===========================
+Sampled faults            Development      Second release   Development, 6,598 added
+========================= ================ ================ ===========================
+60 stuck-at DT            60 exact         60 exact
+25 transition DT          0 detected       25 exact         25 detected
+25 DC                     25 failed        25 failed
+========================= ================ ================ ===========================
+
+The STIL of the first release set was 1,842,595,384 bytes. Its test time is
+6,598 x (858 + 1) + 14,925 x (858 + 3) cycles, plus 72 for the setup and 858
+for the last unload, which is 18,519,037 cycles or 184.919 ms with the 909 ps
+cycles counted at their length. It was deleted when the second release run
+replaced the patterns.
 
 Not checked
 -----------
@@ -260,6 +277,6 @@ Not checked
 - The transition model acts only between the launch and capture edges of a
   transition pattern. A transition fault on a clock pin is modelled as a held
   clock level, not as a late edge.
-- The release patterns (``build/atpg/mcast_top``) did not exist yet. The
-  figures above are from the development run, which used the same netlists,
-  chain definitions and setup constants.
+- The second release set was not run through ``make pattern-sim`` or
+  ``make stil`` here, since a third ATPG run was writing
+  ``build/atpg/mcast_top`` at the time. Only its sample was checked.
