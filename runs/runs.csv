@@ -57,3 +57,6 @@ mcast_tile,v1.2b-tile,121f4a6,sign-off,29.6,0.0,14.5,,0,4520,"run v1.2b, the rel
 mcast_top,v1.2b-top,121f4a6,sign-off,38.3,0.0,14.5,,0,101466,"run v1.2b: SIGNOFF PASS mcast_top_eco (33 checks, frozen 5/5 with cells_moved 0, levels, goals 15/15, record 31/31, faults 17/17); make checks-eco passes (flat func setup +30.54, hold +39.16 SS / +15.00 FF); rates tail 66/100/100/100, tail-dense 88/96, tail-single 62; 88.6 mW (estimate)"
 mcast_tile,eco-lock-tile-release,121f4a6,sign-off,29.6,0.0,14.5,,0,4520,"signoff run mcast_tile_eco --release on run eco-lock's build, 15 min 6 s; SIGNOFF PASS (31 checks)"
 mcast_top,eco-lock-top-release,121f4a6,sign-off,38.3,0.0,14.5,,0,101466,"signoff run mcast_top_eco --release on run eco-lock's build after the tile's, 55 min 9 s; SIGNOFF PASS (33 checks); make eco-readback passes (GDS pins of both levels; top from the ECO views setup +37.4 ps SS, hold +15.0 ps FF)"
+mcast_top,test-1,66905a2,production test,,,,,,,"make test-eco on run eco-lock's build, 18 min 7 s: 93 setup constants; ATPG flat top stuck-at TC 96.30% FC 90.80% 2,090 patterns, transition TC 92.93% FC 68.02% 8,029 patterns (605 s, 6 threads); tile 99.77%/99.15%; pattern-sim PASS 10,119 patterns 0 mismatches; fault-sample 110 of 110; undetectable-check 25 of 25; 86.9 ms, 105 MB"
+mcast_tile,v1.3-tile,f7433ed,sign-off,29.6,0.0,14.5,,0,4520,"run v1.3 (make signoff with --release, 110 min 30 s): SIGNOFF PASS mcast_tile_eco as a release run (31 checks, frozen 5/5 with cells_moved 0, record 17/17, faults 12/12); 9_eco DEF equal to run v1.2b's"
+mcast_top,v1.3-top,f7433ed,sign-off,38.3,0.0,14.5,,0,101466,"run v1.3: SIGNOFF PASS mcast_top_eco as a release run (33 checks, frozen 5/5 with cells_moved 0, rebuilt 11/11, goals 15/15, record 31/31, faults 20/20); test-eco and checks-eco pass (production test figures equal run test-1's; scan_en flat setup +2,104.9, hold +107.5 FF); 9_eco DEF equal to run v1.2b's"
