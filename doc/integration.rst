@@ -668,7 +668,8 @@ its pin, its class and the first pattern that detects it. The classes are
 listed in the Specification, section Production test.
 
 The figures of the set, from run test-1 (``make test-eco`` on release 1.2's
-final netlists, record Production test of release 1.3):
+final netlists, record Production test of release 1.3), which the release run
+v1.3 repeated with an equal fault list and equal patterns:
 
 =================================== ========================= ======================
 Figure                              Flat top                  Tile alone
