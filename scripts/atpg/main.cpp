@@ -19,6 +19,7 @@ struct Options {
     std::vector<std::string> netlists, libs;
     std::map<std::string, int> held{{"rst_n", 1}, {"trst_n", 1}, {"tms", 0}, {"tdi", 0}};
     int threads = 6, backtracks = 100, random_blocks = 64, sample_seed = 1, batch = 192;
+    int memory_backtracks = 100, memory_pulses = 4;
     int merge_tries = 64, merge_backtracks = 8, retry_backtracks = 1000;
     uint64_t seed = 1;
     long fault_id = -1, pattern = -1;
@@ -63,6 +64,7 @@ Options parse_options(int argc, char** argv) {
         else if (option == "--retry-backtracks") options.retry_backtracks = std::stoi(value("--retry-backtracks"));
         else if (option == "--merge-backtracks") options.merge_backtracks = std::stoi(value("--merge-backtracks"));
         else if (option == "--podem-seconds") options.podem_seconds = std::stod(value("--podem-seconds"));
+        else if (option == "--memory-backtracks") options.memory_backtracks = std::stoi(value("--memory-backtracks"));
         else if (option == "--id") options.fault_id = std::stol(value("--id"));
         else if (option == "--pattern") options.pattern = std::stol(value("--pattern"));
         else if (option == "--hold") {
@@ -102,6 +104,7 @@ struct FaultEntry {
     int representative = -1;
     int pattern = -1;
     bool clock = false;  // transition fault on the clock network
+    bool memory = false; // first detected by a memory pattern, pattern in file order
 };
 
 struct Site {
@@ -309,6 +312,15 @@ ModelOptions model_options(const Context& context, int frames) {
     return options;
 }
 
+// Memory capture: every pulse reads and writes the macros; outputs strobed before the last
+// pulse of a stuck-at pattern, never in a transition pattern.
+ModelOptions memory_model_options(const Context& context, bool transition) {
+    ModelOptions options = model_options(context, context.options.memory_pulses);
+    options.memory = true;
+    options.strobe_last = !transition;
+    return options;
+}
+
 // PATTERNS
 struct PatternSet {
     const Model* model = nullptr;
@@ -329,9 +341,10 @@ struct RandomSource {
 // Values of one pattern for model inputs, free ones drawn at random; axi_phase of a transition pattern
 // is 10 or 01.
 void random_fill(const Model& model, bool transition, std::vector<uint8_t>& values, RandomSource& random) {
-    if (transition && model.axi_inputs.size() == 2) {
-        uint8_t& launch = values[model.axi_inputs[0]];
-        uint8_t& capture = values[model.axi_inputs[1]];
+    size_t pulses = model.axi_inputs.size();
+    if (transition && pulses >= 2) {
+        uint8_t& launch = values[model.axi_inputs[pulses - 2]];
+        uint8_t& capture = values[model.axi_inputs[pulses - 1]];
         if (launch > 1 && capture > 1) launch = random.next() & 1;
         if (launch > 1) launch = 1 - capture;
         if (capture > 1) capture = 1 - launch;
@@ -691,6 +704,10 @@ struct Run {
     int holds = 0;
     int random_patterns = 0, deterministic_patterns = 0, podem_calls = 0;
     std::map<std::string, int> hold_violations;
+    bool memory = false;
+    std::vector<std::pair<int, Class>> gained;  // faults first detected here, with their class before
+    int memory_tests = 0, memory_untestable = 0, memory_aborted = 0;
+    const char* kind() const { return memory ? (transition ? "memory_transition" : "memory") : (transition ? "transition" : "stuck"); }
 };
 
 // A pin that shares its net with another input of the same cell, and whose stuck value leaves
@@ -876,12 +893,13 @@ void merge_cube(const Model& model, bool transition, const std::vector<uint8_t>&
                 fits = false;
                 break;
             }
-        if (fits && transition && model.axi_inputs.size() == 2) {
+        size_t pulses = model.axi_inputs.size();
+        if (fits && transition && pulses >= 2) {
             auto value = [&](int frame) {
                 int input = model.axi_inputs[frame];
                 return pattern[input] <= 1 ? pattern[input] : cube[input];
             };
-            fits = !(value(0) == 1 && value(1) == 1);
+            fits = !(value(pulses - 2) == 1 && value(pulses - 1) == 1);
         }
         if (!fits) continue;
         for (int i : care) pattern[i] = cube[i];
@@ -1075,6 +1093,122 @@ void generate(const Context& context, std::vector<FaultEntry>& faults, Run& run,
                 run.seconds_deterministic));
 }
 
+// MEMORY PATTERNS
+// The faults that the release 1.3 kinds leave undetected (AX first, then AB and ND) are searched
+// on the memory model, where the macros are written and read across the capture pulses. A fault
+// that the fault simulation of a kept pattern detects becomes DT; every other class stays as it is.
+void generate_memory(const Context& context, std::vector<FaultEntry>& faults, Run& run) {
+    const Model& model = *run.model;
+    const Options& options = context.options;
+    const char* name = run.transition ? "memory transition" : "memory stuck-at";
+    int sites = context.sites.size();
+    std::vector<int> queue;
+    for (Class wanted : {AX, AB, ND})
+        for (int i = 0; i < 2 * sites; i++) {
+            const FaultEntry& fault = faults[run.base + i];
+            if (fault.representative == run.base + i && fault.cls == wanted) queue.push_back(run.base + i);
+        }
+    std::vector<Class> before(faults.size(), NONE);
+    for (int index : queue) before[index] = faults[index].cls;
+    std::vector<int> targets = queue;
+    note(format("%s: %zu collapsed faults to target", name, queue.size()));
+
+    auto started = std::chrono::steady_clock::now();
+    PodemStatic data;
+    podem_prepare(model, data);
+    std::vector<PodemScratch> scratch(options.threads);
+    auto open = [&](int index) { return faults[index].cls != DT; };
+    PodemOptions search_options;
+    search_options.backtrack_limit = options.memory_backtracks;
+    search_options.axi_last_two = run.transition;
+    search_options.constant_x_closed = true;
+    PodemOptions secondary = search_options;
+    secondary.backtrack_limit = options.merge_backtracks;
+    double reported = 0;
+    size_t cursor = 0;
+    while (cursor < queue.size()) {
+        if (seconds_since(started) - reported >= 120) {
+            reported = seconds_since(started);
+            note(format("%s: %zu of %zu targets, %zu faults left (%.0f s)", name, cursor, queue.size(), targets.size(),
+                        reported));
+        }
+        std::vector<int> batch;
+        while (cursor < queue.size() && (int)batch.size() < options.batch) {
+            int index = queue[cursor++];
+            if (open(index)) batch.push_back(index);
+        }
+        if (batch.empty()) break;
+        std::vector<PodemResult> results(batch.size());
+        std::vector<std::vector<uint8_t>> cubes(batch.size());
+        std::vector<int> added(batch.size(), 0);
+        parallel_for(batch.size(), options.threads, [&](int i, int thread) {
+            const FaultEntry& fault = faults[batch[i]];
+            results[i] = search_fault(context, model, data, fault, search_options, scratch[thread], cubes[i]);
+            if (results[i] == PODEM_ABORT && run.transition) {
+                PodemOptions site_first = search_options;
+                site_first.site_first = true;
+                results[i] = search_fault(context, model, data, fault, site_first, scratch[thread], cubes[i]);
+            }
+            if (results[i] != PODEM_TEST || options.merge_tries <= 0) return;
+
+            // dynamic compaction on the faults further down the queue
+            podem_fix(model, data, scratch[thread], cubes[i]);
+            std::vector<uint8_t> grown;
+            for (int j = 0; j < options.merge_tries; j++) {
+                size_t position = cursor + i + j * batch.size();
+                if (position >= queue.size()) break;
+                const FaultEntry& other = faults[queue[position]];
+                if (!open(queue[position])) continue;
+                if (search_fault(context, model, data, other, secondary, scratch[thread], grown) != PODEM_TEST) continue;
+                podem_fix(model, data, scratch[thread], grown);
+                cubes[i].swap(grown);
+                added[i]++;
+            }
+            podem_reset(model, data, scratch[thread]);
+        });
+        run.podem_calls += batch.size();
+        std::vector<std::vector<uint8_t>> trial;
+        for (size_t i = 0; i < batch.size(); i++) {
+            run.secondary_faults += added[i];
+            if (results[i] == PODEM_TEST) {
+                run.memory_tests++;
+                merge_cube(model, run.transition, cubes[i], trial);
+            } else if (results[i] == PODEM_UNTESTABLE) {
+                run.memory_untestable++;
+            } else {
+                run.memory_aborted++;
+            }
+        }
+        if (trial.empty()) continue;
+        for (size_t p = 0; p < trial.size(); p++) {
+            RandomSource fill{options.seed * 104729 + cursor * 131 + p + (run.transition ? 17 : 0)};
+            random_fill(model, run.transition, trial[p], fill);
+        }
+        std::vector<int> live;
+        for (int index : targets)
+            if (open(index)) live.push_back(index);
+        targets = live;
+        std::vector<int> waiting = targets;
+        auto counts = simulate_set(context, model, trial, 0, faults, targets, options.threads, 0);
+        std::vector<int> renumber(trial.size(), -1);
+        for (size_t lane = 0; lane < trial.size(); lane++)
+            if (counts[lane]) {
+                renumber[lane] = run.patterns.inputs.size();
+                run.patterns.inputs.push_back(trial[lane]);
+            }
+        std::set<int> still(targets.begin(), targets.end());
+        for (int index : waiting)
+            if (!still.count(index)) faults[index].pattern = renumber[faults[index].pattern];
+    }
+    for (int index : queue)
+        if (faults[index].cls == DT) run.gained.push_back({index, before[index]});
+    run.deterministic_patterns = run.patterns.inputs.size();
+    run.seconds_deterministic = seconds_since(started);
+    note(format("%s: %zu patterns, %zu faults detected, searches: %d tests, %d untestable, %d aborted (%.1f s)", name,
+                run.patterns.inputs.size(), run.gained.size(), run.memory_tests, run.memory_untestable,
+                run.memory_aborted, run.seconds_deterministic));
+}
+
 // A launch-off-capture test detects the stuck-at fault of the same value at the site in its
 // capture frame, with a state that the launch produced and the outputs unstrobed. A stuck-at
 // fault proven redundant or blocked (UR, UB) therefore proves the transition fault undetectable,
@@ -1103,9 +1237,14 @@ void compact(const Context& context, std::vector<FaultEntry>& faults, Run& run) 
     const Options& options = context.options;
     int sites = context.sites.size();
     std::vector<int> detected;
-    for (int i = 0; i < 2 * sites; i++) {
-        const FaultEntry& fault = faults[run.base + i];
-        if (fault.representative == run.base + i && fault.cls == DT) detected.push_back(run.base + i);
+    if (run.memory) {
+        for (auto [index, cls] : run.gained) detected.push_back(index);
+        std::sort(detected.begin(), detected.end());
+    } else {
+        for (int i = 0; i < 2 * sites; i++) {
+            const FaultEntry& fault = faults[run.base + i];
+            if (fault.representative == run.base + i && fault.cls == DT) detected.push_back(run.base + i);
+        }
     }
     auto& patterns = run.patterns.inputs;
     size_t before = patterns.size();
@@ -1148,8 +1287,9 @@ void compact(const Context& context, std::vector<FaultEntry>& faults, Run& run) 
     if (!targets.empty())
         throw AtpgError(format("compaction: %zu faults lost by the kept patterns", targets.size()));
     run.seconds_compaction = seconds_since(started);
-    note(format("%s: compaction kept %zu of %zu patterns (%.1f s)", run.transition ? "transition" : "stuck-at",
-                patterns.size(), before, run.seconds_compaction));
+    note(format("%s: compaction kept %zu of %zu patterns (%.1f s)",
+                run.memory ? run.kind() : run.transition ? "transition" : "stuck-at", patterns.size(), before,
+                run.seconds_compaction));
 }
 
 // OUTPUTS
@@ -1242,7 +1382,10 @@ void write_patterns(const Context& context, const std::vector<Run*>& runs, const
     for (auto& [name, value] : context.options.held)
         if (design.port_index.count(name)) out << " " << name << "=" << value;
     if (design.port_index.count("tck")) out << " tck=0";
-    out << "\n";
+    out << "\nmemory_pulses " << context.options.memory_pulses << "\n";
+    for (Run* run : runs)
+        if (run->model->pi_ports != first.pi_ports || run->model->po_ports != first.po_ports)
+            throw AtpgError(std::string(run->kind()) + " patterns: inputs or outputs differ from the stuck-at model's");
     auto offsets = chain_offsets(context);
     int number = 0;
     for (Run* run : runs) {
@@ -1250,7 +1393,7 @@ void write_patterns(const Context& context, const std::vector<Run*>& runs, const
         auto expected = responses(context, *run, &run->hold_violations);
         for (size_t p = 0; p < run->patterns.inputs.size(); p++, number++) {
             const auto& values = run->patterns.inputs[p];
-            out << "pattern " << number << (run->transition ? " transition" : " stuck") << "\ninputs ";
+            out << "pattern " << number << " " << run->kind() << "\ninputs ";
             for (int input : model.pi_inputs) out << (char)('0' + values[input]);
             out << "\naxi_phase ";
             if (model.axi_inputs.empty()) out << "-";
@@ -1267,6 +1410,7 @@ void write_patterns(const Context& context, const std::vector<Run*>& runs, const
 
 // Transition patterns follow the stuck-at ones in the pattern file.
 std::string fault_detail(const FaultEntry& fault, int transition_offset) {
+    if (fault.cls == DT && fault.memory) return std::to_string(fault.pattern);
     if (fault.cls == DT) return std::to_string(fault.pattern + (fault.model >= 2 ? transition_offset : 0));
     return fault.detail;
 }
@@ -1401,6 +1545,153 @@ void write_reports(const Context& context, const std::vector<FaultEntry>& faults
         for (auto& [name, count] : run->hold_violations)
             report << format("%s: %s leaves its setup value in %d patterns\n", run->transition ? "transition" : "stuck-at",
                              name.c_str(), count);
+}
+
+// MEMORY REPORT
+// Appended to coverage.rpt. Coverage before memory patterns counts each fault that they detect in
+// the class it had after the release 1.3 kinds.
+void write_memory_report(const Context& context, const std::vector<FaultEntry>& faults, const std::vector<Run*>& runs) {
+    const Design& design = context.design;
+    std::vector<Class> previous(faults.size());
+    for (size_t i = 0; i < faults.size(); i++) previous[i] = faults[i].cls;
+    std::map<int, Class> gained;
+    for (Run* run : runs)
+        for (auto [index, cls] : run->gained) gained[index] = cls;
+    for (size_t i = 0; i < faults.size(); i++) {
+        auto found = gained.find(faults[i].representative);
+        if (found != gained.end() && faults[i].cls == DT && faults[faults[i].representative].memory) previous[i] = found->second;
+    }
+    auto coverage = [&](const std::vector<Class>& classes, bool transition, auto wanted) {
+        Tally tally;
+        for (size_t i = 0; i < faults.size(); i++)
+            if ((faults[i].model >= 2) == transition && wanted(i)) tally.add(classes[i]);
+        return tally;
+    };
+    auto every = [](size_t) { return true; };
+    std::vector<Class> now(faults.size());
+    for (size_t i = 0; i < faults.size(); i++) now[i] = faults[i].cls;
+
+    // macro read data to the first storage
+    std::vector<uint8_t> read_path(context.sites.size(), 0);
+    std::vector<uint8_t> seen(design.net_names.size(), 0);
+    std::vector<int> nets;
+    auto site_of = [&](PinRef pin) {
+        return pin.cell < 0 ? (int)context.sites.size() - (int)design.ports.size() + pin.pin
+                            : context.site_index.at(design.cells[pin.cell].name + "/" + design.cells[pin.cell].lib->pins[pin.pin].name);
+    };
+    for (size_t c = 0; c < design.cells.size(); c++)
+        if (design.cells[c].lib->kind == CELL_MACRO)
+            for (int output : design.cells[c].lib->outputs) {
+                read_path[site_of({(int)c, output})] = 1;
+                int net = design.cells[c].nets[output];
+                if (net >= 0 && !seen[net]) {
+                    seen[net] = 1;
+                    nets.push_back(net);
+                }
+            }
+    while (!nets.empty()) {
+        int net = nets.back();
+        nets.pop_back();
+        for (auto load : design.loads[net]) {
+            read_path[site_of(load)] = 1;
+            if (load.cell < 0 || design.cells[load.cell].lib->kind != CELL_COMB) continue;
+            for (int output : design.cells[load.cell].lib->outputs) {
+                read_path[site_of({load.cell, output})] = 1;
+                int next = design.cells[load.cell].nets[output];
+                if (next >= 0 && !seen[next]) {
+                    seen[next] = 1;
+                    nets.push_back(next);
+                }
+            }
+        }
+    }
+    auto on_read_path = [&](size_t i) { return read_path[faults[i].site] != 0; };
+
+    // macro control pins and the set selection
+    std::vector<uint8_t> control(context.sites.size(), 0), select(context.sites.size(), 0);
+    for (size_t s = 0; s < context.sites.size(); s++) {
+        const Site& site = context.sites[s];
+        if (site.cell < 0) continue;
+        const Cell& cell = design.cells[site.cell];
+        std::string pin = cell.lib->pins[site.pin].name;
+        if (cell.lib->kind == CELL_MACRO && (pin == "ce_in" || pin == "we_in" || pin.rfind("addr_in[", 0) == 0)) control[s] = 1;
+        if (site.unit == "u_sram_mux") control[s] = 1;
+    }
+    for (size_t c = 0; c < design.cells.size(); c++) {
+        const Cell& cell = design.cells[c];
+        if (unit_of(cell.name) != "u_reader" || cell.lib->kind != CELL_FLOP) continue;
+        if (cell.name.find("select") == std::string::npos && cell.name.find("_set") == std::string::npos) continue;
+        for (size_t pin = 0; pin < cell.nets.size(); pin++) select[site_of({(int)c, (int)pin})] = 1;
+        for (int output : cell.lib->outputs) {
+            int net = cell.nets[output];
+            if (net < 0) continue;
+            for (auto load : design.loads[net]) {
+                select[site_of(load)] = 1;
+                if (load.cell >= 0 && design.cells[load.cell].lib->kind == CELL_COMB)
+                    for (int out : design.cells[load.cell].lib->outputs) select[site_of({load.cell, out})] = 1;
+            }
+        }
+    }
+    auto missed = [&](const std::vector<uint8_t>& group) {
+        std::map<Class, long> count;
+        long total = 0;
+        for (size_t i = 0; i < faults.size(); i++)
+            if (faults[i].model < 2 && group[faults[i].site]) {
+                total++;
+                if (faults[i].cls != DT && faults[i].cls != DC) count[faults[i].cls]++;
+            }
+        std::string text;
+        long left = 0;
+        for (auto [cls, number] : count) {
+            text += format("%s%s %ld", text.empty() ? "" : ", ", class_names[cls], number);
+            left += number;
+        }
+        return format("%ld of %ld undetected (%s)", left, total, text.empty() ? "none" : text.c_str());
+    };
+
+    std::string path = context.options.out + "/coverage.rpt";
+    std::ofstream report(path, std::ios::app);
+    if (!report) throw AtpgError(path + ": cannot append the memory section");
+    report << "\nMEMORY PATTERNS\n";
+    report << format("memory capture: %d pulses, macros modelled as the bench's fakeram models\n", context.options.memory_pulses);
+    for (Run* run : runs) {
+        long detected = 0;
+        std::map<Class, long> from;
+        for (size_t i = 0; i < faults.size(); i++)
+            if (faults[i].cls == DT && faults[faults[i].representative].memory && (faults[i].model >= 2) == run->transition) {
+                detected++;
+                from[previous[i]]++;
+            }
+        std::string text;
+        for (auto [cls, number] : from) text += format(", %ld from %s", number, class_names[cls]);
+        report << format("%s patterns: %zu, faults detected only by them %ld%s; %d targets, %d tests, %d proven "
+                         "untestable on the memory model, %d aborted at %d backtracks, %.1f s search, %.1f s compaction\n",
+                         run->kind(), run->patterns.inputs.size(), detected, text.c_str(), run->podem_calls,
+                         run->memory_tests, run->memory_untestable, run->memory_aborted, context.options.memory_backtracks,
+                         run->seconds_deterministic, run->seconds_compaction);
+    }
+    for (int transition = 0; transition < 2; transition++) {
+        Tally first = coverage(previous, transition, every), last = coverage(now, transition, every);
+        report << format("%s test coverage without memory patterns %.2f%%, with them %.2f%%\n",
+                         transition ? "transition" : "stuck-at", first.test_coverage(transition), last.test_coverage(transition));
+    }
+    auto reader = [&](size_t i) { return context.sites[faults[i].site].unit == "u_reader"; };
+    report << format("u_reader stuck-at test coverage without memory patterns %.2f%%, with them %.2f%% (%ld faults)\n",
+                     coverage(previous, false, reader).test_coverage(false), coverage(now, false, reader).test_coverage(false),
+                     coverage(now, false, reader).total);
+    Tally path_before = coverage(previous, true, on_read_path), path_after = coverage(now, true, on_read_path);
+    report << format("macro read data to the first storage (transition faults on every pin from the macros' rd_out through "
+                     "combinational cells to the first flop, latch or port): %ld faults, detected %ld, test coverage %.2f%% "
+                     "(%.2f%% without memory patterns)\n",
+                     path_after.total, path_after.count[DT], path_after.test_coverage(true), path_before.test_coverage(true));
+    report << "macro ce_in, we_in, addr_in and u_sram_mux, stuck-at: " << missed(control) << "\n";
+    report << "u_reader set-select flops and the cells they drive, stuck-at: " << missed(select) << "\n";
+    long violations = 0;
+    for (Run* run : runs) violations += run->hold_violations.size();
+    report << format("held storage leaving its setup value in memory patterns: %ld\n", violations);
+    for (Run* run : runs)
+        for (auto& [name, count] : run->hold_violations)
+            report << format("%s: %s leaves its setup value in %d patterns\n", run->kind(), name.c_str(), count);
 }
 
 int write_setup(Context& context);
@@ -1721,6 +2012,30 @@ int run(Context& context) {
         generate(context, faults, *run, skip_podem);
         compact(context, faults, *run);
     }
+
+    // memory patterns after the release 1.3 kinds, numbered in file order
+    Model memory_model, memory_transition_model;
+    build_model(memory_model, context.design, context.clocks, context.scan, memory_model_options(context, false));
+    build_model(memory_transition_model, context.design, context.clocks, context.scan, memory_model_options(context, true));
+    note(format("models: memory %d nodes, memory transition %d nodes", memory_model.size, memory_transition_model.size));
+    Run memory_run, memory_transition_run;
+    memory_run.model = &memory_model;
+    memory_run.memory = true;
+    memory_transition_run.model = &memory_transition_model;
+    memory_transition_run.memory = true;
+    memory_transition_run.transition = true;
+    memory_transition_run.base = 2 * sites;
+    size_t offset = stuck_run.patterns.inputs.size() + transition_run.patterns.inputs.size();
+    for (Run* run : {&memory_run, &memory_transition_run}) {
+        generate_memory(context, faults, *run);
+        compact(context, faults, *run);
+        for (auto [index, cls] : run->gained) {
+            faults[index].memory = true;
+            faults[index].pattern += offset;
+        }
+        offset += run->patterns.inputs.size();
+    }
+
     for (auto& fault : faults) {
         const FaultEntry& head = faults[fault.representative];
         if (&fault != &head && fault.cls == NONE) {
@@ -1730,21 +2045,34 @@ int run(Context& context) {
         if (fault.cls == NONE) throw AtpgError("fault left without a class at " + context.sites[fault.site].name);
     }
     std::vector<Run*> runs{&stuck_run, &transition_run};
-    write_patterns(context, runs, options.out + "/patterns.txt");
+    write_patterns(context, {&stuck_run, &transition_run, &memory_run, &memory_transition_run}, options.out + "/patterns.txt");
     write_reports(context, faults, runs, structure_info, seconds_since(start_time));
+    write_memory_report(context, faults, {&memory_run, &memory_transition_run});
     note("written " + options.out + "/patterns.txt, faults.tsv, coverage.rpt");
     return 0;
 }
 
 // SINGLE-FAULT PREDICTION
+const char* pattern_kinds[] = {"stuck", "transition", "memory", "memory_transition"};
+
 struct StoredPattern {
+    int kind = 0;  // index in pattern_kinds
     bool transition = false;
     std::vector<uint8_t> values;  // per model input
     std::vector<std::string> unload;
     std::string outputs;
 };
 
-std::vector<StoredPattern> read_patterns(const Context& context, const Model& stuck, const Model& transition) {
+bool has_memory_patterns(const std::string& path) {
+    std::ifstream stream(path);
+    std::string line;
+    while (std::getline(stream, line))
+        if (line.rfind("pattern ", 0) == 0 && line.find(" memory") != std::string::npos) return true;
+    return false;
+}
+
+// models by pattern kind; a memory model may be null when the file has no memory pattern
+std::vector<StoredPattern> read_patterns(const Context& context, const std::vector<const Model*>& models) {
     const std::string& path = context.options.patterns;
     std::ifstream stream(path);
     if (!stream) throw AtpgError(path + ": cannot open the patterns");
@@ -1763,17 +2091,19 @@ std::vector<StoredPattern> read_patterns(const Context& context, const Model& st
             long index;
             std::string kind;
             words >> index >> kind;
-            if (index != (long)patterns.size() || (kind != "stuck" && kind != "transition")) throw fail("cannot read " + line);
+            int found = std::find(pattern_kinds, pattern_kinds + 4, kind) - pattern_kinds;
+            if (index != (long)patterns.size() || found == 4 || !models[found]) throw fail("cannot read " + line);
             patterns.push_back({});
             current = &patterns.back();
-            current->transition = kind == "transition";
-            const Model& model = current->transition ? transition : stuck;
+            current->kind = found;
+            current->transition = found & 1;
+            const Model& model = *models[found];
             current->values.assign(model.inputs.size(), 0);
             current->unload.assign(context.scan.chains.size(), "");
             continue;
         }
         if (!current) continue;
-        const Model& model = current->transition ? transition : stuck;
+        const Model& model = *models[current->kind];
         std::string text;
         if (key == "inputs") {
             words >> text;
@@ -1890,10 +2220,17 @@ std::string fails(const Context& context, const Model& model, const StoredPatter
 
 int predict(Context& context, bool sample) {
     read_setup(context);
-    Model stuck, transition;
+    Model stuck, transition, memory, memory_transition;
     build_model(stuck, context.design, context.clocks, context.scan, model_options(context, 1));
     build_model(transition, context.design, context.clocks, context.scan, model_options(context, 2));
-    auto patterns = read_patterns(context, stuck, transition);
+    std::vector<const Model*> models{&stuck, &transition, nullptr, nullptr};
+    if (has_memory_patterns(context.options.patterns)) {
+        build_model(memory, context.design, context.clocks, context.scan, memory_model_options(context, false));
+        build_model(memory_transition, context.design, context.clocks, context.scan, memory_model_options(context, true));
+        models[2] = &memory;
+        models[3] = &memory_transition;
+    }
+    auto patterns = read_patterns(context, models);
     auto faults = read_faults(context.options.faults);
     auto fault_for = [&](const FaultRecord& record) {
         auto site = context.site_index.find(record.site);
@@ -1911,7 +2248,7 @@ int predict(Context& context, bool sample) {
         Fault fault = fault_for(record);
         if (fault.transition != pattern.transition) throw AtpgError("fault model and pattern kind differ");
         printf("%ld\t%s\t%s\t%s\t%ld\t%s\n", record.id, record.model.c_str(), record.site.c_str(), record.cls.c_str(),
-               context.options.pattern, fails(context, pattern.transition ? transition : stuck, pattern, fault).c_str());
+               context.options.pattern, fails(context, *models[pattern.kind], pattern, fault).c_str());
         return 0;
     }
 
@@ -1950,7 +2287,7 @@ int predict(Context& context, bool sample) {
             if (record.cls == "DT") {
                 long index = std::stol(base);
                 const StoredPattern& pattern = patterns.at(index);
-                const Model& model = pattern.transition ? transition : stuck;
+                const Model& model = *models[pattern.kind];
                 Fault fault = fault_for(record);
                 text = fails(context, model, pattern, fault);
                 if (text == "-") mismatches++;

@@ -102,6 +102,8 @@ void build_model(Model& model, const Design& design, const std::vector<ClockInfo
     Builder builder;
     int nets = design.net_names.size(), frames = options.frames;
     model.frames = frames;
+    bool memory = options.memory;
+    int launch_frame = std::max(0, frames - 2);
 
     // scan flops in chain order
     std::vector<int> scan_index(design.cells.size(), -1);
@@ -130,6 +132,95 @@ void build_model(Model& model, const Design& design, const std::vector<ClockInfo
     std::vector<std::vector<std::pair<int, int>>> site_injections(model.site_count);
     std::vector<int> last_site_value(model.site_count, -1), first_site_value(model.site_count, -1);
     std::vector<uint8_t> stem(model.site_count, 0);
+    std::vector<int> frame_site;
+    std::vector<std::vector<std::pair<int, int>>> frame_injections;
+    if (memory) {
+        frame_site.assign((size_t)model.site_count * frames, -1);
+        frame_injections.resize(model.site_count);
+    }
+    auto frame_value = [&](int site, int frame, int node) {
+        if (memory) frame_site[(size_t)site * frames + frame] = node;
+    };
+    auto add_injection = [&](int site, int frame, int node, int position) {
+        if (frame == frames - 1) site_injections[site].push_back({node, position});
+        if (memory) frame_injections[site].push_back({node, position});
+    };
+
+    // MACRO PINS BY FRAME
+    // Input pin buffers and clock enable of every macro in every frame, and its read data after
+    // each pulse. Pins are looked up by name on the bench's fakeram model.
+    struct MacroFrame {
+        int clock = -1, enable = -1, write = -1;
+        std::vector<int> address, data;
+    };
+    std::vector<std::vector<MacroFrame>> macro_frames(frames);
+    std::vector<int> macro_of(design.cells.size(), -1);
+    std::vector<int> macro_cells;
+    if (memory)
+        for (size_t c = 0; c < design.cells.size(); c++)
+            if (design.cells[c].lib->kind == CELL_MACRO) {
+                macro_of[c] = macro_cells.size();
+                macro_cells.push_back(c);
+            }
+    for (auto& list : macro_frames) list.resize(macro_cells.size());
+    std::vector<std::vector<int>> macro_data_out(macro_cells.size());  // read data node by output pin, current frame
+    const Program mux_program{0, 1, OP_AND, 0, OP_NOT, 2, OP_AND, OP_OR, 1, 2, OP_AND, OP_OR};
+    const Program xnor_program{0, 1, OP_XOR, OP_NOT};
+    auto equal_address = [&](const MacroFrame& a, const MacroFrame& b) {
+        std::vector<int> bits;
+        for (size_t i = 0; i < a.address.size(); i++) bits.push_back(builder.gate(xnor_program, {a.address[i], b.address[i]}));
+        while (bits.size() > 1) {
+            std::vector<int> next;
+            for (size_t i = 0; i < bits.size(); i += 4) {
+                size_t count = std::min<size_t>(4, bits.size() - i);
+                if (count == 1) {
+                    next.push_back(bits[i]);
+                    continue;
+                }
+                Program code{0};
+                for (size_t k = 1; k < count; k++) {
+                    code.push_back(k);
+                    code.push_back(OP_AND);
+                }
+                next.push_back(builder.gate(code, std::vector<int>(bits.begin() + i, bits.begin() + i + count)));
+            }
+            bits.swap(next);
+        }
+        return bits.empty() ? builder.add(NODE_CONST, 1) : bits[0];
+    };
+    // Read data of macro m in frame `frame` (after pulse frame-1): the latest earlier write to the
+    // read address, the old word when read and write meet, X when idle, held without an edge.
+    auto build_macro_read = [&](int m, int frame) {
+        const Cell& cell = design.cells[macro_cells[m]];
+        const LibCell& lib = *cell.lib;
+        auto& outputs = macro_data_out[m];
+        std::vector<int> previous = outputs;
+        outputs.assign(lib.outputs.size(), -1);
+        const MacroFrame& read = macro_frames[frame - 1][m];
+        int unknown = builder.add(NODE_CONST, VALUE_X_SOURCE, "SRAM " + cell.name + " word not written in this capture");
+        std::vector<int> hits;  // by earlier pulse, latest first
+        for (int j = frame - 2; j >= 0; j--) {
+            const MacroFrame& write = macro_frames[j][m];
+            int same = equal_address(write, read);
+            hits.push_back(builder.gate({0, 1, OP_AND}, {write.write, same}));
+        }
+        for (size_t k = 0; k < lib.outputs.size(); k++) {
+            std::string name = lib.pins[lib.outputs[k]].name;
+            int bit = -1;
+            size_t open = name.find('[');
+            if (open != std::string::npos) bit = std::stoi(name.substr(open + 1));
+            int word = unknown;
+            if (bit >= 0 && bit < (int)read.data.size())
+                for (int i = (int)hits.size() - 1; i >= 0; i--) {
+                    int j = frame - 2 - i;
+                    word = builder.gate(mux_program, {hits[i], macro_frames[j][m].data[bit], word});
+                }
+            int value = builder.gate(mux_program, {read.enable, word, unknown});
+            int before = previous.empty() || previous[k] < 0 ? unknown : previous[k];
+            outputs[k] = builder.gate(mux_program, {read.clock, value, before});
+            model.macro_read_nodes.push_back(outputs[k]);
+        }
+    };
 
     std::vector<int> frame_constant(design.ports.size(), -1);
     for (auto& name : options.frame_constant_ports) {
@@ -191,27 +282,37 @@ void build_model(Model& model, const Design& design, const std::vector<ClockInfo
                 last_site_value[site] = node;
                 stem[site] = 1;
             }
-            if (frame == 0) first_site_value[site] = node;
+            if (frame == launch_frame) first_site_value[site] = node;
+            frame_value(site, frame, node);
         }
         for (int value = 0; value < 2; value++)
             if (design.constant_net[value] >= 0)
                 node_of[design.constant_net[value]] = builder.add(NODE_CONST, value, "netlist constant");
 
         // output nodes first, so that every fanin has its node
+        if (memory && frame > 0)
+            for (size_t m = 0; m < macro_cells.size(); m++) {
+                builder.current_cell = macro_cells[m];
+                build_macro_read(m, frame);
+            }
         for (size_t c = 0; c < design.cells.size(); c++) {
             const Cell& cell = design.cells[c];
             builder.current_cell = c;
-            for (int output : cell.lib->outputs) {
+            for (size_t k = 0; k < cell.lib->outputs.size(); k++) {
+                int output = cell.lib->outputs[k];
                 int net = cell.nets[output];
-                int node = cell.lib->kind == CELL_MACRO ? builder.add(NODE_CONST, VALUE_X_SOURCE, "SRAM " + cell.name)
-                                                        : builder.add(NODE_GATE);
+                int node;
+                if (cell.lib->kind != CELL_MACRO) node = builder.add(NODE_GATE);
+                else if (memory && frame > 0) node = macro_data_out[macro_of[c]][k];
+                else node = builder.add(NODE_CONST, VALUE_X_SOURCE, "SRAM " + cell.name);
                 if (net >= 0) node_of[net] = node;
                 int site = model.pin_base[c] + output;
                 if (last) {
                     last_site_value[site] = node;
                     stem[site] = 1;
                 }
-                if (frame == 0) first_site_value[site] = node;
+                if (frame == launch_frame) first_site_value[site] = node;
+                frame_value(site, frame, node);
             }
         }
         builder.current_cell = -1;
@@ -227,10 +328,10 @@ void build_model(Model& model, const Design& design, const std::vector<ClockInfo
             return list;
         };
         auto inject = [&](int c, int node, int offset) {
-            if (!last) return;
+            if (!last && !memory) return;
             const Cell& cell = design.cells[c];
             for (size_t k = 0; k < cell.lib->inputs.size(); k++)
-                site_injections[model.pin_base[c] + cell.lib->inputs[k]].push_back({node, (int)k + offset});
+                add_injection(model.pin_base[c] + cell.lib->inputs[k], frame, node, (int)k + offset);
         };
         auto output_nodes = [&](int c, int state) {
             const Cell& cell = design.cells[c];
@@ -251,11 +352,43 @@ void build_model(Model& model, const Design& design, const std::vector<ClockInfo
                 int net = cell.nets[pin];
                 int value = net >= 0 ? node_of[net] : -1;
                 if (last) last_site_value[site] = value;
-                if (frame == 0) first_site_value[site] = value;
+                if (frame == launch_frame) first_site_value[site] = value;
+                frame_value(site, frame, value);
             }
             switch (lib.kind) {
-            case CELL_MACRO:
+            case CELL_MACRO: {
+                if (!memory) break;
+                MacroFrame& pins = macro_frames[frame][macro_of[c]];
+                auto fanins = input_fanins(cell);
+                for (size_t k = 0; k < lib.inputs.size(); k++) {
+                    int buffer = builder.gate({0}, {fanins[k]});
+                    add_injection(model.pin_base[c] + lib.inputs[k], frame, buffer, 0);
+                    std::string name = lib.pins[lib.inputs[k]].name;
+                    size_t open = name.find('[');
+                    std::string base = name.substr(0, open);
+                    int bit = open == std::string::npos ? 0 : std::stoi(name.substr(open + 1));
+                    std::vector<int>* bus = base == "addr_in" ? &pins.address : base == "wd_in" ? &pins.data : nullptr;
+                    if (bus) {
+                        if ((int)bus->size() <= bit) bus->resize(bit + 1, -1);
+                        (*bus)[bit] = buffer;
+                    } else if (base == "ce_in") {
+                        pins.enable = buffer;
+                    } else if (base == "we_in") {
+                        pins.write = buffer;
+                    }
+                }
+                const ClockInfo& clock = clocks[c];
+                if (clock.root_port >= 0 && design.ports[clock.root_port].name == "clk")
+                    pins.clock = clock.gates.empty() ? builder.add(NODE_CONST, 1) : gate_enable[clock.gates.back()];
+                else
+                    pins.clock = builder.add(NODE_CONST, VALUE_X, "SRAM " + cell.name + " clock not traced to clk");
+                if (pins.enable < 0 || pins.write < 0 || pins.address.empty() ||
+                    std::count(pins.address.begin(), pins.address.end(), -1) || std::count(pins.data.begin(), pins.data.end(), -1))
+                    throw AtpgError(cell.name + " (" + lib.name + "): macro pins are not those of the memory model");
+                // write strobe of this pulse
+                pins.write = builder.gate({0, 1, OP_AND, 2, OP_AND}, {pins.clock, pins.enable, pins.write});
                 break;
+            }
             case CELL_COMB: {
                 auto fanins = input_fanins(cell);
                 auto names = input_names(lib);
@@ -292,9 +425,8 @@ void build_model(Model& model, const Design& design, const std::vector<ClockInfo
                         fanins.push_back(all[k]);
                     }
                     effective = builder.gate(compile_expression(function, names), fanins);
-                    if (last)
-                        for (auto [pin, position] : used)
-                            site_injections[model.pin_base[c] + pin].push_back({effective, position});
+                    if (last || memory)
+                        for (auto [pin, position] : used) add_injection(model.pin_base[c] + pin, frame, effective, position);
                 }
                 output_nodes(c, effective);
                 bool clocked = design.ports[clocks[c].root_port].name == "clk";
@@ -307,7 +439,7 @@ void build_model(Model& model, const Design& design, const std::vector<ClockInfo
                         capture = builder.gate({0, 1, OP_AND, 0, OP_NOT, 2, OP_AND, OP_OR}, {enable, next, state});
                     }
                     if (index >= 0) {
-                        if (frame == 0) first_capture_node[index] = capture;
+                        if (frame == launch_frame) first_capture_node[index] = capture;
                         capture_node[index] = capture;
                     } else {
                         model.hold_cells.push_back(c);
@@ -350,27 +482,26 @@ void build_model(Model& model, const Design& design, const std::vector<ClockInfo
 
         // strobed outputs
         builder.current_cell = -1;
-        if (frame == 0)
-            for (size_t p = 0; p < design.ports.size(); p++) {
-                const Port& port = design.ports[p];
-                if (port.input) continue;
-                int node = builder.gate({0}, {node_of[port.net]});
-                if (frames == 1) {
-                    last_site_value[cell_pins + p] = node;
-                    stem[cell_pins + p] = 1;
-                }
-                first_site_value[cell_pins + p] = node;
-                if (port.name.rfind("scan_out[", 0) == 0) continue;
+        int strobe_frame = options.strobe_last ? frames - 1 : 0;
+        for (size_t p = 0; p < design.ports.size(); p++) {
+            const Port& port = design.ports[p];
+            if (port.input) continue;
+            int site = cell_pins + p;
+            int node = builder.gate({0}, {node_of[port.net]});
+            if (last) {
+                last_site_value[site] = node;
+                stem[site] = 1;
+            }
+            if (frame == launch_frame) first_site_value[site] = node;
+            frame_value(site, frame, node);
+            if (port.name.rfind("scan_out[", 0) == 0) continue;
+            if (frame == strobe_frame) {
                 model.po_ports.push_back(p);
                 model.po_nodes.push_back(node);
+            } else if (last) {
+                model.last_po_nodes.push_back(node);
             }
-        if (frame > 0)
-            for (size_t p = 0; p < design.ports.size(); p++)
-                if (!design.ports[p].input) {
-                    last_site_value[cell_pins + p] = builder.gate({0}, {node_of[design.ports[p].net]});
-                    stem[cell_pins + p] = 1;
-                    if (design.ports[p].name.rfind("scan_out[", 0) != 0) model.last_po_nodes.push_back(last_site_value[cell_pins + p]);
-                }
+        }
     }
     for (int i = 0; i < flops; i++) model.captures.push_back(capture_node[i]);
     if (frames > 1) model.first_captures = first_capture_node;
@@ -450,7 +581,8 @@ void build_model(Model& model, const Design& design, const std::vector<ClockInfo
     for (int node : input_nodes) model.inputs.push_back(remap(node));
     for (auto& list : {&model.captures, &model.first_captures, &model.po_nodes, &model.hold_nodes, &model.last_po_nodes})
         for (int& node : *list) node = remap(node);
-    if (frames == 1) {
+    for (int& node : model.macro_read_nodes) node = remap(node);
+    if (frames == 1 || options.strobe_last) {
         model.observed = model.captures;
         model.observed.insert(model.observed.end(), model.po_nodes.begin(), model.po_nodes.end());
     } else {
@@ -469,6 +601,15 @@ void build_model(Model& model, const Design& design, const std::vector<ClockInfo
             model.counterpart[remap(last_site_value[site])] = remap(first_site_value[site]);
         for (auto [node, fanin] : site_injections[site]) model.injections.push_back({remap(node), fanin});
         model.injection_start[site + 1] = model.injections.size();
+    }
+    if (memory) {
+        model.frame_site_value.resize(frame_site.size());
+        for (size_t i = 0; i < frame_site.size(); i++) model.frame_site_value[i] = remap(frame_site[i]);
+        model.frame_injection_start.assign(model.site_count + 1, 0);
+        for (int site = 0; site < model.site_count; site++) {
+            for (auto [node, fanin] : frame_injections[site]) model.frame_injections.push_back({remap(node), fanin});
+            model.frame_injection_start[site + 1] = model.frame_injections.size();
+        }
     }
 
     // capture sites
@@ -513,8 +654,100 @@ void good_simulate(const Model& model, const std::vector<Word>& input_values, st
     }
 }
 
+namespace {
+
+// A stuck-at fault in every frame of a memory model: every frame's site is forced, in every pattern.
+uint64_t fault_simulate_frames(const Model& model, const std::vector<Word>& good, uint64_t valid, const Fault& fault,
+                               FaultScratch& scratch, std::vector<std::pair<int, Word>>* differences) {
+    scratch.prepare(model.size);
+    if (++scratch.current == 0) {
+        std::fill(scratch.stamp.begin(), scratch.stamp.end(), 0);
+        scratch.current = 1;
+    }
+    uint32_t current = scratch.current;
+    auto& faulty = scratch.faulty;
+    auto& stamp = scratch.stamp;
+    auto& heap = scratch.heap;
+    heap.clear();
+
+    int frames = model.frames;
+    int sites[8], site_total = 0;
+    uint64_t active = 0;
+    for (int frame = 0; frame < frames; frame++) {
+        int node = model.frame_site_value[(size_t)fault.site * frames + frame];
+        if (node < 0) continue;
+        sites[site_total++] = node;
+        active |= (fault.stuck ? good[node].zero : good[node].one);
+    }
+    if (!(active & valid)) return 0;
+    Word forced = fault.stuck ? Word{~0ull, 0} : Word{0, ~0ull};
+    bool stem = model.site_stem[fault.site];
+    int first_injection = model.frame_injection_start[fault.site], last_injection = model.frame_injection_start[fault.site + 1];
+
+    uint64_t detected = 0;
+    auto push = [&](int node) {
+        heap.push_back(node);
+        std::push_heap(heap.begin(), heap.end(), std::greater<int>());
+    };
+    auto value_of = [&](int node) -> const Word& { return stamp[node] == current ? faulty[node] : good[node]; };
+    auto is_site = [&](int node) {
+        for (int i = 0; i < site_total; i++)
+            if (sites[i] == node) return true;
+        return false;
+    };
+    auto record = [&](int node, const Word& value) {
+        const Word& reference = good[node];
+        if (!model.is_observed[node]) return;
+        uint64_t differ = ((reference.one & value.zero) | (reference.zero & value.one)) & valid;
+        detected |= differ;
+        if (differences && differ) differences->push_back({node, Word{differ, 0}});
+    };
+    if (stem) {
+        for (int i = 0; i < site_total; i++) {
+            int node = sites[i];
+            faulty[node] = forced;
+            stamp[node] = current;
+            record(node, forced);
+            for (int k = model.fanout_start[node]; k < model.fanout_start[node + 1]; k++) push(model.fanouts[k]);
+        }
+    } else {
+        for (int i = first_injection; i < last_injection; i++) push(model.frame_injections[i].first);
+    }
+
+    Word local[64];
+    int previous = -1;
+    while (!heap.empty()) {
+        std::pop_heap(heap.begin(), heap.end(), std::greater<int>());
+        int node = heap.back();
+        heap.pop_back();
+        if (node == previous) continue;
+        previous = node;
+        if (model.kind[node] != NODE_GATE || (stem && is_site(node))) continue;
+        int start = model.fanin_start[node], end = model.fanin_start[node + 1];
+        for (int k = start; k < end; k++) local[k - start] = value_of(model.fanins[k]);
+        if (!stem)
+            for (int i = first_injection; i < last_injection; i++)
+                if (model.frame_injections[i].first == node) local[model.frame_injections[i].second] = forced;
+        Word value = run_program(model.programs[model.program[node]], local);
+        const Word& reference = good[node];
+        if (value.one == reference.one && value.zero == reference.zero) {
+            if (stamp[node] == current) stamp[node] = current - 1;
+            continue;
+        }
+        faulty[node] = value;
+        stamp[node] = current;
+        record(node, value);
+        for (int k = model.fanout_start[node]; k < model.fanout_start[node + 1]; k++) push(model.fanouts[k]);
+    }
+    return detected;
+}
+
+}  // namespace
+
 uint64_t fault_simulate(const Model& model, const std::vector<Word>& good, uint64_t valid, const Fault& fault,
                         FaultScratch& scratch, std::vector<std::pair<int, Word>>* differences) {
+    if (!fault.transition && !model.frame_site_value.empty() && fault.site * model.frames < (int)model.frame_site_value.size())
+        return fault_simulate_frames(model, good, valid, fault, scratch, differences);
     scratch.prepare(model.size);
     if (++scratch.current == 0) {
         std::fill(scratch.stamp.begin(), scratch.stamp.end(), 0);

@@ -11,7 +11,9 @@ struct HeldPorts {
 };
 
 struct ModelOptions {
-    int frames = 1;                                 // 1 stuck-at, 2 launch-off-capture
+    int frames = 1;                                 // 1 stuck-at, 2 launch-off-capture, 4 memory
+    bool memory = false;                            // macros read and written in every frame
+    bool strobe_last = false;                       // outputs strobed in the last frame (memory stuck-at)
     std::map<std::string, int> held;                // port values held during capture
     std::vector<std::string> frame_constant_ports;  // clocks and scan_en, by their capture value
     std::vector<uint8_t> storage_value;             // by cell: stored value of a non-scan element (0, 1, 2)
@@ -47,7 +49,13 @@ struct Model {
     std::vector<uint8_t> site_stem;             // a fault here replaces the node's value
     std::vector<int> injection_start;           // CSR of (node, fanin) pairs for pin faults
     std::vector<std::pair<int, int>> injections;
-    std::vector<int> counterpart;               // last-frame node -> frame-1 node
+    std::vector<int> counterpart;               // last-frame node -> node of the frame before it
+    // every frame's site nodes and injections of a memory model (site * frames + frame), since a
+    // stuck-at fault there is present in every frame
+    std::vector<int> frame_site_value;
+    std::vector<int> frame_injection_start;
+    std::vector<std::pair<int, int>> frame_injections;
+    std::vector<int> macro_read_nodes;          // read data of every macro in frames 2 and later
     int capture_site_base = -1;                 // first capture site, by scan flop (two frames only)
 };
 
@@ -58,7 +66,7 @@ void build_model(Model& model, const Design& design, const std::vector<ClockInfo
 struct Fault {
     int site;
     uint8_t stuck;     // 0 or 1
-    bool transition;   // needs the site at the stuck value in frame 1
+    bool transition;   // needs the site at the stuck value in the frame before the last
 };
 
 void good_simulate(const Model& model, const std::vector<Word>& input_values, std::vector<Word>& values);

@@ -426,7 +426,19 @@ std::vector<ClockInfo> trace_clocks(const Design& design) {
     };
     for (size_t c = 0; c < design.cells.size(); c++) {
         const Cell& cell = design.cells[c];
-        if (cell.lib->kind == CELL_COMB || cell.lib->kind == CELL_MACRO) continue;
+        if (cell.lib->kind == CELL_COMB) continue;
+        // A macro clocked from a traceable tree gets its gates, so that the memory model knows its edges.
+        if (cell.lib->kind == CELL_MACRO) {
+            int index = cell.lib->pin("clk");
+            if (index < 0 || cell.nets[index] < 0) continue;
+            try {
+                clocks[c] = trace(cell.nets[index], 0);
+                clocks[c].path.push_back({(int)c, index});
+            } catch (const AtpgError&) {
+                clocks[c] = ClockInfo{};
+            }
+            continue;
+        }
         auto [pin, inverted] = clock_pin(*cell.lib);
         int index = cell.lib->pin(pin);
         if (cell.nets[index] < 0) throw AtpgError(cell.name + ": clock pin " + pin + " is not connected");

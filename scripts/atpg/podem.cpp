@@ -109,6 +109,15 @@ struct Search {
     bool stem = false;
     uint8_t stuck = 0;
     int first_injection = 0, last_injection = 0;
+    const std::vector<std::pair<int, int>>* injections = nullptr;
+    int sites[8] = {}, site_total = 0;  // every frame's site node of a memory stuck-at fault
+    int activate = 0;                   // the frame site that this search activates
+
+    bool is_site(int node) const {
+        for (int i = 0; i < site_total; i++)
+            if (sites[i] == node) return true;
+        return false;
+    }
 
     uint8_t& good(int node) { return scratch.good[node]; }
     uint8_t& faulty(int node) { return scratch.faulty[node]; }
@@ -147,8 +156,8 @@ struct Search {
             }
             if (!stem)
                 for (int i = first_injection; i < last_injection; i++)
-                    if (model.injections[i].first == node) {
-                        int position = model.injections[i].second, scale = 1;
+                    if ((*injections)[i].first == node) {
+                        int position = (*injections)[i].second, scale = 1;
                         for (int k = 0; k < position; k++) scale *= 3;
                         faulty_index += (stuck - (int)scratch.faulty[model.fanins[start + position]]) * scale;
                     }
@@ -166,8 +175,8 @@ struct Search {
         }
         if (!stem)
             for (int i = first_injection; i < last_injection; i++)
-                if (model.injections[i].first == node) {
-                    faulty_in[model.injections[i].second] = word_of(stuck);
+                if ((*injections)[i].first == node) {
+                    faulty_in[(*injections)[i].second] = word_of(stuck);
                     same = false;
                 }
         const Program& program = model.programs[model.program[node]];
@@ -202,13 +211,13 @@ struct Search {
             if (model.kind[node] != NODE_GATE) continue;
             uint8_t g, f;
             evaluate(node, g, f);
-            if (stem && node == site) f = stuck;
+            if (stem && is_site(node)) f = stuck;
             set(node, g, f);
         }
     }
 
     void assign(int node, uint8_t value) {
-        set(node, value, (stem && node == site) ? stuck : value);
+        set(node, value, (stem && is_site(node)) ? stuck : value);
         propagate();
     }
 
@@ -217,9 +226,16 @@ struct Search {
         return options.x_sources_free && model.kind[node] == NODE_CONST && model.constant[node] >= VALUE_X;
     }
 
+    // An X constant that no input can set is no objective, where the options close it.
+    bool settable(int node) {
+        return !options.constant_x_closed || model.kind[node] != NODE_CONST || assignable(node);
+    }
+
     bool axi_violated() {
-        if (options.axi_unconstrained || model.axi_inputs.size() != 2) return false;
-        return scratch.good[model.inputs[model.axi_inputs[0]]] == 1 && scratch.good[model.inputs[model.axi_inputs[1]]] == 1;
+        size_t count = model.axi_inputs.size();
+        if (options.axi_unconstrained || count < 2 || !options.axi_last_two) return false;
+        return scratch.good[model.inputs[model.axi_inputs[count - 2]]] == 1 &&
+               scratch.good[model.inputs[model.axi_inputs[count - 1]]] == 1;
     }
 
     // An X input in the fanin cone of a node, through X nodes; -1 when there is none.
@@ -259,7 +275,7 @@ struct Search {
             open.clear();
             for (int k = 0; k < count; k++) {
                 local[k] = word_of(scratch.good[model.fanins[start + k]]);
-                if (scratch.good[model.fanins[start + k]] == VALUE_X) open.push_back(k);
+                if (scratch.good[model.fanins[start + k]] == VALUE_X && settable(model.fanins[start + k])) open.push_back(k);
             }
             const Program& program = model.programs[model.program[node]];
             int best = -1, best_value = 0;
@@ -334,6 +350,19 @@ struct Search {
         if (axi_violated()) return -1;
         uint8_t launch = init >= 0 ? scratch.good[init] : stuck, g = scratch.good[site];
         if (launch <= 1 && launch != stuck) return -1;
+        if (site_total > 1) {
+            // activated in any frame, else in the frame of this search
+            g = scratch.good[sites[activate]];
+            for (int i = 0; i < site_total; i++) {
+                uint8_t value = scratch.good[sites[i]];
+                if (value <= 1 && value != stuck) g = value;
+            }
+            if (g == VALUE_X) {
+                node = sites[activate];
+                value = 1 - stuck;
+                return 0;
+            }
+        }
         if (g == stuck) return -1;
         if (launch == VALUE_X && (g != VALUE_X || !options.site_first)) {
             node = init;
@@ -359,7 +388,7 @@ struct Search {
         for (int d : scratch.differing)
             for (int k = model.fanout_start[d]; k < model.fanout_start[d + 1]; k++) consider(model.fanouts[k]);
         if (!stem)
-            for (int i = first_injection; i < last_injection; i++) consider(model.injections[i].first);
+            for (int i = first_injection; i < last_injection; i++) consider((*injections)[i].first);
         std::sort(frontier.begin(), frontier.end());
         frontier.erase(std::unique(frontier.begin(), frontier.end()), frontier.end());
         std::sort(frontier.begin(), frontier.end(),
@@ -377,11 +406,11 @@ struct Search {
                 int fanin = model.fanins[start + k];
                 good_in[k] = word_of(scratch.good[fanin]);
                 faulty_in[k] = word_of(scratch.faulty[fanin]);
-                if (scratch.good[fanin] == VALUE_X) open.push_back(k);
+                if (scratch.good[fanin] == VALUE_X && settable(fanin)) open.push_back(k);
             }
             if (!stem)
                 for (int i = first_injection; i < last_injection; i++)
-                    if (model.injections[i].first == gate) faulty_in[model.injections[i].second] = word_of(stuck);
+                    if ((*injections)[i].first == gate) faulty_in[(*injections)[i].second] = word_of(stuck);
             bool faulty_open = false;
             for (int k = 0; k < count; k++)
                 if (scratch.faulty[model.fanins[start + k]] == VALUE_X && scratch.good[model.fanins[start + k]] != VALUE_X)
@@ -431,14 +460,22 @@ struct Search {
             value = 0;
             return 0;
         }
+        // A frame whose site is still open can start a new fault effect, so the branch is not lost yet.
+        for (int i = 0; i < site_total && site_total > 1; i++)
+            if (scratch.good[sites[i]] == VALUE_X && model.kind[sites[i]] != NODE_CONST) {
+                node = sites[i];
+                value = 1 - stuck;
+                return 0;
+            }
         return -1;
     }
 
     PodemResult run(std::vector<uint8_t>& cube) {
         if (stem) {
-            assign(site, scratch.good[site]);
+            for (int i = 0; i < site_total; i++) set(sites[i], scratch.good[sites[i]], stuck);
+            propagate();
         } else {
-            for (int i = first_injection; i < last_injection; i++) push(model.injections[i].first);
+            for (int i = first_injection; i < last_injection; i++) push((*injections)[i].first);
             propagate();
         }
         struct Decision {
@@ -524,6 +561,7 @@ void podem_fix(const Model& model, const PodemStatic& data, PodemScratch& scratc
     Fault none{-1, 0, false};
     PodemOptions options;
     Search search{model, data, none, options, scratch};
+    search.injections = &model.injections;
     for (size_t i = 0; i < model.inputs.size(); i++) {
         int node = model.inputs[i];
         if (cube[i] <= 1 && scratch.good[node] == VALUE_X) search.set(node, cube[i], cube[i]);
@@ -539,14 +577,50 @@ PodemResult podem(const Model& model, const PodemStatic& data, const Fault& faul
     if (search.site < 0) return PODEM_UNTESTABLE;
     search.stem = model.site_stem[fault.site];
     search.stuck = fault.stuck;
+    search.injections = &model.injections;
     search.first_injection = model.injection_start[fault.site];
     search.last_injection = model.injection_start[fault.site + 1];
+    search.sites[0] = search.site;
+    search.site_total = 1;
+    if (!fault.transition && !model.frame_site_value.empty() && fault.site * model.frames < (int)model.frame_site_value.size()) {
+        search.injections = &model.frame_injections;
+        search.first_injection = model.frame_injection_start[fault.site];
+        search.last_injection = model.frame_injection_start[fault.site + 1];
+        search.site_total = 0;
+        for (int frame = 0; frame < model.frames; frame++) {
+            int node = model.frame_site_value[(size_t)fault.site * model.frames + frame];
+            if (node >= 0) search.sites[search.site_total++] = node;
+        }
+        if (!search.site_total) return PODEM_UNTESTABLE;
+        search.site = search.sites[search.site_total - 1];
+    }
     if (fault.transition) {
         search.init = model.counterpart[search.site];
         if (search.init < 0) return PODEM_UNTESTABLE;
     }
     size_t mark = scratch.journal.size();
-    PodemResult result = search.run(cube);
-    restore(scratch, mark);
+    if (search.site_total <= 1) {
+        PodemResult result = search.run(cube);
+        restore(scratch, mark);
+        return result;
+    }
+
+    // One search per frame in which the fault can be activated, cheapest first, so that a dead
+    // activation objective in one frame does not end the search.
+    std::vector<std::pair<int, int>> order;
+    for (int i = 0; i < search.site_total; i++) {
+        int node = search.sites[i];
+        if (model.kind[node] == NODE_CONST) continue;
+        order.push_back({fault.stuck ? data.cost0[node] : data.cost1[node], -i});
+    }
+    std::sort(order.begin(), order.end());
+    PodemResult result = PODEM_UNTESTABLE;
+    for (auto [cost, negative] : order) {
+        search.activate = -negative;
+        PodemResult found = search.run(cube);
+        restore(scratch, mark);
+        if (found == PODEM_TEST) return found;
+        if (found == PODEM_ABORT) result = PODEM_ABORT;
+    }
     return result;
 }

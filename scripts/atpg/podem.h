@@ -8,6 +8,8 @@ struct PodemOptions {
     bool x_sources_free = false;   // X sources may be set, to tell X blocking from redundancy
     bool axi_unconstrained = false; // axi_phase may be 1 in both frames
     bool site_first = false;        // transition: activate in capture before the launch value
+    bool axi_last_two = true;       // axi_phase never 1 in the last two frames
+    bool constant_x_closed = false; // X constants (unwritten macro words) are never objectives
 };
 
 struct PodemStatic {
