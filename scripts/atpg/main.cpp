@@ -1607,15 +1607,37 @@ void write_memory_report(const Context& context, const std::vector<FaultEntry>& 
     }
     auto on_read_path = [&](size_t i) { return read_path[faults[i].site] != 0; };
 
-    // macro control pins and the set selection
-    std::vector<uint8_t> control(context.sites.size(), 0), select(context.sites.size(), 0);
+    // Macro control pins and the logic that selects them (the SRAM input multiplexer is flattened
+    // into the top without a name of its own, so it is found as the combinational cone of the pins).
+    std::vector<uint8_t> pins(context.sites.size(), 0), control(context.sites.size(), 0), select(context.sites.size(), 0);
+    std::vector<uint8_t> cone_net(design.net_names.size(), 0);
+    std::vector<int> cone;
     for (size_t s = 0; s < context.sites.size(); s++) {
         const Site& site = context.sites[s];
         if (site.cell < 0) continue;
         const Cell& cell = design.cells[site.cell];
         std::string pin = cell.lib->pins[site.pin].name;
-        if (cell.lib->kind == CELL_MACRO && (pin == "ce_in" || pin == "we_in" || pin.rfind("addr_in[", 0) == 0)) control[s] = 1;
-        if (site.unit == "u_sram_mux") control[s] = 1;
+        if (cell.lib->kind != CELL_MACRO || (pin != "ce_in" && pin != "we_in" && pin.rfind("addr_in[", 0) != 0)) continue;
+        pins[s] = 1;
+        if (site.net >= 0 && !cone_net[site.net]) {
+            cone_net[site.net] = 1;
+            cone.push_back(site.net);
+        }
+    }
+    while (!cone.empty()) {
+        int net = cone.back();
+        cone.pop_back();
+        PinRef driver = design.driver[net];
+        if (driver.cell < 0 || design.cells[driver.cell].lib->kind != CELL_COMB) continue;
+        const Cell& cell = design.cells[driver.cell];
+        for (size_t pin = 0; pin < cell.nets.size(); pin++) control[site_of({driver.cell, (int)pin})] = 1;
+        for (int input : cell.lib->inputs) {
+            int next = cell.nets[input];
+            if (next >= 0 && !cone_net[next]) {
+                cone_net[next] = 1;
+                cone.push_back(next);
+            }
+        }
     }
     for (size_t c = 0; c < design.cells.size(); c++) {
         const Cell& cell = design.cells[c];
@@ -1684,7 +1706,9 @@ void write_memory_report(const Context& context, const std::vector<FaultEntry>& 
                      "combinational cells to the first flop, latch or port): %ld faults, detected %ld, test coverage %.2f%% "
                      "(%.2f%% without memory patterns)\n",
                      path_after.total, path_after.count[DT], path_after.test_coverage(true), path_before.test_coverage(true));
-    report << "macro ce_in, we_in, addr_in and u_sram_mux, stuck-at: " << missed(control) << "\n";
+    report << "macro ce_in, we_in and addr_in pins, stuck-at: " << missed(pins) << "\n";
+    report << "combinational logic driving those pins (SRAM input selection and address paths), stuck-at: "
+           << missed(control) << "\n";
     report << "u_reader set-select flops and the cells they drive, stuck-at: " << missed(select) << "\n";
     long violations = 0;
     for (Run* run : runs) violations += run->hold_violations.size();
