@@ -9,7 +9,16 @@ PSIM_TILE_NETLIST ?= $(abspath $(BUILD))/tile/orfs/results/asap7/mcast_tile/base
 PSIM_TOP_CHAINS ?= $(abspath $(BUILD))/top/views_eco/mcast_top_chains.txt
 PSIM_TILE_CHAINS ?= $(abspath $(BUILD))/tile/views_eco/mcast_tile_chains.txt
 PSIM_CELLS = $(PSIM_DIR)/cells/asap7_cells.v
+# PSIM_MACRO_MODEL=or swaps in macro models that OR a write into the old
+# word, and PSIM_DEFINES=-DMACRO_WRITE_BROKEN holds every write enable low.
+# Both are for the self-test only.
+PSIM_MACRO_MODEL ?= overwrite
+ifeq ($(PSIM_MACRO_MODEL),or)
+PSIM_SRAM_MODELS = tb/mcast_tb_pkg.sv tb/scan/mcast_fakeram_or.sv
+PSIM_DEFINES += -DMACRO_OR_WRITE
+else
 PSIM_SRAM_MODELS = tb/mcast_tb_pkg.sv tb/fakeram_256x128.sv tb/fakeram7_256x32.sv
+endif
 PSIM_BENCH = tb/scan/mcast_fault_slow.sv tb/scan/mcast_scan_patterns.sv --top mcast_scan_patterns
 PSIM_TOP_DESIGN = rtl/mcast_pkg.sv $(PSIM_CELLS) $(PSIM_TOP_NETLIST) $(PSIM_TILE_NETLIST) $(PSIM_SRAM_MODELS)
 PSIM_TOP_BENCH_ARGS = --netlist $(PSIM_TOP_NETLIST) --chains $(PSIM_TOP_CHAINS) \
@@ -32,7 +41,7 @@ endif
 # keep to four threads.
 PSIM_THREADS ?= 1
 PSIM_JOBS ?= 4
-PSIM_RUN = $(SIM_TOOL) sim --threads $(PSIM_THREADS) --build-threads $(PSIM_THREADS) -nospecify
+PSIM_RUN = $(SIM_TOOL) sim --threads $(PSIM_THREADS) --build-threads $(PSIM_THREADS) -nospecify $(PSIM_DEFINES)
 
 $(PSIM_CELLS): scripts/cell_models.py
 	python3 scripts/cell_models.py $(PLATFORM_DIR)/verilog/stdcell $@
@@ -84,21 +93,29 @@ PSIM_PLUSARGS ?=
 PSIM_CONSTANTS ?= $(if $(filter mcast_top,$(PSIM_LEVEL)),$(PSIM_SETUP))
 PSIM_CACHE = $(PSIM_RUN_DIR)/cache
 
-# One shard: its vector file as $1.
+# Every shard runs twice with the macros' words and read registers overwritten
+# after each load: with X in run unknown and with random data in run random,
+# whose seed is PSIM_SEED with the shard's number, so that no two shards or
+# runs share contents. Only words written in the capture agree between runs.
+PSIM_RUNS ?= unknown random
+PSIM_SEED ?= 1
+
+# One shard of one run: the run and its vector file as $1 and $2.
 define PSIM_SHARD_JOB
-shard=$${1%.vec}; count=$$(grep -c '^capture' $$1); \
+name=$$(basename $${2%.vec}); shard=$(PSIM_RUN_DIR)/$$1/$$name; count=$$(grep -c '^capture' $$2); \
 limit=$$(( $(PSIM_TIMEOUT_BASE) + $(PSIM_SECONDS_PER_PATTERN) * count )); \
-echo "$$(basename $$shard): $$count patterns, time-out $$limit s"; \
-timeout $$limit $(PSIM_RUN) --cache $(PSIM_CACHE) $(PSIM_DESIGN) -I $(PSIM_RUN_DIR) $(PSIM_BENCH) +vectors=$$1 \
-	$(PSIM_PLUSARGS) > $$shard.log 2>&1; echo $$? > $$shard.status
+seed=$$(( $(PSIM_SEED) * 1000 + $${name#shard_} )); \
+echo "$$1 $$name: $$count patterns, time-out $$limit s, seed $$seed"; \
+timeout $$limit $(PSIM_RUN) --cache $(PSIM_CACHE) $(PSIM_DESIGN) -I $(PSIM_RUN_DIR) $(PSIM_BENCH) +vectors=$$2 \
+	+macro_contents=$$1 +macro_seed=$$seed $(PSIM_PLUSARGS) > $$shard.log 2>&1; echo $$? > $$shard.status
 endef
 
 .PHONY: pattern-sim
 pattern-sim: psim-inputs $(PSIM_CELLS) $(if $(filter mcast_top,$(PSIM_LEVEL)),test-setup-constants)
 	@[ -f "$(PATTERNS)" ] || { echo "pattern-sim: no patterns $(PATTERNS)"; \
 		echo "pattern-sim $(PSIM_LEVEL): FAIL patterns 0 mismatches 0 masked 0"; exit 1; }
-	@rm -rf $(PSIM_RUN_DIR) && mkdir -p $(PSIM_RUN_DIR)
-	@echo "pattern-sim on $(PATTERNS)"
+	@rm -rf $(PSIM_RUN_DIR) && mkdir -p $(PSIM_RUN_DIR) $(addprefix $(PSIM_RUN_DIR)/,$(PSIM_RUNS))
+	@echo "pattern-sim on $(PATTERNS), runs $(PSIM_RUNS)"
 	@python3 scripts/pattern_sim.py bench $(PSIM_BENCH_ARGS) --patterns $(PATTERNS) $(if $(PSIM_CONSTANTS),--setup $(PSIM_CONSTANTS)) -o $(PSIM_RUN_DIR) \
 		&& python3 scripts/pattern_sim.py vectors $(PATTERNS) --shards $(SHARDS) --first $(PATTERN_FIRST) \
 			$(if $(PATTERN_COUNT),--count $(PATTERN_COUNT)) -o $(PSIM_RUN_DIR) \
@@ -111,13 +128,21 @@ pattern-sim: psim-inputs $(PSIM_CELLS) $(if $(filter mcast_top,$(PSIM_LEVEL)),te
 		grep -i -m 8 -E "error|fatal" $(PSIM_RUN_DIR)/compile.log; \
 		echo "pattern-sim $(PSIM_LEVEL): FAIL patterns 0 mismatches 0 masked 0"; exit 1; }; \
 	echo "compiled in $$(( $$(date +%s) - start )) s"; \
-	ls $(PSIM_RUN_DIR)/shard_*.vec | xargs -P $(PSIM_JOBS) -I {} bash -c '$(PSIM_SHARD_JOB)' job {}; \
+	for run in $(PSIM_RUNS); do for vectors in $(PSIM_RUN_DIR)/shard_*.vec; do echo "$$run $$vectors"; done; done \
+		| xargs -P $(PSIM_JOBS) -L 1 bash -c '$(PSIM_SHARD_JOB)' job; \
 	echo "shards finished in $$(( $$(date +%s) - start )) s"; \
-	grep -h -i -m 20 -E "error|fatal" $(PSIM_RUN_DIR)/shard_*.log; \
-	python3 scripts/pattern_sim.py verdict $(PSIM_RUN_DIR)/shard_*.log --module $(PSIM_LEVEL) \
-		--expect $$(cat $(PSIM_RUN_DIR)/shard_*.vec | awk '$$1 == "end" { total += $$2 } END { print total + 0 }') \
-		| tee $(PSIM_RUN_DIR)/verdict.txt; \
-	exit $${PIPESTATUS[0]}
+	expect=$$(cat $(PSIM_RUN_DIR)/shard_*.vec | awk '$$1 == "end" { total += $$2 } END { print total + 0 }'); \
+	failed=0; for run in $(PSIM_RUNS); do \
+		grep -h -i -m 20 -E "error|fatal" $(PSIM_RUN_DIR)/$$run/shard_*.log; \
+		python3 scripts/pattern_sim.py verdict $(PSIM_RUN_DIR)/$$run/shard_*.log --module $(PSIM_LEVEL) --run $$run \
+			--expect $$expect | tee $(PSIM_RUN_DIR)/$$run/verdict.txt; \
+		[ $${PIPESTATUS[0]} -eq 0 ] || failed=1; \
+	done; \
+	cat $(PSIM_RUN_DIR)/*/verdict.txt | grep "^pattern-sim $(PSIM_LEVEL)" > $(PSIM_RUN_DIR)/verdict.txt; \
+	summary=$$(python3 scripts/pattern_sim.py verdict $(addsuffix /shard_*.log,$(addprefix $(PSIM_RUN_DIR)/,$(PSIM_RUNS))) \
+		--module $(PSIM_LEVEL) --expect $$(( expect * $(words $(PSIM_RUNS)) )) | tail -1); \
+	echo "$$summary (runs $(PSIM_RUNS) together)" | tee -a $(PSIM_RUN_DIR)/verdict.txt; \
+	exit $$failed
 
 # SELF-TEST
 # Random loads with the values this bench records as expected, each pattern
@@ -141,8 +166,8 @@ pattern-sim-selftest: psim-inputs $(PSIM_CELLS)
 	python3 scripts/pattern_handmade.py make --netlist $(PSIM_TOP_NETLIST) --chains $(PSIM_TOP_CHAINS) \
 		--count 4 --seed 1 -o $(PSIM_SELFTEST_DIR)/raw.txt
 	@$(PSIM_SELFTEST_MAKE) PATTERNS=$(PSIM_SELFTEST_DIR)/raw.txt PSIM_NAME=handmade_record PSIM_PLUSARGS=+record SHARDS=4 \
-		> $(PSIM_SELFTEST_DIR)/record.out 2>&1 || { tail -5 $(PSIM_SELFTEST_DIR)/record.out; exit 1; }
-	cat $(PSIM_DIR)/handmade_record/shard_*.log > $(PSIM_SELFTEST_DIR)/record.log
+		PSIM_RUNS=unknown > $(PSIM_SELFTEST_DIR)/record.out 2>&1 || { tail -5 $(PSIM_SELFTEST_DIR)/record.out; exit 1; }
+	cat $(PSIM_DIR)/handmade_record/unknown/shard_*.log > $(PSIM_SELFTEST_DIR)/record.log
 	python3 scripts/pattern_handmade.py expect $(PSIM_SELFTEST_DIR)/raw.txt $(PSIM_SELFTEST_DIR)/record.log \
 		-o $(PSIM_SELFTEST_DIR)/good.txt
 	python3 scripts/pattern_handmade.py damage $(PSIM_SELFTEST_DIR)/good.txt --pattern 1 --flip 17 400 \
@@ -168,6 +193,59 @@ pattern-sim-selftest: psim-inputs $(PSIM_CELLS)
 	done; \
 	echo "pattern-sim-selftest: $$([ $$failed -eq 0 ] && echo PASS || echo FAIL)"; exit $$failed
 
+# MEMORY SELF-TEST
+# Random memory patterns whose first frame writes address 0 of both value
+# banks of set 0, with the packer's word index, the write addresses and the
+# reader's set at 0, so that later pulses can read what was written. Each is
+# recorded alone with unknown and with random macro contents, and the
+# unknown run's values are expected. Every bad case must mismatch: the write
+# enables held low, macro models that OR the write into the old word, and one
+# bit expected where only the random run knew it (in the unknown run only).
+PSIM_MEMORY_DIR = $(PSIM_DIR)/memory_handmade
+PSIM_MEMORY_COUNT ?= 24
+PSIM_MEMORY_FORCE = 'u_packer\.write[01]_enable=1' 'u_packer\.write_set\b=0' 'u_packer\.word_index\[=0' \
+	'u_packer\.write[01]_address\[=0' 'u_reader\.read[01]_set\b=0' 'u_reader\.value_read_address[01]\[=0'
+PSIM_MEMORY_MAKE = $(MAKE) --no-print-directory pattern-sim SHARDS=1 PSIM_TIMEOUT_BASE=60
+PSIM_MEMORY_CASES = \
+	good:PASS \
+	write_broken:"pattern-sim mcast_top: FAIL" \
+	or_model:"pattern-sim mcast_top: FAIL" \
+	unmasked_unknown:"pattern-sim mcast_top (run unknown): FAIL"
+
+.PHONY: pattern-sim-memory-selftest
+pattern-sim-memory-selftest: psim-inputs $(PSIM_CELLS)
+	@mkdir -p $(PSIM_MEMORY_DIR)
+	python3 scripts/pattern_handmade.py make --netlist $(PSIM_TOP_NETLIST) --chains $(PSIM_TOP_CHAINS) \
+		--count $(PSIM_MEMORY_COUNT) --seed 1 --kinds memory,memory_transition --force $(PSIM_MEMORY_FORCE) \
+		-o $(PSIM_MEMORY_DIR)/raw.txt
+	@for run in unknown random; do \
+		$(PSIM_MEMORY_MAKE) PATTERNS=$(PSIM_MEMORY_DIR)/raw.txt PSIM_NAME=memory_record PSIM_RUNS=$$run \
+			PSIM_PLUSARGS=+record > $(PSIM_MEMORY_DIR)/record_$$run.out 2>&1 \
+			|| { tail -5 $(PSIM_MEMORY_DIR)/record_$$run.out; exit 1; }; \
+		cp $(PSIM_DIR)/memory_record/$$run/shard_0.log $(PSIM_MEMORY_DIR)/record_$$run.log; \
+	done
+	python3 scripts/pattern_handmade.py expect $(PSIM_MEMORY_DIR)/raw.txt $(PSIM_MEMORY_DIR)/record_unknown.log \
+		-o $(PSIM_MEMORY_DIR)/good.txt
+	python3 scripts/pattern_handmade.py unmask $(PSIM_MEMORY_DIR)/good.txt $(PSIM_MEMORY_DIR)/record_random.log \
+		-o $(PSIM_MEMORY_DIR)/unmasked_unknown.txt
+	cp $(PSIM_MEMORY_DIR)/good.txt $(PSIM_MEMORY_DIR)/write_broken.txt
+	cp $(PSIM_MEMORY_DIR)/good.txt $(PSIM_MEMORY_DIR)/or_model.txt
+	@failed=0; for case in $(PSIM_MEMORY_CASES); do \
+		name=$${case%%:*}; reason=$${case#*:}; reason=$${reason//\"/}; out=$(PSIM_MEMORY_DIR)/$$name.out; \
+		settings=""; [ $$name = write_broken ] && settings="PSIM_DEFINES=-DMACRO_WRITE_BROKEN"; \
+		[ $$name = or_model ] && settings="PSIM_MACRO_MODEL=or"; \
+		$(PSIM_MEMORY_MAKE) PATTERNS=$(PSIM_MEMORY_DIR)/$$name.txt PSIM_NAME=memory_$$name $$settings > $$out 2>&1; \
+		status=$$?; first=$$(grep -m1 -E "ERROR.*(expected|output)" $$out | sed 's/^ERROR: [^ ]* //'); \
+		if [ "$$reason" = PASS ]; then \
+			if [ $$status -eq 0 ]; then echo "$$name: passes: $$(tail -1 $$out)"; \
+			else echo "$$name: FAILED on good patterns: $$(tail -1 $$out)"; failed=1; fi; \
+		elif [ $$status -eq 0 ]; then echo "$$name: the check passed on a bad input"; failed=1; \
+		elif ! grep -qF "$$reason" $$out; then echo "$$name: failed, but without '$$reason'"; tail -3 $$out; failed=1; \
+		else echo "$$name: fails as it should: $$(grep -F "$$reason" $$out | head -1); first: $$first"; \
+			grep "^pattern-sim mcast_top (run" $$out | sed "s/^/  /"; fi; \
+	done; \
+	echo "pattern-sim-memory-selftest: $$([ $$failed -eq 0 ] && echo PASS || echo FAIL)"; exit $$failed
+
 # INJECTED-FAULT SAMPLE
 # Each detected fault of the sample runs the setup and the pattern that the
 # ATPG names on a netlist with that fault alone, and each chain-test fault
@@ -178,7 +256,7 @@ FAULT_DIR ?= $(PSIM_DIR)/faults
 FAULT_REPORT ?= $(PSIM_DIR)/fault_sample.rpt
 FAULT_JOBS ?= 2
 FAULT_TIMEOUT ?= 300
-FAULT_MINIMUM ?= 50,20,20
+FAULT_MINIMUM ?= 50,20,20,20,20
 FAULT_TOP_CHAINS = $(abspath $(BUILD))/top/orfs/results/asap7/mcast_top/base/scan_chains.tsv
 FAULT_TILE_CHAINS = $(abspath $(BUILD))/tile/orfs/results/asap7/mcast_tile/base/scan_chains.tsv
 FAULT_MODELS = $(PSIM_CELLS) tb/fakeram_256x128.sv tb/fakeram7_256x32.sv
@@ -190,7 +268,7 @@ if [ $$2 = control ]; then files="$(PSIM_TOP_NETLIST) $(PSIM_TILE_NETLIST)"; \
 else python3 scripts/fault_inject.py netlist $$dir > $$dir/netlist.log 2>&1 || exit 0; files="-f $$dir/design.f"; fi; \
 if [ $$2 = pattern ]; then \
 	timeout $(FAULT_TIMEOUT) $(PSIM_RUN) rtl/mcast_pkg.sv $(PSIM_CELLS) $$files $(PSIM_SRAM_MODELS) -I $(FAULT_DIR) \
-		$(PSIM_BENCH) +vectors=$$dir/pattern.vec +report_limit=1000000 > $$dir/sim.log 2>&1; \
+		$(PSIM_BENCH) +vectors=$$dir/pattern.vec +report_limit=1000000 +macro_contents=unknown > $$dir/sim.log 2>&1; \
 else \
 	timeout $(FAULT_TIMEOUT) $(PSIM_RUN) rtl/mcast_pkg.sv $(PSIM_CELLS) $$files $(PSIM_SRAM_MODELS) -DSCAN_TOP -I $(FAULT_DIR) \
 		tb/scan/mcast_scan_shift.sv --top mcast_scan_shift > $$dir/sim.log 2>&1; \
