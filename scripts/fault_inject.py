@@ -11,7 +11,7 @@ import pattern_sim
 SAMPLE_COLUMNS = ["ID", "MODEL", "SITE", "CLASS", "PATTERN", "FAILS"]
 MODELS = ("sa0", "sa1", "str", "stf")
 UNDETECTABLE = ("UT", "UB", "UR")
-MINIMUM = {"stuck-at DT": 50, "transition DT": 20, "DC": 20}
+MINIMUM = {"stuck-at DT": 50, "transition DT": 20, "DC": 20, "clock-network DT": 20, "memory-pattern DT": 20}
 CHAIN_MISMATCH = re.compile(r"pattern (\d+) chain (\d+) index (\d+) expected (\S) seen (\S)")
 OUTPUT_MISMATCH = re.compile(r"pattern (\d+) output (\d+) expected (\S) seen (\S)")
 SHIFT_FAILURE = re.compile(r"chain (\d+): \d+ wrong bits")
@@ -184,13 +184,74 @@ class Module:
         return self.prefix + text + self.suffix if whole else text
 
 
-def slow_gate(model, source, target):
+def slow_gate(model, source, target, clock=False):
+    if clock:
+        return f"mcast_fault_clock fault_gate (.A({source}), .Y({target}));"
     return f"mcast_fault_slow #(.RISE(1'b{1 if model == 'str' else 0})) fault_gate (.A({source}), .Y({target}));"
 
 
-def inject(module, fault, directions, cell_name, pin):
+# CLOCK NETWORK
+# A transition fault on the clk network is injected as a missed capture pulse. A site is on it
+# when it is a storage, clock gate or macro clock pin, a clk port, or when buffers, inverters and
+# clock gates carry its net forward to such a pin.
+CLOCK_PIN = {"CLK"}
+SEQUENTIAL_CELL = re.compile(r"^(ASYNC_DFF|DFF|SDF|DHL|DLL|ICG)")
+PASS_THROUGH = re.compile(r"^(BUF|INV|CKINV|HB|ICG)")
+STATEMENT = re.compile(r"^\s*([A-Za-z_]\w*)\s+(\\\S+ |[A-Za-z_][\w$]*)\s*\((.*?)\);", re.M | re.S)
+CONNECTION = re.compile(r"\.(\w+)\s*\(\s*(\\\S+ |[^(),{}\s]+)\s*\)")
+
+
+class ClockNetwork:
+    def __init__(self, text, tile_module):
+        self.tile_module = tile_module
+        self.cells = {}
+        self.loads = {}
+        for cell, name, body in STATEMENT.findall(text):
+            if cell in ("module", "input", "output", "inout", "wire", "assign"):
+                continue
+            pins = {pin: net.strip() for pin, net in CONNECTION.findall(body)}
+            self.cells[name.lstrip("\\").strip()] = (cell, pins)
+            for pin, net in pins.items():
+                self.loads.setdefault(net, []).append((cell, pin, pins))
+
+    def clock_pin(self, cell, pin):
+        return (SEQUENTIAL_CELL.match(cell) and pin in CLOCK_PIN) or \
+            (cell.startswith("fakeram") and pin == "clk") or (cell == self.tile_module and pin == "clk")
+
+    def reaches_clock(self, net):
+        pending, seen = [net], set()
+        while pending:
+            net = pending.pop()
+            if net in seen:
+                continue
+            seen.add(net)
+            for cell, pin, pins in self.loads.get(net, []):
+                if self.clock_pin(cell, pin):
+                    return True
+                if PASS_THROUGH.match(cell) and pin in ("A", "CLK"):
+                    pending += [value for key, value in pins.items() if key in ("Y", "GCLK")]
+        return False
+
+    def is_clock_site(self, cell_name, pin):
+        if cell_name is None:
+            return pin == "clk" or self.reaches_clock(pin)
+        cell, pins = self.cells.get(cell_name, (None, {}))
+        if cell is None:
+            raise FaultError(f"no instance {cell_name}")
+        if self.clock_pin(cell, pin):
+            return True
+        if PASS_THROUGH.match(cell) and pin in ("A", "CLK"):
+            return any(self.reaches_clock(net) for key, net in pins.items() if key in ("Y", "GCLK"))
+        if pin in ("Y", "GCLK") and pin in pins:
+            return self.reaches_clock(pins[pin])
+        return False
+
+
+
+def inject(module, fault, directions, cell_name, pin, clock=False):
     """Apply the fault to MODULE at instance pin CELL_NAME/PIN, or at port PIN when CELL_NAME is None."""
     model = fault["model"]
+    gate = lambda source, target: slow_gate(model, source, target, clock)
     stuck = model in ("sa0", "sa1")
     value = f"1'b{model[-1]}" if stuck else None
     module.wires.append("fault_site")
@@ -202,7 +263,7 @@ def inject(module, fault, directions, cell_name, pin):
             uses = module.replace_uses(pin)
             if uses == 0:
                 raise FaultError(f"port {pin} has no load")
-            module.statements.append(f"assign fault_site = {value};" if stuck else slow_gate(model, pin, "fault_site"))
+            module.statements.append(f"assign fault_site = {value};" if stuck else gate(pin, "fault_site"))
             return f"port {pin} ({uses} loads) replaced"
         if direction != "output":
             raise FaultError(f"{pin} is not a port of {module.name}")
@@ -217,7 +278,7 @@ def inject(module, fault, directions, cell_name, pin):
             raise FaultError(f"output port {pin} has {len(drivers)} drivers")
         match = drivers[0]
         module.replace(match.start(), match.end(), f".{match.group(1)}(fault_site)")
-        module.statements.append(f"assign {pin} = {value};" if stuck else slow_gate(model, "fault_site", pin))
+        module.statements.append(f"assign {pin} = {value};" if stuck else gate("fault_site", pin))
         return f"driver of port {pin} disconnected"
 
     cell, start, end = module.instance(cell_name)
@@ -230,13 +291,13 @@ def inject(module, fault, directions, cell_name, pin):
     if direction == "input":
         module.replace(first, last, value if stuck else "fault_site")
         if not stuck:
-            module.statements.append(slow_gate(model, net_text(net), "fault_site"))
-        return f"{cell} input {pin} {'tied' if stuck else 'through the slow gate'}, was {net}"
+            module.statements.append(gate(net_text(net), "fault_site"))
+        return f"{cell} input {pin} {'tied' if stuck else ('through the missed-pulse gate' if clock else 'through the slow gate')}, was {net}"
     if re.fullmatch(r"\d+'[bh][0-9a-fA-FxX]+", net):
         raise FaultError(f"output {pin} of {cell_name} drives a constant")
     module.replace(first, last, "fault_site")
-    module.statements.append(f"assign {net_text(net)} = {value};" if stuck else slow_gate(model, "fault_site", net_text(net)))
-    return f"{cell} output {pin} {'drives the whole net' if stuck else 'through the slow gate'} {net}"
+    module.statements.append(f"assign {net_text(net)} = {value};" if stuck else gate("fault_site", net_text(net)))
+    return f"{cell} output {pin} {'drives the whole net' if stuck else ('through the missed-pulse gate' if clock else 'through the slow gate')} {net}"
 
 
 def site_parts(site, tiles):
@@ -264,7 +325,7 @@ def write_netlist(args):
     files = []
     if tile:
         tile_module = Module(pathlib.Path(job["tile_netlist"]).read_text(), job["tile_module"])
-        note = inject(tile_module, fault, directions, cell, pin)
+        note = inject(tile_module, fault, directions, cell, pin, job.get("clock", False))
         renamed = f"{job['tile_module']}_fault"
         (args.job / "tile_fault.v").write_text(tile_module.finish(rename=renamed) + "\n")
         _, start, _ = top.instance(tile)
@@ -274,7 +335,7 @@ def write_netlist(args):
         note = f"{tile} switched to {renamed}: {note}"
         files.append(args.job / "tile_fault.v")
     else:
-        note = inject(top, fault, directions, cell, pin)
+        note = inject(top, fault, directions, cell, pin, job.get("clock", False))
     (args.job / "top_fault.v").write_text(top.finish(whole=True) + "\n")
     files = [args.job / "top_fault.v", pathlib.Path(job["tile_netlist"])] + files
     (args.job / "design.f").write_text("".join(f"{path}\n" for path in files))
@@ -294,6 +355,8 @@ def prepare(args):
             found[pattern.index] = pattern_sim.compact(pattern, patterns)
     missing = wanted - set(found)
     longest = max(entry["length"] for entry in patterns.chains.values())
+    networks = {}
+    top_tiles = None
 
     jobs = []
     for fault in faults:
@@ -305,6 +368,13 @@ def prepare(args):
         record = {"fault": {key: value for key, value in fault.items() if key not in ("predicted",)},
                   "netlist": str(args.netlist), "module": args.module, "tile_netlist": str(args.tile_netlist),
                   "tile_module": args.tile_module, "models": [str(path) for path in args.models]}
+        if kind == "pattern" and fault["model"] in ("str", "stf"):
+            if not networks:
+                networks["top"] = ClockNetwork(Module(args.netlist.read_text(), args.module).text, args.tile_module)
+                networks["tile"] = ClockNetwork(Module(args.tile_netlist.read_text(), args.tile_module).text, args.tile_module)
+                top_tiles = {name for name, (cell, _) in networks["top"].cells.items() if cell == args.tile_module}
+            tile, cell_name, pin = site_parts(fault["site"], top_tiles)
+            record["clock"] = networks["tile" if tile else "top"].is_clock_site(cell_name, pin)
         if kind == "pattern":
             index = int(fault["pattern"])
             if index in missing:
@@ -314,7 +384,7 @@ def prepare(args):
                 pattern = found[index]
                 lines = [f"# generated by scripts/fault_inject.py, pattern {index} for fault {fault['id']}"]
                 lines += pattern_sim.setup_lines(patterns.hold)
-                lines.append(f"pattern {index} {pattern['kind'][0]} {pattern['phase']} {pattern['inputs'] or '-'} "
+                lines.append(f"pattern {index} {pattern['kind']} {pattern['phase']} {pattern['inputs'] or '-'} "
                              f"{pattern['outputs'] or '-'} -1")
                 lines += pattern_sim.shift_lines(pattern, None, patterns.chain_count, longest, patterns)
                 lines.append("capture")
@@ -325,7 +395,7 @@ def prepare(args):
                 unloads = pattern["unloads"]
                 for (chain, position), good in fault["predicted"].items():
                     if chain == "out":
-                        if pattern["kind"] != "stuck" or position not in patterns.outputs:
+                        if pattern["kind"] not in ("stuck", "memory") or position not in patterns.outputs:
                             record.setdefault("notes", []).append(f"predicted output {position} is not strobed")
                         elif pattern["outputs"][patterns.outputs.index(position)] != good:
                             record.setdefault("notes", []).append(
@@ -335,7 +405,10 @@ def prepare(args):
                     elif unloads[chain][position] != good:
                         record.setdefault("notes", []).append(
                             f"good value {good} at {chain}:{position} disagrees with the pattern's {unloads[chain][position]}")
-                record["outputs"] = patterns.outputs if pattern["kind"] == "stuck" else []
+                record["outputs"] = patterns.outputs if pattern["kind"] in ("stuck", "memory") else []
+                record["pattern_kind"] = pattern["kind"]
+                if (fault["model"] in ("str", "stf")) != (pattern["kind"] in ("transition", "memory_transition")):
+                    record.setdefault("notes", []).append(f"a {fault['model']} fault with a {pattern['kind']} pattern")
         (directory / "fault.json").write_text(json.dumps(record))
         jobs.append(f"{directory.name} {kind}")
     (args.output / "jobs.txt").write_text("\n".join(job for job in jobs if not job.endswith(" none")) + "\n")
@@ -343,10 +416,17 @@ def prepare(args):
     print(f"fault sample: {len(faults)} faults, " + ", ".join(f"{count} {name}" for name, count in counts.items()))
 
 
-def count_classes(faults):
-    counts = {"stuck-at DT": 0, "transition DT": 0, "DC": 0, "proven undetectable": 0, "other": 0}
+def count_classes(faults, records=None):
+    """Faults by class; with the prepared records, the clock-network and memory-pattern DT faults too."""
+    counts = {"stuck-at DT": 0, "transition DT": 0, "DC": 0, "clock-network DT": 0, "memory-pattern DT": 0,
+              "proven undetectable": 0, "other": 0}
     for fault in faults:
         if fault["class"] == "DT":
+            record = (records or {}).get(fault["id"], {})
+            if record.get("clock"):
+                counts["clock-network DT"] += 1
+            if record.get("pattern_kind", "").startswith("memory"):
+                counts["memory-pattern DT"] += 1
             counts["stuck-at DT" if fault["model"] in ("sa0", "sa1") else "transition DT"] += 1
         elif fault["class"] == "DC":
             counts["DC"] += 1
@@ -440,7 +520,12 @@ def report(args):
         else:
             result = f"NOT RUN class {fault['class']}"
         lines.append("\t".join([fault["id"], fault["model"], fault["site"], fault["class"], fault["pattern"], result]))
-    counts = count_classes(faults)
+    records = {}
+    for fault in faults:
+        path = args.output / re.sub(r"[^\w.-]", "_", fault["id"]) / "fault.json"
+        records[fault["id"]] = json.loads(path.read_text()) if path.is_file() else {}
+    counts = count_classes(faults, records)
+    lines.insert(2, "# " + ", ".join(f"{count} {name}" for name, count in counts.items()))
     minimums = dict(zip(MINIMUM, (int(value) for value in args.minimum.split(","))))
     for name, minimum in minimums.items():
         if counts[name] < minimum:
@@ -475,7 +560,7 @@ def main():
     reported.add_argument("--module", default="mcast_top")
     reported.add_argument("--report", type=pathlib.Path, required=True)
     reported.add_argument("--minimum", default=",".join(str(value) for value in MINIMUM.values()),
-                          help="least stuck-at DT, transition DT and DC faults in the sample")
+                          help="least stuck-at DT, transition DT, DC, clock-network DT and memory-pattern DT faults")
     args = parser.parse_args()
     try:
         if args.step == "prepare":

@@ -9,6 +9,24 @@ CAPTURE_PERIOD_PS = 909
 CAPTURE_RISE_PS = 454
 TCK_PERIOD_NS = 20.0
 
+# MEMORY CAPTURE
+# Pulses 1 to 3 rise 10 ns apart at 5 ns into shift-length cycles. In memory_transition the third
+# cycle is cut to MEMORY_LAUNCH_PERIOD_PS, so that pulse 4, at 454 ps into a 909 ps cycle, comes
+# 909 ps after pulse 3 with the same 455 ps high time as a transition pattern's pulses.
+MEMORY_PULSES = 4
+MEMORY_LAUNCH_PERIOD_PS = int(SHIFT_RISE_NS * 1000) + CAPTURE_PERIOD_PS - CAPTURE_RISE_PS
+
+# Capture cycles of each kind after the load, and their length in ps
+KINDS = ("stuck", "transition", "memory", "memory_transition")
+CAPTURE_CYCLES = {
+    "stuck": [int(SHIFT_PERIOD_NS * 1000)],
+    "transition": [int(SHIFT_PERIOD_NS * 1000), CAPTURE_PERIOD_PS, CAPTURE_PERIOD_PS],
+    "memory": [int(SHIFT_PERIOD_NS * 1000)] * (1 + MEMORY_PULSES),
+    "memory_transition": [int(SHIFT_PERIOD_NS * 1000)] * (MEMORY_PULSES - 1)
+    + [MEMORY_LAUNCH_PERIOD_PS, CAPTURE_PERIOD_PS],
+}
+PHASE_LENGTH = {"stuck": 1, "transition": 2, "memory": MEMORY_PULSES, "memory_transition": MEMORY_PULSES}
+
 # The ports that the protocol drives itself, never a pattern's input
 PROTOCOL_PORTS = ("clk", "scan_en", "scan_in", "axi_phase", "rst_n", "trst_n", "tck", "tms", "tdi")
 SETUP_SIGNALS = ("rst_n", "trst_n", "tck", "tms", "tdi", "axi_phase")
@@ -96,6 +114,8 @@ class PatternFile:
         self.inputs = None
         self.outputs = None
         self.hold = None
+        self.memory_pulses = None
+        self.memory_seen = False
         self.pending = None
         self.read_header()
 
@@ -143,6 +163,10 @@ class PatternFile:
                     if value not in ("0", "1") or not name:
                         self.fail(f"cannot read hold value '{item}'")
                     self.hold[name] = int(value)
+            elif words[0] == "memory_pulses" and len(words) == 2:
+                if words[1] != str(MEMORY_PULSES):
+                    self.fail(f"memory_pulses {words[1]}, the protocol has {MEMORY_PULSES}")
+                self.memory_pulses = MEMORY_PULSES
             elif words[0] == "pattern":
                 self.pending = line
                 break
@@ -161,7 +185,7 @@ class PatternFile:
         """Yield every pattern after checking it completely."""
         while self.pending is not None:
             words = self.pending.split()
-            if len(words) < 3 or not words[1].isdigit() or words[2] not in ("stuck", "transition") \
+            if len(words) < 3 or not words[1].isdigit() or words[2] not in KINDS \
                     or any(tag not in ("random", "deterministic") for tag in words[3:]):
                 self.fail(f"cannot read '{self.pending}'")
             pattern = Pattern(int(words[1]), words[2], words[3:])
@@ -202,8 +226,25 @@ class PatternFile:
         where = f"pattern {pattern.index}"
         if pattern.inputs is None or len(pattern.inputs) != len(self.inputs) or set(pattern.inputs) - set("01X"):
             self.fail(f"{where}: inputs line missing, or not {len(self.inputs)} characters of 0, 1, X")
+        if pattern.kind.startswith("memory"):
+            self.memory_seen = True
+        elif self.memory_seen:
+            self.fail(f"{where}: a {pattern.kind} pattern after a memory pattern")
+        if pattern.kind.startswith("memory") and self.memory_pulses is None:
+            self.fail(f"{where}: a {pattern.kind} pattern in a file without a memory_pulses line")
         # A level without axi_phase gives '-'.
-        if pattern.kind == "stuck":
+        if pattern.kind.startswith("memory"):
+            if pattern.phase != "-" and (len(pattern.phase) != MEMORY_PULSES or set(pattern.phase) - set("01")):
+                self.fail(f"{where}: a {pattern.kind} pattern needs {MEMORY_PULSES} axi_phase values of 0 or 1")
+            if pattern.kind == "memory_transition" and pattern.phase[-2:] == "11":
+                self.fail(f"{where}: axi_phase 1 at both the launch and the capture pulse")
+        if pattern.kind == "memory":
+            if pattern.outputs is None or len(pattern.outputs) != len(self.outputs) or set(pattern.outputs) - set("01X"):
+                self.fail(f"{where}: outputs line missing, or not {len(self.outputs)} characters of 0, 1, X")
+        elif pattern.kind == "memory_transition":
+            if pattern.outputs is not None:
+                self.fail(f"{where}: a memory_transition pattern strobes no outputs")
+        elif pattern.kind == "stuck":
             if pattern.phase not in ("0", "1", "-"):
                 self.fail(f"{where}: a stuck-at pattern needs axi_phase 0 or 1")
             if pattern.outputs is None or len(pattern.outputs) != len(self.outputs) or set(pattern.outputs) - set("01X"):

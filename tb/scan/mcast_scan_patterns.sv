@@ -9,6 +9,8 @@ module mcast_scan_patterns;
   localparam real CAPTURE_RISE_NS = 0.454;
   localparam real WINDOW_OPEN_NS = 0.1;         // transition fault window, after the launch cycle starts
   localparam real WINDOW_CLOSE_NS = 0.8;        // and before the capture cycle ends
+  localparam real MEMORY_LAUNCH_PERIOD_NS = 5.455;  // pulse 3 at 5 ns, pulse 4 at 909 ps after it
+  localparam real CLOCK_RELEASE_NS = 1.0;       // missed-pulse hold ends this far into the unload, clk low
 
   int report_limit = 200;
 
@@ -51,6 +53,25 @@ module mcast_scan_patterns;
       $error("%s", message);
     end
   endfunction
+
+  // MACRO CONTENTS
+  // The shift writes chain data into the macros, the same in every run. Every word and read
+  // register is overwritten after the load, with X or with random data, so that only the words
+  // written in the capture agree between two runs.
+  string macro_contents = "kept";
+  int macro_seed = 1;
+  int deposited_words = 0;
+  int deposited_registers = 0;
+  int deposit_errors = 0;
+
+  function automatic logic [127:0] deposit_value(input int width);
+    logic [127:0] value;
+    if (macro_contents == "unknown") return 'x;
+    value = {$urandom(), $urandom(), $urandom(), $urandom()};
+    return width == 128 ? value : value & ((128'd1 << width) - 1);
+  endfunction
+
+  `include "pattern_macros.svh"
 
   // STORAGE WATCH
   // Any change of a non-scan storage element after the setup fails, not only one seen after a capture.
@@ -107,7 +128,14 @@ module mcast_scan_patterns;
     for (int chain = 0; chain < CHAINS; chain++) begin
       scan_in[chain] = bit_of(scan_bits[chain]);
     end
-    #(SHIFT_STROBE_NS);
+
+    // A missed capture pulse is held until clk is low again, so that its release makes no edge.
+    if (mcast_fault_pkg::clock_window) begin
+      #(CLOCK_RELEASE_NS) mcast_fault_pkg::clock_window = 1'b0;
+      #(SHIFT_STROBE_NS - CLOCK_RELEASE_NS);
+    end else begin
+      #(SHIFT_STROBE_NS);
+    end
     for (int chain = 0; chain < CHAINS; chain++) begin
       byte expected;
       expected = expect_bits[chain];
@@ -136,19 +164,8 @@ module mcast_scan_patterns;
     scan_en = 1'b0;
     if (HAS_AXI_PHASE) axi_phase = bit_of(phase[0]);
     apply_inputs(inputs);
-    seen_outputs = "";
     #(SHIFT_STROBE_NS);
-    for (int index_out = 0; index_out < OUTPUTS && outputs != "-"; index_out++) begin
-      byte expected;
-      expected = outputs[index_out];
-      if (record) seen_outputs = {seen_outputs, string'(character_of(output_bits[index_out]))};
-      if (expected == "X") begin
-        masked++;
-      end else if (output_bits[index_out] !== bit_of(expected)) begin
-        mismatch($sformatf("pattern %0d output %0d expected %s seen %b",
-                           index, index_out, string'(expected), output_bits[index_out]));
-      end
-    end
+    strobe_outputs(index, outputs);
     #(SHIFT_RISE_NS - SHIFT_STROBE_NS) clk = 1'b1;
     #(SHIFT_PERIOD_NS - SHIFT_RISE_NS);
   endtask
@@ -168,9 +185,63 @@ module mcast_scan_patterns;
     #(CAPTURE_PERIOD_NS - CAPTURE_RISE_NS);
     clk = 1'b0;
     if (HAS_AXI_PHASE) axi_phase = bit_of(phase[1]);
-    #(CAPTURE_RISE_NS) clk = 1'b1;
+    #(WINDOW_OPEN_NS) mcast_fault_pkg::clock_window = 1'b1;
+    #(CAPTURE_RISE_NS - WINDOW_OPEN_NS) clk = 1'b1;
     #(WINDOW_CLOSE_NS - CAPTURE_RISE_NS) mcast_fault_pkg::window = 1'b0;
     #(CAPTURE_PERIOD_NS - WINDOW_CLOSE_NS);
+  endtask
+
+  task automatic strobe_outputs(input int index, input string outputs);
+    seen_outputs = "";
+    for (int index_out = 0; index_out < OUTPUTS && outputs != "-"; index_out++) begin
+      byte expected;
+      expected = outputs[index_out];
+      if (record) seen_outputs = {seen_outputs, string'(character_of(output_bits[index_out]))};
+      if (expected == "X") begin
+        masked++;
+      end else if (output_bits[index_out] !== bit_of(expected)) begin
+        mismatch($sformatf("pattern %0d output %0d expected %s seen %b",
+                           index, index_out, string'(expected), output_bits[index_out]));
+      end
+    end
+  endtask
+
+  // Memory, stuck-at: a dead cycle, then four pulses 10 ns apart with outputs strobed before
+  // the fourth. Memory transition: the same, with pulse 4 only 909 ps after pulse 3.
+  task automatic capture_memory(input int index, input string kind, input string phase, input string inputs,
+                                input string outputs);
+    bit launch_capture;
+    launch_capture = kind == "memory_transition";
+    clk = 1'b0;
+    scan_en = 1'b0;
+    if (HAS_AXI_PHASE) axi_phase = bit_of(phase[0]);
+    apply_inputs(inputs);
+    #(SHIFT_PERIOD_NS);
+    for (int pulse = 0; pulse < 3; pulse++) begin
+      clk = 1'b0;
+      if (HAS_AXI_PHASE) axi_phase = bit_of(phase[pulse]);
+      if (launch_capture && pulse == 2) begin
+        #(SHIFT_RISE_NS - (CAPTURE_RISE_NS - WINDOW_OPEN_NS)) mcast_fault_pkg::window = 1'b1;
+        #(CAPTURE_RISE_NS - WINDOW_OPEN_NS) clk = 1'b1;
+        #(MEMORY_LAUNCH_PERIOD_NS - SHIFT_RISE_NS);
+      end else begin
+        #(SHIFT_RISE_NS) clk = 1'b1;
+        #(SHIFT_PERIOD_NS - SHIFT_RISE_NS);
+      end
+    end
+    clk = 1'b0;
+    if (HAS_AXI_PHASE) axi_phase = bit_of(phase[3]);
+    if (launch_capture) begin
+      #(WINDOW_OPEN_NS) mcast_fault_pkg::clock_window = 1'b1;
+      #(CAPTURE_RISE_NS - WINDOW_OPEN_NS) clk = 1'b1;
+      #(WINDOW_CLOSE_NS - CAPTURE_RISE_NS) mcast_fault_pkg::window = 1'b0;
+      #(CAPTURE_PERIOD_NS - WINDOW_CLOSE_NS);
+    end else begin
+      #(SHIFT_STROBE_NS);
+      strobe_outputs(index, outputs);
+      #(SHIFT_RISE_NS - SHIFT_STROBE_NS) clk = 1'b1;
+      #(SHIFT_PERIOD_NS - SHIFT_RISE_NS);
+    end
   endtask
 
   function automatic void print_seen(input int unloading);
@@ -202,6 +273,11 @@ module mcast_scan_patterns;
     bit setup_done;
 
     record = $test$plusargs("record");
+    void'($value$plusargs("macro_contents=%s", macro_contents));
+    if ($value$plusargs("macro_seed=%d", macro_seed)) void'($urandom(macro_seed));
+    if (macro_contents != "unknown" && macro_contents != "random" && macro_contents != "kept") begin
+      $fatal(1, "+macro_contents=%s, give unknown, random or kept", macro_contents);
+    end
     void'($value$plusargs("report_limit=%d", report_limit));
     if (!$value$plusargs("vectors=%s", vector_file)) begin
       $fatal(1, "no +vectors=FILE");
@@ -269,11 +345,18 @@ module mcast_scan_patterns;
         end
         "capture": begin
           phase_name = $sformatf("capture of pattern %0d", index);
-          if (kind == "s") begin
+          deposit_macros();
+          if (kind == "stuck") begin
             capture_stuck(index, phase, inputs, outputs);
             if (record) $display("SEEN_OUTPUTS %0d %s", index, seen_outputs);
+          end else if (kind == "transition") begin
+            capture_transition(index, phase, inputs);
+          end else if (kind == "memory" || kind == "memory_transition") begin
+            capture_memory(index, kind, phase, inputs, outputs);
+            if (record && kind == "memory") $display("SEEN_OUTPUTS %0d %s", index, seen_outputs);
+          end else begin
+            $fatal(1, "pattern %0d has the unknown kind %s", index, kind);
           end
-          else capture_transition(index, phase, inputs);
           check_storage(phase_name);
           patterns_done++;
           if (patterns_done % 500 == 0) begin
@@ -295,9 +378,11 @@ module mcast_scan_patterns;
       $error("%0d patterns run, the vectors hold %0d", patterns_done, expected_patterns);
     end
     $display("%0d mismatches, %0d masked bits, %0d storage changes", mismatches, masked, storage_errors);
-    $display("PATTERN_SHARD %s patterns %0d mismatches %0d masked %0d storage %0d",
-             mismatches == 0 && storage_errors == 0 && expected_patterns == patterns_done ? "PASS" : "FAIL",
-             patterns_done, mismatches, masked, storage_errors);
+    $display("%0d macro words and %0d read registers deposited (%s), %0d words read back different",
+             deposited_words, deposited_registers, macro_contents, deposit_errors);
+    $display("PATTERN_SHARD %s patterns %0d mismatches %0d masked %0d storage %0d deposited %0d",
+             mismatches == 0 && storage_errors == 0 && deposit_errors == 0 && expected_patterns == patterns_done
+             ? "PASS" : "FAIL", patterns_done, mismatches, masked, storage_errors, deposited_words);
     $finish;
   end
 
