@@ -101,6 +101,13 @@ class Writer:
         out.write(f"      \"clk\" {{ 0 {{ '0ns' D; }} P {{ '0ns' D; '{protocol.SHIFT_RISE_NS:g}ns' U; }} }}\n")
         out.write(f"      _out {{ LHX {{ '0ns' X; '{protocol.SHIFT_STROBE_NS:g}ns' L/H/X; }} }}\n")
         out.write("    }\n  }\n")
+        out.write('  WaveformTable "memory_launch" {\n')
+        out.write(f"    Period '{protocol.MEMORY_LAUNCH_PERIOD_PS}ps';\n")
+        out.write("    Waveforms {\n")
+        out.write("      _in { 01 { '0ps' D/U; } }\n")
+        out.write(f"      \"clk\" {{ 0 {{ '0ps' D; }} P {{ '0ps' D; '{int(protocol.SHIFT_RISE_NS * 1000)}ps' U; }} }}\n")
+        out.write("      _out { X { '0ps' X; } }\n")
+        out.write("    }\n  }\n")
         out.write('  WaveformTable "capture" {\n')
         out.write(f"    Period '{protocol.CAPTURE_PERIOD_PS}ps';\n")
         out.write("    Waveforms {\n")
@@ -173,6 +180,36 @@ class Writer:
         out.write(f'    V {{ {phase}"clk" = P; }}\n')
         out.write(f'    V {{ {phase}"clk" = P; }}\n')
         out.write("  }\n")
+
+        # Memory procedures: a dead cycle, then pulses 1 to 4, with one axi_phase value a pulse
+        # and the dead cycle repeating the first.
+        pulses = protocol.MEMORY_PULSES
+        out.write('  "capture_memory" {\n')
+        out.write('    W "shift";\n')
+        out.write(f"    C {{ {hold_text} {tied}{unstrobed} }}\n")
+        out.write("    Ann {* dead cycle with scan_en low *}\n")
+        out.write(f'    V {{ "scan_en" = 0; {phase}_pi = #; "clk" = 0; }}\n')
+        out.write(f"    Ann {{* pulses 1 to {pulses} at 10 ns, outputs strobed at 4 ns before pulse {pulses} *}}\n")
+        for _ in range(pulses - 1):
+            out.write(f'    V {{ {phase}"clk" = P; }}\n')
+        out.write(f'    V {{ {phase}_po = #; "clk" = P; }}\n')
+        out.write("  }\n")
+
+        out.write('  "capture_memory_transition" {\n')
+        out.write('    W "shift";\n')
+        out.write(f"    C {{ {hold_text} {tied}{unstrobed} }}\n")
+        out.write("    Ann {* dead cycle with scan_en low *}\n")
+        out.write(f'    V {{ "scan_en" = 0; {phase}_pi = #; "clk" = 0; }}\n')
+        out.write(f"    Ann {{* pulses 1 to {pulses - 2} at 10 ns *}}\n")
+        for _ in range(pulses - 2):
+            out.write(f'    V {{ {phase}"clk" = P; }}\n')
+        out.write('    W "memory_launch";\n')
+        out.write(f"    Ann {{* launch, pulse {pulses - 1}, 10 ns after pulse {pulses - 2} *}}\n")
+        out.write(f'    V {{ {phase}"clk" = P; }}\n')
+        out.write('    W "capture";\n')
+        out.write(f"    Ann {{* capture, pulse {pulses}, 909 ps after the launch *}}\n")
+        out.write(f'    V {{ {phase}"clk" = P; }}\n')
+        out.write("  }\n")
         out.write("}\n\n")
 
     # PATTERNS
@@ -190,7 +227,7 @@ class Writer:
         return items
 
     def body(self, out):
-        counts = {"stuck": 0, "transition": 0}
+        counts = {kind: 0 for kind in protocol.KINDS}
         cycles = len(self.setup)
         time_ns = cycles * protocol.SHIFT_PERIOD_NS
         bits = 0
@@ -212,10 +249,20 @@ class Writer:
                           f"_po = {wrap(outputs)}; }}\n")
                 capture_cycles, capture_ns = 1, protocol.SHIFT_PERIOD_NS
                 bits += len(outputs)
-            else:
+            elif pattern.kind == "transition":
                 phase = f'"axi_phase" = {pattern.phase[0] + pattern.phase}; ' if self.has_phase else ""
                 out.write(f'  Call "capture_transition" {{ {phase}_pi = {inputs}; }}\n')
                 capture_cycles, capture_ns = 3, protocol.SHIFT_PERIOD_NS + 2 * protocol.CAPTURE_PERIOD_PS / 1000
+            else:
+                phase = f'"axi_phase" = {pattern.phase[0] + pattern.phase}; ' if self.has_phase else ""
+                strobe = ""
+                if pattern.kind == "memory":
+                    outputs = "".join(SCAN_STROBE[bit] for bit in pattern.outputs)
+                    strobe = f"_po = {wrap(outputs)}; "
+                    bits += len(outputs)
+                out.write(f'  Call "capture_{pattern.kind}" {{ {phase}_pi = {inputs}; {strobe}}}\n')
+                periods = protocol.CAPTURE_CYCLES[pattern.kind]
+                capture_cycles, capture_ns = len(periods), sum(periods) / 1000
             cycles += self.longest + capture_cycles
             time_ns += self.longest * protocol.SHIFT_PERIOD_NS + capture_ns
             bits += 2 * sum(entry["length"] for entry in self.patterns.chains.values()) + len(inputs)
@@ -235,10 +282,13 @@ class Writer:
         body_path = self.args.output.with_name(self.args.output.name + ".body")
         with open(body_path, "w") as body:
             counts, cycles, time_ns, bits = self.body(body)
-        total = counts["stuck"] + counts["transition"]
+        total = sum(counts.values())
+        pulses = protocol.MEMORY_PULSES
         summary = [
             f"{total} patterns: {counts['stuck']} stuck-at with 1 capture cycle, "
-            f"{counts['transition']} transition with 3 (dead cycle, launch, capture)",
+            f"{counts['transition']} transition with 3 (dead cycle, launch, capture), "
+            f"{counts['memory']} memory with {pulses + 1} (dead cycle, {pulses} pulses), "
+            f"{counts['memory_transition']} memory transition with {pulses + 1} (dead cycle, {pulses} pulses)",
             f"test time at 100 MHz shift: {total} x ({self.longest} + capture cycles) "
             f"+ {len(self.setup)} setup + {self.longest} final unload = {cycles} cycles, "
             f"{time_ns / 1e6:.3f} ms",

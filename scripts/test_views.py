@@ -2,12 +2,21 @@
 
 import argparse
 import pathlib
+import re
 import shutil
 import sys
 
 SUMMARY_PREFIXES = ("stuck-at:", "transition:", "transition faults on scan-only", "clock-network",
                     "held storage")
 STIL_EXCERPT_LINES = 160
+
+# Release 1.3's set, from its STIL header (run test-1)
+PREVIOUS_RELEASE = ("1.3", {"stuck": 2090, "transition": 8029, "memory": 0, "memory_transition": 0},
+                    8709209, 86.946, 105.11)
+KIND_PATTERN = re.compile(r"(\d+) patterns: (\d+) stuck-at .*?, (\d+) transition .*?"
+                          r"(?:, (\d+) memory with .*?, (\d+) memory transition with .*)?$")
+TIME_PATTERN = re.compile(r"= (\d+) cycles, ([\d.]+) ms")
+VOLUME_PATTERN = re.compile(r"data volume: \d+ bits \(([\d.]+) MB\)")
 
 
 def fail(message):
@@ -37,6 +46,35 @@ def summary_lines(report, level):
     if not any(line.startswith("total") for line in table):
         fail(f"{report} has a CLASSES section without its total")
     return verdict + picked + [""] + table
+
+
+def pattern_table(stil_lines):
+    """Pattern counts by kind, test time and data volume from the STIL header, beside release 1.3's."""
+    notes = [line.strip()[len("Ann {* "):-len(" *}")] for line in stil_lines[:40] if line.strip().startswith("Ann {*")]
+    found = {}
+    for note in notes:
+        if KIND_PATTERN.search(note):
+            groups = KIND_PATTERN.search(note).groups()
+            found["kinds"] = dict(zip(("stuck", "transition", "memory", "memory_transition"),
+                                      (int(value or 0) for value in groups[1:])))
+            found["total"] = int(groups[0])
+        elif TIME_PATTERN.search(note):
+            cycles, milliseconds = TIME_PATTERN.search(note).groups()
+            found["cycles"], found["ms"] = int(cycles), float(milliseconds)
+        elif VOLUME_PATTERN.search(note):
+            found["mb"] = float(VOLUME_PATTERN.search(note).group(1))
+    if set(found) != {"kinds", "total", "cycles", "ms", "mb"}:
+        fail(f"the STIL header lacks {sorted({'kinds', 'total', 'cycles', 'ms', 'mb'} - set(found))}")
+    if sum(found["kinds"].values()) != found["total"]:
+        fail("the STIL header's pattern counts do not add up")
+    release, kinds, cycles, milliseconds, megabytes = PREVIOUS_RELEASE
+    row = "{:<18} {:>9} {:>11} {:>7} {:>18} {:>11} {:>9} {:>9}"
+    table = ["PATTERNS (test time at 100 MHz shift)",
+             row.format("set", "stuck-at", "transition", "memory", "memory transition", "cycles", "ms", "MB")]
+    table.append(row.format("this set", *(found["kinds"][kind] for kind in kinds), found["cycles"],
+                            f"{found['ms']:.3f}", f"{found['mb']:.2f}"))
+    table.append(row.format(f"release {release}", *kinds.values(), cycles, f"{milliseconds:.3f}", f"{megabytes:.2f}"))
+    return table
 
 
 def main():
@@ -69,10 +107,11 @@ def main():
     text += summary_lines(sources["mcast_top_coverage.rpt"], "mcast_top")
     text += [""]
     text += summary_lines(sources["mcast_tile_coverage.rpt"], "mcast_tile")
-    (args.output / "mcast_top_test_summary.txt").write_text("\n".join(text) + "\n")
-
     # STIL EXCERPT
     stil = sources["mcast_top.stil"].read_text().splitlines()
+    text += [""] + pattern_table(stil)
+    (args.output / "mcast_top_test_summary.txt").write_text("\n".join(text) + "\n")
+
     if not stil or not stil[0].startswith("STIL 1.0"):
         fail(f"{args.stil} does not start with a STIL version statement")
     if not any(line.lstrip().startswith("Pattern ") for line in stil):
