@@ -22,6 +22,7 @@ struct Options {
     int merge_tries = 64, merge_backtracks = 8, retry_backtracks = 1000;
     uint64_t seed = 1;
     long fault_id = -1, pattern = -1;
+    std::map<std::string, int> sample_quota;  // sampler pools given another size
     double podem_seconds = 0;  // no limit when 0
     std::string command_line;
 };
@@ -65,6 +66,12 @@ Options parse_options(int argc, char** argv) {
         else if (option == "--podem-seconds") options.podem_seconds = std::stod(value("--podem-seconds"));
         else if (option == "--id") options.fault_id = std::stol(value("--id"));
         else if (option == "--pattern") options.pattern = std::stol(value("--pattern"));
+        else if (option == "--sample-quota") {
+            std::string item = value("--sample-quota");
+            size_t equal = item.rfind('=');
+            if (equal == std::string::npos) throw AtpgError("--sample-quota takes POOL=COUNT");
+            options.sample_quota[item.substr(0, equal)] = std::stoi(item.substr(equal + 1));
+        }
         else if (option == "--hold") {
             std::string item = value("--hold");
             size_t equal = item.find('=');
@@ -1888,6 +1895,69 @@ std::string fails(const Context& context, const Model& model, const StoredPatter
     return text.empty() ? "-" : text;
 }
 
+// Kind of every pattern in file order, from the pattern lines
+std::vector<std::string> pattern_kinds(const std::string& path) {
+    std::ifstream stream(path);
+    if (!stream) throw AtpgError(path + ": cannot open the patterns");
+    std::vector<std::string> kinds;
+    std::string line;
+    while (std::getline(stream, line)) {
+        if (line.rfind("pattern ", 0) != 0) continue;
+        std::istringstream words(line);
+        std::string word, kind;
+        long index = -1;
+        words >> word >> index >> kind;
+        if (index != (long)kinds.size() || kind.empty()) throw AtpgError(path + ": cannot read '" + line + "'");
+        kinds.push_back(kind);
+    }
+    return kinds;
+}
+
+// Pins of the logic that drives the macros' ce_in, we_in, addr_in and wd_in: the macro pins, the
+// combinational cone behind them and the outputs of the storage and ports that feed it
+std::vector<uint8_t> macro_input_sites(const Context& context) {
+    const Design& design = context.design;
+    std::vector<uint8_t> marked(context.sites.size(), 0), seen(design.net_names.size(), 0);
+    auto site_of = [&](int cell, int pin) {
+        return context.site_index.at(design.cells[cell].name + "/" + design.cells[cell].lib->pins[pin].name);
+    };
+    std::vector<int> nets;
+    for (size_t c = 0; c < design.cells.size(); c++) {
+        const LibCell& lib = *design.cells[c].lib;
+        if (lib.kind != CELL_MACRO) continue;
+        for (int pin : lib.inputs) {
+            const std::string& name = lib.pins[pin].name;
+            if (name.rfind("ce_in", 0) && name.rfind("we_in", 0) && name.rfind("addr_in", 0) && name.rfind("wd_in", 0)) continue;
+            marked[site_of(c, pin)] = 1;
+            if (design.cells[c].nets[pin] >= 0) nets.push_back(design.cells[c].nets[pin]);
+        }
+    }
+    long macro_pins = std::count(marked.begin(), marked.end(), 1);
+    if (!macro_pins) throw AtpgError("sample: no macro input pin found");
+    while (!nets.empty()) {
+        int net = nets.back();
+        nets.pop_back();
+        if (seen[net]) continue;
+        seen[net] = 1;
+        const PinRef& driver = design.driver[net];
+        if (driver.cell == -1) {
+            marked[context.sites.size() - design.ports.size() + driver.pin] = 1;
+            continue;
+        }
+        if (driver.cell < 0) continue;
+        marked[site_of(driver.cell, driver.pin)] = 1;
+        const Cell& cell = design.cells[driver.cell];
+        if (cell.lib->kind != CELL_COMB) continue;
+        for (int pin : cell.lib->inputs) {
+            marked[site_of(driver.cell, pin)] = 1;
+            if (cell.nets[pin] >= 0) nets.push_back(cell.nets[pin]);
+        }
+    }
+    note(format("sample: %ld pins drive the macro inputs, %ld of them at the macros",
+                (long)std::count(marked.begin(), marked.end(), 1), macro_pins));
+    return marked;
+}
+
 int predict(Context& context, bool sample) {
     read_setup(context);
     Model stuck, transition;
@@ -1917,25 +1987,53 @@ int predict(Context& context, bool sample) {
 
     // sampler: each pattern's good machine is checked against the file as well
     std::mt19937_64 random(context.options.sample_seed);
+    auto kinds = pattern_kinds(context.options.patterns);
+    auto macro_inputs = macro_input_sites(context);
     std::map<std::string, std::vector<long>> pools;
+    std::map<std::string, std::map<std::string, std::vector<long>>> proofs;  // UR by proof kind, then model
     for (auto& record : faults) {
         std::string base = record.detail.substr(0, record.detail.find(';'));
         bool stuck_model = record.model == "sa0" || record.model == "sa1";
-        // The bench's slow site holds the clock low through launch as well, so it does not
-        // inject the clock-network model, and those faults stay out of the sample.
         auto site = context.site_index.find(record.site);
-        bool clock = !stuck_model && site != context.site_index.end() && context.clock_site[site->second];
-        if (record.cls == "DT" && !clock) pools[stuck_model ? "stuck DT" : "transition DT"].push_back(record.id);
-        if (stuck_model && (record.cls == "UT" || record.cls == "UB" || record.cls == "UR"))
-            pools["undetectable"].push_back(record.id);
+        if (site == context.site_index.end()) throw AtpgError("sample: no site " + record.site);
+        bool clock = !stuck_model && context.clock_site[site->second];
+        if (record.cls == "DT") {
+            long index = std::stol(base);
+            if (index < 0 || index >= (long)kinds.size()) throw AtpgError(format("sample: fault %ld names pattern %ld", record.id, index));
+            bool memory = kinds[index].rfind("memory", 0) == 0;
+            bool region = context.sites[site->second].unit == "u_reader" || macro_inputs[site->second];
+            if (clock && context.clock_flops[site->second].size() > 1) pools["clock-network transition DT in the tree"].push_back(record.id);
+            else if (clock) pools["clock-network transition DT at one flop"].push_back(record.id);
+            else if (memory && region) pools["memory DT in the reader or macro inputs"].push_back(record.id);
+            else pools[stuck_model ? "stuck DT" : "transition DT"].push_back(record.id);
+        }
+        if (stuck_model && (record.cls == "UT" || record.cls == "UB")) pools[record.cls].push_back(record.id);
+        if (record.cls == "UR") proofs[base.substr(0, base.find(' '))][stuck_model ? "stuck" : "transition"].push_back(record.id);
         if (record.cls == "DC") pools["DC"].push_back(record.id);
     }
-    std::map<std::string, int> wanted{{"stuck DT", 60}, {"transition DT", 25}, {"undetectable", 25}, {"DC", 25}};
+
+    // Each proof kind is sampled from its stuck-at faults, or from its transition faults where it
+    // has too few, since stuck-at-bound proofs exist only for transition faults.
+    const int per_proof = 5;
+    for (const char* kind : {"shared-net", "stuck-at-bound", "search"}) {
+        auto& models = proofs[kind];
+        pools[std::string("UR ") + kind] = (int)models["stuck"].size() >= per_proof ? models["stuck"] : models["transition"];
+    }
+    std::vector<std::pair<std::string, int>> wanted{
+        {"stuck DT", 60}, {"transition DT", 25}, {"DC", 25}, {"memory DT in the reader or macro inputs", 20},
+        {"clock-network transition DT in the tree", 10}, {"clock-network transition DT at one flop", 10}, {"UT", 5}, {"UB", 5}, {"UR shared-net", per_proof},
+        {"UR stuck-at-bound", per_proof}, {"UR search", per_proof}};
+    for (auto& [pool, count] : wanted) {
+        auto quota = context.options.sample_quota.find(pool);
+        if (quota != context.options.sample_quota.end()) count = quota->second;
+    }
+    for (auto& [pool, count] : context.options.sample_quota)
+        if (std::none_of(wanted.begin(), wanted.end(), [&](auto& item) { return item.first == pool; }))
+            throw AtpgError("sample: no pool " + pool);
     std::string path = context.options.out + "/sample.tsv";
     std::ofstream out(path);
     if (!out) throw AtpgError(path + ": cannot write");
-    out << "# generated by " << context.options.command_line << " (sample seed " << context.options.sample_seed
-        << "; clock-network transition faults left out)\n";
+    out << "# generated by " << context.options.command_line << " (sample seed " << context.options.sample_seed << ")\n";
     out << "ID\tMODEL\tSITE\tCLASS\tPATTERN\tFAILS\n";
     int written = 0, mismatches = 0;
     for (auto& [pool, count] : wanted) {
@@ -1951,6 +2049,8 @@ int predict(Context& context, bool sample) {
                 long index = std::stol(base);
                 const StoredPattern& pattern = patterns.at(index);
                 const Model& model = pattern.transition ? transition : stuck;
+                if (fault_for(record).transition != pattern.transition)
+                    throw AtpgError(format("sample: fault %ld and its pattern %ld differ in kind", record.id, index));
                 Fault fault = fault_for(record);
                 text = fails(context, model, pattern, fault);
                 if (text == "-") mismatches++;
@@ -1965,7 +2065,9 @@ int predict(Context& context, bool sample) {
         }
     }
     out.close();
-    note(format("sample: %d faults, seed %d, written to %s", written, context.options.sample_seed, path.c_str()));
+    std::string sizes;
+    for (auto& [pool, count] : wanted) sizes += format("%s%d %s", sizes.empty() ? "" : ", ", count, pool.c_str());
+    note(format("sample: %d faults (%s), seed %d, written to %s", written, sizes.c_str(), context.options.sample_seed, path.c_str()));
     if (mismatches) throw AtpgError(format("sample: %d detected faults show no failure in their pattern", mismatches));
     return 0;
 }
