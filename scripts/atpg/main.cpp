@@ -1896,7 +1896,7 @@ std::string fails(const Context& context, const Model& model, const StoredPatter
 }
 
 // Kind of every pattern in file order, from the pattern lines
-std::vector<std::string> pattern_kinds(const std::string& path) {
+std::vector<std::string> kinds_in_file(const std::string& path) {
     std::ifstream stream(path);
     if (!stream) throw AtpgError(path + ": cannot open the patterns");
     std::vector<std::string> kinds;
@@ -1987,7 +1987,7 @@ int predict(Context& context, bool sample) {
 
     // sampler: each pattern's good machine is checked against the file as well
     std::mt19937_64 random(context.options.sample_seed);
-    auto kinds = pattern_kinds(context.options.patterns);
+    auto kinds = kinds_in_file(context.options.patterns);
     auto macro_inputs = macro_input_sites(context);
     std::map<std::string, std::vector<long>> pools;
     std::map<std::string, std::map<std::string, std::vector<long>>> proofs;  // UR by proof kind, then model
@@ -2008,7 +2008,11 @@ int predict(Context& context, bool sample) {
             else pools[stuck_model ? "stuck DT" : "transition DT"].push_back(record.id);
         }
         if (stuck_model && (record.cls == "UT" || record.cls == "UB")) pools[record.cls].push_back(record.id);
-        if (record.cls == "UR") proofs[base.substr(0, base.find(' '))][stuck_model ? "stuck" : "transition"].push_back(record.id);
+        if (record.cls == "UR") {
+            std::string kind = base.substr(0, base.find(' '));
+            while (!kind.empty() && std::ispunct((unsigned char)kind.back())) kind.pop_back();
+            proofs[kind][stuck_model ? "stuck" : "transition"].push_back(record.id);
+        }
         if (record.cls == "DC") pools["DC"].push_back(record.id);
     }
 
