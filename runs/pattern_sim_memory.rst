@@ -118,9 +118,9 @@ clock-network transition DT behind more than one    10
 flop (buffers, gates, tile clock pins)
 clock-network transition DT at one flop             10
 UT, UB (stuck-at)                                   5 each
-UR by proof kind (``shared-net``, ``stuck-at-bound``, 5 each
-``search``), stuck-at where the kind has 5, else
-transition
+UR by proof kind (``shared-net``,                   5 each
+``stuck-at-bound``, ``search``), stuck-at where
+the kind has 5, else transition
 =================================================== ======
 
 The cone behind the macro inputs is traced back through combinational cells
@@ -148,12 +148,16 @@ Command                                                         Result          
                                                                 5899543, 15,542,784 words deposited in each run
 ``make pattern-sim PATTERN_FIRST=10119 PATTERN_COUNT=475        PASS in both runs: patterns 475 mismatches 0 masked       2 min 21 s
 SHARDS=1 PSIM_JOBS=2``, first memory set                        404785, 729,600 words deposited in each run
+``make pattern-sim SHARDS=4 PSIM_JOBS=4``, first memory set     PASS in both runs: patterns 10594 mismatches 0 masked     18 min 38 s
+                                                                6304328, 16,272,384 words deposited in each run
 ``make pattern-sim-memory-selftest``                            PASS, four cases                                          2 min 35 s
 ``make fault-sample FAULT_JOBS=2``, release 1.3 with            PASS caught 130 of 130, 20 clock-network faults exact     4 min 19 s
 a clock-network sample
-``make fault-sample FAULT_JOBS=2``, first memory set          FAIL caught 149 of 150: every memory-pattern and           5 min 6 s
+``make fault-sample FAULT_JOBS=2``, first memory set            FAIL caught 149 of 150: every memory-pattern and          5 min 6 s
                                                                 clock-network fault exact, one DC fault on the
                                                                 wrong chain
+``make fault-sample FAULT_JOBS=2``, six clock-network faults    FAIL caught 5 of 6, one tree fault with 25 fails seen     32 s
+first detected by ``memory_transition`` patterns                as x beside its 4 predicted ones
 ``make pattern-sim-selftest PSIM_JOBS=2``                       PASS, six cases                                           2 min 32 s
 ``make fault-sample-selftest``                                  PASS, good sample 19 of 19, bad sample 15 of 20 with      2 min 21 s
                                                                 defects for exactly the five wrong predictions
@@ -168,10 +172,11 @@ a clock-network sample
    pattern-sim mcast_top (run random): PASS patterns 10119 mismatches 0 masked 5899543 macro words deposited 15542784
 
 Release 1.3's patterns mask every bit that depends on a macro, so both runs
-mask the same bits and pass, as they must. Since the deposit makes each
-pattern independent of what earlier patterns wrote, the memory slice, which
-starts after its own setup, checks those patterns as they would run after
-release 1.3's on the tester.
+mask the same bits and pass, as they must. The first memory set passed both runs whole, and its 475 memory patterns
+passed again as a slice of their own. Since the deposit makes each pattern
+independent of what earlier patterns wrote, the slice, which starts after its
+own setup, checks those patterns as they would run after the others on the
+tester.
 
 The clock-network sample was drawn by the sampler of this work from release
 1.3's fault list, with the memory and UR proof-kind pools set to 0 because
@@ -200,6 +205,26 @@ such faults in release 1.3's list as well). The fault is caught by the chain
 test, so its class holds, but the named chain is wrong. Release 1.3's
 sample drew no such fault. This is left to the ATPG's class code.
 
+No sampled clock-network fault was first detected by a memory pattern, so we
+took four leaf and two tree faults first detected by ``memory_transition``
+patterns and their fails from the ATPG's ``predict``. Five failed exactly at
+pulse 4. The sixth did not:
+
+.. code-block:: text
+
+   1206235  stf  clkbuf_leaf_96_clk/Y  DT  10259
+     DEFECT 29 fails seen, 4 predicted, missing [], extra [15:767 15:768 15:770 16:775 ...]
+     (25 fails seen as x)
+
+Every predicted fail was seen. The 25 extra ones are reader flops behind the
+branch whose value after pulse 3 was unknown, because pulse 3 read a word
+not written in the capture, and whose good value after pulse 4 is known. A
+missed pulse 4 leaves the unknown value in them. The ATPG's missed-pulse
+model lists a flop only when it toggles between two known values, so it
+predicts none of them. On the tester these bits would fail or pass by chance.
+The check keeps them as a defect, and the ATPG should either list them or mask
+them in such patterns.
+
 The UR proof-kind pools were drawn once from a development fault list of the
 new classes (``shared-net:``, ``stuck-at-bound:`` and ``search:``, where the
 sampler drops the colon): 5 UT, 5 UB and 5 of each proof kind, the
@@ -209,8 +234,9 @@ proved here.
 Not checked
 -----------
 
-- The first memory set was simulated only from pattern 10119 on. Its first
-  10,119 patterns equal release 1.3's, which passed both runs.
+- The clock-network pools draw from every clock-network DT fault, and with
+  the first memory set none of the 20 drawn came from a memory pattern. Six
+  were run by hand (above).
 - The macro models of the bench are not changed (they are kept equal to the
   locked copies). An X on ``we_in`` or on an address bit during a write
   leaves the memory unchanged in them, where the protocol treats it as

@@ -247,7 +247,6 @@ class ClockNetwork:
         return False
 
 
-
 def inject(module, fault, directions, cell_name, pin, clock=False):
     """Apply the fault to MODULE at instance pin CELL_NAME/PIN, or at port PIN when CELL_NAME is None."""
     model = fault["model"]
