@@ -150,6 +150,8 @@ Command                                                         Result          
 SHARDS=1 PSIM_JOBS=2``, first memory set                        404785, 729,600 words deposited in each run
 ``make pattern-sim SHARDS=4 PSIM_JOBS=4``, first memory set     PASS in both runs: patterns 10594 mismatches 0 masked     18 min 38 s
                                                                 6304328, 16,272,384 words deposited in each run
+``make pattern-sim PSIM_LEVEL=mcast_tile SHARDS=2``, release    PASS in both runs: patterns 1826 mismatches 0 masked 0,   25 s
+1.3's tile set                                                  no macro, 0 words deposited
 ``make pattern-sim-memory-selftest``                            PASS, four cases                                          2 min 35 s
 ``make fault-sample FAULT_JOBS=2``, release 1.3 with            PASS caught 130 of 130, 20 clock-network faults exact     4 min 19 s
 a clock-network sample
