@@ -174,7 +174,12 @@ first detected by ``memory_transition`` patterns                as x beside its 
    pattern-sim mcast_top (run random): PASS patterns 10119 mismatches 0 masked 5899543 macro words deposited 15542784
 
 Release 1.3's patterns mask every bit that depends on a macro, so both runs
-mask the same bits and pass, as they must. The first memory set passed both runs whole, and its 475 memory patterns
+mask the same bits and pass, as they must. The bench was still being changed
+while that run went on (the clock-network window was added, which does
+nothing without an injected fault), so its random run may have compiled a
+later bench than its unknown run. The run of the whole first memory set,
+whose first 10,119 patterns are release 1.3's, was made on the committed
+bench in both runs, after every other change to it. The first memory set passed both runs whole, and its 475 memory patterns
 passed again as a slice of their own. Since the deposit makes each pattern
 independent of what earlier patterns wrote, the slice, which starts after its
 own setup, checks those patterns as they would run after the others on the
