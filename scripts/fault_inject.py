@@ -42,7 +42,10 @@ def read_sample(path):
         if fault_class == "DT":
             if not pattern.isdigit():
                 raise FaultError(f"{path}:{number}: DT fault {identifier} names no pattern")
-            fault["predicted"] = parse_fails(fails, path, number)
+            fault["possible"] = {}
+            fault["predicted"] = parse_fails(fails, path, number, fault["possible"])
+            if not fault["predicted"]:
+                raise FaultError(f"{path}:{number}: DT fault {identifier} has no sure fail")
         elif fault_class == "DC":
             if model not in ("sa0", "sa1"):
                 raise FaultError(f"{path}:{number}: DC fault {identifier} is not a stuck-at fault")
@@ -58,17 +61,22 @@ def read_sample(path):
     return faults
 
 
-def parse_fails(text, path, number):
-    """{(chain, index) or ('out', name): good value}."""
+def parse_fails(text, path, number, possible=None):
+    """{(chain, index) or ('out', name): good value}. A fail marked ':u' has an unknown
+    faulty value and goes into possible instead."""
     predicted = {}
     for item in re.split(r"[,;\s]+", text.strip()):
         if not item or item == "-":
             continue
         parts = item.split(":")
+        target = predicted
+        if len(parts) == 4 and parts[3] == "u" and possible is not None:
+            target = possible
+            parts = parts[:3]
         if len(parts) == 3 and parts[0] == "out" and parts[2] in ("0", "1", "X"):
-            predicted[("out", parts[1])] = parts[2]
+            target[("out", parts[1])] = parts[2]
         elif len(parts) == 3 and parts[0].isdigit() and parts[1].isdigit() and parts[2] in ("0", "1", "X"):
-            predicted[(int(parts[0]), int(parts[1]))] = parts[2]
+            target[(int(parts[0]), int(parts[1]))] = parts[2]
         else:
             raise FaultError(f"{path}:{number}: cannot read fail '{item}'")
     return predicted
@@ -364,7 +372,7 @@ def prepare(args):
         for old in directory.glob("*"):
             old.unlink()
         kind = {"DT": "pattern", "DC": "chain"}.get(fault["class"], "none")
-        record = {"fault": {key: value for key, value in fault.items() if key not in ("predicted",)},
+        record = {"fault": {key: value for key, value in fault.items() if key not in ("predicted", "possible")},
                   "netlist": str(args.netlist), "module": args.module, "tile_netlist": str(args.tile_netlist),
                   "tile_module": args.tile_module, "models": [str(path) for path in args.models]}
         if kind == "pattern" and fault["model"] in ("str", "stf"):
@@ -475,8 +483,11 @@ def judge(directory, fault, record):
     notes = list(record.get("notes", []))
     if storage:
         notes.append(f"{storage} setup constants changed")
+    possible = set(fault.get("possible", {}))
     missing = sorted(set(predicted) - set(seen), key=str)
-    extra = sorted(set(seen) - set(predicted), key=str)
+    extra = sorted(set(seen) - set(predicted) - possible, key=str)
+    if possible:
+        notes.append(f"{len(set(seen) & possible)} of {len(possible)} fails with an unknown faulty value seen")
     unknown = [key for key, (_, value) in seen.items() if value not in ("0", "1")]
     if unknown:
         notes.append(f"{len(unknown)} fails seen as x")

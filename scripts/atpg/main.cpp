@@ -558,11 +558,64 @@ Structure structure(const Context& context) {
                            design.cells[pin.cell].lib->pins[pin.pin].direction == PIN_OUTPUT;
         if (!flop_output) result.scan_only[site] = 1;
     }
+    // A fault on a scan_en branch stops the shift of every chain below it, so its
+    // chain is the lowest one that the branch reaches, not the first chain.
+    std::map<int, int> gate_chain, path_chain;
+    for (size_t c = 0; c < design.cells.size(); c++)
+        if (scan.chain_of_cell[c] >= 0)
+            for (int gate : context.clocks[c].gates) {
+                auto found = gate_chain.find(gate);
+                if (found == gate_chain.end() || found->second > scan.chain_of_cell[c]) gate_chain[gate] = scan.chain_of_cell[c];
+            }
+    for (size_t i = 0; i < scan.scan_path.size(); i++)
+        if (scan.scan_path[i].cell >= 0) {
+            int key = scan.scan_path[i].cell;
+            auto found = path_chain.find(key);
+            if (found == path_chain.end() || found->second > scan.scan_path_chain[i]) path_chain[key] = scan.scan_path_chain[i];
+        }
+    std::map<int, int> scan_out_chain;
+    for (auto& chain : scan.chains)
+        if (chain.scan_out_port >= 0) scan_out_chain[design.ports[chain.scan_out_port].net] = chain.index;
+    const int none = 1 << 30;
+    std::vector<int> net_chain(design.net_names.size(), -1);
+    std::function<int(int)> chain_below_net;
+    std::function<int(const PinRef&)> chain_below_pin = [&](const PinRef& pin) {
+        if (pin.cell < 0) return pin.pin < (int)design.ports.size() && design.ports[pin.pin].input
+                                   ? chain_below_net(design.ports[pin.pin].net) : none;
+        const Cell& cell = design.cells[pin.cell];
+        if (cell.lib->pins[pin.pin].direction == PIN_OUTPUT)
+            return cell.nets[pin.pin] >= 0 ? chain_below_net(cell.nets[pin.pin]) : none;
+        if (scan.chain_of_cell[pin.cell] >= 0) return scan.chain_of_cell[pin.cell];
+        if (cell.lib->kind == CELL_GATE) {
+            auto found = gate_chain.find(pin.cell);
+            return found == gate_chain.end() ? none : found->second;
+        }
+        int best = none;
+        auto on_path = path_chain.find(pin.cell);
+        if (on_path != path_chain.end()) best = on_path->second;
+        if (cell.lib->kind == CELL_COMB)
+            for (int output : cell.lib->outputs)
+                if (cell.nets[output] >= 0) {
+                    auto port = scan_out_chain.find(cell.nets[output]);
+                    if (port != scan_out_chain.end()) best = std::min(best, port->second);
+                    if (cell.lib->buffer >= 0) best = std::min(best, chain_below_net(cell.nets[output]));
+                }
+        return best;
+    };
+    chain_below_net = [&](int net) {
+        if (net_chain[net] != -1) return net_chain[net];
+        net_chain[net] = none;
+        int best = none;
+        auto port = scan_out_chain.find(net);
+        if (port != scan_out_chain.end()) best = port->second;
+        for (auto& load : design.loads[net]) best = std::min(best, chain_below_pin(load));
+        return net_chain[net] = best;
+    };
     for (size_t i = 0; i < scan.scan_enable_tree.size(); i++) {
         const PinRef& pin = scan.scan_enable_tree[i];
         int site = site_of(pin);
-        int chain = pin.cell >= 0 && scan.chain_of_cell[pin.cell] >= 0 ? scan.chain_of_cell[pin.cell] : 0;
-        mark(site, 1 - scan.scan_enable_shift[i], chain, "scan-enable");
+        int chain = chain_below_pin(pin);
+        if (chain != none) mark(site, 1 - scan.scan_enable_shift[i], chain, "scan-enable");
         result.scan_only[site] = 1;
     }
     for (size_t c = 0; c < design.cells.size(); c++) {
@@ -2204,12 +2257,24 @@ std::string fails(const Context& context, const Model& model, const StoredPatter
     good_simulate(model, words, good);
     FaultScratch scratch;
     std::vector<std::pair<int, Word>> differences;
+    // Bits whose good value is known but whose faulty value is X may fail either way
+    // in a four-state simulation, so they are listed apart and never count as a detection.
+    std::set<int> unknown;
+    auto known = [](const Word& word) { return ((word.one | word.zero) & 1) != 0; };
     if (fault.transition && context.clock_site[fault.site]) {
         auto toggles = capture_toggles(model, good, 1);
-        for (int flop : context.clock_flops[fault.site])
+        for (int flop : context.clock_flops[fault.site]) {
             if (toggles[flop]) differences.push_back({model.captures[flop], Word{1, 0}});
+            else if (!model.first_captures.empty() && known(good[model.captures[flop]]) &&
+                     !known(good[model.first_captures[flop]]))
+                unknown.insert(model.captures[flop]);
+        }
     } else {
         fault_simulate(model, good, 1, fault, scratch, &differences);
+        for (int node : model.observed)
+            if (scratch.stamp.size() == good.size() && scratch.stamp[node] == scratch.current && known(good[node]) &&
+                !known(scratch.faulty[node]))
+                unknown.insert(node);
     }
     std::map<int, std::pair<int, int>> capture_place;
     auto offsets = chain_offsets(context);
@@ -2229,6 +2294,17 @@ std::string fails(const Context& context, const Model& model, const StoredPatter
     for (size_t o = 0; o < model.po_nodes.size(); o++) output_place[model.po_nodes[o]] = o;
     std::vector<std::string> items;
     std::vector<std::pair<std::pair<int, int>, std::string>> sorted;
+    for (int node : unknown) {
+        auto capture = capture_place.find(node);
+        if (capture != capture_place.end()) {
+            auto [chain, k] = capture->second;
+            sorted.push_back({{chain, k}, format("%d:%d:%c:u", chain, k, pattern.unload[chain][k])});
+        }
+        auto output = output_place.find(node);
+        if (output != output_place.end() && pattern.kind % 2 == 0)
+            sorted.push_back({{1 << 30, output->second}, format("out:%s:%c:u", context.design.ports[model.po_ports[output->second]].name.c_str(),
+                                                                 pattern.outputs[output->second])});
+    }
     for (auto& [node, bits] : differences) {
         auto capture = capture_place.find(node);
         if (capture != capture_place.end()) {
@@ -2418,7 +2494,14 @@ int predict(Context& context, bool sample) {
                     throw AtpgError(format("sample: fault %ld and its pattern %ld differ in kind", record.id, index));
                 Fault fault = fault_for(record);
                 text = fails(context, model, pattern, fault);
-                if (text == "-") mismatches++;
+                bool sure = false;
+                for (size_t start = 0; start < text.size();) {
+                    size_t end = text.find(',', start);
+                    if (end == std::string::npos) end = text.size();
+                    if (text != "-" && text.compare(end - 2, 2, ":u") != 0) sure = true;
+                    start = end + 1;
+                }
+                if (!sure) mismatches++;
                 pattern_text = std::to_string(index);
             } else if (record.cls == "DC") {
                 pattern_text = "chain";
