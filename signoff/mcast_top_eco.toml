@@ -846,3 +846,29 @@ build = "python3 tests/cases/test_faults.py plant-sample-fault build/atpg/mcast_
 command = "make pattern-sim PATTERN_FIRST=0 PATTERN_COUNT=100 SHARDS=1 PSIM_JOBS=1"
 says = "pattern-sim mcast_top: FAIL"
 needs = ["build/atpg/mcast_top/patterns.txt", "build/atpg/mcast_top/sample.tsv", "build/psim/cells/asap7_cells.v", "build/top/orfs/results/asap7/mcast_top/base/9_eco.v", "build/tile/orfs/results/asap7/mcast_tile/base/9_eco.v", "build/top/views_eco/mcast_top_chains.txt", "build/tile/views_eco/mcast_tile_chains.txt"]
+
+# Memory patterns: the copy keeps ten patterns of one kind. Macros that OR the
+# write into the old word, and macros whose write enable never acts, must each
+# give mismatches against the ATPG's expected values.
+[[fault]]
+name = "test_memory_or_model"
+build = "python3 tests/cases/test_faults.py keep-kind build/atpg/mcast_top/patterns.txt --kind memory --count 10"
+command = "make pattern-sim PATTERN_FIRST=0 PATTERN_COUNT=10 SHARDS=1 PSIM_JOBS=1 PSIM_MACRO_MODEL=or"
+says = "pattern-sim mcast_top: FAIL"
+needs = ["build/atpg/mcast_top/patterns.txt", "build/top/orfs/results/asap7/mcast_top/base/9_eco.v", "build/tile/orfs/results/asap7/mcast_tile/base/9_eco.v", "build/top/views_eco/mcast_top_chains.txt", "build/tile/views_eco/mcast_tile_chains.txt"]
+
+[[fault]]
+name = "test_memory_write_broken"
+build = "python3 tests/cases/test_faults.py keep-kind build/atpg/mcast_top/patterns.txt --kind memory_transition --count 10"
+command = "make pattern-sim PATTERN_FIRST=0 PATTERN_COUNT=10 SHARDS=1 PSIM_JOBS=1 PSIM_DEFINES=-DMACRO_WRITE_BROKEN"
+says = "pattern-sim mcast_top: FAIL"
+needs = ["build/atpg/mcast_top/patterns.txt", "build/top/orfs/results/asap7/mcast_top/base/9_eco.v", "build/tile/orfs/results/asap7/mcast_tile/base/9_eco.v", "build/top/views_eco/mcast_top_chains.txt", "build/tile/views_eco/mcast_tile_chains.txt"]
+
+# A clock-network fault of the sample, injected as a missed capture pulse,
+# with one of its predicted fails left out.
+[[fault]]
+name = "test_clock_fault_fail_dropped"
+build = "python3 tests/cases/test_faults.py drop-clock-fail build/atpg/mcast_top/sample.tsv"
+command = "make fault-sample FAULT_JOBS=1 FAULT_MINIMUM=0,0,0,0,0"
+says = "fault-sample mcast_top: FAIL"
+needs = ["build/atpg/mcast_top/patterns.txt", "build/atpg/mcast_top/sample.tsv", "build/psim/cells/asap7_cells.v", "build/top/orfs/results/asap7/mcast_top/base/9_eco.v", "build/tile/orfs/results/asap7/mcast_tile/base/9_eco.v", "build/top/orfs/results/asap7/mcast_top/base/scan_chains.tsv", "build/tile/orfs/results/asap7/mcast_tile/base/scan_chains.tsv", "build/top/views_eco/mcast_top_chains.txt", "build/tile/views_eco/mcast_tile_chains.txt"]

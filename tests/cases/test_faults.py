@@ -87,6 +87,56 @@ def plant_sample_fault(args):
     print(f"planted {chosen[1]} at {chosen[2]} (fault {chosen[0]}, detected by pattern {chosen[4]})")
 
 
+# PATTERNS OF ONE KIND
+# Keeps the header and the first patterns of one kind, renumbered from 0, so
+# that a short run reaches them.
+def keep_kind(args):
+    copy = args.patterns.with_suffix(".kept")
+    kept = 0
+    header = True
+    keep = False
+    with args.patterns.open() as source, copy.open("w") as target:
+        for line in source:
+            if line.startswith("pattern "):
+                header = False
+                _, _, kind = line.split()
+                keep = kind == args.kind and kept < args.count
+                if keep:
+                    line = f"pattern {kept} {kind}\n"
+                    kept += 1
+            if header or keep:
+                target.write(line)
+    if kept < args.count:
+        copy.unlink()
+        fail(f"{args.patterns} has {kept} {args.kind} patterns, {args.count} asked")
+    copy.replace(args.patterns)
+    print(f"kept the first {kept} {args.kind} patterns")
+
+
+# CLOCK-NETWORK FAULT WITH A FAIL LEFT OUT
+# Keeps the first clock-network transition fault of the sample (a clock pin
+# or a clock buffer), without its first sure fail.
+def drop_clock_fail(args):
+    lines = args.sample.read_text().splitlines()
+    header = [line for line in lines if line.startswith("#") or line.startswith("ID\t")]
+    for line in lines:
+        row = line.split("\t")
+        if len(row) < 6 or row[3] != "DT" or row[1] not in ("str", "stf"):
+            continue
+        if not (row[2].endswith("/CLK") or "clkbuf" in row[2]):
+            continue
+        fails = row[5].split(",")
+        sure = [index for index, item in enumerate(fails) if not item.endswith(":u")]
+        if len(sure) < 2:
+            continue
+        dropped = fails.pop(sure[0])
+        row[5] = ",".join(fails)
+        args.sample.write_text("\n".join(header + ["\t".join(row)]) + "\n")
+        print(f"fault {row[0]} at {row[2]} kept without its fail {dropped}")
+        return
+    fail(f"no clock-network fault with two sure fails in {args.sample}")
+
+
 def main():
     parser = argparse.ArgumentParser()
     commands = parser.add_subparsers(dest="command", required=True)
@@ -102,9 +152,16 @@ def main():
     planted.add_argument("--tile-netlist", type=pathlib.Path, required=True)
     planted.add_argument("--models", type=pathlib.Path, nargs="+", required=True)
     planted.add_argument("--limit", type=int, default=100)
+    kinds = commands.add_parser("keep-kind")
+    kinds.add_argument("patterns", type=pathlib.Path)
+    kinds.add_argument("--kind", required=True, choices=["stuck", "transition", "memory", "memory_transition"])
+    kinds.add_argument("--count", type=int, default=10)
+    dropped = commands.add_parser("drop-clock-fail")
+    dropped.add_argument("sample", type=pathlib.Path)
     args = parser.parse_args()
     {"flip-expected": flip_expected, "swap-chain-line": swap_chain_line,
-     "plant-sample-fault": plant_sample_fault}[args.command](args)
+     "plant-sample-fault": plant_sample_fault, "keep-kind": keep_kind,
+     "drop-clock-fail": drop_clock_fail}[args.command](args)
 
 
 if __name__ == "__main__":
