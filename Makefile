@@ -103,9 +103,10 @@ signoff-1.1:
 	done; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
 
-# SIGN-OFF OF RELEASE 1.3
+# SIGN-OFF OF RELEASE 1.4
 # Release 1.1 is rebuilt from a clean checkout, then each level's ECO runs on
-# its final database, the tile first. After the top's ECO the production test
+# its final database, the tile first, and the tile's sign-off runs beside the
+# top's ECO. After the top's ECO the production test
 # and the own checks on the ECO netlists run side by side, each into its own
 # log, and the top's sign-off follows, since its planted faults read the
 # patterns. Each step runs even when an earlier one failed, and the target
@@ -123,11 +124,23 @@ RELEASE_LOGS = $(abspath $(BUILD))/release_logs
 .PHONY: checks-eco signoff-eco-level test-and-checks
 signoff:
 	@failed=""; \
-	for step in tile top tile-eco "LEVEL=mcast_tile signoff-eco-level" top-eco test-and-checks "LEVEL=mcast_top signoff-eco-level"; do \
+	for step in tile top tile-eco tile-signoff-and-top-eco test-and-checks "LEVEL=mcast_top signoff-eco-level"; do \
 		echo "== make $$step"; \
 		$(MAKE) --no-print-directory $$step || failed="$$failed [$$step]"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
+
+# The tile's sign-off reads only the tile's results, so it runs beside the
+# top's ECO, into its own log.
+.PHONY: tile-signoff-and-top-eco
+tile-signoff-and-top-eco:
+	@mkdir -p $(RELEASE_LOGS)
+	@$(MAKE) --no-print-directory LEVEL=mcast_tile signoff-eco-level > $(RELEASE_LOGS)/tile-signoff.log 2>&1 & tile_job=$$!; \
+	$(MAKE) --no-print-directory top-eco; top_status=$$?; \
+	wait $$tile_job; tile_status=$$?; \
+	tail -1 $(RELEASE_LOGS)/tile-signoff.log; \
+	echo "tile sign-off exit $$tile_status, top-eco exit $$top_status (tile log in $(RELEASE_LOGS))"; \
+	[ $$tile_status -eq 0 ] && [ $$top_status -eq 0 ]
 
 test-and-checks:
 	@mkdir -p $(RELEASE_LOGS)
