@@ -1,4 +1,5 @@
 #include <algorithm>
+#include <array>
 #include <chrono>
 #include <cstdio>
 #include <cstring>
@@ -90,8 +91,8 @@ void note(const std::string& text) {
 }
 
 // CLASSES
-enum Class : uint8_t { DT, DC, UT, UB, UR, AX, AT, AA, SO, AB, ND, NONE };
-const char* class_names[] = {"DT", "DC", "UT", "UB", "UR", "AX", "AT", "AA", "SO", "AB", "ND", "--"};
+enum Class : uint8_t { DT, DC, UT, UB, UR, AP, AX, AT, AA, SO, AB, ND, NONE };
+const char* class_names[] = {"DT", "DC", "UT", "UB", "UR", "AP", "AX", "AT", "AA", "SO", "AB", "ND", "--"};
 const char* model_names[] = {"sa0", "sa1", "str", "stf"};
 
 struct FaultEntry {
@@ -478,22 +479,6 @@ std::vector<uint8_t> observable_nodes(const Model& model, const std::vector<uint
     return observable;
 }
 
-std::string constant_source(const Model& model, const std::vector<uint8_t>& constants, int node,
-                            const Design& design) {
-    for (int steps = 0; steps < 10000; steps++) {
-        auto label = model.labels.find(node);
-        if (label != model.labels.end()) return label->second;
-        if (model.kind[node] != NODE_GATE || model.fanin_start[node] == model.fanin_start[node + 1]) break;
-        int next = -1;
-        for (int k = model.fanin_start[node]; k < model.fanin_start[node + 1] && next < 0; k++)
-            if (constants[model.fanins[k]] != VALUE_X) next = model.fanins[k];
-        if (next < 0) break;
-        node = next;
-    }
-    int cell = model.node_cell[node];
-    return cell >= 0 ? "cell " + design.cells[cell].name : "constant";
-}
-
 // union-find
 int find(std::vector<int>& parent, int item) {
     while (parent[item] != item) item = parent[item] = parent[parent[item]];
@@ -694,8 +679,9 @@ struct Run {
 };
 
 // A pin that shares its net with another input of the same cell, and whose stuck value leaves
-// every output as it is for every value of the cell's input nets, is redundant. ECO cells with
-// two inputs on one net give many of these, and PODEM aborts on them. Returns the other pin.
+// every output as it is for every value of the cell's input nets, is redundant. Synthesis maps
+// two-input terms onto AO32, OA332 and similar cells with one net on two pins, which gives many
+// of these. Returns the other pin.
 std::string shared_net_redundancy(const Context& context, int site, int stuck) {
     const Site& where = context.sites[site];
     if (where.cell < 0 || where.net < 0) return "";
@@ -705,6 +691,8 @@ std::string shared_net_redundancy(const Context& context, int site, int stuck) {
     std::string other;
     std::vector<int> nets;
     for (int pin : lib.inputs) {
+        // An open input is no net that the enumeration below may share.
+        if (cell.nets[pin] < 0) return "";
         if (pin != where.pin && cell.nets[pin] == where.net) other = lib.pins[pin].name;
         if (std::find(nets.begin(), nets.end(), cell.nets[pin]) == nets.end()) nets.push_back(cell.nets[pin]);
     }
@@ -729,16 +717,168 @@ std::string shared_net_redundancy(const Context& context, int site, int stuck) {
     return other;
 }
 
+// Only a value held for the whole test ties logic: the setup constants, the ports that the tester
+// holds (rst_n, trst_n, tck, tms, tdi), tie cells and netlist constants. clk and scan_en take their
+// capture values in each pattern only, so a site that they fix is untestable under the protocol.
+Class tie_class(const std::string& source) {
+    if (source.rfind("port clk,", 0) == 0 || source.rfind("port scan_en", 0) == 0) return AP;
+    if (source.rfind("port ", 0) == 0) return source.find("held by the test protocol") != std::string::npos ? UT : AP;
+    if (source.rfind("SRAM ", 0) == 0 || source.rfind("undriven ", 0) == 0) return AP;
+    return UT;
+}
+
+// Origin of a constant node. Where several constant inputs hold a gate, one that the whole test
+// holds is named before scan_en or clk.
+std::string tie_source(const Model& model, const std::vector<uint8_t>& constants, int node, const Design& design,
+                       std::map<int, std::string>& memo, int depth = 0) {
+    auto known = memo.find(node);
+    if (known != memo.end()) return known->second;
+    auto label = model.labels.find(node);
+    if (label != model.labels.end()) return memo[node] = label->second;
+    std::string fallback;
+    if (model.kind[node] == NODE_GATE && depth < 400)
+        for (int k = model.fanin_start[node]; k < model.fanin_start[node + 1]; k++) {
+            if (constants[model.fanins[k]] > 1) continue;
+            std::string source = tie_source(model, constants, model.fanins[k], design, memo, depth + 1);
+            if (tie_class(source) == UT) return memo[node] = source;
+            if (fallback.empty()) fallback = source;
+        }
+    if (fallback.empty()) {
+        int cell = model.node_cell[node];
+        fallback = cell >= 0 ? "cell " + design.cells[cell].name : "constant";
+    }
+    return memo[node] = fallback;
+}
+
+// The constant that closes the first gate on the way from a node towards the given nodes.
+std::string blocking_source(const Model& model, const std::vector<uint8_t>& constants, int start,
+                            const std::vector<uint8_t>& toward, const Design& design, std::map<int, std::string>& memo) {
+    std::vector<int> queue{start};
+    std::set<int> seen{start};
+    for (size_t head = 0; head < queue.size() && head < 20000; head++) {
+        int node = queue[head];
+        for (int f = model.fanout_start[node]; f < model.fanout_start[node + 1]; f++) {
+            int next = model.fanouts[f];
+            if (model.kind[next] != NODE_GATE || !toward[next]) continue;
+            int first = model.fanin_start[next], count = model.fanin_start[next + 1] - first;
+            for (int k = 0; k < count; k++) {
+                if (model.fanins[first + k] != node || sensitizable(model, next, k, constants)) continue;
+                std::string found;
+                for (int j = 0; j < count; j++) {
+                    int side = model.fanins[first + j];
+                    if (j == k || constants[side] > 1) continue;
+                    std::string source = format("%d from %s", constants[side],
+                                                tie_source(model, constants, side, design, memo).c_str());
+                    if (found.empty() || tie_class(source.substr(source.find(" from ") + 6)) == UT) found = source;
+                }
+                if (!found.empty()) return found;
+            }
+            if (seen.insert(next).second) queue.push_back(next);
+        }
+    }
+    return "";
+}
+
+// Constants of every capture: as constant_values, with clk left free, since data sees it low only
+// because the capture samples before the pulse.
+std::vector<uint8_t> whole_test_constants(const Model& model) {
+    std::vector<Word> values(model.size);
+    std::vector<uint8_t> result(model.size, VALUE_X);
+    Word local[64];
+    for (int node = 0; node < model.size; node++) {
+        if (model.kind[node] == NODE_INPUT) continue;
+        if (model.kind[node] == NODE_CONST) {
+            auto label = model.labels.find(node);
+            bool per_pattern = label != model.labels.end() && label->second.rfind("port clk,", 0) == 0;
+            uint8_t value = per_pattern ? VALUE_X : model.constant[node];
+            values[node] = value == 1 ? Word{1, 0} : value == 0 ? Word{0, 1} : Word{0, 0};
+        } else {
+            int start = model.fanin_start[node], end = model.fanin_start[node + 1];
+            for (int k = start; k < end; k++) local[k - start] = values[model.fanins[k]];
+            values[node] = run_program(model.programs[model.program[node]], local);
+        }
+        if (values[node].one & 1) result[node] = 1;
+        else if (values[node].zero & 1) result[node] = 0;
+    }
+    return result;
+}
+
 void classify_structure(const Context& context, const Structure& structure, std::vector<FaultEntry>& faults, Run& run,
                         std::vector<uint8_t>& skip_podem) {
     const Model& model = *run.model;
+    const Design& design = context.design;
     auto constants = constant_values(model);
-    std::vector<uint8_t> position_ok, output_position_ok;
+    std::vector<uint8_t> position_ok, output_position_ok, sram_position_ok;
     auto observable = observable_nodes(model, constants, position_ok, model.is_observed);
-    // Transition patterns strobe no output, so a site seen only there is blocked by the protocol.
     std::vector<uint8_t> at_outputs(model.size, 0);
     for (int node : model.last_po_nodes) at_outputs[node] = 1;
     auto output_observable = observable_nodes(model, constants, output_position_ok, at_outputs);
+    std::vector<uint8_t> open_position_ok;
+    auto open_observable = observable_nodes(model, whole_test_constants(model), open_position_ok, model.is_observed);
+
+    // SRAM inputs, with and without the constants
+    std::vector<uint8_t> at_srams(model.size, 0), toward_srams(model.size, 0);
+    for (size_t c = 0; c < design.cells.size(); c++) {
+        if (design.cells[c].lib->kind != CELL_MACRO) continue;
+        for (int pin : design.cells[c].lib->inputs) {
+            int node = model.site_value[model.pin_base[c] + pin];
+            if (node >= 0) at_srams[node] = 1;
+        }
+    }
+    auto sram_observable = observable_nodes(model, constants, sram_position_ok, at_srams);
+    for (int node = model.size - 1; node >= 0; node--) {
+        if (at_srams[node]) toward_srams[node] = 1;
+        if (!toward_srams[node] || model.kind[node] != NODE_GATE) continue;
+        for (int k = model.fanin_start[node]; k < model.fanin_start[node + 1]; k++) toward_srams[model.fanins[k]] = 1;
+    }
+    std::vector<uint8_t> toward_observed(model.size, 0);
+    for (int node = model.size - 1; node >= 0; node--) {
+        if (model.is_observed[node]) toward_observed[node] = 1;
+        if (!toward_observed[node] || model.kind[node] != NODE_GATE) continue;
+        for (int k = model.fanin_start[node]; k < model.fanin_start[node + 1]; k++) toward_observed[model.fanins[k]] = 1;
+    }
+    std::map<int, std::string> memo;
+    // the constant that blocks a site on its way towards the given nodes, empty when none does
+    auto blocked_by = [&](int site, int node, const std::vector<uint8_t>& toward) {
+        std::string source = model.site_stem[site] ? blocking_source(model, constants, node, toward, design, memo) : "";
+        for (int k = model.injection_start[site]; k < model.injection_start[site + 1] && source.empty(); k++) {
+            auto [target, position] = model.injections[k];
+            if (!toward[target]) continue;
+            if (sensitizable(model, target, position, constants)) {
+                source = blocking_source(model, constants, target, toward, design, memo);
+                continue;
+            }
+            int begin = model.fanin_start[target], end = model.fanin_start[target + 1];
+            for (int j = begin; j < end; j++) {
+                if (j - begin == position || constants[model.fanins[j]] > 1) continue;
+                std::string found = format("%d from %s", constants[model.fanins[j]],
+                                           tie_source(model, constants, model.fanins[j], design, memo).c_str());
+                if (source.empty() || tie_class(found.substr(found.find(" from ") + 6)) == UT) source = found;
+            }
+        }
+        return source;
+    };
+    auto reached = [&](int site, int node, const std::vector<uint8_t>& nodes, const std::vector<uint8_t>& positions) {
+        if (model.site_stem[site] && nodes[node]) return true;
+        for (int k = model.injection_start[site]; k < model.injection_start[site + 1]; k++) {
+            auto [target, position] = model.injections[k];
+            if (nodes[target] && positions[model.fanin_start[target] + position]) return true;
+        }
+        return false;
+    };
+
+    // Nodes that can change between launch and capture: the scan states, axi_phase, the unknowns and
+    // what they feed. The other inputs are held through both frames.
+    std::vector<uint8_t> moving(model.size, 0);
+    for (int input : model.state_inputs) moving[model.inputs[input]] = 1;
+    for (int input : model.axi_inputs) moving[model.inputs[input]] = 1;
+    for (int node = 0; node < model.size; node++) {
+        if (model.kind[node] == NODE_CONST && model.constant[node] >= VALUE_X) moving[node] = 1;
+        if (model.kind[node] != NODE_GATE) continue;
+        for (int k = model.fanin_start[node]; k < model.fanin_start[node + 1] && !moving[node]; k++)
+            moving[node] = moving[model.fanins[k]];
+    }
+
     int sites = context.sites.size();
     for (int i = 0; i < 2 * sites; i++) {
         FaultEntry& fault = faults[run.base + i];
@@ -760,22 +900,29 @@ void classify_structure(const Context& context, const Structure& structure, std:
         std::string other = shared_net_redundancy(context, site, stuck);
         if (!other.empty()) {
             fault.cls = UR;
-            fault.detail = "local proof: shares its net with pin " + other + ", and the cell's outputs never change";
+            fault.detail = "shared-net: pin " + other + " is on the same net, and the cell's outputs never change";
             continue;
         }
         uint8_t value = constants[node];
         if (!run.transition && value == stuck) {
-            fault.cls = UT;
-            fault.detail = format("tied %d from %s", value, constant_source(model, constants, node, context.design).c_str());
+            std::string source = tie_source(model, constants, node, design, memo);
+            fault.cls = tie_class(source);
+            fault.detail = format("tied %d from %s", value, source.c_str());
+            if (fault.cls == AP && source.rfind("port clk,", 0) == 0)
+                fault.detail = "data driven from clk, which is low whenever the capture samples it";
             continue;
         }
         if (run.transition) {
+            // A slow-to-rise site must be 0 at launch and 1 in capture, a slow-to-fall one the reverse.
             int first = model.counterpart[node];
-            if (value <= 1 || (first >= 0 && constants[first] <= 1)) {
-                int tied = value <= 1 ? node : first;
-                std::string source = constant_source(model, constants, tied, context.design);
-                fault.cls = UT;
-                fault.detail = format("tied %d from %s", constants[tied], source.c_str());
+            uint8_t launch = first >= 0 ? constants[first] : VALUE_X;
+            bool final_fixed = value == stuck, initial_fixed = launch == 1 - stuck;
+            if (final_fixed || initial_fixed) {
+                int tied = final_fixed ? node : first;
+                std::string source = tie_source(model, constants, tied, design, memo);
+                fault.cls = tie_class(source);
+                fault.detail = format("tied %d from %s, so the site never %s", constants[tied], source.c_str(),
+                                      stuck ? "falls" : "rises");
                 // A clock used as data pulses between launch and capture, which the frames do not show.
                 if (source.rfind("port clk,", 0) == 0) {
                     fault.cls = ND;
@@ -784,34 +931,45 @@ void classify_structure(const Context& context, const Structure& structure, std:
                 continue;
             }
             if (first == node) {
-                fault.cls = UB;
+                fault.cls = AP;
                 fault.detail = "primary input, held through launch and capture by the test protocol";
                 continue;
             }
+            if (!moving[node]) {
+                fault.cls = AP;
+                fault.detail = "driven only from primary inputs, which the test protocol holds through launch and capture";
+                continue;
+            }
         }
-        bool seen = model.site_stem[site] ? observable[node] != 0 : false;
-        for (int k = model.injection_start[site]; k < model.injection_start[site + 1] && !seen; k++) {
-            auto [target, position] = model.injections[k];
-            if (observable[target] && position_ok[model.fanin_start[target] + position])
-                seen = true;
-        }
-        if (!seen) {
+        if (!reached(site, node, observable, position_ok)) {
             if (structure.tap_domain[site] || structure.reaches_tap[site]) {
                 fault.cls = AT;
                 fault.detail = "TAP domain, tck stopped";
-            } else if (structure.reaches_sram[site]) {
+            } else if (run.transition && reached(site, node, output_observable, output_position_ok)) {
+                fault.cls = AP;
+                fault.detail = "observable only at primary outputs, which transition patterns do not strobe";
+            } else if (structure.reaches_sram[site] &&
+                       ((context.sites[site].cell >= 0 && design.cells[context.sites[site].cell].lib->kind == CELL_MACRO) ||
+                        reached(site, node, sram_observable, sram_position_ok))) {
                 fault.cls = AX;
                 fault.detail = "observed only at SRAM inputs";
+            } else if (structure.reaches_sram[site]) {
+                std::string source = blocked_by(site, node, toward_srams);
+                fault.cls = source.empty() ? UB : tie_class(source.substr(source.find(" from ") + 6));
+                fault.detail = source.empty() ? "no sensitizable path to the SRAM inputs under the constants"
+                                              : "blocked from the SRAM inputs by " + source;
+            } else if (reached(site, node, open_observable, open_position_ok)) {
+                fault.cls = AP;
+                fault.detail = "blocked by clk, which is low whenever the capture samples data";
             } else {
-                fault.cls = UB;
-                fault.detail = run.transition ? "no sensitizable path to a captured flop" : "no sensitizable path to an observation point";
-                bool outputs = model.site_stem[site] && output_observable[node];
-                for (int k = model.injection_start[site]; k < model.injection_start[site + 1] && !outputs; k++) {
-                    auto [target, position] = model.injections[k];
-                    outputs = output_observable[target] && output_position_ok[model.fanin_start[target] + position];
-                }
-                if (run.transition && outputs)
-                    fault.detail = "observable only at primary outputs, which transition patterns do not strobe";
+                // A setup constant or a held port that closes the way is named, and the fault is tied by it.
+                std::string source = blocked_by(site, node, toward_observed);
+                Class cls = source.empty() ? UB : tie_class(source.substr(source.find(" from ") + 6));
+                fault.cls = cls == UT ? UT : UB;
+                fault.detail = cls == UT ? "blocked by " + source
+                             : run.transition ? "no sensitizable path to a captured flop"
+                                              : "no sensitizable path to an observation point";
+                if (cls != UT && !source.empty()) fault.detail += ", closed by " + source;
             }
             continue;
         }
@@ -1075,6 +1233,12 @@ void generate(const Context& context, std::vector<FaultEntry>& faults, Run& run,
                 run.seconds_deterministic));
 }
 
+// UR details begin with the kind of proof. The test generator's own words follow a search.
+std::string proof_detail(const FaultEntry& fault) {
+    if (fault.cls != UR || fault.detail.rfind("complete search", 0) != 0) return fault.detail;
+    return "search: " + fault.detail;
+}
+
 // A launch-off-capture test detects the stuck-at fault of the same value at the site in its
 // capture frame, with a state that the launch produced and the outputs unstrobed. A stuck-at
 // fault proven redundant or blocked (UR, UB) therefore proves the transition fault undetectable,
@@ -1087,8 +1251,8 @@ void stuck_at_bounds(std::vector<FaultEntry>& faults, const Run& run) {
         const FaultEntry& stuck = faults[faults[i - run.base].representative];
         if (stuck.cls != UR && stuck.cls != UB && stuck.cls != AX) continue;
         fault.cls = stuck.cls;
-        fault.detail = format("stuck-at %s %s at the site (%s)", model_names[fault.model & 1], class_names[stuck.cls],
-                              stuck.detail.c_str());
+        fault.detail = format("%s%s %s at the site (%s)", stuck.cls == UR ? "stuck-at-bound: " : "stuck-at ",
+                              model_names[fault.model & 1], class_names[stuck.cls], proof_detail(stuck).c_str());
         count++;
     }
     note(format("transition: %ld faults bounded by their stuck-at class", count));
@@ -1268,7 +1432,7 @@ void write_patterns(const Context& context, const std::vector<Run*>& runs, const
 // Transition patterns follow the stuck-at ones in the pattern file.
 std::string fault_detail(const FaultEntry& fault, int transition_offset) {
     if (fault.cls == DT) return std::to_string(fault.pattern + (fault.model >= 2 ? transition_offset : 0));
-    return fault.detail;
+    return proof_detail(fault);
 }
 
 struct Tally {
@@ -1340,6 +1504,9 @@ void write_reports(const Context& context, const std::vector<FaultEntry>& faults
     report << format("transition faults on scan-only pins (SO): %ld (%ld collapsed), excluded from transition test "
                      "coverage, kept in its fault coverage\n",
                      tally[1][0].count[SO], tally[1][1].count[SO]);
+    report << format("faults untestable under the protocol's restrictions on each pattern (AP): stuck-at %ld (%ld "
+                     "collapsed), transition %ld (%ld collapsed), counted against test coverage\n",
+                     tally[0][0].count[AP], tally[0][1].count[AP], tally[1][0].count[AP], tally[1][1].count[AP]);
     std::string missed;
     for (int cls = UT; cls < NONE; cls++)
         if (clock.count[cls]) missed += format("%s%s %ld", missed.empty() ? "" : ", ", class_names[cls], clock.count[cls]);
@@ -1381,6 +1548,46 @@ void write_reports(const Context& context, const std::vector<FaultEntry>& faults
         for (int cls = DT; cls < NONE; cls++) report << format(" %6ld/%-6ld", pair[0].count[cls], pair[1].count[cls]);
         report << "\n";
     }
+
+    // redundancy by unit and kind of proof, and the cells that carry the shared-net proofs
+    const char* proofs[] = {"shared-net", "stuck-at-bound", "search"};
+    std::map<std::string, std::array<long, 6>> proof_units;
+    std::map<std::string, std::array<long, 2>> shared_cells;
+    for (size_t i = 0; i < faults.size(); i++) {
+        const FaultEntry& fault = faults[i];
+        if (fault.cls != UR) continue;
+        const FaultEntry& head = faults[fault.representative];
+        std::string detail = proof_detail(head.cls == UR ? head : fault);
+        int kind = -1;
+        for (int k = 0; k < 3; k++)
+            if (detail.rfind(std::string(proofs[k]) + ":", 0) == 0) kind = k;
+        if (kind < 0) throw AtpgError("UR fault without a kind of proof at " + context.sites[fault.site].name + ": " + detail);
+        int transition = fault.model >= 2;
+        proof_units[context.sites[fault.site].unit][2 * kind + transition]++;
+        if (kind == 0) {
+            std::string cell = context.design.cells[context.sites[fault.site].cell].lib->name;
+            shared_cells[cell.substr(0, cell.find("_ASAP7"))][transition]++;
+        }
+    }
+    report << "\nUR BY PROOF (uncollapsed, stuck-at / transition)\n";
+    report << format("%-28s", "unit");
+    for (const char* proof : proofs) report << format(" %15s", proof);
+    report << "\n";
+    std::array<long, 6> proof_total{};
+    for (auto& [unit, counts] : proof_units) {
+        report << format("%-28s", unit.c_str());
+        for (int k = 0; k < 3; k++) {
+            report << format(" %7ld/%-7ld", counts[2 * k], counts[2 * k + 1]);
+            proof_total[2 * k] += counts[2 * k];
+            proof_total[2 * k + 1] += counts[2 * k + 1];
+        }
+        report << "\n";
+    }
+    report << format("%-28s", "total");
+    for (int k = 0; k < 3; k++) report << format(" %7ld/%-7ld", proof_total[2 * k], proof_total[2 * k + 1]);
+    report << "\n";
+    report << "\nUR SHARED-NET BY CELL (uncollapsed, stuck-at / transition)\n";
+    for (auto& [cell, counts] : shared_cells) report << format("%-28s %7ld/%-7ld\n", cell.c_str(), counts[0], counts[1]);
 
     report << "\nRUN\n";
     for (Run* run : runs)
