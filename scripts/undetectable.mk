@@ -8,6 +8,9 @@ UDCHECK_THREADS ?= 2
 UDCHECK_BUDGET ?= 900
 UDCHECK_ATPG_DIR = $(abspath $(BUILD))/atpg/$(LEVEL)
 UDCHECK_SAMPLE ?= $(UDCHECK_ATPG_DIR)/sample.tsv
+# faults added from the fault list for each class, model, kind of proof and clock-network class
+UDCHECK_DRAW ?= 5
+UDCHECK_DRAW_SEED ?= 1
 UDCHECK_SETUP_mcast_top = $(abspath $(BUILD))/psim/test_setup.tsv
 UDCHECK_SETUP_mcast_tile = $(abspath $(BUILD))/atpg/mcast_tile/test_setup.tsv
 UDCHECK_SETUP ?= $(UDCHECK_SETUP_$(LEVEL))
@@ -37,7 +40,8 @@ undetectable-check:
 	@[ -n "$(UDCHECK_DESIGN_$(LEVEL))" ] || { echo "undetectable-check: no design for LEVEL=$(LEVEL)"; exit 1; }
 	mkdir -p $(UDCHECK_DIR)/$(LEVEL)
 	$(UDCHECK) $(UDCHECK_DESIGN_$(LEVEL)) --setup $(UDCHECK_SETUP) --sample $(UDCHECK_SAMPLE) \
-		--faults $(UDCHECK_ATPG_DIR)/faults.tsv --patterns $(UDCHECK_ATPG_DIR)/patterns.txt \
+		--faults $(UDCHECK_ATPG_DIR)/faults.tsv --draw $(UDCHECK_DRAW) --draw-seed $(UDCHECK_DRAW_SEED) \
+		--patterns $(UDCHECK_ATPG_DIR)/patterns.txt \
 		--hold $(UDCHECK_HOLD_$(LEVEL)) --out $(UDCHECK_DIR)/$(LEVEL) --report $(UDCHECK_DIR)/$(LEVEL).rpt \
 		> $(UDCHECK_DIR)/$(LEVEL).log 2>&1; status=$$?; tail -1 $(UDCHECK_DIR)/$(LEVEL).rpt; exit $$status
 
@@ -60,6 +64,19 @@ undetectable-cases:
 		--setup $(UDCHECK_CASES)/small_setup.tsv --sample $(UDCHECK_CASES)/small_sample.tsv \
 		--hold scan_en=0 rst_n=1 --out $(UDCHECK_DIR)/cases/small_all --report $(UDCHECK_DIR)/cases/small_all.rpt \
 		--expect $(UDCHECK_CASES)/small_expected.tsv --prove-all
+	$(UDCHECK) --netlist $(UDCHECK_CASES)/small.v --top small --sub-netlist unit=$(UDCHECK_CASES)/small.v \
+		--chains $(UDCHECK_CASES)/small_chains.tsv --sub-chains unit=$(UDCHECK_CASES)/unit_chains.tsv \
+		--setup $(UDCHECK_CASES)/small_setup.tsv --sample $(UDCHECK_CASES)/small_draw_sample.tsv \
+		--faults $(UDCHECK_CASES)/small_faults.tsv --draw 5 \
+		--hold scan_en=0 rst_n=1 --out $(UDCHECK_DIR)/cases/small_draw --report $(UDCHECK_DIR)/cases/small_draw.rpt \
+		--expect $(UDCHECK_CASES)/small_draw_expected.tsv
+	# a redundancy claim that names no kind of proof must stop the draw
+	! $(UDCHECK) --netlist $(UDCHECK_CASES)/small.v --top small --sub-netlist unit=$(UDCHECK_CASES)/small.v \
+		--chains $(UDCHECK_CASES)/small_chains.tsv --sub-chains unit=$(UDCHECK_CASES)/unit_chains.tsv \
+		--setup $(UDCHECK_CASES)/small_setup.tsv --sample $(UDCHECK_CASES)/small_draw_sample.tsv \
+		--faults $(UDCHECK_CASES)/small_faults_unparsed.tsv --draw 5 \
+		--hold scan_en=0 rst_n=1 --out $(UDCHECK_DIR)/cases/small_unparsed --report $(UDCHECK_DIR)/cases/small_unparsed.rpt
+	grep -q "names no kind of proof" $(UDCHECK_DIR)/cases/small_unparsed.rpt
 
 undetectable-cases-tile:
 	mkdir -p $(UDCHECK_DIR)/cases

@@ -2,6 +2,7 @@
 import argparse
 import concurrent.futures
 import pathlib
+import random
 import re
 import subprocess
 import sys
@@ -439,6 +440,41 @@ class Design:
         return value
 
 
+    def clock_network(self, clock):
+        """Nets and input pins from the clock port through buffers, inverters and clock gates to the clock pins of
+        storage and macros."""
+        nets, pins = {clock}, set()
+        pending = [clock]
+        while pending:
+            net = pending.pop()
+            for name, pin in self.readers.get(net, []):
+                instance = self.instances[name]
+                through = []
+                if instance.kind == "alias":
+                    through = ["Y"]
+                elif instance.kind == "macro":
+                    if pin.lower() == "clk":
+                        pins.add((name, pin))
+                    continue
+                else:
+                    cell = self.cells[instance.cell]
+                    if cell.storage and pin in cell.support.get("CAP_C", ()):
+                        pins.add((name, pin))
+                    if len(cell.inputs) == 1 and not cell.storage:
+                        through = cell.outputs
+                    elif cell.storage and pin in cell.support.get("CAP_C", ()):
+                        through = [out for out in cell.outputs if pin in cell.support[out]]
+                if not through:
+                    continue
+                pins.add((name, pin))
+                for out in through:
+                    following = instance.pins.get(out)
+                    if following and following not in nets:
+                        nets.add(following)
+                        pending.append(following)
+        return nets, pins
+
+
 # STORAGE CLASSES
 def read_setup(path):
     values = {}
@@ -667,8 +703,9 @@ BLIF_COVERS = {
 
 
 class Miter:
-    def __init__(self, design, cone, plan, model, hold, clock, pulse_inputs):
+    def __init__(self, design, cone, plan, model, hold, clock, pulse_inputs, clock_fault=False):
         self.design = design
+        self.clock_fault = clock_fault
         self.cone = cone
         self.plan = plan
         self.model = model
@@ -708,10 +745,13 @@ class Miter:
         return self.mux(self.gate("and", [self.gate("not", [before]), after]), data, state)
 
     def faulty_value(self, frame):
-        """The stuck value. A slow site keeps its value from before the launch until the capture edge, and then
-        takes its good value, so that the capture edge itself is never delayed."""
+        """The stuck value. A slow data site keeps its value from before the launch until the capture edge, and
+        then takes its good value. A slow clock site misses the capture pulse: it keeps its value from after the
+        launch through the capture edge, so nothing behind it sees that edge."""
         if not self.plan.transition:
             return "1'b" + ("1" if self.model in ("sa1", "stf") else "0")
+        if self.clock_fault:
+            return self.source("g", 2, self.cone.location[3])
         if frame == 3:
             return self.source("g", 3, self.cone.location[3])
         if self.slow is None:
@@ -1018,7 +1058,15 @@ def explain(folder, counterexample):
     return differing, assignment, robust
 
 
-def check_fault(design, fault, hold, clock, pulse_inputs, folder, budget, constants=None):
+def on_clock_network(design, location, network):
+    kind, instance, pin, net = location
+    nets, pins = network
+    if kind in ("input_port", "output_pin"):
+        return net in nets
+    return kind == "input_pin" and (instance.name, pin) in pins
+
+
+def check_fault(design, fault, hold, clock, pulse_inputs, folder, budget, constants=None, network=(set(), set())):
     started = time.time()
     if fault.model not in ("sa0", "sa1", "str", "stf"):
         return "undecided", f"model {fault.model} is not checked", started
@@ -1037,10 +1085,11 @@ def check_fault(design, fault, hold, clock, pulse_inputs, folder, budget, consta
     if held == stuck:
         return "confirmed", f"the site holds {held} under the held ports and the setup constants", started
     folder.mkdir(parents=True, exist_ok=True)
-    miter = Miter(design, cone, plan, fault.model, hold, clock, pulse_inputs)
+    clock_fault = transition and on_clock_network(design, location, network)
+    miter = Miter(design, cone, plan, fault.model, hold, clock, pulse_inputs, clock_fault)
     outputs = miter.write(folder / "miter.blif")
     verdict, detail, counterexample = prove(folder, budget)
-    detail = f"{detail}, {len(outputs)} observation points, {cone.size()} cell frames"
+    detail = f"{detail}, {len(outputs)} observation points, {cone.size()} cell frames" + (", missed capture pulse" if clock_fault else "")
     if verdict == "refuted":
         differing, assignment, robust = explain(folder, counterexample)
         shown = ", ".join(name.replace("diff:", "") for name in differing[:4])
@@ -1073,6 +1122,58 @@ def read_sample(path):
         else:
             skipped += 1
     return faults, skipped, notes
+
+
+PROOF_KINDS = ("shared-net", "stuck-at-bound", "search")
+
+
+def draw_sample(path, count, seed, design, network, taken):
+    """At least count faults of each undetectable class for each fault model, of each kind of redundancy proof and
+    of the clock network's transition faults, drawn from the fault list. A UR line whose detail names no kind of
+    proof stops the check."""
+    pools = {}
+    with open(path) as lines:
+        for number, line in enumerate(lines, 1):
+            fields = line.rstrip("\n").split("\t")
+            if number == 1 and fields[0] == "ID":
+                continue
+            if len(fields) < 5:
+                raise CheckError(f"faults {path}:{number}: cannot read the line")
+            ident, model, site, fault_class, detail = fields[:5]
+            if fault_class not in CHECKED_CLASSES:
+                continue
+            stuck = model in ("sa0", "sa1")
+            keys = [("stuck-at" if stuck else "transition") + " " + fault_class]
+            if fault_class == "UR":
+                kind = detail.split(";")[0].split(":")[0]
+                if kind not in PROOF_KINDS:
+                    raise CheckError(f"faults {path}:{number}: UR detail names no kind of proof: {detail}")
+                keys.append("UR " + kind)
+            if not stuck:
+                try:
+                    clock = on_clock_network(design, locate(design, site), network)
+                except CheckError:
+                    clock = False
+                if clock:
+                    keys.append("clock-network " + fault_class)
+            for key in keys:
+                pools.setdefault(key, []).append(Fault(ident, model, site, fault_class))
+    for key in ["stuck-at " + name for name in CHECKED_CLASSES] + ["transition " + name for name in CHECKED_CLASSES] \
+            + ["UR " + kind for kind in PROOF_KINDS]:
+        pools.setdefault(key, [])
+    generator = random.Random(seed)
+    chosen, counts = [], {}
+    have = {fault.ident for fault in taken}
+    for key in sorted(pools):
+        pool = pools[key]
+        already = [fault for fault in pool if fault.ident in have]
+        fresh = [fault for fault in pool if fault.ident not in have]
+        picked = generator.sample(fresh, min(len(fresh), max(0, count - len(already))))
+        for fault in picked:
+            have.add(fault.ident)
+        chosen += picked
+        counts[key] = (len(already) + len(picked), len(pool))
+    return chosen, counts
 
 
 def read_details(path, wanted):
@@ -1146,6 +1247,9 @@ def main():
     parser.add_argument("--budget", type=int, default=600, help="seconds for each proof")
     parser.add_argument("--expect", help="expected verdict of each ID, for the small cases")
     parser.add_argument("--prove-all", action="store_true", help="prove tied sites by equivalence too")
+    parser.add_argument("--draw", type=int, default=0, metavar="N",
+                        help="add N faults of each class, model, kind of proof and clock-network class from --faults")
+    parser.add_argument("--draw-seed", type=int, default=1)
     parser.add_argument("--compare-cells", action="store_true", help="compare the reading of the cell models with Yosys's")
     args = parser.parse_args()
 
@@ -1201,6 +1305,13 @@ def main():
             raise CheckError(f"outputs: {len(design.observed_outputs - strobed)} observed here and not strobed by "
                              f"{args.patterns}, {len(strobed - design.observed_outputs)} the other way")
         faults, skipped, notes = read_sample(args.sample)
+        network = design.clock_network(args.clock)
+        strata = {}
+        if args.draw:
+            if not args.faults or not pathlib.Path(args.faults).is_file():
+                raise CheckError("--draw needs the fault list (--faults)")
+            drawn, strata = draw_sample(args.faults, args.draw, args.draw_seed, design, network, faults)
+            faults += drawn
         if not faults:
             raise CheckError(f"sample {args.sample}: no fault of class UT, UB or UR")
         details = read_details(args.faults, {fault.ident for fault in faults})
@@ -1226,7 +1337,8 @@ def main():
     def run(fault):
         folder = args.out / re.sub(r"[^\w.-]", "_", fault.ident)
         try:
-            verdict, detail, begun = check_fault(design, fault, hold, args.clock, pulse_inputs, folder, args.budget, constants)
+            verdict, detail, begun = check_fault(design, fault, hold, args.clock, pulse_inputs, folder, args.budget, constants,
+                                                 network)
         except Exception as error:
             return fault, "undecided", f"check could not run: {type(error).__name__} {error}", 0.0
         return fault, verdict, detail, time.time() - begun
@@ -1250,7 +1362,12 @@ def main():
         f"# undriven nets, free: {len(design.undriven)}",
         "# held by propagation: " + (f"{len(constants)} nets" if constants else "not used (--prove-all)")
         + "".join(f"; {port} at {len(names)} instances" for port, names in sorted(tile_ports.items())),
+        f"# clock network: {len(network[0])} nets, {len(network[1])} pins; a transition fault there misses the capture pulse",
     ] + [f"# sample: {note}" for note in notes]
+    if strata:
+        header.append(f"# drawn from {args.faults} with seed {args.draw_seed}, at least {args.draw} of each group where "
+                      "the list has them (checked of listed):")
+        header += [f"#   {key}: {have} of {listed}" for key, (have, listed) in sorted(strata.items())]
     body = ["# ID\tMODEL\tSITE\tCLASS\tVERDICT\tSECONDS\tATPG_DETAIL\tDETAIL"]
     for fault, verdict, detail, seconds in results:
         body.append("\t".join([fault.ident, fault.model, fault.site, fault.fault_class, verdict,

@@ -13,7 +13,7 @@ module unit (clk, se, si, i, k, so);
  SDFHx1_ASAP7_75t_R r_u (.CLK(clk), .D(ki), .SE(se), .SI(si), .QN(so));
 endmodule
 
-module small (clk, rst_n, scan_en, a, b, c, en, scan_in, scan_out, y, z);
+module small (clk, rst_n, scan_en, a, b, c, en, scan_in, scan_out, y, z, w);
  input clk;
  input rst_n;
  input scan_en;
@@ -25,6 +25,7 @@ module small (clk, rst_n, scan_en, a, b, c, en, scan_in, scan_out, y, z);
  output scan_out;
  output y;
  output z;
+ output w;
 
  wire na, ab, nac, bc, f;
  wire one, zero, ta;
@@ -76,4 +77,6 @@ module small (clk, rst_n, scan_en, a, b, c, en, scan_in, scan_out, y, z);
 
  DFFHQNx1_ASAP7_75t_R u_unknown (.CLK(clk), .D(rst_n), .QN(unknown_qn));
  AND2x2_ASAP7_75t_R u_xand (.A(unknown_qn), .B(c), .Y(z));
+
+ AO32x1_ASAP7_75t_R u_shared (.A1(b), .A2(c), .A3(c), .B1(a), .B2(en), .Y(w));
 endmodule
