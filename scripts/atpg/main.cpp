@@ -813,8 +813,10 @@ void classify_structure(const Context& context, const Structure& structure, std:
     std::vector<uint8_t> at_outputs(model.size, 0);
     for (int node : model.last_po_nodes) at_outputs[node] = 1;
     auto output_observable = observable_nodes(model, constants, output_position_ok, at_outputs);
-    std::vector<uint8_t> open_position_ok;
-    auto open_observable = observable_nodes(model, whole_test_constants(model), open_position_ok, model.is_observed);
+    // Ties and blocks are judged with clk free, so that none rests on clk being low.
+    auto whole = whole_test_constants(model);
+    std::vector<uint8_t> open_position_ok, open_sram_position_ok;
+    auto open_observable = observable_nodes(model, whole, open_position_ok, model.is_observed);
 
     // SRAM inputs, with and without the constants
     std::vector<uint8_t> at_srams(model.size, 0), toward_srams(model.size, 0);
@@ -826,6 +828,7 @@ void classify_structure(const Context& context, const Structure& structure, std:
         }
     }
     auto sram_observable = observable_nodes(model, constants, sram_position_ok, at_srams);
+    auto open_sram_observable = observable_nodes(model, whole, open_sram_position_ok, at_srams);
     for (int node = model.size - 1; node >= 0; node--) {
         if (at_srams[node]) toward_srams[node] = 1;
         if (!toward_srams[node] || model.kind[node] != NODE_GATE) continue;
@@ -840,19 +843,19 @@ void classify_structure(const Context& context, const Structure& structure, std:
     std::map<int, std::string> memo;
     // the constant that blocks a site on its way towards the given nodes, empty when none does
     auto blocked_by = [&](int site, int node, const std::vector<uint8_t>& toward) {
-        std::string source = model.site_stem[site] ? blocking_source(model, constants, node, toward, design, memo) : "";
+        std::string source = model.site_stem[site] ? blocking_source(model, whole, node, toward, design, memo) : "";
         for (int k = model.injection_start[site]; k < model.injection_start[site + 1] && source.empty(); k++) {
             auto [target, position] = model.injections[k];
             if (!toward[target]) continue;
-            if (sensitizable(model, target, position, constants)) {
-                source = blocking_source(model, constants, target, toward, design, memo);
+            if (sensitizable(model, target, position, whole)) {
+                source = blocking_source(model, whole, target, toward, design, memo);
                 continue;
             }
             int begin = model.fanin_start[target], end = model.fanin_start[target + 1];
             for (int j = begin; j < end; j++) {
-                if (j - begin == position || constants[model.fanins[j]] > 1) continue;
-                std::string found = format("%d from %s", constants[model.fanins[j]],
-                                           tie_source(model, constants, model.fanins[j], design, memo).c_str());
+                if (j - begin == position || whole[model.fanins[j]] > 1) continue;
+                std::string found = format("%d from %s", whole[model.fanins[j]],
+                                           tie_source(model, whole, model.fanins[j], design, memo).c_str());
                 if (source.empty() || tie_class(found.substr(found.find(" from ") + 6)) == UT) source = found;
             }
         }
@@ -905,11 +908,14 @@ void classify_structure(const Context& context, const Structure& structure, std:
         }
         uint8_t value = constants[node];
         if (!run.transition && value == stuck) {
-            std::string source = tie_source(model, constants, node, design, memo);
+            if (whole[node] != value) {
+                fault.cls = AP;
+                fault.detail = "data driven from clk, which is low whenever the capture samples it";
+                continue;
+            }
+            std::string source = tie_source(model, whole, node, design, memo);
             fault.cls = tie_class(source);
             fault.detail = format("tied %d from %s", value, source.c_str());
-            if (fault.cls == AP && source.rfind("port clk,", 0) == 0)
-                fault.detail = "data driven from clk, which is low whenever the capture samples it";
             continue;
         }
         if (run.transition) {
@@ -919,12 +925,12 @@ void classify_structure(const Context& context, const Structure& structure, std:
             bool final_fixed = value == stuck, initial_fixed = launch == 1 - stuck;
             if (final_fixed || initial_fixed) {
                 int tied = final_fixed ? node : first;
-                std::string source = tie_source(model, constants, tied, design, memo);
+                std::string source = tie_source(model, whole, tied, design, memo);
                 fault.cls = tie_class(source);
                 fault.detail = format("tied %d from %s, so the site never %s", constants[tied], source.c_str(),
                                       stuck ? "falls" : "rises");
                 // A clock used as data pulses between launch and capture, which the frames do not show.
-                if (source.rfind("port clk,", 0) == 0) {
+                if (whole[tied] != constants[tied]) {
                     fault.cls = ND;
                     fault.detail = "data driven from clk, which pulses between launch and capture; not modelled";
                 }
@@ -953,6 +959,9 @@ void classify_structure(const Context& context, const Structure& structure, std:
                         reached(site, node, sram_observable, sram_position_ok))) {
                 fault.cls = AX;
                 fault.detail = "observed only at SRAM inputs";
+            } else if (structure.reaches_sram[site] && reached(site, node, open_sram_observable, open_sram_position_ok)) {
+                fault.cls = AP;
+                fault.detail = "blocked from the SRAM inputs by clk, which is low whenever the capture samples data";
             } else if (structure.reaches_sram[site]) {
                 std::string source = blocked_by(site, node, toward_srams);
                 fault.cls = source.empty() ? UB : tie_class(source.substr(source.find(" from ") + 6));
