@@ -60,3 +60,4 @@ mcast_top,eco-lock-top-release,121f4a6,sign-off,38.3,0.0,14.5,,0,101466,"signoff
 mcast_top,test-1,66905a2,production test,,,,,,,"make test-eco on run eco-lock's build, 18 min 7 s: 93 setup constants; ATPG flat top stuck-at TC 96.30% FC 90.80% 2,090 patterns, transition TC 92.93% FC 68.02% 8,029 patterns (605 s, 6 threads); tile 99.77%/99.15%; pattern-sim PASS 10,119 patterns 0 mismatches; fault-sample 110 of 110; undetectable-check 25 of 25; 86.9 ms, 105 MB"
 mcast_tile,v1.3-tile,f7433ed,sign-off,29.6,0.0,14.5,,0,4520,"run v1.3 (make signoff with --release, 110 min 30 s): SIGNOFF PASS mcast_tile_eco as a release run (31 checks, frozen 5/5 with cells_moved 0, record 17/17, faults 12/12); 9_eco DEF equal to run v1.2b's"
 mcast_top,v1.3-top,f7433ed,sign-off,38.3,0.0,14.5,,0,101466,"run v1.3: SIGNOFF PASS mcast_top_eco as a release run (33 checks, frozen 5/5 with cells_moved 0, rebuilt 11/11, goals 15/15, record 31/31, faults 20/20); test-eco and checks-eco pass (production test figures equal run test-1's; scan_en flat setup +2,104.9, hold +107.5 FF); 9_eco DEF equal to run v1.2b's"
+mcast_top,class-4,a940235,production test,,,,,,,"make atpg on release 1.2's netlists, 4 threads, 920 s: stuck-at TC 96.29% 2,090 patterns, transition TC 88.54% 8,053 patterns with 43,448 AP faults counted against it (release 1.3: 96.30%, 92.93%); tile 99.77%/91.29%; undetectable-check 58 of 58 with every class, proof kind and clock class drawn"
