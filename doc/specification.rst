@@ -1183,7 +1183,12 @@ Class        Meaning
 ============ ==============================================================
 DT           detected by a pattern
 DC           detected by the chain test (stuck-at on the scan path)
-UT, UB, UR   proven undetectable: tied, blocked, redundant
+UT, UB, UR   proven undetectable: tied or blocked by a constant of the whole
+             test (setup constants, held ports, tie cells), blocked,
+             redundant
+AP           untestable under a restriction of each pattern: seen only at
+             outputs (transition), launched only by a held input, or tied
+             by ``clk`` low, and counted against test coverage
 AX, AT, AA   untestable: behind an X source, in the TAP domain, an
              ``axi_clk`` to ``axi_clk`` path in a two-pulse sequence
 SO           transition fault on a scan-only pin

@@ -346,4 +346,3 @@ Not checked
 * The patterns of run class-4 were not simulated on the netlist bench. The
   stuck-at set is release 1.3's. The transition set differs by the faults
   that the corrected tie rule leaves to target.
-* The Specification's class table (section Production test) does not yet list AP.
