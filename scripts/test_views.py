@@ -6,8 +6,8 @@ import re
 import shutil
 import sys
 
-SUMMARY_PREFIXES = ("stuck-at:", "transition:", "transition faults on scan-only", "clock-network",
-                    "held storage")
+SUMMARY_PREFIXES = ("stuck-at:", "transition:", "transition faults on scan-only", "faults untestable under the protocol",
+                    "clock-network", "held storage")
 STIL_EXCERPT_LINES = 160
 
 # Release 1.3's set, from its STIL header (run test-1)
@@ -45,7 +45,18 @@ def summary_lines(report, level):
         table.append(line)
     if not any(line.startswith("total") for line in table):
         fail(f"{report} has a CLASSES section without its total")
-    return verdict + picked + [""] + table
+    if not any(line.startswith("faults untestable under the protocol") for line in picked):
+        fail(f"{report} lacks its AP line")
+
+    # The memory-pattern section, without its search times.
+    if "MEMORY PATTERNS" not in lines:
+        fail(f"{report} has no MEMORY PATTERNS section")
+    memory = []
+    for line in lines[lines.index("MEMORY PATTERNS"):]:
+        if not line.strip():
+            break
+        memory.append(re.sub(r", [\d.]+ s search, [\d.]+ s compaction", "", line))
+    return verdict + picked + [""] + table + [""] + memory
 
 
 def pattern_table(stil_lines):

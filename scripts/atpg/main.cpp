@@ -1664,7 +1664,7 @@ struct Tally {
 };
 
 void write_reports(const Context& context, const std::vector<FaultEntry>& faults, const std::vector<Run*>& runs,
-                   const Structure& structure, double seconds) {
+                   const Structure& structure, double seconds, const std::vector<Run*>& memory_runs = {}) {
     const Options& options = context.options;
     std::string faults_path = options.out + "/faults.tsv";
     std::ofstream out(faults_path);
@@ -1695,7 +1695,10 @@ void write_reports(const Context& context, const std::vector<FaultEntry>& faults
         if (fault.representative == (int)i) tally[transition][1].add(fault.cls);
         units[context.sites[fault.site].unit][transition].add(fault.cls);
     }
-    int stuck_patterns = runs[0]->patterns.inputs.size(), transition_patterns = runs[1]->patterns.inputs.size();
+    size_t memory_patterns[2] = {0, 0};
+    for (size_t k = 0; k < memory_runs.size() && k < 2; k++) memory_patterns[k] = memory_runs[k]->patterns.inputs.size();
+    int stuck_patterns = runs[0]->patterns.inputs.size() + memory_patterns[0],
+        transition_patterns = runs[1]->patterns.inputs.size() + memory_patterns[1];
     std::string path = options.out + "/coverage.rpt";
     std::ofstream report(path);
     if (!report) throw AtpgError(path + ": cannot write");
@@ -1708,11 +1711,13 @@ void write_reports(const Context& context, const std::vector<FaultEntry>& faults
         const Tally& collapsed = tally[transition][1];
         const Run& run = *runs[transition];
         report << format("%s: %ld faults (%ld collapsed), detected %ld (%ld collapsed), test coverage %.2f%% (%.2f%% "
-                         "collapsed), fault coverage %.2f%% (%.2f%% collapsed), patterns %zu (%d random, %d deterministic)\n",
+                         "collapsed), fault coverage %.2f%% (%.2f%% collapsed), patterns %zu (%d random, %d deterministic, "
+                         "%zu memory)\n",
                          transition ? "transition" : "stuck-at", all.total, collapsed.total, all.detected(transition),
                          collapsed.detected(transition), all.test_coverage(transition), collapsed.test_coverage(transition),
-                         all.fault_coverage(transition), collapsed.fault_coverage(transition), run.patterns.inputs.size(),
-                         run.random_patterns, run.deterministic_patterns);
+                         all.fault_coverage(transition), collapsed.fault_coverage(transition),
+                         run.patterns.inputs.size() + memory_patterns[transition], run.random_patterns,
+                         run.deterministic_patterns, memory_patterns[transition]);
     }
     report << format("transition faults on scan-only pins (SO): %ld (%ld collapsed), excluded from transition test "
                      "coverage, kept in its fault coverage\n",
@@ -2346,7 +2351,7 @@ int run(Context& context) {
     }
     std::vector<Run*> runs{&stuck_run, &transition_run};
     write_patterns(context, {&stuck_run, &transition_run, &memory_run, &memory_transition_run}, options.out + "/patterns.txt");
-    write_reports(context, faults, runs, structure_info, seconds_since(start_time));
+    write_reports(context, faults, runs, structure_info, seconds_since(start_time), {&memory_run, &memory_transition_run});
     write_memory_report(context, faults, {&memory_run, &memory_transition_run});
     note("written " + options.out + "/patterns.txt, faults.tsv, coverage.rpt");
     return 0;
