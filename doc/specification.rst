@@ -1050,9 +1050,12 @@ Production test
 ~~~~~~~~~~~~~~~
 
 Production patterns test stuck-at faults with one capture pulse and
-transition faults with two, launch-off-capture. Both kinds run after one test
-setup, load and unload the chains the same way at 100 MHz, and differ only in
-the capture cycles. The tester overlaps each unload with the next load.
+transition faults with two, launch-off-capture. Memory patterns add four
+pulses that write the six macros, read them back and capture the read data,
+so that the logic around the macros is tested as well. Every kind runs after
+one test setup, loads and unloads the chains the same way at 100 MHz, and
+differs only in the capture cycles. The tester overlaps each unload with the
+next load.
 
 The test setup (procedure ``test_setup``) is run once, before the first load.
 Its cycles are 10 ns with one ``clk`` pulse each, and ``tck`` runs at 20 ns
@@ -1073,29 +1076,43 @@ set and the TAP does not move.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 43 43
+   :widths: 12 22 22 22 22
 
    * - Step
-     - Stuck-at
-     - Transition (launch-off-capture)
+     - Stuck-at (``capture_stuck``)
+     - Transition (``capture_transition``)
+     - Memory (``capture_memory``)
+     - Memory transition (``capture_memory_transition``)
    * - Load
      - ``scan_en`` high, 858 shifts at 10 ns
+     - the same
+     - the same
      - the same
    * - Set-up
      - ``scan_en`` low, primary inputs at the pattern's values
      - ``scan_en`` low for at least one 10 ns cycle, primary inputs at the
        pattern's values
+     - as for transition
+     - as for transition
    * - Strobe
      - primary outputs, before the pulse
+     - none
+     - primary outputs, before pulse 4
      - none
    * - Pulses
      - one ``clk`` pulse
      - launch and capture pulses 909 ps apart
+     - four pulses 10 ns apart
+     - pulses 1 to 3 10 ns apart, pulse 4 909 ps after pulse 3
    * - ``axi_phase``
      - one value, set before the pulse
      - one value for each pulse, never 1 for both
+     - one value for each pulse
+     - one value for each pulse, never 1 at both pulses 3 and 4
    * - Unload
      - ``scan_en`` high, ``scan_out`` strobed before each of 858 shifts
+     - the same
+     - the same
      - the same
 
 The primary inputs keep their values from the end of the load to the start of
@@ -1161,17 +1178,76 @@ Flops left out of the chains
        - as the setup leaves them
 
 X sources
-  The six macros are not written by the patterns, so their read data is
-  unknown. The pattern generator treats every macro output as X, and a scan
-  cell or output whose expected value depends on one is masked. The TAP and
-  the ``tck``-domain synchronizers are held by the stopped ``tck``. They are
-  constants of the setup, and faults that only they can observe are
-  untestable for that cause.
+  The macros' enables are not gated by ``scan_en``, so every shift writes
+  them at random. At the start of every capture each word and each read
+  register is unknown, and a word is known only after a pulse of the same
+  capture has written it. The pattern generator takes the read data as X
+  unless the model below makes it known, and a scan cell or output whose
+  expected value depends on an X is masked. The TAP and the ``tck``-domain
+  synchronizers are held by the stopped ``tck``. They are constants of the
+  setup, and faults that only they can observe are untestable for that
+  cause.
+
+Memory patterns
+  A memory pattern is a short functional sequence run from the loaded state.
+  The writer's registers drive the macros through ``mcast_sram_mux`` in the
+  first pulses, and the reader's registers capture what the macros return in
+  the later ones, so the write data, address and enable logic and the
+  reader's datapath are both observed at scan cells. Four pulses allow two
+  writes of different data before a read (for example complementary data to
+  two addresses one bit apart), which is needed to see a fault on an
+  address, enable or set-select path at all, since with one write and one
+  read the faulty address is used for both. The set clock gates and
+  ``mcast_sram_mux`` follow the loaded state in every pulse, as in the other
+  kinds.
+
+  Stuck-at memory patterns pulse at 10 ns, where every path is slow. A
+  memory transition pattern launches at pulse 3 and captures at pulse 4,
+  909 ps later, the interval that the capture mode times. Before the launch
+  the read register must hold a known value that differs from the one the
+  launch reads. Since each word is unknown after the load and a write returns
+  the old word, the pattern writes a value and then its complement to one
+  word (pulses 1 and 2, the second returning the first value), reads the word
+  at pulse 3 and captures at pulse 4. Pulses 1 to 3 are 10 ns apart, so
+  ``axi_phase`` may be 1 at any of them, but never at both pulses 3 and 4,
+  which would clock the ``axi_clk`` paths at half their 1.818 ns.
+
+Macro behaviour assumed by the patterns
+  The pattern generator and the pattern simulation use one model of the
+  macros, that of the testbench. At a ``clk`` edge that reaches the macro
+  with ``ce_in`` high, ``rd_out`` takes the word at ``addr_in`` as it was
+  before the edge, also in a write, and a write replaces the word with
+  ``wd_in``. With ``ce_in`` low ``rd_out`` becomes unknown. Without an edge,
+  because the set clock gate is closed, the read register and the words
+  hold. An unknown ``ce_in``, ``we_in`` or address bit makes the generator
+  take the affected words and read data as unknown. The kit's behavioural
+  model of the macros differs: it ORs the written data into the old word and
+  clears the whole array to X on an unknown address or write enable. The OR
+  is a property of that simulation model, not of a memory, so it is not
+  used. Under it no bit could ever be read as a known 0, and no stuck-at
+  fault of the read data would be testable. A tester result that
+  disagrees with the patterns on a bit that a memory pattern reads is first
+  checked against this assumption.
 
 Coverage is counted on the flat top, with the eight tiles read in, and given
 for the tile alone for reference. Test coverage is detected faults over all
 faults less those proven undetectable. Fault coverage is detected faults over
-all faults. The floors are 95% stuck-at and 85% transition test coverage.
+all faults. The floors are 98.0% stuck-at test coverage (95% in
+``u_reader``) and 85% transition test coverage. The transition coverage of
+the paths from the macros' read data to the first storage, tested only by
+memory transition patterns, is reported without a floor.
+
+A fault is proven undetectable only by a constraint that holds for the whole
+test: the setup constants, the held ``rst_n``, ``trst_n``, ``tck``, ``tms``
+and ``tdi``, the netlist's tie cells, and ``scan_en`` at 0 in every capture
+pulse for the scan-only pins. Such a fault is tied, blocked or redundant
+under that constraint, and it leaves the denominator. A restriction that the
+protocol places on each pattern ties nothing. The transition patterns strobe
+no output, the primary inputs are held from the load to the unload, and
+``clk`` is low whenever data is sampled. A fault seen only at an output in a
+transition pattern, needing an input to change between launch and capture,
+or needing ``clk`` high at a sampling edge is therefore untestable under the
+protocol (class AP) and stays in the denominator.
 Stuck-at faults on the scan path count as detected by the chain test. The
 transition faults on scan-only pins (SE and SI of every scan flop, the
 ``scan_en`` tree, the lockup latches and the ``scan_out`` gates) cannot be
@@ -1183,17 +1259,23 @@ Class        Meaning
 ============ ==============================================================
 DT           detected by a pattern
 DC           detected by the chain test (stuck-at on the scan path)
-UT, UB, UR   proven undetectable: tied or blocked by a constant of the whole
-             test (setup constants, held ports, tie cells), blocked,
-             redundant
+UT, UB, UR   proven undetectable under the constants of the whole test
+             (setup constants, held ports, tie cells): tied, blocked,
+             redundant, left out of the denominator
 AP           untestable under a restriction of each pattern: seen only at
-             outputs (transition), launched only by a held input, or tied
-             by ``clk`` low, and counted against test coverage
+             outputs in a transition pattern, launched only by a held
+             input, or needing ``clk`` high while data is sampled, counted
+             against test coverage
 AX, AT, AA   untestable: behind an X source, in the TAP domain, an
              ``axi_clk`` to ``axi_clk`` path in a two-pulse sequence
-SO           transition fault on a scan-only pin
+SO           transition fault on a scan-only pin (left out of transition
+             test coverage)
 AB, ND       aborted, not detected
 ============ ==============================================================
+
+A transition fault on the clock network is modelled as a missed capture
+pulse at the storage behind it, both when patterns are generated and when a
+claim of undetectability is proved.
 
 Memory BIST
 ~~~~~~~~~~~
