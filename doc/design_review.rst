@@ -964,6 +964,124 @@ the top netlist. P1 to P5 were found in the plan and fixed in it.
      - ``make pattern-sim`` (four minutes for 10,119 patterns in eight
        shards in run test-1) and ``make stil``.
 
+Release 1.4 adds memory patterns and counts the classes by the constraint
+behind them. A review of release 1.3's records found R1 to R5 below (P10 to
+P14), and working the plan for release 1.4 through a write, a read and a
+launch from a macro found D1 to D4 (P6 to P9).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 26 7 30 33
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P6
+     - A transition launched by a read has no known value before the
+       launch, since every word and the read register are unknown after
+       the load.
+     - High
+     - The memory transition procedure writes a value and then its
+       complement to one word, the second write returning the first value,
+       reads the word at pulse 3 and captures at pulse 4, 909 ps later.
+     - ``memory_transition`` patterns in run v1.4: 366 patterns, the
+       paths from the macros' read data to the first storage at 33.34%
+       transition test coverage (6.31% without them); the pattern
+       simulation of every such pattern in both runs.
+   * - P7
+     - Two simulations with two initial macro contents do not show that no
+       bit depends on a word left unwritten, because the shift writes the
+       same chain data in both.
+     - High
+     - After the last shift of every load the pattern simulation deposits
+       new contents into every word and read register, X in one run and
+       random values in the other, and both runs must match every unmasked
+       bit.
+     - ``make pattern-sim`` in run v1.4, both runs with 0 mismatches.
+       ``make pattern-sim-memory-selftest``: an unknown read bit expected
+       fails in the X run only (record Pattern simulation of the memory
+       patterns).
+   * - P8
+     - One write and one read cannot detect a fault on an address, enable
+       or set-select path, since the faulty address is used for both.
+     - High
+     - Four pulses allow two writes of different data before the read,
+       and the pattern generator searches with the fault in every pulse.
+       The faults of these paths that stay undetected are reported on a
+       line of their own.
+     - The ATPG's memory cases (``make atpg-tests``) and the coverage
+       report of run v1.4: 92 of 120 stuck-at faults on the macros'
+       ``ce_in``, ``we_in`` and ``addr_in`` pins and 1,520 of 2,196 in the
+       logic that drives them stay undetected, on a line of their own
+       (record Production test of release 1.4).
+   * - P9
+     - The kit's behavioural model of the macros ORs the written data into
+       the old word and the testbench's model overwrites it. Taken for the
+       pattern generator, the kit's model would leave no bit read as a
+       known 0 and predict other values than the pattern simulation.
+     - High
+     - Both use the testbench's model, and the Specification (Production
+       test, Macro behaviour assumed by the patterns) states it as an
+       assumption about the macros, with the difference.
+     - The ATPG's memory case that must fail on an expectation from the
+       OR model, the sign-off fault ``test_memory_or_model``, and the
+       memory self-test's OR-writing macros (492 and 266 mismatches).
+   * - P10
+     - The macro shadow logic is untested. Every macro output is an X
+       source, so 38,681 stuck-at and 47,307 transition faults are AX and
+       ``u_reader`` is at 55% stuck-at test coverage.
+     - High
+     - Memory patterns (RAM-sequential, four pulses).
+     - Run v1.4: stuck-at test coverage 99.25% (96.30% in release 1.3),
+       ``u_reader`` 97.28% (55.07%), stuck-at AX 5,411 (38,681). The 20
+       sampled memory-pattern faults in the reader and the macro input
+       logic failed on exactly their predicted bits.
+   * - P11
+     - Transition faults seen only at an output, which transition patterns
+       do not strobe, and those needing a held input to change, are UB and
+       leave the denominator, although only the protocol's choice for each
+       pattern makes them untestable.
+     - Medium
+     - Class AP, counted against test coverage. UT, UB and UR keep only
+       faults proven under the constants of the whole test.
+     - Run v1.4: 43,448 transition faults in AP, counted against the
+       90.16% transition test coverage (record Fault classes of release
+       1.4).
+   * - P12
+     - Clock-network transition faults are detected as a missed capture
+       pulse but proved undetectable as a slow data change, and the
+       injected sample leaves them out.
+     - Medium
+     - One model, the missed capture pulse, in the pattern generator and
+       the undetectable check. The injected sample holds the site's net
+       through the capture pulse.
+     - ``make undetectable-check`` (clock-network UB and UR drawn and
+       proved under the missed pulse) and ``make fault-sample`` (20 sampled
+       clock-network faults failed on exactly their predicted bits), run
+       v1.4, and the sign-off fault ``test_clock_fault_fail_dropped``.
+   * - P13
+     - UR holds 62,387 stuck-at faults, 5.2% of all, with a cause that
+       cannot account for the count.
+     - Medium
+     - UR is reported by unit and kind of proof, with the redundant logic
+       and the flow step that made it, and the undetectable check samples
+       each kind of proof.
+     - Record Fault classes of release 1.4: 61,422 stuck-at UR from
+       synthesis's repeated inputs on ``AO32x1`` and ``OA332x1``, with the
+       table by unit and proof. The undetectable check draws at least 5 of
+       each proof kind.
+   * - P14
+     - 13,434 aborted transition faults in ``u_root``, ``u_axi_regs`` and
+       the tiles' ECO cells are not analysed.
+     - Medium
+     - The cause is found and fixed in the pattern generator or the faults
+       are listed with it.
+     - Record Fault classes of release 1.4: 48 aborts drawn and checked by
+       group. They stay AB (11,069 transition in run v1.4), with the cause
+       of each group listed.
+
 Requests that meet
 ------------------
 

@@ -647,8 +647,9 @@ writer, and ``make handoff-test`` puts the results into
 File                            Contents
 =============================== ===========================================================
 ``mcast_top.stil``              The patterns in STIL (IEEE 1450-1999), with the procedures
-                                ``test_setup``, ``load_unload``, ``capture_stuck`` and
-                                ``capture_transition``
+                                ``test_setup``, ``load_unload``, ``capture_stuck``,
+                                ``capture_transition``, ``capture_memory`` and
+                                ``capture_memory_transition``
 ``mcast_top_patterns.txt``      The same patterns in the project's text form, one line per
                                 load and unload string
 ``mcast_top_faults.tsv``        Every fault of the flat top with its class
@@ -667,32 +668,39 @@ gives the fault's number, its model (``sa0``, ``sa1``, ``str``, ``stf``),
 its pin, its class and the first pattern that detects it. The classes are
 listed in the Specification, section Production test.
 
-The figures of the set, from run test-1 (``make test-eco`` on release 1.2's
-final netlists, record Production test of release 1.3), which the release run
-v1.3 repeated with an equal fault list and equal patterns:
+The figures of the set, from run test-2 (``make atpg`` at both levels on
+release 1.2's final netlists, record Production test of release 1.4):
 
 =================================== ========================= ======================
 Figure                              Flat top                  Tile alone
 =================================== ========================= ======================
 Faults, each model (collapsed)      1,193,734 (stuck-at       116,692
                                     941,605)
-Stuck-at test and fault coverage    96.30% and 90.80%         99.77% and 93.80%
-Stuck-at patterns                   2,090                     445
-Transition test and fault coverage  92.93% and 68.02%         99.15% and 69.55%
-Transition patterns                 8,029                     1,381
+Stuck-at test and fault coverage    99.25% and 93.59%         99.80% and 93.83%
+Stuck-at patterns                   2,090 and 149 memory      445 and 3 memory
+Transition test and fault coverage  90.16% and 69.25%         91.39% and 69.63%
+Transition patterns                 8,053 and 366 memory      1,358 and 46 memory
 Transition faults on scan-only pins 195,686, outside the      20,126
                                     test coverage
-Test time at 100 MHz shift          10,119 x (858 + 1 or 3)
-                                    + 72 + 858 = 8,709,209
-                                    cycles, 86.9 ms
-Data volume                         840,849,495 bits
-                                    (105.1 MB) of loads,
-                                    expected unloads, inputs
-                                    and strobed outputs
+Faults untestable under the         43,448 transition, 93     7,070 transition
+protocol (AP), inside the test      stuck-at
+coverage
+Test time at 100 MHz shift          9,174,318 cycles,
+                                    91.6 ms
+Data volume                         885,734,526 bits
+                                    (110.7 MB) of loads,
+                                    expected unloads, inputs,
+                                    ``axi_phase`` and strobed
+                                    outputs
 =================================== ========================= ======================
 
-A stuck-at pattern takes one capture cycle and a transition pattern three
-(the dead cycle, launch and capture), and the last unload adds 858 cycles.
+A stuck-at pattern takes one capture cycle, a transition pattern three (the
+dead cycle, launch and capture) and a memory pattern of either kind five (the
+dead cycle and four pulses), and the last unload adds 858 cycles. The memory
+patterns assume that the SRAMs behave as the testbench's models, in which a
+write replaces the word and a read returns the old word (Specification,
+Production test). A tester fail on a bit that a memory pattern reads is first
+checked against that assumption.
 
 Memory BIST
 ~~~~~~~~~~~
