@@ -147,4 +147,15 @@ What stays open
 * The three-valued model is pessimistic where a write strobe or an address bit
   is X, and the stuck-at faults on the macros' ``clk`` pins are not modelled
   in the memory frames.
-* The run takes about 23 minutes on 6 threads, within the 40 minutes allowed.
+* The run takes about 23 minutes on 6 threads.
+
+After the merge
+---------------
+
+The figures above come from the memory patterns alone, on release 1.3's
+classes. With the fault classes of release 1.4 (record Fault classes of
+release 1.4), the corrected tie rule leaves more transition faults to
+target, so the release 1.3 transition set becomes 8,053 patterns, and the
+memory sets become 149 and 366 patterns. Run test-2 gives 99.25% stuck-at
+(``u_reader`` 97.28%), 90.16% transition with AP counted against it, and
+33.34% on the macro read path (record Production test of release 1.4).
