@@ -288,8 +288,9 @@ other stuck-at (89)            8       8         0       0         redundant, se
   buffer's D pins and the root's extraction logic take their data from the
   reader's SRAM read windows, so a launch needs a known SRAM word. These
   faults belong with AX. PODEM aborts before the search with the X sources
-  opened, which the generator runs only after a complete search. The memory
-  patterns of release 1.4 may test some of them.
+  opened, which the generator runs only after a complete search. With the
+  memory patterns (run test-2) the aborted transition faults of ``u_root``
+  fall from 4,288 to 2,712.
 * In ``u_axi_regs`` the check proved for all 8 sampled faults that no test
   exists under the protocol, with ``axi_phase`` never 1 in both pulses. The
   generator gives up on them within 1,000 backtracks.
@@ -335,8 +336,9 @@ on it, and it does:
 Not checked
 -----------
 
-* The ATPG's own sampler (``make atpg-sample``) was not changed. Its
-  undetectable pool is still stuck-at only, and the drawn set covers the rest.
+* The ATPG's own sampler (``make atpg-sample``) was not changed in run
+  class-4. The merged sampler draws 5 UT, 5 UB and 5 of each UR proof kind,
+  and the drawn set covers the rest.
 * The aborted faults were sampled, not all proved. The u_root aborts are
   listed as AB, not AX, until the generator runs its open-X search after an
   abort.

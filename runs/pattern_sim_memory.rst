@@ -232,6 +232,14 @@ predicts none of them. On the tester these bits would fail or pass by chance.
 The check keeps them as a defect, and the ATPG should either list them or mask
 them in such patterns.
 
+Since then the ATPG lists such bits apart, with the suffix ``:u`` (faulty
+value unknown), for every fault. The injected sample accepts either result
+there and still needs every other predicted fail and no fail outside the
+list. The same fault then passed with all 25 bits seen as x (6 of 6 of these
+clock faults caught), and the scan enable faults name the lowest chain below
+their branch. Run test-2 caught 150 of 150, the undetectable check with the
+UR proof kinds confirmed 40 of 40 (record Production test of release 1.4).
+
 The UR proof-kind pools were drawn once from a development fault list of the
 new classes (``shared-net:``, ``stuck-at-bound:`` and ``search:``, where the
 sampler drops the colon): 5 UT, 5 UB and 5 of each proof kind, the
@@ -249,7 +257,6 @@ Not checked
   leaves the memory unchanged in them, where the protocol treats it as
   unknown. The bench can then know a bit that the ATPG masks, which can only
   hide a mismatch, never make one.
-- The undetectable check was not run on a sample with the UR proof kinds.
 - The hand-made memory patterns force flops by name and chain position from
   the chain definitions. Only their effect (known read bits that fail with
   the writes held low) shows that the positions are right.
