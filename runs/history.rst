@@ -5,6 +5,25 @@ This record keeps the status notes of past releases, the full text of the
 open and closed items as they stood at release 1.2, and the rules of the RTL
 freeze. The README keeps the current state in brief.
 
+Release 1.3
+-----------
+
+Release 1.3 was the design for chip integration. It is release 1.2's layout,
+unchanged, with production test: the test protocol, stuck-at and
+launch-off-capture patterns from the project's own ATPG on the flat top,
+every pattern simulated on the final netlists through the TAP and the chains,
+samples of the fault classes checked apart, the STIL, and ``scan_en`` timed
+at the top (record Production test of release 1.3). Its figures come from
+run v1.3, a ``make signoff`` with ``--release`` from a clean clone of commit
+f7433ed, which gives ``SIGNOFF PASS`` for ``mcast_tile_eco`` and
+``mcast_top_eco`` as release runs, passes the production test and the
+project's own checks, and rebuilds both ECO layouts equal to release 1.2's
+(record Run v1.3, the release). The commits after f7433ed change documents,
+run records and the fault self-test's folder only.
+
+Its undetected faults are listed by class and cause in the record Production
+test of release 1.3.
+
 Release 1.2
 -----------
 
