@@ -19,7 +19,9 @@ LEVEL=mcast_top ATPG_THREADS=6``, 1,238 s and 1.7 GB, then ``LEVEL=mcast_tile``)
 1.2's final netlists at the content of commit bfb5d72. Its test summary and
 STIL excerpt are the ones committed in ``views/eco/mcast_top``. The pattern
 simulation, the injected sample and the undetectable check then ran on its
-outputs. Run v1.4, the release run, is in the record Run v1.4, the release.
+outputs. Run v1.4, the release run (record Run v1.4, the release), repeated
+every step with the same results, and its fault lists at both levels equal
+run test-2's byte for byte.
 
 =================================== ============================================= ========
 Step (run test-2)                   Result                                        Time

@@ -62,3 +62,5 @@ mcast_tile,v1.3-tile,f7433ed,sign-off,29.6,0.0,14.5,,0,4520,"run v1.3 (make sign
 mcast_top,v1.3-top,f7433ed,sign-off,38.3,0.0,14.5,,0,101466,"run v1.3: SIGNOFF PASS mcast_top_eco as a release run (33 checks, frozen 5/5 with cells_moved 0, rebuilt 11/11, goals 15/15, record 31/31, faults 20/20); test-eco and checks-eco pass (production test figures equal run test-1's; scan_en flat setup +2,104.9, hold +107.5 FF); 9_eco DEF equal to run v1.2b's"
 mcast_top,class-4,a940235,production test,,,,,,,"make atpg on release 1.2's netlists, 4 threads, 920 s: stuck-at TC 96.29% 2,090 patterns, transition TC 88.54% 8,053 patterns with 43,448 AP faults counted against it (release 1.3: 96.30%, 92.93%); tile 99.77%/91.29%; undetectable-check 58 of 58 with every class, proof kind and clock class drawn"
 mcast_top,test-2,bfb5d72,production test,,,,,,,"make atpg at both levels (6 threads; top 1,238 s, 1.7 GB), atpg-sample, stil and handoff-test on release 1.2's netlists, then pattern-sim, fault-sample and undetectable-check: flat top stuck-at TC 99.25% (u_reader 97.28%) with 149 memory patterns, transition TC 90.16% with 43,448 AP counted against it and 366 memory transition patterns; SRAM read data to first storage 33.34%; tile 99.80%/91.39%; pattern-sim PASS 10,658 patterns 0 mismatches in both runs (X and random SRAM contents); fault-sample 150 of 150; undetectable-check 40 of 40; 91.6 ms, 110.7 MB"
+mcast_tile,v1.4-tile,03b2d65,sign-off,29.6,0.0,14.5,,0,4520,"run v1.4 (make signoff with --release, 120 min 17 s, tile sign-off beside the top's ECO): SIGNOFF PASS mcast_tile_eco as a release run (31 checks, frozen 5/5 with cells_moved 0, record 17/17, faults 12/12); 9_eco DEF equal to run v1.3's"
+mcast_top,v1.4-top,03b2d65,sign-off,38.3,0.0,14.5,,0,101466,"run v1.4: SIGNOFF PASS mcast_top_eco as a release run (33 checks, frozen 5/5 with cells_moved 0, rebuilt 11/11, goals 15/15, record 31/31, faults 23/23); test-eco (ATPG 1,295 s, stuck-at 99.25%, transition 90.16%, pattern-sim 10,658 patterns 0 mismatches in both runs, fault-sample 150 of 150, undetectable-check 40 of 40) and checks-eco pass; fault lists equal run test-2's; 9_eco DEF equal to run v1.3's"
