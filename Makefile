@@ -18,6 +18,7 @@ THREADS ?= 4
 -include scripts/atpg/atpg.mk
 -include scripts/undetectable.mk
 -include tools/patterns.mk
+-include tools/power.mk
 
 .PHONY: help
 help:
