@@ -115,8 +115,17 @@ foreach inst [get_cells *] {
     lappend candidates [list $inst $cell [dict get $lib_area $cell]]
   }
 }
-set start_setup [worst_slack -max]
-set start_hold [worst_slack -min]
+# Endpoints under the guards at the start keep what they had. The others
+# must keep the guards.
+proc endpoint_slacks {side limit} {
+  set slacks [dict create]
+  foreach path [find_timing_paths -path_delay $side -slack_max $limit -group_path_count 100000 -endpoint_path_count 1] {
+    dict set slacks [get_full_name [get_property $path endpoint]] [get_property $path slack]
+  }
+  return $slacks
+}
+set start_setup [endpoint_slacks max $setup_guard]
+set start_hold [endpoint_slacks min $hold_guard]
 puts "power: [llength $candidates] cells with setup slack over $setup_guard ps"
 
 # SIZING
@@ -289,6 +298,7 @@ proc destroy_wires {nets} {
 # Called with incremental global routing open.
 proc place_and_route {movable net_names} {
   global block route_args to
+  set movable [lsort -unique $movable]
   set locked {}
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED" && [$inst getName] ni $movable} {
@@ -304,7 +314,11 @@ proc place_and_route {movable net_names} {
 
   set touched [dict create]
   foreach name $movable {
-    foreach iterm [[$block findInst $name] getITerms] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "power: no instance $name to route"
+    }
+    foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL" && ![$net isSpecial]} {
         dict set touched [$net getName] $net
@@ -363,30 +377,42 @@ place_and_route [concat $resized $restored] [dict keys $removed_nets]
 # changed cell on a path under the setup floor gets its start cell back. A
 # path with no changed cell on it gets its slowest-slewing cell one size up
 # at the same threshold, since that is where the detour lies. The router
-# then runs again, at most twice. Hold under its floor stops the stage.
-set setup_floor [expr {min($start_setup - 1.0, $setup_guard)}]
-set hold_floor [expr {min($start_hold - 1.0, $hold_guard)}]
+# then runs again, at most twice. The setup floor is the guard less what
+# it keeps for rerouting, or the endpoint's start slack where that was
+# lower, and the hold floor the hold guard or the start slack, each less
+# 1 ps. Hold under its floor stops the stage.
 define_process_corner -ext_model_index 0 X
 set spef_file $::env(REPORTS_DIR)/${to}_routed.spef
+proc misses {side limit start} {
+  set missed {}
+  foreach path [find_timing_paths -path_delay $side -slack_max $limit -group_path_count 100000 -endpoint_path_count 1] {
+    set endpoint [get_full_name [get_property $path endpoint]]
+    set floor [expr {[dict exists $start $endpoint] ? min([dict get $start $endpoint], $limit) - 1.0 : $limit - 1.0}]
+    if {[get_property $path slack] < $floor} {
+      lappend missed $path
+    }
+  }
+  return $missed
+}
 for {set round 1} {$round <= 3} {incr round} {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $spef_file
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $spef_file
   }
-  set setup_now [worst_slack -max]
-  set hold_now [worst_slack -min]
-  puts "power: round $round, worst setup [format %.2f $setup_now] ps (floor [format %.2f $setup_floor]), worst hold [format %.2f $hold_now] ps (floor [format %.2f $hold_floor])"
-  if {$hold_now < $hold_floor} {
+  set setup_missed [misses max [expr {$setup_guard - $::env(POWER_ROUTE_ALLOWANCE)}] $start_setup]
+  set hold_missed [misses min $hold_guard $start_hold]
+  puts "power: round $round, [llength $setup_missed] endpoints under their setup floor, [llength $hold_missed] under their hold floor, worst setup [format %.2f [worst_slack -max]] ps, worst hold [format %.2f [worst_slack -min]] ps"
+  if {[llength $hold_missed]} {
     error "power: hold under its floor on the routed change"
   }
-  if {$setup_now >= $setup_floor} break
+  if {![llength $setup_missed]} break
   if {$round == 3} {
     error "power: setup stays under its floor after two rounds"
   }
   set reverted {}
   set upsized {}
-  foreach path [find_timing_paths -path_delay max -slack_max $setup_floor -group_path_count 1000 -endpoint_path_count 1] {
+  foreach path $setup_missed {
     set on_path 0
     set slowest ""
     set slowest_slew 0
@@ -395,6 +421,10 @@ for {set round 1} {$round <= 3} {incr round} {
       if {[get_property $pin direction] ne "output" || [llength [get_cells -quiet -of_objects $pin]] == 0} continue
       set cell [get_cells -of_objects $pin]
       set inst [sta::sta_to_db_inst $cell]
+      if {$inst eq "NULL"} {
+        puts "power: [get_full_name $pin] has no cell in the database"
+        continue
+      }
       set name [$inst getName]
       set master [[$inst getMaster] getName]
       if {[dict exists $start_masters $name] && $master ne [dict get $start_masters $name]} {
@@ -432,7 +462,7 @@ for {set round 1} {$round <= 3} {incr round} {
     puts $report [join [list $name [dict get $start_masters $name] reverted - -] \t]
   }
   foreach name $upsized {
-    puts $report [join [list $name [dict get $start_masters $name] upsized - -] \t]
+    puts $report [join [list $name [[[$block findInst $name] getMaster] getName] upsized - -] \t]
   }
   close $report
   global_route -start_incremental
