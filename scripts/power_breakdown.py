@@ -158,17 +158,17 @@ def read_netlist(path):
             fail(f"{path}: cannot parse '{statement[:80]}'")
         cell, name, ports = match.group(1), unescape(match.group(2)), match.group(3)
         pins = []
-        consumed = 0
         for connection in CONNECTION.finditer(ports):
-            consumed += len(connection.group(0))
-            for token in TOKEN.findall(connection.group(2)):
-                if token in "{},":
-                    continue
-                if "'" in token:
-                    pins.append((connection.group(1), None))
-                else:
-                    pins.append((connection.group(1), unescape(token)))
-        if consumed < len(re.sub(r"[\s,]", "", ports)) * 0.5:
+            inside = connection.group(2).strip()
+            tokens = TOKEN.findall(inside)
+            if "".join(tokens) != re.sub(r"\s+", "", inside) and not any(t.startswith("\\") for t in tokens):
+                fail(f"{path}: cannot parse pin {connection.group(1)} of {name}")
+            nets = [t for t in tokens if t not in "{},"]
+            if len(nets) > 1 and not inside.startswith("{"):
+                fail(f"{path}: cannot parse pin {connection.group(1)} of {name}")
+            for token in nets:
+                pins.append((connection.group(1), None if "'" in token else unescape(token)))
+        if re.sub(r"[\s,]", "", CONNECTION.sub("", ports)):
             fail(f"{path}: cannot parse the connections of {name}")
         netlist.instances[name] = cell
         netlist.connections[name] = pins
