@@ -14,6 +14,7 @@ import json
 import math
 import re
 import sys
+import textwrap
 from collections import defaultdict
 from pathlib import Path
 
@@ -727,12 +728,16 @@ def table(headers, rows, title=None):
     if title:
         lines += [title, "-" * len(title), ""]
     lines.append(rule)
-    lines.append("  ".join(h.ljust(w) for h, w in zip(cells[0], widths)))
+    lines.append("  ".join(h.ljust(w) for h, w in zip(cells[0], widths)).rstrip())
     lines.append(rule)
     for row in cells[1:]:
         lines.append("  ".join(c.ljust(w) for c, w in zip(row, widths)).rstrip())
     lines.append(rule)
     return "\n".join(lines) + "\n"
+
+
+def wrap(text):
+    return textwrap.fill(text, 79, break_on_hyphens=False) + "\n"
 
 
 def mw(value):
@@ -795,7 +800,7 @@ def print_units(b):
             tile_mw = b.blocks.get("mcast_tile", 0.0)
             own_power = own_count * tile_mw
         if unit == "SRAMs":
-            continue
+            own_power = b.figures["macro_power_mw"] - b.blocks.get("mcast_tile", 0.0) * rows["tiles"][0]
         body.append((unit, own_count, mw(own_power), flat_count, mw(flat_power), mw(own_power + flat_power),
                      share(own_power + flat_power, total)))
     out = [table(("unit", "own cells", "own mW", "flat cells", "flat mW", "total mW", "% of block"), body,
@@ -812,8 +817,8 @@ def print_units(b):
     how = defaultdict(int)
     for instance, way in b.assigned_by.items():
         how[way] += 1
-    out.append("Flat cells assigned by their loads: {load}, by their driver: {driver}, "
-               "to no unit (ports only): {ports}.\n".format(load=how["load"], driver=how["driver"], ports=how["ports"]))
+    out.append(wrap("Flat cells assigned by their loads: {load}, by their driver: {driver}, "
+               "to no unit (ports only): {ports}.".format(load=how["load"], driver=how["driver"], ports=how["ports"])))
     return "\n".join(out)
 
 
@@ -849,13 +854,13 @@ def print_kinds(b, effort):
                  f"{sum(r[2] for r in by_family.values()):.1f}"))
     out.append(table(("cell", "smallest of family", "kind", "cells", "total mW", "extra input fF"), body,
                      f"Cells above their family's smallest size on a light load (effort {effort:g})"))
-    out.append(f"A cell counts here when it is larger than the smallest cell of the same function and threshold "
+    out.append(wrap(f"A cell counts here when it is larger than the smallest cell of the same function and threshold "
                f"in the libraries read that the flow lets the repair use (sizes {' and '.join(b.dont_use)} are "
                f"not), and its load (the Liberty capacitance of the pins it drives plus the net's "
                f"extracted wire capacitance) is at most {effort:g} times the largest data-input capacitance of that "
                f"smallest cell, so the smallest cell would drive it at an electrical effort of {effort:g} or less. "
                f"Clock tree cells and clock gates are left out. Extra input fF is what the larger cells add to the "
-               f"nets that drive them.\n")
+               f"nets that drive them."))
     return "\n".join(out)
 
 
@@ -878,10 +883,10 @@ def print_clock(b, volts):
     body.append(("registers", "internal, all pins", count, mw(internal), "", "", ""))
     out = [table(("clock root", "level", "cells", "internal mW", "switching mW", "leakage mW", "total mW"), body,
                  "Clock tree by level")]
-    out.append(f"The registers' {count} clock pins load the leaf nets with {capacitance:.1f} fF; their switching, "
+    out.append(wrap(f"The registers' {count} clock pins load the leaf nets with {capacitance:.1f} fF; their switching, "
                f"0.5 C V^2 times each pin's toggle rate at {volts} V, is part of the leaf buffers' switching power "
                f"above. The registers' internal power includes the energy of their clock pins, which the instance "
-               f"table does not separate.\n")
+               f"table does not separate."))
     body = [(g[0], g[1], f"{g[2]:.3f}", f"{g[3] / 1e6:.2f}", f"{g[4]:.3f}", g[5], mw(g[6])) for g in sorted(gates)]
     out.append(table(("clock gate", "unit", "ENA duty", "ENA toggles/us", "GCLK/CLK toggles", "clock pins", "mW"), body,
                      "Clock gates in the workload"))
@@ -901,9 +906,9 @@ def print_energy(b):
             f"checked in {cycles} cycles' line in {log.relative_to(b.folder)}. Each group is one packet. "
             f"The energy covers the whole window, reset and start-up included.")
     if b.level == "mcast_tile":
-        note += (f" The tile delivers {delivered} of the flits, one {TILES}th, because the workload's masks "
-                 f"address every core.")
-    return out + note + "\n"
+        note += (f" The tile delivers {delivered} of the flits, its share as one of {TILES} tiles, because the "
+                 f"workload's masks address every core.")
+    return out + "\n" + wrap(note.strip())
 
 
 def print_thresholds(b):
