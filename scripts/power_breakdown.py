@@ -1058,6 +1058,12 @@ def compare(args):
             body.append((kind, unit, a[0], b[0], mw(a[1]), mw(b[1]), f"{b[1] - a[1]:+.4f}"))
     out.append(table(("kind", "unit", f"cells {one}", f"cells {two}", f"mW {one}", f"mW {two}", "change mW"), body,
                      "Flat cells by kind and unit"))
+    common = [name for name in second.activity if name in first.activity]
+    moved = [name for name in common
+             if abs(second.activity[name][0] - first.activity[name][0]) > 0.01 * max(first.activity[name][0], 1.0)
+             or abs(second.activity[name][1] - first.activity[name][1]) > 0.01]
+    out.append(wrap(f"Of the {len(common)} pins and ports that both activity tables name, {len(moved)} differ "
+                    f"by more than 1% in toggle rate or by more than 0.01 in duty."))
     print(f"{first.level}: {one} {first.figures['power_mw']:.4f} mW ({first.folder}) against "
           f"{two} {second.figures['power_mw']:.4f} mW ({second.folder})\n")
     print("\n".join(out))
