@@ -1,6 +1,3 @@
-# Leakage by threshold at the slow corner, from a final netlist and the kit's SS Liberty.
-# Run with sta: NETLIST=... TOP=... [MACRO_LIBS="..."] sta -no_init -exit scripts/leakage_ss.tcl
-
 set netlist $::env(NETLIST)
 set top $::env(TOP)
 set platform $::env(FLOW_HOME)/platforms/asap7/lib/NLDM

@@ -1,11 +1,5 @@
 #!/usr/bin/env python3
-"""Break a sign-off power run down by group, unit, cell kind, clock tree level and threshold.
-
-Reads one sign-off output folder (report.json, power/instances.tsv, power/power.tcl,
-activity/activity.tcl, parasitics/TT.spef and the workload's bench log) and the final
-netlist the run was made on, and prints reStructuredText tables. The compare command
-does the same for two runs of one level and prints them side by side.
-"""
+"""Power of a sign-off run by group, unit, cell kind, clock tree level and threshold."""
 
 import argparse
 import fnmatch
