@@ -5,7 +5,6 @@ import argparse
 import fnmatch
 import gzip
 import json
-import math
 import re
 import sys
 import textwrap
@@ -935,20 +934,6 @@ def report(args):
     for part in (print_groups(b), print_units(b), print_kinds(b, args.effort), print_clock(b, volts),
                  print_energy(b), print_thresholds(b)):
         print(part)
-
-
-def delta_rows(names, a, b, columns):
-    body = []
-    for name in names:
-        row_a = a.get(name)
-        row_b = b.get(name)
-        values = [name]
-        for column in columns:
-            values.append(row_a[column] if row_a else 0)
-        for column in columns:
-            values.append(row_b[column] if row_b else 0)
-        body.append(values)
-    return body
 
 
 def change_kind(first, second, before, after):
