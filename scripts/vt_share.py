@@ -49,38 +49,43 @@ def statements(path, top):
         fail(f"{path}: no module {top}")
 
 
+def tally(path, top, macro_names):
+    flavours = Counter()
+    macros = Counter()
+    physical = 0
+    for statement in statements(path, top):
+        if DECLARATION.match(statement):
+            continue
+        match = INSTANCE.match(statement)
+        if not match:
+            fail(f"{path}: unparsed statement: {statement[:60]}")
+        master = match.group(1)
+        if master in macro_names:
+            macros[master] += 1
+            continue
+        cell = CELL.match(master)
+        if not cell:
+            fail(f"{path}: {master} is neither an ASAP7 cell nor a listed macro")
+        if cell.group(1).startswith(PHYSICAL):
+            physical += 1
+            continue
+        flavours[cell.group(2)] += 1
+    if sum(flavours.values()) == 0:
+        fail(f"{path}: no cells counted in {top}")
+    return flavours, macros, physical
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("netlist")
     parser.add_argument("--top", required=True)
     parser.add_argument("--macro", action="append", default=[], help="master that is a macro, not a cell")
     parser.add_argument("--limit", type=float, default=32.0, help="largest SLVT share in percent")
+    parser.add_argument("--reference", help="netlist whose SLVT cell count this one must not exceed")
     arguments = parser.parse_args()
 
-    flavours = Counter()
-    macros = Counter()
-    physical = 0
-    for statement in statements(arguments.netlist, arguments.top):
-        if DECLARATION.match(statement):
-            continue
-        match = INSTANCE.match(statement)
-        if not match:
-            fail(f"{arguments.netlist}: unparsed statement: {statement[:60]}")
-        master = match.group(1)
-        if master in arguments.macro:
-            macros[master] += 1
-            continue
-        cell = CELL.match(master)
-        if not cell:
-            fail(f"{arguments.netlist}: {master} is neither an ASAP7 cell nor a listed macro")
-        if cell.group(1).startswith(PHYSICAL):
-            physical += 1
-            continue
-        flavours[cell.group(2)] += 1
-
+    flavours, macros, physical = tally(arguments.netlist, arguments.top, arguments.macro)
     total = sum(flavours.values())
-    if total == 0:
-        fail(f"{arguments.netlist}: no cells counted in {arguments.top}")
 
     print(f"vt_share: {arguments.top} from {arguments.netlist}")
     print(f"{'flavour':<8} {'cells':>8} {'share':>7}")
@@ -94,6 +99,15 @@ def main():
     if share > arguments.limit:
         fail(f"{arguments.top} SLVT share {share:.1f}% is over {arguments.limit:g}%")
     print(f"vt_share: ok {arguments.top} SLVT share {share:.1f}%, at most {arguments.limit:g}%")
+
+    # A count rather than a share, since removed buffers shrink the total
+    if arguments.reference:
+        reference, _, _ = tally(arguments.reference, arguments.top, arguments.macro)
+        if flavours["SL"] > reference["SL"]:
+            fail(f"{arguments.top} has more SLVT cells than {arguments.reference}: "
+                 f"{flavours['SL']} against {reference['SL']}")
+        print(f"vt_share: ok {arguments.top} SLVT cells {flavours['SL']}, "
+              f"at most the {reference['SL']} of {arguments.reference}")
 
 
 if __name__ == "__main__":

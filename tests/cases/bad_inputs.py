@@ -26,6 +26,17 @@ def slvt_over(lines):
     return result
 
 
+def slvt_one_more(lines):
+    # The first RVT or LVT cell becomes SLVT, one more than the source holds.
+    result = list(lines)
+    for number, line in enumerate(result):
+        match = CELL_LINE.match(line)
+        if match and match.group(3) != "SL" and not match.group(2).startswith(("TAPCELL", "FILLER", "DECAP")):
+            result[number] = CELL_LINE.sub(r"\1\2_ASAP7_75t_SL\4", line, count=1)
+            return result
+    sys.exit("bad_inputs: no RVT or LVT cell")
+
+
 def unknown_cell(lines):
     # One inverter gets a flavour that no library holds.
     result = []
@@ -134,8 +145,8 @@ def ungated_scan_out(lines):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("case", choices=["slvt-over", "unknown-cell", "drop-net", "wide-channel", "fewer-rows",
-                                           "swapped-flops", "moved-pin", "ungated-scan-out"])
+    parser.add_argument("case", choices=["slvt-over", "slvt-one-more", "unknown-cell", "drop-net", "wide-channel",
+                                           "fewer-rows", "swapped-flops", "moved-pin", "ungated-scan-out"])
     parser.add_argument("source")
     parser.add_argument("output")
     parser.add_argument("--lef", help="tile LEF, for wide-channel")
@@ -144,6 +155,8 @@ def main():
     lines = read(arguments.source)
     if arguments.case == "slvt-over":
         lines = slvt_over(lines)
+    elif arguments.case == "slvt-one-more":
+        lines = slvt_one_more(lines)
     elif arguments.case == "unknown-cell":
         lines = unknown_cell(lines)
     elif arguments.case == "drop-net":
