@@ -13,11 +13,13 @@ THREADS ?= 4
 -include formal/formal.mk
 -include eco/eco.mk
 -include tools/change.mk
+-include tools/power.mk
 -include tools/checks.mk
 -include scripts/checks.mk
 -include scripts/atpg/atpg.mk
 -include scripts/undetectable.mk
 -include tools/patterns.mk
+-include eco/power.mk
 
 .PHONY: help
 help:
@@ -26,22 +28,28 @@ help:
 	@echo "make prove-reader the reader's issue head proved, with its covers and fault runs (outside CI)"
 	@echo "make tile         tile level through the flow"
 	@echo "make top          top level through the flow"
-	@echo "make signoff      release 1.3: release 1.1 rebuilt, both ECOs, production test, sign-off and own checks"
+	@echo "make signoff      release 1.5: release 1.4's stages, the power stage, production test, sign-off and own checks"
+	@echo "make signoff-1.4  release 1.4: release 1.1 rebuilt, both ECOs, production test, sign-off and own checks"
 	@echo "make test-eco     production test of the ECO netlists: setup, ATPG, pattern simulation, samples, STIL"
+	@echo "make test-power   the same production test on the power netlists"
+	@echo "make checks-power own checks on the power netlists, with the SLVT count against release 1.4"
 	@echo "make signoff-1.1  release 1.1 to GDS at every level, its sign-off and own checks"
 	@echo "make record       both levels' whole sign-off on the build, figures into runs/signoff.csv"
+	@echo "make record-power the same for the power configurations"
 	@echo "make handoff      a level's hand-off views from its final database (LEVEL=...)"
 	@echo "make views-commit copy both levels' text views from the build into views/"
+	@echo "make power-views-commit       copy both levels' power views from the build into views/power/"
+	@echo "make test-power-views-commit  copy the power release's test summary and STIL excerpt into views/power/"
 
 # CI
 # Bench, coverage, mutants and sign-off configuration at both levels, the bench of
-# release 1.2, the tile through global placement with its checks, and the early
-# constraint checks at the top.
+# release 1.2, the power configurations read, the tile through global placement
+# with its checks, and the early constraint checks at the top.
 CI_OUT = $(BUILD)/ci
 CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: ci ci-function ci-eco ci-top-early ci-model ci-test
-ci: ci-function ci-eco ci-model ci-test ci-tile ci-top-early
+ci: ci-function ci-eco ci-power ci-model ci-test ci-tile ci-top-early
 
 ci-function:
 	mkdir -p $(CI_OUT)
@@ -94,10 +102,26 @@ views-commit:
 # Every level from a clean checkout to GDS, the sign-off command at each level,
 # then the project's own checks. Each step runs even when an earlier one
 # failed, and the target fails if any did.
-.PHONY: signoff signoff-1.1
+.PHONY: signoff signoff-1.1 signoff-1.4
 signoff-1.1:
 	@failed=""; \
 	for step in tile "LEVEL=mcast_tile signoff-full" top "LEVEL=mcast_top signoff-full" checks-sim checks-fig; do \
+		echo "== make $$step"; \
+		$(MAKE) --no-print-directory $$step || failed="$$failed [$$step]"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
+
+# SIGN-OFF OF RELEASE 1.5
+# Release 1.4's stages and views as in signoff-1.4, then the tile's power
+# stage, then the tile's power sign-off beside the top's power stage. The
+# production test and the own checks on the power netlists run side by side,
+# and the top's power sign-off follows, since its planted faults read the
+# patterns. Each step runs even when an earlier one failed, and the target
+# fails if any did (eco/power.mk).
+signoff:
+	@failed=""; \
+	for step in tile top tile-eco top-eco tile-power tile-signoff-and-top-power test-and-checks-power \
+		"LEVEL=mcast_top signoff-power-level"; do \
 		echo "== make $$step"; \
 		$(MAKE) --no-print-directory $$step || failed="$$failed [$$step]"; \
 	done; \
@@ -122,7 +146,7 @@ ECO_CHECK_SETTINGS = FINAL_STAGE=9_eco CHECK_DIR=$(abspath $(BUILD))/checks_fig_
 RELEASE_LOGS = $(abspath $(BUILD))/release_logs
 
 .PHONY: checks-eco signoff-eco-level test-and-checks
-signoff:
+signoff-1.4:
 	@failed=""; \
 	for step in tile top tile-eco tile-signoff-and-top-eco test-and-checks "LEVEL=mcast_top signoff-eco-level"; do \
 		echo "== make $$step"; \
@@ -191,8 +215,8 @@ test-eco:
 # The fault lists, coverage reports, patterns and STIL as hand-off views, with
 # the coverage summary and a STIL excerpt that views/eco keeps.
 handoff-test:
-	python3 scripts/test_views.py --top $(abspath $(BUILD))/atpg/mcast_top --tile $(abspath $(BUILD))/atpg/mcast_tile \
-		--stil $(abspath $(BUILD))/atpg/mcast_top/mcast_top.stil -o $(TEST_VIEW_DIR)
+	python3 scripts/test_views.py --top $(ATPG_DIR)/mcast_top --tile $(ATPG_DIR)/mcast_tile \
+		--stil $(STIL_FILE) -o $(TEST_VIEW_DIR)
 
 test-views-commit:
 	cp $(TEST_VIEW_DIR)/mcast_top_test_summary.txt $(TEST_VIEW_DIR)/mcast_top_stil_excerpt.stil views/eco/mcast_top/
