@@ -139,7 +139,7 @@ needs = ["build/tile/orfs/results/asap7/mcast_tile/base/10_power.v"]
 # One cell more in SLVT than release 1.4's netlist holds
 [[fault]]
 name = "tile_slvt_count_up"
-build = "python3 tests/cases/bad_inputs.py slvt-one-more build/tile/orfs/results/asap7/mcast_tile/base/10_power.v build/tile/orfs/results/asap7/mcast_tile/base/10_power.v"
+build = "python3 tests/cases/bad_inputs.py slvt-above build/tile/orfs/results/asap7/mcast_tile/base/10_power.v build/tile/orfs/results/asap7/mcast_tile/base/10_power.v --reference build/tile/orfs/results/asap7/mcast_tile/base/9_eco.v"
 command = "make vt-count LEVEL=mcast_tile FINAL_STAGE=10_power"
 says = "more SLVT cells than"
 needs = ["build/tile/orfs/results/asap7/mcast_tile/base/10_power.v", "build/tile/orfs/results/asap7/mcast_tile/base/9_eco.v"]

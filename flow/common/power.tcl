@@ -3,6 +3,16 @@ set from $::env(POWER_FROM)
 set to $::env(POWER_TO)
 load_design $from.odb $from.sdc
 set_propagated_clock [all_clocks]
+
+# FUNCTIONAL MODE
+# The flow's constraints leave scan_en free, which times shift paths at the
+# functional period. The stage works in the functional mode, as the mode
+# files set it, and the queries after it time every mode.
+set_case_analysis 0 [get_ports scan_en]
+set test_mode [get_pins -quiet {u_test.u_test_ctrl.test_mode*/QN}]
+if {[llength $test_mode]} {
+  set_case_analysis 1 $test_mode
+}
 set block [ord::get_db_block]
 set results $::env(RESULTS_DIR)
 
@@ -181,6 +191,7 @@ global_route -start_incremental
 # the driver lost less on the global routes than the start parasitics had
 # in hand, and its loads' slew stays under the limit. Others are put back.
 set removed_nets {}
+set removed_by_driver [dict create]
 set restored {}
 if {$::env(POWER_REMOVE_BUFFERS) eq "1"} {
   set buffer_setup [expr {$setup_guard + $::env(POWER_BUFFER_SETUP)}]
@@ -266,6 +277,9 @@ if {$::env(POWER_REMOVE_BUFFERS) eq "1"} {
   dict for {name entry} $buffers {
     set net [[sta::sta_to_db_pin [get_pins [lindex $entry 1]]] getNet]
     dict set removed_nets [$net getName] $net
+    if {$name ni $failed} {
+      dict lappend removed_by_driver [lindex $entry 1] $name
+    }
   }
 }
 
@@ -390,6 +404,9 @@ proc misses {side limit start} {
     set floor [expr {[dict exists $start $endpoint] ? min([dict get $start $endpoint], $limit) - 1.0 : $limit - 1.0}]
     if {[get_property $path slack] < $floor} {
       lappend missed $path
+      if {[llength $missed] <= 10} {
+        puts "power: $endpoint at [format %.2f [get_property $path slack]] ps under [format %.2f $floor] ps"
+      }
     }
   }
   return $missed
@@ -412,6 +429,9 @@ for {set round 1} {$round <= 3} {incr round} {
   }
   set reverted {}
   set upsized {}
+  set restored_late {}
+  set put_back {}
+  global_route -start_incremental
   foreach path $setup_missed {
     set on_path 0
     set slowest ""
@@ -419,6 +439,18 @@ for {set round 1} {$round <= 3} {incr round} {
     foreach point [get_property $path points] {
       set pin [get_property $point pin]
       if {[get_property $pin direction] ne "output" || [llength [get_cells -quiet -of_objects $pin]] == 0} continue
+      set pin_name [get_full_name $pin]
+      if {[dict exists $removed_by_driver $pin_name]} {
+        incr on_path
+        foreach name [dict get $removed_by_driver $pin_name] {
+          lassign [dict get $buffers $name] cell - loads
+          set buffer [insert_buffer -buffer_cell [lindex [get_lib_cells */$cell] 0] -load_pins [get_pins $loads] \
+            -buffer_name power_restore -net_name power_restore_net]
+          lappend put_back [[sta::sta_to_db_inst $buffer] getName]
+          lappend restored_late $name
+        }
+        dict unset removed_by_driver $pin_name
+      }
       set cell [get_cells -of_objects $pin]
       set inst [sta::sta_to_db_inst $cell]
       if {$inst eq "NULL"} {
@@ -453,8 +485,8 @@ for {set round 1} {$round <= 3} {incr round} {
       }
     }
   }
-  puts "power: round $round, [llength $reverted] cells back to their start cells, [llength $upsized] cells one size up"
-  if {![llength $reverted] && ![llength $upsized]} {
+  puts "power: round $round, [llength $reverted] cells back to their start cells, [llength $restored_late] buffers put back, [llength $upsized] cells one size up"
+  if {![llength $reverted] && ![llength $upsized] && ![llength $put_back]} {
     error "power: nothing to change on the paths under the floor"
   }
   set report [open $::env(POWER_CHANGE_FILE) a]
@@ -464,9 +496,11 @@ for {set round 1} {$round <= 3} {incr round} {
   foreach name $upsized {
     puts $report [join [list $name [[[$block findInst $name] getMaster] getName] upsized - -] \t]
   }
+  foreach name $restored_late {
+    puts $report [join [list $name [lindex [dict get $buffers $name] 0] restored - -] \t]
+  }
   close $report
-  global_route -start_incremental
-  set moving $upsized
+  set moving [concat $upsized $put_back]
   foreach name $reverted {
     if {$name in $resized} {
       lappend moving $name

@@ -26,15 +26,27 @@ def slvt_over(lines):
     return result
 
 
-def slvt_one_more(lines):
-    # The first RVT or LVT cell becomes SLVT, one more than the source holds.
+def is_logic_cell(match):
+    return not match.group(2).startswith(("TAPCELL", "FILLER", "DECAP"))
+
+
+def slvt_above(lines, reference):
+    # RVT and LVT cells become SLVT until the netlist holds one more than the
+    # reference netlist.
+    def slvt_count(text):
+        return sum(1 for line in text if (match := CELL_LINE.match(line)) and match.group(3) == "SL" and is_logic_cell(match))
+    missing = slvt_count(reference) - slvt_count(lines) + 1
     result = list(lines)
     for number, line in enumerate(result):
-        match = CELL_LINE.match(line)
-        if match and match.group(3) != "SL" and not match.group(2).startswith(("TAPCELL", "FILLER", "DECAP")):
-            result[number] = CELL_LINE.sub(r"\1\2_ASAP7_75t_SL\4", line, count=1)
+        if missing <= 0:
             return result
-    sys.exit("bad_inputs: no RVT or LVT cell")
+        match = CELL_LINE.match(line)
+        if match and match.group(3) != "SL" and is_logic_cell(match):
+            result[number] = CELL_LINE.sub(r"\1\2_ASAP7_75t_SL\4", line, count=1)
+            missing -= 1
+    if missing > 0:
+        sys.exit("bad_inputs: too few RVT or LVT cells")
+    return result
 
 
 def unknown_cell(lines):
@@ -145,18 +157,21 @@ def ungated_scan_out(lines):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("case", choices=["slvt-over", "slvt-one-more", "unknown-cell", "drop-net", "wide-channel",
+    parser.add_argument("case", choices=["slvt-over", "slvt-above", "unknown-cell", "drop-net", "wide-channel",
                                            "fewer-rows", "swapped-flops", "moved-pin", "ungated-scan-out"])
     parser.add_argument("source")
     parser.add_argument("output")
     parser.add_argument("--lef", help="tile LEF, for wide-channel")
+    parser.add_argument("--reference", help="netlist whose SLVT count to pass, for slvt-above")
     arguments = parser.parse_args()
 
     lines = read(arguments.source)
     if arguments.case == "slvt-over":
         lines = slvt_over(lines)
-    elif arguments.case == "slvt-one-more":
-        lines = slvt_one_more(lines)
+    elif arguments.case == "slvt-above":
+        if not arguments.reference:
+            sys.exit("bad_inputs: slvt-above needs --reference")
+        lines = slvt_above(lines, read(arguments.reference))
     elif arguments.case == "unknown-cell":
         lines = unknown_cell(lines)
     elif arguments.case == "drop-net":
