@@ -91,6 +91,21 @@ proc input_drivers {inst} {
   return $drivers
 }
 
+# Outputs of the cells that the instance drives. A slower slew into any
+# input of such a cell reaches every path through it, since the output
+# takes the worst slew of its arcs.
+proc load_outputs {inst} {
+  set outputs {}
+  foreach pin [get_pins -of_objects $inst -filter "direction == output"] {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} continue
+    foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+      lappend outputs {*}[get_pins -quiet -of_objects [get_cells -of_objects $load] -filter "direction == output"]
+    }
+  }
+  return $outputs
+}
+
 # CANDIDATES
 # The clock trees, registers, clock gates, latches, ties and every dont_touch
 # cell (port buffers among them) stay as they are.
@@ -140,9 +155,11 @@ puts "power: [llength $candidates] cells with setup slack over $setup_guard ps"
 
 # SIZING
 # Largest cells first. Each option is timed in place on the start database's
-# parasitics, and the first one that keeps the guards stands: setup through
-# the cell, hold through the cell and through the drivers of its inputs
-# (whose load falls), and the slew at its outputs.
+# parasitics, and the first one that keeps the guards stands: setup and hold
+# through the cell, setup through the drivers of its inputs, whose load
+# changes (a higher threshold does not lower every pin's capacitance), and
+# through the cells it drives, whose output slew follows the worst input,
+# and the slew at its outputs.
 set changed {}
 set report [open $::env(POWER_CHANGE_FILE) w]
 puts $report "instance\tfrom\tto\tsetup_before_ps\tsetup_after_ps"
@@ -150,7 +167,9 @@ foreach candidate [lsort -real -decreasing -index 2 $candidates] {
   lassign $candidate inst cell
   set outputs [get_pins -of_objects $inst -filter "direction == output"]
   set hold_pins [concat $outputs [input_drivers $inst]]
+  set neighbours [concat [input_drivers $inst] [load_outputs $inst]]
   set setup_before [worst_of $outputs slack_max]
+  set neighbour_floor [expr {min([worst_of $neighbours slack_max], $setup_guard)}]
   set hold_floor [expr {min([worst_of $hold_pins slack_min], $hold_guard)}]
   set chosen ""
   foreach option [cell_options $cell] {
@@ -160,7 +179,8 @@ foreach candidate [lsort -real -decreasing -index 2 $candidates] {
       set slew [expr {max($slew, [get_property $pin slew_max])}]
     }
     set setup [worst_of $outputs slack_max]
-    if {$setup >= $setup_guard && [worst_of $hold_pins slack_min] >= $hold_floor && $slew <= $slew_limit} {
+    if {$setup >= $setup_guard && [worst_of $neighbours slack_max] >= $neighbour_floor
+        && [worst_of $hold_pins slack_min] >= $hold_floor && $slew <= $slew_limit} {
       set chosen $option
       break
     }
