@@ -351,6 +351,7 @@ KINDS = [
     ("eco_hold", r"eco_hold\d+$", True),
     ("eco_change", r"eco_change_(cell|buf|inv)_\d+$", True),
     ("eco_port", r"eco_port\d+$", True),
+    ("power_restore", r"power_restore\d+$", True),
     ("input", r"input\d+$", False),
     ("output", r"output\d+$", False),
     ("link-port buffers", r"port_buffer_", False),
@@ -363,7 +364,7 @@ DONT_USE = ("*x1p*_ASAP7*", "*xp*_ASAP7*")
 PHYSICAL = re.compile(r"(FILLER_|TAP_|PHY_EDGE_|WELLTAP|DECAP|TAPCELL)")
 FIXED_UNIT = {"clock tree": "clock tree", "input": "port buffers", "output": "port buffers",
               "link-port buffers": "link-port buffers", "scan": "scan"}
-REPAIR = ("rebuffer", "split", "load_slew", "max_length", "wire", "remap")
+REPAIR = ("rebuffer", "split", "load_slew", "max_length", "wire", "remap", "power_restore")
 HOLD = ("hold", "eco_hold")
 
 
