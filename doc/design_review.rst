@@ -1082,6 +1082,75 @@ launch from a macro found D1 to D4 (P6 to P9).
        group. They stay AB (11,069 transition in run v1.4), with the cause
        of each group listed.
 
+Release 1.5 was planned as a power recovery on release 1.4's routed
+databases, by an ECO that keeps the logic, the ports, the pins, the outline
+and both clock trees. A review of the plan found F1 to F5 below (P15 to
+P19). The tile's goal was missed after three attempts, so release 1.5 was
+not made, and the rows name the runs of the power stage and of its sign-off
+configurations (record Power of release 1.5).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 26 7 30 33
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P15
+     - The top's goal took the SRAMs at the 11.6 mW that sign-off adds for
+       them, and so the top's own cells at about 39 mW, which would have
+       let the goal pass with no recovery at all.
+     - High
+     - The goal is derived from run v1.4's own report: SRAMs 26.842 mW
+       (15.242 mW of Liberty power and the 11.6 mW added), own cells
+       23.693 mW, so 8 x 4.51 + 26.842 + 0.95 x 23.693 = 85.430, taken up
+       to 85.45 mW. The arithmetic stands beside the goal.
+     - ``signoff/mcast_top_power.toml`` and the top's power sign-off, run
+       power-so-top.
+   * - P16
+     - The tile's rise from 4.27 to 4.75 mW was read as more work per
+       nanosecond, which would have pointed the recovery at the workload.
+     - Medium
+     - Release 1.1's tile was measured by the same power check, and the two
+       tiles compared cell by cell at equal activity (52,202 common pins
+       with the same toggle rates). The fixes start from what that shows.
+     - Run brk-1 and the record Power of release 1.4: the ECO's logic
+       +0.151 mW, the unchanged aligner cells switching into its loads
+       +0.167, 331 repair buffers +0.090, 421 SLVT swaps +0.052 and 74 hold
+       buffers +0.017 mW.
+   * - P17
+     - A missed power goal could not stand in a release run, and a top run
+       whose tile run is open counts no tile power, so the top's goal could
+       pass on a false figure.
+     - High
+     - The top's goal is judged only in a run where ``levels`` passes on the
+       tile's own power run. A missed goal is listed in
+       ``signoff/pending``, and a release is not made while it is.
+     - Run power-so-top (``levels`` passes on run power-so-tile). The
+       tile's goal is listed, so release 1.5 was not made and ``make
+       signoff`` stays release 1.4.
+   * - P18
+     - An SLVT share goal fails from buffer removal alone, because the
+       denominator shrinks.
+     - Medium
+     - The power netlist may hold no more SLVT cells than release 1.4's,
+       counted rather than shared, and the stage stops if its count rises.
+     - ``make checks-power`` (``vt-count`` at both levels) and the sign-off
+       fault ``tile_slvt_count_up``, which plants one SLVT cell more than
+       release 1.4's netlist holds.
+   * - P19
+     - A change to the tile's clock tree cannot keep ``u_tile_3``'s clock
+       allowance, 1.2 ps inside it, while the top's tree is frozen.
+     - High
+     - The stage touches no cell on a clock net at either level, and both
+       power configurations keep ``clock_tree`` frozen. The breakdown
+       estimates what a tree change could gain, for a later release.
+     - ``frozen`` in runs power-so-tile and power-so-top, and ``make
+       clock-report`` in ``make checks-power``. The estimate is about
+       0.08 mW a tile and 0.46 mW at the top (record Power of release 1.4).
+
 Requests that meet
 ------------------
 

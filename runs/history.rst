@@ -5,6 +5,15 @@ This record keeps the status notes of past releases, the full text of the
 open and closed items as they stood at release 1.2, and the rules of the RTL
 freeze. The README keeps the current state in brief.
 
+Power recovery planned as release 1.5
+-------------------------------------
+
+A power stage on release 1.4's routed databases took the tile from 4.754 to
+4.697 mW and the top from 88.564 to 85.556 mW, against goals of 4.51 and
+85.45 mW. The tile's goal was missed after three attempts, because its
+registers and clock tree stay, so release 1.5 was not made and release 1.4
+stays the signed-off release (record Power of release 1.5).
+
 Release 1.3
 -----------
 

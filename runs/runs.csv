@@ -64,3 +64,18 @@ mcast_top,class-4,a940235,production test,,,,,,,"make atpg on release 1.2's netl
 mcast_top,test-2,bfb5d72,production test,,,,,,,"make atpg at both levels (6 threads; top 1,238 s, 1.7 GB), atpg-sample, stil and handoff-test on release 1.2's netlists, then pattern-sim, fault-sample and undetectable-check: flat top stuck-at TC 99.25% (u_reader 97.28%) with 149 memory patterns, transition TC 90.16% with 43,448 AP counted against it and 366 memory transition patterns; SRAM read data to first storage 33.34%; tile 99.80%/91.39%; pattern-sim PASS 10,658 patterns 0 mismatches in both runs (X and random SRAM contents); fault-sample 150 of 150; undetectable-check 40 of 40; 91.6 ms, 110.7 MB"
 mcast_tile,v1.4-tile,03b2d65,sign-off,29.6,0.0,14.5,,0,4520,"run v1.4 (make signoff with --release, 120 min 17 s, tile sign-off beside the top's ECO): SIGNOFF PASS mcast_tile_eco as a release run (31 checks, frozen 5/5 with cells_moved 0, record 17/17, faults 12/12); 9_eco DEF equal to run v1.3's"
 mcast_top,v1.4-top,03b2d65,sign-off,38.3,0.0,14.5,,0,101466,"run v1.4: SIGNOFF PASS mcast_top_eco as a release run (33 checks, frozen 5/5 with cells_moved 0, rebuilt 11/11, goals 15/15, record 31/31, faults 23/23); test-eco (ATPG 1,295 s, stuck-at 99.25%, transition 90.16%, pattern-sim 10,658 patterns 0 mismatches in both runs, fault-sample 150 of 150, undetectable-check 40 of 40) and checks-eco pass; fault lists equal run test-2's; 9_eco DEF equal to run v1.3's"
+mcast_tile,brk-1,2fe0aa3,sign-off,,,,,,,"release 1.1's tile (7_eco) through sign-off's power check alone (--only power): 4.2705 mW, against run v1.4's 4.7536 (record Power of release 1.4)"
+mcast_top,brk-2,15e64ed,power,,,,,,,"leakage at SS (100 C) by threshold on the 9_eco netlists (scripts/leakage_ss.tcl): tile RVT 24.2, LVT 14.5, SLVT 61.9 uW; top's own cells 433 uW, 79% SLVT"
+mcast_tile,est-tile,2fe0aa3,estimate,,,,,,,"OpenSTA on 9_eco with run v1.4's activity, cells changed in place at a 35 ps guard: thresholds and sizes -0.08 mW, sizes alone -0.01 mW (4.83 mW read for run v1.4's 4.75); 633 repair buffers out with timing ignored -0.04 mW"
+mcast_tile,est-tile-bound,2fe0aa3,estimate,,,,,,,"every cell off the clock nets at its smallest RVT size with timing ignored: -0.14 mW, about 4.61 mW at sign-off's scale"
+mcast_top,est-top,2fe0aa3,estimate,,,,,,,"OpenSTA on 9_eco with run v1.4's activity, 40 ps guard: thresholds and sizes -1.2 mW; 14,664 buffers out with timing ignored -6.8 mW"
+mcast_tile,power-tile-1,33a0315,ECO,4.1,,13.5,,,,"power stage, sizes and thresholds, 2,182 cells, 948 nets routed again: rejected, func SS setup 4.09 ps at u_aligner.residue[54] from a router detour on an untouched net (3.3 to 9.2 fF)"
+mcast_tile,power-tile-2,33a0315,ECO,23.0,,13.9,,,,"thresholds alone (working copy, later e351a02's POWER_RESIZE=0), 1,716 cells, no net routed again; queries equal to 9_eco's at every worst; 4.6967 mW (sign-off power check alone)"
+mcast_tile,power-tile-3,33a0315,ECO,,,,,,,"sizes, thresholds and buffers with reverts after routing (working copy): 16 of 181 buffers out; rejected, setup 13.0 ps in the stage after two rounds"
+mcast_tile,power-tile-4,4584450,ECO,,,,,,,"thresholds alone, each endpoint judged on the routed extraction: rejected, used[3] 29.54 ps under its 30.00 ps floor, slowed by an off-path inverter's swap through a full adder's slew"
+mcast_tile,power-tile-5,a0be0d0,ECO,23.0,,13.9,,,,"thresholds alone with the neighbour guards: 1,711 cells, SLVT 1,099 to 557; queries pass"
+mcast_top,power-top-1,8290d90,ECO,30.1,,14.7,,,,"sizes, thresholds and buffers on the flow's constraints: 5,686 buffers out, 10,960 cells changed; rejected, func SS 30.10 ps against 33.34"
+mcast_top,power-top-2,4584450,ECO,34.2,,14.7,,,,"the same in the functional mode: queries pass"
+mcast_top,power-top-3,a0be0d0,ECO,35.1,,14.7,,,,"with the neighbour guards: 6,067 buffers out, 803 put back, 11,241 cells changed, SLVT 2,675 to 657; queries pass (func SS 35.13 against 34.34)"
+mcast_tile,power-so-tile,a0be0d0,sign-off,29.6,0.0,14.5,,0,4520,"signoff run mcast_tile_power --record: SIGNOFF OPEN, 29 passed, goals open (power_mw 4.6967 against 4.51)"
+mcast_top,power-so-top-p,a0be0d0,sign-off,,,,,,,"signoff run mcast_top_power --only power on run power-so-tile's figure: 85.556 mW against 85.45; own cells 21.059 mW (23.693 in run v1.4)"
