@@ -62,6 +62,16 @@ parasitics, in the functional mode:
   ``scripts/power_check.py`` stops the stage if a worst slack falls more than
   1 ps or under the guard.
 
+.. image:: ../doc/images/mcast_top_power.png
+   :width: 600
+   :alt: The top after the power stage, with the buffers put back in red
+
+The top after the power stage (run power-top-3), drawn by
+``scripts/eco_picture.py`` from the ``9_eco`` and ``10_power`` DEFs. Start
+cells are grey and the 803 buffers put back are red. They lie along the
+packet tree under the tiles and among the reader's and packer's cells
+between the SRAMs, where most buffers were taken out.
+
 Fixes, expected and measured
 ----------------------------
 
