@@ -31,6 +31,32 @@ foreach inst [$block getInsts] {
 }
 set slvt_before [llength [get_cells -quiet -filter "ref_name =~ *_ASAP7_75t_SL"]]
 
+# CONSTANT TREES
+# Buffers and inverters on nets that the mode holds constant (the scan enable
+# tree, test mode) show no slack or slew here, but sign-off limits their slew
+# in every mode. They keep their size and are not taken out, and may only
+# change threshold, which keeps the slew within a few percent.
+set held [dict create]
+set front [get_pins -quiet -of_objects [get_nets -of_objects [get_ports scan_en]] -filter "direction == input"]
+if {[llength $test_mode]} {
+  lappend front {*}[get_pins -quiet -of_objects [get_nets -of_objects $test_mode] -filter "direction == input"]
+}
+while {[llength $front]} {
+  set next {}
+  foreach pin $front {
+    set cell [get_cells -quiet -of_objects $pin]
+    if {$cell eq "" || ![regexp {^(BUF|HB|INV)} [get_property $cell ref_name]]} continue
+    set name [get_full_name $cell]
+    if {[dict exists $held $name]} continue
+    dict set held $name 1
+    foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+      lappend next {*}[get_pins -quiet -of_objects [get_nets -quiet -of_objects $output] -filter "direction == input"]
+    }
+  }
+  set front $next
+}
+puts "power: [dict size $held] cells on constant trees kept"
+
 # CELL FAMILIES
 # Cells of one function and threshold, by size. The flow's dont-use list
 # keeps the fractional sizes out, so they stay out here too.
@@ -49,7 +75,7 @@ set vt_rank {SL 0 L 1 R 2}
 # RVT ahead of the others at each size. A higher threshold gives lower input
 # capacitance and internal power in the kit's Liberty, and fewer SLVT cells.
 # With POWER_RESIZE at 0 only the threshold changes, so that no pin moves.
-proc cell_options {cell} {
+proc cell_options {cell {same_size 0}} {
   global cell_pattern lib_area family vt_rank
   if {![regexp $cell_pattern $cell -> base size vt]} {
     return {}
@@ -61,7 +87,7 @@ proc cell_options {cell} {
     foreach name [dict get $family $base,$other] {
       set other_area [dict get $lib_area $name]
       regexp $cell_pattern $name -> - other_size
-      if {$name ne $cell && $other_area <= $area + 1e-6 && ($::env(POWER_RESIZE) eq "1" || $other_size eq $size)} {
+      if {$name ne $cell && $other_area <= $area + 1e-6 && (($::env(POWER_RESIZE) eq "1" && !$same_size) || $other_size eq $size)} {
         lappend options [list $name $other_area [expr {-$rank}]]
       }
     }
@@ -172,7 +198,7 @@ foreach candidate [lsort -real -decreasing -index 2 $candidates] {
   set neighbour_floor [expr {min([worst_of $neighbours slack_max], $setup_guard)}]
   set hold_floor [expr {min([worst_of $hold_pins slack_min], $hold_guard)}]
   set chosen ""
-  foreach option [cell_options $cell] {
+  foreach option [cell_options $cell [dict exists $held [get_full_name $inst]]] {
     replace_cell $inst [lindex [get_lib_cells */$option] 0]
     set slew 0
     foreach pin $outputs {
@@ -218,6 +244,7 @@ if {$::env(POWER_REMOVE_BUFFERS) eq "1"} {
   set buffer_hold [expr {$hold_guard + $::env(POWER_BUFFER_HOLD)}]
   set buffers [dict create]
   foreach inst [get_cells *] {
+    if {[dict exists $held [get_full_name $inst]]} continue
     set db_inst [sta::sta_to_db_inst $inst]
     set cell [get_property $inst ref_name]
     set name [$db_inst getName]
