@@ -1125,12 +1125,14 @@ configurations (record Power of release 1.5).
        whose tile run is open counts no tile power, so the top's goal could
        pass on a false figure.
      - High
-     - The top's goal is judged only in a run where ``levels`` passes on the
-       tile's own power run. A missed goal is listed in
-       ``signoff/pending``, and a release is not made while it is.
-     - Run power-so-top (``levels`` passes on run power-so-tile). The
-       tile's goal is listed, so release 1.5 was not made and ``make
-       signoff`` stays release 1.4.
+     - The top's figure takes each tile at its own power run's figure,
+       which ``levels`` holds to the tile's GDS and RTL. A goal missed at
+       either level is listed in ``signoff/pending``, and a release is not
+       made while such a row stands.
+     - Run power-so-top counts the tiles at run power-so-tile's 4.697 mW,
+       and its ``levels`` is open only because that run is open on its
+       power goal. Both goals are listed, so release 1.5 was not made and
+       ``make signoff`` stays release 1.4.
    * - P18
      - An SLVT share goal fails from buffer removal alone, because the
        denominator shrinks.

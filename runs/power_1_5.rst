@@ -5,8 +5,8 @@ Release 1.5 was to recover power on release 1.4's routed databases, with the
 logic, ports, pins, outline and both clock trees kept. The goals were the
 tile at 4.51 mW, 5% below run v1.4's 4.7536 mW, and the top at 85.45 mW
 (design review, P15). The power stage ``10_power`` brings the tile to
-4.6967 mW and the top to 85.556 mW, with no setup or hold slack lost at
-sign-off in the tile. The tile's goal was missed after three attempts, so
+4.6967 mW and the top to 85.547 mW. Sign-off setup slack is unchanged in
+the tile and 1.7 ps better at the top, and hold stays within 0.4 ps. The tile's goal was missed after three attempts, so
 release 1.5 was not made. Release 1.4 stays the signed-off release, and the
 stage stays behind ``make signoff-power``.
 
@@ -14,25 +14,28 @@ Results
 -------
 
 Power is sign-off's power check on the workload, at TT. Release 1.4 is run
-v1.4, the power stage runs power-so-tile (the tile's whole sign-off) and
-power-so-top-p (the top's power check alone, on the tile run's figure).
+v1.4, the power stage runs power-so-tile and power-so-top, the whole
+sign-off of each power configuration (the top's in two parts, with
+``rebuilt`` and ``faults`` run after the production test).
 
 ================================ ============ ============ ==========
 Figure                           Release 1.4  Power stage  Goal
 ================================ ============ ============ ==========
 Tile power                       4.7536 mW    4.6967 mW    4.51 mW
-Top power                        88.564 mW    85.556 mW    85.45 mW
-Top's own cells                  23.693 mW    21.059 mW
-SRAMs (Liberty and added)        26.842 mW    26.923 mW
+Top power                        88.564 mW    85.547 mW    85.45 mW
+Top's own cells                  23.693 mW    21.053 mW
+SRAMs (Liberty and added)        26.842 mW    26.921 mW
 Tiles, eight                     38.029 mW    37.573 mW
 Tile energy per packet           5.49 pJ      5.43 pJ
 Tile setup at SS, hold at FF     +29.6, +14.5 +29.6, +14.5 +25, +10
+Top setup at SS, hold at FF      +38.3, +14.5 +40.0, +14.2 +25, +10
+Top energy on the workload       314.40 nJ    303.69 nJ
 Tile SLVT cells                  1,099        557          at most 1,099
-Top SLVT cells                   2,675        657          at most 2,675
+Top SLVT cells                   2,675        656          at most 2,675
 ================================ ============ ============ ==========
 
 The top's own cells fell by 11.1%, twice the 5% that its goal assumes. The
-top misses its goal by 0.106 mW because its tiles are 8 x 0.187 mW over the
+top misses its goal by 0.097 mW because its tiles are 8 x 0.187 mW over the
 tile goal that the top's goal was built on. The SRAMs' Liberty power rose by
 0.08 mW, since their inputs now see slower slews where buffers went.
 
@@ -124,6 +127,15 @@ power-top-2     the same in the functional mode    passes; func SS 34.22 ps
 power-top-3     with the neighbour guards          passes; 6,067 buffers out, 803 put
                                                    back, 11,241 cells changed; func SS
                                                    35.13 ps (34.34 before); 85.556 mW
+                                                   (run power-so-top-p),
+                                                   but its sign-off (run power-so-top-1)
+                                                   fails ``electrical``: 84 pins on the
+                                                   scan enable tree over the 320 ps slew
+                                                   limit (364.5 ps)
+power-top-4     the scan enable and test mode      passes; 5,644 buffers out, 804 put
+                trees keep their cells and change  back, 10,861 cells changed; func SS
+                threshold only                     33.68 ps; 85.547 mW, sign-off setup
+                                                   +40.0 ps (run power-so-top)
 =============== ================================== =====================================
 
 Smaller cells change their pins, so their nets are routed again, and the
@@ -136,6 +148,12 @@ takes the worst slew of its arcs, so the path through the carry input lost
 2.1 ps (``used[3]``). A higher threshold can also raise a pin's capacitance
 at the driver. The stage therefore guards the drivers and the loads of each
 changed cell, and judges every endpoint again after routing.
+
+The functional mode holds ``scan_en`` and test mode constant, so the stage
+saw neither slack nor slew on their trees and took out 280 of their buffers
+in run power-top-3. Sign-off limits slew in every mode, and 84 pins failed.
+Since run power-top-4 the 919 cells of those trees keep their size and may
+only change threshold.
 
 What limits the tile
 --------------------
@@ -169,29 +187,57 @@ The top's own cells by unit, in mW:
 ================== =======  ===========  =======
 Unit               Rel 1.4  Power stage  Change
 ================== =======  ===========  =======
-tree level 2       4.2325   3.3527       -0.8797
-tree level 1       2.2758   1.7411       -0.5346
-packer             3.7940   3.3689       -0.4251
-BIST               0.5398   0.3302       -0.2097
-ingress            2.0368   1.8668       -0.1700
-reader             2.1814   2.0121       -0.1693
-root               1.8064   1.6685       -0.1379
-clock tree         3.8345   3.8320       -0.0025
+tree level 2       4.2325   3.3511       -0.8813
+tree level 1       2.2758   1.7413       -0.5345
+packer             3.7940   3.3679       -0.4262
+BIST               0.5398   0.3326       -0.2073
+ingress            2.0368   1.8601       -0.1766
+reader             2.1814   2.0128       -0.1686
+root               1.8064   1.6688       -0.1376
+clock tree         3.8345   3.8317       -0.0028
 link-port buffers  1.5872   1.5848       -0.0025
-all own cells      23.6930  21.0591      -2.6340
+all own cells      23.6930  21.0528      -2.6402
 ================== =======  ===========  =======
 
-By kind at the top, 3,223 rebuffers (1.97 mW), 3,113 slew buffers (1.11 mW)
-and 239 wire-length buffers (0.18 mW) went, and 803 were put back
-(0.25 mW). The registers and the cells that now drive the merged nets take
+By kind at the top, 3,220 rebuffers (1.97 mW), 2,961 slew buffers (1.11 mW)
+and 232 wire-length buffers (0.18 mW) went, and 804 were put back
+(0.24 mW). The registers and the cells that now drive the merged nets take
 0.39 mW more. The activity of all 58,346 common pins of the tile is
 unchanged.
+
+Production test and own checks
+------------------------------
+
+Run power-tc2 ran release 1.4's production test and own checks on the final
+``10_power`` netlists (``make checks-power`` and ``make test-power`` on six
+ATPG threads), and both passed:
+
+- ATPG of the flat top: stuck-at test coverage 99.29% (``u_reader``
+  97.29%), transition 90.69% with the AP faults counted against it, 10,527
+  patterns (release 1.4: 99.25%, 97.28%, 90.16%, 10,658). The tile alone
+  gives 99.80% and 91.39%, as before.
+- Every pattern simulated on the power netlists with SRAM contents of X and
+  of random data, 0 mismatches in both runs. 150 of 150 sampled faults
+  caught, 40 of 40 undetectable faults proved. Test time 90.5 ms, 109.4 MB.
+- Reset from all unknown, scan shift through 6 tile chains of 750 and 48 top
+  chains of 857 to 858, test mode, 13 BIST runs, the clock report with
+  ``u_tile_3`` inside its allowance, and the SLVT count (tile 557, top 656).
+- Flat timing passes in every mode, but func setup at SS falls from +30.54
+  to +9.35 ps, on the ``act_data`` inputs into
+  ``u_ingress.group_zeros_quarter`` (105.0 ps on ``9_eco``). Two
+  ``XNOR2x1`` cells of such a path became ``XNOR2x2`` RVT, which is smaller
+  in the kit and 37 ps slower each. The top alone reads the input's
+  reference clock 24 ps earlier than flat timing does, so the stage saw
+  35.1 ps there. A later attempt should judge input paths with that offset
+  or on the flat netlist. Flat hold is +14.91 ps at FF.
+- ``make power-readback`` on run power-top-3's views (run power-rb) found
+  every LEF pin's shapes in both GDS views and timed the top from the views
+  alone at +35.5 ps setup (SS) and +15.0 ps hold (FF). It was not run again
+  on run power-top-4's views.
 
 Not checked
 -----------
 
-- The top's whole sign-off and the production test on the power netlists
-  are in the record Run power-so, with their figures.
 - The expected gains are estimates from OpenSTA with run v1.4's activity,
   not sign-off runs.
 - Leakage at SS after the stage was not measured.

@@ -79,3 +79,9 @@ mcast_top,power-top-2,4584450,ECO,34.2,,14.7,,,,"the same in the functional mode
 mcast_top,power-top-3,a0be0d0,ECO,35.1,,14.7,,,,"with the neighbour guards: 6,067 buffers out, 803 put back, 11,241 cells changed, SLVT 2,675 to 657; queries pass (func SS 35.13 against 34.34)"
 mcast_tile,power-so-tile,a0be0d0,sign-off,29.6,0.0,14.5,,0,4520,"signoff run mcast_tile_power --record: SIGNOFF OPEN, 29 passed, goals open (power_mw 4.6967 against 4.51)"
 mcast_top,power-so-top-p,a0be0d0,sign-off,,,,,,,"signoff run mcast_top_power --only power on run power-so-tile's figure: 85.556 mW against 85.45; own cells 21.059 mW (23.693 in run v1.4)"
+mcast_top,power-tc,b47381d,production test,,,,,,,"make test-and-checks-power on the 10_power netlists (6 ATPG threads, 57 min): stuck-at TC 99.29% (u_reader 97.15%), transition TC 90.67%, 10,893 patterns; pattern-sim 0 mismatches in both runs; fault-sample 150 of 150; undetectable-check 40 of 40; 93.6 ms, 113.2 MB; checks-power passed, flat func setup +11.28 ps at SS (30.54 in release 1.4), hold +14.95 ps at FF"
+mcast_top,power-rb,b47381d,views,35.5,0.0,15.0,,,,"make power-readback: GDS pins of both views, the top timed from the hand-off views, setup at SS and hold at FF in every mode"
+mcast_top,power-so-top-1,b47381d,sign-off,,,,,,,"signoff run mcast_top_power on run power-top-3, stopped after electrical failed: 84 pins of the scan enable tree over the 320 ps slew limit (364.5 ps), from 280 of its buffers taken out"
+mcast_top,power-top-4,bd5273b,ECO,33.7,,14.7,,,,"the scan enable and test mode trees (919 cells) keep their size: 5,644 buffers out, 804 put back, 10,861 cells changed, SLVT 2,675 to 656; queries pass (func SS 33.68 against 34.34)"
+mcast_top,power-tc2,bd5273b,production test,,,,,,,"make checks-power and make test-power (6 ATPG threads) on run power-top-4: stuck-at TC 99.29% (u_reader 97.29%), transition TC 90.69%, 10,527 patterns; pattern-sim 0 mismatches in both runs; fault-sample 150 of 150; undetectable-check 40 of 40; 90.5 ms, 109.4 MB; checks-power passed, flat func setup +9.35 ps at SS, hold +14.91 ps at FF"
+mcast_top,power-so-top,28380de,sign-off,40.0,0.0,14.2,,0,101466,"signoff run mcast_top_power in two parts, --record on every check but rebuilt and faults, then --only rebuilt,faults after the production test: open levels (the tile's run is OPEN) and goals (power_mw 85.547 against 85.45), every other check passes; own cells 21.053 mW"

@@ -29,6 +29,21 @@ mcast_tile_eco,setup_slack_ns,0.029621
 mcast_tile_eco,synth_cells,9686
 mcast_tile_eco,timed_endpoints,32663
 mcast_tile_eco,wire_length_um,114346
+mcast_tile_power,bench_drain_overhead_cycles,8
+mcast_tile_power,bench_short_tile_rate_16_pct,100
+mcast_tile_power,bench_short_tile_rate_64_pct,100
+mcast_tile_power,cell_area_um2,2532.08
+mcast_tile_power,core_area_um2,4304.67
+mcast_tile_power,die_area_um2,4519.87
+mcast_tile_power,excepted_endpoints,0
+mcast_tile_power,exceptions,1
+mcast_tile_power,hold_slack_ns,0.014524
+mcast_tile_power,period_ns,0.909
+mcast_tile_power,power_mw,4.69666
+mcast_tile_power,setup_slack_ns,0.029621
+mcast_tile_power,synth_cells,9686
+mcast_tile_power,timed_endpoints,32663
+mcast_tile_power,wire_length_um,114346
 mcast_top,bench_back_to_back_rate_16_pct,100
 mcast_top,bench_back_to_back_rate_1_pct,40
 mcast_top,bench_back_to_back_rate_2_pct,66
@@ -84,3 +99,32 @@ mcast_top_eco,setup_slack_ns,0.038335
 mcast_top_eco,synth_cells,18654
 mcast_top_eco,timed_endpoints,65241
 mcast_top_eco,wire_length_um,450441
+mcast_top_power,bench_back_to_back_rate_16_pct,100
+mcast_top_power,bench_back_to_back_rate_1_pct,40
+mcast_top_power,bench_back_to_back_rate_2_pct,66
+mcast_top_power,bench_back_to_back_rate_3_pct,85
+mcast_top_power,bench_back_to_back_rate_4_pct,100
+mcast_top_power,bench_back_to_back_rate_64_pct,100
+mcast_top_power,bench_back_to_back_tail_dense_rate_16_pct,96
+mcast_top_power,bench_back_to_back_tail_dense_rate_4_pct,88
+mcast_top_power,bench_back_to_back_tail_rate_16_pct,100
+mcast_top_power,bench_back_to_back_tail_rate_2_pct,66
+mcast_top_power,bench_back_to_back_tail_rate_4_pct,100
+mcast_top_power,bench_back_to_back_tail_rate_64_pct,100
+mcast_top_power,bench_back_to_back_tail_single_rate_pct,62
+mcast_top_power,bench_drain_overhead_cycles,8
+mcast_top_power,bench_short_tile_rate_16_pct,100
+mcast_top_power,bench_short_tile_rate_64_pct,100
+mcast_top_power,cell_area_um2,4494.07
+mcast_top_power,core_area_um2,99832.2
+mcast_top_power,die_area_um2,101466
+mcast_top_power,excepted_endpoints,232
+mcast_top_power,exceptions,13
+mcast_top_power,hold_slack_ns,0.014187
+mcast_top_power,max_delays_ns,0.909
+mcast_top_power,period_ns,0.909
+mcast_top_power,power_mw,85.5471
+mcast_top_power,setup_slack_ns,0.039969
+mcast_top_power,synth_cells,18654
+mcast_top_power,timed_endpoints,65241
+mcast_top_power,wire_length_um,453085
