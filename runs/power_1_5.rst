@@ -34,6 +34,21 @@ Tile SLVT cells                  1,099        557          at most 1,099
 Top SLVT cells                   2,675        656          at most 2,675
 ================================ ============ ============ ==========
 
+From the sign-off logs:
+
+.. code-block:: text
+
+   SIGNOFF OPEN mcast_tile_power (not signed off): 29 passed; open: goals
+       fail power_mw: 4.6967 (at most 4.51) [open: ...]
+   PASS  frozen       6 of 6 items passed            (top, cells_moved 117, all resized)
+   PASS  electrical   25 of 25 items passed
+   PASS  slack        84 of 84 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  rebuilt      11 of 11 items passed
+   PASS  faults       23 of 23 items passed
+   SIGNOFF PARTIAL mcast_top_power (not signed off): 28 passed; open: levels, goals
+       fail power_mw: 85.547 (at most 85.45) [open: ...]
+
 The top's own cells fell by 11.1%, twice the 5% that its goal assumes. The
 top misses its goal by 0.097 mW because its tiles are 8 x 0.187 mW over the
 tile goal that the top's goal was built on. The SRAMs' Liberty power rose by
