@@ -84,9 +84,9 @@ parasitics, in the functional mode:
    :width: 600
    :alt: The top after the power stage, with the buffers put back in red
 
-The top after the power stage (run power-top-3), drawn by
+The top after the power stage (run power-top-4), drawn by
 ``scripts/eco_picture.py`` from the ``9_eco`` and ``10_power`` DEFs. Start
-cells are grey and the 803 buffers put back are red. They lie along the
+cells are grey and the 804 buffers put back are red. They lie along the
 packet tree under the tiles and among the reader's and packer's cells
 between the SRAMs, where most buffers were taken out.
 
