@@ -257,3 +257,5 @@ Not checked
   not sign-off runs.
 - Leakage at SS after the stage was not measured.
 - No clock-tree change was tried (F5).
+- ``make signoff-power`` was not run whole from a clean clone. Its steps ran
+  one by one on one build, and the top's sign-off ran in two parts.
