@@ -73,6 +73,16 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from one clock branch to another"
 
+# POWER
+# The tile is fed over its M6 supply pins. Its activity is u_tile_0's in the
+# top bench's workload run, so it takes the top's peak load window, derived in
+# signoff/mcast_top_eco.toml.
+[power]
+mode = "func"
+workload = "test=workload"
+from_ns = 586.585
+to_ns = 2915.275
+
 # HAND-OFF VIEWS
 # Committed copies in views/eco/
 [[rebuilt]]

@@ -148,6 +148,17 @@ reason = "BIST status read by the TAP, levels that hold until the next start"
 # flow/mcast_top/bumps.tcl from the die size (make top-sources).
 [power]
 mode = "func"
+workload = "test=workload"
+
+# Peak load only, while one set drains and the other fills. In the bench's
+# workload run set 0's drain_start is high in cycle 643, three cycles after
+# the second tile's first group was taken, and the sixth tile's fill_done in
+# cycle 3202. clk rises every 0.910 ns as simulated (0.4545 ns half periods at
+# 1 ps), so the edges that end those cycles fall at 1 + 643.5 x 0.910 ns and
+# 1 + 3202.5 x 0.910 ns. The window leaves out reset, start-up, the first fill
+# and the last drain.
+from_ns = 586.585
+to_ns = 2915.275
 sources.VDD = [
     ["M9", 12.830, 4.470],
     ["M9", 12.830, 8.070],
