@@ -484,7 +484,15 @@ def main():
         if skipped(port):
             continue
         if signature(routed, port) != signature(new, port):
-            targets.append((None, port, port))
+            # A port is patched at the input of the buffer that drives it, so
+            # that the port keeps its buffer and pin.
+            driver = routed.driver.get(port)
+            cell = library.get(routed.instances[driver[0]].cell) if driver else None
+            if cell is not None and not cell.sequential and len(cell.inputs) == 1 \
+                    and re.fullmatch(r"\s*\(?\s*\w+\s*\)?\s*", cell.outputs.get(driver[1]) or "!"):
+                targets.append((driver[0], cell.inputs[0], port))
+            else:
+                targets.append((None, port, port))
     missing = sorted(set(new_by_key) - routed_keys)
     if missing:
         sys.exit(f"eco_patch: registers of the new netlist missing from the routed one: {' '.join(missing[:8])}")
