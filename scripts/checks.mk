@@ -200,7 +200,7 @@ checks-fig:
 # Each case feeds one check a bad input and passes only when that check
 # fails with the expected message.
 SELFTEST_DIR = $(CHECK_DIR)/selftest
-SELFTEST_CASES = vt-over vt-unknown vt-missing flat-missing flat-unlinked flat-unannotated flat-slack \
+SELFTEST_CASES = vt-over vt-unknown vt-missing flat-missing flat-unlinked flat-unannotated flat-slack flat-reset-ready \
 	clock-missing clock-late floorplan-channel floorplan-utilization floorplan-missing \
 	chains-order chains-gate gds-pin paths-no-clock
 
@@ -268,6 +268,11 @@ selftest-flat-unannotated:
 selftest-flat-slack:
 	$(call expect_failure,flat-slack,setup slack -[0-9]{4}\.[0-9]+ ps,\
 		MODE=func CORNER=slow SDC_FILE=tests/cases/slow_cells.sdc $(FLAT_STA) scripts/flat_timing.tcl)
+
+selftest-flat-reset-ready:
+	$(call expect_failure,flat-reset-ready,rst_n to .* over 1 ps,\
+		MODE=func CORNER=slow SDC_FILE=constraints/mcast_top_func.sdc RESET_READY_LIMIT=1 \
+		$(FLAT_STA) scripts/flat_timing.tcl)
 
 selftest-clock-missing:
 	$(call expect_failure,clock-missing,missing input .*no_such.v,\

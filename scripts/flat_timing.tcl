@@ -144,6 +144,45 @@ proc report_scan_enable {sinks gates} {
   }
 }
 
+# RESET TO READY OUTPUTS
+# The ready outputs must fall within one core cycle of rst_n. The fall runs
+# through the synchronizer's clear arc, which the timer traces only with
+# preset and clear arcs enabled, so this session enables them for this report
+# alone and reads the arrival at each port.
+set reset_ready_limit [expr {[info exists ::env(RESET_READY_LIMIT)] ? $::env(RESET_READY_LIMIT) : 909.0}]
+
+proc report_reset_ready {} {
+  set ports [get_ports {act_ready s_axi_awready s_axi_wready s_axi_arready link_ready[*]}]
+  if {[llength $ports] != 20} {
+    fail "[llength $ports] of 20 ready outputs found in $::mode at $::corner"
+    return
+  }
+  set ::sta_preset_clear_arcs_enabled 1
+  set worst ""
+  foreach port $ports {
+    set name [get_full_name $port]
+    set ends [find_timing_paths -path_delay max -from [get_ports rst_n] -fall_to $port -unconstrained]
+    if {![llength $ends]} {
+      fail "no path from rst_n to the fall of $name in $::mode at $::corner"
+      continue
+    }
+    set delay [sta::time_sta_ui [[lindex $ends 0] data_arrival_time]]
+    if {$worst eq "" || $delay > [lindex $worst 0]} {
+      set worst [list $delay $name]
+    }
+    if {$delay > $::reset_ready_limit} {
+      fail [format "rst_n to %s %.2f ps, over %.0f ps in %s at %s" $name $delay $::reset_ready_limit $::mode $::corner]
+    }
+  }
+  set ::sta_preset_clear_arcs_enabled 0
+  if {$worst ne ""} {
+    puts [format "flat_timing: ok rst_n to the ready outputs at most %.2f ps (%s, limit %.0f ps) in %s at %s" \
+      {*}$worst $::reset_ready_limit $::mode $::corner]
+    report_checks -path_delay max -from [get_ports rst_n] -fall_to [get_ports [lindex $worst 1]] -unconstrained \
+      -fields {fanout cap slew} -digits 1
+  }
+}
+
 # SLACK
 # Setup is judged at the slow corner, hold at both.
 if {[catch {
@@ -151,6 +190,9 @@ if {[catch {
     report_side max
   }
   report_side min
+  if {$mode eq "func" && $corner eq "slow"} {
+    report_reset_ready
+  }
   if {$mode eq "shift"} {
     set gates [get_pins -quiet scan_out_gate_*/B]
     if {![llength $gates]} {
