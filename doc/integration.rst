@@ -720,8 +720,10 @@ of the Interface note.
    ENABLE, and its set turns FILLING three edges later, so STATUS must be read
    only after that write's response, which puts the read's handshake at least
    six ``clk`` edges after the write's. A start at any other time is refused.
-3. Load BIST_START with 1. ``bist_active`` (``STATUS[6]``) rises 3 to 4
-   ``clk`` cycles after the Update-DR edge.
+3. Load BIST_START with 1. ``bist_active`` (``STATUS[6]``) is set at the
+   third ``clk`` edge after the Update-DR edge, 2 to 3 ``clk`` cycles after
+   it, or one edge later when the update meets the synchronizer's setup
+   window.
 4. Done rises exactly 2,564 ``clk`` cycles after ``bist_active`` (2.33 us at
    1.1 GHz) and reaches the TAP 3 ``tck`` edges later. Read BIST_STATUS after
    that, or poll it until done reads 1.

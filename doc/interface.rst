@@ -346,8 +346,12 @@ Cycle counts are ``clk`` cycles.
      - Its set reads FULL in ``STATUS`` within 8 cycles, later by the cycles
        of a hold if the tile's first packet waits in one
    * - ``tck`` edge that leaves Update-DR of BIST_START
-     - ``bist_active`` (``STATUS[6]``) high 3 to 4 ``clk`` cycles later, or
-       ``ERROR.BIST_REFUSED`` set within 5
+     - ``bist_active`` (``STATUS[6]``) set at the third ``clk`` edge after
+       it, 2 to 3 ``clk`` cycles after it, or one edge later when the update
+       meets the synchronizer's setup window. A ``STATUS`` read whose
+       handshake is the edge that sets it reads 0 (rule R3). A refused
+       request sets ``ERROR.BIST_REFUSED`` one edge later than a grant would
+       set ``bist_active``
    * - ``bist_active`` rises
      - Done (``STATUS[7]``) exactly 2,564 ``clk`` cycles later
    * - Done rises

@@ -1286,9 +1286,10 @@ synchronized copy (qualified by ``tap_valid``) is a start request.
 
 * A request is granted when ``bist_allowed`` holds (``CTRL.ENABLE`` clear,
   ``act_ready`` low and both sets EMPTY) and test mode is clear.
-  ``bist_active`` rises 3 to 4 ``clk`` cycles after the Update-DR edge, done and
-  the six pass flags clear, and the march runs over all six macros in parallel
-  at the core clock.
+  ``bist_active`` is set at the third ``clk`` edge after the Update-DR edge,
+  2 to 3 ``clk`` cycles after it, or one edge later when the update meets the
+  synchronizer's setup window. Done and the six pass flags clear, and the
+  march runs over all six macros in parallel at the core clock.
 * Otherwise ``bist_refused`` pulses for one cycle. It sets
   ``ERROR.BIST_REFUSED`` and the refused bit of BIST_STATUS, which holds until
   the next request or ``rst_n``. Nothing else changes. The selection stays high
