@@ -1295,16 +1295,20 @@ synchronized copy (qualified by ``tap_valid``) is a start request.
   the next request or ``rst_n``. Nothing else changes. The selection stays high
   in the TAP, and a later request needs BIST_START with 0 and then with 1.
 * ``bist_active`` stays high until the synchronized selection falls
-  (BIST_START with 0, Test-Logic-Reset or ``trst_n``).
+  (BIST_START with 0, Test-Logic-Reset or ``trst_n``). After BIST_START is
+  loaded with 0 it is cleared at the third ``clk`` edge after the Update-DR
+  edge, as for the rise.
 * The march ends with done and the six pass flags set at the same edge,
   exactly 2,564 ``clk`` cycles after ``bist_active`` rises. They hold until the
   next granted start or ``rst_n``. Done is seen by the TAP 3 ``tck`` edges
   after it rises. The flags cross as held data qualified by done, so a capture
   that sees done also sees the flags that were set with it.
-* When ``bist_active`` falls, finished or not, ``bist_end`` pulses. Both sets
-  become EMPTY with counts 0, both pointers return to set 0 and
-  ``ERROR.CONTENTS_LOST`` is set. The tags and the drop state are kept. A march
-  cut short leaves done at 0.
+* When ``bist_active`` falls, finished or not, ``bist_end`` pulses in the
+  first cycle in which ``bist_active`` reads 0. At the edge that ends that
+  cycle both sets become EMPTY with counts 0, both pointers return to set 0
+  and ``ERROR.CONTENTS_LOST`` is set. ``act_ready`` can be high again from
+  the second cycle after the ``bist_end`` pulse. The tags and the drop state
+  are kept. A march cut short leaves done at 0.
 * While ``bist_active`` is high, ``act_ready`` is low, no set starts to drain
   and the set clock gates are open. Packets already issued before the start
   continue to the cores, since they no longer need the SRAMs.
