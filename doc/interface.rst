@@ -179,10 +179,11 @@ the RTL ties ``scan_out`` of each tile low.
 Registers
 ---------
 
-Addresses are byte addresses of 32-bit registers. Bits not listed read 0 and
-ignore writes. An address that is not listed reads 0 and ignores writes, with
-an OKAY response. Byte strobes apply to RW registers, and a W1C register clears a
-bit only where its strobe is set.
+Addresses are byte addresses of 32-bit registers. Address bits 1:0 are not
+decoded, so an address selects the register of its 32-bit word. Bits not
+listed read 0 and ignore writes. An address that is not listed reads 0 and
+ignores writes, with an OKAY response. Byte strobes apply to RW registers, and
+a W1C register clears a bit only where its strobe is set.
 
 ========= ============== ====== =========================================================
 Address   Name           Access Fields
