@@ -335,10 +335,14 @@ Cycle counts are ``clk`` cycles.
      - ``credit_err`` pulse in cycle *t* + 2
    * - AXI write handshake edge
      - The register holds the new value from that edge
-   * - ``ISSUED`` or ``STALL[n]`` event in cycle *t*
-     - Seen by a read whose handshake is at least two ``clk`` edges after
-       cycle *t*. A sticky ``ERROR`` or ``LINK_ERR`` bit is set one edge after
-       its pulse
+   * - Root issues a packet in cycle *t* (the cycle at whose end the root
+       register is loaded), or holds a packet for core *n* without its
+       credit in cycle *t*
+     - Counted in ``ISSUED``, or in ``STALL[n]``, at the edge that ends
+       cycle *t* + 2, so seen by a read whose handshake is at the edge that
+       ends cycle *t* + 3 or later
+   * - Pulse of a sticky ``ERROR`` or ``LINK_ERR`` event
+     - The bit is set at the edge that ends the pulse's cycle
    * - Write of ``CTRL.ENABLE`` to 1
      - ``act_ready`` high within 2 cycles of the handshake edge
    * - ``CTRL.ENABLE`` first reads 0 in cycle *t*

@@ -714,10 +714,14 @@ per cycle. Its packets are not issued, take no credit, send no flit and are not
 counted in ``ISSUED``.
 
 ``ISSUED`` and ``STALL[n]`` are 32-bit counters in the ``clk`` domain that
-wrap. They are cleared only by reset. Each counter registers its event first
-and counts it one cycle later, so an event shows in a read whose handshake is
-at least two ``clk`` edges after it. A sticky error bit shows one ``clk`` edge
-after its pulse.
+wrap. They are cleared only by reset. The root registers each event, and the
+counter registers it again and counts it one cycle later. A packet that the
+root issues in cycle *t* (the cycle at whose end the root register is loaded,
+cycle 3 of the pipeline table) is counted in ``ISSUED`` at the edge that ends
+cycle *t* + 2. A cycle *t* in which the root holds a packet for core *n*
+without its credit is counted in ``STALL[n]`` at that same edge. Either is
+seen by a read whose handshake is at the edge that ends cycle *t* + 3 or
+later. A sticky error bit is set at the edge that ends its pulse's cycle.
 
 A write takes effect at the ``axi_clk`` edge of its handshake. After a reset
 with the request valid throughout, the ready outputs rise at the first
