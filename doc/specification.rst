@@ -733,9 +733,10 @@ Errors and limits
 
 * **Long tile.** A tile with no ``act_last`` by its 512th group is closed at
   that group, which is marked last as if it carried ``act_last``. The overflow
-  pulse fires when that group is taken. Later groups up to and including the
-  next ``act_last`` are taken and dropped, and ``ERROR.OVERFLOW`` is set. The
-  drop state survives the end of a BIST run.
+  pulse is high in the cycle after the edge that takes the 512th group, so
+  ``ERROR.OVERFLOW`` is set at the edge that ends that cycle. Later groups up
+  to and including the next ``act_last`` are taken and dropped. The drop
+  state survives the end of a BIST run.
 * **Link credit overflow.** A credit beyond 31 is lost and sets the core's
   ``LINK_ERR`` bit, which also shows as ``ERROR.LINK``.
 * **BIST refused.** A BIST start request at the wrong time is refused and sets
