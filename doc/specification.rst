@@ -224,10 +224,12 @@ leaves 1. Release 1.0 read the set's first bitmap word from the macro one
 cycle ahead of the first value read, which cost that cycle on every set and
 left a cold set with 1 and 0 spare cycles.
 
-The reader reads ahead only while the skid buffer can take every read in
-flight. Three reads can be in flight (address, SRAM and data register stages)
-and one packet sits at the extraction. Four entries are therefore enough, and
-the SRAM outputs need not be held.
+The reader issues a read in a cycle only when at most three reads issued in
+earlier cycles have not yet been taken by the root at the start of that
+cycle. A take therefore frees a read in the next cycle, not in its own. At
+most four reads are then owed to the root, in the read stages or in the skid
+buffer, so its four entries can take every one of them and the SRAM outputs
+need not be held.
 
 The bench takes the drain from the ports. It places cycle 0 at 8 + *k* cycles
 before the tile's first flit, which is the first value read, and counts to the
