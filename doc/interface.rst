@@ -221,10 +221,15 @@ value read.
 TAP instructions
 ----------------
 
+The TAP follows IEEE 1149.1 in its controller, instruction register, BYPASS
+and IDCODE. It has no boundary-scan register and no SAMPLE, PRELOAD or
+EXTEST. Its update stages load at the rising ``tck`` edge that leaves
+Update-IR or Update-DR, half a ``tck`` period after the standard's falling
+edge, which is not seen at ``tdi`` or ``tdo``.
+
 The instruction register is 4 bits long, captures 0b0001 and is shifted LSB
 first. ``trst_n`` and Test-Logic-Reset select IDCODE and clear the scan mode
-bit and ``bist_select``. An update takes effect at the rising ``tck`` edge
-that leaves Update-IR or Update-DR.
+bit and ``bist_select``.
 
 =========== ====== =========== =================================================
 Instruction Code   Data reg.   Capture and update

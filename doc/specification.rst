@@ -1022,13 +1022,16 @@ chain, against the estimate of 75 and the room of 250.
 The TAP and the core
 ~~~~~~~~~~~~~~~~~~~~
 
-The TAP follows IEEE 1149.1 and sits on the west edge (``tck``, ``tms``,
-``tdi``, ``tdo``, ``tdo_en``, ``trst_n``). Its instruction register is 4 bits
-long, captures 0001 and is shifted LSB first. ``trst_n`` or Test-Logic-Reset
-selects IDCODE and clears the scan mode bit and ``bist_select``. An update
-takes effect at the rising ``tck`` edge that leaves Update-IR or Update-DR.
-``tdo`` and ``tdo_en`` change on the falling edge. The instructions are
-listed in the Interface note.
+The TAP sits on the west edge (``tck``, ``tms``, ``tdi``, ``tdo``,
+``tdo_en``, ``trst_n``). It follows IEEE 1149.1 in its controller,
+instruction register, BYPASS and IDCODE. It has no boundary-scan register and
+no SAMPLE, PRELOAD or EXTEST. Its update stages load at the rising ``tck``
+edge that leaves Update-IR or Update-DR, half a ``tck`` period after the
+standard's falling edge, which is not seen at ``tdi`` or ``tdo``. Its
+instruction register is 4 bits long, captures 0001 and is shifted LSB first.
+``trst_n`` or Test-Logic-Reset selects IDCODE and clears the scan mode bit and
+``bist_select``. ``tdo`` and ``tdo_en`` change on the falling edge. The
+instructions are listed in the Interface note.
 
 The TAP reaches the core only through the test control register in the
 ``clk`` domain, which holds these three selections.
