@@ -1552,7 +1552,7 @@ Power
 Each tile has M1 and M2 rails, M5 and M6 straps at 5.4 um pitch, and its supply
 pins on M6. The top adds M7 straps over everything, and M8 and M9 straps fed
 from a 50 um bump array with VDD and VSS bumps alternating in a checkerboard
-over the whole outline, 13 by 4 sites at 611.28 by 176.58 um. Sign-off feeds
+over the whole outline, 12 by 4 sites at 585.36 by 173.34 um. Sign-off feeds
 each rail at its bumps' positions, with feed points on every strap of the
 rail that lies under a 16 um pad.
 
