@@ -9,34 +9,28 @@ are described here. The behaviour is given in the Specification and every
 port and register in the Interface note. These notes give what the chip must
 provide around the block and the figures that the block's runs gave.
 
-This is release 1.1. It was built by run v1.1, ``make signoff THREADS=8``
-from a clean clone of commit 7f1a5f0, which laid out both levels with the
-ECO stage, wrote their views and ran a whole sign-off of each level. Both
-gave SIGNOFF PASS, the tile with 30 checks and the top with 32, the top's
-``record`` check holding its figures to the committed ones. With
-``--release`` both levels passed again on the same build. Release 1.0, at
-commit 17efa68, is the previous release. The views of release 1.1 differ
-from it in the top's ``act_ready`` behaviour inside a tile (Interface note),
-its timing views and chain definitions, and the tile's Liberty.
+These notes describe release 1.6. It is release 1.4's layout with a
+functional ECO at both levels that holds each ready output low while the
+logic behind it is in reset (see Resets). Release 1.4, at commit 03b2d65, is
+the previous release, and its layout is release 1.2's. At the ports release
+1.6 differs from release 1.4 only in the fall of the ready outputs with
+``rst_n``. The figures come from run v1.6 unless a figure names an older run.
+Final netlist means the netlist of a level's last ECO stage throughout these
+notes.
 
 The project's own checks passed in run v1.1: scan shift, scan mode, BIST and
 the reset cases in simulation, the clock report, flat timing, and the cell
 flavour and floorplan figures. The views were read back on run v1.1's build
-(``make handoff-readback``). Final netlist means a level's ECO stage netlist
-throughout these notes.
-
-The outlines, pins, tile places and link buffers below were read from the
-final layouts of run top_58 (commit 3e2315d), and the ECO stage's DEFs of
-run v1.0 give the same. The other figures are from run v1.1. The
-SRAMs have typical-only views, so every figure that passes through them is
-an estimate (see SRAM views).
+(``make handoff-readback``). The SRAMs have typical-only views, so every
+figure that passes through them is an estimate (see SRAM views).
 
 Outline and pins
 ----------------
 
-The coordinates are pin centres in um from the lower left corner of the die,
-read from the final DEF of each level in run top_58. Run v1.0 gave the same
-pins.
+The coordinates are pin centres in um from the lower left corner of the die.
+The figures of this section, the tile places and link buffers included, were
+read from the final DEF of each level in run top_58 (commit 3e2315d), and the
+ECO stage's DEFs of run v1.0 give the same.
 
 ========== ======================== =========== ==================== =================================
 Level      Die                      Core margin Signal pins          Supply pins
@@ -275,9 +269,10 @@ Release 1.2 changes both netlists by a functional ECO on these databases
 (stage ``8_change``) and runs the hold stage again after it (``9_eco``). The
 ECO's cells are named ``eco_change_`` with a kind and a serial number, and
 the cells that its repair adds keep the flow's names. The second hold stage
-put 74 more ``eco_hold`` buffers into the tile and none into the top (record
-Functional ECO of release 1.2). Integration takes release 1.2's views from
-``views/eco`` and the rebuilt GDS and netlists of ``9_eco``.
+put 74 more ``eco_hold`` buffers into the tile and none into the top (run
+eco-dev, record Functional ECO of release 1.2). Integration takes release
+1.2's views from ``views/eco`` and the rebuilt GDS and netlists of
+``9_eco``.
 
 Clocks
 ------
@@ -306,8 +301,8 @@ Clock         SS          TT          FF
 ``tck``       216.1 ps    154.2 ps    118.4 ps
 ============= =========== =========== ===========
 
-These are sign-off's port skew figures in ``func`` from run v1.1. In
-release 1.0 ``clk`` arrived at 475.7 ps at SS.
+These are sign-off's port skew figures in ``func`` from run v1.1. In run
+v1.0 (release 1.0) ``clk`` arrived at 475.7 ps at SS.
 
 Tile clocks
 ~~~~~~~~~~~
@@ -317,10 +312,10 @@ between the pin and the branch of the top's tree that feeds it. The buffer is
 named ``tile_clock_delay_``\ *N* followed by a serial number that the flow
 appends (``tile_clock_delay_08720`` for tile 0 in run v1.1). Without it
 the first route of run top_58 clocked the tiles' flops 37 to 68 ps ahead of
-the top's, beyond the allowance of 45.5 ps. The buffer adds about 35 ps at
-SS. In run v1.1 the placer put the buffers 2.2 to 11.1 um below the tiles,
-within 2.4 um in x of the pin except at tile 3 (22.5 um to the side) and
-tile 4 (10.2 um).
+the top's, beyond the allowance of 45.5 ps. In that run the buffer added
+about 35 ps at SS. In run v1.1 the placer put the buffers 2.2 to 11.1 um
+below the tiles, within 2.4 um in x of the pin except at tile 3 (22.5 um to
+the side) and tile 4 (10.2 um).
 
 The clock report of run v1.1 on the ECO stage's netlists gives the mean
 arrival at the tiles' flops against the mean of the top's own 5,198 flops,
@@ -342,13 +337,13 @@ Top, skew     45.7       34.9       33.6
 ============= ========== ========== ==========
 
 A positive figure means that the tile's flops are clocked later than the
-top's. At SS every tile lies 7.4 to 42.8 ps after the top, within the
-allowance. Tile 3, whose clock buffer sits farthest from its pin, is
-2.7 ps inside it. The tile pins see
-``clk`` at 218.5 to 250.7 ps at SS, and a tile's own tree adds 207 to
-212 ps from its pin to the mean of its flops, with about 11 ps of skew. The
-tile's own clock report in run v1.1 gives its flops a mean arrival of
-240.1 ps at SS, 165.3 ps at TT and 123.7 ps at FF.
+top's. In run v1.1 every tile lies 7.4 to 42.8 ps after the top at SS,
+within the allowance. Tile 3, whose clock buffer sits farthest from its pin,
+is 2.7 ps inside it. In the same run the tile pins see ``clk`` at 218.5 to
+250.7 ps at SS, and a tile's own tree adds 207 to 212 ps from its pin to the
+mean of its flops, with about 11 ps of skew. The tile's own clock report in
+run v1.1 gives its flops a mean arrival of 240.1 ps at SS, 165.3 ps at TT and
+123.7 ps at FF.
 
 ``axi_phase``
 ~~~~~~~~~~~~~
@@ -554,9 +549,9 @@ comes on top of the figures below.
 
 Peak load is a full-density broadcast to every core with no backpressure,
 which is the bench's workload run. On it the top draws 84.7 mW at TT
-(0.7 V) in run v1.1, an estimate because of the SRAMs.
-Both rails carry the same current, about 121 mA. The split below is taken
-from that run's power report:
+(0.7 V) in run v1.1, an estimate because of the SRAMs. In that run both
+rails carry the same current, about 121 mA. The split below is taken from
+its power report:
 
 =========================== ======= ==============================================
 Part                        mW      Source
@@ -579,8 +574,8 @@ Drop at the peak load        VDD              VSS              Run
 ============================ ================ ================ =========================
 Tile (share 0.5%)            0.20%, 1.40 mV   0.22%, 1.53 mV   v1.1
 Top (share 1.9%), estimate   0.93%, 6.49 mV   0.88%, 6.16 mV   v1.1
-Sum (limit 2.4%), estimate   1.13%, 7.89 mV   1.10%, 7.69 mV
-Sum x 1.25 (limit 3%)        1.41%            1.37%
+Sum (limit 2.4%), estimate   1.13%, 7.89 mV   1.10%, 7.69 mV   v1.1
+Sum x 1.25 (limit 3%)        1.41%            1.37%            v1.1
 ============================ ================ ================ =========================
 
 The tile is fed over its M6 straps, where the top's M7 straps land on it.
@@ -595,7 +590,8 @@ The design is full scan with the kit's scan flops, stitched in placement
 order, with a lockup latch wherever a chain enters a tile or changes clock
 branch. The flops left out of the chains are the TAP, the test control
 register, the reset synchronizer and the synchronizers that feed the test
-control register, because they hold test mode through the shift.
+control register, because they hold test mode through the shift. Run v1.1
+stitched these chains:
 
 =========== ====== ====================================== =============================
 Level       Chains Flops a chain                          Lockup latches
@@ -799,7 +795,7 @@ at every corner with 10% of derate either way. Every figure that passes
 through them is therefore an estimate:
 
 * the top's setup and hold slack on SRAM paths, in every mode
-* the top's power (83.1 mW) and its IR drop (0.90% on VDD and 0.87% on VSS)
+* the top's power and its IR drop (see Power and bumps)
 * the arcs through the SRAMs in the top's Liberty views, which keep the paths
   through the tiles and SRAMs
 
