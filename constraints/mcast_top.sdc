@@ -105,9 +105,10 @@ if {$mcast_mode eq "flow"} {
 }
 
 # TAP CROSSINGS
-# tck is asynchronous to clk. BIST start and the test mode bit cross into two
-# stage synchronizers of the clk domain, and BIST status crosses back into the
-# TAP's synchronizers. Each crossing is held to one core cycle and has no hold
+# tck is asynchronous to clk. The BIST selection crosses into a two stage
+# synchronizer of the clk domain, and the scan mode bit, static during a test,
+# into the single flop test_mode. BIST status crosses back into the TAP's
+# synchronizers. Each crossing is held to one core cycle and has no hold
 # check.
 set_max_delay 909 -ignore_clock_latency -from [get_clocks tck] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks tck] -to [get_clocks clk]
