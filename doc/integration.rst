@@ -212,7 +212,10 @@ again with the block's views.
 
 ``rst_n`` and ``trst_n`` are not timed against a clock. The block keeps its
 own path from each of them under one core period (909 ps) and has no hold
-check on them.
+check on them. The same bound of 909 ps holds from ``rst_n`` to the ready
+outputs (``act_ready``, ``link_ready``, ``s_axi_awready``, ``s_axi_wready``
+and ``s_axi_arready``), which fall with it. The ready outputs fall within
+909 ps of ``rst_n``.
 
 The tile's budgets are shared out with the top, so that the two levels add up
 to one core period less the setup uncertainty (see the Specification, section
@@ -381,9 +384,11 @@ Reset        Reaches                      Asserted         Released
 ============ ============================ ================ ==========================================
 ``rst_n``    Core and AXI domains, the    Asynchronously   At the 6th ``clk`` edge after ``rst_n``
              tiles, the test control      in the           rises, through ``u_reset_sync`` (two
-             register                     synchronizer,    synchronizing and four stretching stages,
-                                          synchronously    left out of scan). ``link_ready`` rises
-                                          in every         16 cycles later.
+             register                     synchronizer     synchronizing and four stretching stages,
+                                          and at the ready left out of scan). ``link_ready`` rises
+                                          outputs,         16 cycles later.
+                                          synchronously
+                                          in every
                                           control flop
 ``trst_n``   TAP flops, and the test      Asynchronously   Asynchronously at the TAP. The core sees
              control register through a                    it through a two-stage synchronizer that
@@ -419,23 +424,28 @@ Each reset alone in mid-traffic
      - ``rst_n`` alone
      - ``trst_n`` alone
    * - Ingress
-     - ``act_ready`` is low by the 2nd ``clk`` edge. The tile being taken in
-       is lost with any groups held in the ingress stages, and the activation
-       buffer restarts at the first group of a layer tile, never within the
-       interrupted one
+     - ``act_ready`` falls with ``rst_n``, without waiting for a ``clk``
+       edge (see Port budgets). The tile being taken in is lost with any
+       groups held in the ingress stages, and the activation buffer restarts
+       at the first group of a layer tile, never within the interrupted one
      - No effect
    * - Stored tiles and packets in flight
      - Lost. Both sets are EMPTY with counts 0, and the next tile has tag 0
      - Kept, unless BIST was active
    * - Core links
-     - ``link_valid`` and ``link_ready`` are low by the 2nd ``clk`` edge.
-       Credits are dropped, and the cores discard their partial tiles
+     - ``link_ready`` falls with ``rst_n``, without waiting for a ``clk``
+       edge, and ``link_valid`` is low by the 2nd ``clk`` edge. Credits are
+       dropped, and the cores discard their partial tiles and any flit sent
+       after the fall (Core links, rule 5)
      - No effect
    * - AXI4-Lite
-     - Ready and valid outputs are low by the 2nd ``axi_clk`` edge. A
-       transfer under way gets no response. A request held valid through the
-       release is taken at the first ``axi_clk`` edge after it, 9 or 10
-       ``clk`` edges after ``rst_n`` rises
+     - The ready outputs fall with ``rst_n``, without waiting for an
+       ``axi_clk`` edge, and ``s_axi_bvalid`` and ``s_axi_rvalid`` are low
+       by the 2nd ``axi_clk`` edge. No request is taken after the ready
+       outputs fall, and a response that the fabric has not taken when its
+       valid falls is lost. A request held valid through the release is
+       taken at the first ``axi_clk`` edge after it, 9 or 10 ``clk`` edges
+       after ``rst_n`` rises
      - No effect
    * - Registers
      - Reset values
@@ -478,10 +488,10 @@ Each core link has 450 ps outside the block on its outputs and on
    against a credit. The core must take every flit. ``link_data``,
    ``link_bytes``, ``link_last`` and ``link_tag`` are undefined until the
    first ``link_valid`` and are read only with it.
-5. When ``link_ready`` falls, the core discards the flits it holds and the
-   credit pulses it has not yet sent, returns no credit for them, and ends any
-   partial layer tile. It then waits for the next rise and starts again at
-   rule 2.
+5. When ``link_ready`` falls, the core discards the flits it holds, any flit
+   that ``link_valid`` still carries after the fall, and the credit pulses it
+   has not yet sent, returns no credit for them, and ends any partial layer
+   tile. It then waits for the next rise and starts again at rule 2.
 
 The core's buffer must hold at most 31 flits, because the block's counter
 holds 31 and a pulse beyond it is lost and sets the core's ``LINK_ERR`` bit. A
@@ -508,15 +518,16 @@ Activation buffer and AXI fabric
 --------------------------------
 
 The activation buffer abuts the south edge and has 360 ps outside the block.
-``act_ready`` is a register output, and a group is taken at an edge at which
-``act_valid`` and ``act_ready`` are both high. The activation buffer must
-expect ``act_ready`` low inside a layer tile as well as between tiles. Inside
-a tile it falls when ``CTRL.ENABLE`` is cleared, and while a tile's first
-packet waits for its set because the root has stopped the reader in the last
-reads of that set. The AXI4-Lite slave is sampled
-and driven only at ``axi_clk`` edges, with 820 ps outside the block. The
-registers, the ingress rules and the outcomes where requests meet are in the
-Interface note.
+``act_ready`` comes from a register, apart from its fall with ``rst_n`` (see
+Resets), and a group is taken at an edge at which ``act_valid`` and
+``act_ready`` are both high. The activation buffer must expect ``act_ready``
+low inside a layer tile as well as between tiles. Inside a tile it falls when
+``CTRL.ENABLE`` is cleared, and while a tile's first packet waits for its set
+because the root has stopped the reader in the last reads of that set. The
+AXI4-Lite slave is sampled and driven only at ``axi_clk`` edges, with 820 ps
+outside the block, apart from the fall of its ready outputs with ``rst_n``.
+The registers, the ingress rules and the outcomes where requests meet are in
+the Interface note.
 
 Power and bumps
 ---------------

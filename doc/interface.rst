@@ -5,8 +5,10 @@ This note gives every port and register of the broadcaster's two levels,
 ``mcast_top`` and ``mcast_tile``, and the outcome wherever two requests meet
 on one register, set or memory. The behaviour behind them is in the
 specification. All ports are sampled and driven at the rising edge of
-``clk`` unless the table names another clock. Vectors that carry one field per
-core are packed with core 0 in the least significant position.
+``clk`` unless the table names another clock, except that the ready outputs
+also fall with ``rst_n`` between edges (see Timing relations). Vectors that
+carry one field per core are packed with core 0 in the least significant
+position.
 
 Top level (``mcast_top``)
 -------------------------
@@ -39,10 +41,10 @@ Port           Dir   Width Meaning
 ``act_last``   in    1     Last group of a layer tile
 ============== ===== ===== =====================================================
 
-``act_ready`` is a register output. It is low while the core domain is in
-reset, from the cycle after ``CTRL.ENABLE`` first reads 0 and from the cycle
-after ``bist_active`` rises. Otherwise it follows the position of the port in
-its layer tile.
+``act_ready`` is a register ANDed with the synchronized reset, so it falls
+with ``rst_n``. It is low while the core domain is in reset, from the cycle
+after ``CTRL.ENABLE`` first reads 0 and from the cycle after ``bist_active``
+rises. Otherwise it follows the position of the port in its layer tile.
 
 * Inside a tile it stays high, except in the hold described below.
 * A tile's first group goes to the set that fills next (``STATUS[4]``),
@@ -123,8 +125,9 @@ AXI4-Lite
 ~~~~~~~~~
 
 The slave runs on ``axi_clk``, which is ``clk`` passed by a clock gate whose
-enable is ``axi_phase``. Every ``s_axi_*`` port is sampled and driven at rising
-edges of ``axi_clk`` only.
+enable is ``axi_phase``. Every ``s_axi_*`` input is sampled and every output
+changes at rising edges of ``axi_clk`` only, except that the ready outputs
+also fall with ``rst_n`` between edges.
 
 ==================== ===== ===== ===============================================
 Port                 Dir   Width Meaning
@@ -151,8 +154,10 @@ Port                 Dir   Width Meaning
 One write and one read may be outstanding. A write is taken when both
 ``s_axi_awvalid`` and ``s_axi_wvalid`` are high. ``s_axi_awready`` and
 ``s_axi_wready`` are then high together for one ``axi_clk`` cycle, and
-``s_axi_bvalid`` follows. The ready outputs are low while the core domain is in
-reset.
+``s_axi_bvalid`` follows. Each ready output is a register ANDed with the
+synchronized reset, so no request is taken while the core domain is in
+reset. ``s_axi_bvalid`` and ``s_axi_rvalid`` are registers with a
+synchronous reset.
 
 Test access port and scan
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -276,8 +281,9 @@ Tile level (``mcast_tile``)
 Port             Dir   Width Meaning
 ================ ===== ===== ===================================================
 ``clk``          in    1     Core clock
-``rst_n``        in    1     Synchronous reset, active low, already synchronized
-                             to ``clk`` at the top
+``rst_n``        in    1     Reset, active low, from the top's synchronizer.
+                             The flops reset synchronously, and
+                             ``link_ready`` falls with it
 ``pkt_valid``    in    1     A packet is on the bus
 ``pkt_last``     in    1     Last packet of the layer tile
 ``pkt_mask``     in    2     Bit *c* addresses the tile's core *c*
@@ -300,10 +306,11 @@ Port             Dir   Width Meaning
 ================ ===== ===== ===================================================
 
 The tile registers every input bus and ``link_credit`` on entry and drives
-every output from a register. It ignores a packet with ``pkt_valid`` high and
-``pkt_mask`` 0. It does not check ``pkt_count`` against ``pkt_bitmap`` (a
-count above 16 is undefined), and the padding of a last flit relies on
-``pkt_values`` being zero beyond ``pkt_count``.
+every output from a register, ``link_ready`` through an AND with ``rst_n``.
+It ignores a packet with ``pkt_valid`` high and ``pkt_mask`` 0. It does not
+check ``pkt_count`` against ``pkt_bitmap`` (a count above 16 is undefined),
+and the padding of a last flit relies on ``pkt_values`` being zero beyond
+``pkt_count``.
 
 Timing relations
 ----------------
@@ -328,9 +335,11 @@ Cycle counts are ``clk`` cycles.
    * - Tile ``rst_n`` first high in cycle 0
      - Tile ``link_ready`` high from cycle 16
    * - ``rst_n`` falls
-     - ``act_ready``, ``link_valid`` and ``link_ready`` low by the second
-       ``clk`` edge, the AXI ready and valid outputs low by the second
-       ``axi_clk`` edge
+     - ``act_ready``, ``link_ready``, ``s_axi_awready``, ``s_axi_wready``
+       and ``s_axi_arready`` low within 909 ps, without waiting for a clock
+       edge, so no transfer is taken at an edge after they fall.
+       ``link_valid`` low by the second ``clk`` edge, ``s_axi_bvalid`` and
+       ``s_axi_rvalid`` low by the second ``axi_clk`` edge
    * - Tile packet at ``pkt_*`` in cycle *t*, FIFO empty
      - Its ``pkt_free`` pulse in cycle *t* + 2, and a flit that it completes
        on ``link_data`` in cycle *t* + 2 when a credit is held

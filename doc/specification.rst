@@ -414,7 +414,7 @@ Ingress
 The ingress claims a set when it takes the first group of a tile for it, and
 the claim ends when that tile's first value read issues. Later groups of a
 tile go to the set it claimed. A tile's first group may be taken only for an
-unclaimed set, and ``act_ready``, which is a register output, is high for it
+unclaimed set, and ``act_ready``, which comes from a register, is high for it
 in cycle *t* + 1 when the set that the fill pointer names after the edge that
 ends cycle *t* meets one of these in cycle *t*:
 
@@ -880,22 +880,32 @@ A reset during a BIST run leaves ``ERROR.CONTENTS_LOST`` at its reset value 0.
 Ports in reset
 ~~~~~~~~~~~~~~
 
-While the core domain is in reset, no port accepts a transfer.
-``act_ready``, ``link_valid``, ``link_ready`` and the AXI ready and valid
-outputs are low, ``link_credit`` pulses are ignored and AXI requests are not
-taken. How soon they fall is given in the Interface note, section Timing
+While the core domain is in reset, no port accepts a transfer. Each ready
+output (``act_ready``, ``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``
+and every ``link_ready``) is its register ANDed with the synchronized reset
+``rst_sync_n``, which ``mcast_reset_sync`` asserts asynchronously with
+``rst_n``. A tile takes that reset on its own ``rst_n`` input. The ready
+outputs therefore fall with ``rst_n``, between clock edges, and stay low
+while the reset lasts, so no transfer is taken at an edge after they have
+fallen. ``link_credit`` pulses are ignored in reset. The other outputs keep
+the synchronous reset of their registers, so ``link_valid``,
+``s_axi_bvalid`` and ``s_axi_rvalid`` fall at a clock edge of their domain.
+How soon each output falls is given in the Interface note, section Timing
 relations. A data output that has its own valid (``link_data``,
 ``link_bytes``, ``link_last``, ``link_tag``, ``s_axi_rdata``) may hold any
 value, unknown included, while that valid is low. ``trst_n`` alone quiets only
 ``tdo_en``. ``tdo`` and ``tdo_en`` are unknown until the TAP has been reset.
 
 A reset of the block alone in mid-traffic loses what it held. Groups taken at
-the ingress, stored tiles and flits not yet sent are gone. An AXI transfer
-under way when ``rst_n`` falls gets no response. The fabric must therefore not
-reset the block with a transfer outstanding unless it also resets its own
-side. A group offered to the ingress when the reset came is not part of any
-stored tile, and the rest of that input tile must not be offered as a new
-tile.
+the ingress, stored tiles and flits not yet sent are gone, and a core
+discards a flit that ``link_valid`` still carries after ``link_ready`` has
+fallen. An AXI request is not taken once its ready output has fallen, and
+one held valid through the release is taken after it (rule R16). A response
+that the fabric has not taken when ``s_axi_bvalid`` or ``s_axi_rvalid``
+falls is lost. The fabric must therefore not reset the block with a transfer
+outstanding unless it also resets its own side. A group offered to the
+ingress when the reset came is not part of any stored tile, and the rest of
+that input tile must not be offered as a new tile.
 
 The first cycle after a reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1538,8 +1548,9 @@ tile's sign-off timing has +17.1 ps of setup slack at SS in ``func`` and
 Each input and output takes a minimum external delay of 0, so each level meets
 hold on its own. The inputs are driven by ``BUFx2_ASAP7_75t_R`` and each output
 sees 5 fF. The tile registers each input bus and ``link_credit`` on entry and
-drives each output from a register, so its own shares need only a register, a
-buffer and the wire to the pin. The reset is the exception, because it fans out
+drives each output from a register (``link_ready`` through an AND with
+``rst_n``), so its own shares need only a register, a buffer and the wire to
+the pin. The reset is the exception, because it fans out
 inside the tile to all control flops and gate enables, and it keeps the larger
 share. The ``pkt_free`` path is the longest single-cycle wire of the design,
 and the top keeps most of the period for it. In run top_route_4 four root
