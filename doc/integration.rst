@@ -9,34 +9,28 @@ are described here. The behaviour is given in the Specification and every
 port and register in the Interface note. These notes give what the chip must
 provide around the block and the figures that the block's runs gave.
 
-This is release 1.1. It was built by run v1.1, ``make signoff THREADS=8``
-from a clean clone of commit 7f1a5f0, which laid out both levels with the
-ECO stage, wrote their views and ran a whole sign-off of each level. Both
-gave SIGNOFF PASS, the tile with 30 checks and the top with 32, the top's
-``record`` check holding its figures to the committed ones. With
-``--release`` both levels passed again on the same build. Release 1.0, at
-commit 17efa68, is the previous release. The views of release 1.1 differ
-from it in the top's ``act_ready`` behaviour inside a tile (Interface note),
-its timing views and chain definitions, and the tile's Liberty.
+These notes describe release 1.6. It is release 1.4's layout with a
+functional ECO at both levels that holds each ready output low while the
+logic behind it is in reset (see Resets). Release 1.4, at commit 03b2d65, is
+the previous release, and its layout is release 1.2's. At the ports release
+1.6 differs from release 1.4 only in the fall of the ready outputs with
+``rst_n``. The figures come from run v1.6 unless a figure names an older run.
+Final netlist means the netlist of a level's last ECO stage throughout these
+notes.
 
 The project's own checks passed in run v1.1: scan shift, scan mode, BIST and
 the reset cases in simulation, the clock report, flat timing, and the cell
 flavour and floorplan figures. The views were read back on run v1.1's build
-(``make handoff-readback``). Final netlist means a level's ECO stage netlist
-throughout these notes.
-
-The outlines, pins, tile places and link buffers below were read from the
-final layouts of run top_58 (commit 3e2315d), and the ECO stage's DEFs of
-run v1.0 give the same. The other figures are from run v1.1. The
-SRAMs have typical-only views, so every figure that passes through them is
-an estimate (see SRAM views).
+(``make handoff-readback``). The SRAMs have typical-only views, so every
+figure that passes through them is an estimate (see SRAM views).
 
 Outline and pins
 ----------------
 
-The coordinates are pin centres in um from the lower left corner of the die,
-read from the final DEF of each level in run top_58. Run v1.0 gave the same
-pins.
+The coordinates are pin centres in um from the lower left corner of the die.
+The figures of this section, the tile places and link buffers included, were
+read from the final DEF of each level in run top_58 (commit 3e2315d), and the
+ECO stage's DEFs of run v1.0 give the same.
 
 ========== ======================== =========== ==================== =================================
 Level      Die                      Core margin Signal pins          Supply pins
@@ -218,7 +212,10 @@ again with the block's views.
 
 ``rst_n`` and ``trst_n`` are not timed against a clock. The block keeps its
 own path from each of them under one core period (909 ps) and has no hold
-check on them.
+check on them. The same bound of 909 ps holds from ``rst_n`` to the ready
+outputs (``act_ready``, ``link_ready``, ``s_axi_awready``, ``s_axi_wready``
+and ``s_axi_arready``), which fall with it. The ready outputs fall within
+909 ps of ``rst_n``.
 
 The tile's budgets are shared out with the top, so that the two levels add up
 to one core period less the setup uncertainty (see the Specification, section
@@ -275,9 +272,10 @@ Release 1.2 changes both netlists by a functional ECO on these databases
 (stage ``8_change``) and runs the hold stage again after it (``9_eco``). The
 ECO's cells are named ``eco_change_`` with a kind and a serial number, and
 the cells that its repair adds keep the flow's names. The second hold stage
-put 74 more ``eco_hold`` buffers into the tile and none into the top (record
-Functional ECO of release 1.2). Integration takes release 1.2's views from
-``views/eco`` and the rebuilt GDS and netlists of ``9_eco``.
+put 74 more ``eco_hold`` buffers into the tile and none into the top (run
+eco-dev, record Functional ECO of release 1.2). Integration takes release
+1.2's views from ``views/eco`` and the rebuilt GDS and netlists of
+``9_eco``.
 
 Clocks
 ------
@@ -306,8 +304,8 @@ Clock         SS          TT          FF
 ``tck``       216.1 ps    154.2 ps    118.4 ps
 ============= =========== =========== ===========
 
-These are sign-off's port skew figures in ``func`` from run v1.1. In
-release 1.0 ``clk`` arrived at 475.7 ps at SS.
+These are sign-off's port skew figures in ``func`` from run v1.1. In run
+v1.0 (release 1.0) ``clk`` arrived at 475.7 ps at SS.
 
 Tile clocks
 ~~~~~~~~~~~
@@ -317,10 +315,10 @@ between the pin and the branch of the top's tree that feeds it. The buffer is
 named ``tile_clock_delay_``\ *N* followed by a serial number that the flow
 appends (``tile_clock_delay_08720`` for tile 0 in run v1.1). Without it
 the first route of run top_58 clocked the tiles' flops 37 to 68 ps ahead of
-the top's, beyond the allowance of 45.5 ps. The buffer adds about 35 ps at
-SS. In run v1.1 the placer put the buffers 2.2 to 11.1 um below the tiles,
-within 2.4 um in x of the pin except at tile 3 (22.5 um to the side) and
-tile 4 (10.2 um).
+the top's, beyond the allowance of 45.5 ps. In that run the buffer added
+about 35 ps at SS. In run v1.1 the placer put the buffers 2.2 to 11.1 um
+below the tiles, within 2.4 um in x of the pin except at tile 3 (22.5 um to
+the side) and tile 4 (10.2 um).
 
 The clock report of run v1.1 on the ECO stage's netlists gives the mean
 arrival at the tiles' flops against the mean of the top's own 5,198 flops,
@@ -342,13 +340,13 @@ Top, skew     45.7       34.9       33.6
 ============= ========== ========== ==========
 
 A positive figure means that the tile's flops are clocked later than the
-top's. At SS every tile lies 7.4 to 42.8 ps after the top, within the
-allowance. Tile 3, whose clock buffer sits farthest from its pin, is
-2.7 ps inside it. The tile pins see
-``clk`` at 218.5 to 250.7 ps at SS, and a tile's own tree adds 207 to
-212 ps from its pin to the mean of its flops, with about 11 ps of skew. The
-tile's own clock report in run v1.1 gives its flops a mean arrival of
-240.1 ps at SS, 165.3 ps at TT and 123.7 ps at FF.
+top's. In run v1.1 every tile lies 7.4 to 42.8 ps after the top at SS,
+within the allowance. Tile 3, whose clock buffer sits farthest from its pin,
+is 2.7 ps inside it. In the same run the tile pins see ``clk`` at 218.5 to
+250.7 ps at SS, and a tile's own tree adds 207 to 212 ps from its pin to the
+mean of its flops, with about 11 ps of skew. The tile's own clock report in
+run v1.1 gives its flops a mean arrival of 240.1 ps at SS, 165.3 ps at TT and
+123.7 ps at FF.
 
 ``axi_phase``
 ~~~~~~~~~~~~~
@@ -386,9 +384,11 @@ Reset        Reaches                      Asserted         Released
 ============ ============================ ================ ==========================================
 ``rst_n``    Core and AXI domains, the    Asynchronously   At the 6th ``clk`` edge after ``rst_n``
              tiles, the test control      in the           rises, through ``u_reset_sync`` (two
-             register                     synchronizer,    synchronizing and four stretching stages,
-                                          synchronously    left out of scan). ``link_ready`` rises
-                                          in every         16 cycles later.
+             register                     synchronizer     synchronizing and four stretching stages,
+                                          and at the ready left out of scan). ``link_ready`` rises
+                                          outputs,         16 cycles later.
+                                          synchronously
+                                          in every
                                           control flop
 ``trst_n``   TAP flops, and the test      Asynchronously   Asynchronously at the TAP. The core sees
              control register through a                    it through a two-stage synchronizer that
@@ -424,23 +424,28 @@ Each reset alone in mid-traffic
      - ``rst_n`` alone
      - ``trst_n`` alone
    * - Ingress
-     - ``act_ready`` is low by the 2nd ``clk`` edge. The tile being taken in
-       is lost with any groups held in the ingress stages, and the activation
-       buffer restarts at the first group of a layer tile, never within the
-       interrupted one
+     - ``act_ready`` falls with ``rst_n``, without waiting for a ``clk``
+       edge (see Port budgets). The tile being taken in is lost with any
+       groups held in the ingress stages, and the activation buffer restarts
+       at the first group of a layer tile, never within the interrupted one
      - No effect
    * - Stored tiles and packets in flight
      - Lost. Both sets are EMPTY with counts 0, and the next tile has tag 0
      - Kept, unless BIST was active
    * - Core links
-     - ``link_valid`` and ``link_ready`` are low by the 2nd ``clk`` edge.
-       Credits are dropped, and the cores discard their partial tiles
+     - ``link_ready`` falls with ``rst_n``, without waiting for a ``clk``
+       edge, and ``link_valid`` is low by the 2nd ``clk`` edge. Credits are
+       dropped, and the cores discard their partial tiles and any flit sent
+       after the fall (Core links, rule 5)
      - No effect
    * - AXI4-Lite
-     - Ready and valid outputs are low by the 2nd ``axi_clk`` edge. A
-       transfer under way gets no response. A request held valid through the
-       release is taken at the first ``axi_clk`` edge after it, 9 or 10
-       ``clk`` edges after ``rst_n`` rises
+     - The ready outputs fall with ``rst_n``, without waiting for an
+       ``axi_clk`` edge, and ``s_axi_bvalid`` and ``s_axi_rvalid`` are low
+       by the 2nd ``axi_clk`` edge. No request is taken after the ready
+       outputs fall, and a response that the fabric has not taken when its
+       valid falls is lost. A request held valid through the release is
+       taken at the first ``axi_clk`` edge after it, 9 or 10 ``clk`` edges
+       after ``rst_n`` rises
      - No effect
    * - Registers
      - Reset values
@@ -483,10 +488,10 @@ Each core link has 450 ps outside the block on its outputs and on
    against a credit. The core must take every flit. ``link_data``,
    ``link_bytes``, ``link_last`` and ``link_tag`` are undefined until the
    first ``link_valid`` and are read only with it.
-5. When ``link_ready`` falls, the core discards the flits it holds and the
-   credit pulses it has not yet sent, returns no credit for them, and ends any
-   partial layer tile. It then waits for the next rise and starts again at
-   rule 2.
+5. When ``link_ready`` falls, the core discards the flits it holds, any flit
+   that ``link_valid`` still carries after the fall, and the credit pulses it
+   has not yet sent, returns no credit for them, and ends any partial layer
+   tile. It then waits for the next rise and starts again at rule 2.
 
 The core's buffer must hold at most 31 flits, because the block's counter
 holds 31 and a pulse beyond it is lost and sets the core's ``LINK_ERR`` bit. A
@@ -513,15 +518,16 @@ Activation buffer and AXI fabric
 --------------------------------
 
 The activation buffer abuts the south edge and has 360 ps outside the block.
-``act_ready`` is a register output, and a group is taken at an edge at which
-``act_valid`` and ``act_ready`` are both high. The activation buffer must
-expect ``act_ready`` low inside a layer tile as well as between tiles. Inside
-a tile it falls when ``CTRL.ENABLE`` is cleared, and while a tile's first
-packet waits for its set because the root has stopped the reader in the last
-reads of that set. The AXI4-Lite slave is sampled
-and driven only at ``axi_clk`` edges, with 820 ps outside the block. The
-registers, the ingress rules and the outcomes where requests meet are in the
-Interface note.
+``act_ready`` comes from a register, apart from its fall with ``rst_n`` (see
+Resets), and a group is taken at an edge at which ``act_valid`` and
+``act_ready`` are both high. The activation buffer must expect ``act_ready``
+low inside a layer tile as well as between tiles. Inside a tile it falls when
+``CTRL.ENABLE`` is cleared, and while a tile's first packet waits for its set
+because the root has stopped the reader in the last reads of that set. The
+AXI4-Lite slave is sampled and driven only at ``axi_clk`` edges, with 820 ps
+outside the block, apart from the fall of its ready outputs with ``rst_n``.
+The registers, the ingress rules and the outcomes where requests meet are in
+the Interface note.
 
 Power and bumps
 ---------------
@@ -554,9 +560,9 @@ comes on top of the figures below.
 
 Peak load is a full-density broadcast to every core with no backpressure,
 which is the bench's workload run. On it the top draws 84.7 mW at TT
-(0.7 V) in run v1.1, an estimate because of the SRAMs.
-Both rails carry the same current, about 121 mA. The split below is taken
-from that run's power report:
+(0.7 V) in run v1.1, an estimate because of the SRAMs. In that run both
+rails carry the same current, about 121 mA. The split below is taken from
+its power report:
 
 =========================== ======= ==============================================
 Part                        mW      Source
@@ -579,8 +585,8 @@ Drop at the peak load        VDD              VSS              Run
 ============================ ================ ================ =========================
 Tile (share 0.5%)            0.20%, 1.40 mV   0.22%, 1.53 mV   v1.1
 Top (share 1.9%), estimate   0.93%, 6.49 mV   0.88%, 6.16 mV   v1.1
-Sum (limit 2.4%), estimate   1.13%, 7.89 mV   1.10%, 7.69 mV
-Sum x 1.25 (limit 3%)        1.41%            1.37%
+Sum (limit 2.4%), estimate   1.13%, 7.89 mV   1.10%, 7.69 mV   v1.1
+Sum x 1.25 (limit 3%)        1.41%            1.37%            v1.1
 ============================ ================ ================ =========================
 
 The tile is fed over its M6 straps, where the top's M7 straps land on it.
@@ -595,7 +601,8 @@ The design is full scan with the kit's scan flops, stitched in placement
 order, with a lockup latch wherever a chain enters a tile or changes clock
 branch. The flops left out of the chains are the TAP, the test control
 register, the reset synchronizer and the synchronizers that feed the test
-control register, because they hold test mode through the shift.
+control register, because they hold test mode through the shift. Run v1.1
+stitched these chains:
 
 =========== ====== ====================================== =============================
 Level       Chains Flops a chain                          Lockup latches
@@ -720,8 +727,10 @@ of the Interface note.
    ENABLE, and its set turns FILLING three edges later, so STATUS must be read
    only after that write's response, which puts the read's handshake at least
    six ``clk`` edges after the write's. A start at any other time is refused.
-3. Load BIST_START with 1. ``bist_active`` (``STATUS[6]``) rises 3 to 4
-   ``clk`` cycles after the Update-DR edge.
+3. Load BIST_START with 1. ``bist_active`` (``STATUS[6]``) is set at the
+   third ``clk`` edge after the Update-DR edge, 2 to 3 ``clk`` cycles after
+   it, or one edge later when the update meets the synchronizer's setup
+   window.
 4. Done rises exactly 2,564 ``clk`` cycles after ``bist_active`` (2.33 us at
    1.1 GHz) and reaches the TAP 3 ``tck`` edges later. Read BIST_STATUS after
    that, or poll it until done reads 1.
@@ -797,7 +806,7 @@ at every corner with 10% of derate either way. Every figure that passes
 through them is therefore an estimate:
 
 * the top's setup and hold slack on SRAM paths, in every mode
-* the top's power (83.1 mW) and its IR drop (0.90% on VDD and 0.87% on VSS)
+* the top's power and its IR drop (see Power and bumps)
 * the arcs through the SRAMs in the top's Liberty views, which keep the paths
   through the tiles and SRAMs
 

@@ -224,10 +224,12 @@ leaves 1. Release 1.0 read the set's first bitmap word from the macro one
 cycle ahead of the first value read, which cost that cycle on every set and
 left a cold set with 1 and 0 spare cycles.
 
-The reader reads ahead only while the skid buffer can take every read in
-flight. Three reads can be in flight (address, SRAM and data register stages)
-and one packet sits at the extraction. Four entries are therefore enough, and
-the SRAM outputs need not be held.
+The reader issues a read in a cycle only when at most three reads issued in
+earlier cycles have not yet been taken by the root at the start of that
+cycle. A take therefore frees a read in the next cycle, not in its own. At
+most four reads are then owed to the root, in the read stages or in the skid
+buffer, so its four entries can take every one of them and the SRAM outputs
+need not be held.
 
 The bench takes the drain from the ports. It places cycle 0 at 8 + *k* cycles
 before the tile's first flit, which is the first value read, and counts to the
@@ -412,7 +414,7 @@ Ingress
 The ingress claims a set when it takes the first group of a tile for it, and
 the claim ends when that tile's first value read issues. Later groups of a
 tile go to the set it claimed. A tile's first group may be taken only for an
-unclaimed set, and ``act_ready``, which is a register output, is high for it
+unclaimed set, and ``act_ready``, which comes from a register, is high for it
 in cycle *t* + 1 when the set that the fill pointer names after the edge that
 ends cycle *t* meets one of these in cycle *t*:
 
@@ -714,10 +716,14 @@ per cycle. Its packets are not issued, take no credit, send no flit and are not
 counted in ``ISSUED``.
 
 ``ISSUED`` and ``STALL[n]`` are 32-bit counters in the ``clk`` domain that
-wrap. They are cleared only by reset. Each counter registers its event first
-and counts it one cycle later, so an event shows in a read whose handshake is
-at least two ``clk`` edges after it. A sticky error bit shows one ``clk`` edge
-after its pulse.
+wrap. They are cleared only by reset. The root registers each event, and the
+counter registers it again and counts it one cycle later. A packet that the
+root issues in cycle *t* (the cycle at whose end the root register is loaded,
+cycle 3 of the pipeline table) is counted in ``ISSUED`` at the edge that ends
+cycle *t* + 2. A cycle *t* in which the root holds a packet for core *n*
+without its credit is counted in ``STALL[n]`` at that same edge. Either is
+seen by a read whose handshake is at the edge that ends cycle *t* + 3 or
+later. A sticky error bit is set at the edge that ends its pulse's cycle.
 
 A write takes effect at the ``axi_clk`` edge of its handshake. After a reset
 with the request valid throughout, the ready outputs rise at the first
@@ -729,9 +735,10 @@ Errors and limits
 
 * **Long tile.** A tile with no ``act_last`` by its 512th group is closed at
   that group, which is marked last as if it carried ``act_last``. The overflow
-  pulse fires when that group is taken. Later groups up to and including the
-  next ``act_last`` are taken and dropped, and ``ERROR.OVERFLOW`` is set. The
-  drop state survives the end of a BIST run.
+  pulse is high in the cycle after the edge that takes the 512th group, so
+  ``ERROR.OVERFLOW`` is set at the edge that ends that cycle. Later groups up
+  to and including the next ``act_last`` are taken and dropped. The drop
+  state survives the end of a BIST run.
 * **Link credit overflow.** A credit beyond 31 is lost and sets the core's
   ``LINK_ERR`` bit, which also shows as ``ERROR.LINK``.
 * **BIST refused.** A BIST start request at the wrong time is refused and sets
@@ -873,22 +880,32 @@ A reset during a BIST run leaves ``ERROR.CONTENTS_LOST`` at its reset value 0.
 Ports in reset
 ~~~~~~~~~~~~~~
 
-While the core domain is in reset, no port accepts a transfer.
-``act_ready``, ``link_valid``, ``link_ready`` and the AXI ready and valid
-outputs are low, ``link_credit`` pulses are ignored and AXI requests are not
-taken. How soon they fall is given in the Interface note, section Timing
+While the core domain is in reset, no port accepts a transfer. Each ready
+output (``act_ready``, ``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``
+and every ``link_ready``) is its register ANDed with the synchronized reset
+``rst_sync_n``, which ``mcast_reset_sync`` asserts asynchronously with
+``rst_n``. A tile takes that reset on its own ``rst_n`` input. The ready
+outputs therefore fall with ``rst_n``, between clock edges, and stay low
+while the reset lasts, so no transfer is taken at an edge after they have
+fallen. ``link_credit`` pulses are ignored in reset. The other outputs keep
+the synchronous reset of their registers, so ``link_valid``,
+``s_axi_bvalid`` and ``s_axi_rvalid`` fall at a clock edge of their domain.
+How soon each output falls is given in the Interface note, section Timing
 relations. A data output that has its own valid (``link_data``,
 ``link_bytes``, ``link_last``, ``link_tag``, ``s_axi_rdata``) may hold any
 value, unknown included, while that valid is low. ``trst_n`` alone quiets only
 ``tdo_en``. ``tdo`` and ``tdo_en`` are unknown until the TAP has been reset.
 
 A reset of the block alone in mid-traffic loses what it held. Groups taken at
-the ingress, stored tiles and flits not yet sent are gone. An AXI transfer
-under way when ``rst_n`` falls gets no response. The fabric must therefore not
-reset the block with a transfer outstanding unless it also resets its own
-side. A group offered to the ingress when the reset came is not part of any
-stored tile, and the rest of that input tile must not be offered as a new
-tile.
+the ingress, stored tiles and flits not yet sent are gone, and a core
+discards a flit that ``link_valid`` still carries after ``link_ready`` has
+fallen. An AXI request is not taken once its ready output has fallen, and
+one held valid through the release is taken after it (rule R16). A response
+that the fabric has not taken when ``s_axi_bvalid`` or ``s_axi_rvalid``
+falls is lost. The fabric must therefore not reset the block with a transfer
+outstanding unless it also resets its own side. A group offered to the
+ingress when the reset came is not part of any stored tile, and the rest of
+that input tile must not be offered as a new tile.
 
 The first cycle after a reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1015,13 +1032,16 @@ chain, against the estimate of 75 and the room of 250.
 The TAP and the core
 ~~~~~~~~~~~~~~~~~~~~
 
-The TAP follows IEEE 1149.1 and sits on the west edge (``tck``, ``tms``,
-``tdi``, ``tdo``, ``tdo_en``, ``trst_n``). Its instruction register is 4 bits
-long, captures 0001 and is shifted LSB first. ``trst_n`` or Test-Logic-Reset
-selects IDCODE and clears the scan mode bit and ``bist_select``. An update
-takes effect at the rising ``tck`` edge that leaves Update-IR or Update-DR.
-``tdo`` and ``tdo_en`` change on the falling edge. The instructions are
-listed in the Interface note.
+The TAP sits on the west edge (``tck``, ``tms``, ``tdi``, ``tdo``,
+``tdo_en``, ``trst_n``). It follows IEEE 1149.1 in its controller,
+instruction register, BYPASS and IDCODE. It has no boundary-scan register and
+no SAMPLE, PRELOAD or EXTEST. Its update stages load at the rising ``tck``
+edge that leaves Update-IR or Update-DR, half a ``tck`` period after the
+standard's falling edge, which is not seen at ``tdi`` or ``tdo``. Its
+instruction register is 4 bits long, captures 0001 and is shifted LSB first.
+``trst_n`` or Test-Logic-Reset selects IDCODE and clears the scan mode bit and
+``bist_select``. ``tdo`` and ``tdo_en`` change on the falling edge. The
+instructions are listed in the Interface note.
 
 The TAP reaches the core only through the test control register in the
 ``clk`` domain, which holds these three selections.
@@ -1286,24 +1306,29 @@ synchronized copy (qualified by ``tap_valid``) is a start request.
 
 * A request is granted when ``bist_allowed`` holds (``CTRL.ENABLE`` clear,
   ``act_ready`` low and both sets EMPTY) and test mode is clear.
-  ``bist_active`` rises 3 to 4 ``clk`` cycles after the Update-DR edge, done and
-  the six pass flags clear, and the march runs over all six macros in parallel
-  at the core clock.
+  ``bist_active`` is set at the third ``clk`` edge after the Update-DR edge,
+  2 to 3 ``clk`` cycles after it, or one edge later when the update meets the
+  synchronizer's setup window. Done and the six pass flags clear, and the
+  march runs over all six macros in parallel at the core clock.
 * Otherwise ``bist_refused`` pulses for one cycle. It sets
   ``ERROR.BIST_REFUSED`` and the refused bit of BIST_STATUS, which holds until
   the next request or ``rst_n``. Nothing else changes. The selection stays high
   in the TAP, and a later request needs BIST_START with 0 and then with 1.
 * ``bist_active`` stays high until the synchronized selection falls
-  (BIST_START with 0, Test-Logic-Reset or ``trst_n``).
+  (BIST_START with 0, Test-Logic-Reset or ``trst_n``). After BIST_START is
+  loaded with 0 it is cleared at the third ``clk`` edge after the Update-DR
+  edge, as for the rise.
 * The march ends with done and the six pass flags set at the same edge,
   exactly 2,564 ``clk`` cycles after ``bist_active`` rises. They hold until the
   next granted start or ``rst_n``. Done is seen by the TAP 3 ``tck`` edges
   after it rises. The flags cross as held data qualified by done, so a capture
   that sees done also sees the flags that were set with it.
-* When ``bist_active`` falls, finished or not, ``bist_end`` pulses. Both sets
-  become EMPTY with counts 0, both pointers return to set 0 and
-  ``ERROR.CONTENTS_LOST`` is set. The tags and the drop state are kept. A march
-  cut short leaves done at 0.
+* When ``bist_active`` falls, finished or not, ``bist_end`` pulses in the
+  first cycle in which ``bist_active`` reads 0. At the edge that ends that
+  cycle both sets become EMPTY with counts 0, both pointers return to set 0
+  and ``ERROR.CONTENTS_LOST`` is set. ``act_ready`` can be high again from
+  the second cycle after the ``bist_end`` pulse. The tags and the drop state
+  are kept. A march cut short leaves done at 0.
 * While ``bist_active`` is high, ``act_ready`` is low, no set starts to drain
   and the set clock gates are open. Packets already issued before the start
   continue to the cores, since they no longer need the SRAMs.
@@ -1523,8 +1548,9 @@ tile's sign-off timing has +17.1 ps of setup slack at SS in ``func`` and
 Each input and output takes a minimum external delay of 0, so each level meets
 hold on its own. The inputs are driven by ``BUFx2_ASAP7_75t_R`` and each output
 sees 5 fF. The tile registers each input bus and ``link_credit`` on entry and
-drives each output from a register, so its own shares need only a register, a
-buffer and the wire to the pin. The reset is the exception, because it fans out
+drives each output from a register (``link_ready`` through an AND with
+``rst_n``), so its own shares need only a register, a buffer and the wire to
+the pin. The reset is the exception, because it fans out
 inside the tile to all control flops and gate enables, and it keeps the larger
 share. The ``pkt_free`` path is the longest single-cycle wire of the design,
 and the top keeps most of the period for it. In run top_route_4 four root
@@ -1537,7 +1563,7 @@ Power
 Each tile has M1 and M2 rails, M5 and M6 straps at 5.4 um pitch, and its supply
 pins on M6. The top adds M7 straps over everything, and M8 and M9 straps fed
 from a 50 um bump array with VDD and VSS bumps alternating in a checkerboard
-over the whole outline, 13 by 4 sites at 611.28 by 176.58 um. Sign-off feeds
+over the whole outline, 12 by 4 sites at 585.36 by 173.34 um. Sign-off feeds
 each rail at its bumps' positions, with feed points on every strap of the
 rail that lies under a 16 um pad.
 
