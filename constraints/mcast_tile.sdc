@@ -62,12 +62,11 @@ set_output_delay {*}$outside -min 0 $root_outputs
 set_input_delay {*}$outside -max 400 [get_ports rst_n]
 set_input_delay {*}$outside -min 0 [get_ports rst_n]
 
-# link_ready is the ready register ANDed with rst_n. rst_n rises only at an
-# edge after which that register has been 0 for two cycles or more, so the
-# rise never reaches the port, and its fall is the top's asynchronous reset
-# assertion, which the top bounds from its own rst_n port. The bench asserts
-# the register at every rise.
-set_false_path -from [get_ports rst_n] -to [get_ports {link_ready[*]}]
+# The layout flow built release 1.1, which has no reset gate on link_ready, so
+# the gate's exception is left out of it. The ECO stages read it themselves.
+if {!$scan_en_free} {
+  source [file join [file dirname [info script]] mcast_tile_reset.sdc]
+}
 
 # CORE LINKS
 set_input_delay {*}$outside -max 600 [get_ports {link_credit[*]}]

@@ -96,13 +96,12 @@ set_output_delay {*}$tap_reference -min 0 [get_ports {tdo tdo_en}]
 set_max_delay 909 -ignore_clock_latency -from [get_ports {rst_n trst_n}]
 set_false_path -hold -from [get_ports {rst_n trst_n}]
 
-# The ready outputs are their registers ANDed with the synchronized reset. Its
-# last stage rises only at an edge after which every ready register has been 0
-# for two cycles or more, so the rise never reaches a port, and it falls only
-# by its asynchronous clear, which the flat timing check bounds to 909 ps from
-# rst_n. The bench asserts the registers at every rise.
-set ready_outputs [get_ports {act_ready s_axi_awready s_axi_wready s_axi_arready link_ready[*]}]
-set_false_path -from [get_cells {u_reset_sync.stages?5?*}] -to $ready_outputs
+# The layout flow built release 1.1, which has no reset gate on the ready
+# outputs, so the gate's exception is left out of it. The ECO stages read it
+# themselves.
+if {$mcast_mode ne "flow"} {
+  source [file join [file dirname [info script]] mcast_top_reset.sdc]
+}
 
 # FLOW ONLY
 # The flow leaves scan_en free so that shift paths get hold repair. Only

@@ -1,5 +1,10 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(CHANGE_FROM).odb $::env(CHANGE_FROM).sdc
+
+# Exceptions of the new logic that the start database's constraints lack
+if {[info exists ::env(CHANGE_SDC)] && $::env(CHANGE_SDC) ne ""} {
+  read_sdc $::env(CHANGE_SDC)
+}
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set results $::env(RESULTS_DIR)
