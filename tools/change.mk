@@ -6,6 +6,10 @@
 # nets (8_change). The hold ECO then runs again from there (9_eco), in a make
 # of its own. The tile goes first, and the top reads the tile's ECO views.
 CHANGE_FROM = 7_eco
+
+# The reset gate's exceptions, which the layout flow leaves out, join the
+# change stage and the constraints that it hands on.
+CHANGE_SDC = $(abspath constraints/$(LEVEL)_reset.sdc)
 CHANGE_TO = 8_change
 CHANGE_FINAL = 9_eco
 CHANGE_DIR = $(REPORTS)/$(CHANGE_TO)
@@ -60,7 +64,7 @@ endif
 change: $(RESULTS)/$(CHANGE_TO).odb
 
 $(RESULTS)/$(CHANGE_TO).odb: $(RESULTS)/$(CHANGE_FROM).odb $(ECO_SYNTH_NETLIST) scripts/eco_patch.py flow/common/change.tcl \
-		tools/change.mk
+		tools/change.mk $(CHANGE_SDC)
 	rm -rf $(CHANGE_OUTPUTS) $(CHANGE_DIR) && mkdir -p $(CHANGE_DIR)
 	$(PYTHON) scripts/eco_patch.py --routed $(RESULTS)/$(CHANGE_FROM).v --new $(ECO_SYNTH_NETLIST) \
 		--def $(RESULTS)/$(CHANGE_FROM).def --top $(LEVEL) $(addprefix --lib ,$(CHANGE_LIBS)) \
@@ -69,12 +73,12 @@ $(RESULTS)/$(CHANGE_TO).odb: $(RESULTS)/$(CHANGE_FROM).odb $(ECO_SYNTH_NETLIST) 
 		$(foreach pattern,$(CHANGE_TARGETS_$(LEVEL)),--target '$(pattern)') \
 		$(foreach pattern,$(CHANGE_SKIP_$(LEVEL)),--skip '$(pattern)') \
 		--tcl $(CHANGE_DIR)/patch.tcl --report $(CHANGE_DIR)/patch.txt
-	CHANGE_FROM=$(CHANGE_FROM) CHANGE_TO=$(CHANGE_TO) CHANGE_PATCH=$(CHANGE_DIR)/patch.tcl \
+	CHANGE_FROM=$(CHANGE_FROM) CHANGE_TO=$(CHANGE_TO) CHANGE_PATCH=$(CHANGE_DIR)/patch.tcl CHANGE_SDC=$(CHANGE_SDC) \
 	CHANGE_SETUP_MARGIN=$(CHANGE_SETUP_MARGIN) CHANGE_ROUTED_MARGIN=$(CHANGE_ROUTED_MARGIN) \
 	$(ORFS) $(ORFS_EXTRA_ECO_$(LEVEL)) run RUN_SCRIPT=$(CURDIR)/flow/common/change.tcl RUN_LOG_NAME_STEM=$(CHANGE_TO) > /dev/null \
 		|| { grep -E "Error|ERROR|eco_change:" $(LOGS)/$(CHANGE_TO).log | tail; rm -f $(CHANGE_OUTPUTS); exit 1; }
 	grep "^eco_change:" $(LOGS)/$(CHANGE_TO).log | grep -v " moved$$" | tail -5
-	cp $(RESULTS)/$(CHANGE_FROM).sdc $(RESULTS)/$(CHANGE_TO).sdc
+	cat $(RESULTS)/$(CHANGE_FROM).sdc $(CHANGE_SDC) > $(RESULTS)/$(CHANGE_TO).sdc
 
 # HOLD ECO ON THE CHANGED DATABASE
 eco-hold: change
