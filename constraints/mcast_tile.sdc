@@ -62,12 +62,6 @@ set_output_delay {*}$outside -min 0 $root_outputs
 set_input_delay {*}$outside -max 400 [get_ports rst_n]
 set_input_delay {*}$outside -min 0 [get_ports rst_n]
 
-# The layout flow built release 1.1, which has no reset gate on link_ready, so
-# the gate's exception is left out of it. The ECO stages read it themselves.
-if {!$scan_en_free} {
-  source [file join [file dirname [info script]] mcast_tile_reset.sdc]
-}
-
 # CORE LINKS
 set_input_delay {*}$outside -max 600 [get_ports {link_credit[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {link_credit[*]}]

@@ -96,13 +96,6 @@ set_output_delay {*}$tap_reference -min 0 [get_ports {tdo tdo_en}]
 set_max_delay 909 -ignore_clock_latency -from [get_ports {rst_n trst_n}]
 set_false_path -hold -from [get_ports {rst_n trst_n}]
 
-# The layout flow built release 1.1, which has no reset gate on the ready
-# outputs, so the gate's exception is left out of it. The ECO stages read it
-# themselves.
-if {$mcast_mode ne "flow"} {
-  source [file join [file dirname [info script]] mcast_top_reset.sdc]
-}
-
 # FLOW ONLY
 # The flow leaves scan_en free so that shift paths get hold repair. Only
 # shift moves it, and the shift mode times it at 10 ns, so the flow does not
