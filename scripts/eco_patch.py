@@ -451,7 +451,10 @@ def main():
         return any(fnmatch.fnmatchcase(key, pattern) for pattern in args.skip)
 
     # TARGETS
+    # A port patched at its buffer changes function at once, so its net must
+    # not serve as a source of the patch, or the new logic would feed itself.
     targets = []
+    changing = set()
     compared = 0
     new_by_key = {register_key(n): i for n, i in new.instances.items() if new.is_sequential(n)}
     routed_keys = {register_key(n) for n, i in routed.instances.items() if routed.is_sequential(n)}
@@ -491,6 +494,7 @@ def main():
             if cell is not None and not cell.sequential and len(cell.inputs) == 1 \
                     and re.fullmatch(r"\s*\(?\s*\w+\s*\)?\s*", cell.outputs.get(driver[1]) or "!"):
                 targets.append((driver[0], cell.inputs[0], port))
+                changing.add(port)
             else:
                 targets.append((None, port, port))
     missing = sorted(set(new_by_key) - routed_keys)
@@ -502,7 +506,7 @@ def main():
     index = {}
     rank = {}
     for net in nets:
-        if any(net in s.clock_nets for s in simulators["routed"]):
+        if net in changing or any(net in s.clock_nets for s in simulators["routed"]):
             continue
         driver = routed.driver.get(net)
         if driver is None:
