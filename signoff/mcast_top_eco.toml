@@ -144,16 +144,19 @@ names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[
 reason = "registers are 32-bit words at byte addresses, and no register has a writable bit above bit 15"
 
 # CROSSINGS
+# In bist, test mode is clear and BIST runs in the system through the TAP,
+# where a reset cuts a run short (specification, What each reset does). rst_n
+# is therefore judged there as in func.
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-modes = ["func"]
+modes = ["func", "bist"]
 reason = "outside reset, asserted asynchronously and released through the two-stage synchronizer and its stretch"
 
 [[crossing]]
 scheme = "other"
 from = ["rst_n"]
-modes = ["shift", "capture", "bist"]
+modes = ["shift", "capture"]
 reason = "the tester holds rst_n for the whole test, and test mode masks its term in the clock gates"
 
 [[crossing]]
@@ -173,8 +176,8 @@ reason = "the scan mode bit is set through the TAP before a test and held for it
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_test.u_bist.*", "u_test.u_test_ctrl.*"]
-reason = "BIST status read by the TAP, levels that hold until the next start"
+from = ["u_test.u_bist.done*", "u_test.u_bist.pass*", "u_test.u_test_ctrl.refused_status*"]
+reason = "BIST done, the six pass flags and the refused status, levels that hold until the next start and reach the TAP through u_sync_done, u_sync_pass and u_sync_refused"
 
 # POWER
 # Feed points on the M9 straps under each 16 um bump pad, written by
