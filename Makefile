@@ -42,11 +42,12 @@ help:
 	@echo "make test-power-views-commit  copy the power release's test summary and STIL excerpt into views/power/"
 
 # CI
-# Bench, coverage, mutants and sign-off configuration at both levels, the bench of
-# release 1.2, the power configurations read, the tile through global placement
-# with its checks, and the early constraint checks at the top.
+# Sign-off configuration and bench at both levels on release 1.1's RTL, bench,
+# coverage and mutants on the delivered RTL, the power configurations read, the
+# tile through global placement with its checks, and the early constraint
+# checks at the top.
 CI_OUT = $(BUILD)/ci
-CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
+CI_FUNCTION_CHECKS ?= lock,design,bench
 
 .PHONY: ci ci-function ci-eco ci-top-early ci-model ci-test
 ci: ci-function ci-eco ci-power ci-model ci-test ci-tile ci-top-early
@@ -56,8 +57,11 @@ ci-function:
 	signoff run signoff/mcast_tile.toml --only $(CI_FUNCTION_CHECKS) -j $(THREADS) --out $(CI_OUT)/function_tile
 	signoff run signoff/mcast_top.toml --only $(CI_FUNCTION_CHECKS) -j $(THREADS) --out $(CI_OUT)/function_top
 
-# Release 1.2 on the patched copy of rtl/ and tb/
-CI_ECO_CHECKS ?= lock,design,bench
+# The delivered RTL and bench, the patched copy of rtl/ and tb/. Coverage and
+# mutants run here in place of release 1.1's, because both sets together
+# would take CI past its 20 minutes, and rtl/ and tb/ stay frozen at
+# release 1.1.
+CI_ECO_CHECKS ?= lock,design,bench,coverage,mutants
 
 ci-eco: eco-src
 	mkdir -p $(CI_OUT)
