@@ -1153,6 +1153,48 @@ configurations (record Power of release 1.5).
        clock-report`` in ``make checks-power``. The estimate is about
        0.08 mW a tile and 0.46 mW at the top (record Power of release 1.4).
 
+Release 1.6 holds each ready output low while the logic behind it is in
+reset. Working a reset that falls between two ``clk`` edges through release
+1.4 gave P20, and working the change's constraints through both levels gave
+P21.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 26 7 30 33
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P20
+     - ``rst_n`` falls 200 ps before a ``clk`` edge while ``act_valid``, an
+       AXI write and a read are held. ``act_ready``, the AXI ready outputs
+       and ``link_ready`` are registers with a synchronous reset, so they are
+       still high at that edge, and a group, both requests and a credit pulse
+       are taken and lost with the reset.
+     - High
+     - Each ready output is its register ANDed with the synchronized reset,
+       which falls with ``rst_n`` (``eco/rtl_reset.patch``), laid out by the
+       functional ECO of both levels.
+     - ``+test=reset`` with its 16 trials of a fall between edges
+       (``eco/tb_reset.patch``), which failed on release 1.4, and ``make
+       flat-timing``, which bounds ``rst_n`` to every ready output at
+       909 ps.
+   * - P21
+     - The gate puts the tile's ``rst_n`` on a path to ``link_ready`` that
+       its budgets of 400 and 600 ps outside cannot meet, and the top's
+       synchronizer on a path to every ready port.
+     - Medium
+     - Both paths are false, because the synchronized reset rises only
+       after the ready registers have been 0 for two cycles and falls only
+       by its asynchronous clear. The exceptions stand in files of their
+       own, which the mode files take only where the gate is present, so
+       release 1.1's layout flow is unchanged.
+     - The bench's check of the ready registers at every release of the
+       synchronized reset, in every run, and sign-off's timing of the ECO
+       configurations.
+
 Requests that meet
 ------------------
 

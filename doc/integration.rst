@@ -9,11 +9,11 @@ are described here. The behaviour is given in the Specification and every
 port and register in the Interface note. These notes give what the chip must
 provide around the block and the figures that the block's runs gave.
 
-These notes describe release 1.6. It is release 1.4's layout with a
-functional ECO at both levels that holds each ready output low while the
-logic behind it is in reset (see Resets). Release 1.4, at commit 03b2d65, is
-the previous release, and its layout is release 1.2's. At the ports release
-1.6 differs from release 1.4 only in the fall of the ready outputs with
+These notes describe release 1.6. It is release 1.1's layout with one
+functional ECO at each level, which carries release 1.2's tail-flit change
+and holds each ready output low while the logic behind it is in reset (see
+Resets). Release 1.4, at commit 03b2d65, is the previous release. At the
+ports release 1.6 differs from it only in the fall of the ready outputs with
 ``rst_n``. The figures come from run v1.6 unless a figure names an older run.
 Final netlist means the netlist of a level's last ECO stage throughout these
 notes.
@@ -268,14 +268,14 @@ mcast_top   103     49 SI pins, 11 data inputs of flops and the
                     4 a pin), and one ``eco_port`` buffer on ``trst_n``
 =========== ======= ===================================================
 
-Release 1.2 changes both netlists by a functional ECO on these databases
+Release 1.6 changes both netlists by a functional ECO on these databases
 (stage ``8_change``) and runs the hold stage again after it (``9_eco``). The
 ECO's cells are named ``eco_change_`` with a kind and a serial number, and
 the cells that its repair adds keep the flow's names. The second hold stage
-put 74 more ``eco_hold`` buffers into the tile and none into the top (run
-eco-dev, record Functional ECO of release 1.2). Integration takes release
-1.2's views from ``views/eco`` and the rebuilt GDS and netlists of
-``9_eco``.
+put 107 more ``eco_hold`` buffers into the tile and none into the top (run
+dev-4, records Functional ECO of release 1.2 and Ready outputs in reset,
+release 1.6). Integration takes release 1.6's views from ``views/eco`` and
+the rebuilt GDS and netlists of ``9_eco``.
 
 Clocks
 ------
