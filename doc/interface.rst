@@ -5,8 +5,10 @@ This note gives every port and register of the broadcaster's two levels,
 ``mcast_top`` and ``mcast_tile``, and the outcome wherever two requests meet
 on one register, set or memory. The behaviour behind them is in the
 specification. All ports are sampled and driven at the rising edge of
-``clk`` unless the table names another clock. Vectors that carry one field per
-core are packed with core 0 in the least significant position.
+``clk`` unless the table names another clock, except that the ready outputs
+also fall with ``rst_n`` between edges (see Timing relations). Vectors that
+carry one field per core are packed with core 0 in the least significant
+position.
 
 Top level (``mcast_top``)
 -------------------------
@@ -39,10 +41,10 @@ Port           Dir   Width Meaning
 ``act_last``   in    1     Last group of a layer tile
 ============== ===== ===== =====================================================
 
-``act_ready`` is a register output. It is low while the core domain is in
-reset, from the cycle after ``CTRL.ENABLE`` first reads 0 and from the cycle
-after ``bist_active`` rises. Otherwise it follows the position of the port in
-its layer tile.
+``act_ready`` is a register ANDed with the synchronized reset, so it falls
+with ``rst_n``. It is low while the core domain is in reset, from the cycle
+after ``CTRL.ENABLE`` first reads 0 and from the cycle after ``bist_active``
+rises. Otherwise it follows the position of the port in its layer tile.
 
 * Inside a tile it stays high, except in the hold described below.
 * A tile's first group goes to the set that fills next (``STATUS[4]``),
@@ -123,8 +125,9 @@ AXI4-Lite
 ~~~~~~~~~
 
 The slave runs on ``axi_clk``, which is ``clk`` passed by a clock gate whose
-enable is ``axi_phase``. Every ``s_axi_*`` port is sampled and driven at rising
-edges of ``axi_clk`` only.
+enable is ``axi_phase``. Every ``s_axi_*`` input is sampled and every output
+changes at rising edges of ``axi_clk`` only, except that the ready outputs
+also fall with ``rst_n`` between edges.
 
 ==================== ===== ===== ===============================================
 Port                 Dir   Width Meaning
@@ -151,8 +154,10 @@ Port                 Dir   Width Meaning
 One write and one read may be outstanding. A write is taken when both
 ``s_axi_awvalid`` and ``s_axi_wvalid`` are high. ``s_axi_awready`` and
 ``s_axi_wready`` are then high together for one ``axi_clk`` cycle, and
-``s_axi_bvalid`` follows. The ready outputs are low while the core domain is in
-reset.
+``s_axi_bvalid`` follows. Each ready output is a register ANDed with the
+synchronized reset, so no request is taken while the core domain is in
+reset. ``s_axi_bvalid`` and ``s_axi_rvalid`` are registers with a
+synchronous reset.
 
 Test access port and scan
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -179,10 +184,11 @@ the RTL ties ``scan_out`` of each tile low.
 Registers
 ---------
 
-Addresses are byte addresses of 32-bit registers. Bits not listed read 0 and
-ignore writes. An address that is not listed reads 0 and ignores writes, with
-an OKAY response. Byte strobes apply to RW registers, and a W1C register clears a
-bit only where its strobe is set.
+Addresses are byte addresses of 32-bit registers. Address bits 1:0 are not
+decoded, so an address selects the register of its 32-bit word. Bits not
+listed read 0 and ignore writes. An address that is not listed reads 0 and
+ignores writes, with an OKAY response. Byte strobes apply to RW registers, and
+a W1C register clears a bit only where its strobe is set.
 
 ========= ============== ====== =========================================================
 Address   Name           Access Fields
@@ -220,10 +226,15 @@ value read.
 TAP instructions
 ----------------
 
+The TAP follows IEEE 1149.1 in its controller, instruction register, BYPASS
+and IDCODE. It has no boundary-scan register and no SAMPLE, PRELOAD or
+EXTEST. Its update stages load at the rising ``tck`` edge that leaves
+Update-IR or Update-DR, half a ``tck`` period after the standard's falling
+edge, which is not seen at ``tdi`` or ``tdo``.
+
 The instruction register is 4 bits long, captures 0b0001 and is shifted LSB
 first. ``trst_n`` and Test-Logic-Reset select IDCODE and clear the scan mode
-bit and ``bist_select``. An update takes effect at the rising ``tck`` edge
-that leaves Update-IR or Update-DR.
+bit and ``bist_select``.
 
 =========== ====== =========== =================================================
 Instruction Code   Data reg.   Capture and update
@@ -270,8 +281,9 @@ Tile level (``mcast_tile``)
 Port             Dir   Width Meaning
 ================ ===== ===== ===================================================
 ``clk``          in    1     Core clock
-``rst_n``        in    1     Synchronous reset, active low, already synchronized
-                             to ``clk`` at the top
+``rst_n``        in    1     Reset, active low, from the top's synchronizer.
+                             The flops reset synchronously, and
+                             ``link_ready`` falls with it
 ``pkt_valid``    in    1     A packet is on the bus
 ``pkt_last``     in    1     Last packet of the layer tile
 ``pkt_mask``     in    2     Bit *c* addresses the tile's core *c*
@@ -294,10 +306,11 @@ Port             Dir   Width Meaning
 ================ ===== ===== ===================================================
 
 The tile registers every input bus and ``link_credit`` on entry and drives
-every output from a register. It ignores a packet with ``pkt_valid`` high and
-``pkt_mask`` 0. It does not check ``pkt_count`` against ``pkt_bitmap`` (a
-count above 16 is undefined), and the padding of a last flit relies on
-``pkt_values`` being zero beyond ``pkt_count``.
+every output from a register, ``link_ready`` through an AND with ``rst_n``.
+It ignores a packet with ``pkt_valid`` high and ``pkt_mask`` 0. It does not
+check ``pkt_count`` against ``pkt_bitmap`` (a count above 16 is undefined),
+and the padding of a last flit relies on ``pkt_values`` being zero beyond
+``pkt_count``.
 
 Timing relations
 ----------------
@@ -322,9 +335,11 @@ Cycle counts are ``clk`` cycles.
    * - Tile ``rst_n`` first high in cycle 0
      - Tile ``link_ready`` high from cycle 16
    * - ``rst_n`` falls
-     - ``act_ready``, ``link_valid`` and ``link_ready`` low by the second
-       ``clk`` edge, the AXI ready and valid outputs low by the second
-       ``axi_clk`` edge
+     - ``act_ready``, ``link_ready``, ``s_axi_awready``, ``s_axi_wready``
+       and ``s_axi_arready`` low within 909 ps, without waiting for a clock
+       edge, so no transfer is taken at an edge after they fall.
+       ``link_valid`` low by the second ``clk`` edge, ``s_axi_bvalid`` and
+       ``s_axi_rvalid`` low by the second ``axi_clk`` edge
    * - Tile packet at ``pkt_*`` in cycle *t*, FIFO empty
      - Its ``pkt_free`` pulse in cycle *t* + 2, and a flit that it completes
        on ``link_data`` in cycle *t* + 2 when a credit is held
@@ -334,10 +349,14 @@ Cycle counts are ``clk`` cycles.
      - ``credit_err`` pulse in cycle *t* + 2
    * - AXI write handshake edge
      - The register holds the new value from that edge
-   * - ``ISSUED`` or ``STALL[n]`` event in cycle *t*
-     - Seen by a read whose handshake is at least two ``clk`` edges after
-       cycle *t*. A sticky ``ERROR`` or ``LINK_ERR`` bit is set one edge after
-       its pulse
+   * - Root issues a packet in cycle *t* (the cycle at whose end the root
+       register is loaded), or holds a packet for core *n* without its
+       credit in cycle *t*
+     - Counted in ``ISSUED``, or in ``STALL[n]``, at the edge that ends
+       cycle *t* + 2, so seen by a read whose handshake is at the edge that
+       ends cycle *t* + 3 or later
+   * - Pulse of a sticky ``ERROR`` or ``LINK_ERR`` event
+     - The bit is set at the edge that ends the pulse's cycle
    * - Write of ``CTRL.ENABLE`` to 1
      - ``act_ready`` high within 2 cycles of the handshake edge
    * - ``CTRL.ENABLE`` first reads 0 in cycle *t*
@@ -346,8 +365,12 @@ Cycle counts are ``clk`` cycles.
      - Its set reads FULL in ``STATUS`` within 8 cycles, later by the cycles
        of a hold if the tile's first packet waits in one
    * - ``tck`` edge that leaves Update-DR of BIST_START
-     - ``bist_active`` (``STATUS[6]``) high 3 to 4 ``clk`` cycles later, or
-       ``ERROR.BIST_REFUSED`` set within 5
+     - ``bist_active`` (``STATUS[6]``) set at the third ``clk`` edge after
+       it, 2 to 3 ``clk`` cycles after it, or one edge later when the update
+       meets the synchronizer's setup window. A ``STATUS`` read whose
+       handshake is the edge that sets it reads 0 (rule R3). A refused
+       request sets ``ERROR.BIST_REFUSED`` one edge later than a grant would
+       set ``bist_active``
    * - ``bist_active`` rises
      - Done (``STATUS[7]``) exactly 2,564 ``clk`` cycles later
    * - Done rises
