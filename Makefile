@@ -63,6 +63,7 @@ ci-eco: eco-src
 	mkdir -p $(CI_OUT)
 	signoff run signoff/mcast_tile_eco.toml --only $(CI_ECO_CHECKS) -j $(THREADS) --out $(CI_OUT)/eco_tile
 	signoff run signoff/mcast_top_eco.toml --only $(CI_ECO_CHECKS) -j $(THREADS) --out $(CI_OUT)/eco_top
+	$(MAKE) --no-print-directory ready-check ready-check-selftest
 
 # The ATPG's own cases and the undetectable-claim check's small cases
 ci-test:

@@ -1191,9 +1191,9 @@ P21.
        by its asynchronous clear. The exceptions stand in files of their
        own, which the mode files take only where the gate is present, so
        release 1.1's layout flow is unchanged.
-     - The bench's check of the ready registers at every release of the
-       synchronized reset, in every run, and sign-off's timing of the ECO
-       configurations.
+     - ``make ready-check``, which checks the ready registers at every
+       release of the synchronized reset in every bench run, with its
+       self-test, and sign-off's timing of the ECO configurations.
 
 Requests that meet
 ------------------

@@ -53,8 +53,14 @@ ports through the reset tree. Both paths are false: the synchronized reset
 rises only at an edge after which every ready register has been 0 for two
 cycles or more, so its rise never changes a port, and it falls only by its
 asynchronous clear. ``constraints/mcast_tile_reset.sdc`` and
-``constraints/mcast_top_reset.sdc`` hold the two false paths, and the bench
-asserts the registers at every rise. The clear's path from ``rst_n`` to the
+``constraints/mcast_top_reset.sdc`` hold the two false paths. ``make
+ready-check`` runs every bench run with a checker bound into the reset
+synchronizer (``eco/tb_ready_check.patch``), which reads the ready registers
+at every release and fails the run if one was not 0 in the two cycles before
+it and in the cycle of the release. Sign-off's bench refuses a bench that
+reaches inside the design, so the checker has a build of its own, which CI
+runs with its self-test (each of the 11 registers forced high before a
+release must fail the run). The clear's path from ``rst_n`` to the
 ports runs through the flops' clear arc, which the timer traces only with
 preset and clear arcs enabled. ``make flat-timing`` enables them for one
 report in func at SS and fails when a ready output falls later than 909 ps
@@ -108,3 +114,8 @@ Not checked
   activity.
 - ``link_valid``, ``s_axi_bvalid`` and ``s_axi_rvalid`` keep their
   synchronous reset and are not checked for this case.
+- The AXI ready registers are cleared in reset only at ``axi_clk`` edges, so
+  the false path at the top rests on ``axi_phase`` toggling while ``rst_n`` is
+  low, as every bench run has it. No run holds ``axi_phase`` still in reset.
+- The checker of ``make ready-check`` runs on the RTL only. The tile's own
+  bench does not carry it.
