@@ -14,6 +14,6 @@ source constraints/mcast_top.sdc
 # exceptions join only where the gate is present, so that release 1.1 is timed
 # as before.
 set act_ready_sources [lmap pin [get_fanin -to [get_ports act_ready] -startpoints_only -flat] {get_full_name $pin}]
-if {[lsearch -glob $act_ready_sources {u_reset_sync.stages?5?*}] >= 0} {
+if {[lsearch -glob $act_ready_sources {u_reset_sync.*}] >= 0} {
   source [file join [file dirname [info script]] mcast_top_reset.sdc]
 }

@@ -3,6 +3,13 @@
 # for two cycles or more, so the rise never reaches a port, and it falls only
 # by its asynchronous clear, which the flat timing check bounds to 909 ps from
 # rst_n. make ready-check checks the registers at every rise in each bench
-# run.
+# run. The synchronizer's flop is found from the ports, because the netlist,
+# database and DEF readers escape its bracketed name differently.
 set ready_outputs [get_ports {act_ready s_axi_awready s_axi_wready s_axi_arready link_ready[*]}]
-set_false_path -from [get_cells {u_reset_sync.stages?5?*}] -to $ready_outputs
+set reset_sync_clock_pins {}
+foreach pin [get_fanin -to $ready_outputs -startpoints_only -flat] {
+  if {[string match {u_reset_sync.*} [get_full_name $pin]]} {
+    lappend reset_sync_clock_pins $pin
+  }
+}
+set_false_path -from $reset_sync_clock_pins -to $ready_outputs
