@@ -75,19 +75,33 @@ def escaped(net):
 
 def unreset(netlist, port):
     """Feed the flop behind an output port from its own QN, so that reset never reaches it."""
-    net = port
-    for _ in range(16):
+    def flops_behind(net, depth):
         name = netlist.drivers.get(net)
-        if name is None:
-            raise SystemExit(f"netlist fault: nothing drives {net}")
+        if name is None or depth == 0:
+            return []
         record = netlist.instances[name]
         if "CLK" in record["pins"] and "D" in record["pins"] and "QN" in record["pins"]:
-            print(f"netlist fault: flop {name} behind {port} now holds its own state")
-            return {name: {"D": escaped(record["pins"]["QN"])}}
-        if not PASS_CELLS.match(record["cell"]) or "A" not in record["pins"]:
-            raise SystemExit(f"netlist fault: {port} is driven through {record['cell']} {name}, not from a flop")
-        net = record["pins"]["A"]
-    raise SystemExit(f"netlist fault: no flop found behind {port}")
+            return [name]
+        # Buffers and inverters pass the flop on, and so does the reset gate
+        # of a ready output, a two-input AND or NOR whose other input comes
+        # from the reset.
+        if PASS_CELLS.match(record["cell"]):
+            inputs = ["A"]
+        elif re.match(r"N?(AND|OR)2x", record["cell"]):
+            inputs = ["A", "B"]
+        else:
+            return []
+        return [flop for pin in inputs if pin in record["pins"] for flop in flops_behind(record["pins"][pin], depth - 1)]
+
+    if netlist.drivers.get(port) is None:
+        raise SystemExit(f"netlist fault: nothing drives {port}")
+    flops = [name for name in flops_behind(port, 16) if not name.startswith("u_reset_sync.")]
+    if not flops:
+        raise SystemExit(f"netlist fault: no flop found behind {port} through buffers, inverters and two-input gates")
+    name = flops[0]
+    record = netlist.instances[name]
+    print(f"netlist fault: flop {name} behind {port} now holds its own state")
+    return {name: {"D": escaped(record["pins"]["QN"])}}
 
 
 def chain_members(chain_file, chain):
