@@ -111,16 +111,19 @@ names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[
 reason = "registers are 32-bit words at byte addresses, and no register has a writable bit above bit 15"
 
 # CROSSINGS
+# In bist, test mode is clear and BIST runs in the system through the TAP,
+# where a reset cuts a run short (specification, What each reset does). rst_n
+# is therefore judged there as in func.
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-modes = ["func"]
+modes = ["func", "bist"]
 reason = "outside reset, asserted asynchronously and released through the two-stage synchronizer and its stretch"
 
 [[crossing]]
 scheme = "other"
 from = ["rst_n"]
-modes = ["shift", "capture", "bist"]
+modes = ["shift", "capture"]
 reason = "the tester holds rst_n for the whole test, and test mode masks its term in the clock gates"
 
 [[crossing]]
@@ -140,14 +143,25 @@ reason = "the scan mode bit is set through the TAP before a test and held for it
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_test.u_bist.*", "u_test.u_test_ctrl.*"]
-reason = "BIST status read by the TAP, levels that hold until the next start"
+from = ["u_test.u_bist.done*", "u_test.u_bist.pass*", "u_test.u_test_ctrl.refused_status*"]
+reason = "BIST done, the six pass flags and the refused status, levels that hold until the next start and reach the TAP through u_sync_done, u_sync_pass and u_sync_refused"
 
 # POWER
 # Feed points on the M9 straps under each 16 um bump pad, written by
 # flow/mcast_top/bumps.tcl from the die size (make top-sources).
 [power]
 mode = "func"
+workload = "test=workload"
+
+# Peak load only, while one set drains and the other fills. In the bench's
+# workload run set 0's drain_start is high in cycle 643, three cycles after
+# the second tile's first group was taken, and the sixth tile's fill_done in
+# cycle 3202. clk rises every 0.910 ns as simulated (0.4545 ns half periods at
+# 1 ps), so the edges that end those cycles fall at 1 + 643.5 x 0.910 ns and
+# 1 + 3202.5 x 0.910 ns. The window leaves out reset, start-up, the first fill
+# and the last drain.
+from_ns = 586.585
+to_ns = 2915.275
 sources.VDD = [
     ["M9", 12.830, 4.470],
     ["M9", 12.830, 8.070],
