@@ -5,6 +5,20 @@ This record keeps the status notes of past releases, the full text of the
 open and closed items as they stood at release 1.2, and the rules of the RTL
 freeze. The README keeps the current state in brief.
 
+Release 1.4
+-----------
+
+Release 1.4 was the design for chip integration. It is release 1.2's layout,
+unchanged, with the production test of release 1.3 completed: memory
+patterns that write the six SRAMs, read them back and capture the read data,
+so that the reader's datapath and the SRAM input logic are tested, and the
+undetected faults classed by the constraint behind them (record Production
+test of release 1.4). Its figures come from run v1.4, a ``make signoff``
+with ``--release`` from a clean clone of commit 03b2d65, which gives
+``SIGNOFF PASS`` for ``mcast_tile_eco`` and ``mcast_top_eco`` as release
+runs, passes the production test and the project's own checks, and rebuilds
+both ECO layouts equal to release 1.2's (record Run v1.4, the release).
+
 Power recovery planned as release 1.5
 -------------------------------------
 

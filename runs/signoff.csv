@@ -17,18 +17,18 @@ mcast_tile,wire_length_um,93132.1
 mcast_tile_eco,bench_drain_overhead_cycles,8
 mcast_tile_eco,bench_short_tile_rate_16_pct,100
 mcast_tile_eco,bench_short_tile_rate_64_pct,100
-mcast_tile_eco,cell_area_um2,2532.08
+mcast_tile_eco,cell_area_um2,2540.77
 mcast_tile_eco,core_area_um2,4304.67
 mcast_tile_eco,die_area_um2,4519.87
-mcast_tile_eco,excepted_endpoints,0
-mcast_tile_eco,exceptions,1
-mcast_tile_eco,hold_slack_ns,0.014524
+mcast_tile_eco,excepted_endpoints,6
+mcast_tile_eco,exceptions,2
+mcast_tile_eco,hold_slack_ns,0.013967
 mcast_tile_eco,period_ns,0.909
-mcast_tile_eco,power_mw,4.75364
-mcast_tile_eco,setup_slack_ns,0.029621
-mcast_tile_eco,synth_cells,9686
+mcast_tile_eco,power_mw,5.82548
+mcast_tile_eco,setup_slack_ns,0.03011
+mcast_tile_eco,synth_cells,9753
 mcast_tile_eco,timed_endpoints,32663
-mcast_tile_eco,wire_length_um,114346
+mcast_tile_eco,wire_length_um,115325
 mcast_tile_power,bench_drain_overhead_cycles,8
 mcast_tile_power,bench_short_tile_rate_16_pct,100
 mcast_tile_power,bench_short_tile_rate_64_pct,100
