@@ -39,8 +39,8 @@ End of the run                        3900  3550.000
 
 Tile k's groups are taken in cycles 128 + 512(k - 1) to 639 + 512(k - 1),
 and each later drain starts 512 cycles after the one before, so the sets
-swap without a gap. Release 1.1's RTL and bench, the delivered RTL, and the
-delivered RTL with ``eco/rtl_reset.patch`` gave the same cycles. The first
+swap without a gap. Release 1.1's RTL and bench, and the delivered ones with
+every patch now in ``eco/``, gave the same cycles. The first
 flit reaches a core in cycle 651, so a tile is idle in the first 8 cycles of
 the window (0.3% of it).
 
@@ -60,8 +60,7 @@ when the build wrote them again at 12:19 and 12:28). The four runs took
 SRAMs' typical-only views, so they are estimates.
 
 ================ ============== ============ ============ =====
-Figure           runs/          Whole window Peak window  Limit
-                 signoff.csv
+Figure           Run v1.4       Whole window Peak window  Limit
 ================ ============== ============ ============ =====
 Tile power       4.7536 mW      4.756 mW     5.825 mW
 Tile drop, VDD                  0.216%       0.266%       0.5%
@@ -107,9 +106,11 @@ the top 17.3% higher on the same databases, so the goals no longer match the fig
 bound. They were left as they are. The build holds no ``10_power``
 databases, so the power configurations were not measured.
 
-``runs/signoff.csv`` holds whole-window ``power_mw`` for every configuration,
-so the record check of a whole sign-off fails on it until the figures are
-recorded again on the final build. They were not recorded from these runs.
+``runs/signoff.csv`` holds the peak-window ``power_mw`` of ``mcast_tile_eco``
+(5.82548 mW, recorded with release 1.6's tile figures) and whole-run figures
+for the other five configurations. The record check of those five fails on
+``power_mw`` until they are recorded again on a final build. They were not
+recorded from these runs.
 
 Not run: the release 1.1 configurations (``7_eco``) and the power
 configurations with the window.
