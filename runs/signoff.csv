@@ -86,19 +86,19 @@ mcast_top_eco,bench_back_to_back_tail_single_rate_pct,62
 mcast_top_eco,bench_drain_overhead_cycles,8
 mcast_top_eco,bench_short_tile_rate_16_pct,100
 mcast_top_eco,bench_short_tile_rate_64_pct,100
-mcast_top_eco,cell_area_um2,5202.61
+mcast_top_eco,cell_area_um2,5202.51
 mcast_top_eco,core_area_um2,99832.2
 mcast_top_eco,die_area_um2,101466
-mcast_top_eco,excepted_endpoints,232
-mcast_top_eco,exceptions,13
+mcast_top_eco,excepted_endpoints,312
+mcast_top_eco,exceptions,14
 mcast_top_eco,hold_slack_ns,0.014541
 mcast_top_eco,max_delays_ns,0.909
 mcast_top_eco,period_ns,0.909
 mcast_top_eco,power_mw,88.564
-mcast_top_eco,setup_slack_ns,0.038335
-mcast_top_eco,synth_cells,18654
+mcast_top_eco,setup_slack_ns,0.038423
+mcast_top_eco,synth_cells,18642
 mcast_top_eco,timed_endpoints,65241
-mcast_top_eco,wire_length_um,450441
+mcast_top_eco,wire_length_um,450686
 mcast_top_power,bench_back_to_back_rate_16_pct,100
 mcast_top_power,bench_back_to_back_rate_1_pct,40
 mcast_top_power,bench_back_to_back_rate_2_pct,66
