@@ -94,7 +94,7 @@ mcast_top_eco,exceptions,14
 mcast_top_eco,hold_slack_ns,0.014541
 mcast_top_eco,max_delays_ns,0.909
 mcast_top_eco,period_ns,0.909
-mcast_top_eco,power_mw,88.564
+mcast_top_eco,power_mw,103.936
 mcast_top_eco,setup_slack_ns,0.038423
 mcast_top_eco,synth_cells,18642
 mcast_top_eco,timed_endpoints,65241
