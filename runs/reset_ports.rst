@@ -64,7 +64,15 @@ release must fail the run). The clear's path from ``rst_n`` to the
 ports runs through the flops' clear arc, which the timer traces only with
 preset and clear arcs enabled. ``make flat-timing`` enables them for one
 report in func at SS and fails when a ready output falls later than 909 ps
-after ``rst_n``, or has no path from it.
+after ``rst_n``, or has no path from it. In run dev-tc2 the latest fell
+821.96 ps after ``rst_n``, at ``link_ready[15]``, and the self-test with a
+1 ps limit failed as it must.
+
+The first top exception named the synchronizer's last flop by a pattern with
+a wildcard for each bracket. The database and DEF readers matched it, but the
+netlist reader of flat timing did not, so flat timing read -352.99 ps at
+``s_axi_arready`` (run dev-4). The file now takes the flop's clock pin from
+the fan-in of the ready ports.
 
 The first attempt put the false path into the level's base constraints. Run
 dev-1 then rebuilt a tile whose chains and timing views differed from release
