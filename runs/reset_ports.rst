@@ -65,8 +65,11 @@ ports runs through the flops' clear arc, which the timer traces only with
 preset and clear arcs enabled. ``make flat-timing`` enables them for one
 report in func at SS and fails when a ready output falls later than 909 ps
 after ``rst_n``, or has no path from it. In run dev-tc2 the latest fell
-821.96 ps after ``rst_n``, at ``link_ready[15]``, and the self-test with a
-1 ps limit failed as it must.
+821.96 ps after ``rst_n``, at ``link_ready[15]``. Its self-test with a
+1 ps limit (``make selftest-flat-reset-ready`` on the same netlists, run
+selftest-reset) failed as it must, and listed every output: ``act_ready``
+513.17 ps, ``s_axi_awready`` 440.90, ``s_axi_wready`` 469.33,
+``s_axi_arready`` 569.99, and the ``link_ready`` bits up to 821.96 ps.
 
 The first top exception named the synchronizer's last flop by a pattern with
 a wildcard for each bracket. The database and DEF readers matched it, but the
