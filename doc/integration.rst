@@ -14,7 +14,8 @@ functional ECO at each level, which carries release 1.2's tail-flit change
 and holds each ready output low while the logic behind it is in reset (see
 Resets). Release 1.4, at commit 03b2d65, is the previous release. At the
 ports release 1.6 differs from it only in the fall of the ready outputs with
-``rst_n``. The figures come from run v1.6 unless a figure names an older run.
+``rst_n``. The figures come from the runs of release 1.6 (record Run v1.6,
+the release) unless a figure names an older run.
 Final netlist means the netlist of a level's last ECO stage throughout these
 notes.
 
@@ -214,8 +215,11 @@ again with the block's views.
 own path from each of them under one core period (909 ps) and has no hold
 check on them. The same bound of 909 ps holds from ``rst_n`` to the ready
 outputs (``act_ready``, ``link_ready``, ``s_axi_awready``, ``s_axi_wready``
-and ``s_axi_arready``), which fall with it. The ready outputs fall within
-909 ps of ``rst_n``.
+and ``s_axi_arready``), which fall with it. The path runs through the reset
+synchronizer's clear arc, which a timer traces only with preset and clear
+arcs enabled, so ``make flat-timing`` checks it that way on both final
+netlists. The ready outputs fall at most 822.0 ps after ``rst_n`` at SS, the
+latest at ``link_ready[15]`` (run dev-tc2).
 
 The tile's budgets are shared out with the top, so that the two levels add up
 to one core period less the setup uncertainty (see the Specification, section

@@ -85,3 +85,20 @@ mcast_top,power-so-top-1,b47381d,sign-off,,,,,,,"signoff run mcast_top_power on 
 mcast_top,power-top-4,bd5273b,ECO,33.7,,14.7,,,,"the scan enable and test mode trees (919 cells) keep their size: 5,644 buffers out, 804 put back, 10,861 cells changed, SLVT 2,675 to 656; queries pass (func SS 33.68 against 34.34)"
 mcast_top,power-tc2,bd5273b,production test,,,,,,,"make checks-power and make test-power (6 ATPG threads) on run power-top-4: stuck-at TC 99.29% (u_reader 97.29%), transition TC 90.69%, 10,527 patterns; pattern-sim 0 mismatches in both runs; fault-sample 150 of 150; undetectable-check 40 of 40; 90.5 ms, 109.4 MB; checks-power passed, flat func setup +9.35 ps at SS, hold +14.91 ps at FF"
 mcast_top,power-so-top,28380de,sign-off,40.0,0.0,14.2,,0,101466,"signoff run mcast_top_power in two parts, --record on every check but rebuilt and faults, then --only rebuilt,faults after the production test: open levels (the tile's run is OPEN) and goals (power_mw 85.547 against 85.45), every other check passes; own cells 21.053 mW"
+mcast_tile,dev-1,6318311,ECO,,,,,40,,"make tile top tile-eco with the reset gate's false path in the base constraints: the rebuilt tile's chains and timing views differ from release 1.1's, and the change stage's detailed routing left 40 violations; the exception changed synthesis although it matches no path of release 1.1"
+mcast_tile,v14-synth,ac126f1,synthesis,,,,,,,"make synth at release 1.4's content with a comment added to the tile's constraints: netlist equal to the unchanged build's, so a comment alone moves nothing"
+mcast_tile,dev-3,8695cc7,ECO,20.9,,,,,,"exceptions joined by the mode files only where the gate is present: release 1.1 rebuilt equal (views and chains), 370 targets (368 and two port buffers); sign-off structure found a loop through output469, the new gate fed from its own port net"
+mcast_tile,dev-4,8d74a53,ECO,20.9,,,,0,,"patched ports' nets left out of the patch's sources: 1,134 cells by the patch, 698 removed, 1,373 after repair, 3,786 nets routed again, 508 to SLVT, 107 hold buffers"
+mcast_top,dev-4,8d74a53,ECO,15.6,,,,0,,"6 targets: switch_idle, switch_idle_more and the buffers of act_ready, s_axi_awready, s_axi_wready and s_axi_arready; 174 cells by the patch, 27 removed; the reset exception's flop pattern matched nothing in flat timing (AXI ready ports -353 ps)"
+mcast_tile,dev-5,8869e67,ECO,20.9,,,,0,,"make tile-eco top-eco THREADS=8 with the synchronizer found from the ready ports: 9_eco DEF equal to dev-4's"
+mcast_top,dev-5,8869e67,ECO,15.6,,,,0,,"9_eco DEF equal to dev-4's; the change stage's repair did not touch the reset paths"
+mcast_top,tb-before,ac126f1,bench,,,,,,,"the reset trials of eco/tb_reset.patch on release 1.4's RTL: run/test=reset BENCH FAIL 20 errors, every ready output high at the first edge after the fall"
+mcast_top,tb-after,cd8b8c7,bench,,,,,,,"the same with eco/rtl_reset.patch: bench 16 of 16 at the top and 13 of 13 at the tile"
+mcast_top,dev-tc2,f8fd7e7,production test,30.5,,15.0,,,,"make test-and-checks THREADS=4 ATPG_THREADS=6 on the dev-5 netlists: stuck-at TC 99.25% (u_reader 97.05%), transition TC 90.07%, 10,973 patterns, pattern-sim 0 mismatches in both runs, fault-sample 150 of 150, undetectable-check 40 of 40, 94.3 ms; checks-eco passed, rst_n to the ready outputs at most 821.96 ps"
+mcast_tile,dev-so-tile,f8fd7e7,sign-off,30.1,0.0,14.0,,0,4520,"whole sign-off of mcast_tile_eco with --record on the dev-5 build: SIGNOFF PASS, 30 passed; 5.825 mW over the peak load window"
+mcast_top,dev-so-top-a,f8fd7e7,sign-off,38.4,0.0,14.5,,0,101466,"every check of mcast_top_eco but rebuilt, levels and faults, with --record: 27 passed, power and ir stopped for want of the tile's report"
+mcast_tile,v1.6,5520df6,sign-off,30.1,0.0,14.0,,0,4520,"make signoff --release from a clean clone: release 1.1 and both ECOs rebuilt, 9_eco DEFs and every committed view equal the development build's; SIGNOFF PASS mcast_tile_eco, 31 passed, release; stopped in the production test after 68 min"
+mcast_top,selftest-reset,dde6938,checks,,,,,,,"make selftest-flat-reset-ready on the release 1.6 netlists with a 1 ps limit: failed as expected, rst_n to act_ready 513.17 ps, the AXI ready outputs 440.90 to 569.99 ps, link_ready up to 821.96 ps"
+mcast_top,dev-so-top-pw,dde6938,sign-off,,,,,,,"signoff run mcast_top_eco --only power --record: 103.936 mW at TT over the peak load window, each tile at its own run's 5.825 mW"
+mcast_top,dev-so-top-rel,dde6938,sign-off,38.4,0.0,14.5,,0,101466,"make LEVEL=mcast_top signoff-eco-level SIGNOFF_ECO_ARGS=--release on the release 1.6 build after its production test: SIGNOFF PASS mcast_top_eco: 33 passed"
+mcast_top,ci-1.6,dde6938,CI,,,,,,,".ci/run from a clean clone with an empty home, four threads, on a loaded machine: exit 0 in 1,937 s"
