@@ -563,35 +563,40 @@ of the block alone. The drop of the bumps, the package and the chip's grid
 comes on top of the figures below.
 
 Peak load is a full-density broadcast to every core with no backpressure,
-which is the bench's workload run. On it the top draws 84.7 mW at TT
-(0.7 V) in run v1.1, an estimate because of the SRAMs. In that run both
-rails carry the same current, about 121 mA. The split below is taken from
-its power report:
+taken over the window of the bench's workload run in which one set fills
+while the other drains: 586.585 to 2915.275 ns, 2,559 cycles, which leaves
+out reset, start-up, the first fill and the last drain. Over that window the
+top draws 103.94 mW at TT (0.7 V) in release 1.6 (runs dev-so-tile and
+dev-so-top-rel, record Run v1.6, the release), an estimate because of the
+SRAMs. Both rails then carry about 148 mA (103.94 mW at 0.7 V). The split
+below is taken from the top's power report of run dev-so-top-rel:
 
 =========================== ======= ==============================================
 Part                        mW      Source
 =========================== ======= ==============================================
-Eight tiles                 34.2    4.27 mW each, the tile's own figure in run
-                                    v1.1, which sign-off takes for each tile
-Six SRAMs, estimate         26.8    15.2 mW from their typical Liberty views and
+Eight tiles                 46.60   5.825 mW each, the tile's own figure over the
+                                    window in run dev-so-tile, which sign-off
+                                    takes for each tile
+Six SRAMs, estimate         30.58   18.98 mW from their typical Liberty views and
                                     11.6 mW that sign-off adds for the active
                                     macros (2.5 mW a 256x128, 0.8 mW a 256x32)
-Top's own cells             23.7    Power report, all other instances
-Total, estimate             84.7
+Top's own cells             26.76   Power report, all other instances
+Total, estimate             103.94
 =========================== ======= ==============================================
 
 The limit is 3% static drop per rail at 1.25 times the peak load, which is
 2.4% at the peak load itself. The two levels' drops add, and the 2.4% is
-shared out as 0.5% for the tile and 1.9% for the top.
+shared out as 0.5% for the tile and 1.9% for the top. The sums below add the
+worst point of each level, wherever they lie.
 
-============================ ================ ================ =========================
+============================ ================ ================ ============================
 Drop at the peak load        VDD              VSS              Run
-============================ ================ ================ =========================
-Tile (share 0.5%)            0.20%, 1.40 mV   0.22%, 1.53 mV   v1.1
-Top (share 1.9%), estimate   0.93%, 6.49 mV   0.88%, 6.16 mV   v1.1
-Sum (limit 2.4%), estimate   1.13%, 7.89 mV   1.10%, 7.69 mV   v1.1
-Sum x 1.25 (limit 3%)        1.41%            1.37%            v1.1
-============================ ================ ================ =========================
+============================ ================ ================ ============================
+Tile (share 0.5%)            0.266%, 1.87 mV  0.295%, 2.07 mV  dev-so-tile
+Top (share 1.9%), estimate   1.018%, 7.13 mV  1.025%, 7.18 mV  dev-so-top-rel
+Sum (limit 2.4%), estimate   1.285%, 9.00 mV  1.320%, 9.25 mV  dev-so-tile, dev-so-top-rel
+Sum x 1.25 (limit 3%)        1.606%           1.651%           dev-so-tile, dev-so-top-rel
+============================ ================ ================ ============================
 
 The tile is fed over its M6 straps, where the top's M7 straps land on it.
 
@@ -736,7 +741,8 @@ of the Interface note.
    it, or one edge later when the update meets the synchronizer's setup
    window.
 4. Done rises exactly 2,564 ``clk`` cycles after ``bist_active`` (2.33 us at
-   1.1 GHz) and reaches the TAP 3 ``tck`` edges later. Read BIST_STATUS after
+   1.1 GHz) and is seen by a BIST_STATUS capture at the fourth rising
+   ``tck`` edge after it rises, not at the third. Read BIST_STATUS after
    that, or poll it until done reads 1.
 5. Load BIST_START with 0 to end the run. Both sets are then EMPTY. Clear
    ``ERROR.CONTENTS_LOST`` before traffic starts again.

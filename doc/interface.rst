@@ -374,7 +374,8 @@ Cycle counts are ``clk`` cycles.
    * - ``bist_active`` rises
      - Done (``STATUS[7]``) exactly 2,564 ``clk`` cycles later
    * - Done rises
-     - Seen by a BIST_STATUS capture 3 ``tck`` edges later
+     - Seen by a BIST_STATUS capture at the fourth rising ``tck`` edge
+       after it rises, not at the third
    * - Refused set
      - Seen by a BIST_STATUS capture at most 4 ``tck`` cycles later
 

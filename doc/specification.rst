@@ -1320,9 +1320,11 @@ synchronized copy (qualified by ``tap_valid``) is a start request.
   edge, as for the rise.
 * The march ends with done and the six pass flags set at the same edge,
   exactly 2,564 ``clk`` cycles after ``bist_active`` rises. They hold until the
-  next granted start or ``rst_n``. Done is seen by the TAP 3 ``tck`` edges
-  after it rises. The flags cross as held data qualified by done, so a capture
-  that sees done also sees the flags that were set with it.
+  next granted start or ``rst_n``. Done is seen by a BIST_STATUS capture at
+  the fourth rising ``tck`` edge after it rises, not at the third, since it
+  passes one flop more than the pass flags. The flags cross as held data
+  qualified by done, so a capture that sees done also sees the flags that
+  were set with it.
 * When ``bist_active`` falls, finished or not, ``bist_end`` pulses in the
   first cycle in which ``bist_active`` reads 0. At the edge that ends that
   cycle both sets become EMPTY with counts 0, both pointers return to set 0
